@@ -1,0 +1,471 @@
+Nene-RX interface
+=================
+
+This document gives what is seen at the ports and registers of both levels,
+fully enough to verify from. Every port is synchronous to the rising edge of
+``clk`` unless its table says otherwise. The function behind the ports is in
+the design plan.
+
+Top ``nene_rx`` ports
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - south, centre
+     - core clock, 75 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - master reset, active low, synchronized inside
+   * - ``fe_data``
+     - in
+     - 160
+     - south
+     - data decisions, lane ``k`` in bits ``40k+39:40k``
+   * - ``fe_err``
+     - in
+     - 160
+     - south
+     - error-slicer signs, lane ``k`` in bits ``40k+39:40k``
+   * - ``fe_dfe_tap``
+     - out
+     - 120
+     - south
+     - DFE tap codes, lane ``k`` in bits ``30k+29:30k``, tap ``j`` (1 to 5)
+       of a lane in its bits ``6j-1:6j-6``
+   * - ``fe_slicer_ref``
+     - out
+     - 24
+     - south
+     - error-slicer reference codes, 6 bits a lane
+   * - ``fe_ctle``
+     - out
+     - 16
+     - south
+     - CTLE codes, 4 bits a lane
+   * - ``fe_pi_code``
+     - out
+     - 28
+     - south
+     - interpolator codes, 7 bits a lane
+   * - ``ol_data``
+     - out
+     - 128
+     - north
+     - line word to the output latches, lane ``k``'s quarter in bits
+       ``32k+31:32k``
+   * - ``ol_valid``
+     - out
+     - 1
+     - north
+     - ``ol_data`` carries a line word
+   * - ``ol_sol``
+     - out
+     - 1
+     - north
+     - first word of a line
+   * - ``s_axi_aclk``
+     - out
+     - 1
+     - west
+     - forwarded ``axi_clk``, 37.5 MHz
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - west
+     - AXI reset, active low
+   * - ``s_axi_awaddr``, ``s_axi_araddr``
+     - in
+     - 16
+     - west
+     - byte addresses; bits 1:0 are ignored
+   * - ``s_axi_awvalid``, ``s_axi_wvalid``, ``s_axi_bready``,
+       ``s_axi_arvalid``, ``s_axi_rready``
+     - in
+     - 1
+     - west
+     - AXI4-Lite handshakes
+   * - ``s_axi_wdata``, ``s_axi_wstrb``
+     - in
+     - 32, 4
+     - west
+     - write data and byte strobes
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+       ``s_axi_arready``, ``s_axi_rvalid``
+     - out
+     - 1
+     - west
+     - AXI4-Lite handshakes
+   * - ``s_axi_bresp``, ``s_axi_rresp``
+     - out
+     - 2
+     - west
+     - responses: OKAY 0, SLVERR 2, DECERR 3
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - west
+     - read data
+   * - ``irq``
+     - out
+     - 1
+     - west
+     - any enabled interrupt status bit is set
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - west
+     - test controls, 0 in ``func``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20
+     - west
+     - scan chains: bits 3:0 the top's own, bits ``4k+7:4k+4`` those of
+       ``u_lane<k>``
+
+All ``s_axi_`` ports are synchronous to ``s_axi_aclk``. ``rst_n`` is
+asynchronous. The ``fe_`` and ``ol_`` ports are timed from the mean clock
+arrival at the registers, so the front end and the output latches must be
+clocked at that arrival (see the integration notes).
+
+Partition ``rx_lane`` ports
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock, north centre
+   * - ``rst_n``
+     - in
+     - 1
+     - the top's registered reset copy, active low
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - scan chains
+   * - ``fe_data``, ``fe_err``
+     - in
+     - 40
+     - data decisions and error signs, south edge
+   * - ``fe_dfe_tap``
+     - out
+     - 30
+     - tap ``j`` in bits ``6j-1:6j-6``, south edge
+   * - ``fe_slicer_ref``, ``fe_ctle``, ``fe_pi_code``
+     - out
+     - 6, 4, 7
+     - codes, south edge
+   * - ``lk_data``, ``lk_k``
+     - out
+     - 32, 4
+     - link word: byte and K flag of each symbol
+   * - ``lk_valid``, ``lk_aligned``, ``lk_err``
+     - out
+     - 1
+     - aligned (both), decode error in the word
+   * - ``cfg_dfe_gain``, ``cfg_ctle_gain``, ``cfg_pi_kp``, ``cfg_pi_ki``
+     - in
+     - 3 each
+     - loop gains as shifts
+   * - ``cfg_ovr_en``
+     - in
+     - 8
+     - override enables: taps 1 to 5 in bits 4:0, reference 5, CTLE 6,
+       interpolator 7
+   * - ``cfg_ovr_tap``, ``cfg_ovr_ref``, ``cfg_ovr_ctle``, ``cfg_ovr_pi``
+     - in
+     - 30, 6, 4, 7
+     - override values
+   * - ``cfg_descramble_en``
+     - in
+     - 1
+     - descrambler on
+   * - ``ctl_park``
+     - in
+     - 1
+     - closes the lane's root clock gate
+   * - ``ctl_ctle_en``, ``ctl_dfe_en``, ``ctl_timing_en``, ``ctl_align_en``
+     - in
+     - 1 each
+     - loop and aligner enables from the sequencer
+   * - ``es_freeze``
+     - in
+     - 1
+     - freezes the timing loop and the adaptation
+   * - ``es_offset``
+     - in
+     - 7
+     - eye-scan phase offset, added modulo 128
+   * - ``es_start``, ``es_clear``
+     - in
+     - 1
+     - one-cycle commands
+   * - ``es_step``, ``es_dwell``
+     - in
+     - 5, 16
+     - phase step and dwell length, taken with ``es_start``
+   * - ``es_busy``, ``es_done``
+     - out
+     - 1
+     - dwell, sweep or clear in progress; one-cycle end
+   * - ``es_rd_req``, ``es_rd_addr``
+     - in
+     - 1, 9
+     - one-cycle readout request and its word address
+   * - ``es_rd_valid``, ``es_rd_data``
+     - out
+     - 1, 32
+     - one-cycle readout reply and its data
+   * - ``sts_tap``, ``sts_ref``, ``sts_ctle``, ``sts_pi``
+     - out
+     - 30, 6, 4, 7
+     - copies of the ``fe_`` codes
+   * - ``sts_freq``
+     - out
+     - 16
+     - bits 23:8 of the frequency accumulator
+   * - ``sts_timing_lock``
+     - out
+     - 1
+     - timing loop locked
+   * - ``sts_align_offset``
+     - out
+     - 6
+     - word offset found by the aligner
+   * - ``sts_err_count``
+     - out
+     - 16
+     - words with a decode error since alignment, saturating
+
+Every input is registered once on arrival and every output leaves a
+register. The codes leave after edge 6 of the loop pipeline. The link word
+of the input word captured at edge 1 leaves after edge 5.
+
+Register map
+------------
+
+The AXI address is a 16-bit byte address, and every register is a 32-bit
+word. Reads of unused bits return 0. Byte strobes apply to every writable
+register. Writes to read-only registers are ignored with OKAY. An address
+outside the map returns DECERR.
+
+Global window (0x0000 to 0x00FF)
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4E52_5801
+     - identification
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x0000_0000
+     - [3:0] ``lane_en``, [4] ``standby``, [8] ``line_en``
+   * - 0x008
+     - ``CMD``
+     - WO
+     - 
+     - writing 1 acts once: [0] ``train_start``, [1] ``es_start``,
+       [2] ``es_clear``; reads 0
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 
+     - [3:0] lanes in ``READY``, [7:4] ``lk_aligned`` of each lane,
+       [8] every lane parked, [9] eye-scan engine busy, [20:16] current
+       eye-scan step
+   * - 0x010
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - [0] ``es_done``, [1] ``line_abandon``, [2] ``train_done``,
+       [3] ``lane_lost``
+   * - 0x014
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [3:0] one enable for each ``IRQ_STATUS`` bit
+   * - 0x018
+     - ``LINE_COUNT``
+     - RO
+     - 0
+     - lines sent to ``ol_``, modulo 2^32
+   * - 0x01C
+     - ``ABANDON_COUNT``
+     - RO
+     - 0
+     - lines abandoned, modulo 2^32
+   * - 0x020
+     - ``SKEW_WINDOW``
+     - RW
+     - 16
+     - [7:0] cycles between the first and the last lane's marker
+   * - 0x024
+     - ``ES_CTRL``
+     - RW
+     - 0x0400_0000
+     - [1:0] ``lane``, [31:16] ``dwell`` in words
+   * - 0x028
+     - ``TRAIN_TIME``
+     - RW
+     - 4096
+     - [15:0] cycles of the ``CTLE`` and ``DFE`` states
+   * - 0x02C
+     - ``LAST_LINE``
+     - RO
+     - 0
+     - [15:0] line number of the last line sent
+
+Lane window (0x1000 + 0x100 k, lane ``k`` from 0 to 3)
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``LANE_CFG``
+     - RW
+     - 0x0001_3324
+     - [2:0] ``dfe_gain``, [6:4] ``ctle_gain``, [10:8] ``pi_kp``,
+       [14:12] ``pi_ki``, [16] ``descramble_en``
+   * - 0x04
+     - ``OVR_EN``
+     - RW
+     - 0
+     - [7:0] ``cfg_ovr_en``
+   * - 0x08
+     - ``OVR_TAP``
+     - RW
+     - 0
+     - [29:0] ``cfg_ovr_tap``
+   * - 0x0C
+     - ``OVR_MISC``
+     - RW
+     - 0
+     - [5:0] reference, [11:8] CTLE, [22:16] interpolator
+   * - 0x10
+     - ``CODE_TAP``
+     - RO
+     - 
+     - [29:0] ``sts_tap``
+   * - 0x14
+     - ``CODE_MISC``
+     - RO
+     - 
+     - [5:0] ``sts_ref``, [11:8] ``sts_ctle``, [22:16] ``sts_pi``
+   * - 0x18
+     - ``TIMING``
+     - RO
+     - 
+     - [15:0] ``sts_freq``, [16] ``sts_timing_lock``
+   * - 0x1C
+     - ``LINK``
+     - RO
+     - 
+     - [5:0] ``sts_align_offset``, [8] ``lk_aligned``,
+       [31:16] ``sts_err_count``
+   * - 0x20
+     - ``SEQ``
+     - RO
+     - 0
+     - [2:0] sequencer state code
+
+Eye-statistics window (0x8000 + 0x800 k)
+  Word ``w`` (0 to 511) of lane ``k``'s statistics macro, the count of
+  class ``w mod N_CLASSES`` at step ``w / N_CLASSES``, read-only. A read
+  of a lane in ``PARKED`` returns SLVERR with data 0. A write returns
+  SLVERR and changes nothing.
+
+Status fields read from the lanes come through the lane interface registers
+and are at most three ``clk`` cycles old.
+
+AXI4-Lite behaviour
+-------------------
+
+- Writes. ``AWREADY`` and ``WREADY`` rise together, for one cycle, when
+  ``AWVALID`` and ``WVALID`` are both high and no write response is
+  pending. The register changes at that edge, and ``BVALID`` rises in the
+  next cycle and holds until ``BREADY``.
+- Reads. ``ARREADY`` rises for one cycle when ``ARVALID`` is high, no read
+  response is pending and no statistics readout is outstanding. A register
+  read captures its data at the accepting edge, and ``RVALID`` rises in the
+  next cycle and holds until ``RREADY``. A statistics read raises
+  ``RVALID`` when its data arrives from the lane.
+- Interrupts. ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a
+  register.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - a write and a read of one register accepted at the same edge
+     - the read returns the value from before the write
+   * - a W1C of an ``IRQ_STATUS`` bit and an event setting it in the same
+       cycle
+     - the bit stays set
+   * - statistics macro port 1: a sweep read and a readout
+     - the sweep wins, and the readout waits for the whole sweep or clear
+       to end, so it returns the updated value
+   * - a readout of an entry that is being updated
+     - returns the value after the update
+   * - line-buffer read against a write to the same buffer
+     - never happens: a slice writes nothing to a buffer that is waiting
+       to be read or being read, and such a line is abandoned
+   * - a command strobe and a busy eye-scan engine
+     - the command is ignored
+   * - standby and an outstanding readout to the lane
+     - the lane is parked once the readout has finished
+   * - a statistics read of a parked lane
+     - SLVERR with data 0, and the lane stays parked
+   * - ``s_axi_aresetn`` during a statistics readout
+     - the readout is drained and its data discarded; no new read is
+       accepted before that
+   * - ``rst_n`` during a statistics readout
+     - the waiting read is completed with SLVERR and data 0 after the
+       release
+   * - ``rst_n`` with a write response pending
+     - the write has acted (and is then cleared by the reset); ``BVALID``
+       with OKAY follows the release
+   * - a lane drops ``lk_aligned`` in mid-line
+     - the line is abandoned and nothing of it reaches ``ol_``; the next
+       line that all four lanes begin is sent whole
+   * - the first ``s_axi_aclk`` edge after ``rst_n``
+     - the fourth ``clk`` rising edge that samples ``rst_n`` high (the plan's
+       section on the divider phase)

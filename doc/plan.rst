@@ -1,0 +1,626 @@
+Nene-RX design plan
+===================
+
+Nene-RX is the receiver core of an 8K TV source driver. It takes four lanes
+of 3.0 Gb/s intra-panel data from the analog front end, adapts a CTLE and a
+five-tap DFE on each lane, recovers the sampling phase, decodes and
+descrambles the 8b/10b link, deskews the four lanes and writes each display
+line into a double buffer, which is then sent to the output latches at
+128 bits a cycle. It is built in sky130hd at 75 MHz as two levels. The lane
+partition ``rx_lane`` is hardened once and placed four times, unmirrored, as
+``u_lane0`` (west) to ``u_lane3`` (east). The top ``nene_rx`` holds the
+AXI4-Lite register file, the training sequencer, the eye-scan engine, lane
+deskew, the line writer, the four line-buffer macros and the interface
+registers of each lane.
+
+The ports and registers are specified in the interface document
+(``doc/interface.rst``), which also states the outcome wherever two requests
+meet on one address or resource. This document gives the function, the
+pipeline, the clocks and resets, the floorplan and the budgets.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - use
+   * - ``clk``
+     - port ``clk``, from the driver's PLL
+     - 13.333 ns
+     - lanes, deskew, line writer, sequencer, eye-scan engine
+   * - ``axi_clk``
+     - root clock gate at the top, enable toggling every ``clk`` cycle
+     - 26.666 ns
+     - AXI4-Lite slave and register file
+   * - ``s_axi_aclk``
+     - ``axi_clk`` forwarded to an output port on the west edge
+     - 26.666 ns
+     - clock of the outside AXI master
+
+``axi_clk`` is a gated copy of ``clk`` that passes every second pulse. It is
+declared at the gate output with ``create_generated_clock -edges {1 2 5}``,
+so its high phase is 6.667 ns and only its rising edge is used. Because it
+comes from a clock gate and not from a divider flop, it is balanced with the
+other gated branches of ``clk``, and every path between the two clocks is an
+ordinary synchronous path.
+
+The outside AXI master is clocked by ``s_axi_aclk``. The ``s_axi_`` ports are
+timed against that clock at its pin, so the master always shares our phase.
+
+Transfers between ``axi_clk`` and ``clk`` are timed as ordinary paths, but a
+one-cycle pulse is not safe across them:
+
+- An event from the ``clk`` side (eye-scan done, line abandoned, a lane lost)
+  is held in a ``clk`` register until an ``axi_clk`` edge has taken it into
+  the register file.
+- A command strobe from the register file lasts one ``axi_clk`` cycle, which
+  is two ``clk`` cycles. The ``clk`` side acts on it only in the first of the
+  two, which it knows from the divider phase (``axi_phase``), so each strobe
+  acts exactly once.
+
+Divider phase after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` is sampled by a two-flop synchronizer on ``clk``. Call E1 the first
+``clk`` rising edge at which the first stage samples ``rst_n`` high. The
+synchronized reset releases at E2, the divider enable rises at E3, and the
+first rising edge of ``axi_clk`` and ``s_axi_aclk`` comes with E4. After that
+the forwarded clock rises on every second ``clk`` edge (E4, E6, E8, ...).
+While the synchronized reset is asserted the divider enable is 0 and both
+AXI clocks stay low.
+
+Resets
+------
+
+``rst_n`` (master reset, active low)
+  Both its assertion and its release are synchronized to ``clk`` by the
+  two-flop synchronizer at the top. Synchronizing the assertion too means
+  the divider's enable falls just after a ``clk`` edge, so the ``axi_clk``
+  pulse in progress always completes and the AXI interface flops and the
+  outside master see the same last edge. The synchronized reset clears every
+  flop of the top except the AXI interface state: the divider, the register
+  file, the sequencer, the eye-scan engine, deskew, the line writer and the
+  readout tracking. Each partition receives its own registered copy, which
+  asynchronously clears every flop inside it. While the reset is asserted
+  ``axi_clk`` and ``s_axi_aclk`` are stopped, so no AXI transfer is accepted
+  or lost. Minimum length: 8 ``clk`` cycles (107 ns) low, which covers the
+  synchronizer, the partition copies and the SRAM read pipelines.
+
+``s_axi_aresetn`` (AXI reset, active low)
+  Resets only the AXI interface state: channel handshakes, the pending
+  write response, the pending read response and the flag that a statistics
+  read waits for data. Its assertion is asynchronous and its release is
+  synchronized on ``axi_clk`` by two flops. Register contents, the lanes and
+  the line path are not touched, so an AXI reset never disturbs reception.
+  While it is asserted, and for the two ``s_axi_aclk`` cycles of its
+  release, ``AWREADY``, ``WREADY`` and ``ARREADY`` are low and ``BVALID`` and
+  ``RVALID`` are low. It must be asserted at least once after power-up.
+  Minimum length: 2 ``s_axi_aclk`` cycles while ``rst_n`` is high.
+
+What a reset alone does in mid-traffic:
+
+- ``rst_n`` alone with a write whose address and data have been accepted:
+  the write has already changed its register, which the reset then clears.
+  ``BVALID`` stays pending through the reset and is given, with OKAY, after
+  the release. A write not yet accepted is accepted after the release and
+  acts normally.
+- ``rst_n`` alone with a register read accepted: its data was captured at
+  the accepting edge and is returned after the release.
+- ``rst_n`` alone with a statistics read waiting for data: the readout
+  tracking on the ``clk`` side is cleared and holds an abort flag, so after
+  the release the slave completes the waiting read with SLVERR and the
+  data 0.
+- ``s_axi_aresetn`` alone with a statistics read waiting for data: the slave
+  forgets the read, but the tracking on the ``clk`` side still holds the
+  request. The slave accepts no new read until that readout has finished
+  and its data has been discarded.
+- ``s_axi_aresetn`` alone with a write accepted and its response pending:
+  the write has acted and the response is dropped.
+
+Modes
+-----
+
+``func`` is normal operation. ``shift`` is scan shift at a 40 ns period,
+with ``test_mode`` and ``scan_en`` at 1. ``test_mode`` opens every clock gate
+through its test-enable pin, so in ``shift`` ``axi_clk`` runs at the rate of
+``clk``. Scan capture uses the ``func`` constraints with ``test_mode`` at 1.
+The top has four scan chains of its own and each partition has four, wired
+straight to the top-level scan ports.
+
+Lane partition ``rx_lane``
+--------------------------
+
+Each cycle a lane takes a word of 40 unit intervals from the front end: 40
+data decisions ``fe_data`` and 40 error-slicer signs ``fe_err``, bit 0 being
+the earliest UI. The error slicer compares the sample's distance from zero
+with the reference level, so ``fe_err[i]`` is 1 when the sample at UI ``i``
+lies farther from zero than the reference.
+
+Notation
+~~~~~~~~
+
+For the word ``n`` in the input register, let ``x[j] = fe_data_n[j]`` for
+``j`` from 0 to 39 and ``x[j] = fe_data_(n-1)[40+j]`` for ``j`` from -5 to -1
+(the last five UIs of the previous word). Let ``e[j]`` be defined the same
+way from ``fe_err``, which needs only ``e[-1]``. ``sgn(b)`` is +1 for a 1 and
+-1 for a 0. All history registers reset to 0.
+
+Loop pipeline
+~~~~~~~~~~~~~
+
+The loop gains assume exactly six cycles from a word at the front-end pins
+to the codes that it causes leaving them, registered ports included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 1
+     - input register of ``fe_data`` and ``fe_err``, and the history
+   * - 2
+     - UI products and carry-save compression of the 40-input sums
+   * - 3
+     - final adders of the sums, the Mueller-Muller sum too
+   * - 4
+     - code accumulators and the PI filter, each with its freeze and saturation
+   * - 5
+     - interpolator code plus the eye-scan offset, overrides
+   * - 6
+     - output register at the south pins
+
+A word captured at edge 1 changes the accumulators at edge 4 and the codes at
+the ``fe_`` outputs after edge 6. No combinational path goes from an ``fe_``
+input to an ``fe_`` output, and the top adds no register on the ``fe_``
+paths.
+
+Sums
+~~~~
+
+Every sum is over ``i`` from 0 to 39.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sum
+     - definition
+     - range
+   * - tap ``k`` (1 to 5)
+     - ``T_k = sum sgn(e[i] ^ x[i] ^ x[i-k])``
+     - -40 to 40
+   * - reference
+     - ``R = sum sgn(e[i])``
+     - -40 to 40
+   * - CTLE
+     - ``C = sum over i with x[i] != x[i-1] of sgn(!e[i])``
+     - -40 to 40
+   * - Mueller-Muller
+     - ``M = sum sgn(e[i] ^ x[i] ^ x[i-1]) - sgn(e[i-1] ^ x[i-1] ^ x[i])``
+     - -80 to 80
+
+``T_k`` is the sign-sign correlation of the signed error
+``sgn(e[i]) * sgn(x[i])`` with the decision ``k`` UIs earlier. ``C`` counts
+transitions whose sample stays inside the reference as requests for more
+boost. ``M`` is the baud-rate Mueller-Muller phase detector with signed
+errors, positive when the sampling phase is early.
+
+Accumulators (stage 4)
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - accumulator
+     - width
+     - code
+     - reset
+     - update when not frozen
+     - frozen when
+   * - tap ``k``
+     - 20, unsigned
+     - bits 19:14
+     - 0
+     - ``A + (T_k << dfe_gain)``, clamped to 0 .. 2^20-1
+     - ``es_freeze``, ``!ctl_dfe_en`` or ``cfg_ovr_en[k-1]``
+   * - reference
+     - 20, unsigned
+     - bits 19:14
+     - 32 << 14
+     - ``A + (R << dfe_gain)``, clamped to 0 .. 2^20-1
+     - ``es_freeze``, ``!ctl_dfe_en`` or ``cfg_ovr_en[5]``
+   * - CTLE
+     - 18, unsigned
+     - bits 17:14
+     - 8 << 14
+     - ``A + (C << ctle_gain)``, clamped to 0 .. 2^18-1
+     - ``es_freeze``, ``!ctl_ctle_en`` or ``cfg_ovr_en[6]``
+   * - frequency ``F``
+     - 24, signed
+     - (``sts_freq`` = bits 23:8)
+     - 0
+     - ``F + (M << pi_ki)``, clamped to -2^23 .. 2^23-1
+     - ``es_freeze``, ``!ctl_timing_en`` or ``cfg_ovr_en[7]``
+   * - phase ``P``
+     - 20, unsigned
+     - bits 19:13
+     - 0
+     - ``P + (M << pi_kp) + (F >>> 8)``, modulo 2^20
+     - as ``F``
+
+The phase accumulator ``P`` is the loop's only phase state, and it wraps, so
+the interpolator code passes from 127 to 0 and back as the eye moves. Only
+the frequency term and the adaptation codes saturate. ``P`` adds the value of
+``F`` from before the same edge, sign-extended after the arithmetic shift.
+Freeze and saturation both act on the update inside stage 4, so a frozen or
+clamped loop holds its state and never winds up: an eye-scan dwell freezes
+the timing loop and the adaptation, and the offset is added in stage 5 to the
+held code.
+
+Output codes (stage 5)
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Tap ``k``, the reference and the CTLE code are the accumulator's code
+  bits, or the override value where the matching ``cfg_ovr_en`` bit is set.
+- The interpolator code is ``(cfg_ovr_en[7] ? cfg_ovr_pi : P[19:13]) +
+  es_offset``, modulo 128.
+
+Stage 6 registers these at the south pins, and the ``sts_`` copies of the
+codes on the north side load the same values at the same edge.
+
+Timing lock
+~~~~~~~~~~~
+
+A window counter runs over 256 cycles and sums ``M`` into a 16-bit signed
+total while the timing loop is enabled and not frozen. At the end of each
+window ``sts_timing_lock`` is set when the magnitude of the total is below
+1024 and cleared otherwise, and the total restarts. While the loop is
+disabled or frozen the window restarts and ``sts_timing_lock`` holds its
+value, except that ``!ctl_timing_en`` clears it.
+
+Statistics unit
+~~~~~~~~~~~~~~~
+
+``N_CLASSES`` is a power of two from 8 to 16, and ``b = log2(N_CLASSES)``.
+The class of UI ``i`` is the pattern of the last ``b`` decisions,
+``c_i = sum over m from 0 to b-1 of x[i-m] * 2^m``. An error hit is
+``e[i] = 1``. Each cycle the unit forms ``K_c``, the number of hits among
+the UIs of class ``c`` in the word, for every class.
+
+An eye-scan dwell starts with an ``es_start`` pulse, which also gives the
+phase step ``es_step`` and the length ``es_dwell`` in words. The dwell
+counts ``K_c`` over exactly ``es_dwell`` consecutive words, into 22-bit
+counters that start at 0. It then sweeps the counts into the statistics
+macro, one class per cycle in class order: word ``{step, c}`` (zero-extended
+to 9 bits) becomes its old value plus the count, modulo 2^32. The sweep
+reads on port 1, registers the read data at the rising edge after the
+falling edge that delivers it, adds in the following cycle and writes on
+port 0. ``es_done`` pulses for one cycle after the last write, and
+``es_busy`` is high from the ``es_start`` pulse to that cycle.
+
+An ``es_clear`` pulse writes 0 to every word of the macro, one word a cycle,
+with ``es_busy`` high and ``es_done`` at the end. A pulse of ``es_start`` or
+``es_clear`` while ``es_busy`` is high is ignored.
+
+A readout request (``es_rd_req`` with ``es_rd_addr``) is served on port 1
+when no sweep or clear is in progress; a request during one waits for its
+end, so updates win and a readout of an entry being updated returns the
+updated value. The data comes back on ``es_rd_data`` with a one-cycle
+``es_rd_valid``.
+
+Link unit
+~~~~~~~~~
+
+The link unit aligns the data decisions to 8b/10b symbols, decodes them and
+descrambles the data bytes.
+
+- Framing on the lane. Every cycle carries four symbols, symbol 0 in bits
+  9:0 of the aligned word, and bit 0 of a symbol is its first bit ``a``.
+  An idle cycle is K28.5 followed by three data bytes 0x00. The line-start
+  marker is K28.5, K27.7 and the 16-bit line number as two data bytes, low
+  byte first. A line's payload is the next 120 cycles of four data bytes.
+  K28.5 thus appears only in symbol 0.
+- Alignment. The 80-bit window is ``{fe_data_n, fe_data_(n-1)}``. While
+  ``ctl_align_en`` is 1 and the unit is not aligned, it searches the window
+  for the comma ``abcdeif = 0011111`` or ``1100000`` starting at offset
+  ``p`` from 0 to 39, takes the lowest ``p`` found as the word offset and
+  becomes aligned. The aligned word is ``window[p+39:p]``. It stays aligned
+  until four consecutive words carry a decode error, or ``ctl_align_en``
+  falls.
+- Decoding. Four decoders take the symbols in order with one running
+  disparity, which continues from cycle to cycle. On alignment it starts
+  from the disparity that the found comma implies. A symbol that is not a
+  valid code, or has the wrong disparity, sets ``lk_err`` for its word. The
+  running disparity after any symbol follows the received symbol.
+- Descrambling. A 16-bit LFSR ``s`` is set to 0xFFFF by every K28.5. Every
+  other symbol steps it eight times, each step giving the output bit
+  ``o = s[15]`` and then ``s = (s << 1) ^ (o ? 0x0039 : 0)`` (the polynomial
+  x^16 + x^5 + x^4 + x^3 + 1). A data byte's bit ``j`` is XORed with the
+  ``j``-th output bit. K symbols are not scrambled. With
+  ``cfg_descramble_en`` at 0 the bytes pass unchanged.
+- Outputs. ``lk_data[8s+7:8s]`` is symbol ``s``'s byte and ``lk_k[s]`` its
+  K flag. ``lk_aligned`` and ``lk_valid`` are the aligned state, and
+  ``lk_err`` flags a word with a decode error. Link words leave a fixed
+  number of cycles after their input word, which the interface document
+  gives.
+
+Lane control
+~~~~~~~~~~~~
+
+Lane control registers every ``cfg_`` and ``ctl_`` input once on arrival.
+It holds the partition's root clock gate, whose enable is ``!ctl_park``
+taken straight from the pin (registered at the top), so a parked lane stops
+every flop but the gate itself and holds its codes. ``sts_err_count`` counts
+words with ``lk_err``, saturating at 65535, and clears when the lane
+leaves alignment.
+
+Top ``nene_rx``
+---------------
+
+Lane interface registers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+One bank per lane, placed just north of it, registers every partition port
+on the top side, in both directions, once. Every top-side path into or out
+of a lane thus starts or ends within about 200 um of the lane's north edge.
+
+Training sequencer
+~~~~~~~~~~~~~~~~~~
+
+Each lane has its own state machine, which drives the lane's ``ctl_``
+inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - code
+     - ``ctle_en``
+     - ``dfe_en``
+     - ``timing_en``
+     - ``align_en``
+     - leaves when
+   * - ``IDLE``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - ``train_start`` with the lane enabled: ``CTLE``
+   * - ``CTLE``
+     - 1
+     - 1
+     - 0
+     - 1
+     - 0
+     - after ``TRAIN_TIME`` cycles: ``DFE``
+   * - ``DFE``
+     - 2
+     - 0
+     - 1
+     - 1
+     - 0
+     - after ``TRAIN_TIME`` cycles: ``LOCK``
+   * - ``LOCK``
+     - 3
+     - 0
+     - 1
+     - 1
+     - 0
+     - ``sts_timing_lock``: ``ALIGN``
+   * - ``ALIGN``
+     - 4
+     - 0
+     - 1
+     - 1
+     - 1
+     - ``lk_aligned``: ``READY``
+   * - ``READY``
+     - 5
+     - 0
+     - 1
+     - 1
+     - 1
+     - ``lk_aligned`` falls: ``ALIGN`` and the event ``lane_lost``
+   * - ``PARKED``
+     - 6
+     - 0
+     - 0
+     - 0
+     - 0
+     - standby released: ``ALIGN``
+
+A lane that is not enabled in ``CTRL.lane_en`` returns to ``IDLE`` from any
+state. Standby (``CTRL.standby``) moves every lane that is not idle to
+``PARKED``, where ``ctl_park`` is 1, but never while a statistics readout to
+that lane is outstanding: the lane waits for it to finish. The event
+``train_done`` is raised when every enabled lane has reached ``READY``.
+
+Eye-scan engine
+~~~~~~~~~~~~~~~
+
+An ``es_start`` command scans the lane that ``ES_CTRL.lane`` selects. The
+engine holds ``es_freeze`` of that lane high for the whole scan. For each
+step ``s`` from 0 to 31 it sets ``es_offset`` to ``4s + 64`` modulo 128
+(offsets -64 to +60), waits 8 cycles for the held code to settle, pulses
+``es_start`` with ``es_step = s`` and ``es_dwell = ES_CTRL.dwell``, and
+waits for ``es_done``. After the last step it sets the offset back to 0,
+releases the freeze and raises the event ``es_done``. An ``es_clear``
+command pulses the lane's ``es_clear`` and waits for its ``es_done``. A
+command while the engine is busy, or for a parked lane, is ignored. The
+engine's clock has its own root gate, open while it is busy or a command is
+waiting.
+
+Lane deskew and line writer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A line is 1,536 channels at 10 bits. Lane ``k`` carries channels 384k to
+384k+383, which are the output latches above it, as 120 words of 32 bits.
+Line-buffer macro ``k`` holds lane ``k``'s quarter of both buffers: the line
+with line number ``L`` goes to buffer ``L[0]``, at words ``128*L[0] + w``
+for ``w`` from 0 to 119.
+
+- Slice ``k`` watches lane ``k``'s link words. A marker begins line ``L``
+  on that lane, and the slice writes the next 120 data words (``lk_valid``
+  with ``lk_k`` 0) to its own macro. Other words inside the payload are
+  skipped. A new marker restarts the slice. The slice writes nothing to a
+  buffer that is waiting to be read or being read.
+- Deskew has one tracker per buffer. A marker of line ``L`` on any lane,
+  with tracker ``L[0]`` idle, starts that tracker for ``L`` and a count of
+  cycles from the first lane's marker. The line is complete when all four
+  lanes have begun it and finished their 120 words. It is abandoned when a
+  lane drops ``lk_aligned`` during it, when a lane has not begun it more
+  than ``SKEW_WINDOW`` cycles after the first lane did, when it is not
+  complete 139 cycles after the first lane began, or when it begins while
+  its buffer is waiting to be read or being read. An abandoned line is
+  counted in ``ABANDON_COUNT``, raises the event ``line_abandon``, frees its
+  tracker, and never reaches ``ol_``.
+- The read controller reads a complete line from all four macros at one
+  address, 128 bits a cycle, for 120 cycles, in the order in which lines
+  complete. Because it starts only once every lane has finished, no part of
+  an abandoned line ever leaves. ``ol_sol`` marks the first word and
+  ``ol_valid`` every word, and ``ol_data[32k+31:32k]`` carries lane
+  ``k``'s quarter. Between lines ``ol_valid`` is 0 and ``ol_data`` holds
+  its last word.
+
+With lines every 139 cycles a line completes at most 139 cycles after its
+first marker, so its read ends about 262 cycles after that marker, before
+the line two later (same buffer) begins at 278 cycles.
+
+The line path (slices, read controller, the four macros and the ``ol_``
+registers) has its own root clock gate, open while ``CTRL.line_en`` is 1 and
+standby is not active.
+
+Blanking standby
+~~~~~~~~~~~~~~~~
+
+Standby parks the lanes (their root gates closed, codes held) and closes
+the line and eye-scan gates. What stays on is the trunk of the clock tree,
+the divider, the register file, the sequencer, the reset synchronizers and
+the lane interface registers. Its standard-cell power must be at most 15%
+of the sustained workload's.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - count
+     - role
+   * - ``u_lane*/u_stats/u_ram``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x 416.5 um)
+     - 1 per lane
+     - eye statistics
+   * - ``u_linebuf0`` .. ``u_linebuf3``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.8 x 397.5 um)
+     - 4
+     - line double buffer
+
+Port 0 (read-write) has its pins on the macro's bottom and left edges. Port
+1 (read) has ``dout1`` and ``clk1`` on the top edge and its address split
+between the right edge and the east end of the bottom edge. The macros
+return read data after the falling edge of the clock, so every read is
+registered at the next rising edge. Their views are typical-only, so every
+figure on a macro path is an estimate. Every macro and clock gate sits
+behind a wrapper in ``rtl/lib``.
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+At about 12 um2 a cell after scan, a lane's 16,000 cells take 190,000 um2,
+and the clock tree and repair add about 8%. Taps add about 11,000 um2. With
+the statistics macro's 284,500 um2, 50% utilization (final cells, taps and
+macro over the core) gives about 1,010,000 um2, which at 2:1 is about
+1,420 x 710 um. The outline is fixed again at RTL freeze from the measured
+area.
+
+- Front-end pins lie on the south edge, every other pin on the north edge,
+  and ``clk`` at the middle of the north edge.
+- The adaptation and timing units form a band along the south edge, over
+  the ``fe_`` pins.
+- The statistics macro stands in the north-east part, in R0, with channels
+  of at least 40 um on every side, since all four of its edges carry pins.
+- The link unit sits north-west under the ``lk_`` pins.
+
+Top outline
+~~~~~~~~~~~
+
+Four lanes with 30 um channels make a row of 4 x 1,420 + 3 x 30 = 5,770 um.
+The 4:1 core is about 5,770 x 1,440 um.
+
+::
+
+   north: ol_ quarter 0 | ol_ quarter 1 | ol_ quarter 2 | ol_ quarter 3
+   W  regfile  [linebuf0]     [linebuf1]  ctl  [linebuf2]     [linebuf3]
+   AXI seq/es   slice 0        slice 1   deskew  slice 2       slice 3
+      lane regs 0            lane regs 1        lane regs 2    lane regs 3
+      [ u_lane0 ]  30  [ u_lane1 ]  30  [ u_lane2 ]  30  [ u_lane3 ]
+      ------------------ fe_ port buffer rows (20 um) -----------------
+   south: fe_ lane 0 |  fe_ lane 1  clk  fe_ lane 2 |  fe_ lane 3
+
+- The partitions stand 20 um above the core's south edge. That strip holds
+  rows for the top's ``fe_`` port buffers.
+- Line-buffer macro ``k`` is centred over lane ``k`` in R0, with its write
+  port facing the lane and its read port facing its ``ol_`` pins, and the
+  ``ol_`` output registers between it and the north edge.
+- The register file, sequencer and eye-scan engine sit in the north-west
+  beside the AXI pins.
+
+Clock tree and power grid
+-------------------------
+
+The ``clk`` pin is at the south centre, in the channel between ``u_lane1``
+and ``u_lane2``. The trunk rises on met4 in that channel and branches on the
+horizontal layers just north of the partition row to the four partition
+clock pins, which match within 0.1 ns. Insertion budgets at the slow corner
+are 2.3 ns from the ``clk`` pin to each partition pin, 3.5 ns inside a
+partition including its root gate, and 6.0 ns to any flop or macro. The
+top's own sinks are balanced to the partitions' mean sink arrival, and skew
+over every flop and macro of the flat design is at most 0.8 ns.
+
+Each partition has met1 rails, met4 straps and met5 straps over its whole
+outline, because the statistics macro's ring can only be reached from met5.
+Its supply pins are the met5 straps, and its signals stay on met1 to met4.
+The top adds met1 rails and met4 straps in its own area and met5 straps that
+reach the line-buffer macros' rings and join the partitions' met5 pins on
+the same tracks. The 3% static drop per rail is split as 1.0% inside a
+partition and 2.0% in the top, each at 3 mW per SRAM.
+
+Budgets
+-------
+
+The partition constraint set is one SDC for every instance. Every north-side
+port meets a top register within about 200 um, so all four contexts see the
+same short hop.
+
+.. list-table:: Partition budget set v1
+   :header-rows: 1
+
+   * - ports
+     - outside delay
+     - derivation
+   * - ``fe_`` inputs and outputs
+     - 6.0 ns
+     - the top's 5.3 ns plus 0.7 ns for its port buffer and the wire across
+       the 20 um strip
+   * - north inputs and outputs
+     - 5.333 ns
+     - 40% of the period for the top's register and the hop
+   * - clock latency at ``clk``
+     - 2.3 ns
+     - the top's trunk to the partition pin
+
+Port delays count from the mean clock arrival at the registers, so the front
+end and the output latches must be clocked at the block's mean register
+clock arrival, which the integration notes give per corner. The set is
+checked against flat timing of all four instances with extracted parasitics,
+revised once, and then held with no per-instance exceptions.
