@@ -1,0 +1,26 @@
+{
+  "top": "rx_lane",
+  "files": [
+    "rtl/lib/clock_gate.sv",
+    "rtl/lib/stats_ram.sv",
+    "rtl/lane/lane_input.sv",
+    "rtl/lane/adapt.sv",
+    "rtl/lane/timing.sv",
+    "rtl/lane/lane_output.sv",
+    "rtl/lane/stats.sv",
+    "rtl/lane/link.sv",
+    "rtl/lane/lane_ctrl.sv",
+    "rtl/lane/rx_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 13.333, "target_ns": 13.333}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": "tb/nrx_model_pkg.sv",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/rx_lane.func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

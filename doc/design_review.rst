@@ -1,0 +1,205 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by reading only. Each
+finding below came with a failing case, and its fix is in the design plan
+or the interface document. The last column names the bench run, sign-off
+check or project script that covers it. Bench runs are named by their
+``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR1
+     - high
+     - No port carried ``axi_clk`` or its phase. After ``rst_n`` the divider
+       could restart on either ``clk`` parity, so an outside master dividing
+       the PLL clock itself was in the opposite phase after half of all
+       resets, and an output launched at our edge was captured 13.3 ns later
+       instead of 26.7 ns.
+     - ``axi_clk`` is forwarded as ``s_axi_aclk`` on the west edge, the
+       ``s_axi_`` ports are timed against it at its pin, and the first
+       edge after the release is fixed (the fourth ``clk`` edge that
+       samples ``rst_n`` high).
+     - bench: the AXI agent runs on ``s_axi_aclk``; ``reset_master``
+       checks the first edge after each release; sign-off timing of
+       ``s_axi_`` in ``func``
+   * - DR2
+     - high
+     - ``rst_n`` alone, with a write accepted and its response pending,
+       reset every flop: the response was lost and the master's next write
+       received the old B and then hung.
+     - The AXI interface state is reset only by ``s_axi_aresetn``.
+       ``rst_n`` stops ``s_axi_aclk``, so the transfer freezes and resumes
+       after the release with the outcome the interface document gives.
+     - bench ``reset_master``: ``rst_n`` in each cycle of a write and a
+       read, then an access in the first cycle after the release
+   * - DR3
+     - high
+     - The lane's grid was met1 and met4 only. The statistics macro's ring
+       has vertical met4 bars and met3 bars under its own obstruction, so
+       vertical met4 straps never cross it and its supplies were open at
+       both levels.
+     - Each partition carries met5 straps over its outline and exposes
+       them as its supply pins. Partition signals stay on met1 to met4.
+     - sign-off grid, macros and lvs of ``rx_lane``; ir at both levels
+   * - DR4
+     - medium
+     - Freeze and saturation sat in stage 5, after the stage-4
+       accumulators. During an eye-scan dwell with the output held, the
+       24-bit integrator kept integrating the offset as phase error and
+       wrapped from +2^23-1 to -2^23 in about 5.6 ms, and a 6-bit tap went
+       from 63 to 0.
+     - Freeze zeroes the update and saturation clamps it inside stage 4.
+       Offset and override stay in stage 5, and a dwell freezes the timing
+       loop and the adaptation.
+     - reference model; bench ``eyescan`` (full scan, codes unchanged after
+       release) and ``limits`` (taps and integrator held at their limits)
+   * - DR5
+     - medium
+     - One-cycle signals between ``clk`` and ``axi_clk`` were lost or
+       doubled: a readout's one-cycle valid landing on a cycle without an
+       ``axi_clk`` edge never raised RVALID, and a one-cycle register
+       strobe acted twice in ``clk``.
+     - Events to the register file are held until taken, and strobes from
+       it are qualified with the divider phase.
+     - bench ``eyescan`` (readouts at both divider phases during updates)
+       and ``registers`` (each strobe acts once); mutants on the handshakes
+   * - DR6
+     - medium
+     - A lane losing alignment at word 60 stopped the read two words
+       behind it while the other lanes overwrote the unread half. After
+       realignment a skew of 139+d cycles could not be told from d.
+     - Lines are matched by a line number in the marker. A line is
+       abandoned on lost alignment, a lane outside the skew window, or no
+       finish 139 cycles after the first lane began, and output restarts at
+       the next line that all lanes begin.
+     - bench ``line_faults``: a lane dropped mid-line, a lane at and beyond
+       the skew window, a missing marker, the next good line bit for bit
+   * - DR7
+     - medium
+     - An eye-statistics readout frozen in a lane parked for blanking, or
+       still in flight across ``s_axi_aresetn``, was returned later as the
+       data of a new read.
+     - No lane is parked with a readout outstanding, a read of a parked
+       lane's window gets SLVERR from the top, and after an AXI reset a
+       readout in flight is drained and discarded before a new read is
+       accepted.
+     - bench ``eyescan`` (standby during a readout) and ``reset_axi``
+       (AXI reset during a readout, a read in the first cycle after)
+   * - DR8
+     - medium
+     - The clock trunk was drawn on met5 from the south-centre pin,
+       crossing about 38 met5 straps of each supply, and the outer branches
+       ran 3,515 um.
+     - The trunk rises on met4 in the channel between ``u_lane1`` and
+       ``u_lane2`` and branches on horizontal layers just north of the
+       partitions. The four partition pin arrivals match within 0.1 ns.
+     - routed top with no clock-net violations; the project's insertion
+       and skew script
+   * - DR9
+     - medium
+     - The partition set gave 5.5 ns outside on ``fe_`` ports against the
+       requirement's 5.3 ns, leaving the top 0.2 ns, while a port buffer
+       takes 0.30 to 0.40 ns at the slow corner and the flush partitions
+       left no rows for it.
+     - The partition's ``fe_`` budget is 6.0 ns outside, and a 20 um strip
+       of top rows south of the partitions holds the port buffers.
+     - flat timing of all four instances at both corners
+   * - DR10
+     - low
+     - 190,000 um2 of cells plus the macro over a 1,380 x 690 um outline
+       is 49.8% before taps, and 52 to 53% after taps and clock and repair
+       buffers.
+     - The first outline is 1,420 x 710 um, from the final cell area with
+       taps, and it is fixed at RTL freeze from measured area.
+     - the project's utilization script on the final partition
+   * - DR11
+     - low
+     - Port 1's pins were placed on the top and right edges only, but
+       ``addr1[7:4]`` (256 words) and ``addr1[8:7]`` (512 words) lie on
+       the bottom edge.
+     - The pin description is corrected, and read-address routing is
+       planned to the bottom-east corner.
+     - placed layouts with no unrouted macro pins
+
+Not taken: holding the ``ol_`` outputs to 5.63 ns from the ``clk`` pin,
+which a 4 to 5 ns insertion would break. Port budgets count from the mean
+clock arrival at the port registers, where the path uses about 2.2 ns of
+its 5.63 ns, and the integration notes give the block's insertion delay so
+that the chip balances the output latches' clock to it.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SR1
+     - high
+     - The read controller followed two words behind the slowest write. A
+       lane dropping ``lk_aligned`` at word 60, or missing the 139-cycle
+       limit, abandoned a line of which about 58 words had already left on
+       ``ol_``, with no way to cancel them.
+     - A line is read only once all four lanes have finished it. It then
+       ends about 262 cycles after its first marker, before the line two
+       later reuses its buffer at 278 cycles. A slice writes nothing to a
+       buffer that is waiting to be read or being read.
+     - bench ``line_faults``: no word of an abandoned line on ``ol_``
+   * - SR2
+     - medium
+     - The ``fe_`` and ``ol_`` ports had delays but no outside clock
+       arrival, so a front-end word changing at 0 ns could be missed by an
+       input flop clocked at about 5.8 ns, and 6.0 ns of insertion plus
+       7.3 ns outside used the whole period on ``ol_``.
+     - Port delays count from the mean register clock arrival, and the
+       integration notes require the front end and the output latches to be
+       clocked at that arrival, with its figure for each corner.
+     - sign-off timing (``at_mean_arrival``) and the integration notes
+   * - SR3
+     - high
+     - The readout tracking was AXI interface state. ``rst_n`` cleared the
+       lane and the request path but not the tracking, so RVALID never
+       came. ``s_axi_aresetn`` cleared the tracking while the lane still
+       worked on the request, so a new read could take the old data.
+     - The outstanding-readout record is kept on the ``clk`` side and
+       cleared only by ``rst_n``. After a master reset the slave completes
+       a waiting statistics read with SLVERR.
+     - bench ``reset_master`` and ``reset_axi`` during statistics reads
+   * - SR4
+     - medium
+     - Saturating every stage-4 accumulator kept the interpolator code
+       from wrapping: starting at code 110 with the eye centre at 22 after
+       the wrap, the integrator clamped at the value for code 127.
+     - The phase accumulator wraps modulo 2^20, with the code as its top
+       seven bits. Only the frequency term and the adaptation codes
+       saturate.
+     - reference model; bench ``limits`` (the code passes 127 and settles
+       near 22)
+   * - SR5
+     - high
+     - An asynchronous ``rst_n`` assertion cleared the divider flop while
+       the gate's latch was transparent, so a short pulse left on
+       ``axi_clk`` and ``s_axi_aclk`` and the AXI flops and the outside
+       master could disagree about the last transfer.
+     - ``rst_n`` is synchronized to ``clk`` for assertion as well as
+       release, so the divider's enable falls just after a ``clk`` edge and
+       the pulse in progress completes. The minimum length (8 cycles)
+       includes the synchronizer.
+     - bench ``reset_master`` (``rst_n`` asserted in each cycle of a
+       transfer); static timing of the gate enable

@@ -1,0 +1,49 @@
+include = "signoff/rx_lane.limits.toml"
+design = "designs/rx_lane.json"
+
+[files]
+synth = "build/rx_lane/synth/rx_lane.v"
+def = "build/rx_lane/final.def"
+gds = "build/rx_lane/final.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rx_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rx_lane.shift.sdc"]
+
+# BUDGET SET V1
+[[timing.port]]
+name = "fe_*"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 5.333]
+output_ns = [0.0, 5.333]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
