@@ -3,24 +3,55 @@
   "files": [
     "rtl/lib/clock_gate.sv",
     "rtl/lib/stats_ram.sv",
-    "rtl/lane/lane_input.sv",
     "rtl/lane/adapt.sv",
-    "rtl/lane/timing.sv",
-    "rtl/lane/lane_output.sv",
-    "rtl/lane/stats.sv",
-    "rtl/lane/link.sv",
+    "rtl/lane/adapt_accumulator.sv",
+    "rtl/lane/dec8b10b.sv",
+    "rtl/lane/descrambler.sv",
     "rtl/lane/lane_ctrl.sv",
+    "rtl/lane/lane_input.sv",
+    "rtl/lane/lane_output.sv",
+    "rtl/lane/link.sv",
+    "rtl/lane/link_align.sv",
+    "rtl/lane/stats.sv",
+    "rtl/lane/stats_count.sv",
+    "rtl/lane/sum_carry_save.sv",
+    "rtl/lane/sum_compress.sv",
+    "rtl/lane/sum_count.sv",
+    "rtl/lane/timing.sv",
     "rtl/lane/rx_lane.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 13.333, "target_ns": 13.333}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": null,
   "spec": "doc/plan.rst",
   "model": "tb/nrx_model_pkg.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/rx_lane.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/rx_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

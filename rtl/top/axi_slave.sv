@@ -1,0 +1,149 @@
+// AXI4-Lite slave channels with the statistics read hand-off.
+module axi_slave (
+    input  logic        axi_clk,
+    input  logic        axi_rst_n,
+    input  logic        rst_n,
+
+    input  logic [15:0] s_axi_awaddr,
+    input  logic        s_axi_awvalid,
+    output logic        s_axi_awready,
+    input  logic [31:0] s_axi_wdata,
+    input  logic [3:0]  s_axi_wstrb,
+    input  logic        s_axi_wvalid,
+    output logic        s_axi_wready,
+    output logic [1:0]  s_axi_bresp,
+    output logic        s_axi_bvalid,
+    input  logic        s_axi_bready,
+    input  logic [15:0] s_axi_araddr,
+    input  logic        s_axi_arvalid,
+    output logic        s_axi_arready,
+    output logic [31:0] s_axi_rdata,
+    output logic [1:0]  s_axi_rresp,
+    output logic        s_axi_rvalid,
+    input  logic        s_axi_rready,
+
+    output logic        reg_write,
+    output logic [13:0] write_addr,
+    output logic [31:0] write_data,
+    output logic [3:0]  write_strb,
+    input  logic        write_hit,
+    output logic [13:0] read_addr,
+    input  logic        read_hit,
+    input  logic [31:0] read_data,
+
+    output logic        stat_request,
+    output logic [1:0]  stat_lane,
+    output logic [8:0]  stat_word,
+    input  logic        readout_idle,
+    input  logic        reply_valid,
+    input  logic        reply_error,
+    input  logic [31:0] reply_data
+);
+
+    localparam logic [1:0] RESP_OKAY   = 2'd0;
+    localparam logic [1:0] RESP_SLVERR = 2'd2;
+    localparam logic [1:0] RESP_DECERR = 2'd3;
+
+    logic write_ready;
+    logic read_ready;
+    logic stat_waiting;
+    logic write_stat;
+    logic read_stat;
+
+    // WRITE CHANNELS
+    // Address and data are taken straight from the ports at the accepting
+    // edge, which AXI holds stable while the valids wait for the ready.
+    assign write_addr = s_axi_awaddr[15:2];
+    assign write_data = s_axi_wdata;
+    assign write_strb = s_axi_wstrb;
+    assign reg_write  = write_ready;
+    assign write_stat = (s_axi_awaddr[15:13] == 3'b100);
+
+    always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+        if (!axi_rst_n) begin
+            write_ready  <= 1'b0;
+            s_axi_bvalid <= 1'b0;
+            s_axi_bresp  <= RESP_OKAY;
+        end else begin
+            write_ready <= s_axi_awvalid && s_axi_wvalid && !write_ready && !s_axi_bvalid;
+
+            if (write_ready) begin
+                s_axi_bvalid <= 1'b1;
+                if (write_hit) begin
+                    s_axi_bresp <= RESP_OKAY;
+                end else if (write_stat) begin
+                    s_axi_bresp <= RESP_SLVERR;
+                end else begin
+                    s_axi_bresp <= RESP_DECERR;
+                end
+            end else if (s_axi_bready) begin
+                s_axi_bvalid <= 1'b0;
+            end
+        end
+    end
+
+    assign s_axi_awready = write_ready;
+    assign s_axi_wready  = write_ready;
+
+    // READ ADDRESS
+    // The address is captured when ARREADY is raised, one cycle ahead of the
+    // accepting edge, so the read-data mux gets a whole axi_clk cycle.
+    always_ff @(posedge axi_clk) begin
+        if (s_axi_arvalid && !read_ready) begin
+            read_addr <= s_axi_araddr[15:2];
+        end
+    end
+
+    assign read_stat = (read_addr[13:11] == 3'b100);
+
+    // READ CHANNEL
+    always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+        if (!axi_rst_n) begin
+            read_ready   <= 1'b0;
+            stat_waiting <= 1'b0;
+            s_axi_rvalid <= 1'b0;
+            s_axi_rresp  <= RESP_OKAY;
+            s_axi_rdata  <= 32'd0;
+        end else begin
+            read_ready <= s_axi_arvalid && !read_ready && !s_axi_rvalid && !stat_waiting && readout_idle;
+
+            if (read_ready) begin
+                if (read_hit) begin
+                    s_axi_rvalid <= 1'b1;
+                    s_axi_rresp  <= RESP_OKAY;
+                    s_axi_rdata  <= read_data;
+                end else if (read_stat) begin
+                    stat_waiting <= 1'b1;
+                end else begin
+                    s_axi_rvalid <= 1'b1;
+                    s_axi_rresp  <= RESP_DECERR;
+                    s_axi_rdata  <= 32'd0;
+                end
+            end else if (reply_valid && stat_waiting) begin
+                stat_waiting <= 1'b0;
+                s_axi_rvalid <= 1'b1;
+                s_axi_rresp  <= reply_error ? RESP_SLVERR : RESP_OKAY;
+                s_axi_rdata  <= reply_error ? 32'd0 : reply_data;
+            end else if (s_axi_rready) begin
+                s_axi_rvalid <= 1'b0;
+            end
+        end
+    end
+
+    assign s_axi_arready = read_ready;
+
+    // STATISTICS REQUEST
+    // The strobe is cleared by the master reset and not by the AXI reset:
+    // the clk side samples it, and the AXI reset asserts at any time.
+    always_ff @(posedge axi_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stat_request <= 1'b0;
+        end else begin
+            stat_request <= read_ready && read_stat;
+        end
+    end
+
+    assign stat_lane = read_addr[10:9];
+    assign stat_word = read_addr[8:0];
+
+endmodule

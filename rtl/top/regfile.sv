@@ -1,0 +1,413 @@
+// Register file on axi_clk with its event holders and line counters on clk.
+module regfile (
+    input  logic         clk,
+    input  logic         axi_clk,
+    input  logic         rst_n,
+    input  logic         axi_phase,
+
+    input  logic         reg_write,
+    input  logic [13:0]  write_addr,
+    input  logic [31:0]  write_data,
+    input  logic [3:0]   write_strb,
+    output logic         write_hit,
+    input  logic [13:0]  read_addr,
+    output logic         read_hit,
+    output logic [31:0]  read_data,
+
+    output logic [3:0]   lane_en,
+    output logic         standby,
+    output logic         line_en,
+    output logic [7:0]   skew_window,
+    output logic [1:0]   es_lane,
+    output logic [15:0]  es_dwell_words,
+    output logic [15:0]  train_time,
+    output logic         cmd_train_start,
+    output logic         cmd_es_start,
+    output logic         cmd_es_clear,
+    output logic         irq,
+
+    output logic [11:0]  cfg_dfe_gain,
+    output logic [11:0]  cfg_ctle_gain,
+    output logic [11:0]  cfg_pi_kp,
+    output logic [11:0]  cfg_pi_ki,
+    output logic [31:0]  cfg_ovr_en,
+    output logic [119:0] cfg_ovr_tap,
+    output logic [23:0]  cfg_ovr_ref,
+    output logic [15:0]  cfg_ovr_ctle,
+    output logic [27:0]  cfg_ovr_pi,
+    output logic [3:0]   cfg_descramble_en,
+
+    input  logic [11:0]  seq_state,
+    input  logic         es_busy_status,
+    input  logic [4:0]   es_step_status,
+    input  logic [119:0] sts_tap,
+    input  logic [23:0]  sts_ref,
+    input  logic [15:0]  sts_ctle,
+    input  logic [27:0]  sts_pi,
+    input  logic [63:0]  sts_freq,
+    input  logic [3:0]   sts_timing_lock,
+    input  logic [23:0]  sts_align_offset,
+    input  logic [63:0]  sts_err_count,
+    input  logic [3:0]   lk_aligned,
+
+    input  logic         es_done_event,
+    input  logic         train_done_event,
+    input  logic         lane_lost_event,
+    input  logic         line_sent,
+    input  logic [15:0]  line_number,
+    input  logic         line_abandon
+);
+
+    localparam logic [5:0] WORD_ID            = 6'd0;
+    localparam logic [5:0] WORD_CTRL          = 6'd1;
+    localparam logic [5:0] WORD_CMD           = 6'd2;
+    localparam logic [5:0] WORD_STATUS        = 6'd3;
+    localparam logic [5:0] WORD_IRQ_STATUS    = 6'd4;
+    localparam logic [5:0] WORD_IRQ_ENABLE    = 6'd5;
+    localparam logic [5:0] WORD_LINE_COUNT    = 6'd6;
+    localparam logic [5:0] WORD_ABANDON_COUNT = 6'd7;
+    localparam logic [5:0] WORD_SKEW_WINDOW   = 6'd8;
+    localparam logic [5:0] WORD_ES_CTRL       = 6'd9;
+    localparam logic [5:0] WORD_TRAIN_TIME    = 6'd10;
+    localparam logic [5:0] WORD_LAST_LINE     = 6'd11;
+
+    localparam logic [5:0] WORD_LANE_CFG      = 6'd0;
+    localparam logic [5:0] WORD_OVR_EN        = 6'd1;
+    localparam logic [5:0] WORD_OVR_TAP       = 6'd2;
+    localparam logic [5:0] WORD_OVR_MISC      = 6'd3;
+    localparam logic [5:0] WORD_CODE_TAP      = 6'd4;
+    localparam logic [5:0] WORD_CODE_MISC     = 6'd5;
+    localparam logic [5:0] WORD_TIMING        = 6'd6;
+    localparam logic [5:0] WORD_LINK          = 6'd7;
+    localparam logic [5:0] WORD_SEQ           = 6'd8;
+
+    localparam logic [31:0] ID_VALUE = 32'h4E52_5801;
+
+    localparam logic [2:0] SEQ_IDLE   = 3'd0;
+    localparam logic [2:0] SEQ_READY  = 3'd5;
+    localparam logic [2:0] SEQ_PARKED = 3'd6;
+
+    // ADDRESS DECODE
+    logic        write_global;
+    logic        write_lane;
+    logic [1:0]  write_lane_index;
+    logic [5:0]  write_word;
+    logic        read_global;
+    logic        read_lane;
+    logic [1:0]  read_lane_index;
+    logic [5:0]  read_word;
+
+    assign write_global     = (write_addr[13:6] == 8'd0);
+    assign write_lane       = (write_addr[13:8] == 6'b000100);
+    assign write_lane_index = write_addr[7:6];
+    assign write_word       = write_addr[5:0];
+    assign write_hit        = (write_global && (write_word <= WORD_LAST_LINE)) || (write_lane && (write_word <= WORD_SEQ));
+
+    assign read_global      = (read_addr[13:6] == 8'd0);
+    assign read_lane        = (read_addr[13:8] == 6'b000100);
+    assign read_lane_index  = read_addr[7:6];
+    assign read_word        = read_addr[5:0];
+    assign read_hit         = (read_global && (read_word <= WORD_LAST_LINE)) || (read_lane && (read_word <= WORD_SEQ));
+
+    logic       write_ctrl;
+    logic       write_cmd;
+    logic       write_irq_status;
+    logic       write_irq_enable;
+    logic       write_skew_window;
+    logic       write_es_ctrl;
+    logic       write_train_time;
+    logic [3:0] irq_clear;
+
+    assign write_ctrl        = reg_write && write_global && (write_word == WORD_CTRL);
+    assign write_cmd         = reg_write && write_global && (write_word == WORD_CMD);
+    assign write_irq_status  = reg_write && write_global && (write_word == WORD_IRQ_STATUS);
+    assign write_irq_enable  = reg_write && write_global && (write_word == WORD_IRQ_ENABLE);
+    assign write_skew_window = reg_write && write_global && (write_word == WORD_SKEW_WINDOW);
+    assign write_es_ctrl     = reg_write && write_global && (write_word == WORD_ES_CTRL);
+    assign write_train_time  = reg_write && write_global && (write_word == WORD_TRAIN_TIME);
+    assign irq_clear         = (write_irq_status && write_strb[0]) ? write_data[3:0] : 4'd0;
+
+    // EVENT HOLDERS
+    // A clk-side event stays set until the coming clk edge is also an
+    // axi_clk edge, at which IRQ_STATUS takes it.
+    logic [3:0] event_pulse;
+    logic [3:0] event_held;
+
+    assign event_pulse = {lane_lost_event, train_done_event, line_abandon, es_done_event};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_held <= 4'd0;
+        end else begin
+            event_held <= event_pulse | (event_held & {4{axi_phase}});
+        end
+    end
+
+    // LINE COUNTERS
+    // The line-path pulses are registered first, so the carry chains of the
+    // counters start at a local flop.
+    logic        line_sent_q;
+    logic        line_abandon_q;
+    logic [15:0] line_number_q;
+    logic [31:0] line_count;
+    logic [31:0] abandon_count;
+    logic [15:0] last_line;
+
+    always_ff @(posedge clk) begin
+        line_number_q <= line_number;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_sent_q    <= 1'b0;
+            line_abandon_q <= 1'b0;
+            line_count     <= 32'd0;
+            abandon_count  <= 32'd0;
+            last_line      <= 16'd0;
+        end else begin
+            line_sent_q    <= line_sent;
+            line_abandon_q <= line_abandon;
+            if (line_sent_q) begin
+                line_count <= line_count + 32'd1;
+                last_line  <= line_number_q;
+            end
+            if (line_abandon_q) begin
+                abandon_count <= abandon_count + 32'd1;
+            end
+        end
+    end
+
+    // GLOBAL REGISTERS
+    logic [3:0]  irq_status;
+    logic [3:0]  irq_enable;
+
+    logic [31:0] ctrl_image;
+    logic [31:0] status_image;
+    logic [31:0] irq_status_image;
+    logic [31:0] irq_enable_image;
+    logic [31:0] skew_window_image;
+    logic [31:0] es_ctrl_image;
+    logic [31:0] train_time_image;
+    logic [3:0]  lanes_ready;
+    logic        lanes_parked;
+
+    assign ctrl_image        = {23'd0, line_en, 3'd0, standby, lane_en};
+    assign irq_status_image  = {28'd0, irq_status};
+    assign irq_enable_image  = {28'd0, irq_enable};
+    assign skew_window_image = {24'd0, skew_window};
+    assign es_ctrl_image     = {es_dwell_words, 14'd0, es_lane};
+    assign train_time_image  = {16'd0, train_time};
+
+    always_ff @(posedge axi_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane_en         <= 4'd0;
+            standby         <= 1'b0;
+            line_en         <= 1'b0;
+            irq_enable      <= 4'd0;
+            irq_status      <= 4'd0;
+            irq             <= 1'b0;
+            skew_window     <= 8'd16;
+            es_lane         <= 2'd0;
+            es_dwell_words  <= 16'h0400;
+            train_time      <= 16'd4096;
+            cmd_train_start <= 1'b0;
+            cmd_es_start    <= 1'b0;
+            cmd_es_clear    <= 1'b0;
+        end else begin
+            if (write_ctrl && write_strb[0]) begin
+                lane_en <= write_data[3:0];
+                standby <= write_data[4];
+            end
+            if (write_ctrl && write_strb[1]) begin
+                line_en <= write_data[8];
+            end
+            if (write_irq_enable && write_strb[0]) begin
+                irq_enable <= write_data[3:0];
+            end
+            if (write_skew_window && write_strb[0]) begin
+                skew_window <= write_data[7:0];
+            end
+            if (write_es_ctrl && write_strb[0]) begin
+                es_lane <= write_data[1:0];
+            end
+            if (write_es_ctrl && write_strb[2]) begin
+                es_dwell_words[7:0] <= write_data[23:16];
+            end
+            if (write_es_ctrl && write_strb[3]) begin
+                es_dwell_words[15:8] <= write_data[31:24];
+            end
+            if (write_train_time && write_strb[0]) begin
+                train_time[7:0] <= write_data[7:0];
+            end
+            if (write_train_time && write_strb[1]) begin
+                train_time[15:8] <= write_data[15:8];
+            end
+
+            // W1C loses to an event arriving at the same edge
+            irq_status <= (irq_status & ~irq_clear) | event_held;
+            irq        <= |(irq_status & irq_enable);
+
+            cmd_train_start <= write_cmd && write_strb[0] && write_data[0];
+            cmd_es_start    <= write_cmd && write_strb[0] && write_data[1];
+            cmd_es_clear    <= write_cmd && write_strb[0] && write_data[2];
+        end
+    end
+
+    // LANE REGISTERS
+    logic [31:0] lane_read_data [4];
+
+    for (genvar k = 0; k < 4; k++) begin : g_lane
+        logic [2:0]  dfe_gain;
+        logic [2:0]  ctle_gain;
+        logic [2:0]  pi_kp;
+        logic [2:0]  pi_ki;
+        logic        descramble_en;
+        logic [7:0]  ovr_en;
+        logic [29:0] ovr_tap;
+        logic [5:0]  ovr_ref;
+        logic [3:0]  ovr_ctle;
+        logic [6:0]  ovr_pi;
+
+        logic        write_this_lane;
+        logic [31:0] lane_cfg_image;
+        logic [31:0] ovr_en_image;
+        logic [31:0] ovr_tap_image;
+        logic [31:0] ovr_misc_image;
+
+        assign write_this_lane = reg_write && write_lane && (write_lane_index == k);
+
+        assign lane_cfg_image = {15'd0, descramble_en, 1'b0, pi_ki, 1'b0, pi_kp, 1'b0, ctle_gain, 1'b0, dfe_gain};
+        assign ovr_en_image   = {24'd0, ovr_en};
+        assign ovr_tap_image  = {2'd0, ovr_tap};
+        assign ovr_misc_image = {9'd0, ovr_pi, 4'd0, ovr_ctle, 2'd0, ovr_ref};
+
+        always_ff @(posedge axi_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                dfe_gain      <= 3'd4;
+                ctle_gain     <= 3'd2;
+                pi_kp         <= 3'd3;
+                pi_ki         <= 3'd3;
+                descramble_en <= 1'b1;
+                ovr_en        <= 8'd0;
+                ovr_tap       <= 30'd0;
+                ovr_ref       <= 6'd0;
+                ovr_ctle      <= 4'd0;
+                ovr_pi        <= 7'd0;
+            end else if (write_this_lane) begin
+                case (write_word)
+                    WORD_LANE_CFG: begin
+                        if (write_strb[0]) begin
+                            dfe_gain  <= write_data[2:0];
+                            ctle_gain <= write_data[6:4];
+                        end
+                        if (write_strb[1]) begin
+                            pi_kp <= write_data[10:8];
+                            pi_ki <= write_data[14:12];
+                        end
+                        if (write_strb[2]) begin
+                            descramble_en <= write_data[16];
+                        end
+                    end
+                    WORD_OVR_EN: begin
+                        if (write_strb[0]) begin
+                            ovr_en <= write_data[7:0];
+                        end
+                    end
+                    WORD_OVR_TAP: begin
+                        if (write_strb[0]) begin
+                            ovr_tap[7:0] <= write_data[7:0];
+                        end
+                        if (write_strb[1]) begin
+                            ovr_tap[15:8] <= write_data[15:8];
+                        end
+                        if (write_strb[2]) begin
+                            ovr_tap[23:16] <= write_data[23:16];
+                        end
+                        if (write_strb[3]) begin
+                            ovr_tap[29:24] <= write_data[29:24];
+                        end
+                    end
+                    WORD_OVR_MISC: begin
+                        if (write_strb[0]) begin
+                            ovr_ref <= write_data[5:0];
+                        end
+                        if (write_strb[1]) begin
+                            ovr_ctle <= write_data[11:8];
+                        end
+                        if (write_strb[2]) begin
+                            ovr_pi <= write_data[22:16];
+                        end
+                    end
+                    default: begin
+                    end
+                endcase
+            end
+        end
+
+        assign cfg_dfe_gain[3*k +: 3]  = dfe_gain;
+        assign cfg_ctle_gain[3*k +: 3] = ctle_gain;
+        assign cfg_pi_kp[3*k +: 3]     = pi_kp;
+        assign cfg_pi_ki[3*k +: 3]     = pi_ki;
+        assign cfg_descramble_en[k]    = descramble_en;
+        assign cfg_ovr_en[8*k +: 8]    = ovr_en;
+        assign cfg_ovr_tap[30*k +: 30] = ovr_tap;
+        assign cfg_ovr_ref[6*k +: 6]   = ovr_ref;
+        assign cfg_ovr_ctle[4*k +: 4]  = ovr_ctle;
+        assign cfg_ovr_pi[7*k +: 7]    = ovr_pi;
+
+        // Lane read mux
+        always_comb begin
+            case (read_word)
+                WORD_LANE_CFG:  lane_read_data[k] = lane_cfg_image;
+                WORD_OVR_EN:    lane_read_data[k] = ovr_en_image;
+                WORD_OVR_TAP:   lane_read_data[k] = ovr_tap_image;
+                WORD_OVR_MISC:  lane_read_data[k] = ovr_misc_image;
+                WORD_CODE_TAP:  lane_read_data[k] = {2'd0, sts_tap[30*k +: 30]};
+                WORD_CODE_MISC: lane_read_data[k] = {9'd0, sts_pi[7*k +: 7], 4'd0, sts_ctle[4*k +: 4], 2'd0, sts_ref[6*k +: 6]};
+                WORD_TIMING:    lane_read_data[k] = {15'd0, sts_timing_lock[k], sts_freq[16*k +: 16]};
+                WORD_LINK:      lane_read_data[k] = {sts_err_count[16*k +: 16], 7'd0, lk_aligned[k], 2'd0, sts_align_offset[6*k +: 6]};
+                WORD_SEQ:       lane_read_data[k] = {29'd0, seq_state[3*k +: 3]};
+                default:        lane_read_data[k] = 32'd0;
+            endcase
+        end
+
+        assign lanes_ready[k] = (seq_state[3*k +: 3] == SEQ_READY);
+    end
+
+    // STATUS
+    // Lanes left idle are never parked, so the standby bit reports that
+    // every other lane has reached PARKED.
+    always_comb begin
+        lanes_parked = standby;
+        for (int k = 0; k < 4; k++) begin
+            if ((seq_state[3*k +: 3] != SEQ_IDLE) && (seq_state[3*k +: 3] != SEQ_PARKED)) begin
+                lanes_parked = 1'b0;
+            end
+        end
+    end
+
+    assign status_image = {11'd0, es_step_status, 6'd0, es_busy_status, lanes_parked, lk_aligned, lanes_ready};
+
+    // READ MUX
+    logic [31:0] global_read_data;
+
+    always_comb begin
+        case (read_word)
+            WORD_ID:            global_read_data = ID_VALUE;
+            WORD_CTRL:          global_read_data = ctrl_image;
+            WORD_STATUS:        global_read_data = status_image;
+            WORD_IRQ_STATUS:    global_read_data = irq_status_image;
+            WORD_IRQ_ENABLE:    global_read_data = irq_enable_image;
+            WORD_LINE_COUNT:    global_read_data = line_count;
+            WORD_ABANDON_COUNT: global_read_data = abandon_count;
+            WORD_SKEW_WINDOW:   global_read_data = skew_window_image;
+            WORD_ES_CTRL:       global_read_data = es_ctrl_image;
+            WORD_TRAIN_TIME:    global_read_data = train_time_image;
+            WORD_LAST_LINE:     global_read_data = {16'd0, last_line};
+            default:            global_read_data = 32'd0;
+        endcase
+    end
+
+    assign read_data = read_lane ? lane_read_data[read_lane_index] : global_read_data;
+
+endmodule
