@@ -259,8 +259,51 @@ Partition ``rx_lane`` ports
      - words with a decode error since alignment, saturating
 
 Every input is registered once on arrival and every output leaves a
-register. The codes leave after edge 6 of the loop pipeline. The link word
-of the input word captured at edge 1 leaves after edge 5.
+register, except ``ctl_park``, which goes straight to the root clock gate
+(it leaves a register at the top). The registers of the ``cfg_``, ``ctl_``
+and ``es_`` inputs reset to 0.
+
+.. list-table:: Partition timing
+   :header-rows: 1
+
+   * - event
+     - timing
+   * - codes
+     - leave after edge 6 of the loop pipeline. Freeze, enables and gains act
+       on the accumulator update at edge 4 as they are at the pins two cycles
+       before that edge, overrides and ``es_offset`` on the stage-5 register
+       as they are two cycles before edge 5.
+   * - link word
+     - the word from the window {word n, word n-1} leaves after edge 5,
+       counting the capture of word n as edge 1. With offset ``p`` its bits
+       are word n-1 bits 39 to ``p`` followed by word n bits ``p-1`` to 0.
+   * - dwell
+     - with ``es_start`` at the pin in cycle T0, the dwell counts the words at
+       the ``fe_`` pins in cycles T0+1 to T0+``es_dwell``. ``es_busy`` rises
+       two edges after the command is at the pin and falls in the cycle in
+       which ``es_done`` is high.
+   * - readout
+     - ``es_rd_valid`` rises after the fourth edge that follows the edge
+       registering ``es_rd_req``, when port 1 is free. ``es_rd_data`` holds
+       the last reply.
+
+Further partition rules:
+
+- ``es_clear`` wins over an ``es_start`` in the same cycle. A readout is
+  served during a dwell (with the value from before that dwell's sweep)
+  and waits only for a sweep or a clear.
+- The fourth error word that ends alignment still leaves with
+  ``lk_aligned`` and ``lk_err`` at 1. The two words behind it are dropped
+  and the search starts again on the next word. ``lk_err`` is only set on
+  aligned words, and ``lk_data`` and ``lk_k`` are free while ``lk_valid`` is
+  0. A K28.5 with a disparity error still restarts the scrambler, and the
+  scrambler keeps stepping while descrambling is off.
+- ``sts_err_count`` is held at 0 while the lane is not aligned, and
+  ``sts_align_offset`` keeps the last offset found.
+- The sum and code registers reset to the values that an all-zero word
+  gives: taps 0, reference 32, CTLE 8, interpolator 0. ``sts_timing_lock``
+  resets to 0 and is updated at the edge that adds the 256th ``M`` of a
+  window. ``sts_freq`` follows the frequency accumulator at edge 4.
 
 Register map
 ------------
@@ -415,17 +458,28 @@ and are at most three ``clk`` cycles old.
 AXI4-Lite behaviour
 -------------------
 
-- Writes. ``AWREADY`` and ``WREADY`` rise together, for one cycle, when
-  ``AWVALID`` and ``WVALID`` are both high and no write response is
-  pending. The register changes at that edge, and ``BVALID`` rises in the
-  next cycle and holds until ``BREADY``.
-- Reads. ``ARREADY`` rises for one cycle when ``ARVALID`` is high, no read
-  response is pending and no statistics readout is outstanding. A register
-  read captures its data at the accepting edge, and ``RVALID`` rises in the
-  next cycle and holds until ``RREADY``. A statistics read raises
-  ``RVALID`` when its data arrives from the lane.
+- Writes. ``AWREADY`` and ``WREADY`` rise together, for one cycle, in the
+  cycle after ``AWVALID`` and ``WVALID`` are both seen high with no write
+  response pending. Address, data and strobes are taken at the accepting
+  edge, the register changes at that edge, and ``BVALID`` rises in the next
+  cycle and holds until ``BREADY``.
+- Reads. ``ARREADY`` rises for one cycle, in the cycle after ``ARVALID`` is
+  seen high with no read response pending and no statistics readout
+  outstanding. The address is taken at the accepting edge, and ``RVALID``
+  rises in a later cycle and holds until ``RREADY``. A statistics read
+  raises ``RVALID`` when its data arrives from the lane.
+- ``CMD`` acts only when ``wstrb[0]`` is set. If ``es_start`` and
+  ``es_clear`` are written together, ``es_start`` wins.
+- Every address not in the map returns DECERR, including the free words of
+  each window and everything from 0xA000 up.
+- ``STATUS[8]`` is set when ``CTRL.standby`` is set and every lane is in
+  ``IDLE`` or ``PARKED``. ``STATUS[9]`` is set while a command waits or runs.
 - Interrupts. ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a
-  register.
+  register, so it follows ``IRQ_STATUS`` by one ``axi_clk`` cycle. The
+  ``es_done`` interrupt is raised after a clear as well as after a scan.
+- ``LINE_COUNT``, ``ABANDON_COUNT`` and ``LAST_LINE`` change two ``clk``
+  cycles after the line path reports the event. A line counts as sent when
+  its read starts.
 
 Requests that meet
 ------------------

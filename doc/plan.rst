@@ -434,9 +434,13 @@ inputs.
      - standby released: ``ALIGN``
 
 A lane that is not enabled in ``CTRL.lane_en`` returns to ``IDLE`` from any
-state. Standby (``CTRL.standby``) moves every lane that is not idle to
+state. ``TRAIN_TIME`` is sampled on entering a timed state, and 0 counts as
+one cycle. ``train_start`` is ignored while standby is set, and a disabled
+lane takes priority over parking, which takes priority over the other
+transitions. Standby (``CTRL.standby``) moves every lane that is not idle to
 ``PARKED``, where ``ctl_park`` is 1, but never while a statistics readout to
-that lane is outstanding: the lane waits for it to finish. The event
+that lane is outstanding or the eye-scan engine is working on it: the lane
+waits for either to finish, so standby can be delayed by up to one scan. The event
 ``train_done`` is raised when every enabled lane has reached ``READY``.
 
 Eye-scan engine
@@ -468,6 +472,10 @@ for ``w`` from 0 to 119.
   with ``lk_k`` 0) to its own macro. Other words inside the payload are
   skipped. A new marker restarts the slice. The slice writes nothing to a
   buffer that is waiting to be read or being read.
+- A lane is in time when its marker comes at most ``SKEW_WINDOW`` cycles
+  after the first lane's, and a line is complete in time when its last word
+  is written at most 139 cycles after the first marker. Data words with
+  ``lk_err`` count as data.
 - Deskew has one tracker per buffer. A marker of line ``L`` on any lane,
   with tracker ``L[0]`` idle, starts that tracker for ``L`` and a count of
   cycles from the first lane's marker. The line is complete when all four
@@ -475,12 +483,19 @@ for ``w`` from 0 to 119.
   lane drops ``lk_aligned`` during it, when a lane has not begun it more
   than ``SKEW_WINDOW`` cycles after the first lane did, when it is not
   complete 139 cycles after the first lane began, or when it begins while
-  its buffer is waiting to be read or being read. An abandoned line is
+  its buffer is waiting to be read or being read, or when a lane that has
+  begun it sends another marker for the same buffer. A lane with
+  ``lk_aligned`` low while a line is being collected abandons it, even if
+  that lane never began it. Markers of a line that has completed or been
+  abandoned are absorbed for 139 cycles after its first marker, so each
+  line counts once, and a marker for a tracker that is busy with another
+  line number is ignored. An abandoned line is
   counted in ``ABANDON_COUNT``, raises the event ``line_abandon``, frees its
   tracker, and never reaches ``ol_``.
 - The read controller reads a complete line from all four macros at one
   address, 128 bits a cycle, for 120 cycles, in the order in which lines
-  complete. Because it starts only once every lane has finished, no part of
+  complete, back to back where two wait (buffer 0 first when both complete
+  together). Because it starts only once every lane has finished, no part of
   an abandoned line ever leaves. ``ol_sol`` marks the first word and
   ``ol_valid`` every word, and ``ol_data[32k+31:32k]`` carries lane
   ``k``'s quarter. Between lines ``ol_valid`` is 0 and ``ol_data`` holds
@@ -492,7 +507,11 @@ the line two later (same buffer) begins at 278 cycles.
 
 The line path (slices, read controller, the four macros and the ``ol_``
 registers) has its own root clock gate, open while ``CTRL.line_en`` is 1 and
-standby is not active.
+``CTRL.standby`` is 0. This gate and the eye-scan engine's also stay open
+while the master reset is asserted, so that every flop behind them is
+clocked with its reset low. ``line_sent`` is reported when a line's read
+starts. The gate should only be closed between lines, because the ``ol_``
+registers hold whatever they carry when it closes.
 
 Blanking standby
 ~~~~~~~~~~~~~~~~
