@@ -47,3 +47,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
+
+[[timing.macro_pin]]
+name = ["u_stats/u_ram/u_ram/addr0*", "u_stats/u_ram/u_ram/addr1*", "u_stats/u_ram/u_ram/wmask0*"]
+reason = "the macro's view sets 0.04 ns on its address and mask pins, which no kit cell meets; the SDC's 0.75 ns limit holds them"

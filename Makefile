@@ -1,0 +1,151 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := synth
+MAKEFLAGS += --no-builtin-rules
+
+SIGNOFF := signoff
+BUILD := build
+
+include tools/tools.mk
+
+# KIT
+PDK_ROOT ?= /opt/pdk
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+CELL_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+STATS_RAM := sky130_sram_2kbyte_1rw1r_32x512_8
+LINEBUF_RAM := sky130_sram_1kbyte_1rw1r_32x256_8
+
+# The memories have a typical view only.
+ram_lib = $(KIT)/sky130_sram_macros/lib/$1_TT_1p8V_25C.lib
+ram_lef = $(KIT)/sky130_sram_macros/lef/$1.lef
+
+# PARTITION
+RX_LANE_RTL := $(shell jq -r '.files[]' designs/rx_lane.json)
+RX_LANE_FUNC_SDC := constraints/rx_lane.func.sdc
+RX_LANE_SHIFT_SDC := constraints/rx_lane.shift.sdc
+RX_LANE_LIBS := $(CELL_LIB) $(call ram_lib,$(STATS_RAM))
+RX_LANE_LEFS := $(CELL_LEF) $(call ram_lef,$(STATS_RAM))
+RX_LANE_SYNTH_DIR := $(BUILD)/rx_lane/synth
+RX_LANE_SYNTH_NETLIST := $(RX_LANE_SYNTH_DIR)/rx_lane.v
+
+# TOP
+NENE_RX_RTL := $(shell jq -r '.files[]' designs/nene_rx.json)
+NENE_RX_FUNC_SDC := constraints/nene_rx.func.sdc
+NENE_RX_SHIFT_SDC := constraints/nene_rx.shift.sdc
+NENE_RX_SYNTH_DIR := $(BUILD)/nene_rx/synth
+NENE_RX_SYNTH_NETLIST := $(NENE_RX_SYNTH_DIR)/nene_rx.v
+
+# LAYOUT
+# The layout include names the placed netlist and DEF, the hardened partition's views and
+# its own targets. Where it names none, the synthesis netlist stands in.
+NETLIST_rx_lane := $(RX_LANE_SYNTH_NETLIST)
+NETLIST_nene_rx := $(NENE_RX_SYNTH_NETLIST)
+SDC_rx_lane := $(RX_LANE_FUNC_SDC)
+SDC_nene_rx := $(NENE_RX_FUNC_SDC)
+
+-include flow/flow.mk
+
+RX_LANE_PLACED_NETLIST ?= $(RX_LANE_SYNTH_NETLIST)
+RX_LANE_EARLY_DESIGN ?= $(RX_LANE_SYNTH_NETLIST)
+NENE_RX_EARLY_DESIGN ?= $(NENE_RX_SYNTH_NETLIST)
+RX_LANE_CI_PLACE_TARGET ?= place-rx_lane-ci
+FLOORPLAN_CHECK_TARGET ?=
+FLOW_TARGETS ?= clock-rx_lane abstract-rx_lane clock-nene_rx
+PROJECT_CHECK_TARGETS ?=
+
+# The partition is a black box at the top until its Liberty and LEF come from the layout.
+# Sign-off of the top reads every corner's view that its configuration names.
+RX_LANE_LIB ?=
+RX_LANE_LEF ?=
+RX_LANE_VIEWS ?= $(RX_LANE_LIB) $(RX_LANE_LEF)
+NENE_RX_LIBS := $(CELL_LIB) $(call ram_lib,$(LINEBUF_RAM)) $(RX_LANE_LIB)
+NENE_RX_LEFS := $(CELL_LEF) $(call ram_lef,$(LINEBUF_RAM)) $(RX_LANE_LEF)
+
+# CONTENT STAMPS
+# $(call content_stamp,STAMP,FILES,SETTINGS): the stamp holds a digest of the files and the
+# settings, and is rewritten only when that digest changes. A stage that depends on its stamp
+# is then redone when the content of its inputs changes, whatever their dates. Files that
+# other rules build are made first.
+define content_stamp
+$1: $2 FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $2; echo '$3'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$@ changed"; fi
+endef
+
+FORCE:
+
+# SYNTHESIS
+RX_LANE_SYNTH_INPUTS := designs/rx_lane.json $(RX_LANE_RTL) $(RX_LANE_FUNC_SDC) $(RX_LANE_LIBS) $(TECH_LEF) $(RX_LANE_LEFS) \
+    tools/synth.tcl
+NENE_RX_SYNTH_INPUTS := designs/nene_rx.json $(NENE_RX_RTL) $(NENE_RX_FUNC_SDC) $(NENE_RX_LIBS) $(TECH_LEF) $(NENE_RX_LEFS) \
+    tools/synth.tcl
+
+$(eval $(call content_stamp,$(RX_LANE_SYNTH_DIR)/inputs.sha256,$(RX_LANE_SYNTH_INPUTS),rx_lane))
+$(eval $(call content_stamp,$(NENE_RX_SYNTH_DIR)/inputs.sha256,$(NENE_RX_SYNTH_INPUTS),nene_rx blackbox rx_lane))
+
+$(RX_LANE_SYNTH_NETLIST): $(RX_LANE_SYNTH_DIR)/inputs.sha256
+	$(call synth_run,rx_lane,$(RX_LANE_RTL),$(RX_LANE_FUNC_SDC),$(RX_LANE_LIBS),$(TECH_LEF),$(RX_LANE_LEFS),,$(RX_LANE_SYNTH_DIR))
+
+$(NENE_RX_SYNTH_NETLIST): $(NENE_RX_SYNTH_DIR)/inputs.sha256
+	$(call synth_run,nene_rx,$(NENE_RX_RTL),$(NENE_RX_FUNC_SDC),$(NENE_RX_LIBS),$(TECH_LEF),$(NENE_RX_LEFS),rx_lane,$(NENE_RX_SYNTH_DIR))
+
+synth-rx_lane: $(RX_LANE_SYNTH_NETLIST)
+synth-nene_rx: $(NENE_RX_SYNTH_NETLIST)
+synth: synth-rx_lane synth-nene_rx
+
+# EQUIVALENCE
+RX_LANE_EQ_DIR := $(BUILD)/eq/rx_lane
+NENE_RX_EQ_DIR := $(BUILD)/eq/nene_rx
+EQ_INPUTS := tools/eq_job.yaml tools/drop_ports.py
+
+$(eval $(call content_stamp,$(RX_LANE_EQ_DIR)/inputs.sha256,$(RX_LANE_RTL) $(RX_LANE_PLACED_NETLIST) $(RX_LANE_SYNTH_NETLIST) $(RX_LANE_LIBS) $(EQ_INPUTS),rx_lane $(RX_LANE_PLACED_NETLIST)))
+$(eval $(call content_stamp,$(NENE_RX_EQ_DIR)/inputs.sha256,$(NENE_RX_RTL) $(NENE_RX_SYNTH_NETLIST) $(NENE_RX_LIBS) $(EQ_INPUTS),nene_rx blackbox rx_lane))
+
+$(RX_LANE_EQ_DIR)/passed: $(RX_LANE_EQ_DIR)/inputs.sha256
+	$(call eq_run,rx_lane,$(RX_LANE_RTL),$(RX_LANE_PLACED_NETLIST),$(RX_LANE_SYNTH_DIR)/stages,$(RX_LANE_LIBS),,$(RX_LANE_EQ_DIR))
+
+$(NENE_RX_EQ_DIR)/passed: $(NENE_RX_EQ_DIR)/inputs.sha256
+	$(call eq_run,nene_rx,$(NENE_RX_RTL),$(NENE_RX_SYNTH_NETLIST),$(NENE_RX_SYNTH_DIR)/stages,$(NENE_RX_LIBS),rx_lane,$(NENE_RX_EQ_DIR))
+
+eq-rx_lane: $(RX_LANE_EQ_DIR)/passed
+eq-nene_rx: $(NENE_RX_EQ_DIR)/passed
+
+# SIGN-OFF RUNS
+bench:
+	$(SIGNOFF) run signoff/rx_lane.toml -j $(THREADS) --only design,bench --out $(BUILD)/bench/rx_lane
+	$(SIGNOFF) run signoff/nene_rx.toml -j $(THREADS) --only design,bench --out $(BUILD)/bench/nene_rx
+
+sources-rx_lane sources-nene_rx: sources-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/ci/$*
+
+early-rx_lane: $(RX_LANE_EARLY_DESIGN)
+	$(SIGNOFF) run signoff/rx_lane.toml -j $(THREADS) --early $(RX_LANE_EARLY_DESIGN) --out $(BUILD)/ci/rx_lane.early
+
+early-nene_rx: $(NENE_RX_EARLY_DESIGN) $(RX_LANE_VIEWS)
+	$(SIGNOFF) run signoff/nene_rx.toml -j $(THREADS) --early $(NENE_RX_EARLY_DESIGN) --out $(BUILD)/ci/nene_rx.early
+
+signoff:
+	$(MAKE) $(FLOW_TARGETS)
+	$(SIGNOFF) run signoff/rx_lane.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/nene_rx.toml -j $(THREADS)
+	$(if $(PROJECT_CHECK_TARGETS),$(MAKE) $(PROJECT_CHECK_TARGETS))
+
+# CI
+# Every step runs even after one has failed, so a landing shows all that is broken at once.
+CI_STEPS := tools-check sources-rx_lane sources-nene_rx synth-rx_lane synth-nene_rx $(RX_LANE_CI_PLACE_TARGET) \
+    eq-rx_lane early-rx_lane early-nene_rx $(FLOORPLAN_CHECK_TARGET)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: synth synth-rx_lane synth-nene_rx eq-rx_lane eq-nene_rx bench sources-rx_lane sources-nene_rx \
+    early-rx_lane early-nene_rx signoff ci FORCE
