@@ -1,0 +1,102 @@
+source flow/nene_rx/setup.tcl
+source flow/lib/design.tcl
+source flow/lib/pins.tcl
+source flow/lib/scan.tcl
+
+load_netlist
+set block [ord::get_db_block]
+
+# OUTLINE
+set lane_master_cell [[lindex [insts_of_master $lane_master] 0] getMaster]
+set lane_width [microns [$lane_master_cell getWidth]]
+set lane_height [microns [$lane_master_cell getHeight]]
+set core_width [expr {$lane_count * $lane_width + ($lane_count - 1) * $lane_channel}]
+set core_height [expr {$core_rows * $row_height}]
+set core_ux [expr {$core_margin_x + $core_width}]
+set core_uy [expr {$core_margin_y + $core_height}]
+set die_width [expr {$core_ux + $core_margin_x}]
+set die_height [expr {$core_uy + $core_margin_y}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin_x $core_margin_y $core_ux $core_uy]
+source $platform_dir/make_tracks.tcl
+
+# PARTITIONS
+set lane_y [expr {$core_margin_y + $lane_strip_rows * $row_height}]
+for {set k 0} {$k < $lane_count} {incr k} {
+    set lane [$block findInst u_lane$k]
+    set lane_x($k) [expr {$core_margin_x + $k * ($lane_width + $lane_channel)}]
+    place_macro -macro_name u_lane$k -location [list $lane_x($k) $lane_y] -orientation R0 -exact
+    $lane setPlacementStatus FIRM
+}
+
+# LINE-BUFFER MACROS
+# Centred over their lane, with a band of rows above the halo for the
+# registers between the read port and the ol_ pins.
+set lane_top [expr {$lane_y + $lane_height}]
+for {set k 0} {$k < $lane_count} {incr k} {
+    set linebuf($k) [$block findInst u_linebuf$k/u_ram]
+    set macro_width [microns [[$linebuf($k) getMaster] getWidth]]
+    set macro_height [microns [[$linebuf($k) getMaster] getHeight]]
+    set macro_x [expr {$lane_x($k) + ($lane_width - $macro_width) / 2}]
+    set macro_x [expr {$core_margin_x + $site_width * round(($macro_x - $core_margin_x) / $site_width)}]
+    set macro_top [expr {$core_uy - $macro_halo - $north_band_rows * $row_height - $macro_row_offset}]
+    set macro_top [expr {$macro_row_grid * floor($macro_top / $macro_row_grid) + $macro_row_offset}]
+    set macro_y [expr {$macro_top - $macro_height}]
+    place_macro -macro_name [$linebuf($k) getName] -location [list $macro_x $macro_y] -orientation R0 -exact
+    $linebuf($k) setPlacementStatus FIRM
+    set_halo $linebuf($k) $macro_halo
+}
+
+# SOUTH PINS
+# Each lane's front-end bits drop straight below its own pins.
+foreach bus {fe_data fe_err fe_dfe_tap fe_slicer_ref fe_ctle fe_pi_code} {
+    set ports [bus_ports $bus]
+    set width [expr {[llength $ports] / $lane_count}]
+    foreach port $ports {
+        set bit [bit_index $port]
+        set lane [$block findInst u_lane[expr {$bit / $width}]]
+        lassign [iterm_center [$lane findITerm $bus\[[expr {$bit % $width}]\]]] x y
+        pin_on_edge $port south $x $pin_layer
+    }
+}
+pin_on_edge clk south [expr {$lane_x(2) - $lane_channel / 2}] $pin_layer
+
+# NORTH PINS
+# A lane's quarter of the line word leaves above its macro's dout1 pins.
+foreach port [bus_ports ol_data] {
+    set bit [bit_index $port]
+    set k [expr {$bit / 32}]
+    lassign [iterm_center [$linebuf($k) findITerm dout1\[[expr {$bit % 32}]\]]] x y
+    pin_on_edge $port north $x $pin_layer
+}
+set middle [expr {$die_width / 2}]
+spread_pins {ol_sol ol_valid} north [expr {$middle - 10}] [expr {$middle + 10}] $pin_layer
+
+# WEST PINS
+# u_lane0 fills the west edge up to its top, so every west pin lies above it,
+# the AXI port to the north and the rest below it.
+set west_ports [concat [prefix_ports $west_prefixes] [prefix_ports $axi_prefixes]]
+spread_pins $west_ports west [expr {$lane_top + $pin_edge_margin}] \
+    [expr {$die_height - $pin_edge_margin}] $side_pin_layer
+if {[llength [unplaced_ports]]} {
+    error "ports without a place: [unplaced_ports]"
+}
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_master -row_min_width $short_row
+
+# POWER GRID
+source flow/nene_rx/power.tcl
+
+# SCAN FLOPS
+scan_swap_flops
+global_connect
+
+# READOUT REGISTERS
+for {set k 0} {$k < $lane_count} {incr k} {
+    hold_readout_registers $linebuf($k) $macro_halo $pin_edge_margin readout_registers_$k
+}
+
+save_stage 1_floorplan
+exit

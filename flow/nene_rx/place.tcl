@@ -1,0 +1,46 @@
+source flow/nene_rx/setup.tcl
+source flow/lib/design.tcl
+source flow/lib/pins.tcl
+source flow/lib/scan.tcl
+
+set stage $::env(STAGE)
+switch $stage {
+    2_1_place_global {
+        load_stage 1_floorplan
+        set_routing_layers -signal $signal_layers -clock $clock_layers
+        global_placement -timing_driven -routability_driven -density $place_density
+    }
+    2_2_scan {
+        load_stage 2_1_place_global
+        scan_stitch $scan_chains $scan_edge $scan_band
+    }
+    2_3_place_detail {
+        load_stage 2_2_scan
+        set_routing_layers -signal $signal_layers -clock $clock_layers
+
+        foreach linebuf [insts_of_master $linebuf_macro] {
+            snap_readout_registers $linebuf $macro_halo
+        }
+
+        # Port buffers; those of the fe_ ports land in the rows under the lanes.
+        buffer_ports
+
+        # The func constraints hold scan_en at 0, which would leave its net to
+        # every scan flop unbuffered. Lift that here so repair builds a tree.
+        unset_case_analysis [get_ports scan_en]
+        estimate_parasitics -placement
+        repair_design
+        set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+        detailed_placement
+        improve_placement
+
+        # Legalizing moves some drivers far from their loads; a second repair
+        # on the legal placement takes up what is left.
+        estimate_parasitics -placement
+        repair_design
+        detailed_placement
+        check_placement
+    }
+}
+save_stage $stage
+exit

@@ -1,0 +1,82 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^(VPWR|VPB|vccd1|VDD)$} -power
+add_global_connection -net VSS -pin_pattern {^(VGND|VNB|vssd1|VSS)$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STRAP TRACKS
+# The met5 straps take their offset from the lowest ground strap of a
+# partition, so that every strap meets a partition pin end to end.
+set lane [[ord::get_db_block] findInst u_lane0]
+set lowest ""
+foreach mpin [[[$lane getMaster] findMTerm VSS] getMPins] {
+    foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "met5"} {
+            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$lowest eq "" || $centre < $lowest} {
+                set lowest $centre
+            }
+        }
+    }
+}
+set lane_strap [expr {[microns [lindex [$lane getLocation] 1]] + [microns $lowest]}]
+set met5_offset [expr {fmod($lane_strap - $core_margin_y, $met5_pitch)}]
+
+# CORE GRID
+define_pdn_grid -name core_grid -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core_grid -layer met1 -width $rail_width -followpins
+add_pdn_stripe -grid core_grid -layer met4 -width $met4_width -pitch $met4_pitch \
+    -offset [expr {$met4_pitch / 2}]
+add_pdn_stripe -grid core_grid -layer met5 -width $met5_width -pitch $met5_pitch \
+    -offset $met5_offset -extend_to_boundary
+add_pdn_connect -grid core_grid -layers {met1 met4}
+add_pdn_connect -grid core_grid -layers {met4 met5}
+
+# LINE-BUFFER RINGS
+define_pdn_grid -name linebuf_grid -voltage_domains CORE -macro -cells $linebuf_macro \
+    -grid_over_boundary
+add_pdn_connect -grid linebuf_grid -layers {met4 met5}
+
+pdngen
+
+# STRAP JOINTS
+# The grid keeps its spacing to the partitions' met5 blockage, so each strap
+# stops short of the partition pin on the same track. A bridge on met5 closes
+# every such gap and overlaps the pin.
+set block [ord::get_db_block]
+set met5 [[ord::get_db_tech] findLayer met5]
+set reach [expr {round(3 * $met5_width * [dbu])}]
+set joints 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set swire [lindex [$net getSWires] 0]
+    set strap_ends {}
+    foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $met5 && [$box getDX] > [$box getDY]} {
+            lappend strap_ends [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+        }
+    }
+    foreach lane [insts_of_master $lane_master] {
+        set lane_box [$lane getBBox]
+        foreach end $strap_ends {
+            lassign $end y0 y1 x0 x1
+            if {$y0 < [$lane_box yMin] || $y1 > [$lane_box yMax]} {
+                continue
+            }
+            set west_gap [expr {[$lane_box xMin] - $x1}]
+            set east_gap [expr {$x0 - [$lane_box xMax]}]
+            set overlap [expr {round($met5_width * [dbu])}]
+            if {$west_gap > 0 && $west_gap <= $reach} {
+                odb::dbSBox_create $swire $met5 $x1 $y0 [expr {[$lane_box xMin] + $overlap}] $y1 STRIPE
+                incr joints
+            }
+            if {$east_gap > 0 && $east_gap <= $reach} {
+                odb::dbSBox_create $swire $met5 [expr {[$lane_box xMax] - $overlap}] $y0 $x0 $y1 STRIPE
+                incr joints
+            }
+        }
+    }
+}
+puts "power: $joints strap joints to the partitions"
+check_power_grid -net VDD
+check_power_grid -net VSS

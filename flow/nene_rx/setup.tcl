@@ -1,0 +1,86 @@
+set design nene_rx
+set build_dir build/nene_rx
+set netlist $::env(NETLIST)
+set sdc_file $::env(SDC)
+
+# VIEWS
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set linebuf_macro sky130_sram_1kbyte_1rw1r_32x256_8
+set lane_master rx_lane
+set lane_dir build/rx_lane
+set macro_lefs [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$linebuf_macro.lef \
+    $lane_dir/$lane_master.lef]
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set macro_lib $build_dir/lib/${linebuf_macro}_TT_1p8V_25C.lib
+set corner_libs [dict create \
+    slow [list $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib $macro_lib \
+        $lane_dir/${lane_master}_slow.lib] \
+    fast [list $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib $macro_lib \
+        $lane_dir/${lane_master}_fast.lib]]
+set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
+
+# FLOORPLAN
+# The core is exactly the row of four lanes with their channels, so its
+# width follows the partition's outline.
+set site unithd
+set site_width 0.46
+set row_height 2.72
+set core_margin_x 1.84
+set core_margin_y 2.72
+set core_rows 486
+set target_utilization 0.65
+set target_aspect 4.0
+
+# PARTITIONS
+set lane_count 4
+set lane_channel 30.36          ;# 33 met4 pitches, so every lane sits on the same tracks
+set lane_strip_rows 7           ;# fe_ port buffers under the lanes
+
+# MACROS
+set keepout_masters [list $linebuf_macro]
+set macro_halo 40.0
+set north_band_rows 8           ;# read data and ol_ registers over dout1
+set macro_row_grid 6.9          ;# top edge 0.8 um above this grid routes cleanly
+set macro_row_offset 0.8
+set short_row 14.0
+
+# PINS
+set pin_layer met2
+set side_pin_layer met3
+set pin_edge_margin 20.0
+set pin_edges {fe_ south clk south ol_ north}
+set default_pin_edge west
+set axi_prefixes {s_axi_}
+set west_prefixes {irq rst_n test_mode scan_}
+
+# TAPS
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# POWER
+set rail_width 0.48
+set met4_width 1.6
+set met4_pitch 27.6
+set met5_width 1.6
+set met5_pitch 27.2             ;# the partitions' own pitch, so the straps meet theirs
+
+# PLACEMENT
+set place_density 0.60
+set conb_padding 1
+
+# CLOCK TREE
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set hold_margin 0.05
+
+# SCAN
+set scan_chains 4
+set scan_edge west
+set scan_band 5.44
+
+# ROUTING
+set signal_layers met1-met5
+set clock_layers met3-met5
+set supply_pin_layer met5

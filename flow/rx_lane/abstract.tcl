@@ -1,0 +1,24 @@
+source flow/rx_lane/setup.tcl
+source flow/lib/design.tcl
+
+set view $::env(VIEW)
+set_thread_count $::env(THREADS)
+if {$view eq "lef"} {
+    read_db $build_dir/2_3_place_detail.odb
+    write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+    exit
+}
+
+# TIMING VIEW
+# The parent gives its own drivers, and its own margins, so the view is
+# written without set_driving_cell and without derates.
+set corner_libs [dict create $view [dict get $view_libs $view]]
+read_libraries
+read_db $build_dir/2_3_place_detail.odb
+file mkdir $build_dir/views
+read_sdc [sdc_without_drivers $sdc_file $build_dir/views/$design.sdc]
+unset_timing_derate
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -corner $view -library_name ${design}_$view $build_dir/${design}_$view.lib
+exit
