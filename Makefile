@@ -46,6 +46,8 @@ SDC_rx_lane := $(RX_LANE_FUNC_SDC)
 SDC_nene_rx := $(NENE_RX_FUNC_SDC)
 
 -include flow/flow.mk
+-include scripts/checks.mk
+-include scripts/sim_checks.mk
 
 RX_LANE_PLACED_NETLIST ?= $(RX_LANE_SYNTH_NETLIST)
 RX_LANE_EARLY_DESIGN ?= $(RX_LANE_SYNTH_NETLIST)
