@@ -1,0 +1,44 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are at the slow
+corner (ss 1.60 V 100 C, 5% derate, 0.4 ns setup uncertainty) for setup
+and at the fast corner for hold, from the stage named. Placement figures
+use estimated parasitics and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - trial-1
+     - 53fa976
+     - ``rx_lane``
+     - detailed placement
+     - +1.32
+     - 0
+     - -0.09 (before the tree)
+     - 0
+     - not routed
+     - 408,118 (49% of the core)
+     - ``trial.rst``
+   * - trial-1
+     - 53fa976
+     - ``nene_rx``
+     - detailed placement
+     - +0.58
+     - 0
+     - -0.14 (before the tree)
+     - 0
+     - not routed
+     - 4,330,212 (62% of the core)
+     - ``trial.rst``
