@@ -131,9 +131,9 @@ early-nene_rx: $(NENE_RX_EARLY_DESIGN) $(RX_LANE_VIEWS) $(BUILD)/rx_lane/rx_lane
 
 signoff:
 	$(MAKE) $(FLOW_TARGETS)
-	$(SIGNOFF) run signoff/rx_lane.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/nene_rx.toml -j $(THREADS)
-	$(if $(PROJECT_CHECK_TARGETS),$(MAKE) $(PROJECT_CHECK_TARGETS))
+	$(SIGNOFF) run signoff/rx_lane.toml -j $(THREADS) --out $(BUILD)/signoff-rx_lane
+	$(SIGNOFF) run signoff/nene_rx.toml -j $(THREADS) --out $(BUILD)/signoff-nene_rx
+	$(if $(PROJECT_CHECK_TARGETS),$(MAKE) -k $(PROJECT_CHECK_TARGETS))
 
 # CI
 # Every step runs even after one has failed, so a landing shows all that is broken at once.

@@ -1,0 +1,141 @@
+PROJECT_CHECK_TARGETS += flat-timing check-clock check-utilization
+
+# INPUTS
+# The checks read the final netlists and the parasitics that sign-off
+# extracted, and the routed DEFs. CHECK_STAGE names a saved layout stage
+# instead (3_clock, say), whose parasitics are then estimated from its
+# placement, or from its global routes once it is routed. CHECK_STAGE_rx_lane
+# and CHECK_STAGE_nene_rx set it for one level.
+CHECK_STAGE ?=
+CHECK_STAGE_rx_lane ?= $(CHECK_STAGE)
+CHECK_STAGE_nene_rx ?= $(CHECK_STAGE)
+SIGNOFF_OUT_rx_lane ?= build/signoff-rx_lane
+SIGNOFF_OUT_nene_rx ?= build/signoff-nene_rx
+CHECK_DIR := build/checks
+SLOW_CORNER := ss_100C_1v60
+FAST_CORNER := ff_n40C_1v95
+
+# $(call check_netlist,BLOCK), $(call check_spef,BLOCK,CORNER), $(call check_def,BLOCK)
+stage_dir = $(CHECK_DIR)/$(CHECK_STAGE_$1)
+check_netlist = $(if $(CHECK_STAGE_$1),$(stage_dir)/$1.v,$(SIGNOFF_OUT_$1)/layout/final.v)
+check_spef = $(if $(CHECK_STAGE_$1),$(stage_dir)/$1.spef,$(SIGNOFF_OUT_$1)/parasitics/$2.spef)
+check_def = build/$1/$(or $(CHECK_STAGE_$1),final).def
+corner_libs = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$1.lib $(call ram_lib,$(STATS_RAM)) \
+    $(call ram_lib,$(LINEBUF_RAM))
+
+# ESTIMATED PARASITICS
+# $(call stage_estimate,BLOCK,STAGE,LIBS): the stage's database is no
+# prerequisite, so the checks never start the layout flow. The estimate is made
+# again whenever the database is newer.
+define stage_estimate
+$(CHECK_DIR)/$2/$1.v $(CHECK_DIR)/$2/$1.spef &: FORCE
+	@mkdir -p $(CHECK_DIR)/$2
+	@if [ -f $(CHECK_DIR)/$2/$1.spef ] && [ ! build/$1/$2.odb -nt $(CHECK_DIR)/$2/$1.spef ] \
+	    && [ ! scripts/stage_parasitics.tcl -nt $(CHECK_DIR)/$2/$1.spef ]; then exit 0; fi; \
+	rm -f $(CHECK_DIR)/$2/$1.v $(CHECK_DIR)/$2/$1.spef; \
+	echo "estimating parasitics of build/$1/$2.odb"; \
+	DB=build/$1/$2.odb LIBS="$3" RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl NETLIST=$(CHECK_DIR)/$2/$1.v \
+	    SPEF=$(CHECK_DIR)/$2/$1.spef $(PNR) scripts/stage_parasitics.tcl > $(CHECK_DIR)/$2/$1.log 2>&1 \
+	    || { tail -n 20 $(CHECK_DIR)/$2/$1.log; rm -f $(CHECK_DIR)/$2/$1.spef; exit 1; }
+endef
+
+$(if $(CHECK_STAGE_rx_lane),$(eval $(call stage_estimate,rx_lane,$(CHECK_STAGE_rx_lane),$$(RX_LANE_LIBS))))
+$(if $(CHECK_STAGE_nene_rx),$(eval $(call stage_estimate,nene_rx,$(CHECK_STAGE_nene_rx),$$(NENE_RX_LIBS))))
+
+# SESSIONS
+# $(call check_session,SCRIPT,NAME,ENVIRONMENT): the script writes its figures
+# and verdicts to NAME.rpt, which is shown, and the tool's messages to NAME.log.
+# A session that ends before its closing count has failed.
+check_session = { rm -f $(CHECK_DIR)/$2.rpt; status=0; \
+    $3 REPORT=$(CHECK_DIR)/$2.rpt $(PNR) scripts/$1.tcl > $(CHECK_DIR)/$2.log 2>&1 || status=$$?; \
+    cat $(CHECK_DIR)/$2.rpt 2> /dev/null || true; \
+    if ! grep -qE 'items, [0-9]+ failed$$' $(CHECK_DIR)/$2.rpt 2> /dev/null; then \
+        tail -n 20 $(CHECK_DIR)/$2.log; echo "$2 stopped before its verdict"; status=1; fi; \
+    [ $$status -eq 0 ]; }
+
+# $(call bad_session,SCRIPT,NAME,ENVIRONMENT,EXPECTED): the script must fail on
+# a broken input, and on every item that the EXPECTED file lists.
+bad_session = { rm -f $(CHECK_DIR)/$2.rpt; \
+    if $3 REPORT=$(CHECK_DIR)/$2.rpt $(PNR) scripts/$1.tcl > $(CHECK_DIR)/$2.log 2>&1; then \
+        echo "$2: the check passed a broken input"; exit 1; fi; \
+    echo "$2, broken on purpose:"; \
+    grep '^FAIL' $(CHECK_DIR)/$2.rpt 2> /dev/null | sed 's/^/    /' || true; \
+    while read -r item; do \
+        grep -q "^FAIL $$item" $(CHECK_DIR)/$2.rpt 2> /dev/null \
+            || { echo "$2: not caught: $$item"; exit 1; }; \
+    done < $4; }
+
+flat_inputs = LANE_NETLIST=$(call check_netlist,rx_lane) LANE_SPEF=$(call check_spef,rx_lane,$1) \
+    TOP_NETLIST=$(call check_netlist,nene_rx) TOP_SPEF=$(call check_spef,nene_rx,$1) \
+    LANE_SDC=$(RX_LANE_FUNC_SDC) TOP_SDC=$(NENE_RX_FUNC_SDC) LIBS="$(call corner_libs,$1)" CORNER=$1
+stage_inputs = $(foreach block,rx_lane nene_rx,$(if $(CHECK_STAGE_$(block)),$(call check_netlist,$(block))))
+
+# FLAT TIMING
+flat-timing: $(stage_inputs) check-flat-timing-bad
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; \
+	for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
+	    $(call check_session,flat_timing,flat_timing_$$corner,$(call flat_inputs,$$corner)) || failed=1; \
+	done; \
+	exit $$failed
+
+# CLOCK TREE
+check-clock: $(stage_inputs) check-clock-bad
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; \
+	$(call check_session,clock_insertion,clock_$(SLOW_CORNER),ROLE=slow $(call flat_inputs,$(SLOW_CORNER))) \
+	    || failed=1; \
+	$(call check_session,clock_insertion,clock_$(FAST_CORNER),ROLE=fast $(call flat_inputs,$(FAST_CORNER))) \
+	    || failed=1; \
+	exit $$failed
+
+# UTILIZATION AND CHANNELS
+lane_views = LEFS="$(TECH_LEF) $(RX_LANE_LEFS)" DEF=$1
+top_views = LEFS="$(TECH_LEF) $(NENE_RX_LEFS)" DEF=$1
+
+check-utilization: check-utilization-bad
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; \
+	$(call check_session,check_utilization,utilization_rx_lane,$(call lane_views,$(call check_def,rx_lane))) \
+	    || failed=1; \
+	$(call check_session,check_utilization,utilization_nene_rx,$(call top_views,$(call check_def,nene_rx))) \
+	    || failed=1; \
+	exit $$failed
+
+# BROKEN INPUTS
+# Each check is first run on an input broken on purpose, and must fail there.
+LATE_CASE := tests/cases/lane_clock_late
+UTILIZATION_CASE := tests/cases/utilization_bad
+BAD_DIR := $(CHECK_DIR)/bad
+LATE_NETLIST := $(BAD_DIR)/rx_lane_late.v
+NO_MACRO_DEF := $(BAD_DIR)/rx_lane_no_macro.def
+WIDE_DEF := $(BAD_DIR)/nene_rx_wide.def
+late_inputs = $(call flat_inputs,$(SLOW_CORNER)) LANE_NETLIST=$(LATE_NETLIST)
+no_macro_views = $(call lane_views,$(NO_MACRO_DEF))
+wide_views = $(call top_views,$(WIDE_DEF))
+
+$(LATE_NETLIST): $(stage_inputs) FORCE
+	@mkdir -p $(BAD_DIR)
+	LIBS="$(call corner_libs,$(SLOW_CORNER))" NETLIST=$(call check_netlist,rx_lane) BAD_NETLIST=$@ \
+	    $(PNR) $(LATE_CASE)/delay.tcl > $(BAD_DIR)/rx_lane_late.log 2>&1 \
+	    || { tail -n 20 $(BAD_DIR)/rx_lane_late.log; exit 1; }
+	@grep '^delayed' $(BAD_DIR)/rx_lane_late.log
+
+check-flat-timing-bad: $(LATE_NETLIST)
+	@$(call bad_session,flat_timing,bad/flat_timing,$(late_inputs),$(LATE_CASE)/flat_timing.expected)
+
+check-clock-bad: $(LATE_NETLIST)
+	@$(call bad_session,clock_insertion,bad/clock,ROLE=slow $(late_inputs),$(LATE_CASE)/clock_insertion.expected)
+
+check-utilization-bad:
+	@mkdir -p $(BAD_DIR)
+	$(call lane_views,$(call check_def,rx_lane)) BAD_DEF=$(NO_MACRO_DEF) \
+	    $(PNR) $(UTILIZATION_CASE)/lost_macro.tcl > $(BAD_DIR)/lost_macro.log 2>&1 \
+	    || { tail -n 20 $(BAD_DIR)/lost_macro.log; exit 1; }
+	$(call top_views,$(call check_def,nene_rx)) BAD_DEF=$(WIDE_DEF) \
+	    $(PNR) $(UTILIZATION_CASE)/wide_channel.tcl > $(BAD_DIR)/wide_channel.log 2>&1 \
+	    || { tail -n 20 $(BAD_DIR)/wide_channel.log; exit 1; }
+	@$(call bad_session,check_utilization,bad/lost_macro,$(no_macro_views),$(UTILIZATION_CASE)/lost_macro.expected)
+	@$(call bad_session,check_utilization,bad/wide_channel,$(wide_views),$(UTILIZATION_CASE)/wide_channel.expected)
+
+.PHONY: flat-timing check-clock check-utilization check-flat-timing-bad check-clock-bad check-utilization-bad
