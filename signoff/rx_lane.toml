@@ -8,6 +8,7 @@ gds = "build/rx_lane/final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/rx_lane/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[mode]]
 name = "func"

@@ -35,6 +35,14 @@ proc load_stage {stage} {
     read_constraints
 }
 
+# Stages behind the tree read the port budgets from the registers' mean clock
+# arrival, which needs the flag set before the constraints are read.
+proc load_clocked_stage {stage} {
+    set ::clock_tree_built 1
+    load_stage $stage
+    set_propagated_clock [all_clocks]
+}
+
 proc save_stage {stage} {
     write_db $::build_dir/$stage.odb
     write_def $::build_dir/$stage.def
@@ -150,4 +158,45 @@ proc snap_readout_registers {macro halo} {
             }
         }
     }
+}
+
+# Worst slack by group for setup at the slow corner and hold at the fast one,
+# with the sums over every corner.
+proc report_slack {} {
+    report_checks -path_delay max -corner slow -format slack_only
+    report_checks -path_delay min -corner fast -format slack_only
+    report_tns -max -digits 3
+    report_tns -min -digits 3
+}
+
+proc macro_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+                if {[sta::is_clock $pin]} {
+                    lappend pins $pin
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# Latency and skew of the tree at each corner, the arrival at every macro
+# clock pin, and the pins that scan_en drives straight from its port.
+proc report_clock_tree {file} {
+    close [open $file w]
+    foreach corner [dict keys $::corner_libs] {
+        report_clock_latency -corner $corner -digits 3 >> $file
+        report_clock_skew -setup -corner $corner -digits 3 >> $file
+        report_clock_skew -hold -corner $corner -digits 3 >> $file
+        foreach pin [macro_clock_pins] {
+            report_arrival -scene $corner -digits 3 $pin >> $file
+        }
+    }
+    set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+    set out [open $file a]
+    puts $out "scan_en port net: [llength [$scan_enable getITerms]] pins"
+    close $out
 }

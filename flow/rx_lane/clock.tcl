@@ -7,11 +7,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -righ
 
 # CLOCK TREE
 # One tree from the clk pin at the middle of the north edge, through the root
-# gate, to every register and the statistics macro.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
-set_propagated_clock [all_clocks]
+# gate, to every register and both clock pins of the statistics macro.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 estimate_parasitics -placement
-repair_clock_nets
 detailed_placement
 
 # PORT BUDGETS FROM THE TREE
@@ -30,6 +28,11 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+
+# TREE REPORT
+file mkdir $build_dir/reports
+estimate_parasitics -placement
+report_clock_tree $build_dir/reports/clock.rpt
 
 save_stage 3_clock
 exit

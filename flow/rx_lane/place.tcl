@@ -20,6 +20,12 @@ switch $stage {
 
         snap_readout_registers [lindex [insts_of_master $stats_macro] 0] $macro_halo
 
+        # PORT BUFFERS
+        # Sign-off asks for a buffer at every port that switches, even where a
+        # register could drive the pin alone, so later repairs must keep them.
+        set_opt_config -keep_port_buffers 1
+        buffer_ports
+
         # The func constraints hold scan_en at 0, which would leave its net to
         # every scan flop unbuffered. Lift that here so repair builds a tree.
         unset_case_analysis [get_ports scan_en]

@@ -8,7 +8,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set stats_macro sky130_sram_2kbyte_1rw1r_32x512_8
-set macro_lefs [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$stats_macro.lef]
+set macro_lefs [list $build_dir/lef/$stats_macro.lef]   ;# copy with gate areas on the inputs
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set macro_lib $build_dir/lib/${stats_macro}_TT_1p8V_25C.lib
 set view_libs [dict create \
@@ -16,6 +16,11 @@ set view_libs [dict create \
     typical [list $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib $macro_lib] \
     fast [list $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib $macro_lib]]
 set corner_libs [dict filter $view_libs key slow fast]
+set rc_rule_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rc_rules [dict create \
+    slow $rc_rule_dir/rules.openrcx.sky130A.max.calibre \
+    typical $rc_rule_dir/rules.openrcx.sky130A.nom.calibre \
+    fast $rc_rule_dir/rules.openrcx.sky130A.min.calibre]
 set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
 
 # FLOORPLAN
@@ -65,7 +70,8 @@ set conb_padding 1
 # CLOCK TREE
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set hold_margin 0.05
+set clock_max_skew 0.3          ;# tree, skew on purpose and routing reserve together
+set hold_margin 0.1             ;# sign-off extracts afresh at the fast corner with minimum RC
 
 # SCAN
 set scan_chains 4
@@ -76,3 +82,12 @@ set scan_band 5.44
 set signal_layers met1-met4
 set clock_layers met3-met4
 set supply_pin_layer met5
+
+# Global routing capacity held back for detailed routing. At 0.6 and 0.45 on
+# met1 and met2 the logic in the south-west overflowed.
+set route_adjustments {met1 0.4 met2 0.35 met3 0.2 met4 0.15}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# FILL
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
