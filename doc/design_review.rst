@@ -203,3 +203,38 @@ Second review
        includes the synchronizer.
      - bench ``reset_master`` (``rst_n`` asserted in each cycle of a
        transfer); static timing of the gate enable
+
+Changes since the reviews
+-------------------------
+
+These changes to the plan came from implementation and have not yet been
+through a review of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - change
+     - reason
+     - covered by
+   * - The register file, sequencer and eye-scan engine are placed freely
+       instead of in the north-west corner.
+     - Held in the north-west they cost 14,186 global-route overflows and
+       -0.08 ns, because every lane's configuration and status crosses the
+       die. Placed freely they land above ``u_lane1`` with no overflow.
+     - run trial-1
+   * - The line and eye-scan clock gates stay open while the master reset is
+       asserted.
+     - A flop behind a closed gate sees no edge, so in simulation from a
+       random start its reset never acts. Silicon resets on level either way.
+     - bench ``reset_both`` from a random start
+   * - Standby waits for an eye scan of the lane to finish as well as for a
+       readout.
+     - A parked lane drops the one-cycle ``es_start`` and ``es_clear``
+       pulses, and the engine would then wait forever for ``es_done``.
+     - bench ``eyescan`` (standby during a scan)
+   * - A lane that has begun a line and sends another marker for the same
+       buffer abandons the line.
+     - Otherwise that lane overwrites its own quarter of a line that the
+       other lanes are still writing.
+     - bench ``line_faults``

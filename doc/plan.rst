@@ -591,8 +591,9 @@ The 4:1 core is about 5,770 x 1,440 um.
 - Line-buffer macro ``k`` is centred over lane ``k`` in R0, with its write
   port facing the lane and its read port facing its ``ol_`` pins, and the
   ``ol_`` output registers between it and the north edge.
-- The register file, sequencer and eye-scan engine sit in the north-west
-  beside the AXI pins.
+- The register file, sequencer and eye-scan engine are placed freely. Held
+  in the north-west beside the AXI pins they congested the routes to the
+  four lanes, and the placer puts them above ``u_lane1``.
 
 Clock tree and power grid
 -------------------------
