@@ -517,7 +517,11 @@ Blanking standby
 ~~~~~~~~~~~~~~~~
 
 Standby parks the lanes (their root gates closed, codes held) and closes
-the line and eye-scan gates. What stays on is the trunk of the clock tree,
+the line and eye-scan gates. A parked lane holds every output, so
+``lk_aligned`` and the ``sts_`` fields keep the values they had when the gate
+closed. On release the sequencer moves the lane to ``ALIGN``: a lane whose
+alignment still holds goes straight on to ``READY``, and one whose alignment
+was lost drops ``lk_aligned`` after four error words and searches again. What stays on is the trunk of the clock tree,
 the divider, the register file, the sequencer, the reset synchronizers and
 the lane interface registers. Its standard-cell power must be at most 15%
 of the sustained workload's.
