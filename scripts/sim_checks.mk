@@ -1,0 +1,210 @@
+SIM_CHECK_DIR := $(BUILD)/simchecks
+
+# Cells come from the kit's functional models, in the netlists and behind the RTL's wrappers.
+# Every flop and latch gets a unit delay, so that a clock tree without delays cannot race the
+# data it clocks.
+SIM_DEFINES := +define+FUNCTIONAL +define+UNIT_DELAY=\#1
+SIM_MODELS := -v $(KIT)/sky130_fd_sc_hd/verilog/primitives.v -v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+    -v $(KIT)/sky130_sram_macros/verilog/$(STATS_RAM).v -v $(KIT)/sky130_sram_macros/verilog/$(LINEBUF_RAM).v
+
+# LAYOUT NETLISTS
+# The checks read the last stage that each level has written, and never build one.
+SIM_LAYOUT_STAGES := 2_3_place_detail 3_clock 4_1_global_route 4_2_detail_route final
+sim_last_stage = $(lastword $(foreach stage,$(SIM_LAYOUT_STAGES),$(if $(wildcard $(BUILD)/$1/$(stage).v),$(stage))))
+SIM_STAGE_rx_lane ?= $(call sim_last_stage,rx_lane)
+SIM_STAGE_nene_rx ?= $(call sim_last_stage,nene_rx)
+SIM_NETLIST_rx_lane = $(BUILD)/rx_lane/$(SIM_STAGE_rx_lane).v
+SIM_NETLIST_nene_rx = $(BUILD)/nene_rx/$(SIM_STAGE_nene_rx).v
+SIM_NETLISTS = $(SIM_NETLIST_nene_rx) $(SIM_NETLIST_rx_lane)
+
+# $(call sim_need_files,FILES): stops the recipe when one of the files is missing
+sim_need_files = $(if $(filter-out $(wildcard $1),$1),@echo "missing: $(filter-out $(wildcard $1),$1)"; exit 1)
+
+# $(call sim_passed,LOG,WORD): the bench printed WORD PASS and the simulator ended cleanly
+sim_passed = { grep -q '^$2 PASS' $1 && ! grep -q -e '^$2 FAIL' -e '^simulator exit' $1; }
+
+# $(call sim_expected,CASE,LOG): the failing run's log holds every line of the case's expected file
+sim_expected = { missed=0; \
+    while read -r line; do grep -qF "$$line" $2 || { echo "$1: not caught: $$line"; missed=1; }; \
+    done < tests/cases/$1/expected; \
+    [ $$missed -eq 0 ] && echo "$1: failed as expected"; }
+
+# $(call sim_caught,CASE,LOG,WORD): the run on the case's broken input failed as expected
+sim_caught = { if $(call sim_passed,$2,$3); then echo "$1: the check passed a broken input"; false; \
+    else $(call sim_expected,$1,$2); fi; }
+
+# STANDBY POWER
+POWER_DIR := $(SIM_CHECK_DIR)/power
+POWER_LIMIT_PCT := 15
+POWER_BAD_LIMIT_PCT := 1
+SIM_BENCH_FILES ?= tb/nrx_model_pkg.sv tb/tb_channel_pkg.sv tb/tb_loop_pkg.sv tb/tb_line_pkg.sv tb/tb_axi_agent.sv \
+    tb/nene_rx_tb.sv
+SIM_BENCH_SCOPE := nene_rx_tb/dut
+SIM_BENCH_PERIOD_NS := $(shell jq -r '.clocks[0].period_ns' designs/nene_rx.json)
+
+# Each window is two of the run's figures and a delay after the first. Standby is measured
+# from 300 cycles after the standby write, since the bench fails a lane that has not parked
+# within 200.
+POWER_WINDOW_workload := traffic_start_ns traffic_end_ns 0
+POWER_WINDOW_standby := standby_start_ns standby_end_ns 4000
+
+# The layout files are copied first, so that every step reads the same design while the
+# layout is being redone.
+POWER_DESIGN := $(POWER_DIR)/design
+POWER_NETLISTS := $(POWER_DESIGN)/nene_rx.v $(POWER_DESIGN)/rx_lane.v
+
+$(POWER_DESIGN)/copied: FORCE
+	$(call sim_need_files,$(SIM_NETLISTS) $(SIM_NETLISTS:.v=.odb))
+	mkdir -p $(@D)
+	cp $(SIM_NETLIST_nene_rx) $(@D)/nene_rx.v
+	cp $(SIM_NETLIST_nene_rx:.v=.odb) $(@D)/nene_rx.odb
+	cp $(SIM_NETLIST_rx_lane) $(@D)/rx_lane.v
+	cp $(SIM_NETLIST_rx_lane:.v=.odb) $(@D)/rx_lane.odb
+	touch $@
+
+$(POWER_DIR)/%.bench.log: $(POWER_DESIGN)/copied
+	$(call sim_need_files,$(SIM_BENCH_FILES))
+	$(SIM) $(SIM_DEFINES) $(POWER_NETLISTS) $(SIM_MODELS) $(SIM_BENCH_FILES) +test=$* +period_ns=$(SIM_BENCH_PERIOD_NS) \
+	    > $@ 2>&1 || echo "simulator exit $$?" >> $@
+
+$(POWER_DIR)/%.window: $(POWER_DIR)/%.bench.log
+	awk -v first=$(word 1,$(POWER_WINDOW_$*)) -v last=$(word 2,$(POWER_WINDOW_$*)) -v delay=$(word 3,$(POWER_WINDOW_$*)) \
+	    '$$1 == "FIGURE" && $$2 == first {start = $$3 + delay} $$1 == "FIGURE" && $$2 == last {end = $$3} \
+	    END {if (start == "" || end <= start) exit 1; print start, end}' $< > $@.new \
+	    || { echo "the bench's $* run gave no window"; exit 1; }
+	mv $@.new $@
+
+# The second run stops at the end of the window and dumps only the window.
+$(POWER_DIR)/%.vcd: $(POWER_DIR)/%.window tests/power/activity_window.sv tests/power/vcd_names.py
+	$(SIM) $(SIM_DEFINES) $(POWER_NETLISTS) $(SIM_MODELS) $(SIM_BENCH_FILES) tests/power/activity_window.sv \
+	    +test=$* +period_ns=$(SIM_BENCH_PERIOD_NS) +activity_dump=$(POWER_DIR)/$*.dump.vcd \
+	    $$(awk '{print "+activity_start_ns=" $$1, "+activity_end_ns=" $$2}' $<) > $(POWER_DIR)/$*.dump.log 2>&1 \
+	    || { tail -n 20 $(POWER_DIR)/$*.dump.log; exit 1; }
+	python3 tests/power/vcd_names.py $(POWER_DIR)/$*.dump.vcd $@
+	rm $(POWER_DIR)/$*.dump.vcd
+
+.PRECIOUS: $(POWER_DIR)/%.bench.log $(POWER_DIR)/%.window $(POWER_DIR)/%.vcd
+
+POWER_CELL_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+POWER_LIBS_nene_rx := $(POWER_CELL_LIB) $(call ram_lib,$(LINEBUF_RAM)) $(BUILD)/rx_lane/rx_lane_typical.lib
+POWER_LIBS_rx_lane := $(POWER_CELL_LIB) $(call ram_lib,$(STATS_RAM))
+POWER_SCOPES_nene_rx := $(SIM_BENCH_SCOPE)
+POWER_SCOPES_rx_lane := $(foreach lane,0 1 2 3,$(SIM_BENCH_SCOPE)/u_lane$(lane))
+POWER_DUMPS := workload $(POWER_DIR)/workload.vcd standby $(POWER_DIR)/standby.vcd
+
+# Each level is measured in its own database, the partition once for every instance.
+$(POWER_DIR)/%.power: $(POWER_DIR)/workload.vcd $(POWER_DIR)/standby.vcd scripts/standby_power.tcl
+	$(call sim_need_files,$(POWER_LIBS_$*) $(SDC_$*))
+	POWER_LIBS="$(POWER_LIBS_$*)" POWER_DB=$(POWER_DESIGN)/$*.odb POWER_SDC=$(SDC_$*) \
+	    POWER_DUMPS="$(POWER_DUMPS)" POWER_SCOPES="$(POWER_SCOPES_$*)" POWER_RESULTS=$@.new \
+	    $(PNR) scripts/standby_power.tcl > $(POWER_DIR)/$*.log 2>&1 || { tail -n 20 $(POWER_DIR)/$*.log; exit 1; }
+	mv $@.new $@
+
+POWER_RESULTS := $(POWER_DIR)/nene_rx.power $(POWER_DIR)/rx_lane.power
+
+# $(call power_ratio,LIMIT_PCT): prints the figures and fails when standby is above the limit
+power_ratio = awk -v limit=$1 '{power[$$1] += $$3} END { \
+        ratio = 100 * power["standby"] / power["workload"]; \
+        printf "workload_cell_power_mw %.2f\nstandby_cell_power_mw %.2f\n", power["workload"], power["standby"]; \
+        printf "standby_power_ratio_pct %.1f\n", ratio; \
+        if (ratio > limit) {printf "standby power is above %s%% of the workload power\n", limit; exit 1}}' \
+    $(POWER_RESULTS)
+
+# The bad case is a limit of 1% on the same figures.
+power_caught = { if $(call power_ratio,$(POWER_BAD_LIMIT_PCT)) > $(POWER_DIR)/bad.log; then \
+    echo "power_bad: the check passed a limit of $(POWER_BAD_LIMIT_PCT)%"; false; \
+    else $(call sim_expected,power_bad,$(POWER_DIR)/bad.log); fi; }
+
+check-power: $(POWER_RESULTS)
+	@echo "netlists $(SIM_NETLISTS)"
+	@status=0; \
+	$(call power_ratio,$(POWER_LIMIT_PCT)) || status=1; \
+	for run in workload standby; do \
+	    log=$(POWER_DIR)/$$run.bench.log; \
+	    if ! $(call sim_passed,$$log,BENCH); then \
+	        echo "the bench's $$run run failed on these netlists:"; \
+	        grep -m 8 -e '^ERROR' -e '^BENCH FAIL' -e '^simulator exit' $$log; \
+	        status=1; \
+	    fi; \
+	done; \
+	$(power_caught) || status=1; \
+	exit $$status
+
+check-power-bad: $(POWER_RESULTS)
+	@$(power_caught)
+
+# RESET X-STATE
+XSTATE_DIR := $(SIM_CHECK_DIR)/xstate
+XSTATE_TB := tests/xcheck/xcheck_tb.sv
+XSTATE_RUNS := rtl synth layout
+XSTATE_DESIGN_rtl = $(NENE_RX_RTL)
+XSTATE_DESIGN_synth = $(NENE_RX_SYNTH_NETLIST) $(RX_LANE_SYNTH_NETLIST)
+XSTATE_DESIGN_layout = $(SIM_NETLISTS)
+XSTATE_DESIGN_bad = $(XSTATE_DIR)/bad.v $(RX_LANE_SYNTH_NETLIST)
+
+# The bad copy loses the reset of a write response bit, which holds its value until a write.
+$(XSTATE_DIR)/bad.v: FORCE
+	$(call sim_need_files,$(NENE_RX_SYNTH_NETLIST))
+	mkdir -p $(@D)
+	python3 tests/cases/tie_pin.py $(NENE_RX_SYNTH_NETLIST) $@ "1'b1" --pin 'u_ctrl/u_axi/s_axi_bresp[1]$$_DFFE_PN0P_' RESET_B
+
+$(XSTATE_DIR)/bad.log: $(XSTATE_DIR)/bad.v
+
+$(XSTATE_DIR)/%.log: FORCE
+	$(call sim_need_files,$(XSTATE_DESIGN_$*))
+	mkdir -p $(@D)
+	$(SIM) $(SIM_DEFINES) $(XSTATE_DESIGN_$*) $(SIM_MODELS) $(XSTATE_TB) > $@ 2>&1 || echo "simulator exit $$?" >> $@
+
+check-xstate: $(XSTATE_RUNS:%=$(XSTATE_DIR)/%.log) $(XSTATE_DIR)/bad.log
+	@echo "netlists $(NENE_RX_SYNTH_NETLIST) $(RX_LANE_SYNTH_NETLIST) $(SIM_NETLISTS)"
+	@status=0; \
+	for run in $(XSTATE_RUNS); do \
+	    log=$(XSTATE_DIR)/$$run.log; \
+	    sed -n "s/^xstate_unknown_outputs /xstate_unknown_outputs_$$run /p" $$log; \
+	    if ! $(call sim_passed,$$log,XCHECK); then \
+	        grep -e '^ERROR' -e '^XCHECK FAIL' -e '^simulator exit' $$log; \
+	        status=1; \
+	    fi; \
+	done; \
+	$(call sim_caught,xstate_bad,$(XSTATE_DIR)/bad.log,XCHECK) || status=1; \
+	exit $$status
+
+check-xstate-bad: $(XSTATE_DIR)/bad.log
+	@$(call sim_caught,xstate_bad,$<,XCHECK)
+
+# SCAN SHIFT
+SCAN_DIR := $(SIM_CHECK_DIR)/scan
+SCAN_TB := tests/scan/scan_tb.sv
+SCAN_DESIGN_layout = $(SIM_NETLISTS)
+SCAN_DESIGN_bad = $(SCAN_DIR)/bad.v $(SIM_NETLIST_rx_lane)
+
+# The bad copy holds the input of the top's chain 2 at 1, so a marker never enters it.
+$(SCAN_DIR)/bad.v: FORCE
+	$(call sim_need_files,$(SIM_NETLIST_nene_rx))
+	mkdir -p $(@D)
+	python3 tests/cases/tie_pin.py $(SIM_NETLIST_nene_rx) $@ "1'b1" --net 'scan_in[2]'
+
+$(SCAN_DIR)/bad.log: $(SCAN_DIR)/bad.v
+
+$(SCAN_DIR)/%.log: FORCE
+	$(call sim_need_files,$(SCAN_DESIGN_$*))
+	mkdir -p $(@D)
+	$(SIM) $(SIM_DEFINES) $(SCAN_DESIGN_$*) $(SIM_MODELS) $(SCAN_TB) > $@ 2>&1 || echo "simulator exit $$?" >> $@
+
+check-scan: $(SCAN_DIR)/layout.log $(SCAN_DIR)/bad.log
+	@echo "netlists $(SIM_NETLISTS)"
+	@status=0; \
+	grep -e '^scan_chain_length' -e '^scan_flops' -e '^scan_chains_intact' $< || status=1; \
+	if ! $(call sim_passed,$<,SCAN); then \
+	    grep -e '^ERROR' -e '^SCAN FAIL' -e '^simulator exit' $<; \
+	    status=1; \
+	fi; \
+	$(call sim_caught,scan_bad,$(SCAN_DIR)/bad.log,SCAN) || status=1; \
+	exit $$status
+
+check-scan-bad: $(SCAN_DIR)/bad.log
+	@$(call sim_caught,scan_bad,$<,SCAN)
+
+PROJECT_CHECK_TARGETS += check-power check-xstate check-scan
+
+.PHONY: check-power check-power-bad check-xstate check-xstate-bad check-scan check-scan-bad
