@@ -11,14 +11,82 @@ proc scan_flops {} {
     return $flops
 }
 
+# RESET SOURCES
+# A flop whose output reaches an asynchronous reset or set pin (through
+# buffers and inverters), or the reset pin of a hardened block, stays out of
+# the chains, and so does the synchronizer stage that feeds it. Shifting a
+# zero through one would reset the logic behind it in the middle of a shift.
+# With rst_n and s_axi_aresetn held high during shift these flops hold 1.
+set reset_pins {RESET_B SET_B}
+set pass_cell_pattern {^sky130_fd_sc_hd__(buf|inv|clkbuf|clkinv|clkdlybuf4s[0-9]+)_[0-9]+$}
+
+proc net_reaches_reset {net depth} {
+    if {$net eq "NULL" || $depth > 12} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin in $::reset_pins} {
+            return 1
+        }
+        if {[$master isBlock] && $pin eq "rst_n"} {
+            return 1
+        }
+        if {[regexp $::pass_cell_pattern [$master getName]]} {
+            foreach out [[$iterm getInst] getITerms] {
+                if {[$out isOutputSignal] && [net_reaches_reset [$out getNet] [expr {$depth + 1}]]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+proc reset_source_flops {} {
+    set sources {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp $::plain_flop_pattern [[$inst getMaster] getName]]} {
+            continue
+        }
+        set q [$inst findITerm Q]
+        if {$q ne "NULL" && [net_reaches_reset [$q getNet] 0]} {
+            dict set sources [$inst getName] 1
+        }
+    }
+
+    # synchronizer stages ahead of a reset source
+    foreach name [dict keys $sources] {
+        set d [[[ord::get_db_block] findInst $name] findITerm D]
+        if {$d eq "NULL" || [$d getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$d getNet] getITerms] {
+            set driver [$iterm getInst]
+            if {[$iterm isOutputSignal] && [regexp $::plain_flop_pattern [[$driver getMaster] getName]]} {
+                dict set sources [$driver getName] 1
+            }
+        }
+    }
+    return [dict keys $sources]
+}
+
 # Every plain flop of the kit has a scan twin with the same pins plus SCD and
 # SCE, so the instance is rebuilt on the twin under its own name.
 proc scan_swap_flops {} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set swapped 0
+    set kept [reset_source_flops]
     foreach inst [$block getInsts] {
         if {![regexp $::plain_flop_pattern [[$inst getMaster] getName] -> base]} {
+            continue
+        }
+        if {[$inst getName] in $kept} {
             continue
         }
         set scan_master [$db findMaster sky130_fd_sc_hd__s$base]
@@ -37,7 +105,7 @@ proc scan_swap_flops {} {
         }
         incr swapped
     }
-    puts "scan: $swapped flops swapped to scan flops"
+    puts "scan: $swapped flops swapped to scan flops, [llength $kept] reset sources left out: $kept"
 }
 
 proc inst_center {inst} {
