@@ -1,18 +1,189 @@
 source flow/nene_rx/setup.tcl
 source flow/lib/design.tcl
+source flow/lib/pins.tcl
+source flow/nene_rx/clock_tree.tcl
 
 load_stage 2_3_place_detail
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_extraction_rules_file [dict get $rc_rules slow]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+set block [ord::get_db_block]
 
-# CLOCK TREE
-# The partitions' views carry their own insertion delay, which the tree
-# builder balances against the top's registers and line-buffer macros.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_clock_nets
+set lanes [insts_of_master $lane_master]
+set lane_pins [lmap lane $lanes {$lane findITerm clk}]
+set lane_top [microns [[[lindex $lanes 0] getBBox] yMax]]
+set channel_x [expr {([microns [[[lindex $lanes 1] getBBox] xMax]] \
+    + [microns [[[lindex $lanes 2] getBBox] xMin]]) / 2}]
+set trunk_top [expr {$lane_top + 1.5 * $row_height}]
+set clk_net [[$block findBTerm clk] getNet]
+
+# CLOCK DOMAINS OF THE TOP
+set gates {}
+set core_sinks {}
+foreach iterm [$clk_net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $lane_master} {
+        continue
+    }
+    if {[[[$iterm getInst] getMaster] getName] eq $clock_gate_cell} {
+        lappend gates [$iterm getInst]
+    } else {
+        lappend core_sinks $iterm
+    }
+}
+
+# TRUNK
+# One buffer at the clk pin drives the trunk up the channel between u_lane1
+# and u_lane2 to the row above the partitions.
+set trunk [add_clock_buffer clk_trunk $trunk_buffer $clk_net {} $channel_x \
+    [expr {$core_margin_y + 1.5 * $row_height}]]
+set trunk_net [output_net $trunk]
+
+# BRANCHES
+# An H over the partition row: one buffer each way, a repeater halfway, and
+# in the channel between a pair of partitions one buffer to each partition's
+# clk pin, so the four paths have the same cells and the same lengths.
+set branches {}
+foreach side {west east} pair {{0 1} {2 3}} offset {-1 1} {
+    set loads [lmap k $pair {lindex $lane_pins $k}]
+    set branch_x [expr {$channel_x + $offset * $branch_spacing}]
+    set branch [add_clock_buffer clk_$side $trunk_buffer $trunk_net $loads $branch_x $trunk_top]
+    lappend branches $branch
+    set pair_x [expr {([lindex [iterm_center [lindex $loads 0]] 0] \
+        + [lindex [iterm_center [lindex $loads 1]] 0]) / 2}]
+    set middle [add_clock_buffer clk_${side}_middle $trunk_buffer [output_net $branch] {} \
+        [expr {($branch_x + $pair_x) / 2}] $trunk_top]
+    foreach k $pair {
+        add_clock_buffer clk_lane$k $trunk_buffer [output_net $middle] [list [lindex $lane_pins $k]] \
+            $pair_x $trunk_top
+    }
+}
+set trunk_nets [list $clk_net]
+foreach name {trunk west east west_middle east_middle lane0 lane1 lane2 lane3} {
+    lappend trunk_nets [$block findNet clk_$name]
+}
+
+# Double width and spacing on the trunk and branches
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# ROOTS OF THE TOP'S OWN TREES
+# The free registers hang on one root buffer and the three gates stand
+# beside it, all on the trunk's top end.
+set core_root [add_clock_buffer clk_core $clock_root_buffer $trunk_net $core_sinks $channel_x \
+    [expr {$trunk_top + 2 * $row_height}]]
+set i 0
+foreach gate $gates {
+    place_at $gate [expr {$channel_x + ($i - 1) * $branch_spacing}] [expr {$trunk_top + 4 * $row_height}]
+    incr i
+}
+
+# MACRO CLOCK PINS
+# The tree builder gives macros a tree of their own, clocked well ahead of the
+# registers, so the line buffers' clock pins come off the line clock here and
+# get buffers of their own beside the nearest leaves once the tree stands.
+set macro_pins {}
+foreach macro [insts_of_master $linebuf_macro] {
+    foreach pin {clk0 clk1} {
+        set iterm [$macro findITerm $pin]
+        lappend macro_pins $iterm [$iterm getNet]
+        $iterm disconnect
+    }
+}
+
+# FORWARDED CLOCK
+# The buffer that drives s_axi_aclk stands at the west edge, far from the
+# AXI gate. It is kept out of the tree too and gets a line of repeaters of
+# its own from the gate once the tree stands.
+set forward [[$block findInst $forward_buffer] findITerm A]
+set axi_clock_net [$forward getNet]
+$forward disconnect
+
+# TREES
+# The trunk and branches are kept from the tree builder, and every net laid
+# here from repair once the trees stand.
+proc hold_nets {nets value} {
+    foreach net $nets {
+        $net setDoNotTouch $value
+    }
+}
+global_connect
 detailed_placement
+hold_nets $trunk_nets 1
+set tree_nets [list clk_core]
+foreach gate $gates {
+    lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets $tree_nets \
+    -max_slew $clock_slew -no_tree_balance
+set_propagated_clock [all_clocks]
+set i 0
+foreach {iterm net} $macro_pins {
+    hang_on_leaf clk_macro_$i $iterm $net
+    incr i
+}
+estimate_parasitics -placement
+
+# BALANCE
+# The top's trees are delayed at their roots to the partitions' mean register
+# arrival, the pin arrival plus the insertion delay that the partition's
+# view gives. Where a top tree comes later than that, the branches are
+# delayed first, within the budget to the partition pins.
+hold_nets $trunk_nets 0
+set lane_view $lane_dir/${lane_master}_slow.lib
+proc lane_register_mean {pins view} {
+    set total 0.0
+    foreach pin $pins {
+        lassign [view_latency $view clk [late_slew $pin]] least greatest
+        set total [expr {$total + [late_arrival $pin] + ($least + $greatest) / 2}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+set target [lane_register_mean $lane_pins $lane_view]
+set roots [dict create core [$core_root findITerm A]]
+foreach gate $gates {
+    regexp {u_([a-z]+)_gate} [$gate getName] -> name
+    dict set roots $name [$gate findITerm CLK]
+}
+dict for {name input} $roots {
+    set mean($name) [mean_arrival [clock_sinks [output_net [$input getInst]]]]
+}
+set latest [tcl::mathfunc::max {*}[lmap name [dict keys $roots] {set mean($name)}]]
+set lane_room [expr {$lane_budget - [tcl::mathfunc::max {*}[lmap pin $lane_pins {late_arrival $pin}]]}]
+set lane_delay [expr {min($latest - $target, $lane_room)}]
+if {$lane_delay > 0} {
+    foreach branch $branches {
+        set input [$branch findITerm A]
+        lassign [iterm_center $input] x y
+        set branch_target [expr {[late_arrival $input] + $lane_delay}]
+        delay_to [[output_net $branch] getName]_delay $delay_cell $input $branch_target $x $y
+    }
+    set target [lane_register_mean $lane_pins $lane_view]
+}
+dict for {name input} $roots {
+    lassign [iterm_center $input] x y
+    set root_target [expr {[late_arrival $input] + $target - $mean($name)}]
+    delay_to clk_${name}_delay $delay_cell $input $root_target $x $y
+}
+
+# FORWARDED CLOCK LINE
+# The s_axi_ ports are timed from the s_axi_aclk pin, so the line gets the
+# repeaters that bring the pin level with the mean of the AXI registers.
+repeat_to clk_forward $trunk_buffer $axi_clock_net $forward [get_ports $forward_port] \
+    [clock_sinks $axi_clock_net]
+
+global_connect
+detailed_placement
+set own_nets {}
+foreach net [$block getNets] {
+    if {[string match clk_* [$net getName]]} {
+        lappend own_nets $net
+    }
+}
+hold_nets $own_nets 1
+estimate_parasitics -placement
+report_clock_balance $lanes $lane_view $roots $forward_port
 
 # PORT BUDGETS FROM THE TREE
 # The port delays count from the registers' mean clock arrival, which the
@@ -23,11 +194,13 @@ set_propagated_clock [all_clocks]
 
 # TIMING REPAIR
 # Hold is repaired with scan_en free, so the shift paths between neighbours
-# on a chain get their delay too.
-unset_case_analysis [get_ports scan_en]
+# on a chain get their delay too. Setup keeps it at 0, since shift runs at
+# 40 ns.
 estimate_parasitics -placement
 repair_timing -setup
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 

@@ -42,7 +42,8 @@ pdngen
 # STRAP JOINTS
 # The grid keeps its spacing to the partitions' met5 blockage, so each strap
 # stops short of the partition pin on the same track. A bridge on met5 closes
-# every such gap and overlaps the pin.
+# every such gap and overlaps the pin. A strap with no partition pin on its
+# track is left alone, since the partition's met5 blockage lies there.
 set block [ord::get_db_block]
 set met5 [[ord::get_db_tech] findLayer met5]
 set reach [expr {round(3 * $met5_width * [dbu])}]
@@ -56,11 +57,27 @@ foreach net_name {VDD VSS} {
             lappend strap_ends [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
         }
     }
+    set pin_tracks {}
+    foreach mpin [[[[lindex [insts_of_master $lane_master] 0] getMaster] findMTerm $net_name] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] eq $met5} {
+                lappend pin_tracks [list [$box yMin] [$box yMax]]
+            }
+        }
+    }
     foreach lane [insts_of_master $lane_master] {
         set lane_box [$lane getBBox]
+        set lane_y [lindex [$lane getLocation] 1]
         foreach end $strap_ends {
             lassign $end y0 y1 x0 x1
-            if {$y0 < [$lane_box yMin] || $y1 > [$lane_box yMax]} {
+            set on_pin 0
+            foreach track $pin_tracks {
+                lassign $track pin_y0 pin_y1
+                if {$y0 >= $lane_y + $pin_y0 && $y1 <= $lane_y + $pin_y1} {
+                    set on_pin 1
+                }
+            }
+            if {!$on_pin} {
                 continue
             }
             set west_gap [expr {[$lane_box xMin] - $x1}]

@@ -10,15 +10,22 @@ set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set linebuf_macro sky130_sram_1kbyte_1rw1r_32x256_8
 set lane_master rx_lane
 set lane_dir build/rx_lane
-set macro_lefs [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$linebuf_macro.lef \
-    $lane_dir/$lane_master.lef]
+set macro_lefs [list $build_dir/lef/$linebuf_macro.lef $build_dir/lef/$lane_master.lef] ;# with gate areas
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set macro_lib $build_dir/lib/${linebuf_macro}_TT_1p8V_25C.lib
-set corner_libs [dict create \
+set view_libs [dict create \
     slow [list $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib $macro_lib \
         $lane_dir/${lane_master}_slow.lib] \
+    typical [list $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib $macro_lib \
+        $lane_dir/${lane_master}_typical.lib] \
     fast [list $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib $macro_lib \
         $lane_dir/${lane_master}_fast.lib]]
+set corner_libs [dict filter $view_libs key slow fast]
+set rc_rule_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rc_rules [dict create \
+    slow $rc_rule_dir/rules.openrcx.sky130A.max.calibre \
+    typical $rc_rule_dir/rules.openrcx.sky130A.nom.calibre \
+    fast $rc_rule_dir/rules.openrcx.sky130A.min.calibre]
 set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
 
 # FLOORPLAN
@@ -72,7 +79,15 @@ set conb_padding 1
 
 # CLOCK TREE
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_buffers {sky130_fd_sc_hd__clkbuf_16}
+set clock_slew 0.2              ;# at the registers, slow corner
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set delay_cell sky130_fd_sc_hd__clkbuf_2
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set branch_spacing 10.0
+set lane_budget 2.3             ;# slow corner, clk pin to each partition's clk pin
+set forward_buffer u_ctrl/u_clk_rst/u_aclk_buf/u_cell
+set forward_port s_axi_aclk
 set hold_margin 0.05
 
 # SCAN
@@ -84,3 +99,14 @@ set scan_band 5.44
 set signal_layers met1-met5
 set clock_layers met3-met5
 set supply_pin_layer met5
+set route_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15 met5 0.1}
+set trunk_layers met3-met4
+set detour_factor 1.1           ;# longest route of a branch over its pins' half perimeter
+set length_match 10.0           ;# microns between the branches of one level
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set slew_margin 20
+
+# FILL
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4
+    sky130_fd_sc_hd__fill_8}
