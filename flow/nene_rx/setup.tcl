@@ -42,7 +42,7 @@ set target_aspect 4.0
 
 # PARTITIONS
 set lane_count 4
-set lane_channel 30.36          ;# 33 met4 pitches, so every lane sits on the same tracks
+set lane_channel 29.44          ;# 32 met4 pitches, so every lane sits on the same tracks
 set lane_strip_rows 7           ;# fe_ port buffers under the lanes
 
 # MACROS
