@@ -42,3 +42,25 @@ use estimated parasitics and ideal clocks.
      - not routed
      - 4,330,212 (62% of the core)
      - ``trial.rst``
+   * - pass-1
+     - 46fc944
+     - ``rx_lane``
+     - GDS, whole sign-off
+     - +2.310
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 121,453 cells (49.4% of the core)
+     - ``pass1.rst``
+   * - pass-1
+     - 46fc944
+     - ``nene_rx``
+     - GDS, whole sign-off
+     - +1.739
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 142,976 cells (62.1% of the core)
+     - ``pass1.rst``
