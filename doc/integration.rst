@@ -13,9 +13,25 @@ Clocks
 - The block's ``fe_`` and ``ol_`` budgets count from the mean clock arrival
   at the block's port registers, not from the ``clk`` pin. The front end
   and the output latches must therefore be clocked at that arrival, within
-  the skew that the chip's own budget allows. The mean arrival at each
-  corner is given in the README's table of results once the block is
-  routed, and the chip balances the front-end and latch clocks to it.
+  the skew that the chip's own budget allows. The chip balances the
+  front-end and latch clocks to it.
+
+  .. list-table:: Mean clock arrival at the registers, from the ``clk`` pin (run pass-1)
+     :header-rows: 1
+
+     * - corner
+       - ``clk`` registers
+       - ``axi_clk`` registers
+     * - ss 1.60 V 100 C
+       - 3.97 ns
+       - 4.12 ns
+     * - tt 1.80 V 25 C
+       - 2.21 ns
+       - 2.30 ns
+     * - ff 1.95 V -40 C
+       - 1.47 ns
+       - 1.53 ns
+
 - The AXI master must be clocked by ``s_axi_aclk``, which the block drives
   from the west edge. It rises on the fourth ``clk`` edge that samples
   ``rst_n`` high and on every second ``clk`` edge after that, and it stops
