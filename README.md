@@ -10,27 +10,41 @@ and holds the AXI4-Lite register file, the training sequencer and the
 eye-scan engine. The lane partition `rx_lane` is hardened once and placed
 four times inside the top `nene_rx`.
 
-![placed top](runs/trial/nene_rx_placed.png)
+![routed top](runs/pass1/nene_rx_routed.png)
 
-The design is not signed off. It is at the trial-netlist stage: both levels
-are synthesized and placed at full size on the designed floorplan.
+The design is not signed off. Both levels reach GDS and pass every layout,
+timing and deck check of the sign-off command (run pass-1, commit 46fc944),
+and the checks that need the testbench are still open.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +1.32 ns (`rx_lane`), +0.58 ns (`nene_rx`), placement, estimated wires | trial-1, 53fa976 |
-| hold at ff, and at ss | slack >= 0 | not measured yet (no clock tree in trial-1) | |
-| partition utilization | 50% | 49% at placement | trial-1, 53fa976 |
-| channels between partitions | at most 30 um | 30.36 um in the floorplan script, not yet measured by the project's script | trial-1, 53fa976 |
-| partition signals met1 to met4, top to met5 | routing layers | set in the flow, not routed yet | |
-| insertion delay | 3.5 ns in a partition, 6.0 ns to any sink | not measured yet | |
-| clock skew | 0.8 ns | not measured yet | |
-| standby standard-cell power | at most 15% of full load | not measured yet | |
-| static IR drop | 1.0% partition, 2.0% top | not measured yet | |
+| setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +2.310 ns (`rx_lane`), +1.739 ns (`nene_rx`), +1.463 ns flat with all four instances | pass-1, 46fc944 |
+| hold at ff and ss | slack >= 0 | +0.052 ns (`rx_lane`), +0.076 ns (`nene_rx`), +0.038 ns flat at ff | pass-1, 46fc944 |
+| partition utilization | 50% | 49.4% | pass-1, 46fc944 |
+| channels between partitions | at most 30 um | 29.44 um | pass-1, 46fc944 |
+| partition signals met1 to met4, top to met5 | routing layers | sign-off routing passes at both levels | pass-1, 46fc944 |
+| insertion delay | 3.5 ns in a partition, 6.0 ns to any sink | 2.509 ns, 4.328 ns | pass-1, 46fc944 |
+| clock skew | 0.8 ns over the flat design | 0.465 ns | pass-1, 46fc944 |
+| partition clock pins | matched within 0.1 ns | 0.032 ns | pass-1, 46fc944 |
+| standby standard-cell power | at most 15% of full load | 12.6% on the first routed netlists, estimated wires; the bench's runs were failing then, so the check fails | before pass-1 |
+| static IR drop | 1.0% partition, 2.0% top | not measured: sign-off needs the bench's workload first | |
 | loop latency | at most 6 cycles | bench figure not printed yet | |
-| line output | 120 cycles a line at 128 bits | bench figure not yet printed | |
-| cells | 16,000 a lane, 12,000 top (planned) | 9,203 a lane, 5,852 top | trial-1, 53fa976 |
+| line output | 120 cycles a line at 128 bits | bench figure not printed yet | |
+| scan | 4 chains a partition, 4 at the top | 20 chains shift intact | pass-1, 46fc944 |
+| DRC, LVS, antenna | clean | 0 violations at both levels (density not checked, SRAMs black boxes) | pass-1, 46fc944 |
+
+## Figures for the freeze
+
+| level | cells (synthesis) | cell area after layout | macro area | core |
+|---|---|---|---|---|
+| `rx_lane` | 9,202 | 121,453 um2 | 284,538 um2 | 1,294.44 x 647.36 um (2:1, 49.4%) |
+| `nene_rx` | 5,854 (plus 4 partitions) | 142,976 um2 | 4,152,501 um2 (with the partitions) | 5,280.80 x 1,321.92 um (4:1) |
+
+At 50% the partition needs (121,453 + 7,782 taps + 284,538) / 0.5 =
+827,546 um2, or 1,286 x 643 um at 2:1. The row of four partitions with
+29.44 um channels is then 5,233 um long.
 
 Open items are listed in `signoff/pending` and `tb/pending`, and each run
 is recorded in `runs/`.
