@@ -44,9 +44,22 @@ set_output_delay {*}$outside -max 6.0 $fe_outputs
 set_output_delay {*}$outside -min 0.0 $fe_outputs
 
 # North edge, lane interface registers at the top
-set north_inputs [get_ports -filter "direction == input && name !~ fe_* && name != clk" *]
-set north_outputs [get_ports -filter "direction == output && name !~ fe_*" *]
-set_input_delay {*}$outside -max 5.333 $north_inputs
+# Set v2: flat timing of all four instances showed the top taking at most
+# 2.75 ns on these ports (set v1 allowed 5.333), so 3.333 ns keeps 0.58 ns
+# of that margin and gives the rest to the partition.
+set north_inputs [get_ports -filter "direction == input && name !~ fe_* && name !~ scan_in* && name != clk" *]
+set north_outputs [get_ports -filter "direction == output && name !~ fe_* && name !~ scan_out*" *]
+set_input_delay {*}$outside -max 3.333 $north_inputs
 set_input_delay {*}$outside -min 0.0 $north_inputs
-set_output_delay {*}$outside -max 5.333 $north_outputs
+set_output_delay {*}$outside -max 3.333 $north_outputs
 set_output_delay {*}$outside -min 0.0 $north_outputs
+
+# Scan ports, wired straight to the top's west edge
+# Set v2: they cross the die with no register at the top, and flat timing
+# showed 9.94 ns taken outside on the way to u_lane3 (set v1 allowed 5.333).
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$outside -max 10.0 $scan_inputs
+set_input_delay {*}$outside -min 0.0 $scan_inputs
+set_output_delay {*}$outside -max 10.0 $scan_outputs
+set_output_delay {*}$outside -min 0.0 $scan_outputs

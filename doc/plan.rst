@@ -648,3 +648,52 @@ end and the output latches must be clocked at the block's mean register
 clock arrival, which the integration notes give per corner. The set is
 checked against flat timing of all four instances with extracted parasitics,
 revised once, and then held with no per-instance exceptions.
+
+Set v1 was checked against the flat timing of run pass-1 by
+``scripts/port_budgets.tcl``, which reads, for each group of ports, the
+budget plus the slack that the worst of the four instances loses against the
+partition alone. That is the outside delay the top really takes.
+
+.. list-table:: Outside delay taken by the top, run pass-1, ss corner
+   :header-rows: 1
+
+   * - ports
+     - set v1
+     - taken (worst instance)
+     - set v2
+     - reason
+   * - ``fe_`` inputs
+     - 6.0 ns
+     - 5.71 ns (``u_lane2``)
+     - 6.0 ns
+     - holds
+   * - ``fe_`` outputs
+     - 6.0 ns
+     - 5.95 ns (``u_lane1``)
+     - 6.0 ns
+     - holds
+   * - north inputs
+     - 5.333 ns
+     - 2.75 ns (``u_lane3``)
+     - 3.333 ns
+     - the lane interface registers sit next to each lane, so 0.58 ns of
+       margin is kept and the rest is given to the partition
+   * - north outputs
+     - 5.333 ns
+     - 2.36 ns (``u_lane3``)
+     - 3.333 ns
+     - as the inputs
+   * - ``scan_in``
+     - 5.333 ns
+     - 9.94 ns (``u_lane3``)
+     - 10.0 ns
+     - the scan ports run from the west edge to each lane with no top
+       register, so ``u_lane3``'s cross the whole die
+   * - ``scan_out``
+     - 5.333 ns
+     - 9.21 ns (``u_lane3``)
+     - 10.0 ns
+     - as ``scan_in``
+
+Set v1 is kept as ``constraints/budgets/rx_lane.func.v1.sdc``, and set v2 is
+``constraints/rx_lane.func.sdc``, which is now held.

@@ -139,3 +139,14 @@ check-utilization-bad:
 	@$(call bad_session,check_utilization,bad/wide_channel,$(wide_views),$(UTILIZATION_CASE)/wide_channel.expected)
 
 .PHONY: flat-timing check-clock check-utilization check-flat-timing-bad check-clock-bad check-utilization-bad
+
+# PORT BUDGETS
+# The outside delay that the top takes on each port group of the partition,
+# from the flat design, against the partition's budget set.
+port-budgets:
+	@mkdir -p $(CHECK_DIR)
+	$(call flat_inputs,$(SLOW_CORNER)) REPORT=$(CHECK_DIR)/port_budgets.rpt $(PNR) scripts/port_budgets.tcl \
+	    > $(CHECK_DIR)/port_budgets.log 2>&1 || { tail -n 20 $(CHECK_DIR)/port_budgets.log; exit 1; }
+	cat $(CHECK_DIR)/port_budgets.rpt
+
+.PHONY: port-budgets

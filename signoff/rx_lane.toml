@@ -18,7 +18,7 @@ sdc = ["constraints/rx_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/rx_lane.shift.sdc"]
 
-# BUDGET SET V1
+# BUDGET SET V2
 [[timing.port]]
 name = "fe_*"
 modes = ["func"]
@@ -28,10 +28,18 @@ driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 
 [[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 5.333]
-output_ns = [0.0, 5.333]
+input_ns = [0.0, 3.333]
+output_ns = [0.0, 3.333]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 
