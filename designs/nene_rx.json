@@ -59,7 +59,33 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "nene_rx_tb",
+    "files": [
+      "tb/nrx_model_pkg.sv",
+      "tb/tb_channel_pkg.sv",
+      "tb/tb_loop_pkg.sv",
+      "tb/tb_line_pkg.sv",
+      "tb/tb_axi_agent.sv",
+      "tb/nene_rx_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 8,
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=reset_master",
+      "+test=reset_axi",
+      "+test=reset_both +seed=3",
+      "+test=reset_both +seed=8",
+      "+test=eyescan",
+      "+test=line_faults",
+      "+test=limits",
+      "+test=training",
+      "+test=standby"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "tb/nrx_model_pkg.sv",
   "macros": [

@@ -33,7 +33,53 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "nene_rx_tb",
+    "files": [
+      "rtl/lib/clock_buffer.sv",
+      "rtl/lib/sync_2ff.sv",
+      "rtl/lib/reset_sync.sv",
+      "rtl/lib/linebuf_ram.sv",
+      "rtl/top/axi_slave.sv",
+      "rtl/top/clk_rst.sv",
+      "rtl/top/deskew.sv",
+      "rtl/top/deskew_tracker.sv",
+      "rtl/top/eye_scan.sv",
+      "rtl/top/lane_if.sv",
+      "rtl/top/line_event.sv",
+      "rtl/top/line_reader.sv",
+      "rtl/top/line_slice.sv",
+      "rtl/top/nene_ctrl.sv",
+      "rtl/top/ol_regs.sv",
+      "rtl/top/readout.sv",
+      "rtl/top/regfile.sv",
+      "rtl/top/sequencer.sv",
+      "rtl/top/nene_rx.sv",
+      "tb/nrx_model_pkg.sv",
+      "tb/tb_channel_pkg.sv",
+      "tb/tb_loop_pkg.sv",
+      "tb/tb_line_pkg.sv",
+      "tb/tb_axi_agent.sv",
+      "tb/nene_rx_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 8,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=reset_master",
+      "+test=reset_axi",
+      "+test=reset_both +seed=3",
+      "+test=reset_both +seed=8",
+      "+test=eyescan",
+      "+test=line_faults",
+      "+test=limits",
+      "+test=training",
+      "+test=standby"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "tb/nrx_model_pkg.sv",
   "macros": [

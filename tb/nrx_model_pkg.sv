@@ -510,6 +510,7 @@ package nrx_model_pkg;
 
     bit [39:0] previous;
     bit in_sync;
+    int skip;
     bit rd;
     scrambler descramble;
 
@@ -527,6 +528,7 @@ package nrx_model_pkg;
       err_words = 0;
       previous = '0;
       in_sync = 1'b0;
+      skip = 0;
       rd = 1'b0;
       descramble.reset();
     endfunction
@@ -548,6 +550,15 @@ package nrx_model_pkg;
       if (!align_en) begin
         in_sync = 1'b0;
         err_words = 0;
+        skip = 0;
+      end
+
+      // The two words behind the one that ended alignment are dropped
+      // unsearched.
+      if (skip > 0) begin
+        skip--;
+        aligned = 1'b0;
+        return;
       end
 
       // Comma search
@@ -591,11 +602,13 @@ package nrx_model_pkg;
       end
 
       // Loss of alignment
-      // The fourth error word still leaves as aligned, and the search starts
-      // again with the next word.
+      // The fourth error word still leaves as aligned, the two words behind
+      // it are dropped, and the search starts again on the word after them.
       err_words = err ? err_words + 1 : 0;
-      if (err_words >= 4)
+      if (err_words >= 4) begin
         in_sync = 1'b0;
+        skip = 2;
+      end
     endfunction
   endclass
 
