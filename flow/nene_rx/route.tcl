@@ -49,6 +49,7 @@ switch $stage {
         # TIMING REPAIR ON ROUTES
         # As after the tree, setup with scan_en at 0 and hold with it free.
         global_route -start_incremental
+        unset_case_analysis [get_ports test_mode]
         repair_design -slew_margin $slew_margin
         repair_timing -setup
         unset_case_analysis [get_ports scan_en]
@@ -59,6 +60,7 @@ switch $stage {
         # partitions, and the small hold cells that drive ports end near it.
         repair_design -slew_margin $slew_margin
         set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 0 [get_ports test_mode]
         detailed_placement
         global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
@@ -76,6 +78,15 @@ switch $stage {
         set_routing_layers -signal $signal_layers -clock $clock_layers
 
         detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+        # Detailed routes can run longer than the global ones, so nets into
+        # the partitions' pins can break the side-area rule again: add diodes
+        # and route again, a few rounds at most.
+        for {set round 0} {$round < 3 && [check_antennas -report_file $reports/antenna.rpt] > 0} {incr round} {
+            repair_antennas $diode_cell -ratio_margin $antenna_margin
+            detailed_placement
+            detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+        }
         check_antennas -report_file $reports/antenna.rpt
     }
 }
