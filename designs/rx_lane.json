@@ -74,6 +74,7 @@
       "+test=reset_both +seed=3",
       "+test=reset_both +seed=8",
       "+test=eyescan",
+      "+test=lanes",
       "+test=line_faults",
       "+test=limits",
       "+test=training",

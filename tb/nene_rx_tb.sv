@@ -49,6 +49,9 @@ module nene_rx_tb;
 
   localparam int LINE_PERIOD = 139;
   localparam int N_CLASSES = 16;
+  localparam int LANES_TRAIN_TIME = 1000;
+  localparam int LANES_DWELL = 16;
+  localparam int LANES_WORDS = 256;
 
   typedef enum {LANE_IDLE, LANE_TRAINING, LANE_LINKED, LANE_PARKED} lane_view_e;
   typedef enum {PATTERN_NONE, PATTERN_HIGH, PATTERN_LOW, PATTERN_MM_UP, PATTERN_MM_DOWN,
@@ -498,6 +501,12 @@ module nene_rx_tb;
   always @(negedge clk)
     if (clock_checks && s_axi_aclk !== 1'b0)
       fail("s_axi_aclk high in the low phase of clk");
+
+  // The ol_ registers are cleared from the edge at which the synchronized
+  // reset asserts, the second that samples rst_n low.
+  always @(negedge clk)
+    if (clock_checks && low_edges >= 2 && (ol_valid !== 1'b0 || ol_sol !== 1'b0))
+      fail($sformatf("ol_valid %b and ol_sol %b at edge %0d of the master reset", ol_valid, ol_sol, low_edges));
 
   always @(posedge s_axi_aclk)
     if (clock_checks && clk !== 1'b1)
@@ -1117,6 +1126,7 @@ module nene_rx_tb;
       "reset_axi": test_reset_axi();
       "reset_both": test_reset_both();
       "eyescan": test_eyescan();
+      "lanes": test_lanes();
       "line_faults": test_line_faults();
       "limits": test_limits();
       "training": test_training();
@@ -1645,6 +1655,9 @@ module nene_rx_tb;
     bit [1:0] resp;
     int accepted;
     bit [31:0] data;
+    int completed;
+    int sol_delay;
+    int sol_edge;
 
     watchdog_cycles = 30000;
     power_up();
@@ -1687,6 +1700,43 @@ module nene_rx_tb;
     for (int kind = 0; kind < 3; kind++)
       for (int delay = 0; delay < (kind == 2 ? 18 : 12); delay++)
         master_reset_during(transfer_e'(kind), delay);
+
+    // RESET AT THE FIRST WORD OF A LINE
+    // The first line gives the delay from its completion in the line model to
+    // ol_sol, and rst_n then falls so that the synchronized reset asserts at
+    // the edge that would raise ol_sol for the second.
+    bring_up(4'hF, 32);
+    start = stream_now();
+    for (int i = 0; i < 2; i++)
+      queue_line(start + i * LINE_PERIOD, 16'(70 + i), lane_skew);
+    while (lines.expected.size() == 0)
+      @(negedge clk);
+    completed = lines.expected[0].completed_at;
+    while (ol_sol !== 1'b1)
+      @(negedge clk);
+    sol_delay = cycle - completed;
+    while (lines.expected.size() == 0 || lines.expected[0].number != 16'd71)
+      @(negedge clk);
+    sol_edge = lines.expected[0].completed_at + sol_delay;
+    if (cycle > sol_edge - 3)
+      fail($sformatf("line 71 completed too late to time the reset on its first word (delay %0d)", sol_delay));
+    while (cycle < sol_edge - 3)
+      @(negedge clk);
+    for (int k = 0; k < 4; k++)
+      if (pin_codes(k).tap == 0)
+        fail($sformatf("lane %0d taps still 0 before the reset", k));
+    for (int k = 0; k < 4; k++)
+      source[k].flush();
+    master_reset(8);
+    axi.read(lane_reg(2, CODE_TAP), data, resp, accepted, 0, 1, 1);
+    if (resp !== OKAY || data !== 0)
+      fail($sformatf("first read after the release: CODE_TAP of lane 2 %h with response %0d", data, resp));
+    for (int k = 0; k < 4; k++)
+      if (pin_codes(k) != RESET_CODES)
+        fail($sformatf("lane %0d codes %h after the reset", k, pin_codes(k)));
+    check_reset_values();
+    if (verbose)
+      note($sformatf("reset aimed at edge %0d, %0d edges after the completion of line 71", sol_edge, sol_delay));
 
     // NORMAL OPERATION AFTERWARDS
     bring_up(4'hF, 32);
@@ -2167,6 +2217,55 @@ module nene_rx_tb;
       check_lane_status(k);
   endtask
 
+  // EVERY LANE
+
+  task automatic test_lanes();
+    bit [31:0] prior [512];
+    int shift;
+
+    watchdog_cycles = 60000;
+    power_up();
+    for (int k = 0; k < 4; k++) begin
+      wr(ES_CTRL, {16'd16, 14'd0, 2'(k)});
+      wr(CMD, 32'h4);
+      wait_engine_idle(2000);
+    end
+    wr(IRQ_STATUS, 32'hF);
+
+    // CTLE ADAPTATION ON RANDOM WORDS
+    // Random words keep the CTLE accumulator near its reset value, which sits
+    // on a code boundary, so its low bits reach the code through carries.
+    for (int k = 0; k < 4; k++)
+      pattern[k] = PATTERN_RANDOM;
+    wr(TRAIN_TIME, LANES_TRAIN_TIME);
+    wr(CTRL, 32'h10F);
+    wr(CMD, 32'h1);
+    wait_cycles(LANES_TRAIN_TIME - 100);
+    for (int k = 0; k < 4; k++)
+      pattern[k] = PATTERN_NONE;
+    wait_status(32'h0F, 32'h0F, LANES_TRAIN_TIME + 3000, "training");
+    wait_status(32'hF0, 32'hF0, 200, "alignment");
+    resync_links(4'hF);
+    for (int k = 0; k < 4; k++)
+      check_lane_status(k);
+
+    // SCAN AND READ BACK EACH LANE
+    // Random words during the scan reach every class at every UI.
+    for (int w = 0; w < 512; w++)
+      prior[w] = 0;
+    shift = -1000;
+    for (int k = 0; k < 4; k++) begin
+      pattern[k] = PATTERN_RANDOM;
+      run_scan(k, LANES_DWELL);
+      pattern[k] = PATTERN_NONE;
+      read_back(k, LANES_WORDS);
+      match_scan(LANES_DWELL, LANES_WORDS, prior, shift);
+    end
+    wait_status(32'hFF, 32'hFF, 600, "realignment after the scans");
+    for (int k = 0; k < 4; k++)
+      check_lane_status(k);
+  endtask
+
   // LINE FAULTS
 
   task automatic test_line_faults();
@@ -2236,6 +2335,17 @@ module nene_rx_tb;
     wr(SKEW_WINDOW, 4);
     wait_traffic_done(300);
     wr(SKEW_WINDOW, 16);
+
+    // A LINE NUMBER USED AGAIN
+    // Markers of a sent line are absorbed for 139 cycles only, so the same
+    // number two lines later is a new line.
+    skew = '{0, 0, 0, 0};
+    start = stream_now();
+    for (int i = 0; i < 3; i++) begin
+      queue_line(start + i * LINE_PERIOD, base + 20 + 16'(i % 2), skew);
+      good++;
+    end
+    wait_traffic_done(300);
 
     if (lines.abandoned_lines != bad) begin
       string text;
