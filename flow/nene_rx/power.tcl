@@ -95,5 +95,33 @@ foreach net_name {VDD VSS} {
     }
 }
 puts "power: $joints strap joints to the partitions"
+
+# EDGE STUBS
+# In the partition row the outer partitions' met5 pins stop short of the die
+# edge. A stub on each of their tracks carries the strap to the edge, where
+# the chip's grid meets the block.
+set die [$block getDieArea]
+set lanes_by_x [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+    [insts_of_master $lane_master]]
+set west_lane [lindex $lanes_by_x 0]
+set east_lane [lindex $lanes_by_x end]
+set overlap [expr {round($met5_width * [dbu])}]
+set stubs 0
+foreach net_name {VDD VSS} {
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    foreach mpin [[[$west_lane getMaster] findMTerm $net_name] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] ne $met5 || [$box getDX] < 100 * [dbu]} {
+                continue
+            }
+            set y0 [expr {[lindex [$west_lane getLocation] 1] + [$box yMin]}]
+            set y1 [expr {[lindex [$west_lane getLocation] 1] + [$box yMax]}]
+            odb::dbSBox_create $swire $met5 [$die xMin] $y0 [expr {[[$west_lane getBBox] xMin] + $overlap}] $y1 STRIPE
+            odb::dbSBox_create $swire $met5 [expr {[[$east_lane getBBox] xMax] - $overlap}] $y0 [$die xMax] $y1 STRIPE
+            incr stubs 2
+        }
+    }
+}
+puts "power: $stubs met5 stubs from the outer partitions to the die edge"
 check_power_grid -net VDD
 check_power_grid -net VSS
