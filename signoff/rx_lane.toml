@@ -10,6 +10,11 @@ gds = "build/rx_lane/final.gds"
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/rx_lane/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
+# The line-buffer macro is not in the partition, but the top's bench that
+# tests the partition where it stands instantiates it.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rx_lane.func.sdc"]
