@@ -126,7 +126,8 @@ sources-rx_lane sources-nene_rx: sources-%:
 early-rx_lane: $(RX_LANE_EARLY_DESIGN)
 	$(SIGNOFF) run signoff/rx_lane.toml -j $(THREADS) --early $(RX_LANE_EARLY_DESIGN) --out $(BUILD)/ci/rx_lane.early
 
-early-nene_rx: $(NENE_RX_EARLY_DESIGN) $(RX_LANE_VIEWS) $(BUILD)/rx_lane/rx_lane_typical.lib
+early-nene_rx: $(NENE_RX_EARLY_DESIGN) $(RX_LANE_VIEWS) $(foreach corner,slow typical fast,$(BUILD)/rx_lane/rx_lane_$(corner).lib) \
+    $(BUILD)/rx_lane/rx_lane.lef
 	$(SIGNOFF) run signoff/nene_rx.toml -j $(THREADS) --early $(NENE_RX_EARLY_DESIGN) --out $(BUILD)/ci/nene_rx.early
 
 signoff:
