@@ -1,4 +1,24 @@
 name,figure,value
+nene_rx,bench_cycles,3985
+nene_rx,bench_line_cycles,120
+nene_rx,bench_loop_latency_cycles,6
+nene_rx,bench_standby_cycles,1256
+nene_rx,bench_standby_end_ns,51403
+nene_rx,bench_standby_start_ns,34762
+nene_rx,bench_traffic_end_ns,46469
+nene_rx,bench_traffic_start_ns,25721
+nene_rx,cell_area_um2,141139
+nene_rx,core_area_um2,6.9808e+06
+nene_rx,die_area_um2,7.01441e+06
+nene_rx,excepted_endpoints,0
+nene_rx,exceptions,4
+nene_rx,hold_slack_ns,0.112386
+nene_rx,period_ns,13.333
+nene_rx,power_mw,116.09
+nene_rx,setup_slack_ns,2.4293
+nene_rx,synth_cells,5847
+nene_rx,timed_endpoints,14584
+nene_rx,wire_length_um,1.81139e+06
 rx_lane,bench_cycles,3985
 rx_lane,bench_line_cycles,120
 rx_lane,bench_loop_latency_cycles,6
