@@ -64,3 +64,25 @@ use estimated parasitics and ideal clocks.
      - 0
      - 142,976 cells (62.1% of the core)
      - ``pass1.rst``
+   * - pass-2
+     - 4baf655
+     - ``rx_lane``
+     - GDS, SIGNOFF PASS
+     - +1.457
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 121,579 cells (49.4% of the core)
+     - ``pass2.rst``
+   * - pass-2
+     - 4baf655
+     - ``nene_rx``
+     - GDS, whole sign-off, 28 passed
+     - +2.429
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 141,140 cells
+     - ``pass2.rst``
