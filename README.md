@@ -10,44 +10,52 @@ and holds the AXI4-Lite register file, the training sequencer and the
 eye-scan engine. The lane partition `rx_lane` is hardened once and placed
 four times inside the top `nene_rx`.
 
-![routed top](runs/pass1/nene_rx_routed.png)
+![routed top](runs/pass2/nene_rx_routed.png)
 
-The design is not signed off. Both levels reach GDS and pass every layout,
-timing and deck check of the sign-off command (run pass-1, commit 46fc944),
-and the checks that need the testbench are still open.
+The design is not signed off yet. In run pass-2 (commit 4baf655 onwards)
+the partition `rx_lane` gives SIGNOFF PASS, and the top `nene_rx` passes 28
+of its checks. Its LVS read the partition's verdict while the partition's
+run was rewriting it, and its levels and record items failed only on
+pending rows that no longer matched anything. Those rows are removed, and
+the top's rerun is the next result. One target of the plan is open: the
+four partition clock pins are 0.169 ns apart against 0.1 ns
+(`signoff/pending`).
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +2.310 ns (`rx_lane`), +1.739 ns (`nene_rx`), +1.463 ns flat with all four instances | pass-1, 46fc944 |
-| hold at ff and ss | slack >= 0 | +0.052 ns (`rx_lane`), +0.076 ns (`nene_rx`), +0.038 ns flat at ff | pass-1, 46fc944 |
-| partition utilization | 50% | 49.4% | pass-1, 46fc944 |
-| channels between partitions | at most 30 um | 29.44 um | pass-1, 46fc944 |
-| partition signals met1 to met4, top to met5 | routing layers | sign-off routing passes at both levels | pass-1, 46fc944 |
-| insertion delay | 3.5 ns in a partition, 6.0 ns to any sink | 2.509 ns, 4.328 ns | pass-1, 46fc944 |
-| clock skew | 0.8 ns over the flat design | 0.465 ns | pass-1, 46fc944 |
-| partition clock pins | matched within 0.1 ns | 0.032 ns | pass-1, 46fc944 |
-| standby standard-cell power | at most 15% of full load | 12.6% on the first routed netlists, estimated wires; the bench's runs were failing then, so the check fails | before pass-1 |
-| static IR drop | 1.0% partition, 2.0% top | not measured: sign-off needs the bench's workload first | |
-| loop latency | at most 6 cycles | bench figure not printed yet | |
-| line output | 120 cycles a line at 128 bits | bench figure not printed yet | |
-| scan | 4 chains a partition, 4 at the top | 20 chains shift intact | pass-1, 46fc944 |
-| DRC, LVS, antenna | clean | 0 violations at both levels (density not checked, SRAMs black boxes) | pass-1, 46fc944 |
+| setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +1.457 ns (`rx_lane`), +2.429 ns (`nene_rx`), +1.617 ns flat with all four instances | pass-2 |
+| hold at ff, and at ss | slack >= 0 | +0.091 ns (`rx_lane`), +0.112 ns (`nene_rx`), flat +0.047 ns at ff and +0.368 ns at ss | pass-2 |
+| partition utilization | 50% | 49.4% | pass-2 |
+| channels between partitions | at most 30 um | 29.44 um | pass-2 |
+| partition signals met1 to met4, top to met5 | routing layers | sign-off routing passes at both levels | pass-2 |
+| insertion delay | 3.5 ns in a partition, 6.0 ns to any sink | 2.582 ns, 4.473 ns | pass-2 |
+| clock skew | 0.8 ns over the flat design | 0.644 ns | pass-2 |
+| partition clock pins | matched within 0.1 ns (plan) | 0.169 ns, open | pass-2 |
+| standby standard-cell power | at most 15% of full load | 12.5% (8.22 of 65.83 mW) | pass-2 layouts |
+| static IR drop | 1.0% partition, 2.0% top | 0.03% partition over its met5 pins, 0.37% top fed at the die edge | pass-2, partial run before it for the top figure |
+| loop latency | at most 6 cycles | 6 (bench figure `loop_latency_cycles`) | pass-2 |
+| line output | 120 cycles a line at 128 bits | 120 (bench figure `line_cycles`) | pass-2 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | passed at both levels; 29 of 30 mutants caught at the top | pass-2 |
+| scan | 4 chains a partition, 4 at the top | 20 chains shift intact, no control output unknown after reset | pass-2 layouts |
+| DRC, LVS, antenna | clean | 0 violations at both levels (density not checked, SRAMs black boxes) | pass-2 |
+
+Figures that rest on the SRAMs' typical-only views (macro paths, power) are
+estimates. Each run is recorded in `runs/`, and the project's own checks
+(flat timing, clock, utilization, scan, four-state reset, standby power)
+run in `make signoff`.
 
 ## Figures for the freeze
 
 | level | cells (synthesis) | cell area after layout | macro area | core |
 |---|---|---|---|---|
-| `rx_lane` | 9,202 | 121,453 um2 | 284,538 um2 | 1,294.44 x 647.36 um (2:1, 49.4%) |
-| `nene_rx` | 5,854 (plus 4 partitions) | 142,976 um2 | 4,152,501 um2 (with the partitions) | 5,280.80 x 1,321.92 um (4:1) |
+| `rx_lane` | 9,161 | 121,579 um2 | 284,538 um2 | 1,294.44 x 647.36 um (2:1, 49.4%) |
+| `nene_rx` | 5,847 (plus 4 partitions) | 141,140 um2 | 4,152,501 um2 (with the partitions) | 5,280.80 x 1,321.92 um (4:1) |
 
-At 50% the partition needs (121,453 + 7,782 taps + 284,538) / 0.5 =
-827,546 um2, or 1,286 x 643 um at 2:1. The row of four partitions with
-29.44 um channels is then 5,233 um long.
-
-Open items are listed in `signoff/pending` and `tb/pending`, and each run
-is recorded in `runs/`.
+At 50% the partition needs (121,579 + 7,782 taps + 284,538) / 0.5 =
+827,798 um2, or 1,287 x 643 um at 2:1. The row of four partitions with
+29.44 um channels is then 5,236 um long.
 
 ## Layout of the repository
 
@@ -70,7 +78,7 @@ required as well, and only its SIGNOFF PASS counts as signed off.
 
 | command | result |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks of both levels, synthesis, placement of `rx_lane` through global placement, equivalence of that netlist with the RTL, early sign-off of both levels, and the floorplan check |
+| `make ci` | the test command (run by `.ci/run`): lock, design and bench checks of both levels, synthesis, placement of `rx_lane` through global placement, equivalence of that netlist with the RTL, early sign-off of both levels, and the floorplan check |
 | `make synth` | both synthesis netlists under `build/` |
 | `make place-rx_lane place-nene_rx` | placed databases |
 | `make signoff` | every level to GDS, then `signoff run` at each level and the project's own checks |
