@@ -78,7 +78,7 @@ required as well, and only its SIGNOFF PASS counts as signed off.
 
 | command | result |
 |---|---|
-| `make ci` | the test command (run by `.ci/run`): lock, design and bench checks of both levels, synthesis, placement of `rx_lane` through global placement, equivalence of that netlist with the RTL, early sign-off of both levels, and the floorplan check |
+| `make ci` | the test command (run by `.ci/run`): lock, design, bench and mutant checks of both levels, synthesis, placement of `rx_lane` through global placement, equivalence of that netlist with the RTL, early sign-off of both levels, and the floorplan check |
 | `make synth` | both synthesis netlists under `build/` |
 | `make place-rx_lane place-nene_rx` | placed databases |
 | `make signoff` | every level to GDS, then `signoff run` at each level and the project's own checks |
