@@ -86,3 +86,14 @@ use estimated parasitics and ideal clocks.
      - 0
      - 141,140 cells
      - ``pass2.rst``
+   * - pass-3
+     - 4baf655
+     - ``nene_rx``
+     - GDS, SIGNOFF PASS (31 passed)
+     - +2.429
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 141,140 cells
+     - ``pass2.rst``

@@ -23,8 +23,9 @@ Sign-off
 The top's LVS read the partition's verdict while the partition's own run,
 started at the same time, was rewriting it, so it found no passing partition.
 The levels and record items failed only on pending rows that no longer
-matched a failure. The rows were removed and the top run again; that run
-is the next one in the table.
+matched a failure. The rows were removed and the top run again on the same layout (pass-3)::
+
+   SIGNOFF PASS nene_rx: 31 passed; not applicable: frozen, rebuilt, faults
 
 .. list-table::
    :header-rows: 1

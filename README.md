@@ -12,14 +12,11 @@ four times inside the top `nene_rx`.
 
 ![routed top](runs/pass2/nene_rx_routed.png)
 
-The design is not signed off yet. In run pass-2 (commit 4baf655 onwards)
-the partition `rx_lane` gives SIGNOFF PASS, and the top `nene_rx` passes 28
-of its checks. Its LVS read the partition's verdict while the partition's
-run was rewriting it, and its levels and record items failed only on
-pending rows that no longer matched anything. Those rows are removed, and
-the top's rerun is the next result. One target of the plan is open: the
-four partition clock pins are 0.169 ns apart against 0.1 ns
-(`signoff/pending`).
+Both levels give SIGNOFF PASS: the partition `rx_lane` in run pass-2 and
+the top `nene_rx` in its rerun, pass-3, on the same layouts (commit 4baf655
+onwards). The design is not yet signed off as a whole, because one of the
+project's own checks still misses a plan target: the four partition clock
+pins are 0.169 ns apart against 0.1 ns (`signoff/pending`).
 
 ## Targets and results
 
