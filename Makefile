@@ -121,7 +121,7 @@ bench:
 	$(SIGNOFF) run signoff/nene_rx.toml -j $(THREADS) --only design,bench --out $(BUILD)/bench/nene_rx
 
 sources-rx_lane sources-nene_rx: sources-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/ci/$*
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/$*
 
 early-rx_lane: $(RX_LANE_EARLY_DESIGN)
 	$(SIGNOFF) run signoff/rx_lane.toml -j $(THREADS) --early $(RX_LANE_EARLY_DESIGN) --out $(BUILD)/ci/rx_lane.early

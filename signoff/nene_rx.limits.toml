@@ -83,3 +83,7 @@ max = 120
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 7050000
