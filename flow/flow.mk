@@ -35,7 +35,7 @@ RX_LANE_EARLY_DESIGN := build/rx_lane/2_3_place_detail.def
 RX_LANE_LIB := build/rx_lane/rx_lane_slow.lib
 RX_LANE_LEF := build/rx_lane/rx_lane.lef
 RX_LANE_CI_PLACE_TARGET := place-rx_lane-ci
-FLOORPLAN_CHECK_TARGET := check-floorplan
+FLOORPLAN_CHECK_TARGET := check-floorplan check-floorplan-nene_rx-ci
 FLOW_TARGETS := gds-rx_lane abstract-rx_lane gds-nene_rx report-clock-nene_rx
 
 # Run-time copies of the SRAM views without their 0.04 ns slew limit on the

@@ -346,18 +346,51 @@ switch $design {
                 && $clk_x > [lindex $lane_span(1) 1] && $clk_x < [lindex $lane_span(2) 0]}] \
             [format "clk at %.2f um on the [nearest_edge [port_box clk]] edge, channel %.2f to %.2f" \
                 $clk_x [lindex $lane_span(1) 1] [lindex $lane_span(2) 0]]
+
+        # Each interface bank in the strip over its own lane, clear of the
+        # clock rows along the lane tops
+        for {set k 0} {$k < $lane_count} {incr k} {
+            lassign [box_microns [[$block findInst u_lane$k] getBBox]] x0 y0 x1 y1
+            set band [list $x0 [expr {$y1 + $bank_gap_rows * $row_height}] $x1 [expr {$y1 + $bank_band}]]
+            set cells 0
+            set strays {}
+            foreach inst [$block getInsts] {
+                if {![string match u_lane_if$k/* [string map {\\ {}} [$inst getName]]]} {
+                    continue
+                }
+                incr cells
+                lassign [box_microns [$inst getBBox]] cx0 cy0 cx1 cy1
+                if {![$inst isPlaced] || $cx0 < [lindex $band 0] - 0.01 || $cy0 < [lindex $band 1] - 0.01 \
+                        || $cx1 > [lindex $band 2] + 0.01 || $cy1 > [lindex $band 3] + 0.01} {
+                    lappend strays [$inst getName]
+                }
+            }
+            verdict lane_bank_$k [expr {$cells > 0 && [llength $strays] == 0}] \
+                [format "%d of %d cells of u_lane_if$k outside the band %.2f %.2f %.2f %.2f %s" \
+                    [llength $strays] $cells {*}$band [lrange $strays 0 4]]
+        }
     }
 }
 
 # SCAN CHAINS
-set plain 0
+# Reset sources and their synchronizer stages stay out of the chains.
+set reset_sources [reset_source_flops]
+set plain {}
+set left_out 0
 foreach inst [$block getInsts] {
-    if {[regexp $plain_flop_pattern [[$inst getMaster] getName]]} {
-        incr plain
+    if {![regexp $plain_flop_pattern [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[$inst getName] in $reset_sources || [is_sync_first_stage $inst]} {
+        incr left_out
+    } else {
+        lappend plain [$inst getName]
     }
 }
 set flops [scan_flops]
-verdict scan_swap [expr {$plain == 0}] "[llength $flops] scan flops, $plain plain flops left"
+verdict scan_swap [expr {[llength $plain] == 0}] \
+    "[llength $flops] scan flops, $left_out reset sources left out, [llength $plain] other plain flops \
+        [lrange $plain 0 4]"
 
 array set on_chain {}
 set lengths {}

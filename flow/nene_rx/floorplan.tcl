@@ -98,5 +98,64 @@ for {set k 0} {$k < $lane_count} {incr k} {
     hold_readout_registers $linebuf($k) $macro_halo $pin_edge_margin readout_registers_$k
 }
 
+# LANE INTERFACE BANKS
+# Each bank gets a strip over its own lane's north pins, above the rows that
+# the clock branches take. Every register is put over its own lane pin, the
+# strip's rows taken in turn, and fixed there for global placement. Left free,
+# placement slides the registers along the strip toward the top logic and
+# buffers the lane side for the distance.
+for {set k 0} {$k < $lane_count} {incr k} {
+    set lane [$block findInst u_lane$k]
+    set registers {}
+    set bank_area 0.0
+    foreach inst [$block getInsts] {
+        if {![string match u_lane_if$k/* [string map {\\ {}} [$inst getName]]]} {
+            continue
+        }
+        set master [$inst getMaster]
+        set bank_area [expr {$bank_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        # data pins only, since the clock and scan nets reach the lane too
+        set pin_x ""
+        foreach iterm [$inst getITerms] {
+            set data_pin [expr {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "D"}]
+            if {!$data_pin || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach pin [[$iterm getNet] getITerms] {
+                if {[$pin getInst] eq $lane} {
+                    set pin_x [lindex [iterm_center $pin] 0]
+                }
+            }
+        }
+        if {$pin_x eq ""} {
+            error "[$inst getName] reaches no pin of u_lane$k"
+        }
+        lappend registers [list $pin_x $inst]
+    }
+    set registers [lsort -real -index 0 $registers]
+    set x0 [expr {max($lane_x($k), [lindex $registers 0 0] - $pin_edge_margin)}]
+    set x1 [expr {min($lane_x($k) + $lane_width, [lindex $registers end 0] + $pin_edge_margin)}]
+    set rows [expr {int(ceil($bank_area / ($bank_fill * ($x1 - $x0) * $row_height)))}]
+    set y0 [expr {$lane_top + $bank_gap_rows * $row_height}]
+    if {$y0 + $rows * $row_height > $lane_top + $bank_band + 0.001} {
+        error [format "u_lane_if$k needs %d rows, more than the %.1f um band over its lane holds" $rows $bank_band]
+    }
+    set region [odb::dbRegion_create $block lane_bank_$k]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * [dbu])}] [expr {round($y0 * [dbu])}] \
+        [expr {round($x1 * [dbu])}] [expr {round(($y0 + $rows * $row_height) * [dbu])}]
+    set row 0
+    foreach entry $registers {
+        lassign $entry pin_x inst
+        set width [microns [[$inst getMaster] getWidth]]
+        set x [expr {min(max($pin_x - $width / 2, $x0), $x1 - $width)}]
+        $inst setLocation [expr {round($x * [dbu])}] [expr {round(($y0 + $row * $row_height) * [dbu])}]
+        $inst setPlacementStatus FIRM
+        set row [expr {($row + 1) % $rows}]
+    }
+    puts [format "lane_bank_$k: %d registers, %.0f um2, region %.2f %.2f %.2f %.2f" \
+        [llength $registers] $bank_area $x0 $y0 $x1 [expr {$y0 + $rows * $row_height}]]
+}
+
 save_stage 1_floorplan
 exit

@@ -9,6 +9,20 @@ switch $stage {
         load_stage 1_floorplan
         set_routing_layers -signal $signal_layers -clock $clock_layers
         global_placement -timing_driven -routability_driven -density $place_density
+
+        # The lane interface registers, fixed over their lane pins, join
+        # their strips' regions only now, because global placement fails on
+        # a region whose cells are all fixed. Legalization settles them.
+        set block [ord::get_db_block]
+        for {set k 0} {$k < $lane_count} {incr k} {
+            set region [$block findRegion lane_bank_$k]
+            foreach inst [$block getInsts] {
+                if {[string match u_lane_if$k/* [string map {\\ {}} [$inst getName]]]} {
+                    $region addInst $inst
+                    $inst setPlacementStatus PLACED
+                }
+            }
+        }
     }
     2_2_scan {
         load_stage 2_1_place_global

@@ -53,6 +53,11 @@ set macro_row_grid 6.9          ;# top edge 0.8 um above this grid routes cleanl
 set macro_row_offset 0.8
 set short_row 14.0
 
+# LANE INTERFACE BANKS
+set bank_fill 0.5
+set bank_gap_rows 3             ;# clock branch rows kept clear over each lane
+set bank_band 40.0              ;# strip over each lane's top edge that holds its bank
+
 # PINS
 set pin_layer met2
 set side_pin_layer met3

@@ -47,3 +47,25 @@ build/nene_rx/reports/clock_balance.rpt: build/nene_rx/stamps/report_clock.sha25
 
 .PHONY: report-clock-nene_rx
 report-clock-nene_rx: build/nene_rx/reports/clock_balance.rpt
+
+# FLOORPLAN CHECK
+# CI checks the scan-stitched placement, once a copy broken on purpose has
+# failed on every fault planted in it.
+TOP_BAD_CASE := tests/cases/top_floorplan_bad
+TOP_BAD_DB := build/nene_rx/floorplan_bad.odb
+TOP_BAD_LOG := build/nene_rx/logs/floorplan_bad.log
+
+.PHONY: check-floorplan-nene_rx-ci check-floorplan-nene_rx-bad
+check-floorplan-nene_rx-ci: build/nene_rx/2_2_scan.odb check-floorplan-nene_rx-bad
+	$(call floorplan_check,nene_rx,$<,flow/nene_rx/setup.tcl,check_floorplan_ci) \
+	    || { grep -E '^FAIL|failed' build/nene_rx/logs/check_floorplan_ci.log; exit 1; }
+	grep -E 'items' build/nene_rx/logs/check_floorplan_ci.log
+
+check-floorplan-nene_rx-bad: build/nene_rx/2_2_scan.odb
+	$(call flow_run,nene_rx,$(TOP_BAD_CASE)/break.tcl,floorplan_bad_break,DB=$< BAD_DB=$(TOP_BAD_DB))
+	if $(call floorplan_check,nene_rx,$(TOP_BAD_DB),flow/nene_rx/setup.tcl,floorplan_bad); then \
+	    echo "the check passed a broken floorplan"; exit 1; fi
+	while read -r item; do \
+	    grep -q "^FAIL $$item" $(TOP_BAD_LOG) || { echo "not caught: $$item"; exit 1; }; \
+	done < $(TOP_BAD_CASE)/expected
+	grep '^FAIL' $(TOP_BAD_LOG)
