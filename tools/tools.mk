@@ -31,7 +31,7 @@ define eq_run
 	    --findings $7/in/ref.found -o $7/in/ref.v $2 > $7/ref.log 2>&1 || { tail -n 30 $7/ref.log; exit 1; }
 	python3 $(TOOLS_DIR)/drop_ports.py $3 $7/in/net.v $1 scan_out
 	cp -rL $4 $7/in/stages
-	sed -e 's|@TOP@|$1|g' -e "s|@LIBS@|$(foreach lib,$5,'$(lib)',)|" -e 's|,]|]|' \
+	sed -e 's|@TOP@|$1|g' -e "s|@LIBS@|$(foreach lib,$5,'$(realpath $(lib))',)|" -e 's|,]|]|' \
 	    -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQ_BUDGET_S)|' $(TOOLS_DIR)/eq_job.yaml > $7/job.yaml
 	cd "$$(readlink -f $7)" && $(EQ) --config job.yaml > eq.log 2>&1 || { tail -n 30 eq.log; exit 1; }
 	grep -m1 'Verdict:' $7/eq.log | tee $7/passed
