@@ -1,13 +1,12 @@
 THREADS ?= 4
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
 SYN := gatesyn
-PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
+PNR := ROUTER_HOOKS=$(TOOLS_DIR)/router.tcl laypnr -no_init -no_splash -threads $(THREADS) -exit
 SIM := poppy sim --threads $(THREADS) -j $(THREADS)
 EQ := eqcheck
 
 EQ_BUDGET_S ?= 3600
-
-TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
 # $(call synth_run,TOP,RTL,SDC,LIBS,TECH_LEF,LEFS,BLACKBOXES,OUT_DIR)
 # The netlist is written last, so a run that stops early leaves none behind.

@@ -1,0 +1,6 @@
+# Layer range and longest length of single nets, in the router's own net rule.
+# The flow reaches it through ROUTER_HOOKS, since OpenROAD has no command for
+# a layer range per net.
+proc route_on_layers {nets layers {max_length 0}} {
+    set_net_routing -layers $layers -max_length $max_length $nets
+}
