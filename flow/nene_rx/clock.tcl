@@ -40,10 +40,20 @@ set trunk_net [output_net $trunk]
 
 # BRANCHES
 # An H over the partition row: one buffer each way, a repeater halfway, and
-# in the channel between a pair of partitions one buffer to each partition's
+# at the channel between a pair of partitions one buffer to each partition's
 # clk pin, so the four paths have the same cells and the same lengths.
+# The pair's buffers stand just outside the channel, each over its own
+# partition, because the channel's met5 strap leaves a single met5 track
+# there, which the middle branch needs to cross it. The east half is the
+# mirror image of the west, and legalization keeps the buffers where they are
+# put. The branch and middle buffers have their outputs on the outer side
+# and the pair's buffers on the inner side, so that no branch runs over the
+# pin where the next one leaves a buffer.
 set branches {}
-foreach side {west east} pair {{0 1} {2 3}} offset {-1 1} {
+set buffer_master [[ord::get_db] findMaster $trunk_buffer]
+set spans [fixed_spans [expr {round($trunk_top * [dbu]) - [$buffer_master getHeight] / 2}]]
+set pair_offset [expr {$lane_channel / 2 + $site_width + [microns [$buffer_master getWidth]] / 2}]
+foreach side {west east} pair {{0 1} {2 3}} offset {-1 1} outward {MY R0} inward {R0 MY} {
     set loads [lmap k $pair {lindex $lane_pins $k}]
     set branch_x [expr {$channel_x + $offset * $branch_spacing}]
     set branch [add_clock_buffer clk_$side $trunk_buffer $trunk_net $loads $branch_x $trunk_top]
@@ -52,9 +62,11 @@ foreach side {west east} pair {{0 1} {2 3}} offset {-1 1} {
         + [lindex [iterm_center [lindex $loads 1]] 0]) / 2}]
     set middle [add_clock_buffer clk_${side}_middle $trunk_buffer [output_net $branch] {} \
         [expr {($branch_x + $pair_x) / 2}] $trunk_top]
-    foreach k $pair {
-        add_clock_buffer clk_lane$k $trunk_buffer [output_net $middle] [list [lindex $lane_pins $k]] \
-            $pair_x $trunk_top
+    lappend spans [fix_in_row $branch $outward $spans] [fix_in_row $middle $outward $spans]
+    foreach k $pair lane_side {-1 1} {
+        set buffer [add_clock_buffer clk_lane$k $trunk_buffer [output_net $middle] \
+            [list [lindex $lane_pins $k]] [expr {$pair_x + $lane_side * $pair_offset}] $trunk_top]
+        lappend spans [fix_in_row $buffer $inward $spans]
     }
 }
 set trunk_nets [list $clk_net]
@@ -62,8 +74,10 @@ foreach name {trunk west east west_middle east_middle lane0 lane1 lane2 lane3} {
     lappend trunk_nets [$block findNet clk_$name]
 }
 
-# Double width and spacing on the trunk and branches
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Double width and spacing on the trunk and branches, but not on met5, whose
+# own rule is wider already. Doubled there, one branch would fill the band
+# over the partitions that holds two.
+create_ndr -name clock_trunk -width {li1:met4 *2 met5 *1} -spacing {li1:met4 *2 met5 *1}
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -129,7 +143,11 @@ estimate_parasitics -placement
 # The top's trees are delayed at their roots to the partitions' mean register
 # arrival, the pin arrival plus the insertion delay that the partition's
 # view gives. Where a top tree comes later than that, the branches are
-# delayed first, within the budget to the partition pins.
+# delayed first, within the budget to the partition pins. The placement
+# estimate gives the H branches about a third less capacitance than
+# extraction finds beside the met5 straps, so the routed partition pins come
+# about 0.2 ns later, against the top's short trees, than estimated here. The
+# roots are delayed by that lead as well.
 hold_nets $trunk_nets 0
 set lane_view $lane_dir/${lane_master}_slow.lib
 proc lane_register_mean {pins view} {
@@ -163,7 +181,7 @@ if {$lane_delay > 0} {
 }
 dict for {name input} $roots {
     lassign [iterm_center $input] x y
-    set root_target [expr {[late_arrival $input] + $target - $mean($name)}]
+    set root_target [expr {[late_arrival $input] + $target + $route_lead - $mean($name)}]
     delay_to clk_${name}_delay $delay_cell $input $root_target $x $y
 }
 

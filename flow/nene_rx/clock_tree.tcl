@@ -5,6 +5,48 @@ proc place_at {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# An instance at the free spot of its row nearest to where it stands, on the
+# site grid and in the given orientation, fixed there against legalization.
+# Spans are the x ranges, in database units, that fixed cells take in the row.
+# Returns the range that the instance takes.
+proc fix_in_row {inst orient spans} {
+    set site [expr {round($::site_width * [dbu])}]
+    set core_x [[[ord::get_db_block] getCoreArea] xMin]
+    set width [[$inst getMaster] getWidth]
+    lassign [$inst getLocation] x y
+    set start [expr {$core_x + $site * round(double($x - $core_x) / $site)}]
+    for {set step 0} {$step * $site < $width} {incr step} {
+        foreach x [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+            set free 1
+            foreach span $spans {
+                lassign $span left right
+                if {$x < $right && $x + $width > $left} {
+                    set free 0
+                }
+            }
+            if {$free} {
+                $inst setOrient $orient
+                $inst setLocation $x $y
+                $inst setPlacementStatus FIRM
+                return [list $x [expr {$x + $width}]]
+            }
+        }
+    }
+    error "no free spot in the row for [$inst getName]"
+}
+
+# X ranges, in database units, of the fixed instances in the row at y
+proc fixed_spans {y} {
+    set spans {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED} && [lindex [$inst getLocation] 1] == $y} {
+            set box [$inst getBBox]
+            lappend spans [list [$box xMin] [$box xMax]]
+        }
+    }
+    return $spans
+}
+
 # A clock buffer between a net and some of its loads, or all of them if none
 # are given. The new net takes the name and the buffer the name with _buf,
 # since a net and an instance of one name make node names in SPEF files that
@@ -246,11 +288,12 @@ proc spread {values} {
         [tcl::mathfunc::max {*}$values] [expr {$total / [llength $values]}]]
 }
 
-# Late clock arrivals: the partition pins, each tree of the top, the
-# forwarded clock's port, and the flat spread, in which each partition counts
+# Late clock arrivals: the partition pins and their spread, each tree of the
+# top, the forwarded clock's port, and the flat spread, in which each partition counts
 # with its pin arrival plus its view's insertion delay.
 proc report_clock_balance {lanes lane_view roots port} {
     set flat {}
+    set pins {}
     foreach lane $lanes {
         set pin [$lane findITerm clk]
         set arrival [late_arrival $pin]
@@ -258,7 +301,9 @@ proc report_clock_balance {lanes lane_view roots port} {
         puts [format "clock: %s pin %.3f ns, registers %.3f to %.3f ns" [$lane getName] $arrival \
             [expr {$arrival + $least}] [expr {$arrival + $greatest}]]
         lappend flat [expr {$arrival + $least}] [expr {$arrival + $greatest}]
+        lappend pins $arrival
     }
+    puts "clock: partition pins [spread $pins] ns"
     dict for {name input} $roots {
         set arrivals [lmap sink [clock_sinks [output_net [$input getInst]]] {late_arrival $sink}]
         puts "clock: $name tree [llength $arrivals] sinks, [spread $arrivals] ns"

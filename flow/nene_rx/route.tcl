@@ -14,24 +14,55 @@ switch $stage {
         set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 
         # CLOCK TRUNK
-        # The trunk and the H keep to met3 and met4, and each level of the H
-        # is bounded in length and matched. Unbounded, the west branch took a
-        # detour through the crowded band above u_lane0 and u_lane1 and
-        # arrived 0.3 ns after the east one.
+        # The trunk rises on met3 and met4. The H runs on met5, over the band
+        # between the partitions' north edge and the first met5 strap, where
+        # met5 is nearly free. On met3 it shared that band with the lane
+        # interface nets and the via stacks of the met4 straps, and the branch
+        # that runs beside another one over a pair of partitions changed tracks
+        # some fifty times, which made its partition's pin up to 0.2 ns late.
+        source $::env(ROUTER_HOOKS)
         set block [ord::get_db_block]
-        set_net_routing -layers $trunk_layers [get_nets {clk clk_trunk}]
-        foreach pair {{clk_west clk_east} {clk_west_middle clk_east_middle} \
-                {clk_lane0 clk_lane1 clk_lane2 clk_lane3}} {
-            foreach name $pair {
-                set_net_routing -layers $trunk_layers \
-                    -max_length [expr {$detour_factor * [net_span [$block findNet $name]]}] $name
-            }
-            set_net_routing -match_length $length_match $pair
+        route_on_layers [get_nets {clk clk_trunk}] $trunk_layers
+        foreach name {clk_west clk_east clk_west_middle clk_east_middle clk_lane0 clk_lane1 clk_lane2 \
+                clk_lane3} {
+            route_on_layers [get_nets $name] $branch_layers \
+                [expr {$detour_factor * [net_span [$block findNet $name]]}]
         }
 
         # GLOBAL ROUTE
         foreach {layer adjustment} $route_adjustments {
             set_global_routing_layer_adjustment $layer $adjustment
+        }
+
+        # A gcell row holds two met5 tracks, and any cut of met5's capacity,
+        # however small, leaves one. The band of the H, from the partitions'
+        # north edge to the first met5 strap, keeps both, because the middle
+        # branch and the inner partition's branch run side by side over each
+        # pair of partitions. Above and below the band the cut stands as two
+        # regions.
+        set met5 [[ord::get_db_tech] findLayer met5]
+        set lane_pins [lmap lane [insts_of_master $lane_master] {$lane findITerm clk}]
+        set west_pin_x [lindex [iterm_center [lindex $lane_pins 0]] 0]
+        set east_pin_x [lindex [iterm_center [lindex $lane_pins end]] 0]
+        set band_bottom [microns [[[lindex [insts_of_master $lane_master] 0] getBBox] yMax]]
+        set strap_y ""
+        foreach net_name {VDD VSS} {
+            foreach box [[lindex [[$block findNet $net_name] getSWires] 0] getWires] {
+                set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+                if {![$box isVia] && [$box getTechLayer] eq $met5 && $y > $band_bottom \
+                        && [microns [$box xMin]] < $west_pin_x && [microns [$box xMax]] > $east_pin_x \
+                        && ($strap_y eq "" || $y < $strap_y)} {
+                    set strap_y $y
+                    set band_top [microns [$box yMin]]
+                }
+            }
+        }
+        set met5_adjustment [dict get $route_adjustments met5]
+        set die [$block getDieArea]
+        set_global_routing_layer_adjustment met5 0
+        foreach {bottom top} [list [microns [$die yMin]] $band_bottom $band_top [microns [$die yMax]]] {
+            set_global_routing_region_adjustment [list [microns [$die xMin]] $bottom [microns [$die xMax]] $top] \
+                -layer met5 -adjustment $met5_adjustment
         }
 
         # Signals keep off met5 over the line buffers. A met5 run across a
@@ -69,6 +100,22 @@ switch $stage {
         check_antennas -report_file $reports/antenna_global.rpt
         check_placement
 
+        # BRANCH TRACKS
+        # The band holds four met5 tracks, in step with the straps. Along the H
+        # a 1 um keep-out on the first and third below the strap leaves the
+        # second and fourth to the branches, with no wire on either side. Left
+        # free, the router put one inner branch beside the strap (0.04 pF more)
+        # and ran the others beside neighbours of its choice. The keep-outs
+        # bind detailed routing alone: in global routing they leave one track
+        # to a gcell row, and a signal then pushed a branch out of the band.
+        set met5_pitch [microns [$met5 getPitch]]
+        foreach track {1 3} {
+            set y [expr {$strap_y - $track * $met5_pitch}]
+            odb::dbObstruction_create $block $met5 \
+                [expr {round($west_pin_x * [dbu])}] [expr {round(($y - 0.5) * [dbu])}] \
+                [expr {round($east_pin_x * [dbu])}] [expr {round(($y + 0.5) * [dbu])}]
+        }
+
         estimate_parasitics -global_routing
         report_slack
         report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -88,6 +135,12 @@ switch $stage {
             detailed_route -output_drc $reports/route_drc.rpt -verbose 1
         }
         check_antennas -report_file $reports/antenna.rpt
+
+        # The branch keep-outs, the only obstructions of the flow, served
+        # routing alone and stay out of the layout.
+        foreach obstruction [[ord::get_db_block] getObstructions] {
+            odb::dbObstruction_destroy $obstruction
+        }
     }
 }
 save_stage $stage

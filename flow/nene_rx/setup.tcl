@@ -91,6 +91,7 @@ set delay_cell sky130_fd_sc_hd__clkbuf_2
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set branch_spacing 10.0
 set lane_budget 2.3             ;# slow corner, clk pin to each partition's clk pin
+set route_lead 0.2              ;# routed H later than its estimate, against the top's own trees
 set forward_buffer u_ctrl/u_clk_rst/u_aclk_buf/u_cell
 set forward_port s_axi_aclk
 set hold_margin 0.05
@@ -106,8 +107,8 @@ set clock_layers met3-met5
 set supply_pin_layer met5
 set route_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15 met5 0.1}
 set trunk_layers met3-met4
+set branch_layers met4-met5
 set detour_factor 1.1           ;# longest route of a branch over its pins' half perimeter
-set length_match 10.0           ;# microns between the branches of one level
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set slew_margin 20

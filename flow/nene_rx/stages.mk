@@ -27,6 +27,9 @@ build/nene_rx/stamps/1_floorplan.sha256: $(LINEBUF_LEF) $(LANE_LEF)
 # CLOCK TREE
 build/nene_rx/stamps/3_clock.sha256: flow/nene_rx/clock_tree.tcl
 
+# ROUTER HOOKS
+build/nene_rx/stamps/4_1_global_route.sha256: $(TOOLS_DIR)/router.tcl
+
 # ROUTING, FILL AND GDS
 LEF_MACROS_nene_rx := $(LINEBUF_LEF) $(LANE_LEF)
 GDS_MACROS_nene_rx := $(SRAM_DIR)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
