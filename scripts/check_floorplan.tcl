@@ -373,8 +373,10 @@ switch $design {
 }
 
 # SCAN CHAINS
-# Reset sources and their synchronizer stages stay out of the chains.
+# Reset sources and their synchronizer stages stay out of the chains, and so
+# do the top's retiming flops, which are links of the partition chains.
 set reset_sources [reset_source_flops]
+set retiming [retiming_flops]
 set plain {}
 set left_out 0
 foreach inst [$block getInsts] {
@@ -383,14 +385,14 @@ foreach inst [$block getInsts] {
     }
     if {[$inst getName] in $reset_sources || [is_sync_first_stage $inst]} {
         incr left_out
-    } else {
+    } elseif {[$inst getName] ni $retiming} {
         lappend plain [$inst getName]
     }
 }
 set flops [scan_flops]
 verdict scan_swap [expr {[llength $plain] == 0}] \
-    "[llength $flops] scan flops, $left_out reset sources left out, [llength $plain] other plain flops \
-        [lrange $plain 0 4]"
+    "[llength $flops] scan flops, $left_out reset sources and [llength $retiming] retiming flops left out, \
+        [llength $plain] other plain flops [lrange $plain 0 4]"
 
 array set on_chain {}
 set lengths {}

@@ -1,4 +1,4 @@
-PROJECT_CHECK_TARGETS += flat-timing check-clock check-utilization
+PROJECT_CHECK_TARGETS += flat-timing port-budgets check-clock check-utilization
 
 # INPUTS
 # The checks read the final netlists and the parasitics that sign-off
@@ -65,17 +65,25 @@ bad_session = { rm -f $(CHECK_DIR)/$2.rpt; \
             || { echo "$2: not caught: $$item"; exit 1; }; \
     done < $4; }
 
+# $(call flat_inputs,CORNER,MODE): MODE is func or shift, and func when left out
+LANE_SDC_func := $(RX_LANE_FUNC_SDC)
+LANE_SDC_shift := $(RX_LANE_SHIFT_SDC)
+TOP_SDC_func := $(NENE_RX_FUNC_SDC)
+TOP_SDC_shift := $(NENE_RX_SHIFT_SDC)
 flat_inputs = LANE_NETLIST=$(call check_netlist,rx_lane) LANE_SPEF=$(call check_spef,rx_lane,$1) \
     TOP_NETLIST=$(call check_netlist,nene_rx) TOP_SPEF=$(call check_spef,nene_rx,$1) \
-    LANE_SDC=$(RX_LANE_FUNC_SDC) TOP_SDC=$(NENE_RX_FUNC_SDC) LIBS="$(call corner_libs,$1)" CORNER=$1
+    LANE_SDC=$(LANE_SDC_$(or $2,func)) TOP_SDC=$(TOP_SDC_$(or $2,func)) LIBS="$(call corner_libs,$1)" \
+    CORNER=$1 MODE=$(or $2,func)
 stage_inputs = $(foreach block,rx_lane nene_rx,$(if $(CHECK_STAGE_$(block)),$(call check_netlist,$(block))))
 
 # FLAT TIMING
+# Both modes at both corners: setup counts at the slow one and hold at the fast one.
 flat-timing: $(stage_inputs) check-flat-timing-bad
 	@mkdir -p $(CHECK_DIR)
 	@failed=0; \
 	for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
-	    $(call check_session,flat_timing,flat_timing_$$corner,$(call flat_inputs,$$corner)) || failed=1; \
+	    $(call check_session,flat_timing,flat_timing_func_$$corner,$(call flat_inputs,$$corner,func)) || failed=1; \
+	    $(call check_session,flat_timing,flat_timing_shift_$$corner,$(call flat_inputs,$$corner,shift)) || failed=1; \
 	done; \
 	exit $$failed
 
@@ -138,15 +146,34 @@ check-utilization-bad:
 	@$(call bad_session,check_utilization,bad/lost_macro,$(no_macro_views),$(UTILIZATION_CASE)/lost_macro.expected)
 	@$(call bad_session,check_utilization,bad/wide_channel,$(wide_views),$(UTILIZATION_CASE)/wide_channel.expected)
 
-.PHONY: flat-timing check-clock check-utilization check-flat-timing-bad check-clock-bad check-utilization-bad
+# The broken copy of the top slows every fe_ output of u_lane3, and feeds the
+# lane's scan_in[0] from the net ahead of its retiming flop.
+BUDGET_CASE := tests/cases/port_budgets_bad
+BUDGET_NETLIST := $(BAD_DIR)/nene_rx_budgets.v
+budget_bad_inputs = $(call flat_inputs,$(SLOW_CORNER),$1) TOP_NETLIST=$(BUDGET_NETLIST)
+
+$(BUDGET_NETLIST): $(stage_inputs) FORCE
+	@mkdir -p $(BAD_DIR)
+	LIBS="$(call corner_libs,$(SLOW_CORNER)) $(RX_LANE_LIB)" NETLIST=$(call check_netlist,nene_rx) BAD_NETLIST=$@ \
+	    $(PNR) $(BUDGET_CASE)/break.tcl > $(BAD_DIR)/nene_rx_budgets.log 2>&1 \
+	    || { tail -n 20 $(BAD_DIR)/nene_rx_budgets.log; exit 1; }
+	@grep -e '^delayed' -e '^bypassed' $(BAD_DIR)/nene_rx_budgets.log
+
+check-port-budgets-bad: $(BUDGET_NETLIST)
+	@$(call bad_session,port_budgets,bad/port_budgets_func,$(call budget_bad_inputs,func),$(BUDGET_CASE)/func.expected)
+	@$(call bad_session,port_budgets,bad/port_budgets_shift,$(call budget_bad_inputs,shift),$(BUDGET_CASE)/shift.expected)
+
+.PHONY: flat-timing check-clock check-utilization check-flat-timing-bad check-clock-bad check-utilization-bad \
+    check-port-budgets-bad
 
 # PORT BUDGETS
 # The outside delay that the top takes on each port group of the partition,
-# from the flat design, against the partition's budget set.
-port-budgets:
+# from the flat design, against the partition's budget set of each mode.
+port-budgets: $(stage_inputs) check-port-budgets-bad
 	@mkdir -p $(CHECK_DIR)
-	$(call flat_inputs,$(SLOW_CORNER)) REPORT=$(CHECK_DIR)/port_budgets.rpt $(PNR) scripts/port_budgets.tcl \
-	    > $(CHECK_DIR)/port_budgets.log 2>&1 || { tail -n 20 $(CHECK_DIR)/port_budgets.log; exit 1; }
-	cat $(CHECK_DIR)/port_budgets.rpt
+	@failed=0; \
+	$(call check_session,port_budgets,port_budgets_func,$(call flat_inputs,$(SLOW_CORNER),func)) || failed=1; \
+	$(call check_session,port_budgets,port_budgets_shift,$(call flat_inputs,$(SLOW_CORNER),shift)) || failed=1; \
+	exit $$failed
 
 .PHONY: port-budgets

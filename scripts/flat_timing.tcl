@@ -16,7 +16,7 @@ proc verdict {item ok detail} {
 }
 
 proc finish {} {
-    note "flat timing at $::corner: $::checked items, $::failed failed"
+    note "flat timing in $::mode at $::corner: $::checked items, $::failed failed"
     close $::report
     exit [expr {$::failed > 0}]
 }
@@ -43,13 +43,14 @@ proc slack_cell {value} {
 
 set partition_count 4
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set report [open $::env(REPORT) w]
 set checked 0
 set failed 0
 
 # INPUTS
 set missing [missing_inputs {LIBS LANE_NETLIST LANE_SPEF LANE_SDC TOP_NETLIST TOP_SPEF TOP_SDC}]
-set detail "netlists, parasitics and constraints of both levels"
+set detail "netlists, parasitics and $mode constraints of both levels"
 if {[llength $missing]} {
     set detail "missing [join $missing {, }]"
 }
@@ -104,7 +105,7 @@ verdict hold [expr {$hold_slack >= 0}] \
 
 # PARTITION TABLE
 note ""
-note "Worst slack at $corner in ns, paths into, out of and inside each partition"
+note "Worst slack in $mode at $corner in ns, paths into, out of and inside each partition"
 set line_format "%-16s %8s %8s %8s   %8s %8s %8s"
 note [format $line_format "" setup "" "" hold "" ""]
 note [format $line_format "" into "out of" inside into "out of" inside]

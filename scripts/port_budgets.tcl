@@ -2,7 +2,8 @@ source scripts/flat_design.tcl
 
 # The outside delay that the top really takes on each group of partition
 # ports, read as the budget of the partition's constraints plus the slack
-# that the flat design loses against the partition alone on that group.
+# that the flat design loses against the partition alone on that group. A
+# group fails where that is more than its budget.
 
 proc worst_through {pins delay} {
     set worst ""
@@ -15,27 +16,51 @@ proc worst_through {pins delay} {
     return $worst
 }
 
+proc note {line} {
+    puts $line
+    puts $::report $line
+}
+
+proc finish {} {
+    note "port budgets in $::mode at $::corner: $::checked items, $::failed failed"
+    close $::report
+    exit [expr {$::failed > 0}]
+}
+
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set report [open $::env(REPORT) w]
+set checked 1
+set failed 0
 set missing [missing_inputs {LIBS LANE_NETLIST LANE_SPEF LANE_SDC TOP_NETLIST TOP_SPEF TOP_SDC}]
 if {[llength $missing]} {
-    puts $report "FAIL inputs: missing [join $missing {, }]"
-    close $report
-    exit 1
+    note "FAIL inputs: missing [join $missing {, }]"
+    incr failed
+    finish
 }
+note "PASS inputs: netlists, parasitics and $mode constraints of both levels"
 read_netlists
 
 # PORT GROUPS
-# name, pin pattern, direction, budget of the partition's constraints in ns
-# (set v2; set v1 gave 5.333 to the north and scan groups)
+# name, pin patterns, and the budget of the partition's constraints in each
+# mode in ns (func is set v2; set v1 gave 5.333 to the north and scan
+# groups). In shift only the chains carry data, so only the scan groups are
+# judged there.
 set groups {
-    fe_inputs   {fe_data* fe_err*}                           input  6.0
-    fe_outputs  {fe_dfe_tap* fe_slicer_ref* fe_ctle* fe_pi_code*} output 6.0
-    north_inputs {cfg_* ctl_* es_freeze es_offset* es_start es_clear es_step* es_dwell* es_rd_req es_rd_addr* rst_n}
-                                                             input  3.333
-    north_outputs {lk_* sts_* es_busy es_done es_rd_valid es_rd_data*} output 3.333
-    scan_inputs {scan_in*}                                   input  10.0
-    scan_outputs {scan_out*}                                 output 10.0
+    fe_inputs     {fe_data* fe_err*}                                        6.0   -
+    fe_outputs    {fe_dfe_tap* fe_slicer_ref* fe_ctle* fe_pi_code*}         6.0   -
+    north_inputs  {cfg_* ctl_* es_freeze es_offset* es_start es_clear es_step* es_dwell* es_rd_req es_rd_addr* rst_n}
+                                                                            3.333 -
+    north_outputs {lk_* sts_* es_busy es_done es_rd_valid es_rd_data*}      3.333 -
+    scan_inputs   {scan_in*}                                                10.0  16.0
+    scan_outputs  {scan_out*}                                               10.0  16.0
+}
+set judged {}
+foreach {name patterns func shift} $groups {
+    set budget [dict get [dict create func $func shift $shift] $mode]
+    if {$budget ne "-"} {
+        lappend judged $name $patterns $budget
+    }
 }
 
 # PARTITION ALONE
@@ -43,7 +68,7 @@ link_design rx_lane
 read_spef $::env(LANE_SPEF)
 read_sdc $::env(LANE_SDC)
 set_propagated_clock [all_clocks]
-foreach {name patterns direction budget} $groups {
+foreach {name patterns budget} $judged {
     set pins [get_ports $patterns]
     set alone($name,max) [worst_through $pins max]
     set alone($name,min) [worst_through $pins min]
@@ -51,7 +76,7 @@ foreach {name patterns direction budget} $groups {
 
 # FLAT DESIGN
 set lanes [link_flat]
-foreach {name patterns direction budget} $groups {
+foreach {name patterns budget} $judged {
     set flat($name,max) ""
     set flat($name,min) ""
     foreach lane $lanes {
@@ -67,25 +92,31 @@ foreach {name patterns direction budget} $groups {
 }
 
 # TABLE
-set failed 0
-puts $report "Port groups of rx_lane at $corner, worst over the four instances (ns)"
-puts $report [format "%-14s %7s %8s %8s %8s %8s %9s %9s" group budget alone flat taken "" "hold" "hold"]
-puts $report [format "%-14s %7s %8s %8s %8s %8s %9s %9s" "" set setup setup outside lane alone flat]
-foreach {name patterns direction budget} $groups {
-    foreach key [list $name,max $name,min] {
-        if {$alone($key) eq "" || $flat($key) eq ""} {
-            puts $report "FAIL $name: no path through the group"
-            incr failed
-            continue
-        }
-    }
-    if {$alone($name,max) eq "" || $flat($name,max) eq ""} {
+set line_format "%-14s %7s %8s %8s %8s %8s %9s %9s"
+note "Port groups of rx_lane in $mode at $corner, worst over the [llength $lanes] instances (ns)"
+note [format $line_format group budget alone flat taken "" hold hold]
+note [format $line_format "" "" setup setup outside lane alone flat]
+set verdicts {}
+foreach {name patterns budget} $judged {
+    incr checked
+    if {"" in [list $alone($name,max) $flat($name,max) $alone($name,min) $flat($name,min)]} {
+        incr failed
+        lappend verdicts "FAIL $name: no path through the group, alone or flat"
         continue
     }
     set taken [expr {$budget + $alone($name,max) - $flat($name,max)}]
-    puts $report [format "%-14s %7.3f %8.3f %8.3f %8.3f %8s %9.3f %9.3f" $name $budget \
+    note [format "%-14s %7.3f %8.3f %8.3f %8.3f %8s %9.3f %9.3f" $name $budget \
         $alone($name,max) $flat($name,max) $taken $where($name,max) $alone($name,min) $flat($name,min)]
+    set detail [format "the top takes %.3f ns at %s, budget %.3f ns" $taken $where($name,max) $budget]
+    if {$taken > $budget} {
+        incr failed
+        lappend verdicts "FAIL $name: $detail"
+    } else {
+        lappend verdicts "PASS $name: $detail"
+    }
 }
-puts $report "port budgets at $corner: [expr {[llength $groups] / 4}] groups, $failed failed"
-close $report
-exit [expr {$failed > 0}]
+note ""
+foreach line $verdicts {
+    note $line
+}
+finish

@@ -75,13 +75,32 @@ proc reset_source_flops {} {
     return [dict keys $sources]
 }
 
+# PARTITION CHAIN RETIMING
+# At the top, the lane interface banks hold a plain flop at each end of every
+# partition chain. Those flops are already links of the partition chains, so
+# they are neither swapped nor stitched into the top's own.
+set retiming_flop_pattern {^u_lane_if[0-9]+\\?/(lane_scan_in|scan_out)\\?\[}
+
+proc retiming_flops {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $::plain_flop_pattern [[$inst getMaster] getName]]
+                && [regexp $::retiming_flop_pattern [$inst getName]]} {
+            lappend flops [$inst getName]
+        }
+    }
+    return $flops
+}
+
 # Every plain flop of the kit has a scan twin with the same pins plus SCD and
 # SCE, so the instance is rebuilt on the twin under its own name.
 proc scan_swap_flops {} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set swapped 0
-    set kept [reset_source_flops]
+    set sources [reset_source_flops]
+    set retiming [retiming_flops]
+    set kept [concat $sources $retiming]
     foreach inst [$block getInsts] {
         if {![regexp $::plain_flop_pattern [[$inst getMaster] getName] -> base]} {
             continue
@@ -105,7 +124,8 @@ proc scan_swap_flops {} {
         }
         incr swapped
     }
-    puts "scan: $swapped flops swapped to scan flops, [llength $kept] reset sources left out: $kept"
+    puts "scan: $swapped flops swapped to scan flops, [llength $sources] reset sources left out: $sources"
+    puts "scan: [llength $retiming] partition chain retiming flops left out"
 }
 
 proc inst_center {inst} {

@@ -3,6 +3,12 @@ module lane_if (
     input  logic        clk,
     input  logic        rst_n,
 
+    // SCAN CHAINS OF THE LANE
+    input  logic [3:0]  scan_in,
+    output logic [3:0]  lane_scan_in,
+    input  logic [3:0]  lane_scan_out,
+    output logic [3:0]  scan_out,
+
     // FROM THE REGISTER FILE AND SEQUENCER
     input  logic [2:0]  cfg_dfe_gain,
     input  logic [2:0]  cfg_ctle_gain,
@@ -174,6 +180,14 @@ module lane_if (
         sts_freq <= lane_sts_freq;
         sts_align_offset <= lane_sts_align_offset;
         sts_err_count <= lane_sts_err_count;
+    end
+
+    // SCAN RETIMING
+    // One flop on each end of every lane chain, so that the hop across the die is a path of
+    // the top. They have no reset and stay plain flops, outside the top's own chains.
+    always_ff @(posedge clk) begin
+        lane_scan_in <= scan_in;
+        scan_out <= lane_scan_out;
     end
 
 endmodule

@@ -129,6 +129,8 @@ module nene_rx (
     logic [3:0]     lane_sts_timing_lock;
     logic [5:0]     lane_sts_align_offset [4];
     logic [15:0]    lane_sts_err_count [4];
+    logic [3:0]     lane_scan_in [4];
+    logic [3:0]     lane_scan_out [4];
 
     // LINK WORDS
     logic [31:0]    lk_data [4];
@@ -226,6 +228,10 @@ module nene_rx (
     lane_if u_lane_if0 (
         .clk                    (clk),
         .rst_n                  (rst_sync_n),
+        .scan_in                (scan_in[7:4]),
+        .lane_scan_in           (lane_scan_in[0]),
+        .lane_scan_out          (lane_scan_out[0]),
+        .scan_out               (scan_out[7:4]),
         .cfg_dfe_gain           (cfg_dfe_gain[2:0]),
         .cfg_ctle_gain          (cfg_ctle_gain[2:0]),
         .cfg_pi_kp              (cfg_pi_kp[2:0]),
@@ -310,6 +316,10 @@ module nene_rx (
     lane_if u_lane_if1 (
         .clk                    (clk),
         .rst_n                  (rst_sync_n),
+        .scan_in                (scan_in[11:8]),
+        .lane_scan_in           (lane_scan_in[1]),
+        .lane_scan_out          (lane_scan_out[1]),
+        .scan_out               (scan_out[11:8]),
         .cfg_dfe_gain           (cfg_dfe_gain[5:3]),
         .cfg_ctle_gain          (cfg_ctle_gain[5:3]),
         .cfg_pi_kp              (cfg_pi_kp[5:3]),
@@ -394,6 +404,10 @@ module nene_rx (
     lane_if u_lane_if2 (
         .clk                    (clk),
         .rst_n                  (rst_sync_n),
+        .scan_in                (scan_in[15:12]),
+        .lane_scan_in           (lane_scan_in[2]),
+        .lane_scan_out          (lane_scan_out[2]),
+        .scan_out               (scan_out[15:12]),
         .cfg_dfe_gain           (cfg_dfe_gain[8:6]),
         .cfg_ctle_gain          (cfg_ctle_gain[8:6]),
         .cfg_pi_kp              (cfg_pi_kp[8:6]),
@@ -478,6 +492,10 @@ module nene_rx (
     lane_if u_lane_if3 (
         .clk                    (clk),
         .rst_n                  (rst_sync_n),
+        .scan_in                (scan_in[19:16]),
+        .lane_scan_in           (lane_scan_in[3]),
+        .lane_scan_out          (lane_scan_out[3]),
+        .scan_out               (scan_out[19:16]),
         .cfg_dfe_gain           (cfg_dfe_gain[11:9]),
         .cfg_ctle_gain          (cfg_ctle_gain[11:9]),
         .cfg_pi_kp              (cfg_pi_kp[11:9]),
@@ -569,8 +587,8 @@ module nene_rx (
         .rst_n             (lane_rst_n[0]),
         .test_mode         (test_mode),
         .scan_en           (scan_en),
-        .scan_in           (scan_in[7:4]),
-        .scan_out          (scan_out[7:4]),
+        .scan_in           (lane_scan_in[0]),
+        .scan_out          (lane_scan_out[0]),
         .fe_data           (fe_data[39:0]),
         .fe_err            (fe_err[39:0]),
         .fe_dfe_tap        (fe_dfe_tap[29:0]),
@@ -624,8 +642,8 @@ module nene_rx (
         .rst_n             (lane_rst_n[1]),
         .test_mode         (test_mode),
         .scan_en           (scan_en),
-        .scan_in           (scan_in[11:8]),
-        .scan_out          (scan_out[11:8]),
+        .scan_in           (lane_scan_in[1]),
+        .scan_out          (lane_scan_out[1]),
         .fe_data           (fe_data[79:40]),
         .fe_err            (fe_err[79:40]),
         .fe_dfe_tap        (fe_dfe_tap[59:30]),
@@ -679,8 +697,8 @@ module nene_rx (
         .rst_n             (lane_rst_n[2]),
         .test_mode         (test_mode),
         .scan_en           (scan_en),
-        .scan_in           (scan_in[15:12]),
-        .scan_out          (scan_out[15:12]),
+        .scan_in           (lane_scan_in[2]),
+        .scan_out          (lane_scan_out[2]),
         .fe_data           (fe_data[119:80]),
         .fe_err            (fe_err[119:80]),
         .fe_dfe_tap        (fe_dfe_tap[89:60]),
@@ -734,8 +752,8 @@ module nene_rx (
         .rst_n             (lane_rst_n[3]),
         .test_mode         (test_mode),
         .scan_en           (scan_en),
-        .scan_in           (scan_in[19:16]),
-        .scan_out          (scan_out[19:16]),
+        .scan_in           (lane_scan_in[3]),
+        .scan_out          (lane_scan_out[3]),
         .fe_data           (fe_data[159:120]),
         .fe_err            (fe_err[159:120]),
         .fe_dfe_tap        (fe_dfe_tap[119:90]),
