@@ -48,6 +48,7 @@ SDC_nene_rx := $(NENE_RX_FUNC_SDC)
 -include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/sim_checks.mk
+-include scripts/handoff.mk
 
 RX_LANE_PLACED_NETLIST ?= $(RX_LANE_SYNTH_NETLIST)
 RX_LANE_EARLY_DESIGN ?= $(RX_LANE_SYNTH_NETLIST)
