@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by reading only. Each
-finding below came with a failing case, and its fix is in the design plan
+The plan was reviewed three times against the requirements by reading only,
+the third time on the changes that implementation made. Each finding below
+came with a failing case, and its fix is in the design plan
 or the interface document. The last column names the bench run, sign-off
 check or project script that covers it. Bench runs are named by their
 ``+test=`` argument.
@@ -204,11 +205,14 @@ Second review
      - bench ``reset_master`` (``rst_n`` asserted in each cycle of a
        transfer); static timing of the gate enable
 
-Changes since the reviews
--------------------------
+Changes made during implementation
+----------------------------------
 
-These changes to the plan came from implementation and have not yet been
-through a review of their own.
+These changes to the plan came from implementation. The third review below
+took them, together with the budget set v2 and the open clock-pin spread,
+and found no fault in the gates during reset, standby waiting for a scan,
+the repeated-marker abandon, the read start, the master reset sequence or
+the 2.3 ns source latency.
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +242,99 @@ through a review of their own.
      - Otherwise that lane overwrites its own quarter of a line that the
        other lanes are still writing.
      - bench ``line_faults``
+
+Third review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RC1
+     - medium
+     - A dwell held both the frequency term and the phase accumulator. With
+       a drift of 0.05 codes a cycle ``F`` settles near 104,900, the eye
+       centre moves about 53 codes in one 1,057-cycle scan step and about
+       13 UI over 32 steps, so the counts no longer belong to the offset
+       they are filed under.
+     - The data can carry a frequency offset against the PLL. A dwell holds
+       ``F`` and the lock window, and ``P`` keeps adding ``F >>> 8`` modulo
+       2^20 without the detector term. ``!ctl_timing_en`` and the override
+       still hold ``P``.
+     - bench ``lanes``: lane 1 at +0.05 and lane 3 at -0.05 codes a cycle
+       lock, scan all 32 steps and are released, with ``F`` and the lock
+       held, ``P`` advancing by ``F >>> 8`` each cycle, and the code within
+       8 codes of the eye centre until 600 cycles after release; reference
+       model. Open: a long dwell holds an ``F`` that carries 1 to 3% of loop
+       noise, so at dwell 1,024 the code ends a scan up to 19 codes off
+       and the loop takes up to 251 cycles after release to pull it back.
+   * - RC2
+     - medium
+     - Set v2 kept the ``fe_`` outputs at 6.0 ns from pass-1, where
+       ``u_lane1`` took 5.95 ns at a 0.032 ns pin spread. At the pass-2
+       spread of 0.169 ns ``u_lane3`` takes more, and only the port-budget
+       script shows it.
+     - Confirmed: the port-budget script on pass-2 gives 6.055 ns on the
+       ``fe_`` outputs at ``u_lane3`` and 6.006 ns on the inputs. The set
+       stays held. The top's clock H now matches the partition pins within
+       0.056 ns, and its own trees are balanced to the partitions' routed
+       register arrival, so the port buffers carry no hold padding.
+     - the port-budget script, now with a verdict and part of
+       ``make signoff``, at ss in ``func`` and ``shift``
+   * - RC3
+     - medium
+     - Nothing held the lane interface banks next to their lanes. North
+       inputs took up to 3.34 ns at ``u_lane2`` in pass-2, against the
+       3.333 ns that the set leaves outside, and the top's own timing
+       never sees that share.
+     - Each ``u_lane_if<k>`` is held in a strip over ``u_lane<k>``, its
+       registers over their own pins, about 20 um (at most 90 um) away.
+     - the floorplan check in CI (items ``lane_bank_0`` to ``3``, seen to
+       fail on a bank moved over the next lane); the port-budget script
+   * - RC4
+     - low
+     - In ``shift`` the partition allows 16.0 ns outside on every scan
+       port, but the top's scan ports also took 16.0 ns and ran to
+       ``u_lane3`` with no register, so ``scan_in`` arrived at about
+       19.27 ns. Flat timing and the port budgets ran only in ``func``.
+     - The set stays held. Each lane interface bank retimes its lane's four
+       chains with a plain flop of the top at each end.
+     - flat timing and the port-budget script in ``shift``; the scan shift
+       simulation through the longer chains
+   * - RC5
+     - low
+     - After ``rst_n`` alone with no read pending, the interface document
+       had ``ARREADY`` high after the first ``axi_clk`` edge, but the
+       readout rests in its done state for one AXI cycle first.
+     - The extra cycle is specified: with ``ARVALID`` held through the
+       release, ``ARREADY`` rises after the edge at E6 and the read is
+       accepted at E8.
+     - bench ``reset_master`` (``ARVALID`` held through the release)
+
+The mutant draw of the top leaves one survivor, ``sts_tap`` of the
+partition without its reset. It is unobservable at every port of the top:
+
+- ``tap_code``, the stage-5 register that feeds ``sts_tap``, is reset, so
+  it is 0 from R2 on. The reset-less ``sts_tap`` takes the code from before
+  the reset at R2 and equals the intact design from R3 on.
+- The bank's copy in ``u_lane_if<k>`` (no reset) takes that value at R3,
+  and is 0 from R4 on in both designs.
+- Its only reader is the ``CODE_TAP`` read path, which captures on an
+  ``axi_clk`` edge. The last such edge before the reset comes at R2 at the
+  latest and still sees the value from R1, which both designs share. The
+  next comes at E4, and the reset lasts at least 8 cycles, so E4 comes
+  after R4.
+- After the reset the adaptation stays off until training, so both designs
+  keep the taps at 0. ``fe_dfe_tap`` leaves a separate register that is
+  reset.
+
+At the partition's own ``sts_tap`` port the mutant differs in the one cycle
+from R2, which the interface document forbids. The sign-off bench may not
+reach inside the design, so the partition-port rules of a master reset are
+checked by a project script of their own (see the README), which catches
+this mutant.

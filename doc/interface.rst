@@ -212,7 +212,8 @@ Partition ``rx_lane`` ports
    * - ``es_freeze``
      - in
      - 1
-     - freezes the timing loop and the adaptation
+     - freezes the adaptation, the frequency term and the lock window; the
+       phase keeps adding the frequency term
    * - ``es_offset``
      - in
      - 7
@@ -480,6 +481,76 @@ AXI4-Lite behaviour
 - ``LINE_COUNT``, ``ABANDON_COUNT`` and ``LAST_LINE`` change two ``clk``
   cycles after the line path reports the event. A line counts as sent when
   its read starts.
+
+Ports during a master reset
+---------------------------
+
+Call R1 the first ``clk`` rising edge at which the reset synchronizer's
+first stage samples ``rst_n`` low, and R2 the next ``clk`` edge. The
+synchronized reset asserts at R2. It clears every flop of the top except
+the AXI interface state, and each partition's reset copy asserts with it.
+The release edges E1 to E4 are defined in the design plan (Divider phase
+after reset): the top's synchronized reset releases at E2 and each
+partition's copy at E3.
+
+Every output in the tables below shows the value given, in every cycle from
+the one that starts at R2 through the first cycle after the release. That
+last cycle starts at E2 for the top's own outputs, and at E3 for the
+partition's outputs and for the top's ``fe_`` outputs, which come straight
+from the partitions.
+
+.. list-table:: Top ``nene_rx``
+   :header-rows: 1
+
+   * - port
+     - value
+   * - ``fe_dfe_tap``, ``fe_pi_code``
+     - 0
+   * - ``fe_slicer_ref``
+     - 32 in each lane's 6 bits
+   * - ``fe_ctle``
+     - 8 in each lane's 4 bits
+   * - ``ol_data``, ``ol_valid``, ``ol_sol``
+     - 0
+   * - ``irq``
+     - 0
+   * - ``s_axi_aclk``
+     - low from the falling ``clk`` edge after R2 until E4
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+       ``s_axi_bvalid``, ``s_axi_bresp``, ``s_axi_rvalid``, ``s_axi_rdata``,
+       ``s_axi_rresp``
+     - the values after the last ``s_axi_aclk`` edge before the reset,
+       since ``rst_n`` does not reset them and their clock is stopped, or 0
+       while ``s_axi_aresetn`` is asserted as well
+   * - ``scan_out``
+     - not defined in ``func``
+
+.. list-table:: Partition ``rx_lane``
+   :header-rows: 1
+
+   * - port
+     - value
+   * - ``fe_dfe_tap``, ``fe_pi_code``, ``sts_tap``, ``sts_pi``
+     - 0
+   * - ``fe_slicer_ref``, ``sts_ref``
+     - 32
+   * - ``fe_ctle``, ``sts_ctle``
+     - 8
+   * - ``sts_freq``, ``sts_timing_lock``, ``sts_align_offset``,
+       ``sts_err_count``
+     - 0
+   * - ``lk_data``, ``lk_k``, ``lk_valid``, ``lk_aligned``, ``lk_err``
+     - 0
+   * - ``es_busy``, ``es_done``, ``es_rd_valid``, ``es_rd_data``
+     - 0
+   * - ``scan_out``
+     - not defined in ``func``
+
+After a master reset the first read is one ``s_axi_aclk`` cycle later than
+any other read, because the readout tracking passes through its done state
+first. With ``ARVALID`` high through the release, ``ARREADY`` rises in the
+cycle that follows the second ``s_axi_aclk`` edge after the release (the
+edge at E6), so the read is accepted at E8.
 
 Requests that meet
 ------------------

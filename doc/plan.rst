@@ -128,8 +128,12 @@ Modes
 with ``test_mode`` and ``scan_en`` at 1. ``test_mode`` opens every clock gate
 through its test-enable pin, so in ``shift`` ``axi_clk`` runs at the rate of
 ``clk``. Scan capture uses the ``func`` constraints with ``test_mode`` at 1.
-The top has four scan chains of its own and each partition has four, wired
-straight to the top-level scan ports.
+The top has four scan chains of its own and each partition has four. The
+lane's interface bank holds a flop of the top at each end of every partition
+chain, so the long hop between the west edge and a lane starts or ends at a
+top register and not at a partition port. At the top's scan ports (bits
+``4k+7:4k+4``) a chain of ``u_lane<k>`` is thus two flops longer than inside
+the partition. These flops have no reset and are not scan flops themselves.
 
 Lane partition ``rx_lane``
 --------------------------
@@ -248,17 +252,30 @@ Accumulators (stage 4)
      - 20, unsigned
      - bits 19:13
      - 0
-     - ``P + (M << pi_kp) + (F >>> 8)``, modulo 2^20
-     - as ``F``
+     - ``P + (M << pi_kp) + (F >>> 8)``, modulo 2^20, and ``P + (F >>> 8)``
+       while ``es_freeze`` is high
+     - ``!ctl_timing_en`` or ``cfg_ovr_en[7]``
 
 The phase accumulator ``P`` is the loop's only phase state, and it wraps, so
 the interpolator code passes from 127 to 0 and back as the eye moves. Only
 the frequency term and the adaptation codes saturate. ``P`` adds the value of
 ``F`` from before the same edge, sign-extended after the arithmetic shift.
 Freeze and saturation both act on the update inside stage 4, so a frozen or
-clamped loop holds its state and never winds up: an eye-scan dwell freezes
-the timing loop and the adaptation, and the offset is added in stage 5 to the
-held code.
+clamped loop holds its state and never winds up. An eye-scan dwell freezes
+the adaptation, the frequency term and the lock window, and the offset is
+added in stage 5 to the code.
+
+The data can carry a frequency offset against the PLL (the panel's timing
+controller has its own reference), which the loop holds in ``F``. During a
+dwell ``P`` therefore keeps adding ``F >>> 8``, without the detector term, so
+the code follows the eye centre at the rate the loop had learnt and each
+count is filed under the offset at which it was taken. With a drift of 0.05
+codes a cycle, ``F`` settles near 104,900, and a held ``P`` would have let
+the eye move about 53 codes in one 1,057-cycle scan step. The ``F`` held
+through a dwell carries 1 to 3% of loop noise, so at that drift and the
+longest dwell (1,024 words a step) the code ends a scan up to 19 codes from
+the eye centre, and the loop pulls it back within about 250 cycles of the
+release.
 
 Output codes (stage 5)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -563,13 +580,45 @@ At about 12 um2 a cell after scan, a lane's 16,000 cells take 190,000 um2,
 and the clock tree and repair add about 8%. Taps add about 11,000 um2. With
 the statistics macro's 284,500 um2, 50% utilization (final cells, taps and
 macro over the core) gives about 1,010,000 um2, which at 2:1 is about
-1,420 x 710 um. The outline is fixed again at RTL freeze from the measured
-area.
+1,420 x 710 um.
+
+That first estimate was corrected at the first synthesis, with ``N_CLASSES``
+at 16, its largest value: a lane is 9,161 cells, not 16,000. The outline was
+then fixed at RTL freeze from the routed partition of run pass-2, whose
+cells after layout (clock tree and repair included) take 121,579 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells after layout
+     - 121,579
+   * - taps
+     - 7,782
+   * - statistics macro
+     - 284,538
+   * - sum
+     - 413,899
+   * - core at 50% utilization
+     - 827,798
+
+At 2:1 that is 1,287 x 643 um. The core is rounded up to whole placement
+sites and rows, 2,814 sites by 238 rows, which is 1,294.44 x 647.36 um
+(837,969 um2, 49.4% used), and an even site count keeps the die on whole
+met4 pitches. With the core margins of 1.84 um and 2.72 um the die is
+1,298.12 x 652.80 um, or 847,413 um2. The specification's limit holds the
+die area of the partition at 850,000 um2 or less from the freeze on.
 
 - Front-end pins lie on the south edge, every other pin on the north edge,
   and ``clk`` at the middle of the north edge.
-- The adaptation and timing units form a band along the south edge, over
-  the ``fe_`` pins.
+- The adaptation and timing units are placed freely. Held in a band along
+  the south edge over the ``fe_`` pins, they cost 0.5 ns of slack and 30%
+  more wire at global route (run record lane-band), because their widest
+  nets go to the statistics unit and to the north-side ``cfg_`` and
+  ``sts_`` pins, not to the ``fe_`` pins. Inside the partition the ``fe_``
+  paths keep more than 3.5 ns of slack, although the ``fe_`` output
+  registers sit about 1 mm from their pins.
 - The statistics macro stands in the north-east part, in R0, with channels
   of at least 40 um on every side, since all four of its edges carry pins.
 - The link unit sits north-west under the ``lk_`` pins.
@@ -577,8 +626,15 @@ area.
 Top outline
 ~~~~~~~~~~~
 
-Four lanes with 30 um channels make a row of 4 x 1,420 + 3 x 30 = 5,770 um.
-The 4:1 core is about 5,770 x 1,440 um.
+The core is exactly the row of four partitions with their channels. With
+the frozen partition (1,298.12 um wide) and channels of 29.44 um the row is
+4 x 1,298.12 + 3 x 29.44 = 5,280.80 um long, and the 4:1 core is 5,280.80 x
+1,321.92 um (486 rows). The die, with the same margins, is 5,284.48 x
+1,327.36 um, or 7,014,407 um2, which the specification's limit holds at
+7,050,000 um2 or less from the freeze on. The height leaves, above the
+partition row and its 20 um strip, 649 um for the lane interface banks, the
+line slices, the line-buffer macros (397.5 um tall) and the ``ol_`` output
+registers.
 
 ::
 
@@ -595,6 +651,15 @@ The 4:1 core is about 5,770 x 1,440 um.
 - Line-buffer macro ``k`` is centred over lane ``k`` in R0, with its write
   port facing the lane and its read port facing its ``ol_`` pins, and the
   ``ol_`` output registers between it and the north edge.
+- Each lane interface bank ``u_lane_if<k>`` is held in a strip over
+  ``u_lane<k>``, as wide as that lane's north pins plus 20 um on each side
+  and as tall as the bank's area at 50% fill (5 rows), starting 3 rows above
+  the partition so that the clock branches keep their rows. Each register
+  starts over its own lane pin, so the hop from a bank to its lane is about
+  20 um (at most 90 um) and takes 1.2 to 1.6 ns at ss, against the 3.333 ns
+  that the partition set leaves outside. Placed freely, the banks slid
+  toward the register file, up to 2.8 mm from their pins, and ``u_lane2``'s
+  north inputs took 3.34 ns in pass-2 (run record top-banks).
 - The register file, sequencer and eye-scan engine are placed freely. Held
   in the north-west beside the AXI pins they congested the routes to the
   four lanes, and the placer puts them above ``u_lane1``.
@@ -603,13 +668,27 @@ Clock tree and power grid
 -------------------------
 
 The ``clk`` pin is at the south centre, in the channel between ``u_lane1``
-and ``u_lane2``. The trunk rises on met4 in that channel and branches on the
-horizontal layers just north of the partition row to the four partition
-clock pins, which match within 0.1 ns. Insertion budgets at the slow corner
-are 2.3 ns from the ``clk`` pin to each partition pin, 3.5 ns inside a
-partition including its root gate, and 6.0 ns to any flop or macro. The
-top's own sinks are balanced to the partitions' mean sink arrival, and skew
-over every flop and macro of the flat design is at most 0.8 ns.
+and ``u_lane2``. The trunk rises on met3 and met4 in that channel to an H of
+seven buffers that reaches the four partition clock pins, which must match
+within 0.1 ns. Insertion budgets at the slow corner are 2.3 ns from the
+``clk`` pin to each partition pin, 3.5 ns inside a partition including its
+root gate, and 6.0 ns to any flop or macro. The top's own sinks are balanced
+to the partitions' mean register arrival, and skew over every flop and macro
+of the flat design is at most 0.8 ns.
+
+- The H runs on met5 in the band between the partitions' north edge and the
+  first met5 strap, where met5 is nearly free. Routed on met3 it shared that
+  band with the lane interface nets and the via stacks of the met4 straps,
+  and the branch that runs beside another one over each pair of partitions
+  changed tracks about fifty times, which spread the pins by 0.169 ns in
+  pass-2.
+- The pair buffers stand just outside the channels, because a channel's
+  met5 strap leaves a single met5 track there, and the east half is the
+  mirror of the west. The H's buffers are fixed before legalization.
+- Placement estimates give the H about a third less capacitance than
+  extraction finds beside the met5 straps, so the routed pins come about
+  0.2 ns later, against the top's own short trees, than the clock stage
+  sees. The top's tree roots are delayed by that lead as well.
 
 Each partition has met1 rails, met4 straps and met5 straps over its whole
 outline, because the statistics macro's ring can only be reached from met5.

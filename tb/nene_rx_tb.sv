@@ -512,6 +512,74 @@ module nene_rx_tb;
     if (clock_checks && clk !== 1'b1)
       fail("s_axi_aclk rose away from a clk rising edge");
 
+  // OUTPUTS DURING THE MASTER RESET
+
+  // R1 is the first clk edge that samples rst_n low and R2 the next, at which
+  // the synchronized reset and the lanes' copies assert. From the cycle that
+  // starts at R2, the top's own outputs hold their reset values through the
+  // cycle that starts at E2, and the fe_ outputs, which come straight from
+  // the lanes, through the one that starts at E3. The AXI outputs keep what
+  // the last s_axi_aclk edge gave them, or 0 where s_axi_aresetn fell since.
+  bit reset_window;
+  int reset_reports;
+  int reset_windows;
+  logic [40:0] axi_held;
+  bit axi_reset_since_edge;
+
+  function automatic logic [40:0] axi_outputs();
+    return {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_bresp, s_axi_rvalid, s_axi_rdata,
+            s_axi_rresp};
+  endfunction
+
+  function automatic void reset_fail(string text);
+    if (reset_reports++ < 4)
+      fail($sformatf("%s, %s", text, high_edges > 0 ? $sformatf("in the cycle from E%0d", high_edges)
+                                                      : $sformatf("in the cycle from R%0d", low_edges)));
+  endfunction
+
+  always @(posedge s_axi_aclk) begin
+    #0.1;
+    axi_held = axi_outputs();
+    axi_reset_since_edge = !s_axi_aresetn;
+  end
+
+  always @(negedge s_axi_aresetn)
+    axi_reset_since_edge = 1;
+
+  always @(posedge clk) begin
+    logic [40:0] axi_want;
+
+    #0.2;
+    if (low_edges == 2) begin
+      reset_window = 1;
+      reset_reports = 0;
+      reset_windows++;
+    end
+    if (reset_window) begin
+      if (low_edges > 0 || high_edges <= 2) begin
+        if (ol_data !== '0 || ol_valid !== 1'b0 || ol_sol !== 1'b0)
+          reset_fail($sformatf("ol_data %h, ol_valid %b and ol_sol %b in the master reset", ol_data, ol_valid,
+                               ol_sol));
+        if (irq !== 1'b0)
+          reset_fail($sformatf("irq %b in the master reset", irq));
+      end
+      if (fe_dfe_tap !== '0 || fe_slicer_ref !== {4{6'd32}} || fe_ctle !== {4{4'd8}} || fe_pi_code !== '0)
+        reset_fail($sformatf("fe_ taps %h, references %h, CTLE %h and interpolator %h in the master reset",
+                             fe_dfe_tap, fe_slicer_ref, fe_ctle, fe_pi_code));
+      axi_want = axi_reset_since_edge ? '0 : axi_held;
+      if (axi_outputs() !== axi_want || $isunknown(axi_want))
+        reset_fail($sformatf("AXI outputs %h in the master reset, %h expected", axi_outputs(), axi_want));
+      if (low_edges != 2 && s_axi_aclk !== 1'b0)
+        reset_fail("s_axi_aclk high in the master reset");
+      if (high_edges == 3)
+        reset_window = 0;
+    end
+  end
+
+  always @(negedge clk)
+    if (reset_window && s_axi_aclk !== 1'b0)
+      reset_fail("s_axi_aclk high in the low phase of clk during the master reset");
+
   // AXI HELPERS
 
   int last_accept;
@@ -783,11 +851,13 @@ module nene_rx_tb;
     lines.skew_window = 16;
   endfunction
 
-  // rst_n falls at a falling edge of clk. The lanes clear a few edges later.
-  task automatic master_reset_assert();
+  // rst_n falls at a falling edge of clk, the next one or, with at_once, the
+  // one the caller stands at. The lanes clear a few edges later.
+  task automatic master_reset_assert(input bit at_once = 0);
     loop_change change;
 
-    @(negedge clk);
+    if (!at_once)
+      @(negedge clk);
     rst_n = 0;
     for (int k = 0; k < 4; k++) begin
       change = new("lane reset", 1, 6);
@@ -1738,6 +1808,8 @@ module nene_rx_tb;
     if (verbose)
       note($sformatf("reset aimed at edge %0d, %0d edges after the completion of line 71", sol_edge, sol_delay));
 
+    reset_from_busy_state();
+
     // NORMAL OPERATION AFTERWARDS
     bring_up(4'hF, 32);
     start = stream_now();
@@ -1747,6 +1819,103 @@ module nene_rx_tb;
     if (lines.lines_out != 2)
       fail($sformatf("%0d lines after the last reset, 2 expected", lines.lines_out));
     check_counters();
+    note($sformatf("outputs checked through %0d master resets", reset_windows));
+  endtask
+
+  // Drives as many outputs as the bench can away from their reset values and
+  // asserts rst_n there, so that a flop left without its reset shows in the
+  // cycle that starts at R2. Lane 0 has its reference and CTLE codes
+  // overridden, lane 1 has returned a readout, lane 2 is clearing its
+  // statistics and lane 3 is in a burst of error words, while a line leaves
+  // on ol_ and irq is set. A read is held through the release, and ARREADY
+  // must rise in the s_axi_aclk cycle after E6, the read being accepted at E8.
+  task automatic reset_from_busy_state();
+    bit [31:0] data;
+    bit [1:0] resp;
+    int accepted;
+    int release_edge;
+    int arready_edge;
+    int start;
+    int skew [4];
+
+    bring_up(4'hF, 32);
+    wr(IRQ_STATUS, 32'hF);
+    wr(IRQ_ENABLE, 32'h1);
+    wr(ES_CTRL, {16'd16, 14'd0, 2'd1});
+    wr(CMD, 32'h2);
+    wait_engine_idle(4000);
+    wait_status(32'hFF, 32'hFF, 600, "realignment after the scan");
+    data = 0;
+    for (int w = 0; w < N_CLASSES && data == 0; w++)
+      read_full(stats_addr(1, w), data, OKAY, 0);
+    if (data == 0)
+      fail("no count in step 0 of the scan of lane 1");
+    wr(lane_reg(0, OVR_MISC), 32'h0000_0B28);
+    wr(lane_reg(0, OVR_EN), 32'h60);
+    wr(ES_CTRL, {16'd16, 14'd0, 2'd2});
+
+    // One line, with three error words on lane 3 after its payload
+    skew = '{0, 0, 0, 0};
+    start = stream_now();
+    queue_line(start, 16'd90, skew);
+    repeat (24)
+      source[3].add(ITEM_IDLE);
+    repeat (3)
+      source[3].add(ITEM_RAW);
+    while (source[3].queued() > 30)
+      @(negedge clk);
+    wr(CMD, 32'h4);
+    start = cycle;
+    while (link[3].err_count == 0 && cycle - start < 200)
+      @(negedge clk);
+    repeat (4)
+      @(negedge clk);
+    if (link[3].err_count == 0)
+      fail("the error words on lane 3 never reached its link");
+    if (ol_valid !== 1'b1 || irq !== 1'b1)
+      fail($sformatf("ol_valid %b and irq %b before the busy reset", ol_valid, irq));
+    if (fe_slicer_ref[5:0] !== 6'd40 || fe_ctle[3:0] !== 4'd11)
+      fail($sformatf("lane 0 reference %0d and CTLE %0d before the busy reset, 40 and 11 expected", fe_slicer_ref[5:0],
+                     fe_ctle[3:0]));
+    for (int k = 0; k < 4; k++)
+      if (pin_codes(k).tap == 0)
+        fail($sformatf("lane %0d taps still 0 before the busy reset", k));
+    if (fe_pi_code == 0)
+      fail("every interpolator code 0 before the busy reset");
+    for (int k = 0; k < 4; k++)
+      source[k].flush();
+    master_reset_assert(1);
+    repeat (3)
+      @(negedge clk);
+
+    // Read held through the release
+    side_done = 0;
+    fork
+      begin
+        axi.read(ID, data, resp, accepted, 0, 1, 1);
+        side_done = 1;
+      end
+    join_none
+    repeat (4)
+      @(negedge clk);
+    master_reset_release();
+    release_edge = cycle + 1;
+    lines_quiet_until = cycle + 8;
+    arready_edge = -1;
+    while (!side_done) begin
+      @(posedge clk);
+      #0.5;
+      if (s_axi_arready === 1'b1 && arready_edge < 0)
+        arready_edge = cycle;
+    end
+    if (resp !== OKAY || data !== ID_VALUE)
+      fail($sformatf("read held through the release: %h with response %0d", data, resp));
+    if (arready_edge != release_edge + 5 || accepted != release_edge + 7)
+      fail($sformatf("read held through the release: ARREADY rose after E%0d and the read was accepted at E%0d, E6 and E8 expected",
+                     arready_edge - release_edge + 1, accepted - release_edge + 1));
+    note($sformatf("read held through the release: ARREADY rose after E%0d, accepted at E%0d",
+                   arready_edge - release_edge + 1, accepted - release_edge + 1));
+    check_reset_values();
   endtask
 
   // AXI RESET
@@ -2223,7 +2392,7 @@ module nene_rx_tb;
     bit [31:0] prior [512];
     int shift;
 
-    watchdog_cycles = 60000;
+    watchdog_cycles = 100000;
     power_up();
     for (int k = 0; k < 4; k++) begin
       wr(ES_CTRL, {16'd16, 14'd0, 2'(k)});
@@ -2264,6 +2433,155 @@ module nene_rx_tb;
     wait_status(32'hFF, 32'hFF, 600, "realignment after the scans");
     for (int k = 0; k < 4; k++)
       check_lane_status(k);
+
+    // SCANS WITH A FREQUENCY OFFSET
+    drift_scan(1, 0.05);
+    drift_scan(3, -0.05);
+    wait_status(32'hFF, 32'hFF, 600, "realignment after the drift scans");
+    for (int k = 0; k < 4; k++)
+      check_lane_status(k);
+  endtask
+
+  // FREQUENCY OFFSET
+
+  // The eye of a lane moves by a drift in codes a cycle, which the timing
+  // loop follows through F. During a scan F and the lock hold while P goes on
+  // adding F >>> 8, so the interpolator code must stay on the eye centre plus
+  // the step's offset and be back on the centre at the release. The code
+  // walks away from the eye by the error of the held F, up to 3% here, which
+  // is why the dwell is short: at 0.05 codes a cycle a scan of dwell 16 moves
+  // the eye by 78 codes, which a P held through the dwell would miss by 50,
+  // while the held F loses no more than 3.
+  localparam real DRIFT_BOUND = 8.0;  // codes, as after the phase step of the limits run
+  localparam int DRIFT_DWELL = 16;
+
+  int drift_lane = -1;
+  real drift_worst;
+  int drift_last_out;               // last edge with the code out of bounds
+  bit [6:0] drift_codes [int];      // code at the pins after each edge
+
+  // The code at the pins follows the model's stage-5 offset by an edge, so it
+  // is compared with the centre plus each offset of the last five cycles.
+  always @(negedge clk) begin
+    bit [6:0] offset_history [5];
+    loop_model model;
+    bit [6:0] code;
+    real error;
+    real best;
+
+    #0.1;
+    if (drift_lane >= 0) begin
+      model = tracker[drift_lane].lead();
+      code = pin_codes(drift_lane).pi;
+      drift_codes[cycle] = code;
+      for (int i = 4; i > 0; i--)
+        offset_history[i] = offset_history[i-1];
+      offset_history[0] = model == null ? 7'd0 : model.es_offset;
+      best = 64.0;
+      for (int d = 0; d < 5; d++) begin
+        error = 128.0 * channel[drift_lane].phase_error(code - offset_history[d]);
+        if (error < 0.0)
+          error = -error;
+        if (error < best)
+          best = error;
+      end
+      if (best > drift_worst)
+        drift_worst = best;
+      if (best > DRIFT_BOUND)
+        drift_last_out = cycle;
+    end
+  end
+
+  // Drifts lane k's eye, and scans the lane once the loop has followed.
+  task automatic drift_scan(input int k, input real drift);
+    bit [31:0] data;
+    bit [31:0] status;
+    bit [31:0] held;
+    bit held_set;
+    int first;
+    int freeze_edge;
+    int release_edge;
+    int freeze_cycles;
+    int step;
+    int start;
+    int freq_held;
+    bit [6:0] code_before;
+    bit [6:0] code_after;
+    real expected;
+    real miss;
+
+    channel[k].drift = drift;
+    wait_cycles(2500);
+
+    // LOCKED
+    drift_worst = 0.0;
+    drift_last_out = -1;
+    drift_codes.delete();
+    drift_lane = k;
+    wait_cycles(256);
+    note($sformatf("lane %0d locked on a drift of %.3f codes a cycle: F %0d, at most %.1f codes off the eye centre", k,
+                   drift, tracker[k].lead().acc_freq, drift_worst));
+    if (drift_last_out >= 0)
+      fail($sformatf("lane %0d locked at most %.1f codes off the eye centre", k, drift_worst));
+
+    // SCAN
+    // A TIMING read counts for the dwell when the engine is still busy after it.
+    drift_worst = 0.0;
+    wr(ES_CTRL, {16'(DRIFT_DWELL), 14'd0, 2'(k)});
+    wr(CMD, 32'h2);
+    first = scan_first_change;
+    start = cycle;
+    held_set = 0;
+    status = 32'h200;
+    while (status[9] && cycle - start < 32 * (DRIFT_DWELL + 60)) begin
+      wait_cycles(200);
+      rd(lane_reg(k, TIMING), data);
+      rd(STATUS, status);
+      if (!status[9])
+        break;
+      if (held_set && data != held)
+        fail($sformatf("lane %0d TIMING %h during the dwell, %h before", k, data, held));
+      held = data;
+      held_set = 1;
+      freq_held = tracker[k].lead().acc_freq;
+    end
+    wait_engine_idle(200);
+    wait_cycles(8);
+
+    // P advanced by F >>> 8, which is sts_freq, at every edge of the dwell.
+    // The code is P's top seven bits, so it may miss the sum by one code.
+    if (!held_set || !tracker[k].resolved(first, freeze_edge) || !tracker[k].resolved(first + 34, release_edge)) begin
+      fail($sformatf("lane %0d scan with a drift: no TIMING read during the dwell, or its edges unresolved", k));
+      drift_lane = -1;
+      return;
+    end
+    freeze_cycles = release_edge - freeze_edge;
+    code_before = drift_codes[freeze_edge - 1];
+    code_after = drift_codes[release_edge + 2];
+    step = int'($signed(held[15:0]));
+    expected = real'(step) * real'(freeze_cycles) / 8192.0;
+    miss = real'(code_after) - real'(code_before) - expected;
+    while (miss >= 64.0)
+      miss -= 128.0;
+    while (miss < -64.0)
+      miss += 128.0;
+    note($sformatf("lane %0d dwell of %0d edges with F at %0d (F >>> 8 %0d): code %0d before, %0d after, %.1f codes of advance",
+                   k, freeze_cycles, freq_held, step, code_before, code_after, expected));
+    if (freeze_cycles < 32 * DRIFT_DWELL)
+      fail($sformatf("lane %0d dwell of %0d edges", k, freeze_cycles));
+    if (miss > 2.0 || miss < -2.0)
+      fail($sformatf("lane %0d code after the dwell is %.1f codes from the one before plus %0d edges of F >>> 8", k,
+                     miss, freeze_cycles));
+
+    // RELEASED
+    while (cycle < release_edge + 600)
+      wait_cycles(1);
+    drift_lane = -1;
+    note($sformatf("lane %0d at most %.1f codes off the eye centre from the start of the scan to 600 cycles after it, F %0d",
+                   k, drift_worst, tracker[k].lead().acc_freq));
+    if (drift_last_out >= 0)
+      fail($sformatf("lane %0d interpolator %.1f codes off the eye centre, the last time %0d cycles after the release",
+                     k, drift_worst, drift_last_out - release_edge));
   endtask
 
   // LINE FAULTS

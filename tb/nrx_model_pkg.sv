@@ -266,6 +266,7 @@ package nrx_model_pkg;
       bit [44:0] x;               // x[j] at index j + 5
       bit [40:0] e;               // e[j] at index j + 1
       bit adapt_frozen;
+      bit phase_held;
       bit timing_frozen;
       int freq_old;
       int phase_next;
@@ -300,17 +301,23 @@ package nrx_model_pkg;
         acc_ctle = 18'(clamp(int'(acc_ctle) + (sum_ctle <<< ctle_gain), 0, 2**18 - 1));
 
       // Timing loop
-      timing_frozen = es_freeze || !timing_en || ovr_en[7];
+      // A dwell holds F and the detector, but P still adds F >>> 8 so that
+      // the sampling phase keeps up with a frequency offset during a scan.
+      phase_held = !timing_en || ovr_en[7];
+      timing_frozen = es_freeze || phase_held;
       freq_old = int'(acc_freq);
-      if (!timing_frozen) begin
-        phase_next = int'(acc_phase) + (sum_mm <<< pi_kp) + (freq_old >>> 8);
+      if (!phase_held) begin
+        phase_next = int'(acc_phase) + (freq_old >>> 8);
+        if (!es_freeze)
+          phase_next += sum_mm <<< pi_kp;
         acc_phase = 20'(phase_next);
-        acc_freq = 24'(clamp(freq_old + (sum_mm <<< pi_ki), -(2**23), 2**23 - 1));
       end
+      if (!timing_frozen)
+        acc_freq = 24'(clamp(freq_old + (sum_mm <<< pi_ki), -(2**23), 2**23 - 1));
 
       // Lock window
-      // Frozen here means the freeze of F and P, so an interpolator override
-      // also restarts the window.
+      // Frozen here means the freeze of F, so an interpolator override also
+      // restarts the window.
       if (!timing_en) begin
         window_count = 0;
         window_total = '0;

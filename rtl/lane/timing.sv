@@ -77,6 +77,7 @@ module timing (
     // STAGE 4: LOOP FILTER
 
     logic               loop_hold;
+    logic               phase_hold;
     logic signed [14:0] integral_step;
     logic signed [14:0] proportional_step;
     logic signed [24:0] freq_total;
@@ -84,11 +85,15 @@ module timing (
     logic               freq_under;
     logic [23:0]        freq_clamped;
     logic [19:0]        freq_term;        // F >>> 8
+    logic [19:0]        phase_step;
     logic [19:0]        phase_next;
     logic [23:0]        freq_acc;
     logic [19:0]        phase_acc;
 
+    // A dwell holds F and the detector but lets P follow F, so the eye centre
+    // keeps tracking a frequency offset while the offset is swept.
     assign loop_hold = es_freeze | ~ctl_timing_en | cfg_ovr_en_pi;
+    assign phase_hold = ~ctl_timing_en | cfg_ovr_en_pi;
 
     assign integral_step = {{7{mm_sum[7]}}, mm_sum} <<< cfg_pi_ki;
     assign proportional_step = {{7{mm_sum[7]}}, mm_sum} <<< cfg_pi_kp;
@@ -101,14 +106,21 @@ module timing (
 
     // Phase modulo 2^20, with F from before this edge
     assign freq_term = {{4{freq_acc[23]}}, freq_acc[23:8]};
-    assign phase_next = phase_acc + {{5{proportional_step[14]}}, proportional_step} + freq_term;
+    assign phase_step = es_freeze ? 20'd0 : {{5{proportional_step[14]}}, proportional_step};
+    assign phase_next = phase_acc + phase_step + freq_term;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            freq_acc  <= '0;
-            phase_acc <= '0;
+            freq_acc <= '0;
         end else if (!loop_hold) begin
-            freq_acc  <= freq_clamped;
+            freq_acc <= freq_clamped;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase_acc <= '0;
+        end else if (!phase_hold) begin
             phase_acc <= phase_next;
         end
     end
