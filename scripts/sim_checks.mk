@@ -205,6 +205,64 @@ check-scan: $(SCAN_DIR)/layout.log $(SCAN_DIR)/bad.log
 check-scan-bad: $(SCAN_DIR)/bad.log
 	@$(call sim_caught,scan_bad,$<,SCAN)
 
-PROJECT_CHECK_TARGETS += check-power check-xstate check-scan
+# PARTITION PORTS IN THE MASTER RESET
+# The bench cannot reach into the design, so a watcher bound into every lane checks the
+# partition's outputs in the bench's reset runs, from R2 through the cycle that starts at E3.
+RESET_PORTS_DIR := $(SIM_CHECK_DIR)/reset_ports
+RESET_PORTS_WATCH := tests/reset_ports/reset_ports_pkg.sv tests/reset_ports/reset_ports_lane.sv \
+    tests/reset_ports/reset_ports_watch.sv
+RESET_PORTS_BENCH := $(shell jq -r '.bench.files[]' designs/nene_rx.json)
+RESET_PORTS_DESIGN_good = $(NENE_RX_RTL)
+RESET_PORTS_DESIGN_bad = $(addprefix $(RESET_PORTS_DIR)/bad/,$(NENE_RX_RTL))
 
-.PHONY: check-power check-power-bad check-xstate check-xstate-bad check-scan check-scan-bad
+# The bad copy of the RTL loses the reset of the lanes' sts_tap, which shows only in the cycle
+# that starts at R2.
+$(RESET_PORTS_DIR)/bad/patched: FORCE
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	patch -s -p1 -d $(@D) < tests/cases/reset_ports_bad/lane_output.patch
+	touch $@
+
+$(RESET_PORTS_DIR)/bad/runs.log: $(RESET_PORTS_DIR)/bad/patched
+
+# Every run of the design's bench list whose test starts with reset_ gets a log of its own,
+# named as sign-off names the run, and runs.log holds them all.
+$(RESET_PORTS_DIR)/%/runs.log: FORCE
+	$(call sim_need_files,$(RESET_PORTS_DESIGN_$*) $(RESET_PORTS_BENCH) $(RESET_PORTS_WATCH))
+	mkdir -p $(@D)
+	rm -f $(@D)/*.log $@.new
+	jq -r '.bench.plusargs[] | select(startswith("+test=reset_"))' designs/nene_rx.json | while read -r plusargs; do \
+	    log=$(@D)/$$(echo "$$plusargs" | tr -d '+' | tr ' ' ',').log; \
+	    $(SIM) $(SIM_DEFINES) $(RESET_PORTS_DESIGN_$*) $(SIM_MODELS) $(RESET_PORTS_BENCH) $(RESET_PORTS_WATCH) \
+	        $$plusargs +period_ns=$(SIM_BENCH_PERIOD_NS) > $$log 2>&1 || echo "simulator exit $$?" >> $$log; \
+	    cat $$log >> $@.new; \
+	done
+	[ -s $@.new ] || { echo "the design's bench list has no reset run"; exit 1; }
+	mv $@.new $@
+
+# $(call reset_ports_verdicts,CASE): the watcher's verdict in each run of the case
+reset_ports_verdicts = for log in $(RESET_PORTS_DIR)/$1/test=*.log; do \
+    sed -n "s/^RESET_PORTS \(PASS\|FAIL\)/$1 $$(basename $$log .log) &/p" $$log; done
+
+check-reset-ports: $(RESET_PORTS_DIR)/bad/runs.log $(RESET_PORTS_DIR)/good/runs.log
+	@status=0; \
+	$(call reset_ports_verdicts,bad); \
+	$(call sim_caught,reset_ports_bad,$<,RESET_PORTS) || status=1; \
+	$(call reset_ports_verdicts,good); \
+	for log in $(RESET_PORTS_DIR)/good/test=*.log; do \
+	    if ! $(call sim_passed,$$log,RESET_PORTS) || ! $(call sim_passed,$$log,BENCH); then \
+	        echo "$$(basename $$log .log) failed:"; \
+	        grep -m 8 -e '^RESET_PORTS ERROR' -e '^ERROR' -e '^BENCH FAIL' -e '^simulator exit' $$log || true; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+check-reset-ports-bad: $(RESET_PORTS_DIR)/bad/runs.log
+	@$(call sim_caught,reset_ports_bad,$<,RESET_PORTS)
+
+PROJECT_CHECK_TARGETS += check-power check-xstate check-scan check-reset-ports
+
+.PHONY: check-power check-power-bad check-xstate check-xstate-bad check-scan check-scan-bad check-reset-ports \
+    check-reset-ports-bad
