@@ -111,7 +111,7 @@ set branch_layers met4-met5
 set detour_factor 1.1           ;# longest route of a branch over its pins' half perimeter
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
-set slew_margin 20
+set slew_margin 40            ;# repair below the limit, since extraction after detailed routing adds load
 
 # FILL
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4
