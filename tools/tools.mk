@@ -2,7 +2,8 @@ THREADS ?= 4
 TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
 SYN := gatesyn
-PNR := ROUTER_HOOKS=$(TOOLS_DIR)/router.tcl laypnr -no_init -no_splash -threads $(THREADS) -exit
+PNR_TOOL := laypnr
+PNR := ROUTER_HOOKS=$(TOOLS_DIR)/router.tcl $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 SIM := poppy sim --threads $(THREADS) -j $(THREADS)
 EQ := eqcheck
 
@@ -37,7 +38,7 @@ define eq_run
 endef
 
 tools-check:
-	@for tool in $(firstword $(SYN)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQ)); do \
+	@for tool in $(firstword $(SYN)) $(PNR_TOOL) $(firstword $(SIM)) $(firstword $(EQ)); do \
 	    command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
 	done
 
