@@ -132,14 +132,17 @@ early-nene_rx: $(NENE_RX_EARLY_DESIGN) $(RX_LANE_VIEWS) $(foreach corner,slow ty
 	$(SIGNOFF) run signoff/nene_rx.toml -j $(THREADS) --early $(NENE_RX_EARLY_DESIGN) --out $(BUILD)/ci/nene_rx.early
 
 # Every level and every project check runs even after one has failed, and the
-# target fails at the end. SIGNOFF_FLAGS passes options to both runs.
+# target fails at the end. SIGNOFF_FLAGS passes options to both runs, and
+# SIGNOFF_JOBS sets their cores apart from the THREADS of synthesis and layout,
+# whose results depend on the count.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 
 signoff:
 	$(MAKE) $(FLOW_TARGETS)
 	status=0; \
-	$(SIGNOFF) run signoff/rx_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-rx_lane || status=1; \
-	$(SIGNOFF) run signoff/nene_rx.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-nene_rx || status=1; \
+	$(SIGNOFF) run signoff/rx_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-rx_lane || status=1; \
+	$(SIGNOFF) run signoff/nene_rx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-nene_rx || status=1; \
 	$(if $(PROJECT_CHECK_TARGETS),$(MAKE) -k $(PROJECT_CHECK_TARGETS) || status=1;) \
 	exit $$status
 

@@ -537,23 +537,39 @@ module nene_rx_tb;
                                                       : $sformatf("in the cycle from R%0d", low_edges)));
   endfunction
 
+  bit axi_edge_seen;
+
   always @(posedge s_axi_aclk) begin
     #0.1;
-    axi_held = axi_outputs();
     axi_reset_since_edge = !s_axi_aresetn;
+    axi_edge_seen = 1;
   end
 
   always @(negedge s_axi_aresetn)
     axi_reset_since_edge = 1;
 
   always @(posedge clk) begin
-    logic [40:0] axi_want;
-
     #0.2;
     if (low_edges == 2) begin
       reset_window = 1;
       reset_reports = 0;
       reset_windows++;
+    end
+    if (reset_window && low_edges != 2 && s_axi_aclk !== 1'b0)
+      reset_fail("s_axi_aclk high in the master reset");
+  end
+
+  // The outputs are sampled 0.5 ns before the next rising edge, not just
+  // after this one, because the netlist runs put a unit delay on every flop
+  // and the reset reaches the outputs a few nanoseconds after R2. The AXI
+  // values held from an s_axi_aclk edge are taken at the same point.
+  always @(posedge clk) begin
+    logic [40:0] axi_want;
+
+    #(period_ns - 0.5);
+    if (axi_edge_seen) begin
+      axi_held = axi_outputs();
+      axi_edge_seen = 0;
     end
     if (reset_window) begin
       if (low_edges > 0 || high_edges <= 2) begin
@@ -569,8 +585,6 @@ module nene_rx_tb;
       axi_want = axi_reset_since_edge ? '0 : axi_held;
       if (axi_outputs() !== axi_want || $isunknown(axi_want))
         reset_fail($sformatf("AXI outputs %h in the master reset, %h expected", axi_outputs(), axi_want));
-      if (low_edges != 2 && s_axi_aclk !== 1'b0)
-        reset_fail("s_axi_aclk high in the master reset");
       if (high_edges == 3)
         reset_window = 0;
     end
