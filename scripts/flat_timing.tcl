@@ -95,6 +95,18 @@ foreach lane $lanes {
     }
 }
 
+# TOP'S OWN PATHS
+# Register to register inside the top, touching no partition.
+set top_registers {}
+foreach register [all_registers] {
+    if {![string match u_lane* [get_full_name $register]]} {
+        lappend top_registers $register
+    }
+}
+foreach delay {max min} {
+    lappend top_row [worst_of -from $top_registers -to $top_registers -path_delay $delay]
+}
+
 # WHOLE DESIGN
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
@@ -115,6 +127,25 @@ foreach row [concat alone $lanes] {
     note [format $line_format $label {*}[lmap value $rows($row) {slack_cell $value}]]
     if {"" in $rows($row)} {
         lappend empty $label
+    }
+}
+note [format "%-16s %8s %8s %8s   %8s %8s %8s" "top alone" "" "" [slack_cell [lindex $top_row 0]] "" "" \
+    [slack_cell [lindex $top_row 1]]]
+if {"" in $top_row} {
+    lappend empty "the top's own paths"
+}
+note ""
+
+# WORST PATHS
+foreach delay {max min} {
+    note "Worst three [expr {$delay eq "max" ? "setup" : "hold"}] paths in $mode at $corner"
+    set paths {}
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 3 -sort_by_slack] {
+        lappend paths [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+    foreach path [lrange [lsort -real -index 0 $paths] 0 2] {
+        note [format "  %8.3f ns  %s -> %s" {*}$path]
     }
 }
 note ""
