@@ -1,62 +1,214 @@
 Integration notes
 =================
 
-Nene-RX is delivered as one hard block, ``nene_rx``, with the partition
-``rx_lane`` placed inside it four times. These notes give what the chip
-around it must provide.
+Nene-RX is delivered as one hard block, ``nene_rx``, a die of 5,284.48 x
+1,327.36 um in sky130hd. It holds the lane partition ``rx_lane`` four times
+(``u_lane0`` west to ``u_lane3`` east) in a row along its south edge, each
+over its own front-end lane, and four line-buffer SRAMs above them. These
+notes give what the chip around it must provide and what it can rely on.
+The figures come from the release run named in the README unless a row
+says otherwise.
 
-Clocks
-------
+Pins
+----
 
-- ``clk`` comes from the driver's PLL at 75 MHz and enters at the middle of
-  the south edge.
-- The block's ``fe_`` and ``ol_`` budgets count from the mean clock arrival
-  at the block's port registers, not from the ``clk`` pin. The front end
-  and the output latches must therefore be clocked at that arrival, within
-  the skew that the chip's own budget allows. The chip balances the
-  front-end and latch clocks to it.
+Signals use met2 on the north and south edges and met3 on the west edge.
+``clk`` is on the south edge in the channel between ``u_lane1`` and
+``u_lane2``. Each lane's ``fe_`` group lies under its partition, inputs to
+the west and outputs to the east, and each quarter of ``ol_data`` lies over
+its lane. The AXI group, the resets, ``irq`` and the test pins are on the
+west edge. The tables are generated from the routed DEF.
 
-  .. list-table:: Mean clock arrival at the registers, from the ``clk`` pin (run pass-1)
+.. include:: pins.rst
+
+Clock
+-----
+
+- ``clk`` comes from the driver's PLL at 75 MHz (13.333 ns). The block's
+  setup uncertainty of 0.4 ns covers the PLL's jitter and the chip's skew
+  to the block, and the hold uncertainty is 50 ps.
+- The ``fe_`` and ``ol_`` budgets (5.3 ns and 7.3 ns outside) count from
+  the mean clock arrival at the block's registers, not from the ``clk`` pin.
+  The front end and the output latches must be clocked at that arrival.
+  It is the mean over the top's own registers, which its sign-off and the
+  hand-off constraints take as the reference of every port delay.
+
+  .. list-table:: Mean register clock arrival from the ``clk`` pin
      :header-rows: 1
 
      * - corner
-       - ``clk`` registers
-       - ``axi_clk`` registers
+       - arrival
      * - ss 1.60 V 100 C
-       - 3.97 ns
-       - 4.12 ns
+       - 3.990 ns
      * - tt 1.80 V 25 C
-       - 2.21 ns
-       - 2.30 ns
+       - 2.244 ns
      * - ff 1.95 V -40 C
-       - 1.47 ns
-       - 1.53 ns
+       - 1.499 ns
 
 - The AXI master must be clocked by ``s_axi_aclk``, which the block drives
-  from the west edge. It rises on the fourth ``clk`` edge that samples
-  ``rst_n`` high and on every second ``clk`` edge after that, and it stops
-  low while the master reset is asserted.
+  from the west edge at half the ``clk`` rate. Its first rising edge after
+  ``rst_n`` comes with the fourth ``clk`` edge that samples ``rst_n`` high,
+  and it rises on every second ``clk`` edge after that. It stays low while
+  the master reset is asserted. The ``s_axi_`` ports are timed against the
+  ``s_axi_aclk`` pin with 12.0 ns of its 26.667 ns outside.
+- Measured on the release layout at ss: 4.230 ns from the ``clk`` pin to
+  the latest flop or macro (6.0 ns allowed), 0.377 ns of skew over every
+  flop and macro of the flat design (0.8 ns allowed), and the four
+  partition clock pins within 0.067 ns of each other, the latest at
+  2.10 ns. ``s_axi_aclk`` leaves its pin 4.23 ns after ``clk`` at ss,
+  2.31 ns at tt and 1.53 ns at ff.
 
 Resets
 ------
 
-- ``rst_n`` is synchronized inside for both assertion and release, so the
-  PLL clock must run while it is asserted. Hold it low for at least 8
-  ``clk`` cycles.
-- ``s_axi_aresetn`` resets only the AXI interface and must be asserted at
-  least once after power-up, for at least 2 ``s_axi_aclk`` cycles.
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+   * - ``rst_n``
+     - 8 ``clk`` cycles, with ``clk`` running
+     - every flop but the AXI interface state; ``s_axi_aclk`` stops
+   * - ``s_axi_aresetn``
+     - 2 ``s_axi_aclk`` cycles while ``rst_n`` is high
+     - the AXI interface state only
+
+- ``rst_n`` is synchronized inside for assertion and release, so the PLL
+  clock must run while it is asserted.
+- ``s_axi_aresetn`` must be asserted at least once after power-up. The two
+  resets can come in either order.
+- During a master reset the ``fe_`` codes show their reset values (taps 0,
+  reference 32, CTLE 8, interpolator 0), ``ol_`` and ``irq`` are 0, and the
+  AXI outputs hold the values of the last ``s_axi_aclk`` edge. The first
+  read after the release is accepted at the third ``s_axi_aclk`` edge. The
+  interface document (Ports during a master reset) gives each port cycle by
+  cycle.
+- During an AXI reset and the two ``s_axi_aclk`` cycles of its release, the
+  ready and valid outputs are low. Reception and the line output go on.
 
 Power
 -----
 
-The block's supply pins are its met5 straps (``vccd1`` and ``vssd1``). The
-chip's grid must feed them where its own met5 or higher straps cross them.
-The static drop inside the block is budgeted at 2.0% in the top's area and
-1.0% inside each partition, at 3 mW per SRAM.
+- The supply pins are the met5 straps ``VDD`` and ``VSS``, 27.2 um apart,
+  which run the whole width of the die. The chip's grid must feed them at
+  both ends, on the west and east edges, where sign-off fed them.
+- The partitions carry their own met5 straps on the same tracks, and the
+  line-buffer macros are fed from met5 through their rings.
+- The 3% static drop per rail is shared as 2.0% in the top and 1.0% inside
+  each partition, with each SRAM taken at 3 mW because its views carry no
+  power of their own.
+
+  .. list-table:: Static IR drop, release run
+     :header-rows: 1
+
+     * - level
+       - ``VDD``
+       - ``VSS``
+       - share
+     * - ``nene_rx``, fed at the die edge
+       - 0.372%
+       - 0.345%
+       - 2.0%
+     * - ``rx_lane``, fed over its met5 pins
+       - 0.024%
+       - 0.034%
+       - 1.0%
+
+Partition
+---------
+
+``rx_lane`` is a die of 1,298.12 x 652.80 um with its ``fe_`` pins on the
+south edge and every other pin, ``clk`` at the middle, on the north edge.
+Its signals use met1 to met4 and its supply pins are met5 straps. One
+constraint set serves all four instances. Set v1 was checked against flat
+timing of pass-1 and revised once to set v2, which is held with no
+per-instance exceptions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - set v1
+     - set v2
+     - reason for the change
+   * - ``fe_`` inputs and outputs
+     - 6.0 ns
+     - 6.0 ns
+     - none; the top's 5.3 ns plus 0.7 ns for its port buffer and wire
+   * - north inputs and outputs
+     - 5.333 ns
+     - 3.333 ns
+     - the lane interface banks sit over their lanes, so the top took at
+       most 2.75 ns
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 5.333 ns
+     - 10.0 ns
+     - the scan ports then crossed the die to each lane with no top
+       register (9.94 ns taken at ``u_lane3``)
+   * - every port in ``shift``
+     - 16.0 ns
+     - 16.0 ns
+     - none
+   * - latency at ``clk``
+     - 2.3 ns
+     - 2.3 ns
+     - none
+
+On the release layout, at ss, the top takes 5.886 ns on the ``fe_``
+inputs and 5.769 ns on the ``fe_`` outputs (of 6.0 ns), 1.229 ns and
+1.393 ns on the north inputs and outputs (of 3.333 ns), and 0.989 ns and
+1.730 ns on the scan inputs and outputs (of 16.0 ns in ``shift``). Flat
+timing of all four instances passes at ss and ff in both modes.
 
 Test
 ----
 
 ``test_mode`` opens every clock gate and ``scan_en`` selects shift. The 20
-scan chains are listed in the interface document, and they shift at a 40 ns
-period.
+chains shift at a 40 ns period in mode ``shift``, with ``test_mode`` and
+``scan_en`` at 1. Scan capture uses the ``func`` constraints with
+``test_mode`` at 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - chains
+     - length
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - the top's own
+     - 609 each
+   * - ``scan_in[4k+7:4k+4]``, ``scan_out[4k+7:4k+4]``
+     - those of ``u_lane<k>``, with a retiming flop of the top at each end
+     - 411 or 412 at the top's ports (409 or 410 inside the partition)
+
+Hand-off views
+--------------
+
+``make signoff`` builds both levels and signs them off, and ``make
+handoff`` then writes ``build/handoff/rx_lane`` and ``build/handoff/nene_rx``
+from that run: the merged GDS, the abstract LEF, Liberty at ss, tt and ff,
+netlists with and without supply pins, SPEF at each extraction corner, a
+stand-alone SDC for each mode and corner with every delay as a number, and
+a manifest with the commit, the run and a checksum for each file. The SRAM
+arcs in the Liberty views are estimates, since the SRAMs have typical
+views only.
+
+What the block's sign-off did not check
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - reason
+   * - metal density and fill
+     - the block has no metal fill; fill and density are checked on the
+       chip, where the neighbourhood of the block is known
+   * - the insides of the SRAMs in DRC and LVS
+     - the kit's macros are taken as black boxes, checked only at their
+       edges
+   * - SRAM timing at ss and ff, and SRAM power
+     - the SRAMs have a typical view only; their paths are derated by 10%
+       and their power is taken as 3 mW each, so those figures are
+       estimates

@@ -690,6 +690,21 @@ of the flat design is at most 0.8 ns.
   0.2 ns later, against the top's own short trees, than the clock stage
   sees. The top's tree roots are delayed by that lead as well.
 
+.. list-table:: Partition clock pin arrival from the ``clk`` pin, release run
+   :header-rows: 1
+
+   * - corner
+     - earliest to latest pin
+   * - ss 1.60 V 100 C
+     - 2.048 to 2.099 ns
+   * - tt 1.80 V 25 C
+     - 1.116 to 1.140 ns
+   * - ff 1.95 V -40 C
+     - 0.748 to 0.762 ns
+
+The latest pin at ss leaves 0.20 ns of the 2.3 ns that the partition set
+takes as its clock latency.
+
 Each partition has met1 rails, met4 straps and met5 straps over its whole
 outline, because the statistics macro's ring can only be reached from met5.
 Its supply pins are the met5 straps, and its signals stay on met1 to met4.
@@ -775,4 +790,7 @@ partition alone. That is the outside delay the top really takes.
      - as ``scan_in``
 
 Set v1 is kept as ``constraints/budgets/rx_lane.func.v1.sdc``, and set v2 is
-``constraints/rx_lane.func.sdc``, which is now held.
+``constraints/rx_lane.func.sdc``, which is now held. On the release layout,
+with the banks over their lanes and the scan chains retimed at the top, the
+top takes 5.886 and 5.769 ns on the ``fe_`` inputs and outputs, 1.229 and
+1.393 ns on the north ports, and 0.989 and 1.730 ns on the scan ports.

@@ -97,3 +97,102 @@ use estimated parasitics and ideal clocks.
      - 0
      - 141,140 cells
      - ``pass2.rst``
+   * - lane-band A
+     - a783392
+     - ``rx_lane``
+     - global route, units in a south band
+     - +0.97
+     - 0
+     - not judged
+     - 19 edges
+     - not routed
+     - as pass-2
+     - ``lane-band.rst``
+   * - top-banks
+     - a783392
+     - ``nene_rx``
+     - global route, banks over their lanes
+     - +1.55
+     - 0
+     - +0.13
+     - 3,511 edges
+     - not routed
+     - 6,976 repair cells
+     - ``top-banks.rst``
+   * - clock-h
+     - a783392
+     - ``nene_rx``
+     - GDS, H on met5, timing only
+     - +2.451
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - as pass-2
+     - ``clock-h.rst``
+   * - closing-1
+     - 20fe8b2
+     - ``rx_lane``
+     - GDS, SIGNOFF PASS
+     - +1.443
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 120,650 (49.4% of the core)
+     - ``closing-1.rst``
+   * - closing-1
+     - 20fe8b2
+     - ``nene_rx``
+     - GDS, SIGNOFF FAIL (electrical, record)
+     - +2.371
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 145,670
+     - ``closing-1.rst``
+   * - closing-2
+     - ee66dce
+     - ``rx_lane``
+     - GDS, SIGNOFF PASS (figures recorded)
+     - +1.443
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 120,650
+     - ``closing-1.rst``
+   * - closing-2
+     - ee66dce
+     - ``nene_rx``
+     - GDS, SIGNOFF PASS (figures recorded); standby-power check failed
+     - +1.530
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 151,450
+     - ``closing-1.rst``
+   * - release-1.0
+     - 92e3e52
+     - ``rx_lane``
+     - GDS, SIGNOFF PASS, fresh clone
+     - +1.443
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 120,653 (49.3% of the core)
+     - ``release-1.0.rst``
+   * - release-1.0
+     - 92e3e52
+     - ``nene_rx``
+     - GDS, SIGNOFF PASS, every project check passed
+     - +1.530
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 151,450
+     - ``release-1.0.rst``, ``flat-timing-1.0.rst``

@@ -10,49 +10,73 @@ and holds the AXI4-Lite register file, the training sequencer and the
 eye-scan engine. The lane partition `rx_lane` is hardened once and placed
 four times inside the top `nene_rx`.
 
-![routed top](runs/pass2/nene_rx_routed.png)
+![routed top, release 1.0](runs/release-1.0/nene_rx_routed.png)
 
-Both levels give SIGNOFF PASS: the partition `rx_lane` in run pass-2 and
-the top `nene_rx` in its rerun, pass-3, on the same layouts (commit 4baf655
-onwards). The design is not yet signed off as a whole, because one of the
-project's own checks still misses a plan target: the four partition clock
-pins are 0.169 ns apart against 0.1 ns (`signoff/pending`).
+Release 1.0 is commit 92e3e52. `make signoff` from a fresh clone
+of it, with an empty `build/`, gave SIGNOFF PASS at `rx_lane` and at
+`nene_rx` and passed every project check (run release-1.0, recorded in
+`runs/release-1.0.rst`). The commits after it add the release documents
+and two report lines to flat timing (the top's own paths and the worst
+paths); no design, constraint, layout script or check verdict changed.
 
 ## Targets and results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +1.457 ns (`rx_lane`), +2.429 ns (`nene_rx`), +1.617 ns flat with all four instances | pass-2 |
-| hold at ff, and at ss | slack >= 0 | +0.091 ns (`rx_lane`), +0.112 ns (`nene_rx`), flat +0.047 ns at ff and +0.368 ns at ss | pass-2 |
-| partition utilization | 50% | 49.4% | pass-2 |
-| channels between partitions | at most 30 um | 29.44 um | pass-2 |
-| partition signals met1 to met4, top to met5 | routing layers | sign-off routing passes at both levels | pass-2 |
-| insertion delay | 3.5 ns in a partition, 6.0 ns to any sink | 2.582 ns, 4.473 ns | pass-2 |
-| clock skew | 0.8 ns over the flat design | 0.644 ns | pass-2 |
-| partition clock pins | matched within 0.1 ns (plan) | 0.169 ns, open | pass-2 |
-| standby standard-cell power | at most 15% of full load | 12.5% (8.22 of 65.83 mW) | pass-2 layouts |
-| static IR drop | 1.0% partition, 2.0% top | 0.03% partition over its met5 pins, 0.37% top fed at the die edge | pass-2, partial run before it for the top figure |
-| loop latency | at most 6 cycles | 6 (bench figure `loop_latency_cycles`) | pass-2 |
-| line output | 120 cycles a line at 128 bits | 120 (bench figure `line_cycles`) | pass-2 |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | passed at both levels; 29 of 30 mutants caught at the top | pass-2 |
-| scan | 4 chains a partition, 4 at the top | 20 chains shift intact, no control output unknown after reset | pass-2 layouts |
-| DRC, LVS, antenna | clean | 0 violations at both levels (density not checked, SRAMs black boxes) | pass-2 |
+All figures come from run release-1.0 unless the row names another.
 
-Figures that rest on the SRAMs' typical-only views (macro paths, power) are
-estimates. Each run is recorded in `runs/`, and the project's own checks
-(flat timing, clock, utilization, scan, four-state reset, standby power)
-run in `make signoff`.
+| target | specification | measured |
+|---|---|---|
+| setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +1.443 ns (`rx_lane`), +1.530 ns (`nene_rx`), +1.233 ns flat with all four instances |
+| hold at ff, and at ss | slack >= 0 | +0.091 ns (`rx_lane`), +0.093 ns (`nene_rx`), flat +0.093 ns at ff and +0.387 ns at ss |
+| partition port budgets, set v2 held | outside delay taken by the top within the set | `fe_` inputs 5.886 of 6.0 ns, `fe_` outputs 5.769 of 6.0 ns, north 1.229 and 1.393 of 3.333 ns, scan 0.989 and 1.730 of 16.0 ns in `shift` |
+| partition utilization | 50% | 49.3% |
+| channels between partitions | at most 30 um | 29.44 um |
+| die area (outline at RTL freeze) | at most 850,000 um2 and 7,050,000 um2 | 847,413 um2 and 7,014,407 um2 |
+| partition signals met1 to met4, top to met5 | routing layers | sign-off routing passes at both levels |
+| insertion delay | 3.5 ns in a partition, 6.0 ns to any sink | 2.309 ns, 4.230 ns |
+| clock skew | 0.8 ns over the flat design | 0.377 ns |
+| partition clock pins (plan) | matched within 0.1 ns, at most 2.3 ns | 0.067 ns apart, latest 2.10 ns at ss |
+| standby standard-cell power | at most 15% of full load | 12.8% (8.42 of 65.98 mW) |
+| static IR drop | 1.0% partition, 2.0% top, per rail | `rx_lane` 0.024% VDD, 0.034% VSS; `nene_rx` 0.372% VDD, 0.345% VSS, fed at the die edge |
+| loop latency | at most 6 cycles | 6 (bench figure `loop_latency_cycles`) |
+| line output | 120 cycles a line at 128 bits | 120 (bench figure `line_cycles`) |
+| coverage | 90% lines and branches | 99.4% and 98.7% at the top, 99.6% and 99.0% in the partition |
+| mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20 at the top, 27 of 30 and 18 of 20 in the partition |
+| scan | 4 chains a partition, 4 at the top | 20 chains shift intact through the netlists |
+| reset | no control output unknown after reset; ports as specified in each reset cycle | 0 unknown at RTL, synthesis and layout; partition ports hold in 516 reset cycles |
+| DRC, LVS, antenna | clean | 0 violations at both levels |
 
-## Figures for the freeze
+Figures that rest on the SRAMs' typical-only views (macro paths, SRAM
+power, and so the IR drop) are estimates. Metal density is not checked:
+the block carries no metal fill, which is added and checked on the chip.
+The insides of the SRAMs are black boxes to DRC and LVS.
 
-| level | cells (synthesis) | cell area after layout | macro area | core |
-|---|---|---|---|---|
-| `rx_lane` | 9,161 | 121,579 um2 | 284,538 um2 | 1,294.44 x 647.36 um (2:1, 49.4%) |
-| `nene_rx` | 5,847 (plus 4 partitions) | 141,140 um2 | 4,152,501 um2 (with the partitions) | 5,280.80 x 1,321.92 um (4:1) |
+## Open items
 
-At 50% the partition needs (121,579 + 7,782 taps + 284,538) / 0.5 =
-827,798 um2, or 1,287 x 643 um at 2:1. The row of four partitions with
-29.44 um channels is then 5,236 um long.
+- None of the sign-off or project checks fails. `signoff/pending` holds no
+  row.
+- The top's mutant draw leaves one survivor, `sts_tap` of the partition
+  without its reset. It cannot be seen at any port of the top (argued cycle
+  by cycle in the design review), and the project's reset-port check
+  catches it at the partition's port.
+- A long eye-scan dwell at a large frequency offset leaves the
+  interpolator code up to 19 codes off at the end of a scan, because the
+  frequency term held through a dwell carries 1 to 3% of loop noise (design
+  plan, Accumulators; design review, RC1).
+- The top adds about 6,900 repair cells to about 3,000 logic cells, mostly
+  on long nets. A shared write bus and a read return per lane would remove
+  most of them. No failing check asks for that RTL change
+  (`runs/top-banks.rst`).
+
+## Hand-off views
+
+`make handoff`, after `make signoff`, writes `build/handoff/rx_lane/` and
+`build/handoff/nene_rx/` from the routed databases and extractions of that
+run: the merged GDS, the abstract LEF, Liberty at ss, tt and ff, the
+netlists with and without supply pins, SPEF at each extraction corner,
+stand-alone SDC for each mode and corner, and a manifest with the commit,
+the run and a checksum for each file. It fails when a view is missing or
+empty, or when the run gave no SIGNOFF PASS. The integration notes
+(`doc/integration.rst`) say what the chip must provide.
 
 ## Layout of the repository
 
@@ -61,9 +85,10 @@ At 50% the partition needs (121,579 + 7,782 taps + 284,538) / 0.5 =
 | `doc/` | the design plan, the interface document, integration notes and the design review |
 | `rtl/` | SystemVerilog: `lane/` for the partition, `top/` for the top, `lib/` for the wrappers of kit cells and macros |
 | `tb/` | the top-level testbench and the reference model |
+| `tests/` | inputs of the project's own checks, and the cases broken on purpose that each must fail on |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | the layout flow: setup, floorplan, power, placement, clock and ECO scripts for each level |
-| `scripts/` | the project's own checks and pictures |
+| `scripts/` | the project's own checks, pictures and the hand-off packaging |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `tools/` | everything that names the EDA tools: make include, synthesis script, versions |
 | `runs/` | the run table and a record of each run that decided something |
@@ -75,9 +100,13 @@ required as well, and only its SIGNOFF PASS counts as signed off.
 
 | command | result |
 |---|---|
-| `make ci` | the test command (run by `.ci/run`): lock, design, bench and mutant checks of both levels, synthesis, placement of `rx_lane` through global placement, equivalence of that netlist with the RTL, early sign-off of both levels, and the floorplan check |
+| `make ci` | the test command (run by `.ci/run`): lock, design, bench, mutant and coverage checks of both levels, synthesis, the partition to GDS with its views, placement of `rx_lane` through scan, equivalence of that netlist with the RTL, early sign-off of both levels, and the floorplan checks of both levels with their broken cases |
 | `make synth` | both synthesis netlists under `build/` |
 | `make place-rx_lane place-nene_rx` | placed databases |
-| `make signoff` | every level to GDS, then `signoff run` at each level and the project's own checks |
+| `make signoff` | every level to GDS, then `signoff run` at each level and the project's checks: flat timing in `func` and `shift`, port budgets, clock insertion, skew and pin match, utilization and channels, standby power, the four-state reset, the partition ports in every reset cycle and the scan shift through all 20 chains |
+| `make handoff` | the hand-off views of the last `make signoff` |
+
+The release run used `make signoff THREADS=4 PNR_THREADS=4 SIGNOFF_JOBS=8`;
+synthesis and layout repeat exactly at a fixed thread count.
 
 `build/` may be a link to a folder outside the checkout.
