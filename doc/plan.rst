@@ -266,16 +266,13 @@ the adaptation, the frequency term and the lock window, and the offset is
 added in stage 5 to the code.
 
 The data can carry a frequency offset against the PLL (the panel's timing
-controller has its own reference), which the loop holds in ``F``. During a
-dwell ``P`` therefore keeps adding ``F >>> 8``, without the detector term, so
-the code follows the eye centre at the rate the loop had learnt and each
-count is filed under the offset at which it was taken. With a drift of 0.05
-codes a cycle, ``F`` settles near 104,900, and a held ``P`` would have let
-the eye move about 53 codes in one 1,057-cycle scan step. The ``F`` held
-through a dwell carries 1 to 3% of loop noise, so at that drift and the
-longest dwell (1,024 words a step) the code ends a scan up to 19 codes from
-the eye centre, and the loop pulls it back within about 250 cycles of the
-release.
+controller has its own reference), which the loop holds in ``F``. While
+``es_freeze`` is high, ``P`` therefore keeps adding ``F >>> 8``, without the
+detector term, so the code follows the eye centre at the rate the loop had
+learnt and each count is filed under the offset at which it was taken. The
+held ``F`` carries loop noise, so the code walks away from the eye centre
+the longer the freeze lasts. Release 1.1 bounds that walk in the eye-scan
+engine (see Eye-scan re-tracking).
 
 Output codes (stage 5)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -463,17 +460,135 @@ waits for either to finish, so standby can be delayed by up to one scan. The eve
 Eye-scan engine
 ~~~~~~~~~~~~~~~
 
-An ``es_start`` command scans the lane that ``ES_CTRL.lane`` selects. The
-engine holds ``es_freeze`` of that lane high for the whole scan. For each
-step ``s`` from 0 to 31 it sets ``es_offset`` to ``4s + 64`` modulo 128
-(offsets -64 to +60), waits 8 cycles for the held code to settle, pulses
-``es_start`` with ``es_step = s`` and ``es_dwell = ES_CTRL.dwell``, and
-waits for ``es_done``. After the last step it sets the offset back to 0,
+An ``es_start`` command scans the lane that ``ES_CTRL.lane`` selects. For
+each step ``s`` from 0 to 31 the engine counts ``ES_CTRL.dwell`` words at
+the offset ``4s + 64`` modulo 128 (offsets -64 to +60). The dwell of a step
+is taken in segments of at most 512 words, and each segment is one
+``es_start`` of the lane with ``es_step = s``, so the lane adds the counts
+of every segment into the same words of its macro.
+
+- Segment: ``es_freeze`` and ``es_offset`` are set together, the engine
+  waits 8 cycles for the held code to settle, pulses ``es_start`` with
+  ``es_dwell`` set to the segment's length and waits for ``es_done``.
+- Re-track, before every segment but the scan's first: the offset goes back
+  to 0 with the freeze still high, and after 8 cycles the freeze is
+  released for 100 cycles, in which the timing loop and the adaptation run
+  as in normal operation at the eye centre.
+
+After the last segment of step 31 the engine sets the offset back to 0,
 releases the freeze and raises the event ``es_done``. An ``es_clear``
 command pulses the lane's ``es_clear`` and waits for its ``es_done``. A
 command while the engine is busy, or for a parked lane, is ignored. The
 engine's clock has its own root gate, open while it is busy or a command is
-waiting.
+waiting. Release 1.0 held the freeze for the whole scan and gave each step
+one ``es_start`` with the whole dwell.
+
+Eye-scan re-tracking
+~~~~~~~~~~~~~~~~~~~~
+
+This is a functional ECO of the top on the routed release 1.0 layout. The
+partition, its loop and its views are unchanged.
+
+**Fault.** In release 1.0 a scan holds ``es_freeze`` for all 32 steps, so
+the phase accumulator runs open-loop on the ``F`` it held at the start. At
+a drift of 0.05 codes a cycle, 3% of loop noise on ``F`` moves the code by
+0.0015 codes a cycle, or about 1.6 codes per step of 1,057 cycles at a dwell
+of 1,024 words. Over the 33,824 cycles of the scan this added up to 52
+codes in a scratch run of release 1.0 (eight scans, each lane at +0.05 and
+-0.05), against steps that are 4 codes apart. The truncation of ``F >>> 8``
+adds up to 4 codes more over a whole frozen scan.
+
+**Bound.** The code must stay within 2 codes (half a step) of the eye
+centre plus the step's offset in every counted cycle. At a drift of 0.05
+codes a cycle it ends a frozen stretch of ``T`` cycles off by
+
+    ``e0 + 0.05 * dF * T``
+
+where ``e0`` is the error of the tracking loop when the freeze starts and
+``dF`` the relative error of the held ``F``. The locked loop keeps ``e0`` at
+up to about 1.0 code (the code is ``P``'s top bits, so it steps around the
+centre), and ``dF`` is up to 3%. A freeze of one whole step (1,065 cycles
+with the settle) then allows up to 2.6 codes, and a segment of 512 words
+(553 cycles) up to 1.8. With 256 words it is 1.4 codes, at the cost of
+twice as many re-tracks.
+
+**Re-track.** When the offset returns to 0, the detector still sees words
+sampled at the old offset for about 7 cycles (two cycles to stage 5, then
+stage 6, the front end, and stages 1 to 4). Releasing the freeze at that
+point would let those words kick ``P`` and ``F`` by up to 640 LSBs a cycle
+each, so the freeze is held for 8 more cycles, the same settle as before a
+dwell. The 100 cycles of tracking pull a code error of about 1 code back
+and let ``F`` learn for another 100 cycles. The window is shorter than the
+256 cycles of the lock window, so ``sts_timing_lock`` holds its value
+through the scan, as before.
+
+**Scan length.** A segment of ``n`` words takes ``n + 33`` cycles from the
+offset to the next step of the engine (8 of settle, the dwell, the sweep of
+16 classes and the handshake), and a re-track 108. At a dwell of ``D``
+words a step has ``ceil(D / 512)`` segments (one for ``D = 0``), and a scan
+of ``N`` segments takes
+
+    ``32 * D + 33 * N + 108 * (N - 1)`` cycles.
+
+At the default dwell of 1,024 words that is 41,684 cycles against 33,824 in
+release 1.0 (23.2% longer, within the quarter allowed). At a dwell of 16 it
+is 8,940 cycles against 1,568.
+
+**Figures the choice rests on.** A scratch run of the engine with
+segments and re-track windows as above, over four seeds and eight scans a
+seed (each lane at +0.05 and -0.05 codes a cycle, dwell 1,024), measured
+the code against the bench's eye centre in every counted cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine
+     - scan cycles
+     - worst error, loop tracking 12,000 cycles before
+     - worst error, 3,000 cycles before
+   * - release 1.0, one freeze
+     - 33,824
+     - not run
+     - 52 codes (two seeds)
+   * - segments of 256, re-track 32
+     - 42,072
+     - 1.85 codes
+     - 2.35 codes
+   * - segments of 512, re-track 64
+     - 39,416
+     - 1.80 codes
+     - 2.15 codes
+   * - segments of 512, re-track 100
+     - 41,684
+     - 1.75 codes
+     - 2.05 codes
+
+With only 3,000 cycles of tracking the worst error falls in the first
+segment of step 0, before any re-track, because ``F`` has not yet settled
+on the drift. So the bound holds for a loop that has followed the drift for
+at least 12,000 cycles, and the bench lets it do so before each scan.
+
+**Cases.**
+
+- Reset: ``rst_n`` clears the engine to idle with the freeze and offset at
+  0, as in release 1.0. An AXI reset does not touch the engine.
+- ``ctl_timing_en`` low or an interpolator override during a scan: these
+  hold ``P`` and ``F`` whatever the freeze (Accumulators), so a re-track
+  leaves the timing loop as it was and the counts are those of the held or
+  overridden code. The adaptation runs in each re-track as it would outside
+  a scan, where its enables allow it.
+- Standby requested during a scan: the sequencer does not park a lane that
+  the engine claims, and the claim lasts from the command to the end of the
+  last segment, re-tracks included.
+- A scan at zero drift: ``F`` stays near 0, each re-track finds the code
+  within about a code of where it was, and the counts differ from those of
+  release 1.0 only by the noise of the words counted.
+- ``ES_CTRL`` written during a scan: the engine took lane and dwell with the
+  command and keeps them for every segment.
+
+**Cost.** A segment length, a count of the step's words left, a re-track
+counter and one more state, about 40 flip-flops and their logic in the
+engine, added to the routed top by the ECO stage.
 
 Lane deskew and line writer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
