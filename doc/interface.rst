@@ -475,6 +475,17 @@ AXI4-Lite behaviour
   each window and everything from 0xA000 up.
 - ``STATUS[8]`` is set when ``CTRL.standby`` is set and every lane is in
   ``IDLE`` or ``PARKED``. ``STATUS[9]`` is set while a command waits or runs.
+- Eye scan (release 1.1). A scan at a dwell of ``D`` words has ``N``
+  segments, ``ceil(D / 512)`` a step (one for ``D = 0``), and takes
+  ``32 * D + 33 * N + 88 * (N - 1) + 12`` cycles (40,436 at the reset
+  dwell). ``STATUS[20:16]`` holds a step through all of its segments. The
+  code stays within 2 codes of the eye centre plus the step's offset at a
+  frequency offset of up to 0.05 codes a cycle only when the scan starts at
+  least 12,000 cycles after the lane reached ``READY`` or left standby. From
+  the command to the end of the scan the scanned lane's ``ctl_ctle_en`` and
+  ``ctl_dfe_en`` are 0, and its ``lane_lost`` events and link status are
+  not meaningful. A statistics read of the scanned lane during a scan
+  returns the sum of the segments swept so far.
 - Interrupts. ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a
   register, so it follows ``IRQ_STATUS`` by one ``axi_clk`` cycle. The
   ``es_done`` interrupt is raised after a clear as well as after a scan.

@@ -463,25 +463,34 @@ Eye-scan engine
 An ``es_start`` command scans the lane that ``ES_CTRL.lane`` selects. For
 each step ``s`` from 0 to 31 the engine counts ``ES_CTRL.dwell`` words at
 the offset ``4s + 64`` modulo 128 (offsets -64 to +60). The dwell of a step
-is taken in segments of at most 512 words, and each segment is one
-``es_start`` of the lane with ``es_step = s``, so the lane adds the counts
-of every segment into the same words of its macro.
+is taken in segments of 512 words from the step's start, the last one
+shorter (a dwell of 1,000 is 512 and 488 words, and a dwell of 0 is one
+empty segment). Each segment is one ``es_start`` of the lane with
+``es_step = s`` and ``es_dwell`` set to the segment's length, so the lane
+adds the counts of every segment into the same words of its macro.
 
 - Segment: ``es_freeze`` and ``es_offset`` are set together, the engine
-  waits 8 cycles for the held code to settle, pulses ``es_start`` with
-  ``es_dwell`` set to the segment's length and waits for ``es_done``.
-- Re-track, before every segment but the scan's first: the offset goes back
-  to 0 with the freeze still high, and after 8 cycles the freeze is
-  released for 100 cycles, in which the timing loop and the adaptation run
-  as in normal operation at the eye centre.
+  waits 8 cycles for the held code to settle, pulses ``es_start`` and waits
+  for ``es_done``.
+- Return, after every segment: the offset goes back to 0 with the freeze
+  still high, and the freeze is released 8 cycles later.
+- Re-track, before every segment but the scan's first: after the return
+  the timing loop runs for 80 cycles as in normal operation, at the eye
+  centre.
+- End: after the last segment's return the engine waits 4 more cycles, so
+  that the release has reached the lane, then raises the event
+  ``es_done`` and releases the lane.
 
-After the last segment of step 31 the engine sets the offset back to 0,
-releases the freeze and raises the event ``es_done``. An ``es_clear``
-command pulses the lane's ``es_clear`` and waits for its ``es_done``. A
-command while the engine is busy, or for a parked lane, is ignored. The
-engine's clock has its own root gate, open while it is busy or a command is
-waiting. Release 1.0 held the freeze for the whole scan and gave each step
-one ``es_start`` with the whole dwell.
+From the command to the end the engine holds ``ctl_ctle_en`` and
+``ctl_dfe_en`` of the scanned lane at 0, so the adaptation holds its codes
+through the whole scan, re-tracks included, and every count of a scan is
+taken at the same equalizer codes. An ``es_clear`` command pulses the lane's
+``es_clear`` and waits for its ``es_done``. A command while the engine is
+busy, or for a parked lane, is ignored. The engine's clock has its own root
+gate, open while it is busy or a command is waiting, whatever ``CTRL.standby``
+says. Release 1.0 held the freeze for the whole scan, gave each step one
+``es_start`` with the whole dwell, and let the adaptation hold through
+``es_freeze`` alone.
 
 Eye-scan re-tracking
 ~~~~~~~~~~~~~~~~~~~~
@@ -513,31 +522,72 @@ with the settle) then allows up to 2.6 codes, and a segment of 512 words
 twice as many re-tracks.
 
 **Re-track.** When the offset returns to 0, the detector still sees words
-sampled at the old offset for about 7 cycles (two cycles to stage 5, then
-stage 6, the front end, and stages 1 to 4). Releasing the freeze at that
-point would let those words kick ``P`` and ``F`` by up to 640 LSBs a cycle
-each, so the freeze is held for 8 more cycles, the same settle as before a
-dwell. The 100 cycles of tracking pull a code error of about 1 code back
-and let ``F`` learn for another 100 cycles. The window is shorter than the
-256 cycles of the lock window, so ``sts_timing_lock`` holds its value
-through the scan, as before.
+sampled at the old offset: two cycles to stage 5, stage 6, the front end,
+and stages 1 to 4. Releasing the freeze at that point would let those words
+kick ``P`` and ``F`` by up to 640 LSBs a cycle each, so the freeze is held
+for 8 more cycles. That covers a front end that samples with a new code at
+most 2 cycles after it leaves stage 6. The same return ends the scan, which
+release 1.0 ended by dropping offset and freeze together (up to 0.47 code
+on ``P`` and 3.7% on ``F`` at the release). The 80 cycles of tracking pull
+a code error of about 1 code back and let ``F`` learn for another 80
+cycles. The window is shorter than the 256 cycles of the lock window, so
+``sts_timing_lock`` holds its value through the scan.
+
+**Before a scan.** The bound rests on a held ``F`` within 3% of the drift,
+which the loop reaches only after it has tracked the drift for about
+12,000 cycles. With 3,000 cycles of tracking the first segment of step 0 was
+2.05 codes off. The engine cannot tell how long the loop has tracked, so
+software starts a scan at least 12,000 cycles (160 us) after the lane has
+reached ``READY``, or after a standby release, and the bench does the same.
 
 **Scan length.** A segment of ``n`` words takes ``n + 33`` cycles from the
-offset to the next step of the engine (8 of settle, the dwell, the sweep of
-16 classes and the handshake), and a re-track 108. At a dwell of ``D``
-words a step has ``ceil(D / 512)`` segments (one for ``D = 0``), and a scan
-of ``N`` segments takes
+offset to the engine's next step (8 of settle, the dwell, the sweep of 16
+classes and the handshake), a return and re-track 88, and the last return
+with its tail 12. At a dwell of ``D`` words a step has ``ceil(D / 512)``
+segments (one for ``D = 0``), and a scan of ``N`` segments takes
 
-    ``32 * D + 33 * N + 108 * (N - 1)`` cycles.
+    ``32 * D + 33 * N + 88 * (N - 1) + 12`` cycles.
 
-At the default dwell of 1,024 words that is 41,684 cycles against 33,824 in
-release 1.0 (23.2% longer, within the quarter allowed). At a dwell of 16 it
-is 8,940 cycles against 1,568.
+.. list-table::
+   :header-rows: 1
+
+   * - dwell
+     - release 1.0
+     - release 1.1
+     - longer by
+   * - 16
+     - 1,568
+     - 4,308
+     - 175%
+   * - 512
+     - 17,440
+     - 20,180
+     - 15.7%
+   * - 513
+     - 17,472
+     - 24,084
+     - 37.8%
+   * - 1,024 (reset value)
+     - 33,824
+     - 40,436
+     - 19.5%
+   * - 2,048
+     - 66,592
+     - 80,948
+     - 21.6%
+
+For a dwell that is a multiple of 512 the increase stays under a quarter,
+tending to 121 / 545 = 22.2%. A dwell just above a multiple of 512 pays for
+a short extra segment a step, and short dwells pay a re-track a step, which
+is under 0.04 ms a scan at a dwell of 16. Grouping short segments under one
+freeze was not taken: it needs a count of the frozen cycles and a second
+rule for the bench, for scans that are already short.
 
 **Figures the choice rests on.** A scratch run of the engine with
-segments and re-track windows as above, over four seeds and eight scans a
-seed (each lane at +0.05 and -0.05 codes a cycle, dwell 1,024), measured
-the code against the bench's eye centre in every counted cycle:
+segments and re-track windows as above (without the final return and the
+held adaptation), over four seeds and eight scans a seed (each lane at
++0.05 and -0.05 codes a cycle, dwell 1,024), measured the code against the
+bench's eye centre in every counted cycle:
 
 .. list-table::
    :header-rows: 1
@@ -563,32 +613,44 @@ the code against the bench's eye centre in every counted cycle:
      - 1.75 codes
      - 2.05 codes
 
-With only 3,000 cycles of tracking the worst error falls in the first
-segment of step 0, before any re-track, because ``F`` has not yet settled
-on the drift. So the bound holds for a loop that has followed the drift for
-at least 12,000 cycles, and the bench lets it do so before each scan.
+The 80 cycles chosen lie between the two measured windows and keep every
+multiple of 512 under a quarter. The bench's figure
+``scan_phase_error_codes`` is the measurement of the final design.
 
 **Cases.**
 
-- Reset: ``rst_n`` clears the engine to idle with the freeze and offset at
-  0, as in release 1.0. An AXI reset does not touch the engine.
+- Reset: ``rst_n`` clears the engine to idle with the freeze, the offset
+  and the adaptation hold at 0, as in release 1.0. The macro keeps what the
+  finished segments added, so software clears the statistics before the
+  next scan. An AXI reset does not touch the engine.
 - ``ctl_timing_en`` low or an interpolator override during a scan: these
   hold ``P`` and ``F`` whatever the freeze (Accumulators), so a re-track
   leaves the timing loop as it was and the counts are those of the held or
-  overridden code. The adaptation runs in each re-track as it would outside
-  a scan, where its enables allow it.
-- Standby requested during a scan: the sequencer does not park a lane that
-  the engine claims, and the claim lasts from the command to the end of the
-  last segment, re-tracks included.
+  overridden code.
+- Standby requested during a scan: the engine's gate stays open, the
+  sequencer does not park a lane that the engine claims, and the claim lasts
+  from the command to the end of the tail.
 - A scan at zero drift: ``F`` stays near 0, each re-track finds the code
-  within about a code of where it was, and the counts differ from those of
-  release 1.0 only by the noise of the words counted.
+  within about a code of where it was, and with the adaptation held the
+  counts differ from those of release 1.0 only by the noise of the words
+  counted.
+- Link and sequencer: at far offsets the link can lose alignment, and a
+  re-track can regain it, so ``lane_lost`` and the sequencer's moves between
+  ``READY`` and ``ALIGN`` can come up to once a segment, where release 1.0
+  gave about one loss per run of far steps. Software takes the link events
+  of the scanned lane as meaningless until the scan has ended.
+- Readouts during a scan are served between sweeps as before, so a readout
+  between two segments of a step returns the sum of the segments swept so
+  far.
 - ``ES_CTRL`` written during a scan: the engine took lane and dwell with the
   command and keeps them for every segment.
 
-**Cost.** A segment length, a count of the step's words left, a re-track
-counter and one more state, about 40 flip-flops and their logic in the
-engine, added to the routed top by the ECO stage.
+**Cost.** A count of the step's words left, the dwell taken with the
+command, a re-track counter, the end flag, one more state and the hold of
+the adaptation enables: 41 flip-flops and about 250 cells in the engine and
+the control block, added to the routed top by the ECO stage. The new
+flip-flops are scan flip-flops, stitched by the ECO stage into the top's
+chain that holds the engine, which grows by as many flops.
 
 Lane deskew and line writer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -649,7 +711,9 @@ Blanking standby
 ~~~~~~~~~~~~~~~~
 
 Standby parks the lanes (their root gates closed, codes held) and closes
-the line and eye-scan gates. A parked lane holds every output, so
+the line gate. The eye-scan engine's gate follows the engine alone, so a
+scan or clear under way when standby is set runs to its end, and the
+scanned lane is parked after it. A parked lane holds every output, so
 ``lk_aligned`` and the ``sts_`` fields keep the values they had when the gate
 closed. On release the sequencer moves the lane to ``ALIGN``: a lane whose
 alignment still holds goes straight on to ``READY``, and one whose alignment
