@@ -56,7 +56,7 @@ module nene_rx_tb;
   typedef enum {LANE_IDLE, LANE_TRAINING, LANE_LINKED, LANE_PARKED} lane_view_e;
   typedef enum {PATTERN_NONE, PATTERN_HIGH, PATTERN_LOW, PATTERN_MM_UP, PATTERN_MM_DOWN,
                 PATTERN_BOOST_UP, PATTERN_BOOST_DOWN, PATTERN_RANDOM} pattern_e;
-  typedef enum {FAULT_NONE, FAULT_DROP, FAULT_NO_MARKER, FAULT_LATE} fault_e;
+  typedef enum {FAULT_NONE, FAULT_DROP, FAULT_NO_MARKER, FAULT_LATE, FAULT_K_WORD} fault_e;
 
   // SETTINGS
 
@@ -995,6 +995,8 @@ module nene_rx_tb;
       else
         source[k].add(ITEM_MARKER, number);
       for (int w = 0; w < words; w++) begin
+        if (fault == FAULT_K_WORD && fault_lane == k && w == 60)
+          source[k].add(ITEM_K_DATA, ~payload(number, k, w));
         if (fault == FAULT_DROP && fault_lane == k && w >= 60 && w < 60 + fault_length)
           source[k].add(ITEM_RAW);
         else
@@ -2605,6 +2607,7 @@ module nene_rx_tb;
     int slot;
     int skew [4];
     int good;
+    int lane0_errors;
     bit [15:0] base;
     bit [15:0] bad [$];
 
@@ -2677,6 +2680,12 @@ module nene_rx_tb;
       queue_line(start + i * LINE_PERIOD, base + 20 + 16'(i % 2), skew);
       good++;
     end
+
+    // A K CHARACTER IN MID-LINE
+    // Lane 0 puts a word with K27.7 in symbol 2 before its word 60. That word
+    // is no data word, so the slice skips it and the line still leaves whole.
+    queue_line(start + 3 * LINE_PERIOD, base + 23, skew, FAULT_K_WORD, 0);
+    good++;
     wait_traffic_done(300);
 
     if (lines.abandoned_lines != bad) begin
@@ -2700,13 +2709,21 @@ module nene_rx_tb;
       fail("irq low with line_abandon and lane_lost set");
 
     // A SHORT BURST OF DECODE ERRORS
+    // Lane 0 sends one idle whose symbol 3 holds an unused 6b code, and LINK
+    // must count it as an error word.
     source[3].add(ITEM_IDLE);
     repeat (2)
       source[3].add(ITEM_RAW);
+    lane0_errors = link[0].err_count;
+    source[0].add(ITEM_IDLE);
+    source[0].add(ITEM_BAD_SIX);
     wait_cycles(60);
     if (link[3].err_count < 2 || !link[3].model.aligned)
       fail($sformatf("the error burst left lane 3 with %0d errors, aligned %0b", link[3].err_count,
                      link[3].model.aligned));
+    if (link[0].err_count != lane0_errors + 1 || !link[0].model.aligned)
+      fail($sformatf("the unused 6b code left lane 0 with %0d errors, aligned %0b", link[0].err_count,
+                     link[0].model.aligned));
     for (int k = 0; k < 4; k++)
       check_lane_status(k);
   endtask

@@ -438,7 +438,7 @@ package nrx_model_pkg;
         stream.push_back(sym[i]);
     endfunction
 
-    local function void push_byte(bit [7:0] byte_in, bit k);
+    function void push_byte(bit [7:0] byte_in, bit k);
       bit [7:0] value;
 
       value = byte_in;

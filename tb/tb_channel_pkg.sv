@@ -3,7 +3,7 @@ package tb_channel_pkg;
 
   // TRAFFIC ITEMS
 
-  typedef enum {ITEM_IDLE, ITEM_MARKER, ITEM_PAYLOAD, ITEM_RAW} item_kind_e;
+  typedef enum {ITEM_IDLE, ITEM_MARKER, ITEM_PAYLOAD, ITEM_RAW, ITEM_K_DATA, ITEM_BAD_SIX} item_kind_e;
 
   typedef struct {
     item_kind_e kind;
@@ -12,6 +12,11 @@ package tb_channel_pkg;
 
   // Invalid in both disparities, with no run longer than two inside the burst.
   localparam bit [9:0] BAD_SYMBOL = 10'b0010010010;
+
+  // The 6b code 111100, which no byte uses, with D.x.0's 4b block, sent from
+  // RD-; its complement is sent from RD+. The disparity holds throughout, so
+  // only the 6b code check can flag it.
+  localparam bit [9:0] BAD_SIX = 10'b0010001111;
 
   // FRONT-END CHANNEL
 
@@ -142,6 +147,19 @@ package tb_channel_pkg;
         ITEM_MARKER: tx.push_marker(item.value[15:0]);
         ITEM_PAYLOAD: tx.push_payload(item.value);
         ITEM_RAW: repeat (4) tx.push_raw(BAD_SYMBOL);
+        // K27.7 in symbol 2 of a data word
+        ITEM_K_DATA: begin
+          tx.push_byte(item.value[7:0], 1'b0);
+          tx.push_byte(item.value[15:8], 1'b0);
+          tx.push_byte(K27_7, 1'b1);
+          tx.push_byte(item.value[31:24], 1'b0);
+        end
+        ITEM_BAD_SIX: begin
+          tx.push_byte(K28_5, 1'b1);
+          repeat (2)
+            tx.push_byte(8'h00, 1'b0);
+          tx.push_raw(tx.rd ? ~BAD_SIX : BAD_SIX);
+        end
       endcase
     endfunction
 
