@@ -15,6 +15,13 @@ lef = "build/rx_lane/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
+# The partition's own eye-scan and readout ports, which the top's bench sees
+# only through the register file.
+[[extra_bench]]
+top = "rx_lane_tb"
+files = ["tb/nrx_model_pkg.sv", "tb/rx_lane_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rx_lane.func.sdc"]

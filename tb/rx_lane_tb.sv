@@ -1,0 +1,397 @@
+`timescale 1ns / 1ps
+
+module rx_lane_tb;
+  import nrx_model_pkg::*;
+
+  localparam int WORDS = 512;
+  localparam int REPLY_DELAY = 5;       // pin cycle of es_rd_req to es_rd_valid, port free
+  localparam int WAIT_LIMIT = 8;        // es_done to the reply of a readout that waited
+  localparam int DONE_LIMIT = 40;       // cycles past the shortest sweep or clear
+  localparam bit [8:0] ADDR_MOVE = 9'h100;
+
+  // SETTINGS
+
+  int seed = 1;
+  real period_ns = 13.333;
+  int errors;
+  int watchdog_cycles = 5000;
+
+  // CLOCK AND RESET
+
+  logic clk = 0;
+  logic rst_n = 0;
+  int cycle;
+
+  // DUT
+
+  logic [39:0] fe_data = '0;
+  logic [39:0] fe_err = '0;
+  logic es_start = 0;
+  logic es_clear = 0;
+  logic [4:0] es_step = '0;
+  logic [15:0] es_dwell = '0;
+  logic es_rd_req = 0;
+  logic [8:0] es_rd_addr = '0;
+  wire es_busy;
+  wire es_done;
+  wire es_rd_valid;
+  wire [31:0] es_rd_data;
+  wire [3:0] scan_out;
+  wire [29:0] fe_dfe_tap;
+  wire [5:0] fe_slicer_ref;
+  wire [3:0] fe_ctle;
+  wire [6:0] fe_pi_code;
+  wire [31:0] lk_data;
+  wire [3:0] lk_k;
+  wire lk_valid;
+  wire lk_aligned;
+  wire lk_err;
+  wire [29:0] sts_tap;
+  wire [5:0] sts_ref;
+  wire [3:0] sts_ctle;
+  wire [6:0] sts_pi;
+  wire [15:0] sts_freq;
+  wire sts_timing_lock;
+  wire [5:0] sts_align_offset;
+  wire [15:0] sts_err_count;
+
+  rx_lane dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(4'd0),
+    .scan_out(scan_out),
+    .fe_data(fe_data),
+    .fe_err(fe_err),
+    .fe_dfe_tap(fe_dfe_tap),
+    .fe_slicer_ref(fe_slicer_ref),
+    .fe_ctle(fe_ctle),
+    .fe_pi_code(fe_pi_code),
+    .lk_data(lk_data),
+    .lk_k(lk_k),
+    .lk_valid(lk_valid),
+    .lk_aligned(lk_aligned),
+    .lk_err(lk_err),
+    .cfg_dfe_gain(3'd0),
+    .cfg_ctle_gain(3'd0),
+    .cfg_pi_kp(3'd0),
+    .cfg_pi_ki(3'd0),
+    .cfg_ovr_en(8'd0),
+    .cfg_ovr_tap(30'd0),
+    .cfg_ovr_ref(6'd0),
+    .cfg_ovr_ctle(4'd0),
+    .cfg_ovr_pi(7'd0),
+    .cfg_descramble_en(1'b0),
+    .ctl_park(1'b0),
+    .ctl_ctle_en(1'b0),
+    .ctl_dfe_en(1'b0),
+    .ctl_timing_en(1'b0),
+    .ctl_align_en(1'b0),
+    .es_freeze(1'b0),
+    .es_offset(7'd0),
+    .es_start(es_start),
+    .es_clear(es_clear),
+    .es_step(es_step),
+    .es_dwell(es_dwell),
+    .es_busy(es_busy),
+    .es_done(es_done),
+    .es_rd_req(es_rd_req),
+    .es_rd_addr(es_rd_addr),
+    .es_rd_valid(es_rd_valid),
+    .es_rd_data(es_rd_data),
+    .sts_tap(sts_tap),
+    .sts_ref(sts_ref),
+    .sts_ctle(sts_ctle),
+    .sts_pi(sts_pi),
+    .sts_freq(sts_freq),
+    .sts_timing_lock(sts_timing_lock),
+    .sts_align_offset(sts_align_offset),
+    .sts_err_count(sts_err_count)
+  );
+
+  // REPORTING
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR %t: %s", $realtime, text);
+  endfunction
+
+  // EXPECTED STATE
+
+  stats_model stats;
+  bit [31:0] random_state = 32'h6A09_E667;
+
+  bit command_open;
+  bit command_clear;
+  int command_cycle;              // pin cycle of the accepted command
+  int command_dwell;
+  int done_cycle = -100;
+
+  bit read_open;
+  bit read_waits;                 // met a sweep or a clear
+  bit [8:0] read_addr;
+  int read_cycle;                 // pin cycle of es_rd_req
+  bit [31:0] last_reply;
+  int replies;
+
+  function automatic bit [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic bit [8:0] stats_word(int step, int class_index);
+    return 9'(step * stats.n_classes + class_index);
+  endfunction
+
+  // PORT CHECKS
+
+  // Outputs as the last rising edge left them. A command at the pins in
+  // cycle T0 raises es_busy from cycle T0+2 until the cycle of es_done.
+  function automatic void check_command();
+    int shortest;
+
+    if (es_done) begin
+      shortest = command_clear ? WORDS : command_dwell + stats.n_classes;
+      if (!command_open) begin
+        fail("es_done with no command in progress");
+      end else begin
+        if (es_busy)
+          fail("es_busy still high in the cycle of es_done");
+        if (cycle <= command_cycle + shortest)
+          fail($sformatf("es_done only %0d cycles after the command, over %0d expected", cycle - command_cycle,
+                         shortest));
+        if (command_clear)
+          stats.clear();
+        else
+          stats.sweep();
+        command_open = 0;
+        done_cycle = cycle;
+      end
+    end else if (command_open) begin
+      shortest = command_clear ? WORDS : command_dwell + stats.n_classes;
+      if (cycle < command_cycle + 2 && es_busy)
+        fail($sformatf("es_busy high %0d cycles after the command", cycle - command_cycle));
+      if (cycle >= command_cycle + 2 && !es_busy)
+        fail($sformatf("es_busy low %0d cycles after the command, before es_done", cycle - command_cycle));
+      if (cycle > command_cycle + shortest + DONE_LIMIT) begin
+        fail($sformatf("no es_done %0d cycles after the command", cycle - command_cycle));
+        command_open = 0;
+      end
+    end else if (es_busy) begin
+      fail("es_busy high with no command in progress");
+    end
+  endfunction
+
+  // es_rd_data holds the last reply in every other cycle.
+  function automatic void check_readout();
+    bit [31:0] want;
+
+    if (es_rd_valid) begin
+      if (!read_open) begin
+        fail("es_rd_valid with no readout outstanding");
+        return;
+      end
+      want = stats.mem[read_addr];
+      if (es_rd_data !== want)
+        fail($sformatf("readout of word %0d: %h expected, %h seen", read_addr, want, es_rd_data));
+      if (!read_waits && cycle != read_cycle + REPLY_DELAY)
+        fail($sformatf("readout of word %0d replied %0d cycles after the request, %0d expected", read_addr,
+                       cycle - read_cycle, REPLY_DELAY));
+      if (read_waits && (command_open || done_cycle < read_cycle))
+        fail($sformatf("readout of word %0d replied before the sweep or clear had ended", read_addr));
+      last_reply = es_rd_data;
+      read_open = 0;
+      replies++;
+      return;
+    end
+
+    if (es_rd_data !== last_reply)
+      fail($sformatf("es_rd_data %h with no reply, the last reply %h held", es_rd_data, last_reply));
+    if (read_open && !read_waits && cycle > read_cycle + REPLY_DELAY) begin
+      fail($sformatf("no reply %0d cycles after the readout of word %0d", cycle - read_cycle, read_addr));
+      read_open = 0;
+    end
+    if (read_open && read_waits && !command_open && cycle > done_cycle + WAIT_LIMIT) begin
+      fail($sformatf("no reply %0d cycles after the es_done that the readout of word %0d waited for",
+                     cycle - done_cycle, read_addr));
+      read_open = 0;
+    end
+  endfunction
+
+  // CYCLE
+
+  // Judges the outputs at the falling edge, then drives the inputs of the
+  // next cycle. The address leaves the requested word at once, because the
+  // lane takes it with the request.
+  task automatic tick();
+    @(negedge clk);
+    check_command();
+    check_readout();
+    es_start = 0;
+    es_clear = 0;
+    es_rd_req = 0;
+    es_rd_addr = read_addr ^ ADDR_MOVE;
+    if (rst_n) begin
+      fe_data = {next_random(), next_random()};
+      fe_err = {next_random(), next_random()};
+    end
+    stats.observe(fe_data, fe_err);
+  endtask
+
+  task automatic start_dwell(input int step, input int dwell);
+    es_start = 1;
+    es_step = 5'(step);
+    es_dwell = 16'(dwell);
+    stats.start_dwell(5'(step), dwell);
+    command_open = 1;
+    command_clear = 0;
+    command_cycle = cycle;
+    command_dwell = dwell;
+    tick();
+  endtask
+
+  task automatic clear_all();
+    es_clear = 1;
+    command_open = 1;
+    command_clear = 1;
+    command_cycle = cycle;
+    tick();
+  endtask
+
+  task automatic request(input bit [8:0] addr, input bit waits);
+    es_rd_req = 1;
+    es_rd_addr = addr;
+    read_open = 1;
+    read_waits = waits;
+    read_addr = addr;
+    read_cycle = cycle;
+    tick();
+  endtask
+
+  task automatic settle();
+    while (command_open || read_open)
+      tick();
+  endtask
+
+  task automatic read_step(input int step);
+    for (int c = 0; c < stats.n_classes; c++) begin
+      request(stats_word(step, c), 0);
+      settle();
+    end
+  endtask
+
+  // SETUP
+
+  initial begin
+    string text;
+
+    void'($value$plusargs("seed=%d", seed));
+    $timeformat(-9, 1, " ns", 12);
+    if ($value$plusargs("period_ns=%s", text))
+      period_ns = text.atoreal();
+    random_state ^= 32'(seed) * 32'h0100_0193;
+    stats = new();
+    stats.reset();
+  end
+
+  initial
+    forever begin
+      #(period_ns / 2.0);
+      clk = !clk;
+    end
+
+  always @(posedge clk)
+    cycle++;
+
+  initial begin
+    #1;
+    while (cycle < watchdog_cycles)
+      @(posedge clk);
+    fail($sformatf("watchdog: still running after %0d cycles", cycle));
+    finish();
+  end
+
+  task automatic finish();
+    @(negedge clk);
+    #2;
+    $display("NOTE %t: %0d cycles, %0d readouts", $realtime, cycle, replies);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // TEST
+
+  initial begin
+    int best;
+
+    #1;
+    repeat (8)
+      tick();
+    rst_n = 1;
+    repeat (16)
+      tick();
+
+    // CLEAR
+    // An es_start in the same cycle loses to the clear.
+    es_start = 1;
+    es_step = 5'd3;
+    es_dwell = 16'd40;
+    clear_all();
+    settle();
+    request(9'd0, 0);
+    settle();
+    request(9'd511, 0);
+    settle();
+
+    // A DWELL WITH A READOUT AND A CLEAR INSIDE IT
+    // The readout is served at once with the value from before the dwell,
+    // and the clear is ignored.
+    start_dwell(3, 40);
+    repeat (10)
+      tick();
+    request(stats_word(3, 5), 0);
+    while (read_open)
+      tick();
+    es_clear = 1;
+    tick();
+    settle();
+    read_step(3);
+
+    // A READOUT THAT MEETS A SWEEP
+    // The request comes while the second dwell's counts are swept into the
+    // same words, for the class with the most hits, so the reply must be the
+    // updated value of the word requested and not of the address after it.
+    start_dwell(3, 24);
+    repeat (26)
+      tick();
+    best = 0;
+    for (int c = 1; c < stats.n_classes; c++)
+      if (stats.class_count(c) > stats.class_count(best))
+        best = c;
+    if (!command_open)
+      fail("the dwell ended before the readout that should meet its sweep");
+    request(stats_word(3, best), 1);
+    settle();
+
+    // REPLY HELD THROUGH A SWEEP
+    start_dwell(3, 8);
+    settle();
+    repeat (8)
+      tick();
+    read_step(3);
+
+    // The moved address still holds 0.
+    request(stats_word(19, best), 0);
+    settle();
+
+    finish();
+  end
+
+endmodule
