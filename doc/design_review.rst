@@ -338,3 +338,79 @@ from R2, which the interface document forbids. The sign-off bench may not
 reach inside the design, so the partition-port rules of a master reset are
 checked by a project script of their own (see the README), which catches
 this mutant.
+
+Surviving mutants of release 1.0
+--------------------------------
+
+The sign-off draws of release 1.0 left six survivors. Each now has a test
+that fails on it, or an argument that no port of its level can show it.
+The partition's own ports are checked by the partition bench
+``rx_lane_tb``, an extra bench of the partition's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - draw, number
+     - change
+     - caught by
+   * - ``rx_lane`` 0
+     - ``dec8b10b.sv:46``, the match of 6b code 001011 stuck at 1 in the
+       code check of symbol 3, so symbol 3 takes every unused 6b code
+     - bench ``line_faults``: lane 0 sends an idle whose symbol 3 is the
+       unused code 111100 at the right disparity, and ``LINK`` must count
+       one error word
+   * - ``rx_lane`` 1
+     - ``link.sv:61``, the K flag of symbol 2 stuck at 0
+     - bench ``line_faults``: lane 0 sends K27.7 in symbol 2 of a word in
+       mid-line, the slice must skip that word, and the line must leave
+       whole
+   * - ``rx_lane`` 8 and 101
+     - ``stats.sv:97``, ``es_busy`` high while idle and low in the last
+       cycles of a sweep or clear, or high always
+     - ``rx_lane_tb``: ``es_busy`` low while idle, and high from two cycles
+       after a command until the cycle of ``es_done``, in a clear and three
+       dwells
+   * - ``rx_lane`` 93
+     - ``stats.sv:241``, ``es_rd_data`` loaded in every cycle
+     - ``rx_lane_tb``: ``es_rd_data`` holds the last reply in every cycle,
+       also while later sweeps read port 1
+   * - ``nene_rx`` 96
+     - ``stats.sv:158``, the waiting readout's address loaded in every cycle
+     - unobservable at the top (below); ``rx_lane_tb``: a readout that meets
+       a sweep, with ``es_rd_addr`` moved on in the next cycle, returns the
+       word requested
+   * - ``nene_rx`` 29
+     - ``lane_output.sv:38``, ``sts_tap`` never reset
+     - unobservable at the top (third review); the project's reset-port
+       check
+
+The partition bench counts in the mutant check of ordinary sign-off runs
+but not at a release, where 8, 93 and 101 will stand as survivors again.
+
+Mutant 96 cannot be seen at any port of the top, because the top never
+moves the address of a readout that waits:
+
+- ``pending_addr`` is read only while ``pending`` is 1, from the edge after
+  a request that found port 1 busy to the cycle in which the readout is
+  issued. Both designs load it with the registered ``es_rd_addr`` at the
+  edge that sets ``pending``. The mutant also loads it at every later edge,
+  and it feeds nothing else.
+- The readout tracking changes ``es_rd_addr`` only when it takes a request
+  in its idle state, and raises ``es_rd_req`` in the cycle after, together
+  with the new address. The lane interface bank registers both, so they
+  reach the partition pins in the same cycle.
+- The tracking leaves its waiting state only on the lane's reply, four
+  cycles after the readout is issued and one more through the bank, and
+  rests in its done state for at least one cycle. The address at the pins
+  therefore holds from the request until at least eight cycles after the
+  issue, and the mutant reloads the same value while ``pending`` is 1.
+- One tracking record serves all four lanes, so a readout of another lane
+  cannot move the shared address while one waits.
+- A master reset clears ``pending`` at R2 with the lane's reset copy, and
+  the bank's copy of the address changes from R3 on. An AXI reset leaves
+  the tracking waiting, with its address.
+
+At the partition's own ports the mutant returns the word at the address
+that follows the request, which the interface document rules out, since
+the address is taken with the request.

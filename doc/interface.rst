@@ -293,6 +293,9 @@ Further partition rules:
 - ``es_clear`` wins over an ``es_start`` in the same cycle. A readout is
   served during a dwell (with the value from before that dwell's sweep)
   and waits only for a sweep or a clear.
+- ``es_rd_addr`` is taken in the cycle of ``es_rd_req`` and need not be held
+  while the readout waits for port 1. One readout is outstanding at a time,
+  so a new request must not be sent before the reply.
 - The fourth error word that ends alignment still leaves with
   ``lk_aligned`` and ``lk_err`` at 1. The two words behind it are dropped
   and the search starts again on the next word. ``lk_err`` is only set on
