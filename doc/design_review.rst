@@ -385,8 +385,12 @@ The partition's own ports are checked by the partition bench
      - unobservable at the top (third review); the project's reset-port
        check
 
-The partition bench counts in the mutant check of ordinary sign-off runs
-but not at a release, where 8, 93 and 101 will stand as survivors again.
+With these tests the partition's draw catches 30 of 30 mutants and 20 of
+20 in control logic, and the top's still 29 of 30 and 19 of 20, the two
+left being 29 and 96. The partition bench counts in the mutant check of
+ordinary sign-off runs but not at a release, where the partition's draw
+falls to 29 of 30 and 18 of 20, with 8, 93 and 101 standing as survivors
+again.
 
 Mutant 96 cannot be seen at any port of the top, because the top never
 moves the address of a readout that waits:
