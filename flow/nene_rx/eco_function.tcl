@@ -1,0 +1,259 @@
+source flow/nene_rx/setup.tcl
+source flow/lib/design.tcl
+source flow/lib/scan.tcl
+
+set eco_dir $::env(ECO_DIR)
+set reports $eco_dir/reports
+file mkdir $reports
+load_clocked_stage final
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_extraction_rules_file [dict get $rc_rules slow]
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# START DATABASE
+# Every cell of the routed layout keeps its place. The ones that the edits
+# leave are locked around each legalization, so only new cells move.
+set start_cells {}
+foreach inst [$block getInsts] {
+    if {![string match FILLER* [$inst getName]]} {
+        dict set start_cells [$inst getName] [$inst getPlacementStatus]
+    }
+}
+remove_fillers
+global_route -start_incremental
+
+# NETLIST EDITS
+# The patch names the routed netlist's nets and cells. Every net whose pins
+# change is rerouted.
+set touched {}
+
+proc eco_net {name} {
+    odb::dbNet_create $::block $name
+    dict set ::touched $name 1
+}
+
+proc eco_inst {name master} {
+    if {[regexp $::plain_flop_pattern $master -> base]} {
+        set master sky130_fd_sc_hd__s$base
+    }
+    set cell [$::db findMaster $master]
+    if {$cell eq "NULL"} {
+        error "no master $master for $name"
+    }
+    odb::dbInst_create $::block $cell $name
+}
+
+proc eco_pin {inst pin} {
+    set instance [$::block findInst $inst]
+    if {$instance eq "NULL"} {
+        error "no instance $inst"
+    }
+    set iterm [$instance findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "no pin $inst/$pin"
+    }
+    return $iterm
+}
+
+proc eco_disconnect {inst pin} {
+    set iterm [eco_pin $inst $pin]
+    dict set ::touched [[$iterm getNet] getName] 1
+    $iterm disconnect
+}
+
+proc eco_connect {inst pin net_name} {
+    set net [$::block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "no net $net_name"
+    }
+    [eco_pin $inst $pin] connect $net
+    dict set ::touched $net_name 1
+}
+
+proc eco_remove {inst} {
+    set instance [$::block findInst $inst]
+    foreach iterm [$instance getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            dict set ::touched [$net getName] 1
+        }
+    }
+    odb::dbInst_destroy $instance
+}
+
+source $::env(ECO_PATCH)
+
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]]} {
+        lappend new_cells $inst
+    }
+}
+set new_flops {}
+foreach inst $new_cells {
+    if {[$inst findITerm SCD] ne "NULL"} {
+        lappend new_flops $inst
+    }
+}
+set new_flops [lsort -command compare_names $new_flops]
+puts "eco: [llength $new_cells] cells added, [llength $new_flops] of them flops"
+
+# SCAN
+# The new flops join the chain of an engine flop of the start layout, just
+# ahead of it, and take its scan enable.
+set anchor NULL
+foreach inst [lsort -command compare_names [$block getInsts]] {
+    if {[dict exists $start_cells [$inst getName]] && [string match $::env(ECO_SCAN_ANCHOR) [string map {\\ {}} [$inst getName]]]
+            && [$inst findITerm SCD] ne "NULL"} {
+        set anchor $inst
+        break
+    }
+}
+if {$anchor eq "NULL"} {
+    error "no scan flop matches $::env(ECO_SCAN_ANCHOR)"
+}
+set chain_net [[$anchor findITerm SCD] getNet]
+set enable_net [[$anchor findITerm SCE] getNet]
+dict set touched [$chain_net getName] 1
+dict set touched [$enable_net getName] 1
+[$anchor findITerm SCD] disconnect
+set previous $chain_net
+foreach inst $new_flops {
+    [$inst findITerm SCD] connect $previous
+    [$inst findITerm SCE] connect $enable_net
+    set previous [[$inst findITerm Q] getNet]
+    dict set touched [$previous getName] 1
+}
+[$anchor findITerm SCD] connect $previous
+puts "eco: [llength $new_flops] flops stitched ahead of [$anchor getName]"
+
+# Nets left with no pin at all go
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset touched [$net getName]
+        odb::dbNet_destroy $net
+    }
+}
+global_connect
+
+# PLACEMENT OF THE NEW CELLS
+# Each new cell starts at the mean of the cells it connects to, a few rounds,
+# and the legalizer then finds the nearest free sites.
+set placed [dict create]
+foreach round {1 2 3 4 5 6} {
+    foreach inst $new_cells {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getName] eq [$enable_net getName]} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} {
+                    continue
+                }
+                if {[dict exists $start_cells [$neighbour getName]] || [dict exists $placed [$neighbour getName]]} {
+                    lassign [inst_center $neighbour] x y
+                    incr sum_x $x
+                    incr sum_y $y
+                    incr count
+                }
+            }
+        }
+        if {$count > 0} {
+            $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+            $inst setPlacementStatus PLACED
+            dict set placed [$inst getName] 1
+        }
+    }
+}
+foreach inst $new_cells {
+    if {![dict exists $placed [$inst getName]]} {
+        error "[$inst getName] connects to no placed cell"
+    }
+}
+
+proc lock_start_cells {} {
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::start_cells [$inst getName]] && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+
+proc unlock_start_cells {} {
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::start_cells [$inst getName]] && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus [dict get $::start_cells [$inst getName]]
+        }
+    }
+}
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+lock_start_cells
+detailed_placement
+unlock_start_cells
+
+# ROUTING
+# Only the touched nets lose their wires. The router keeps the rest, though
+# it may move a neighbour's wire to make room.
+foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "eco: $rerouted nets lose their wires, [dict size $touched] nets touched"
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# The new cells are routed before any timing repair, since the start nets
+# carry detailed wires, not global routes, and an estimate on them is not
+# worth repairing on. Timing is read once the layout is extracted.
+# Antennas are mended on the detailed wires alone, since a repair on global
+# routes would reroute start nets as well.
+detailed_route -output_drc $reports/route_drc_eco.rpt -verbose 1
+for {set round 0} {$round < 3 && [check_antennas -report_file $reports/antenna_eco.rpt] > 0} {incr round} {
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+    lock_start_cells
+    detailed_placement
+    unlock_start_cells
+    detailed_route -output_drc $reports/route_drc_eco.rpt -verbose 1
+}
+check_antennas -report_file $reports/antenna_eco.rpt
+
+# TIMING AFTER ROUTING
+extract_parasitics -ext_model_file [dict get $rc_rules slow]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# FILL
+# Some tie cells of the start layout abut others, as the flow left them,
+# so the padding that kept new cells away is dropped for the final check.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement $fill_cells
+global_connect
+check_placement
+
+set build_dir $eco_dir
+save_stage final
+exit
