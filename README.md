@@ -52,6 +52,25 @@ The insides of the SRAMs are black boxes to DRC and LVS.
 
 ## Open items
 
+- Release 1.1 is under way and not signed off. The eye-scan engine's
+  re-tracking (design plan, Eye-scan re-tracking) was reviewed before its
+  patch was written (`doc/design_review.rst`), and `eco/rtl.patch` holds
+  it. `make eco-layout` applies it to a copy of the sources, synthesizes
+  the patched top, patches release 1.0's routed netlist cone by cone and
+  routes the new cells incrementally: the route is clean, setup is
+  +3.59 ns and hold -0.12 ns in the stage's own extraction, so a hold
+  repair round is still to come. The bench patch with the long-dwell scan
+  test (`scan_phase_error_codes`), the ECO's sign-off run and its records
+  are not done yet.
+- The release 1.0 mutant survivors now have tests: the `line_faults` run
+  sends an unused 6b code in symbol 3 and a K character in symbol 2, and a
+  partition bench (`tb/rx_lane_tb.sv`, an extra bench of `rx_lane`) checks
+  `es_busy` and `es_rd_data` cycle by cycle. Runs of `--only
+  lock,design,bench,coverage,mutants` gave 30 of 30 and 20 of 20 in the
+  partition and 29 of 30 and 19 of 20 at the top, where `sts_tap` and the
+  readout address are argued unobservable. The extra bench does not count
+  at a `--release` run, where the partition draw is 29 of 30 and 18 of 20.
+
 - None of the sign-off or project checks fails. `signoff/pending` holds no
   row.
 - The top's mutant draw leaves one survivor, `sts_tap` of the partition
