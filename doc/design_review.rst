@@ -418,3 +418,94 @@ moves the address of a readout that waits:
 At the partition's own ports the mutant returns the word at the address
 that follows the request, which the interface document rules out, since
 the address is taken with the request.
+
+Review of the release 1.1 re-tracking
+-------------------------------------
+
+One reviewer, with the requirements and the changed plan only, worked the
+re-tracking ECO through resets, ``ctl_timing_en`` and overrides during a
+scan, standby during a scan, a scan at zero drift and the scan-length
+figures. The plan was changed before the engine's patch was written. The
+bench patch that covers the findings has not landed yet, so the last
+column names the test that is planned, not one that has run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - A scan started 3,000 cycles after the drift began was 2.05 codes off
+       in step 0, since ``F`` had not settled, and nothing stops such a scan.
+     - The interface document states that the bound needs 12,000 cycles of
+       tracking after ``READY`` or a standby release before the command.
+     - bench: every long-dwell scan starts 12,000 cycles after the drift
+   * - E2
+     - medium
+     - The scan ended by dropping offset and freeze together, so six
+       updates took words sampled at +60 codes (0.47 code on ``P``, 3.7% on
+       ``F``), and the claim ended before the lane saw the release.
+     - Every scan ends with the return (freeze held 8 cycles after the
+       offset) and 4 more cycles before the claim and the event.
+     - bench: the code after each scan against the eye centre
+   * - E3
+     - medium
+     - The adaptation ran in every re-track window, so the reference and
+       tap codes could change between two segments of one step.
+     - The engine holds ``ctl_ctle_en`` and ``ctl_dfe_en`` of the scanned
+       lane at 0 from the command to the end.
+     - bench: codes checked unchanged through a scan
+   * - E4
+     - high
+     - The plan said standby closes the eye-scan gate, which would lose the
+       lane's ``es_done`` and hang the engine.
+     - The plan now says what the RTL does: the engine's gate follows the
+       engine alone, whatever ``CTRL.standby`` says.
+     - bench ``standby``: standby set during a scan (existing case)
+   * - E5
+     - medium
+     - A scan took more than a quarter longer than release 1.0 at many
+       dwells (27.5% in the limit at a 100-cycle track).
+     - The track is 80 cycles, which keeps every multiple of 512 under a
+       quarter. The plan gives the other dwells in a table.
+     - bench: scan length checked against the formula
+   * - E6
+     - low
+     - The scan length at a dwell of 16 was misstated.
+     - Corrected from the formula.
+     - bench: scan length checked against the formula
+   * - E7
+     - low
+     - The 8-cycle return rests on a front-end latency that the plan did
+       not give.
+     - The plan states the front end it covers (a new code used at most 2
+       cycles after it leaves stage 6).
+     - none; an outside figure
+   * - E8
+     - low
+     - Link losses and sequencer moves of the scanned lane can repeat once
+       a segment.
+     - The plan and the interface document say so, and that software takes
+       them as meaningless during a scan.
+     - bench: status rechecked after each scan (existing checks)
+   * - E9
+     - low
+     - A readout between the segments of a step returns a partial sum.
+     - The interface document states it.
+     - bench: readouts during sweeps
+   * - E10
+     - low
+     - The split of a dwell, the ``es_dwell`` width and dwell 0 were open.
+     - Segments of 512 from the step's start, the last shorter, one empty
+       segment at dwell 0. ``es_dwell`` keeps its 16 bits.
+     - bench: scans at dwells 16 and 1,024
+   * - E11
+     - low
+     - The plan did not say how the new flops are scanned.
+     - They are scan flops, stitched ahead of an engine flop of the start
+       layout by the ECO stage.
+     - project scan check on the ECO layout, not run yet
