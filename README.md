@@ -59,9 +59,19 @@ The insides of the SRAMs are black boxes to DRC and LVS.
   the patched top, patches release 1.0's routed netlist cone by cone and
   routes the new cells incrementally: the route is clean, setup is
   +3.59 ns and hold -0.12 ns in the stage's own extraction, so a hold
-  repair round is still to come. The bench patch with the long-dwell scan
-  test (`scan_phase_error_codes`), the ECO's sign-off run and its records
+  repair round is still to come. The ECO's sign-off run and its records
   are not done yet.
+- `eco/tb.patch` is the bench for release 1.1, with the long-dwell drift
+  scans in the `lanes` run (figure `scan_phase_error_codes`). It was
+  written from the plan before its review (100-cycle re-track, adaptation
+  running in it), so on the reviewed `eco/rtl.patch` (80 cycles,
+  adaptation held) the runs `registers`, `reset_master`, `eyescan` and
+  `lanes` fail on the modelled sequence. Release 1.0's engine gives
+  23.50 codes on this test, and the patched engine 3.00 codes, over the
+  2-code goal; a scratch model of the patch as written measured 3.30
+  codes, the worst in step 1, because an 80-cycle re-track leaves a
+  segment starting 1 to 2.4 codes off. So the bound is not met yet, and
+  the re-track needs a longer window or a shorter segment.
 - The release 1.0 mutant survivors now have tests: the `line_faults` run
   sends an unused 6b code in symbol 3 and a K character in symbol 2, and a
   partition bench (`tb/rx_lane_tb.sv`, an extra bench of `rx_lane`) checks
