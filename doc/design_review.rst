@@ -456,9 +456,13 @@ column names the test that is planned, not one that has run.
      - medium
      - The adaptation ran in every re-track window, so the reference and
        tap codes could change between two segments of one step.
-     - The engine holds ``ctl_ctle_en`` and ``ctl_dfe_en`` of the scanned
-       lane at 0 from the command to the end.
-     - bench: codes checked unchanged through a scan
+     - Withdrawn after measurement. With ``ctl_ctle_en`` and ``ctl_dfe_en``
+       held for the whole scan, the taps stopped at one end of their dither,
+       the detector's zero moved, and the code ended up 3.4 codes off (plan,
+       Eye-scan re-tracking). The adaptation runs in the re-tracks, and the
+       interface document says that the codes can move by one code between
+       segments.
+     - bench ``lanes``: ``scan_phase_error_codes`` over eight long scans
    * - E4
      - high
      - The plan said standby closes the eye-scan gate, which would lose the

@@ -484,10 +484,10 @@ AXI4-Lite behaviour
   dwell). ``STATUS[20:16]`` holds a step through all of its segments. The
   code stays within 2 codes of the eye centre plus the step's offset at a
   frequency offset of up to 0.05 codes a cycle only when the scan starts at
-  least 12,000 cycles after the lane reached ``READY`` or left standby. From
-  the command to the end of the scan the scanned lane's ``ctl_ctle_en`` and
-  ``ctl_dfe_en`` are 0, and its ``lane_lost`` events and link status are
-  not meaningful. A statistics read of the scanned lane during a scan
+  least 12,000 cycles after the lane reached ``READY`` or left standby. The
+  adaptation runs in each re-track, so the equalizer codes can move by one
+  code between two segments. The scanned lane's ``lane_lost`` events and
+  link status are not meaningful until the scan has ended. A statistics read of the scanned lane during a scan
   returns the sum of the segments swept so far.
 - Interrupts. ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a
   register, so it follows ``IRQ_STATUS`` by one ``axi_clk`` cycle. The

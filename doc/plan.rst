@@ -481,16 +481,14 @@ adds the counts of every segment into the same words of its macro.
   that the release has reached the lane, then raises the event
   ``es_done`` and releases the lane.
 
-From the command to the end the engine holds ``ctl_ctle_en`` and
-``ctl_dfe_en`` of the scanned lane at 0, so the adaptation holds its codes
-through the whole scan, re-tracks included, and every count of a scan is
-taken at the same equalizer codes. An ``es_clear`` command pulses the lane's
+The adaptation holds with the freeze, in the segments only, and runs in
+every re-track as in normal operation. An ``es_clear`` command pulses the lane's
 ``es_clear`` and waits for its ``es_done``. A command while the engine is
 busy, or for a parked lane, is ignored. The engine's clock has its own root
 gate, open while it is busy or a command is waiting, whatever ``CTRL.standby``
 says. Release 1.0 held the freeze for the whole scan, gave each step one
-``es_start`` with the whole dwell, and let the adaptation hold through
-``es_freeze`` alone.
+``es_start`` with the whole dwell, and so held the adaptation for the
+whole scan.
 
 Eye-scan re-tracking
 ~~~~~~~~~~~~~~~~~~~~
@@ -583,44 +581,49 @@ is under 0.04 ms a scan at a dwell of 16. Grouping short segments under one
 freeze was not taken: it needs a count of the frozen cycles and a second
 rule for the bench, for scans that are already short.
 
-**Figures the choice rests on.** A scratch run of the engine with
-segments and re-track windows as above (without the final return and the
-held adaptation), over four seeds and eight scans a seed (each lane at
-+0.05 and -0.05 codes a cycle, dwell 1,024), measured the code against the
-bench's eye centre in every counted cycle:
+**Figures the choice rests on.** Scratch runs of the engine measured the
+code at the pins against the bench's eye centre in every counted cycle,
+over six seeds and eight scans a seed (each lane at +0.05 and -0.05 codes a
+cycle, dwell 1,024, 12,000 cycles of tracking before each scan):
 
 .. list-table::
    :header-rows: 1
 
    * - engine
      - scan cycles
-     - worst error, loop tracking 12,000 cycles before
-     - worst error, 3,000 cycles before
+     - worst error
    * - release 1.0, one freeze
      - 33,824
-     - not run
-     - 52 codes (two seeds)
-   * - segments of 256, re-track 32
-     - 42,072
-     - 1.85 codes
-     - 2.35 codes
-   * - segments of 512, re-track 64
-     - 39,416
-     - 1.80 codes
-     - 2.15 codes
-   * - segments of 512, re-track 100
-     - 41,684
-     - 1.75 codes
-     - 2.05 codes
+     - 52 codes (two seeds, 3,000 cycles of tracking)
+   * - segments of 512, re-track 80, adaptation held through the scan
+     - 40,436
+     - 3.40 codes
+   * - segments of 512, re-track 100, adaptation held through the scan
+     - 41,696
+     - 3.95 codes
+   * - segments of 512, re-track 80, adaptation running in re-tracks
+     - 40,436
+     - 1.65 codes
+   * - segments of 512, re-track 100, adaptation running in re-tracks
+     - 41,696
+     - 1.50 codes
 
-The 80 cycles chosen lie between the two measured windows and keep every
-multiple of 512 under a quarter. The bench's figure
+With the adaptation held, the tap and reference codes stop at one end of
+the one-code dither that they show in normal operation. The detector's
+zero then lies up to about 3 codes from the eye centre, and the re-tracks
+pull ``P`` there a little more at each segment (0.4, 1.0, 2.8 and 3.4 codes
+at the first four freezes of one scan), while ``F`` learns the walk and
+loses up to 6% of the drift. With the adaptation running, the re-track
+finds the same lock point as normal tracking, within about a code of the
+centre. So the codes can move by their dither between two segments of a
+step, as they do between two scans. The 80 cycles of re-track keep every
+multiple of 512 under a quarter, and the bench's figure
 ``scan_phase_error_codes`` is the measurement of the final design.
 
 **Cases.**
 
-- Reset: ``rst_n`` clears the engine to idle with the freeze, the offset
-  and the adaptation hold at 0, as in release 1.0. The macro keeps what the
+- Reset: ``rst_n`` clears the engine to idle with the freeze and the
+  offset at 0, as in release 1.0. The macro keeps what the
   finished segments added, so software clears the statistics before the
   next scan. An AXI reset does not touch the engine.
 - ``ctl_timing_en`` low or an interpolator override during a scan: these
@@ -630,10 +633,10 @@ multiple of 512 under a quarter. The bench's figure
 - Standby requested during a scan: the engine's gate stays open, the
   sequencer does not park a lane that the engine claims, and the claim lasts
   from the command to the end of the tail.
-- A scan at zero drift: ``F`` stays near 0, each re-track finds the code
-  within about a code of where it was, and with the adaptation held the
-  counts differ from those of release 1.0 only by the noise of the words
-  counted.
+- A scan at zero drift: ``F`` stays near 0, and each re-track finds the
+  code within about a code of where it was. The counts differ from those of
+  release 1.0 by the noise of the words counted and by the dither of the
+  equalizer codes between segments.
 - Link and sequencer: at far offsets the link can lose alignment, and a
   re-track can regain it, so ``lane_lost`` and the sequencer's moves between
   ``READY`` and ``ALIGN`` can come up to once a segment, where release 1.0

@@ -1,14 +1,6 @@
 --- a/rtl/top/eye_scan.sv
 +++ b/rtl/top/eye_scan.sv
-@@ -18,6 +18,7 @@
-     output logic        scan_done_event,
- 
-     output logic [3:0]  es_freeze,
-+    output logic [3:0]  adapt_hold,     // adaptation held through a scan
-     output logic [27:0] es_offset,
-     output logic [3:0]  es_start,
-     output logic [3:0]  es_clear,
-@@ -25,10 +26,16 @@
+@@ -25,10 +25,16 @@
      output logic [15:0] es_dwell
  );
  
@@ -29,7 +21,7 @@
      } engine_state_t;
  
      engine_state_t state;
-@@ -41,8 +48,14 @@
+@@ -41,8 +47,14 @@
      logic [1:0]    lane;
      logic [4:0]    step;
      logic [2:0]    settle_count;
@@ -44,7 +36,7 @@
      logic          start_pulse;
      logic          clear_pulse;
  
-@@ -70,8 +83,14 @@
+@@ -70,8 +82,14 @@
      assign active = pending || busy;
  
      // SCAN SEQUENCE
@@ -60,7 +52,7 @@
  
      always_ff @(posedge es_clk or negedge rst_n) begin
          if (!rst_n) begin
-@@ -80,8 +99,13 @@
+@@ -80,8 +98,13 @@
              es_dwell     <= 16'd0;
              step         <= 5'd0;
              settle_count <= 3'd0;
@@ -74,7 +66,7 @@
              start_pulse  <= 1'b0;
              clear_pulse  <= 1'b0;
          end else begin
-@@ -97,10 +121,13 @@
+@@ -97,10 +120,13 @@
                              clear_pulse <= 1'b1;
                              state       <= ENGINE_WAIT;
                          end else begin
@@ -89,7 +81,7 @@
                              state        <= ENGINE_SETTLE;
                          end
                      end
-@@ -109,17 +136,49 @@
+@@ -109,17 +135,49 @@
                      settle_count <= settle_count + 3'd1;
                      if (settle_count == 3'd7) begin
                          start_pulse <= 1'b1;
@@ -143,54 +135,12 @@
                      end
                  end
              endcase
-@@ -144,7 +203,8 @@
+@@ -144,7 +202,7 @@
          assign selected            = (lane == k);
          assign lane_claim[k]       = (busy && selected) || ((pending || accept) && (es_lane == k));
          assign es_freeze[k]        = freeze && selected;
 -        assign es_offset[7*k +: 7] = (freeze && selected) ? offset : 7'd0;
-+        assign adapt_hold[k]       = (state != ENGINE_IDLE) && !clearing && selected;
 +        assign es_offset[7*k +: 7] = (offset_on && selected) ? offset : 7'd0;
          assign es_start[k]         = start_pulse && selected;
          assign es_clear[k]         = clear_pulse && selected;
      end
---- a/rtl/top/nene_ctrl.sv
-+++ b/rtl/top/nene_ctrl.sv
-@@ -96,6 +96,9 @@
-     logic [31:0] reply_data;
-     logic [3:0]  readout_claim;
-     logic [3:0]  scan_claim;
-+    logic [3:0]  adapt_hold;
-+    logic [3:0]  seq_ctle_en;
-+    logic [3:0]  seq_dfe_en;
- 
-     logic [3:0]  lane_en;
-     logic        standby;
-@@ -261,8 +264,8 @@
-         .seq_state        (seq_state),
-         .lane_parked      (lane_parked),
-         .ctl_park         (ctl_park),
--        .ctl_ctle_en      (ctl_ctle_en),
--        .ctl_dfe_en       (ctl_dfe_en),
-+        .ctl_ctle_en      (seq_ctle_en),
-+        .ctl_dfe_en       (seq_dfe_en),
-         .ctl_timing_en    (ctl_timing_en),
-         .ctl_align_en     (ctl_align_en),
-         .train_done_event (train_done_event),
-@@ -286,6 +289,7 @@
-         .step_status     (es_step_status),
-         .scan_done_event (es_done_event),
-         .es_freeze       (es_freeze),
-+        .adapt_hold      (adapt_hold),
-         .es_offset       (es_offset),
-         .es_start        (es_start),
-         .es_clear        (es_clear),
-@@ -293,4 +297,9 @@
-         .es_dwell        (es_dwell)
-     );
- 
-+    // A scan holds the lane's adaptation from start to end, re-tracks
-+    // included, so that every count of the scan is taken at the same codes.
-+    assign ctl_ctle_en = seq_ctle_en & ~adapt_hold;
-+    assign ctl_dfe_en  = seq_dfe_en & ~adapt_hold;
-+
- endmodule
