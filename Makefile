@@ -144,6 +144,7 @@ signoff:
 	$(SIGNOFF) run signoff/rx_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-rx_lane || status=1; \
 	$(SIGNOFF) run signoff/nene_rx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-nene_rx || status=1; \
 	$(if $(PROJECT_CHECK_TARGETS),$(MAKE) -k $(PROJECT_CHECK_TARGETS) || status=1;) \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 # CI

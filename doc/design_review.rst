@@ -513,3 +513,67 @@ column names the test that is planned, not one that has run.
      - They are scan flops, stitched ahead of an engine flop of the start
        layout by the ECO stage.
      - project scan check on the ECO layout, not run yet
+
+A second round took the plan after the hold of the adaptation (E3) was
+withdrawn, with the first round's findings for reference. It found the
+re-track and return timing right for the adaptation as well, since its sums
+use the same pipeline and freeze as the detector's, and found no fault at
+zero drift, in a master reset during a re-track, or in standby during a
+scan. Its findings are all fixed in the plan and the interface document;
+none needed a change of the engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - medium
+     - The plan's cost still listed the hold of the adaptation enables,
+       which measured 3.40 codes.
+     - Cost recounted. The plan says that the engine never drives
+       ``ctl_ctle_en`` or ``ctl_dfe_en`` and when the freeze holds the
+       adaptation.
+     - equivalence of the ECO layout with the patched RTL
+   * - F2
+     - medium
+     - With the reference override at a level above every sample the
+       detector gives 0, and the scan walks 60 codes as in release 1.0.
+     - The plan and the interface document state that such a scan is
+       outside the bound.
+     - none; a stated limit
+   * - F3
+     - medium
+     - A scan started right after a scan of the same lane has 5 to 15
+       updates of tracking before its first segment, which can end 2.3
+       codes off.
+     - Software waits at least 80 cycles after the previous scan's
+       ``es_done``.
+     - none; the bench waits 12,000 cycles before each long scan
+   * - F4
+     - low
+     - The counts of one step can mix tap and reference codes, and the
+       codes read after a scan are the last segment's.
+     - The interface document says so, with the size of the move.
+     - none; a stated behaviour
+   * - F5
+     - low
+     - Training started for the scanned lane adapts only in re-tracks and
+       can leave the CTLE untrained.
+     - The plan states the outcome, and software trains with no scan of the
+       lane running.
+     - none; a stated limit
+   * - F6
+     - low
+     - ``train_done`` and ``ABANDON_COUNT`` also change during a scan.
+     - The plan and the interface document say so.
+     - none; a stated behaviour
+   * - F7
+     - low
+     - The increase at multiples of 512 tends to 121 / 512 = 23.6%, not
+       22.2%.
+     - Corrected.
+     - bench: scan length at dwell 1,024

@@ -484,10 +484,16 @@ AXI4-Lite behaviour
   dwell). ``STATUS[20:16]`` holds a step through all of its segments. The
   code stays within 2 codes of the eye centre plus the step's offset at a
   frequency offset of up to 0.05 codes a cycle only when the scan starts at
-  least 12,000 cycles after the lane reached ``READY`` or left standby. The
-  adaptation runs in each re-track, so the equalizer codes can move by one
-  code between two segments. The scanned lane's ``lane_lost`` events and
-  link status are not meaningful until the scan has ended. A statistics read of the scanned lane during a scan
+  least 12,000 cycles after the lane reached ``READY`` or left standby, and
+  at least 80 cycles after the ``es_done`` of a previous scan of that lane.
+  The adaptation runs in each re-track, so the counts of one step can be
+  taken at tap and reference codes that differ between its segments (by one
+  code at the reset gains, and by up to 0.2 * 2^``dfe_gain`` codes per
+  re-track at most), and the ``sts_`` codes after a scan are those of its
+  last segment. The scanned lane's ``lane_lost`` events and link status,
+  ``train_done`` and ``ABANDON_COUNT`` are not meaningful until the scan has
+  ended. With the reference override set, or with training started for the
+  scanned lane, the bound does not hold. A statistics read of the scanned lane during a scan
   returns the sum of the segments swept so far.
 - Interrupts. ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a
   register, so it follows ``IRQ_STATUS`` by one ``axi_clk`` cycle. The

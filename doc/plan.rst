@@ -481,8 +481,10 @@ adds the counts of every segment into the same words of its macro.
   that the release has reached the lane, then raises the event
   ``es_done`` and releases the lane.
 
-The adaptation holds with the freeze, in the segments only, and runs in
-every re-track as in normal operation. An ``es_clear`` command pulses the lane's
+The engine never drives ``ctl_ctle_en`` or ``ctl_dfe_en``. The adaptation
+holds through ``es_freeze`` alone, from a segment's offset to 8 cycles after
+its return (settle, dwell, sweep, handshake and return), and runs in every
+re-track as in normal operation. An ``es_clear`` command pulses the lane's
 ``es_clear`` and waits for its ``es_done``. A command while the engine is
 busy, or for a parked lane, is ignored. The engine's clock has its own root
 gate, open while it is busy or a command is waiting, whatever ``CTRL.standby``
@@ -537,6 +539,9 @@ which the loop reaches only after it has tracked the drift for about
 2.05 codes off. The engine cannot tell how long the loop has tracked, so
 software starts a scan at least 12,000 cycles (160 us) after the lane has
 reached ``READY``, or after a standby release, and the bench does the same.
+A scan's first segment has no re-track, so a scan of the lane that was just
+scanned starts at least 80 cycles after the previous scan's ``es_done``
+event. The loop then has had the same tracking as before any other segment.
 
 **Scan length.** A segment of ``n`` words takes ``n + 33`` cycles from the
 offset to the engine's next step (8 of settle, the dwell, the sweep of 16
@@ -575,7 +580,7 @@ segments (one for ``D = 0``), and a scan of ``N`` segments takes
      - 21.6%
 
 For a dwell that is a multiple of 512 the increase stays under a quarter,
-tending to 121 / 545 = 22.2%. A dwell just above a multiple of 512 pays for
+tending to 121 / 512 = 23.6%. A dwell just above a multiple of 512 pays for
 a short extra segment a step, and short dwells pay a re-track a step, which
 is under 0.04 ms a scan at a dwell of 16. Grouping short segments under one
 freeze was not taken: it needs a count of the frozen cycles and a second
@@ -647,11 +652,24 @@ multiple of 512 under a quarter, and the bench's figure
   far.
 - ``ES_CTRL`` written during a scan: the engine took lane and dwell with the
   command and keeps them for every segment.
+- Reference override (``cfg_ovr_en[5]``) during a scan, at a level above or
+  below every sample: every error sign is equal, so the detector gives 0,
+  the re-tracks neither pull ``P`` nor correct ``F``, and the scan walks as
+  in release 1.0. The taps also adapt against the forced level in the
+  re-tracks. Such a scan is outside the bound.
+- Training started for the scanned lane during a scan: the adaptation gets
+  only the re-track updates (80 of every 633 cycles at a dwell of 1,024),
+  and the lock window never completes, so the lane can reach ``READY`` after
+  the scan with an untrained CTLE code. Software starts training only with
+  no scan of that lane running.
+- Events of other units: a realignment of the scanned lane in a re-track
+  raises ``train_done`` again, and a line collected while it is unaligned
+  is abandoned and counted in ``ABANDON_COUNT``. Both can come up to once a
+  segment.
 
 **Cost.** A count of the step's words left, the dwell taken with the
-command, a re-track counter, the end flag, one more state and the hold of
-the adaptation enables: 41 flip-flops and about 250 cells in the engine and
-the control block, added to the routed top by the ECO stage. The new
+command, a re-track counter, the end flag and one more state: 42 flip-flops.
+The patched top synthesizes to 206 cells more than release 1.0's. The new
 flip-flops are scan flip-flops, stitched by the ECO stage into the top's
 chain that holds the engine, which grows by as many flops.
 

@@ -48,11 +48,11 @@ $(ECO_NETLIST_PATCH): $(ECO_SYNTH_NETLIST) build/nene_rx/final.v $(NENE_RX_SYNTH
 # ECO STAGE
 # On release 1.0's routed database, into build/eco/nene_rx
 $(eval $(call content_stamp,$(ECO_LAYOUT_DIR)/stamps/final.sha256,$(ECO_NETLIST_PATCH) build/nene_rx/final.odb \
-    $(STAGE_INPUTS_nene_rx) flow/nene_rx/eco_function.tcl flow/lib/scan.tcl,eco stage))
+    $(STAGE_INPUTS_nene_rx) flow/nene_rx/eco_function.tcl flow/lib/scan.tcl $(ECO_HOOKS),eco stage))
 
 $(ECO_LAYOUT_DIR)/final.odb: $(ECO_LAYOUT_DIR)/stamps/final.sha256
 	mkdir -p $(@D)/logs
-	STAGE=eco THREADS=$(PNR_THREADS) NETLIST=$(NETLIST_nene_rx) SDC=$(SDC_nene_rx) ECO_DIR=$(ECO_LAYOUT_DIR) \
+	STAGE=eco THREADS=$(PNR_THREADS) ECO_HOOKS=$(ECO_HOOKS) NETLIST=$(NETLIST_nene_rx) SDC=$(SDC_nene_rx) ECO_DIR=$(ECO_LAYOUT_DIR) \
 	    ECO_PATCH=$(ECO_NETLIST_PATCH) ECO_SCAN_ANCHOR='u_ctrl/u_es/state*' \
 	    $(PNR) flow/nene_rx/eco_function.tcl > $(@D)/logs/eco.log 2>&1 || { tail -n 30 $(@D)/logs/eco.log; exit 1; }
 	grep '^eco:' $(@D)/logs/eco.log
@@ -72,7 +72,23 @@ $(ECO_LAYOUT_DIR)/nene_rx_final.png: $(ECO_LAYOUT_DIR)/final.def scripts/picture
 	    DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) scripts/picture.tcl \
 	    > $(ECO_LAYOUT_DIR)/logs/picture.log 2>&1 || { tail -n 30 $(ECO_LAYOUT_DIR)/logs/picture.log; exit 1; }
 
-.PHONY: eco-sources eco-synth eco-layout
+# SIGN-OFF OF THE ECO
+# The project's checks run again on the ECO layout, with the patched RTL and
+# bench, into folders of their own. The partition is release 1.0's.
+ECO_SIGNOFF_OUT := $(BUILD)/signoff-nene_rx_eco
+ECO_CHECK_OVERRIDES := CHECK_DIR=$(ECO_DIR)/checks SIM_CHECK_DIR=$(ECO_DIR)/simchecks \
+    SIGNOFF_OUT_nene_rx=$(ECO_SIGNOFF_OUT) CHECK_DEF_nene_rx=$(ECO_LAYOUT_DIR)/final.def \
+    SIM_NETLIST_nene_rx=$(ECO_LAYOUT_DIR)/final.v SIM_BENCH_FILES="$(ECO_NENE_RX_BENCH)" \
+    XSTATE_DESIGN_rtl="$(ECO_NENE_RX_RTL)" XSTATE_DESIGN_synth="$(ECO_SYNTH_NETLIST) $(RX_LANE_SYNTH_NETLIST)" \
+    RESET_PORTS_DESIGN_good="$(ECO_NENE_RX_RTL)" RESET_PORTS_BENCH="$(ECO_NENE_RX_BENCH)"
+
+signoff-eco: eco-layout
+	status=0; \
+	$(SIGNOFF) run signoff/nene_rx_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k $(PROJECT_CHECK_TARGETS) $(ECO_CHECK_OVERRIDES) || status=1; \
+	exit $$status
+
+.PHONY: eco-sources eco-synth eco-layout signoff-eco
 eco-sources: $(ECO_SRC)/patched
 eco-synth: $(ECO_SYNTH_NETLIST)
 eco-layout: $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/nene_rx_final.png

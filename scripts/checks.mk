@@ -16,10 +16,11 @@ SLOW_CORNER := ss_100C_1v60
 FAST_CORNER := ff_n40C_1v95
 
 # $(call check_netlist,BLOCK), $(call check_spef,BLOCK,CORNER), $(call check_def,BLOCK)
+# CHECK_DEF_nene_rx names another routed DEF of the top, such as an ECO's.
 stage_dir = $(CHECK_DIR)/$(CHECK_STAGE_$1)
 check_netlist = $(if $(CHECK_STAGE_$1),$(stage_dir)/$1.v,$(SIGNOFF_OUT_$1)/layout/final.v)
 check_spef = $(if $(CHECK_STAGE_$1),$(stage_dir)/$1.spef,$(SIGNOFF_OUT_$1)/parasitics/$2.spef)
-check_def = build/$1/$(or $(CHECK_STAGE_$1),final).def
+check_def = $(or $(CHECK_DEF_$1),build/$1/$(or $(CHECK_STAGE_$1),final).def)
 corner_libs = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$1.lib $(call ram_lib,$(STATS_RAM)) \
     $(call ram_lib,$(LINEBUF_RAM))
 

@@ -7,17 +7,21 @@ set reports $eco_dir/reports
 file mkdir $reports
 load_clocked_stage final
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_extraction_rules_file [dict get $rc_rules slow]
+source $::env(ECO_HOOKS)
+use_extraction_rules [dict get $rc_rules slow]
 set db [ord::get_db]
 set block [ord::get_db_block]
 
 # START DATABASE
 # Every cell of the routed layout keeps its place. The ones that the edits
-# leave are locked around each legalization, so only new cells move.
+# leave are locked from the first legalization to the end of the repair, so
+# only new cells move.
 set start_cells {}
+set start_places {}
 foreach inst [$block getInsts] {
     if {![string match FILLER* [$inst getName]]} {
         dict set start_cells [$inst getName] [$inst getPlacementStatus]
+        dict set start_places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
     }
 }
 remove_fillers
@@ -196,7 +200,51 @@ proc unlock_start_cells {} {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 lock_start_cells
 detailed_placement
-unlock_start_cells
+
+# REPAIR OF THE NEW NETS
+# The new cone spans the engine and the four lane interface banks, so its
+# long nets need buffers and sizes. Start cells and the nets that the patch
+# leaves alone are kept out of reach of the repair, and the estimate is
+# taken from placement, since the start nets carry detailed wires that a
+# global-route estimate misreads.
+proc protect_start {on} {
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::start_cells [$inst getName]]} {
+            $inst setDoNotTouch $on
+        }
+    }
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && ![dict exists $::touched [$net getName]]} {
+            set new_pin 0
+            foreach iterm [$net getITerms] {
+                if {![dict exists $::start_cells [[$iterm getInst] getName]]} {
+                    set new_pin 1
+                    break
+                }
+            }
+            if {!$new_pin} {
+                $net setDoNotTouch $on
+            }
+        }
+    }
+}
+
+set eco_setup_margin 0.3
+set eco_hold_margin $hold_margin
+set eco_repair_rounds 3
+protect_start 1
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+detailed_placement
+
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]]} {
+        lappend new_cells $inst
+    }
+}
+puts "eco: [llength $new_cells] cells added after the repair of the new nets"
 
 # ROUTING
 # Only the touched nets lose their wires. The router keeps the rest, though
@@ -225,26 +273,49 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-# The new cells are routed before any timing repair, since the start nets
-# carry detailed wires, not global routes, and an estimate on them is not
-# worth repairing on. Timing is read once the layout is extracted.
 # Antennas are mended on the detailed wires alone, since a repair on global
 # routes would reroute start nets as well.
 detailed_route -output_drc $reports/route_drc_eco.rpt -verbose 1
 for {set round 0} {$round < 3 && [check_antennas -report_file $reports/antenna_eco.rpt] > 0} {incr round} {
     repair_antennas $diode_cell -ratio_margin $antenna_margin
-    lock_start_cells
     detailed_placement
-    unlock_start_cells
     detailed_route -output_drc $reports/route_drc_eco.rpt -verbose 1
 }
 check_antennas -report_file $reports/antenna_eco.rpt
 
+# REPAIR AFTER ROUTING
+# On extracted parasitics, with the start cells still out of reach and
+# locked, so that hold is mended by buffers on the new and touched nets alone.
+repair_routed_layout $eco_setup_margin $eco_hold_margin $eco_repair_rounds
+unlock_start_cells
+protect_start 0
+
 # TIMING AFTER ROUTING
-extract_parasitics -ext_model_file [dict get $rc_rules slow]
-report_worst_slack -max
-report_worst_slack -min
+# Each corner with its own extraction rules, as sign-off reads them
+foreach corner {slow fast} {
+    extract_parasitics -ext_model_file [dict get $rc_rules $corner]
+    write_spef $reports/eco_$corner.spef
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $reports/eco_$corner.spef
+}
+puts "eco: setup at slow"
+report_checks -path_delay max -corner slow -format slack_only
+puts "eco: hold at fast"
+report_checks -path_delay min -corner fast -format slack_only
 report_tns
+
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+        incr added
+    } elseif {[dict get $start_places $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+        incr changed
+    }
+}
+puts "eco: $added cells added in all, $changed start cells moved or resized"
 
 # FILL
 # Some tie cells of the start layout abut others, as the flow left them,
