@@ -59,17 +59,18 @@ $(ECO_LAYOUT_DIR)/final.odb: $(ECO_LAYOUT_DIR)/stamps/final.sha256
 
 $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.v: $(ECO_LAYOUT_DIR)/final.odb
 
-$(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.def scripts/merge_gds.py $(PLATFORM_DIR)/sky130hd.lyt \
+# The stage writes the DEF with the database, so the database stands for both.
+$(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.odb scripts/merge_gds.py $(PLATFORM_DIR)/sky130hd.lyt \
     $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(GDS_MACROS_nene_rx)
-	DEF=$< GDS=$@ LYT=$(PLATFORM_DIR)/sky130hd.lyt \
+	DEF=$(ECO_LAYOUT_DIR)/final.def GDS=$@ LYT=$(PLATFORM_DIR)/sky130hd.lyt \
 	    LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(LEF_MACROS_nene_rx)" \
 	    CELL_GDS="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(GDS_MACROS_nene_rx)" \
 	    $(GDS_MERGER) scripts/merge_gds.py > $(ECO_LAYOUT_DIR)/logs/gds.log 2>&1 \
 	    || { tail -n 30 $(ECO_LAYOUT_DIR)/logs/gds.log; exit 1; }
 
-$(ECO_LAYOUT_DIR)/nene_rx_final.png: $(ECO_LAYOUT_DIR)/final.def scripts/picture.tcl
+$(ECO_LAYOUT_DIR)/nene_rx_final.png: $(ECO_LAYOUT_DIR)/final.odb scripts/picture.tcl
 	STAGE=picture THREADS=$(PNR_THREADS) NETLIST=$(NETLIST_nene_rx) SDC=$(SDC_nene_rx) SETUP=flow/nene_rx/setup.tcl \
-	    DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) scripts/picture.tcl \
+	    DEF=$(ECO_LAYOUT_DIR)/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) scripts/picture.tcl \
 	    > $(ECO_LAYOUT_DIR)/logs/picture.log 2>&1 || { tail -n 30 $(ECO_LAYOUT_DIR)/logs/picture.log; exit 1; }
 
 # SIGN-OFF OF THE ECO
@@ -88,7 +89,14 @@ signoff-eco: eco-layout
 	$(MAKE) -k $(PROJECT_CHECK_TARGETS) $(ECO_CHECK_OVERRIDES) || status=1; \
 	exit $$status
 
-.PHONY: eco-sources eco-synth eco-layout signoff-eco
+# HAND-OFF OF RELEASE 1.1
+# The partition's views are release 1.0's. The top's come from the ECO layout
+# and its sign-off run.
+handoff:
+	$(MAKE) handoff-views HANDOFF_DIR=$(BUILD)/handoff LAYOUT_DIR_nene_rx=$(ECO_LAYOUT_DIR) \
+	    SIGNOFF_OUT_nene_rx=$(ECO_SIGNOFF_OUT)
+
+.PHONY: eco-sources eco-synth eco-layout signoff-eco handoff
 eco-sources: $(ECO_SRC)/patched
 eco-synth: $(ECO_SYNTH_NETLIST)
 eco-layout: $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/nene_rx_final.png

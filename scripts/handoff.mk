@@ -9,6 +9,8 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SIGNOFF_OUT_rx_lane ?= build/signoff-rx_lane
 SIGNOFF_OUT_nene_rx ?= build/signoff-nene_rx
+LAYOUT_DIR_rx_lane ?= build/rx_lane
+LAYOUT_DIR_nene_rx ?= build/nene_rx
 
 # The layout names the partition's corners by their role.
 corner_role = $(if $(filter ss_%,$1),slow,$(if $(filter tt_%,$1),typical,fast))
@@ -22,7 +24,7 @@ handoff_views = $1.gds $1.lef $1.v $1.pg.v $(foreach corner,$(HANDOFF_CORNERS),$
 # What each level is made from, and the cells that its GDS must carry whole
 HANDOFF_INPUTS_rx_lane := build/rx_lane/final.odb build/rx_lane/final.def build/rx_lane/final.gds \
     build/rx_lane/rx_lane.lef $(foreach role,slow typical fast,build/rx_lane/rx_lane_$(role).lib)
-HANDOFF_INPUTS_nene_rx := build/nene_rx/final.odb build/nene_rx/final.def build/nene_rx/final.gds
+HANDOFF_INPUTS_nene_rx := $(LAYOUT_DIR_nene_rx)/final.odb $(LAYOUT_DIR_nene_rx)/final.def $(LAYOUT_DIR_nene_rx)/final.gds
 HANDOFF_CELLS_rx_lane := $(STATS_RAM)=$(call ram_gds,$(STATS_RAM))
 HANDOFF_CELLS_nene_rx := $(LINEBUF_RAM)=$(call ram_gds,$(LINEBUF_RAM)) $(STATS_RAM)=$(call ram_gds,$(STATS_RAM)) \
     rx_lane=build/rx_lane/final.gds
@@ -66,10 +68,10 @@ $(foreach corner,$(HANDOFF_CORNERS),cp build/rx_lane/rx_lane_$(call corner_role,
 endef
 
 define handoff_models_nene_rx
-$(call handoff_session,nene_rx,abstract,abstract,DB=build/nene_rx/final.odb LEF=$(HANDOFF_DIR)/nene_rx/nene_rx.lef)
+$(call handoff_session,nene_rx,abstract,abstract,DB=$(LAYOUT_DIR_nene_rx)/final.odb LEF=$(HANDOFF_DIR)/nene_rx/nene_rx.lef)
 $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,nene_rx,liberty,liberty_$(corner),\
-    SETUP=flow/nene_rx/setup.tcl VIEW=$(call corner_role,$(corner)) DB=build/nene_rx/final.odb \
-    NETLIST=build/nene_rx/final.v SDC=$(NENE_RX_FUNC_SDC) SDC_COPY=$(HANDOFF_LOGS)/nene_rx/liberty_$(corner).sdc \
+    SETUP=flow/nene_rx/setup.tcl VIEW=$(call corner_role,$(corner)) DB=$(LAYOUT_DIR_nene_rx)/final.odb \
+    NETLIST=$(LAYOUT_DIR_nene_rx)/final.v SDC=$(NENE_RX_FUNC_SDC) SDC_COPY=$(HANDOFF_LOGS)/nene_rx/liberty_$(corner).sdc \
     LIB=$(HANDOFF_DIR)/nene_rx/nene_rx_$(corner).lib LIBRARY=nene_rx_$(corner))$(newline))
 endef
 
@@ -81,7 +83,7 @@ endef
 # and must give sign-off's worst slacks.
 define handoff_constraints
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-$(call handoff_session,$1,sdc,sdc_$(mode).$(corner),LEFS="$(def_lefs_$1)" DEF=build/$1/final.def \
+$(call handoff_session,$1,sdc,sdc_$(mode).$(corner),LEFS="$(def_lefs_$1)" DEF=$(LAYOUT_DIR_$1)/final.def \
     LIBS="$(call signoff_libs_$1,$(corner))" SPEF=$(SIGNOFF_OUT_$1)/parasitics/$(corner).spef \
     SDC=constraints/$1.$(mode).sdc CLOCK=clk OUT=$(HANDOFF_DIR)/$1/$1.$(mode).$(corner).sdc,$(HANDOFF_TIMER))$(newline)\
 python3 scripts/handoff/compare_sdc.py $(HANDOFF_DIR)/$1/$1.$(mode).$(corner).sdc \
@@ -109,12 +111,12 @@ handoff-$1: $2
 	python3 scripts/handoff/check_run.py $(SIGNOFF_OUT_$1) $(HANDOFF_INPUTS_$1) \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT_$1)/parasitics/$(corner).spef) \
 	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT_$1)/timing/$(mode)/$(corner)/effective.sdc))
-	python3 scripts/handoff/check_gds.py build/$1/final.gds build/$1/final.def $1 $(HANDOFF_CELLS_$1)
-	cp build/$1/final.gds $(HANDOFF_DIR)/$1/$1.gds
+	python3 scripts/handoff/check_gds.py $(LAYOUT_DIR_$1)/final.gds $(LAYOUT_DIR_$1)/final.def $1 $(HANDOFF_CELLS_$1)
+	cp $(LAYOUT_DIR_$1)/final.gds $(HANDOFF_DIR)/$1/$1.gds
 	$$(handoff_models_$1)
-	python3 scripts/handoff/check_views.py build/$1/final.def $1 $(HANDOFF_DIR)/$1/$1.lef \
+	python3 scripts/handoff/check_views.py $(LAYOUT_DIR_$1)/final.def $1 $(HANDOFF_DIR)/$1/$1.lef \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$1/$1_$(corner).lib)
-	$(call handoff_session,$1,netlist,netlist,DB=build/$1/final.odb NETLIST=$(HANDOFF_DIR)/$1/$1.v \
+	$(call handoff_session,$1,netlist,netlist,DB=$(LAYOUT_DIR_$1)/final.odb NETLIST=$(HANDOFF_DIR)/$1/$1.v \
 	    PG_NETLIST=$(HANDOFF_DIR)/$1/$1.pg.v)
 	$$(call handoff_parasitics,$1)
 	$$(call handoff_constraints,$1)
@@ -125,7 +127,13 @@ endef
 $(eval $(call handoff_level,rx_lane,))
 $(eval $(call handoff_level,nene_rx,handoff-rx_lane))
 
-handoff: handoff-nene_rx
+# Both levels as the layout folders and sign-off runs above name them. The
+# release's own target (handoff) sets them.
+handoff-views: handoff-nene_rx
 	@cat $(HANDOFF_DIR)/rx_lane/manifest.txt $(HANDOFF_DIR)/nene_rx/manifest.txt
 
-.PHONY: handoff handoff-rx_lane handoff-nene_rx
+# Release 1.0's top, from its own layout and sign-off run
+handoff-1.0:
+	$(MAKE) handoff-views HANDOFF_DIR=build/handoff-1.0
+
+.PHONY: handoff-views handoff-1.0 handoff-rx_lane handoff-nene_rx

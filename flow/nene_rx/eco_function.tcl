@@ -45,7 +45,9 @@ proc eco_inst {name master} {
     if {$cell eq "NULL"} {
         error "no master $master for $name"
     }
-    odb::dbInst_create $::block $cell $name
+    # The flat layout keeps the hierarchy in its names with escapes, and an
+    # unescaped slash would read as a level in the DEF and the parasitics.
+    odb::dbInst_create $::block $cell [string map {/ \\/ [ \\[ ] \\]} $name]
 }
 
 proc eco_pin {inst pin} {
@@ -103,6 +105,8 @@ foreach inst $new_cells {
 set new_flops [lsort -command compare_names $new_flops]
 puts "eco: [llength $new_cells] cells added, [llength $new_flops] of them flops"
 
+set scan_enable_buffer sky130_fd_sc_hd__buf_4
+
 # SCAN
 # The new flops join the chain of an engine flop of the start layout, just
 # ahead of it, and take its scan enable.
@@ -131,6 +135,41 @@ foreach inst $new_flops {
 }
 [$anchor findITerm SCD] connect $previous
 puts "eco: [llength $new_flops] flops stitched ahead of [$anchor getName]"
+
+# CLOCK AND SCAN ENABLE OF THE NEW FLOPS
+# On the anchor's nets the new flops would break the clock slew limit of its
+# leaf, and the enable, a constant in the constraints, is never buffered by
+# the repair. Each gets a driver of its own: a copy of the leaf's buffer fed
+# from the same net, so that its flops see the same insertion delay, and a
+# buffer on the enable.
+set leaf_net [[$anchor findITerm CLK] getNet]
+set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+if {[$leaf_buffer findITerm A] eq "NULL" || [$leaf_buffer findITerm X] eq "NULL"} {
+    error "the leaf of [$anchor getName] is driven by [$leaf_buffer getName], not a buffer"
+}
+set clock_buffer [odb::dbInst_create $block [$leaf_buffer getMaster] eco_clock_leaf_buffer]
+set clock_leaf [odb::dbNet_create $block eco_clock_leaf]
+$clock_leaf setSigType CLOCK
+[$clock_buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+[$clock_buffer findITerm X] connect $clock_leaf
+dict set touched [[[$leaf_buffer findITerm A] getNet] getName] 1
+dict set touched [$leaf_net getName] 1
+dict set touched [$clock_leaf getName] 1
+
+set enable_buffer [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] eco_scan_enable_buffer]
+set enable_branch [odb::dbNet_create $block eco_scan_enable]
+[$enable_buffer findITerm A] connect $enable_net
+[$enable_buffer findITerm X] connect $enable_branch
+dict set touched [$enable_branch getName] 1
+
+foreach inst $new_flops {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $clock_leaf
+    [$inst findITerm SCE] disconnect
+    [$inst findITerm SCE] connect $enable_branch
+}
+lappend new_cells $clock_buffer $enable_buffer
+puts "eco: [[$leaf_buffer getMaster] getName] copied for the new flops' clock"
 
 # Nets left with no pin at all go
 foreach net [$block getNets] {
@@ -175,6 +214,16 @@ foreach round {1 2 3 4 5 6} {
         }
     }
 }
+set sum_x 0
+set sum_y 0
+foreach inst $new_flops {
+    lassign [inst_center $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+$clock_buffer setLocation [expr {$sum_x / [llength $new_flops]}] [expr {$sum_y / [llength $new_flops]}]
+$clock_buffer setPlacementStatus PLACED
+dict set placed [$clock_buffer getName] 1
 foreach inst $new_cells {
     if {![dict exists $placed [$inst getName]]} {
         error "[$inst getName] connects to no placed cell"
