@@ -426,8 +426,8 @@ One reviewer, with the requirements and the changed plan only, worked the
 re-tracking ECO through resets, ``ctl_timing_en`` and overrides during a
 scan, standby during a scan, a scan at zero drift and the scan-length
 figures. The plan was changed before the engine's patch was written. The
-bench patch that covers the findings has not landed yet, so the last
-column names the test that is planned, not one that has run.
+last column names the bench run of release 1.1 (``eco/tb.patch`` on the
+patched RTL) that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +469,8 @@ column names the test that is planned, not one that has run.
        lane's ``es_done`` and hang the engine.
      - The plan now says what the RTL does: the engine's gate follows the
        engine alone, whatever ``CTRL.standby`` says.
-     - bench ``standby``: standby set during a scan (existing case)
+     - not tested: the ``standby`` run sets standby during a readout, not
+       during a scan
    * - E5
      - medium
      - A scan took more than a quarter longer than release 1.0 at many

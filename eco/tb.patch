@@ -1,31 +1,34 @@
 diff --git a/tb/nene_rx_tb.sv b/tb/nene_rx_tb.sv
-index 1c28902..aa8c7b9 100644
+index 02601f3..45138cb 100644
 --- a/tb/nene_rx_tb.sv
 +++ b/tb/nene_rx_tb.sv
-@@ -53,6 +53,12 @@ module nene_rx_tb;
+@@ -53,6 +53,13 @@ module nene_rx_tb;
    localparam int LANES_DWELL = 16;
    localparam int LANES_WORDS = 256;
  
 +  localparam int SEGMENT_WORDS = 512;
 +  localparam int SEGMENT_CYCLES = 33;   // settle, sweep and handshake around a segment's dwell
-+  localparam int RETRACK_SETTLE = 8;
-+  localparam int RETRACK_CYCLES = 100;
++  localparam int RETURN_CYCLES = 8;     // freeze held after the offset returns to 0
++  localparam int TRACK_CYCLES = 80;     // freeze released before the next segment
++  localparam int TAIL_CYCLES = 4;       // from the last release to the end of the scan
 +  localparam int DWELL_DELAY = 7;       // edges from a segment's offset in the model to its first counted word
 +
    typedef enum {LANE_IDLE, LANE_TRAINING, LANE_LINKED, LANE_PARKED} lane_view_e;
    typedef enum {PATTERN_NONE, PATTERN_HIGH, PATTERN_LOW, PATTERN_MM_UP, PATTERN_MM_DOWN,
                  PATTERN_BOOST_UP, PATTERN_BOOST_DOWN, PATTERN_RANDOM} pattern_e;
-@@ -200,6 +206,9 @@ module nene_rx_tb;
+@@ -200,6 +207,11 @@ module nene_rx_tb;
    int err_history [4][16];
    lane_view_e lane_view [4];
    int park_extra [4];
 +  int phase_lane = -1;
 +  bit [6:0] phase_code [int];       // code at the pins after each edge
 +  real phase_centre [int];          // eye centre of the word driven after each edge
++  int equalizer_low [7];            // taps 1 to 5, reference and CTLE at the pins since the command
++  int equalizer_high [7];
  
    pattern_e pattern [4];
    bit pattern_x [4];
-@@ -220,7 +229,13 @@ module nene_rx_tb;
+@@ -220,7 +232,13 @@ module nene_rx_tb;
    bit [31:0] shadow_ovr_tap [4];
    bit [31:0] shadow_ovr_misc [4];
    bit engine_busy;
@@ -40,22 +43,39 @@ index 1c28902..aa8c7b9 100644
  
    // Statistics log
    bit stats_log_on;
-@@ -415,6 +430,10 @@ module nene_rx_tb;
+@@ -415,6 +433,11 @@ module nene_rx_tb;
  
      for (int k = 0; k < 4; k++) begin
        tx = source[k].next_word(next_first);
 +      if (k == phase_lane) begin
 +        phase_code[cycle] = seen[k].pi;
 +        phase_centre[cycle] = channel[k].centre;
++        equalizer_range(seen[k], 0);
 +      end
        channel[k].make_word(tx, next_first, seen[k].tap, seen[k].reference, seen[k].ctle, seen[k].pi, data, err);
        if (pattern[k] != PATTERN_NONE)
          pattern_word(k, data, err);
-@@ -763,31 +782,76 @@ module nene_rx_tb;
+@@ -763,31 +786,92 @@ module nene_rx_tb;
      end
    endfunction
  
 -  function automatic void start_scan(int at);
++  // Widens the range of each equalizer code seen at the pins, or restarts it
++  function automatic void equalizer_range(lane_codes_t codes, bit restart);
++    int values [7];
++
++    for (int t = 0; t < 5; t++)
++      values[t] = codes.tap[6*t +: 6];
++    values[5] = codes.reference;
++    values[6] = codes.ctle;
++    for (int i = 0; i < 7; i++) begin
++      if (restart || values[i] < equalizer_low[i])
++        equalizer_low[i] = values[i];
++      if (restart || values[i] > equalizer_high[i])
++        equalizer_high[i] = values[i];
++    end
++  endfunction
++
 +  // Posts one change of the scan stream and returns its index. A freeze or
 +  // offset of -1 is left as it is.
 +  function automatic int post_scan(int k, string name, int low, int high, bit relative, int freeze, int offset,
@@ -75,12 +95,13 @@ index 1c28902..aa8c7b9 100644
 +    return tracker[k].next_index() - 1;
 +  endfunction
 +
-+  // Each step's dwell is taken in segments of at most 512 words, with a
-+  // re-track before every segment but the first. The spacings after the
-+  // first offset are exact: step 16's offset is 0, so its re-tracks show
++  // Each step's dwell is taken in segments of at most 512 words. Every
++  // segment ends with a return, the offset back to 0 and the freeze released
++  // 8 edges later, and every one but the last is followed by 80 edges of
++  // tracking before the next segment's freeze and offset. The spacings after
++  // the first offset are exact: step 16's offset is 0, so its returns show
 +  // nothing at the pins, and a loose window there would leave schedules
-+  // that no later code can tell apart. The final release may come with the
-+  // offset's return or hold the freeze for the re-track's settle.
++  // that no later code can tell apart.
 +  function automatic void start_scan(int at);
      int k;
      int dwell;
@@ -103,11 +124,6 @@ index 1c28902..aa8c7b9 100644
 -      change.set_offset = 1;
 -      change.es_offset = s == 32 ? 7'd0 : 7'((4 * s + 64) % 128);
 -      tracker[k].post(change, at);
--    end
--    change = new("release freeze", 0, 4, 1, STREAM_SCAN);
--    change.set_freeze = 1;
--    change.es_freeze = 0;
--    tracker[k].post(change, at);
 +    segment_change.delete();
 +    segment_release.delete();
 +    segment_step.delete();
@@ -118,36 +134,39 @@ index 1c28902..aa8c7b9 100644
 +      offset = (4 * s + 64) % 128;
 +      left = dwell;
 +      do begin
-+        if (segment_change.size() == 0) begin
++        if (segment_change.size() == 0)
 +          segment_change.push_back(post_scan(k, "step 0 offset", 0, 8, 1, -1, offset, at));
-+        end else begin
-+          void'(post_scan(k, $sformatf("step %0d re-track", s), words + SEGMENT_CYCLES, words + SEGMENT_CYCLES, 1, -1,
-+                          0, at));
-+          segment_release.push_back(post_scan(k, $sformatf("step %0d tracking", s), RETRACK_SETTLE, RETRACK_SETTLE,
-+                                              1, 0, -1, at));
-+          segment_change.push_back(post_scan(k, $sformatf("step %0d offset", s), RETRACK_CYCLES, RETRACK_CYCLES, 1,
-+                                             1, offset, at));
-+        end
++        else
++          segment_change.push_back(post_scan(k, $sformatf("step %0d offset", s), TRACK_CYCLES, TRACK_CYCLES, 1, 1,
++                                             offset, at));
 +        words = left < SEGMENT_WORDS ? left : SEGMENT_WORDS;
 +        left -= words;
 +        segment_step.push_back(s);
 +        segment_words.push_back(words);
++        void'(post_scan(k, $sformatf("step %0d return", s), words + SEGMENT_CYCLES, words + SEGMENT_CYCLES, 1, -1, 0,
++                         at));
++        segment_release.push_back(post_scan(k, $sformatf("step %0d release", s), RETURN_CYCLES, RETURN_CYCLES, 1, 0,
++                                            -1, at));
 +      end while (left > 0);
-+    end
-+    void'(post_scan(k, "end offset", words + SEGMENT_CYCLES, words + SEGMENT_CYCLES, 1, -1, 0, at));
-+    segment_release.push_back(post_scan(k, "release freeze", 0, RETRACK_SETTLE, 1, 0, -1, at));
+     end
+-    change = new("release freeze", 0, 4, 1, STREAM_SCAN);
+-    change.set_freeze = 1;
+-    change.es_freeze = 0;
+-    tracker[k].post(change, at);
 +  endfunction
 +
-+  // Cycles from the first segment's offset to the offset's return to 0
++  // Cycles from the first segment's offset to the end of the scan, which
++  // comes 4 edges after the last release
 +  function automatic int scan_cycles(int dwell);
 +    int segments;
 +
 +    segments = 32 * (dwell == 0 ? 1 : (dwell + SEGMENT_WORDS - 1) / SEGMENT_WORDS);
-+    return 32 * dwell + SEGMENT_CYCLES * segments + (RETRACK_SETTLE + RETRACK_CYCLES) * (segments - 1);
++    return 32 * dwell + SEGMENT_CYCLES * segments + (RETURN_CYCLES + TRACK_CYCLES) * (segments - 1) + RETURN_CYCLES
++           + TAIL_CYCLES;
    endfunction
  
    function automatic void command(bit [2:0] bits, int at);
-@@ -1544,7 +1608,7 @@ module nene_rx_tb;
+@@ -1546,7 +1630,7 @@ module nene_rx_tb;
      wr(CMD, 32'h2);
      wait_cycles(120);
      wr(CMD, 32'h2);
@@ -156,7 +175,7 @@ index 1c28902..aa8c7b9 100644
      expect_reg(IRQ_STATUS, 32'h1, 32'h1);
      wr(IRQ_STATUS, 32'h1);
      wait_cycles(300);
-@@ -1857,7 +1921,7 @@ module nene_rx_tb;
+@@ -1859,7 +1943,7 @@ module nene_rx_tb;
      wr(IRQ_ENABLE, 32'h1);
      wr(ES_CTRL, {16'd16, 14'd0, 2'd1});
      wr(CMD, 32'h2);
@@ -165,7 +184,7 @@ index 1c28902..aa8c7b9 100644
      wait_status(32'hFF, 32'hFF, 600, "realignment after the scan");
      data = 0;
      for (int w = 0; w < N_CLASSES && data == 0; w++)
-@@ -2135,69 +2199,82 @@ module nene_rx_tb;
+@@ -2137,69 +2221,82 @@ module nene_rx_tb;
  
    typedef struct {
      int step;
@@ -266,19 +285,42 @@ index 1c28902..aa8c7b9 100644
          wait_cycles(1);
        axi.read(stats_addr(k, entry.word), entry.value, entry.resp, entry.accepted, 0, 0);
        sweep_reads.push_back(entry);
-@@ -2210,8 +2287,8 @@ module nene_rx_tb;
+@@ -2210,10 +2307,28 @@ module nene_rx_tb;
+     end
+   endtask
  
++  // The scan ends 4 edges after its last release and raises es_done, which
++  // reaches irq through the event register, the event holder and two
++  // registers on axi_clk. A scan is an even number of edges long and starts
++  // from a command taken at an axi_clk edge, so it always ends at the same
++  // phase of the divider, where that path is as long as the one from the
++  // engine to the lane's codes. With only es_done enabled, irq therefore
++  // rises 4 edges after the last release that the model places.
++  int irq_rise = -1;                // last edge after which irq rose
++  bit irq_high;
++  int scan_release_edge;            // of the last segment, -1 where unresolved
++
++  always @(negedge clk) begin
++    if (irq === 1'b1 && !irq_high)
++      irq_rise = cycle;
++    irq_high = irq === 1'b1;
++  end
++
    task automatic run_scan(input int k, input int dwell);
      bit [31:0] data;
 -    int first;
      int start;
 +    int edge_index;
++    bit irq_timed;
  
      sweep_reads.delete();
      stats_words.delete();
-@@ -2221,11 +2298,10 @@ module nene_rx_tb;
+@@ -2222,12 +2337,13 @@ module nene_rx_tb;
+     stats_log_on = 1;
      wr(ES_CTRL, {16'(dwell), 14'd0, 2'(k)});
      wait_cycles(4);
++    irq_timed = shadow_irq_enable == 32'h1 && irq === 1'b0;
++    irq_rise = -1;
      wr(CMD, 32'h2);
 -    first = scan_first_change;
      side_done = 0;
@@ -289,7 +331,7 @@ index 1c28902..aa8c7b9 100644
          side_done = 1;
        end
      join_none
-@@ -2239,7 +2315,7 @@ module nene_rx_tb;
+@@ -2241,7 +2357,7 @@ module nene_rx_tb;
        rd(STATUS, data);
        if (!data[9])
          break;
@@ -298,7 +340,7 @@ index 1c28902..aa8c7b9 100644
          fail("scan still busy");
          break;
        end
-@@ -2251,9 +2327,15 @@ module nene_rx_tb;
+@@ -2253,11 +2369,26 @@ module nene_rx_tb;
        fail($sformatf("STATUS showed step %0d at most during the scan", scan_step_seen));
      expect_reg(IRQ_STATUS, 32'h1, 32'h1);
      wr(IRQ_STATUS, 32'h1);
@@ -316,8 +358,19 @@ index 1c28902..aa8c7b9 100644
 +    end
      if (!tracker[k].settled())
        fail("the freeze of the scanned lane was not released");
++
++    // TAIL
++    if (!tracker[k].resolved(segment_release[$], scan_release_edge)) begin
++      scan_release_edge = -1;
++      fail("the release after the last segment is not resolved");
++    end else if (irq_timed && irq_rise != scan_release_edge + TAIL_CYCLES) begin
++      fail($sformatf("irq rose %0d edges after the last release of the scan, %0d expected",
++                     irq_rise - scan_release_edge, TAIL_CYCLES));
++    end
    endtask
-@@ -2277,7 +2359,7 @@ module nene_rx_tb;
+ 
+   task automatic read_back(input int k, input int words);
+@@ -2279,7 +2410,7 @@ module nene_rx_tb;
      best_misses = 1 << 30;
      for (int d = low; d <= high; d++) begin
        stats_memory = prior;
@@ -326,7 +379,7 @@ index 1c28902..aa8c7b9 100644
        misses = 0;
        for (int w = 0; w < words; w++)
          if (stats_memory[w] != stats_readback[w])
-@@ -2288,7 +2370,7 @@ module nene_rx_tb;
+@@ -2290,7 +2421,7 @@ module nene_rx_tb;
        end
      end
      stats_memory = prior;
@@ -335,7 +388,7 @@ index 1c28902..aa8c7b9 100644
      if (best_misses != 0) begin
        for (int w = 0, shown = 0; w < words && shown < 4; w++)
          if (stats_memory[w] != stats_readback[w]) begin
-@@ -2302,18 +2384,15 @@ module nene_rx_tb;
+@@ -2304,18 +2435,15 @@ module nene_rx_tb;
      shift = best;
      foreach (sweep_reads[i])
        if (!sweep_reads[i].early)
@@ -360,7 +413,29 @@ index 1c28902..aa8c7b9 100644
      end
      note($sformatf("scan with dwell %0d: %0d words match, dwell starts %0d edges after the offset, %0d readouts during sweeps",
                     dwell, words, best, sweep_reads.size()));
-@@ -2406,7 +2485,7 @@ module nene_rx_tb;
+@@ -2339,6 +2467,7 @@ module nene_rx_tb;
+     for (int w = 0; w < 512; w += 73)
+       expect_reg(stats_addr(2, w), 0);
+     wr(IRQ_STATUS, 32'hF);
++    wr(IRQ_ENABLE, 32'h1);
+ 
+     // FIRST SCAN, DWELL 16
+     for (int w = 0; w < 512; w++)
+@@ -2354,6 +2483,13 @@ module nene_rx_tb;
+     read_back(2, 128);
+     match_scan(17, 128, prior, shift);
+ 
++    // THIRD SCAN, DWELL 0
++    // Every step is one empty segment, which adds nothing.
++    prior = stats_memory;
++    run_scan(2, 0);
++    read_back(2, 128);
++    match_scan(0, 128, prior, shift);
++
+     if (sweep_phases != 2'b11)
+       fail($sformatf("readouts during sweeps met only divider phase %b", sweep_phases));
+ 
+@@ -2408,7 +2544,7 @@ module nene_rx_tb;
      bit [31:0] prior [512];
      int shift;
  
@@ -369,7 +444,7 @@ index 1c28902..aa8c7b9 100644
      power_up();
      for (int k = 0; k < 4; k++) begin
        wr(ES_CTRL, {16'd16, 14'd0, 2'(k)});
-@@ -2454,25 +2533,47 @@ module nene_rx_tb;
+@@ -2456,25 +2592,47 @@ module nene_rx_tb;
      wait_status(32'hFF, 32'hFF, 600, "realignment after the drift scans");
      for (int k = 0; k < 4; k++)
        check_lane_status(k);
@@ -424,7 +499,7 @@ index 1c28902..aa8c7b9 100644
  
    // The code at the pins follows the model's stage-5 offset by an edge, so it
    // is compared with the centre plus each offset of the last five cycles.
-@@ -2508,23 +2609,29 @@ module nene_rx_tb;
+@@ -2510,23 +2668,29 @@ module nene_rx_tb;
  
    // Drifts lane k's eye, and scans the lane once the loop has followed.
    task automatic drift_scan(input int k, input real drift);
@@ -459,7 +534,7 @@ index 1c28902..aa8c7b9 100644
      wait_cycles(2500);
  
      // LOCKED
-@@ -2534,70 +2641,278 @@ module nene_rx_tb;
+@@ -2536,70 +2700,311 @@ module nene_rx_tb;
      drift_lane = k;
      wait_cycles(256);
      note($sformatf("lane %0d locked on a drift of %.3f codes a cycle: F %0d, at most %.1f codes off the eye centre", k,
@@ -496,7 +571,7 @@ index 1c28902..aa8c7b9 100644
 -      held = data;
 -      held_set = 1;
 -      freq_held = tracker[k].lead().acc_freq;
-+      while (cycle < edge_index + RETRACK_SETTLE)
++      while (cycle < edge_index + RETURN_CYCLES)
 +        wait_cycles(1);
 +      rd(lane_reg(k, TIMING), data);
 +      at = last_accept;
@@ -651,6 +726,8 @@ index 1c28902..aa8c7b9 100644
 +    int length;
 +    int worst_segment;
 +    int worst_word;
++    int start_codes [7];
++    int moved;
 +    bit from_model;
 +    string source_text;
 +    real error;
@@ -664,8 +741,11 @@ index 1c28902..aa8c7b9 100644
 +    channel[k].reseed(scan_seed);
 +    phase_code.delete();
 +    phase_centre.delete();
++    equalizer_range(pin_codes(k), 1);
++    start_codes = equalizer_low;
 +    phase_lane = k;
 +    run_scan(k, LONG_DWELL);
++    wait_cycles(200);
 +    phase_lane = -1;
 +    read_back(k, LONG_WORDS);
 +    shift = DWELL_DELAY;
@@ -698,7 +778,14 @@ index 1c28902..aa8c7b9 100644
 +      end
 +    end
 +
-+    // The word captured at edge e was sampled with the code after edge e - 1.
++    // PAIRING OF CODE AND WORD
++    // The word that the lane captures at edge e is made at the falling edge
++    // after edge e - 1, from the code at the pins after edge e - 1 and the
++    // eye centre read in the same call, and the centre moves on only after
++    // the word is made. So word e is paired with phase_code[e - 1] and
++    // phase_centre[e - 1]. A segment whose offset is at the pins after edge
++    // S counts the words captured at edges S + 7 to S + 7 + n - 1, the
++    // alignment that the statistics match above has just confirmed.
 +    counted = 0;
 +    worst = 0.0;
 +    worst_segment = -1;
@@ -724,20 +811,40 @@ index 1c28902..aa8c7b9 100644
 +      phase_worst = worst;
 +
 +    // SCAN LENGTH
-+    // From the edge at which the first offset appears at the pins to the one
-+    // at which the offset returns to 0.
-+    length = edges.size() > 1 ? edges[$] - edges[0] : 0;
++    // From the edge at which the first offset appears at the pins to the
++    // end of the scan. The last return is seen at the pins, the release 8
++    // edges later is fixed by the model, and the 4 edges of tail by irq.
++    length = edges.size() > 1 ? edges[$] - edges[0] + RETURN_CYCLES + TAIL_CYCLES : 0;
 +    source_text = from_model ? "by the model" : "at the pins";
 +    note($sformatf("lane %0d at %.2f codes a cycle, noise seed %0d: %0d words counted in %0d segments found %s, at most %.2f codes from the eye centre plus the offset (segment %0d, word %0d), scan of %0d cycles",
 +                   k, drift, scan_seed, counted, starts.size(), source_text, worst,
 +                   worst_segment, worst_word, length));
 +    if (from_model && counted != 32 * LONG_DWELL)
 +      fail($sformatf("lane %0d: %0d words of the scan measured, %0d expected", k, counted, 32 * LONG_DWELL));
++    if (scan_release_edge >= 0 && edges.size() > 0 && scan_release_edge != edges[$] + RETURN_CYCLES)
++      fail($sformatf("lane %0d released %0d edges after the last return to 0 at the pins, %0d expected", k,
++                     scan_release_edge - edges[$], RETURN_CYCLES));
 +    if (length != scan_cycles(LONG_DWELL))
-+      fail($sformatf("lane %0d scan of %0d cycles from its first offset to its return to 0, %0d expected", k, length,
++      fail($sformatf("lane %0d scan of %0d cycles from its first offset to its end, %0d expected", k, length,
 +                     scan_cycles(LONG_DWELL)));
 +    if (4 * length > 5 * RELEASE_1_0_CYCLES)
 +      fail($sformatf("lane %0d scan of %0d cycles, more than a quarter over %0d", k, length, RELEASE_1_0_CYCLES));
++
++    // EQUALIZER CODES
++    // The adaptation runs in every re-track, so the codes may dither by one
++    // code from their value at the command, through the scan and after it.
++    moved = 0;
++    for (int i = 0; i < 7; i++) begin
++      if (start_codes[i] - equalizer_low[i] > moved)
++        moved = start_codes[i] - equalizer_low[i];
++      if (equalizer_high[i] - start_codes[i] > moved)
++        moved = equalizer_high[i] - start_codes[i];
++      if (equalizer_low[i] < start_codes[i] - 1 || equalizer_high[i] > start_codes[i] + 1)
++        fail($sformatf("lane %0d %s code from %0d to %0d through the scan, %0d at the command", k,
++                       i < 5 ? $sformatf("tap %0d", i + 1) : i == 5 ? "reference" : "CTLE", equalizer_low[i],
++                       equalizer_high[i], start_codes[i]));
++    end
++    note($sformatf("lane %0d equalizer codes at most %0d code from their values at the command", k, moved));
 +  endtask
 +
 +  // Lanes 1 and 3 drift already. All four drift from here on, so that one
@@ -756,6 +863,7 @@ index 1c28902..aa8c7b9 100644
 +        long_memory[k][w] = 0;
 +    end
 +    wr(IRQ_STATUS, 32'h1);
++    wr(IRQ_ENABLE, 32'h1);
 +    phase_worst = 0.0;
 +    for (int round = 0; round < 2; round++)
 +      for (int k = 0; k < 4; k++) begin
@@ -777,10 +885,10 @@ index 1c28902..aa8c7b9 100644
  
    task automatic test_line_faults();
 diff --git a/tb/tb_channel_pkg.sv b/tb/tb_channel_pkg.sv
-index 2916394..75802bd 100644
+index 5d57bb7..aa2cd88 100644
 --- a/tb/tb_channel_pkg.sv
 +++ b/tb/tb_channel_pkg.sv
-@@ -32,15 +32,20 @@ package tb_channel_pkg;
+@@ -37,15 +37,20 @@ package tb_channel_pkg;
      real decision_history [1:5];
  
      function new(int seed);
