@@ -4,7 +4,15 @@ proc use_extraction_rules {file} {
 }
 
 # Repair of a routed layout on its extracted parasitics. Each round is routed
-# and extracted again, and a round that loses is undone.
-proc repair_routed_layout {setup_margin hold_margin rounds} {
-    repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin
+# and extracted again, with the given nets routed first, and a round that
+# loses is undone.
+proc repair_routed_layout {setup_margin hold_margin rounds first_nets} {
+    repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+        -route_args [list -first_nets $first_nets]
+}
+
+# Detailed route in which the given nets are routed first and give way last,
+# so that a repair of violations around them moves other wires
+proc detailed_route_around {nets args} {
+    detailed_route -first_nets $nets {*}$args
 }
