@@ -48,7 +48,7 @@ $(ECO_NETLIST_PATCH): $(ECO_SYNTH_NETLIST) build/nene_rx/final.v $(NENE_RX_SYNTH
 # ECO STAGE
 # On release 1.0's routed database, into build/eco/nene_rx
 $(eval $(call content_stamp,$(ECO_LAYOUT_DIR)/stamps/final.sha256,$(ECO_NETLIST_PATCH) build/nene_rx/final.odb \
-    $(STAGE_INPUTS_nene_rx) flow/nene_rx/eco_function.tcl flow/lib/scan.tcl $(ECO_HOOKS),eco stage))
+    $(STAGE_INPUTS_nene_rx) flow/nene_rx/eco_function.tcl flow/nene_rx/clock_tree.tcl flow/lib/pins.tcl flow/lib/scan.tcl tools/router.tcl $(ECO_HOOKS),eco stage))
 
 $(ECO_LAYOUT_DIR)/final.odb: $(ECO_LAYOUT_DIR)/stamps/final.sha256
 	mkdir -p $(@D)/logs
@@ -86,8 +86,11 @@ ECO_CHECK_OVERRIDES := CHECK_DIR=$(ECO_DIR)/checks SIM_CHECK_DIR=$(ECO_DIR)/simc
 signoff-eco: eco-layout
 	status=0; \
 	$(SIGNOFF) run signoff/nene_rx_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k $(PROJECT_CHECK_TARGETS) $(ECO_CHECK_OVERRIDES) || status=1; \
+	$(MAKE) checks-eco || status=1; \
 	exit $$status
+
+checks-eco:
+	$(MAKE) -k $(PROJECT_CHECK_TARGETS) $(ECO_CHECK_OVERRIDES)
 
 # HAND-OFF OF RELEASE 1.1
 # The partition's views are release 1.0's. The top's come from the ECO layout
@@ -96,7 +99,7 @@ handoff:
 	$(MAKE) handoff-views HANDOFF_DIR=$(BUILD)/handoff LAYOUT_DIR_nene_rx=$(ECO_LAYOUT_DIR) \
 	    SIGNOFF_OUT_nene_rx=$(ECO_SIGNOFF_OUT)
 
-.PHONY: eco-sources eco-synth eco-layout signoff-eco handoff
+.PHONY: eco-sources eco-synth eco-layout signoff-eco checks-eco handoff
 eco-sources: $(ECO_SRC)/patched
 eco-synth: $(ECO_SYNTH_NETLIST)
 eco-layout: $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/nene_rx_final.png

@@ -7,7 +7,10 @@ set reports $eco_dir/reports
 file mkdir $reports
 load_clocked_stage final
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source $::env(ROUTER_HOOKS)
 source $::env(ECO_HOOKS)
+source flow/lib/pins.tcl
+source flow/nene_rx/clock_tree.tcl
 use_extraction_rules [dict get $rc_rules slow]
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -24,6 +27,28 @@ foreach inst [$block getInsts] {
         dict set start_places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
     }
 }
+# Wire length of the clock trunk and H as the top's route left them
+proc clock_wires {} {
+    set lengths {}
+    foreach name {clk clk_trunk clk_west clk_east clk_west_middle clk_east_middle clk_lane0 clk_lane1 clk_lane2
+            clk_lane3} {
+        set wire [[$::block findNet $name] getWire]
+        lappend lengths [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+    }
+    return $lengths
+}
+
+proc report_clock_wires {step} {
+    set kept 0
+    foreach now [clock_wires] start $::start_clock_wires {
+        if {$now == $start} {
+            incr kept
+        }
+    }
+    puts "eco: $kept of [llength $::start_clock_wires] clock trunk and H nets keep their wires after $step"
+}
+
+set start_clock_wires [clock_wires]
 remove_fillers
 global_route -start_incremental
 
@@ -105,8 +130,6 @@ foreach inst $new_cells {
 set new_flops [lsort -command compare_names $new_flops]
 puts "eco: [llength $new_cells] cells added, [llength $new_flops] of them flops"
 
-set scan_enable_buffer sky130_fd_sc_hd__buf_4
-
 # SCAN
 # The new flops join the chain of an engine flop of the start layout, just
 # ahead of it, and take its scan enable.
@@ -136,41 +159,6 @@ foreach inst $new_flops {
 [$anchor findITerm SCD] connect $previous
 puts "eco: [llength $new_flops] flops stitched ahead of [$anchor getName]"
 
-# CLOCK AND SCAN ENABLE OF THE NEW FLOPS
-# On the anchor's nets the new flops would break the clock slew limit of its
-# leaf, and the enable, a constant in the constraints, is never buffered by
-# the repair. Each gets a driver of its own: a copy of the leaf's buffer fed
-# from the same net, so that its flops see the same insertion delay, and a
-# buffer on the enable.
-set leaf_net [[$anchor findITerm CLK] getNet]
-set leaf_buffer [[$leaf_net getFirstOutput] getInst]
-if {[$leaf_buffer findITerm A] eq "NULL" || [$leaf_buffer findITerm X] eq "NULL"} {
-    error "the leaf of [$anchor getName] is driven by [$leaf_buffer getName], not a buffer"
-}
-set clock_buffer [odb::dbInst_create $block [$leaf_buffer getMaster] eco_clock_leaf_buffer]
-set clock_leaf [odb::dbNet_create $block eco_clock_leaf]
-$clock_leaf setSigType CLOCK
-[$clock_buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-[$clock_buffer findITerm X] connect $clock_leaf
-dict set touched [[[$leaf_buffer findITerm A] getNet] getName] 1
-dict set touched [$leaf_net getName] 1
-dict set touched [$clock_leaf getName] 1
-
-set enable_buffer [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] eco_scan_enable_buffer]
-set enable_branch [odb::dbNet_create $block eco_scan_enable]
-[$enable_buffer findITerm A] connect $enable_net
-[$enable_buffer findITerm X] connect $enable_branch
-dict set touched [$enable_branch getName] 1
-
-foreach inst $new_flops {
-    [$inst findITerm CLK] disconnect
-    [$inst findITerm CLK] connect $clock_leaf
-    [$inst findITerm SCE] disconnect
-    [$inst findITerm SCE] connect $enable_branch
-}
-lappend new_cells $clock_buffer $enable_buffer
-puts "eco: [[$leaf_buffer getMaster] getName] copied for the new flops' clock"
-
 # Nets left with no pin at all go
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
@@ -182,7 +170,8 @@ global_connect
 
 # PLACEMENT OF THE NEW CELLS
 # Each new cell starts at the mean of the cells it connects to, a few rounds,
-# and the legalizer then finds the nearest free sites.
+# and the legalizer then finds the nearest free sites. Clock and scan enable
+# are left out of the means, since the new flops get drivers of their own.
 set placed [dict create]
 foreach round {1 2 3 4 5 6} {
     foreach inst $new_cells {
@@ -214,21 +203,66 @@ foreach round {1 2 3 4 5 6} {
         }
     }
 }
-set sum_x 0
-set sum_y 0
-foreach inst $new_flops {
-    lassign [inst_center $inst] x y
-    incr sum_x $x
-    incr sum_y $y
-}
-$clock_buffer setLocation [expr {$sum_x / [llength $new_flops]}] [expr {$sum_y / [llength $new_flops]}]
-$clock_buffer setPlacementStatus PLACED
-dict set placed [$clock_buffer getName] 1
 foreach inst $new_cells {
     if {![dict exists $placed [$inst getName]]} {
         error "[$inst getName] connects to no placed cell"
     }
 }
+
+# CLOCK AND SCAN ENABLE OF THE NEW FLOPS
+# On the anchor's nets the new flops would break the clock slew limit of its
+# leaf, and the enable, a constant in the constraints, is never buffered by
+# the repair. The flops are taken in groups along x, and each group gets a
+# copy of the leaf's buffer, fed from the same net so that its flops see
+# about the same insertion delay, and a buffer on the enable.
+set group_size 12
+set scan_enable_buffer sky130_fd_sc_hd__buf_4
+set leaf_net [[$anchor findITerm CLK] getNet]
+set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+if {[$leaf_buffer findITerm A] eq "NULL" || [$leaf_buffer findITerm X] eq "NULL"} {
+    error "the leaf of [$anchor getName] is driven by [$leaf_buffer getName], not a buffer"
+}
+set leaf_input [[$leaf_buffer findITerm A] getNet]
+dict set touched [$leaf_input getName] 1
+dict set touched [$leaf_net getName] 1
+
+proc x_of {inst} {
+    return [lindex [inst_center $inst] 0]
+}
+set by_x [lsort -command {apply {{a b} {expr {[x_of $a] - [x_of $b]}}}} $new_flops]
+set groups [expr {([llength $by_x] + $group_size - 1) / $group_size}]
+for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $by_x [expr {$group * $group_size}] [expr {$group * $group_size + $group_size - 1}]]
+    set clock_buffer [odb::dbInst_create $block [$leaf_buffer getMaster] eco_clock_leaf_buffer_$group]
+    set clock_leaf [odb::dbNet_create $block eco_clock_leaf_$group]
+    $clock_leaf setSigType CLOCK
+    [$clock_buffer findITerm A] connect $leaf_input
+    [$clock_buffer findITerm X] connect $clock_leaf
+    set enable_buffer [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] eco_scan_enable_buffer_$group]
+    set enable_branch [odb::dbNet_create $block eco_scan_enable_$group]
+    [$enable_buffer findITerm A] connect $enable_net
+    [$enable_buffer findITerm X] connect $enable_branch
+    dict set touched [$clock_leaf getName] 1
+    dict set touched [$enable_branch getName] 1
+
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $clock_leaf
+        [$inst findITerm SCE] disconnect
+        [$inst findITerm SCE] connect $enable_branch
+        lassign [inst_center $inst] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    foreach buffer [list $clock_buffer $enable_buffer] {
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        lappend new_cells $buffer
+    }
+}
+puts "eco: [[$leaf_buffer getMaster] getName] copied $groups times for the new flops' clock"
 
 proc lock_start_cells {} {
     foreach inst [$::block getInsts] {
@@ -262,6 +296,10 @@ proc protect_start {on} {
             $inst setDoNotTouch $on
         }
     }
+    protect_start_nets $on
+}
+
+proc protect_start_nets {on} {
     foreach net [$::block getNets] {
         if {[$net getSigType] ni {POWER GROUND} && ![dict exists $::touched [$net getName]]} {
             set new_pin 0
@@ -279,7 +317,10 @@ proc protect_start {on} {
 }
 
 set eco_setup_margin 0.3
-set eco_hold_margin $hold_margin
+# Just under 0: with the start nets open to it, a hold margin has the
+# repair pad hundreds of the start layout's narrow hold paths, which
+# sign-off passes as they are.
+set eco_hold_margin -0.001
 set eco_repair_rounds 3
 protect_start 1
 estimate_parasitics -placement
@@ -297,7 +338,19 @@ puts "eco: [llength $new_cells] cells added after the repair of the new nets"
 
 # ROUTING
 # Only the touched nets lose their wires. The router keeps the rest, though
-# it may move a neighbour's wire to make room.
+# it may move a neighbour's wire to make room. The clock trunk and H keep the
+# layer ranges of the top's route and their wires, which are fixed while the
+# ECO routes and repairs: left free, six of the ten were routed anew around
+# the new cells.
+set clock_trunk_nets {clk clk_trunk}
+set clock_branch_nets {clk_west clk_east clk_west_middle clk_east_middle clk_lane0 clk_lane1 clk_lane2 clk_lane3}
+route_on_layers [get_nets $clock_trunk_nets] $trunk_layers
+foreach name $clock_branch_nets {
+    route_on_layers [get_nets $name] $branch_layers [expr {$detour_factor * [net_span [$block findNet $name]]}]
+}
+foreach name [concat $clock_trunk_nets $clock_branch_nets] {
+    [$block findNet $name] setWireType FIXED
+}
 foreach inst [$block getInsts] {
     if {![dict exists $start_cells [$inst getName]]} {
         foreach iterm [$inst getITerms] {
@@ -320,22 +373,35 @@ puts "eco: $rerouted nets lose their wires, [dict size $touched] nets touched"
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+report_clock_wires "the global route"
 
 # Antennas are mended on the detailed wires alone, since a repair on global
 # routes would reroute start nets as well.
-detailed_route -output_drc $reports/route_drc_eco.rpt -verbose 1
+detailed_route_around [concat $clock_trunk_nets $clock_branch_nets] -output_drc $reports/route_drc_eco.rpt -verbose 1
+report_clock_wires "the detailed route"
 for {set round 0} {$round < 3 && [check_antennas -report_file $reports/antenna_eco.rpt] > 0} {incr round} {
     repair_antennas $diode_cell -ratio_margin $antenna_margin
     detailed_placement
-    detailed_route -output_drc $reports/route_drc_eco.rpt -verbose 1
+    detailed_route_around [concat $clock_trunk_nets $clock_branch_nets] -output_drc $reports/route_drc_eco.rpt -verbose 1
 }
 check_antennas -report_file $reports/antenna_eco.rpt
 
 # REPAIR AFTER ROUTING
 # On extracted parasitics, with the start cells still out of reach and
-# locked, so that hold is mended by buffers on the new and touched nets alone.
-repair_routed_layout $eco_setup_margin $eco_hold_margin $eco_repair_rounds
+# locked, so that slew and hold are mended by new buffers alone. The start
+# nets are open to it now, since the new wires beside them add load that the
+# extraction sees.
+# Nine tie cells of the start layout abut other cells, as the flow left them,
+# and a padding check on them would undo every round, so the padding is off.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+protect_start_nets 0
+repair_routed_layout $eco_setup_margin $eco_hold_margin $eco_repair_rounds [concat $clock_trunk_nets $clock_branch_nets]
+report_clock_wires "the repair"
+foreach name [concat $clock_trunk_nets $clock_branch_nets] {
+    [$block findNet $name] setWireType ROUTED
+}
 unlock_start_cells
 protect_start 0
 
@@ -367,9 +433,6 @@ foreach inst [$block getInsts] {
 puts "eco: $added cells added in all, $changed start cells moved or resized"
 
 # FILL
-# Some tie cells of the start layout abut others, as the flow left them,
-# so the padding that kept new cells away is dropped for the final check.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement $fill_cells
 global_connect
 check_placement
