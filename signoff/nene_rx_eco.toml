@@ -39,8 +39,8 @@ reason = "the patched engine's cones replace these cells, which drive nothing af
 # The change's own synthesis adds 206 cells to the top, 42 of them flops. The
 # ECO copies the changed cones in full (297 cells with the flops), and their
 # nets to the four lane interface banks, up to 2.6 mm long, take buffers at
-# the flow's slew margin, about one for each copied cell (629 added in the
-# first ECO layout). The ceiling allows the copy, a buffer for each copied
+# the flow's slew margin, about one for each copied cell (645 added in the
+# release layout). The ceiling allows the copy, a buffer for each copied
 # cell and about 100 cells of repair and antenna diodes.
 [[goal]]
 figure = "cells_added"
