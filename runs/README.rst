@@ -196,3 +196,47 @@ use estimated parasitics and ideal clocks.
      - 0
      - 151,450
      - ``release-1.0.rst``, ``flat-timing-1.0.rst``
+   * - eco-1.1
+     - fcf85f0
+     - ``nene_rx-eco``
+     - ECO on release 1.0's routed top, SIGNOFF PASS
+     - +1.068
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 156,020 (641 cells added, 121 removed)
+     - ``eco-1.1.rst``
+   * - release-1.1
+     - 9083ad7
+     - ``rx_lane``
+     - GDS, SIGNOFF PASS, fresh clone
+     - +1.443
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 120,653 (49.3% of the core)
+     - ``release-1.1.rst``
+   * - release-1.1
+     - 9083ad7
+     - ``nene_rx``
+     - GDS, SIGNOFF PASS, every project check passed
+     - +1.530
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 151,450
+     - ``release-1.1.rst``
+   * - release-1.1
+     - 9083ad7
+     - ``nene_rx-eco``
+     - ECO to GDS, SIGNOFF PASS, clock-pin spread 0.107 ns pending
+     - +1.068
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 156,020 (641 cells added, 121 removed)
+     - ``release-1.1.rst``, ``eco-1.1.rst``
