@@ -8,7 +8,7 @@ A fresh clone of commit 9083ad7 into an empty folder, ``build/`` an empty
 folder, and HOME empty::
 
    make signoff THREADS=4 PNR_THREADS=4 SIGNOFF_JOBS=8     # 53 min 30 s, exit 2
-   make handoff THREADS=4
+   make handoff THREADS=4                                  # 3 min 44 s, exit 0
 
 One call rebuilt release 1.0's levels (synthesis, both layouts to GDS, the
 partition's views), signed them off, ran every project check on them, then
@@ -19,6 +19,11 @@ fails on the partition clock-pin spread, which stands in
 ``signoff/pending``. The layouts and figures equal those recorded in
 ``runs/signoff.csv``, so every record check compared and passed. The ECO
 is described in ``runs/eco-1.1.rst``.
+
+``make handoff`` wrote the 16 views of each level, the top's from the ECO
+layout and its sign-off run, and read each packaged SDC back on the
+packaged views with the signed-off worst slacks. Both manifests name
+commit 9083ad7 and the verdict PASS.
 
 Sign-off
 --------

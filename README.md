@@ -23,7 +23,9 @@ SIGNOFF PASS at `rx_lane`, `nene_rx` and `nene_rx-eco` (run release-1.1,
 `runs/release-1.1.rst`). Every project check passed on release 1.0's
 layouts. On the ECO layout every project check passed but one: the
 partition clock pins are 0.107 ns apart at ss, against the plan's 0.1 ns,
-so release 1.1 is not fully signed off (`signoff/pending`).
+so release 1.1 is not fully signed off (`signoff/pending`). The commits
+after it add the release records and the tools' list of steps; no design,
+script or check changed.
 
 What changed since release 1.0:
 
