@@ -48,7 +48,7 @@ $(ECO_NETLIST_PATCH): $(ECO_SYNTH_NETLIST) build/nene_rx/final.v $(NENE_RX_SYNTH
 # ECO STAGE
 # On release 1.0's routed database, into build/eco/nene_rx
 $(eval $(call content_stamp,$(ECO_LAYOUT_DIR)/stamps/final.sha256,$(ECO_NETLIST_PATCH) build/nene_rx/final.odb \
-    $(STAGE_INPUTS_nene_rx) flow/nene_rx/eco_function.tcl flow/nene_rx/clock_tree.tcl flow/lib/pins.tcl flow/lib/scan.tcl tools/router.tcl $(ECO_HOOKS),eco stage))
+    $(STAGE_INPUTS_nene_rx) flow/nene_rx/eco_function.tcl flow/nene_rx/clock_tree.tcl flow/lib/pins.tcl flow/nene_rx/eco_keepout.tcl flow/lib/scan.tcl tools/router.tcl $(ECO_HOOKS),eco stage))
 
 $(ECO_LAYOUT_DIR)/final.odb: $(ECO_LAYOUT_DIR)/stamps/final.sha256
 	mkdir -p $(@D)/logs

@@ -10,6 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source $::env(ROUTER_HOOKS)
 source $::env(ECO_HOOKS)
 source flow/lib/pins.tcl
+source flow/nene_rx/eco_keepout.tcl
 source flow/nene_rx/clock_tree.tcl
 use_extraction_rules [dict get $rc_rules slow]
 set db [ord::get_db]
@@ -370,6 +371,15 @@ foreach name [dict keys $touched] {
     }
 }
 puts "eco: $rerouted nets lose their wires, [dict size $touched] nets touched"
+
+# The branches of the H carry no margin for load, since the four partition
+# clock pins must arrive within 0.1 ns of each other. The ECO's wires and
+# the neighbours that it moves are kept off the tracks beside each branch
+# wire, three pitches each way, and off its footprint on the layers that
+# cross it, until the repair after routing is done.
+set keepout_pitches 3
+set branch_keepouts [wire_keepouts $clock_branch_nets $keepout_pitches 5.0]
+puts "eco: [llength $branch_keepouts] obstructions beside the clock branches"
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -401,6 +411,9 @@ repair_routed_layout $eco_setup_margin $eco_hold_margin $eco_repair_rounds [conc
 report_clock_wires "the repair"
 foreach name [concat $clock_trunk_nets $clock_branch_nets] {
     [$block findNet $name] setWireType ROUTED
+}
+foreach obstruction $branch_keepouts {
+    odb::dbObstruction_destroy $obstruction
 }
 unlock_start_cells
 protect_start 0
