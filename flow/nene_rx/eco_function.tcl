@@ -407,7 +407,11 @@ check_antennas -report_file $reports/antenna_eco.rpt
 # and a padding check on them would undo every round, so the padding is off.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 protect_start_nets 0
-repair_routed_layout $eco_setup_margin $eco_hold_margin $eco_repair_rounds [concat $clock_trunk_nets $clock_branch_nets]
+# Slew is mended 10% under its limit, since sign-off's extraction read a
+# long ECO net 3.5% slower than the stage's own (0.763 ns against 0.737).
+set eco_slew_margin 10
+repair_routed_layout $eco_setup_margin $eco_hold_margin $eco_repair_rounds [concat $clock_trunk_nets $clock_branch_nets] \
+    $eco_slew_margin
 report_clock_wires "the repair"
 foreach name [concat $clock_trunk_nets $clock_branch_nets] {
     [$block findNet $name] setWireType ROUTED
