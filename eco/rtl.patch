@@ -41,9 +41,9 @@
  
      // SCAN SEQUENCE
 +    // Each step's dwell is counted in segments of at most 512 words. Before
-+    // every segment but the first, the offset returns to 0 and the timing
-+    // loop tracks for 80 cycles, which bounds the walk of the code on a held
-+    // frequency term.
++    // every segment, the first included, the timing loop tracks for 80
++    // cycles at offset 0, which bounds the walk of the code on a held
++    // frequency term, also when a scan follows another at once.
      assign lane_done = (state == ENGINE_WAIT) && es_done[lane];
 -    assign finish    = lane_done && (clearing || (step == 5'd31));
 +    assign finish    = (lane_done && clearing)
@@ -66,22 +66,25 @@
              start_pulse  <= 1'b0;
              clear_pulse  <= 1'b0;
          end else begin
-@@ -97,10 +120,13 @@
+@@ -97,11 +120,12 @@
                              clear_pulse <= 1'b1;
                              state       <= ENGINE_WAIT;
                          end else begin
 -                            es_dwell     <= es_dwell_words;
-+                            dwell_words  <= es_dwell_words;
-+                            words_left   <= es_dwell_words;
-                             step         <= 5'd0;
-                             settle_count <= 3'd0;
-                             freeze       <= 1'b1;
-+                            offset_on    <= 1'b1;
-+                            last         <= 1'b0;
-                             state        <= ENGINE_SETTLE;
+-                            step         <= 5'd0;
+-                            settle_count <= 3'd0;
+-                            freeze       <= 1'b1;
+-                            state        <= ENGINE_SETTLE;
++                            dwell_words <= es_dwell_words;
++                            words_left  <= es_dwell_words;
++                            step        <= 5'd0;
++                            track_count <= 7'd0;
++                            last        <= 1'b0;
++                            state       <= ENGINE_TRACK;
                          end
                      end
-@@ -109,17 +135,49 @@
+                 end
+@@ -109,17 +133,49 @@
                      settle_count <= settle_count + 3'd1;
                      if (settle_count == 3'd7) begin
                          start_pulse <= 1'b1;
@@ -135,7 +138,7 @@
                      end
                  end
              endcase
-@@ -144,7 +202,7 @@
+@@ -144,7 +200,7 @@
          assign selected            = (lane == k);
          assign lane_claim[k]       = (busy && selected) || ((pending || accept) && (es_lane == k));
          assign es_freeze[k]        = freeze && selected;
