@@ -426,8 +426,8 @@ One reviewer, with the requirements and the changed plan only, worked the
 re-tracking ECO through resets, ``ctl_timing_en`` and overrides during a
 scan, standby during a scan, a scan at zero drift and the scan-length
 figures. The plan was changed before the engine's patch was written. The
-last column names the bench run of release 1.1 (``eco/tb.patch`` on the
-patched RTL) that covers each finding.
+last column names the bench run (``eco/tb.patch`` on the patched RTL) that
+covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -469,8 +469,10 @@ patched RTL) that covers each finding.
        lane's ``es_done`` and hang the engine.
      - The plan now says what the RTL does: the engine's gate follows the
        engine alone, whatever ``CTRL.standby`` says.
-     - not tested: the ``standby`` run sets standby during a readout, not
-       during a scan
+     - bench ``lanes``: standby set in step 16 of a scan of lane 3 at
+       dwell 1,024 and cleared after it. The scan keeps its schedule, length
+       and ``es_done``, the lane parks after the tail and the counts match
+       the model. Passes on the engines of release 1.1 and 1.1.1
    * - E5
      - medium
      - A scan took more than a quarter longer than release 1.0 at many
@@ -513,15 +515,16 @@ patched RTL) that covers each finding.
      - The plan did not say how the new flops are scanned.
      - They are scan flops, stitched ahead of an engine flop of the start
        layout by the ECO stage.
-     - project scan check on the ECO layout, not run yet
+     - project scan check on the ECO layout: 20 chains shift intact
+       (runs release-1.1 and release-1.1.1)
 
 A second round took the plan after the hold of the adaptation (E3) was
 withdrawn, with the first round's findings for reference. It found the
 re-track and return timing right for the adaptation as well, since its sums
 use the same pipeline and freeze as the detector's, and found no fault at
 zero drift, in a master reset during a re-track, or in standby during a
-scan. Its findings are all fixed in the plan and the interface document;
-none needed a change of the engine.
+scan. Its findings are all fixed in the plan and the interface document.
+Release 1.1.1 later changed the engine for F3.
 
 .. list-table::
    :header-rows: 1
@@ -551,9 +554,14 @@ none needed a change of the engine.
      - A scan started right after a scan of the same lane has 5 to 15
        updates of tracking before its first segment, which can end 2.3
        codes off.
-     - Software waits at least 80 cycles after the previous scan's
-       ``es_done``.
-     - none; the bench waits 12,000 cycles before each long scan
+     - Release 1.1 asked software to wait 80 cycles after the previous
+       scan's ``es_done``. Release 1.1.1 re-tracks for 80 cycles ahead of
+       the first segment as well, so no wait is needed.
+     - bench ``lanes``: lanes 1 and 2 scan again at the first command the
+       engine takes after ``es_done``, at -0.05 and +0.05 codes a cycle and
+       dwell 1,024. Release 1.1.1: 1.60 and 1.35 codes at seed 1, at most
+       1.85 over seeds 1 to 6. Release 1.1's engine gave 1.00 and 1.35, so
+       the bench did not reproduce the 2.3 codes
    * - F4
      - low
      - The counts of one step can mix tap and reference codes, and the
@@ -578,3 +586,55 @@ none needed a change of the engine.
        22.2%.
      - Corrected.
      - bench: scan length at dwell 1,024
+
+A third round took the plan with the re-track ahead of the first segment
+(release 1.1.1, for F3), with the requirements only. It recomputed the
+scan-length formula and table and found them right, and found the freeze and
+offset timing of the first segment unchanged. Its findings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - medium
+     - A scan run with the interpolator or reference override set leaves
+       ``P`` and ``F`` stale (22 codes off after 40,516 cycles at 0.05 codes
+       a cycle), and a scan started at once after it is far outside the
+       bound, which "no wait between scans" seemed to allow.
+     - The 12,000 cycles count from the last time ``ctl_timing_en`` or an
+       override held the loop, also during a scan. No wait is needed only
+       after a scan that ran with the loop free.
+     - none; a stated limit
+   * - G2
+     - low
+     - The command no longer freezes the loop, so the lock window can end
+       in the first re-track and ``sts_timing_lock`` can change there,
+       against "holds its value through the scan".
+     - The plan and the interface document say that it holds from the
+       first segment's freeze to ``es_done``, as a window would have ended
+       without the command.
+     - none; a stated behaviour
+   * - G3
+     - medium
+     - No check tells an engine with the first re-track from one without
+       it, since the bench's scans at once stayed within the bound on
+       release 1.1's engine.
+     - The bench checks at the lane ports that every freeze follows at
+       least 80 cycles with the freeze low and the offset 0, and the scan
+       length at more dwells.
+     - bench ``lanes``
+   * - G4
+     - low
+     - A lane that lost the link in the last segment is ``READY`` again
+       about 139 cycles after ``es_done``, so its link events after the
+       scan were ambiguous, and a return to ``READY`` from ``ALIGN`` could
+       read as a start of the 12,000 cycles.
+     - Link events count again once the scan has ended and the lane is
+       ``READY``. A return to ``READY`` from ``ALIGN`` does not restart the
+       12,000 cycles.
+     - none; a stated rule

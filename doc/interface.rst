@@ -478,21 +478,29 @@ AXI4-Lite behaviour
   each window and everything from 0xA000 up.
 - ``STATUS[8]`` is set when ``CTRL.standby`` is set and every lane is in
   ``IDLE`` or ``PARKED``. ``STATUS[9]`` is set while a command waits or runs.
-- Eye scan (release 1.1). A scan at a dwell of ``D`` words has ``N``
+- Eye scan (since release 1.1). A scan at a dwell of ``D`` words has ``N``
   segments, ``ceil(D / 512)`` a step (one for ``D = 0``), and takes
-  ``32 * D + 33 * N + 88 * (N - 1) + 12`` cycles (40,436 at the reset
+  ``32 * D + 33 * N + 88 * (N - 1) + 92`` cycles (40,516 at the reset
   dwell). ``STATUS[20:16]`` holds a step through all of its segments. The
   code stays within 2 codes of the eye centre plus the step's offset at a
   frequency offset of up to 0.05 codes a cycle only when the scan starts at
-  least 12,000 cycles after the lane reached ``READY`` or left standby, and
-  at least 80 cycles after the ``es_done`` of a previous scan of that lane.
+  least 12,000 cycles after the timing loop last began to track: after the
+  lane reached ``READY`` from ``LOCK``, left standby, or had
+  ``ctl_timing_en`` low, ``cfg_ovr_en[7]`` set or ``cfg_ovr_en[5]`` set
+  (also during a scan). A return to ``READY`` from ``ALIGN`` does not count.
+  A scan may start as soon as the engine takes the command after a previous
+  scan's ``es_done`` when the loop was free through that scan.
+  ``sts_timing_lock`` holds from the first segment's freeze to ``es_done``,
+  and can change in the 80 cycles from the command to that freeze.
   The adaptation runs in each re-track, so the counts of one step can be
   taken at tap and reference codes that differ between its segments (by one
   code at the reset gains, and by up to 0.2 * 2^``dfe_gain`` codes per
   re-track at most), and the ``sts_`` codes after a scan are those of its
   last segment. The scanned lane's ``lane_lost`` events and link status,
   ``train_done`` and ``ABANDON_COUNT`` are not meaningful until the scan has
-  ended. With the reference override set, or with training started for the
+  ended and the lane is ``READY``. A lane that lost the link in the last
+  segment is ``READY`` again about one line period (139 cycles) after
+  ``es_done``. With the reference override set, or with training started for the
   scanned lane, the bound does not hold. A statistics read of the scanned lane during a scan
   returns the sum of the segments swept so far.
 - Interrupts. ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a
@@ -597,6 +605,12 @@ Requests that meet
      - the command is ignored
    * - standby and an outstanding readout to the lane
      - the lane is parked once the readout has finished
+   * - standby and a scan of the lane
+     - the other lanes are parked at once. The scan runs to its end with
+       its full length, its 2-code bound and ``es_done``, and the scanned
+       lane is parked after the tail, so ``STATUS[8]`` rises only then. A
+       parked lane stays aligned and keeps its statistics and codes. If
+       standby is cleared before the scan ends, the lane is never parked
    * - a statistics read of a parked lane
      - SLVERR with data 0, and the lane stays parked
    * - ``s_axi_aresetn`` during a statistics readout

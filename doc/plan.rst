@@ -474,9 +474,9 @@ adds the counts of every segment into the same words of its macro.
   for ``es_done``.
 - Return, after every segment: the offset goes back to 0 with the freeze
   still high, and the freeze is released 8 cycles later.
-- Re-track, before every segment but the scan's first: after the return
-  the timing loop runs for 80 cycles as in normal operation, at the eye
-  centre.
+- Re-track, before every segment: the timing loop runs for 80 cycles as in
+  normal operation, at the eye centre, after the return or, ahead of the
+  scan's first segment, from the command.
 - End: after the last segment's return the engine waits 4 more cycles, so
   that the release has reached the lane, then raises the event
   ``es_done`` and releases the lane.
@@ -530,54 +530,72 @@ most 2 cycles after it leaves stage 6. The same return ends the scan, which
 release 1.0 ended by dropping offset and freeze together (up to 0.47 code
 on ``P`` and 3.7% on ``F`` at the release). The 80 cycles of tracking pull
 a code error of about 1 code back and let ``F`` learn for another 80
-cycles. The window is shorter than the 256 cycles of the lock window, so
-``sts_timing_lock`` holds its value through the scan.
+cycles. The window is shorter than the 256 cycles of the lock window,
+which every freeze restarts, so ``sts_timing_lock`` holds its value from the
+first segment's freeze to ``es_done``. The re-track ahead of the first
+segment starts with the window where normal operation left it, so a window
+can end there, as it would have without the command.
 
 **Before a scan.** The bound rests on a held ``F`` within 3% of the drift,
 which the loop reaches only after it has tracked the drift for about
 12,000 cycles. With 3,000 cycles of tracking the first segment of step 0 was
 2.05 codes off. The engine cannot tell how long the loop has tracked, so
-software starts a scan at least 12,000 cycles (160 us) after the lane has
-reached ``READY``, or after a standby release, and the bench does the same.
-A scan's first segment has no re-track, so a scan of the lane that was just
-scanned starts at least 80 cycles after the previous scan's ``es_done``
-event. The loop then has had the same tracking as before any other segment.
+software starts a scan at least 12,000 cycles (160 us) after the loop last
+began to track: after the lane reached ``READY`` from ``LOCK``, after a
+standby release, and after ``ctl_timing_en`` or the interpolator override
+(``cfg_ovr_en[7]``) last held the loop, or the reference override
+(``cfg_ovr_en[5]``) was last cleared, including during a scan. A return to
+``READY`` from ``ALIGN`` does not count, since the timing loop tracks
+through ``ALIGN``. The bench does the same.
+The first segment of a scan has a re-track of its own, so a scan that
+follows a scan of the same lane at once starts from the same tracking as
+any other segment, and software needs no wait between scans that ran
+with the loop free. Release 1.1
+had none there. Its first segment of such a scan started after only a few
+cycles of tracking, and the review of the re-tracking (finding F3) put its
+error at up to 2.3 codes, so software had to wait 80 cycles after the
+previous scan's ``es_done``. The bench's scans at once on that engine
+stayed within 1.35 codes over six seeds, so the bench did not reproduce
+the miss.
 
-**Scan length.** A segment of ``n`` words takes ``n + 33`` cycles from the
-offset to the engine's next step (8 of settle, the dwell, the sweep of 16
-classes and the handshake), a return and re-track 88, and the last return
-with its tail 12. At a dwell of ``D`` words a step has ``ceil(D / 512)``
-segments (one for ``D = 0``), and a scan of ``N`` segments takes
+**Scan length.** The first re-track takes 80 cycles. A segment of ``n``
+words takes ``n + 33`` cycles from the offset to the engine's next step (8
+of settle, the dwell, the sweep of 16 classes and the handshake), a return
+and re-track 88, and the last return with its tail 12. At a dwell of ``D``
+words a step has ``ceil(D / 512)`` segments (one for ``D = 0``), and a scan
+of ``N`` segments takes
 
-    ``32 * D + 33 * N + 88 * (N - 1) + 12`` cycles.
+    ``32 * D + 33 * N + 88 * (N - 1) + 92`` cycles.
+
+Release 1.1 took 80 cycles fewer.
 
 .. list-table::
    :header-rows: 1
 
    * - dwell
      - release 1.0
-     - release 1.1
+     - release 1.1.1
      - longer by
    * - 16
      - 1,568
-     - 4,308
-     - 175%
+     - 4,388
+     - 180%
    * - 512
      - 17,440
-     - 20,180
-     - 15.7%
+     - 20,260
+     - 16.2%
    * - 513
      - 17,472
-     - 24,084
-     - 37.8%
+     - 24,164
+     - 38.3%
    * - 1,024 (reset value)
      - 33,824
-     - 40,436
-     - 19.5%
+     - 40,516
+     - 19.8%
    * - 2,048
      - 66,592
-     - 80,948
-     - 21.6%
+     - 81,028
+     - 21.7%
 
 For a dwell that is a multiple of 512 the increase stays under a quarter,
 tending to 121 / 512 = 23.6%. A dwell just above a multiple of 512 pays for
@@ -589,7 +607,8 @@ rule for the bench, for scans that are already short.
 **Figures the choice rests on.** Scratch runs of the engine measured the
 code at the pins against the bench's eye centre in every counted cycle,
 over six seeds and eight scans a seed (each lane at +0.05 and -0.05 codes a
-cycle, dwell 1,024, 12,000 cycles of tracking before each scan):
+cycle, dwell 1,024, 12,000 cycles of tracking before each scan). These
+engines had no re-track ahead of the first segment:
 
 .. list-table::
    :header-rows: 1
@@ -645,8 +664,10 @@ multiple of 512 under a quarter, and the bench's figure
 - Link and sequencer: at far offsets the link can lose alignment, and a
   re-track can regain it, so ``lane_lost`` and the sequencer's moves between
   ``READY`` and ``ALIGN`` can come up to once a segment, where release 1.0
-  gave about one loss per run of far steps. Software takes the link events
-  of the scanned lane as meaningless until the scan has ended.
+  gave about one loss per run of far steps. A lane that lost the link in
+  the last segment realigns on the next K28.5, about one line period (139
+  cycles) after ``es_done``. Software takes the link events of the scanned
+  lane as meaningless until the scan has ended and the lane is ``READY``.
 - Readouts during a scan are served between sweeps as before, so a readout
   between two segments of a step returns the sum of the segments swept so
   far.
@@ -659,8 +680,8 @@ multiple of 512 under a quarter, and the bench's figure
   re-tracks. Such a scan is outside the bound.
 - Training started for the scanned lane during a scan: the adaptation gets
   only the re-track updates (80 of every 633 cycles at a dwell of 1,024),
-  and the lock window never completes, so the lane can reach ``READY`` after
-  the scan with an untrained CTLE code. Software starts training only with
+  and after the first segment's freeze the lock window never completes, so
+  the lane can reach ``READY`` after the scan with an untrained CTLE code. Software starts training only with
   no scan of that lane running.
 - Events of other units: a realignment of the scanned lane in a re-track
   raises ``train_done`` again, and a line collected while it is unaligned
