@@ -690,7 +690,7 @@ multiple of 512 under a quarter, and the bench's figure
 
 **Cost.** A count of the step's words left, the dwell taken with the
 command, a re-track counter, the end flag and one more state: 42 flip-flops.
-The patched top synthesizes to 206 cells more than release 1.0's. The new
+The patched top synthesizes to 223 cells more than release 1.0's. The new
 flip-flops are scan flip-flops, stitched by the ECO stage into the top's
 chain that holds the engine, which grows by as many flops.
 

@@ -36,12 +36,12 @@ except = [
 ]
 reason = "the patched engine's cones replace these cells, which drive nothing after the patch"
 
-# The change's own synthesis adds 206 cells to the top, 42 of them flops. The
-# ECO copies the changed cones in full (297 cells with the flops), and their
+# The change's own synthesis adds 223 cells to the top, 42 of them flops. The
+# ECO copies the changed cones in full (306 cells with the flops), and their
 # nets to the four lane interface banks, up to 2.6 mm long, take buffers at
-# the flow's slew margin, about one for each copied cell (645 added in the
-# release layout). The ceiling allows the copy, a buffer for each copied
-# cell and about 100 cells of repair and antenna diodes.
+# the flow's slew margin, about one for each copied cell (668 added in the
+# release 1.1.1 layout). The ceiling allows the copy, a buffer for each
+# copied cell and about 100 cells of repair and antenna diodes.
 [[goal]]
 figure = "cells_added"
 max = 700
