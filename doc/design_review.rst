@@ -624,10 +624,11 @@ offset timing of the first segment unchanged. Its findings:
      - No check tells an engine with the first re-track from one without
        it, since the bench's scans at once stayed within the bound on
        release 1.1's engine.
-     - The bench checks at the lane ports that every freeze follows at
-       least 80 cycles with the freeze low and the offset 0, and the scan
-       length at more dwells.
-     - bench ``lanes``
+     - The bench checks, from the top's pins and its model of the lane,
+       that every freeze follows at least 80 cycles with the freeze low and
+       the offset 0, and the scan length at dwells 0, 16, 512, 513 and
+       1,024. Both checks fail on release 1.1's engine.
+     - bench ``lanes`` and ``eyescan``
    * - G4
      - low
      - A lane that lost the link in the last segment is ``READY`` again

@@ -481,7 +481,8 @@ AXI4-Lite behaviour
 - Eye scan (since release 1.1). A scan at a dwell of ``D`` words has ``N``
   segments, ``ceil(D / 512)`` a step (one for ``D = 0``), and takes
   ``32 * D + 33 * N + 88 * (N - 1) + 92`` cycles (40,516 at the reset
-  dwell). ``STATUS[20:16]`` holds a step through all of its segments. The
+  dwell), counted from the engine's take of the command, 6 ``clk`` cycles
+  after the edge that accepts the command's write. ``STATUS[20:16]`` holds a step through all of its segments. The
   code stays within 2 codes of the eye centre plus the step's offset at a
   frequency offset of up to 0.05 codes a cycle only when the scan starts at
   least 12,000 cycles after the timing loop last began to track: after the
@@ -491,14 +492,16 @@ AXI4-Lite behaviour
   A scan may start as soon as the engine takes the command after a previous
   scan's ``es_done`` when the loop was free through that scan.
   ``sts_timing_lock`` holds from the first segment's freeze to ``es_done``,
-  and can change in the 80 cycles from the command to that freeze.
+  and can change in the 80 cycles from the engine's take of the command to
+  that freeze.
   The adaptation runs in each re-track, so the counts of one step can be
   taken at tap and reference codes that differ between its segments (by one
   code at the reset gains, and by up to 0.2 * 2^``dfe_gain`` codes per
   re-track at most), and the ``sts_`` codes after a scan are those of its
   last segment. The scanned lane's ``lane_lost`` events and link status,
-  ``train_done`` and ``ABANDON_COUNT`` are not meaningful until the scan has
-  ended and the lane is ``READY``. A lane that lost the link in the last
+  ``train_done``, ``line_abandon`` and ``ABANDON_COUNT`` are not meaningful
+  until the scan has ended and ``STATUS`` shows the lane ``READY`` or
+  ``PARKED``. A lane that lost the link in the last
   segment is ``READY`` again about one line period (139 cycles) after
   ``es_done``. With the reference override set, or with training started for the
   scanned lane, the bound does not hold. A statistics read of the scanned lane during a scan

@@ -475,8 +475,9 @@ adds the counts of every segment into the same words of its macro.
 - Return, after every segment: the offset goes back to 0 with the freeze
   still high, and the freeze is released 8 cycles later.
 - Re-track, before every segment: the timing loop runs for 80 cycles as in
-  normal operation, at the eye centre, after the return or, ahead of the
-  scan's first segment, from the command.
+  normal operation, at the eye centre, from the release of the return's
+  freeze or, ahead of the scan's first segment, from the engine's take of
+  the command.
 - End: after the last segment's return the engine waits 4 more cycles, so
   that the release has reached the lane, then raises the event
   ``es_done`` and releases the lane.
@@ -576,6 +577,10 @@ Release 1.1 took 80 cycles fewer.
      - release 1.0
      - release 1.1.1
      - longer by
+   * - 0
+     - 1,056
+     - 3,876
+     - 267%
    * - 16
      - 1,568
      - 4,388
@@ -667,7 +672,8 @@ multiple of 512 under a quarter, and the bench's figure
   gave about one loss per run of far steps. A lane that lost the link in
   the last segment realigns on the next K28.5, about one line period (139
   cycles) after ``es_done``. Software takes the link events of the scanned
-  lane as meaningless until the scan has ended and the lane is ``READY``.
+  lane as meaningless until the scan has ended and the lane is ``READY``
+  or ``PARKED``.
 - Readouts during a scan are served between sweeps as before, so a readout
   between two segments of a step returns the sum of the segments swept so
   far.
