@@ -37,13 +37,17 @@ Clock
      :header-rows: 1
 
      * - corner
-       - arrival
+       - release 1.0
+       - release 1.1.1 (ECO layout)
      * - ss 1.60 V 100 C
        - 3.990 ns
+       - 4.029 ns
      * - tt 1.80 V 25 C
        - 2.244 ns
+       - 2.262 ns
      * - ff 1.95 V -40 C
        - 1.499 ns
+       - 1.509 ns
 
 - The AXI master must be clocked by ``s_axi_aclk``, which the block drives
   from the west edge at half the ``clk`` rate. Its first rising edge after
@@ -51,12 +55,14 @@ Clock
   and it rises on every second ``clk`` edge after that. It stays low while
   the master reset is asserted. The ``s_axi_`` ports are timed against the
   ``s_axi_aclk`` pin with 12.0 ns of its 26.667 ns outside.
-- Measured on the release layout at ss: 4.230 ns from the ``clk`` pin to
-  the latest flop or macro (6.0 ns allowed), 0.377 ns of skew over every
-  flop and macro of the flat design (0.8 ns allowed), and the four
-  partition clock pins within 0.067 ns of each other, the latest at
-  2.10 ns. ``s_axi_aclk`` leaves its pin 4.23 ns after ``clk`` at ss,
-  2.31 ns at tt and 1.53 ns at ff.
+- Measured at ss on release 1.0's layout and on the ECO layout of release
+  1.1.1 (run release-1.1.1): 4.230 and 4.391 ns from the ``clk`` pin to
+  the latest flop or macro (6.0 ns allowed), 0.377 and 0.515 ns of skew
+  over every flop and macro of the flat design (0.8 ns allowed), and the
+  four partition clock pins within 0.067 and 0.090 ns of each other, the
+  latest at 1.921 and 1.945 ns. On release 1.0's layout ``s_axi_aclk``
+  leaves its pin 4.23 ns after ``clk`` at ss, 2.31 ns at tt and 1.53 ns at
+  ff; this was not measured again on the ECO layout.
 
 Resets
 ------

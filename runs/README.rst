@@ -240,3 +240,47 @@ use estimated parasitics and ideal clocks.
      - 0
      - 156,020 (641 cells added, 121 removed)
      - ``release-1.1.rst``, ``eco-1.1.rst``
+   * - eco-1.1.1
+     - bde3b2e
+     - ``nene_rx-eco``
+     - ECO with keep-outs beside the clock branches, working build, SIGNOFF PASS, clock pins 0.090 ns apart
+     - +1.115
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 156,117 (668 cells added, 121 removed)
+     - ``eco-1.1.1.rst``
+   * - release-1.1.1
+     - 5e39bd0
+     - ``rx_lane``
+     - GDS, SIGNOFF PASS, fresh clone, lock judged
+     - +1.443
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 120,653 (49.3% of the core)
+     - ``release-1.1.1.rst``
+   * - release-1.1.1
+     - 5e39bd0
+     - ``nene_rx``
+     - GDS, SIGNOFF PASS, every project check passed
+     - +1.530
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 151,450
+     - ``release-1.1.1.rst``
+   * - release-1.1.1
+     - 5e39bd0
+     - ``nene_rx-eco``
+     - ECO to GDS, SIGNOFF PASS, every project check passed, clock pins 0.090 ns apart
+     - +1.115
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 156,117 (668 cells added, 121 removed)
+     - ``release-1.1.1.rst``, ``eco-1.1.1.rst``

@@ -9,11 +9,12 @@ scan's first segment (design review, F3). Release 1.0's RTL, constraints
 and layout scripts are unchanged, so every change is in ``eco/``, the ECO
 stage and its configuration.
 
-The figures for release 1.0 and 1.1 come from layouts rebuilt in the
-working build from commits 0fa2095 (release 1.1) and the current head
-(release 1.0's databases, which ``make`` rebuilds exactly). Those for
-release 1.1.1 come from the ECO layout at commit 77d26fc with the F3 engine
-patch, and were confirmed by the release run (``release-1.1.1.rst``).
+The figures for release 1.0 come from its databases as the current
+``make`` rebuilds them, and those for release 1.1 from a scratch build of
+commit 0fa2095 (release 1.1 with its records). Those for release
+1.1.1 come from the ECO layout and its sign-off run (run eco-1.1.1) at
+commit bde3b2e in the working build, and the release run
+(``release-1.1.1.rst``) rebuilt the same layout from a clean checkout.
 Capacitances are read from sign-off's ss SPEF of each layout. Arrivals are
 rise arrivals at ss without derates, from a scratch timing session that
 reads both levels flat, as the project's clock check does.

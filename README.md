@@ -10,65 +10,67 @@ and holds the AXI4-Lite register file, the training sequencer and the
 eye-scan engine. The lane partition `rx_lane` is hardened once and placed
 four times inside the top `nene_rx`.
 
-![routed top, release 1.1](runs/release-1.1/nene_rx_routed.png)
+![routed top, release 1.1.1](runs/release-1.1.1/nene_rx_routed.png)
 
-Release 1.1 is commit 9083ad7. It is release 1.0 (commit 92e3e52) with
+Release 1.1.1 is commit 5e39bd0. It is release 1.0 (commit 92e3e52) with
 one functional ECO of the top's eye-scan engine, made on release 1.0's
 routed database: a long dwell at a frequency offset no longer walks the
 interpolator code off the eye, because each step is counted in segments of
-at most 512 words with an 80-cycle re-track between them (design plan,
-Eye-scan re-tracking). `make signoff` from a fresh clone of it, with an
-empty `build/`, rebuilt release 1.0's levels, applied the ECO and gave
-SIGNOFF PASS at `rx_lane`, `nene_rx` and `nene_rx-eco` (run release-1.1,
-`runs/release-1.1.rst`). Every project check passed on release 1.0's
-layouts. On the ECO layout every project check passed but one: the
-partition clock pins are 0.107 ns apart at ss, against the plan's 0.1 ns,
-so release 1.1 is not fully signed off (`signoff/pending`). The commits
-after it add the release records and the tools' list of steps; no design,
-script or check changed.
+at most 512 words with an 80-cycle re-track ahead of each segment (design
+plan, Eye-scan re-tracking). `make signoff` from a fresh clone of it, with
+an empty `build/` and an empty HOME, rebuilt release 1.0's levels, applied
+the ECO and gave SIGNOFF PASS at `rx_lane`, `nene_rx` and `nene_rx-eco`,
+and every project check passed on release 1.0's layouts and on the ECO
+layout (run release-1.1.1, `runs/release-1.1.1.rst`). `signoff/pending`
+holds no row, so release 1.1.1 is signed off.
 
-What changed since release 1.0:
+What changed since release 1.1 (commit 9083ad7):
 
-- `eco/rtl.patch`: the engine's segments, returns and re-tracks. The
-  scan takes 40,436 cycles at the reset dwell of 1,024 words, 19.5% more.
-- `eco/tb.patch`: the bench's model of the new engine and eight long-dwell
-  scans at +0.05 and -0.05 codes a cycle in the `lanes` run.
-- `eco/eco.mk`, `flow/nene_rx/eco_function.tcl`, `scripts/eco_patch.py`:
-  the patched synthesis, the netlist patch by cone and the ECO stage on the
-  routed top (`runs/eco-1.1.rst`). `signoff/nene_rx_eco.toml` signs it
-  off with the same locked limits.
-- Tests for the surviving mutants of release 1.0 (a partition bench and
-  two line faults), two review rounds of the change
-  (`doc/design_review.rst`), and the plan and interface document.
+- The ECO stage keeps its routes off the tracks beside the clock H's
+  branches (`flow/nene_rx/eco_keepout.tcl`), and its repair after routing
+  mends slew with a 10% margin. The partition clock pins of the ECO layout
+  are 0.090 ns apart at ss, against 0.107 ns in release 1.1 and the plan's
+  0.1 ns (`runs/eco-1.1.1.rst`).
+- `eco/rtl.patch`: the engine re-tracks for 80 cycles ahead of a scan's
+  first segment too, so a scan may follow another at once (design review,
+  F3). A scan takes 40,516 cycles at the reset dwell of 1,024 words, 19.8%
+  more than release 1.0.
+- `eco/tb.patch`: bench cases for standby during a scan (E4) and a scan
+  started at once after another (F3), a check that every segment follows
+  80 cycles of re-track, and the scan length at dwells 0 to 1,024. Both
+  checks fail on release 1.1's engine.
+- A third review round of the changed plan (G1 to G4), with its fixes in the
+  plan and the interface document (`doc/design_review.rst`).
 
-Release 1.0 stays buildable from its own commit, 92e3e52, and the current
-`make` still rebuilds its databases, since the ECO works on copies.
+Release 1.1 and release 1.0 stay buildable from their own commits, and the
+current `make` still rebuilds release 1.0's databases, since the ECO works
+on copies.
 
 ## Targets and results
 
-All figures come from run release-1.1. Where the top's figure differs
+All figures come from run release-1.1.1. Where the top's figure differs
 between release 1.0's layout and the ECO layout, both are given (1.0 /
-1.1); the partition is the same in both.
+1.1.1); the partition is the same in both.
 
 | target | specification | measured |
 |---|---|---|
-| setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +1.443 ns (`rx_lane`), top +1.530 / +1.068 ns, flat with all four instances +1.233 / +1.067 ns |
-| hold at ff, and at ss | slack >= 0 | +0.091 ns (`rx_lane`), top +0.093 / +0.087 ns, flat +0.093 / +0.087 ns at ff and +0.387 ns at ss |
-| partition port budgets, set v2 held | outside delay taken by the top within the set | `fe_` inputs 5.886 / 5.914 of 6.0 ns, `fe_` outputs 5.769 / 5.853 of 6.0 ns, north 1.229 / 1.206 and 1.393 / 1.421 of 3.333 ns, scan 0.989 / 0.995 and 1.730 / 1.757 of 16.0 ns in `shift` |
+| setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +1.443 ns (`rx_lane`), top +1.530 / +1.115 ns, flat with all four instances +1.233 / +1.116 ns |
+| hold at ff, and at ss | slack >= 0 | +0.091 ns (`rx_lane`), top +0.093 / +0.091 ns, flat +0.093 / +0.091 ns at ff and +0.387 ns at ss |
+| partition port budgets, set v2 held | outside delay taken by the top within the set | `fe_` inputs 5.886 / 5.905 of 6.0 ns, `fe_` outputs 5.769 / 5.751 of 6.0 ns, north 1.229 / 1.235 and 1.393 / 1.393 of 3.333 ns, scan 0.989 / 1.000 and 1.730 / 1.731 of 16.0 ns in `shift` |
 | partition utilization | 50% | 49.3% |
 | channels between partitions | at most 30 um | 29.44 um |
 | die area (outline at RTL freeze) | at most 850,000 um2 and 7,050,000 um2 | 847,413 um2 and 7,014,407 um2 |
 | partition signals met1 to met4, top to met5 | routing layers | sign-off routing passes at every level |
-| insertion delay | 3.5 ns in a partition, 6.0 ns to any sink | 2.309 / 2.314 ns in a partition, 4.230 / 4.424 ns to the latest sink |
-| clock skew | 0.8 ns over the flat design | 0.377 / 0.549 ns |
-| partition clock pins (plan) | matched within 0.1 ns, at most 2.3 ns | 0.067 / 0.107 ns apart, so the ECO layout misses; latest 1.921 / 1.964 ns at ss |
+| insertion delay | 3.5 ns in a partition, 6.0 ns to any sink | 2.309 / 2.311 ns in a partition, 4.230 / 4.391 ns to the latest sink |
+| clock skew | 0.8 ns over the flat design | 0.377 / 0.515 ns |
+| partition clock pins (plan) | matched within 0.1 ns, at most 2.3 ns | 0.067 / 0.090 ns apart; latest 1.921 / 1.945 ns at ss |
 | standby standard-cell power | at most 15% of full load | 12.8% (8.42 of 65.98 mW) / 12.8% (8.42 of 65.99 mW) |
 | static IR drop | 1.0% partition, 2.0% top, per rail | `rx_lane` 0.024% VDD, 0.034% VSS; top 0.372% / 0.373% on the worst rail, fed at the die edge |
 | loop latency | at most 6 cycles | 6 (bench figure `loop_latency_cycles`) |
 | line output | 120 cycles a line at 128 bits | 120 (bench figure `line_cycles`) |
-| eye-scan phase error (ECO goal) | at most 2 codes at +-0.05 codes a cycle, dwell 1,024 | 27.25 codes on release 1.0's engine, 1.40 on the ECO's (bench figure `scan_phase_error_codes`) |
-| eye-scan length (ECO) | at most 25% longer than release 1.0 at dwell 1,024 | 40,436 cycles against 33,824, 19.5% longer |
-| ECO cells added (goal) | at most 700 | 641, with 121 removed, none moved or resized |
+| eye-scan phase error (ECO goal) | at most 2 codes at +-0.05 codes a cycle, dwell 1,024 | 27.25 codes on release 1.0's engine, 1.60 on the ECO's (bench figure `scan_phase_error_codes`, seed 1), at most 1.85 over seeds 1 to 6 |
+| eye-scan length (ECO) | at most 25% longer than release 1.0 at dwell 1,024 | 40,516 cycles against 33,824, 19.8% longer |
+| ECO cells added (goal) | at most 700 | 668, with 121 removed, none moved or resized |
 | coverage | 90% lines and branches | 99.4% and 98.7% at the top (ECO 99.4% and 98.9%), 99.6% and 99.0% in the partition |
 | mutants | 85% of all, 70% of control | 30 of 30 and 20 of 20 in the partition; at the top 29 of 30 and 19 of 20 (ECO 29 of 30 and 20 of 20) |
 | scan | 4 chains a partition, 4 at the top | 20 chains shift intact through the netlists, on both top layouts |
@@ -82,22 +84,22 @@ The insides of the SRAMs are black boxes to DRC and LVS.
 
 ## Open items
 
-- The partition clock pins of the ECO layout are 0.107 ns apart at ss,
-  over the plan's 0.1 ns (0.067 ns in release 1.0). The ECO keeps every
-  wire of the clock trunk and H, but the new wires around the engine load
-  the west branches, and `u_lane0` and `u_lane1` arrive 0.042 and 0.043 ns
-  later. Skew and insertion stay within their targets. Three ways were
-  tried (the top route's layer rules and first routing for the H, fixed H
-  wires, and the top route's met5 rules, which broke the slew limit at 74
-  pins); the row stands in `signoff/pending`.
-- The worst scan phase error over six seeds was 1.95 codes (seed 2,
-  outside sign-off), close to the 2-code bound. Sign-off runs seed 1.
-- Not tested by the bench: standby set during a scan (design review, E4),
-  and a scan started right after another (F3), for which the interface
-  document asks software to wait 80 cycles.
-- The ECO reroutes 2,317 nets and adds 6% of wire, since the router moves
-  neighbours to make room among routed logic, and it raises the top's
-  clock skew from 0.305 to 0.527 ns through the new flops' leaves.
+- The worst scan phase error over six seeds is 1.85 codes (seed 4, outside
+  sign-off), close to the 2-code bound. Sign-off runs seed 1 (1.60).
+- The bench's scan started at once after another did not miss on release
+  1.1's engine (at most 1.35 codes over six seeds), so it did not reproduce
+  the 2.3 codes of design review F3. The engine's re-track ahead of the
+  first segment rests on the review's case, and removes the software wait.
+- The bench's standby case sets standby in one step of one scan and clears
+  it after the scan ends; standby cleared during a scan is stated in the
+  interface document but not run. The second scan of the scan-at-once case
+  continues the first one's noise stream.
+- The review findings F2, F5, G1, G2 and G4 are stated limits or rules with
+  no bench case (`doc/design_review.rst`).
+- The ECO reroutes 2,456 nets in sign-off's count (667 of them new and 121
+  removed) and adds 6.3% of wire, since the router moves neighbours to make
+  room among routed logic (`runs/eco-1.1.1.rst`). It raises the top's clock
+  skew from 0.377 to 0.515 ns through the new flops' leaves.
 - The top's mutant draw leaves one survivor, `sts_tap` of the partition
   without its reset, argued unobservable at the top's ports in the design
   review and caught by the project's reset-port check. The readout address
@@ -110,10 +112,12 @@ The insides of the SRAMs are black boxes to DRC and LVS.
   on long nets. A shared write bus and a read return per lane would remove
   most of them. No failing check asks for that RTL change
   (`runs/top-banks.rst`).
+- CI runs the bench of release 1.0's configurations; the ECO's bench runs
+  in `make signoff`.
 
 ## Hand-off views
 
-`make handoff`, after `make signoff`, writes release 1.1 into
+`make handoff`, after `make signoff`, writes release 1.1.1 into
 `build/handoff/rx_lane/` and `build/handoff/nene_rx/`, the top from the ECO
 layout and its sign-off run (`make handoff-1.0` writes release 1.0's top
 into `build/handoff-1.0/`): the merged GDS, the abstract LEF, Liberty at ss, tt and ff, the
@@ -133,7 +137,7 @@ empty, or when the run gave no SIGNOFF PASS. The integration notes
 | `tests/` | inputs of the project's own checks, and the cases broken on purpose that each must fail on |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | the layout flow: setup, floorplan, power, placement, clock and ECO scripts for each level |
-| `eco/` | the release 1.1 ECO: RTL and bench patches, and its make include |
+| `eco/` | the ECO of releases 1.1 and 1.1.1: RTL and bench patches, and its make include |
 | `scripts/` | the project's own checks, pictures and the hand-off packaging |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `tools/` | everything that names the EDA tools: make include, synthesis script, versions |
@@ -149,8 +153,8 @@ required as well, and only its SIGNOFF PASS counts as signed off.
 | `make ci` | the test command (run by `.ci/run`): lock, design, bench, mutant and coverage checks of both levels, synthesis, the partition to GDS with its views, placement of `rx_lane` through scan, equivalence of that netlist with the RTL, early sign-off of both levels, and the floorplan checks of both levels with their broken cases |
 | `make synth` | both synthesis netlists under `build/` |
 | `make place-rx_lane place-nene_rx` | placed databases |
-| `make signoff` | every level to GDS, then `signoff run` at each level and the project's checks: flat timing in `func` and `shift`, port budgets, clock insertion, skew and pin match, utilization and channels, standby power, the four-state reset, the partition ports in every reset cycle and the scan shift through all 20 chains; then the release 1.1 ECO (`make eco-layout`), its `signoff run` and the same checks on its layout (`make signoff-eco`) |
-| `make handoff` | the hand-off views of release 1.1 from the last `make signoff` |
+| `make signoff` | every level to GDS, then `signoff run` at each level and the project's checks: flat timing in `func` and `shift`, port budgets, clock insertion, skew and pin match, utilization and channels, standby power, the four-state reset, the partition ports in every reset cycle and the scan shift through all 20 chains; then the ECO of release 1.1.1 (`make eco-layout`), its `signoff run` and the same checks on its layout (`make signoff-eco`) |
+| `make handoff` | the hand-off views of release 1.1.1 from the last `make signoff` |
 
 The release run used `make signoff THREADS=4 PNR_THREADS=4 SIGNOFF_JOBS=8`;
 synthesis and layout repeat exactly at a fixed thread count.
