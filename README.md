@@ -22,7 +22,9 @@ an empty `build/` and an empty HOME, rebuilt release 1.0's levels, applied
 the ECO and gave SIGNOFF PASS at `rx_lane`, `nene_rx` and `nene_rx-eco`,
 and every project check passed on release 1.0's layouts and on the ECO
 layout (run release-1.1.1, `runs/release-1.1.1.rst`). `signoff/pending`
-holds no row, so release 1.1.1 is signed off.
+holds no row, so release 1.1.1 is signed off. The commits after it add
+the release records and the integration notes' clock figures of the ECO
+layout; no design, script or check changed.
 
 What changed since release 1.1 (commit 9083ad7):
 
