@@ -181,3 +181,7 @@ Not run or open
 - Seeds 2 to 6 ran outside sign-off.
 - Standby cleared during a scan, and the review's findings F2, F5, G1, G2
   and G4, have no bench case.
+- The scans started at once after a scan have no length check, since their
+  command is a burst of writes; the re-track check covers them.
+- CI runs the bench of release 1.0's configurations; the ECO's bench, with
+  the new cases, runs only in ``make signoff``.

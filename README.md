@@ -95,7 +95,10 @@ The insides of the SRAMs are black boxes to DRC and LVS.
 - The bench's standby case sets standby in one step of one scan and clears
   it after the scan ends; standby cleared during a scan is stated in the
   interface document but not run. The second scan of the scan-at-once case
-  continues the first one's noise stream.
+  continues the first one's noise stream, and has the re-track check but no
+  length check, since its command is a burst of writes. The bench cannot
+  reach the partition's pins, so the re-track check reads the first freeze
+  from the top's pins and the later ones from its model of the lane.
 - The review findings F2, F5, G1, G2 and G4 are stated limits or rules with
   no bench case (`doc/design_review.rst`).
 - The ECO reroutes 2,456 nets in sign-off's count (667 of them new and 121
