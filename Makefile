@@ -144,7 +144,6 @@ signoff:
 	$(SIGNOFF) run signoff/rx_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-rx_lane || status=1; \
 	$(SIGNOFF) run signoff/nene_rx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-nene_rx || status=1; \
 	$(if $(PROJECT_CHECK_TARGETS),$(MAKE) -k $(PROJECT_CHECK_TARGETS) || status=1;) \
-	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 # CI
@@ -164,5 +163,3 @@ ci:
 .PHONY: synth synth-rx_lane synth-nene_rx eq-rx_lane eq-nene_rx bench sources-rx_lane sources-nene_rx \
     early-rx_lane early-nene_rx signoff ci FORCE
 
-# RELEASE 1.1
--include eco/eco.mk

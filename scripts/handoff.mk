@@ -127,13 +127,8 @@ endef
 $(eval $(call handoff_level,rx_lane,))
 $(eval $(call handoff_level,nene_rx,handoff-rx_lane))
 
-# Both levels as the layout folders and sign-off runs above name them. The
-# release's own target (handoff) sets them.
-handoff-views: handoff-nene_rx
+# Both levels, from the layout folders and sign-off runs above
+handoff: handoff-nene_rx
 	@cat $(HANDOFF_DIR)/rx_lane/manifest.txt $(HANDOFF_DIR)/nene_rx/manifest.txt
 
-# Release 1.0's top, from its own layout and sign-off run
-handoff-1.0:
-	$(MAKE) handoff-views HANDOFF_DIR=build/handoff-1.0
-
-.PHONY: handoff-views handoff-1.0 handoff-rx_lane handoff-nene_rx
+.PHONY: handoff handoff-rx_lane handoff-nene_rx

@@ -52,6 +52,13 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register is a 32-bit word, so the byte address bits 1:0 are ignored as the interface document states"
 
+# Worst distance of the interpolator code from the eye centre over a
+# dwell-1,024 scan at a drift of 0.05 codes a cycle (design plan, Eye-scan
+# re-tracking)
+[[goal]]
+figure = "bench_scan_phase_error_codes"
+max = 2
+
 # Feed points where the chip's grid meets the block: both ends of every met5
 # strap that reaches the die edge. Written by scripts/power_sources.py from
 # build/nene_rx/final.def.

@@ -53,6 +53,16 @@ module nene_rx_tb;
   localparam int LANES_DWELL = 16;
   localparam int LANES_WORDS = 256;
 
+  localparam int SEGMENT_WORDS = 512;
+  localparam int SEGMENT_CYCLES = 33;   // settle, sweep and handshake around a segment's dwell
+  localparam int RETURN_CYCLES = 8;     // freeze held after the offset returns to 0
+  localparam int TRACK_CYCLES = 80;     // freeze released before each segment
+  localparam int TAIL_CYCLES = 4;       // from the last release to the end of the scan
+  localparam int DWELL_DELAY = 7;       // edges from a segment's offset in the model to its first counted word
+  localparam int FOLLOW_WINDOW = 48;    // edges from the first command of a burst to the first re-track
+  localparam int RETRACK_SLACK = 8;     // model's window around 80 for a re-track that ends in a visible offset
+  localparam int COMMAND_PATH = 6;      // from a command's accepting edge to its take, as the lane sees it
+
   typedef enum {LANE_IDLE, LANE_TRAINING, LANE_LINKED, LANE_PARKED} lane_view_e;
   typedef enum {PATTERN_NONE, PATTERN_HIGH, PATTERN_LOW, PATTERN_MM_UP, PATTERN_MM_DOWN,
                 PATTERN_BOOST_UP, PATTERN_BOOST_DOWN, PATTERN_RANDOM} pattern_e;
@@ -200,6 +210,11 @@ module nene_rx_tb;
   int err_history [4][16];
   lane_view_e lane_view [4];
   int park_extra [4];
+  int phase_lane = -1;
+  bit [6:0] phase_code [int];       // code at the pins after each edge
+  real phase_centre [int];          // eye centre of the word driven after each edge
+  int equalizer_low [7];            // taps 1 to 5, reference and CTLE at the pins since the command
+  int equalizer_high [7];
 
   pattern_e pattern [4];
   bit pattern_x [4];
@@ -220,7 +235,22 @@ module nene_rx_tb;
   bit [31:0] shadow_ovr_tap [4];
   bit [31:0] shadow_ovr_misc [4];
   bit engine_busy;
-  int scan_first_change;
+
+  // Changes posted for the last scan, or for the last scans where each
+  // followed the one before at once
+  int scan_first_change;            // the freeze
+  int segment_change[$];            // sets the segment's offset, and its freeze after a re-track
+  int segment_release[$];           // ends the segment's freeze
+  int segment_step[$];
+  int segment_words[$];
+  int scan_first_segment[$];        // of each scan in the lists above
+  int scan_first_freeze[$];         // change that sets each scan's first freeze
+  int scan_first_offset[$];         // edge of each scan's first offset at the pins
+  int offset_watch = -1;            // lane whose first offset is awaited
+  bit scan_follows;                 // the next command adds to the lists
+  int scan_lane = -1;               // lane of the last scan
+  int deferred_park [4] = '{-1, -1, -1, -1};  // park posted behind a scan
+  bit link_blind [4];               // scanned, and not seen READY since the scan ended
 
   // Statistics log
   bit stats_log_on;
@@ -388,6 +418,15 @@ module nene_rx_tb;
     for (int k = 0; k < 4; k++) begin
       seen[k] = pin_codes(k);
       pins[k][cycle & 15] = seen[k];
+      if (k == offset_watch && scan_first_offset.size() > 0) begin
+        int jump;
+
+        jump = int'(seen[k].pi) - int'(pins[k][(cycle - 1) & 15].pi);
+        if (jump >= 32 && jump <= 96 || jump <= -32 && jump >= -96) begin
+          scan_first_offset[$] = cycle;
+          offset_watch = -1;
+        end
+      end
       tracker[k].edge_step(cycle, drive_data[k], drive_err[k], seen[k]);
       if (tracker[k].failed && !tracker_reported[k]) begin
         tracker_reported[k] = 1;
@@ -415,6 +454,11 @@ module nene_rx_tb;
 
     for (int k = 0; k < 4; k++) begin
       tx = source[k].next_word(next_first);
+      if (k == phase_lane) begin
+        phase_code[cycle] = seen[k].pi;
+        phase_centre[cycle] = channel[k].centre;
+        equalizer_range(seen[k], 0);
+      end
       channel[k].make_word(tx, next_first, seen[k].tap, seen[k].reference, seen[k].ctle, seen[k].pi, data, err);
       if (pattern[k] != PATTERN_NONE)
         pattern_word(k, data, err);
@@ -662,13 +706,38 @@ module nene_rx_tb;
       fail($sformatf("read of %h: response %0d, %0d expected", addr, resp, want));
   endtask
 
+  // LINK EVENTS OF A SCANNED LANE
+  // The link status, lane_lost, train_done and ABANDON_COUNT say nothing of
+  // a scanned lane until the scan has ended and STATUS has shown the lane
+  // READY again, so the bench must not check them before that.
+  function automatic void link_seen(bit [31:0] status);
+    for (int k = 0; k < 4; k++)
+      if (!status[9] && status[k])
+        link_blind[k] = 0;
+  endfunction
+
+  function automatic bit link_events_blind(string what);
+    for (int k = 0; k < 4; k++)
+      if (link_blind[k]) begin
+        fail($sformatf("%s checked while lane %0d was not READY after its scan", what, k));
+        return 1;
+      end
+    return 0;
+  endfunction
+
   task automatic rd(input bit [15:0] addr, output bit [31:0] data);
     read_full(addr, data, OKAY, addr < 16'h8000);
+    if (addr == STATUS)
+      link_seen(data);
   endtask
 
   task automatic expect_reg(input bit [15:0] addr, input bit [31:0] want, input bit [31:0] mask = '1);
     bit [31:0] data;
 
+    if (addr == ABANDON_COUNT && link_events_blind("ABANDON_COUNT"))
+      return;
+    if (addr == IRQ_STATUS && (mask & 32'hE) != 0 && link_events_blind("IRQ_STATUS[3:1]"))
+      return;
     rd(addr, data);
     if ((data & mask) !== (want & mask))
       fail($sformatf("register %h reads %h, %h expected (mask %h)", addr, data, want, mask));
@@ -738,10 +807,17 @@ module nene_rx_tb;
         link[k].model.align_en = 0;
       end
     end
+    // The lane of a running scan parks only once the engine has let it go at
+    // the end of the scan's tail, so its park follows the scan's changes.
     if (!old[4] && now[4]) begin
       for (int k = 0; k < 4; k++) begin
         if (lane_view[k] != LANE_IDLE) begin
-          change = new("park", 1, 16 + park_extra[k]);
+          if (engine_busy && k == scan_lane) begin
+            change = new("park after the scan", 1, TAIL_CYCLES + 16, 1, STREAM_SCAN);
+            deferred_park[k] = tracker[k].next_index();
+          end else begin
+            change = new("park", 1, 16 + park_extra[k]);
+          end
           change.set_park = 1;
           change.park = 1;
           tracker[k].post(change, at);
@@ -752,6 +828,9 @@ module nene_rx_tb;
     end
     if (old[4] && !now[4]) begin
       for (int k = 0; k < 4; k++) begin
+        if (deferred_park[k] >= 0 && !tracker[k].settled())
+          fail($sformatf("standby released before lane %0d parked after its scan", k));
+        deferred_park[k] = -1;
         if (lane_view[k] == LANE_PARKED) begin
           change = seq_change("release", 1, 16, 0, 0, 1, 1);
           change.set_park = 1;
@@ -763,31 +842,105 @@ module nene_rx_tb;
     end
   endfunction
 
-  function automatic void start_scan(int at);
+  // Widens the range of each equalizer code seen at the pins, or restarts it
+  function automatic void equalizer_range(lane_codes_t codes, bit restart);
+    int values [7];
+
+    for (int t = 0; t < 5; t++)
+      values[t] = codes.tap[6*t +: 6];
+    values[5] = codes.reference;
+    values[6] = codes.ctle;
+    for (int i = 0; i < 7; i++) begin
+      if (restart || values[i] < equalizer_low[i])
+        equalizer_low[i] = values[i];
+      if (restart || values[i] > equalizer_high[i])
+        equalizer_high[i] = values[i];
+    end
+  endfunction
+
+  // Posts one change of the scan stream and returns its index. A freeze or
+  // offset of -1 is left as it is.
+  function automatic int post_scan(int k, string name, int low, int high, bit relative, int freeze, int offset,
+                                   int at);
     loop_change change;
+
+    change = new(name, low, high, relative, STREAM_SCAN);
+    if (freeze >= 0) begin
+      change.set_freeze = 1;
+      change.es_freeze = freeze[0];
+    end
+    if (offset >= 0) begin
+      change.set_offset = 1;
+      change.es_offset = 7'(offset);
+    end
+    tracker[k].post(change, at);
+    return tracker[k].next_index() - 1;
+  endfunction
+
+  // Each step's dwell is taken in segments of at most 512 words. Every
+  // segment follows 80 edges of tracking at offset 0 and ends with a return,
+  // the offset back to 0 and the freeze released 8 edges later. The first
+  // segment's tracking starts when the engine takes the command, which the
+  // model can only bound, so its freeze is placed within a window. The
+  // spacings after the first offset are exact: step 16's offset is 0, so its
+  // returns show nothing at the pins, and a loose window there would leave
+  // schedules that no later code can tell apart.
+  function automatic void start_scan(int at);
     int k;
     int dwell;
+    int offset;
+    int left;
+    int words;
 
     k = shadow_es[1:0];
     dwell = shadow_es[31:16];
-    scan_first_change = tracker[k].next_index();
-    change = new("freeze", 1, 16, 0, STREAM_SCAN);
-    change.set_freeze = 1;
-    change.es_freeze = 1;
-    tracker[k].post(change, at);
-    for (int s = 0; s <= 32; s++) begin
-      if (s == 0)
-        change = new("step 0 offset", 0, 8, 1, STREAM_SCAN);
-      else
-        change = new($sformatf("step %0d offset", s), dwell + 14, dwell + 90, 1, STREAM_SCAN);
-      change.set_offset = 1;
-      change.es_offset = s == 32 ? 7'd0 : 7'((4 * s + 64) % 128);
-      tracker[k].post(change, at);
+    scan_lane = k;
+    if (!scan_follows) begin
+      segment_change.delete();
+      segment_release.delete();
+      segment_step.delete();
+      segment_words.delete();
+      scan_first_segment.delete();
+      scan_first_freeze.delete();
+      scan_first_offset.delete();
     end
-    change = new("release freeze", 0, 4, 1, STREAM_SCAN);
-    change.set_freeze = 1;
-    change.es_freeze = 0;
-    tracker[k].post(change, at);
+    scan_first_segment.push_back(segment_change.size());
+    scan_first_change = post_scan(k, "freeze", TRACK_CYCLES + 1, TRACK_CYCLES + (scan_follows ? FOLLOW_WINDOW : 16), 0,
+                                  1, -1, at);
+    scan_first_freeze.push_back(scan_first_change);
+    scan_first_offset.push_back(-1);
+    offset_watch = k;
+    words = 0;
+    for (int s = 0; s < 32; s++) begin
+      offset = (4 * s + 64) % 128;
+      left = dwell;
+      do begin
+        if (segment_change.size() == scan_first_segment[$])
+          segment_change.push_back(post_scan(k, "step 0 offset", 0, 8, 1, -1, offset, at));
+        else if (offset == 0)
+          segment_change.push_back(post_scan(k, $sformatf("step %0d offset", s), TRACK_CYCLES, TRACK_CYCLES, 1, 1,
+                                             offset, at));
+        else
+          segment_change.push_back(post_scan(k, $sformatf("step %0d offset", s), TRACK_CYCLES - RETRACK_SLACK,
+                                             TRACK_CYCLES + RETRACK_SLACK, 1, 1, offset, at));
+        words = left < SEGMENT_WORDS ? left : SEGMENT_WORDS;
+        left -= words;
+        segment_step.push_back(s);
+        segment_words.push_back(words);
+        void'(post_scan(k, $sformatf("step %0d return", s), words + SEGMENT_CYCLES, words + SEGMENT_CYCLES, 1, -1, 0,
+                         at));
+        segment_release.push_back(post_scan(k, $sformatf("step %0d release", s), RETURN_CYCLES, RETURN_CYCLES, 1, 0,
+                                            -1, at));
+      end while (left > 0);
+    end
+  endfunction
+
+  // Cycles from the engine's take of the command to es_done
+  function automatic int scan_cycles(int dwell);
+    int segments;
+
+    segments = 32 * (dwell == 0 ? 1 : (dwell + 511) / 512);
+    return 32 * dwell + 33 * segments + 88 * (segments - 1) + 92;
   endfunction
 
   function automatic void command(bit [2:0] bits, int at);
@@ -805,10 +958,13 @@ module nene_rx_tb;
     end
     if (bits[1] && !engine_busy && lane_view[shadow_es[1:0]] != LANE_PARKED) begin
       engine_busy = 1;
+      link_blind[shadow_es[1:0]] = 1;
       start_scan(at);
     end
-    if (bits[2] && !engine_busy && lane_view[shadow_es[1:0]] != LANE_PARKED)
+    if (bits[2] && !engine_busy && lane_view[shadow_es[1:0]] != LANE_PARKED) begin
       engine_busy = 1;
+      scan_lane = -1;
+    end
   endfunction
 
   function automatic void apply_write(bit [15:0] addr, bit [31:0] data, bit [3:0] strb, int at);
@@ -860,6 +1016,7 @@ module nene_rx_tb;
       shadow_ovr_misc[k] = 0;
       lane_view[k] = LANE_IDLE;
       park_extra[k] = 0;
+      deferred_park[k] = -1;
     end
     engine_busy = 0;
     lines.skew_window = 16;
@@ -1062,7 +1219,9 @@ module nene_rx_tb;
     if (tracker[k].active && (data[31:17] != 0 || !tracker[k].freq_seen(data[15:0], data[16], at, 8)))
       fail($sformatf("lane %0d TIMING %h matches no recent frequency and lock of the model", k, data));
 
-    if (link_on[k]) begin
+    if (link_on[k] && link_blind[k]) begin
+      fail($sformatf("LINK of lane %0d checked before the lane was READY after its scan", k));
+    end else if (link_on[k]) begin
       rd(lane_reg(k, LINK), data);
       at = last_accept;
       found = 0;
@@ -1445,6 +1604,7 @@ module nene_rx_tb;
     int seen_set;
     int seen_clear;
     int busy_start;
+    int command_edge;
     int skew [4];
     bit [15:0] unmapped [$];
 
@@ -1544,9 +1704,11 @@ module nene_rx_tb;
     wr(IRQ_STATUS, 32'hF);
     wr(ES_CTRL, 32'h0001_0001);
     wr(CMD, 32'h2);
+    command_edge = last_accept;
     wait_cycles(120);
     wr(CMD, 32'h2);
-    wait_engine_idle(4000);
+    wait_engine_idle(scan_cycles(1) + 3000);
+    close_single_scan(1, 1, command_edge);
     expect_reg(IRQ_STATUS, 32'h1, 32'h1);
     wr(IRQ_STATUS, 32'h1);
     wait_cycles(300);
@@ -1852,6 +2014,7 @@ module nene_rx_tb;
     int release_edge;
     int arready_edge;
     int start;
+    int command_edge;
     int skew [4];
 
     bring_up(4'hF, 32);
@@ -1859,7 +2022,9 @@ module nene_rx_tb;
     wr(IRQ_ENABLE, 32'h1);
     wr(ES_CTRL, {16'd16, 14'd0, 2'd1});
     wr(CMD, 32'h2);
-    wait_engine_idle(4000);
+    command_edge = last_accept;
+    wait_engine_idle(scan_cycles(16) + 3000);
+    close_single_scan(1, 16, command_edge);
     wait_status(32'hFF, 32'hFF, 600, "realignment after the scan");
     data = 0;
     for (int w = 0; w < N_CLASSES && data == 0; w++)
@@ -2137,69 +2302,85 @@ module nene_rx_tb;
 
   typedef struct {
     int step;
+    int segment;                  // the step's last, which times the read
     int word;
     bit early;                    // issued during the dwell, before the sweep
     bit [31:0] value;
     bit [1:0] resp;
     int accepted;
+    bit [31:0] want;
   } sweep_read_t;
 
   sweep_read_t sweep_reads[$];
-  int scan_starts [32];
+  int segment_starts[$];            // edge of each segment's offset, -1 where unresolved
   bit [1:0] sweep_phases;           // readouts accepted at each divider phase
 
   // Replays the logged words through the statistics model with every dwell
-  // starting shift edges after its step's offset reached the lane.
-  function automatic void stats_replay(int shift, int dwell);
+  // starting shift edges after its segment's offset reached the lane, and
+  // sets the value that each readout of the scan must return.
+  function automatic void stats_replay(int shift);
     stats_model model;
     bit active;
-    int next_step;
+    int next;
 
     model = new();
     model.reset();
     model.mem = stats_memory;
     active = 0;
-    next_step = 0;
+    next = 0;
     foreach (stats_words[i]) begin
-      if (next_step < 32 && stats_edges[i] == scan_starts[next_step] + shift) begin
-        model.start_dwell(5'(next_step), dwell);
+      if (next < segment_starts.size() && stats_edges[i] == segment_starts[next] + shift) begin
+        foreach (sweep_reads[r])
+          if (sweep_reads[r].segment == next && sweep_reads[r].early)
+            sweep_reads[r].want = model.mem[sweep_reads[r].word];
+        model.start_dwell(5'(segment_step[next]), segment_words[next]);
         active = 1;
-        next_step++;
+        next++;
       end
       model.observe(stats_words[i][39:0], stats_words[i][79:40]);
       if (active && model.dwell_done()) begin
         model.sweep();
         active = 0;
+        foreach (sweep_reads[r])
+          if (sweep_reads[r].segment == next - 1 && !sweep_reads[r].early)
+            sweep_reads[r].want = model.mem[sweep_reads[r].word];
       end
     end
     stats_memory = model.mem;
   endfunction
 
   // Reads entries of the step being counted or swept, timed from the edge at
-  // which the step's offset reached the lane. A readout during the dwell
-  // returns the count from before the step, and one during the sweep waits
-  // for it and returns the count after.
+  // which a segment's offset reached the lane. A readout in the dwell of the
+  // step's first segment returns the count from before the step, and one in
+  // the sweep of its last segment waits for it and returns the count of the
+  // whole step. The dwell read uses the first segment because the last can
+  // be a single word (dwell 513), which is swept before a readout lands.
   int scan_step_seen;
 
-  task automatic sweep_reader(input int k, input int first_change, input int dwell);
+  task automatic sweep_reader(input int k, input int dwell);
     bit [31:0] status;
     sweep_read_t entry;
     int edge_index;
     int start;
 
     for (int s = 2; s < 32; s += 3) begin
+      entry.step = s;
+      entry.word = s * N_CLASSES + (s % N_CLASSES);
+      entry.early = s % 9 == 5;
+      entry.want = 0;
+      entry.segment = -1;
+      for (int g = scan_first_segment[$]; g < segment_step.size(); g++)
+        if (segment_step[g] == s && (!entry.early || entry.segment < 0))
+          entry.segment = g;
       start = cycle;
-      while (!tracker[k].resolved(first_change + 1 + s, edge_index)) begin
+      while (!tracker[k].resolved(segment_change[entry.segment], edge_index)) begin
         wait_cycles(1);
-        if (cycle - start > 3000) begin
+        if (cycle - start > scan_cycles(dwell)) begin
           fail($sformatf("step %0d of the scan never reached lane %0d", s, k));
           return;
         end
       end
-      entry.step = s;
-      entry.word = s * N_CLASSES + (s % N_CLASSES);
-      entry.early = s % 9 == 5;
-      while (cycle < edge_index + (entry.early ? 7 : dwell + 10))
+      while (cycle < edge_index + (entry.early ? DWELL_DELAY : segment_words[entry.segment] + 10))
         wait_cycles(1);
       axi.read(stats_addr(k, entry.word), entry.value, entry.resp, entry.accepted, 0, 0);
       sweep_reads.push_back(entry);
@@ -2210,53 +2391,241 @@ module nene_rx_tb;
     end
   endtask
 
-  task automatic run_scan(input int k, input int dwell);
+  // The scan ends 4 edges after its last release and raises es_done, which
+  // reaches irq through the event register, the event holder and two
+  // registers on axi_clk. A scan is an even number of edges long and starts
+  // from a command taken at an axi_clk edge, so it always ends at the same
+  // phase of the divider, where that path is as long as the one from the
+  // engine to the lane's codes. With only es_done enabled, irq therefore
+  // rises 4 edges after the last release that the model places.
+  int irq_rise = -1;                // last edge after which irq rose
+  bit irq_high;
+
+  always @(negedge clk) begin
+    if (irq === 1'b1 && !irq_high)
+      irq_rise = cycle;
+    irq_high = irq === 1'b1;
+  end
+
+  int scan_release_edges[$];        // of each scan's last segment, -1 where unresolved
+  int scan_command_edges[$];        // accepting edge of each scan's command
+  int scan_lengths[$];              // from the command to es_done, -1 where not measured
+
+  // RE-TRACK AND LENGTH
+
+  // Every rise of the scanned lane's es_freeze must follow at least 80
+  // cycles with that lane's freeze low and offset 0. For a scan's first
+  // segment they count from the engine's take of the command, or from the
+  // last release of the scan before where that is later. For the other
+  // segments they count from the release that ended the segment before.
+  // Edges are those at which the lane model applies freeze and offset, a
+  // fixed pipeline behind the ports, so the counts are those at the ports.
+  // The first freeze rises with the first offset, a step of 64 codes at the
+  // pins, and is taken from the pins so that an engine that starts too soon
+  // is measured rather than lost by the model. The offset is 0 over the same
+  // stretches, since every segment returns it to 0 before its release and
+  // sets it only with the next freeze.
+  function automatic void check_retracks(int k, int n, int first, int last, int command_edge, int previous_release);
+    int rise;
+    int quiet;
+    int unplaced;
+    string from_text;
+
+    unplaced = 0;
+    for (int g = first; g <= last; g++) begin
+      if (g == first) begin
+        rise = scan_first_offset[n];
+        quiet = command_edge + COMMAND_PATH;
+        from_text = "the command";
+        if (previous_release > quiet) begin
+          quiet = previous_release;
+          from_text = "the last release of the scan before";
+        end
+        if (rise < 0) begin
+          fail($sformatf("lane %0d: no first offset at the pins after the scan's command", k));
+          continue;
+        end
+      end else if (!tracker[k].resolved(segment_change[g], rise) || !tracker[k].resolved(segment_release[g-1], quiet)) begin
+        unplaced++;
+        continue;
+      end else begin
+        from_text = "the release of the segment before";
+      end
+      if (rise - quiet < TRACK_CYCLES)
+        fail($sformatf("lane %0d es_freeze rose for segment %0d (step %0d) %0d cycles after %s, at least %0d with the freeze low and the offset 0 expected",
+                       k, g, segment_step[g], rise - quiet, from_text, TRACK_CYCLES));
+    end
+    if (unplaced > 0)
+      fail($sformatf("lane %0d: %0d of %0d re-tracks between segments not placed by the model", k, unplaced, last - first));
+  endfunction
+
+  function automatic int check_length(int k, int dwell, int command_edge, int done_edge);
+    int length;
+
+    length = done_edge - command_edge - COMMAND_PATH;
+    if (length != scan_cycles(dwell))
+      fail($sformatf("lane %0d scan at dwell %0d ended %0d cycles after the command, %0d expected", k, dwell, length,
+                     scan_cycles(dwell)));
+    return length;
+  endfunction
+
+  // Places the offsets of segments first to last, which end scan n, and
+  // checks the scan's re-tracks, its tail against irq and its length. A scan
+  // commanded by a burst of writes has no single command edge, so its length
+  // is not measured.
+  function automatic void close_scan(int k, int n, int first, int last, bit irq_timed, int dwell, bit burst);
+    int edge_index;
+    int scan_release_edge;
+
+    for (int g = first; g <= last; g++) begin
+      if (!tracker[k].resolved(segment_change[g], edge_index)) begin
+        if (segment_starts.size() == 0 || segment_starts[$] >= 0)
+          fail($sformatf("the offset of segment %0d (step %0d) is not resolved", g, segment_step[g]));
+        edge_index = -1;
+      end
+      segment_starts.push_back(edge_index);
+    end
+
+    // TAIL
+    if (!tracker[k].resolved(segment_release[last], scan_release_edge)) begin
+      scan_release_edge = -1;
+      fail("the release after the last segment is not resolved");
+    end else if (irq_timed && irq_rise != scan_release_edge + TAIL_CYCLES) begin
+      fail($sformatf("irq rose %0d edges after the last release of the scan, %0d expected",
+                     irq_rise - scan_release_edge, TAIL_CYCLES));
+    end
+
+    check_retracks(k, n, first, last, scan_command_edges[n], n > 0 ? scan_release_edges[n-1] : -1);
+    if (irq_timed && !burst)
+      scan_lengths.push_back(check_length(k, dwell, scan_command_edges[n], irq_rise));
+    else if (scan_release_edge >= 0 && !burst)
+      scan_lengths.push_back(check_length(k, dwell, scan_command_edges[n], scan_release_edge + TAIL_CYCLES));
+    else
+      scan_lengths.push_back(-1);
+    scan_release_edges.push_back(scan_release_edge);
+  endfunction
+
+  // For a scan that the lists hold alone
+  function automatic void close_single_scan(int k, int dwell, int command_edge);
+    int release_edge;
+
+    check_retracks(k, 0, 0, segment_change.size() - 1, command_edge, -1);
+    if (!tracker[k].resolved(segment_release[$], release_edge))
+      fail($sformatf("lane %0d: the release after the last segment is not placed", k));
+    else
+      void'(check_length(k, dwell, command_edge, release_edge + TAIL_CYCLES));
+  endfunction
+
+  // Runs one scan, or several of the same lane where each is commanded at
+  // the es_done of the one before.
+  task automatic run_scan(input int k, input int dwell, input int scans = 1);
     bit [31:0] data;
-    int first;
     int start;
+    int edge_index;
+    int burst;
+    int burst_last;
+    bit irq_timed;
 
     sweep_reads.delete();
     stats_words.delete();
     stats_edges.delete();
+    segment_starts.delete();
+    scan_release_edges.delete();
+    scan_command_edges.delete();
+    scan_lengths.delete();
     stats_log_lane = k;
     stats_log_on = 1;
     wr(ES_CTRL, {16'(dwell), 14'd0, 2'(k)});
     wait_cycles(4);
+    irq_timed = shadow_irq_enable == 32'h1 && irq === 1'b0;
+    irq_rise = -1;
+    scan_follows = 0;
     wr(CMD, 32'h2);
-    first = scan_first_change;
-    side_done = 0;
-    fork
-      begin
-        sweep_reader(k, first, dwell);
-        side_done = 1;
-      end
-    join_none
+    scan_command_edges.push_back(last_accept);
+    for (int n = 0; n < scans; n++) begin
+      side_done = 0;
+      fork
+        begin
+          sweep_reader(k, dwell);
+          side_done = 1;
+        end
+      join_none
 
-    scan_step_seen = 0;
-    start = cycle;
-    wait_cycles(200);
-    wr(CMD, 32'h4);
-    wait (side_done);
-    forever begin
-      rd(STATUS, data);
-      if (!data[9])
-        break;
-      if (cycle - start > 32 * (dwell + 120)) begin
-        fail("scan still busy");
-        break;
+      scan_step_seen = 0;
+      start = cycle;
+      wait_cycles(200);
+      wr(CMD, 32'h4);
+      wait (side_done);
+      if (scan_step_seen < 26)
+        fail($sformatf("STATUS showed step %0d at most during the scan", scan_step_seen));
+
+      // NEXT SCAN AT ONCE
+      // The command is written back to back until a write lands after irq
+      // has risen. The engine ignores the writes that come while it is busy
+      // and takes the first one after its es_done, which the model places
+      // with a window that spans the whole burst. The burst starts one
+      // axi_clk cycle after the last return, so that its first write is
+      // accepted at the edge at which the last release reaches the lane.
+      // The engine has ended by then, because its end leads the lane by the
+      // path to the lane, so no later write could start the scan sooner.
+      if (n + 1 < scans) begin
+        while (!tracker[k].resolved(segment_change[$], edge_index) && cycle - start < scan_cycles(dwell) + 3000)
+          wait_cycles(1);
+        while (cycle < edge_index + segment_words[$] + SEGMENT_CYCLES + 2 && cycle - start < scan_cycles(dwell) + 3000)
+          wait_cycles(1);
+        engine_busy = 0;
+        scan_follows = 1;
+        burst = 0;
+        do begin
+          wr(CMD, 32'h2);
+          burst_last = last_accept;
+          if (burst++ == 0)
+            scan_command_edges.push_back(burst_last);
+        end while ((irq_rise < 0 || burst_last <= irq_rise) && cycle - start < scan_cycles(dwell) + 3000);
+        scan_follows = 0;
+        if (irq_rise < 0) begin
+          fail("no es_done interrupt at the end of the scan");
+          break;
+        end
+        if (burst_last + 16 > scan_command_edges[$] + FOLLOW_WINDOW)
+          fail($sformatf("burst of %0d commands over %0d edges, longer than the model's window", burst,
+                         burst_last - scan_command_edges[$]));
+        close_scan(k, n, scan_first_segment[n], scan_first_segment[n+1] - 1, irq_timed, dwell, n > 0);
+        expect_reg(STATUS, 32'h200, 32'h200);
+        expect_reg(IRQ_STATUS, 32'h1, 32'h1);
+        wr(IRQ_STATUS, 32'h1);
+        wait_cycles(4);
+        irq_timed = irq === 1'b0;
+        irq_rise = -1;
+        while (!tracker[k].resolved(segment_change[scan_first_segment[n+1]], edge_index)
+               && cycle - scan_command_edges[$] < 1000)
+          wait_cycles(1);
+        if (!tracker[k].resolved(segment_change[scan_first_segment[n+1]], edge_index)
+            || edge_index <= scan_release_edges[$] + TAIL_CYCLES)
+          fail($sformatf("scan %0d of lane %0d set its first offset at edge %0d, the scan before it ended at edge %0d",
+                         n + 1, k, edge_index, scan_release_edges[$] + TAIL_CYCLES));
+        note($sformatf("scan %0d of lane %0d: %0d commands accepted from edge %0d to %0d, first offset %0d edges after the last release of the scan before",
+                       n + 1, k, burst, scan_command_edges[$], burst_last, edge_index - scan_release_edges[$]));
+        continue;
       end
-      wait_cycles(20);
+
+      forever begin
+        rd(STATUS, data);
+        if (!data[9])
+          break;
+        if (cycle - start > scan_cycles(dwell) + 3000) begin
+          fail("scan still busy");
+          break;
+        end
+        wait_cycles(20);
+      end
+      engine_busy = 0;
+      expect_reg(IRQ_STATUS, 32'h1, 32'h1);
+      wr(IRQ_STATUS, 32'h1);
+      close_scan(k, n, scan_first_segment[n], segment_change.size() - 1, irq_timed, dwell, n > 0);
     end
-    engine_busy = 0;
     stats_log_on = 0;
-    if (scan_step_seen < 26)
-      fail($sformatf("STATUS showed step %0d at most during the scan", scan_step_seen));
-    expect_reg(IRQ_STATUS, 32'h1, 32'h1);
-    wr(IRQ_STATUS, 32'h1);
-    for (int s = 0; s < 32; s++)
-      if (!tracker[k].resolved(first + 1 + s, scan_starts[s]))
-        fail($sformatf("the offset of step %0d is not resolved", s));
-    if (!tracker[k].settled())
+    if (!tracker[k].settled() && deferred_park[k] < 0)
       fail("the freeze of the scanned lane was not released");
   endtask
 
@@ -2279,7 +2648,7 @@ module nene_rx_tb;
     best_misses = 1 << 30;
     for (int d = low; d <= high; d++) begin
       stats_memory = prior;
-      stats_replay(d, dwell);
+      stats_replay(d);
       misses = 0;
       for (int w = 0; w < words; w++)
         if (stats_memory[w] != stats_readback[w])
@@ -2290,7 +2659,7 @@ module nene_rx_tb;
       end
     end
     stats_memory = prior;
-    stats_replay(best, dwell);
+    stats_replay(best);
     if (best_misses != 0) begin
       for (int w = 0, shown = 0; w < words && shown < 4; w++)
         if (stats_memory[w] != stats_readback[w]) begin
@@ -2304,18 +2673,15 @@ module nene_rx_tb;
     shift = best;
     foreach (sweep_reads[i])
       if (!sweep_reads[i].early)
-        sweep_phases[(sweep_reads[i].accepted - scan_starts[sweep_reads[i].step]) & 1] = 1;
+        sweep_phases[(sweep_reads[i].accepted - segment_starts[sweep_reads[i].segment]) & 1] = 1;
     foreach (sweep_reads[i]) begin
-      bit [31:0] want;
-
-      want = sweep_reads[i].early ? prior[sweep_reads[i].word] : stats_memory[sweep_reads[i].word];
-      if (sweep_reads[i].resp !== OKAY || sweep_reads[i].value !== want)
+      if (sweep_reads[i].resp !== OKAY || sweep_reads[i].value !== sweep_reads[i].want)
         fail($sformatf("readout of word %0d %s step %0d: %0d (response %0d), %0d expected",
-                       sweep_reads[i].word, sweep_reads[i].early ? "during the dwell of" : "during the sweep of",
-                       sweep_reads[i].step, sweep_reads[i].value, sweep_reads[i].resp, want));
+                       sweep_reads[i].word, sweep_reads[i].early ? "during the last dwell of" : "during the last sweep of",
+                       sweep_reads[i].step, sweep_reads[i].value, sweep_reads[i].resp, sweep_reads[i].want));
       if (verbose)
-        note($sformatf("readout of step %0d accepted %0d edges after its offset", sweep_reads[i].step,
-                       sweep_reads[i].accepted - scan_starts[sweep_reads[i].step]));
+        note($sformatf("readout of step %0d accepted %0d edges after its last offset", sweep_reads[i].step,
+                       sweep_reads[i].accepted - segment_starts[sweep_reads[i].segment]));
     end
     note($sformatf("scan with dwell %0d: %0d words match, dwell starts %0d edges after the offset, %0d readouts during sweeps",
                    dwell, words, best, sweep_reads.size()));
@@ -2330,7 +2696,7 @@ module nene_rx_tb;
     int accepted;
     int reads;
 
-    watchdog_cycles = 60000;
+    watchdog_cycles = 120000;
     power_up();
     bring_up(4'hF, 64);
     wr(ES_CTRL, 32'h0010_0002);
@@ -2339,6 +2705,7 @@ module nene_rx_tb;
     for (int w = 0; w < 512; w += 73)
       expect_reg(stats_addr(2, w), 0);
     wr(IRQ_STATUS, 32'hF);
+    wr(IRQ_ENABLE, 32'h1);
 
     // FIRST SCAN, DWELL 16
     for (int w = 0; w < 512; w++)
@@ -2353,6 +2720,22 @@ module nene_rx_tb;
     run_scan(2, 17);
     read_back(2, 128);
     match_scan(17, 128, prior, shift);
+
+    // THIRD SCAN, DWELL 0
+    // Every step is one empty segment, which adds nothing.
+    prior = stats_memory;
+    run_scan(2, 0);
+    read_back(2, 128);
+    match_scan(0, 128, prior, shift);
+
+    // WHOLE SEGMENTS, DWELLS 512 AND 513
+    // One segment a step, then one more of a single word.
+    for (int dwell = 512; dwell <= 513; dwell++) begin
+      prior = stats_memory;
+      run_scan(2, dwell);
+      read_back(2, 128);
+      match_scan(dwell, 128, prior, shift);
+    end
 
     if (sweep_phases != 2'b11)
       fail($sformatf("readouts during sweeps met only divider phase %b", sweep_phases));
@@ -2408,7 +2791,7 @@ module nene_rx_tb;
     bit [31:0] prior [512];
     int shift;
 
-    watchdog_cycles = 100000;
+    watchdog_cycles = 600000;
     power_up();
     for (int k = 0; k < 4; k++) begin
       wr(ES_CTRL, {16'd16, 14'd0, 2'(k)});
@@ -2456,25 +2839,47 @@ module nene_rx_tb;
     wait_status(32'hFF, 32'hFF, 600, "realignment after the drift scans");
     for (int k = 0; k < 4; k++)
       check_lane_status(k);
+
+    // LONG DWELLS WITH A DRIFT
+    long_scans();
+    wait_status(32'hFF, 32'hFF, 600, "realignment after the long scans");
+    for (int k = 0; k < 4; k++)
+      check_lane_status(k);
   endtask
 
   // FREQUENCY OFFSET
 
   // The eye of a lane moves by a drift in codes a cycle, which the timing
-  // loop follows through F. During a scan F and the lock hold while P goes on
-  // adding F >>> 8, so the interpolator code must stay on the eye centre plus
-  // the step's offset and be back on the centre at the release. The code
-  // walks away from the eye by the error of the held F, up to 3% here, which
-  // is why the dwell is short: at 0.05 codes a cycle a scan of dwell 16 moves
-  // the eye by 78 codes, which a P held through the dwell would miss by 50,
-  // while the held F loses no more than 3.
+  // loop follows through F. While a segment of a scan is frozen, F and the
+  // lock hold and P goes on adding F >>> 8, so the interpolator code must
+  // stay on the eye centre plus the step's offset. The re-tracks between
+  // segments let F learn again, so only the lock holds through the whole
+  // scan. At 0.05 codes a cycle a segment of dwell 16 is frozen for 57 edges,
+  // over which a P without F >>> 8 would fall about 3 codes behind.
   localparam real DRIFT_BOUND = 8.0;  // codes, as after the phase step of the limits run
   localparam int DRIFT_DWELL = 16;
+  localparam real DRIFT_MEAN_MISS = 0.5;
 
   int drift_lane = -1;
   real drift_worst;
   int drift_last_out;               // last edge with the code out of bounds
   bit [6:0] drift_codes [int];      // code at the pins after each edge
+  int drift_since [4];              // edge at which the lane's drift was last set
+
+  function automatic real wrap_codes(real codes);
+    while (codes >= 64.0)
+      codes -= 128.0;
+    while (codes < -64.0)
+      codes += 128.0;
+    return codes;
+  endfunction
+
+  function automatic int lead_freq(int k);
+    loop_model model;
+
+    model = tracker[k].lead();
+    return model == null ? 0 : model.acc_freq;
+  endfunction
 
   // The code at the pins follows the model's stage-5 offset by an edge, so it
   // is compared with the centre plus each offset of the last five cycles.
@@ -2510,23 +2915,30 @@ module nene_rx_tb;
 
   // Drifts lane k's eye, and scans the lane once the loop has followed.
   task automatic drift_scan(input int k, input real drift);
+    bit [31:0] timing_before;
     bit [31:0] data;
-    bit [31:0] status;
-    bit [31:0] held;
-    bit held_set;
-    int first;
+    bit [31:0] again;
+    bit [31:0] held [$];
+    int read_edges [$];
     int freeze_edge;
     int release_edge;
     int freeze_cycles;
+    int shortest;
+    int longest;
     int step;
+    int edge_index;
     int start;
-    int freq_held;
+    int at;
+    int command_edge;
     bit [6:0] code_before;
     bit [6:0] code_after;
     real expected;
     real miss;
+    real worst_miss;
+    real miss_sum;
 
     channel[k].drift = drift;
+    drift_since[k] = cycle;
     wait_cycles(2500);
 
     // LOCKED
@@ -2536,68 +2948,453 @@ module nene_rx_tb;
     drift_lane = k;
     wait_cycles(256);
     note($sformatf("lane %0d locked on a drift of %.3f codes a cycle: F %0d, at most %.1f codes off the eye centre", k,
-                   drift, tracker[k].lead().acc_freq, drift_worst));
+                   drift, lead_freq(k), drift_worst));
     if (drift_last_out >= 0)
       fail($sformatf("lane %0d locked at most %.1f codes off the eye centre", k, drift_worst));
 
     // SCAN
-    // A TIMING read counts for the dwell when the engine is still busy after it.
+    // TIMING is read twice in the frozen stretch of every segment, where F
+    // and the lock hold. The lock must also keep its value from before.
+    rd(lane_reg(k, TIMING), timing_before);
     drift_worst = 0.0;
     wr(ES_CTRL, {16'(DRIFT_DWELL), 14'd0, 2'(k)});
     wr(CMD, 32'h2);
-    first = scan_first_change;
-    start = cycle;
-    held_set = 0;
-    status = 32'h200;
-    while (status[9] && cycle - start < 32 * (DRIFT_DWELL + 60)) begin
-      wait_cycles(200);
-      rd(lane_reg(k, TIMING), data);
-      rd(STATUS, status);
-      if (!status[9])
+    command_edge = last_accept;
+    foreach (segment_change[g]) begin
+      start = cycle;
+      while (!tracker[k].resolved(segment_change[g], edge_index) && cycle - start < scan_cycles(DRIFT_DWELL))
+        wait_cycles(1);
+      if (cycle - start >= scan_cycles(DRIFT_DWELL))
         break;
-      if (held_set && data != held)
-        fail($sformatf("lane %0d TIMING %h during the dwell, %h before", k, data, held));
-      held = data;
-      held_set = 1;
-      freq_held = tracker[k].lead().acc_freq;
+      while (cycle < edge_index + RETURN_CYCLES)
+        wait_cycles(1);
+      rd(lane_reg(k, TIMING), data);
+      at = last_accept;
+      rd(lane_reg(k, TIMING), again);
+      if (data != again || data[31:17] != 0 || data[16] != timing_before[16])
+        fail($sformatf("lane %0d TIMING %h then %h in the frozen stretch of segment %0d, lock %0b before the scan", k,
+                       data, again, g, timing_before[16]));
+      else if (!tracker[k].freq_seen(data[15:0], data[16], at, 8))
+        fail($sformatf("lane %0d TIMING %h in segment %0d matches no recent frequency and lock of the model", k, data,
+                       g));
+      held.push_back(data);
+      read_edges.push_back(last_accept);
     end
     wait_engine_idle(200);
     wait_cycles(8);
 
-    // P advanced by F >>> 8, which is sts_freq, at every edge of the dwell.
-    // The code is P's top seven bits, so it may miss the sum by one code.
-    if (!held_set || !tracker[k].resolved(first, freeze_edge) || !tracker[k].resolved(first + 34, release_edge)) begin
-      fail($sformatf("lane %0d scan with a drift: no TIMING read during the dwell, or its edges unresolved", k));
+    // In each frozen stretch P advanced by F >>> 8, which is sts_freq, at
+    // every edge. The code is P's top seven bits, so it may miss the sum by
+    // one code, but the misses of a scan must cancel out.
+    if (held.size() != segment_change.size() || !tracker[k].resolved(scan_first_change, freeze_edge)
+        || !tracker[k].resolved(segment_release[$], release_edge)) begin
+      fail($sformatf("lane %0d scan with a drift: TIMING read in %0d of %0d segments, or its edges unresolved", k,
+                     held.size(), segment_change.size()));
       drift_lane = -1;
       return;
     end
-    freeze_cycles = release_edge - freeze_edge;
-    code_before = drift_codes[freeze_edge - 1];
-    code_after = drift_codes[release_edge + 2];
-    step = int'($signed(held[15:0]));
-    expected = real'(step) * real'(freeze_cycles) / 8192.0;
-    miss = real'(code_after) - real'(code_before) - expected;
-    while (miss >= 64.0)
-      miss -= 128.0;
-    while (miss < -64.0)
-      miss += 128.0;
-    note($sformatf("lane %0d dwell of %0d edges with F at %0d (F >>> 8 %0d): code %0d before, %0d after, %.1f codes of advance",
-                   k, freeze_cycles, freq_held, step, code_before, code_after, expected));
-    if (freeze_cycles < 32 * DRIFT_DWELL)
-      fail($sformatf("lane %0d dwell of %0d edges", k, freeze_cycles));
-    if (miss > 2.0 || miss < -2.0)
-      fail($sformatf("lane %0d code after the dwell is %.1f codes from the one before plus %0d edges of F >>> 8", k,
-                     miss, freeze_cycles));
+    close_single_scan(k, DRIFT_DWELL, command_edge);
+    worst_miss = 0.0;
+    miss_sum = 0.0;
+    shortest = 1 << 30;
+    longest = 0;
+    foreach (held[g]) begin
+      if ((g > 0 && !tracker[k].resolved(segment_change[g], freeze_edge))
+          || !tracker[k].resolved(segment_release[g], release_edge)) begin
+        fail($sformatf("lane %0d scan with a drift: the freeze of segment %0d is unresolved", k, g));
+        drift_lane = -1;
+        return;
+      end
+      freeze_cycles = release_edge - freeze_edge;
+      if (read_edges[g] >= release_edge)
+        fail($sformatf("lane %0d TIMING read of segment %0d at edge %0d, after its freeze ended at %0d", k, g,
+                       read_edges[g], release_edge));
+      if (freeze_cycles < segment_words[g])
+        fail($sformatf("lane %0d segment %0d of %0d words frozen for %0d edges", k, g, segment_words[g],
+                       freeze_cycles));
+      code_before = drift_codes[freeze_edge - 1];
+      code_after = drift_codes[release_edge + 2];
+      step = int'($signed(held[g][15:0]));
+      expected = real'(step) * real'(freeze_cycles) / 8192.0;
+      miss = wrap_codes(real'(code_after) - real'(code_before) - expected);
+      if (miss > 2.0 || miss < -2.0)
+        fail($sformatf("lane %0d code after segment %0d is %.1f codes from the one before plus %0d edges of F >>> 8 (%0d)",
+                       k, g, miss, freeze_cycles, step));
+      miss_sum += miss;
+      if (miss > worst_miss || -miss > worst_miss)
+        worst_miss = miss < 0.0 ? -miss : miss;
+      if (freeze_cycles < shortest)
+        shortest = freeze_cycles;
+      if (freeze_cycles > longest)
+        longest = freeze_cycles;
+    end
+    note($sformatf("lane %0d: %0d frozen stretches of %0d to %0d edges, F >>> 8 from %0d to %0d, code advance missed by at most %.1f codes and by %.2f on average",
+                   k, held.size(), shortest, longest, int'($signed(held[0][15:0])), int'($signed(held[$][15:0])),
+                   worst_miss, miss_sum / real'(held.size())));
+    if (miss_sum / real'(held.size()) > DRIFT_MEAN_MISS || miss_sum / real'(held.size()) < -DRIFT_MEAN_MISS)
+      fail($sformatf("lane %0d code advance over the frozen stretches missed F >>> 8 by %.2f codes on average", k,
+                     miss_sum / real'(held.size())));
 
     // RELEASED
     while (cycle < release_edge + 600)
       wait_cycles(1);
     drift_lane = -1;
     note($sformatf("lane %0d at most %.1f codes off the eye centre from the start of the scan to 600 cycles after it, F %0d",
-                   k, drift_worst, tracker[k].lead().acc_freq));
+                   k, drift_worst, lead_freq(k)));
     if (drift_last_out >= 0)
       fail($sformatf("lane %0d interpolator %.1f codes off the eye centre, the last time %0d cycles after the release",
                      k, drift_worst, drift_last_out - release_edge));
+  endtask
+
+  // LONG DWELLS
+
+  // Every lane scans at +0.05 and -0.05 codes a cycle with a dwell of 1,024
+  // words, each scan with a noise seed of its own, once its loop has
+  // followed the drift for 12,000 cycles. In every word that the lane counts
+  // the code that sampled it must lie within 2 codes of the eye centre plus
+  // the step's offset.
+  localparam int LONG_DWELL = 1024;
+  localparam int LONG_TRACKING = 12000;
+  localparam int LONG_WORDS = 64;
+  localparam int LONG_SEED = 101;
+  localparam real LONG_DRIFT = 0.05;
+  localparam real PHASE_BOUND = 2.0;
+  localparam int RELEASE_1_0_CYCLES = 33824;  // the same scan with one freeze
+
+  real phase_worst;
+  bit [31:0] long_memory [4][512];
+
+  // Finds the edges from first to before last at which the offset steps at
+  // the pins, with the offset after each. The loop moves the code by at most
+  // one a cycle, and offsets are multiples of 4.
+  function automatic void offset_steps(ref int edges[$], ref int offsets[$], input int first, input int last);
+    int offset;
+    int delta;
+    int change;
+
+    edges.delete();
+    offsets.delete();
+    offset = 0;
+    foreach (phase_code[c]) begin
+      if (c < first || c >= last || !phase_code.exists(c - 1))
+        continue;
+      delta = int'(wrap_codes(real'(phase_code[c]) - real'(phase_code[c-1])));
+      change = delta >= 0 ? 4 * ((delta + 2) / 4) : -4 * ((2 - delta) / 4);
+      if (change != 0) begin
+        offset = (offset + change + 128) % 128;
+        edges.push_back(c);
+        offsets.push_back(offset);
+      end
+    end
+  endfunction
+
+  task automatic long_scan(input int k, input int scans = 1, input bit standby = 0);
+    int scan_seed;
+    int shift;
+    int edges[$];
+    int offsets[$];
+    int starts[$];
+    int lengths[$];
+    int segment_offsets[$];
+    int counted;
+    int length;
+    int worst_segment;
+    int worst_word;
+    int start_codes [7];
+    int moved;
+    int done;
+    int last;
+    bit from_model;
+    string source_text;
+    string follow_text;
+    real error;
+    real worst;
+    real first_worst;
+    real drift;
+
+    drift = channel[k].drift;
+    scan_seed = LONG_SEED + 8 * (seed - 1) + 2 * k + (drift < 0.0);
+    if (cycle - drift_since[k] < LONG_TRACKING)
+      fail($sformatf("lane %0d scanned after %0d cycles on its drift", k, cycle - drift_since[k]));
+    channel[k].reseed(scan_seed);
+    phase_code.delete();
+    phase_centre.delete();
+    equalizer_range(pin_codes(k), 1);
+    start_codes = equalizer_low;
+    phase_lane = k;
+    if (standby) begin
+      standby_done = 0;
+      fork
+        begin
+          standby_in_scan(k);
+          standby_done = 1;
+        end
+      join_none
+    end
+    run_scan(k, LONG_DWELL, scans);
+    wait_cycles(200);
+    phase_lane = -1;
+    if (standby) begin
+      wait (standby_done);
+      standby_after_scan(k);
+    end
+    read_back(k, LONG_WORDS);
+    shift = DWELL_DELAY;
+    match_scan(LONG_DWELL, LONG_WORDS, long_memory[k], shift);
+    long_memory[k] = stats_memory;
+    from_model = segment_starts.size() > 0;
+    foreach (segment_starts[g])
+      if (segment_starts[g] < 0)
+        from_model = 0;
+    done = scan_release_edges.size();
+    if (done < scans)
+      fail($sformatf("lane %0d: %0d of %0d scans ran", k, done, scans));
+
+    for (int n = 0; n < done; n++) begin
+      // COUNTED WORDS
+      // The model gives the edge of each segment's offset. Where it has lost
+      // the lane, on an engine that scans otherwise, each stretch between two
+      // offset steps at the pins is taken as a dwell that ends 33 edges before
+      // the next step. That is exact for one dwell a step. With re-tracks it
+      // also takes in their words at offset 0, and step 16's dwells, whose
+      // offset is 0 as well, stay inside such a stretch.
+      offset_steps(edges, offsets, scan_command_edges[n], n + 1 < done ? scan_command_edges[n+1] : 1 << 30);
+      last = n + 1 < done ? scan_first_segment[n+1] - 1 : segment_starts.size() - 1;
+      starts.delete();
+      lengths.delete();
+      segment_offsets.delete();
+      if (from_model) begin
+        for (int g = scan_first_segment[n]; g <= last; g++) begin
+          starts.push_back(segment_starts[g]);
+          lengths.push_back(segment_words[g]);
+          segment_offsets.push_back((4 * segment_step[g] + 64) % 128);
+        end
+      end else begin
+        for (int i = 0; i + 1 < edges.size(); i++) begin
+          starts.push_back(edges[i]);
+          lengths.push_back(edges[i+1] - edges[i] - SEGMENT_CYCLES);
+          segment_offsets.push_back(offsets[i]);
+        end
+      end
+
+      // PAIRING OF CODE AND WORD
+      // The word that the lane captures at edge e is made at the falling edge
+      // after edge e - 1, from the code at the pins after edge e - 1 and the
+      // eye centre read in the same call, and the centre moves on only after
+      // the word is made. So word e is paired with phase_code[e - 1] and
+      // phase_centre[e - 1]. A segment whose offset is at the pins after edge
+      // S counts the words captured at edges S + 7 to S + 7 + n - 1, the
+      // alignment that the statistics match above has just confirmed.
+      counted = 0;
+      worst = 0.0;
+      worst_segment = -1;
+      worst_word = -1;
+      first_worst = 0.0;
+      foreach (starts[g])
+        for (int w = 0; w < lengths[g]; w++) begin
+          int e;
+
+          e = starts[g] + DWELL_DELAY + w;
+          if (!phase_code.exists(e - 1))
+            continue;
+          counted++;
+          error = wrap_codes(real'(phase_code[e-1]) - real'(segment_offsets[g]) - phase_centre[e-1]);
+          if (error < 0.0)
+            error = -error;
+          if (error > worst) begin
+            worst = error;
+            worst_segment = g;
+            worst_word = w;
+          end
+          if (g == 0 && error > first_worst)
+            first_worst = error;
+        end
+      if (worst > phase_worst)
+        phase_worst = worst;
+
+      // The scan's length was checked as it closed, except for a scan
+      // commanded by a burst.
+      length = scan_lengths[n];
+      source_text = from_model ? "by the model" : "at the pins";
+      follow_text = n > 0 ? " carried on, commanded at the es_done of the scan before" : "";
+      note($sformatf("lane %0d at %.2f codes a cycle, noise seed %0d%s: %0d words counted in %0d segments found %s, at most %.2f codes from the eye centre plus the offset (segment %0d, word %0d), scan of %s cycles",
+                     k, drift, scan_seed, follow_text, counted, starts.size(), source_text, worst,
+                     worst_segment, worst_word, length < 0 ? "unmeasured" : $sformatf("%0d", length)));
+      if (n > 0)
+        note($sformatf("lane %0d scan commanded at es_done, first segment: at most %.2f codes from the eye centre plus the offset",
+                       k, first_worst));
+      if (from_model && counted != 32 * LONG_DWELL)
+        fail($sformatf("lane %0d: %0d words of the scan measured, %0d expected", k, counted, 32 * LONG_DWELL));
+      if (scan_release_edges[n] >= 0 && edges.size() > 0 && scan_release_edges[n] != edges[$] + RETURN_CYCLES)
+        fail($sformatf("lane %0d released %0d edges after the last return to 0 at the pins, %0d expected", k,
+                       scan_release_edges[n] - edges[$], RETURN_CYCLES));
+      if (4 * length > 5 * RELEASE_1_0_CYCLES)
+        fail($sformatf("lane %0d scan of %0d cycles, more than a quarter over %0d", k, length, RELEASE_1_0_CYCLES));
+      if (n > 0 && worst > PHASE_BOUND)
+        fail($sformatf("lane %0d scan commanded at its previous scan's es_done: code %.2f codes from the eye centre plus the offset (segment %0d, word %0d)",
+                       k, worst, worst_segment, worst_word));
+    end
+
+    // EQUALIZER CODES
+    // The adaptation runs in every re-track, so the codes may dither by one
+    // code from their value at the command, through the scan and after it.
+    moved = 0;
+    for (int i = 0; i < 7; i++) begin
+      if (start_codes[i] - equalizer_low[i] > moved)
+        moved = start_codes[i] - equalizer_low[i];
+      if (equalizer_high[i] - start_codes[i] > moved)
+        moved = equalizer_high[i] - start_codes[i];
+      if (equalizer_low[i] < start_codes[i] - 1 || equalizer_high[i] > start_codes[i] + 1)
+        fail($sformatf("lane %0d %s code from %0d to %0d through the scan, %0d at the command", k,
+                       i < 5 ? $sformatf("tap %0d", i + 1) : i == 5 ? "reference" : "CTLE", equalizer_low[i],
+                       equalizer_high[i], start_codes[i]));
+    end
+    note($sformatf("lane %0d equalizer codes at most %0d code from their values at the command", k, moved));
+  endtask
+
+  // STANDBY DURING A SCAN
+
+  bit standby_done;
+
+  // Standby is set in the dwell of step 16's first segment. Every other lane
+  // parks at once, and the scanned lane keeps scanning through step 31.
+  task automatic standby_in_scan(input int k);
+    int middle;
+    int final_step;
+    int edge_index;
+
+    wait (engine_busy);
+    middle = -1;
+    final_step = -1;
+    foreach (segment_step[g]) begin
+      if (segment_step[g] == 16 && middle < 0)
+        middle = g;
+      if (segment_step[g] == 31 && final_step < 0)
+        final_step = g;
+    end
+    while (!tracker[k].resolved(segment_change[middle], edge_index) && engine_busy)
+      wait_cycles(1);
+    wait_cycles(100);
+    wr(CTRL, shadow_ctrl | 32'h10);
+    note($sformatf("standby set %0d edges after the offset of step 16 of the scan of lane %0d", last_accept - edge_index,
+                   k));
+    wait_cycles(100);
+    standby_status(k, "in step 16");
+    while (!tracker[k].resolved(segment_change[final_step], edge_index) && engine_busy)
+      wait_cycles(1);
+    wait_cycles(100);
+    standby_status(k, "in step 31");
+  endtask
+
+  task automatic standby_status(input int k, input string when);
+    bit [31:0] data;
+
+    rd(STATUS, data);
+    if (data[8] || !data[9] || data[20:16] < 16)
+      fail($sformatf("STATUS %h %s of a scan with standby set", data, when));
+    for (int j = 0; j < 4; j++) begin
+      rd(lane_reg(j, SEQ), data);
+      if (j == k ? data[2:0] == 6 : data[2:0] != 6)
+        fail($sformatf("lane %0d in state %0d %s of the scan of lane %0d with standby set", j, data[2:0], when, k));
+    end
+  endtask
+
+  // The scan has ended with standby still set. The scanned lane parks after
+  // the scan's tail, holds its codes and statistics, and comes back with the
+  // others when standby is released.
+  task automatic standby_after_scan(input int k);
+    bit [31:0] data;
+    lane_codes_t held [4];
+    int parked_errors [4];
+
+    wait_status(32'h100, 32'h300, 100, "every lane parked after the scan");
+    expect_reg(lane_reg(k, SEQ), 6);
+    read_full(stats_addr(k, 0), data, SLVERR, 0);
+    if (data !== 0)
+      fail($sformatf("read of lane %0d parked after its scan returned data %h", k, data));
+    for (int j = 0; j < 4; j++)
+      held[j] = pin_codes(j);
+    repeat (300) begin
+      @(negedge clk);
+      #0.1;
+      for (int j = 0; j < 4; j++)
+        if (pin_codes(j) != held[j]) begin
+          fail($sformatf("lane %0d codes moved while parked after the scan", j));
+          held[j] = pin_codes(j);
+        end
+    end
+    if (!tracker[k].settled())
+      fail($sformatf("lane %0d: changes of the scan or of its park still pending", k));
+
+    // RELEASE
+    // A parked lane stays aligned, so its error count goes on from the value
+    // that it held through the park. The count is read only once every lane
+    // is READY again, because the scanned lane's link status means nothing
+    // before that. The link models start again and take that count once they
+    // have found the comma.
+    wr(CTRL, shadow_ctrl & ~32'h10);
+    wait_status(32'h0F, 32'h10F, 3000, "release from standby after the scan");
+    for (int j = 0; j < 4; j++) begin
+      rd(lane_reg(j, LINK), data);
+      parked_errors[j] = data[8] ? data[31:16] : 0;
+    end
+    resync_links(4'hF);
+    for (int j = 0; j < 4; j++) begin
+      for (int c = 0; c < 8 && !link[j].model.aligned; c++)
+        wait_cycles(1);
+      if (!link[j].model.aligned)
+        fail($sformatf("lane %0d link model not aligned 8 cycles after the release", j));
+      link[j].err_count += parked_errors[j];
+    end
+  endtask
+
+  // Lanes 1 and 3 drift already. All four drift from here on, so that one
+  // wait serves the first round of scans, and each lane's drift is reversed
+  // after its first scan, which leaves it the other three scans to follow.
+  // In the second round lanes 1 and 2 scan twice, at -0.05 and +0.05 codes a
+  // cycle, the second scan commanded at the es_done of the first. Lane 3
+  // scans last, with standby set halfway through its scan.
+  task automatic long_scans();
+    int scans;
+    bit standby;
+
+    channel[0].drift = LONG_DRIFT;
+    channel[2].drift = -LONG_DRIFT;
+    drift_since[0] = cycle;
+    drift_since[2] = cycle;
+    for (int k = 0; k < 4; k++) begin
+      wr(ES_CTRL, {16'(LONG_DWELL), 14'd0, 2'(k)});
+      wr(CMD, 32'h4);
+      wait_engine_idle(2000);
+      for (int w = 0; w < 512; w++)
+        long_memory[k][w] = 0;
+    end
+    wr(IRQ_STATUS, 32'h1);
+    wr(IRQ_ENABLE, 32'h1);
+    phase_worst = 0.0;
+    for (int round = 0; round < 2; round++)
+      for (int k = 0; k < 4; k++) begin
+        while (cycle - drift_since[k] < LONG_TRACKING)
+          wait_cycles(16);
+        scans = round == 1 && (k == 1 || k == 2) ? 2 : 1;
+        standby = round == 1 && k == 3;
+
+        // The other eyes stop here, so that the lanes parked by the standby
+        // find their eye centre where they left it.
+        if (standby)
+          for (int j = 0; j < 3; j++)
+            channel[j].drift = 0.0;
+
+        long_scan(k, scans, standby);
+        if (round == 0) begin
+          channel[k].drift = -channel[k].drift;
+          drift_since[k] = cycle;
+        end
+      end
+    $display("FIGURE scan_phase_error_codes %.2f", phase_worst);
+    if (phase_worst > PHASE_BOUND)
+      fail($sformatf("interpolator code up to %.2f codes from the eye centre plus the offset in a counted word",
+                     phase_worst));
   endtask
 
   // LINE FAULTS

@@ -37,13 +37,18 @@ package tb_channel_pkg;
     real decision_history [1:5];
 
     function new(int seed);
-      random_state = 32'(seed) ^ 32'h9E37_79B9;
-      if (random_state == 0)
-        random_state = 32'h1234_5678;
+      reseed(seed);
       for (int k = 1; k <= 5; k++) begin
         tx_history[k] = -1.0;
         decision_history[k] = -1.0;
       end
+    endfunction
+
+    // Restarts the noise only, so the eye and the history carry on.
+    function void reseed(int seed);
+      random_state = 32'(seed) ^ 32'h9E37_79B9;
+      if (random_state == 0)
+        random_state = 32'h1234_5678;
     endfunction
 
     local function real uniform();
