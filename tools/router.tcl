@@ -4,3 +4,9 @@
 proc route_on_layers {nets layers {max_length 0}} {
     set_net_routing -layers $layers -max_length $max_length $nets
 }
+
+# Extraction rules of one corner, from which the router's estimates of wire
+# parasitics are taken
+proc use_extraction_rules {file} {
+    set_extraction_rules_file $file
+}

@@ -4,7 +4,6 @@ TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 SYN := gatesyn
 PNR_TOOL := laypnr
 PNR := ROUTER_HOOKS=$(TOOLS_DIR)/router.tcl $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
-ECO_HOOKS := $(TOOLS_DIR)/eco_router.tcl
 SIM := poppy sim --threads $(THREADS) -j $(THREADS)
 EQ := eqcheck
 
