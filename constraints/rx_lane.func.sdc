@@ -54,9 +54,10 @@ set_input_delay {*}$outside -min 0.0 $north_inputs
 set_output_delay {*}$outside -max 3.333 $north_outputs
 set_output_delay {*}$outside -min 0.0 $north_outputs
 
-# Scan ports, wired straight to the top's west edge
-# Set v2: they cross the die with no register at the top, and flat timing
-# showed 9.94 ns taken outside on the way to u_lane3 (set v1 allowed 5.333).
+# Scan ports, each met by a retiming flop of the top in the lane's interface bank
+# Set v2 allows 10.0 ns outside. It was derived when the chains crossed the die
+# with no register at the top (9.94 ns taken outside on the way to u_lane3,
+# where set v1 allowed 5.333), and is held since.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$outside -max 10.0 $scan_inputs

@@ -5,7 +5,8 @@ source flow/nene_rx/clock_tree.tcl
 
 load_stage 2_3_place_detail
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_extraction_rules_file [dict get $rc_rules slow]
+source $::env(ROUTER_HOOKS)
+use_extraction_rules [dict get $rc_rules slow]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 set block [ord::get_db_block]
 

@@ -10,7 +10,8 @@ switch $stage {
     4_1_global_route {
         load_clocked_stage 3_clock
         set_routing_layers -signal $signal_layers -clock $clock_layers
-        set_extraction_rules_file [dict get $rc_rules slow]
+        source $::env(ROUTER_HOOKS)
+        use_extraction_rules [dict get $rc_rules slow]
         set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 
         # CLOCK TRUNK
@@ -20,7 +21,6 @@ switch $stage {
         # interface nets and the via stacks of the met4 straps, and the branch
         # that runs beside another one over a pair of partitions changed tracks
         # some fifty times, which made its partition's pin up to 0.2 ns late.
-        source $::env(ROUTER_HOOKS)
         set block [ord::get_db_block]
         route_on_layers [get_nets {clk clk_trunk}] $trunk_layers
         foreach name {clk_west clk_east clk_west_middle clk_east_middle clk_lane0 clk_lane1 clk_lane2 \

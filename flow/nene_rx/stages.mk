@@ -25,7 +25,7 @@ $(LANE_LEF): build/rx_lane/rx_lane.lef
 build/nene_rx/stamps/1_floorplan.sha256: $(LINEBUF_LEF) $(LANE_LEF)
 
 # CLOCK TREE
-build/nene_rx/stamps/3_clock.sha256: flow/nene_rx/clock_tree.tcl
+build/nene_rx/stamps/3_clock.sha256: flow/nene_rx/clock_tree.tcl $(TOOLS_DIR)/router.tcl
 
 # ROUTER HOOKS
 build/nene_rx/stamps/4_1_global_route.sha256: $(TOOLS_DIR)/router.tcl
