@@ -1,4 +1,4 @@
-PROJECT_CHECK_TARGETS += flat-timing port-budgets check-clock check-utilization
+PROJECT_CHECK_TARGETS += flat-timing port-budgets check-clock check-utilization check-repair-cells
 
 # INPUTS
 # The checks read the final netlists and the parasitics that sign-off
@@ -178,3 +178,37 @@ port-budgets: $(stage_inputs) check-port-budgets-bad
 	exit $$failed
 
 .PHONY: port-budgets
+
+# REPAIR CELLS
+# The cells that the layout adds to the synthesized top, tap, fill, decap and
+# antenna diodes aside. Release 1.2 allows half the 8,344 of release 1.1.1's
+# top (the ECO layout of run release-1.1.1).
+REPAIR_CELLS_MAX := 4172
+REPAIR_NETLISTS ?= $(NENE_RX_SYNTH_NETLIST)
+REPAIR_CASE := tests/cases/repair_cells_bad
+REPAIR_BAD_DEF := $(BAD_DIR)/nene_rx_repair_cells.def
+repair_cells = python3 scripts/repair_cells.py $1 $(REPAIR_NETLISTS) --max $(REPAIR_CELLS_MAX)
+
+check-repair-cells: check-repair-cells-bad
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(call repair_cells,$(call check_def,nene_rx)) > $(CHECK_DIR)/repair_cells.rpt || status=$$?; \
+	cat $(CHECK_DIR)/repair_cells.rpt; \
+	exit $$status
+
+# The broken copy holds one hold buffer more than the maximum on top of the
+# layout's own cells, so it fails whatever the layout's count.
+$(REPAIR_BAD_DEF): FORCE
+	@mkdir -p $(BAD_DIR)
+	python3 $(REPAIR_CASE)/add_cells.py $(call check_def,nene_rx) $@ $$(($(REPAIR_CELLS_MAX) + 1))
+
+check-repair-cells-bad: $(REPAIR_BAD_DEF)
+	@if $(call repair_cells,$<) > $(BAD_DIR)/repair_cells.rpt; then \
+	    echo "repair_cells_bad: the check passed a broken input"; exit 1; fi; \
+	missed=0; \
+	while read -r line; do \
+	    grep -qF "$$line" $(BAD_DIR)/repair_cells.rpt || { echo "repair_cells_bad: not caught: $$line"; missed=1; }; \
+	done < $(REPAIR_CASE)/expected; \
+	[ $$missed -eq 0 ] && echo "repair_cells_bad: failed as expected"
+
+.PHONY: check-repair-cells check-repair-cells-bad
