@@ -10,3 +10,9 @@ proc route_on_layers {nets layers {max_length 0}} {
 proc use_extraction_rules {file} {
     set_extraction_rules_file $file
 }
+
+# Hold repair that pads only the ends under the margin, to just past it. By
+# default the repair also keeps slack in hand at ends that meet the margin.
+proc repair_hold_missed {margin beyond} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only -hold_beyond $beyond
+}
