@@ -639,3 +639,126 @@ offset timing of the first segment unchanged. Its findings:
        ``READY``. A return to ``READY`` from ``ALIGN`` does not restart the
        12,000 cycles.
      - none; a stated rule
+
+Review of the release 1.2 change
+--------------------------------
+
+One reviewer, with the requirements, the plan of release 1.1.1, the
+interface document and the proposed change only, worked the change through
+cycle by cycle: writes and reads of lane words at both divider phases,
+back-to-back accesses, a write and a read meeting, readouts and register
+reads around each other, each reset alone at every point of a transfer,
+standby, scans, scan modes, the gate enables and the clock balance. It
+found no fault in the write timing (the ``cfg_`` pins still change at T+1),
+the status copies loaded in the ``ARREADY`` cycle, the shared return, the
+statistics data gated by ``es_rd_valid``, the comparator-gated copies, the
+line counters, standby and parking. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - high
+     - The plan keeps the line and engine gates open during a master reset
+       so that the flops behind them are clocked with the reset low. A new
+       gate whose enable is low through the reset would then keep its
+       registers' values: ``ol_data`` would show the last line word, and
+       the lane words and line counters would survive ``rst_n``.
+     - Every new group with a reset value clears asynchronously, so no gate
+       needs to be open in a reset. ``ol_data`` has no gate of its own
+       (H3).
+     - bench ``reset_master`` and the other reset runs; the project's
+       four-state reset check and reset-port check on RTL and netlists
+   * - H2
+     - high
+     - A read accepted across a master reset would read the wrong word if
+       the word index came from a register that ``rst_n`` clears.
+     - The index is bits 2:0 of the AXI slave's read-address register,
+       which is AXI interface state that neither reset clears, as before.
+       The plan says so.
+     - none beyond the locked bench's master-reset runs; no run reads a
+       lane word held over a master reset
+   * - H3
+     - medium
+     - A gated register is one gate and one small tree later than a free
+       one. Unbalanced, that costs hold on the hops from the lanes into the
+       banks, skews ``ol_data`` against ``ol_valid`` at the port and adds
+       to the flat skew.
+     - The clock stage builds the groups' trees first and then the trees
+       above them, so that those are balanced to the registers behind each
+       gate. ``ol_data`` keeps its enable instead of a gate: one gate for
+       128 registers along the north edge put them at 8.85 ns and missed
+       the ``ol_`` outputs by 0.46 ns at the clock stage.
+     - the project's clock check (insertion, skew, pin match), the
+       port-budget script and flat timing at ss and ff
+   * - H4
+     - medium
+     - In scan capture ``axi_clk`` runs at the ``clk`` rate, so the read
+       round trip through a bank has 13.333 ns there, which no check in
+       ``func`` asks for. The readout's wait flag through a bank and back
+       has 13.333 ns in ``func`` and was not stated.
+     - Both budgets are stated in the plan. The wait flag's path is timed
+       in ``func``. With ``axi_clk`` declared at the ``clk`` rate, the way
+       from the read-address register through ``u_lane_if3`` to
+       ``s_axi_rdata`` met 13.333 ns with 1.97 ns to spare at ss on the
+       routed layout of run 1.2-J.
+     - sign-off slack in ``func``; the capture timing was a one-off
+       measurement (``runs/top-1.2.rst``), not a check
+   * - H5
+     - medium
+     - The banks gain a return mux, a write merge, a comparator and four
+       gates, but the bands were not resized.
+     - The band is sized from the bank's named cells (registers and
+       gates) at 50% fill, by the floorplan stage. Synthesis flattens the
+       mux, merge and comparator into unnamed cells, which are placed
+       freely beside the bank.
+     - the floorplan check in CI (items ``lane_bank_0`` to ``3``)
+   * - H6
+     - low
+     - The lane words hold 68 bits, not 76.
+     - Corrected.
+     - none; a count
+   * - H7
+     - low
+     - The write bus's gate was said to hang on the free tree, but the bus
+       is on ``axi_clk``.
+     - The bus has no gate: its 38 registers load with an enable on
+       ``axi_clk``. A gate there added 1.4 ns of tree and took one sink to
+       6.006 ns at the clock stage.
+     - none; a statement
+   * - H8
+     - low
+     - The top's own scan chains change in length and content, so "every
+       port, cycle for cycle" holds in ``func`` only.
+     - The claim is made for ``func``. The chains are stitched by the
+       layout and checked by the scan shift simulation.
+     - the project's scan shift check through all 20 chains
+
+Mutant 96 of release 1.0 (``stats.sv``, the waiting readout's address
+loaded in every cycle) is the same change as mutant 97 of the ECO's draws,
+numbered one higher because the ECO's engine added an operator ahead of it.
+Sign-off replaces a surviving mutant that a proof shows to change no output,
+and keeps it as a survivor when the proof is still undecided after about a
+minute. We read three draws: release 1.0's (survived, 19 of 20 control
+mutants), the release 1.1.1 run's ``nene_rx-eco`` (proved equivalent, 20 of
+20) and the first release 1.2 commit's (proved equivalent, 20 of 20). A
+``make signoff`` of commit 90d2358 from a clean clone kept it as survivor 97;
+that run's report was not among the files read here. The proof runs under a
+CPU limit, so its outcome depends on how far it gets in time and not on the
+design, which is why the runs differ.
+
+The case that would show the mutant needs the lane's ``es_rd_addr`` to move
+while a readout waits behind a sweep. At the top that cannot happen (the
+argument above): the readout takes a new address only in its idle state,
+and the bank's copy of the address loads only when the readout's address
+changes. The locked bench's readouts that meet sweeps (runs ``eyescan`` and
+``lanes``) were the cases tried, and they pass on the mutant as the argument
+says. No new test was added at the top. The partition bench ``rx_lane_tb``,
+which moves the address in the cycle after the request, catches the mutant
+at the partition's own ports.

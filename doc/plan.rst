@@ -127,7 +127,10 @@ Modes
 ``func`` is normal operation. ``shift`` is scan shift at a 40 ns period,
 with ``test_mode`` and ``scan_en`` at 1. ``test_mode`` opens every clock gate
 through its test-enable pin, so in ``shift`` ``axi_clk`` runs at the rate of
-``clk``. Scan capture uses the ``func`` constraints with ``test_mode`` at 1.
+``clk``. Scan capture uses the ``func`` constraints with ``test_mode`` at 1,
+so ``axi_clk`` paths run at the ``clk`` rate in capture. The longest of
+them, the read round trip through a lane's bank, meets 13.333 ns (run
+record top-1.2).
 The top has four scan chains of its own and each partition has four. The
 lane's interface bank holds a flop of the top at each end of every partition
 chain, so the long hop between the west edge and a lane starts or ends at a
@@ -380,6 +383,102 @@ Lane interface registers
 One bank per lane, placed just north of it, registers every partition port
 on the top side, in both directions, once. Every top-side path into or out
 of a lane thus starts or ends within about 200 um of the lane's north edge.
+
+Since release 1.2 the bank also holds its lane's writable words of the
+register map (``LANE_CFG``, ``OVR_EN``, ``OVR_TAP`` and ``OVR_MISC``, 68
+bits with the reset values of the interface document). These registers
+drive the lane's ``cfg_`` pins directly, so they are the bank's registers
+of those ports. The register file reaches the four banks over one write
+bus and reads them back over one 32-bit return per lane:
+
+- The write bus is a set of ``axi_clk`` registers in the register file. At
+  the edge that accepts an AXI write into word 0 to 3 of a lane window it
+  takes the lane, the word, the byte strobes and data bits 29:0, and raises
+  a write flag for exactly one ``axi_clk`` cycle. The flag has the master
+  reset, and the other bus registers load only with it.
+- Bank ``k`` writes the addressed word, byte by byte, at every ``clk`` edge
+  at which the flag is high with lane ``k``. For a write accepted at edge T
+  that is at T+1 and again at T+2 with the same value, so the ``cfg_`` pins
+  change at T+1, as they did when the register file took the write at T and
+  the bank copied it at T+1. Two writes are always at least three
+  ``axi_clk`` cycles apart, since the next waits for ``BVALID``.
+- Each bank returns the image of one word of its lane window (words 0 to
+  7), selected by bits 2:0 of the AXI slave's read-address register, built
+  from its own registers and its copies of the lane's status. The register
+  file selects the return of the addressed lane and keeps word 8 (``SEQ``)
+  itself. The read-address register is AXI interface state that neither
+  reset clears, so a read held over a master reset returns the word it
+  addressed.
+- While the statistics readout waits for a lane's reply, every bank puts
+  its statistics data register on its return instead, and the readout takes
+  the addressed lane's return with that lane's ``es_rd_valid``. A register
+  read and a statistics reply never meet on the return: ``ARREADY`` rises
+  only while the readout is idle and no statistics read waits, and the
+  readout leaves idle only for a statistics read that the same slave has
+  accepted.
+
+The read address is loaded one ``axi_clk`` cycle before the accepting edge,
+so the way out to a bank and back has 26.666 ns from the address register
+and 13.333 ns from a status copy. The readout's wait flag through a bank to
+the reply register has 13.333 ns. The banks' flags that other units use in
+every cycle (``lk_aligned``, ``sts_timing_lock``, ``es_busy``, ``es_done``,
+``es_rd_valid``) still run to those units as before.
+
+Clock gates of register groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top registers that load seldom are clocked through a gate of their own, the
+same latch-based gate with a test enable as at the partition's root, with
+``test_mode`` on the test enable, so every gate is open in ``shift`` and in
+capture. The root gates (the ``axi_clk`` divider, the line path and the
+eye-scan engine) stay. Each enable is chosen so that every register of its
+group holds, at every edge at which its value is used, the value that it
+would hold if it loaded in every cycle, and every group that has a reset
+value clears asynchronously, so no gate needs to be open during a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - enable
+   * - bank settings
+     - the 68 register bits of the lane's words, in bank ``k``
+     - write flag with lane ``k``
+   * - bank status copies
+     - ``sts_tap``, ``sts_ref``, ``sts_ctle``, ``sts_pi``, ``sts_freq``,
+       ``sts_align_offset``, ``sts_err_count`` (85 bits a bank)
+     - the AXI slave's ``ARREADY`` register
+   * - bank statistics data
+     - the 32-bit statistics data register
+     - the lane's ``es_rd_valid`` pin
+   * - bank eye-scan and readout copies
+     - ``es_offset``, ``es_step``, ``es_dwell``, ``es_rd_addr`` (37 bits)
+     - the source differs from the copy
+   * - line counters
+     - the register file's line-number capture, ``LINE_COUNT``,
+       ``ABANDON_COUNT`` and ``LAST_LINE`` (96 bits)
+     - the line-sent pulse, its registered copy, or the registered abandon
+       pulse
+   * - readout reply
+     - the readout's 32-bit reply register
+     - the reply arriving
+
+The status copies are read only by the register read, which takes its data
+at the ``axi_clk`` edge that ends the cycle of ``ARREADY``. They load at the
+``clk`` edge in that cycle's middle (and at its end), so at the taking edge
+they hold the lane's value from the ``clk`` edge before it, as when they
+loaded in every cycle. ``lk_aligned`` and ``sts_timing_lock``, which the
+sequencer reads in every cycle, stay on the free clock. The eye-scan copies
+and their sources share their reset values, so a copy that equals its
+source needs no load and still follows it by one cycle.
+
+Two registers were left without a gate of their own. The ``ol_data``
+registers stand along the north edge, over each lane's quarter, and a single
+gate for them lengthened their tree by about 4 ns and missed the ``ol_``
+outputs by 0.46 ns at the clock stage. The write bus loads with an enable
+on ``axi_clk``: its 38 registers run at half rate, and a gate added 1.4 ns
+of tree there.
 
 Training sequencer
 ~~~~~~~~~~~~~~~~~~
@@ -767,7 +866,8 @@ closed. On release the sequencer moves the lane to ``ALIGN``: a lane whose
 alignment still holds goes straight on to ``READY``, and one whose alignment
 was lost drops ``lk_aligned`` after four error words and searches again. What stays on is the trunk of the clock tree,
 the divider, the register file, the sequencer, the reset synchronizers and
-the lane interface registers. Its standard-cell power must be at most 15%
+the lane interface registers, of which only the link-word registers and
+the flags load in every cycle since release 1.2. Its standard-cell power must be at most 15%
 of the sustained workload's.
 
 Memories

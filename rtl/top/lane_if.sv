@@ -1,7 +1,10 @@
-// Interface register bank between one lane partition and the top.
-module lane_if (
+// Interface register bank of one lane, holding the lane's registers of the register map.
+module lane_if #(
+    parameter logic [1:0] LANE = 2'd0
+) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
 
     // SCAN CHAINS OF THE LANE
     input  logic [3:0]  scan_in,
@@ -9,17 +12,18 @@ module lane_if (
     input  logic [3:0]  lane_scan_out,
     output logic [3:0]  scan_out,
 
-    // FROM THE REGISTER FILE AND SEQUENCER
-    input  logic [2:0]  cfg_dfe_gain,
-    input  logic [2:0]  cfg_ctle_gain,
-    input  logic [2:0]  cfg_pi_kp,
-    input  logic [2:0]  cfg_pi_ki,
-    input  logic [7:0]  cfg_ovr_en,
-    input  logic [29:0] cfg_ovr_tap,
-    input  logic [5:0]  cfg_ovr_ref,
-    input  logic [3:0]  cfg_ovr_ctle,
-    input  logic [6:0]  cfg_ovr_pi,
-    input  logic        cfg_descramble_en,
+    // WRITE BUS AND READ RETURN
+    input  logic        bus_write,
+    input  logic [1:0]  bus_lane,
+    input  logic [1:0]  bus_word,
+    input  logic [3:0]  bus_strb,
+    input  logic [29:0] bus_data,
+    input  logic [2:0]  read_word,
+    input  logic        read_busy,      // a register read is being served
+    input  logic        readout_wait,   // the readout waits for a lane's reply
+    output logic [31:0] read_return,
+
+    // FROM THE SEQUENCER, EYE-SCAN ENGINE AND READOUT
     input  logic        ctl_park,
     input  logic        ctl_ctle_en,
     input  logic        ctl_dfe_en,
@@ -86,16 +90,22 @@ module lane_if (
     output logic        es_busy,
     output logic        es_done,
     output logic        es_rd_valid,
-    output logic [31:0] es_rd_data,
-    output logic [29:0] sts_tap,
-    output logic [5:0]  sts_ref,
-    output logic [3:0]  sts_ctle,
-    output logic [6:0]  sts_pi,
-    output logic [15:0] sts_freq,
-    output logic        sts_timing_lock,
-    output logic [5:0]  sts_align_offset,
-    output logic [15:0] sts_err_count
+    output logic        sts_timing_lock
 );
+
+    localparam logic [1:0] WORD_LANE_CFG  = 2'd0;
+    localparam logic [1:0] WORD_OVR_EN    = 2'd1;
+    localparam logic [1:0] WORD_OVR_TAP   = 2'd2;
+    localparam logic [1:0] WORD_OVR_MISC  = 2'd3;
+
+    localparam logic [2:0] READ_LANE_CFG  = 3'd0;
+    localparam logic [2:0] READ_OVR_EN    = 3'd1;
+    localparam logic [2:0] READ_OVR_TAP   = 3'd2;
+    localparam logic [2:0] READ_OVR_MISC  = 3'd3;
+    localparam logic [2:0] READ_CODE_TAP  = 3'd4;
+    localparam logic [2:0] READ_CODE_MISC = 3'd5;
+    localparam logic [2:0] READ_TIMING    = 3'd6;
+    localparam logic [2:0] READ_LINK      = 3'd7;
 
     // LANE RESET COPY
     always_ff @(posedge clk or negedge rst_n) begin
@@ -131,22 +141,112 @@ module lane_if (
         end
     end
 
-    // SETTINGS TO THE LANE
-    always_ff @(posedge clk) begin
-        lane_cfg_dfe_gain <= cfg_dfe_gain;
-        lane_cfg_ctle_gain <= cfg_ctle_gain;
-        lane_cfg_pi_kp <= cfg_pi_kp;
-        lane_cfg_pi_ki <= cfg_pi_ki;
-        lane_cfg_ovr_en <= cfg_ovr_en;
-        lane_cfg_ovr_tap <= cfg_ovr_tap;
-        lane_cfg_ovr_ref <= cfg_ovr_ref;
-        lane_cfg_ovr_ctle <= cfg_ovr_ctle;
-        lane_cfg_ovr_pi <= cfg_ovr_pi;
-        lane_cfg_descramble_en <= cfg_descramble_en;
-        lane_es_offset <= es_offset;
-        lane_es_step <= es_step;
-        lane_es_dwell <= es_dwell;
-        lane_es_rd_addr <= es_rd_addr;
+    // LANE SETTINGS
+    // The write bus holds a write for one axi_clk cycle, so a write is taken
+    // at the two clk edges that follow the accepting edge, with the same
+    // value. The lane sees it from the first, as when the register file held
+    // these registers and the bank copied them.
+    logic settings_write;
+    logic settings_clk;
+
+    assign settings_write = bus_write && (bus_lane == LANE);
+
+    clock_gate u_settings_gate (
+        .clk         (clk),
+        .enable      (settings_write),
+        .test_enable (test_mode),
+        .gated_clk   (settings_clk)
+    );
+
+    always_ff @(posedge settings_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane_cfg_dfe_gain <= 3'd4;
+            lane_cfg_ctle_gain <= 3'd2;
+            lane_cfg_pi_kp <= 3'd3;
+            lane_cfg_pi_ki <= 3'd3;
+            lane_cfg_descramble_en <= 1'b1;
+            lane_cfg_ovr_en <= 8'd0;
+            lane_cfg_ovr_tap <= 30'd0;
+            lane_cfg_ovr_ref <= 6'd0;
+            lane_cfg_ovr_ctle <= 4'd0;
+            lane_cfg_ovr_pi <= 7'd0;
+        end else if (settings_write) begin
+            case (bus_word)
+                WORD_LANE_CFG: begin
+                    if (bus_strb[0]) begin
+                        lane_cfg_dfe_gain <= bus_data[2:0];
+                        lane_cfg_ctle_gain <= bus_data[6:4];
+                    end
+                    if (bus_strb[1]) begin
+                        lane_cfg_pi_kp <= bus_data[10:8];
+                        lane_cfg_pi_ki <= bus_data[14:12];
+                    end
+                    if (bus_strb[2]) begin
+                        lane_cfg_descramble_en <= bus_data[16];
+                    end
+                end
+                WORD_OVR_EN: begin
+                    if (bus_strb[0]) begin
+                        lane_cfg_ovr_en <= bus_data[7:0];
+                    end
+                end
+                WORD_OVR_TAP: begin
+                    if (bus_strb[0]) begin
+                        lane_cfg_ovr_tap[7:0] <= bus_data[7:0];
+                    end
+                    if (bus_strb[1]) begin
+                        lane_cfg_ovr_tap[15:8] <= bus_data[15:8];
+                    end
+                    if (bus_strb[2]) begin
+                        lane_cfg_ovr_tap[23:16] <= bus_data[23:16];
+                    end
+                    if (bus_strb[3]) begin
+                        lane_cfg_ovr_tap[29:24] <= bus_data[29:24];
+                    end
+                end
+                default: begin
+                    if (bus_strb[0]) begin
+                        lane_cfg_ovr_ref <= bus_data[5:0];
+                    end
+                    if (bus_strb[1]) begin
+                        lane_cfg_ovr_ctle <= bus_data[11:8];
+                    end
+                    if (bus_strb[2]) begin
+                        lane_cfg_ovr_pi <= bus_data[22:16];
+                    end
+                end
+            endcase
+        end
+    end
+
+    // EYE-SCAN AND READOUT COPIES
+    // A copy loads only when its source has changed, so it still follows the
+    // source by one cycle. The reset values are the sources' own.
+    logic copies_differ;
+    logic copies_clk;
+
+    assign copies_differ = (es_offset != lane_es_offset) || (es_step != lane_es_step)
+                        || (es_dwell != lane_es_dwell) || (es_rd_addr != lane_es_rd_addr);
+
+    clock_gate u_copies_gate (
+        .clk         (clk),
+        .enable      (copies_differ),
+        .test_enable (test_mode),
+        .gated_clk   (copies_clk)
+    );
+
+    always_ff @(posedge copies_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane_es_offset <= 7'd0;
+            lane_es_step <= 5'd0;
+            lane_es_dwell <= 16'd0;
+            lane_es_rd_addr <= 9'd0;
+        end else begin
+            lane_es_offset <= es_offset;
+            lane_es_step <= es_step;
+            lane_es_dwell <= es_dwell;
+            lane_es_rd_addr <= es_rd_addr;
+        end
     end
 
     // FLAGS FROM THE LANE
@@ -168,11 +268,34 @@ module lane_if (
         end
     end
 
-    // LINK WORD AND STATUS FROM THE LANE
+    // LINK WORD
     always_ff @(posedge clk) begin
         lk_data <= lane_lk_data;
         lk_k <= lane_lk_k;
-        es_rd_data <= lane_es_rd_data;
+    end
+
+    // STATUS COPIES
+    // Only the register read looks at these, and it takes its data at the
+    // axi_clk edge that ends the cycle of ARREADY. Loading during that cycle
+    // leaves them with the lane's values from the clk edge before the taking
+    // edge, as loading in every cycle did.
+    logic        status_clk;
+    logic [29:0] sts_tap;
+    logic [5:0]  sts_ref;
+    logic [3:0]  sts_ctle;
+    logic [6:0]  sts_pi;
+    logic [15:0] sts_freq;
+    logic [5:0]  sts_align_offset;
+    logic [15:0] sts_err_count;
+
+    clock_gate u_status_gate (
+        .clk         (clk),
+        .enable      (read_busy),
+        .test_enable (test_mode),
+        .gated_clk   (status_clk)
+    );
+
+    always_ff @(posedge status_clk) begin
         sts_tap <= lane_sts_tap;
         sts_ref <= lane_sts_ref;
         sts_ctle <= lane_sts_ctle;
@@ -181,6 +304,42 @@ module lane_if (
         sts_align_offset <= lane_sts_align_offset;
         sts_err_count <= lane_sts_err_count;
     end
+
+    // STATISTICS DATA
+    logic        stats_clk;
+    logic [31:0] es_rd_data;
+
+    clock_gate u_stats_gate (
+        .clk         (clk),
+        .enable      (lane_es_rd_valid),
+        .test_enable (test_mode),
+        .gated_clk   (stats_clk)
+    );
+
+    always_ff @(posedge stats_clk) begin
+        es_rd_data <= lane_es_rd_data;
+    end
+
+    // READ RETURN
+    // The readout and the register read never wait at the same time, so one
+    // return carries both.
+    logic [31:0] word_image;
+
+    always_comb begin
+        case (read_word)
+            READ_LANE_CFG:  word_image = {15'd0, lane_cfg_descramble_en, 1'b0, lane_cfg_pi_ki, 1'b0, lane_cfg_pi_kp,
+                                          1'b0, lane_cfg_ctle_gain, 1'b0, lane_cfg_dfe_gain};
+            READ_OVR_EN:    word_image = {24'd0, lane_cfg_ovr_en};
+            READ_OVR_TAP:   word_image = {2'd0, lane_cfg_ovr_tap};
+            READ_OVR_MISC:  word_image = {9'd0, lane_cfg_ovr_pi, 4'd0, lane_cfg_ovr_ctle, 2'd0, lane_cfg_ovr_ref};
+            READ_CODE_TAP:  word_image = {2'd0, sts_tap};
+            READ_CODE_MISC: word_image = {9'd0, sts_pi, 4'd0, sts_ctle, 2'd0, sts_ref};
+            READ_TIMING:    word_image = {15'd0, sts_timing_lock, sts_freq};
+            default:        word_image = {sts_err_count, 7'd0, lk_aligned, 2'd0, sts_align_offset};
+        endcase
+    end
+
+    assign read_return = readout_wait ? es_rd_data : word_image;
 
     // SCAN RETIMING
     // One flop on each end of every lane chain, so that the hop across the die is a path of

@@ -51,16 +51,14 @@ module nene_rx (
     logic           line_abandon;
 
     // REGISTER FILE SIDE OF THE LANES
-    logic [11:0]    cfg_dfe_gain;
-    logic [11:0]    cfg_ctle_gain;
-    logic [11:0]    cfg_pi_kp;
-    logic [11:0]    cfg_pi_ki;
-    logic [31:0]    cfg_ovr_en;
-    logic [119:0]   cfg_ovr_tap;
-    logic [23:0]    cfg_ovr_ref;
-    logic [15:0]    cfg_ovr_ctle;
-    logic [27:0]    cfg_ovr_pi;
-    logic [3:0]     cfg_descramble_en;
+    logic           bus_write;
+    logic [1:0]     bus_lane;
+    logic [1:0]     bus_word;
+    logic [3:0]     bus_strb;
+    logic [29:0]    bus_data;
+    logic [2:0]     read_word;
+    logic           readout_wait;
+    logic [127:0]   lane_return;
     logic [3:0]     ctl_park;
     logic [3:0]     ctl_ctle_en;
     logic [3:0]     ctl_dfe_en;
@@ -74,19 +72,11 @@ module nene_rx (
     logic [15:0]    es_dwell;
     logic [3:0]     es_rd_req;
     logic [8:0]     es_rd_addr;
-    logic [119:0]   sts_tap;
-    logic [23:0]    sts_ref;
-    logic [15:0]    sts_ctle;
-    logic [27:0]    sts_pi;
-    logic [63:0]    sts_freq;
     logic [3:0]     sts_timing_lock;
-    logic [23:0]    sts_align_offset;
-    logic [63:0]    sts_err_count;
     logic [3:0]     lk_aligned;
     logic [3:0]     es_busy;
     logic [3:0]     es_done;
     logic [3:0]     es_rd_valid;
-    logic [127:0]   es_rd_data;
 
     // LANE SIDE OF THE INTERFACE REGISTERS
     logic [3:0]     lane_rst_n;
@@ -183,16 +173,14 @@ module nene_rx (
         .rst_sync_n        (rst_sync_n),
         .line_clk          (line_clk),
         .skew_window       (skew_window),
-        .cfg_dfe_gain      (cfg_dfe_gain),
-        .cfg_ctle_gain     (cfg_ctle_gain),
-        .cfg_pi_kp         (cfg_pi_kp),
-        .cfg_pi_ki         (cfg_pi_ki),
-        .cfg_ovr_en        (cfg_ovr_en),
-        .cfg_ovr_tap       (cfg_ovr_tap),
-        .cfg_ovr_ref       (cfg_ovr_ref),
-        .cfg_ovr_ctle      (cfg_ovr_ctle),
-        .cfg_ovr_pi        (cfg_ovr_pi),
-        .cfg_descramble_en (cfg_descramble_en),
+        .bus_write         (bus_write),
+        .bus_lane          (bus_lane),
+        .bus_word          (bus_word),
+        .bus_strb          (bus_strb),
+        .bus_data          (bus_data),
+        .read_word         (read_word),
+        .readout_wait      (readout_wait),
+        .lane_return       (lane_return),
         .ctl_park          (ctl_park),
         .ctl_ctle_en       (ctl_ctle_en),
         .ctl_dfe_en        (ctl_dfe_en),
@@ -206,42 +194,36 @@ module nene_rx (
         .es_dwell          (es_dwell),
         .es_rd_req         (es_rd_req),
         .es_rd_addr        (es_rd_addr),
-        .sts_tap           (sts_tap),
-        .sts_ref           (sts_ref),
-        .sts_ctle          (sts_ctle),
-        .sts_pi            (sts_pi),
-        .sts_freq          (sts_freq),
         .sts_timing_lock   (sts_timing_lock),
-        .sts_align_offset  (sts_align_offset),
-        .sts_err_count     (sts_err_count),
         .lk_aligned        (lk_aligned),
         .es_busy           (es_busy),
         .es_done           (es_done),
         .es_rd_valid       (es_rd_valid),
-        .es_rd_data        (es_rd_data),
         .line_sent         (line_sent),
         .line_number       (line_number),
         .line_abandon      (line_abandon)
     );
 
     // LANE INTERFACE REGISTERS
-    lane_if u_lane_if0 (
+    lane_if #(
+        .LANE (2'd0)
+    ) u_lane_if0 (
         .clk                    (clk),
         .rst_n                  (rst_sync_n),
+        .test_mode              (test_mode),
         .scan_in                (scan_in[7:4]),
         .lane_scan_in           (lane_scan_in[0]),
         .lane_scan_out          (lane_scan_out[0]),
         .scan_out               (scan_out[7:4]),
-        .cfg_dfe_gain           (cfg_dfe_gain[2:0]),
-        .cfg_ctle_gain          (cfg_ctle_gain[2:0]),
-        .cfg_pi_kp              (cfg_pi_kp[2:0]),
-        .cfg_pi_ki              (cfg_pi_ki[2:0]),
-        .cfg_ovr_en             (cfg_ovr_en[7:0]),
-        .cfg_ovr_tap            (cfg_ovr_tap[29:0]),
-        .cfg_ovr_ref            (cfg_ovr_ref[5:0]),
-        .cfg_ovr_ctle           (cfg_ovr_ctle[3:0]),
-        .cfg_ovr_pi             (cfg_ovr_pi[6:0]),
-        .cfg_descramble_en      (cfg_descramble_en[0]),
+        .bus_write              (bus_write),
+        .bus_lane               (bus_lane),
+        .bus_word               (bus_word),
+        .bus_strb               (bus_strb),
+        .bus_data               (bus_data),
+        .read_word              (read_word),
+        .read_busy              (s_axi_arready),
+        .readout_wait           (readout_wait),
+        .read_return            (lane_return[31:0]),
         .ctl_park               (ctl_park[0]),
         .ctl_ctle_en            (ctl_ctle_en[0]),
         .ctl_dfe_en             (ctl_dfe_en[0]),
@@ -302,34 +284,28 @@ module nene_rx (
         .es_busy                (es_busy[0]),
         .es_done                (es_done[0]),
         .es_rd_valid            (es_rd_valid[0]),
-        .es_rd_data             (es_rd_data[31:0]),
-        .sts_tap                (sts_tap[29:0]),
-        .sts_ref                (sts_ref[5:0]),
-        .sts_ctle               (sts_ctle[3:0]),
-        .sts_pi                 (sts_pi[6:0]),
-        .sts_freq               (sts_freq[15:0]),
-        .sts_timing_lock        (sts_timing_lock[0]),
-        .sts_align_offset       (sts_align_offset[5:0]),
-        .sts_err_count          (sts_err_count[15:0])
+        .sts_timing_lock        (sts_timing_lock[0])
     );
 
-    lane_if u_lane_if1 (
+    lane_if #(
+        .LANE (2'd1)
+    ) u_lane_if1 (
         .clk                    (clk),
         .rst_n                  (rst_sync_n),
+        .test_mode              (test_mode),
         .scan_in                (scan_in[11:8]),
         .lane_scan_in           (lane_scan_in[1]),
         .lane_scan_out          (lane_scan_out[1]),
         .scan_out               (scan_out[11:8]),
-        .cfg_dfe_gain           (cfg_dfe_gain[5:3]),
-        .cfg_ctle_gain          (cfg_ctle_gain[5:3]),
-        .cfg_pi_kp              (cfg_pi_kp[5:3]),
-        .cfg_pi_ki              (cfg_pi_ki[5:3]),
-        .cfg_ovr_en             (cfg_ovr_en[15:8]),
-        .cfg_ovr_tap            (cfg_ovr_tap[59:30]),
-        .cfg_ovr_ref            (cfg_ovr_ref[11:6]),
-        .cfg_ovr_ctle           (cfg_ovr_ctle[7:4]),
-        .cfg_ovr_pi             (cfg_ovr_pi[13:7]),
-        .cfg_descramble_en      (cfg_descramble_en[1]),
+        .bus_write              (bus_write),
+        .bus_lane               (bus_lane),
+        .bus_word               (bus_word),
+        .bus_strb               (bus_strb),
+        .bus_data               (bus_data),
+        .read_word              (read_word),
+        .read_busy              (s_axi_arready),
+        .readout_wait           (readout_wait),
+        .read_return            (lane_return[63:32]),
         .ctl_park               (ctl_park[1]),
         .ctl_ctle_en            (ctl_ctle_en[1]),
         .ctl_dfe_en             (ctl_dfe_en[1]),
@@ -390,34 +366,28 @@ module nene_rx (
         .es_busy                (es_busy[1]),
         .es_done                (es_done[1]),
         .es_rd_valid            (es_rd_valid[1]),
-        .es_rd_data             (es_rd_data[63:32]),
-        .sts_tap                (sts_tap[59:30]),
-        .sts_ref                (sts_ref[11:6]),
-        .sts_ctle               (sts_ctle[7:4]),
-        .sts_pi                 (sts_pi[13:7]),
-        .sts_freq               (sts_freq[31:16]),
-        .sts_timing_lock        (sts_timing_lock[1]),
-        .sts_align_offset       (sts_align_offset[11:6]),
-        .sts_err_count          (sts_err_count[31:16])
+        .sts_timing_lock        (sts_timing_lock[1])
     );
 
-    lane_if u_lane_if2 (
+    lane_if #(
+        .LANE (2'd2)
+    ) u_lane_if2 (
         .clk                    (clk),
         .rst_n                  (rst_sync_n),
+        .test_mode              (test_mode),
         .scan_in                (scan_in[15:12]),
         .lane_scan_in           (lane_scan_in[2]),
         .lane_scan_out          (lane_scan_out[2]),
         .scan_out               (scan_out[15:12]),
-        .cfg_dfe_gain           (cfg_dfe_gain[8:6]),
-        .cfg_ctle_gain          (cfg_ctle_gain[8:6]),
-        .cfg_pi_kp              (cfg_pi_kp[8:6]),
-        .cfg_pi_ki              (cfg_pi_ki[8:6]),
-        .cfg_ovr_en             (cfg_ovr_en[23:16]),
-        .cfg_ovr_tap            (cfg_ovr_tap[89:60]),
-        .cfg_ovr_ref            (cfg_ovr_ref[17:12]),
-        .cfg_ovr_ctle           (cfg_ovr_ctle[11:8]),
-        .cfg_ovr_pi             (cfg_ovr_pi[20:14]),
-        .cfg_descramble_en      (cfg_descramble_en[2]),
+        .bus_write              (bus_write),
+        .bus_lane               (bus_lane),
+        .bus_word               (bus_word),
+        .bus_strb               (bus_strb),
+        .bus_data               (bus_data),
+        .read_word              (read_word),
+        .read_busy              (s_axi_arready),
+        .readout_wait           (readout_wait),
+        .read_return            (lane_return[95:64]),
         .ctl_park               (ctl_park[2]),
         .ctl_ctle_en            (ctl_ctle_en[2]),
         .ctl_dfe_en             (ctl_dfe_en[2]),
@@ -478,34 +448,28 @@ module nene_rx (
         .es_busy                (es_busy[2]),
         .es_done                (es_done[2]),
         .es_rd_valid            (es_rd_valid[2]),
-        .es_rd_data             (es_rd_data[95:64]),
-        .sts_tap                (sts_tap[89:60]),
-        .sts_ref                (sts_ref[17:12]),
-        .sts_ctle               (sts_ctle[11:8]),
-        .sts_pi                 (sts_pi[20:14]),
-        .sts_freq               (sts_freq[47:32]),
-        .sts_timing_lock        (sts_timing_lock[2]),
-        .sts_align_offset       (sts_align_offset[17:12]),
-        .sts_err_count          (sts_err_count[47:32])
+        .sts_timing_lock        (sts_timing_lock[2])
     );
 
-    lane_if u_lane_if3 (
+    lane_if #(
+        .LANE (2'd3)
+    ) u_lane_if3 (
         .clk                    (clk),
         .rst_n                  (rst_sync_n),
+        .test_mode              (test_mode),
         .scan_in                (scan_in[19:16]),
         .lane_scan_in           (lane_scan_in[3]),
         .lane_scan_out          (lane_scan_out[3]),
         .scan_out               (scan_out[19:16]),
-        .cfg_dfe_gain           (cfg_dfe_gain[11:9]),
-        .cfg_ctle_gain          (cfg_ctle_gain[11:9]),
-        .cfg_pi_kp              (cfg_pi_kp[11:9]),
-        .cfg_pi_ki              (cfg_pi_ki[11:9]),
-        .cfg_ovr_en             (cfg_ovr_en[31:24]),
-        .cfg_ovr_tap            (cfg_ovr_tap[119:90]),
-        .cfg_ovr_ref            (cfg_ovr_ref[23:18]),
-        .cfg_ovr_ctle           (cfg_ovr_ctle[15:12]),
-        .cfg_ovr_pi             (cfg_ovr_pi[27:21]),
-        .cfg_descramble_en      (cfg_descramble_en[3]),
+        .bus_write              (bus_write),
+        .bus_lane               (bus_lane),
+        .bus_word               (bus_word),
+        .bus_strb               (bus_strb),
+        .bus_data               (bus_data),
+        .read_word              (read_word),
+        .read_busy              (s_axi_arready),
+        .readout_wait           (readout_wait),
+        .read_return            (lane_return[127:96]),
         .ctl_park               (ctl_park[3]),
         .ctl_ctle_en            (ctl_ctle_en[3]),
         .ctl_dfe_en             (ctl_dfe_en[3]),
@@ -566,15 +530,7 @@ module nene_rx (
         .es_busy                (es_busy[3]),
         .es_done                (es_done[3]),
         .es_rd_valid            (es_rd_valid[3]),
-        .es_rd_data             (es_rd_data[127:96]),
-        .sts_tap                (sts_tap[119:90]),
-        .sts_ref                (sts_ref[23:18]),
-        .sts_ctle               (sts_ctle[15:12]),
-        .sts_pi                 (sts_pi[27:21]),
-        .sts_freq               (sts_freq[63:48]),
-        .sts_timing_lock        (sts_timing_lock[3]),
-        .sts_align_offset       (sts_align_offset[23:18]),
-        .sts_err_count          (sts_err_count[63:48])
+        .sts_timing_lock        (sts_timing_lock[3])
     );
 
     // LANES

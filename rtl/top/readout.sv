@@ -2,6 +2,7 @@
 module readout (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_mode,
     input  logic         axi_phase,
 
     input  logic         stat_request,
@@ -13,7 +14,8 @@ module readout (
     output logic [3:0]   es_rd_req,
     output logic [8:0]   es_rd_addr,
     input  logic [3:0]   es_rd_valid,
-    input  logic [127:0] es_rd_data,
+    input  logic [127:0] lane_return,    // statistics data while waiting
+    output logic         readout_wait,
 
     output logic         readout_idle,
     output logic         reply_valid,
@@ -81,10 +83,17 @@ module readout (
     end
 
     // REPLY DATA
-    always_ff @(posedge clk) begin
-        if (reply_arrived) begin
-            reply_data <= es_rd_data[32*lane +: 32];
-        end
+    logic reply_clk;
+
+    clock_gate u_reply_gate (
+        .clk         (clk),
+        .enable      (reply_arrived),
+        .test_enable (test_mode),
+        .gated_clk   (reply_clk)
+    );
+
+    always_ff @(posedge reply_clk) begin
+        reply_data <= lane_return[32*lane +: 32];
     end
 
     // OUTPUTS
@@ -94,6 +103,7 @@ module readout (
     end
 
     assign readout_idle = (state == READOUT_IDLE);
+    assign readout_wait = (state == READOUT_WAIT);
     assign reply_valid  = (state == READOUT_DONE);
 
 endmodule

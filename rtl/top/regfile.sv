@@ -1,8 +1,9 @@
-// Register file on axi_clk with its event holders and line counters on clk.
+// Register file on axi_clk, with the lanes' write bus, its event holders and line counters on clk.
 module regfile (
     input  logic         clk,
     input  logic         axi_clk,
     input  logic         rst_n,
+    input  logic         test_mode,
     input  logic         axi_phase,
 
     input  logic         reg_write,
@@ -26,28 +27,17 @@ module regfile (
     output logic         cmd_es_clear,
     output logic         irq,
 
-    output logic [11:0]  cfg_dfe_gain,
-    output logic [11:0]  cfg_ctle_gain,
-    output logic [11:0]  cfg_pi_kp,
-    output logic [11:0]  cfg_pi_ki,
-    output logic [31:0]  cfg_ovr_en,
-    output logic [119:0] cfg_ovr_tap,
-    output logic [23:0]  cfg_ovr_ref,
-    output logic [15:0]  cfg_ovr_ctle,
-    output logic [27:0]  cfg_ovr_pi,
-    output logic [3:0]   cfg_descramble_en,
+    output logic         bus_write,
+    output logic [1:0]   bus_lane,
+    output logic [1:0]   bus_word,
+    output logic [3:0]   bus_strb,
+    output logic [29:0]  bus_data,
+    output logic [2:0]   read_word_index,
+    input  logic [127:0] lane_return,
 
     input  logic [11:0]  seq_state,
     input  logic         es_busy_status,
     input  logic [4:0]   es_step_status,
-    input  logic [119:0] sts_tap,
-    input  logic [23:0]  sts_ref,
-    input  logic [15:0]  sts_ctle,
-    input  logic [27:0]  sts_pi,
-    input  logic [63:0]  sts_freq,
-    input  logic [3:0]   sts_timing_lock,
-    input  logic [23:0]  sts_align_offset,
-    input  logic [63:0]  sts_err_count,
     input  logic [3:0]   lk_aligned,
 
     input  logic         es_done_event,
@@ -71,14 +61,6 @@ module regfile (
     localparam logic [5:0] WORD_TRAIN_TIME    = 6'd10;
     localparam logic [5:0] WORD_LAST_LINE     = 6'd11;
 
-    localparam logic [5:0] WORD_LANE_CFG      = 6'd0;
-    localparam logic [5:0] WORD_OVR_EN        = 6'd1;
-    localparam logic [5:0] WORD_OVR_TAP       = 6'd2;
-    localparam logic [5:0] WORD_OVR_MISC      = 6'd3;
-    localparam logic [5:0] WORD_CODE_TAP      = 6'd4;
-    localparam logic [5:0] WORD_CODE_MISC     = 6'd5;
-    localparam logic [5:0] WORD_TIMING        = 6'd6;
-    localparam logic [5:0] WORD_LINK          = 6'd7;
     localparam logic [5:0] WORD_SEQ           = 6'd8;
 
     localparam logic [31:0] ID_VALUE = 32'h4E52_5801;
@@ -145,28 +127,43 @@ module regfile (
 
     // LINE COUNTERS
     // The line-path pulses are registered first, so the carry chains of the
-    // counters start at a local flop.
+    // counters start at a local flop. The line number is needed only at the
+    // edge after the line-sent pulse, so it loads with that pulse.
     logic        line_sent_q;
     logic        line_abandon_q;
     logic [15:0] line_number_q;
     logic [31:0] line_count;
     logic [31:0] abandon_count;
     logic [15:0] last_line;
-
-    always_ff @(posedge clk) begin
-        line_number_q <= line_number;
-    end
+    logic        counters_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             line_sent_q    <= 1'b0;
             line_abandon_q <= 1'b0;
-            line_count     <= 32'd0;
-            abandon_count  <= 32'd0;
-            last_line      <= 16'd0;
         end else begin
             line_sent_q    <= line_sent;
             line_abandon_q <= line_abandon;
+        end
+    end
+
+    clock_gate u_counters_gate (
+        .clk         (clk),
+        .enable      (line_sent || line_sent_q || line_abandon_q),
+        .test_enable (test_mode),
+        .gated_clk   (counters_clk)
+    );
+
+    always_ff @(posedge counters_clk) begin
+        line_number_q <= line_number;
+    end
+
+    always_ff @(posedge counters_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_count    <= 32'd0;
+            abandon_count <= 32'd0;
+            last_line     <= 16'd0;
+        end else begin
             if (line_sent_q) begin
                 line_count <= line_count + 32'd1;
                 last_line  <= line_number_q;
@@ -253,124 +250,47 @@ module regfile (
         end
     end
 
-    // LANE REGISTERS
-    logic [31:0] lane_read_data [4];
+    // WRITE BUS TO THE LANE BANKS
+    // Each lane's registers are held in its interface bank. The bus takes a
+    // write into a lane's words 0 to 3 at the accepting edge and holds it
+    // for one axi_clk cycle.
+    logic lane_setting_write;
+
+    assign lane_setting_write = reg_write && write_lane && (write_word[5:2] == 4'd0);
+
+    always_ff @(posedge axi_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bus_write <= 1'b0;
+        end else begin
+            bus_write <= lane_setting_write;
+        end
+    end
+
+    always_ff @(posedge axi_clk) begin
+        if (lane_setting_write) begin
+            bus_lane <= write_lane_index;
+            bus_word <= write_word[1:0];
+            bus_strb <= write_strb;
+            bus_data <= write_data[29:0];
+        end
+    end
+
+    // READ RETURNS OF THE LANE BANKS
+    logic [31:0] lane_read_data;
+
+    assign read_word_index = read_word[2:0];
+
+    always_comb begin
+        if (read_word[5:3] == 3'd0) begin
+            lane_read_data = lane_return[32*read_lane_index +: 32];
+        end else if (read_word == WORD_SEQ) begin
+            lane_read_data = {29'd0, seq_state[3*read_lane_index +: 3]};
+        end else begin
+            lane_read_data = 32'd0;
+        end
+    end
 
     for (genvar k = 0; k < 4; k++) begin : g_lane
-        logic [2:0]  dfe_gain;
-        logic [2:0]  ctle_gain;
-        logic [2:0]  pi_kp;
-        logic [2:0]  pi_ki;
-        logic        descramble_en;
-        logic [7:0]  ovr_en;
-        logic [29:0] ovr_tap;
-        logic [5:0]  ovr_ref;
-        logic [3:0]  ovr_ctle;
-        logic [6:0]  ovr_pi;
-
-        logic        write_this_lane;
-        logic [31:0] lane_cfg_image;
-        logic [31:0] ovr_en_image;
-        logic [31:0] ovr_tap_image;
-        logic [31:0] ovr_misc_image;
-
-        assign write_this_lane = reg_write && write_lane && (write_lane_index == k);
-
-        assign lane_cfg_image = {15'd0, descramble_en, 1'b0, pi_ki, 1'b0, pi_kp, 1'b0, ctle_gain, 1'b0, dfe_gain};
-        assign ovr_en_image   = {24'd0, ovr_en};
-        assign ovr_tap_image  = {2'd0, ovr_tap};
-        assign ovr_misc_image = {9'd0, ovr_pi, 4'd0, ovr_ctle, 2'd0, ovr_ref};
-
-        always_ff @(posedge axi_clk or negedge rst_n) begin
-            if (!rst_n) begin
-                dfe_gain      <= 3'd4;
-                ctle_gain     <= 3'd2;
-                pi_kp         <= 3'd3;
-                pi_ki         <= 3'd3;
-                descramble_en <= 1'b1;
-                ovr_en        <= 8'd0;
-                ovr_tap       <= 30'd0;
-                ovr_ref       <= 6'd0;
-                ovr_ctle      <= 4'd0;
-                ovr_pi        <= 7'd0;
-            end else if (write_this_lane) begin
-                case (write_word)
-                    WORD_LANE_CFG: begin
-                        if (write_strb[0]) begin
-                            dfe_gain  <= write_data[2:0];
-                            ctle_gain <= write_data[6:4];
-                        end
-                        if (write_strb[1]) begin
-                            pi_kp <= write_data[10:8];
-                            pi_ki <= write_data[14:12];
-                        end
-                        if (write_strb[2]) begin
-                            descramble_en <= write_data[16];
-                        end
-                    end
-                    WORD_OVR_EN: begin
-                        if (write_strb[0]) begin
-                            ovr_en <= write_data[7:0];
-                        end
-                    end
-                    WORD_OVR_TAP: begin
-                        if (write_strb[0]) begin
-                            ovr_tap[7:0] <= write_data[7:0];
-                        end
-                        if (write_strb[1]) begin
-                            ovr_tap[15:8] <= write_data[15:8];
-                        end
-                        if (write_strb[2]) begin
-                            ovr_tap[23:16] <= write_data[23:16];
-                        end
-                        if (write_strb[3]) begin
-                            ovr_tap[29:24] <= write_data[29:24];
-                        end
-                    end
-                    WORD_OVR_MISC: begin
-                        if (write_strb[0]) begin
-                            ovr_ref <= write_data[5:0];
-                        end
-                        if (write_strb[1]) begin
-                            ovr_ctle <= write_data[11:8];
-                        end
-                        if (write_strb[2]) begin
-                            ovr_pi <= write_data[22:16];
-                        end
-                    end
-                    default: begin
-                    end
-                endcase
-            end
-        end
-
-        assign cfg_dfe_gain[3*k +: 3]  = dfe_gain;
-        assign cfg_ctle_gain[3*k +: 3] = ctle_gain;
-        assign cfg_pi_kp[3*k +: 3]     = pi_kp;
-        assign cfg_pi_ki[3*k +: 3]     = pi_ki;
-        assign cfg_descramble_en[k]    = descramble_en;
-        assign cfg_ovr_en[8*k +: 8]    = ovr_en;
-        assign cfg_ovr_tap[30*k +: 30] = ovr_tap;
-        assign cfg_ovr_ref[6*k +: 6]   = ovr_ref;
-        assign cfg_ovr_ctle[4*k +: 4]  = ovr_ctle;
-        assign cfg_ovr_pi[7*k +: 7]    = ovr_pi;
-
-        // Lane read mux
-        always_comb begin
-            case (read_word)
-                WORD_LANE_CFG:  lane_read_data[k] = lane_cfg_image;
-                WORD_OVR_EN:    lane_read_data[k] = ovr_en_image;
-                WORD_OVR_TAP:   lane_read_data[k] = ovr_tap_image;
-                WORD_OVR_MISC:  lane_read_data[k] = ovr_misc_image;
-                WORD_CODE_TAP:  lane_read_data[k] = {2'd0, sts_tap[30*k +: 30]};
-                WORD_CODE_MISC: lane_read_data[k] = {9'd0, sts_pi[7*k +: 7], 4'd0, sts_ctle[4*k +: 4], 2'd0, sts_ref[6*k +: 6]};
-                WORD_TIMING:    lane_read_data[k] = {15'd0, sts_timing_lock[k], sts_freq[16*k +: 16]};
-                WORD_LINK:      lane_read_data[k] = {sts_err_count[16*k +: 16], 7'd0, lk_aligned[k], 2'd0, sts_align_offset[6*k +: 6]};
-                WORD_SEQ:       lane_read_data[k] = {29'd0, seq_state[3*k +: 3]};
-                default:        lane_read_data[k] = 32'd0;
-            endcase
-        end
-
         assign lanes_ready[k] = (seq_state[3*k +: 3] == SEQ_READY);
     end
 
@@ -408,6 +328,6 @@ module regfile (
         endcase
     end
 
-    assign read_data = read_lane ? lane_read_data[read_lane_index] : global_read_data;
+    assign read_data = read_lane ? lane_read_data : global_read_data;
 
 endmodule
