@@ -19,15 +19,15 @@ set trunk_top [expr {$lane_top + 1.5 * $row_height}]
 set clk_net [[$block findBTerm clk] getNet]
 
 # CLOCK DOMAINS OF THE TOP
-set gates {}
+# The root gates stand on the trunk. The register groups' gates are sinks of
+# the tree that clocks them, each with a tree of its own below it.
+set gates [root_gates]
 set core_sinks {}
 foreach iterm [$clk_net getITerms] {
     if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $lane_master} {
         continue
     }
-    if {[[[$iterm getInst] getMaster] getName] eq $clock_gate_cell} {
-        lappend gates [$iterm getInst]
-    } else {
+    if {[lsearch -exact $gates [$iterm getInst]] < 0} {
         lappend core_sinks $iterm
     }
 }
@@ -126,6 +126,11 @@ proc hold_nets {nets value} {
 global_connect
 detailed_placement
 hold_nets $trunk_nets 1
+# The register groups' trees are built first, so that the trees above them
+# are balanced to the registers behind each gate and not to the gate's pin.
+set group_nets [lmap gate [group_gates] {[[$gate findITerm GCLK] getNet] getName}]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets $group_nets \
+    -max_slew $clock_slew -no_tree_balance
 set tree_nets [list clk_core]
 foreach gate $gates {
     lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
@@ -214,12 +219,18 @@ set_propagated_clock [all_clocks]
 # TIMING REPAIR
 # Hold is repaired with scan_en free, so the shift paths between neighbours
 # on a chain get their delay too. Setup keeps it at 0, since shift runs at
-# 40 ns.
+# 40 ns. Hold is timed on wires estimated with the fast corner's rules, as
+# sign-off extracts that corner. With the slow rules the top's long clock
+# wires came about 0.2 ns late at ff against the partitions' own trees, and
+# the hops from the lanes and the fe_ outputs were padded for nothing.
 estimate_parasitics -placement
 repair_timing -setup
+use_extraction_rules [dict get $rc_rules fast]
+estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_missed $hold_margin $hold_beyond
 set_case_analysis 0 [get_ports scan_en]
+use_extraction_rules [dict get $rc_rules slow]
 detailed_placement
 check_placement
 

@@ -125,13 +125,50 @@ proc net_sinks {net} {
     return $sinks
 }
 
-# Clock pins of registers and macros below a net.
+proc is_group_gate {iterm} {
+    set inst [$iterm getInst]
+    return [expr {[[$inst getMaster] getName] eq $::clock_gate_cell
+        && [[$iterm getMTerm] getName] eq "CLK" && ![string match $::root_gate_pattern [string map {\\ {}} [$inst getName]]]}]
+}
+
+# Clock pins of registers and macros below a net, through the register
+# groups' gates
 proc clock_sinks {net} {
     set sinks {}
-    foreach tree_net [tree_nets $net] {
-        lappend sinks {*}[net_sinks $tree_net]
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach tree_net [tree_nets $net] {
+            foreach iterm [net_sinks $tree_net] {
+                if {[is_group_gate $iterm]} {
+                    lappend pending [output_net [$iterm getInst]]
+                } else {
+                    lappend sinks $iterm
+                }
+            }
+        }
     }
     return $sinks
+}
+
+proc root_gates {} {
+    set gates {}
+    foreach gate [insts_of_master $::clock_gate_cell] {
+        if {[string match $::root_gate_pattern [string map {\\ {}} [$gate getName]]]} {
+            lappend gates $gate
+        }
+    }
+    return $gates
+}
+
+proc group_gates {} {
+    set gates {}
+    foreach gate [insts_of_master $::clock_gate_cell] {
+        if {![string match $::root_gate_pattern [string map {\\ {}} [$gate getName]]]} {
+            lappend gates $gate
+        }
+    }
+    return $gates
 }
 
 proc leaf_nets {net} {

@@ -101,12 +101,15 @@ for {set k 0} {$k < $lane_count} {incr k} {
 # LANE INTERFACE BANKS
 # Each bank gets a strip over its own lane's north pins, above the rows that
 # the clock branches take. Every register is put over its own lane pin, the
-# strip's rows taken in turn, and fixed there for global placement. Left free,
+# strip's rows taken in turn, and fixed there for global placement. The
+# bank's gates, read mux and comparators count in the strip's area and are
+# placed freely inside it. Left free,
 # placement slides the registers along the strip toward the top logic and
 # buffers the lane side for the distance.
 for {set k 0} {$k < $lane_count} {incr k} {
     set lane [$block findInst u_lane$k]
     set registers {}
+    set others {}
     set bank_area 0.0
     foreach inst [$block getInsts] {
         if {![string match u_lane_if$k/* [string map {\\ {}} [$inst getName]]]} {
@@ -114,6 +117,10 @@ for {set k 0} {$k < $lane_count} {incr k} {
         }
         set master [$inst getMaster]
         set bank_area [expr {$bank_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {![regexp {__(s|e|se)?df[a-z]+_[0-9]+$} [$master getName]]} {
+            lappend others $inst
+            continue
+        }
         # data pins only, since the clock and scan nets reach the lane too
         set pin_x ""
         foreach iterm [$inst getITerms] {
@@ -144,6 +151,9 @@ for {set k 0} {$k < $lane_count} {incr k} {
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region [expr {round($x0 * [dbu])}] [expr {round($y0 * [dbu])}] \
         [expr {round($x1 * [dbu])}] [expr {round(($y0 + $rows * $row_height) * [dbu])}]
+    foreach inst $others {
+        $region addInst $inst
+    }
     set row 0
     foreach entry $registers {
         lassign $entry pin_x inst
@@ -153,8 +163,8 @@ for {set k 0} {$k < $lane_count} {incr k} {
         $inst setPlacementStatus FIRM
         set row [expr {($row + 1) % $rows}]
     }
-    puts [format "lane_bank_$k: %d registers, %.0f um2, region %.2f %.2f %.2f %.2f" \
-        [llength $registers] $bank_area $x0 $y0 $x1 [expr {$y0 + $rows * $row_height}]]
+    puts [format "lane_bank_$k: %d registers, %d other cells, %.0f um2, region %.2f %.2f %.2f %.2f" \
+        [llength $registers] [llength $others] $bank_area $x0 $y0 $x1 [expr {$y0 + $rows * $row_height}]]
 }
 
 save_stage 1_floorplan

@@ -12,12 +12,13 @@ switch $stage {
 
         # The lane interface registers, fixed over their lane pins, join
         # their strips' regions only now, because global placement fails on
-        # a region whose cells are all fixed. Legalization settles them.
+        # a region whose cells are all fixed. The banks' other cells joined
+        # at the floorplan. Legalization settles them.
         set block [ord::get_db_block]
         for {set k 0} {$k < $lane_count} {incr k} {
             set region [$block findRegion lane_bank_$k]
             foreach inst [$block getInsts] {
-                if {[string match u_lane_if$k/* [string map {\\ {}} [$inst getName]]]} {
+                if {[string match u_lane_if$k/* [string map {\\ {}} [$inst getName]]] && [$inst getRegion] eq "NULL"} {
                     $region addInst $inst
                     $inst setPlacementStatus PLACED
                 }

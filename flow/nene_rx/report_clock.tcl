@@ -12,7 +12,7 @@ extract_parasitics -ext_model_file [dict get $rc_rules $corner] -for_timing
 set block [ord::get_db_block]
 
 set roots [dict create core [[[net_driver [$block findNet clk_core]] getInst] findITerm A]]
-foreach gate [insts_of_master $clock_gate_cell] {
+foreach gate [root_gates] {
     regexp {u_([a-z]+)_gate} [$gate getName] -> name
     dict set roots $name [$gate findITerm CLK]
 }

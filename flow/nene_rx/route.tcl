@@ -78,13 +78,18 @@ switch $stage {
         report_slack
 
         # TIMING REPAIR ON ROUTES
-        # As after the tree, setup with scan_en at 0 and hold with it free.
+        # As after the tree, setup with scan_en at 0 and hold with it free,
+        # on the fast corner's wire estimate.
         global_route -start_incremental
         unset_case_analysis [get_ports test_mode]
         repair_design -slew_margin $slew_margin
         repair_timing -setup
+        use_extraction_rules [dict get $rc_rules fast]
+        estimate_parasitics -global_routing
         unset_case_analysis [get_ports scan_en]
-        repair_timing -hold -hold_margin $hold_margin
+        repair_hold_missed $hold_margin $hold_beyond
+        use_extraction_rules [dict get $rc_rules slow]
+        estimate_parasitics -global_routing
 
         # Slews are held to less than the limit, because detailed routing
         # lengthens some wires through the crowded band above the west
@@ -123,6 +128,7 @@ switch $stage {
     4_2_detail_route {
         load_clocked_stage 4_1_global_route
         set_routing_layers -signal $signal_layers -clock $clock_layers
+        source $::env(ROUTER_HOOKS)
 
         detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
@@ -134,6 +140,29 @@ switch $stage {
             detailed_placement
             detailed_route -output_drc $reports/route_drc.rpt -verbose 1
         }
+        check_antennas -report_file $reports/antenna.rpt
+
+        # HOLD ON EXTRACTED WIRES
+        # Sign-off extracts the H with less load than the estimates before
+        # routing, so the partition pins come earlier and a few hops from the
+        # lanes into the banks fell up to 0.03 ns short of hold at ff. These
+        # are padded on each corner's extraction, to a margin that covers the
+        # difference, and the changed nets are routed again.
+        set spef_dir $build_dir/parasitics
+        file mkdir $spef_dir
+        foreach corner [dict keys $corner_libs] {
+            extract_parasitics -ext_model_file [dict get $rc_rules $corner]
+            write_spef $spef_dir/detail_route_$corner.spef
+        }
+        foreach corner [dict keys $corner_libs] {
+            read_spef -corner $corner $spef_dir/detail_route_$corner.spef
+        }
+        report_worst_slack -min -digits 3
+        unset_case_analysis [get_ports scan_en]
+        repair_hold_missed $routed_hold_margin $hold_beyond
+        set_case_analysis 0 [get_ports scan_en]
+        detailed_placement
+        detailed_route -output_drc $reports/route_drc.rpt -verbose 1
         check_antennas -report_file $reports/antenna.rpt
 
         # The branch keep-outs, the only obstructions of the flow, served

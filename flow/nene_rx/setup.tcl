@@ -89,12 +89,15 @@ set clock_slew 0.2              ;# at the registers, slow corner
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set delay_cell sky130_fd_sc_hd__clkbuf_2
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set root_gate_pattern u_ctrl/u_clk_rst/*  ;# the divider, line and eye-scan gates on the trunk
 set branch_spacing 10.0
 set lane_budget 2.3             ;# slow corner, clk pin to each partition's clk pin
 set route_lead 0.2              ;# routed H later than its estimate, against the top's own trees
 set forward_buffer u_ctrl/u_clk_rst/u_aclk_buf/u_cell
 set forward_port s_axi_aclk
 set hold_margin 0.05
+set hold_beyond 0.02           ;# ends under the margin are padded this far past it
+set routed_hold_margin 0.10    ;# on extracted wires after detailed routing
 
 # SCAN
 set scan_chains 4

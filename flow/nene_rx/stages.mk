@@ -29,6 +29,7 @@ build/nene_rx/stamps/3_clock.sha256: flow/nene_rx/clock_tree.tcl $(TOOLS_DIR)/ro
 
 # ROUTER HOOKS
 build/nene_rx/stamps/4_1_global_route.sha256: $(TOOLS_DIR)/router.tcl
+build/nene_rx/stamps/4_2_detail_route.sha256: $(TOOLS_DIR)/router.tcl
 
 # ROUTING, FILL AND GDS
 LEF_MACROS_nene_rx := $(LINEBUF_LEF) $(LANE_LEF)

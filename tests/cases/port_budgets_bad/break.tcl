@@ -12,7 +12,7 @@ set delay_cell sky130_fd_sc_hd__dlygate4sd3_1
 
 # A net or instance name as the netlist spells it
 proc netlist_name {name} {
-    if {[string first \\ $name] < 0} {
+    if {[string first \\ $name] < 0 && [string first / $name] < 0} {
         return $name
     }
     return "\\[string map {\\ {}} $name] "
