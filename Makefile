@@ -147,15 +147,34 @@ signoff:
 	exit $$status
 
 # CI
-# Every step runs even after one has failed, so a landing shows all that is broken at once.
-CI_STEPS := tools-check sources-rx_lane sources-nene_rx synth-rx_lane synth-nene_rx $(RX_LANE_CI_PLACE_TARGET) \
+# Every step runs even after one has failed, so a landing shows all that is
+# broken at once. The top's bench, coverage and mutants take longest and need
+# nothing that the other steps build, so they run beside them on cores of
+# their own and are reported at the end.
+CI_STEPS := tools-check sources-rx_lane synth-rx_lane synth-nene_rx $(RX_LANE_CI_PLACE_TARGET) \
     eq-rx_lane early-rx_lane early-nene_rx $(FLOORPLAN_CHECK_TARGET)
+CI_BESIDE_STEPS := sources-nene_rx
+CI_BESIDE_JOBS ?= 8
+CI_LOG_DIR := $(BUILD)/ci/logs
 
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(CI_LOG_DIR); \
+	for step in $(CI_BESIDE_STEPS); do \
+	    rm -f $(CI_LOG_DIR)/$$step.status; \
+	    { $(MAKE) --no-print-directory $$step THREADS=$(CI_BESIDE_JOBS) > $(CI_LOG_DIR)/$$step.log 2>&1; \
+	      echo $$? > $(CI_LOG_DIR)/$$step.status; } & \
+	done; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    echo "ci: $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	wait; \
+	for step in $(CI_BESIDE_STEPS); do \
+	    echo "ci: $$step"; \
+	    cat $(CI_LOG_DIR)/$$step.log; \
+	    if [ "$$(cat $(CI_LOG_DIR)/$$step.status 2> /dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
