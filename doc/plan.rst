@@ -980,7 +980,8 @@ registers.
   ``ol_`` output registers between it and the north edge.
 - Each lane interface bank ``u_lane_if<k>`` is held in a strip over
   ``u_lane<k>``, as wide as that lane's north pins plus 20 um on each side
-  and as tall as the bank's area at 50% fill (5 rows), starting 3 rows above
+  and as tall as the area of its registers and gates at 50% fill (6 rows
+  since release 1.2), starting 3 rows above
   the partition so that the clock branches keep their rows. Each register
   starts over its own lane pin, so the hop from a bank to its lane is about
   20 um (at most 90 um) and takes 1.2 to 1.6 ns at ss, against the 3.333 ns
@@ -1016,6 +1017,10 @@ of the flat design is at most 0.8 ns.
   extraction finds beside the met5 straps, so the routed pins come about
   0.2 ns later, against the top's own short trees, than the clock stage
   sees. The top's tree roots are delayed by that lead as well.
+- The three root gates stand on the trunk. The gates of the register groups
+  (Clock gates of register groups) are sinks of the tree that clocks them,
+  and their own trees are built first, so that the trees above are
+  balanced to the registers behind each gate.
 
 .. list-table:: Partition clock pin arrival from the ``clk`` pin, release run
    :header-rows: 1
