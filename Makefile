@@ -138,12 +138,21 @@ early-nene_rx: $(NENE_RX_EARLY_DESIGN) $(RX_LANE_VIEWS) $(foreach corner,slow ty
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 
+# A project check that fails counts as open, as sign-off's own items do,
+# when signoff/pending lists its target's name as a key; it still runs.
+PENDING := signoff/pending
+pending_key = grep -q "^$1[[:space:]]" $(PENDING) 2> /dev/null
+
 signoff:
 	$(MAKE) $(FLOW_TARGETS)
 	status=0; \
 	$(SIGNOFF) run signoff/rx_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-rx_lane || status=1; \
 	$(SIGNOFF) run signoff/nene_rx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-nene_rx || status=1; \
-	$(if $(PROJECT_CHECK_TARGETS),$(MAKE) -k $(PROJECT_CHECK_TARGETS) || status=1;) \
+	for check in $(PROJECT_CHECK_TARGETS); do \
+	    if $(MAKE) --no-print-directory $$check; then echo "check $$check: PASS"; \
+	    elif $(call pending_key,$$check); then echo "check $$check: OPEN, listed in $(PENDING)"; \
+	    else echo "check $$check: FAIL"; status=1; fi; \
+	done; \
 	exit $$status
 
 # CI

@@ -59,6 +59,19 @@ reason = "every register is a 32-bit word, so the byte address bits 1:0 are igno
 figure = "bench_scan_phase_error_codes"
 max = 2
 
+# Release 1.2 recovers area and power on the top: at most 130,000 um2 of
+# cells (release 1.1.1: 156,117), and the top's own power at the workload,
+# the macros (partitions and line buffers) aside, at most 75% of release
+# 1.1.1's 15.92 mW.
+[[goal]]
+figure = "cell_area_um2"
+max = 130000
+
+[[goal]]
+figure = "top_power_mw"
+value = "power_mw - macro_power_mw"
+max = 11.94
+
 # Feed points where the chip's grid meets the block: both ends of every met5
 # strap that reaches the die edge. Written by scripts/power_sources.py from
 # build/nene_rx/final.def.
