@@ -19,6 +19,12 @@ lef = "build/rx_lane/rx_lane.lef"
 gds = "build/rx_lane/final.gds"
 lib = { slow = "build/rx_lane/rx_lane_slow.lib", typical = "build/rx_lane/rx_lane_typical.lib", fast = "build/rx_lane/rx_lane_fast.lib" }
 
+# Reset values of the lanes' writable words at power-up, and after a master
+# reset that follows a full write or a write of the descrambler's byte alone.
+[[extra_bench]]
+top = "reset_values_tb"
+files = ["tests/reset_values_tb.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nene_rx.func.sdc"]
