@@ -1,8 +1,11 @@
 Design review
 =============
 
-The plan was reviewed three times against the requirements by reading only,
-the third time on the changes that implementation made. Each finding below
+The plan was reviewed against the requirements by reading only: three
+times up to release 1.0, the third time on the changes that implementation
+made, then for each architecture change of a later release (the re-tracking
+of releases 1.1 and 1.1.1, the lane registers and clock gates of release
+1.2). Each finding below
 came with a failing case, and its fix is in the design plan
 or the interface document. The last column names the bench run, sign-off
 check or project script that covers it. Bench runs are named by their
@@ -762,3 +765,14 @@ changes. The locked bench's readouts that meet sweeps (runs ``eyescan`` and
 says. No new test was added at the top. The partition bench ``rx_lane_tb``,
 which moves the address in the cycle after the request, catches the mutant
 at the partition's own ports.
+
+The first draws of release 1.2's RTL left a new survivor, 15 of the
+all-modules draw: ``lane_if.sv``, ``lane_cfg_descramble_en`` of
+``u_lane_if0`` without its reset. The held bench never reads lane 0's
+``LANE_CFG`` after a master reset that follows a write of it. The bench of
+the top's own, ``tests/reset_values_tb.sv`` (an extra bench of the top's
+sign-off), reads every lane's four writable words at power-up, after a full
+write and a master reset, and after a write of the descrambler's byte alone
+and a master reset. It fails on a copy of the bank without that reset, in
+both simulators, and the draw then catches 29 of 30; the survivor left is
+29, argued above.

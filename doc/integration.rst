@@ -33,21 +33,21 @@ Clock
   It is the mean over the top's own registers, which its sign-off and the
   hand-off constraints take as the reference of every port delay.
 
-  .. list-table:: Mean register clock arrival from the ``clk`` pin
+  .. list-table:: Mean register clock arrival from the ``clk`` pin, release run
      :header-rows: 1
 
      * - corner
-       - release 1.0
-       - release 1.1.1 (ECO layout)
+       - mean over the top's 2,293 registers
      * - ss 1.60 V 100 C
-       - 3.990 ns
-       - 4.029 ns
+       - 3.999 ns
      * - tt 1.80 V 25 C
-       - 2.244 ns
-       - 2.262 ns
+       - 2.258 ns
      * - ff 1.95 V -40 C
-       - 1.499 ns
-       - 1.509 ns
+       - 1.484 ns
+
+  The ss and ff figures come from the project's clock check on sign-off's
+  parasitics, and the tt figure from the layout's clock report on the
+  router's own extraction.
 
 - The AXI master must be clocked by ``s_axi_aclk``, which the block drives
   from the west edge at half the ``clk`` rate. Its first rising edge after
@@ -55,14 +55,12 @@ Clock
   and it rises on every second ``clk`` edge after that. It stays low while
   the master reset is asserted. The ``s_axi_`` ports are timed against the
   ``s_axi_aclk`` pin with 12.0 ns of its 26.667 ns outside.
-- Measured at ss on release 1.0's layout and on the ECO layout of release
-  1.1.1 (run release-1.1.1): 4.230 and 4.391 ns from the ``clk`` pin to
-  the latest flop or macro (6.0 ns allowed), 0.377 and 0.515 ns of skew
-  over every flop and macro of the flat design (0.8 ns allowed), and the
-  four partition clock pins within 0.067 and 0.090 ns of each other, the
-  latest at 1.921 and 1.945 ns. On release 1.0's layout ``s_axi_aclk``
-  leaves its pin 4.23 ns after ``clk`` at ss, 2.31 ns at tt and 1.53 ns at
-  ff; this was not measured again on the ECO layout.
+- Measured at ss on the release layout: 4.208 ns from the ``clk`` pin to
+  the latest flop or macro (6.0 ns allowed), 0.447 ns of skew over every
+  flop and macro of the flat design (0.8 ns allowed), and the four
+  partition clock pins within 0.042 ns of each other, the latest at
+  1.759 ns. ``s_axi_aclk`` leaves its pin 4.15 ns after ``clk`` at ss,
+  2.29 ns at tt and 1.51 ns at ff (the layout's clock report).
 
 Resets
 ------
@@ -113,8 +111,8 @@ Power
        - ``VSS``
        - share
      * - ``nene_rx``, fed at the die edge
-       - 0.372%
-       - 0.345%
+       - 0.333%
+       - 0.311%
        - 2.0%
      * - ``rx_lane``, fed over its met5 pins
        - 0.024%
@@ -161,10 +159,10 @@ per-instance exceptions.
      - 2.3 ns
      - none
 
-On the release layout, at ss, the top takes 5.886 ns on the ``fe_``
-inputs and 5.769 ns on the ``fe_`` outputs (of 6.0 ns), 1.229 ns and
-1.393 ns on the north inputs and outputs (of 3.333 ns), and 0.989 ns and
-1.730 ns on the scan inputs and outputs (of 16.0 ns in ``shift``). Flat
+On the release layout, at ss, the top takes 5.906 ns on the ``fe_``
+inputs and 5.737 ns on the ``fe_`` outputs (of 6.0 ns), 1.207 ns and
+1.004 ns on the north inputs and outputs (of 3.333 ns), and 1.175 ns and
+0.451 ns on the scan inputs and outputs (of 16.0 ns in ``shift``). Flat
 timing of all four instances passes at ss and ff in both modes.
 
 Test

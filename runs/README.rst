@@ -284,3 +284,69 @@ use estimated parasitics and ideal clocks.
      - 0
      - 156,117 (668 cells added, 121 removed)
      - ``release-1.1.1.rst``, ``eco-1.1.1.rst``
+   * - 1.2-A
+     - 1ac0bf6 and the flow's gate handling
+     - ``nene_rx``
+     - GDS, sign-off slack, electrical, clocks and power
+     - +1.76 (router's extraction)
+     - 0
+     - +0.10
+     - 0
+     - not run
+     - 146,677
+     - ``top-1.2.rst``
+   * - 1.2-J
+     - 640b5c7 without the routed hold step
+     - ``nene_rx``
+     - GDS, sign-off slack and electrical; hold misses 4 ends by up to 0.028 ns
+     - +1.660
+     - 0
+     - -0.028
+     - 0
+     - not run
+     - 139,282
+     - ``top-1.2.rst``
+   * - 1.2-J4
+     - 640b5c7
+     - ``nene_rx``
+     - GDS, whole sign-off but the partition's levels (scratch folder)
+     - +1.660
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 139,625
+     - ``top-1.2.rst``
+   * - 1.2-L2
+     - 640b5c7 with no placement repair kept and smaller slew margins
+     - ``nene_rx``
+     - GDS, sign-off slack and electrical; ``fe_`` inputs over budget
+     - +0.567
+     - 0
+     - +0.017
+     - 0
+     - not run
+     - 138,338
+     - ``top-1.2.rst``
+   * - release-1.2
+     - 75c9dcc
+     - ``rx_lane``
+     - GDS, SIGNOFF PASS, fresh clone, lock judged
+     - +1.443
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 120,653 (49.3% of the core)
+     - ``release-1.2.rst``
+   * - release-1.2
+     - 75c9dcc
+     - ``nene_rx``
+     - GDS, SIGNOFF OPEN (goal on cell area), every project check passed but the listed repair-cell count
+     - +1.660
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 139,625
+     - ``release-1.2.rst``, ``top-1.2.rst``

@@ -138,6 +138,14 @@ kept flow are in the release record.
      - 163
      - rejected: ``fe_`` inputs 5.983 and outputs 5.772 ns, since the
        larger input pins load the drivers
+   * - 1.2-S1, S2
+     - J4 keeping only placement's second repair pass, and that with a 20%
+       slew margin
+     - 145,525 and 140,462
+     - 7,348 and 6,364
+     -
+     - rejected: S1 misses setup by 0.647 ns, S2 takes the ``fe_`` outputs
+       to 5.809 ns and the skew to 0.794 ns
    * - 1.2-R16
      - J4 with a route lead of 0.16 ns
      - 143,274

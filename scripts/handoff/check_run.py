@@ -70,4 +70,4 @@ for fault in faults:
     print(f"FAIL {fault}")
 if faults:
     sys.exit(1)
-print(f"{report_path}: verdict PASS, {len(files)} inputs present")
+print(f"{report_path}: verdict {verdict}, {len(files)} inputs present")
