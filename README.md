@@ -21,6 +21,9 @@ cell area, and every project check passed but the top's repair-cell count
 (run release-1.2, `runs/release-1.2.rst`). Both misses stand in
 `signoff/pending` with their cause, so release 1.2 is not signed off at
 those two targets. The top's own power fell by a third and meets its goal.
+The commits after it add the release records, the integration notes'
+figures and the wording of one line that the hand-off's run check prints;
+no design, flow, constraint or check changed.
 
 What changed since release 1.1.1 (commit 5e39bd0):
 
