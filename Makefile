@@ -21,6 +21,11 @@ LINEBUF_RAM := sky130_sram_1kbyte_1rw1r_32x256_8
 ram_lib = $(KIT)/sky130_sram_macros/lib/$1_TT_1p8V_25C.lib
 ram_lef = $(KIT)/sky130_sram_macros/lef/$1.lef
 
+# GRADE
+# The core clock period lives in the constraints, and every run and check takes it from there.
+GRADE := constraints/grade.tcl
+CLK_PERIOD_NS := $(shell sed -n 's/^set clk_period \([0-9.]*\).*/\1/p' $(GRADE))
+
 # PARTITION
 RX_LANE_RTL := $(shell jq -r '.files[]' designs/rx_lane.json)
 RX_LANE_FUNC_SDC := constraints/rx_lane.func.sdc
@@ -81,9 +86,9 @@ endef
 FORCE:
 
 # SYNTHESIS
-RX_LANE_SYNTH_INPUTS := designs/rx_lane.json $(RX_LANE_RTL) $(RX_LANE_FUNC_SDC) $(RX_LANE_LIBS) $(TECH_LEF) $(RX_LANE_LEFS) \
+RX_LANE_SYNTH_INPUTS := designs/rx_lane.json $(RX_LANE_RTL) $(RX_LANE_FUNC_SDC) $(GRADE) $(RX_LANE_LIBS) $(TECH_LEF) $(RX_LANE_LEFS) \
     tools/synth.tcl
-NENE_RX_SYNTH_INPUTS := designs/nene_rx.json $(NENE_RX_RTL) $(NENE_RX_FUNC_SDC) $(NENE_RX_LIBS) $(TECH_LEF) $(NENE_RX_LEFS) \
+NENE_RX_SYNTH_INPUTS := designs/nene_rx.json $(NENE_RX_RTL) $(NENE_RX_FUNC_SDC) $(GRADE) $(NENE_RX_LIBS) $(TECH_LEF) $(NENE_RX_LEFS) \
     tools/synth.tcl
 
 $(eval $(call content_stamp,$(RX_LANE_SYNTH_DIR)/inputs.sha256,$(RX_LANE_SYNTH_INPUTS),rx_lane))
@@ -160,7 +165,7 @@ signoff:
 # broken at once. The top's bench, coverage and mutants take longest and need
 # nothing that the other steps build, so they run beside them on cores of
 # their own and are reported at the end.
-CI_STEPS := tools-check sources-rx_lane synth-rx_lane synth-nene_rx $(RX_LANE_CI_PLACE_TARGET) \
+CI_STEPS := tools-check check-grade sources-rx_lane synth-rx_lane synth-nene_rx $(RX_LANE_CI_PLACE_TARGET) \
     eq-rx_lane early-rx_lane early-nene_rx $(FLOORPLAN_CHECK_TARGET)
 CI_BESIDE_STEPS := sources-nene_rx
 CI_BESIDE_JOBS ?= 8

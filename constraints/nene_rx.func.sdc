@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 13.333 [get_ports clk]
+source constraints/grade.tcl
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # The root gate passes every second clk pulse. The clock is declared at the gate output
 # so that the tree balances it with the other gated branches of clk.

@@ -1,5 +1,6 @@
 # CLOCK
-create_clock -name clk -period 13.333 [get_ports clk]
+source constraints/grade.tcl
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # The trunk at the top reaches the partition pin 2.3 ns after the source.
 set_clock_latency -source 2.3 [get_clocks clk]
@@ -44,23 +45,21 @@ set_output_delay {*}$outside -max 6.0 $fe_outputs
 set_output_delay {*}$outside -min 0.0 $fe_outputs
 
 # North edge, lane interface registers at the top
-# Set v2: flat timing of all four instances showed the top taking at most
-# 2.75 ns on these ports (set v1 allowed 5.333), so 3.333 ns keeps 0.58 ns
-# of that margin and gives the rest to the partition.
+# Set v3, for the 90 MHz grade: set v2's 3.333 ns scaled with the period.
+# The top took at most 1.207 ns on these ports in release 1.2's flat timing.
 set north_inputs [get_ports -filter "direction == input && name !~ fe_* && name !~ scan_in* && name != clk" *]
 set north_outputs [get_ports -filter "direction == output && name !~ fe_* && name !~ scan_out*" *]
-set_input_delay {*}$outside -max 3.333 $north_inputs
+set_input_delay {*}$outside -max 2.778 $north_inputs
 set_input_delay {*}$outside -min 0.0 $north_inputs
-set_output_delay {*}$outside -max 3.333 $north_outputs
+set_output_delay {*}$outside -max 2.778 $north_outputs
 set_output_delay {*}$outside -min 0.0 $north_outputs
 
-# Scan ports, each met by a retiming flop of the top in the lane's interface bank
-# Set v2 allows 10.0 ns outside. It was derived when the chains crossed the die
-# with no register at the top (9.94 ns taken outside on the way to u_lane3,
-# where set v1 allowed 5.333), and is held since.
+# Scan ports, each met by a retiming flop of the top beside its west-edge port
+# Set v3 allows 7.5 ns outside, for the hop across the die from that flop,
+# which took 6.35 ns on the way to u_lane2 in the grade's trial layout.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$outside -max 10.0 $scan_inputs
+set_input_delay {*}$outside -max 7.5 $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
-set_output_delay {*}$outside -max 10.0 $scan_outputs
+set_output_delay {*}$outside -max 7.5 $scan_outputs
 set_output_delay {*}$outside -min 0.0 $scan_outputs

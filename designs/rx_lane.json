@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 13.333,
-      "target_ns": 13.333
+      "period_ns": 11.111,
+      "target_ns": 11.111
     }
   ],
   "reset": {

@@ -71,7 +71,7 @@ floorplan_check = STAGE=check NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) DB=$(2) SE
 # made first. Every stage reads the constraints, the views, the shared procs and
 # the block's settings.
 define flow_stamps
-STAGE_INPUTS_$(1) := $(SDC_$(1)) $(VIEWS_$(1)) $(KIT_VIEWS) $(FLOW_LIB) flow/$(1)/setup.tcl
+STAGE_INPUTS_$(1) := $(SDC_$(1)) constraints/grade.tcl $(VIEWS_$(1)) $(KIT_VIEWS) $(FLOW_LIB) flow/$(1)/setup.tcl
 
 build/$(1)/stamps/%.sha256: FORCE
 	@mkdir -p $$(@D)

@@ -1,4 +1,4 @@
-PROJECT_CHECK_TARGETS += flat-timing port-budgets check-clock check-utilization check-repair-cells
+PROJECT_CHECK_TARGETS += check-grade flat-timing port-budgets check-clock check-utilization check-repair-cells
 
 # INPUTS
 # The checks read the final netlists and the parasitics that sign-off
@@ -212,3 +212,25 @@ check-repair-cells-bad: $(REPAIR_BAD_DEF)
 	[ $$missed -eq 0 ] && echo "repair_cells_bad: failed as expected"
 
 .PHONY: check-repair-cells check-repair-cells-bad
+
+# GRADE
+# Every core clock period that a design description or a goal states equals
+# the grade's, and the broken copies, which state another or none, fail.
+GRADE_FILES := designs/rx_lane.json designs/nene_rx.json signoff/rx_lane.toml signoff/nene_rx.toml
+GRADE_CASE := tests/cases/grade_bad
+check_grade = python3 scripts/check_grade.py $(GRADE) $1
+
+check-grade: check-grade-bad
+	@$(call check_grade,$(GRADE_FILES))
+
+check-grade-bad:
+	@mkdir -p $(BAD_DIR)
+	@if $(call check_grade,$(GRADE_CASE)/nene_rx.json $(GRADE_CASE)/nene_rx.toml) > $(BAD_DIR)/grade.rpt; then \
+	    echo "grade_bad: the check passed a broken input"; exit 1; fi; \
+	missed=0; \
+	while read -r line; do \
+	    grep -qF "$$line" $(BAD_DIR)/grade.rpt || { echo "grade_bad: not caught: $$line"; missed=1; }; \
+	done < $(GRADE_CASE)/expected; \
+	[ $$missed -eq 0 ] && echo "grade_bad: failed as expected"
+
+.PHONY: check-grade check-grade-bad

@@ -43,17 +43,17 @@ read_netlists
 
 # PORT GROUPS
 # name, pin patterns, and the budget of the partition's constraints in each
-# mode in ns (func is set v2; set v1 gave 5.333 to the north and scan
-# groups). In shift only the chains carry data, so only the scan groups are
-# judged there.
+# mode in ns (func is set v3, of the 90 MHz grade; sets v1 and v2 are kept
+# in constraints/budgets). In shift only the chains carry data, so only the
+# scan groups are judged there.
 set groups {
     fe_inputs     {fe_data* fe_err*}                                        6.0   -
     fe_outputs    {fe_dfe_tap* fe_slicer_ref* fe_ctle* fe_pi_code*}         6.0   -
     north_inputs  {cfg_* ctl_* es_freeze es_offset* es_start es_clear es_step* es_dwell* es_rd_req es_rd_addr* rst_n}
-                                                                            3.333 -
-    north_outputs {lk_* sts_* es_busy es_done es_rd_valid es_rd_data*}      3.333 -
-    scan_inputs   {scan_in*}                                                10.0  16.0
-    scan_outputs  {scan_out*}                                               10.0  16.0
+                                                                            2.778 -
+    north_outputs {lk_* sts_* es_busy es_done es_rd_valid es_rd_data*}      2.778 -
+    scan_inputs   {scan_in*}                                                7.5   16.0
+    scan_outputs  {scan_out*}                                               7.5   16.0
 }
 set judged {}
 foreach {name patterns func shift} $groups {

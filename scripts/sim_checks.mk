@@ -40,7 +40,7 @@ POWER_BAD_LIMIT_PCT := 1
 SIM_BENCH_FILES ?= tb/nrx_model_pkg.sv tb/tb_channel_pkg.sv tb/tb_loop_pkg.sv tb/tb_line_pkg.sv tb/tb_axi_agent.sv \
     tb/nene_rx_tb.sv
 SIM_BENCH_SCOPE := nene_rx_tb/dut
-SIM_BENCH_PERIOD_NS := $(shell jq -r '.clocks[0].period_ns' designs/nene_rx.json)
+SIM_BENCH_PERIOD_NS := $(CLK_PERIOD_NS)
 
 # Each window is two of the run's figures and a delay after the first. Standby is measured
 # from 300 cycles after the standby write, since the bench fails a lane that has not parked
@@ -153,7 +153,7 @@ $(XSTATE_DIR)/bad.log: $(XSTATE_DIR)/bad.v
 $(XSTATE_DIR)/%.log: FORCE
 	$(call sim_need_files,$(XSTATE_DESIGN_$*))
 	mkdir -p $(@D)
-	$(SIM) $(SIM_DEFINES) $(XSTATE_DESIGN_$*) $(SIM_MODELS) $(XSTATE_TB) > $@ 2>&1 || echo "simulator exit $$?" >> $@
+	$(SIM) $(SIM_DEFINES) $(XSTATE_DESIGN_$*) $(SIM_MODELS) $(XSTATE_TB) +period_ns=$(CLK_PERIOD_NS) > $@ 2>&1 || echo "simulator exit $$?" >> $@
 
 check-xstate: $(XSTATE_RUNS:%=$(XSTATE_DIR)/%.log) $(XSTATE_DIR)/bad.log
 	@echo "netlists $(NENE_RX_SYNTH_NETLIST) $(RX_LANE_SYNTH_NETLIST) $(SIM_NETLISTS)"

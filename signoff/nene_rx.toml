@@ -65,18 +65,29 @@ reason = "every register is a 32-bit word, so the byte address bits 1:0 are igno
 figure = "bench_scan_phase_error_codes"
 max = 2
 
-# Release 1.2 recovers area and power on the top: at most 130,000 um2 of
-# cells (release 1.1.1: 156,117), and the top's own power at the workload,
-# the macros (partitions and line buffers) aside, at most 75% of release
-# 1.1.1's 15.92 mW.
+# The 90 MHz grade
+[[goal]]
+figure = "period_ns"
+max = 11.111
+
+# Cells of the top: release 1.2's 130,000 um2 stands, and the grade allows
+# release 1.2's 139,625 um2 plus 5% for its sizing.
 [[goal]]
 figure = "cell_area_um2"
 max = 130000
 
 [[goal]]
+figure = "grade_cell_area_um2"
+value = "cell_area_um2"
+max = 146600
+
+# The top's own power at the workload, the partitions and line buffers
+# aside: release 1.2's 10.75 mW scaled to 90 MHz, plus 5% for the grade's
+# sizing.
+[[goal]]
 figure = "top_power_mw"
 value = "power_mw - macro_power_mw"
-max = 11.94
+max = 13.5
 
 # Feed points where the chip's grid meets the block: both ends of every met5
 # strap that reaches the die edge. Written by scripts/power_sources.py from

@@ -30,7 +30,7 @@ sdc = ["constraints/rx_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/rx_lane.shift.sdc"]
 
-# BUDGET SET V2
+# BUDGET SET V3
 [[timing.port]]
 name = "fe_*"
 modes = ["func"]
@@ -42,16 +42,16 @@ load_ff = 10
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [0.0, 7.5]
+output_ns = [0.0, 7.5]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 3.333]
-output_ns = [0.0, 3.333]
+input_ns = [0.0, 2.778]
+output_ns = [0.0, 2.778]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 
@@ -72,3 +72,12 @@ reason = "scan flops are swapped in and stitched by the layout flow"
 [[timing.macro_pin]]
 name = ["u_stats/u_ram/u_ram/addr0*", "u_stats/u_ram/u_ram/addr1*", "u_stats/u_ram/u_ram/wmask0*"]
 reason = "the macro's view sets 0.04 ns on its address and mask pins, which no kit cell meets; the SDC's 0.75 ns limit holds them"
+
+# The 90 MHz grade, and release 1.2's cell area plus 10% for its sizing
+[[goal]]
+figure = "period_ns"
+max = 11.111
+
+[[goal]]
+figure = "cell_area_um2"
+max = 132700

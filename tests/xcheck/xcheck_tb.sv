@@ -2,7 +2,6 @@
 
 module xcheck_tb;
 
-    localparam real PERIOD_NS = 13.333;
     localparam int MASTER_RESET_CYCLES = 8;
     localparam int AXI_RESET_CYCLES = 2;
     localparam int IDLE_CYCLES = 400;
@@ -90,7 +89,20 @@ module xcheck_tb;
         .irq           (irq)
     );
 
-    always #(PERIOD_NS / 2.0) clk = !clk;
+    // CLOCK
+    // The build passes the grade's period as +period_ns, and the run stops without it.
+    real period_ns;
+
+    initial begin
+        string text;
+
+        if (!$value$plusargs("period_ns=%s", text)) begin
+            $display("XCHECK FAIL (no +period_ns)");
+            $finish;
+        end
+        period_ns = text.atoreal();
+        forever #(period_ns / 2.0) clk = !clk;
+    end
 
     // CHECKS
     // The outputs are sampled a quarter period after each clk edge, so s_axi_aclk is seen in
@@ -121,7 +133,7 @@ module xcheck_tb;
     endfunction
 
     always @(clk) begin
-        #(PERIOD_NS / 4.0);
+        #(period_ns / 4.0);
         if (master_done)
             samples++;
         check_output("s_axi_awready", s_axi_awready, axi_done);
@@ -224,7 +236,7 @@ module xcheck_tb;
     end
 
     initial begin
-        #(PERIOD_NS * 20000);
+        #(period_ns * 20000);
         fail("watchdog: the sequence did not end");
         $finish;
     end

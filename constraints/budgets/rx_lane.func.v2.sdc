@@ -1,0 +1,66 @@
+# CLOCK
+create_clock -name clk -period 13.333 [get_ports clk]
+
+# The trunk at the top reaches the partition pin 2.3 ns after the source.
+set_clock_latency -source 2.3 [get_clocks clk]
+
+set_clock_uncertainty -setup 0.4 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# MODE
+# Scan is off in normal operation, so the scan muxes select functional data.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The statistics macro has a typical view only, so its own delays get twice the margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+
+# SLEW
+# The memory views ask for 0.04 ns on address and mask pins, which no cell of the kit can drive.
+# The layout reads a copy of the views without that limit, so those pins fall under this one,
+# half of the 1.5 ns that the standard cells allow.
+set_max_transition 0.75 [current_design]
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs -no_clocks]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [get_ports clk]
+set_load 0.010 [all_outputs]
+
+# PORT DELAYS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# South edge, front end
+set fe_inputs [get_ports {fe_data[*] fe_err[*]}]
+set fe_outputs [get_ports {fe_dfe_tap[*] fe_slicer_ref[*] fe_ctle[*] fe_pi_code[*]}]
+set_input_delay {*}$outside -max 6.0 $fe_inputs
+set_input_delay {*}$outside -min 0.0 $fe_inputs
+set_output_delay {*}$outside -max 6.0 $fe_outputs
+set_output_delay {*}$outside -min 0.0 $fe_outputs
+
+# North edge, lane interface registers at the top
+# Set v2: flat timing of all four instances showed the top taking at most
+# 2.75 ns on these ports (set v1 allowed 5.333), so 3.333 ns keeps 0.58 ns
+# of that margin and gives the rest to the partition.
+set north_inputs [get_ports -filter "direction == input && name !~ fe_* && name !~ scan_in* && name != clk" *]
+set north_outputs [get_ports -filter "direction == output && name !~ fe_* && name !~ scan_out*" *]
+set_input_delay {*}$outside -max 3.333 $north_inputs
+set_input_delay {*}$outside -min 0.0 $north_inputs
+set_output_delay {*}$outside -max 3.333 $north_outputs
+set_output_delay {*}$outside -min 0.0 $north_outputs
+
+# Scan ports, each met by a retiming flop of the top in the lane's interface bank
+# Set v2 allows 10.0 ns outside. It was derived when the chains crossed the die
+# with no register at the top (9.94 ns taken outside on the way to u_lane3,
+# where set v1 allowed 5.333), and is held since.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$outside -max 10.0 $scan_inputs
+set_input_delay {*}$outside -min 0.0 $scan_inputs
+set_output_delay {*}$outside -max 10.0 $scan_outputs
+set_output_delay {*}$outside -min 0.0 $scan_outputs
