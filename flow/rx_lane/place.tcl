@@ -26,9 +26,11 @@ switch $stage {
         set_opt_config -keep_port_buffers 1
         buffer_ports
 
-        # The func constraints hold scan_en at 0, which would leave its net to
-        # every scan flop unbuffered. Lift that here so repair builds a tree.
+        # The func constraints hold scan_en and test_mode at 0, which would
+        # leave their nets to every scan flop and clock gate unbuffered. Lift
+        # that here so repair builds a tree for each.
         unset_case_analysis [get_ports scan_en]
+        unset_case_analysis [get_ports test_mode]
         estimate_parasitics -placement
         repair_design
         set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding

@@ -24,6 +24,7 @@ switch $stage {
         # The repaired placement is routed afresh, since an incremental update
         # leaves a few edges over the adjusted capacity.
         unset_case_analysis [get_ports scan_en]
+        unset_case_analysis [get_ports test_mode]
         repair_design
         repair_timing -setup
         repair_timing -hold -hold_margin $hold_margin
