@@ -348,14 +348,29 @@ switch $design {
                 $clk_x [lindex $lane_span(1) 1] [lindex $lane_span(2) 0]]
 
         # Each interface bank in the strip over its own lane, clear of the
-        # clock rows along the lane tops
+        # clock rows along the lane tops, and the scan retiming flops in the
+        # strip along the west core edge beside the scan ports
+        set retiming [retiming_flops]
+        set core_x0 [microns [[$block getCoreArea] xMin]]
+        set strays {}
+        foreach name $retiming {
+            lassign [box_microns [[$block findInst $name] getBBox]] cx0 cy0 cx1 cy1
+            if {$cx0 < $core_x0 - 0.01 || $cx1 > $core_x0 + $scan_retiming_width + 0.01} {
+                lappend strays $name
+            }
+        }
+        verdict scan_retiming [expr {[llength $retiming] > 0 && [llength $strays] == 0}] \
+            [format "%d of %d retiming flops more than %.1f um from the west core edge %s" \
+                [llength $strays] [llength $retiming] $scan_retiming_width [lrange $strays 0 4]]
+
         for {set k 0} {$k < $lane_count} {incr k} {
             lassign [box_microns [[$block findInst u_lane$k] getBBox]] x0 y0 x1 y1
             set band [list $x0 [expr {$y1 + $bank_gap_rows * $row_height}] $x1 [expr {$y1 + $bank_band}]]
             set cells 0
             set strays {}
             foreach inst [$block getInsts] {
-                if {![string match u_lane_if$k/* [string map {\\ {}} [$inst getName]]]} {
+                if {![string match u_lane_if$k/* [string map {\\ {}} [$inst getName]]]
+                        || [$inst getName] in $retiming} {
                     continue
                 }
                 incr cells

@@ -98,6 +98,45 @@ for {set k 0} {$k < $lane_count} {incr k} {
     hold_readout_registers $linebuf($k) $macro_halo $pin_edge_margin readout_registers_$k
 }
 
+# SCAN RETIMING FLOPS
+# The flops at both ends of every lane chain stand beside their scan ports on
+# the west edge, so the ports keep the specification's 6.667 ns outside and
+# the hop across the die falls on the lane side, inside the partition's scan
+# budget. They are fixed there for global placement and join their region
+# after it.
+set retiming_names [retiming_flops]
+set retiming_ys {}
+foreach name $retiming_names {
+    set inst [$block findInst $name]
+    set port_y ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "D"} {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [llength [$net getBTerms]]} {
+                set bpin [lindex [[lindex [$net getBTerms] 0] getBPins] 0]
+                set box [$bpin getBBox]
+                set port_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+    }
+    if {$port_y eq ""} {
+        error "$name reaches no scan port"
+    }
+    set row [expr {round(($port_y - $core_margin_y) / $row_height)}]
+    $inst setLocation [expr {round(($core_margin_x + $scan_retiming_inset) * [dbu])}] \
+        [expr {round(($core_margin_y + $row * $row_height) * [dbu])}]
+    $inst setPlacementStatus FIRM
+    lappend retiming_ys $port_y
+}
+set retiming_y0 [expr {[tcl::mathfunc::min {*}$retiming_ys] - $scan_retiming_reach}]
+set retiming_y1 [expr {[tcl::mathfunc::max {*}$retiming_ys] + $scan_retiming_reach}]
+set region [odb::dbRegion_create $block scan_retiming]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($core_margin_x * [dbu])}] [expr {round($retiming_y0 * [dbu])}] \
+    [expr {round(($core_margin_x + $scan_retiming_width) * [dbu])}] [expr {round($retiming_y1 * [dbu])}]
+puts [format "scan_retiming: %d flops, region %.2f %.2f %.2f %.2f" [llength $retiming_names] \
+    $core_margin_x $retiming_y0 [expr {$core_margin_x + $scan_retiming_width}] $retiming_y1]
+
 # LANE INTERFACE BANKS
 # Each bank gets a strip over its own lane's north pins, above the rows that
 # the clock branches take. Every register is put over its own lane pin, the
@@ -112,7 +151,8 @@ for {set k 0} {$k < $lane_count} {incr k} {
     set others {}
     set bank_area 0.0
     foreach inst [$block getInsts] {
-        if {![string match u_lane_if$k/* [string map {\\ {}} [$inst getName]]]} {
+        if {![string match u_lane_if$k/* [string map {\\ {}} [$inst getName]]]
+                || [$inst getName] in $retiming_names} {
             continue
         }
         set master [$inst getMaster]

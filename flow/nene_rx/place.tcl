@@ -15,6 +15,12 @@ switch $stage {
         # a region whose cells are all fixed. The banks' other cells joined
         # at the floorplan. Legalization settles them.
         set block [ord::get_db_block]
+        set region [$block findRegion scan_retiming]
+        foreach name [retiming_flops] {
+            set inst [$block findInst $name]
+            $region addInst $inst
+            $inst setPlacementStatus PLACED
+        }
         for {set k 0} {$k < $lane_count} {incr k} {
             set region [$block findRegion lane_bank_$k]
             foreach inst [$block getInsts] {

@@ -58,6 +58,11 @@ set bank_fill 0.5
 set bank_gap_rows 3             ;# clock branch rows kept clear over each lane
 set bank_band 40.0              ;# strip over each lane's top edge that holds its bank
 
+# SCAN RETIMING FLOPS
+set scan_retiming_inset 10.0    ;# from the west core edge
+set scan_retiming_width 60.0
+set scan_retiming_reach 20.0    ;# beyond the outermost scan port
+
 # PINS
 set pin_layer met2
 set side_pin_layer met3

@@ -1,6 +1,7 @@
 source flow/nene_rx/setup.tcl
 source flow/lib/design.tcl
 source flow/lib/pins.tcl
+source flow/lib/scan.tcl
 
 read_db $::env(DB)
 set block [ord::get_db_block]
@@ -15,6 +16,12 @@ foreach inst [$block getInsts] {
         $inst setLocation [expr {$x - $lane_pitch}] $y
     }
 }
+
+# RETIMING FLOP BACK IN ITS BANK
+# One scan retiming flop of u_lane_if3 moves three lane pitches east, over its lane.
+set flop [$block findInst [lindex [lsort [retiming_flops]] end]]
+lassign [$flop getLocation] x y
+$flop setLocation [expr {$x + 3 * $lane_pitch}] $y
 
 # LINE BUFFER MIRRORED IN PLACE
 set linebuf [$block findInst u_linebuf1/u_ram]
