@@ -1,6 +1,7 @@
 PNR_THREADS ?= $(or $(THREADS),4)
 ECO_FROM ?= 3_clock
 LAYOUT_VIEWER ?= openroad -no_init -no_splash -exit
+EXTRACTOR ?= openroad -no_init -no_splash -exit
 GDS_MERGER ?= klayout -zz -r
 
 NETLIST_rx_lane ?= build/rx_lane/synth/rx_lane.v
@@ -55,7 +56,7 @@ $(STATS_LEF): $(SRAM_DIR)/lef/$(notdir $(STATS_LEF))
 # $(5) tool when not the place-and-route tool
 define flow_run
 	mkdir -p build/$(1)/logs
-	STAGE=$(3) THREADS=$(PNR_THREADS) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) $(4) \
+	STAGE=$(3) THREADS=$(PNR_THREADS) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) EXTRACTOR="$(EXTRACTOR)" $(4) \
 	    $(or $(5),$(PNR)) $(2) > build/$(1)/logs/$(3).log 2>&1 \
 	    || { tail -n 30 build/$(1)/logs/$(3).log; exit 1; }
 endef

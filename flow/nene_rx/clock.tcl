@@ -193,9 +193,11 @@ dict for {name input} $roots {
 
 # FORWARDED CLOCK LINE
 # The s_axi_ ports are timed from the s_axi_aclk pin, so the line gets the
-# repeaters that bring the pin level with the mean of the AXI registers.
+# repeaters that bring the pin level with the mean of the AXI registers. No
+# repeater drives more than forward_reach of it, since a single one left a
+# 2.6 mm run at 1.5 ns of slew.
 repeat_to clk_forward $trunk_buffer $axi_clock_net $forward [get_ports $forward_port] \
-    [clock_sinks $axi_clock_net]
+    [clock_sinks $axi_clock_net] $forward_reach
 
 global_connect
 detailed_placement
@@ -215,6 +217,11 @@ report_clock_balance $lanes $lane_view $roots $forward_port
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+
+# Reading the constraints sets the platform's wire values again, which would
+# time the repairs below on met1 for every signal wire.
+use_extraction_rules [dict get $rc_rules slow]
+add_shift_input_hold [get_ports -filter "direction == input" $shift_hold_ports]
 
 # TIMING REPAIR
 # Hold is repaired with scan_en free, so the shift paths between neighbours

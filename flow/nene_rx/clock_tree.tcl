@@ -355,11 +355,15 @@ proc port_arrival {port} {
 }
 
 # Repeaters from a net's driver towards one load, the first beside the driver
-# so as not to load its net, as many as bring the late arrival at an end
-# point within half a repeater of the mean arrival at some other sinks.
-proc repeat_to {name master net load end sinks} {
+# so as not to load its net, at least one for every reach of the run, and as
+# many as bring the late arrival at an end point within half a repeater of the
+# mean arrival at some other sinks.
+proc repeat_to {name master net load end sinks reach} {
+    lassign [iterm_center [net_driver $net]] x0 y0
+    lassign [iterm_center $load] x1 y1
+    set least [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $reach)))}]
     set best_gap ""
-    for {set count 1} {$count <= 32} {incr count} {
+    for {set count $least} {$count <= 32} {incr count} {
         set cells [lay_repeaters $name $master $net $load $count]
         estimate_parasitics -placement
         set gap [expr {[port_arrival $end] - [mean_arrival $sinks]}]
@@ -392,4 +396,14 @@ proc lay_repeaters {name master net load count} {
         lappend cells [add_clock_buffer ${name}_$i $master [$load getNet] [list $load] $x $y]
     }
     return $cells
+}
+
+# In shift every input counts from the mean register arrival of clk, the AXI
+# ones too, while func times those from the s_axi_aclk pin. Their earliest
+# arrival in shift is added beside func's, so that hold repair pads them for
+# both modes. A forwarded clock that comes late at its pin left them unpadded
+# in func and up to 0.82 ns short of removal at the AXI reset synchronizer in
+# shift.
+proc add_shift_input_hold {ports} {
+    set_input_delay {*}[at_mean_arrival clk] -min 0.0 -add_delay $ports
 }

@@ -137,6 +137,23 @@ odb::dbBox_create $region [expr {round($core_margin_x * [dbu])}] [expr {round($r
 puts [format "scan_retiming: %d flops, region %.2f %.2f %.2f %.2f" [llength $retiming_names] \
     $core_margin_x $retiming_y0 [expr {$core_margin_x + $scan_retiming_width}] $retiming_y1]
 
+# MASTER RESET SYNCHRONIZER
+# Its output resets every register of the top and the four lanes' copies.
+# Beside the rst_n pin on the west edge, the far end of that tree, at the
+# ol_ registers of the north-east, lay 4.5 mm away behind some sixty
+# repeaters (10.2 ns of 11.111). It is placed at the middle of the top's
+# area instead, and fixed there for global placement only.
+set reset_x [expr {$die_width / 2}]
+set reset_row [expr {round(((($lane_top + $core_uy) / 2) - $core_margin_y) / $row_height)}]
+foreach inst [$block getInsts] {
+    if {[string match $reset_sync_pattern [string map {\\ {}} [$inst getName]]]} {
+        $inst setLocation [expr {round($reset_x * [dbu])}] \
+            [expr {round(($core_margin_y + $reset_row * $row_height) * [dbu])}]
+        $inst setPlacementStatus FIRM
+        set reset_x [expr {$reset_x + 10}]
+    }
+}
+
 # LANE INTERFACE BANKS
 # Each bank gets a strip over its own lane's north pins, above the rows that
 # the clock branches take. Every register is put over its own lane pin, the

@@ -8,6 +8,11 @@ switch $stage {
     2_1_place_global {
         load_stage 1_floorplan
         set_routing_layers -signal $signal_layers -clock $clock_layers
+
+        # Wires are estimated from the slow corner's extraction rules, which
+        # came nearer sign-off's extraction than the platform's met1 value.
+        source $::env(ROUTER_HOOKS)
+        use_extraction_rules [dict get $rc_rules slow]
         global_placement -timing_driven -routability_driven -density $place_density
 
         # The lane interface registers, fixed over their lane pins, join
@@ -15,6 +20,11 @@ switch $stage {
         # a region whose cells are all fixed. The banks' other cells joined
         # at the floorplan. Legalization settles them.
         set block [ord::get_db_block]
+        foreach inst [$block getInsts] {
+            if {[string match $reset_sync_pattern [string map {\\ {}} [$inst getName]]]} {
+                $inst setPlacementStatus PLACED
+            }
+        }
         set region [$block findRegion scan_retiming]
         foreach name [retiming_flops] {
             set inst [$block findInst $name]
@@ -38,9 +48,20 @@ switch $stage {
     2_3_place_detail {
         load_stage 2_2_scan
         set_routing_layers -signal $signal_layers -clock $clock_layers
+        source $::env(ROUTER_HOOKS)
+        use_extraction_rules [dict get $rc_rules slow]
 
         foreach linebuf [insts_of_master $linebuf_macro] {
             snap_readout_registers $linebuf $macro_halo
+        }
+
+        # TIE CELLS
+        # Each load gets a tie cell beside it. One shared tie cell drove the
+        # constant offset bits into all four banks over 4 mm, whose buffers
+        # sign-off times with a slew of 1.0 ns while the router sees a
+        # constant net.
+        foreach port {LO HI} {
+            repair_tie_fanout -separation $tie_separation $tie_library/sky130_fd_sc_hd__conb_1/$port
         }
 
         # Port buffers; those of the fe_ ports land in the rows under the lanes.

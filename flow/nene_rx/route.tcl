@@ -3,12 +3,32 @@ source flow/lib/design.tcl
 source flow/lib/pins.tcl
 source flow/nene_rx/clock_tree.tcl
 
+# Each corner's extraction of the routed wires, read back for timing. The
+# open extractor takes the layout as DEF, and its figures are sign-off's: the
+# router's own extraction put the top's clock tree about 0.11 ns earlier at
+# ff, so hops from the lanes into the banks' gated registers that it padded
+# to 0.10 ns kept 0.0002 ns at sign-off.
+proc read_extraction {dir name} {
+    file mkdir $dir
+    write_def $dir/$name.def
+    foreach corner [dict keys $::corner_libs] {
+        set ::env(DEF) $dir/$name.def
+        set ::env(RULES) [dict get $::rc_rules $corner]
+        set ::env(SPEF) $dir/${name}_$corner.spef
+        exec {*}$::env(EXTRACTOR) flow/nene_rx/extract.tcl > $dir/${name}_$corner.log 2>@1
+    }
+    foreach corner [dict keys $::corner_libs] {
+        read_spef -corner $corner $dir/${name}_$corner.spef
+    }
+}
+
 set stage $::env(STAGE)
 set reports $build_dir/reports
 file mkdir $reports
 switch $stage {
     4_1_global_route {
         load_clocked_stage 3_clock
+        add_shift_input_hold [get_ports -filter "direction == input" $shift_hold_ports]
         set_routing_layers -signal $signal_layers -clock $clock_layers
         source $::env(ROUTER_HOOKS)
         use_extraction_rules [dict get $rc_rules slow]
@@ -91,9 +111,9 @@ switch $stage {
         use_extraction_rules [dict get $rc_rules slow]
         estimate_parasitics -global_routing
 
-        # Slews are held to less than the limit, because detailed routing
-        # lengthens some wires through the crowded band above the west
-        # partitions, and the small hold cells that drive ports end near it.
+        # Slews are held under the limit by the margin that the estimate
+        # falls short of extraction, since detailed routing then lengthens
+        # some wires through the crowded band above the west partitions.
         repair_design -slew_margin $slew_margin
         set_case_analysis 0 [get_ports scan_en]
         set_case_analysis 0 [get_ports test_mode]
@@ -127,6 +147,7 @@ switch $stage {
     }
     4_2_detail_route {
         load_clocked_stage 4_1_global_route
+        add_shift_input_hold [get_ports -filter "direction == input" $shift_hold_ports]
         set_routing_layers -signal $signal_layers -clock $clock_layers
         source $::env(ROUTER_HOOKS)
 
@@ -143,24 +164,24 @@ switch $stage {
         check_antennas -report_file $reports/antenna.rpt
 
         # HOLD ON EXTRACTED WIRES
-        # Sign-off extracts the H with less load than the estimates before
-        # routing, so the partition pins come earlier and a few hops from the
-        # lanes into the banks fell up to 0.03 ns short of hold at ff. These
-        # are padded on each corner's extraction, to a margin that covers the
-        # difference, and the changed nets are routed again.
-        set spef_dir $build_dir/parasitics
-        file mkdir $spef_dir
-        foreach corner [dict keys $corner_libs] {
-            extract_parasitics -ext_model_file [dict get $rc_rules $corner]
-            write_spef $spef_dir/detail_route_$corner.spef
-        }
-        foreach corner [dict keys $corner_libs] {
-            read_spef -corner $corner $spef_dir/detail_route_$corner.spef
-        }
+        # Hold is padded on each corner's extraction of the routed wires, and
+        # the changed nets are routed again.
+        read_extraction $build_dir/parasitics detail_route
         report_worst_slack -min -digits 3
         unset_case_analysis [get_ports scan_en]
         repair_hold_missed $routed_hold_margin $hold_beyond
         set_case_analysis 0 [get_ports scan_en]
+        detailed_placement
+        detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+        # SLEWS ON EXTRACTED WIRES
+        # A delay cell can end up driving a port or a long wire, which only
+        # the routed wire shows, so slews are repaired once more on a fresh
+        # extraction and the changed nets are routed again.
+        read_extraction $build_dir/parasitics hold_pad
+        unset_case_analysis [get_ports test_mode]
+        repair_design
+        set_case_analysis 0 [get_ports test_mode]
         detailed_placement
         detailed_route -output_drc $reports/route_drc.rpt -verbose 1
         check_antennas -report_file $reports/antenna.rpt

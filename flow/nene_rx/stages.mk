@@ -28,8 +28,11 @@ build/nene_rx/stamps/1_floorplan.sha256: $(LINEBUF_LEF) $(LANE_LEF)
 build/nene_rx/stamps/3_clock.sha256: flow/nene_rx/clock_tree.tcl $(TOOLS_DIR)/router.tcl
 
 # ROUTER HOOKS
-build/nene_rx/stamps/4_1_global_route.sha256: $(TOOLS_DIR)/router.tcl
-build/nene_rx/stamps/4_2_detail_route.sha256: $(TOOLS_DIR)/router.tcl
+build/nene_rx/stamps/2_1_place_global.sha256: $(TOOLS_DIR)/router.tcl
+build/nene_rx/stamps/2_3_place_detail.sha256: $(TOOLS_DIR)/router.tcl
+build/nene_rx/stamps/4_1_global_route.sha256: $(TOOLS_DIR)/router.tcl flow/nene_rx/clock_tree.tcl
+build/nene_rx/stamps/4_2_detail_route.sha256: $(TOOLS_DIR)/router.tcl flow/nene_rx/clock_tree.tcl \
+    flow/nene_rx/extract.tcl
 
 # ROUTING, FILL AND GDS
 LEF_MACROS_nene_rx := $(LINEBUF_LEF) $(LANE_LEF)
