@@ -776,3 +776,67 @@ write and a master reset, and after a write of the descrambler's byte alone
 and a master reset. It fails on a copy of the bank without that reset, in
 both simulators, and the draw then catches 29 of 30; the survivor left is
 29, argued above.
+
+Review of the 90 MHz grade
+--------------------------
+
+One reviewer, with the requirements, the plan and interface document of the
+grade and the list of what the grade changes (periods, budget set v3, the
+scan retiming flops beside the west-edge ports, no RTL change), worked the
+budgets, the half-cycle and clock-crossing paths, the forwarded clock, scan
+shift and capture, resets, the loop and eye-scan timing, standby and IR
+drop through at the new period. It found no fault in the partition budgets
+of set v3, the crossings between ``clk`` and ``axi_clk``, the AXI port
+budget of 12.0 ns of 22.222 ns, the statistics and line-buffer half-cycle
+reads (estimates, on typical views), the ``ol_`` budget, the clock targets,
+the resets and the cycle counts of the loop, the eye scan and the line.
+Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - Nothing showed that the unchanged RTL meets 11.111 ns. The
+       partition's worst path at 75 MHz, from ``cfg_dfe_gain_q[0]`` to the
+       stage-4 accumulator ``g_tap_acc[4].u_acc/value[16]``, had 1.49 ns
+       to spare at 13.333 ns, so it would miss by 0.73 ns at the same
+       gates.
+     - Both levels are synthesized and laid out for 11.111 ns. Synthesis at
+       the new target builds that path faster, and it closes without an
+       RTL change. The plan's Budgets section gives each level's worst
+       slack.
+     - sign-off slack of both levels at 90 MHz; run record grade-2.0
+   * - G2
+     - medium
+     - Capture runs the ``axi_clk`` paths at the ``clk`` rate. The read
+       round trip through a far bank needs about 11.4 ns (1.97 ns spare at
+       13.333 ns in run record top-1.2), so capture at 11.111 ns fails by
+       about 0.26 ns.
+     - The plan states that capture is clocked at 13.333 ns or slower, and
+       that at-speed capture is not offered at 90 MHz.
+     - none; a stated limit, listed open in the README
+   * - G3
+     - low
+     - The freeze held for 8 cycles after an eye-scan return covers a front
+       end that samples with a new code within 2 cycles. That was 26.7 ns
+       at 75 MHz and is 22.2 ns now, which the integration notes did not
+       state.
+     - The integration notes give the front end's limit, 2 cycles
+       (22.2 ns).
+     - none; a stated limit
+   * - G4
+     - low
+     - The plan still gave 107 ns for the 8-cycle reset minimum, 160 us for
+       12,000 cycles, and more than 3.5 ns of ``fe_`` slack inside the
+       partition, all figures of 75 MHz.
+     - Corrected to 88.9 ns, 133 us and the grade's ``fe_`` slack.
+       Extending ``make check-grade`` to such figures in the documents was
+       not done.
+     - none; text

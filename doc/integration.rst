@@ -24,7 +24,7 @@ west edge. The tables are generated from the routed DEF.
 Clock
 -----
 
-- ``clk`` comes from the driver's PLL at 75 MHz (13.333 ns). The block's
+- ``clk`` comes from the driver's PLL at 90 MHz (11.111 ns). The block's
   setup uncertainty of 0.4 ns covers the PLL's jitter and the chip's skew
   to the block, and the hold uncertainty is 50 ps.
 - The ``fe_`` and ``ol_`` budgets (5.3 ns and 7.3 ns outside) count from
@@ -32,6 +32,10 @@ Clock
   The front end and the output latches must be clocked at that arrival.
   It is the mean over the top's own registers, which its sign-off and the
   hand-off constraints take as the reference of every port delay.
+- The front end must sample with a new interpolator code at most 2 cycles
+  (22.2 ns) after the code leaves the ``fe_pi_code`` pins. The freeze that
+  an eye scan holds after its return counts on it (plan, Eye-scan
+  re-tracking).
 
   .. list-table:: Mean register clock arrival from the ``clk`` pin, release run
      :header-rows: 1
@@ -54,7 +58,7 @@ Clock
   ``rst_n`` comes with the fourth ``clk`` edge that samples ``rst_n`` high,
   and it rises on every second ``clk`` edge after that. It stays low while
   the master reset is asserted. The ``s_axi_`` ports are timed against the
-  ``s_axi_aclk`` pin with 12.0 ns of its 26.667 ns outside.
+  ``s_axi_aclk`` pin with 12.0 ns of its 22.222 ns outside.
 - Measured at ss on the release layout: 4.208 ns from the ``clk`` pin to
   the latest flop or macro (6.0 ns allowed), 0.447 ns of skew over every
   flop and macro of the flat design (0.8 ns allowed), and the four

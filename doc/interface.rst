@@ -21,7 +21,7 @@ Top ``nene_rx`` ports
      - in
      - 1
      - south, centre
-     - core clock, 75 MHz
+     - core clock, 90 MHz
    * - ``rst_n``
      - in
      - 1
@@ -78,7 +78,7 @@ Top ``nene_rx`` ports
      - out
      - 1
      - west
-     - forwarded ``axi_clk``, 37.5 MHz
+     - forwarded ``axi_clk``, 45 MHz
    * - ``s_axi_aresetn``
      - in
      - 1

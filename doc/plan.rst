@@ -2,11 +2,13 @@ Nene-RX design plan
 ===================
 
 Nene-RX is the receiver core of an 8K TV source driver. It takes four lanes
-of 3.0 Gb/s intra-panel data from the analog front end, adapts a CTLE and a
+of 3.6 Gb/s intra-panel data from the analog front end, adapts a CTLE and a
 five-tap DFE on each lane, recovers the sampling phase, decodes and
 descrambles the 8b/10b link, deskews the four lanes and writes each display
 line into a double buffer, which is then sent to the output latches at
-128 bits a cycle. It is built in sky130hd at 75 MHz as two levels. The lane
+128 bits a cycle. It is built in sky130hd for a core clock of 90 MHz as two
+levels. Release 1.2 is the same block at 75 MHz (3.0 Gb/s a lane), and it is
+built from its own commit. The lane
 partition ``rx_lane`` is hardened once and placed four times, unmirrored, as
 ``u_lane0`` (west) to ``u_lane3`` (east). The top ``nene_rx`` holds the
 AXI4-Lite register file, the training sequencer, the eye-scan engine, lane
@@ -30,23 +32,28 @@ Clocks
      - use
    * - ``clk``
      - port ``clk``, from the driver's PLL
-     - 13.333 ns
+     - 11.111 ns
      - lanes, deskew, line writer, sequencer, eye-scan engine
    * - ``axi_clk``
      - root clock gate at the top, enable toggling every ``clk`` cycle
-     - 26.666 ns
+     - 22.222 ns
      - AXI4-Lite slave and register file
    * - ``s_axi_aclk``
      - ``axi_clk`` forwarded to an output port on the west edge
-     - 26.666 ns
+     - 22.222 ns
      - clock of the outside AXI master
 
 ``axi_clk`` is a gated copy of ``clk`` that passes every second pulse. It is
 declared at the gate output with ``create_generated_clock -edges {1 2 5}``,
-so its high phase is 6.667 ns and only its rising edge is used. Because it
+so its high phase is 5.556 ns and only its rising edge is used. Because it
 comes from a clock gate and not from a divider flop, it is balanced with the
 other gated branches of ``clk``, and every path between the two clocks is an
 ordinary synchronous path.
+
+The period is set once, in ``constraints/grade.tcl``. Both ``func``
+constraint sets read it there, and so do the power runs and the four-state
+check, while ``make check-grade`` holds the design descriptions and the
+period goals to it.
 
 The outside AXI master is clocked by ``s_axi_aclk``. The ``s_axi_`` ports are
 timed against that clock at its pin, so the master always shares our phase.
@@ -87,7 +94,7 @@ Resets
   readout tracking. Each partition receives its own registered copy, which
   asynchronously clears every flop inside it. While the reset is asserted
   ``axi_clk`` and ``s_axi_aclk`` are stopped, so no AXI transfer is accepted
-  or lost. Minimum length: 8 ``clk`` cycles (107 ns) low, which covers the
+  or lost. Minimum length: 8 ``clk`` cycles (88.9 ns) low, which covers the
   synchronizer, the partition copies and the SRAM read pipelines.
 
 ``s_axi_aresetn`` (AXI reset, active low)
@@ -129,12 +136,15 @@ with ``test_mode`` and ``scan_en`` at 1. ``test_mode`` opens every clock gate
 through its test-enable pin, so in ``shift`` ``axi_clk`` runs at the rate of
 ``clk``. Scan capture uses the ``func`` constraints with ``test_mode`` at 1,
 so ``axi_clk`` paths run at the ``clk`` rate in capture. The longest of
-them, the read round trip through a lane's bank, meets 13.333 ns (run
-record top-1.2).
+them, the read round trip through a far lane's bank, needs about 11.4 ns,
+more than the grade's 11.111 ns (it met 13.333 ns with 1.97 ns to spare in
+run record top-1.2). Capture is therefore clocked at 13.333 ns or slower,
+which stuck-at test allows, and at-speed capture is not offered at 90 MHz.
 The top has four scan chains of its own and each partition has four. The
 lane's interface bank holds a flop of the top at each end of every partition
-chain, so the long hop between the west edge and a lane starts or ends at a
-top register and not at a partition port. At the top's scan ports (bits
+chain. These flops are placed beside their scan ports on the west edge, so
+the ports keep the specification's 6.667 ns outside, and the hop across the
+die to a lane falls inside the partition's scan budget (set v3, Budgets). At the top's scan ports (bits
 ``4k+7:4k+4``) a chain of ``u_lane<k>`` is thus two flops longer than inside
 the partition. These flops have no reset and are not scan flops themselves.
 
@@ -418,9 +428,9 @@ bus and reads them back over one 32-bit return per lane:
   accepted.
 
 The read address is loaded one ``axi_clk`` cycle before the accepting edge,
-so the way out to a bank and back has 26.666 ns from the address register
-and 13.333 ns from a status copy. The readout's wait flag through a bank to
-the reply register has 13.333 ns. The banks' flags that other units use in
+so the way out to a bank and back has 22.222 ns from the address register
+and 11.111 ns from a status copy. The readout's wait flag through a bank to
+the reply register has 11.111 ns. The banks' flags that other units use in
 every cycle (``lk_aligned``, ``sts_timing_lock``, ``es_busy``, ``es_done``,
 ``es_rd_valid``) still run to those units as before.
 
@@ -626,7 +636,7 @@ sampled at the old offset: two cycles to stage 5, stage 6, the front end,
 and stages 1 to 4. Releasing the freeze at that point would let those words
 kick ``P`` and ``F`` by up to 640 LSBs a cycle each, so the freeze is held
 for 8 more cycles. That covers a front end that samples with a new code at
-most 2 cycles after it leaves stage 6. The same return ends the scan, which
+most 2 cycles (22.2 ns) after it leaves stage 6. The same return ends the scan, which
 release 1.0 ended by dropping offset and freeze together (up to 0.47 code
 on ``P`` and 3.7% on ``F`` at the release). The 80 cycles of tracking pull
 a code error of about 1 code back and let ``F`` learn for another 80
@@ -640,7 +650,7 @@ can end there, as it would have without the command.
 which the loop reaches only after it has tracked the drift for about
 12,000 cycles. With 3,000 cycles of tracking the first segment of step 0 was
 2.05 codes off. The engine cannot tell how long the loop has tracked, so
-software starts a scan at least 12,000 cycles (160 us) after the loop last
+software starts a scan at least 12,000 cycles (133 us) after the loop last
 began to track: after the lane reached ``READY`` from ``LOCK``, after a
 standby release, and after ``ctl_timing_en`` or the interpolator override
 (``cfg_ovr_en[7]``) last held the loop, or the reference override
@@ -944,8 +954,8 @@ die area of the partition at 850,000 um2 or less from the freeze on.
   more wire at global route (run record lane-band), because their widest
   nets go to the statistics unit and to the north-side ``cfg_`` and
   ``sts_`` pins, not to the ``fe_`` pins. Inside the partition the ``fe_``
-  paths keep more than 3.5 ns of slack, although the ``fe_`` output
-  registers sit about 1 mm from their pins.
+  paths keep at least 1.7 ns of slack at 90 MHz, although the ``fe_``
+  output registers sit about 1 mm from their pins.
 - The statistics macro stands in the north-east part, in R0, with channels
   of at least 40 um on every side, since all four of its edges carry pins.
 - The link unit sits north-west under the ``lk_`` pins.
@@ -984,8 +994,8 @@ registers.
   since release 1.2), starting 3 rows above
   the partition so that the clock branches keep their rows. Each register
   starts over its own lane pin, so the hop from a bank to its lane is about
-  20 um (at most 90 um) and takes 1.2 to 1.6 ns at ss, against the 3.333 ns
-  that the partition set leaves outside. Placed freely, the banks slid
+  20 um (at most 90 um) and takes at most 1.3 ns at ss, against the
+  2.778 ns that the partition set leaves outside. Placed freely, the banks slid
   toward the register file, up to 2.8 mm from their pins, and ``u_lane2``'s
   north inputs took 3.34 ns in pass-2 (run record top-banks).
 - The register file, sequencer and eye-scan engine are placed freely. Held
@@ -1126,3 +1136,66 @@ Set v1 is kept as ``constraints/budgets/rx_lane.func.v1.sdc``, and set v2 is
 with the banks over their lanes and the scan chains retimed at the top, the
 top takes 5.886 and 5.769 ns on the ``fe_`` inputs and outputs, 1.229 and
 1.393 ns on the north ports, and 0.989 and 1.730 ns on the scan ports.
+
+Set v3, for the 90 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Set v3 was written once from the flat timing of release 1.2 (run
+release-1.2), for a period of 11.111 ns, and is
+``constraints/rx_lane.func.sdc``. Set v2 is kept as
+``constraints/budgets/rx_lane.func.v2.sdc``.
+
+.. list-table:: Partition budget set v3
+   :header-rows: 1
+
+   * - ports
+     - set v2
+     - taken by the top, release 1.2
+     - set v3
+     - reason
+   * - ``fe_`` inputs
+     - 6.0 ns
+     - 5.906 ns (``u_lane2``)
+     - 6.0 ns
+     - the specification gives 5.3 ns in ns, so the top's 0.7 ns stands
+   * - ``fe_`` outputs
+     - 6.0 ns
+     - 5.737 ns (``u_lane3``)
+     - 6.0 ns
+     - as the inputs
+   * - north inputs
+     - 3.333 ns
+     - 1.207 ns (``u_lane2``)
+     - 2.778 ns
+     - set v2 scaled with the period, which keeps 1.57 ns over what the
+       top took
+   * - north outputs
+     - 3.333 ns
+     - 1.004 ns (``u_lane1``)
+     - 2.778 ns
+     - as the inputs
+   * - ``scan_in`` in ``func``
+     - 10.0 ns
+     - 1.175 ns (``u_lane2``)
+     - 7.5 ns
+     - derived afresh, since the retiming flops now stand beside the
+       west-edge scan ports: the hop from them to a lane took 6.35 ns
+       (``u_lane2``) in the grade's first trial layout
+   * - ``scan_out`` in ``func``
+     - 10.0 ns
+     - 0.451 ns (``u_lane0``)
+     - 7.5 ns
+     - as ``scan_in`` (4.32 ns in the trial, ``u_lane3``)
+   * - every port in ``shift``
+     - 16.0 ns
+     -
+     - 16.0 ns
+     - the shift period stays 40 ns
+   * - clock latency at ``clk``
+     - 2.3 ns
+     -
+     - 2.3 ns
+     - the insertion budget is given in ns
+
+The set is checked against flat timing of all four instances on the grade's
+layouts by ``scripts/port_budgets.tcl``, revised once at most, and then held.
