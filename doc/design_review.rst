@@ -816,12 +816,15 @@ Its findings:
    * - G2
      - medium
      - Capture runs the ``axi_clk`` paths at the ``clk`` rate. The read
-       round trip through a far bank needs about 11.4 ns (1.97 ns spare at
-       13.333 ns in run record top-1.2), so capture at 11.111 ns fails by
-       about 0.26 ns.
-     - The plan states that capture is clocked at 13.333 ns or slower, and
-       that at-speed capture is not offered at 90 MHz.
-     - none; a stated limit, listed open in the README
+       round trip through a far bank needed about 11.4 ns on release 1.2's
+       layout (1.97 ns spare at 13.333 ns in run record top-1.2), so
+       capture at 11.111 ns would fail by about 0.26 ns.
+     - Measured on the grade's release layout, the trip met 11.111 ns with
+       0.22 ns to spare and 13.333 ns with 2.44 ns. The plan states the
+       margin for capture at 13.333 ns or slower, since no check repeats
+       the measurement.
+     - one measurement on run release-2.0, no check; listed open in the
+       README
    * - G3
      - low
      - The freeze held for 8 cycles after an eye-scan return covers a front

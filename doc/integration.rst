@@ -32,10 +32,6 @@ Clock
   The front end and the output latches must be clocked at that arrival.
   It is the mean over the top's own registers, which its sign-off and the
   hand-off constraints take as the reference of every port delay.
-- The front end must sample with a new interpolator code at most 2 cycles
-  (22.2 ns) after the code leaves the ``fe_pi_code`` pins. The freeze that
-  an eye scan holds after its return counts on it (plan, Eye-scan
-  re-tracking).
 
   .. list-table:: Mean register clock arrival from the ``clk`` pin, release run
      :header-rows: 1
@@ -43,28 +39,32 @@ Clock
      * - corner
        - mean over the top's 2,293 registers
      * - ss 1.60 V 100 C
-       - 3.999 ns
+       - 4.340 ns
      * - tt 1.80 V 25 C
-       - 2.258 ns
+       - 2.436 ns
      * - ff 1.95 V -40 C
-       - 1.484 ns
+       - 1.606 ns
 
   The ss and ff figures come from the project's clock check on sign-off's
   parasitics, and the tt figure from the layout's clock report on the
   router's own extraction.
 
+- The front end must sample with a new interpolator code at most 2 cycles
+  (22.2 ns) after the code leaves the ``fe_pi_code`` pins. The freeze that
+  an eye scan holds after its return counts on it (plan, Eye-scan
+  re-tracking).
 - The AXI master must be clocked by ``s_axi_aclk``, which the block drives
   from the west edge at half the ``clk`` rate. Its first rising edge after
   ``rst_n`` comes with the fourth ``clk`` edge that samples ``rst_n`` high,
   and it rises on every second ``clk`` edge after that. It stays low while
   the master reset is asserted. The ``s_axi_`` ports are timed against the
   ``s_axi_aclk`` pin with 12.0 ns of its 22.222 ns outside.
-- Measured at ss on the release layout: 4.208 ns from the ``clk`` pin to
-  the latest flop or macro (6.0 ns allowed), 0.447 ns of skew over every
+- Measured at ss on the release layout: 4.516 ns from the ``clk`` pin to
+  the latest flop or macro (6.0 ns allowed), 0.519 ns of skew over every
   flop and macro of the flat design (0.8 ns allowed), and the four
-  partition clock pins within 0.042 ns of each other, the latest at
-  1.759 ns. ``s_axi_aclk`` leaves its pin 4.15 ns after ``clk`` at ss,
-  2.29 ns at tt and 1.51 ns at ff (the layout's clock report).
+  partition clock pins within 0.028 ns of each other, the latest at
+  1.734 ns. ``s_axi_aclk`` leaves its pin 4.88 ns after ``clk`` at ss,
+  2.65 ns at tt and 1.75 ns at ff (the layout's clock report).
 
 Resets
 ------
@@ -115,12 +115,12 @@ Power
        - ``VSS``
        - share
      * - ``nene_rx``, fed at the die edge
-       - 0.333%
-       - 0.311%
+       - 0.373%
+       - 0.348%
        - 2.0%
      * - ``rx_lane``, fed over its met5 pins
-       - 0.024%
-       - 0.034%
+       - 0.027%
+       - 0.038%
        - 1.0%
 
 Partition
@@ -130,8 +130,9 @@ Partition
 south edge and every other pin, ``clk`` at the middle, on the north edge.
 Its signals use met1 to met4 and its supply pins are met5 straps. One
 constraint set serves all four instances. Set v1 was checked against flat
-timing of pass-1 and revised once to set v2, which is held with no
-per-instance exceptions.
+timing of pass-1 and revised once to set v2, which release 1.2 held. The
+90 MHz grade has set v3, written once from release 1.2's flat timing and
+held with no per-instance exceptions (``runs/budgets-2.0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -139,35 +140,42 @@ per-instance exceptions.
    * - ports
      - set v1
      - set v2
-     - reason for the change
+     - set v3, 90 MHz
+     - reason for the last change
    * - ``fe_`` inputs and outputs
+     - 6.0 ns
      - 6.0 ns
      - 6.0 ns
      - none; the top's 5.3 ns plus 0.7 ns for its port buffer and wire
    * - north inputs and outputs
      - 5.333 ns
      - 3.333 ns
-     - the lane interface banks sit over their lanes, so the top took at
-       most 2.75 ns
+     - 2.778 ns
+     - set v2 scaled with the period; the top took at most 1.207 ns
    * - ``scan_in``, ``scan_out`` in ``func``
      - 5.333 ns
      - 10.0 ns
-     - the scan ports then crossed the die to each lane with no top
-       register (9.94 ns taken at ``u_lane3``)
+     - 7.5 ns
+     - the top's retiming flops stand beside the west-edge scan ports, so
+       the hop across the die is outside the partition (6.35 ns to
+       ``u_lane2`` in the first trial)
    * - every port in ``shift``
+     - 16.0 ns
      - 16.0 ns
      - 16.0 ns
      - none
    * - latency at ``clk``
      - 2.3 ns
      - 2.3 ns
+     - 2.3 ns
      - none
 
-On the release layout, at ss, the top takes 5.906 ns on the ``fe_``
-inputs and 5.737 ns on the ``fe_`` outputs (of 6.0 ns), 1.207 ns and
-1.004 ns on the north inputs and outputs (of 3.333 ns), and 1.175 ns and
-0.451 ns on the scan inputs and outputs (of 16.0 ns in ``shift``). Flat
-timing of all four instances passes at ss and ff in both modes.
+On the release layout, at ss, the top takes 5.791 ns on the ``fe_``
+inputs and 5.658 ns on the ``fe_`` outputs (of 6.0 ns), 1.257 ns and
+0.738 ns on the north inputs and outputs (of 2.778 ns), and 6.784 ns and
+5.295 ns on the scan inputs and outputs (of 7.5 ns in ``func`` and 16.0 ns
+in ``shift``). Flat timing of all four instances passes at ss and ff in
+both modes.
 
 Test
 ----
@@ -175,7 +183,7 @@ Test
 ``test_mode`` opens every clock gate and ``scan_en`` selects shift. The 20
 chains shift at a 40 ns period in mode ``shift``, with ``test_mode`` and
 ``scan_en`` at 1. Scan capture uses the ``func`` constraints with
-``test_mode`` at 1.
+``test_mode`` at 1, clocked at 13.333 ns or slower (plan, Modes).
 
 .. list-table::
    :header-rows: 1

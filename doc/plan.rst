@@ -136,10 +136,11 @@ with ``test_mode`` and ``scan_en`` at 1. ``test_mode`` opens every clock gate
 through its test-enable pin, so in ``shift`` ``axi_clk`` runs at the rate of
 ``clk``. Scan capture uses the ``func`` constraints with ``test_mode`` at 1,
 so ``axi_clk`` paths run at the ``clk`` rate in capture. The longest of
-them, the read round trip through a far lane's bank, needs about 11.4 ns,
-more than the grade's 11.111 ns (it met 13.333 ns with 1.97 ns to spare in
-run record top-1.2). Capture is therefore clocked at 13.333 ns or slower,
-which stuck-at test allows, and at-speed capture is not offered at 90 MHz.
+them, the read round trip through a far lane's bank, met 11.111 ns with
+0.22 ns to spare on the grade's release layout, and 13.333 ns with 2.44 ns
+(run record release-2.0). That is one measurement, which no check repeats,
+so the margin we state is for capture clocked at 13.333 ns or slower, which
+stuck-at test allows.
 The top has four scan chains of its own and each partition has four. The
 lane's interface bank holds a flop of the top at each end of every partition
 chain. These flops are placed beside their scan ports on the west edge, so
@@ -1199,3 +1200,8 @@ release-1.2), for a period of 11.111 ns, and is
 
 The set is checked against flat timing of all four instances on the grade's
 layouts by ``scripts/port_budgets.tcl``, revised once at most, and then held.
+On the release layout of the grade the top takes 5.791 and 5.658 ns on the
+``fe_`` inputs and outputs, 1.257 and 0.738 ns on the north ports and 6.784
+and 5.295 ns on the scan ports, so set v3 holds unrevised
+(``runs/budgets-2.0.rst``). The worst setup slack is +1.138 ns in the
+partition, +1.034 ns in the top and +0.475 ns flat, all at ss.

@@ -4,7 +4,7 @@ Release 1.1.1
 Command and commit
 ------------------
 
-A fresh clone of commit 5e39bd0 into ``/work/rel111``, beside the
+A fresh clone of commit 5e39bd0, beside the
 workspace's copy of the locked limits, with ``build/`` an empty folder and
 HOME empty::
 

@@ -6,7 +6,7 @@ Release 1.2 is commit 75c9dcc: the top rebuilt from RTL with release
 write bus and a read return per lane, and gates on its seldom-loaded
 register groups. The partition is release 1.0's, rebuilt unchanged.
 
-The release run: a fresh clone of 75c9dcc in ``/work/rel12``, placed so
+The release run: a fresh clone of 75c9dcc, placed so
 that the lock item is judged, with an empty ``build/`` and an empty HOME,
 ran ``make signoff THREADS=4 PNR_THREADS=4 SIGNOFF_JOBS=8``, which exited 0
 after 30 min 8 s::
