@@ -350,3 +350,135 @@ use estimated parasitics and ideal clocks.
      - 0
      - 139,625
      - ``release-1.2.rst``, ``top-1.2.rst``
+   * - grade-E1
+     - de7c2ea + trial
+     - ``rx_lane``
+     - GDS, sign-off timing
+     - +0.902
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 122,122
+     - ``grade-2.0.rst``
+   * - grade-E1
+     - de7c2ea + trial
+     - ``nene_rx``
+     - GDS, sign-off timing; scan hop 6.35 ns
+     - +0.686
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 152,121
+     - ``grade-2.0.rst``, ``budgets-2.0.rst``
+   * - grade-E2
+     - de7c2ea + trial
+     - ``nene_rx``
+     - GDS, sign-off timing; slew 1.539 ns on the forwarded clock
+     - +0.716
+     - 0
+     - -0.078 (removal, ``shift``)
+     - 0
+     - 0
+     - about 140,200
+     - ``grade-2.0.rst``
+   * - grade-E3
+     - de7c2ea + trial
+     - ``nene_rx``
+     - GDS, sign-off timing
+     - +0.523
+     - 0
+     - -0.823 (removal, ``shift``)
+     - 0
+     - 0
+     - 140,447
+     - ``grade-2.0.rst``
+   * - grade-E5
+     - de7c2ea + trial
+     - ``nene_rx``
+     - GDS, sign-off timing
+     - -0.032 (recovery)
+     - -0.439
+     - +0.030
+     - 0
+     - 0
+     - 145,593
+     - ``grade-2.0.rst``
+   * - grade-E7
+     - de7c2ea + trial
+     - ``nene_rx``
+     - GDS, sign-off timing; tie net at 1.009 ns of slew
+     - +0.896
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 143,373
+     - ``grade-2.0.rst``
+   * - grade-E9
+     - de7c2ea + trial
+     - ``nene_rx``
+     - GDS, sign-off timing; long nets on met3 to met5, not kept
+     - +0.541
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 144,053
+     - ``grade-2.0.rst``
+   * - grade-E10
+     - de7c2ea + trial
+     - ``nene_rx``
+     - GDS, sign-off timing
+     - +1.282
+     - 0
+     - +0.0002
+     - 0
+     - 0
+     - 141,364
+     - ``grade-2.0.rst``
+   * - grade-E11
+     - de7c2ea + trial
+     - ``nene_rx``
+     - GDS, sign-off timing; not kept
+     - +0.203
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 144,731
+     - ``grade-2.0.rst``
+   * - grade-E12
+     - de7c2ea + trial
+     - ``nene_rx``
+     - GDS, sign-off timing
+     - +1.034
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 144,825
+     - ``grade-2.0.rst``
+   * - release-2.0
+     - 0ad94d9
+     - ``rx_lane``
+     - GDS, SIGNOFF PASS, fresh clone, lock judged
+     - +1.138
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 122,640 (49.5% of the core)
+     - ``release-2.0.rst``
+   * - release-2.0
+     - 0ad94d9
+     - ``nene_rx``
+     - GDS, SIGNOFF OPEN (release 1.2's goal on cell area), every project check passed but the listed repair-cell count
+     - +1.034
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 144,825
+     - ``release-2.0.rst``, ``grade-2.0.rst``
