@@ -843,3 +843,105 @@ Its findings:
        Extending ``make check-grade`` to such figures in the documents was
        not done.
      - none; text
+
+Review of the spare cells
+-------------------------
+
+One reviewer, with the requirements, the plan with its new Spare cells
+section and the list of what release 2.1 must do, worked the derivation of
+the reach, the count and area at each level, the mix, the places open to
+spares, the clock, scan and tie scheme, what repair can still do to a spare,
+how a change in metal alone uses them and their effect on the other targets.
+It found the cluster area, the share of each level, the checkerboard's reach,
+the partition's utilization with spares (49.85%), the cell totals, the tie
+cell's load (62 fF over 16 pins), the choice to keep spare flops off the tree
+and out of the chains, the areas left out at the top and the standby figure
+sound. Its findings, all fixed in the plan before the flow was finished:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SP1
+     - medium
+     - The detour table was taken against a row that already held the
+       spare, so it left out the spare's own delay (``mux2_2`` A0 to X,
+       0.509 ns at ss). A mux at 250 um cost 1.19 ns, which left 0.19 ns of
+       the partition's 10th-percentile slack of 1.384 ns and failed at its
+       1st percentile.
+     - The table is taken against the path with no spare. Each level's D
+       comes from its own slack less 0.4 ns and from the slew: 150 um in the
+       partition, 250 um in the top.
+     - ``spare_reach`` of ``make check-spares`` at each level, at placement
+       in CI and on the final layout
+   * - SP2
+     - medium
+     - The slew bound assumed a ``nand2_1`` driver. At the 29 fF of 250 um,
+       ``nor2_1`` gives 0.85 ns, ``xor2_1`` 0.97 ns and ``o21ai_0`` 1.59 ns
+       at ss, over the 0.75 ns limit, and a change in metal cannot upsize
+       the driver.
+     - The plan gives the reach of each weaker driver (156, 124 and 52 um)
+       and the rule for a change that must tap one.
+     - none; a rule for later changes, which their own sign-off times
+   * - SP3
+     - medium
+     - The project's clock check takes every flop's clock pin as a sink, so
+       the spare flops, whose clocks are tied, would fail it as unclocked.
+     - The clock check leaves flops named as spares out of the sinks and
+       counts them.
+     - ``make check-clock`` on release 2.1
+   * - SP4
+     - medium
+     - A change in metal cannot add an antenna diode, and the cluster held
+       none. The gate of ``sdfrtp_2`` D (0.144 um2) allows about 36 um of
+       met3 or met4 before the ratio of 400 is broken, while release 2.0
+       needed 4 diodes in the partition and 24 in the top.
+     - Each cluster holds a ``diode_2``, 90.09 um2 a cluster.
+     - ``spare_mix``
+   * - SP5
+     - low
+     - A later change that uses a spare would fail the tie check, and a
+       partly used cluster would still count as full.
+     - The check takes the list of used spares, leaves them out of the tie
+       check and stops counting their clusters as full.
+     - none yet; no change has used a spare
+   * - SP6
+     - low
+     - The ``[frozen]`` ``base_layers`` item compares cells and places only,
+       so a wire on li1 would pass it, and freezing li1 as a layer would
+       also flag the mcon vias that a change needs.
+     - The spare check fails on a wire or patch on li1 in the final DEF.
+     - ``li1_wires`` of ``make check-spares``, with a broken DEF in
+       ``tests/cases/spares_bad``
+   * - SP7
+     - low
+     - A change at the top on met5 may run beside the clock H in the band
+       over the partitions, where one neighbour once moved a branch by
+       0.04 pF, while the pins already use 0.051 ns of their 0.1 ns.
+     - A change keeps off met5 in that band and reruns the clock check.
+     - none; a rule for later changes
+   * - SP8
+     - low
+     - The partition's lattice of clusters was said to reach every spot
+       within 110 um, but points next to the macro were moved or dropped
+       (worst register 138.7 um), and clusters in the south corners lay 268
+       and 410 um from any register.
+     - The lattice is gone. Clusters are placed only for registers, so
+       each has a register in reach.
+     - ``spare_reach`` and ``spare_area`` at each level
+   * - SP9
+     - low
+     - The check held the spare area to the band and the cell area without
+       spares to the grade's goal, which together allow 150,945 um2 in the
+       top against the goal of 150,900 um2.
+     - The check also holds the cell area with the spares to the goal.
+     - ``cell_area`` of ``make check-spares``; sign-off's goals
+
+The reviewer ran no equivalence, gate simulation, four-state check,
+crossings, DRC or LVS on a layout with spares. These run in ``make signoff``
+on release 2.1.

@@ -193,10 +193,23 @@ chains shift at a 40 ns period in mode ``shift``, with ``test_mode`` and
      - length
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - the top's own
-     - 609 each
+     - 561 or 562
    * - ``scan_in[4k+7:4k+4]``, ``scan_out[4k+7:4k+4]``
      - those of ``u_lane<k>``, with a retiming flop of the top at each end
      - 411 or 412 at the top's ports (409 or 410 inside the partition)
+
+Spare cells
+-----------
+
+From release 2.1 both levels hold clusters of spare cells, so that a later
+logic change can be made in metal alone (plan, Spare cells). The top has 36
+clusters and the partition 25. A spare of the partition is in all four
+instances, so a change inside the partition is made alike in all four and
+gives one new partition layout. A change that only one lane needs goes into
+the top's spares beside that lane's interface bank. Every spare's inputs are
+tied low, so a spare flop is held in reset with no clock, and it is on no
+scan chain. Test generation on the chip can take the spare flops as
+constant 0.
 
 Hand-off views
 --------------
@@ -206,6 +219,7 @@ handoff`` then writes ``build/handoff/rx_lane`` and ``build/handoff/nene_rx``
 from that run: the merged GDS, the abstract LEF, Liberty at ss, tt and ff,
 netlists with and without supply pins, SPEF at each extraction corner, a
 stand-alone SDC for each mode and corner with every delay as a number, and
+the list of spare cells of each level (instance, cell and location), and
 a manifest with the commit, the run and a checksum for each file. The SRAM
 arcs in the Liberty views are estimates, since the SRAMs have typical
 views only.

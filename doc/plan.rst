@@ -1056,6 +1056,230 @@ reach the line-buffer macros' rings and join the partitions' met5 pins on
 the same tracks. The 3% static drop per rail is split as 1.0% inside a
 partition and 2.0% in the top, each at 3 mW per SRAM.
 
+Spare cells
+-----------
+
+From release 2.1 both levels carry spare cells in their base layers, so that
+a later logic change can be made in metal alone. Every spare has its inputs
+tied low and its outputs free, and none is on a clock tree or a scan chain
+until a change puts it to use.
+
+Cluster
+~~~~~~~
+
+A likely change in this design is a register field or status bit with its
+enable, a sign or qualifier on an existing term, or a counter or compare
+widened by a bit. Each cluster holds one cell of every kind that such a
+change needs, at a drive strength that can take a local net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - area (um2)
+     - use
+   * - register bit
+     - ``sdfrtp_2``
+     - 32.53
+     - the design's own scan flop with asynchronous reset
+   * - 2:1 mux
+     - ``mux2_2``
+     - 11.26
+     - enable, hold or select
+   * - NAND2
+     - ``nand2_2``
+     - 6.26
+     - decode, carry, qualifier
+   * - NOR2
+     - ``nor2_2``
+     - 6.26
+     - decode, qualifier
+   * - inverter
+     - ``inv_2``
+     - 3.75
+     - polarity
+   * - XOR2
+     - ``xor2_2``
+     - 16.27
+     - counter and compare bits
+   * - buffer
+     - ``buf_4``
+     - 7.51
+     - a longer wire or a larger load
+   * - antenna diode
+     - ``diode_2``
+     - 2.50
+     - a gate input at the end of a long new wire
+   * - tie
+     - ``conb_1``
+     - 3.75
+     - holds the cluster's inputs low; its high output serves a new constant
+
+One cluster takes 90.09 um2 in two rows about 20 um wide. Its tie cell drives
+every input of the cluster, the diode's included, so using a spare means
+cutting that input from the tie net and wiring it to the change. The gates,
+the diode, the tie cell and the tie net are dont_touch from the start, so
+repair neither resizes, removes nor buffers them. The flop is left free until
+the clock tree stands, because the tree builder stops on a dont_touch flop,
+and is dont_touch from then on, since setup repair at the top resized it.
+
+Reach
+~~~~~
+
+A change that uses a spare routes a wire from a driver near the registers
+involved to the cluster and another back. ``scripts/spare_reach.tcl`` times
+such a detour at ss on wires estimated from the slow extraction rules: a
+register driving an existing ``nand2_1``, a wire to the spare, the spare, and
+a wire of the same length back to a register. The delay is taken against the
+same path with no spare, so it holds the spare's own delay.
+
+.. list-table:: Detour through a spare at ss, against its one-way length
+   :header-rows: 1
+
+   * - length
+     - added delay, worst kind
+     - worst slew
+   * - 150 um
+     - 0.928 ns (mux2)
+     - 0.412 ns (xor2)
+   * - 200 um
+     - 1.076 ns (mux2)
+     - 0.499 ns (xor2)
+   * - 250 um
+     - 1.208 ns (mux2)
+     - 0.582 ns (xor2)
+   * - 300 um
+     - 1.338 ns (mux2)
+     - 0.677 ns (xor2)
+
+The reach D of a level is the longest detour that meets two bounds. The slew
+stays under 0.6 ns, which is the 0.75 ns limit of the constraints less the
+20% that the layout keeps in hand for estimates. The added delay fits in the
+setup slack that 90% of the level's registers had in release 2.0, less
+0.4 ns for routing detours and the 5% derate. ``scripts/endpoint_slack.tcl``
+gives that slack on the placement estimates of each routed level: 1.384 ns
+in the partition and 2.893 ns in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - delay bound
+     - slew bound
+     - D
+     - placed for
+   * - ``rx_lane``
+     - 0.984 ns, 150 um
+     - 250 um
+     - 150 um
+     - 125 um
+   * - ``nene_rx``
+     - 2.493 ns, over 400 um
+     - 250 um
+     - 250 um
+     - 225 um
+
+D is measured along x plus y from a register's centre to the centre of a
+full cluster. Clusters are placed for a reach 25 um shorter, which keeps
+room for legalization.
+
+The table assumes an existing driver of ``nand2_1`` strength. Weaker ones,
+such as ``nor2_1``, ``xor2_1`` or ``o21ai_0``, reach the 0.6 ns slew at about
+156, 124 and 52 um. A change that must tap such a driver takes a cluster
+within that distance, or buffers the net first with the spare buffer of the
+nearest cluster and counts that detour too.
+
+Count and area
+~~~~~~~~~~~~~~
+
+Clusters go where the registers are. A cluster is put for the register that
+lies farthest from every cluster, at the free spot nearest to the middle of
+the uncovered registers around it, until every register lies within the
+placed-for reach of one. So the count follows from D and the spread of each
+level's registers over its standard-cell area, and is then held to between
+1.5% and 3% of the level's release 2.0 cell area:
+
+.. list-table:: Spares on the global placement of release 2.1
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - area
+     - share of release 2.0 cells
+   * - ``nene_rx``
+     - 36
+     - 3,243 um2
+     - 2.24% of 144,825 um2
+   * - ``rx_lane``
+     - 25
+     - 2,252 um2
+     - 1.84% of 122,640 um2
+
+The partition's 25 clusters appear in all four instances, 100 in the chip.
+
+Placement
+~~~~~~~~~
+
+Spares are created after global placement and before scan stitching, and
+legalized with the rest of the cells. The areas are found by query:
+
+- In the partition, the core less the statistics macro and its 40 um halo.
+- In the top, the core above the partition row and the three clock rows over
+  it, which leaves out the ``fe_`` port-buffer strip, the partitions and
+  their channels, the H band and the bank strips' clock rows, less each
+  line-buffer macro and its 40 um halo.
+
+The placer keeps every cell out of a region that is not a member of it. A
+cluster that falls in a region (a bank strip, the scan retiming strip, a
+band of read-data registers) therefore joins it, since the registers there
+need spares too. The tie cells of the top are split per load before the
+spares are made, so every spare keeps its cluster's own tie cell.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+A spare flop stays off the clock tree and out of the chains. As a sink of
+the tree, each of the top's 36 and the partitions' 100 flops would be clocked
+in every cycle, in standby too where it hangs on the trunk, for a register
+that may never be used. A change that uses one wires its clock pin to the
+nearest leaf net of the clock it joins, and that change's sign-off times the
+leaf again. On a chain, a spare would fix the chain's order by its place,
+and a change would rewire its scan pins anyway. A spare flop put to use has
+its scan enable tied low and joins no chain, which the change's record must
+state as lost coverage. Its reset pin is tied low like its other inputs, so
+an unused spare flop is held at 0. The project's clock check leaves spare
+flops out of its sinks and counts them.
+
+Later changes
+~~~~~~~~~~~~~
+
+A change made in metal alone touches wires and vias only: met1 to met4 and
+mcon to via3 in the partition, and met1 to met5 and mcon to via4 in the top.
+At the top it keeps off met5 in the band between the partitions' north edge
+and the first met5 strap, where the clock H runs, and reruns the clock
+check, since a neighbour there moves the partition pins apart. li1 is the
+cells' own layer, and the flow routes no signal on it. Such a change has its
+own sign-off configuration whose ``[frozen]`` table keeps ``base_layers``
+against the routed database of the release it changes. A long new wire into
+a spare's input gets the cluster's diode, since no cell can be added.
+
+Checks
+~~~~~~
+
+``scripts/check_spares.tcl`` runs on each level at placement (in CI, on the
+scan-stitched database) and on the final layout (in ``make signoff``). It
+reports the spares by kind, their area and share, the cell area with and
+without them, and the worst and 95th-percentile distance from a register to
+a full cluster. It fails on an incomplete or resized cluster, a spare input
+that is not on its tie net or an output with a load, a gate, diode, tie
+cell or tie net that is not dont_touch, an area outside the band, a cell area over the
+goal with the spares (136,300 um2 in the partition, 150,900 um2 in the top)
+or without them (132,700 and 146,600 um2), a register farther than D, and,
+on the final layout, a spare list that differs from the one at placement or
+a wire or patch on li1. A later change names the spares that it used, which
+are then left out of the tie check and no longer count as a full cluster.
+
 Budgets
 -------
 
