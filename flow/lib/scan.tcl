@@ -1,10 +1,13 @@
+source flow/lib/spares.tcl
+
 set scan_flop_pattern {^sky130_fd_sc_hd__se?df[a-z]+_[0-9]+$}
 set plain_flop_pattern {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$}
 
+# Spare flops stay out of the chains until a change puts them to use.
 proc scan_flops {} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp $::scan_flop_pattern [[$inst getMaster] getName]]} {
+        if {[regexp $::scan_flop_pattern [[$inst getMaster] getName]] && ![is_spare $inst]} {
             lappend flops $inst
         }
     }

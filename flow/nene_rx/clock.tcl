@@ -1,6 +1,7 @@
 source flow/nene_rx/setup.tcl
 source flow/lib/design.tcl
 source flow/lib/pins.tcl
+source flow/lib/spares.tcl
 source flow/nene_rx/clock_tree.tcl
 
 load_stage 2_3_place_detail
@@ -138,6 +139,7 @@ foreach gate $gates {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets $tree_nets \
     -max_slew $clock_slew -no_tree_balance
 set_propagated_clock [all_clocks]
+hold_spare_flops
 set i 0
 foreach {iterm net} $macro_pins {
     hang_on_leaf clk_macro_$i $iterm $net

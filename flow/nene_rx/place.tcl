@@ -40,6 +40,29 @@ switch $stage {
                 }
             }
         }
+
+        # TIE CELLS
+        # Each load gets a tie cell beside it. One shared tie cell drove the
+        # constant offset bits into all four banks over 4 mm, whose buffers
+        # sign-off times with a slew of 1.0 ns while the router sees a
+        # constant net. The ties are split before the spares are made, so that
+        # each spare cluster keeps its own.
+        foreach port {LO HI} {
+            repair_tie_fanout -separation $tie_separation $tie_library/sky130_fd_sc_hd__conb_1/$port
+        }
+
+        # SPARE CELLS
+        # Over the core above the partition row and the clock rows over it,
+        # less the line-buffer macros and their halos
+        set lane_top 0
+        foreach lane [insts_of_master $lane_master] {
+            set lane_top [expr {max($lane_top, [microns [[$lane getBBox] yMax]])}]
+        }
+        set core [$block getCoreArea]
+        set area [list [microns [$core xMin]] [expr {$lane_top + $bank_gap_rows * $row_height}] \
+            [microns [$core xMax]] [microns [$core yMax]]]
+        set keepouts [block_keepouts]
+        place_spares [cover_registers $spare_cover $area $keepouts]
     }
     2_2_scan {
         load_stage 2_1_place_global
@@ -53,15 +76,6 @@ switch $stage {
 
         foreach linebuf [insts_of_master $linebuf_macro] {
             snap_readout_registers $linebuf $macro_halo
-        }
-
-        # TIE CELLS
-        # Each load gets a tie cell beside it. One shared tie cell drove the
-        # constant offset bits into all four banks over 4 mm, whose buffers
-        # sign-off times with a slew of 1.0 ns while the router sees a
-        # constant net.
-        foreach port {LO HI} {
-            repair_tie_fanout -separation $tie_separation $tie_library/sky130_fd_sc_hd__conb_1/$port
         }
 
         # Port buffers; those of the fe_ ports land in the rows under the lanes.

@@ -117,6 +117,14 @@ set scan_chains 4
 set scan_edge west
 set scan_band 5.44
 
+# SPARE CELLS
+set spare_reach 250.0           ;# from any register to the nearest full cluster
+set spare_cover 225.0           ;# placed for, which keeps 25 um for legalization
+set spare_area_base 144825      ;# release 2.0 cell area, um2
+set spare_area_band {2172 4345}  ;# 1.5% to 3% of it
+set spare_total_goal 150900     ;# the release's cell area goal, spares included
+set spare_area_goal 146600      ;# the grade's cell area goal, spares aside
+
 # ROUTING
 set signal_layers met1-met5
 set clock_layers met3-met5

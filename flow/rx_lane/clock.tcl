@@ -1,5 +1,6 @@
 source flow/rx_lane/setup.tcl
 source flow/lib/design.tcl
+source flow/lib/spares.tcl
 
 load_stage 2_3_place_detail
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -9,6 +10,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -righ
 # One tree from the clk pin at the middle of the north edge, through the root
 # gate, to every register and both clock pins of the statistics macro.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+hold_spare_flops
 estimate_parasitics -placement
 detailed_placement
 

@@ -9,6 +9,13 @@ switch $stage {
         load_stage 1_floorplan
         set_routing_layers -signal $signal_layers -clock $clock_layers
         global_placement -timing_driven -routability_driven -density $place_density
+
+        # SPARE CELLS
+        # Over the core less the statistics macro and its halo
+        set core [[ord::get_db_block] getCoreArea]
+        set area [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+        set keepouts [block_keepouts]
+        place_spares [cover_registers $spare_cover $area $keepouts]
     }
     2_2_scan {
         load_stage 2_1_place_global

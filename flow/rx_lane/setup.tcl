@@ -78,6 +78,14 @@ set scan_chains 4
 set scan_edge north
 set scan_band 5.44
 
+# SPARE CELLS
+set spare_reach 150.0           ;# from any register to the nearest full cluster
+set spare_cover 125.0           ;# placed for, which keeps 25 um for legalization
+set spare_area_base 122640      ;# release 2.0 cell area, um2
+set spare_area_band {1840 3679}  ;# 1.5% to 3% of it
+set spare_total_goal 136300     ;# the release's cell area goal, spares included
+set spare_area_goal 132700      ;# the grade's cell area goal, spares aside
+
 # ROUTING
 set signal_layers met1-met4
 set clock_layers met3-met4
