@@ -203,10 +203,12 @@ BAD_CASE := tests/cases/floorplan_bad
 .PHONY: place-rx_lane-ci check-floorplan check-floorplan-bad
 place-rx_lane-ci: build/rx_lane/2_2_scan.odb
 
-check-floorplan: build/rx_lane/2_2_scan.odb check-floorplan-bad
+check-floorplan: build/rx_lane/2_2_scan.odb check-floorplan-bad check-spares-bad
 	$(call floorplan_check,rx_lane,$<,flow/rx_lane/setup.tcl,check_floorplan_ci) \
 	    || { grep -E '^FAIL|failed' build/rx_lane/logs/check_floorplan_ci.log; exit 1; }
 	grep -E 'items' build/rx_lane/logs/check_floorplan_ci.log
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_session,check_spares,spares_ci_rx_lane,$(call spare_inputs,rx_lane,$<))
 
 # The broken copy must fail, and on every fault planted in it.
 BAD_DB := build/rx_lane/floorplan_bad.odb

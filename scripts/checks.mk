@@ -1,4 +1,5 @@
-PROJECT_CHECK_TARGETS += check-grade flat-timing port-budgets check-clock check-utilization check-repair-cells
+PROJECT_CHECK_TARGETS += check-grade flat-timing port-budgets check-clock check-utilization check-repair-cells \
+    check-spares
 
 # INPUTS
 # The checks read the final netlists and the parasitics that sign-off
@@ -234,3 +235,57 @@ check-grade-bad:
 	[ $$missed -eq 0 ] && echo "grade_bad: failed as expected"
 
 .PHONY: check-grade check-grade-bad
+
+# SPARE CELLS
+# Each level at the end of its placement, whose spare list the final layout
+# must still hold, and on the final layout.
+SPARE_CASE := tests/cases/spares_bad
+SPARE_BAD_DB := $(BAD_DIR)/rx_lane_spares.odb
+spare_inputs = STAGE=check NETLIST=$(NETLIST_$1) SDC=$(SDC_$1) SETUP=flow/$1/setup.tcl DB=$2
+
+spare_level = $(call check_session,check_spares,spares_placed_$1,$(call spare_inputs,$1,build/$1/2_3_place_detail.odb) \
+        LIST_OUT=$(CHECK_DIR)/spares_$1.list) || failed=1; \
+    $(call check_session,check_spares,spares_$1,$(call spare_inputs,$1,build/$1/final.odb) \
+        DEF=build/$1/final.def PLACED_LIST=$(CHECK_DIR)/spares_$1.list) || failed=1;
+
+check-spares: check-spares-bad
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; \
+	$(call spare_level,rx_lane) \
+	$(call spare_level,nene_rx) \
+	exit $$failed
+
+# The broken copy of the partition's scan-stitched database keeps three
+# clusters, one of them with a resized NAND2 and one with a used inverter,
+# and its routing is a net with a wire on li1.
+check-spares-bad: build/rx_lane/2_2_scan.odb
+	@mkdir -p $(BAD_DIR)
+	@$(call check_session,check_spares,bad/spares_good,$(call spare_inputs,rx_lane,$<) \
+	    LIST_OUT=$(BAD_DIR)/spares_good.list) > /dev/null
+	$(call spare_inputs,rx_lane,$<) BAD_DB=$(SPARE_BAD_DB) $(PNR) $(SPARE_CASE)/break.tcl \
+	    > $(BAD_DIR)/spares_break.log 2>&1 || { tail -n 20 $(BAD_DIR)/spares_break.log; exit 1; }
+	@$(call bad_session,check_spares,bad/spares,$(call spare_inputs,rx_lane,$(SPARE_BAD_DB)) \
+	    PLACED_LIST=$(BAD_DIR)/spares_good.list DEF=$(SPARE_CASE)/li1_wire.def,$(SPARE_CASE)/expected)
+
+.PHONY: check-spares check-spares-bad
+
+# SPARE REACH
+# The figures from which the plan derives the reach of the spares: the delay
+# of a detour through each kind of spare, and the setup slack at the
+# registers of each routed level.
+SPARE_REACH_DIR := $(CHECK_DIR)/spare_reach
+SLOW_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+spare-reach:
+	@mkdir -p $(SPARE_REACH_DIR)
+	OUT_DIR=$(SPARE_REACH_DIR) $(PNR) scripts/spare_reach.tcl > $(SPARE_REACH_DIR)/reach.log 2>&1 \
+	    || { tail -n 20 $(SPARE_REACH_DIR)/reach.log; exit 1; }
+	LIBS="$(call corner_libs,$(SLOW_CORNER))" DB=build/rx_lane/final.odb SDC=$(SDC_rx_lane) RULES=$(SLOW_RULES) \
+	    REPORT=$(SPARE_REACH_DIR)/slack_rx_lane.txt $(PNR) scripts/endpoint_slack.tcl \
+	    > $(SPARE_REACH_DIR)/slack_rx_lane.log 2>&1 || { tail -n 20 $(SPARE_REACH_DIR)/slack_rx_lane.log; exit 1; }
+	LIBS="$(call corner_libs,$(SLOW_CORNER)) $(RX_LANE_LIB)" DB=build/nene_rx/final.odb SDC=$(SDC_nene_rx) \
+	    RULES=$(SLOW_RULES) REPORT=$(SPARE_REACH_DIR)/slack_nene_rx.txt $(PNR) scripts/endpoint_slack.tcl \
+	    > $(SPARE_REACH_DIR)/slack_nene_rx.log 2>&1 || { tail -n 20 $(SPARE_REACH_DIR)/slack_nene_rx.log; exit 1; }
+	@cat $(SPARE_REACH_DIR)/reach.txt $(SPARE_REACH_DIR)/slack_rx_lane.txt $(SPARE_REACH_DIR)/slack_nene_rx.txt
+
+.PHONY: spare-reach

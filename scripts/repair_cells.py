@@ -16,6 +16,8 @@ CLASSES = [
 TIE_MASTER = re.compile(r"__conb_\d+$")
 DIODE_MASTER = re.compile(r"__diode_\d+$")
 PHYSICAL_MASTER = re.compile(r"__(tap|fill|decap)\w*$")
+# Spare clusters are laid in by the flow on purpose and counted by the spare check.
+SPARE_NAME = re.compile(r"spare_\d+_[a-z]+$")
 
 
 class InputError(Exception):
@@ -93,6 +95,8 @@ def read_instances(path):
 
 
 def classify(name, master):
+    if SPARE_NAME.match(name):
+        return "spare cells (not counted)"
     if PHYSICAL_MASTER.search(master):
         return "tap, fill and decap (not counted)"
     if DIODE_MASTER.search(master):
@@ -128,7 +132,8 @@ def main():
 
     counts = {label: 0 for label, _ in CLASSES}
     counts |= {"tie cells": 0, "other": 0}
-    left_out = {"antenna diodes (not counted)": 0, "tap, fill and decap (not counted)": 0}
+    left_out = {"antenna diodes (not counted)": 0, "tap, fill and decap (not counted)": 0,
+                "spare cells (not counted)": 0}
     others = []
     kept = 0
     for name, master in components.items():

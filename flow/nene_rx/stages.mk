@@ -67,6 +67,8 @@ check-floorplan-nene_rx-ci: build/nene_rx/2_2_scan.odb check-floorplan-nene_rx-b
 	$(call floorplan_check,nene_rx,$<,flow/nene_rx/setup.tcl,check_floorplan_ci) \
 	    || { grep -E '^FAIL|failed' build/nene_rx/logs/check_floorplan_ci.log; exit 1; }
 	grep -E 'items' build/nene_rx/logs/check_floorplan_ci.log
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_session,check_spares,spares_ci_nene_rx,$(call spare_inputs,nene_rx,$<))
 
 check-floorplan-nene_rx-bad: build/nene_rx/2_2_scan.odb
 	$(call flow_run,nene_rx,$(TOP_BAD_CASE)/break.tcl,floorplan_bad_break,DB=$< BAD_DB=$(TOP_BAD_DB))
