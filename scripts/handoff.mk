@@ -17,7 +17,7 @@ corner_role = $(if $(filter ss_%,$1),slow,$(if $(filter tt_%,$1),typical,fast))
 cell_lib = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$1.lib
 ram_gds = $(KIT)/sky130_sram_macros/gds/$1.gds
 
-handoff_views = $1.gds $1.lef $1.v $1.pg.v $(foreach corner,$(HANDOFF_CORNERS),$1_$(corner).lib) \
+handoff_views = $1.gds $1.lef $1.v $1.pg.v $1.spares.tsv $(foreach corner,$(HANDOFF_CORNERS),$1_$(corner).lib) \
     $(foreach corner,$(HANDOFF_CORNERS),$1.$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$1.$(mode).$(corner).sdc))
 
@@ -118,6 +118,7 @@ handoff-$1: $2
 	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$1/$1_$(corner).lib)
 	$(call handoff_session,$1,netlist,netlist,DB=$(LAYOUT_DIR_$1)/final.odb NETLIST=$(HANDOFF_DIR)/$1/$1.v \
 	    PG_NETLIST=$(HANDOFF_DIR)/$1/$1.pg.v)
+	$(call handoff_session,$1,spares,spares,DB=$(LAYOUT_DIR_$1)/final.odb LIST=$(HANDOFF_DIR)/$1/$1.spares.tsv)
 	$$(call handoff_parasitics,$1)
 	$$(call handoff_constraints,$1)
 	python3 scripts/handoff/manifest.py $1 $(HANDOFF_DIR)/$1 $(SIGNOFF_OUT_$1) $(HANDOFF_LOGS)/$1 \

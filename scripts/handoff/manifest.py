@@ -42,6 +42,8 @@ def describe(name):
         return "netlist"
     if stem == ".pg.v":
         return "netlist with supply pins"
+    if stem == ".spares.tsv":
+        return "spare cells: instance, cell, location (scripts/handoff/spares.tcl)"
     if stem.endswith(".lib"):
         return f"timing model, func mode, {corner}"
     if stem.endswith(".spef"):
