@@ -70,8 +70,10 @@ max = 2
 figure = "period_ns"
 max = 11.111
 
-# Cells of the top: release 1.2's 130,000 um2 stands, and the grade allows
-# release 1.2's 139,625 um2 plus 5% for its sizing.
+# Cells of the top: release 1.2's 130,000 um2 stands. The grade allows
+# release 1.2's 139,625 um2 plus 5% for its sizing (146,600 um2), and the
+# spares of release 2.1 add 3% of release 2.0's 144,825 um2 to that. The
+# spare check holds the cells without the spares to 146,600 um2.
 [[goal]]
 figure = "cell_area_um2"
 max = 130000
@@ -79,7 +81,7 @@ max = 130000
 [[goal]]
 figure = "grade_cell_area_um2"
 value = "cell_area_um2"
-max = 146600
+max = 150900
 
 # The top's own power at the workload, the partitions and line buffers
 # aside: release 1.2's 10.75 mW scaled to 90 MHz, plus 5% for the grade's

@@ -74,10 +74,13 @@ name = ["u_stats/u_ram/u_ram/addr0*", "u_stats/u_ram/u_ram/addr1*", "u_stats/u_r
 reason = "the macro's view sets 0.04 ns on its address and mask pins, which no kit cell meets; the SDC's 0.75 ns limit holds them"
 
 # The 90 MHz grade, and release 1.2's cell area plus 10% for its sizing
+# (132,700 um2), plus 3% of release 2.0's 122,640 um2 for the spares of
+# release 2.1. The spare check holds the cells without the spares to
+# 132,700 um2.
 [[goal]]
 figure = "period_ns"
 max = 11.111
 
 [[goal]]
 figure = "cell_area_um2"
-max = 132700
+max = 136300
