@@ -22,6 +22,19 @@ foreach mpin [[[$lane getMaster] findMTerm VSS] getMPins] {
 set lane_strap [expr {[microns [lindex [$lane getLocation] 1]] + [microns $lowest]}]
 set met5_offset [expr {fmod($lane_strap - $core_margin_y, $met5_pitch)}]
 
+# The met5 routing tracks are laid in step with the straps, as the branch
+# keep-outs of the clock H assume. The platform's tracks lie 1.02 um off the
+# straps, and on them the router took the H off its band onto met4 wherever
+# it did not itself route in step with the straps (release 2.1's first
+# layout: partition pins 0.087 ns apart, against 0.028 ns).
+set met5 [[ord::get_db_tech] findLayer met5]
+set old_grid [[ord::get_db_block] findTrackGrid $met5]
+lassign [$old_grid getGridPatternX 0] x_origin x_count x_step
+odb::dbTrackGrid_destroy $old_grid
+set track_pitch [microns $x_step]
+make_tracks met5 -x_offset [microns $x_origin] -x_pitch $track_pitch \
+    -y_offset [expr {fmod($lane_strap, $track_pitch)}] -y_pitch $track_pitch
+
 # CORE GRID
 define_pdn_grid -name core_grid -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core_grid -layer met1 -width $rail_width -followpins
