@@ -95,5 +95,5 @@ max = 13.5
 # strap that reaches the die edge. Written by scripts/power_sources.py from
 # build/nene_rx/final.def.
 [power]
-sources.VDD = [["met5", 0.80, 51.68], ["met5", 0.80, 78.88], ["met5", 0.80, 106.08], ["met5", 0.80, 133.28], ["met5", 0.80, 160.48], ["met5", 0.80, 187.68], ["met5", 0.80, 214.88], ["met5", 0.80, 242.08], ["met5", 0.80, 269.28], ["met5", 0.80, 296.48], ["met5", 0.80, 323.68], ["met5", 0.80, 350.88], ["met5", 0.80, 378.08], ["met5", 0.80, 405.28], ["met5", 0.80, 432.48], ["met5", 0.80, 459.68], ["met5", 0.80, 486.88], ["met5", 0.80, 514.08], ["met5", 0.80, 541.28], ["met5", 0.80, 568.48], ["met5", 0.80, 595.68], ["met5", 0.80, 622.88], ["met5", 0.80, 650.08], ["met5", 0.80, 704.48], ["met5", 0.80, 731.68], ["met5", 0.80, 758.88], ["met5", 0.80, 786.08], ["met5", 0.80, 813.28], ["met5", 0.80, 840.48], ["met5", 0.80, 867.68], ["met5", 0.80, 894.88], ["met5", 0.80, 922.08], ["met5", 0.80, 949.28], ["met5", 0.80, 976.48], ["met5", 0.80, 1003.68], ["met5", 0.80, 1030.88], ["met5", 0.80, 1058.08], ["met5", 0.80, 1085.28], ["met5", 0.80, 1112.48], ["met5", 0.80, 1139.68], ["met5", 0.80, 1166.88], ["met5", 0.80, 1194.08], ["met5", 0.80, 1221.28], ["met5", 0.80, 1248.48], ["met5", 0.80, 1275.68], ["met5", 0.80, 1302.88], ["met5", 2.64, 5.10], ["met5", 5281.84, 5.10], ["met5", 5283.68, 51.68], ["met5", 5283.68, 78.88], ["met5", 5283.68, 106.08], ["met5", 5283.68, 133.28], ["met5", 5283.68, 160.48], ["met5", 5283.68, 187.68], ["met5", 5283.68, 214.88], ["met5", 5283.68, 242.08], ["met5", 5283.68, 269.28], ["met5", 5283.68, 296.48], ["met5", 5283.68, 323.68], ["met5", 5283.68, 350.88], ["met5", 5283.68, 378.08], ["met5", 5283.68, 405.28], ["met5", 5283.68, 432.48], ["met5", 5283.68, 459.68], ["met5", 5283.68, 486.88], ["met5", 5283.68, 514.08], ["met5", 5283.68, 541.28], ["met5", 5283.68, 568.48], ["met5", 5283.68, 595.68], ["met5", 5283.68, 622.88], ["met5", 5283.68, 650.08], ["met5", 5283.68, 704.48], ["met5", 5283.68, 731.68], ["met5", 5283.68, 758.88], ["met5", 5283.68, 786.08], ["met5", 5283.68, 813.28], ["met5", 5283.68, 840.48], ["met5", 5283.68, 867.68], ["met5", 5283.68, 894.88], ["met5", 5283.68, 922.08], ["met5", 5283.68, 949.28], ["met5", 5283.68, 976.48], ["met5", 5283.68, 1003.68], ["met5", 5283.68, 1030.88], ["met5", 5283.68, 1058.08], ["met5", 5283.68, 1085.28], ["met5", 5283.68, 1112.48], ["met5", 5283.68, 1139.68], ["met5", 5283.68, 1166.88], ["met5", 5283.68, 1194.08], ["met5", 5283.68, 1221.28], ["met5", 5283.68, 1248.48], ["met5", 5283.68, 1275.68], ["met5", 5283.68, 1302.88]]
+sources.VDD = [["met5", 0.80, 51.68], ["met5", 0.80, 78.88], ["met5", 0.80, 106.08], ["met5", 0.80, 133.28], ["met5", 0.80, 160.48], ["met5", 0.80, 187.68], ["met5", 0.80, 214.88], ["met5", 0.80, 242.08], ["met5", 0.80, 269.28], ["met5", 0.80, 296.48], ["met5", 0.80, 323.68], ["met5", 0.80, 350.88], ["met5", 0.80, 378.08], ["met5", 0.80, 405.28], ["met5", 0.80, 432.48], ["met5", 0.80, 459.68], ["met5", 0.80, 486.88], ["met5", 0.80, 514.08], ["met5", 0.80, 541.28], ["met5", 0.80, 568.48], ["met5", 0.80, 595.68], ["met5", 0.80, 622.88], ["met5", 0.80, 650.08], ["met5", 0.80, 704.48], ["met5", 0.80, 731.68], ["met5", 0.80, 758.88], ["met5", 0.80, 786.08], ["met5", 0.80, 813.28], ["met5", 0.80, 840.48], ["met5", 0.80, 867.68], ["met5", 0.80, 894.88], ["met5", 0.80, 922.08], ["met5", 0.80, 949.28], ["met5", 0.80, 976.48], ["met5", 0.80, 1003.68], ["met5", 0.80, 1030.88], ["met5", 0.80, 1058.08], ["met5", 0.80, 1085.28], ["met5", 0.80, 1112.48], ["met5", 0.80, 1139.68], ["met5", 0.80, 1166.88], ["met5", 0.80, 1194.08], ["met5", 0.80, 1221.28], ["met5", 0.80, 1248.48], ["met5", 0.80, 1275.68], ["met5", 0.80, 1302.88], ["met5", 2.64, 4.08], ["met5", 5281.84, 4.08], ["met5", 5283.68, 51.68], ["met5", 5283.68, 78.88], ["met5", 5283.68, 106.08], ["met5", 5283.68, 133.28], ["met5", 5283.68, 160.48], ["met5", 5283.68, 187.68], ["met5", 5283.68, 214.88], ["met5", 5283.68, 242.08], ["met5", 5283.68, 269.28], ["met5", 5283.68, 296.48], ["met5", 5283.68, 323.68], ["met5", 5283.68, 350.88], ["met5", 5283.68, 378.08], ["met5", 5283.68, 405.28], ["met5", 5283.68, 432.48], ["met5", 5283.68, 459.68], ["met5", 5283.68, 486.88], ["met5", 5283.68, 514.08], ["met5", 5283.68, 541.28], ["met5", 5283.68, 568.48], ["met5", 5283.68, 595.68], ["met5", 5283.68, 622.88], ["met5", 5283.68, 650.08], ["met5", 5283.68, 704.48], ["met5", 5283.68, 731.68], ["met5", 5283.68, 758.88], ["met5", 5283.68, 786.08], ["met5", 5283.68, 813.28], ["met5", 5283.68, 840.48], ["met5", 5283.68, 867.68], ["met5", 5283.68, 894.88], ["met5", 5283.68, 922.08], ["met5", 5283.68, 949.28], ["met5", 5283.68, 976.48], ["met5", 5283.68, 1003.68], ["met5", 5283.68, 1030.88], ["met5", 5283.68, 1058.08], ["met5", 5283.68, 1085.28], ["met5", 5283.68, 1112.48], ["met5", 5283.68, 1139.68], ["met5", 5283.68, 1166.88], ["met5", 5283.68, 1194.08], ["met5", 5283.68, 1221.28], ["met5", 5283.68, 1248.48], ["met5", 5283.68, 1275.68], ["met5", 5283.68, 1302.88]]
 sources.VSS = [["met5", 0.80, 10.88], ["met5", 0.80, 38.08], ["met5", 0.80, 65.28], ["met5", 0.80, 92.48], ["met5", 0.80, 119.68], ["met5", 0.80, 146.88], ["met5", 0.80, 174.08], ["met5", 0.80, 201.28], ["met5", 0.80, 228.48], ["met5", 0.80, 255.68], ["met5", 0.80, 282.88], ["met5", 0.80, 310.08], ["met5", 0.80, 337.28], ["met5", 0.80, 364.48], ["met5", 0.80, 391.68], ["met5", 0.80, 418.88], ["met5", 0.80, 446.08], ["met5", 0.80, 473.28], ["met5", 0.80, 500.48], ["met5", 0.80, 527.68], ["met5", 0.80, 554.88], ["met5", 0.80, 582.08], ["met5", 0.80, 609.28], ["met5", 0.80, 636.48], ["met5", 0.80, 663.68], ["met5", 0.80, 690.88], ["met5", 0.80, 718.08], ["met5", 0.80, 745.28], ["met5", 0.80, 772.48], ["met5", 0.80, 799.68], ["met5", 0.80, 826.88], ["met5", 0.80, 854.08], ["met5", 0.80, 881.28], ["met5", 0.80, 908.48], ["met5", 0.80, 935.68], ["met5", 0.80, 962.88], ["met5", 0.80, 990.08], ["met5", 0.80, 1017.28], ["met5", 0.80, 1044.48], ["met5", 0.80, 1071.68], ["met5", 0.80, 1098.88], ["met5", 0.80, 1126.08], ["met5", 0.80, 1153.28], ["met5", 0.80, 1180.48], ["met5", 0.80, 1207.68], ["met5", 0.80, 1234.88], ["met5", 0.80, 1262.08], ["met5", 0.80, 1289.28], ["met5", 0.80, 1316.48], ["met5", 5283.68, 10.88], ["met5", 5283.68, 38.08], ["met5", 5283.68, 65.28], ["met5", 5283.68, 92.48], ["met5", 5283.68, 119.68], ["met5", 5283.68, 146.88], ["met5", 5283.68, 174.08], ["met5", 5283.68, 201.28], ["met5", 5283.68, 228.48], ["met5", 5283.68, 255.68], ["met5", 5283.68, 282.88], ["met5", 5283.68, 310.08], ["met5", 5283.68, 337.28], ["met5", 5283.68, 364.48], ["met5", 5283.68, 391.68], ["met5", 5283.68, 418.88], ["met5", 5283.68, 446.08], ["met5", 5283.68, 473.28], ["met5", 5283.68, 500.48], ["met5", 5283.68, 527.68], ["met5", 5283.68, 554.88], ["met5", 5283.68, 582.08], ["met5", 5283.68, 609.28], ["met5", 5283.68, 636.48], ["met5", 5283.68, 663.68], ["met5", 5283.68, 690.88], ["met5", 5283.68, 718.08], ["met5", 5283.68, 745.28], ["met5", 5283.68, 772.48], ["met5", 5283.68, 799.68], ["met5", 5283.68, 826.88], ["met5", 5283.68, 854.08], ["met5", 5283.68, 881.28], ["met5", 5283.68, 908.48], ["met5", 5283.68, 935.68], ["met5", 5283.68, 962.88], ["met5", 5283.68, 990.08], ["met5", 5283.68, 1017.28], ["met5", 5283.68, 1044.48], ["met5", 5283.68, 1071.68], ["met5", 5283.68, 1098.88], ["met5", 5283.68, 1126.08], ["met5", 5283.68, 1153.28], ["met5", 5283.68, 1180.48], ["met5", 5283.68, 1207.68], ["met5", 5283.68, 1234.88], ["met5", 5283.68, 1262.08], ["met5", 5283.68, 1289.28], ["met5", 5283.68, 1316.48]]
