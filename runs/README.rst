@@ -482,3 +482,58 @@ use estimated parasitics and ideal clocks.
      - 0
      - 144,825
      - ``release-2.0.rst``, ``grade-2.0.rst``
+   * - spares-S1
+     - 0ad94d9 + trial
+     - both
+     - global placement of release 2.0 with a lattice of spares; the top's reach failed (281.1 um of 250)
+     -
+     -
+     -
+     -
+     -
+     - 2,803 / 3,854 of spares
+     - ``spares-2.1.rst``
+   * - spares-S2
+     - 0ad94d9 + trial
+     - ``nene_rx``
+     - detailed placement; spare flops resized at the clock stage, reach 259.2 um
+     -
+     -
+     -
+     -
+     -
+     - 3,241 of spares
+     - ``spares-2.1.rst``
+   * - spares-R1
+     - a1c68ce
+     - ``rx_lane``
+     - GDS, full sign-off; failed the record only
+     - +1.486
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 127,206 (2,252 of spares)
+     - ``spares-2.1.rst``
+   * - spares-R1
+     - a1c68ce
+     - ``nene_rx``
+     - GDS, full sign-off; failed the old cell goal and the record; H off its band, pins 0.087 ns apart
+     - +1.042
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 147,296 (3,333 of spares)
+     - ``spares-2.1.rst``
+   * - spares-R2
+     - 863c437
+     - both
+     - GDS, full sign-off with ``--record``; every project check passed but the listed repair cells
+     - +1.486 / +1.482
+     - 0
+     - +0.080 / +0.100
+     - 0
+     - 0
+     - 127,206 / 145,946
+     - ``spares-2.1.rst``

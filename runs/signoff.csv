@@ -8,20 +8,20 @@ nene_rx,bench_standby_end_ns,42837
 nene_rx,bench_standby_start_ns,28969
 nene_rx,bench_traffic_end_ns,38725
 nene_rx,bench_traffic_start_ns,21435
-nene_rx,cell_area_um2,144825
+nene_rx,cell_area_um2,145946
 nene_rx,core_area_um2,6.9808e+06
 nene_rx,die_area_um2,7.01441e+06
 nene_rx,excepted_endpoints,0
 nene_rx,exceptions,4
-nene_rx,grade_cell_area_um2,144825
-nene_rx,hold_slack_ns,0.058434
+nene_rx,grade_cell_area_um2,145946
+nene_rx,hold_slack_ns,0.100389
 nene_rx,period_ns,11.111
-nene_rx,power_mw,128.949
-nene_rx,setup_slack_ns,1.03371
-nene_rx,synth_cells,6178
+nene_rx,power_mw,129.879
+nene_rx,setup_slack_ns,1.48184
+nene_rx,synth_cells,6168
 nene_rx,timed_endpoints,14314
-nene_rx,top_power_mw,12.7574
-nene_rx,wire_length_um,1.84694e+06
+nene_rx,top_power_mw,13.3687
+nene_rx,wire_length_um,1.81503e+06
 rx_lane,bench_cycles,3985
 rx_lane,bench_line_cycles,120
 rx_lane,bench_loop_latency_cycles,6
@@ -31,15 +31,15 @@ rx_lane,bench_standby_end_ns,42837
 rx_lane,bench_standby_start_ns,28969
 rx_lane,bench_traffic_end_ns,38725
 rx_lane,bench_traffic_start_ns,21435
-rx_lane,cell_area_um2,122640
+rx_lane,cell_area_um2,127206
 rx_lane,core_area_um2,837969
 rx_lane,die_area_um2,847413
 rx_lane,excepted_endpoints,0
 rx_lane,exceptions,4
-rx_lane,hold_slack_ns,0.065772
+rx_lane,hold_slack_ns,0.079707
 rx_lane,period_ns,11.111
-rx_lane,power_mw,22.5997
-rx_lane,setup_slack_ns,1.13801
+rx_lane,power_mw,22.6792
+rx_lane,setup_slack_ns,1.48582
 rx_lane,synth_cells,9614
 rx_lane,timed_endpoints,9752
-rx_lane,wire_length_um,517429
+rx_lane,wire_length_um,522338
