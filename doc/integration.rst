@@ -33,17 +33,17 @@ Clock
   It is the mean over the top's own registers, which its sign-off and the
   hand-off constraints take as the reference of every port delay.
 
-  .. list-table:: Mean register clock arrival from the ``clk`` pin, release run
+  .. list-table:: Mean register clock arrival from the ``clk`` pin, run release-2.1
      :header-rows: 1
 
      * - corner
        - mean over the top's 2,293 registers
      * - ss 1.60 V 100 C
-       - 4.340 ns
+       - 4.154 ns
      * - tt 1.80 V 25 C
-       - 2.436 ns
+       - 2.343 ns
      * - ff 1.95 V -40 C
-       - 1.606 ns
+       - 1.549 ns
 
   The ss and ff figures come from the project's clock check on sign-off's
   parasitics, and the tt figure from the layout's clock report on the
@@ -59,12 +59,12 @@ Clock
   and it rises on every second ``clk`` edge after that. It stays low while
   the master reset is asserted. The ``s_axi_`` ports are timed against the
   ``s_axi_aclk`` pin with 12.0 ns of its 22.222 ns outside.
-- Measured at ss on the release layout: 4.516 ns from the ``clk`` pin to
-  the latest flop or macro (6.0 ns allowed), 0.519 ns of skew over every
-  flop and macro of the flat design (0.8 ns allowed), and the four
-  partition clock pins within 0.028 ns of each other, the latest at
-  1.734 ns. ``s_axi_aclk`` leaves its pin 4.88 ns after ``clk`` at ss,
-  2.65 ns at tt and 1.75 ns at ff (the layout's clock report).
+- Measured at ss on the layout of run release-2.1: 4.344 ns from the
+  ``clk`` pin to the latest flop or macro (6.0 ns allowed), 0.425 ns of
+  skew over every flop and macro of the flat design (0.8 ns allowed), and
+  the four partition clock pins within 0.005 ns of each other, the latest
+  at 1.812 ns. ``s_axi_aclk`` leaves its pin 4.89 ns after ``clk`` at ss,
+  2.68 ns at tt and 1.77 ns at ff (the layout's clock report).
 
 Resets
 ------
@@ -107,7 +107,7 @@ Power
   each partition, with each SRAM taken at 3 mW because its views carry no
   power of their own.
 
-  .. list-table:: Static IR drop, release run
+  .. list-table:: Static IR drop, run release-2.1
      :header-rows: 1
 
      * - level
@@ -115,8 +115,8 @@ Power
        - ``VSS``
        - share
      * - ``nene_rx``, fed at the die edge
-       - 0.373%
-       - 0.348%
+       - 0.377%
+       - 0.352%
        - 2.0%
      * - ``rx_lane``, fed over its met5 pins
        - 0.027%
@@ -170,11 +170,11 @@ held with no per-instance exceptions (``runs/budgets-2.0.rst``).
      - 2.3 ns
      - none
 
-On the release layout, at ss, the top takes 5.791 ns on the ``fe_``
-inputs and 5.658 ns on the ``fe_`` outputs (of 6.0 ns), 1.257 ns and
-0.738 ns on the north inputs and outputs (of 2.778 ns), and 6.784 ns and
-5.295 ns on the scan inputs and outputs (of 7.5 ns in ``func`` and 16.0 ns
-in ``shift``). Flat timing of all four instances passes at ss and ff in
+On the layout of run release-2.1, at ss, the top takes 5.831 ns on the
+``fe_`` inputs and 5.701 ns on the ``fe_`` outputs (of 6.0 ns), 1.181 ns
+and 0.798 ns on the north inputs and outputs (of 2.778 ns), and 5.716 ns
+and 5.147 ns on the scan inputs and outputs (of 7.5 ns in ``func`` and
+16.0 ns in ``shift``). Flat timing of all four instances passes at ss and ff in
 both modes.
 
 Test
@@ -202,7 +202,7 @@ Spare cells
 -----------
 
 From release 2.1 both levels hold clusters of spare cells, so that a later
-logic change can be made in metal alone (plan, Spare cells). The top has 36
+logic change can be made in metal alone (plan, Spare cells). The top has 39
 clusters and the partition 25. A spare of the partition is in all four
 instances, so a change inside the partition is made alike in all four and
 gives one new partition layout. A change that only one lane needs goes into

@@ -1021,6 +1021,10 @@ of the flat design is at most 0.8 ns.
   and the branch that runs beside another one over each pair of partitions
   changed tracks about fifty times, which spread the pins by 0.169 ns in
   pass-2.
+- The top's met5 tracks are laid in step with its straps, because the
+  branch keep-outs in the band count on it. On the platform's tracks, 1.02
+  um off the straps, the first layout of release 2.1 took the branches onto
+  met4 and spread the pins to 0.087 ns (``runs/spares-2.1.rst``).
 - The pair buffers stand just outside the channels, because a channel's
   met5 strap leaves a single met5 track there, and the east half is the
   mirror of the west. The H's buffers are fixed before legalization.
@@ -1033,20 +1037,22 @@ of the flat design is at most 0.8 ns.
   and their own trees are built first, so that the trees above are
   balanced to the registers behind each gate.
 
-.. list-table:: Partition clock pin arrival from the ``clk`` pin, release run
+.. list-table:: Partition clock pin arrival from the ``clk`` pin, run release-2.1
    :header-rows: 1
 
    * - corner
      - earliest to latest pin
    * - ss 1.60 V 100 C
-     - 2.048 to 2.099 ns
+     - 1.808 to 1.812 ns
    * - tt 1.80 V 25 C
-     - 1.116 to 1.140 ns
+     - 1.013 to 1.018 ns
    * - ff 1.95 V -40 C
-     - 0.748 to 0.762 ns
+     - 0.707 to 0.709 ns
 
-The latest pin at ss leaves 0.20 ns of the 2.3 ns that the partition set
-takes as its clock latency.
+The ss and ff rows come from the project's clock check on sign-off's
+parasitics, and the tt row from the layout's clock report on the router's
+own extraction. The latest pin at ss leaves 0.49 ns of the 2.3 ns that the
+partition set takes as its clock latency.
 
 Each partition has met1 rails, met4 straps and met5 straps over its whole
 outline, because the statistics macro's ring can only be reached from met5.
@@ -1200,7 +1206,7 @@ placed-for reach of one. So the count follows from D and the spread of each
 level's registers over its standard-cell area, and is then held to between
 1.5% and 3% of the level's release 2.0 cell area:
 
-.. list-table:: Spares on the global placement of release 2.1
+.. list-table:: Spares of run release-2.1
    :header-rows: 1
 
    * - level
@@ -1208,15 +1214,17 @@ level's registers over its standard-cell area, and is then held to between
      - area
      - share of release 2.0 cells
    * - ``nene_rx``
-     - 36
-     - 3,243 um2
-     - 2.24% of 144,825 um2
+     - 39
+     - 3,513 um2
+     - 2.43% of 144,825 um2
    * - ``rx_lane``
      - 25
      - 2,252 um2
      - 1.84% of 122,640 um2
 
 The partition's 25 clusters appear in all four instances, 100 in the chip.
+The count moves with the placement: the top had 36 and 37 clusters on
+trial layouts with other partition views.
 
 Placement
 ~~~~~~~~~
@@ -1240,7 +1248,7 @@ Clock and scan
 ~~~~~~~~~~~~~~
 
 A spare flop stays off the clock tree and out of the chains. As a sink of
-the tree, each of the top's 36 and the partitions' 100 flops would be clocked
+the tree, each of the top's 39 and the partitions' 100 flops would be clocked
 in every cycle, in standby too where it hangs on the trunk, for a register
 that may never be used. A change that uses one wires its clock pin to the
 nearest leaf net of the clock it joins, and that change's sign-off times the
@@ -1428,4 +1436,8 @@ On the release layout of the grade the top takes 5.791 and 5.658 ns on the
 ``fe_`` inputs and outputs, 1.257 and 0.738 ns on the north ports and 6.784
 and 5.295 ns on the scan ports, so set v3 holds unrevised
 (``runs/budgets-2.0.rst``). The worst setup slack is +1.138 ns in the
-partition, +1.034 ns in the top and +0.475 ns flat, all at ss.
+partition, +1.034 ns in the top and +0.475 ns flat, all at ss. On the
+layout of release 2.1, with its spares (run release-2.1), the top takes
+5.831 and 5.701 ns on the ``fe_`` ports, 1.181 and 0.798 ns on the north
+ports and 5.716 and 5.147 ns on the scan ports, and the worst setup slack
+is +1.486 ns in the partition, +1.482 ns in the top and +1.176 ns flat.

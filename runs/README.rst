@@ -537,3 +537,25 @@ use estimated parasitics and ideal clocks.
      - 0
      - 127,206 / 145,946
      - ``spares-2.1.rst``
+   * - release-2.1
+     - f9627ac
+     - ``rx_lane``
+     - GDS, SIGNOFF PASS, fresh clone, lock judged
+     - +1.486
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 127,206 (50.1% of the core), 2,252 of spares
+     - ``release-2.1.rst``
+   * - release-2.1
+     - f9627ac
+     - ``nene_rx``
+     - GDS, SIGNOFF OPEN (release 1.2's goal on cell area), every project check passed but the listed repair-cell count
+     - +1.482
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 145,946, 3,513 of spares
+     - ``release-2.1.rst``, ``spares-2.1.rst``

@@ -145,8 +145,8 @@ R2 moved the top's lowest VDD strap, which lies below the partitions, from
 y = 5.10 to 4.08 um onto the new tracks, so sign-off's IR drop item stopped
 on a feed point that lay on no wire. The feed points were written again
 from the routed DEF by ``scripts/power_sources.py`` (commit 863c437), and
-the drop is 0.372% on VDD and 0.346% on VSS, against 0.373% and 0.348% in
-release 2.0. ``signoff run --record`` then wrote ``runs/signoff.csv`` from
+the drop is 0.377% on VDD and 0.352% on VSS in R2's full run, against
+0.373% and 0.348% in release 2.0. ``signoff run --record`` then wrote ``runs/signoff.csv`` from
 R2's layouts at both levels, one level after the other in one checkout.
 Two tries failed first: with the levels side by side, and with the top in
 another checkout of the same build, the top's run found no report of the
