@@ -196,3 +196,6 @@ ci:
 .PHONY: synth synth-rx_lane synth-nene_rx eq-rx_lane eq-nene_rx bench sources-rx_lane sources-nene_rx \
     early-rx_lane early-nene_rx signoff ci FORCE
 
+
+# RELEASE 2.2
+-include eco/eco.mk

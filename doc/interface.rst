@@ -330,8 +330,8 @@ Global window (0x0000 to 0x00FF)
    * - 0x000
      - ``ID``
      - RO
-     - 0x4E52_5801
-     - identification
+     - 0x4E52_5802
+     - identification (0x4E52_5801 before release 2.2)
    * - 0x004
      - ``CTRL``
      - RW
@@ -355,12 +355,12 @@ Global window (0x0000 to 0x00FF)
      - W1C
      - 0
      - [0] ``es_done``, [1] ``line_abandon``, [2] ``train_done``,
-       [3] ``lane_lost``
+       [3] ``lane_lost``, [4] ``timing_unlock`` (from release 2.2)
    * - 0x014
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [3:0] one enable for each ``IRQ_STATUS`` bit
+     - [4:0] one enable for each ``IRQ_STATUS`` bit
    * - 0x018
      - ``LINE_COUNT``
      - RO
@@ -509,6 +509,22 @@ AXI4-Lite behaviour
 - Interrupts. ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a
   register, so it follows ``IRQ_STATUS`` by one ``axi_clk`` cycle. The
   ``es_done`` interrupt is raised after a clear as well as after a scan.
+- Timing unlock (from release 2.2). Call U the ``clk`` edge at which a
+  lane's ``TIMING[16]`` changes from 1 to 0. If the sequencer holds that
+  lane in ``READY`` in the cycle that ends at U, the event is held from U
+  and ``IRQ_STATUS[4]`` is set at the first ``axi_clk`` edge after U, which
+  is U+1 or U+2. ``irq`` follows one ``axi_clk`` cycle later when
+  ``IRQ_ENABLE[4]`` is set. A fall of the lock at U in any other state sets
+  nothing, so lanes in ``IDLE``, ``CTLE``, ``DFE``, ``LOCK``, ``ALIGN`` and
+  ``PARKED``, disabled lanes and lanes parked for standby never set the bit.
+  A lane that leaves ``READY`` at U still sets it, and a lane that reaches
+  ``READY`` at U does not. Falls of several lanes at one edge, or at edges
+  that the register file takes together, set the bit once.
+- The eye scan and the timing unlock. The scanned lane stays in ``READY``
+  through a scan unless it loses the link. Its lock can fall in the 80
+  cycles from the engine's take of the command to the first freeze, and
+  such a fall sets ``IRQ_STATUS[4]``. From the first freeze to ``es_done``
+  the lock holds, so a scan sets the bit only in those 80 cycles.
 - ``LINE_COUNT``, ``ABANDON_COUNT`` and ``LAST_LINE`` change two ``clk``
   cycles after the line path reports the event. A line counts as sent when
   its read starts.
@@ -596,6 +612,19 @@ Requests that meet
    * - a W1C of an ``IRQ_STATUS`` bit and an event setting it in the same
        cycle
      - the bit stays set
+   * - a W1C of ``IRQ_STATUS[4]`` accepted at the first ``axi_clk`` edge
+       after U
+     - the bit stays set, since the held event is taken at that edge
+   * - a W1C of ``IRQ_STATUS[4]`` accepted at an ``axi_clk`` edge before U
+     - the bit is cleared and then set again after U
+   * - ``rst_n`` with ``IRQ_STATUS[4]`` set
+     - the bit, its enable, a held event and ``irq`` are cleared with the
+       rest of the register file, and the first read after the release
+       returns 0
+   * - ``s_axi_aresetn`` alone with ``IRQ_STATUS[4]`` set
+     - the bit, its enable and ``irq`` are kept, an event during the reset
+       still sets the bit, and a read accepted in the first cycle after the
+       release returns it set
    * - statistics macro port 1: a sweep read and a readout
      - the sweep wins, and the readout waits for the whole sweep or clear
        to end, so it returns the updated value
