@@ -511,9 +511,9 @@ AXI4-Lite behaviour
   ``es_done`` interrupt is raised after a clear as well as after a scan.
 - Timing unlock (from release 2.2). Call U the ``clk`` edge at which a
   lane's ``TIMING[16]`` changes from 1 to 0. If the sequencer holds that
-  lane in ``READY`` in the cycle that ends at U, the event is held from U
-  and ``IRQ_STATUS[4]`` is set at the first ``axi_clk`` edge after U, which
-  is U+1 or U+2. ``irq`` follows one ``axi_clk`` cycle later when
+  lane in ``READY`` in the cycle that ends at U, the event is held from
+  U+1 and ``IRQ_STATUS[4]`` is set at the first ``axi_clk`` edge after U+1,
+  which is U+2 or U+3. ``irq`` follows one ``axi_clk`` cycle later when
   ``IRQ_ENABLE[4]`` is set. A fall of the lock at U in any other state sets
   nothing, so lanes in ``IDLE``, ``CTLE``, ``DFE``, ``LOCK``, ``ALIGN`` and
   ``PARKED``, disabled lanes and lanes parked for standby never set the bit.
@@ -613,10 +613,12 @@ Requests that meet
        cycle
      - the bit stays set
    * - a W1C of ``IRQ_STATUS[4]`` accepted at the first ``axi_clk`` edge
-       after U
+       after U+1
      - the bit stays set, since the held event is taken at that edge
-   * - a W1C of ``IRQ_STATUS[4]`` accepted at an ``axi_clk`` edge before U
-     - the bit is cleared and then set again after U
+   * - a W1C of ``IRQ_STATUS[4]`` accepted at an ``axi_clk`` edge up to
+       U+1
+     - the bit is cleared, and set again at the first ``axi_clk`` edge
+       after U+1
    * - ``rst_n`` with ``IRQ_STATUS[4]`` set
      - the bit, its enable, a held event and ``irq`` are cleared with the
        rest of the register file, and the first read after the release

@@ -33,6 +33,42 @@ $(eval $(call content_stamp,$(ECO_SYNTH_DIR)/inputs.sha256,$(ECO_SYNTH_INPUTS) $
 $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 	$(call synth_run,nene_rx,$(ECO_NENE_RX_RTL),$(NENE_RX_FUNC_SDC),$(NENE_RX_LIBS),$(TECH_LEF),$(NENE_RX_LEFS),rx_lane,$(ECO_SYNTH_DIR))
 
+# ECO STAGE
+# On release 2.1's routed top, into build/eco/nene_rx. The stage writes the
+# DEF and netlist with the database, so the database stands for all three.
+ECO_LAYOUT_DIR := $(ECO_DIR)/nene_rx
+ECO_HOOKS := $(TOOLS_DIR)/eco_router.tcl
+ECO_PATCH := eco/timing_unlock.tcl
+
+$(eval $(call content_stamp,$(ECO_LAYOUT_DIR)/stamps/final.sha256,$(ECO_PATCH) build/nene_rx/final.odb \
+    $(STAGE_INPUTS_nene_rx) flow/nene_rx/eco_spares.tcl flow/nene_rx/eco_patch.tcl flow/nene_rx/eco_keepout.tcl \
+    flow/nene_rx/clock_tree.tcl $(TOOLS_DIR)/router.tcl $(ECO_HOOKS),eco stage))
+
+$(ECO_LAYOUT_DIR)/final.odb: $(ECO_LAYOUT_DIR)/stamps/final.sha256
+	mkdir -p $(@D)/logs
+	STAGE=eco THREADS=$(PNR_THREADS) NETLIST=$(NETLIST_nene_rx) SDC=$(SDC_nene_rx) EXTRACTOR="$(EXTRACTOR)" \
+	    ECO_DIR=$(ECO_LAYOUT_DIR) ECO_PATCH=$(ECO_PATCH) ECO_HOOKS=$(ECO_HOOKS) \
+	    $(PNR) flow/nene_rx/eco_spares.tcl > $(@D)/logs/eco.log 2>&1 || { tail -n 30 $(@D)/logs/eco.log; exit 1; }
+	grep '^eco:' $(@D)/logs/eco.log
+
+$(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.v $(ECO_LAYOUT_DIR)/spares_used.list: $(ECO_LAYOUT_DIR)/final.odb
+
+$(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.odb scripts/merge_gds.py $(PLATFORM_DIR)/sky130hd.lyt \
+    $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(GDS_MACROS_nene_rx)
+	DEF=$(ECO_LAYOUT_DIR)/final.def GDS=$@ LYT=$(PLATFORM_DIR)/sky130hd.lyt \
+	    LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(LEF_MACROS_nene_rx)" \
+	    CELL_GDS="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(GDS_MACROS_nene_rx)" \
+	    $(GDS_MERGER) scripts/merge_gds.py > $(ECO_LAYOUT_DIR)/logs/gds.log 2>&1 \
+	    || { tail -n 30 $(ECO_LAYOUT_DIR)/logs/gds.log; exit 1; }
+
+$(ECO_LAYOUT_DIR)/nene_rx_final.png: $(ECO_LAYOUT_DIR)/final.odb scripts/picture.tcl
+	STAGE=picture THREADS=$(PNR_THREADS) NETLIST=$(NETLIST_nene_rx) SDC=$(SDC_nene_rx) SETUP=flow/nene_rx/setup.tcl \
+	    DEF=$(ECO_LAYOUT_DIR)/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) scripts/picture.tcl \
+	    > $(ECO_LAYOUT_DIR)/logs/picture.log 2>&1 || { tail -n 30 $(ECO_LAYOUT_DIR)/logs/picture.log; exit 1; }
+
+.PHONY: eco-layout
+eco-layout: $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/nene_rx_final.png
+
 # BENCH, CI
 eco-bench: $(ECO_SRC)/patched
 	$(SIGNOFF) run signoff/nene_rx_eco.toml -j $(THREADS) --only design,bench --out $(BUILD)/bench/nene_rx_eco

@@ -1,15 +1,7 @@
 diff -ru a/rtl/top/nene_ctrl.sv b/rtl/top/nene_ctrl.sv
 --- a/rtl/top/nene_ctrl.sv	2026-12-25 18:06:57.069285996 +0000
-+++ b/rtl/top/nene_ctrl.sv	2026-12-25 18:06:57.209872955 +0000
-@@ -53,6 +53,7 @@
-     output logic [8:0]   es_rd_addr,
- 
-     input  logic [3:0]   sts_timing_lock,
-+    input  logic [3:0]   lane_sts_timing_lock,
-     input  logic [3:0]   lk_aligned,
-     input  logic [3:0]   es_busy,
-     input  logic [3:0]   es_done,
-@@ -102,6 +103,7 @@
++++ b/rtl/top/nene_ctrl.sv	2026-12-25 18:26:21.540961531 +0000
+@@ -102,6 +102,7 @@
      logic [3:0]  lane_parked;
      logic        train_done_event;
      logic        lane_lost_event;
@@ -17,7 +9,7 @@ diff -ru a/rtl/top/nene_ctrl.sv b/rtl/top/nene_ctrl.sv
      logic [4:0]  es_step_status;
      logic        es_done_event;
  
-@@ -202,6 +204,7 @@
+@@ -202,6 +203,7 @@
          .es_done_event     (es_done_event),
          .train_done_event  (train_done_event),
          .lane_lost_event   (lane_lost_event),
@@ -25,15 +17,7 @@ diff -ru a/rtl/top/nene_ctrl.sv b/rtl/top/nene_ctrl.sv
          .line_sent         (line_sent),
          .line_number       (line_number),
          .line_abandon      (line_abandon)
-@@ -240,6 +243,7 @@
-         .train_time       (train_time),
-         .lane_claim       (readout_claim | scan_claim),
-         .sts_timing_lock  (sts_timing_lock),
-+        .lane_timing_lock (lane_sts_timing_lock),
-         .lk_aligned       (lk_aligned),
-         .seq_state        (seq_state),
-         .lane_parked      (lane_parked),
-@@ -249,7 +253,8 @@
+@@ -249,7 +251,8 @@
          .ctl_timing_en    (ctl_timing_en),
          .ctl_align_en     (ctl_align_en),
          .train_done_event (train_done_event),
@@ -43,20 +27,9 @@ diff -ru a/rtl/top/nene_ctrl.sv b/rtl/top/nene_ctrl.sv
      );
  
      // EYE-SCAN ENGINE
-diff -ru a/rtl/top/nene_rx.sv b/rtl/top/nene_rx.sv
---- a/rtl/top/nene_rx.sv	2026-12-25 18:06:57.069184837 +0000
-+++ b/rtl/top/nene_rx.sv	2026-12-25 18:06:57.208365434 +0000
-@@ -195,6 +195,7 @@
-         .es_rd_req         (es_rd_req),
-         .es_rd_addr        (es_rd_addr),
-         .sts_timing_lock   (sts_timing_lock),
-+        .lane_sts_timing_lock (lane_sts_timing_lock),
-         .lk_aligned        (lk_aligned),
-         .es_busy           (es_busy),
-         .es_done           (es_done),
 diff -ru a/rtl/top/regfile.sv b/rtl/top/regfile.sv
 --- a/rtl/top/regfile.sv	2026-12-25 18:06:57.069658664 +0000
-+++ b/rtl/top/regfile.sv	2026-12-25 18:06:57.214325810 +0000
++++ b/rtl/top/regfile.sv	2026-12-25 18:26:21.545612166 +0000
 @@ -43,6 +43,7 @@
      input  logic         es_done_event,
      input  logic         train_done_event,
@@ -155,16 +128,8 @@ diff -ru a/rtl/top/regfile.sv b/rtl/top/regfile.sv
                  skew_window <= write_data[7:0];
 diff -ru a/rtl/top/sequencer.sv b/rtl/top/sequencer.sv
 --- a/rtl/top/sequencer.sv	2026-12-25 18:06:57.069487273 +0000
-+++ b/rtl/top/sequencer.sv	2026-12-25 18:06:57.210571212 +0000
-@@ -10,6 +10,7 @@
-     input  logic [15:0] train_time,
-     input  logic [3:0]  lane_claim,
-     input  logic [3:0]  sts_timing_lock,
-+    input  logic [3:0]  lane_timing_lock,  // the lock that the banks take at the next edge
-     input  logic [3:0]  lk_aligned,
- 
-     output logic [11:0] seq_state,
-@@ -20,7 +21,8 @@
++++ b/rtl/top/sequencer.sv	2026-12-25 18:26:21.541541056 +0000
+@@ -20,7 +20,8 @@
      output logic [3:0]  ctl_timing_en,
      output logic [3:0]  ctl_align_en,
      output logic        train_done_event,
@@ -174,12 +139,23 @@ diff -ru a/rtl/top/sequencer.sv b/rtl/top/sequencer.sv
  );
  
      localparam logic [2:0] SEQ_IDLE   = 3'd0;
-@@ -142,4 +144,8 @@
+@@ -142,4 +143,19 @@
      assign train_done_event = all_ready && !all_ready_seen;
      assign lane_lost_event  = |lane_lost;
  
-+    // The bank's copy of the lock falls at the coming edge, so the event is
-+    // held from the same edge as the lock that software reads.
-+    assign timing_unlock_event = |(lane_ready & sts_timing_lock & ~lane_timing_lock);
++    // TIMING UNLOCK
++    // A lane is armed while it is READY with its lock set, and the event
++    // follows in the first cycle that the lock reads 0 after that.
++    logic [3:0] lock_armed;
++
++    always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            lock_armed <= 4'd0;
++        end else begin
++            lock_armed <= lane_ready & sts_timing_lock;
++        end
++    end
++
++    assign timing_unlock_event = |(lock_armed & ~sts_timing_lock);
 +
  endmodule

@@ -84,7 +84,7 @@ max = 0
 # moves (design plan, Timing-unlock change)
 [[goal]]
 figure = "nets_rerouted"
-max = 1000
+max = 308
 
 # The 90 MHz grade
 [[goal]]
