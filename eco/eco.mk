@@ -79,3 +79,30 @@ sources-nene_rx_eco: $(ECO_SRC)/patched
 .PHONY: eco-sources eco-synth eco-bench sources-nene_rx_eco
 eco-sources: $(ECO_SRC)/patched
 eco-synth: $(ECO_SYNTH_NETLIST)
+
+# PROJECT CHECKS OF THE ECO LAYOUT
+# With the patched RTL and bench, into folders of their own. The partition is
+# release 2.1's.
+ECO_SIGNOFF_OUT := $(BUILD)/signoff-nene_rx_eco
+ECO_SPARES_USED = $(shell cat $(ECO_LAYOUT_DIR)/spares_used.list 2> /dev/null)
+ECO_CHECK_OVERRIDES = CHECK_DIR=$(ECO_DIR)/checks SIM_CHECK_DIR=$(ECO_DIR)/simchecks \
+    SIGNOFF_OUT_nene_rx=$(ECO_SIGNOFF_OUT) CHECK_DEF_nene_rx=$(ECO_LAYOUT_DIR)/final.def \
+    SPARE_LAYOUT_nene_rx=$(ECO_LAYOUT_DIR)/final SPARES_USED_nene_rx="$(ECO_SPARES_USED)" \
+    SIM_NETLIST_nene_rx=$(ECO_LAYOUT_DIR)/final.v SIM_BENCH_FILES="$(ECO_NENE_RX_BENCH)" \
+    XSTATE_DESIGN_rtl="$(ECO_NENE_RX_RTL)" XSTATE_DESIGN_synth="$(ECO_SYNTH_NETLIST) $(RX_LANE_SYNTH_NETLIST)" \
+    RESET_PORTS_DESIGN_good="$(ECO_NENE_RX_RTL)" RESET_PORTS_BENCH="$(ECO_NENE_RX_BENCH)"
+
+signoff-eco: eco-layout $(ECO_SYNTH_NETLIST)
+	status=0; \
+	$(SIGNOFF) run signoff/nene_rx_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	for check in $(PROJECT_CHECK_TARGETS); do \
+	    if $(MAKE) --no-print-directory $$check $(ECO_CHECK_OVERRIDES); then echo "check $$check (eco): PASS"; \
+	    elif $(call pending_key,$$check); then echo "check $$check (eco): OPEN, listed in $(PENDING)"; \
+	    else echo "check $$check (eco): FAIL"; status=1; fi; \
+	done; \
+	exit $$status
+
+checks-eco:
+	$(MAKE) -k $(PROJECT_CHECK_TARGETS) $(ECO_CHECK_OVERRIDES)
+
+.PHONY: signoff-eco checks-eco

@@ -93,10 +93,10 @@ flat-timing: $(stage_inputs) check-flat-timing-bad
 check-clock: $(stage_inputs) check-clock-bad
 	@mkdir -p $(CHECK_DIR)
 	@failed=0; \
-	$(call check_session,clock_insertion,clock_$(SLOW_CORNER),ROLE=slow $(call flat_inputs,$(SLOW_CORNER))) \
-	    || failed=1; \
-	$(call check_session,clock_insertion,clock_$(FAST_CORNER),ROLE=fast $(call flat_inputs,$(FAST_CORNER))) \
-	    || failed=1; \
+	$(call check_session,clock_insertion,clock_$(SLOW_CORNER),ROLE=slow $(call flat_inputs,$(SLOW_CORNER)) \
+	    SPARES_USED="$(SPARES_USED_nene_rx)") || failed=1; \
+	$(call check_session,clock_insertion,clock_$(FAST_CORNER),ROLE=fast $(call flat_inputs,$(FAST_CORNER)) \
+	    SPARES_USED="$(SPARES_USED_nene_rx)") || failed=1; \
 	exit $$failed
 
 # UTILIZATION AND CHANNELS
@@ -243,10 +243,14 @@ SPARE_CASE := tests/cases/spares_bad
 SPARE_BAD_DB := $(BAD_DIR)/rx_lane_spares.odb
 spare_inputs = STAGE=check NETLIST=$(NETLIST_$1) SDC=$(SDC_$1) SETUP=flow/$1/setup.tcl DB=$2
 
+# SPARE_LAYOUT_BLOCK names another final layout of a level, such as an ECO's,
+# and SPARES_USED_BLOCK the spares that it put to use.
+SPARE_LAYOUT_rx_lane ?= build/rx_lane/final
+SPARE_LAYOUT_nene_rx ?= build/nene_rx/final
 spare_level = $(call check_session,check_spares,spares_placed_$1,$(call spare_inputs,$1,build/$1/2_3_place_detail.odb) \
         LIST_OUT=$(CHECK_DIR)/spares_$1.list) || failed=1; \
-    $(call check_session,check_spares,spares_$1,$(call spare_inputs,$1,build/$1/final.odb) \
-        DEF=build/$1/final.def PLACED_LIST=$(CHECK_DIR)/spares_$1.list) || failed=1;
+    $(call check_session,check_spares,spares_$1,$(call spare_inputs,$1,$(SPARE_LAYOUT_$1).odb) \
+        DEF=$(SPARE_LAYOUT_$1).def PLACED_LIST=$(CHECK_DIR)/spares_$1.list SPARES_USED="$(SPARES_USED_$1)") || failed=1;
 
 check-spares: check-spares-bad
 	@mkdir -p $(CHECK_DIR)

@@ -77,19 +77,25 @@ unset_timing_derate
 # SINKS
 # Every flop and every macro clock pin is a sink, the lanes' included. Clock
 # gates are part of the tree. Spare flops have their clock tied until a change
-# uses them, so they are counted apart.
+# uses them, so they are counted apart, and those that a change names in
+# SPARES_USED are sinks.
+set used_spares [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
 set arrivals {}
 set unclocked {}
 set macro_pins 0
 set spare_flops 0
+set used_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_property $pin instance]
     if {[get_property $cell is_clock_gate]} {
         continue
     }
     if {[regexp {(^|/)spare_[0-9]+_flop$} [get_full_name $cell]]} {
-        incr spare_flops
-        continue
+        if {[get_full_name $cell] ni $used_spares} {
+            incr spare_flops
+            continue
+        }
+        incr used_flops
     }
     set arrival [rise_arrival $pin]
     if {$arrival eq ""} {
@@ -102,7 +108,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     lappend arrivals [list [get_full_name $pin] $arrival]
 }
 set arrivals [lsort -real -index 1 $arrivals]
-set detail "[llength $arrivals] clocked sinks, $macro_pins of them macro clock pins, $spare_flops spare flops left out"
+set detail "[llength $arrivals] clocked sinks, $macro_pins of them macro clock pins and $used_flops used spare flops, $spare_flops spare flops left out"
 if {[llength $unclocked]} {
     append detail ", and [llength $unclocked] without a clock, such as [join [lrange $unclocked 0 4] {, }]"
 }
