@@ -167,8 +167,8 @@ signoff:
 # their own and are reported at the end.
 CI_STEPS := tools-check check-grade sources-rx_lane synth-rx_lane synth-nene_rx $(RX_LANE_CI_PLACE_TARGET) \
     eq-rx_lane early-rx_lane early-nene_rx $(FLOORPLAN_CHECK_TARGET)
-CI_BESIDE_STEPS := sources-nene_rx
-CI_BESIDE_JOBS ?= 8
+CI_BESIDE_STEPS := sources-nene_rx sources-nene_rx_eco
+CI_BESIDE_JOBS ?= 6
 CI_LOG_DIR := $(BUILD)/ci/logs
 
 ci:

@@ -106,3 +106,26 @@ checks-eco:
 	$(MAKE) -k $(PROJECT_CHECK_TARGETS) $(ECO_CHECK_OVERRIDES)
 
 .PHONY: signoff-eco checks-eco
+
+# HAND-OFF OF RELEASE 2.2
+# The partition is release 2.1's. The top comes from the ECO layout and its
+# sign-off run, with its spares marked free or used and the GDS layers that
+# differ from release 2.1's routed top.
+handoff: check-gds-layers-bad
+	$(MAKE) handoff-views LAYOUT_DIR_nene_rx=$(ECO_LAYOUT_DIR) SIGNOFF_OUT_nene_rx=$(ECO_SIGNOFF_OUT) \
+	    SPARES_USED_nene_rx="$(ECO_SPARES_USED)" HANDOFF_START_GDS_nene_rx=build/nene_rx/final.gds
+
+# The layer list is first made for a copy of the ECO's GDS with a cell moved
+# and a poly shape added, and must fail there.
+GDS_LAYERS_BAD := $(ECO_DIR)/bad
+check-gds-layers-bad: $(ECO_LAYOUT_DIR)/final.gds
+	mkdir -p $(GDS_LAYERS_BAD)
+	GDS=$< TOP=nene_rx OUT=$(GDS_LAYERS_BAD)/moved.gds $(GDS_MERGER) tests/cases/gds_layers_bad/move_cell.py
+	if START_GDS=$< NEW_GDS=$(GDS_LAYERS_BAD)/moved.gds OUT=$(GDS_LAYERS_BAD)/layers.txt TOP=nene_rx \
+	        $(GDS_MERGER) scripts/handoff/gds_layers.py > $(GDS_LAYERS_BAD)/layers.log 2>&1; then \
+	    echo "gds_layers_bad: the check passed a broken input"; exit 1; fi
+	while read -r line; do grep -qF "$$line" $(GDS_LAYERS_BAD)/layers.txt $(GDS_LAYERS_BAD)/layers.log \
+	    || { echo "gds_layers_bad: not caught: $$line"; exit 1; }; done < tests/cases/gds_layers_bad/expected
+	echo "gds_layers_bad: failed as expected"
+
+.PHONY: handoff check-gds-layers-bad

@@ -17,7 +17,10 @@ corner_role = $(if $(filter ss_%,$1),slow,$(if $(filter tt_%,$1),typical,fast))
 cell_lib = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$1.lib
 ram_gds = $(KIT)/sky130_sram_macros/gds/$1.gds
 
-handoff_views = $1.gds $1.lef $1.v $1.pg.v $1.spares.tsv $(foreach corner,$(HANDOFF_CORNERS),$1_$(corner).lib) \
+# HANDOFF_START_GDS_BLOCK names the GDS of the layout that a metal-only change
+# started from: the level then also gets the list of layers that differ.
+handoff_views = $1.gds $1.lef $1.v $1.pg.v $1.spares.tsv $(if $(HANDOFF_START_GDS_$1),$1.layers.txt) \
+    $(foreach corner,$(HANDOFF_CORNERS),$1_$(corner).lib) \
     $(foreach corner,$(HANDOFF_CORNERS),$1.$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$1.$(mode).$(corner).sdc))
 
@@ -118,7 +121,10 @@ handoff-$1: $2
 	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$1/$1_$(corner).lib)
 	$(call handoff_session,$1,netlist,netlist,DB=$(LAYOUT_DIR_$1)/final.odb NETLIST=$(HANDOFF_DIR)/$1/$1.v \
 	    PG_NETLIST=$(HANDOFF_DIR)/$1/$1.pg.v)
-	$(call handoff_session,$1,spares,spares,DB=$(LAYOUT_DIR_$1)/final.odb LIST=$(HANDOFF_DIR)/$1/$1.spares.tsv)
+	$(call handoff_session,$1,spares,spares,DB=$(LAYOUT_DIR_$1)/final.odb LIST=$(HANDOFF_DIR)/$1/$1.spares.tsv \
+	    SPARES_USED="$(SPARES_USED_$1)")
+	$$(if $$(HANDOFF_START_GDS_$1),START_GDS=$$(HANDOFF_START_GDS_$1) NEW_GDS=$(LAYOUT_DIR_$1)/final.gds \
+	    OUT=$(HANDOFF_DIR)/$1/$1.layers.txt TOP=$1 $(GDS_MERGER) scripts/handoff/gds_layers.py)
 	$$(call handoff_parasitics,$1)
 	$$(call handoff_constraints,$1)
 	python3 scripts/handoff/manifest.py $1 $(HANDOFF_DIR)/$1 $(SIGNOFF_OUT_$1) $(HANDOFF_LOGS)/$1 \
@@ -128,8 +134,9 @@ endef
 $(eval $(call handoff_level,rx_lane,))
 $(eval $(call handoff_level,nene_rx,handoff-rx_lane))
 
-# Both levels, from the layout folders and sign-off runs above
-handoff: handoff-nene_rx
+# Both levels, from the layout folders and sign-off runs above. The release's
+# own target (handoff) sets them.
+handoff-views: handoff-nene_rx
 	@cat $(HANDOFF_DIR)/rx_lane/manifest.txt $(HANDOFF_DIR)/nene_rx/manifest.txt
 
-.PHONY: handoff handoff-rx_lane handoff-nene_rx
+.PHONY: handoff-views handoff-rx_lane handoff-nene_rx
