@@ -1253,11 +1253,13 @@ in every cycle, in standby too where it hangs on the trunk, for a register
 that may never be used. A change that uses one wires its clock pin to the
 nearest leaf net of the clock it joins, and that change's sign-off times the
 leaf again. On a chain, a spare would fix the chain's order by its place,
-and a change would rewire its scan pins anyway. A spare flop put to use has
-its scan enable tied low and joins no chain, which the change's record must
-state as lost coverage. Its reset pin is tied low like its other inputs, so
-an unused spare flop is held at 0. The project's clock check leaves spare
-flops out of its sinks and counts them.
+and a change would rewire its scan pins anyway. A spare flop put to use
+joins no chain, which the change's record must state as lost coverage. Its
+scan enable and scan data are then free, and the change may use the scan mux
+as a 2:1 select in front of the flop. Its reset pin is tied low like its
+other inputs, so an unused spare flop is held at 0. The project's clock
+check leaves unused spare flops out of its sinks and counts them, and
+counts the ones that a change names as sinks of their clock.
 
 Later changes
 ~~~~~~~~~~~~~
@@ -1359,37 +1361,46 @@ The change reuses what the netlist already has:
      - 8
      - 39
    * - ``buf_4``
-     - 3
+     - 4
      - 8
      - 39
-   * - ``conb_1`` (high side)
-     - 2
+   * - ``conb_1``
+     - 3
      - 8
      - 39
 
 The eight clusters are 09, 11, 12, 22, 24, 26, 32 and 36, all within
 650 um of the register file. The five nearest, within 310 um, could not
 hold the change: an earlier map needed five ``nor2_2`` and five
-``nand2_2`` there, one of them a ``nor2_2`` 290 um from its loads.
+``nand2_2`` there, one of them a ``nor2_2`` 290 um from its loads. Three
+tie cells are used: two give a constant 1 and one holds ``ID`` bit 0's old
+term low.
 
 Map
 ~~~
 
 The reach D of 250 um assumed one new load on a ``nand2_1``. Trial layouts
-of the change gave tighter lengths, measured as slew on the router's
-estimates at ss against the 0.75 ns limit:
+of the change showed that the bound that matters is the slew of the nets
+that it touches, old and new:
 
-- An x1 gate that already drives three loads took 1.01 ns with 166 um of
-  new wire, so such a net gets a spare buffer within 100 um of it or is
-  made again from its inputs (lane 3's ``READY``).
-- A ``nor2_2`` reached 1.31 ns over 250 um. A spare ``nand2_2``, ``inv_2``,
-  ``mux2_2`` or flop drove up to 370 um within the limit, and ``buf_4`` up
-  to 700 um.
+- An x1 gate that already drives three loads took 1.01 ns at ss with
+  166 um of new wire, so such a net gets a spare buffer beside it
+  (``_02197_``, ``_02021_``) or is made again from its inputs (lane 3's
+  ``READY`` from ``net3009`` and the state's low bit).
+- A ``nor2_2`` took 1.31 ns over 250 um, so every ``nor2_2`` drives a gate
+  of its own cluster.
+- A long net that a ``mux2_2`` or a flop drives gets its cluster's
+  ``buf_4`` (``read_word_out``, ``status_out``).
 
-``eco/timing_unlock.tcl`` names each gate's cluster. The map is the one of
-least new wire found under these lengths, and the ECO stage prints for
-each gate its cluster and the distance to the farthest driver that it
-taps (``eco:`` lines of its log).
+On an extracted layout the 20% that the reach keeps for estimates is not
+needed. The change holds every pin of a touched net at or under 0.68 ns on
+the ECO stage's own extraction, which is the 0.75 ns limit less 10% for the
+difference between that extraction and sign-off's (3.6% seen on
+``net7082``). The stage lists every pin over 0.6 ns and stops on one over
+0.68 ns. ``eco/timing_unlock.tcl`` names each gate's cluster. The map was
+chosen on trial layouts under that bound and the least new wire, and the
+stage prints for each gate its cluster and the distance to the farthest
+driver that it taps (``eco:`` lines of its log).
 
 Layout
 ~~~~~~
@@ -1398,17 +1409,22 @@ Layout
   the cluster's own tie cell.
 - A new flop takes its clock from the nearest leaf net of its domain's
   tree (``clk`` for the armed flops and ``event_held[4]``, ``axi_clk`` for
-  the others), and its reset from the nearest net of the tree that resets
-  the register that it sits beside.
-- Only touched nets lose their wires. The router then routes them with met5
-  kept out of the H's band and with the tracks beside the H's own wires
-  kept free, and reroutes what lies in their way.
-- The stage stops if a cell was added, removed, moved or resized.
+  the others), a net that drives register clock pins and nothing else, and
+  its reset from the nearest net of the tree that resets the register that
+  it sits beside.
+- Only touched nets lose their wires. The router routes them on met1 to
+  met4, so none runs on met5 in the H's band, and reroutes what lies in
+  their way. Obstructions over the band or beside the H's wires, as release
+  1.1's ECO had, made the detailed router reroute eight of the H's ten nets
+  on a trial layout, and are not used.
+- The stage stops if a cell was added, removed, moved or resized, or if a
+  wire of the clock trunk or H changed.
 
-The change touches 78 nets, 46 of them with wires (the others are new). The
-sign-off goal ``nets_rerouted`` is 308, four times the patch's 77 touched
-nets when it was set: release 1.1's ECO rerouted 3.3 nets for each net it
-touched.
+The change touches 79 nets, 46 of them with wires (the others are new).
+The sign-off goal ``nets_rerouted`` is four times the touched nets, 316:
+release 1.1's ECO rerouted 3.3 nets for each net that it touched, the
+touched nets among them. Sign-off counted 192 on the layout of this
+change, 2.4 for each touched net.
 
 The used spare flops join no scan chain, so the change loses 7 flops of
 scan coverage, and each is a sink of its clock tree from now on. The

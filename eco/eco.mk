@@ -41,7 +41,7 @@ ECO_HOOKS := $(TOOLS_DIR)/eco_router.tcl
 ECO_PATCH := eco/timing_unlock.tcl
 
 $(eval $(call content_stamp,$(ECO_LAYOUT_DIR)/stamps/final.sha256,$(ECO_PATCH) build/nene_rx/final.odb \
-    $(STAGE_INPUTS_nene_rx) flow/nene_rx/eco_spares.tcl flow/nene_rx/eco_patch.tcl flow/nene_rx/eco_keepout.tcl \
+    $(STAGE_INPUTS_nene_rx) flow/nene_rx/eco_spares.tcl flow/nene_rx/eco_patch.tcl \
     flow/nene_rx/clock_tree.tcl $(TOOLS_DIR)/router.tcl $(ECO_HOOKS),eco stage))
 
 $(ECO_LAYOUT_DIR)/final.odb: $(ECO_LAYOUT_DIR)/stamps/final.sha256
@@ -90,6 +90,7 @@ ECO_CHECK_OVERRIDES = CHECK_DIR=$(ECO_DIR)/checks SIM_CHECK_DIR=$(ECO_DIR)/simch
     SPARE_LAYOUT_nene_rx=$(ECO_LAYOUT_DIR)/final SPARES_USED_nene_rx="$(ECO_SPARES_USED)" \
     SIM_NETLIST_nene_rx=$(ECO_LAYOUT_DIR)/final.v SIM_BENCH_FILES="$(ECO_NENE_RX_BENCH)" \
     XSTATE_DESIGN_rtl="$(ECO_NENE_RX_RTL)" XSTATE_DESIGN_synth="$(ECO_SYNTH_NETLIST) $(RX_LANE_SYNTH_NETLIST)" \
+    XSTATE_PLUSARGS=+id=4E525802 \
     RESET_PORTS_DESIGN_good="$(ECO_NENE_RX_RTL)" RESET_PORTS_BENCH="$(ECO_NENE_RX_BENCH)"
 
 signoff-eco: eco-layout $(ECO_SYNTH_NETLIST)

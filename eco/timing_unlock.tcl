@@ -3,12 +3,12 @@
 # its pins and its cluster. Nets are the routed netlist's, new nets start
 # with eco_, and @low and @high are the tie cell of the gate's own cluster.
 #
-# Every gate sits on one of the eight clusters within 500 um of the register
-# file (09, 11, 12, 22, 24, 26, 32 and 36), one of each kind a cluster. The map
-# is the one of least new wire found that keeps the wire added to a tapped
-# net and each new net within the lengths of the design plan's
-# Timing-unlock change. The lanes' locks arrive through the repeater chains
-# that already bring them to the sequencer, in both polarities.
+# Every gate sits on one of the eight clusters nearest the register file
+# (09, 11, 12, 22, 24, 26, 32 and 36, all within 650 um), one of each kind a
+# cluster. The map was chosen on trial layouts so that no pin of a touched
+# net is over the plan's slew bound on the stage's own extraction (design
+# plan, Timing-unlock change). The lanes' locks arrive through the repeater
+# chains that already bring them to the sequencer, in both polarities.
 
 # ARMED LANES (u_ctrl/u_seq/lock_armed)
 # The flop's scan mux is the READY qualifier: with the lane in READY it takes
@@ -58,17 +58,20 @@ eco_gate enable flop {D eco_enable SCD net273 SCE _03005_ Q eco_enable CLK @cloc
 
 # IRQ
 eco_gate irq_pair nand {A eco_status_out B eco_enable Y eco_irq_pair} {cluster 22}
-eco_gate irq_or mux {S eco_irq_pair A0 @high A1 _04787_ X eco_irq_next} {cluster 09}
+eco_gate irq_or mux {S eco_irq_pair A0 @high A1 _04787_ X eco_irq_next} {cluster 36}
 eco_rewire {u_ctrl/u_regs/irq$_DFF_PN0_} D eco_irq_next
 
 # READ DATA BIT 4
 # _02306_ is the OR of the global words' bit 4, which is 0 at words 4 and 5.
 # Words 4 and 5 are read_addr[5:1] = 2 (_02021_ decodes [5:2] = 1, net1075
 # is the inverted bit 1), and the inverted bit 0 (_01813_) picks the word.
+# The decode drives four loads already, so a buffer beside it takes the
+# branch.
 eco_gate read_word mux {S _01813_ A0 eco_enable A1 eco_status_out X eco_read_word} {cluster 12}
 eco_gate read_word_out buf {A eco_read_word X eco_read_word_out} {cluster 12}
-eco_gate read_select mux {S _02021_ A0 @low A1 net1075 X eco_read_select} {cluster 22}
-eco_gate read_bit4 mux {S eco_read_select A0 _02306_ A1 eco_read_word_out X eco_read_bit4} {cluster 36}
+eco_gate read_decode buf {A _02021_ X eco_read_decode} {cluster 09}
+eco_gate read_select mux {S eco_read_decode A0 @low A1 net1075 X eco_read_select} {cluster 22}
+eco_gate read_bit4 mux {S eco_read_select A0 _02306_ A1 eco_read_word_out X eco_read_bit4} {cluster 09}
 eco_rewire _06151_ A1 eco_read_bit4
 
 # ID 0x4E52_5802

@@ -111,6 +111,7 @@ verdict spare_mix [expr {[llength $complete] > 0 && [llength $broken] == 0}] \
 # Every input of a spare lies on its cluster's tie net, every output but the
 # tie's is free, and the gates and tie nets are dont_touch.
 set loose {}
+set strays {}
 dict for {index members} $clusters {
     set tie_net [$block findNet $spare_prefix${index}_low]
     if {$tie_net eq "NULL"} {
@@ -119,6 +120,16 @@ dict for {index members} $clusters {
     }
     if {![$tie_net isDoNotTouch]} {
         lappend loose "[$tie_net getName] is not dont_touch"
+    }
+    # A tie net reaches only its own cluster, unless a change names its tie
+    # cell as used.
+    set tie_name $spare_prefix${index}_tie
+    if {$tie_name ni $used_spares} {
+        foreach iterm [$tie_net getITerms] {
+            if {![string match $spare_prefix${index}_* [[$iterm getInst] getName]]} {
+                lappend strays "[$tie_net getName] reaches [[$iterm getInst] getName]"
+            }
+        }
     }
     dict for {kind inst} $members {
         if {[$inst getName] in $used_spares} {
@@ -148,6 +159,8 @@ dict for {index members} $clusters {
         }
     }
 }
+verdict tie_reach [expr {[llength $strays] == 0}] \
+    [expr {[llength $strays] ? "[llength $strays] loads outside their cluster: [lrange $strays 0 4]" : "every tie net stays in its cluster or its tie cell is listed as used"}]
 verdict spare_unused [expr {[llength $loose] == 0}] \
     [expr {[llength $loose] ? "[llength $loose] faults: [lrange $loose 0 4]" : "inputs tied, outputs free, gates and tie nets dont_touch"}]
 

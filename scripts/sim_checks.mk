@@ -136,6 +136,7 @@ check-power-bad: $(POWER_RESULTS)
 # RESET X-STATE
 XSTATE_DIR := $(SIM_CHECK_DIR)/xstate
 XSTATE_TB := tests/xcheck/xcheck_tb.sv
+XSTATE_PLUSARGS ?=
 XSTATE_RUNS := rtl synth layout
 XSTATE_DESIGN_rtl = $(NENE_RX_RTL)
 XSTATE_DESIGN_synth = $(NENE_RX_SYNTH_NETLIST) $(RX_LANE_SYNTH_NETLIST)
@@ -153,7 +154,7 @@ $(XSTATE_DIR)/bad.log: $(XSTATE_DIR)/bad.v
 $(XSTATE_DIR)/%.log: FORCE
 	$(call sim_need_files,$(XSTATE_DESIGN_$*))
 	mkdir -p $(@D)
-	$(SIM) $(SIM_DEFINES) $(XSTATE_DESIGN_$*) $(SIM_MODELS) $(XSTATE_TB) +period_ns=$(CLK_PERIOD_NS) > $@ 2>&1 || echo "simulator exit $$?" >> $@
+	$(SIM) $(SIM_DEFINES) $(XSTATE_DESIGN_$*) $(SIM_MODELS) $(XSTATE_TB) +period_ns=$(CLK_PERIOD_NS) $(XSTATE_PLUSARGS) > $@ 2>&1 || echo "simulator exit $$?" >> $@
 
 check-xstate: $(XSTATE_RUNS:%=$(XSTATE_DIR)/%.log) $(XSTATE_DIR)/bad.log
 	@echo "netlists $(NENE_RX_SYNTH_NETLIST) $(RX_LANE_SYNTH_NETLIST) $(SIM_NETLISTS)"

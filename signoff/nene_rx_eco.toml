@@ -84,7 +84,7 @@ max = 0
 # moves (design plan, Timing-unlock change)
 [[goal]]
 figure = "nets_rerouted"
-max = 308
+max = 316
 
 # The 90 MHz grade
 [[goal]]

@@ -72,7 +72,12 @@ proc eco_net {name cluster} {
     set block [ord::get_db_block]
     if {[regexp {^@low(:(.*))?$} $name -> _ gate]} {
         if {$gate ne ""} {
+            # An existing cell on a cluster's tie net uses the tie cell.
             set cluster [eco_cluster [dict get $::eco_gates $gate]]
+            set tie_name $::spare_prefix${cluster}_tie
+            if {$tie_name ni $::eco_used} {
+                lappend ::eco_used $tie_name
+            }
         }
         return [$block findNet $::spare_prefix${cluster}_low]
     }
@@ -83,7 +88,9 @@ proc eco_net {name cluster} {
             set net [odb::dbNet_create $block $high_name]
             set tie [$block findInst $::spare_prefix${cluster}_tie]
             eco_connect [$tie findITerm HI] $net
-            lappend ::eco_used [$tie getName]
+            if {[$tie getName] ni $::eco_used} {
+                lappend ::eco_used [$tie getName]
+            }
         }
         return $net
     }
@@ -143,6 +150,24 @@ proc eco_pick {kind point} {
     return [list $best [eco_microns $best_distance]]
 }
 
+# A leaf net of a clock tree drives register clock pins and nothing else:
+# no clock buffer, inverter or gate.
+proc eco_is_leaf {net} {
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {__(s|e|se)?df[a-z]+_[0-9]+$} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            incr sinks
+        } else {
+            return 0
+        }
+    }
+    return [expr {$sinks > 0}]
+}
+
 # Nearest leaf net of the clock that clocks a reference register
 proc eco_clock {reference point} {
     set clock_net [[[eco_inst $reference] findITerm CLK] getNet]
@@ -153,7 +178,8 @@ proc eco_clock {reference point} {
     set best $clock_net
     set best_distance Inf
     foreach net [[ord::get_db_block] getNets] {
-        if {![regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> net_root] || $net_root ne $root} {
+        if {![regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> net_root] || $net_root ne $root
+                || ![eco_is_leaf $net]} {
             continue
         }
         foreach iterm [$net getITerms] {

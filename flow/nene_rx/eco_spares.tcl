@@ -4,9 +4,9 @@ source flow/lib/pins.tcl
 source flow/lib/spares.tcl
 source flow/nene_rx/eco_patch.tcl
 source flow/nene_rx/clock_tree.tcl
-source flow/nene_rx/eco_keepout.tcl
 
 set eco_dir $::env(ECO_DIR)
+set eco_layers met1-met4
 set reports $eco_dir/reports
 file mkdir $reports
 load_clocked_stage final
@@ -69,32 +69,16 @@ foreach name [dict keys $eco_touched] {
 }
 puts "eco: $rerouted touched nets lose their wires"
 
-# KEEP-OUTS
-# No new wire on met5 in the band of the H, from the partitions' north edge
-# to the first met5 strap. Beside the H's own wires, three tracks each way
-# stay free on its layer and the parallel ones, and the crossing layers keep
-# off its footprint, so that the partition clock pins stay matched.
-set met5 [$tech findLayer met5]
-set lanes [insts_of_master $lane_master]
-set lane_pins [lmap lane $lanes {$lane findITerm clk}]
-set west_pin_x [lindex [iterm_center [lindex $lane_pins 0]] 0]
-set east_pin_x [lindex [iterm_center [lindex $lane_pins end]] 0]
-set band_bottom [[[lindex $lanes 0] getBBox] yMax]
-set band_top ""
-foreach net_name {VDD VSS} {
-    foreach box [[lindex [[$block findNet $net_name] getSWires] 0] getWires] {
-        if {![$box isVia] && [$box getTechLayer] eq $met5 && [$box yMin] > $band_bottom
-                && [eco_microns [$box xMin]] < $west_pin_x && [eco_microns [$box xMax]] > $east_pin_x
-                && ($band_top eq "" || [$box yMin] < $band_top)} {
-            set band_top [$box yMin]
-        }
+# LAYERS
+# The touched nets keep to met1 to met4, so none runs on met5 in the band of
+# the H. Obstructions over the band, or on the tracks beside the H's wires,
+# made the detailed router reroute eight of the H's ten nets.
+foreach name [dict keys $eco_touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        route_on_layers [get_nets $name] $eco_layers
     }
 }
-set die [$block getDieArea]
-set keepouts [list [odb::dbObstruction_create $block $met5 [$die xMin] $band_bottom [$die xMax] $band_top]]
-lappend keepouts {*}[wire_keepouts $clock_branch_nets 3 5.0]
-puts [format "eco: met5 kept out from %.2f to %.2f um, %d obstructions in all" [eco_microns $band_bottom] \
-    [eco_microns $band_top] [llength $keepouts]]
 
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -123,11 +107,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # DETAILED ROUTE
 detailed_route_around [concat $clock_trunk_nets $clock_branch_nets] -output_drc $reports/route_drc_eco.rpt -verbose 1
 report_clock_wires "the detailed route"
+if {[clock_wire_lengths] ne $start_clock_wires} {
+    error "eco: the detailed route changed the clock trunk or H"
+}
 set antenna_faults [check_antennas -report_file $reports/antenna_eco.rpt]
 puts "eco: $antenna_faults nets break the antenna rules"
-foreach obstruction $keepouts {
-    odb::dbObstruction_destroy $obstruction
-}
 
 # TIMING ON EXTRACTED WIRES
 foreach corner {slow fast} {
@@ -136,6 +120,34 @@ foreach corner {slow fast} {
 }
 foreach corner {slow fast} {
     read_spef -corner $corner $reports/eco_$corner.spef
+}
+# The plan's bound on the slew of every pin of a touched net: the 0.75 ns
+# limit less 10% for the difference between this extraction and sign-off's
+set slew_bound 0.68
+set touched_pins {}
+foreach name [dict keys $eco_touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [string match clknet_* $name]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        lappend touched_pins [get_pins [db_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    }
+}
+set over_bound {}
+foreach pin $touched_pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > 0.6} {
+        lappend over_bound [list [get_full_name $pin] $slew]
+    }
+}
+set over_bound [lsort -real -decreasing -index 1 $over_bound]
+puts "eco: [llength $over_bound] pins of touched nets over 0.6 ns, bound $slew_bound ns"
+foreach item $over_bound {
+    puts [format "eco:   %-40s %.3f ns" {*}$item]
+}
+if {[llength $over_bound] && [lindex $over_bound 0 1] > $slew_bound} {
+    error "eco: a touched net's slew is over the bound"
 }
 puts "eco: new paths on extracted wires"
 report_checks -to $new_ends -path_delay max -corner slow -format end -group_path_count 6

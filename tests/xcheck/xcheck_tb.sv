@@ -8,7 +8,7 @@ module xcheck_tb;
 
     localparam bit [15:0] ID = 16'h0000;
     localparam bit [15:0] IRQ_ENABLE = 16'h0014;
-    localparam bit [31:0] ID_VALUE = 32'h4E52_5801;
+    bit [31:0] id_value = 32'h4E52_5801;  // +id= names another release's
 
     // STIMULUS
     // Both resets are low from time zero, as at power-up, and every other input is held at a
@@ -214,8 +214,9 @@ module xcheck_tb;
         s_axi_aresetn = 1'b1;
         axi_done = 1'b1;
 
+        void'($value$plusargs("id=%h", id_value));
         read_register(ID, data, response);
-        if (data !== ID_VALUE || response !== 2'd0)
+        if (data !== id_value || response !== 2'd0)
             fail($sformatf("ID read returned %h with response %b", data, response));
         write_register(IRQ_ENABLE, 32'hF, response);
         if (response !== 2'd0)

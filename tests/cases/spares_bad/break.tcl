@@ -45,5 +45,18 @@ edit [list $inverter $driver [$block findNet spare_01_low]] {
     [$driver findITerm Y] connect $net
 }
 
+# A gate outside the clusters takes the third cluster's tie net.
+set outsider ""
+foreach inst [$block getInsts] {
+    if {![is_spare $inst] && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__nand2_1"} {
+        set outsider $inst
+        break
+    }
+}
+edit [list [$block findNet spare_02_low]] {
+    [$outsider findITerm B] disconnect
+    [$outsider findITerm B] connect [$block findNet spare_02_low]
+}
+
 write_db $::env(BAD_DB)
-puts "broken: clusters 03 and up removed, spare_00_nand resized, spare_01_inv rewired"
+puts "broken: clusters 03 and up removed, spare_00_nand resized, spare_01_inv rewired, [$outsider getName] on spare_02_low"
