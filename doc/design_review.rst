@@ -945,3 +945,99 @@ sound. Its findings, all fixed in the plan before the flow was finished:
 The reviewer ran no equivalence, gate simulation, four-state check,
 crossings, DRC or LVS on a layout with spares. These run in ``make signoff``
 on release 2.1.
+
+Review of the timing-unlock change
+----------------------------------
+
+One reviewer, with the interface document, the plan's Spare cells and
+Timing-unlock change sections, the RTL patch, the gate-level patch with its
+stage and log, both routed netlists and the change's sign-off configuration,
+traced every case of the interface document through the RTL patch and the
+gates. It found them in agreement: the edge U, a lane leaving or reaching
+``READY`` at U, several lanes at once, parked and disabled lanes, each
+reset alone, and the read-back of words 0, 4 and 5. It checked the
+functions of the tapped nets in the netlist (the ``READY`` decodes, both
+polarities of each lock, the write strobes and data, the read-data terms).
+The review ran on the second trial layout, after the patch had first been
+applied. Its findings and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R22-1
+     - high
+     - Eight of the ten nets of the clock trunk and H lost their wires in
+       detailed routing. ``clk_lane2`` left met5 for met4, and the partition
+       pins moved from 0.005 to 0.069 ns apart. The obstruction over the H's
+       band covered the H's own wires.
+     - No obstruction: the touched nets keep to met1 to met4. The stage stops
+       if a trunk or H wire changes. The H keeps all ten nets; pins 0.005 ns
+       apart.
+     - ``eco:`` lines of the stage; ``pin_match`` of ``make check-clock`` on
+       the ECO layout
+   * - R22-2
+     - high
+     - ``armed0`` took its clock from a net named as a leaf that drives a
+       ``clkbuf_16`` and a clock gate, 1.6 ns ahead of the flops around it
+       (skew 1.598 ns against 0.8 ns).
+     - A leaf is a net that drives register clock pins and nothing else.
+     - ``skew`` of ``make check-clock`` on the ECO layout (0.422 ns)
+   * - R22-3
+     - high
+     - Sign-off counted 498 rerouted nets against the goal of 308, set from
+       77 touched nets where the patch touched 78.
+     - With the H kept, 192 nets against a goal of four times the 79 touched
+       nets (316).
+     - ``nets_rerouted`` goal of the ECO configuration
+   * - R22-4
+     - high
+     - The bench was not patched: it expects ID 0x4E52_5801 and an interrupt
+       mask of 0xF, fails five runs, and drives ``IRQ_STATUS[4]`` nowhere.
+     - BENCH_FIX
+     - BENCH_COVER
+   * - R22-5
+     - medium
+     - The spare check fails on the ECO layout: the used clusters no longer
+       count as full, and the worst register lies 676.3 um from a full one.
+     - Listed in ``signoff/pending`` as ``check-spares-eco`` with its cause.
+       The plan names the nearest full cluster left (29, 535 um).
+     - ``spare_reach`` of ``make check-spares`` on the ECO layout
+   * - R22-6
+     - medium
+     - Three tapped nets reached 0.663 to 0.684 ns of slew at sign-off,
+       over the 0.6 ns bound that the reach assumes.
+     - The bound of an extracted change is 0.68 ns on the stage's own
+       extraction (the limit less 10%), which the stage checks on every pin
+       of a touched net. The map moved or buffered the worst taps.
+     - the stage's slew list; ``electrical`` of sign-off
+   * - R22-7
+     - low
+     - Two new nets ran longer than the plan's 370 and 700 um.
+     - The lengths are no longer rules; the slew bound above is.
+     - the stage's slew list
+   * - R22-8
+     - low
+     - ``spare_36_low`` drives ``_05857_/B1`` outside its cluster, while
+       ``spare_36_tie`` was not listed as used and the check passed.
+     - The tie cell that holds an outside gate is listed as used, and the
+       spare check fails a tie net that reaches outside its cluster.
+     - ``tie_reach`` of ``make check-spares``, with a broken copy in
+       ``tests/cases/spares_bad``
+   * - R22-9
+     - low
+     - The patch, plan and commit message gave 500 and 650 um, 31 and 32
+       spares, 77 and 78 nets, and the plan's scan rule said a used flop's
+       scan enable is tied low while the change uses its scan mux.
+     - The documents give the final figures, and the scan rule allows the
+       mux as a select.
+     - none; text
+
+Not shown by the reviewer, and not run: whether a lock can fall within
+about 256 cycles after ``es_done``, the exact edge of the 80-cycle window
+of a scan, and the scan-capture margin of the longer read path of bit 4.

@@ -211,6 +211,27 @@ tied low, so a spare flop is held in reset with no clock, and it is on no
 scan chain. Test generation on the chip can take the spare flops as
 constant 0.
 
+Release 2.2 uses 34 of the top's spares in eight clusters around the
+register file for the timing-unlock interrupt, and the partition's are
+untouched. The seven spare flops that it uses are clocked and on no scan
+chain, so test generation must treat them as flops that scan cannot load or
+observe. The hand-off list of spares marks each one free or used.
+
+Timing-unlock interrupt
+-----------------------
+
+From release 2.2, ``ID`` reads 0x4E52_5802 and ``IRQ_STATUS[4]`` reports a
+lane in ``READY`` whose timing loop has lost lock (interface document,
+Timing unlock). Software that also runs on release 2.1 reads ``ID`` first
+and uses bit 4 only from 0x4E52_5802 on. With ``IRQ_ENABLE[4]`` set, on
+``irq`` with bit 4 it reads ``TIMING`` of each lane that ``STATUS`` shows
+in ``READY`` to find the lane, clears bit 4 by writing 1, and retrains that
+lane: its ``CTRL.lane_en`` bit cleared and set again takes it to ``IDLE``,
+and ``CMD.train_start`` then trains it. Several lanes that lose lock together set the bit once, so the
+handler reads every lane. Bit 4 does not count events, and a fall in the
+80 cycles before an eye scan's first freeze sets it as well, so software
+that scans clears it after ``es_done``.
+
 Hand-off views
 --------------
 
@@ -219,8 +240,12 @@ handoff`` then writes ``build/handoff/rx_lane`` and ``build/handoff/nene_rx``
 from that run: the merged GDS, the abstract LEF, Liberty at ss, tt and ff,
 netlists with and without supply pins, SPEF at each extraction corner, a
 stand-alone SDC for each mode and corner with every delay as a number, and
-the list of spare cells of each level (instance, cell and location), and
-a manifest with the commit, the run and a checksum for each file. The SRAM
+the list of spare cells of each level (instance, cell, location, and free
+or used), and a manifest with the commit, the run and a checksum for each
+file. From release 2.2 the top's views come from the metal-only change's
+layout and its own sign-off run, beside release 2.1's partition, and
+``nene_rx.layers.txt`` lists the GDS layers whose geometry differs from
+release 2.1's top. The SRAM
 arcs in the Liberty views are estimates, since the SRAMs have typical
 views only.
 

@@ -82,7 +82,8 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 
 # PROJECT CHECKS OF THE ECO LAYOUT
 # With the patched RTL and bench, into folders of their own. The partition is
-# release 2.1's.
+# release 2.1's. A check that fails here counts as open when signoff/pending
+# lists it as CHECK-eco, or as CHECK for both layouts.
 ECO_SIGNOFF_OUT := $(BUILD)/signoff-nene_rx_eco
 ECO_SPARES_USED = $(shell cat $(ECO_LAYOUT_DIR)/spares_used.list 2> /dev/null)
 ECO_CHECK_OVERRIDES = CHECK_DIR=$(ECO_DIR)/checks SIM_CHECK_DIR=$(ECO_DIR)/simchecks \
@@ -98,7 +99,8 @@ signoff-eco: eco-layout $(ECO_SYNTH_NETLIST)
 	$(SIGNOFF) run signoff/nene_rx_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	for check in $(PROJECT_CHECK_TARGETS); do \
 	    if $(MAKE) --no-print-directory $$check $(ECO_CHECK_OVERRIDES); then echo "check $$check (eco): PASS"; \
-	    elif $(call pending_key,$$check); then echo "check $$check (eco): OPEN, listed in $(PENDING)"; \
+	    elif $(call pending_key,$$check-eco) || $(call pending_key,$$check); then \
+	        echo "check $$check (eco): OPEN, listed in $(PENDING)"; \
 	    else echo "check $$check (eco): FAIL"; status=1; fi; \
 	done; \
 	exit $$status
