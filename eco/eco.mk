@@ -38,6 +38,7 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 # DEF and netlist with the database, so the database stands for all three.
 ECO_LAYOUT_DIR := $(ECO_DIR)/nene_rx
 ECO_HOOKS := $(TOOLS_DIR)/eco_router.tcl
+LAYOUT_VIEWER_GUI ?= openroad -gui -no_init -no_splash
 ECO_PATCH := eco/timing_unlock.tcl
 
 $(eval $(call content_stamp,$(ECO_LAYOUT_DIR)/stamps/final.sha256,$(ECO_PATCH) build/nene_rx/final.odb \
@@ -66,8 +67,16 @@ $(ECO_LAYOUT_DIR)/nene_rx_final.png: $(ECO_LAYOUT_DIR)/final.odb scripts/picture
 	    DEF=$(ECO_LAYOUT_DIR)/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) scripts/picture.tcl \
 	    > $(ECO_LAYOUT_DIR)/logs/picture.log 2>&1 || { tail -n 30 $(ECO_LAYOUT_DIR)/logs/picture.log; exit 1; }
 
+# The change's own wires over the area of the used spares. The viewer draws
+# highlights only with its window, which offscreen rendering provides.
+$(ECO_LAYOUT_DIR)/nene_rx_eco_wires.png: $(ECO_LAYOUT_DIR)/final.odb scripts/eco_picture.tcl
+	STAGE=picture THREADS=$(PNR_THREADS) NETLIST=$(NETLIST_nene_rx) SDC=$(SDC_nene_rx) SETUP=flow/nene_rx/setup.tcl \
+	    DEF=$(ECO_LAYOUT_DIR)/final.def IMAGE=$@ SPARES_USED="$(ECO_SPARES_USED)" QT_QPA_PLATFORM=offscreen \
+	    $(LAYOUT_VIEWER_GUI) scripts/eco_picture.tcl > $(ECO_LAYOUT_DIR)/logs/eco_picture.log 2>&1 \
+	    || { tail -n 30 $(ECO_LAYOUT_DIR)/logs/eco_picture.log; exit 1; }
+
 .PHONY: eco-layout
-eco-layout: $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/nene_rx_final.png
+eco-layout: $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/nene_rx_final.png $(ECO_LAYOUT_DIR)/nene_rx_eco_wires.png
 
 # BENCH, CI
 eco-bench: $(ECO_SRC)/patched
