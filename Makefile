@@ -158,6 +158,7 @@ signoff:
 	    elif $(call pending_key,$$check); then echo "check $$check: OPEN, listed in $(PENDING)"; \
 	    else echo "check $$check: FAIL"; status=1; fi; \
 	done; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # CI
