@@ -999,8 +999,14 @@ applied. Its findings and their fixes:
      - high
      - The bench was not patched: it expects ID 0x4E52_5801 and an interrupt
        mask of 0xF, fails five runs, and drives ``IRQ_STATUS[4]`` nowhere.
-     - BENCH_FIX
-     - BENCH_COVER
+     - ``eco/tb.patch`` gives the model the new ``ID`` and mask, and puts the
+       timing-unlock cases into the training run (sign-off allows twelve
+       runs): each lane with the enable set and clear, the setting edge,
+       W1Cs at U, before it and at the setting edge, four lanes at once,
+       two lanes one edge apart, leaving and reaching ``READY`` at U, lanes
+       outside ``READY``, the eye scan and both resets.
+     - bench run ``training`` on the patched RTL and the ECO netlist;
+       mutants of the ECO configuration
    * - R22-5
      - medium
      - The spare check fails on the ECO layout: the used clusters no longer
