@@ -559,3 +559,47 @@ use estimated parasitics and ideal clocks.
      - 0
      - 145,946, 3,513 of spares
      - ``release-2.1.rst``, ``spares-2.1.rst``
+   * - eco-2.2-trial-2
+     - e9d2e8d
+     - ``nene_rx`` (ECO)
+     - detailed route; slews up to 2.53 ns on the router's estimates, the first design (lock from the partition pins) dropped
+     - not read
+     - not read
+     - -0.12 (``event_held[4]`` to ``IRQ_STATUS[4]``)
+     - 14 gcell edges before the congestion passes
+     - 0
+     - 145,946, 0 cells added
+     - ``eco-2.2.rst``
+   * - eco-2.2-trial-7
+     - 987b01e
+     - ``nene_rx`` (ECO)
+     - sign-off with release 2.1's bench; the review found the clock H rerouted (pins 0.069 ns apart), a clock on a non-leaf net and 498 rerouted nets
+     - +1.235
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 145,946, 0 cells added
+     - ``eco-2.2.rst``
+   * - eco-2.2-trial-10
+     - 4d1be41
+     - ``nene_rx`` (ECO)
+     - sign-off: every check passed but the bench (release 2.1's), the listed area goal and the record; H kept, pins 0.005 ns apart, 192 nets rerouted
+     - +1.200
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 145,946, 0 cells added
+     - ``eco-2.2.rst``
+   * - eco-2.2-signoff
+     - 88af3c5
+     - ``nene_rx`` (ECO)
+     - sign-off with the patched bench: 30 passed, open on release 1.2's area goal, record not yet written
+     - +1.200
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 145,946, 0 cells added
+     - ``eco-2.2.rst``

@@ -22,6 +22,29 @@ nene_rx,synth_cells,6168
 nene_rx,timed_endpoints,14314
 nene_rx,top_power_mw,13.3687
 nene_rx,wire_length_um,1.81503e+06
+nene_rx-eco,bench_cycles,3985
+nene_rx-eco,bench_line_cycles,120
+nene_rx-eco,bench_loop_latency_cycles,6
+nene_rx-eco,bench_scan_phase_error_codes,1.6
+nene_rx-eco,bench_standby_cycles,1256
+nene_rx-eco,bench_standby_end_ns,42837
+nene_rx-eco,bench_standby_start_ns,28969
+nene_rx-eco,bench_traffic_end_ns,38725
+nene_rx-eco,bench_traffic_start_ns,21435
+nene_rx-eco,cell_area_um2,145946
+nene_rx-eco,core_area_um2,6.9808e+06
+nene_rx-eco,die_area_um2,7.01441e+06
+nene_rx-eco,excepted_endpoints,0
+nene_rx-eco,exceptions,4
+nene_rx-eco,grade_cell_area_um2,145946
+nene_rx-eco,hold_slack_ns,0.084429
+nene_rx-eco,period_ns,11.111
+nene_rx-eco,power_mw,129.941
+nene_rx-eco,setup_slack_ns,1.19991
+nene_rx-eco,synth_cells,6203
+nene_rx-eco,timed_endpoints,14362
+nene_rx-eco,top_power_mw,13.4309
+nene_rx-eco,wire_length_um,1.82576e+06
 rx_lane,bench_cycles,3985
 rx_lane,bench_line_cycles,120
 rx_lane,bench_loop_latency_cycles,6
