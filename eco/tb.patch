@@ -1,6 +1,6 @@
 diff -ru a/tb/nene_rx_tb.sv b/tb/nene_rx_tb.sv
---- a/tb/nene_rx_tb.sv	2026-12-25 18:19:35.199376879 +0000
-+++ b/tb/nene_rx_tb.sv	2026-12-25 19:45:04.763520167 +0000
+--- a/tb/nene_rx_tb.sv	2026-12-25 21:16:24.197142347 +0000
++++ b/tb/nene_rx_tb.sv	2026-12-25 21:16:26.616428964 +0000
 @@ -31,9 +31,7 @@
    localparam bit [15:0] LINK = 16'h1C;
    localparam bit [15:0] SEQ = 16'h20;
@@ -11,11 +11,13 @@ diff -ru a/tb/nene_rx_tb.sv b/tb/nene_rx_tb.sv
    localparam bit [31:0] SKEW_MASK = 32'h0000_00FF;
    localparam bit [31:0] ES_MASK = 32'hFFFF_0003;
    localparam bit [31:0] TRAIN_MASK = 32'h0000_FFFF;
-@@ -1374,8 +1372,12 @@
+@@ -1374,8 +1372,14 @@
        "lanes": test_lanes();
        "line_faults": test_line_faults();
        "limits": test_limits();
 -      "training": test_training();
++      // The bench has the twelve runs that sign-off allows, so the training
++      // run also takes the timing-unlock cases.
 +      "training": begin
 +        test_training();
 +        test_timing_unlock(1);
@@ -25,7 +27,7 @@ diff -ru a/tb/nene_rx_tb.sv b/tb/nene_rx_tb.sv
        default: fail($sformatf("unknown test %s", test));
      endcase
      finish();
-@@ -1752,6 +1754,8 @@
+@@ -1752,6 +1756,8 @@
      expect_reg(ABANDON_COUNT, 26);
  
      // IRQ OUTPUT
@@ -34,7 +36,7 @@ diff -ru a/tb/nene_rx_tb.sv b/tb/nene_rx_tb.sv
      wr(IRQ_STATUS, 32'hF);
      wr(IRQ_ENABLE, 32'hF);
      wait_cycles(8);
-@@ -1760,7 +1764,7 @@
+@@ -1760,7 +1766,7 @@
      start = stream_now();
      queue_line(start, 16'd100, skew, FAULT_NO_MARKER, 3, 0, 0);
      wait_cycles(80);
@@ -43,7 +45,7 @@ diff -ru a/tb/nene_rx_tb.sv b/tb/nene_rx_tb.sv
      wait_cycles(4);
      if (irq !== 1'b1)
        fail("irq low with line_abandon set and enabled");
-@@ -1776,7 +1780,7 @@
+@@ -1776,7 +1782,7 @@
      wait_cycles(6);
      if (irq !== 1'b0)
        fail("irq set after line_abandon was cleared");
@@ -52,7 +54,7 @@ diff -ru a/tb/nene_rx_tb.sv b/tb/nene_rx_tb.sv
    endtask
  
    // RESET TESTS
-@@ -3808,4 +3812,793 @@
+@@ -3808,4 +3814,796 @@
      check_counters();
    endtask
  
@@ -582,6 +584,9 @@ diff -ru a/tb/nene_rx_tb.sv b/tb/nene_rx_tb.sv
 +    lane0_end = cycle + LOCK_WINDOW - tracker[0].lead().window_count;
 +    if (!axi_edge(lane0_end))
 +      fail($sformatf("lane 0's window ends at edge %0d, which s_axi_aclk does not have", lane0_end));
++    // An override's freeze and its interpolator mux take the pins as they
++    // are two edges before their own stages, so both act at one edge, which
++    // the model's windows leave open. Pinning them fixes lane 1's window.
 +    wr(lane_reg(1, OVR_MISC), {9'd0, 7'(pin_codes(1).pi + 3), 16'd0});
 +    start = tracker[1].next_index();
 +    wr(lane_reg(1, OVR_EN), 32'h80);
@@ -847,8 +852,8 @@ diff -ru a/tb/nene_rx_tb.sv b/tb/nene_rx_tb.sv
 +
  endmodule
 diff -ru a/tb/nrx_model_pkg.sv b/tb/nrx_model_pkg.sv
---- a/tb/nrx_model_pkg.sv	2026-12-25 18:19:35.199484059 +0000
-+++ b/tb/nrx_model_pkg.sv	2026-12-25 19:36:26.581224018 +0000
+--- a/tb/nrx_model_pkg.sv	2026-12-25 21:16:24.197327624 +0000
++++ b/tb/nrx_model_pkg.sv	2026-12-25 21:16:24.203497693 +0000
 @@ -172,6 +172,19 @@
      endfunction
    endclass
@@ -870,8 +875,8 @@ diff -ru a/tb/nrx_model_pkg.sv b/tb/nrx_model_pkg.sv
  
    class loop_model;
 diff -ru a/tb/tb_loop_pkg.sv b/tb/tb_loop_pkg.sv
---- a/tb/tb_loop_pkg.sv	2026-12-25 18:19:35.199695515 +0000
-+++ b/tb/tb_loop_pkg.sv	2026-12-25 19:04:11.774913221 +0000
+--- a/tb/tb_loop_pkg.sv	2026-12-25 21:16:24.197397164 +0000
++++ b/tb/tb_loop_pkg.sv	2026-12-25 21:16:24.203707646 +0000
 @@ -408,6 +408,23 @@
        end
      endfunction
