@@ -603,3 +603,14 @@ use estimated parasitics and ideal clocks.
      - 0
      - 145,946, 0 cells added
      - ``eco-2.2.rst``
+   * - release-2.2
+     - 24b0b31
+     - ``nene_rx`` (ECO)
+     - GDS, SIGNOFF OPEN (release 1.2's goal on cell area), every project check passed but the listed repair-cell count and the ECO's spare reach; ``rx_lane`` SIGNOFF PASS and ``nene_rx`` OPEN as in release 2.1
+     - +1.200
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 145,946, 0 cells added, 34 spares used
+     - ``release-2.2.rst``

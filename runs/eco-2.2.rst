@@ -149,3 +149,40 @@ With the patched bench (commit 88af3c5) the same layout gave:
 The record was then written with ``--record`` on the checks that give the
 main figures, and every project check on the ECO layout passed but the
 listed repair-cell count and the spare reach (``check-spares-eco``).
+
+Mutants of the new logic
+------------------------
+
+Sign-off's draw of 30 mutants on the ECO configuration (commit 88af3c5)
+put none into the new logic (29 of 30 caught; the survivor is release
+2.1's ``sts_tap`` without reset). Five mutants of the new logic were made
+by hand in copies of the patched RTL, each built with the bench as
+sign-off builds it and run on ``training`` and ``registers`` (seed 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - first failure
+   * - status without the event
+     - ``IRQ_STATUS[4]`` takes no held event
+     - training, 42 errors: "lane 0 in READY: irq rose at no edge, at U+4
+       expected"
+   * - armed without ``READY``
+     - ``lock_armed <= sts_timing_lock``
+     - training, 12 errors: "lane 2 leaving READY at U-2: irq rose at U+4
+       ... for a fall that must set nothing"
+   * - ``irq`` without bit 4
+     - ``irq <= |(irq_status[3:0] & irq_enable[3:0])``
+     - training, 23 errors: "irq rose at no edge, at U+4 expected"
+   * - old ``ID``
+     - 0x4E52_5801
+     - registers, 3 errors, and training, 1 error: "register 0000 reads
+       4e525801, 4e525802 expected"
+   * - event not held
+     - ``event_held[4]`` cleared in the cycle after it is set
+     - training, 5 errors: "lane 1 in the re-track before its scan's first
+       freeze: irq rose at no edge, at U+5 expected"
+
+All five were caught. No check repeats this hand-made draw.
