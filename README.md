@@ -33,8 +33,9 @@ area. Every project check passed on release 2.1's top and on the ECO top,
 but release 1.2's repair-cell count (both tops) and the spare reach of the
 ECO top, which stand in `signoff/pending` with their cause, so release 2.2
 is not signed off at those targets (run release-2.2,
-`runs/release-2.2.rst`). The release's own goals are met. The tools are listed in
-`tools/README.rst`.
+`runs/release-2.2.rst`). The release's own goals are met. The tools are
+listed in `tools/README.rst`. The commits after it add comments to the
+bench patch, the release records, the README and the layout pictures.
 
 What release 2.2 does (`runs/eco-2.2.rst`, `runs/release-2.2.rst`):
 
