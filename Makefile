@@ -158,7 +158,6 @@ signoff:
 	    elif $(call pending_key,$$check); then echo "check $$check: OPEN, listed in $(PENDING)"; \
 	    else echo "check $$check: FAIL"; status=1; fi; \
 	done; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # CI
@@ -168,7 +167,7 @@ signoff:
 # their own and are reported at the end.
 CI_STEPS := tools-check check-grade sources-rx_lane synth-rx_lane synth-nene_rx $(RX_LANE_CI_PLACE_TARGET) \
     eq-rx_lane early-rx_lane early-nene_rx $(FLOORPLAN_CHECK_TARGET)
-CI_BESIDE_STEPS := sources-nene_rx sources-nene_rx_eco
+CI_BESIDE_STEPS := sources-nene_rx
 CI_BESIDE_JOBS ?= 6
 CI_LOG_DIR := $(BUILD)/ci/logs
 
@@ -198,5 +197,3 @@ ci:
     early-rx_lane early-nene_rx signoff ci FORCE
 
 
-# RELEASE 2.2
--include eco/eco.mk

@@ -17,9 +17,7 @@ corner_role = $(if $(filter ss_%,$1),slow,$(if $(filter tt_%,$1),typical,fast))
 cell_lib = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$1.lib
 ram_gds = $(KIT)/sky130_sram_macros/gds/$1.gds
 
-# HANDOFF_START_GDS_BLOCK names the GDS of the layout that a metal-only change
-# started from: the level then also gets the list of layers that differ.
-handoff_views = $1.gds $1.lef $1.v $1.pg.v $1.spares.tsv $(if $(HANDOFF_START_GDS_$1),$1.layers.txt) \
+handoff_views = $1.gds $1.lef $1.v $1.pg.v $1.spares.tsv \
     $(foreach corner,$(HANDOFF_CORNERS),$1_$(corner).lib) \
     $(foreach corner,$(HANDOFF_CORNERS),$1.$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$1.$(mode).$(corner).sdc))
@@ -123,8 +121,6 @@ handoff-$1: $2
 	    PG_NETLIST=$(HANDOFF_DIR)/$1/$1.pg.v)
 	$(call handoff_session,$1,spares,spares,DB=$(LAYOUT_DIR_$1)/final.odb LIST=$(HANDOFF_DIR)/$1/$1.spares.tsv \
 	    SPARES_USED="$(SPARES_USED_$1)")
-	$$(if $$(HANDOFF_START_GDS_$1),START_GDS=$$(HANDOFF_START_GDS_$1) NEW_GDS=$(LAYOUT_DIR_$1)/final.gds \
-	    OUT=$(HANDOFF_DIR)/$1/$1.layers.txt TOP=$1 $(GDS_MERGER) scripts/handoff/gds_layers.py)
 	$$(call handoff_parasitics,$1)
 	$$(call handoff_constraints,$1)
 	python3 scripts/handoff/manifest.py $1 $(HANDOFF_DIR)/$1 $(SIGNOFF_OUT_$1) $(HANDOFF_LOGS)/$1 \
@@ -140,3 +136,8 @@ handoff-views: handoff-nene_rx
 	@cat $(HANDOFF_DIR)/rx_lane/manifest.txt $(HANDOFF_DIR)/nene_rx/manifest.txt
 
 .PHONY: handoff-views handoff-rx_lane handoff-nene_rx
+
+# Both levels from their own layout folders and sign-off runs
+handoff: handoff-views
+
+.PHONY: handoff

@@ -172,6 +172,19 @@ package nrx_model_pkg;
     endfunction
   endclass
 
+  // REGISTER FILE
+
+  localparam bit [31:0] ID_VALUE = 32'h4E52_5802;
+  localparam bit [31:0] IRQ_MASK = 32'h0000_001F;     // es_done, line_abandon, train_done, lane_lost, timing_unlock
+  localparam bit [31:0] IRQ_UNLOCK = 32'h0000_0010;
+
+  // A lane whose lock falls at edge U, READY in the cycle that ends at U,
+  // has its event held from U+1 and taken into IRQ_STATUS[4] at the first
+  // axi_clk edge after U+1. irq follows one axi_clk cycle later.
+  function automatic int unlock_set_edge(int fall, int axi_edge);
+    return ((fall + 2 - axi_edge) & 1) == 0 ? fall + 2 : fall + 3;
+  endfunction
+
   // LOOP DATAPATH
 
   class loop_model;

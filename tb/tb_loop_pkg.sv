@@ -408,6 +408,23 @@ package tb_loop_pkg;
       end
     endfunction
 
+    // Keeps the schedules in which two changes applied at the same edge.
+    function void keep_together(int first, int second);
+      loop_candidate kept[$];
+
+      foreach (candidates[i])
+        if (candidates[i].applied_edge.exists(first) && candidates[i].applied_edge.exists(second)
+            && candidates[i].applied_edge[first] == candidates[i].applied_edge[second])
+          kept.push_back(candidates[i]);
+      if (kept.size() == 0) begin
+        last_miss = $sformatf("no schedule applied changes %s and %s at one edge", changes[first].name,
+                              changes[second].name);
+        failed = 1;
+        active = 0;
+      end
+      candidates = kept;
+    endfunction
+
     // The edge at which a change applied, when every candidate agrees.
     function bit resolved(int index, output int edge_index);
       if (candidates.size() == 0)

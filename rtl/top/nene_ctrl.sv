@@ -102,6 +102,7 @@ module nene_ctrl (
     logic [3:0]  lane_parked;
     logic        train_done_event;
     logic        lane_lost_event;
+    logic        timing_unlock_event;
     logic [4:0]  es_step_status;
     logic        es_done_event;
 
@@ -202,6 +203,7 @@ module nene_ctrl (
         .es_done_event     (es_done_event),
         .train_done_event  (train_done_event),
         .lane_lost_event   (lane_lost_event),
+        .timing_unlock_event (timing_unlock_event),
         .line_sent         (line_sent),
         .line_number       (line_number),
         .line_abandon      (line_abandon)
@@ -249,7 +251,8 @@ module nene_ctrl (
         .ctl_timing_en    (ctl_timing_en),
         .ctl_align_en     (ctl_align_en),
         .train_done_event (train_done_event),
-        .lane_lost_event  (lane_lost_event)
+        .lane_lost_event  (lane_lost_event),
+        .timing_unlock_event (timing_unlock_event)
     );
 
     // EYE-SCAN ENGINE

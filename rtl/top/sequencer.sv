@@ -20,7 +20,8 @@ module sequencer (
     output logic [3:0]  ctl_timing_en,
     output logic [3:0]  ctl_align_en,
     output logic        train_done_event,
-    output logic        lane_lost_event
+    output logic        lane_lost_event,
+    output logic        timing_unlock_event
 );
 
     localparam logic [2:0] SEQ_IDLE   = 3'd0;
@@ -141,5 +142,20 @@ module sequencer (
 
     assign train_done_event = all_ready && !all_ready_seen;
     assign lane_lost_event  = |lane_lost;
+
+    // TIMING UNLOCK
+    // A lane is armed while it is READY with its lock set, and the event
+    // follows in the first cycle that the lock reads 0 after that.
+    logic [3:0] lock_armed;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lock_armed <= 4'd0;
+        end else begin
+            lock_armed <= lane_ready & sts_timing_lock;
+        end
+    end
+
+    assign timing_unlock_event = |(lock_armed & ~sts_timing_lock);
 
 endmodule

@@ -44,8 +44,6 @@ def describe(name):
         return "netlist with supply pins"
     if stem == ".spares.tsv":
         return "spare cells: instance, cell, location, free or used (scripts/handoff/spares.tcl)"
-    if stem == ".layers.txt":
-        return "GDS layers that differ from the start layout of a metal-only change (scripts/handoff/gds_layers.py)"
     if stem.endswith(".lib"):
         return f"timing model, func mode, {corner}"
     if stem.endswith(".spef"):

@@ -8,7 +8,7 @@ module xcheck_tb;
 
     localparam bit [15:0] ID = 16'h0000;
     localparam bit [15:0] IRQ_ENABLE = 16'h0014;
-    bit [31:0] id_value = 32'h4E52_5801;  // +id= names another release's
+    bit [31:0] id_value = 32'h4E52_5802;  // +id= names another product's
 
     // STIMULUS
     // Both resets are low from time zero, as at power-up, and every other input is held at a
