@@ -211,11 +211,9 @@ tied low, so a spare flop is held in reset with no clock, and it is on no
 scan chain. Test generation on the chip can take the spare flops as
 constant 0.
 
-Release 2.2 uses 34 of the top's spares in eight clusters around the
-register file for the timing-unlock interrupt, and the partition's are
-untouched. The seven spare flops that it uses are clocked and on no scan
-chain, so test generation must treat them as flops that scan cannot load or
-observe. The hand-off list of spares marks each one free or used.
+Release 2.2 used 34 of the top's spares for the timing-unlock interrupt.
+From release 3.0 that logic is in the RTL and every spare of both products
+is free again. The hand-off list of spares marks each one free or used.
 
 Timing-unlock interrupt
 -----------------------
@@ -242,11 +240,7 @@ netlists with and without supply pins, SPEF at each extraction corner, a
 stand-alone SDC for each mode and corner with every delay as a number, and
 the list of spare cells of each level (instance, cell, location, and free
 or used), and a manifest with the commit, the run and a checksum for each
-file. From release 2.2 the top's views come from the metal-only change's
-layout and its own sign-off run, beside release 2.1's partition, and
-``nene_rx.layers.txt`` lists the GDS layers whose geometry differs from
-release 2.1's top. The SRAM
-arcs in the Liberty views are estimates, since the SRAMs have typical
+file. The SRAM arcs in the Liberty views are estimates, since the SRAMs have typical
 views only.
 
 What the block's sign-off did not check

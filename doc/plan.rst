@@ -1290,146 +1290,24 @@ on the final layout, a spare list that differs from the one at placement or
 a wire or patch on li1. A later change names the spares that it used, which
 are then left out of the tie check and no longer count as a full cluster.
 
-Timing-unlock change
---------------------
+Timing-unlock interrupt
+-----------------------
 
-Release 2.2 adds ``IRQ_STATUS[4]`` (``timing_unlock``), its enable and a new
-``ID`` (interface document, Timing unlock). It is made in metal alone on
-release 2.1's routed top: every cell that it needs is one of the top's
-spares, and the partition is not changed. The RTL change stands as
-``eco/rtl.patch`` against release 2.1's sources.
-
-Logic
-~~~~~
-
+``IRQ_STATUS[4]`` (``timing_unlock``) tells software that a lane in
+``READY`` has lost its timing lock (interface document, Timing unlock).
 Each lane has a flop ``lock_armed`` in the sequencer that holds, for the
 cycle after, whether the lane was ``READY`` with its lock set. The event is
 an armed lane whose lock now reads 0. It goes through an ``event_held`` bit
 like the other events, so ``IRQ_STATUS[4]`` is set at the first ``axi_clk``
 edge after U+1, where U is the edge at which the lock falls. Arming in the
 sequencer costs one flop a lane. Taking the lock from the partition pin
-instead, one cycle ahead of the bank's copy, would have saved those flops,
-but the pin's driver is weak and the nearest cluster to three of the banks
-lies 200 um or more from it (1.24 ns of slew on a trial layout).
+instead, one cycle ahead of the bank's copy, would save those flops, but
+the pin's driver is weak and it lies far from the register file.
 
-The change reuses what the netlist already has:
-
-- The lanes' locks reach the sequencer through repeater chains, so both
-  polarities are there (``net606``/``net7082``, ``net686``/``net687``,
-  ``net4615``/``net755`` and ``net8494``/``net8493`` for lanes 0 to 3).
-- The sequencer's ``READY`` decodes, the write strobes of ``IRQ_STATUS``
-  and ``IRQ_ENABLE`` with ``wstrb[0]``, write data bit 4 and the old ``irq``
-  term are single nets.
-- ``_02306_`` is the OR of the global words' read bit 4, and is 0 at words
-  4 and 5, so a select on ``read_addr[5:1] = 2`` puts the new bits there.
-- Bit 0 of word 0 is one input of one gate, which the change ties low. Bit
-  1's terms come from words 4 and 10 only, so an XOR with the word-0
-  decode adds the ``ID`` bit.
-- A used spare flop's scan mux serves as a 2:1 select: the armed flops take
-  ``READY`` on it, ``IRQ_ENABLE[4]`` its write strobe, ``event_held[4]`` the
-  AXI phase and ``IRQ_STATUS[4]`` its own output.
-
-.. list-table:: Spares of the change, against the free spares in reach
-   :header-rows: 1
-
-   * - kind
-     - used
-     - free in the eight clusters nearest the register file
-     - free in the top
-   * - ``sdfrtp_2``
-     - 7
-     - 8
-     - 39
-   * - ``mux2_2``
-     - 8
-     - 8
-     - 39
-   * - ``nand2_2``
-     - 5
-     - 8
-     - 39
-   * - ``nor2_2``
-     - 3
-     - 8
-     - 39
-   * - ``inv_2``
-     - 3
-     - 8
-     - 39
-   * - ``xor2_2``
-     - 1
-     - 8
-     - 39
-   * - ``buf_4``
-     - 4
-     - 8
-     - 39
-   * - ``conb_1``
-     - 3
-     - 8
-     - 39
-
-The eight clusters are 09, 11, 12, 22, 24, 26, 32 and 36, all within
-650 um of the register file. The five nearest, within 310 um, could not
-hold the change: an earlier map needed five ``nor2_2`` and five
-``nand2_2`` there, one of them a ``nor2_2`` 290 um from its loads. Three
-tie cells are used: two give a constant 1 and one holds ``ID`` bit 0's old
-term low.
-
-Map
-~~~
-
-The reach D of 250 um assumed one new load on a ``nand2_1``. Trial layouts
-of the change showed that the bound that matters is the slew of the nets
-that it touches, old and new:
-
-- An x1 gate that already drives three loads took 1.01 ns at ss with
-  166 um of new wire, so such a net gets a spare buffer beside it
-  (``_02197_``, ``_02021_``) or is made again from its inputs (lane 3's
-  ``READY`` from ``net3009`` and the state's low bit).
-- A ``nor2_2`` took 1.31 ns over 250 um, so every ``nor2_2`` drives a gate
-  of its own cluster.
-- A long net that a ``mux2_2`` or a flop drives gets its cluster's
-  ``buf_4`` (``read_word_out``, ``status_out``).
-
-On an extracted layout the 20% that the reach keeps for estimates is not
-needed. The change holds every pin of a touched net at or under 0.68 ns on
-the ECO stage's own extraction, which is the 0.75 ns limit less 10% for the
-difference between that extraction and sign-off's (3.6% seen on
-``net7082``). The stage lists every pin over 0.6 ns and stops on one over
-0.68 ns. ``eco/timing_unlock.tcl`` names each gate's cluster. The map was
-chosen on trial layouts under that bound and the least new wire, and the
-stage prints for each gate its cluster and the distance to the farthest
-driver that it taps (``eco:`` lines of its log).
-
-Layout
-~~~~~~
-
-- Each used input leaves its cluster's tie net; a constant 1 comes from
-  the cluster's own tie cell.
-- A new flop takes its clock from the nearest leaf net of its domain's
-  tree (``clk`` for the armed flops and ``event_held[4]``, ``axi_clk`` for
-  the others), a net that drives register clock pins and nothing else, and
-  its reset from the nearest net of the tree that resets the register that
-  it sits beside.
-- Only touched nets lose their wires. The router routes them on met1 to
-  met4, so none runs on met5 in the H's band, and reroutes what lies in
-  their way. Obstructions over the band or beside the H's wires, as release
-  1.1's ECO had, made the detailed router reroute eight of the H's ten nets
-  on a trial layout, and are not used.
-- The stage stops if a cell was added, removed, moved or resized, or if a
-  wire of the clock trunk or H changed.
-
-The change touches 79 nets, 46 of them with wires (the others are new).
-The sign-off goal ``nets_rerouted`` is four times the touched nets, 316:
-release 1.1's ECO rerouted 3.3 nets for each net that it touched, the
-touched nets among them. Sign-off counted 192 on the layout of this
-change, 2.4 for each touched net.
-
-The used spare flops join no scan chain, so the change loses 7 flops of
-scan coverage, and each is a sink of its clock tree from now on. The
-nearest full cluster left to a later change in this area is 29, 535 um
-north of the register file.
+Release 2.2 made the change in metal alone on release 2.1's spares, with the
+RTL change as a patch (``runs/eco-2.2.rst``). Release 3.0 takes it into the
+RTL, so both products lay it out with their own cells and keep every spare
+free.
 
 Budgets
 -------
