@@ -259,8 +259,8 @@ verdict supply_pins [expr {[dict keys $supply_layers] eq [list $supply_pin_layer
     "supply pins on [dict keys $supply_layers], expected $supply_pin_layer"
 
 # BLOCK PLAN
-switch $design {
-    rx_lane {
+switch $level_kind {
+    partition {
         set disordered {}
         foreach bus {fe_data fe_err fe_dfe_tap fe_slicer_ref fe_ctle fe_pi_code} {
             set previous -1.0
@@ -288,28 +288,34 @@ switch $design {
             [expr {2 * $centre_x > $core_lx + $core_ux && 2 * $centre_y > $core_ly + $core_uy}] \
             [format "[$stats_ram getName] centre at %.1f %.1f" $centre_x $centre_y]
     }
-    nene_rx {
+    top {
+        set lanes [insts_of_master $lane_master]
+        set linebufs [insts_of_master $linebuf_macro]
         set row_problems {}
+        if {[llength $lanes] != $lane_count || [llength $linebufs] != $lane_count} {
+            lappend row_problems "[llength $lanes] partitions and [llength $linebufs] line buffers"
+        }
         set previous ""
         for {set k 0} {$k < $lane_count} {incr k} {
-            set lane [$block findInst u_lane$k]
+            set lane [lindex $lanes $k]
+            set name [$lane getName]
             lassign [box_microns [$lane getBBox]] x0 y0 x1 y1
             set lane_span($k) [list $x0 $x1]
             if {abs($y0 - $core_ly - $lane_strip_rows * $row_height) > 0.01} {
-                lappend row_problems [format "u_lane$k at y %.2f" $y0]
+                lappend row_problems [format "$name at y %.2f" $y0]
             }
             if {$previous eq "" && abs($x0 - $core_lx) > 0.01} {
-                lappend row_problems [format "u_lane$k starts at x %.2f" $x0]
+                lappend row_problems [format "$name starts at x %.2f" $x0]
             }
             if {$previous ne "" && abs($x0 - $previous - $lane_channel) > 0.01} {
                 set gap [expr {$x0 - $previous}]
-                lappend row_problems [format "channel of %.2f um west of u_lane$k" $gap]
+                lappend row_problems [format "channel of %.2f um west of $name" $gap]
             }
             set previous $x1
-            set linebuf [$block findInst u_linebuf$k/u_ram]
+            set linebuf [lindex $linebufs $k]
             lassign [box_microns [$linebuf getBBox]] mx0 my0 mx1 my1
             if {abs(($mx0 + $mx1) - ($x0 + $x1)) / 2 > $site_width} {
-                lappend row_problems "u_linebuf$k/u_ram off the centre of u_lane$k"
+                lappend row_problems "[$linebuf getName] off the centre of $name"
             }
         }
         verdict partition_row [expr {[llength $row_problems] == 0}] \
@@ -321,7 +327,7 @@ switch $design {
             set width [expr {[llength $ports] / $lane_count}]
             foreach port $ports {
                 set bit [bit_index $port]
-                set lane [$block findInst u_lane[expr {$bit / $width}]]
+                set lane [lindex $lanes [expr {$bit / $width}]]
                 lassign [iterm_center [$lane findITerm $bus\[[expr {$bit % $width}]\]]] x y
                 if {abs([port_x $port] - $x) > 0.5} {
                     lappend strays $port
@@ -364,7 +370,7 @@ switch $design {
                 [llength $strays] [llength $retiming] $scan_retiming_width [lrange $strays 0 4]]
 
         for {set k 0} {$k < $lane_count} {incr k} {
-            lassign [box_microns [[$block findInst u_lane$k] getBBox]] x0 y0 x1 y1
+            lassign [box_microns [[lindex $lanes $k] getBBox]] x0 y0 x1 y1
             set band [list $x0 [expr {$y1 + $bank_gap_rows * $row_height}] $x1 [expr {$y1 + $bank_band}]]
             set cells 0
             set strays {}

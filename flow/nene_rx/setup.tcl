@@ -1,4 +1,5 @@
 set design nene_rx
+set level_kind top
 set build_dir build/nene_rx
 set netlist $::env(NETLIST)
 set sdc_file $::env(SDC)

@@ -1,4 +1,5 @@
 set design rx_lane
+set level_kind partition
 set build_dir build/rx_lane
 set netlist $::env(NETLIST)
 set sdc_file $::env(SDC)

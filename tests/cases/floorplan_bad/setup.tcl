@@ -1,2 +1,2 @@
-source flow/rx_lane/setup.tcl
+source $::env(LEVEL_SETUP)
 set signal_layers met1-met5

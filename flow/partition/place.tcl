@@ -1,4 +1,4 @@
-source flow/rx_lane/setup.tcl
+source $::env(SETUP)
 source flow/lib/design.tcl
 source flow/lib/pins.tcl
 source flow/lib/scan.tcl

@@ -1,4 +1,4 @@
-source flow/nene_rx/setup.tcl
+source $::env(SETUP)
 
 # The layout comes as DEF, since this runs in the open timer's session.
 read_lef $tech_lef

@@ -1,7 +1,7 @@
-source flow/nene_rx/setup.tcl
+source $::env(SETUP)
 source flow/lib/design.tcl
 source flow/lib/pins.tcl
-source flow/nene_rx/clock_tree.tcl
+source flow/top/clock_tree.tcl
 
 # One corner a session, since a generated clock's latency mixes the corners
 # of one session, and s_axi_aclk is judged by its own.

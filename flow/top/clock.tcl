@@ -1,8 +1,8 @@
-source flow/nene_rx/setup.tcl
+source $::env(SETUP)
 source flow/lib/design.tcl
 source flow/lib/pins.tcl
 source flow/lib/spares.tcl
-source flow/nene_rx/clock_tree.tcl
+source flow/top/clock_tree.tcl
 
 load_stage 2_3_place_detail
 set_routing_layers -signal $signal_layers -clock $clock_layers

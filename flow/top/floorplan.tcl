@@ -1,4 +1,4 @@
-source flow/nene_rx/setup.tcl
+source $::env(SETUP)
 source flow/lib/design.tcl
 source flow/lib/pins.tcl
 source flow/lib/scan.tcl
@@ -7,7 +7,13 @@ load_netlist
 set block [ord::get_db_block]
 
 # OUTLINE
-set lane_master_cell [[lindex [insts_of_master $lane_master] 0] getMaster]
+# Partitions and line buffers are taken in name order, u_lane0 in the west.
+set lanes [insts_of_master $lane_master]
+set linebufs [insts_of_master $linebuf_macro]
+if {[llength $lanes] != $lane_count || [llength $linebufs] != $lane_count} {
+    error "[llength $lanes] $lane_master and [llength $linebufs] $linebuf_macro, $lane_count of each expected"
+}
+set lane_master_cell [[lindex $lanes 0] getMaster]
 set lane_width [microns [$lane_master_cell getWidth]]
 set lane_height [microns [$lane_master_cell getHeight]]
 set core_width [expr {$lane_count * $lane_width + ($lane_count - 1) * $lane_channel}]
@@ -24,9 +30,9 @@ source $platform_dir/make_tracks.tcl
 # PARTITIONS
 set lane_y [expr {$core_margin_y + $lane_strip_rows * $row_height}]
 for {set k 0} {$k < $lane_count} {incr k} {
-    set lane [$block findInst u_lane$k]
+    set lane [lindex $lanes $k]
     set lane_x($k) [expr {$core_margin_x + $k * ($lane_width + $lane_channel)}]
-    place_macro -macro_name u_lane$k -location [list $lane_x($k) $lane_y] -orientation R0 -exact
+    place_macro -macro_name [$lane getName] -location [list $lane_x($k) $lane_y] -orientation R0 -exact
     $lane setPlacementStatus FIRM
 }
 
@@ -35,7 +41,7 @@ for {set k 0} {$k < $lane_count} {incr k} {
 # registers between the read port and the ol_ pins.
 set lane_top [expr {$lane_y + $lane_height}]
 for {set k 0} {$k < $lane_count} {incr k} {
-    set linebuf($k) [$block findInst u_linebuf$k/u_ram]
+    set linebuf($k) [lindex $linebufs $k]
     set macro_width [microns [[$linebuf($k) getMaster] getWidth]]
     set macro_height [microns [[$linebuf($k) getMaster] getHeight]]
     set macro_x [expr {$lane_x($k) + ($lane_width - $macro_width) / 2}]
@@ -55,7 +61,7 @@ foreach bus {fe_data fe_err fe_dfe_tap fe_slicer_ref fe_ctle fe_pi_code} {
     set width [expr {[llength $ports] / $lane_count}]
     foreach port $ports {
         set bit [bit_index $port]
-        set lane [$block findInst u_lane[expr {$bit / $width}]]
+        set lane [lindex $lanes [expr {$bit / $width}]]
         lassign [iterm_center [$lane findITerm $bus\[[expr {$bit % $width}]\]]] x y
         pin_on_edge $port south $x $pin_layer
     }
@@ -87,7 +93,7 @@ if {[llength [unplaced_ports]]} {
 tapcell -distance $tap_distance -tapcell_master $tap_master -row_min_width $short_row
 
 # POWER GRID
-source flow/nene_rx/power.tcl
+source flow/top/power.tcl
 
 # SCAN FLOPS
 scan_swap_flops
@@ -163,7 +169,7 @@ foreach inst [$block getInsts] {
 # placement slides the registers along the strip toward the top logic and
 # buffers the lane side for the distance.
 for {set k 0} {$k < $lane_count} {incr k} {
-    set lane [$block findInst u_lane$k]
+    set lane [lindex $lanes $k]
     set registers {}
     set others {}
     set bank_area 0.0
@@ -192,7 +198,7 @@ for {set k 0} {$k < $lane_count} {incr k} {
             }
         }
         if {$pin_x eq ""} {
-            error "[$inst getName] reaches no pin of u_lane$k"
+            error "[$inst getName] reaches no pin of [$lane getName]"
         }
         lappend registers [list $pin_x $inst]
     }

@@ -1,7 +1,7 @@
-source flow/nene_rx/setup.tcl
+source $::env(SETUP)
 source flow/lib/design.tcl
 source flow/lib/pins.tcl
-source flow/nene_rx/clock_tree.tcl
+source flow/top/clock_tree.tcl
 
 # Each corner's extraction of the routed wires, read back for timing. The
 # open extractor takes the layout as DEF, and its figures are sign-off's: the
@@ -15,7 +15,7 @@ proc read_extraction {dir name} {
         set ::env(DEF) $dir/$name.def
         set ::env(RULES) [dict get $::rc_rules $corner]
         set ::env(SPEF) $dir/${name}_$corner.spef
-        exec {*}$::env(EXTRACTOR) flow/nene_rx/extract.tcl > $dir/${name}_$corner.log 2>@1
+        exec {*}$::env(EXTRACTOR) flow/top/extract.tcl > $dir/${name}_$corner.log 2>@1
     }
     foreach corner [dict keys $::corner_libs] {
         read_spef -corner $corner $dir/${name}_$corner.spef

@@ -1,4 +1,4 @@
-source flow/rx_lane/setup.tcl
+source $::env(SETUP)
 source flow/lib/design.tcl
 source flow/lib/pins.tcl
 source flow/lib/scan.tcl
@@ -64,7 +64,7 @@ if {[llength [unplaced_ports]]} {
 tapcell -distance $tap_distance -tapcell_master $tap_master -row_min_width $short_row
 
 # POWER GRID
-source flow/rx_lane/power.tcl
+source flow/partition/power.tcl
 
 # SCAN FLOPS
 scan_swap_flops

@@ -1,4 +1,4 @@
-source flow/rx_lane/setup.tcl
+source $::env(SETUP)
 source flow/lib/design.tcl
 
 load_stage $::env(ECO_FROM)

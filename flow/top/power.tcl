@@ -7,7 +7,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # STRAP TRACKS
 # The met5 straps take their offset from the lowest ground strap of a
 # partition, so that every strap meets a partition pin end to end.
-set lane [[ord::get_db_block] findInst u_lane0]
+set lane [lindex [insts_of_master $lane_master] 0]
 set lowest ""
 foreach mpin [[[$lane getMaster] findMTerm VSS] getMPins] {
     foreach box [$mpin getGeometry] {
