@@ -42,6 +42,13 @@ NENE_RX_SHIFT_SDC := constraints/nene_rx.shift.sdc
 NENE_RX_SYNTH_DIR := $(BUILD)/nene_rx/synth
 NENE_RX_SYNTH_NETLIST := $(NENE_RX_SYNTH_DIR)/nene_rx.v
 
+# PRODUCT
+# PRODUCT=c8 takes the eight-class derivative's levels for the layout targets that the
+# rest of the build names.
+PRODUCT ?=
+LANE := rx_lane$(PRODUCT:%=_%)
+TOP := nene_rx$(PRODUCT:%=_%)
+
 # LAYOUT
 # The layout include names the placed netlist and DEF, the hardened partition's views and
 # its own targets. Where it names none, the synthesis netlist stands in.

@@ -7,13 +7,17 @@ GDS_MERGER ?= klayout -zz -r
 # LEVELS
 # Each level has its own setup file, flow/LEVEL/setup.tcl, and runs the stage
 # scripts of its kind, flow/partition or flow/top. A level without a netlist
-# of its own named by the Makefile takes its synthesis netlist.
-PARTITION_LEVELS := rx_lane
-TOP_LEVELS := nene_rx
+# of its own named by the Makefile takes its synthesis netlist. The
+# eight-class levels have the clocks, modes and ports of the 16-class ones,
+# and their constraints too.
+PARTITION_LEVELS := rx_lane rx_lane_c8
+TOP_LEVELS := nene_rx nene_rx_c8
 
 $(foreach level,$(PARTITION_LEVELS) $(TOP_LEVELS),$(eval NETLIST_$(level) ?= build/$(level)/synth/$(level).v))
 SDC_rx_lane ?= constraints/rx_lane.func.sdc
 SDC_nene_rx ?= constraints/nene_rx.func.sdc
+SDC_rx_lane_c8 ?= $(SDC_rx_lane)
+SDC_nene_rx_c8 ?= $(SDC_nene_rx)
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -206,18 +210,20 @@ $(foreach level,$(PARTITION_LEVELS),$(eval $(call flow_block,$(level),partition)
 $(foreach level,$(TOP_LEVELS),$(eval $(call flow_block,$(level),top)))
 
 # HAND-OVER
-# What the rest of the build takes from the layout
+# What the rest of the build takes from the layout. LANE and TOP select the
+# product's layout targets, while the views named RX_LANE_ stay the 16-class
+# partition's.
 RX_LANE_PLACED_NETLIST := build/rx_lane/2_3_place_detail.v
 RX_LANE_EARLY_DESIGN := build/rx_lane/2_3_place_detail.def
 RX_LANE_LIB := build/rx_lane/rx_lane_slow.lib
 RX_LANE_LEF := build/rx_lane/rx_lane.lef
-RX_LANE_CI_PLACE_TARGET := place-rx_lane-ci
-FLOORPLAN_CHECK_TARGET := check-floorplan check-floorplan-nene_rx-ci
-FLOW_TARGETS := gds-rx_lane abstract-rx_lane gds-nene_rx report-clock-nene_rx
+RX_LANE_CI_PLACE_TARGET := place-$(LANE)-ci
+FLOORPLAN_CHECK_TARGET := check-floorplan check-floorplan-$(TOP)-ci
+FLOW_TARGETS := gds-$(LANE) abstract-$(LANE) gds-$(TOP) report-clock-$(TOP)
 
 # CI
 # The partition's check at placement, after its broken copy and the spare
 # check's broken copy have failed as they must
 .PHONY: check-floorplan check-floorplan-bad
-check-floorplan: check-floorplan-rx_lane-ci check-spares-bad
-check-floorplan-bad: check-floorplan-rx_lane-bad
+check-floorplan: check-floorplan-$(LANE)-ci check-spares-bad
+check-floorplan-bad: check-floorplan-$(LANE)-bad

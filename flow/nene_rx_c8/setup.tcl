@@ -1,0 +1,31 @@
+source flow/nene_rx/setup.tcl
+
+set design nene_rx_c8
+set build_dir build/nene_rx_c8
+
+# VIEWS
+set lane_master rx_lane_c8
+set lane_dir build/rx_lane_c8
+set macro_lefs [list $build_dir/lef/$linebuf_macro.lef $build_dir/lef/$lane_master.lef] ;# with gate areas
+set macro_lib $build_dir/lib/${linebuf_macro}_TT_1p8V_25C.lib
+set view_libs [dict create \
+    slow [list $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib $macro_lib \
+        $lane_dir/${lane_master}_slow.lib] \
+    typical [list $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib $macro_lib \
+        $lane_dir/${lane_master}_typical.lib] \
+    fast [list $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib $macro_lib \
+        $lane_dir/${lane_master}_fast.lib]]
+set corner_libs [dict filter $view_libs key slow fast]
+
+# FLOORPLAN
+set core_rows 450               ;# 7 strip rows, the partition's 204 and nene_rx's 239 above them
+set target_aspect 3.67          ;# set by the partition row and the rows, not a goal of its own
+
+# SPARE CELLS
+# The area figures are preliminary until the first routed layout gives
+# figures. The base is the estimated cell area, and both goals are the base
+# plus the band's top.
+set spare_area_base 140000      ;# estimated cell area, um2
+set spare_area_band {2100 4200}  ;# 1.5% to 3% of it
+set spare_total_goal 144200     ;# spares included
+set spare_area_goal 144200      ;# spares aside
