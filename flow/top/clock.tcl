@@ -54,9 +54,11 @@ set trunk_net [output_net $trunk]
 set branches {}
 set buffer_master [[ord::get_db] findMaster $trunk_buffer]
 set spans [fixed_spans [expr {round($trunk_top * [dbu]) - [$buffer_master getHeight] / 2}]]
-set pair_offset [expr {$lane_channel / 2 + $site_width + [microns [$buffer_master getWidth]] / 2}]
 foreach side {west east} pair {{0 1} {2 3}} offset {-1 1} outward {MY R0} inward {R0 MY} {
     set loads [lmap k $pair {lindex $lane_pins $k}]
+    lassign [lmap k $pair {lindex $lanes $k}] pair_west pair_east
+    set pair_channel [microns [expr {[[$pair_east getBBox] xMin] - [[$pair_west getBBox] xMax]}]]
+    set pair_offset [expr {$pair_channel / 2 + $site_width + [microns [$buffer_master getWidth]] / 2}]
     set branch_x [expr {$channel_x + $offset * $branch_spacing}]
     set branch [add_clock_buffer clk_$side $trunk_buffer $trunk_net $loads $branch_x $trunk_top]
     lappend branches $branch
