@@ -1003,6 +1003,49 @@ registers.
   in the north-west beside the AXI pins they congested the routes to the
   four lanes, and the placer puts them above ``u_lane1``.
 
+Eight-class derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The eight-class product has its own levels, the partition ``rx_lane_c8``
+with the 256-word statistics macro (479.8 x 397.5 um, 190,720 um2) and the
+top ``nene_rx_c8`` with four of them. Its floorplan follows the 16-class
+arrangement throughout: the same margins, macro rules, pin edges and pin
+order in the partition, and the same strip, channels, banks, slices,
+line-buffer macros and ``ol_`` registers in the top. Its outline is
+preliminary until synthesis of the eight-class RTL is confirmed. We size
+the partition as the 16-class one was sized, from an estimated cell area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells after layout (estimate)
+     - 105,000
+   * - taps, in proportion to the 16-class partition
+     - 5,605
+   * - statistics macro
+     - 190,720
+   * - sum
+     - 301,325
+   * - core at 50% utilization
+     - 602,650
+
+At 2:1 that is 1,098 x 549 um. The core is rounded up to 2,388 sites by
+202 rows, an even site count as before, which is 1,098.48 x 549.44 um. The
+die is 1,102.16 x 554.88 um (611,567 um2), 204 rows tall.
+
+The top's core is the row of four partitions with channels of 29.44 um,
+4 x 1,102.16 + 3 x 29.44 = 4,496.96 um long, and 450 rows tall: the 7 rows
+of the ``fe_`` strip, the partition's 204 rows and the 239 rows that the
+16-class top has above its partition row. That is 4,496.96 x 1,224.00 um
+(3.67:1), and the die is 4,500.64 x 1,229.44 um (5,533,267 um2).
+
+The spares keep the reach of the 16-class levels, 150 um in the partition
+and 250 um in the top. Their area bands and goals are taken from the
+estimated cell areas, 105,000 um2 in the partition and 140,000 um2 in the
+top, until the first routed layout gives figures.
+
 Clock tree and power grid
 -------------------------
 

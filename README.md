@@ -239,7 +239,7 @@ chip must provide.
 | `tb/` | the top-level testbench and the reference model |
 | `tests/` | inputs of the project's own checks, the cases broken on purpose that each must fail on, and the top's reset-value bench |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
-| `flow/` | the layout flow: setup, floorplan, power, placement, clock and ECO scripts for each level |
+| `flow/` | the layout flow: the stage scripts of each kind of level (`partition/`, `top/`), a setup file for each level and the make rules |
 | `eco/` | release 2.2: the RTL and bench patches of the timing-unlock change, its gate list on spares, and its make include |
 | `scripts/` | the project's own checks, pictures and the hand-off packaging |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
@@ -256,6 +256,7 @@ required as well, and only its SIGNOFF PASS counts as signed off.
 | `make ci` | the test command (run by `.ci/run`): lock, design, bench, mutant and coverage checks of both levels, and lock, design, bench and mutant checks of release 2.2's ECO configuration (both beside the other steps), synthesis, the partition to GDS with its views, placement of `rx_lane` through scan, equivalence of that netlist with the RTL, early sign-off of both levels, and the floorplan and spare checks of both levels at placement with their broken cases |
 | `make synth` | both synthesis netlists under `build/` |
 | `make place-rx_lane place-nene_rx` | placed databases |
+| `make gds-rx_lane_c8 gds-nene_rx_c8` | the eight-class derivative's layouts; with `PRODUCT=c8`, `make signoff` and `make ci` build its layouts in place of the 16-class ones |
 | `make signoff` | every level to GDS, then `signoff run` at each level and the project's checks: flat timing in `func` and `shift`, port budgets, clock insertion, skew and pin match, utilization and channels, the top's repair cells, the spare cells, standby power, the four-state reset, the partition ports in every reset cycle and the scan shift through all 20 chains; a check whose target `signoff/pending` lists is reported as open; then the same for release 2.2's ECO top (`make signoff-eco`) |
 | `make eco-layout` | release 2.2's ECO top from release 2.1's routed top, with its GDS and pictures |
 | `make handoff` | the hand-off views of release 2.2 from the last `make signoff` |
