@@ -6,6 +6,14 @@ fully enough to verify from. Every port is synchronous to the rising edge of
 ``clk`` unless its table says otherwise. The function behind the ports is in
 the design plan.
 
+It covers both products of the design plan (Class count): Nene-RX, whose
+levels are ``nene_rx`` and ``rx_lane`` with 16 pattern classes a lane, and
+the eight-class derivative, ``nene_rx_c8`` and ``rx_lane_c8``. Each level of
+the derivative has the ports, pins and behaviour of its 16-class
+counterpart, except where a rule below is given in terms of ``N_CLASSES``
+(16 or 8) and ``b = log2(N_CLASSES)``. Software reads the class count in
+``CLASSES``.
+
 Top ``nene_rx`` ports
 ---------------------
 
@@ -141,6 +149,8 @@ clocked at that arrival (see the integration notes).
 Partition ``rx_lane`` ports
 ---------------------------
 
+``rx_lane_c8`` has the same ports, with ``es_rd_addr`` 8 bits wide.
+
 .. list-table::
    :header-rows: 1
 
@@ -232,8 +242,8 @@ Partition ``rx_lane`` ports
      - dwell, sweep or clear in progress; one-cycle end
    * - ``es_rd_req``, ``es_rd_addr``
      - in
-     - 1, 9
-     - one-cycle readout request and its word address
+     - 1, ``5 + b``
+     - one-cycle readout request and its word address ``{step, class}``
    * - ``es_rd_valid``, ``es_rd_data``
      - out
      - 1, 32
@@ -330,8 +340,8 @@ Global window (0x0000 to 0x00FF)
    * - 0x000
      - ``ID``
      - RO
-     - 0x4E52_5802
-     - identification (0x4E52_5801 before release 2.2)
+     - see below
+     - identification
    * - 0x004
      - ``CTRL``
      - RW
@@ -391,6 +401,32 @@ Global window (0x0000 to 0x00FF)
      - RO
      - 0
      - [15:0] line number of the last line sent
+   * - 0x030
+     - ``CLASSES``
+     - RO
+     - ``N_CLASSES``
+     - [4:0] pattern classes a lane
+
+The products differ in these values of the global window and in the length
+of the statistics map:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``nene_rx``
+     - ``nene_rx_c8``
+   * - ``ID``
+     - 0x4E52_5802 ('N', 'R', 'X', 2)
+     - 0x4E52_3802 ('N', 'R', '8', 2)
+   * - ``CLASSES``
+     - 16
+     - 8
+   * - statistics words of a lane (``32 * N_CLASSES``)
+     - 512, at 0x8000 + 0x800 k to 0x87FC + 0x800 k
+     - 256, at 0x8000 + 0x800 k to 0x83FC + 0x800 k
+
+``ID`` read 0x4E52_5801 before release 2.2.
 
 Lane window (0x1000 + 0x100 k, lane ``k`` from 0 to 3)
 
@@ -451,10 +487,13 @@ Lane window (0x1000 + 0x100 k, lane ``k`` from 0 to 3)
      - [2:0] sequencer state code
 
 Eye-statistics window (0x8000 + 0x800 k)
-  Word ``w`` (0 to 511) of lane ``k``'s statistics macro, the count of
-  class ``w mod N_CLASSES`` at step ``w / N_CLASSES``, read-only. A read
-  of a lane in ``PARKED`` returns SLVERR with data 0. A write returns
-  SLVERR and changes nothing.
+  Word ``w`` (0 to ``32 * N_CLASSES - 1``) of lane ``k``'s statistics
+  macro, the count of class ``w mod N_CLASSES`` at step ``w / N_CLASSES``,
+  read-only. A read of a lane in ``PARKED`` returns SLVERR with data 0. A
+  write returns SLVERR and changes nothing. The words above
+  ``32 * N_CLASSES - 1`` in the lane's 0x800 bytes are free (none at 16
+  classes, 256 at 8). ``CMD.es_clear`` writes 0 to the ``32 * N_CLASSES``
+  words of the lane that ``ES_CTRL.lane`` selects, one a cycle.
 
 Status fields read from the lanes come through the lane interface registers
 and are at most three ``clk`` cycles old.
@@ -480,9 +519,12 @@ AXI4-Lite behaviour
   ``IDLE`` or ``PARKED``. ``STATUS[9]`` is set while a command waits or runs.
 - Eye scan (since release 1.1). A scan at a dwell of ``D`` words has ``N``
   segments, ``ceil(D / 512)`` a step (one for ``D = 0``), and takes
-  ``32 * D + 33 * N + 88 * (N - 1) + 92`` cycles (40,516 at the reset
-  dwell), counted from the engine's take of the command, 6 ``clk`` cycles
-  after the edge that accepts the command's write. ``STATUS[20:16]`` holds a step through all of its segments. The
+  ``32 * D + (17 + N_CLASSES) * N + 88 * (N - 1) + 92`` cycles, counted
+  from the engine's take of the command, 6 ``clk`` cycles after the edge
+  that accepts the command's write. The term ``(17 + N_CLASSES) * N`` holds
+  each segment's settle, sweep and handshake, so at the reset dwell
+  (``N = 64``) a scan takes 40,516 cycles with 16 classes and 40,004 with
+  8. ``STATUS[20:16]`` holds a step through all of its segments. The
   code stays within 2 codes of the eye centre plus the step's offset at a
   frequency offset of up to 0.05 codes a cycle only when the scan starts at
   least 12,000 cycles after the timing loop last began to track: after the

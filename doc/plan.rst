@@ -20,6 +20,45 @@ The ports and registers are specified in the interface document
 meet on one address or resource. This document gives the function, the
 pipeline, the clocks and resets, the floorplan and the budgets.
 
+Class count
+-----------
+
+Each lane sorts its eye-scan counts into ``N_CLASSES`` pattern classes
+(Statistics unit). The product has 16. An eight-class derivative is built
+from the same RTL with ``N_CLASSES`` at 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - partition
+     - top
+     - ``N_CLASSES``
+   * - Nene-RX
+     - ``rx_lane``
+     - ``nene_rx``
+     - 16
+   * - eight-class derivative
+     - ``rx_lane_c8``
+     - ``nene_rx_c8``
+     - 8
+
+Both products have the same clocks, modes, ports, pin names and instance
+names. They differ only in what follows from the class count: the
+statistics map and its macro, the width of ``es_rd_addr``, the sweep, the
+clear, the statistics window, the scan time, and the ``ID`` and ``CLASSES``
+registers. This document states each of these once, in terms of
+``N_CLASSES``.
+
+A hardened block is instantiated with no parameter override, so each level
+is a module of its own. ``rtl/lane/rx_lane.sv`` and ``rtl/lane/rx_lane_c8.sv``
+set ``N_CLASSES`` as a localparam and include the partition's port list and
+body (``rx_lane_ports.svh`` and ``rx_lane_body.svh``). The two tops do the
+same with ``nene_rx_ports.svh`` and ``nene_rx_body.svh``, and also set the
+``ID`` value and name their lane module, so ``nene_rx_c8`` holds four
+``rx_lane_c8`` as ``u_lane0`` to ``u_lane3``. Every name inside a level is
+thus the same in both products.
+
 Clocks
 ------
 
@@ -312,26 +351,46 @@ value, except that ``!ctl_timing_en`` clears it.
 Statistics unit
 ~~~~~~~~~~~~~~~
 
-``N_CLASSES`` is a power of two from 8 to 16, and ``b = log2(N_CLASSES)``.
+``N_CLASSES`` is 16 or 8 (Class count), and ``b = log2(N_CLASSES)``.
 The class of UI ``i`` is the pattern of the last ``b`` decisions,
 ``c_i = sum over m from 0 to b-1 of x[i-m] * 2^m``. An error hit is
 ``e[i] = 1``. Each cycle the unit forms ``K_c``, the number of hits among
 the UIs of class ``c`` in the word, for every class.
 
+The statistics macro holds one 32-bit word for each step and class, at the
+address ``{step, c}`` of ``5 + b`` bits, which is ``32 * N_CLASSES`` words.
+Readout addresses (``es_rd_addr``) have the same width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N_CLASSES``
+     - address bits
+     - words
+   * - 16
+     - 9
+     - 512
+   * - 8
+     - 8
+     - 256
+
+Memories gives the macro of each class count.
+
 An eye-scan dwell starts with an ``es_start`` pulse, which also gives the
 phase step ``es_step`` and the length ``es_dwell`` in words. The dwell
 counts ``K_c`` over exactly ``es_dwell`` consecutive words, into 22-bit
 counters that start at 0. It then sweeps the counts into the statistics
-macro, one class per cycle in class order: word ``{step, c}`` (zero-extended
-to 9 bits) becomes its old value plus the count, modulo 2^32. The sweep
-reads on port 1, registers the read data at the rising edge after the
-falling edge that delivers it, adds in the following cycle and writes on
-port 0. ``es_done`` pulses for one cycle after the last write, and
+macro, one class per cycle in class order, so the sweep takes ``N_CLASSES``
+cycles: word ``{step, c}`` becomes its old value plus the count, modulo
+2^32. The sweep reads on port 1, registers the read data at the rising edge
+after the falling edge that delivers it, adds in the following cycle and
+writes on port 0. ``es_done`` pulses for one cycle after the last write, and
 ``es_busy`` is high from the ``es_start`` pulse to that cycle.
 
-An ``es_clear`` pulse writes 0 to every word of the macro, one word a cycle,
-with ``es_busy`` high and ``es_done`` at the end. A pulse of ``es_start`` or
-``es_clear`` while ``es_busy`` is high is ignored.
+An ``es_clear`` pulse writes 0 to every word of the macro, one word a cycle
+for ``32 * N_CLASSES`` cycles, with ``es_busy`` high and ``es_done`` at the
+end. A pulse of ``es_start`` or ``es_clear`` while ``es_busy`` is high is
+ignored.
 
 A readout request (``es_rd_req`` with ``es_rd_addr``) is served on port 1
 when no sweep or clear is in progress; a request during one waits for its
@@ -464,7 +523,8 @@ value clears asynchronously, so no gate needs to be open during a reset.
      - the 32-bit statistics data register
      - the lane's ``es_rd_valid`` pin
    * - bank eye-scan and readout copies
-     - ``es_offset``, ``es_step``, ``es_dwell``, ``es_rd_addr`` (37 bits)
+     - ``es_offset``, ``es_step``, ``es_dwell``, ``es_rd_addr`` (``33 + b``
+       bits)
      - the source differs from the copy
    * - line counters
      - the register file's line-number capture, ``LINE_COUNT``,
@@ -670,15 +730,30 @@ stayed within 1.35 codes over six seeds, so the bench did not reproduce
 the miss.
 
 **Scan length.** The first re-track takes 80 cycles. A segment of ``n``
-words takes ``n + 33`` cycles from the offset to the engine's next step (8
-of settle, the dwell, the sweep of 16 classes and the handshake), a return
-and re-track 88, and the last return with its tail 12. At a dwell of ``D``
-words a step has ``ceil(D / 512)`` segments (one for ``D = 0``), and a scan
-of ``N`` segments takes
+words takes ``n + 17 + N_CLASSES`` cycles from the offset to the engine's
+next step: 8 of settle, the dwell, the sweep of ``N_CLASSES`` cycles and 9
+of handshake. A return and re-track take 88, and the last return with its
+tail 12. At a dwell of ``D`` words a step has ``ceil(D / 512)`` segments
+(one for ``D = 0``), and a scan of ``N`` segments takes
 
-    ``32 * D + 33 * N + 88 * (N - 1) + 92`` cycles.
+    ``32 * D + (17 + N_CLASSES) * N + 88 * (N - 1) + 92`` cycles.
 
-Release 1.1 took 80 cycles fewer.
+.. list-table::
+   :header-rows: 1
+
+   * - ``N_CLASSES``
+     - segment of ``n`` words
+     - scan at the reset dwell of 1,024 (``N = 64``)
+   * - 16
+     - ``n + 33``
+     - 40,516 cycles
+   * - 8
+     - ``n + 25``
+     - 40,004 cycles
+
+The derivative's frozen stretches are 8 cycles shorter, so the bound above
+holds for it with a little more margin. Release 1.1 took 80 cycles fewer.
+The comparison below is for 16 classes.
 
 .. list-table::
    :header-rows: 1
@@ -892,7 +967,8 @@ Memories
      - count
      - role
    * - ``u_lane*/u_stats/u_ram``
-     - ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x 416.5 um)
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x 416.5 um) at 16
+       classes, ``sky130_sram_1kbyte_1rw1r_32x256_8`` at 8
      - 1 per lane
      - eye statistics
    * - ``u_linebuf0`` .. ``u_linebuf3``
@@ -907,6 +983,12 @@ return read data after the falling edge of the clock, so every read is
 registered at the next rising edge. Their views are typical-only, so every
 figure on a macro path is an estimate. Every macro and clock gate sits
 behind a wrapper in ``rtl/lib``.
+
+The statistics wrapper ``stats_ram`` picks its macro from its address width
+(9 bits for 512 words, 8 for 256) in a generate block whose two branches
+share the name ``g_macro``. The macro is thus
+``u_stats/u_ram/g_macro.u_ram`` in either partition, where release 2.2's
+netlist has ``u_stats/u_ram/u_ram``.
 
 Floorplan
 ---------
@@ -947,6 +1029,9 @@ sites and rows, 2,814 sites by 238 rows, which is 1,294.44 x 647.36 um
 met4 pitches. With the core margins of 1.84 um and 2.72 um the die is
 1,298.12 x 652.80 um, or 847,413 um2. The specification's limit holds the
 die area of the partition at 850,000 um2 or less from the freeze on.
+
+This outline is the 16-class partition's. The eight-class partition holds
+the smaller macro (190,721 um2) and has no layout plan yet.
 
 - Front-end pins lie on the south edge, every other pin on the north edge,
   and ``clk`` at the middle of the north edge.
