@@ -41,7 +41,11 @@ set blackboxes {}
 foreach module $env(SYNTH_BLACKBOXES) {
     lappend blackboxes -blackbox $module
 }
-read_rtl -top $block {*}$blackboxes $env(SYNTH_RTL)
+set includes {}
+foreach dir $env(SYNTH_INCLUDES) {
+    lappend includes -include $dir
+}
+read_rtl -top $block {*}$blackboxes {*}$includes $env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # The wrappers in rtl/lib name their kit cell u_cell. Clock gates and the forwarded-clock

@@ -9,25 +9,25 @@ EQ := eqcheck
 
 EQ_BUDGET_S ?= 3600
 
-# $(call synth_run,TOP,RTL,SDC,LIBS,TECH_LEF,LEFS,BLACKBOXES,OUT_DIR)
+# $(call synth_run,TOP,RTL,SDC,LIBS,TECH_LEF,LEFS,BLACKBOXES,OUT_DIR,INCLUDE_DIRS)
 # The netlist is written last, so a run that stops early leaves none behind.
 define synth_run
 	rm -rf $8/stages $8/$1.v
 	mkdir -p $8
 	SYNTH_BLOCK=$1 SYNTH_RTL="$2" SYNTH_SDC=$3 SYNTH_LIBS="$4" SYNTH_TECH_LEF=$5 SYNTH_LEFS="$6" \
-	    SYNTH_BLACKBOXES="$7" SYNTH_OUT=$8 THREADS=$(THREADS) \
+	    SYNTH_BLACKBOXES="$7" SYNTH_OUT=$8 SYNTH_INCLUDES="$9" THREADS=$(THREADS) \
 	    $(SYN) $(TOOLS_DIR)/synth.tcl > $8/synth.log 2>&1 || { tail -n 30 $8/synth.log; exit 1; }
 	grep -E '^(Warning|ERROR)|\[FLOW-04[0-2]\]' $8/synth.log || true
 endef
 
-# $(call eq_run,TOP,RTL,NETLIST,STAGES,LIBS,BLACKBOXES,WORK_DIR)
+# $(call eq_run,TOP,RTL,NETLIST,STAGES,LIBS,BLACKBOXES,WORK_DIR,INCLUDE_DIRS)
 # The checker refuses paths through a link and inputs in its own folder, so it runs in the
 # real folder with every input copied one level below. Scan outputs are taken off both sides
 # and scan_en is held at 0, because the chains are stitched after synthesis.
 define eq_run
 	rm -rf $7/in $7/job.yaml $7/eq.log $7/report.json $7/passed
 	mkdir -p $7/in
-	$(SYN) ref --top $1 $(addprefix --lib ,$5) $(addprefix --blackbox ,$6) --remove-port scan_out \
+	$(SYN) ref --top $1 $(addprefix --lib ,$5) $(addprefix --blackbox ,$6) $(addprefix -I ,$8) --remove-port scan_out \
 	    --findings $7/in/ref.found -o $7/in/ref.v $2 > $7/ref.log 2>&1 || { tail -n 30 $7/ref.log; exit 1; }
 	python3 $(TOOLS_DIR)/drop_ports.py $3 $7/in/net.v $1 scan_out
 	cp -rL $4 $7/in/stages
