@@ -17,9 +17,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The statistics macro has a typical view only, so its own delays get twice the margin.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+# The statistics macro has a typical view only, so its own delays get twice the margin. The
+# pattern takes the macro of either class count.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*_1rw1r_32x*_8]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*_1rw1r_32x*_8]
 
 # SLEW
 # The memory views ask for 0.04 ns on address and mask pins, which no cell of the kit can drive.

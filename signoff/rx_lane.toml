@@ -10,8 +10,10 @@ gds = "build/rx_lane/final.gds"
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/rx_lane/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
-# The line-buffer macro is not in the partition, but the top's bench that
-# tests the partition where it stands instantiates it.
+# The line-buffer macro is not in the 16-class partition, but the top's bench
+# that tests the partition where it stands instantiates it, and the statistics
+# wrapper names it for the eight-class partition, so the design's macros list
+# it too.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
@@ -70,7 +72,7 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
 
 [[timing.macro_pin]]
-name = ["u_stats/u_ram/u_ram/addr0*", "u_stats/u_ram/u_ram/addr1*", "u_stats/u_ram/u_ram/wmask0*"]
+name = ["u_stats/u_ram/g_macro.u_ram/addr0*", "u_stats/u_ram/g_macro.u_ram/addr1*", "u_stats/u_ram/g_macro.u_ram/wmask0*"]
 reason = "the macro's view sets 0.04 ns on its address and mask pins, which no kit cell meets; the SDC's 0.75 ns limit holds them"
 
 # The 90 MHz grade, and release 1.2's cell area plus 10% for its sizing

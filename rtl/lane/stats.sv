@@ -1,26 +1,28 @@
 // Statistics unit: dwell counts swept into the statistics macro, clear and readout.
 module stats #(
-    parameter int N_CLASSES = 16
+    parameter  int N_CLASSES  = 16,
+    localparam int CLASS_BITS = $clog2(N_CLASSES),
+    localparam int ADDR_BITS  = 5 + CLASS_BITS
 ) (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic [39:0] data_q,
-    input  logic [39:0] err_q,
-    input  logic [4:0]  data_hist,
-    input  logic        es_start,
-    input  logic        es_clear,
-    input  logic [4:0]  es_step,
-    input  logic [15:0] es_dwell,
-    input  logic        es_rd_req,
-    input  logic [8:0]  es_rd_addr,
-    output logic        es_busy,
-    output logic        es_done,
-    output logic        es_rd_valid,
-    output logic [31:0] es_rd_data
+    input  logic                 clk,
+    input  logic                 rst_n,
+    input  logic [39:0]          data_q,
+    input  logic [39:0]          err_q,
+    input  logic [4:0]           data_hist,
+    input  logic                 es_start,
+    input  logic                 es_clear,
+    input  logic [4:0]           es_step,
+    input  logic [15:0]          es_dwell,
+    input  logic                 es_rd_req,
+    input  logic [ADDR_BITS-1:0] es_rd_addr,
+    output logic                 es_busy,
+    output logic                 es_done,
+    output logic                 es_rd_valid,
+    output logic [31:0]          es_rd_data
 );
 
-    localparam int                    CLASS_BITS = (N_CLASSES == 16) ? 4 : 3;
     localparam logic [CLASS_BITS-1:0] LAST_CLASS = CLASS_BITS'(N_CLASSES - 1);
+    localparam logic [ADDR_BITS-1:0]  LAST_WORD  = ADDR_BITS'(32 * N_CLASSES - 1);
 
     typedef enum logic [2:0] {
         IDLE,
@@ -36,7 +38,7 @@ module stats #(
     logic [4:0]            step;
     logic [15:0]           words_left;
     logic [CLASS_BITS-1:0] sweep_class;
-    logic [8:0]            clear_addr;
+    logic [ADDR_BITS-1:0]  clear_addr;
     logic                  accept_start;
     logic                  accept_clear;
     logic                  wr_en;
@@ -66,7 +68,7 @@ module stats #(
                 end
             end
             CLEAR: begin
-                if (clear_addr == 9'd511) begin
+                if (clear_addr == LAST_WORD) begin
                     state_next = FLUSH;
                 end
             end
@@ -89,7 +91,7 @@ module stats #(
             step        <= 5'd0;
             words_left  <= 16'd0;
             sweep_class <= '0;
-            clear_addr  <= 9'd0;
+            clear_addr  <= '0;
             es_busy     <= 1'b0;
             es_done     <= 1'b0;
         end else begin
@@ -107,7 +109,7 @@ module stats #(
                 sweep_class <= sweep_class + 1'b1;
             end
             if (state == CLEAR) begin
-                clear_addr <= clear_addr + 9'd1;
+                clear_addr <= clear_addr + 1'b1;
             end
         end
     end
@@ -131,12 +133,12 @@ module stats #(
     // READOUT REQUEST
     // A readout takes port 1 only outside a sweep or clear, so it always
     // sees every update that started before it.
-    logic       pending;
-    logic [8:0] pending_addr;
-    logic       port_free;
-    logic       issue_readout;
-    logic       issue_sweep;
-    logic [8:0] request_addr;
+    logic                 pending;
+    logic [ADDR_BITS-1:0] pending_addr;
+    logic                 port_free;
+    logic                 issue_readout;
+    logic                 issue_sweep;
+    logic [ADDR_BITS-1:0] request_addr;
 
     assign port_free     = state == IDLE || state == DWELL;
     assign issue_readout = (pending || es_rd_req) && port_free;
@@ -163,7 +165,7 @@ module stats #(
     // Port 1 is sampled one edge after these registers load, and the wrapper
     // registers dout1 one edge later, so a tag travels three stages with it.
     logic                  rd_en;
-    logic [8:0]            rd_addr;
+    logic [ADDR_BITS-1:0]  rd_addr;
     logic [31:0]           rd_data;
     logic                  sweep_tag_a;
     logic                  sweep_tag_b;
@@ -192,15 +194,15 @@ module stats #(
     end
 
     always_ff @(posedge clk) begin
-        rd_addr <= issue_sweep ? 9'({step, sweep_class}) : request_addr;
+        rd_addr <= issue_sweep ? {step, sweep_class} : request_addr;
         class_b <= rd_addr[CLASS_BITS-1:0];
         class_c <= class_b;
     end
 
     // PORT 0 WRITES
-    logic [8:0]  wr_addr;
-    logic [31:0] wr_data;
-    logic [31:0] sweep_sum;
+    logic [ADDR_BITS-1:0] wr_addr;
+    logic [31:0]          wr_data;
+    logic [31:0]          sweep_sum;
 
     assign sweep_sum = rd_data + 32'(counts[class_c]);
 
@@ -210,17 +212,19 @@ module stats #(
             wr_last <= 1'b0;
         end else begin
             wr_en   <= sweep_tag_c || state == CLEAR;
-            wr_last <= sweep_tag_c ? (class_c == LAST_CLASS) : (clear_addr == 9'd511);
+            wr_last <= sweep_tag_c ? (class_c == LAST_CLASS) : (clear_addr == LAST_WORD);
         end
     end
 
     always_ff @(posedge clk) begin
-        wr_addr <= sweep_tag_c ? 9'({step, class_c}) : clear_addr;
+        wr_addr <= sweep_tag_c ? {step, class_c} : clear_addr;
         wr_data <= sweep_tag_c ? sweep_sum : 32'd0;
     end
 
     // STATISTICS MACRO
-    stats_ram u_ram (
+    stats_ram #(
+        .ADDR_BITS (ADDR_BITS)
+    ) u_ram (
         .clk     (clk),
         .wr_en   (wr_en),
         .wr_addr (wr_addr),

@@ -12,7 +12,7 @@ module stats_count #(
     output logic [N_CLASSES-1:0][21:0]  counts
 );
 
-    localparam int CLASS_BITS = (N_CLASSES == 16) ? 4 : 3;
+    localparam int CLASS_BITS = $clog2(N_CLASSES);
 
     // CLASS OF EACH UI
     logic [44:0]           decisions;   // x[-5] in bit 0, x[39] in bit 44
