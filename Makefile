@@ -28,6 +28,8 @@ CLK_PERIOD_NS := $(shell sed -n 's/^set clk_period \([0-9.]*\).*/\1/p' $(GRADE))
 
 # PARTITION
 RX_LANE_RTL := $(shell jq -r '.files[]' designs/rx_lane.json)
+RX_LANE_INC := $(shell jq -r '.inc[]' designs/rx_lane.json)
+RX_LANE_HEADERS := $(wildcard $(addsuffix /*.svh,$(RX_LANE_INC)))
 RX_LANE_FUNC_SDC := constraints/rx_lane.func.sdc
 RX_LANE_SHIFT_SDC := constraints/rx_lane.shift.sdc
 RX_LANE_LIBS := $(CELL_LIB) $(call ram_lib,$(STATS_RAM))
@@ -37,6 +39,8 @@ RX_LANE_SYNTH_NETLIST := $(RX_LANE_SYNTH_DIR)/rx_lane.v
 
 # TOP
 NENE_RX_RTL := $(shell jq -r '.files[]' designs/nene_rx.json)
+NENE_RX_INC := $(shell jq -r '.inc[]' designs/nene_rx.json)
+NENE_RX_HEADERS := $(wildcard $(addsuffix /*.svh,$(NENE_RX_INC)))
 NENE_RX_FUNC_SDC := constraints/nene_rx.func.sdc
 NENE_RX_SHIFT_SDC := constraints/nene_rx.shift.sdc
 NENE_RX_SYNTH_DIR := $(BUILD)/nene_rx/synth
@@ -86,19 +90,19 @@ endef
 FORCE:
 
 # SYNTHESIS
-RX_LANE_SYNTH_INPUTS := designs/rx_lane.json $(RX_LANE_RTL) $(RX_LANE_FUNC_SDC) $(GRADE) $(RX_LANE_LIBS) $(TECH_LEF) $(RX_LANE_LEFS) \
-    tools/synth.tcl
-NENE_RX_SYNTH_INPUTS := designs/nene_rx.json $(NENE_RX_RTL) $(NENE_RX_FUNC_SDC) $(GRADE) $(NENE_RX_LIBS) $(TECH_LEF) $(NENE_RX_LEFS) \
-    tools/synth.tcl
+RX_LANE_SYNTH_INPUTS := designs/rx_lane.json $(RX_LANE_RTL) $(RX_LANE_HEADERS) $(RX_LANE_FUNC_SDC) $(GRADE) $(RX_LANE_LIBS) \
+    $(TECH_LEF) $(RX_LANE_LEFS) tools/synth.tcl
+NENE_RX_SYNTH_INPUTS := designs/nene_rx.json $(NENE_RX_RTL) $(NENE_RX_HEADERS) $(NENE_RX_FUNC_SDC) $(GRADE) $(NENE_RX_LIBS) \
+    $(TECH_LEF) $(NENE_RX_LEFS) tools/synth.tcl
 
 $(eval $(call content_stamp,$(RX_LANE_SYNTH_DIR)/inputs.sha256,$(RX_LANE_SYNTH_INPUTS),rx_lane))
 $(eval $(call content_stamp,$(NENE_RX_SYNTH_DIR)/inputs.sha256,$(NENE_RX_SYNTH_INPUTS),nene_rx blackbox rx_lane))
 
 $(RX_LANE_SYNTH_NETLIST): $(RX_LANE_SYNTH_DIR)/inputs.sha256
-	$(call synth_run,rx_lane,$(RX_LANE_RTL),$(RX_LANE_FUNC_SDC),$(RX_LANE_LIBS),$(TECH_LEF),$(RX_LANE_LEFS),,$(RX_LANE_SYNTH_DIR))
+	$(call synth_run,rx_lane,$(RX_LANE_RTL),$(RX_LANE_FUNC_SDC),$(RX_LANE_LIBS),$(TECH_LEF),$(RX_LANE_LEFS),,$(RX_LANE_SYNTH_DIR),$(RX_LANE_INC))
 
 $(NENE_RX_SYNTH_NETLIST): $(NENE_RX_SYNTH_DIR)/inputs.sha256
-	$(call synth_run,nene_rx,$(NENE_RX_RTL),$(NENE_RX_FUNC_SDC),$(NENE_RX_LIBS),$(TECH_LEF),$(NENE_RX_LEFS),rx_lane,$(NENE_RX_SYNTH_DIR))
+	$(call synth_run,nene_rx,$(NENE_RX_RTL),$(NENE_RX_FUNC_SDC),$(NENE_RX_LIBS),$(TECH_LEF),$(NENE_RX_LEFS),rx_lane,$(NENE_RX_SYNTH_DIR),$(NENE_RX_INC))
 
 synth-rx_lane: $(RX_LANE_SYNTH_NETLIST)
 synth-nene_rx: $(NENE_RX_SYNTH_NETLIST)
@@ -109,14 +113,14 @@ RX_LANE_EQ_DIR := $(BUILD)/eq/rx_lane
 NENE_RX_EQ_DIR := $(BUILD)/eq/nene_rx
 EQ_INPUTS := tools/eq_job.yaml tools/drop_ports.py
 
-$(eval $(call content_stamp,$(RX_LANE_EQ_DIR)/inputs.sha256,$(RX_LANE_RTL) $(RX_LANE_PLACED_NETLIST) $(RX_LANE_SYNTH_NETLIST) $(RX_LANE_LIBS) $(EQ_INPUTS),rx_lane $(RX_LANE_PLACED_NETLIST)))
-$(eval $(call content_stamp,$(NENE_RX_EQ_DIR)/inputs.sha256,$(NENE_RX_RTL) $(NENE_RX_SYNTH_NETLIST) $(NENE_RX_LIBS) $(EQ_INPUTS),nene_rx blackbox rx_lane))
+$(eval $(call content_stamp,$(RX_LANE_EQ_DIR)/inputs.sha256,$(RX_LANE_RTL) $(RX_LANE_HEADERS) $(RX_LANE_PLACED_NETLIST) $(RX_LANE_SYNTH_NETLIST) $(RX_LANE_LIBS) $(EQ_INPUTS),rx_lane $(RX_LANE_PLACED_NETLIST)))
+$(eval $(call content_stamp,$(NENE_RX_EQ_DIR)/inputs.sha256,$(NENE_RX_RTL) $(NENE_RX_HEADERS) $(NENE_RX_SYNTH_NETLIST) $(NENE_RX_LIBS) $(EQ_INPUTS),nene_rx blackbox rx_lane))
 
 $(RX_LANE_EQ_DIR)/passed: $(RX_LANE_EQ_DIR)/inputs.sha256
-	$(call eq_run,rx_lane,$(RX_LANE_RTL),$(RX_LANE_PLACED_NETLIST),$(RX_LANE_SYNTH_DIR)/stages,$(RX_LANE_LIBS),,$(RX_LANE_EQ_DIR))
+	$(call eq_run,rx_lane,$(RX_LANE_RTL),$(RX_LANE_PLACED_NETLIST),$(RX_LANE_SYNTH_DIR)/stages,$(RX_LANE_LIBS),,$(RX_LANE_EQ_DIR),$(RX_LANE_INC))
 
 $(NENE_RX_EQ_DIR)/passed: $(NENE_RX_EQ_DIR)/inputs.sha256
-	$(call eq_run,nene_rx,$(NENE_RX_RTL),$(NENE_RX_SYNTH_NETLIST),$(NENE_RX_SYNTH_DIR)/stages,$(NENE_RX_LIBS),rx_lane,$(NENE_RX_EQ_DIR))
+	$(call eq_run,nene_rx,$(NENE_RX_RTL),$(NENE_RX_SYNTH_NETLIST),$(NENE_RX_SYNTH_DIR)/stages,$(NENE_RX_LIBS),rx_lane,$(NENE_RX_EQ_DIR),$(NENE_RX_INC))
 
 eq-rx_lane: $(RX_LANE_EQ_DIR)/passed
 eq-nene_rx: $(NENE_RX_EQ_DIR)/passed

@@ -39,7 +39,9 @@
     "rtl/top/sequencer.sv",
     "rtl/top/nene_rx.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl/lane"
+  ],
   "clocks": [
     {
       "port": "clk",

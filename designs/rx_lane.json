@@ -20,7 +20,9 @@
     "rtl/lane/timing.sv",
     "rtl/lane/rx_lane.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl/lane"
+  ],
   "clocks": [
     {
       "port": "clk",
