@@ -40,7 +40,8 @@
     "rtl/top/nene_rx.sv"
   ],
   "inc": [
-    "rtl/lane"
+    "rtl/lane",
+    "rtl/top"
   ],
   "clocks": [
     {

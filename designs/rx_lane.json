@@ -64,7 +64,9 @@
       "tb/tb_axi_agent.sv",
       "tb/nene_rx_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "rtl/top"
+    ],
     "data": [],
     "seconds": 8,
     "instance": "dut.u_lane0",

@@ -1,48 +1,55 @@
 // AXI4-Lite slave channels with the statistics read hand-off.
-module axi_slave (
-    input  logic        axi_clk,
-    input  logic        axi_rst_n,
-    input  logic        rst_n,
+module axi_slave #(
+    parameter  int N_CLASSES = 16,
+    localparam int ADDR_BITS = 5 + $clog2(N_CLASSES)
+) (
+    input  logic                 axi_clk,
+    input  logic                 axi_rst_n,
+    input  logic                 rst_n,
 
-    input  logic [15:0] s_axi_awaddr,
-    input  logic        s_axi_awvalid,
-    output logic        s_axi_awready,
-    input  logic [31:0] s_axi_wdata,
-    input  logic [3:0]  s_axi_wstrb,
-    input  logic        s_axi_wvalid,
-    output logic        s_axi_wready,
-    output logic [1:0]  s_axi_bresp,
-    output logic        s_axi_bvalid,
-    input  logic        s_axi_bready,
-    input  logic [15:0] s_axi_araddr,
-    input  logic        s_axi_arvalid,
-    output logic        s_axi_arready,
-    output logic [31:0] s_axi_rdata,
-    output logic [1:0]  s_axi_rresp,
-    output logic        s_axi_rvalid,
-    input  logic        s_axi_rready,
+    input  logic [15:0]          s_axi_awaddr,
+    input  logic                 s_axi_awvalid,
+    output logic                 s_axi_awready,
+    input  logic [31:0]          s_axi_wdata,
+    input  logic [3:0]           s_axi_wstrb,
+    input  logic                 s_axi_wvalid,
+    output logic                 s_axi_wready,
+    output logic [1:0]           s_axi_bresp,
+    output logic                 s_axi_bvalid,
+    input  logic                 s_axi_bready,
+    input  logic [15:0]          s_axi_araddr,
+    input  logic                 s_axi_arvalid,
+    output logic                 s_axi_arready,
+    output logic [31:0]          s_axi_rdata,
+    output logic [1:0]           s_axi_rresp,
+    output logic                 s_axi_rvalid,
+    input  logic                 s_axi_rready,
 
-    output logic        reg_write,
-    output logic [13:0] write_addr,
-    output logic [31:0] write_data,
-    output logic [3:0]  write_strb,
-    input  logic        write_hit,
-    output logic [13:0] read_addr,
-    input  logic        read_hit,
-    input  logic [31:0] read_data,
+    output logic                 reg_write,
+    output logic [13:0]          write_addr,
+    output logic [31:0]          write_data,
+    output logic [3:0]           write_strb,
+    input  logic                 write_hit,
+    output logic [13:0]          read_addr,
+    input  logic                 read_hit,
+    input  logic [31:0]          read_data,
 
-    output logic        stat_request,
-    output logic [1:0]  stat_lane,
-    output logic [8:0]  stat_word,
-    input  logic        readout_idle,
-    input  logic        reply_valid,
-    input  logic        reply_error,
-    input  logic [31:0] reply_data
+    output logic                 stat_request,
+    output logic [1:0]           stat_lane,
+    output logic [ADDR_BITS-1:0] stat_word,
+    input  logic                 readout_idle,
+    input  logic                 reply_valid,
+    input  logic                 reply_error,
+    input  logic [31:0]          reply_data
 );
 
     localparam logic [1:0] RESP_OKAY   = 2'd0;
     localparam logic [1:0] RESP_SLVERR = 2'd2;
     localparam logic [1:0] RESP_DECERR = 2'd3;
+
+    // A lane's statistics take the first words of its 512-word window, and
+    // the words above them are free.
+    localparam logic [9:0] LANE_WORDS = 10'(32 * N_CLASSES);
 
     logic write_ready;
     logic read_ready;
@@ -57,7 +64,7 @@ module axi_slave (
     assign write_data = s_axi_wdata;
     assign write_strb = s_axi_wstrb;
     assign reg_write  = write_ready;
-    assign write_stat = (s_axi_awaddr[15:13] == 3'b100);
+    assign write_stat = (s_axi_awaddr[15:13] == 3'b100) && ({1'b0, s_axi_awaddr[10:2]} < LANE_WORDS);
 
     always_ff @(posedge axi_clk or negedge axi_rst_n) begin
         if (!axi_rst_n) begin
@@ -94,7 +101,7 @@ module axi_slave (
         end
     end
 
-    assign read_stat = (read_addr[13:11] == 3'b100);
+    assign read_stat = (read_addr[13:11] == 3'b100) && ({1'b0, read_addr[8:0]} < LANE_WORDS);
 
     // READ CHANNEL
     always_ff @(posedge axi_clk or negedge axi_rst_n) begin
@@ -144,6 +151,6 @@ module axi_slave (
     end
 
     assign stat_lane = read_addr[10:9];
-    assign stat_word = read_addr[8:0];
+    assign stat_word = read_addr[ADDR_BITS-1:0];
 
 endmodule

@@ -1,66 +1,70 @@
 // Control units of the top: clocks, registers, sequencer, eye scan and readout.
-module nene_ctrl (
-    input  logic         clk,
-    input  logic         rst_n,
-    input  logic         test_mode,
+module nene_ctrl #(
+    parameter  int          N_CLASSES = 16,
+    parameter  logic [31:0] ID_VALUE  = 32'h4E52_5802,
+    localparam int          ADDR_BITS = 5 + $clog2(N_CLASSES)
+) (
+    input  logic                 clk,
+    input  logic                 rst_n,
+    input  logic                 test_mode,
 
-    input  logic         s_axi_aresetn,
-    input  logic [15:0]  s_axi_awaddr,
-    input  logic         s_axi_awvalid,
-    output logic         s_axi_awready,
-    input  logic [31:0]  s_axi_wdata,
-    input  logic [3:0]   s_axi_wstrb,
-    input  logic         s_axi_wvalid,
-    output logic         s_axi_wready,
-    output logic [1:0]   s_axi_bresp,
-    output logic         s_axi_bvalid,
-    input  logic         s_axi_bready,
-    input  logic [15:0]  s_axi_araddr,
-    input  logic         s_axi_arvalid,
-    output logic         s_axi_arready,
-    output logic [31:0]  s_axi_rdata,
-    output logic [1:0]   s_axi_rresp,
-    output logic         s_axi_rvalid,
-    input  logic         s_axi_rready,
-    output logic         s_axi_aclk,
-    output logic         irq,
+    input  logic                 s_axi_aresetn,
+    input  logic [15:0]          s_axi_awaddr,
+    input  logic                 s_axi_awvalid,
+    output logic                 s_axi_awready,
+    input  logic [31:0]          s_axi_wdata,
+    input  logic [3:0]           s_axi_wstrb,
+    input  logic                 s_axi_wvalid,
+    output logic                 s_axi_wready,
+    output logic [1:0]           s_axi_bresp,
+    output logic                 s_axi_bvalid,
+    input  logic                 s_axi_bready,
+    input  logic [15:0]          s_axi_araddr,
+    input  logic                 s_axi_arvalid,
+    output logic                 s_axi_arready,
+    output logic [31:0]          s_axi_rdata,
+    output logic [1:0]           s_axi_rresp,
+    output logic                 s_axi_rvalid,
+    input  logic                 s_axi_rready,
+    output logic                 s_axi_aclk,
+    output logic                 irq,
 
-    output logic         rst_sync_n,
-    output logic         line_clk,
-    output logic [7:0]   skew_window,
+    output logic                 rst_sync_n,
+    output logic                 line_clk,
+    output logic [7:0]           skew_window,
 
-    output logic         bus_write,
-    output logic [1:0]   bus_lane,
-    output logic [1:0]   bus_word,
-    output logic [3:0]   bus_strb,
-    output logic [29:0]  bus_data,
-    output logic [2:0]   read_word,
-    output logic         readout_wait,
-    input  logic [127:0] lane_return,
+    output logic                 bus_write,
+    output logic [1:0]           bus_lane,
+    output logic [1:0]           bus_word,
+    output logic [3:0]           bus_strb,
+    output logic [29:0]          bus_data,
+    output logic [2:0]           read_word,
+    output logic                 readout_wait,
+    input  logic [127:0]         lane_return,
 
-    output logic [3:0]   ctl_park,
-    output logic [3:0]   ctl_ctle_en,
-    output logic [3:0]   ctl_dfe_en,
-    output logic [3:0]   ctl_timing_en,
-    output logic [3:0]   ctl_align_en,
-    output logic [3:0]   es_freeze,
-    output logic [27:0]  es_offset,
-    output logic [3:0]   es_start,
-    output logic [3:0]   es_clear,
-    output logic [4:0]   es_step,
-    output logic [15:0]  es_dwell,
-    output logic [3:0]   es_rd_req,
-    output logic [8:0]   es_rd_addr,
+    output logic [3:0]           ctl_park,
+    output logic [3:0]           ctl_ctle_en,
+    output logic [3:0]           ctl_dfe_en,
+    output logic [3:0]           ctl_timing_en,
+    output logic [3:0]           ctl_align_en,
+    output logic [3:0]           es_freeze,
+    output logic [27:0]          es_offset,
+    output logic [3:0]           es_start,
+    output logic [3:0]           es_clear,
+    output logic [4:0]           es_step,
+    output logic [15:0]          es_dwell,
+    output logic [3:0]           es_rd_req,
+    output logic [ADDR_BITS-1:0] es_rd_addr,
 
-    input  logic [3:0]   sts_timing_lock,
-    input  logic [3:0]   lk_aligned,
-    input  logic [3:0]   es_busy,
-    input  logic [3:0]   es_done,
-    input  logic [3:0]   es_rd_valid,
+    input  logic [3:0]           sts_timing_lock,
+    input  logic [3:0]           lk_aligned,
+    input  logic [3:0]           es_busy,
+    input  logic [3:0]           es_done,
+    input  logic [3:0]           es_rd_valid,
 
-    input  logic         line_sent,
-    input  logic [15:0]  line_number,
-    input  logic         line_abandon
+    input  logic                 line_sent,
+    input  logic [15:0]          line_number,
+    input  logic                 line_abandon
 );
 
     logic        axi_clk;
@@ -80,7 +84,7 @@ module nene_ctrl (
 
     logic        stat_request;
     logic [1:0]  stat_lane;
-    logic [8:0]  stat_word;
+    logic [ADDR_BITS-1:0] stat_word;
     logic        readout_idle;
     logic        reply_valid;
     logic        reply_error;
@@ -125,7 +129,9 @@ module nene_ctrl (
     );
 
     // AXI SLAVE
-    axi_slave u_axi (
+    axi_slave #(
+        .N_CLASSES (N_CLASSES)
+    ) u_axi (
         .axi_clk       (axi_clk),
         .axi_rst_n     (axi_rst_n),
         .rst_n         (rst_sync_n),
@@ -164,7 +170,10 @@ module nene_ctrl (
     );
 
     // REGISTER FILE
-    regfile u_regs (
+    regfile #(
+        .N_CLASSES (N_CLASSES),
+        .ID_VALUE  (ID_VALUE)
+    ) u_regs (
         .clk               (clk),
         .axi_clk           (axi_clk),
         .rst_n             (rst_sync_n),
@@ -210,7 +219,9 @@ module nene_ctrl (
     );
 
     // STATISTICS READOUT
-    readout u_readout (
+    readout #(
+        .N_CLASSES (N_CLASSES)
+    ) u_readout (
         .clk          (clk),
         .rst_n        (rst_sync_n),
         .test_mode    (test_mode),

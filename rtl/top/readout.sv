@@ -1,26 +1,29 @@
 // Outstanding eye-statistics readout on the clk side.
-module readout (
-    input  logic         clk,
-    input  logic         rst_n,
-    input  logic         test_mode,
-    input  logic         axi_phase,
+module readout #(
+    parameter  int N_CLASSES = 16,
+    localparam int ADDR_BITS = 5 + $clog2(N_CLASSES)
+) (
+    input  logic                 clk,
+    input  logic                 rst_n,
+    input  logic                 test_mode,
+    input  logic                 axi_phase,
 
-    input  logic         stat_request,
-    input  logic [1:0]   stat_lane,
-    input  logic [8:0]   stat_word,
-    input  logic [3:0]   lane_parked,
-    output logic [3:0]   lane_claim,     // sequencer must not park these lanes
+    input  logic                 stat_request,
+    input  logic [1:0]           stat_lane,
+    input  logic [ADDR_BITS-1:0] stat_word,
+    input  logic [3:0]           lane_parked,
+    output logic [3:0]           lane_claim,     // sequencer must not park these lanes
 
-    output logic [3:0]   es_rd_req,
-    output logic [8:0]   es_rd_addr,
-    input  logic [3:0]   es_rd_valid,
-    input  logic [127:0] lane_return,    // statistics data while waiting
-    output logic         readout_wait,
+    output logic [3:0]           es_rd_req,
+    output logic [ADDR_BITS-1:0] es_rd_addr,
+    input  logic [3:0]           es_rd_valid,
+    input  logic [127:0]         lane_return,    // statistics data while waiting
+    output logic                 readout_wait,
 
-    output logic         readout_idle,
-    output logic         reply_valid,
-    output logic         reply_error,
-    output logic [31:0]  reply_data
+    output logic                 readout_idle,
+    output logic                 reply_valid,
+    output logic                 reply_error,
+    output logic [31:0]          reply_data
 );
 
     typedef enum logic [1:0] {
@@ -48,7 +51,7 @@ module readout (
             state         <= READOUT_DONE;
             lane          <= 2'd0;
             request_pulse <= 1'b0;
-            es_rd_addr    <= 9'd0;
+            es_rd_addr    <= '0;
             reply_error   <= 1'b1;
         end else begin
             request_pulse <= 1'b0;

@@ -1,5 +1,8 @@
 // Register file on axi_clk, with the lanes' write bus, its event holders and line counters on clk.
-module regfile (
+module regfile #(
+    parameter int          N_CLASSES = 16,
+    parameter logic [31:0] ID_VALUE  = 32'h4E52_5802
+) (
     input  logic         clk,
     input  logic         axi_clk,
     input  logic         rst_n,
@@ -61,10 +64,9 @@ module regfile (
     localparam logic [5:0] WORD_ES_CTRL       = 6'd9;
     localparam logic [5:0] WORD_TRAIN_TIME    = 6'd10;
     localparam logic [5:0] WORD_LAST_LINE     = 6'd11;
+    localparam logic [5:0] WORD_CLASSES       = 6'd12;
 
     localparam logic [5:0] WORD_SEQ           = 6'd8;
-
-    localparam logic [31:0] ID_VALUE = 32'h4E52_5802;
 
     localparam logic [2:0] SEQ_IDLE   = 3'd0;
     localparam logic [2:0] SEQ_READY  = 3'd5;
@@ -84,13 +86,13 @@ module regfile (
     assign write_lane       = (write_addr[13:8] == 6'b000100);
     assign write_lane_index = write_addr[7:6];
     assign write_word       = write_addr[5:0];
-    assign write_hit        = (write_global && (write_word <= WORD_LAST_LINE)) || (write_lane && (write_word <= WORD_SEQ));
+    assign write_hit        = (write_global && (write_word <= WORD_CLASSES)) || (write_lane && (write_word <= WORD_SEQ));
 
     assign read_global      = (read_addr[13:6] == 8'd0);
     assign read_lane        = (read_addr[13:8] == 6'b000100);
     assign read_lane_index  = read_addr[7:6];
     assign read_word        = read_addr[5:0];
-    assign read_hit         = (read_global && (read_word <= WORD_LAST_LINE)) || (read_lane && (read_word <= WORD_SEQ));
+    assign read_hit         = (read_global && (read_word <= WORD_CLASSES)) || (read_lane && (read_word <= WORD_SEQ));
 
     logic       write_ctrl;
     logic       write_cmd;
@@ -325,6 +327,7 @@ module regfile (
             WORD_ES_CTRL:       global_read_data = es_ctrl_image;
             WORD_TRAIN_TIME:    global_read_data = train_time_image;
             WORD_LAST_LINE:     global_read_data = {16'd0, last_line};
+            WORD_CLASSES:       global_read_data = 32'(N_CLASSES);
             default:            global_read_data = 32'd0;
         endcase
     end
