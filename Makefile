@@ -46,6 +46,24 @@ NENE_RX_SHIFT_SDC := constraints/nene_rx.shift.sdc
 NENE_RX_SYNTH_DIR := $(BUILD)/nene_rx/synth
 NENE_RX_SYNTH_NETLIST := $(NENE_RX_SYNTH_DIR)/nene_rx.v
 
+# EIGHT-CLASS DERIVATIVE
+# The same RTL at 8 pattern classes a lane, whose statistics fit the line buffers' macro.
+# Its levels keep the ports and instance names of the 16-class ones, so they share their
+# constraints.
+STATS_RAM_C8 := $(LINEBUF_RAM)
+RX_LANE_C8_RTL := $(shell jq -r '.files[]' designs/rx_lane_c8.json)
+RX_LANE_C8_INC := $(shell jq -r '.inc[]' designs/rx_lane_c8.json)
+RX_LANE_C8_HEADERS := $(wildcard $(addsuffix /*.svh,$(RX_LANE_C8_INC)))
+RX_LANE_C8_LIBS := $(CELL_LIB) $(call ram_lib,$(STATS_RAM_C8))
+RX_LANE_C8_LEFS := $(CELL_LEF) $(call ram_lef,$(STATS_RAM_C8))
+RX_LANE_C8_SYNTH_DIR := $(BUILD)/rx_lane_c8/synth
+RX_LANE_C8_SYNTH_NETLIST := $(RX_LANE_C8_SYNTH_DIR)/rx_lane_c8.v
+NENE_RX_C8_RTL := $(shell jq -r '.files[]' designs/nene_rx_c8.json)
+NENE_RX_C8_INC := $(shell jq -r '.inc[]' designs/nene_rx_c8.json)
+NENE_RX_C8_HEADERS := $(wildcard $(addsuffix /*.svh,$(NENE_RX_C8_INC)))
+NENE_RX_C8_SYNTH_DIR := $(BUILD)/nene_rx_c8/synth
+NENE_RX_C8_SYNTH_NETLIST := $(NENE_RX_C8_SYNTH_DIR)/nene_rx_c8.v
+
 # LAYOUT
 # The layout include names the placed netlist and DEF, the hardened partition's views and
 # its own targets. Where it names none, the synthesis netlist stands in.
@@ -75,6 +93,12 @@ RX_LANE_VIEWS ?= $(RX_LANE_LIB) $(RX_LANE_LEF)
 NENE_RX_LIBS := $(CELL_LIB) $(call ram_lib,$(LINEBUF_RAM)) $(RX_LANE_LIB)
 NENE_RX_LEFS := $(CELL_LEF) $(call ram_lef,$(LINEBUF_RAM)) $(RX_LANE_LEF)
 
+# The derivative's partition has no layout yet, so its top reads no view of it.
+RX_LANE_C8_LIB ?=
+RX_LANE_C8_LEF ?=
+NENE_RX_C8_LIBS := $(CELL_LIB) $(call ram_lib,$(LINEBUF_RAM)) $(RX_LANE_C8_LIB)
+NENE_RX_C8_LEFS := $(CELL_LEF) $(call ram_lef,$(LINEBUF_RAM)) $(RX_LANE_C8_LEF)
+
 # CONTENT STAMPS
 # $(call content_stamp,STAMP,FILES,SETTINGS): the stamp holds a digest of the files and the
 # settings, and is rewritten only when that digest changes. A stage that depends on its stamp
@@ -94,9 +118,15 @@ RX_LANE_SYNTH_INPUTS := designs/rx_lane.json $(RX_LANE_RTL) $(RX_LANE_HEADERS) $
     $(TECH_LEF) $(RX_LANE_LEFS) tools/synth.tcl
 NENE_RX_SYNTH_INPUTS := designs/nene_rx.json $(NENE_RX_RTL) $(NENE_RX_HEADERS) $(NENE_RX_FUNC_SDC) $(GRADE) $(NENE_RX_LIBS) \
     $(TECH_LEF) $(NENE_RX_LEFS) tools/synth.tcl
+RX_LANE_C8_SYNTH_INPUTS := designs/rx_lane_c8.json $(RX_LANE_C8_RTL) $(RX_LANE_C8_HEADERS) $(RX_LANE_FUNC_SDC) $(GRADE) $(RX_LANE_C8_LIBS) \
+    $(TECH_LEF) $(RX_LANE_C8_LEFS) tools/synth.tcl
+NENE_RX_C8_SYNTH_INPUTS := designs/nene_rx_c8.json $(NENE_RX_C8_RTL) $(NENE_RX_C8_HEADERS) $(NENE_RX_FUNC_SDC) $(GRADE) $(NENE_RX_C8_LIBS) \
+    $(TECH_LEF) $(NENE_RX_C8_LEFS) tools/synth.tcl
 
 $(eval $(call content_stamp,$(RX_LANE_SYNTH_DIR)/inputs.sha256,$(RX_LANE_SYNTH_INPUTS),rx_lane))
 $(eval $(call content_stamp,$(NENE_RX_SYNTH_DIR)/inputs.sha256,$(NENE_RX_SYNTH_INPUTS),nene_rx blackbox rx_lane))
+$(eval $(call content_stamp,$(RX_LANE_C8_SYNTH_DIR)/inputs.sha256,$(RX_LANE_C8_SYNTH_INPUTS),rx_lane_c8))
+$(eval $(call content_stamp,$(NENE_RX_C8_SYNTH_DIR)/inputs.sha256,$(NENE_RX_C8_SYNTH_INPUTS),nene_rx_c8 blackbox rx_lane_c8))
 
 $(RX_LANE_SYNTH_NETLIST): $(RX_LANE_SYNTH_DIR)/inputs.sha256
 	$(call synth_run,rx_lane,$(RX_LANE_RTL),$(RX_LANE_FUNC_SDC),$(RX_LANE_LIBS),$(TECH_LEF),$(RX_LANE_LEFS),,$(RX_LANE_SYNTH_DIR),$(RX_LANE_INC))
@@ -104,9 +134,17 @@ $(RX_LANE_SYNTH_NETLIST): $(RX_LANE_SYNTH_DIR)/inputs.sha256
 $(NENE_RX_SYNTH_NETLIST): $(NENE_RX_SYNTH_DIR)/inputs.sha256
 	$(call synth_run,nene_rx,$(NENE_RX_RTL),$(NENE_RX_FUNC_SDC),$(NENE_RX_LIBS),$(TECH_LEF),$(NENE_RX_LEFS),rx_lane,$(NENE_RX_SYNTH_DIR),$(NENE_RX_INC))
 
+$(RX_LANE_C8_SYNTH_NETLIST): $(RX_LANE_C8_SYNTH_DIR)/inputs.sha256
+	$(call synth_run,rx_lane_c8,$(RX_LANE_C8_RTL),$(RX_LANE_FUNC_SDC),$(RX_LANE_C8_LIBS),$(TECH_LEF),$(RX_LANE_C8_LEFS),,$(RX_LANE_C8_SYNTH_DIR),$(RX_LANE_C8_INC))
+
+$(NENE_RX_C8_SYNTH_NETLIST): $(NENE_RX_C8_SYNTH_DIR)/inputs.sha256
+	$(call synth_run,nene_rx_c8,$(NENE_RX_C8_RTL),$(NENE_RX_FUNC_SDC),$(NENE_RX_C8_LIBS),$(TECH_LEF),$(NENE_RX_C8_LEFS),rx_lane_c8,$(NENE_RX_C8_SYNTH_DIR),$(NENE_RX_C8_INC))
+
 synth-rx_lane: $(RX_LANE_SYNTH_NETLIST)
 synth-nene_rx: $(NENE_RX_SYNTH_NETLIST)
-synth: synth-rx_lane synth-nene_rx
+synth-rx_lane_c8: $(RX_LANE_C8_SYNTH_NETLIST)
+synth-nene_rx_c8: $(NENE_RX_C8_SYNTH_NETLIST)
+synth: synth-rx_lane synth-nene_rx synth-rx_lane_c8 synth-nene_rx_c8
 
 # EQUIVALENCE
 RX_LANE_EQ_DIR := $(BUILD)/eq/rx_lane
@@ -197,7 +235,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: synth synth-rx_lane synth-nene_rx eq-rx_lane eq-nene_rx bench sources-rx_lane sources-nene_rx \
-    early-rx_lane early-nene_rx signoff ci FORCE
+.PHONY: synth synth-rx_lane synth-nene_rx synth-rx_lane_c8 synth-nene_rx_c8 eq-rx_lane eq-nene_rx bench \
+    sources-rx_lane sources-nene_rx early-rx_lane early-nene_rx signoff ci FORCE
 
 

@@ -217,7 +217,8 @@ check-repair-cells-bad: $(REPAIR_BAD_DEF)
 # GRADE
 # Every core clock period that a design description or a goal states equals
 # the grade's, and the broken copies, which state another or none, fail.
-GRADE_FILES := designs/rx_lane.json designs/nene_rx.json signoff/rx_lane.toml signoff/nene_rx.toml
+GRADE_FILES := designs/rx_lane.json designs/nene_rx.json designs/rx_lane_c8.json designs/nene_rx_c8.json signoff/rx_lane.toml \
+    signoff/nene_rx.toml
 GRADE_CASE := tests/cases/grade_bad
 check_grade = python3 scripts/check_grade.py $(GRADE) $1
 

@@ -117,7 +117,12 @@ module nene_rx_tb;
   logic [19:0] scan_in = '0;
   wire [19:0] scan_out;
 
+  // Only the eight-class derivative's bench defines NENE_RX_CLASSES.
+`ifdef NENE_RX_CLASSES
+  nene_rx_c8 dut (
+`else
   nene_rx dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .fe_data(fe_data),

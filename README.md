@@ -11,6 +11,11 @@ and holds the AXI4-Lite register file, the training sequencer and the
 eye-scan engine. The lane partition `rx_lane` is hardened once and placed
 four times inside the top `nene_rx`.
 
+Each lane sorts its eye-scan counts into 16 pattern classes. An eight-class
+derivative, `nene_rx_c8` with four `rx_lane_c8`, is built from the same RTL
+(design plan, Class count). Its levels synthesize, and it has no layout or
+sign-off configuration yet.
+
 ![routed top, release 2.2](runs/release-2.2/nene_rx_routed.png)
 
 The top of release 2.2 with the timing-unlock change, whose new wires and
@@ -254,7 +259,7 @@ required as well, and only its SIGNOFF PASS counts as signed off.
 | command | result |
 |---|---|
 | `make ci` | the test command (run by `.ci/run`): lock, design, bench, mutant and coverage checks of both levels, and lock, design, bench and mutant checks of release 2.2's ECO configuration (both beside the other steps), synthesis, the partition to GDS with its views, placement of `rx_lane` through scan, equivalence of that netlist with the RTL, early sign-off of both levels, and the floorplan and spare checks of both levels at placement with their broken cases |
-| `make synth` | both synthesis netlists under `build/` |
+| `make synth` | the synthesis netlists of all four levels under `build/` (`synth-rx_lane_c8` and `synth-nene_rx_c8` for the derivative alone) |
 | `make place-rx_lane place-nene_rx` | placed databases |
 | `make signoff` | every level to GDS, then `signoff run` at each level and the project's checks: flat timing in `func` and `shift`, port budgets, clock insertion, skew and pin match, utilization and channels, the top's repair cells, the spare cells, standby power, the four-state reset, the partition ports in every reset cycle and the scan shift through all 20 chains; a check whose target `signoff/pending` lists is reported as open; then the same for release 2.2's ECO top (`make signoff-eco`) |
 | `make eco-layout` | release 2.2's ECO top from release 2.1's routed top, with its GDS and pictures |
