@@ -492,8 +492,9 @@ Eye-statistics window (0x8000 + 0x800 k)
   read-only. A read of a lane in ``PARKED`` returns SLVERR with data 0. A
   write returns SLVERR and changes nothing. The words above
   ``32 * N_CLASSES - 1`` in the lane's 0x800 bytes are free (none at 16
-  classes, 256 at 8). ``CMD.es_clear`` writes 0 to the ``32 * N_CLASSES``
-  words of the lane that ``ES_CTRL.lane`` selects, one a cycle.
+  classes, 256 at 8), so a read or write of one returns DECERR, also for a
+  parked lane. ``CMD.es_clear`` writes 0 to the ``32 * N_CLASSES`` words
+  of the lane that ``ES_CTRL.lane`` selects, one a cycle.
 
 Status fields read from the lanes come through the lane interface registers
 and are at most three ``clk`` cycles old.
