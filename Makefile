@@ -28,6 +28,8 @@ CLK_PERIOD_NS := $(shell sed -n 's/^set clk_period \([0-9.]*\).*/\1/p' $(GRADE))
 
 # PARTITION
 RX_LANE_RTL := $(shell jq -r '.files[]' designs/rx_lane.json)
+RX_LANE_INC := $(shell jq -r '.inc[]' designs/rx_lane.json)
+RX_LANE_HEADERS := $(wildcard $(addsuffix /*.svh,$(RX_LANE_INC)))
 RX_LANE_FUNC_SDC := constraints/rx_lane.func.sdc
 RX_LANE_SHIFT_SDC := constraints/rx_lane.shift.sdc
 RX_LANE_LIBS := $(CELL_LIB) $(call ram_lib,$(STATS_RAM))
@@ -37,6 +39,8 @@ RX_LANE_SYNTH_NETLIST := $(RX_LANE_SYNTH_DIR)/rx_lane.v
 
 # TOP
 NENE_RX_RTL := $(shell jq -r '.files[]' designs/nene_rx.json)
+NENE_RX_INC := $(shell jq -r '.inc[]' designs/nene_rx.json)
+NENE_RX_HEADERS := $(wildcard $(addsuffix /*.svh,$(NENE_RX_INC)))
 NENE_RX_FUNC_SDC := constraints/nene_rx.func.sdc
 NENE_RX_SHIFT_SDC := constraints/nene_rx.shift.sdc
 NENE_RX_SYNTH_DIR := $(BUILD)/nene_rx/synth
@@ -49,6 +53,25 @@ PRODUCT ?=
 LANE := rx_lane$(PRODUCT:%=_%)
 TOP := nene_rx$(PRODUCT:%=_%)
 
+# EIGHT-CLASS DERIVATIVE
+# The same RTL at 8 pattern classes a lane, whose statistics fit the line buffers' macro.
+# Its levels keep the ports and instance names of the 16-class ones. The top shares the
+# 16-class constraints, and the partition has a budget set of its own.
+STATS_RAM_C8 := $(LINEBUF_RAM)
+RX_LANE_C8_RTL := $(shell jq -r '.files[]' designs/rx_lane_c8.json)
+RX_LANE_C8_INC := $(shell jq -r '.inc[]' designs/rx_lane_c8.json)
+RX_LANE_C8_HEADERS := $(wildcard $(addsuffix /*.svh,$(RX_LANE_C8_INC)))
+RX_LANE_C8_LIBS := $(CELL_LIB) $(call ram_lib,$(STATS_RAM_C8))
+RX_LANE_C8_LEFS := $(CELL_LEF) $(call ram_lef,$(STATS_RAM_C8))
+RX_LANE_C8_FUNC_SDC := constraints/rx_lane_c8.func.sdc
+RX_LANE_C8_SYNTH_DIR := $(BUILD)/rx_lane_c8/synth
+RX_LANE_C8_SYNTH_NETLIST := $(RX_LANE_C8_SYNTH_DIR)/rx_lane_c8.v
+NENE_RX_C8_RTL := $(shell jq -r '.files[]' designs/nene_rx_c8.json)
+NENE_RX_C8_INC := $(shell jq -r '.inc[]' designs/nene_rx_c8.json)
+NENE_RX_C8_HEADERS := $(wildcard $(addsuffix /*.svh,$(NENE_RX_C8_INC)))
+NENE_RX_C8_SYNTH_DIR := $(BUILD)/nene_rx_c8/synth
+NENE_RX_C8_SYNTH_NETLIST := $(NENE_RX_C8_SYNTH_DIR)/nene_rx_c8.v
+
 # LAYOUT
 # The layout include names the placed netlist and DEF, the hardened partition's views and
 # its own targets. Where it names none, the synthesis netlist stands in.
@@ -56,6 +79,7 @@ NETLIST_rx_lane := $(RX_LANE_SYNTH_NETLIST)
 NETLIST_nene_rx := $(NENE_RX_SYNTH_NETLIST)
 SDC_rx_lane := $(RX_LANE_FUNC_SDC)
 SDC_nene_rx := $(NENE_RX_FUNC_SDC)
+SDC_rx_lane_c8 := $(RX_LANE_C8_FUNC_SDC)
 
 -include flow/flow.mk
 -include scripts/checks.mk
@@ -78,6 +102,12 @@ RX_LANE_VIEWS ?= $(RX_LANE_LIB) $(RX_LANE_LEF)
 NENE_RX_LIBS := $(CELL_LIB) $(call ram_lib,$(LINEBUF_RAM)) $(RX_LANE_LIB)
 NENE_RX_LEFS := $(CELL_LEF) $(call ram_lef,$(LINEBUF_RAM)) $(RX_LANE_LEF)
 
+# The derivative's partition has no layout yet, so its top reads no view of it.
+RX_LANE_C8_LIB ?=
+RX_LANE_C8_LEF ?=
+NENE_RX_C8_LIBS := $(CELL_LIB) $(call ram_lib,$(LINEBUF_RAM)) $(RX_LANE_C8_LIB)
+NENE_RX_C8_LEFS := $(CELL_LEF) $(call ram_lef,$(LINEBUF_RAM)) $(RX_LANE_C8_LEF)
+
 # CONTENT STAMPS
 # $(call content_stamp,STAMP,FILES,SETTINGS): the stamp holds a digest of the files and the
 # settings, and is rewritten only when that digest changes. A stage that depends on its stamp
@@ -93,37 +123,51 @@ endef
 FORCE:
 
 # SYNTHESIS
-RX_LANE_SYNTH_INPUTS := designs/rx_lane.json $(RX_LANE_RTL) $(RX_LANE_FUNC_SDC) $(GRADE) $(RX_LANE_LIBS) $(TECH_LEF) $(RX_LANE_LEFS) \
-    tools/synth.tcl
-NENE_RX_SYNTH_INPUTS := designs/nene_rx.json $(NENE_RX_RTL) $(NENE_RX_FUNC_SDC) $(GRADE) $(NENE_RX_LIBS) $(TECH_LEF) $(NENE_RX_LEFS) \
-    tools/synth.tcl
+RX_LANE_SYNTH_INPUTS := designs/rx_lane.json $(RX_LANE_RTL) $(RX_LANE_HEADERS) $(RX_LANE_FUNC_SDC) $(GRADE) $(RX_LANE_LIBS) \
+    $(TECH_LEF) $(RX_LANE_LEFS) tools/synth.tcl
+NENE_RX_SYNTH_INPUTS := designs/nene_rx.json $(NENE_RX_RTL) $(NENE_RX_HEADERS) $(NENE_RX_FUNC_SDC) $(GRADE) $(NENE_RX_LIBS) \
+    $(TECH_LEF) $(NENE_RX_LEFS) tools/synth.tcl
+RX_LANE_C8_SYNTH_INPUTS := designs/rx_lane_c8.json $(RX_LANE_C8_RTL) $(RX_LANE_C8_HEADERS) $(RX_LANE_C8_FUNC_SDC) $(GRADE) $(RX_LANE_C8_LIBS) \
+    $(TECH_LEF) $(RX_LANE_C8_LEFS) tools/synth.tcl
+NENE_RX_C8_SYNTH_INPUTS := designs/nene_rx_c8.json $(NENE_RX_C8_RTL) $(NENE_RX_C8_HEADERS) $(NENE_RX_FUNC_SDC) $(GRADE) $(NENE_RX_C8_LIBS) \
+    $(TECH_LEF) $(NENE_RX_C8_LEFS) tools/synth.tcl
 
 $(eval $(call content_stamp,$(RX_LANE_SYNTH_DIR)/inputs.sha256,$(RX_LANE_SYNTH_INPUTS),rx_lane))
 $(eval $(call content_stamp,$(NENE_RX_SYNTH_DIR)/inputs.sha256,$(NENE_RX_SYNTH_INPUTS),nene_rx blackbox rx_lane))
+$(eval $(call content_stamp,$(RX_LANE_C8_SYNTH_DIR)/inputs.sha256,$(RX_LANE_C8_SYNTH_INPUTS),rx_lane_c8))
+$(eval $(call content_stamp,$(NENE_RX_C8_SYNTH_DIR)/inputs.sha256,$(NENE_RX_C8_SYNTH_INPUTS),nene_rx_c8 blackbox rx_lane_c8))
 
 $(RX_LANE_SYNTH_NETLIST): $(RX_LANE_SYNTH_DIR)/inputs.sha256
-	$(call synth_run,rx_lane,$(RX_LANE_RTL),$(RX_LANE_FUNC_SDC),$(RX_LANE_LIBS),$(TECH_LEF),$(RX_LANE_LEFS),,$(RX_LANE_SYNTH_DIR))
+	$(call synth_run,rx_lane,$(RX_LANE_RTL),$(RX_LANE_FUNC_SDC),$(RX_LANE_LIBS),$(TECH_LEF),$(RX_LANE_LEFS),,$(RX_LANE_SYNTH_DIR),$(RX_LANE_INC))
 
 $(NENE_RX_SYNTH_NETLIST): $(NENE_RX_SYNTH_DIR)/inputs.sha256
-	$(call synth_run,nene_rx,$(NENE_RX_RTL),$(NENE_RX_FUNC_SDC),$(NENE_RX_LIBS),$(TECH_LEF),$(NENE_RX_LEFS),rx_lane,$(NENE_RX_SYNTH_DIR))
+	$(call synth_run,nene_rx,$(NENE_RX_RTL),$(NENE_RX_FUNC_SDC),$(NENE_RX_LIBS),$(TECH_LEF),$(NENE_RX_LEFS),rx_lane,$(NENE_RX_SYNTH_DIR),$(NENE_RX_INC))
+
+$(RX_LANE_C8_SYNTH_NETLIST): $(RX_LANE_C8_SYNTH_DIR)/inputs.sha256
+	$(call synth_run,rx_lane_c8,$(RX_LANE_C8_RTL),$(RX_LANE_C8_FUNC_SDC),$(RX_LANE_C8_LIBS),$(TECH_LEF),$(RX_LANE_C8_LEFS),,$(RX_LANE_C8_SYNTH_DIR),$(RX_LANE_C8_INC))
+
+$(NENE_RX_C8_SYNTH_NETLIST): $(NENE_RX_C8_SYNTH_DIR)/inputs.sha256
+	$(call synth_run,nene_rx_c8,$(NENE_RX_C8_RTL),$(NENE_RX_FUNC_SDC),$(NENE_RX_C8_LIBS),$(TECH_LEF),$(NENE_RX_C8_LEFS),rx_lane_c8,$(NENE_RX_C8_SYNTH_DIR),$(NENE_RX_C8_INC))
 
 synth-rx_lane: $(RX_LANE_SYNTH_NETLIST)
 synth-nene_rx: $(NENE_RX_SYNTH_NETLIST)
-synth: synth-rx_lane synth-nene_rx
+synth-rx_lane_c8: $(RX_LANE_C8_SYNTH_NETLIST)
+synth-nene_rx_c8: $(NENE_RX_C8_SYNTH_NETLIST)
+synth: synth-rx_lane synth-nene_rx synth-rx_lane_c8 synth-nene_rx_c8
 
 # EQUIVALENCE
 RX_LANE_EQ_DIR := $(BUILD)/eq/rx_lane
 NENE_RX_EQ_DIR := $(BUILD)/eq/nene_rx
 EQ_INPUTS := tools/eq_job.yaml tools/drop_ports.py
 
-$(eval $(call content_stamp,$(RX_LANE_EQ_DIR)/inputs.sha256,$(RX_LANE_RTL) $(RX_LANE_PLACED_NETLIST) $(RX_LANE_SYNTH_NETLIST) $(RX_LANE_LIBS) $(EQ_INPUTS),rx_lane $(RX_LANE_PLACED_NETLIST)))
-$(eval $(call content_stamp,$(NENE_RX_EQ_DIR)/inputs.sha256,$(NENE_RX_RTL) $(NENE_RX_SYNTH_NETLIST) $(NENE_RX_LIBS) $(EQ_INPUTS),nene_rx blackbox rx_lane))
+$(eval $(call content_stamp,$(RX_LANE_EQ_DIR)/inputs.sha256,$(RX_LANE_RTL) $(RX_LANE_HEADERS) $(RX_LANE_PLACED_NETLIST) $(RX_LANE_SYNTH_NETLIST) $(RX_LANE_LIBS) $(EQ_INPUTS),rx_lane $(RX_LANE_PLACED_NETLIST)))
+$(eval $(call content_stamp,$(NENE_RX_EQ_DIR)/inputs.sha256,$(NENE_RX_RTL) $(NENE_RX_HEADERS) $(NENE_RX_SYNTH_NETLIST) $(NENE_RX_LIBS) $(EQ_INPUTS),nene_rx blackbox rx_lane))
 
 $(RX_LANE_EQ_DIR)/passed: $(RX_LANE_EQ_DIR)/inputs.sha256
-	$(call eq_run,rx_lane,$(RX_LANE_RTL),$(RX_LANE_PLACED_NETLIST),$(RX_LANE_SYNTH_DIR)/stages,$(RX_LANE_LIBS),,$(RX_LANE_EQ_DIR))
+	$(call eq_run,rx_lane,$(RX_LANE_RTL),$(RX_LANE_PLACED_NETLIST),$(RX_LANE_SYNTH_DIR)/stages,$(RX_LANE_LIBS),,$(RX_LANE_EQ_DIR),$(RX_LANE_INC))
 
 $(NENE_RX_EQ_DIR)/passed: $(NENE_RX_EQ_DIR)/inputs.sha256
-	$(call eq_run,nene_rx,$(NENE_RX_RTL),$(NENE_RX_SYNTH_NETLIST),$(NENE_RX_SYNTH_DIR)/stages,$(NENE_RX_LIBS),rx_lane,$(NENE_RX_EQ_DIR))
+	$(call eq_run,nene_rx,$(NENE_RX_RTL),$(NENE_RX_SYNTH_NETLIST),$(NENE_RX_SYNTH_DIR)/stages,$(NENE_RX_LIBS),rx_lane,$(NENE_RX_EQ_DIR),$(NENE_RX_INC))
 
 eq-rx_lane: $(RX_LANE_EQ_DIR)/passed
 eq-nene_rx: $(NENE_RX_EQ_DIR)/passed
@@ -200,7 +244,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: synth synth-rx_lane synth-nene_rx eq-rx_lane eq-nene_rx bench sources-rx_lane sources-nene_rx \
-    early-rx_lane early-nene_rx signoff ci FORCE
+.PHONY: synth synth-rx_lane synth-nene_rx synth-rx_lane_c8 synth-nene_rx_c8 eq-rx_lane eq-nene_rx bench \
+    sources-rx_lane sources-nene_rx early-rx_lane early-nene_rx signoff ci FORCE
 
 

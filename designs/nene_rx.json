@@ -39,7 +39,10 @@
     "rtl/top/sequencer.sv",
     "rtl/top/nene_rx.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl/lane",
+    "rtl/top"
+  ],
   "clocks": [
     {
       "port": "clk",

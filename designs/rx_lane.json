@@ -20,7 +20,9 @@
     "rtl/lane/timing.sv",
     "rtl/lane/rx_lane.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl/lane"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -62,7 +64,9 @@
       "tb/tb_axi_agent.sv",
       "tb/nene_rx_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "rtl/top"
+    ],
     "data": [],
     "seconds": 8,
     "instance": "dut.u_lane0",
@@ -84,7 +88,8 @@
   "spec": "doc/plan.rst",
   "model": "tb/nrx_model_pkg.sv",
   "macros": [
-    "sky130_sram_2kbyte_1rw1r_32x512_8"
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
   ],
   "platform": "sky130hd",
   "flow": {
