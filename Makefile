@@ -81,6 +81,12 @@ SDC_rx_lane := $(RX_LANE_FUNC_SDC)
 SDC_nene_rx := $(NENE_RX_FUNC_SDC)
 SDC_rx_lane_c8 := $(RX_LANE_C8_FUNC_SDC)
 
+# Both products share the shift constraints of each kind of level.
+SHIFT_SDC_rx_lane := $(RX_LANE_SHIFT_SDC)
+SHIFT_SDC_rx_lane_c8 := $(RX_LANE_SHIFT_SDC)
+SHIFT_SDC_nene_rx := $(NENE_RX_SHIFT_SDC)
+SHIFT_SDC_nene_rx_c8 := $(NENE_RX_SHIFT_SDC)
+
 -include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/sim_checks.mk

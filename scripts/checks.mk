@@ -2,28 +2,38 @@ PROJECT_CHECK_TARGETS += check-grade flat-timing port-budgets check-clock check-
     check-spares
 
 # INPUTS
-# The checks read the final netlists and the parasitics that sign-off
-# extracted, and the routed DEFs. CHECK_STAGE names a saved layout stage
-# instead (3_clock, say), whose parasitics are then estimated from its
-# placement, or from its global routes once it is routed. CHECK_STAGE_rx_lane
-# and CHECK_STAGE_nene_rx set it for one level.
+# The checks take the levels of the product that PRODUCT selects, LANE and TOP,
+# and write to a folder of that product's own. They read the final netlists
+# and the parasitics that sign-off extracted, and the routed DEFs. CHECK_STAGE
+# names a saved layout stage instead (3_clock, say), whose parasitics are then
+# estimated from its placement, or from its global routes once it is routed.
+# CHECK_STAGE_LEVEL sets it for one level.
 CHECK_STAGE ?=
-CHECK_STAGE_rx_lane ?= $(CHECK_STAGE)
-CHECK_STAGE_nene_rx ?= $(CHECK_STAGE)
-SIGNOFF_OUT_rx_lane ?= build/signoff-rx_lane
-SIGNOFF_OUT_nene_rx ?= build/signoff-nene_rx
-CHECK_DIR := build/checks
+$(foreach level,$(LANE) $(TOP),$(eval CHECK_STAGE_$(level) ?= $$(CHECK_STAGE)))
+$(foreach level,$(PARTITION_LEVELS) $(TOP_LEVELS),$(eval SIGNOFF_OUT_$(level) ?= build/signoff-$(level)))
+CHECK_DIR := build/checks$(PRODUCT:%=-%)
 SLOW_CORNER := ss_100C_1v60
 FAST_CORNER := ff_n40C_1v95
 
-# $(call check_netlist,BLOCK), $(call check_spef,BLOCK,CORNER), $(call check_def,BLOCK)
-# CHECK_DEF_nene_rx names another routed DEF of the top, such as an ECO's.
+# The levels as the checks read them: the macros that their setups name, and
+# the partition's slow model for the top alone
+LANE_STATS_RAM := $(STATS_MACRO_$(LANE))
+TOP_LINEBUF_RAM := $(LINEBUF_MACRO_$(TOP))
+LANE_LIBS := $(CELL_LIB) $(call ram_lib,$(LANE_STATS_RAM))
+LANE_LEFS := $(CELL_LEF) $(call ram_lef,$(LANE_STATS_RAM))
+LANE_SLOW_LIB := build/$(LANE)/$(LANE)_slow.lib
+TOP_LIBS := $(CELL_LIB) $(call ram_lib,$(TOP_LINEBUF_RAM)) $(LANE_SLOW_LIB)
+TOP_LEFS := $(CELL_LEF) $(call ram_lef,$(TOP_LINEBUF_RAM)) build/$(LANE)/$(LANE).lef
+LEVEL_NAMES := LANE_DESIGN=$(LANE) TOP_DESIGN=$(TOP)
+
+# $(call check_netlist,LEVEL), $(call check_spef,LEVEL,CORNER), $(call check_def,LEVEL)
+# CHECK_DEF_LEVEL names another routed DEF of a level, such as an ECO's.
 stage_dir = $(CHECK_DIR)/$(CHECK_STAGE_$1)
 check_netlist = $(if $(CHECK_STAGE_$1),$(stage_dir)/$1.v,$(SIGNOFF_OUT_$1)/layout/final.v)
 check_spef = $(if $(CHECK_STAGE_$1),$(stage_dir)/$1.spef,$(SIGNOFF_OUT_$1)/parasitics/$2.spef)
 check_def = $(or $(CHECK_DEF_$1),build/$1/$(or $(CHECK_STAGE_$1),final).def)
-corner_libs = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$1.lib $(call ram_lib,$(STATS_RAM)) \
-    $(call ram_lib,$(LINEBUF_RAM))
+corner_libs = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$1.lib \
+    $(foreach ram,$(sort $(LANE_STATS_RAM) $(TOP_LINEBUF_RAM)),$(call ram_lib,$(ram)))
 
 # ESTIMATED PARASITICS
 # $(call stage_estimate,BLOCK,STAGE,LIBS): the stage's database is no
@@ -41,8 +51,8 @@ $(CHECK_DIR)/$2/$1.v $(CHECK_DIR)/$2/$1.spef &: FORCE
 	    || { tail -n 20 $(CHECK_DIR)/$2/$1.log; rm -f $(CHECK_DIR)/$2/$1.spef; exit 1; }
 endef
 
-$(if $(CHECK_STAGE_rx_lane),$(eval $(call stage_estimate,rx_lane,$(CHECK_STAGE_rx_lane),$$(RX_LANE_LIBS))))
-$(if $(CHECK_STAGE_nene_rx),$(eval $(call stage_estimate,nene_rx,$(CHECK_STAGE_nene_rx),$$(NENE_RX_LIBS))))
+$(if $(CHECK_STAGE_$(LANE)),$(eval $(call stage_estimate,$(LANE),$(CHECK_STAGE_$(LANE)),$$(LANE_LIBS))))
+$(if $(CHECK_STAGE_$(TOP)),$(eval $(call stage_estimate,$(TOP),$(CHECK_STAGE_$(TOP)),$$(TOP_LIBS))))
 
 # SESSIONS
 # $(call check_session,SCRIPT,NAME,ENVIRONMENT): the script writes its figures
@@ -68,15 +78,17 @@ bad_session = { rm -f $(CHECK_DIR)/$2.rpt; \
     done < $4; }
 
 # $(call flat_inputs,CORNER,MODE): MODE is func or shift, and func when left out
-LANE_SDC_func := $(RX_LANE_FUNC_SDC)
-LANE_SDC_shift := $(RX_LANE_SHIFT_SDC)
-TOP_SDC_func := $(NENE_RX_FUNC_SDC)
-TOP_SDC_shift := $(NENE_RX_SHIFT_SDC)
-flat_inputs = LANE_NETLIST=$(call check_netlist,rx_lane) LANE_SPEF=$(call check_spef,rx_lane,$1) \
-    TOP_NETLIST=$(call check_netlist,nene_rx) TOP_SPEF=$(call check_spef,nene_rx,$1) \
+# The partition's func constraints hold its budget set.
+LANE_SDC_func := $(SDC_$(LANE))
+LANE_SDC_shift := $(SHIFT_SDC_$(LANE))
+TOP_SDC_func := $(SDC_$(TOP))
+TOP_SDC_shift := $(SHIFT_SDC_$(TOP))
+flat_inputs = $(LEVEL_NAMES) STATS_MACRO=$(LANE_STATS_RAM) \
+    LANE_NETLIST=$(call check_netlist,$(LANE)) LANE_SPEF=$(call check_spef,$(LANE),$1) \
+    TOP_NETLIST=$(call check_netlist,$(TOP)) TOP_SPEF=$(call check_spef,$(TOP),$1) \
     LANE_SDC=$(LANE_SDC_$(or $2,func)) TOP_SDC=$(TOP_SDC_$(or $2,func)) LIBS="$(call corner_libs,$1)" \
     CORNER=$1 MODE=$(or $2,func)
-stage_inputs = $(foreach block,rx_lane nene_rx,$(if $(CHECK_STAGE_$(block)),$(call check_netlist,$(block))))
+stage_inputs = $(foreach level,$(LANE) $(TOP),$(if $(CHECK_STAGE_$(level)),$(call check_netlist,$(level))))
 
 # FLAT TIMING
 # Both modes at both corners: setup counts at the slow one and hold at the fast one.
@@ -94,21 +106,21 @@ check-clock: $(stage_inputs) check-clock-bad
 	@mkdir -p $(CHECK_DIR)
 	@failed=0; \
 	$(call check_session,clock_insertion,clock_$(SLOW_CORNER),ROLE=slow $(call flat_inputs,$(SLOW_CORNER)) \
-	    SPARES_USED="$(SPARES_USED_nene_rx)") || failed=1; \
+	    SPARES_USED="$(SPARES_USED_$(TOP))") || failed=1; \
 	$(call check_session,clock_insertion,clock_$(FAST_CORNER),ROLE=fast $(call flat_inputs,$(FAST_CORNER)) \
-	    SPARES_USED="$(SPARES_USED_nene_rx)") || failed=1; \
+	    SPARES_USED="$(SPARES_USED_$(TOP))") || failed=1; \
 	exit $$failed
 
 # UTILIZATION AND CHANNELS
-lane_views = LEFS="$(TECH_LEF) $(RX_LANE_LEFS)" DEF=$1
-top_views = LEFS="$(TECH_LEF) $(NENE_RX_LEFS)" DEF=$1
+lane_views = LEFS="$(TECH_LEF) $(LANE_LEFS)" DEF=$1 LANE_DESIGN=$(LANE)
+top_views = LEFS="$(TECH_LEF) $(TOP_LEFS)" DEF=$1 LANE_DESIGN=$(LANE)
 
 check-utilization: check-utilization-bad
 	@mkdir -p $(CHECK_DIR)
 	@failed=0; \
-	$(call check_session,check_utilization,utilization_rx_lane,$(call lane_views,$(call check_def,rx_lane))) \
+	$(call check_session,check_utilization,utilization_$(LANE),$(call lane_views,$(call check_def,$(LANE)))) \
 	    || failed=1; \
-	$(call check_session,check_utilization,utilization_nene_rx,$(call top_views,$(call check_def,nene_rx))) \
+	$(call check_session,check_utilization,utilization_$(TOP),$(call top_views,$(call check_def,$(TOP)))) \
 	    || failed=1; \
 	exit $$failed
 
@@ -117,19 +129,19 @@ check-utilization: check-utilization-bad
 LATE_CASE := tests/cases/lane_clock_late
 UTILIZATION_CASE := tests/cases/utilization_bad
 BAD_DIR := $(CHECK_DIR)/bad
-LATE_NETLIST := $(BAD_DIR)/rx_lane_late.v
-NO_MACRO_DEF := $(BAD_DIR)/rx_lane_no_macro.def
-WIDE_DEF := $(BAD_DIR)/nene_rx_wide.def
+LATE_NETLIST := $(BAD_DIR)/$(LANE)_late.v
+NO_MACRO_DEF := $(BAD_DIR)/$(LANE)_no_macro.def
+WIDE_DEF := $(BAD_DIR)/$(TOP)_wide.def
 late_inputs = $(call flat_inputs,$(SLOW_CORNER)) LANE_NETLIST=$(LATE_NETLIST)
 no_macro_views = $(call lane_views,$(NO_MACRO_DEF))
 wide_views = $(call top_views,$(WIDE_DEF))
 
 $(LATE_NETLIST): $(stage_inputs) FORCE
 	@mkdir -p $(BAD_DIR)
-	LIBS="$(call corner_libs,$(SLOW_CORNER))" NETLIST=$(call check_netlist,rx_lane) BAD_NETLIST=$@ \
-	    $(PNR) $(LATE_CASE)/delay.tcl > $(BAD_DIR)/rx_lane_late.log 2>&1 \
-	    || { tail -n 20 $(BAD_DIR)/rx_lane_late.log; exit 1; }
-	@grep '^delayed' $(BAD_DIR)/rx_lane_late.log
+	LIBS="$(call corner_libs,$(SLOW_CORNER))" NETLIST=$(call check_netlist,$(LANE)) BAD_NETLIST=$@ $(LEVEL_NAMES) \
+	    $(PNR) $(LATE_CASE)/delay.tcl > $(BAD_DIR)/$(LANE)_late.log 2>&1 \
+	    || { tail -n 20 $(BAD_DIR)/$(LANE)_late.log; exit 1; }
+	@grep '^delayed' $(BAD_DIR)/$(LANE)_late.log
 
 check-flat-timing-bad: $(LATE_NETLIST)
 	@$(call bad_session,flat_timing,bad/flat_timing,$(late_inputs),$(LATE_CASE)/flat_timing.expected)
@@ -139,10 +151,10 @@ check-clock-bad: $(LATE_NETLIST)
 
 check-utilization-bad:
 	@mkdir -p $(BAD_DIR)
-	$(call lane_views,$(call check_def,rx_lane)) BAD_DEF=$(NO_MACRO_DEF) \
+	$(call lane_views,$(call check_def,$(LANE))) BAD_DEF=$(NO_MACRO_DEF) \
 	    $(PNR) $(UTILIZATION_CASE)/lost_macro.tcl > $(BAD_DIR)/lost_macro.log 2>&1 \
 	    || { tail -n 20 $(BAD_DIR)/lost_macro.log; exit 1; }
-	$(call top_views,$(call check_def,nene_rx)) BAD_DEF=$(WIDE_DEF) \
+	$(call top_views,$(call check_def,$(TOP))) BAD_DEF=$(WIDE_DEF) \
 	    $(PNR) $(UTILIZATION_CASE)/wide_channel.tcl > $(BAD_DIR)/wide_channel.log 2>&1 \
 	    || { tail -n 20 $(BAD_DIR)/wide_channel.log; exit 1; }
 	@$(call bad_session,check_utilization,bad/lost_macro,$(no_macro_views),$(UTILIZATION_CASE)/lost_macro.expected)
@@ -151,15 +163,15 @@ check-utilization-bad:
 # The broken copy of the top slows every fe_ output of u_lane3, and feeds the
 # lane's scan_in[0] from the net ahead of its retiming flop.
 BUDGET_CASE := tests/cases/port_budgets_bad
-BUDGET_NETLIST := $(BAD_DIR)/nene_rx_budgets.v
+BUDGET_NETLIST := $(BAD_DIR)/$(TOP)_budgets.v
 budget_bad_inputs = $(call flat_inputs,$(SLOW_CORNER),$1) TOP_NETLIST=$(BUDGET_NETLIST)
 
 $(BUDGET_NETLIST): $(stage_inputs) FORCE
 	@mkdir -p $(BAD_DIR)
-	LIBS="$(call corner_libs,$(SLOW_CORNER)) $(RX_LANE_LIB)" NETLIST=$(call check_netlist,nene_rx) BAD_NETLIST=$@ \
-	    $(PNR) $(BUDGET_CASE)/break.tcl > $(BAD_DIR)/nene_rx_budgets.log 2>&1 \
-	    || { tail -n 20 $(BAD_DIR)/nene_rx_budgets.log; exit 1; }
-	@grep -e '^delayed' -e '^bypassed' $(BAD_DIR)/nene_rx_budgets.log
+	LIBS="$(call corner_libs,$(SLOW_CORNER)) $(LANE_SLOW_LIB)" NETLIST=$(call check_netlist,$(TOP)) BAD_NETLIST=$@ \
+	    $(LEVEL_NAMES) $(PNR) $(BUDGET_CASE)/break.tcl > $(BAD_DIR)/$(TOP)_budgets.log 2>&1 \
+	    || { tail -n 20 $(BAD_DIR)/$(TOP)_budgets.log; exit 1; }
+	@grep -e '^delayed' -e '^bypassed' $(BAD_DIR)/$(TOP)_budgets.log
 
 check-port-budgets-bad: $(BUDGET_NETLIST)
 	@$(call bad_session,port_budgets,bad/port_budgets_func,$(call budget_bad_inputs,func),$(BUDGET_CASE)/func.expected)
@@ -185,15 +197,15 @@ port-budgets: $(stage_inputs) check-port-budgets-bad
 # antenna diodes aside. Release 1.2 allows half the 8,344 of release 1.1.1's
 # top (the ECO layout of run release-1.1.1).
 REPAIR_CELLS_MAX := 4172
-REPAIR_NETLISTS ?= $(NENE_RX_SYNTH_NETLIST)
+REPAIR_NETLISTS ?= build/$(TOP)/synth/$(TOP).v
 REPAIR_CASE := tests/cases/repair_cells_bad
-REPAIR_BAD_DEF := $(BAD_DIR)/nene_rx_repair_cells.def
+REPAIR_BAD_DEF := $(BAD_DIR)/$(TOP)_repair_cells.def
 repair_cells = python3 scripts/repair_cells.py $1 $(REPAIR_NETLISTS) --max $(REPAIR_CELLS_MAX)
 
 check-repair-cells: check-repair-cells-bad
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
-	$(call repair_cells,$(call check_def,nene_rx)) > $(CHECK_DIR)/repair_cells.rpt || status=$$?; \
+	$(call repair_cells,$(call check_def,$(TOP))) > $(CHECK_DIR)/repair_cells.rpt || status=$$?; \
 	cat $(CHECK_DIR)/repair_cells.rpt; \
 	exit $$status
 
@@ -201,7 +213,7 @@ check-repair-cells: check-repair-cells-bad
 # layout's own cells, so it fails whatever the layout's count.
 $(REPAIR_BAD_DEF): FORCE
 	@mkdir -p $(BAD_DIR)
-	python3 $(REPAIR_CASE)/add_cells.py $(call check_def,nene_rx) $@ $$(($(REPAIR_CELLS_MAX) + 1))
+	python3 $(REPAIR_CASE)/add_cells.py $(call check_def,$(TOP)) $@ $$(($(REPAIR_CELLS_MAX) + 1))
 
 check-repair-cells-bad: $(REPAIR_BAD_DEF)
 	@if $(call repair_cells,$<) > $(BAD_DIR)/repair_cells.rpt; then \
@@ -215,10 +227,10 @@ check-repair-cells-bad: $(REPAIR_BAD_DEF)
 .PHONY: check-repair-cells check-repair-cells-bad
 
 # GRADE
-# Every core clock period that a design description or a goal states equals
-# the grade's, and the broken copies, which state another or none, fail.
-GRADE_FILES := designs/rx_lane.json designs/nene_rx.json designs/rx_lane_c8.json designs/nene_rx_c8.json signoff/rx_lane.toml \
-    signoff/nene_rx.toml
+# Every core clock period that the product's design descriptions or goals
+# state equals the grade's, and the broken copies, which state another or
+# none, fail.
+GRADE_FILES := $(foreach level,$(LANE) $(TOP),designs/$(level).json signoff/$(level).toml)
 GRADE_CASE := tests/cases/grade_bad
 check_grade = python3 scripts/check_grade.py $(GRADE) $1
 
@@ -241,13 +253,12 @@ check-grade-bad:
 # Each level at the end of its placement, whose spare list the final layout
 # must still hold, and on the final layout.
 SPARE_CASE := tests/cases/spares_bad
-SPARE_BAD_DB := $(BAD_DIR)/rx_lane_spares.odb
+SPARE_BAD_DB := $(BAD_DIR)/$(LANE)_spares.odb
 spare_inputs = STAGE=check NETLIST=$(NETLIST_$1) SDC=$(SDC_$1) SETUP=flow/$1/setup.tcl DB=$2
 
 # SPARE_LAYOUT_BLOCK names another final layout of a level, such as an ECO's,
 # and SPARES_USED_BLOCK the spares that it put to use.
-SPARE_LAYOUT_rx_lane ?= build/rx_lane/final
-SPARE_LAYOUT_nene_rx ?= build/nene_rx/final
+$(foreach level,$(LANE) $(TOP),$(eval SPARE_LAYOUT_$(level) ?= build/$(level)/final))
 spare_level = $(call check_session,check_spares,spares_placed_$1,$(call spare_inputs,$1,build/$1/2_3_place_detail.odb) \
         LIST_OUT=$(CHECK_DIR)/spares_$1.list) || failed=1; \
     $(call check_session,check_spares,spares_$1,$(call spare_inputs,$1,$(SPARE_LAYOUT_$1).odb) \
@@ -256,20 +267,21 @@ spare_level = $(call check_session,check_spares,spares_placed_$1,$(call spare_in
 check-spares: check-spares-bad
 	@mkdir -p $(CHECK_DIR)
 	@failed=0; \
-	$(call spare_level,rx_lane) \
-	$(call spare_level,nene_rx) \
+	$(call spare_level,$(LANE)) \
+	$(call spare_level,$(TOP)) \
 	exit $$failed
 
 # The broken copy of the partition's scan-stitched database keeps three
 # clusters, one of them with a resized NAND2 and one with a used inverter,
 # and its routing is a net with a wire on li1.
-check-spares-bad: build/rx_lane/2_2_scan.odb
+check-spares-bad: build/$(LANE)/2_2_scan.odb
 	@mkdir -p $(BAD_DIR)
-	@$(call check_session,check_spares,bad/spares_good,$(call spare_inputs,rx_lane,$<) \
-	    LIST_OUT=$(BAD_DIR)/spares_good.list) > /dev/null
-	$(call spare_inputs,rx_lane,$<) BAD_DB=$(SPARE_BAD_DB) $(PNR) $(SPARE_CASE)/break.tcl \
+	@$(call check_session,check_spares,bad/spares_good,$(call spare_inputs,$(LANE),$<) \
+	    LIST_OUT=$(BAD_DIR)/spares_good.list) > /dev/null \
+	    || { echo "spares_bad: $< fails the spare check itself, so a broken copy of it proves nothing"; exit 1; }
+	$(call spare_inputs,$(LANE),$<) BAD_DB=$(SPARE_BAD_DB) $(PNR) $(SPARE_CASE)/break.tcl \
 	    > $(BAD_DIR)/spares_break.log 2>&1 || { tail -n 20 $(BAD_DIR)/spares_break.log; exit 1; }
-	@$(call bad_session,check_spares,bad/spares,$(call spare_inputs,rx_lane,$(SPARE_BAD_DB)) \
+	@$(call bad_session,check_spares,bad/spares,$(call spare_inputs,$(LANE),$(SPARE_BAD_DB)) \
 	    PLACED_LIST=$(BAD_DIR)/spares_good.list DEF=$(SPARE_CASE)/li1_wire.def,$(SPARE_CASE)/expected)
 
 .PHONY: check-spares check-spares-bad
@@ -285,12 +297,12 @@ spare-reach:
 	@mkdir -p $(SPARE_REACH_DIR)
 	OUT_DIR=$(SPARE_REACH_DIR) $(PNR) scripts/spare_reach.tcl > $(SPARE_REACH_DIR)/reach.log 2>&1 \
 	    || { tail -n 20 $(SPARE_REACH_DIR)/reach.log; exit 1; }
-	LIBS="$(call corner_libs,$(SLOW_CORNER))" DB=build/rx_lane/final.odb SDC=$(SDC_rx_lane) RULES=$(SLOW_RULES) \
-	    REPORT=$(SPARE_REACH_DIR)/slack_rx_lane.txt $(PNR) scripts/endpoint_slack.tcl \
-	    > $(SPARE_REACH_DIR)/slack_rx_lane.log 2>&1 || { tail -n 20 $(SPARE_REACH_DIR)/slack_rx_lane.log; exit 1; }
-	LIBS="$(call corner_libs,$(SLOW_CORNER)) $(RX_LANE_LIB)" DB=build/nene_rx/final.odb SDC=$(SDC_nene_rx) \
-	    RULES=$(SLOW_RULES) REPORT=$(SPARE_REACH_DIR)/slack_nene_rx.txt $(PNR) scripts/endpoint_slack.tcl \
-	    > $(SPARE_REACH_DIR)/slack_nene_rx.log 2>&1 || { tail -n 20 $(SPARE_REACH_DIR)/slack_nene_rx.log; exit 1; }
-	@cat $(SPARE_REACH_DIR)/reach.txt $(SPARE_REACH_DIR)/slack_rx_lane.txt $(SPARE_REACH_DIR)/slack_nene_rx.txt
+	LIBS="$(call corner_libs,$(SLOW_CORNER))" DB=build/$(LANE)/final.odb SDC=$(SDC_$(LANE)) RULES=$(SLOW_RULES) \
+	    REPORT=$(SPARE_REACH_DIR)/slack_$(LANE).txt $(PNR) scripts/endpoint_slack.tcl \
+	    > $(SPARE_REACH_DIR)/slack_$(LANE).log 2>&1 || { tail -n 20 $(SPARE_REACH_DIR)/slack_$(LANE).log; exit 1; }
+	LIBS="$(call corner_libs,$(SLOW_CORNER)) $(LANE_SLOW_LIB)" DB=build/$(TOP)/final.odb SDC=$(SDC_$(TOP)) \
+	    RULES=$(SLOW_RULES) REPORT=$(SPARE_REACH_DIR)/slack_$(TOP).txt $(PNR) scripts/endpoint_slack.tcl \
+	    > $(SPARE_REACH_DIR)/slack_$(TOP).log 2>&1 || { tail -n 20 $(SPARE_REACH_DIR)/slack_$(TOP).log; exit 1; }
+	@cat $(SPARE_REACH_DIR)/reach.txt $(SPARE_REACH_DIR)/slack_$(LANE).txt $(SPARE_REACH_DIR)/slack_$(TOP).txt
 
 .PHONY: spare-reach

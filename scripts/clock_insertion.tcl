@@ -143,7 +143,7 @@ note ""
 
 set found [expr {[dict size $pin_arrivals] == $partition_count}]
 verdict partitions $found \
-    "clock reaches [dict size $pin_arrivals] of [llength $lanes] instances of rx_lane,\
+    "clock reaches [dict size $pin_arrivals] of [llength $lanes] instances of $::env(LANE_DESIGN),\
         $partition_count expected"
 if {$found} {
     set pin_times [lsort -real [dict values $pin_arrivals]]

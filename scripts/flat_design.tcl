@@ -24,19 +24,20 @@ proc read_netlists {} {
 # The whole design with every partition instance in place. Each instance
 # takes the partition's parasitics under its own name. Returns the instances.
 proc link_flat {} {
-    link_design nene_rx
+    link_design $::env(TOP_DESIGN)
     read_spef $::env(TOP_SPEF)
-    set lanes [lsort [lmap cell [get_cells -filter "ref_name == rx_lane" *] {get_full_name $cell}]]
+    set lanes [lsort [lmap cell [get_cells -filter "ref_name == $::env(LANE_DESIGN)" *] {get_full_name $cell}]]
     foreach lane $lanes {
         read_spef -path $lane $::env(LANE_SPEF)
     }
     read_sdc $::env(TOP_SDC)
 
     # The top's constraints derate only the top's macros. The statistics macro
-    # of each lane gets the margin that the partition's constraints give it.
-    set stats_macro [get_lib_cells -quiet */sky130_sram_2kbyte_1rw1r_32x512_8]
+    # of each lane, named by the partition's setup, gets the margin that the
+    # partition's constraints give it.
+    set stats_macro [get_lib_cells -quiet */$::env(STATS_MACRO)]
     if {[llength $stats_macro] == 0} {
-        error "no Liberty view of the statistics macro"
+        error "no Liberty view of the statistics macro $::env(STATS_MACRO)"
     }
     set_timing_derate -early 0.90 -cell_delay $stats_macro
     set_timing_derate -late 1.10 -cell_delay $stats_macro

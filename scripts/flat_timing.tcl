@@ -62,7 +62,7 @@ read_netlists
 
 # PARTITION ALONE
 # The partition's own numbers, with its budgets at the ports, for the table.
-link_design rx_lane
+link_design $::env(LANE_DESIGN)
 read_spef $::env(LANE_SPEF)
 read_sdc $::env(LANE_SDC)
 set_propagated_clock [all_clocks]
@@ -79,7 +79,7 @@ foreach delay {max min} {
 # FLAT DESIGN
 set lanes [link_flat]
 verdict partitions [expr {[llength $lanes] == $partition_count}] \
-    "[llength $lanes] instances of rx_lane ([join $lanes {, }]), $partition_count expected"
+    "[llength $lanes] instances of $::env(LANE_DESIGN) ([join $lanes {, }]), $partition_count expected"
 set gaps [parasitic_gaps]
 verdict parasitics_flat [expr {[llength $gaps] == 0}] [gaps_detail $gaps]
 
@@ -123,7 +123,7 @@ note [format $line_format "" setup "" "" hold "" ""]
 note [format $line_format "" into "out of" inside into "out of" inside]
 set empty {}
 foreach row [concat alone $lanes] {
-    set label [expr {$row eq "alone" ? "rx_lane alone" : "$row flat"}]
+    set label [expr {$row eq "alone" ? "$::env(LANE_DESIGN) alone" : "$row flat"}]
     note [format $line_format $label {*}[lmap value $rows($row) {slack_cell $value}]]
     if {"" in $rows($row)} {
         lappend empty $label

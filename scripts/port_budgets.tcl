@@ -64,7 +64,7 @@ foreach {name patterns func shift} $groups {
 }
 
 # PARTITION ALONE
-link_design rx_lane
+link_design $::env(LANE_DESIGN)
 read_spef $::env(LANE_SPEF)
 read_sdc $::env(LANE_SDC)
 set_propagated_clock [all_clocks]
@@ -93,7 +93,7 @@ foreach {name patterns budget} $judged {
 
 # TABLE
 set line_format "%-14s %7s %8s %8s %8s %8s %9s %9s"
-note "Port groups of rx_lane in $mode at $corner, worst over the [llength $lanes] instances (ns)"
+note "Port groups of $::env(LANE_DESIGN) in $mode at $corner, worst over the [llength $lanes] instances (ns)"
 note [format $line_format group budget alone flat taken "" hold hold]
 note [format $line_format "" "" setup setup outside lane alone flat]
 set verdicts {}

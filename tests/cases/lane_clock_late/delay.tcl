@@ -2,7 +2,7 @@ foreach lib $::env(LIBS) {
     read_liberty $lib
 }
 read_verilog $::env(NETLIST)
-link_design rx_lane
+link_design $::env(LANE_DESIGN)
 
 # TRUNK OF THE LANE TREE
 # The buffers that every sink's clock passes, from the clk pin through the

@@ -2,7 +2,7 @@ foreach lib $::env(LIBS) {
     read_liberty $lib
 }
 read_verilog $::env(NETLIST)
-link_design nene_rx
+link_design $::env(TOP_DESIGN)
 
 set lane_index 3
 set lane u_lane$lane_index
@@ -75,7 +75,7 @@ foreach pin [get_pins -of_objects $flop -filter "direction == input"] {
 if {$data eq ""} {
     error "$lane/$scan_pin is not driven by a flop"
 }
-set start [string first "rx_lane $lane (" $text]
+set start [string first "$::env(LANE_DESIGN) $lane (" $text]
 set end [string first ");" $text $start]
 if {$start < 0 || $end < 0} {
     error "no instance $lane in $::env(NETLIST)"
