@@ -42,25 +42,16 @@ note "PASS inputs: netlists, parasitics and $mode constraints of both levels"
 read_netlists
 
 # PORT GROUPS
-# name, pin patterns, and the budget of the partition's constraints in each
-# mode in ns (func is set v3, of the 90 MHz grade; sets v1 and v2 are kept
-# in constraints/budgets). In shift only the chains carry data, so only the
-# scan groups are judged there.
+# name, pin patterns, and whether the group is judged in each mode. In shift
+# only the chains carry data, so only the scan groups are judged there.
 set groups {
-    fe_inputs     {fe_data* fe_err*}                                        6.0   -
-    fe_outputs    {fe_dfe_tap* fe_slicer_ref* fe_ctle* fe_pi_code*}         6.0   -
+    fe_inputs     {fe_data* fe_err*}                                        func
+    fe_outputs    {fe_dfe_tap* fe_slicer_ref* fe_ctle* fe_pi_code*}         func
     north_inputs  {cfg_* ctl_* es_freeze es_offset* es_start es_clear es_step* es_dwell* es_rd_req es_rd_addr* rst_n}
-                                                                            2.778 -
-    north_outputs {lk_* sts_* es_busy es_done es_rd_valid es_rd_data*}      2.778 -
-    scan_inputs   {scan_in*}                                                7.5   16.0
-    scan_outputs  {scan_out*}                                               7.5   16.0
-}
-set judged {}
-foreach {name patterns func shift} $groups {
-    set budget [dict get [dict create func $func shift $shift] $mode]
-    if {$budget ne "-"} {
-        lappend judged $name $patterns $budget
-    }
+                                                                            func
+    north_outputs {lk_* sts_* es_busy es_done es_rd_valid es_rd_data*}      func
+    scan_inputs   {scan_in*}                                                {func shift}
+    scan_outputs  {scan_out*}                                               {func shift}
 }
 
 # PARTITION ALONE
@@ -68,6 +59,41 @@ link_design $::env(LANE_DESIGN)
 read_spef $::env(LANE_SPEF)
 read_sdc $::env(LANE_SDC)
 set_propagated_clock [all_clocks]
+
+# BUDGETS
+# Each group's budget is the outside delay that the partition's constraints
+# give its ports (the budget set of the product's partition), as written back
+# by the timer, and every port of a group must have the same.
+set written $::env(REPORT).sdc
+write_sdc -no_timestamp $written
+set channel [open $written]
+set port_delays [dict create]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^set_(input|output)_delay (\S+) .*-max .*\[get_ports \{([^\}]+)\}\]$} $line -> direction value port]} {
+        dict lappend port_delays $port [format %.3f $value]
+    }
+}
+close $channel
+file delete $written
+set judged {}
+foreach {name patterns modes} $groups {
+    if {$mode ni $modes} {
+        continue
+    }
+    set values {}
+    foreach port [get_ports $patterns] {
+        set port_name [get_full_name $port]
+        lappend values {*}[expr {[dict exists $port_delays $port_name] ? [dict get $port_delays $port_name] : "none"}]
+    }
+    set values [lsort -unique $values]
+    if {[llength $values] != 1 || $values eq "none"} {
+        incr checked
+        incr failed
+        note "FAIL ${name}_budget: outside delays [join $values {, }] in $::env(LANE_SDC), one expected"
+        continue
+    }
+    lappend judged $name $patterns $values
+}
 foreach {name patterns budget} $judged {
     set pins [get_ports $patterns]
     set alone($name,max) [worst_through $pins max]
