@@ -1,21 +1,32 @@
-SIM_CHECK_DIR := $(BUILD)/simchecks
+SIM_CHECK_DIR := $(BUILD)/simchecks$(PRODUCT:%=-%)
+
+# PRODUCT
+# The checks run on the levels that PRODUCT selects, LANE and TOP, with the design
+# description's RTL, include folders and bench. The benches of the checks take the top and
+# the partition by name, and the four-state check the ID that the interface document gives
+# each product.
+SIM_DESIGN := designs/$(TOP).json
+SIM_RTL := $(shell jq -r '.files[]' $(SIM_DESIGN))
+SIM_RTL_INCLUDES := $(addprefix +incdir+,$(shell jq -r '.inc[]' $(SIM_DESIGN)))
+SIM_LEVELS := +define+NENE_RX_TOP=$(TOP) +define+NENE_RX_PARTITION=$(LANE)
+SIM_ID_nene_rx := 4E525802
+SIM_ID_nene_rx_c8 := 4E523802
 
 # Cells come from the kit's functional models, in the netlists and behind the RTL's wrappers.
 # Every flop and latch gets a unit delay, so that a clock tree without delays cannot race the
 # data it clocks.
 SIM_DEFINES := +define+FUNCTIONAL +define+UNIT_DELAY=\#1
 SIM_MODELS := -v $(KIT)/sky130_fd_sc_hd/verilog/primitives.v -v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
-    -v $(KIT)/sky130_sram_macros/verilog/$(STATS_RAM).v -v $(KIT)/sky130_sram_macros/verilog/$(LINEBUF_RAM).v
+    $(foreach ram,$(sort $(STATS_MACRO_$(LANE)) $(LINEBUF_MACRO_$(TOP))),-v $(KIT)/sky130_sram_macros/verilog/$(ram).v)
 
 # LAYOUT NETLISTS
 # The checks read the last stage that each level has written, and never build one.
 SIM_LAYOUT_STAGES := 2_3_place_detail 3_clock 4_1_global_route 4_2_detail_route final
 sim_last_stage = $(lastword $(foreach stage,$(SIM_LAYOUT_STAGES),$(if $(wildcard $(BUILD)/$1/$(stage).v),$(stage))))
-SIM_STAGE_rx_lane ?= $(call sim_last_stage,rx_lane)
-SIM_STAGE_nene_rx ?= $(call sim_last_stage,nene_rx)
-SIM_NETLIST_rx_lane = $(BUILD)/rx_lane/$(SIM_STAGE_rx_lane).v
-SIM_NETLIST_nene_rx = $(BUILD)/nene_rx/$(SIM_STAGE_nene_rx).v
-SIM_NETLISTS = $(SIM_NETLIST_nene_rx) $(SIM_NETLIST_rx_lane)
+$(foreach level,$(LANE) $(TOP),$(eval SIM_STAGE_$(level) ?= $$(call sim_last_stage,$(level))))
+SIM_NETLIST_LANE = $(BUILD)/$(LANE)/$(SIM_STAGE_$(LANE)).v
+SIM_NETLIST_TOP = $(BUILD)/$(TOP)/$(SIM_STAGE_$(TOP)).v
+SIM_NETLISTS = $(SIM_NETLIST_TOP) $(SIM_NETLIST_LANE)
 
 # $(call sim_need_files,FILES): stops the recipe when one of the files is missing
 sim_need_files = $(if $(filter-out $(wildcard $1),$1),@echo "missing: $(filter-out $(wildcard $1),$1)"; exit 1)
@@ -37,8 +48,9 @@ sim_caught = { if $(call sim_passed,$2,$3); then echo "$1: the check passed a br
 POWER_DIR := $(SIM_CHECK_DIR)/power
 POWER_LIMIT_PCT := 15
 POWER_BAD_LIMIT_PCT := 1
-SIM_BENCH_FILES ?= tb/nrx_model_pkg.sv tb/tb_channel_pkg.sv tb/tb_loop_pkg.sv tb/tb_line_pkg.sv tb/tb_axi_agent.sv \
-    tb/nene_rx_tb.sv
+SIM_BENCH_FILES ?= $(shell jq -r '.bench.files[]' $(SIM_DESIGN))
+SIM_BENCH_OPTIONS := $(addprefix +incdir+,$(shell jq -r '.bench.inc[]' $(SIM_DESIGN))) \
+    $(addprefix +define+,$(shell jq -r '.bench.defines // [] | .[]' $(SIM_DESIGN)))
 SIM_BENCH_SCOPE := nene_rx_tb/dut
 SIM_BENCH_PERIOD_NS := $(CLK_PERIOD_NS)
 
@@ -51,21 +63,21 @@ POWER_WINDOW_standby := standby_start_ns standby_end_ns 4000
 # The layout files are copied first, so that every step reads the same design while the
 # layout is being redone.
 POWER_DESIGN := $(POWER_DIR)/design
-POWER_NETLISTS := $(POWER_DESIGN)/nene_rx.v $(POWER_DESIGN)/rx_lane.v
+POWER_NETLISTS := $(POWER_DESIGN)/$(TOP).v $(POWER_DESIGN)/$(LANE).v
 
 $(POWER_DESIGN)/copied: FORCE
 	$(call sim_need_files,$(SIM_NETLISTS) $(SIM_NETLISTS:.v=.odb))
 	mkdir -p $(@D)
-	cp $(SIM_NETLIST_nene_rx) $(@D)/nene_rx.v
-	cp $(SIM_NETLIST_nene_rx:.v=.odb) $(@D)/nene_rx.odb
-	cp $(SIM_NETLIST_rx_lane) $(@D)/rx_lane.v
-	cp $(SIM_NETLIST_rx_lane:.v=.odb) $(@D)/rx_lane.odb
+	cp $(SIM_NETLIST_TOP) $(@D)/$(TOP).v
+	cp $(SIM_NETLIST_TOP:.v=.odb) $(@D)/$(TOP).odb
+	cp $(SIM_NETLIST_LANE) $(@D)/$(LANE).v
+	cp $(SIM_NETLIST_LANE:.v=.odb) $(@D)/$(LANE).odb
 	touch $@
 
 $(POWER_DIR)/%.bench.log: $(POWER_DESIGN)/copied
 	$(call sim_need_files,$(SIM_BENCH_FILES))
-	$(SIM) $(SIM_DEFINES) $(POWER_NETLISTS) $(SIM_MODELS) $(SIM_BENCH_FILES) +test=$* +period_ns=$(SIM_BENCH_PERIOD_NS) \
-	    > $@ 2>&1 || echo "simulator exit $$?" >> $@
+	$(SIM) $(SIM_DEFINES) $(SIM_BENCH_OPTIONS) $(POWER_NETLISTS) $(SIM_MODELS) $(SIM_BENCH_FILES) +test=$* \
+	    +period_ns=$(SIM_BENCH_PERIOD_NS) > $@ 2>&1 || echo "simulator exit $$?" >> $@
 
 $(POWER_DIR)/%.window: $(POWER_DIR)/%.bench.log
 	awk -v first=$(word 1,$(POWER_WINDOW_$*)) -v last=$(word 2,$(POWER_WINDOW_$*)) -v delay=$(word 3,$(POWER_WINDOW_$*)) \
@@ -76,7 +88,8 @@ $(POWER_DIR)/%.window: $(POWER_DIR)/%.bench.log
 
 # The second run stops at the end of the window and dumps only the window.
 $(POWER_DIR)/%.vcd: $(POWER_DIR)/%.window tests/power/activity_window.sv tests/power/vcd_names.py
-	$(SIM) $(SIM_DEFINES) $(POWER_NETLISTS) $(SIM_MODELS) $(SIM_BENCH_FILES) tests/power/activity_window.sv \
+	$(SIM) $(SIM_DEFINES) $(SIM_BENCH_OPTIONS) $(POWER_NETLISTS) $(SIM_MODELS) $(SIM_BENCH_FILES) \
+	    tests/power/activity_window.sv \
 	    +test=$* +period_ns=$(SIM_BENCH_PERIOD_NS) +activity_dump=$(POWER_DIR)/$*.dump.vcd \
 	    $$(awk '{print "+activity_start_ns=" $$1, "+activity_end_ns=" $$2}' $<) > $(POWER_DIR)/$*.dump.log 2>&1 \
 	    || { tail -n 20 $(POWER_DIR)/$*.dump.log; exit 1; }
@@ -86,10 +99,10 @@ $(POWER_DIR)/%.vcd: $(POWER_DIR)/%.window tests/power/activity_window.sv tests/p
 .PRECIOUS: $(POWER_DIR)/%.bench.log $(POWER_DIR)/%.window $(POWER_DIR)/%.vcd
 
 POWER_CELL_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-POWER_LIBS_nene_rx := $(POWER_CELL_LIB) $(call ram_lib,$(LINEBUF_RAM)) $(BUILD)/rx_lane/rx_lane_typical.lib
-POWER_LIBS_rx_lane := $(POWER_CELL_LIB) $(call ram_lib,$(STATS_RAM))
-POWER_SCOPES_nene_rx := $(SIM_BENCH_SCOPE)
-POWER_SCOPES_rx_lane := $(foreach lane,0 1 2 3,$(SIM_BENCH_SCOPE)/u_lane$(lane))
+POWER_LIBS_$(TOP) := $(POWER_CELL_LIB) $(call ram_lib,$(LINEBUF_MACRO_$(TOP))) $(BUILD)/$(LANE)/$(LANE)_typical.lib
+POWER_LIBS_$(LANE) := $(POWER_CELL_LIB) $(call ram_lib,$(STATS_MACRO_$(LANE)))
+POWER_SCOPES_$(TOP) := $(SIM_BENCH_SCOPE)
+POWER_SCOPES_$(LANE) := $(foreach lane,0 1 2 3,$(SIM_BENCH_SCOPE)/u_lane$(lane))
 POWER_DUMPS := workload $(POWER_DIR)/workload.vcd standby $(POWER_DIR)/standby.vcd
 
 # Each level is measured in its own database, the partition once for every instance.
@@ -100,7 +113,7 @@ $(POWER_DIR)/%.power: $(POWER_DIR)/workload.vcd $(POWER_DIR)/standby.vcd scripts
 	    $(PNR) scripts/standby_power.tcl > $(POWER_DIR)/$*.log 2>&1 || { tail -n 20 $(POWER_DIR)/$*.log; exit 1; }
 	mv $@.new $@
 
-POWER_RESULTS := $(POWER_DIR)/nene_rx.power $(POWER_DIR)/rx_lane.power
+POWER_RESULTS := $(POWER_DIR)/$(TOP).power $(POWER_DIR)/$(LANE).power
 
 # $(call power_ratio,LIMIT_PCT): prints the figures and fails when standby is above the limit
 power_ratio = awk -v limit=$1 '{power[$$1] += $$3} END { \
@@ -138,26 +151,29 @@ XSTATE_DIR := $(SIM_CHECK_DIR)/xstate
 XSTATE_TB := tests/xcheck/xcheck_tb.sv
 XSTATE_PLUSARGS ?=
 XSTATE_RUNS := rtl synth layout
-XSTATE_DESIGN_rtl = $(NENE_RX_RTL)
-XSTATE_DESIGN_synth = $(NENE_RX_SYNTH_NETLIST) $(RX_LANE_SYNTH_NETLIST)
+SIM_SYNTH_NETLIST_TOP := $(BUILD)/$(TOP)/synth/$(TOP).v
+SIM_SYNTH_NETLIST_LANE := $(BUILD)/$(LANE)/synth/$(LANE).v
+XSTATE_DESIGN_rtl = $(SIM_RTL_INCLUDES) $(SIM_RTL)
+XSTATE_DESIGN_synth = $(SIM_SYNTH_NETLIST_TOP) $(SIM_SYNTH_NETLIST_LANE)
 XSTATE_DESIGN_layout = $(SIM_NETLISTS)
-XSTATE_DESIGN_bad = $(XSTATE_DIR)/bad.v $(RX_LANE_SYNTH_NETLIST)
+XSTATE_DESIGN_bad = $(XSTATE_DIR)/bad.v $(SIM_SYNTH_NETLIST_LANE)
 
 # The bad copy loses the reset of a write response bit, which holds its value until a write.
 $(XSTATE_DIR)/bad.v: FORCE
-	$(call sim_need_files,$(NENE_RX_SYNTH_NETLIST))
+	$(call sim_need_files,$(SIM_SYNTH_NETLIST_TOP))
 	mkdir -p $(@D)
-	python3 tests/cases/tie_pin.py $(NENE_RX_SYNTH_NETLIST) $@ "1'b1" --pin 'u_ctrl/u_axi/s_axi_bresp[1]$$_DFFE_PN0P_' RESET_B
+	python3 tests/cases/tie_pin.py $(SIM_SYNTH_NETLIST_TOP) $@ "1'b1" --pin 'u_ctrl/u_axi/s_axi_bresp[1]$$_DFFE_PN0P_' RESET_B
 
 $(XSTATE_DIR)/bad.log: $(XSTATE_DIR)/bad.v
 
 $(XSTATE_DIR)/%.log: FORCE
-	$(call sim_need_files,$(XSTATE_DESIGN_$*))
+	$(call sim_need_files,$(filter-out +%,$(XSTATE_DESIGN_$*)))
 	mkdir -p $(@D)
-	$(SIM) $(SIM_DEFINES) $(XSTATE_DESIGN_$*) $(SIM_MODELS) $(XSTATE_TB) +period_ns=$(CLK_PERIOD_NS) $(XSTATE_PLUSARGS) > $@ 2>&1 || echo "simulator exit $$?" >> $@
+	$(SIM) $(SIM_DEFINES) $(SIM_LEVELS) $(XSTATE_DESIGN_$*) $(SIM_MODELS) $(XSTATE_TB) +period_ns=$(CLK_PERIOD_NS) \
+	    +id=$(SIM_ID_$(TOP)) $(XSTATE_PLUSARGS) > $@ 2>&1 || echo "simulator exit $$?" >> $@
 
 check-xstate: $(XSTATE_RUNS:%=$(XSTATE_DIR)/%.log) $(XSTATE_DIR)/bad.log
-	@echo "netlists $(NENE_RX_SYNTH_NETLIST) $(RX_LANE_SYNTH_NETLIST) $(SIM_NETLISTS)"
+	@echo "netlists $(SIM_SYNTH_NETLIST_TOP) $(SIM_SYNTH_NETLIST_LANE) $(SIM_NETLISTS)"
 	@status=0; \
 	for run in $(XSTATE_RUNS); do \
 	    log=$(XSTATE_DIR)/$$run.log; \
@@ -177,20 +193,21 @@ check-xstate-bad: $(XSTATE_DIR)/bad.log
 SCAN_DIR := $(SIM_CHECK_DIR)/scan
 SCAN_TB := tests/scan/scan_tb.sv
 SCAN_DESIGN_layout = $(SIM_NETLISTS)
-SCAN_DESIGN_bad = $(SCAN_DIR)/bad.v $(SIM_NETLIST_rx_lane)
+SCAN_DESIGN_bad = $(SCAN_DIR)/bad.v $(SIM_NETLIST_LANE)
 
 # The bad copy holds the input of the top's chain 2 at 1, so a marker never enters it.
 $(SCAN_DIR)/bad.v: FORCE
-	$(call sim_need_files,$(SIM_NETLIST_nene_rx))
+	$(call sim_need_files,$(SIM_NETLIST_TOP))
 	mkdir -p $(@D)
-	python3 tests/cases/tie_pin.py $(SIM_NETLIST_nene_rx) $@ "1'b1" --net 'scan_in[2]'
+	python3 tests/cases/tie_pin.py $(SIM_NETLIST_TOP) $@ "1'b1" --net 'scan_in[2]'
 
 $(SCAN_DIR)/bad.log: $(SCAN_DIR)/bad.v
 
 $(SCAN_DIR)/%.log: FORCE
 	$(call sim_need_files,$(SCAN_DESIGN_$*))
 	mkdir -p $(@D)
-	$(SIM) $(SIM_DEFINES) $(SCAN_DESIGN_$*) $(SIM_MODELS) $(SCAN_TB) > $@ 2>&1 || echo "simulator exit $$?" >> $@
+	$(SIM) $(SIM_DEFINES) $(SIM_LEVELS) $(SCAN_DESIGN_$*) $(SIM_MODELS) $(SCAN_TB) > $@ 2>&1 \
+	    || echo "simulator exit $$?" >> $@
 
 check-scan: $(SCAN_DIR)/layout.log $(SCAN_DIR)/bad.log
 	@echo "netlists $(SIM_NETLISTS)"
@@ -212,9 +229,11 @@ check-scan-bad: $(SCAN_DIR)/bad.log
 RESET_PORTS_DIR := $(SIM_CHECK_DIR)/reset_ports
 RESET_PORTS_WATCH := tests/reset_ports/reset_ports_pkg.sv tests/reset_ports/reset_ports_lane.sv \
     tests/reset_ports/reset_ports_watch.sv
-RESET_PORTS_BENCH := $(shell jq -r '.bench.files[]' designs/nene_rx.json)
-RESET_PORTS_DESIGN_good = $(NENE_RX_RTL)
-RESET_PORTS_DESIGN_bad = $(addprefix $(RESET_PORTS_DIR)/bad/,$(NENE_RX_RTL))
+RESET_PORTS_BENCH := $(SIM_BENCH_FILES)
+RESET_PORTS_DESIGN_good = $(SIM_RTL)
+RESET_PORTS_DESIGN_bad = $(addprefix $(RESET_PORTS_DIR)/bad/,$(SIM_RTL))
+RESET_PORTS_INCLUDES_good = $(SIM_RTL_INCLUDES)
+RESET_PORTS_INCLUDES_bad = $(subst +incdir+,+incdir+$(RESET_PORTS_DIR)/bad/,$(SIM_RTL_INCLUDES))
 
 # The bad copy of the RTL loses the reset of the lanes' sts_tap, which shows only in the cycle
 # that starts at R2.
@@ -233,10 +252,11 @@ $(RESET_PORTS_DIR)/%/runs.log: FORCE
 	$(call sim_need_files,$(RESET_PORTS_DESIGN_$*) $(RESET_PORTS_BENCH) $(RESET_PORTS_WATCH))
 	mkdir -p $(@D)
 	rm -f $(@D)/*.log $@.new
-	jq -r '.bench.plusargs[] | select(startswith("+test=reset_"))' designs/nene_rx.json | while read -r plusargs; do \
+	jq -r '.bench.plusargs[] | select(startswith("+test=reset_"))' $(SIM_DESIGN) | while read -r plusargs; do \
 	    log=$(@D)/$$(echo "$$plusargs" | tr -d '+' | tr ' ' ',').log; \
-	    $(SIM) $(SIM_DEFINES) $(RESET_PORTS_DESIGN_$*) $(SIM_MODELS) $(RESET_PORTS_BENCH) $(RESET_PORTS_WATCH) \
-	        $$plusargs +period_ns=$(SIM_BENCH_PERIOD_NS) > $$log 2>&1 || echo "simulator exit $$?" >> $$log; \
+	    $(SIM) $(SIM_DEFINES) $(SIM_LEVELS) $(SIM_BENCH_OPTIONS) $(RESET_PORTS_INCLUDES_$*) $(RESET_PORTS_DESIGN_$*) \
+	        $(SIM_MODELS) $(RESET_PORTS_BENCH) $(RESET_PORTS_WATCH) $$plusargs +period_ns=$(SIM_BENCH_PERIOD_NS) \
+	        > $$log 2>&1 || echo "simulator exit $$?" >> $$log; \
 	    cat $$log >> $@.new; \
 	done
 	[ -s $@.new ] || { echo "the design's bench list has no reset run"; exit 1; }

@@ -7,7 +7,10 @@ module reset_ports_watch;
     localparam int LANES = 4;
     localparam int PRINTED_ERRORS = 40;
 
-    bind rx_lane reset_ports_lane u_reset_ports (.*);
+`ifndef NENE_RX_PARTITION
+`define NENE_RX_PARTITION rx_lane
+`endif
+    bind `NENE_RX_PARTITION reset_ports_lane u_reset_ports (.*);
 
     // MASTER RESET CYCLES
     // R1 is the first clk edge that samples rst_n low, R2 the next, and E1 the first that samples

@@ -47,7 +47,11 @@ module scan_tb;
     wire         s_axi_rvalid;
     wire         irq;
 
-    nene_rx dut (
+    // The build names the product's top, and the 16-class one is taken without it.
+`ifndef NENE_RX_TOP
+`define NENE_RX_TOP nene_rx
+`endif
+    `NENE_RX_TOP dut (
         .clk           (clk),
         .rst_n         (rst_n),
         .test_mode     (test_mode),

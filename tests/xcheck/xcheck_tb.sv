@@ -8,7 +8,7 @@ module xcheck_tb;
 
     localparam bit [15:0] ID = 16'h0000;
     localparam bit [15:0] IRQ_ENABLE = 16'h0014;
-    bit [31:0] id_value = 32'h4E52_5802;  // +id= names another product's
+    bit [31:0] id_value = 32'h4E52_5802;  // +id= gives the product's own
 
     // STIMULUS
     // Both resets are low from time zero, as at power-up, and every other input is held at a
@@ -51,7 +51,11 @@ module xcheck_tb;
     wire         s_axi_rvalid;
     wire         irq;
 
-    nene_rx dut (
+    // The build names the product's top, and the 16-class one is taken without it.
+`ifndef NENE_RX_TOP
+`define NENE_RX_TOP nene_rx
+`endif
+    `NENE_RX_TOP dut (
         .clk           (clk),
         .rst_n         (rst_n),
         .test_mode     (test_mode),
