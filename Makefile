@@ -95,8 +95,8 @@ SHIFT_SDC_nene_rx_c8 := $(NENE_RX_SHIFT_SDC)
 RX_LANE_PLACED_NETLIST ?= $(RX_LANE_SYNTH_NETLIST)
 RX_LANE_EARLY_DESIGN ?= $(RX_LANE_SYNTH_NETLIST)
 NENE_RX_EARLY_DESIGN ?= $(NENE_RX_SYNTH_NETLIST)
-RX_LANE_CI_PLACE_TARGET ?= place-rx_lane-ci
-FLOORPLAN_CHECK_TARGET ?=
+RX_LANE_C8_EARLY_DESIGN ?= $(RX_LANE_C8_SYNTH_NETLIST)
+NENE_RX_C8_EARLY_DESIGN ?= $(NENE_RX_C8_SYNTH_NETLIST)
 FLOW_TARGETS ?= clock-rx_lane abstract-rx_lane clock-nene_rx
 PROJECT_CHECK_TARGETS ?=
 
@@ -104,11 +104,10 @@ PROJECT_CHECK_TARGETS ?=
 # Sign-off of the top reads every corner's view that its configuration names.
 RX_LANE_LIB ?=
 RX_LANE_LEF ?=
-RX_LANE_VIEWS ?= $(RX_LANE_LIB) $(RX_LANE_LEF)
 NENE_RX_LIBS := $(CELL_LIB) $(call ram_lib,$(LINEBUF_RAM)) $(RX_LANE_LIB)
 NENE_RX_LEFS := $(CELL_LEF) $(call ram_lef,$(LINEBUF_RAM)) $(RX_LANE_LEF)
 
-# The derivative's partition has no layout yet, so its top reads no view of it.
+# The derivative's top reads its own partition's views in the same way.
 RX_LANE_C8_LIB ?=
 RX_LANE_C8_LEF ?=
 NENE_RX_C8_LIBS := $(CELL_LIB) $(call ram_lib,$(LINEBUF_RAM)) $(RX_LANE_C8_LIB)
@@ -180,18 +179,41 @@ eq-nene_rx: $(NENE_RX_EQ_DIR)/passed
 
 # SIGN-OFF RUNS
 bench:
-	$(SIGNOFF) run signoff/rx_lane.toml -j $(THREADS) --only design,bench --out $(BUILD)/bench/rx_lane
-	$(SIGNOFF) run signoff/nene_rx.toml -j $(THREADS) --only design,bench --out $(BUILD)/bench/nene_rx
+	$(SIGNOFF) run signoff/$(LANE).toml -j $(THREADS) --only design,bench --out $(BUILD)/bench/$(LANE)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only design,bench --out $(BUILD)/bench/$(TOP)
 
-sources-rx_lane sources-nene_rx: sources-%:
+SIGNOFF_LEVELS := rx_lane nene_rx rx_lane_c8 nene_rx_c8
+
+$(addprefix sources-,$(SIGNOFF_LEVELS)): sources-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/$*
 
-early-rx_lane: $(RX_LANE_EARLY_DESIGN)
-	$(SIGNOFF) run signoff/rx_lane.toml -j $(THREADS) --early $(RX_LANE_EARLY_DESIGN) --out $(BUILD)/ci/rx_lane.early
+# A partition's early run reads its placed DEF, and a top's its synthesized
+# netlist with the partition's views from the layout.
+partition_views = $(foreach corner,slow typical fast,$(BUILD)/$1/$1_$(corner).lib) $(BUILD)/$1/$1.lef
+EARLY_DESIGN_rx_lane := $(RX_LANE_EARLY_DESIGN)
+EARLY_DESIGN_nene_rx := $(NENE_RX_EARLY_DESIGN)
+EARLY_DESIGN_rx_lane_c8 := $(RX_LANE_C8_EARLY_DESIGN)
+EARLY_DESIGN_nene_rx_c8 := $(NENE_RX_C8_EARLY_DESIGN)
+early-rx_lane: $(EARLY_DESIGN_rx_lane)
+early-nene_rx: $(EARLY_DESIGN_nene_rx) $(call partition_views,rx_lane)
+early-rx_lane_c8: $(EARLY_DESIGN_rx_lane_c8)
+early-nene_rx_c8: $(EARLY_DESIGN_nene_rx_c8) $(call partition_views,rx_lane_c8)
 
-early-nene_rx: $(NENE_RX_EARLY_DESIGN) $(RX_LANE_VIEWS) $(foreach corner,slow typical fast,$(BUILD)/rx_lane/rx_lane_$(corner).lib) \
-    $(BUILD)/rx_lane/rx_lane.lef
-	$(SIGNOFF) run signoff/nene_rx.toml -j $(THREADS) --early $(NENE_RX_EARLY_DESIGN) --out $(BUILD)/ci/nene_rx.early
+$(addprefix early-,$(SIGNOFF_LEVELS)): early-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $(EARLY_DESIGN_$*) --out $(BUILD)/ci/$*.early
+
+# PRODUCTS
+# PRODUCT selects the levels that the flow, check and sign-off targets take:
+# none for the 16-class product, c8 for the eight-class derivative. Each
+# project check, and each floorplan check at placement, also has a target of
+# the derivative's own, named with -c8.
+.PHONY: check-floorplan-top
+check-floorplan-top: check-floorplan-$(TOP)-ci
+
+PRODUCT_TARGETS := $(PROJECT_CHECK_TARGETS) check-floorplan check-floorplan-top
+
+$(addsuffix -c8,$(PRODUCT_TARGETS)):
+	$(MAKE) --no-print-directory $(@:-c8=) PRODUCT=c8
 
 # Every level and every project check runs even after one has failed, and the
 # target fails at the end. SIGNOFF_FLAGS passes options to both runs, and
@@ -201,44 +223,62 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 
 # A project check that fails counts as open, as sign-off's own items do,
-# when signoff/pending lists its target's name as a key; it still runs.
+# when signoff/pending lists its key; it still runs. The key is the check's
+# target, which for the derivative is the one named with -c8.
 PENDING := signoff/pending
 pending_key = grep -q "^$1[[:space:]]" $(PENDING) 2> /dev/null
 
+# Each product in a make of its own, so that one that fails leaves the other
+# to run
 signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-product PRODUCT= || status=1; \
+	$(MAKE) --no-print-directory signoff-product PRODUCT=c8 || status=1; \
+	exit $$status
+
+# The product that PRODUCT selects: its layouts, then both sign-off runs and
+# every project check, a failing check counting as open when its key is
+# pending
+signoff-product:
 	$(MAKE) $(FLOW_TARGETS)
 	status=0; \
-	$(SIGNOFF) run signoff/rx_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-rx_lane || status=1; \
-	$(SIGNOFF) run signoff/nene_rx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-nene_rx || status=1; \
+	$(SIGNOFF) run signoff/$(LANE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-$(LANE) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-$(TOP) || status=1; \
 	for check in $(PROJECT_CHECK_TARGETS); do \
-	    if $(MAKE) --no-print-directory $$check; then echo "check $$check: PASS"; \
-	    elif $(call pending_key,$$check); then echo "check $$check: OPEN, listed in $(PENDING)"; \
-	    else echo "check $$check: FAIL"; status=1; fi; \
+	    key=$$check$(PRODUCT:%=-%); \
+	    if $(MAKE) --no-print-directory $$check; then echo "check $$key: PASS"; \
+	    elif $(call pending_key,$$key); then echo "check $$key: OPEN, listed in $(PENDING)"; \
+	    else echo "check $$key: FAIL"; status=1; fi; \
 	done; \
 	exit $$status
 
 # CI
 # Every step runs even after one has failed, so a landing shows all that is
-# broken at once. The top's bench, coverage and mutants take longest and need
-# nothing that the other steps build, so they run beside them on cores of
-# their own and are reported at the end.
-CI_STEPS := tools-check check-grade sources-rx_lane synth-rx_lane synth-nene_rx $(RX_LANE_CI_PLACE_TARGET) \
-    eq-rx_lane early-rx_lane early-nene_rx $(FLOORPLAN_CHECK_TARGET)
-CI_BESIDE_STEPS := sources-nene_rx
-CI_BESIDE_JOBS ?= 6
+# broken at once. The sign-off runs of the sources (bench, coverage and
+# mutants) take longest and need nothing that the other steps build, so they
+# run beside them, each on cores of its own, and are reported at the end.
+# Steps that name no product are the 16-class product's. The derivative's
+# floorplan check runs on its broken copy only, until its floorplan has been
+# reviewed.
+CI_STEPS := tools-check check-grade check-grade-c8 synth-rx_lane synth-nene_rx synth-rx_lane_c8 synth-nene_rx_c8 \
+    place-rx_lane-ci eq-rx_lane early-rx_lane early-nene_rx check-floorplan check-floorplan-top \
+    place-rx_lane_c8-ci early-rx_lane_c8 early-nene_rx_c8 check-floorplan-rx_lane_c8-bad
+CI_BESIDE_STEPS := sources-rx_lane sources-nene_rx sources-rx_lane_c8 sources-nene_rx_c8
+CI_BESIDE_JOBS ?= 3
 CI_LOG_DIR := $(BUILD)/ci/logs
 
 ci:
 	@mkdir -p $(CI_LOG_DIR); \
 	for step in $(CI_BESIDE_STEPS); do \
 	    rm -f $(CI_LOG_DIR)/$$step.status; \
-	    { $(MAKE) --no-print-directory $$step THREADS=$(CI_BESIDE_JOBS) > $(CI_LOG_DIR)/$$step.log 2>&1; \
+	    { $(MAKE) --no-print-directory $$step PRODUCT= THREADS=$(CI_BESIDE_JOBS) > $(CI_LOG_DIR)/$$step.log 2>&1; \
 	      echo $$? > $(CI_LOG_DIR)/$$step.status; } & \
 	done; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    echo "ci: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	    if $(MAKE) --no-print-directory $$step PRODUCT=; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	wait; \
 	for step in $(CI_BESIDE_STEPS); do \
@@ -251,6 +291,5 @@ ci:
 	test $$failed -eq 0
 
 .PHONY: synth synth-rx_lane synth-nene_rx synth-rx_lane_c8 synth-nene_rx_c8 eq-rx_lane eq-nene_rx bench \
-    sources-rx_lane sources-nene_rx early-rx_lane early-nene_rx signoff ci FORCE
-
-
+    $(addprefix sources-,$(SIGNOFF_LEVELS)) $(addprefix early-,$(SIGNOFF_LEVELS)) signoff signoff-product ci FORCE \
+    $(addsuffix -c8,$(PRODUCT_TARGETS))

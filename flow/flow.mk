@@ -217,10 +217,9 @@ RX_LANE_PLACED_NETLIST := build/rx_lane/2_3_place_detail.v
 RX_LANE_EARLY_DESIGN := build/rx_lane/2_3_place_detail.def
 RX_LANE_LIB := build/rx_lane/rx_lane_slow.lib
 RX_LANE_LEF := build/rx_lane/rx_lane.lef
+RX_LANE_C8_EARLY_DESIGN := build/rx_lane_c8/2_3_place_detail.def
 RX_LANE_C8_LIB := build/rx_lane_c8/rx_lane_c8_slow.lib
 RX_LANE_C8_LEF := build/rx_lane_c8/rx_lane_c8.lef
-RX_LANE_CI_PLACE_TARGET := place-$(LANE)-ci
-FLOORPLAN_CHECK_TARGET := check-floorplan check-floorplan-$(TOP)-ci
 FLOW_TARGETS := gds-$(LANE) abstract-$(LANE) gds-$(TOP) report-clock-$(TOP)
 
 # CI
