@@ -233,15 +233,16 @@ that scans clears it after ``es_done``.
 Hand-off views
 --------------
 
-``make signoff`` builds both levels and signs them off, and ``make
-handoff`` then writes ``build/handoff/rx_lane`` and ``build/handoff/nene_rx``
-from that run: the merged GDS, the abstract LEF, Liberty at ss, tt and ff,
-netlists with and without supply pins, SPEF at each extraction corner, a
-stand-alone SDC for each mode and corner with every delay as a number, and
-the list of spare cells of each level (instance, cell, location, and free
-or used), and a manifest with the commit, the run and a checksum for each
-file. The SRAM arcs in the Liberty views are estimates, since the SRAMs have typical
-views only.
+``make signoff`` builds both levels of each product and signs them off, and
+``make handoff`` then writes ``build/handoff/rx_lane`` and
+``build/handoff/nene_rx`` from that run, and ``build/handoff/rx_lane_c8`` and
+``build/handoff/nene_rx_c8`` for the eight-class derivative: the merged
+GDS, the abstract LEF, Liberty at ss, tt and ff, netlists with and without
+supply pins, SPEF at each extraction corner, a stand-alone SDC for each mode
+and corner with every delay as a number, and the list of spare cells of each
+level (instance, cell, location, and free or used), and a manifest with the
+commit, the run and a checksum for each file. The SRAM arcs in the Liberty
+views are estimates, since the SRAMs have typical views only.
 
 What the block's sign-off did not check
 ----------------------------------------

@@ -13,8 +13,10 @@ four times inside the top `nene_rx`.
 
 Each lane sorts its eye-scan counts into 16 pattern classes. An eight-class
 derivative, `nene_rx_c8` with four `rx_lane_c8`, is built from the same RTL
-(design plan, Class count). Its levels synthesize, and it has no layout or
-sign-off configuration yet.
+(design plan, Class count). Both products share the flow, the project's
+checks, sign-off and the hand-off, and `make signoff`, `make handoff` and
+`make ci` cover both. The derivative's floorplan has not been reviewed, so
+it has no figures yet.
 
 ![routed top, release 2.2](runs/release-2.2/nene_rx_routed.png)
 
@@ -235,6 +237,11 @@ pending, or when a layer outside metal and via differs; the manifest gives
 the verdict. The integration notes (`doc/integration.rst`) say what the
 chip must provide.
 
+The derivative's levels are packaged in the same form into
+`build/handoff/rx_lane_c8/` and `build/handoff/nene_rx_c8/`, each top after
+its own partition, from the runs in `build/signoff-rx_lane_c8/` and
+`build/signoff-nene_rx_c8/`.
+
 ## Layout of the repository
 
 | folder | content |
@@ -258,16 +265,38 @@ required as well, and only its SIGNOFF PASS counts as signed off.
 
 | command | result |
 |---|---|
-| `make ci` | the test command (run by `.ci/run`): lock, design, bench, mutant and coverage checks of both levels, and lock, design, bench and mutant checks of release 2.2's ECO configuration (both beside the other steps), synthesis, the partition to GDS with its views, placement of `rx_lane` through scan, equivalence of that netlist with the RTL, early sign-off of both levels, and the floorplan and spare checks of both levels at placement with their broken cases |
+| `make ci` | the test command (run by `.ci/run`): lock, design, bench, mutant and coverage checks of all four levels (beside the other steps), synthesis, both partitions to GDS with their views, placement of `rx_lane` and `rx_lane_c8` through scan, equivalence of the `rx_lane` netlist with the RTL, early sign-off of all four levels, the grade check of both products, the floorplan and spare checks of `rx_lane` and `nene_rx` at placement with their broken cases, and the floorplan check's broken case on `rx_lane_c8` |
 | `make synth` | the synthesis netlists of all four levels under `build/` (`synth-rx_lane_c8` and `synth-nene_rx_c8` for the derivative alone) |
 | `make place-rx_lane place-nene_rx` | placed databases |
-| `make gds-rx_lane_c8 gds-nene_rx_c8` | the eight-class derivative's layouts; with `PRODUCT=c8`, `make signoff` and `make ci` build its layouts in place of the 16-class ones |
-| `make signoff` | every level to GDS, then `signoff run` at each level and the project's checks: flat timing in `func` and `shift`, port budgets, clock insertion, skew and pin match, utilization and channels, the top's repair cells, the spare cells, standby power, the four-state reset, the partition ports in every reset cycle and the scan shift through all 20 chains; a check whose target `signoff/pending` lists is reported as open; then the same for release 2.2's ECO top (`make signoff-eco`) |
+| `make gds-rx_lane_c8 gds-nene_rx_c8` | the eight-class derivative's layouts |
+| `make signoff` | for each product in turn (`make signoff-product`, then `make signoff-product PRODUCT=c8`): every level to GDS, then `signoff run` at each level and the project's checks: flat timing in `func` and `shift`, port budgets, clock insertion, skew and pin match, utilization and channels, the top's repair cells, the spare cells, standby power, the four-state reset, the partition ports in every reset cycle and the scan shift through all 20 chains; a check whose key `signoff/pending` lists is reported as open |
 | `make eco-layout` | release 2.2's ECO top from release 2.1's routed top, with its GDS and pictures |
-| `make handoff` | the hand-off views of release 2.2 from the last `make signoff` |
+| `make handoff` | the hand-off views of all four levels from the last `make signoff` |
 
 The release run used `make signoff THREADS=8 PNR_THREADS=8 SIGNOFF_JOBS=8`;
 synthesis and layout repeat exactly at a fixed thread count. Release 1.2
 was run at 4 threads.
 
 `build/` may be a link to a folder outside the checkout.
+
+## Products
+
+`PRODUCT` selects the levels that the layout targets named by product, the
+project's checks and `make signoff-product` take. It is empty for the
+16-class product and `c8` for the derivative.
+
+| `PRODUCT` | partition | top | check reports | simulation checks |
+|---|---|---|---|---|
+| (empty) | `rx_lane` | `nene_rx` | `build/checks/` | `build/simchecks/` |
+| `c8` | `rx_lane_c8` | `nene_rx_c8` | `build/checks-c8/` | `build/simchecks-c8/` |
+
+Each project check also has a target of the derivative's own, its name
+followed by `-c8` (`make flat-timing-c8` is `make flat-timing PRODUCT=c8`).
+That name is the check's key in `signoff/pending` for the derivative, and
+the plain name for the 16-class product. The checks take each level's
+macros from its setup file, the partition's budget set from its own
+constraints (`SDC_LEVEL`), and the RTL, bench files and bench defines from
+the product's design description. The four-state check expects the ID of
+each product (0x4E52_5802 and 0x4E52_3802). `CHECK_STAGE=3_clock`, say,
+runs the timing, clock and utilization checks on a saved layout stage before
+sign-off has run.
