@@ -1088,48 +1088,11 @@ registers.
   in the north-west beside the AXI pins they congested the routes to the
   four lanes, and the placer puts them above ``u_lane1``.
 
-Eight-class derivative
-~~~~~~~~~~~~~~~~~~~~~~
+Derivative outlines
+~~~~~~~~~~~~~~~~~~~
 
-The eight-class product has its own levels, the partition ``rx_lane_c8``
-with the 256-word statistics macro (479.8 x 397.5 um, 190,720 um2) and the
-top ``nene_rx_c8`` with four of them. Its floorplan follows the 16-class
-arrangement throughout: the same margins, macro rules, pin edges and pin
-order in the partition, and the same strip, channels, banks, slices,
-line-buffer macros and ``ol_`` registers in the top. Its outline is
-preliminary until synthesis of the eight-class RTL is confirmed. We size
-the partition as the 16-class one was sized, from an estimated cell area:
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - area (um2)
-   * - standard cells after layout (estimate)
-     - 105,000
-   * - taps, in proportion to the 16-class partition
-     - 5,605
-   * - statistics macro
-     - 190,720
-   * - sum
-     - 301,325
-   * - core at 50% utilization
-     - 602,650
-
-At 2:1 that is 1,098 x 549 um. The core is rounded up to 2,388 sites by
-202 rows, an even site count as before, which is 1,098.48 x 549.44 um. The
-die is 1,102.16 x 554.88 um (611,567 um2), 204 rows tall.
-
-The top's core is the row of four partitions with channels of 29.44 um,
-4 x 1,102.16 + 3 x 29.44 = 4,496.96 um long, and 450 rows tall: the 7 rows
-of the ``fe_`` strip, the partition's 204 rows and the 239 rows that the
-16-class top has above its partition row. That is 4,496.96 x 1,224.00 um
-(3.67:1), and the die is 4,500.64 x 1,229.44 um (5,533,267 um2).
-
-The spares keep the reach of the 16-class levels, 150 um in the partition
-and 250 um in the top. Their area bands and goals are taken from the
-estimated cell areas, 105,000 um2 in the partition and 140,000 um2 in the
-top, until the first routed layout gives figures.
+The derivative's outlines are derived in the same way from its own cells
+and macro (Eight-class derivative).
 
 Clock tree and power grid
 -------------------------
@@ -1590,3 +1553,159 @@ layout of release 2.1, with its spares (run release-2.1), the top takes
 5.831 and 5.701 ns on the ``fe_`` ports, 1.181 and 0.798 ns on the north
 ports and 5.716 and 5.147 ns on the scan ports, and the worst setup slack
 is +1.486 ns in the partition, +1.482 ns in the top and +1.176 ns flat.
+
+Eight-class derivative
+----------------------
+
+The derivative (Class count) puts each lane's 256 statistics words into the
+line buffers' macro ``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.8 x 397.5
+um, 190,720 um2) in place of the 512-word one (683.1 x 416.5 um, 284,512
+um2), so both levels shrink. Its clocks, grade, modes, pins, instance names
+and the floorplan's arrangement are those of the 16-class product. Each
+level's own sizes, macro names and counts stand in its setup file under
+``flow/``, and the stage scripts are shared.
+
+Derivative partition outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We size ``rx_lane_c8`` as ``rx_lane`` was sized, from the cells it will have
+after layout. Synthesis gives 8,002 cells and 79,835
+um2 of standard cells, against 9,615 and 97,126 um2 for
+``rx_lane``, whose routed layout of release 2.2 holds 127,206 um2. The
+class counters and the hit sums are what shrink. Scaling the routed area by
+the same ratio (clock tree, repair and spares grow with the logic) gives
+104,561 um2, which we round up to 105,000 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells after layout, spares included
+     - 105,000
+   * - statistics macro
+     - 190,720
+   * - taps, 0.93% of the core as in ``rx_lane``
+     - 5,605
+   * - sum
+     - 301,325
+   * - core at 50% utilization
+     - 602,650
+
+At 2:1 that is 1,098 x 549 um. Rounded up to whole sites and rows, with
+an even site count so that the die stays on whole met4 pitches, the core is
+2,388 sites by 202 rows, 1,098.48 x 549.44 um (603,549 um2,
+49.9% used by the estimate). With the core margins of 1.84 um and
+2.72 um the die is 1,102.16 x 554.88 um, or 611,567 um2, under the
+specification's ceiling of 700,000 um2, and it becomes the partition's
+``die_area_um2`` goal at the derivative's RTL freeze.
+
+- Pins are placed as in ``rx_lane``: ``fe_`` on the south edge, every other
+  pin on the north edge in the same order, ``clk`` at the middle of the
+  north edge, and ``es_rd_data`` straight above the macro's ``dout1`` pins.
+- The statistics macro stands in the north-east in R0, for the same data
+  flow: the sweep reads on port 1 (``dout1`` on the top edge, the read
+  address on the east edge and the east end of the bottom edge) and writes
+  on port 0 (bottom and west edges) from the statistics unit to its south
+  and west, and the readout data leaves north to the ``es_`` pins. Its
+  channels are the 40 um halo on every side, the east channel equals the
+  halo, and a band of 6 rows above the north halo takes the read data
+  registers, as in ``rx_lane``. With the top edge on the 6.9 um row grid
+  the macro spans y = 93.2 to 490.7 um, which leaves 19 rows under its
+  south halo and a region 540 um wide to its west for the adaptation,
+  timing and link units.
+- The macro's supply ring (met4 bars east and west, met3 bars north and
+  south, inside its outline) is reached as in ``rx_lane``: the partition's
+  met5 straps cross the macro at the 27.2 um pitch and drop to its met4
+  bars. Its supply pins are those met5 straps, and its signals stay on met1
+  to met4.
+- Spares follow the partition's rules: every register within 150 um of a
+  full cluster, and an area between 1.5% and 3% of the level's cell area.
+- Static drop inside the partition is held to 1.0% at 3 mW per SRAM. The
+  partition is smaller and carries the same straps, so its drop is expected
+  below ``rx_lane``'s.
+
+Derivative top outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The row of four partitions with their channels sets the width: 4 x
+1,102.16 + 3 x 29.44 = 4,496.96 um. The top's own cells and macros set the
+height. Above the partition row, ``nene_rx`` spends 239 rows (650.08 um) on
+the lane interface banks with the clock rows under them, the line slices,
+deskew and read controller, the line-buffer macros (397.5 um tall with
+their 40 um halos) and the band of read-data and ``ol_`` registers under
+the north edge. The derivative's top holds the same cells and the same
+four macros, so it keeps those 239 rows and their arrangement. With the 7
+rows of the ``fe_`` port-buffer strip and the partition's 204 rows, the
+core is 450 rows, 4,496.96 x 1,224.00 um, and the die is 4,500.64 x
+1,229.44 um, or 5,533,267 um2, under the ceiling of 6,400,000 um2. The
+standard-cell area over the row is then 1,854,000 um2 beside the macros and
+their halos, for about 146,000 um2 of the top's cells, so the height is
+held by the macro stack and not by the logic.
+
+The clock H keeps its form at the new partition pitch of 1,131.60 um: the
+trunk rises in the channel between ``u_lane1`` and ``u_lane2`` and branches
+on met5 to the four partition pins, which must match within 0.1 ns. Its
+arms are about 200 um shorter than in ``nene_rx``, so the 2.3 ns budget to
+the partition pins, the 3.5 ns inside a partition and the 6.0 ns to any
+sink hold with more margin. The top's grid is that of ``nene_rx``, with its
+met5 straps at the partitions' pitch, and static drop is held to 2.0%.
+Spares follow the top's rules, every register within 250 um of a full
+cluster.
+
+Derivative budgets
+~~~~~~~~~~~~~~~~~~
+
+The partition set of ``rx_lane_c8`` is derived from set v3, and is
+``constraints/rx_lane_c8.func.sdc``.
+
+.. list-table:: Budget set c8-v1
+   :header-rows: 1
+
+   * - ports
+     - set v3
+     - set c8-v1
+     - reason
+   * - ``fe_`` inputs and outputs
+     - 6.0 ns
+     - 6.0 ns
+     - the specification's 5.3 ns and the 0.7 ns of the strip's port
+       buffer, which are the same at both class counts
+   * - north inputs and outputs
+     - 2.778 ns
+     - 2.778 ns
+     - each bank stays over its own lane's pins, so the hop is the same
+   * - ``scan_in`` and ``scan_out`` in ``func``
+     - 7.5 ns
+     - 7.5 ns
+     - the retiming flops stay at the west edge, and the farthest
+       partition's scan pins lie about 3,950 um from them against 4,630
+       um in ``nene_rx``
+   * - every port in ``shift``
+     - 16.0 ns
+     - 16.0 ns
+     - the shift period stays 40 ns
+   * - clock latency at ``clk``
+     - 2.3 ns
+     - 2.3 ns
+     - the insertion budget is given in ns, and the H is shorter
+
+The set is checked against flat timing of the four instances with extracted
+parasitics by ``scripts/port_budgets.tcl``, revised once at most, and then
+held with no per-instance exception. Both sets stay in the repository with
+the reason for each change.
+
+Derivative goals
+~~~~~~~~~~~~~~~~
+
+- ``die_area_um2``: 611,567 um2 for ``rx_lane_c8`` and 5,533,267 um2 for
+  ``nene_rx_c8``, from the outlines above.
+- ``period_ns``: 11.111 ns at both levels.
+- ``cell_area_um2``: each level's cell area on its first routed layout plus
+  5%, the margin that the grade gave the top for its sizing.
+- The top's own power at the workload, the partitions and line buffers
+  aside: at most 13.5 mW, the 16-class top's bound. The top's logic, line
+  buffers and workload are the same, and only the statistics readout
+  window is shorter.
+- Blanking standby at most 15% of the workload's standard-cell power, and a
+  scan phase error of at most 2 codes, as in ``nene_rx``.
