@@ -978,7 +978,9 @@ Memories
 
 Port 0 (read-write) has its pins on the macro's bottom and left edges. Port
 1 (read) has ``dout1`` and ``clk1`` on the top edge and its address split
-between the right edge and the east end of the bottom edge. The macros
+between the right edge and the east end of the bottom edge, except that the
+256-word macro has ``addr1[0]`` on its top edge, between ``dout1[31]`` and
+``clk1``. The macros
 return read data after the falling edge of the clock, so every read is
 registered at the next rising edge. Their views are typical-only, so every
 figure on a macro path is an estimate. Every macro and clock gate sits
@@ -1559,7 +1561,7 @@ Eight-class derivative
 
 The derivative (Class count) puts each lane's 256 statistics words into the
 line buffers' macro ``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.8 x 397.5
-um, 190,720 um2) in place of the 512-word one (683.1 x 416.5 um, 284,512
+um, 190,713 um2) in place of the 512-word one (683.1 x 416.5 um, 284,538
 um2), so both levels shrink. Its clocks, grade, modes, pins, instance names
 and the floorplan's arrangement are those of the 16-class product. Each
 level's own sizes, macro names and counts stand in its setup file under
@@ -1584,35 +1586,56 @@ the same ratio (clock tree, repair and spares grow with the logic) gives
    * - standard cells after layout, spares included
      - 105,000
    * - statistics macro
-     - 190,720
+     - 190,713
    * - taps, 0.93% of the core as in ``rx_lane``
      - 5,605
    * - sum
-     - 301,325
+     - 301,318
    * - core at 50% utilization
-     - 602,650
+     - 602,636
 
-At 2:1 that is 1,098 x 549 um. Rounded up to whole sites and rows, with
-an even site count so that the die stays on whole met4 pitches, the core is
-2,388 sites by 202 rows, 1,098.48 x 549.44 um (603,549 um2,
-49.9% used by the estimate). With the core margins of 1.84 um and
-2.72 um the die is 1,102.16 x 554.88 um, or 611,567 um2, under the
-specification's ceiling of 700,000 um2, and it becomes the partition's
+At 2:1 that is 1,098 x 549 um. The die cannot take that size exactly,
+because the top joins the partitions on its own strap pitches:
+
+- Its met5 straps are laid at 27.2 um from the partitions' own, and the
+  clock H runs on met5 in the band between the partition row and the first
+  full-width strap above it. That band keeps its 16.32 um only when the
+  partition's die height is a whole number of met5 pitches, as
+  ``rx_lane``'s 652.80 um is (24 pitches). At 554.88 um (20.4 pitches) the
+  first strap lies 4.64 um above the row, and the band holds no free met5
+  track (review finding R30-2).
+- Its met4 straps are laid at 27.6 um, and the met5 pieces in each channel
+  must land on a met4 strap at least 3.2 um from either partition. With a
+  die width of a whole number of met4 pitches plus 0.92 um, as ``rx_lane``'s
+  1,298.12 um is, the straps fall differently in each channel. At 1,102.16
+  um the lane pitch is exactly 41 met4 pitches, every channel's VDD strap
+  lies 1.04 um from a partition, and no partition's VDD pin is joined
+  (review finding R30-1).
+
+So the die is 40 met4 pitches plus 0.92 um wide and 20 met5 pitches tall,
+1,104.92 x 544.00 um (601,076 um2), and the core is 2,394 sites by 198
+rows, 1,101.24 x 538.56 um (593,084 um2). The estimate above, with taps at
+0.93% of this core (5,508 um2), uses 50.8% of it, within the 45% to 52%
+that the partition may take, and the die is 2.03:1. The neighbouring sizes
+on both pitches miss either the shape or the use: 1,077.68 x 544.00 um is
+2:1 at 52.1%, and 1,132.52 x 571.20 um is 2:1 at 47.2%. The die is under
+the specification's ceiling of 700,000 um2, and it becomes the partition's
 ``die_area_um2`` goal at the derivative's RTL freeze.
 
 - Pins are placed as in ``rx_lane``: ``fe_`` on the south edge, every other
   pin on the north edge in the same order, ``clk`` at the middle of the
   north edge, and ``es_rd_data`` straight above the macro's ``dout1`` pins.
 - The statistics macro stands in the north-east in R0, for the same data
-  flow: the sweep reads on port 1 (``dout1`` on the top edge, the read
-  address on the east edge and the east end of the bottom edge) and writes
+  flow: the sweep reads on port 1 (``dout1``, ``clk1`` and ``addr1[0]`` on
+  the top edge, the rest of the read address on the east edge and the east
+  end of the bottom edge) and writes
   on port 0 (bottom and west edges) from the statistics unit to its south
   and west, and the readout data leaves north to the ``es_`` pins. Its
   channels are the 40 um halo on every side, the east channel equals the
   halo, and a band of 6 rows above the north halo takes the read data
   registers, as in ``rx_lane``. With the top edge on the 6.9 um row grid
-  the macro spans y = 93.2 to 490.7 um, which leaves 19 rows under its
-  south halo and a region 540 um wide to its west for the adaptation,
+  the macro spans y = 86.3 to 483.8 um, which leaves 16 rows under its
+  south halo and a region 541 um wide to its west for the adaptation,
   timing and link units.
 - The macro's supply ring (met4 bars east and west, met3 bars north and
   south, inside its outline) is reached as in ``rx_lane``: the partition's
@@ -1629,24 +1652,27 @@ Derivative top outline
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The row of four partitions with their channels sets the width: 4 x
-1,102.16 + 3 x 29.44 = 4,496.96 um. The top's own cells and macros set the
+1,104.92 + 3 x 29.44 = 4,508.00 um. The top's own cells and macros set the
 height. Above the partition row, ``nene_rx`` spends 239 rows (650.08 um) on
 the lane interface banks with the clock rows under them, the line slices,
 deskew and read controller, the line-buffer macros (397.5 um tall with
 their 40 um halos) and the band of read-data and ``ol_`` registers under
 the north edge. The derivative's top holds the same cells and the same
 four macros, so it keeps those 239 rows and their arrangement. With the 7
-rows of the ``fe_`` port-buffer strip and the partition's 204 rows, the
-core is 450 rows, 4,496.96 x 1,224.00 um, and the die is 4,500.64 x
-1,229.44 um, or 5,533,267 um2, under the ceiling of 6,400,000 um2. The
-standard-cell area over the row is then 1,854,000 um2 beside the macros and
+rows of the ``fe_`` port-buffer strip and the partition's 200 rows, the
+core is 446 rows, 4,508.00 x 1,213.12 um (3.72:1, where the specification
+asks for about 4:1 and the partition row and the macro stack leave no
+choice), and the die is 4,511.68 x 1,218.56 um, or 5,497,753 um2, under
+the ceiling of 6,400,000 um2. The
+standard-cell area over the row is then 1,861,000 um2 beside the macros and
 their halos, for about 146,000 um2 of the top's cells, so the height is
 held by the macro stack and not by the logic.
 
-The clock H keeps its form at the new partition pitch of 1,131.60 um: the
+The clock H keeps its form at the new partition pitch of 1,134.36 um: the
 trunk rises in the channel between ``u_lane1`` and ``u_lane2`` and branches
 on met5 to the four partition pins, which must match within 0.1 ns. Its
-arms are about 200 um shorter than in ``nene_rx``, so the 2.3 ns budget to
+outer arms are about 290 um and its inner ones about 100 um shorter than in
+``nene_rx``, so the 2.3 ns budget to
 the partition pins, the 3.5 ns inside a partition and the 6.0 ns to any
 sink hold with more margin. The top's grid is that of ``nene_rx``, with its
 met5 straps at the partitions' pitch, and static drop is held to 2.0%.
@@ -1698,11 +1724,15 @@ the reason for each change.
 Derivative goals
 ~~~~~~~~~~~~~~~~
 
-- ``die_area_um2``: 611,567 um2 for ``rx_lane_c8`` and 5,533,267 um2 for
+- ``die_area_um2``: 601,076 um2 for ``rx_lane_c8`` and 5,497,753 um2 for
   ``nene_rx_c8``, from the outlines above.
 - ``period_ns``: 11.111 ns at both levels.
 - ``cell_area_um2``: each level's cell area on its first routed layout plus
-  5%, the margin that the grade gave the top for its sizing.
+  5%, the margin that the grade gave the top for its sizing. Until that
+  layout the spare check holds the estimates plus 5%: 110,250 um2 in the
+  partition (107,100 without spares) and 153,300 um2 in the top (148,920
+  without), the top's estimate being the 16-class top's 146,000 um2, since
+  its synthesis has 6,195 cells against 6,203.
 - The top's own power at the workload, the partitions and line buffers
   aside: at most 13.5 mW, the 16-class top's bound. The top's logic, line
   buffers and workload are the same, and only the statistics readout

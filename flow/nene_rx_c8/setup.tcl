@@ -18,14 +18,13 @@ set view_libs [dict create \
 set corner_libs [dict filter $view_libs key slow fast]
 
 # FLOORPLAN
-set core_rows 450               ;# 7 strip rows, the partition's 204 and nene_rx's 239 above them
-set target_aspect 3.67          ;# set by the partition row and the rows, not a goal of its own
+set core_rows 446               ;# 7 strip rows, the partition's 200 and nene_rx's 239 above them
+set target_aspect 3.716         ;# set by the partition row and the rows, not a goal of its own
 
 # SPARE CELLS
-# The area figures are preliminary until the first routed layout gives
-# figures. The base is the estimated cell area, and both goals are the base
-# plus the band's top.
-set spare_area_base 140000      ;# estimated cell area, um2
-set spare_area_band {2100 4200}  ;# 1.5% to 3% of it
-set spare_total_goal 144200     ;# spares included
-set spare_area_goal 144200      ;# spares aside
+# Goals from the plan's estimate until the first routed layout gives the
+# cell area goal: the estimate plus 5%, and that less the band's top.
+set spare_area_base 146000      ;# estimated cell area, um2
+set spare_area_band {2190 4380}  ;# 1.5% to 3% of it
+set spare_total_goal 153300     ;# spares included
+set spare_area_goal 148920      ;# spares aside

@@ -14,17 +14,17 @@ set view_libs [dict create \
 set corner_libs [dict filter $view_libs key slow fast]
 
 # FLOORPLAN
-set core_sites 2388             ;# 1,098.48 x 549.44 um, 2:1 at 50% final use, an even count
-set core_rows 202
+set core_sites 2394             ;# 1,101.24 x 538.56 um at 50.8% final use
+set core_rows 198               ;# die on the top's strap pitches, see the plan
+set target_aspect 2.045         ;# set by those pitches, 2.03:1 at the die
 
 # MACRO
 set keepout_masters [list $stats_macro]
 
 # SPARE CELLS
-# The area figures are preliminary until the first routed layout gives
-# figures. The base is the estimated cell area, and both goals are the base
-# plus the band's top.
+# Goals from the plan's estimate until the first routed layout gives the
+# cell area goal: the estimate plus 5%, and that less the band's top.
 set spare_area_base 105000      ;# estimated cell area, um2
 set spare_area_band {1575 3150}  ;# 1.5% to 3% of it
-set spare_total_goal 108150     ;# spares included
-set spare_area_goal 108150      ;# spares aside
+set spare_total_goal 110250     ;# spares included
+set spare_area_goal 107100      ;# spares aside
