@@ -1047,3 +1047,94 @@ applied. Its findings and their fixes:
 Not shown by the reviewer, and not run: whether a lock can fall within
 about 256 cycles after ``es_done``, the exact edge of the 80-cycle window
 of a scan, and the scan-capture margin of the longer read path of bit 4.
+The first two of these have bench cases since release 3.0 (``training``
+and ``eyescan``); the third is still unrun.
+
+Review of the eight-class derivative's plan
+-------------------------------------------
+
+One reviewer, with the requirements, the plan (Class count, Statistics
+unit, Memories, Floorplan, Clock tree and power grid, Spare cells, Budgets
+and Eight-class derivative), the derivative's setup files and sign-off
+configurations, the shared floorplan, power and clock scripts and both
+macros' LEF views, worked the derivative's memories, outlines, pin plan,
+clock H, budgets, grid and spares through before its first floorplan. The
+reviewer ran the top's power script with stand-in partition views of the
+planned size, which showed the first two findings, and again with the
+16-class size, which gave release 2.2's straps. Its findings and their
+fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R30-1
+     - high
+     - A partition die of 1,102.16 um makes the lane pitch exactly 41 met4
+       strap pitches, so every channel's VDD met4 strap lies 1.04 um from
+       ``u_lane0``'s edge. The channel's met5 VDD pieces, which keep 3.2 um
+       from a partition, land on no strap, and the top's floorplan stops
+       with ``u_lane0`` to ``u_lane3`` VDD unconnected (PSM-0039).
+     - The die is 40 met4 pitches plus 0.92 um wide (1,104.92 um), as
+       ``rx_lane``'s 1,298.12 um is 47 pitches plus 0.92 um. The reviewer's
+       rerun gave 234 strap joints with both nets connected.
+     - the floorplan stage of ``nene_rx_c8``; ``grid`` and ``lvs`` of
+       sign-off at ``nene_rx_c8``
+   * - R30-2
+     - high
+     - A die height of 554.88 um (20.4 met5 pitches) puts the top's first
+       full-width met5 strap 4.64 um above the partition row. The band
+       under it holds one met5 track, which the route stage keeps out, so
+       the clock H leaves met5, as in the runs that spread the partition
+       pins by 0.087 to 0.169 ns.
+     - The die is 20 met5 pitches tall (544.00 um), so the band keeps its
+       16.32 um as in ``nene_rx``.
+     - ``pin_match`` of ``make check-clock`` on ``nene_rx_c8``
+   * - R30-3
+     - medium
+     - The project's scripts link ``rx_lane`` and ``nene_rx`` by name and ask
+       for the 512-word macro's view, so port budgets, flat timing,
+       insertion, skew and utilization cannot run on the derivative.
+     - The checks take the levels and the statistics macro from the
+       product (``PRODUCT=c8``) and the level's setup file.
+     - every project check of ``make signoff`` on both products
+   * - R30-4
+     - medium
+     - ``nene_rx_c8``'s configuration has no ``[power] sources``, so
+       sign-off would feed the top over every strap, where the plan feeds
+       it where the chip's grid meets it.
+     - The sources are written from its routed DEF by
+       ``scripts/power_sources.py``, as for ``nene_rx``.
+     - ``ir`` of sign-off at ``nene_rx_c8``
+   * - R30-5
+     - medium
+     - The top's spare goal of 144,200 um2 came from an underived estimate
+       of 140,000 um2, below the plan's own 146,000 um2, and both levels'
+       goals with and without spares were equal.
+     - The estimates are the plan's (105,000 and 146,000 um2) plus 5%, and
+       the goal without spares is that less the band's top, until the
+       first routed layout sets the cell area goal.
+     - ``cell_area`` of ``make check-spares`` on both derivative levels
+   * - R30-6
+     - low
+     - The plan gave 19 rows under the macro's halo (18), a region 540 um
+       wide (538.68 um) and three different macro areas.
+     - Figures corrected for the final outline (16 rows, 541 um) and the
+       macros' LEF sizes (190,713 and 284,538 um2).
+     - none; text
+   * - R30-7
+     - low
+     - The plan put the 256-word macro's read address on the east and
+       bottom edges only; its ``addr1[0]`` is on the top edge.
+     - The Memories section and the derivative's macro paragraph say so.
+     - placed layout of ``rx_lane_c8`` with no unrouted macro pin
+
+Not shown by the reviewer: whether 18 spare clusters or so meet the
+partition's lower area bound, the spare reaches on the derivative's own
+slacks, the route lead of the H at the shorter arms, the derivative top's
+power and standby, and the partition's static drop.
