@@ -127,11 +127,17 @@ foreach net_name {VDD VSS} {
             if {[$box getTechLayer] ne $met5 || [$box getDX] < 100 * [dbu]} {
                 continue
             }
+            # A pin that stops short of the partition's edge gets no stub.
             set y0 [expr {[lindex [$west_lane getLocation] 1] + [$box yMin]}]
             set y1 [expr {[lindex [$west_lane getLocation] 1] + [$box yMax]}]
-            odb::dbSBox_create $swire $met5 [$die xMin] $y0 [expr {[[$west_lane getBBox] xMin] + $overlap}] $y1 STRIPE
-            odb::dbSBox_create $swire $met5 [expr {[[$east_lane getBBox] xMax] - $overlap}] $y0 [$die xMax] $y1 STRIPE
-            incr stubs 2
+            if {[$box xMin] <= $overlap} {
+                odb::dbSBox_create $swire $met5 [$die xMin] $y0 [expr {[[$west_lane getBBox] xMin] + $overlap}] $y1 STRIPE
+                incr stubs
+            }
+            if {[$box xMax] >= [[$east_lane getMaster] getWidth] - $overlap} {
+                odb::dbSBox_create $swire $met5 [expr {[[$east_lane getBBox] xMax] - $overlap}] $y0 [$die xMax] $y1 STRIPE
+                incr stubs
+            }
         }
     }
 }
