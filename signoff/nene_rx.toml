@@ -91,6 +91,27 @@ figure = "top_power_mw"
 value = "power_mw - macro_power_mw"
 max = 13.5
 
+# Mutants of the timing-unlock logic of release 2.2
+[[fault]]
+patch = "tests/faults/unlock_status_without_event.patch"
+fails = "bench:run/test=training"
+
+[[fault]]
+patch = "tests/faults/unlock_armed_without_ready.patch"
+fails = "bench:run/test=training"
+
+[[fault]]
+patch = "tests/faults/unlock_irq_without_bit4.patch"
+fails = "bench:run/test=training"
+
+[[fault]]
+patch = "tests/faults/unlock_old_id.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/unlock_event_not_held.patch"
+fails = "bench:run/test=training"
+
 # Feed points where the chip's grid meets the block: both ends of every met5
 # strap that reaches the die edge. Written by scripts/power_sources.py from
 # build/nene_rx/final.def.
