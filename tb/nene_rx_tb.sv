@@ -3899,11 +3899,25 @@ module nene_rx_tb;
     return edge_index >= fall ? $sformatf("U+%0d", edge_index - fall) : $sformatf("U-%0d", fall - edge_index);
   endfunction
 
+  // How many of lane k's schedules let its lock fall at the edge
+  function automatic int schedules_fell_at(int k, int edge_index);
+    int count;
+
+    foreach (tracker[k].candidates[i])
+      foreach (tracker[k].candidates[i].lock_falls[j])
+        if (tracker[k].candidates[i].lock_falls[j] == edge_index)
+          count++;
+    return count;
+  endfunction
+
+  // The watcher follows the leading schedule, which can be dropped after a
+  // fall that depends on a change not yet placed, so the schedules left are
+  // asked as well.
   function automatic bit fell_at(int k, int edge_index);
     foreach (lock_falls[k][i])
       if (lock_falls[k][i] == edge_index)
         return 1;
-    return 0;
+    return tracker[k].candidates.size() > 0 && schedules_fell_at(k, edge_index) == tracker[k].candidates.size();
   endfunction
 
   function automatic int first_after(ref int edges[$], input int from);
@@ -3934,13 +3948,17 @@ module nene_rx_tb;
   // window that they share. Every schedule of each lane must agree on that
   // window. Returns the edge U at which their locks will fall.
   task automatic kick(input bit [3:0] lanes, output int fall, input bit clear = 1);
+    locks_steady(shadow_ctrl[3:0]);
+    if (clear)
+      wr(IRQ_STATUS, IRQ_MASK);
+    kick_window(lanes, fall);
+  endtask
+
+  task automatic kick_window(input bit [3:0] lanes, output int fall);
     int count;
     int start;
     bit ready;
 
-    locks_steady(shadow_ctrl[3:0]);
-    if (clear)
-      wr(IRQ_STATUS, IRQ_MASK);
     start = cycle;
     fall = -1;
     forever begin
@@ -4204,6 +4222,80 @@ module nene_rx_tb;
     trial_outcome(k, fall, first_after(link_rises[k], start - 2) + LINK_TO_STATE, 0, seen);
   endtask
 
+  // SCANS AROUND A FALL
+  // The window in which a scan lets the lock fall runs from the engine's
+  // take of the command, COMMAND_PATH edges after its accepting edge A, to
+  // the first freeze TRACK_CYCLES edges later. Both come from the interface
+  // document's count from A. The bench probes nothing inside the design, so
+  // the freeze is checked against the edge at which the model places it
+  // from the codes at the pins, in the edges of TIMING[16].
+  localparam int FIRST_FREEZE = COMMAND_PATH + TRACK_CYCLES;
+
+  // A lane whose lock windows end the given number of edges after an edge
+  // of s_axi_aclk, so that a command accepted there meets the fall.
+  function automatic int lane_at_offset(bit [3:0] lanes, int offset);
+    for (int k = 0; k < 4; k++)
+      if (lanes[k] && window_known(k)
+          && axi_edge(cycle + LOCK_WINDOW - tracker[k].lead().window_count - offset))
+        return k;
+    return -1;
+  endfunction
+
+  // Kicks lane k and accepts a scan command with a dwell of 0 at A = U - at.
+  // Returns once every schedule has placed the scan's first freeze.
+  task automatic scan_around_fall(input int k, input int at, output int command_edge, output int fall,
+                                  output int freeze);
+    int start;
+
+    wr(ES_CTRL, {16'd0, 14'd0, 2'(k)});
+    kick(4'(1 << k), fall);
+    command_edge = fall - at;
+    before_accept(command_edge, "scan command");
+    wr(CMD, 32'h2);
+    if (last_accept != command_edge)
+      fail($sformatf("scan command accepted at edge %0d, not at %0d", last_accept, command_edge));
+    fall_certain(4'(1 << k), fall);
+    start = cycle;
+    while (!tracker[k].resolved(scan_first_change, freeze) && cycle - start < 400)
+      wait_cycles(1);
+    if (!tracker[k].resolved(scan_first_change, freeze))
+      fail($sformatf("the first freeze of the scan of lane %0d is not placed", k));
+    else if (freeze != command_edge + FIRST_FREEZE)
+      fail($sformatf("the scan of lane %0d froze at A+%0d, at A+%0d expected", k, freeze - command_edge,
+                     FIRST_FREEZE));
+    note($sformatf("lane %0d: scan command accepted at A = edge %0d, U at A+%0d, first freeze at A+%0d", k,
+                   command_edge, at, freeze - command_edge));
+  endtask
+
+  // es_done comes four edges after the last release that the model places.
+  task automatic wait_scan_done(input int k, input int command_edge, output int done_edge);
+    int release_edge;
+
+    done_edge = command_edge + COMMAND_PATH + scan_cycles(0);
+    while (cycle < done_edge)
+      @(negedge clk);
+    #0.4;
+    if (!tracker[k].resolved(segment_release[$], release_edge) || release_edge + TAIL_CYCLES != done_edge)
+      fail($sformatf("lane %0d: the scan's last release is not placed at es_done - %0d, edge %0d", k, TAIL_CYCLES,
+                     done_edge - TAIL_CYCLES));
+  endtask
+
+  // Kicks lane k in its first window after es_done, whose end must lie
+  // within a lock window of es_done, and checks the bit at that end.
+  task automatic unlock_after_scan(input int k, input int done_edge, input string what);
+    int fall;
+
+    kick_window(4'(1 << k), fall);
+    wr(IRQ_STATUS, IRQ_MASK);
+    wait_engine_idle(200);
+    fall_certain(4'(1 << k), fall);
+    check_unlock(4'(1 << k), fall, 1, 1, what);
+    expect_reg(IRQ_STATUS, IRQ_UNLOCK, IRQ_UNLOCK);
+    if (fall - done_edge > LOCK_WINDOW)
+      fail($sformatf("%s: U %0d edges after es_done, beyond %0d", what, fall - done_edge, LOCK_WINDOW));
+    note($sformatf("%s: U at es_done+%0d", what, fall - done_edge));
+  endtask
+
   task automatic test_timing_unlock(input bit after_reset);
     bit [31:0] data;
     bit [1:0] resp;
@@ -4213,6 +4305,8 @@ module nene_rx_tb;
     int set_edge;
     int edge_index;
     int start;
+    int lane;
+    int done_edge;
     bit [3:0] seen;
 
     watchdog_cycles = cycle + 120000;
@@ -4434,6 +4528,83 @@ module nene_rx_tb;
       fail($sformatf("the lock of lane 0 fell at edge %0d in the scan, which ended before %0d",
                      first_after(lock_falls[0], edge_index), last_accept));
     wr(IRQ_STATUS, IRQ_MASK);
+
+    // RE-TRACK WINDOW OF A SCAN
+    // Falls at the take (A+6) and at the edge before the first freeze (A+85)
+    // set the bit. Each lane's windows end at one parity of s_axi_aclk, so
+    // the lane is picked for the offset.
+    locks_steady(4'hF);
+    @(negedge clk);
+    #0.4;
+    lane = lane_at_offset(4'hF, COMMAND_PATH);
+    if (lane < 0) begin
+      fail("no lane's lock window ends on the take of a command");
+    end else begin
+      scan_around_fall(lane, COMMAND_PATH, edge_index, fall, start);
+      check_unlock(4'(1 << lane), fall, 1, 1, $sformatf("lane %0d at the take of its scan command", lane));
+      wait_engine_idle(scan_cycles(0) + 2000);
+    end
+    locks_steady(4'hF);
+    @(negedge clk);
+    #0.4;
+    lane = lane_at_offset(4'hF, FIRST_FREEZE - 1);
+    if (lane < 0) begin
+      fail("no lane's lock window ends on the edge before a first freeze");
+    end else begin
+      scan_around_fall(lane, FIRST_FREEZE - 1, edge_index, fall, start);
+      check_unlock(4'(1 << lane), fall, 1, 1, $sformatf("lane %0d at the edge before its scan's first freeze", lane));
+      wait_engine_idle(scan_cycles(0) + 2000);
+    end
+
+    // FIRST FREEZE, THEN ES_DONE
+    // The window that would end at the freeze edge restarts there, so the
+    // lock holds through the scan. The next window starts at the last
+    // release, and a fall at its end is the earliest after es_done.
+    locks_steady(4'hF);
+    @(negedge clk);
+    #0.4;
+    lane = lane_at_offset(4'hF, FIRST_FREEZE);
+    if (lane < 0) begin
+      fail("no lane's lock window ends on a first freeze");
+    end else begin
+      scan_around_fall(lane, FIRST_FREEZE, edge_index, fall, start);
+      if (schedules_fell_at(lane, fall) > 0)
+        fail($sformatf("the model let lane %0d's lock fall at the freeze edge %0d", lane, fall));
+      rd(lane_reg(lane, TIMING), data);
+      if (!data[16])
+        fail($sformatf("lane %0d: TIMING %h in the scan after a window ended at its first freeze", lane, data));
+      wait_scan_done(lane, edge_index, done_edge);
+      if (first_after(irq_rises, fall - 8) >= 0)
+        fail($sformatf("lane %0d: irq rose at %s for a window that ended at the first freeze", lane,
+                       from_u(first_after(irq_rises, fall - 8), fall)));
+      unlock_after_scan(lane, done_edge, $sformatf("lane %0d in the first window after es_done", lane));
+    end
+
+    // LATEST WINDOW AFTER ES_DONE
+    // An interpolator override held over the scan's end and released at the
+    // last release restarts the window there once more, which moves the
+    // first end after es_done as late as an edge of s_axi_aclk allows.
+    locks_steady(4'hF);
+    lane = 3;
+    wr(ES_CTRL, {16'd0, 14'd0, 2'(lane)});
+    wr(lane_reg(lane, OVR_MISC), {9'd0, 7'(pin_codes(lane).pi + 3), 16'd0});
+    wr(CMD, 32'h2);
+    edge_index = last_accept;
+    done_edge = edge_index + COMMAND_PATH + scan_cycles(0);
+    start = tracker[lane].next_index();
+    before_accept(done_edge - TAIL_CYCLES - 40, "interpolator override");
+    wr(lane_reg(lane, OVR_EN), 32'h80);
+    wait_cycles(20);
+    tracker[lane].keep_together(start, start + 1);
+    start = tracker[lane].next_index();
+    before_accept(done_edge - TAIL_CYCLES, "release of the interpolator override");
+    wr(lane_reg(lane, OVR_EN), 32'h0);
+    if (last_accept != done_edge - TAIL_CYCLES)
+      fail($sformatf("override released at edge %0d, not at %0d", last_accept, done_edge - TAIL_CYCLES));
+    wait_scan_done(lane, edge_index, done_edge);
+    wait_cycles(16);
+    tracker[lane].keep_together(start, start + 1);
+    unlock_after_scan(lane, done_edge, $sformatf("lane %0d in a window restarted at es_done-%0d", lane, TAIL_CYCLES));
 
     // EYE SCAN, FALL BEFORE THE FIRST FREEZE
     // The engine takes the command 40 edges before U, and its first freeze

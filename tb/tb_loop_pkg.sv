@@ -77,6 +77,8 @@ package tb_loop_pkg;
     int applied_edge [int];
     bit [15:0] freq_history [16];
     bit lock_history [16];
+    bit lock_was;
+    int lock_falls[$];            // edges at which this schedule's lock fell
 
     function new();
       model = new();
@@ -186,6 +188,9 @@ package tb_loop_pkg;
         if (mux_matches_model() && stage5() != model_codes())
           disagrees = 1;
       end
+      if (lock_was && !model.timing_lock)
+        lock_falls.push_back(edge_index);
+      lock_was = model.timing_lock;
       freq_history[edge_index & 15] = model.freq;
       lock_history[edge_index & 15] = model.timing_lock;
     endfunction
