@@ -74,3 +74,10 @@ max = 11.111
 figure = "top_power_mw"
 value = "power_mw - macro_power_mw"
 max = 13.5
+
+# Feed points where the chip's grid meets the block: both ends of every met5
+# strap that reaches the die edge. Written by scripts/power_sources.py from
+# build/nene_rx_c8/final.def.
+[power]
+sources.VDD = [["met5", 0.80, 51.68], ["met5", 0.80, 78.88], ["met5", 0.80, 106.08], ["met5", 0.80, 133.28], ["met5", 0.80, 160.48], ["met5", 0.80, 187.68], ["met5", 0.80, 214.88], ["met5", 0.80, 242.08], ["met5", 0.80, 269.28], ["met5", 0.80, 296.48], ["met5", 0.80, 323.68], ["met5", 0.80, 350.88], ["met5", 0.80, 378.08], ["met5", 0.80, 405.28], ["met5", 0.80, 432.48], ["met5", 0.80, 459.68], ["met5", 0.80, 486.88], ["met5", 0.80, 514.08], ["met5", 0.80, 541.28], ["met5", 0.80, 595.68], ["met5", 0.80, 622.88], ["met5", 0.80, 650.08], ["met5", 0.80, 677.28], ["met5", 0.80, 704.48], ["met5", 0.80, 731.68], ["met5", 0.80, 758.88], ["met5", 0.80, 786.08], ["met5", 0.80, 813.28], ["met5", 0.80, 840.48], ["met5", 0.80, 867.68], ["met5", 0.80, 894.88], ["met5", 0.80, 922.08], ["met5", 0.80, 949.28], ["met5", 0.80, 976.48], ["met5", 0.80, 1003.68], ["met5", 0.80, 1030.88], ["met5", 0.80, 1058.08], ["met5", 0.80, 1085.28], ["met5", 0.80, 1112.48], ["met5", 0.80, 1139.68], ["met5", 0.80, 1166.88], ["met5", 0.80, 1194.08], ["met5", 2.64, 4.08], ["met5", 4509.04, 4.08], ["met5", 4510.88, 51.68], ["met5", 4510.88, 78.88], ["met5", 4510.88, 106.08], ["met5", 4510.88, 133.28], ["met5", 4510.88, 160.48], ["met5", 4510.88, 187.68], ["met5", 4510.88, 214.88], ["met5", 4510.88, 242.08], ["met5", 4510.88, 269.28], ["met5", 4510.88, 296.48], ["met5", 4510.88, 323.68], ["met5", 4510.88, 350.88], ["met5", 4510.88, 378.08], ["met5", 4510.88, 405.28], ["met5", 4510.88, 432.48], ["met5", 4510.88, 459.68], ["met5", 4510.88, 486.88], ["met5", 4510.88, 514.08], ["met5", 4510.88, 541.28], ["met5", 4510.88, 595.68], ["met5", 4510.88, 622.88], ["met5", 4510.88, 650.08], ["met5", 4510.88, 677.28], ["met5", 4510.88, 704.48], ["met5", 4510.88, 731.68], ["met5", 4510.88, 758.88], ["met5", 4510.88, 786.08], ["met5", 4510.88, 813.28], ["met5", 4510.88, 840.48], ["met5", 4510.88, 867.68], ["met5", 4510.88, 894.88], ["met5", 4510.88, 922.08], ["met5", 4510.88, 949.28], ["met5", 4510.88, 976.48], ["met5", 4510.88, 1003.68], ["met5", 4510.88, 1030.88], ["met5", 4510.88, 1058.08], ["met5", 4510.88, 1085.28], ["met5", 4510.88, 1112.48], ["met5", 4510.88, 1139.68], ["met5", 4510.88, 1166.88], ["met5", 4510.88, 1194.08]]
+sources.VSS = [["met5", 0.80, 10.88], ["met5", 0.80, 38.08], ["met5", 0.80, 65.28], ["met5", 0.80, 92.48], ["met5", 0.80, 119.68], ["met5", 0.80, 146.88], ["met5", 0.80, 174.08], ["met5", 0.80, 201.28], ["met5", 0.80, 228.48], ["met5", 0.80, 255.68], ["met5", 0.80, 282.88], ["met5", 0.80, 310.08], ["met5", 0.80, 337.28], ["met5", 0.80, 364.48], ["met5", 0.80, 391.68], ["met5", 0.80, 418.88], ["met5", 0.80, 446.08], ["met5", 0.80, 473.28], ["met5", 0.80, 500.48], ["met5", 0.80, 527.68], ["met5", 0.80, 554.88], ["met5", 0.80, 582.08], ["met5", 0.80, 609.28], ["met5", 0.80, 636.48], ["met5", 0.80, 663.68], ["met5", 0.80, 690.88], ["met5", 0.80, 718.08], ["met5", 0.80, 745.28], ["met5", 0.80, 772.48], ["met5", 0.80, 799.68], ["met5", 0.80, 826.88], ["met5", 0.80, 854.08], ["met5", 0.80, 881.28], ["met5", 0.80, 908.48], ["met5", 0.80, 935.68], ["met5", 0.80, 962.88], ["met5", 0.80, 990.08], ["met5", 0.80, 1017.28], ["met5", 0.80, 1044.48], ["met5", 0.80, 1071.68], ["met5", 0.80, 1098.88], ["met5", 0.80, 1126.08], ["met5", 0.80, 1153.28], ["met5", 0.80, 1180.48], ["met5", 0.80, 1207.68], ["met5", 4510.88, 10.88], ["met5", 4510.88, 38.08], ["met5", 4510.88, 65.28], ["met5", 4510.88, 92.48], ["met5", 4510.88, 119.68], ["met5", 4510.88, 146.88], ["met5", 4510.88, 174.08], ["met5", 4510.88, 201.28], ["met5", 4510.88, 228.48], ["met5", 4510.88, 255.68], ["met5", 4510.88, 282.88], ["met5", 4510.88, 310.08], ["met5", 4510.88, 337.28], ["met5", 4510.88, 364.48], ["met5", 4510.88, 391.68], ["met5", 4510.88, 418.88], ["met5", 4510.88, 446.08], ["met5", 4510.88, 473.28], ["met5", 4510.88, 500.48], ["met5", 4510.88, 527.68], ["met5", 4510.88, 554.88], ["met5", 4510.88, 582.08], ["met5", 4510.88, 609.28], ["met5", 4510.88, 636.48], ["met5", 4510.88, 663.68], ["met5", 4510.88, 690.88], ["met5", 4510.88, 718.08], ["met5", 4510.88, 745.28], ["met5", 4510.88, 772.48], ["met5", 4510.88, 799.68], ["met5", 4510.88, 826.88], ["met5", 4510.88, 854.08], ["met5", 4510.88, 881.28], ["met5", 4510.88, 908.48], ["met5", 4510.88, 935.68], ["met5", 4510.88, 962.88], ["met5", 4510.88, 990.08], ["met5", 4510.88, 1017.28], ["met5", 4510.88, 1044.48], ["met5", 4510.88, 1071.68], ["met5", 4510.88, 1098.88], ["met5", 4510.88, 1126.08], ["met5", 4510.88, 1153.28], ["met5", 4510.88, 1180.48], ["met5", 4510.88, 1207.68]]
