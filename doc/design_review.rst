@@ -1047,8 +1047,8 @@ applied. Its findings and their fixes:
 Not shown by the reviewer, and not run: whether a lock can fall within
 about 256 cycles after ``es_done``, the exact edge of the 80-cycle window
 of a scan, and the scan-capture margin of the longer read path of bit 4.
-The first two of these have bench cases since release 3.0 (``training``
-and ``eyescan``); the third is still unrun.
+The first two of these have bench cases in the training run since release
+3.0; the third is still unrun.
 
 Review of the eight-class derivative's plan
 -------------------------------------------
