@@ -184,14 +184,19 @@ partition's 0.522 m.
   as full, so the worst register lies 676.3 um from a full cluster against
   the reach of 250 um (`check-spares-eco` in `signoff/pending`). The
   nearest full cluster left there is 535 um away.
-- The review of the change left three cases unrun: a lock that falls in
-  the 256 cycles after `es_done`, the exact edge of a scan's 80-cycle
-  window, and scan capture at the `clk` rate through the longer read path
-  of bit 4. The review ran after the patch had first been applied to a
-  trial layout, not before.
-- Signoff's mutant draw of the ECO configuration put no mutant into the
-  new logic. Five mutants of it, made by hand, were each caught by the
-  bench (`runs/eco-2.2.rst`), but no check repeats that.
+- The review of the change left three cases unrun. The training run now
+  takes two of them. A lock that falls at the end of the first window after
+  `es_done` (255 or 251 cycles later, with and without an interpolator
+  override over the scan's end) sets the bit. In a scan's 80-cycle window a
+  fall at the engine's take and one at the edge before the first freeze set
+  it, and a window that ends at the freeze edge restarts there and sets
+  nothing. Scan capture at the `clk` rate through the longer read path of
+  bit 4 is still unchecked. The review ran after the patch had first been
+  applied to a trial layout, not before.
+- Signoff's mutant draw puts no mutant into the timing-unlock logic. The
+  five mutants of it that were made by hand (`runs/eco-2.2.rst`) are now
+  faults of the top's sign-off configuration (`tests/faults/`), each caught
+  by the bench run that caught it then.
 - Scan capture at the `clk` rate met 11.111 ns with 0.22 ns to spare on
   release 2.0's layout in one measurement that no check repeats, and it was
   not measured again on release 2.1 or 2.2; the plan states the margin for
