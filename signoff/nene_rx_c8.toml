@@ -67,6 +67,18 @@ max = 2
 figure = "period_ns"
 max = 11.111
 
+# The outline fixed at the derivative's RTL freeze, 4,511.68 x 1,218.56 um
+# (design plan, Derivative top outline)
+[[goal]]
+figure = "die_area_um2"
+max = 5497753
+
+# The first routed layout's 139,669 um2 (run c8-1) plus 5%. The spare check
+# holds the cells without the spares to this less the band's top.
+[[goal]]
+figure = "cell_area_um2"
+max = 146700
+
 # The top's own power at the workload, the partitions and line buffers
 # aside: the 16-class top's bound, since the logic, the line buffers and the
 # workload are the same (design plan, Derivative goals).

@@ -73,3 +73,15 @@ reason = "the macro's view sets 0.04 ns on its address and mask pins, which no k
 [[goal]]
 figure = "period_ns"
 max = 11.111
+
+# The outline fixed at the derivative's RTL freeze, 1,104.92 x 544.00 um
+# (design plan, Derivative partition outline)
+[[goal]]
+figure = "die_area_um2"
+max = 601077
+
+# The first routed layout's 103,811 um2 (run c8-1) plus 5%. The spare check
+# holds the cells without the spares to this less the band's top.
+[[goal]]
+figure = "cell_area_um2"
+max = 109000

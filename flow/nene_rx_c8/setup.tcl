@@ -22,9 +22,9 @@ set core_rows 446               ;# 7 strip rows, the partition's 200 and nene_rx
 set target_aspect 3.716         ;# set by the partition row and the rows, not a goal of its own
 
 # SPARE CELLS
-# Goals from the plan's estimate until the first routed layout gives the
-# cell area goal: the estimate plus 5%, and that less the band's top.
+# The band from the plan's estimate, the goals from the first routed layout:
+# its cell area plus 5%, and that less the band's top.
 set spare_area_base 146000      ;# estimated cell area, um2
 set spare_area_band {2190 4380}  ;# 1.5% to 3% of it
-set spare_total_goal 153300     ;# spares included
-set spare_area_goal 148920      ;# spares aside
+set spare_total_goal 146700     ;# spares included
+set spare_area_goal 142320      ;# spares aside

@@ -22,9 +22,9 @@ set target_aspect 2.045         ;# set by those pitches, 2.03:1 at the die
 set keepout_masters [list $stats_macro]
 
 # SPARE CELLS
-# Goals from the plan's estimate until the first routed layout gives the
-# cell area goal: the estimate plus 5%, and that less the band's top.
+# The band from the plan's estimate, the goals from the first routed layout:
+# its cell area plus 5%, and that less the band's top.
 set spare_area_base 105000      ;# estimated cell area, um2
 set spare_area_band {1575 3150}  ;# 1.5% to 3% of it
-set spare_total_goal 110250     ;# spares included
-set spare_area_goal 107100      ;# spares aside
+set spare_total_goal 109000     ;# spares included
+set spare_area_goal 105850      ;# spares aside
