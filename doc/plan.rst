@@ -1728,11 +1728,13 @@ Derivative goals
   ``nene_rx_c8``, from the outlines above.
 - ``period_ns``: 11.111 ns at both levels.
 - ``cell_area_um2``: each level's cell area on its first routed layout plus
-  5%, the margin that the grade gave the top for its sizing. Until that
-  layout the spare check holds the estimates plus 5%: 110,250 um2 in the
-  partition (107,100 without spares) and 153,300 um2 in the top (148,920
-  without), the top's estimate being the 16-class top's 146,000 um2, since
-  its synthesis has 6,195 cells against 6,203.
+  5%, the margin that the grade gave the top for its sizing. The first
+  layouts (run c8-1) hold 103,811 and 139,669 um2, so the goals are 109,000
+  um2 for the partition and 146,700 um2 for the top. The spare check holds
+  the cells without the spares to these less the band's top, 105,850 and
+  142,320 um2. The bands come from the estimates, 105,000 um2 for the
+  partition and the 16-class top's 146,000 um2 for the top, whose synthesis
+  has 6,195 cells against 6,203.
 - The top's own power at the workload, the partitions and line buffers
   aside: at most 13.5 mW, the 16-class top's bound. The top's logic, line
   buffers and workload are the same, and only the statistics readout
