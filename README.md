@@ -15,8 +15,8 @@ Each lane sorts its eye-scan counts into 16 pattern classes. An eight-class
 derivative, `nene_rx_c8` with four `rx_lane_c8`, is built from the same RTL
 (design plan, Class count). Both products share the flow, the project's
 checks, sign-off and the hand-off, and `make signoff`, `make handoff` and
-`make ci` cover both. The derivative's floorplan has not been reviewed, so
-it has no figures yet.
+`make ci` cover both. The derivative's first layouts and their sign-off
+figures are recorded in `runs/c8-1.rst`.
 
 ![routed top, release 2.2](runs/release-2.2/nene_rx_routed.png)
 
