@@ -165,9 +165,9 @@ verdict spare_unused [expr {[llength $loose] == 0}] \
     [expr {[llength $loose] ? "[llength $loose] faults: [lrange $loose 0 4]" : "inputs tied, outputs free, gates and tie nets dont_touch"}]
 
 # AREA
-# Spare area within the band of the release 2.0 cell area, and the cell area
-# without spares within the grade's goal. Cell area counts every standard
-# cell but taps and fill, as sign-off does.
+# Spare area within the band of the base cell area that the level's setup
+# gives, and the cell area without spares within the grade's goal. Cell area
+# counts every standard cell but taps and fill, as sign-off does.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -178,7 +178,7 @@ foreach inst [$block getInsts] {
 }
 lassign $spare_area_band low high
 verdict spare_area [expr {$spare_area >= $low && $spare_area <= $high}] \
-    [format "%.1f um2, %.2f%% of release 2.0's %.0f um2 (band %.0f to %.0f um2)" $spare_area \
+    [format "%.1f um2, %.2f%% of the base cell area of %.0f um2 (band %.0f to %.0f um2)" $spare_area \
         [expr {100 * $spare_area / $spare_area_base}] $spare_area_base $low $high]
 set base_area [expr {$cell_area - $spare_area}]
 verdict cell_area_without_spares [expr {$base_area <= $spare_area_goal}] \
