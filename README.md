@@ -270,7 +270,7 @@ required as well, and only its SIGNOFF PASS counts as signed off.
 
 | command | result |
 |---|---|
-| `make ci` | the test command (run by `.ci/run`): lock, design, bench, mutant and coverage checks of all four levels (beside the other steps), synthesis, both partitions to GDS with their views, placement of `rx_lane` and `rx_lane_c8` through scan, equivalence of the `rx_lane` netlist with the RTL, early sign-off of all four levels, the grade check of both products, the floorplan and spare checks of `rx_lane` and `nene_rx` at placement with their broken cases, and the floorplan check's broken case on `rx_lane_c8` |
+| `make ci` | the test command (run by `.ci/run`): lock, design, bench, mutant and coverage checks of all four levels (beside the other steps), synthesis, both partitions to GDS with their views, placement of `rx_lane` and `rx_lane_c8` through scan, equivalence of the `rx_lane` netlist with the RTL, early sign-off of all four levels, the grade check of both products, and the floorplan and spare checks of all four levels at placement with their broken cases |
 | `make synth` | the synthesis netlists of all four levels under `build/` (`synth-rx_lane_c8` and `synth-nene_rx_c8` for the derivative alone) |
 | `make place-rx_lane place-nene_rx` | placed databases |
 | `make gds-rx_lane_c8 gds-nene_rx_c8` | the eight-class derivative's layouts |
