@@ -45,14 +45,22 @@ module nene_rx_tb;
   localparam bit [1:0] SLVERR = 2'd2;
   localparam bit [1:0] DECERR = 2'd3;
 
-  localparam int LINE_PERIOD = 139;
+  // The eight-class derivative's bench defines NENE_RX_CLASSES.
+`ifdef NENE_RX_CLASSES
+  localparam int N_CLASSES = `NENE_RX_CLASSES;
+`else
   localparam int N_CLASSES = 16;
+`endif
+  localparam int STATS_WORDS = 32 * N_CLASSES;      // of a lane's 512-word window
+  localparam bit [31:0] ID_VALUE = id_value(N_CLASSES);
+
+  localparam int LINE_PERIOD = 139;
   localparam int LANES_TRAIN_TIME = 1000;
   localparam int LANES_DWELL = 16;
   localparam int LANES_WORDS = 256;
 
   localparam int SEGMENT_WORDS = 512;
-  localparam int SEGMENT_CYCLES = 33;   // settle, sweep and handshake around a segment's dwell
+  localparam int SEGMENT_CYCLES = 17 + N_CLASSES;  // settle, sweep and handshake around a segment's dwell
   localparam int RETURN_CYCLES = 8;     // freeze held after the offset returns to 0
   localparam int TRACK_CYCLES = 80;     // freeze released before each segment
   localparam int TAIL_CYCLES = 4;       // from the last release to the end of the scan
@@ -117,7 +125,6 @@ module nene_rx_tb;
   logic [19:0] scan_in = '0;
   wire [19:0] scan_out;
 
-  // Only the eight-class derivative's bench defines NENE_RX_CLASSES.
 `ifdef NENE_RX_CLASSES
   nene_rx_c8 dut (
 `else
@@ -260,8 +267,8 @@ module nene_rx_tb;
   int stats_log_lane;
   bit [79:0] stats_words[$];
   int stats_edges[$];
-  bit [31:0] stats_memory [512];
-  bit [31:0] stats_readback [512];
+  bit [31:0] stats_memory [STATS_WORDS];
+  bit [31:0] stats_readback [STATS_WORDS];
 
   // Latency probe
   bit probe_armed;
@@ -942,8 +949,8 @@ module nene_rx_tb;
   function automatic int scan_cycles(int dwell);
     int segments;
 
-    segments = 32 * (dwell == 0 ? 1 : (dwell + 511) / 512);
-    return 32 * dwell + 33 * segments + 88 * (segments - 1) + 92;
+    segments = 32 * (dwell == 0 ? 1 : (dwell + SEGMENT_WORDS - 1) / SEGMENT_WORDS);
+    return 32 * dwell + SEGMENT_CYCLES * segments + 88 * (segments - 1) + 92;
   endfunction
 
   function automatic void command(bit [2:0] bits, int at);
@@ -1708,7 +1715,7 @@ module nene_rx_tb;
     expect_reg(STATUS, 32'h200, 32'h200);
     wr(CMD, 32'h4);
     wait_engine_idle(2000);
-    if (cycle - busy_start < 512 || cycle - busy_start > 700)
+    if (cycle - busy_start < STATS_WORDS || cycle - busy_start > STATS_WORDS + 188)
       fail($sformatf("es_clear kept the engine busy for %0d cycles", cycle - busy_start));
     wr(IRQ_STATUS, 32'hF);
     wr(ES_CTRL, 32'h0001_0001);
@@ -2287,7 +2294,7 @@ module nene_rx_tb;
         bit [1:0] resp;
         int accepted;
 
-        axi.read(stats_addr(next_random() % 4, next_random() % 512), data, resp, accepted, 0, 0);
+        axi.read(stats_addr(next_random() % 4, next_random() % STATS_WORDS), data, resp, accepted, 0, 0);
         side_done = 1;
       end
     join_none
@@ -2330,7 +2337,7 @@ module nene_rx_tb;
   // starting shift edges after its segment's offset reached the lane, and
   // sets the value that each readout of the scan must return.
   function automatic void stats_replay(int shift);
-    stats_model model;
+    stats_model #(N_CLASSES) model;
     bit active;
     int next;
 
@@ -2646,7 +2653,7 @@ module nene_rx_tb;
   endtask
 
   // Finds the dwell alignment that explains every count read back.
-  task automatic match_scan(input int dwell, input int words, input bit [31:0] prior [512], inout int shift);
+  task automatic match_scan(input int dwell, input int words, input bit [31:0] prior [STATS_WORDS], inout int shift);
     int best;
     int best_misses;
     int misses;
@@ -2700,7 +2707,7 @@ module nene_rx_tb;
 
   task automatic test_eyescan();
     bit [31:0] data;
-    bit [31:0] prior [512];
+    bit [31:0] prior [STATS_WORDS];
     int shift;
     int entry;
     bit [1:0] resp;
@@ -2713,18 +2720,18 @@ module nene_rx_tb;
     wr(ES_CTRL, 32'h0010_0002);
     wr(CMD, 32'h4);
     wait_engine_idle(2000);
-    for (int w = 0; w < 512; w += 73)
+    for (int w = 0; w < STATS_WORDS; w += 73)
       expect_reg(stats_addr(2, w), 0);
     wr(IRQ_STATUS, 32'hF);
     wr(IRQ_ENABLE, 32'h1);
 
     // FIRST SCAN, DWELL 16
-    for (int w = 0; w < 512; w++)
+    for (int w = 0; w < STATS_WORDS; w++)
       prior[w] = 0;
     run_scan(2, 16);
-    read_back(2, 512);
+    read_back(2, STATS_WORDS);
     shift = -1000;
-    match_scan(16, 512, prior, shift);
+    match_scan(16, STATS_WORDS, prior, shift);
 
     // SECOND SCAN, DWELL 17, ON TOP OF THE FIRST
     prior = stats_memory;
@@ -2768,7 +2775,7 @@ module nene_rx_tb;
     side_done = 0;
     fork
       begin
-        read_full(stats_addr(2, 300), data, OKAY, 0);
+        read_full(stats_addr(2, 300 % STATS_WORDS), data, OKAY, 0);
         side_done = 1;
       end
     join_none
@@ -2799,7 +2806,7 @@ module nene_rx_tb;
   // EVERY LANE
 
   task automatic test_lanes();
-    bit [31:0] prior [512];
+    bit [31:0] prior [STATS_WORDS];
     int shift;
 
     watchdog_cycles = 600000;
@@ -2830,7 +2837,7 @@ module nene_rx_tb;
 
     // SCAN AND READ BACK EACH LANE
     // Random words during the scan reach every class at every UI.
-    for (int w = 0; w < 512; w++)
+    for (int w = 0; w < STATS_WORDS; w++)
       prior[w] = 0;
     shift = -1000;
     for (int k = 0; k < 4; k++) begin
@@ -3073,7 +3080,7 @@ module nene_rx_tb;
   localparam int RELEASE_1_0_CYCLES = 33824;  // the same scan with one freeze
 
   real phase_worst;
-  bit [31:0] long_memory [4][512];
+  bit [31:0] long_memory [4][STATS_WORDS];
 
   // Finds the edges from first to before last at which the offset steps at
   // the pins, with the offset after each. The loop moves the code by at most
@@ -3165,10 +3172,10 @@ module nene_rx_tb;
       // COUNTED WORDS
       // The model gives the edge of each segment's offset. Where it has lost
       // the lane, on an engine that scans otherwise, each stretch between two
-      // offset steps at the pins is taken as a dwell that ends 33 edges before
-      // the next step. That is exact for one dwell a step. With re-tracks it
-      // also takes in their words at offset 0, and step 16's dwells, whose
-      // offset is 0 as well, stay inside such a stretch.
+      // offset steps at the pins is taken as a dwell that ends SEGMENT_CYCLES
+      // edges before the next step. That is exact for one dwell a step. With
+      // re-tracks it also takes in their words at offset 0, and step 16's
+      // dwells, whose offset is 0 as well, stay inside such a stretch.
       offset_steps(edges, offsets, scan_command_edges[n], n + 1 < done ? scan_command_edges[n+1] : 1 << 30);
       last = n + 1 < done ? scan_first_segment[n+1] - 1 : segment_starts.size() - 1;
       starts.delete();
@@ -3377,7 +3384,7 @@ module nene_rx_tb;
       wr(ES_CTRL, {16'(LONG_DWELL), 14'd0, 2'(k)});
       wr(CMD, 32'h4);
       wait_engine_idle(2000);
-      for (int w = 0; w < 512; w++)
+      for (int w = 0; w < STATS_WORDS; w++)
         long_memory[k][w] = 0;
     end
     wr(IRQ_STATUS, 32'h1);

@@ -174,7 +174,11 @@ package nrx_model_pkg;
 
   // REGISTER FILE
 
-  localparam bit [31:0] ID_VALUE = 32'h4E52_5802;
+  // 'N', 'R', 'X' or '8', release 2
+  function automatic bit [31:0] id_value(int n_classes);
+    return n_classes == 8 ? 32'h4E52_3802 : 32'h4E52_5802;
+  endfunction
+
   localparam bit [31:0] IRQ_MASK = 32'h0000_001F;     // es_done, line_abandon, train_done, lane_lost, timing_unlock
   localparam bit [31:0] IRQ_UNLOCK = 32'h0000_0010;
 
@@ -356,19 +360,21 @@ package nrx_model_pkg;
 
   // STATISTICS
 
-  class stats_model;
-    int n_classes = 16;
-    bit [31:0] mem [512];
+  class stats_model #(int N_CLASSES = 16);
+    localparam int CLASS_BITS = $clog2(N_CLASSES);
+    localparam int WORDS = 32 * N_CLASSES;
 
-    bit [2:0] history;            // x[-3..-1]
-    bit [21:0] count [16];
+    bit [31:0] mem [WORDS];
+
+    bit [CLASS_BITS-2:0] history;   // x[1-b..-1]
+    bit [21:0] count [N_CLASSES];
     bit [4:0] dwell_step;
     int dwell_length;
     int dwell_counted;
 
     function void reset();
       history = '0;
-      for (int c = 0; c < 16; c++)
+      for (int c = 0; c < N_CLASSES; c++)
         count[c] = '0;
       dwell_step = '0;
       dwell_length = 0;
@@ -376,7 +382,7 @@ package nrx_model_pkg;
     endfunction
 
     function void clear();
-      for (int w = 0; w < 512; w++)
+      for (int w = 0; w < WORDS; w++)
         mem[w] = '0;
     endfunction
 
@@ -385,7 +391,7 @@ package nrx_model_pkg;
       dwell_step = step;
       dwell_length = dwell;
       dwell_counted = 0;
-      for (int c = 0; c < 16; c++)
+      for (int c = 0; c < N_CLASSES; c++)
         count[c] = '0;
     endfunction
 
@@ -394,31 +400,29 @@ package nrx_model_pkg;
     endfunction
 
     function void observe(bit [39:0] data, bit [39:0] err);
-      bit [42:0] x;               // x[j] at index j + 3
-      int bits;
+      bit [38+CLASS_BITS:0] x;      // x[j] at index j + b - 1
       int c;
 
       x = {data, history};
-      bits = $clog2(n_classes);
       if (dwell_counted < dwell_length) begin
         for (int i = 0; i < 40; i++) begin
           if (err[i]) begin
             c = 0;
-            for (int m = 0; m < bits; m++)
-              c += int'(x[i+3-m]) << m;
+            for (int m = 0; m < CLASS_BITS; m++)
+              c += int'(x[i+CLASS_BITS-1-m]) << m;
             count[c] += 22'd1;
           end
         end
         dwell_counted++;
       end
-      history = data[39:37];
+      history = data[39 -: CLASS_BITS-1];
     endfunction
 
     function void sweep();
       int address;
 
-      for (int c = 0; c < n_classes; c++) begin
-        address = int'(dwell_step) * n_classes + c;
+      for (int c = 0; c < N_CLASSES; c++) begin
+        address = int'(dwell_step) * N_CLASSES + c;
         mem[address] += 32'(count[c]);
       end
     endfunction

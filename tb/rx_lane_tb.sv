@@ -3,11 +3,18 @@
 module rx_lane_tb;
   import nrx_model_pkg::*;
 
-  localparam int WORDS = 512;
+  // The eight-class derivative's bench defines NENE_RX_CLASSES.
+`ifdef NENE_RX_CLASSES
+  localparam int N_CLASSES = `NENE_RX_CLASSES;
+`else
+  localparam int N_CLASSES = 16;
+`endif
+  localparam int ADDR_BITS = 5 + $clog2(N_CLASSES);
+  localparam int WORDS = 32 * N_CLASSES;
   localparam int REPLY_DELAY = 5;       // pin cycle of es_rd_req to es_rd_valid, port free
   localparam int WAIT_LIMIT = 8;        // es_done to the reply of a readout that waited
   localparam int DONE_LIMIT = 40;       // cycles past the shortest sweep or clear
-  localparam bit [8:0] ADDR_MOVE = 9'h100;
+  localparam bit [ADDR_BITS-1:0] ADDR_MOVE = 1 << (ADDR_BITS - 1);   // step bit 4
 
   // SETTINGS
 
@@ -31,7 +38,7 @@ module rx_lane_tb;
   logic [4:0] es_step = '0;
   logic [15:0] es_dwell = '0;
   logic es_rd_req = 0;
-  logic [8:0] es_rd_addr = '0;
+  logic [ADDR_BITS-1:0] es_rd_addr = '0;
   wire es_busy;
   wire es_done;
   wire es_rd_valid;
@@ -55,7 +62,11 @@ module rx_lane_tb;
   wire [5:0] sts_align_offset;
   wire [15:0] sts_err_count;
 
+`ifdef NENE_RX_CLASSES
+  rx_lane_c8 dut (
+`else
   rx_lane dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(1'b0),
@@ -120,7 +131,7 @@ module rx_lane_tb;
 
   // EXPECTED STATE
 
-  stats_model stats;
+  stats_model #(N_CLASSES) stats;
   bit [31:0] random_state = 32'h6A09_E667;
 
   bit command_open;
@@ -131,7 +142,7 @@ module rx_lane_tb;
 
   bit read_open;
   bit read_waits;                 // met a sweep or a clear
-  bit [8:0] read_addr;
+  bit [ADDR_BITS-1:0] read_addr;
   int read_cycle;                 // pin cycle of es_rd_req
   bit [31:0] last_reply;
   int replies;
@@ -143,8 +154,8 @@ module rx_lane_tb;
     return random_state;
   endfunction
 
-  function automatic bit [8:0] stats_word(int step, int class_index);
-    return 9'(step * stats.n_classes + class_index);
+  function automatic bit [ADDR_BITS-1:0] stats_word(int step, int class_index);
+    return ADDR_BITS'(step * N_CLASSES + class_index);
   endfunction
 
   // PORT CHECKS
@@ -155,7 +166,7 @@ module rx_lane_tb;
     int shortest;
 
     if (es_done) begin
-      shortest = command_clear ? WORDS : command_dwell + stats.n_classes;
+      shortest = command_clear ? WORDS : command_dwell + N_CLASSES;
       if (!command_open) begin
         fail("es_done with no command in progress");
       end else begin
@@ -172,7 +183,7 @@ module rx_lane_tb;
         done_cycle = cycle;
       end
     end else if (command_open) begin
-      shortest = command_clear ? WORDS : command_dwell + stats.n_classes;
+      shortest = command_clear ? WORDS : command_dwell + N_CLASSES;
       if (cycle < command_cycle + 2 && es_busy)
         fail($sformatf("es_busy high %0d cycles after the command", cycle - command_cycle));
       if (cycle >= command_cycle + 2 && !es_busy)
@@ -262,7 +273,7 @@ module rx_lane_tb;
     tick();
   endtask
 
-  task automatic request(input bit [8:0] addr, input bit waits);
+  task automatic request(input bit [ADDR_BITS-1:0] addr, input bit waits);
     es_rd_req = 1;
     es_rd_addr = addr;
     read_open = 1;
@@ -278,7 +289,7 @@ module rx_lane_tb;
   endtask
 
   task automatic read_step(input int step);
-    for (int c = 0; c < stats.n_classes; c++) begin
+    for (int c = 0; c < N_CLASSES; c++) begin
       request(stats_word(step, c), 0);
       settle();
     end
@@ -345,9 +356,9 @@ module rx_lane_tb;
     es_dwell = 16'd40;
     clear_all();
     settle();
-    request(9'd0, 0);
+    request(0, 0);
     settle();
-    request(9'd511, 0);
+    request(ADDR_BITS'(WORDS - 1), 0);
     settle();
 
     // A DWELL WITH A READOUT AND A CLEAR INSIDE IT
@@ -372,7 +383,7 @@ module rx_lane_tb;
     repeat (26)
       tick();
     best = 0;
-    for (int c = 1; c < stats.n_classes; c++)
+    for (int c = 1; c < N_CLASSES; c++)
       if (stats.class_count(c) > stats.class_count(best))
         best = c;
     if (!command_open)
