@@ -20,6 +20,7 @@ module nene_rx_tb;
   localparam bit [15:0] ES_CTRL = 16'h0024;
   localparam bit [15:0] TRAIN_TIME = 16'h0028;
   localparam bit [15:0] LAST_LINE = 16'h002C;
+  localparam bit [15:0] CLASSES = 16'h0030;
 
   localparam bit [15:0] LANE_CFG = 16'h00;
   localparam bit [15:0] OVR_EN = 16'h04;
@@ -1538,14 +1539,14 @@ module nene_rx_tb;
   // Every register's value after reset, with the lanes idle.
   function automatic void reset_table(ref expected_reg_t table_out[$]);
     expected_reg_t entry;
-    bit [15:0] global_addr [12] = '{ID, CTRL, CMD, STATUS, IRQ_STATUS, IRQ_ENABLE, LINE_COUNT, ABANDON_COUNT,
-                                   SKEW_WINDOW, ES_CTRL, TRAIN_TIME, LAST_LINE};
-    bit [31:0] global_value [12] = '{ID_VALUE, 0, 0, 0, 0, 0, 0, 0, 16, 32'h0400_0000, 4096, 0};
+    bit [15:0] global_addr [13] = '{ID, CTRL, CMD, STATUS, IRQ_STATUS, IRQ_ENABLE, LINE_COUNT, ABANDON_COUNT,
+                                   SKEW_WINDOW, ES_CTRL, TRAIN_TIME, LAST_LINE, CLASSES};
+    bit [31:0] global_value [13] = '{ID_VALUE, 0, 0, 0, 0, 0, 0, 0, 16, 32'h0400_0000, 4096, 0, N_CLASSES};
     bit [15:0] lane_offset [9] = '{LANE_CFG, OVR_EN, OVR_TAP, OVR_MISC, CODE_TAP, CODE_MISC, TIMING, LINK, SEQ};
     bit [31:0] lane_value [9] = '{LANE_CFG_RESET, 0, 0, 0, 0, 32'h0000_0820, 0, 0, 0};
 
     table_out.delete();
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 13; i++) begin
       entry.addr = global_addr[i];
       entry.value = global_value[i];
       entry.mask = '1;
@@ -1667,18 +1668,22 @@ module nene_rx_tb;
 
       reset_table(table_regs);
       foreach (table_regs[i])
-        if (table_regs[i].addr inside {ID, STATUS, IRQ_STATUS, LINE_COUNT, ABANDON_COUNT, LAST_LINE}
+        if (table_regs[i].addr inside {ID, STATUS, IRQ_STATUS, LINE_COUNT, ABANDON_COUNT, LAST_LINE, CLASSES}
             || (table_regs[i].addr >= 16'h1000 && table_regs[i].addr[7:0] >= CODE_TAP[7:0]))
           ro_check(table_regs[i].addr, table_regs[i].value, table_regs[i].mask);
     end
     expect_reg(CMD, 0);
+
+    // Every register keeps its reset value through a write of CLASSES.
+    write_full(CLASSES, 32'hFFFF_FFFF, 4'hF, OKAY);
+    check_reset_values();
 
     // ADDRESS DECODING
     write_full(SKEW_WINDOW + 2, 32'h33, 4'hF, OKAY);
     expect_reg(SKEW_WINDOW + 1, 32'h33);
     expect_reg(SKEW_WINDOW + 3, 32'h33);
     wr(SKEW_WINDOW, 16);
-    unmapped = '{16'h0030, 16'h00FC, 16'h0100, 16'h0FFC, 16'h1024, 16'h10FC, 16'h1324, 16'h1400, 16'h7FFC,
+    unmapped = '{16'h0034, 16'h00FC, 16'h0100, 16'h0FFC, 16'h1024, 16'h10FC, 16'h1324, 16'h1400, 16'h7FFC,
                  16'hA000, 16'hFFFC};
     foreach (unmapped[i]) begin
       read_full(unmapped[i], data, DECERR);
@@ -1699,6 +1704,8 @@ module nene_rx_tb;
     read_full(stats_addr(1, 37), data, OKAY, 0);
     if (data !== original)
       fail($sformatf("a statistics write changed word 37 from %h to %h", original, data));
+    for (int k = 0; k < 4; k++)
+      free_stats_words(k);
 
     // WRITE AND READ AT ONE EDGE
     write_with_read(SKEW_WINDOW, 32'h5A, SKEW_WINDOW, data, write_at, read_at);
@@ -1795,6 +1802,32 @@ module nene_rx_tb;
     if (irq !== 1'b0)
       fail("irq set after line_abandon was cleared");
     expect_reg(IRQ_STATUS, 0, ~IRQ_UNLOCK);
+  endtask
+
+  // The words of a lane's window above its statistics answer DECERR with
+  // data 0 to reads and writes, parked or not, and a write there leaves the
+  // statistics word with the same low address bits alone.
+  task automatic free_stats_words(input int k, input bit parked = 0);
+    bit [31:0] data;
+    bit [31:0] original;
+    int free [4] = '{STATS_WORDS, STATS_WORDS + 1, STATS_WORDS + 129, 511};
+
+    if (STATS_WORDS >= 512)
+      return;
+    foreach (free[i]) begin
+      if (!parked)
+        read_full(stats_addr(k, free[i] - STATS_WORDS), original, OKAY, 0);
+      read_full(stats_addr(k, free[i]), data, DECERR);
+      if (data !== 0)
+        fail($sformatf("DECERR read of free word %0d of lane %0d returned data %h", free[i], k, data));
+      write_full(stats_addr(k, free[i]), ~original, 4'hF, DECERR);
+      if (parked)
+        continue;
+      read_full(stats_addr(k, free[i] - STATS_WORDS), data, OKAY, 0);
+      if (data !== original)
+        fail($sformatf("a write of free word %0d of lane %0d changed word %0d from %h to %h", free[i], k,
+                       free[i] - STATS_WORDS, original, data));
+    end
   endtask
 
   // RESET TESTS
@@ -2790,6 +2823,7 @@ module nene_rx_tb;
     read_full(stats_addr(2, 7), data, SLVERR, 0);
     if (data !== 0)
       fail($sformatf("read of a parked lane returned data %h", data));
+    free_stats_words(2, 1);
     expect_reg(lane_reg(2, SEQ), 6);
     wr(CMD, 32'h2);
     wait_cycles(40);
