@@ -63,7 +63,12 @@ module reset_values_tb;
   wire irq;
   wire [19:0] scan_out;
 
+  // The eight-class derivative's bench defines NENE_RX_CLASSES.
+`ifdef NENE_RX_CLASSES
+  nene_rx_c8 dut (
+`else
   nene_rx dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .fe_data(fe_data),
