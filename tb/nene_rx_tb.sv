@@ -20,6 +20,7 @@ module nene_rx_tb;
   localparam bit [15:0] ES_CTRL = 16'h0024;
   localparam bit [15:0] TRAIN_TIME = 16'h0028;
   localparam bit [15:0] LAST_LINE = 16'h002C;
+  localparam bit [15:0] CLASSES = 16'h0030;
 
   localparam bit [15:0] LANE_CFG = 16'h00;
   localparam bit [15:0] OVR_EN = 16'h04;
@@ -45,14 +46,22 @@ module nene_rx_tb;
   localparam bit [1:0] SLVERR = 2'd2;
   localparam bit [1:0] DECERR = 2'd3;
 
-  localparam int LINE_PERIOD = 139;
+  // The eight-class derivative's bench defines NENE_RX_CLASSES.
+`ifdef NENE_RX_CLASSES
+  localparam int N_CLASSES = `NENE_RX_CLASSES;
+`else
   localparam int N_CLASSES = 16;
+`endif
+  localparam int STATS_WORDS = 32 * N_CLASSES;      // of a lane's 512-word window
+  localparam bit [31:0] ID_VALUE = id_value(N_CLASSES);
+
+  localparam int LINE_PERIOD = 139;
   localparam int LANES_TRAIN_TIME = 1000;
   localparam int LANES_DWELL = 16;
   localparam int LANES_WORDS = 256;
 
   localparam int SEGMENT_WORDS = 512;
-  localparam int SEGMENT_CYCLES = 33;   // settle, sweep and handshake around a segment's dwell
+  localparam int SEGMENT_CYCLES = 17 + N_CLASSES;  // settle, sweep and handshake around a segment's dwell
   localparam int RETURN_CYCLES = 8;     // freeze held after the offset returns to 0
   localparam int TRACK_CYCLES = 80;     // freeze released before each segment
   localparam int TAIL_CYCLES = 4;       // from the last release to the end of the scan
@@ -117,7 +126,6 @@ module nene_rx_tb;
   logic [19:0] scan_in = '0;
   wire [19:0] scan_out;
 
-  // Only the eight-class derivative's bench defines NENE_RX_CLASSES.
 `ifdef NENE_RX_CLASSES
   nene_rx_c8 dut (
 `else
@@ -260,8 +268,8 @@ module nene_rx_tb;
   int stats_log_lane;
   bit [79:0] stats_words[$];
   int stats_edges[$];
-  bit [31:0] stats_memory [512];
-  bit [31:0] stats_readback [512];
+  bit [31:0] stats_memory [STATS_WORDS];
+  bit [31:0] stats_readback [STATS_WORDS];
 
   // Latency probe
   bit probe_armed;
@@ -942,8 +950,8 @@ module nene_rx_tb;
   function automatic int scan_cycles(int dwell);
     int segments;
 
-    segments = 32 * (dwell == 0 ? 1 : (dwell + 511) / 512);
-    return 32 * dwell + 33 * segments + 88 * (segments - 1) + 92;
+    segments = 32 * (dwell == 0 ? 1 : (dwell + SEGMENT_WORDS - 1) / SEGMENT_WORDS);
+    return 32 * dwell + SEGMENT_CYCLES * segments + 88 * (segments - 1) + 92;
   endfunction
 
   function automatic void command(bit [2:0] bits, int at);
@@ -1531,14 +1539,14 @@ module nene_rx_tb;
   // Every register's value after reset, with the lanes idle.
   function automatic void reset_table(ref expected_reg_t table_out[$]);
     expected_reg_t entry;
-    bit [15:0] global_addr [12] = '{ID, CTRL, CMD, STATUS, IRQ_STATUS, IRQ_ENABLE, LINE_COUNT, ABANDON_COUNT,
-                                   SKEW_WINDOW, ES_CTRL, TRAIN_TIME, LAST_LINE};
-    bit [31:0] global_value [12] = '{ID_VALUE, 0, 0, 0, 0, 0, 0, 0, 16, 32'h0400_0000, 4096, 0};
+    bit [15:0] global_addr [13] = '{ID, CTRL, CMD, STATUS, IRQ_STATUS, IRQ_ENABLE, LINE_COUNT, ABANDON_COUNT,
+                                   SKEW_WINDOW, ES_CTRL, TRAIN_TIME, LAST_LINE, CLASSES};
+    bit [31:0] global_value [13] = '{ID_VALUE, 0, 0, 0, 0, 0, 0, 0, 16, 32'h0400_0000, 4096, 0, N_CLASSES};
     bit [15:0] lane_offset [9] = '{LANE_CFG, OVR_EN, OVR_TAP, OVR_MISC, CODE_TAP, CODE_MISC, TIMING, LINK, SEQ};
     bit [31:0] lane_value [9] = '{LANE_CFG_RESET, 0, 0, 0, 0, 32'h0000_0820, 0, 0, 0};
 
     table_out.delete();
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 13; i++) begin
       entry.addr = global_addr[i];
       entry.value = global_value[i];
       entry.mask = '1;
@@ -1660,18 +1668,22 @@ module nene_rx_tb;
 
       reset_table(table_regs);
       foreach (table_regs[i])
-        if (table_regs[i].addr inside {ID, STATUS, IRQ_STATUS, LINE_COUNT, ABANDON_COUNT, LAST_LINE}
+        if (table_regs[i].addr inside {ID, STATUS, IRQ_STATUS, LINE_COUNT, ABANDON_COUNT, LAST_LINE, CLASSES}
             || (table_regs[i].addr >= 16'h1000 && table_regs[i].addr[7:0] >= CODE_TAP[7:0]))
           ro_check(table_regs[i].addr, table_regs[i].value, table_regs[i].mask);
     end
     expect_reg(CMD, 0);
+
+    // Every register keeps its reset value through a write of CLASSES.
+    write_full(CLASSES, 32'hFFFF_FFFF, 4'hF, OKAY);
+    check_reset_values();
 
     // ADDRESS DECODING
     write_full(SKEW_WINDOW + 2, 32'h33, 4'hF, OKAY);
     expect_reg(SKEW_WINDOW + 1, 32'h33);
     expect_reg(SKEW_WINDOW + 3, 32'h33);
     wr(SKEW_WINDOW, 16);
-    unmapped = '{16'h0030, 16'h00FC, 16'h0100, 16'h0FFC, 16'h1024, 16'h10FC, 16'h1324, 16'h1400, 16'h7FFC,
+    unmapped = '{16'h0034, 16'h00FC, 16'h0100, 16'h0FFC, 16'h1024, 16'h10FC, 16'h1324, 16'h1400, 16'h7FFC,
                  16'hA000, 16'hFFFC};
     foreach (unmapped[i]) begin
       read_full(unmapped[i], data, DECERR);
@@ -1692,6 +1704,8 @@ module nene_rx_tb;
     read_full(stats_addr(1, 37), data, OKAY, 0);
     if (data !== original)
       fail($sformatf("a statistics write changed word 37 from %h to %h", original, data));
+    for (int k = 0; k < 4; k++)
+      free_stats_words(k);
 
     // WRITE AND READ AT ONE EDGE
     write_with_read(SKEW_WINDOW, 32'h5A, SKEW_WINDOW, data, write_at, read_at);
@@ -1708,7 +1722,7 @@ module nene_rx_tb;
     expect_reg(STATUS, 32'h200, 32'h200);
     wr(CMD, 32'h4);
     wait_engine_idle(2000);
-    if (cycle - busy_start < 512 || cycle - busy_start > 700)
+    if (cycle - busy_start < STATS_WORDS || cycle - busy_start > STATS_WORDS + 188)
       fail($sformatf("es_clear kept the engine busy for %0d cycles", cycle - busy_start));
     wr(IRQ_STATUS, 32'hF);
     wr(ES_CTRL, 32'h0001_0001);
@@ -1788,6 +1802,32 @@ module nene_rx_tb;
     if (irq !== 1'b0)
       fail("irq set after line_abandon was cleared");
     expect_reg(IRQ_STATUS, 0, ~IRQ_UNLOCK);
+  endtask
+
+  // The words of a lane's window above its statistics answer DECERR with
+  // data 0 to reads and writes, parked or not, and a write there leaves the
+  // statistics word with the same low address bits alone.
+  task automatic free_stats_words(input int k, input bit parked = 0);
+    bit [31:0] data;
+    bit [31:0] original;
+    int free [4] = '{STATS_WORDS, STATS_WORDS + 1, STATS_WORDS + 129, 511};
+
+    if (STATS_WORDS >= 512)
+      return;
+    foreach (free[i]) begin
+      if (!parked)
+        read_full(stats_addr(k, free[i] - STATS_WORDS), original, OKAY, 0);
+      read_full(stats_addr(k, free[i]), data, DECERR);
+      if (data !== 0)
+        fail($sformatf("DECERR read of free word %0d of lane %0d returned data %h", free[i], k, data));
+      write_full(stats_addr(k, free[i]), ~original, 4'hF, DECERR);
+      if (parked)
+        continue;
+      read_full(stats_addr(k, free[i] - STATS_WORDS), data, OKAY, 0);
+      if (data !== original)
+        fail($sformatf("a write of free word %0d of lane %0d changed word %0d from %h to %h", free[i], k,
+                       free[i] - STATS_WORDS, original, data));
+    end
   endtask
 
   // RESET TESTS
@@ -2287,7 +2327,7 @@ module nene_rx_tb;
         bit [1:0] resp;
         int accepted;
 
-        axi.read(stats_addr(next_random() % 4, next_random() % 512), data, resp, accepted, 0, 0);
+        axi.read(stats_addr(next_random() % 4, next_random() % STATS_WORDS), data, resp, accepted, 0, 0);
         side_done = 1;
       end
     join_none
@@ -2330,7 +2370,7 @@ module nene_rx_tb;
   // starting shift edges after its segment's offset reached the lane, and
   // sets the value that each readout of the scan must return.
   function automatic void stats_replay(int shift);
-    stats_model model;
+    stats_model #(N_CLASSES) model;
     bit active;
     int next;
 
@@ -2646,7 +2686,7 @@ module nene_rx_tb;
   endtask
 
   // Finds the dwell alignment that explains every count read back.
-  task automatic match_scan(input int dwell, input int words, input bit [31:0] prior [512], inout int shift);
+  task automatic match_scan(input int dwell, input int words, input bit [31:0] prior [STATS_WORDS], inout int shift);
     int best;
     int best_misses;
     int misses;
@@ -2700,7 +2740,7 @@ module nene_rx_tb;
 
   task automatic test_eyescan();
     bit [31:0] data;
-    bit [31:0] prior [512];
+    bit [31:0] prior [STATS_WORDS];
     int shift;
     int entry;
     bit [1:0] resp;
@@ -2713,18 +2753,18 @@ module nene_rx_tb;
     wr(ES_CTRL, 32'h0010_0002);
     wr(CMD, 32'h4);
     wait_engine_idle(2000);
-    for (int w = 0; w < 512; w += 73)
+    for (int w = 0; w < STATS_WORDS; w += 73)
       expect_reg(stats_addr(2, w), 0);
     wr(IRQ_STATUS, 32'hF);
     wr(IRQ_ENABLE, 32'h1);
 
     // FIRST SCAN, DWELL 16
-    for (int w = 0; w < 512; w++)
+    for (int w = 0; w < STATS_WORDS; w++)
       prior[w] = 0;
     run_scan(2, 16);
-    read_back(2, 512);
+    read_back(2, STATS_WORDS);
     shift = -1000;
-    match_scan(16, 512, prior, shift);
+    match_scan(16, STATS_WORDS, prior, shift);
 
     // SECOND SCAN, DWELL 17, ON TOP OF THE FIRST
     prior = stats_memory;
@@ -2768,7 +2808,7 @@ module nene_rx_tb;
     side_done = 0;
     fork
       begin
-        read_full(stats_addr(2, 300), data, OKAY, 0);
+        read_full(stats_addr(2, 300 % STATS_WORDS), data, OKAY, 0);
         side_done = 1;
       end
     join_none
@@ -2783,6 +2823,7 @@ module nene_rx_tb;
     read_full(stats_addr(2, 7), data, SLVERR, 0);
     if (data !== 0)
       fail($sformatf("read of a parked lane returned data %h", data));
+    free_stats_words(2, 1);
     expect_reg(lane_reg(2, SEQ), 6);
     wr(CMD, 32'h2);
     wait_cycles(40);
@@ -2799,7 +2840,7 @@ module nene_rx_tb;
   // EVERY LANE
 
   task automatic test_lanes();
-    bit [31:0] prior [512];
+    bit [31:0] prior [STATS_WORDS];
     int shift;
 
     watchdog_cycles = 600000;
@@ -2830,7 +2871,7 @@ module nene_rx_tb;
 
     // SCAN AND READ BACK EACH LANE
     // Random words during the scan reach every class at every UI.
-    for (int w = 0; w < 512; w++)
+    for (int w = 0; w < STATS_WORDS; w++)
       prior[w] = 0;
     shift = -1000;
     for (int k = 0; k < 4; k++) begin
@@ -3073,7 +3114,7 @@ module nene_rx_tb;
   localparam int RELEASE_1_0_CYCLES = 33824;  // the same scan with one freeze
 
   real phase_worst;
-  bit [31:0] long_memory [4][512];
+  bit [31:0] long_memory [4][STATS_WORDS];
 
   // Finds the edges from first to before last at which the offset steps at
   // the pins, with the offset after each. The loop moves the code by at most
@@ -3165,10 +3206,10 @@ module nene_rx_tb;
       // COUNTED WORDS
       // The model gives the edge of each segment's offset. Where it has lost
       // the lane, on an engine that scans otherwise, each stretch between two
-      // offset steps at the pins is taken as a dwell that ends 33 edges before
-      // the next step. That is exact for one dwell a step. With re-tracks it
-      // also takes in their words at offset 0, and step 16's dwells, whose
-      // offset is 0 as well, stay inside such a stretch.
+      // offset steps at the pins is taken as a dwell that ends SEGMENT_CYCLES
+      // edges before the next step. That is exact for one dwell a step. With
+      // re-tracks it also takes in their words at offset 0, and step 16's
+      // dwells, whose offset is 0 as well, stay inside such a stretch.
       offset_steps(edges, offsets, scan_command_edges[n], n + 1 < done ? scan_command_edges[n+1] : 1 << 30);
       last = n + 1 < done ? scan_first_segment[n+1] - 1 : segment_starts.size() - 1;
       starts.delete();
@@ -3377,7 +3418,7 @@ module nene_rx_tb;
       wr(ES_CTRL, {16'(LONG_DWELL), 14'd0, 2'(k)});
       wr(CMD, 32'h4);
       wait_engine_idle(2000);
-      for (int w = 0; w < 512; w++)
+      for (int w = 0; w < STATS_WORDS; w++)
         long_memory[k][w] = 0;
     end
     wr(IRQ_STATUS, 32'h1);
