@@ -195,8 +195,11 @@ port-budgets: $(stage_inputs) check-port-budgets-bad
 # REPAIR CELLS
 # The cells that the layout adds to the synthesized top, tap, fill, decap and
 # antenna diodes aside. Release 1.2 allows half the 8,344 of release 1.1.1's
-# top (the ECO layout of run release-1.1.1).
-REPAIR_CELLS_MAX := 4172
+# top (the ECO layout of run release-1.1.1). The derivative's top allows its
+# first routed layout's 6,492 (run c8-1) plus 5%, as its cell area goal does.
+REPAIR_CELLS_MAX_nene_rx := 4172
+REPAIR_CELLS_MAX_nene_rx_c8 := 6817
+REPAIR_CELLS_MAX := $(REPAIR_CELLS_MAX_$(TOP))
 REPAIR_NETLISTS ?= build/$(TOP)/synth/$(TOP).v
 REPAIR_CASE := tests/cases/repair_cells_bad
 REPAIR_BAD_DEF := $(BAD_DIR)/$(TOP)_repair_cells.def
