@@ -13,123 +13,70 @@ four times inside the top `nene_rx`.
 
 Each lane sorts its eye-scan counts into 16 pattern classes. An eight-class
 derivative, `nene_rx_c8` with four `rx_lane_c8`, is built from the same RTL
-(design plan, Class count). Both products share the flow, the project's
-checks, sign-off and the hand-off, and `make signoff`, `make handoff` and
-`make ci` cover both. The derivative's first layouts and their sign-off
-figures are recorded in `runs/c8-1.rst`.
+and scripts with the 256-word statistics macro in each lane, on a smaller
+die (design plan, Class count and Eight-class derivative). Both products
+share the flow, the project's checks, sign-off and the hand-off, and `make
+signoff`, `make handoff` and `make ci` cover both.
 
-![routed top, release 2.2](runs/release-2.2/nene_rx_routed.png)
+![routed derivative top, run c8-1](runs/c8-1/nene_rx_c8_routed.png)
 
-The top of release 2.2 with the timing-unlock change, whose new wires and
-used spares around the register file are drawn in
-`runs/release-2.2/nene_rx_eco_wires.png`.
+The derivative's top `nene_rx_c8` on its first layout (run c8-1): four
+`rx_lane_c8` along the south edge and the four line-buffer macros above
+them. The 16-class top of the same sources is `runs/base-3.0/nene_rx_routed.png`.
 
-## Release 2.2, timing-unlock interrupt in metal
+## Release 3.0, in progress
 
-Release 2.2 is commit 24b0b31. It adds `IRQ_STATUS[4]` (`timing_unlock`),
-set when a lane in `READY` sees its timing loop lose lock, its enable
-`IRQ_ENABLE[4]`, and `ID` 0x4E52_5802 (interface document, Timing unlock).
-The change is made as a post-mask change would be: on release 2.1's routed
-top, with every cell taken from the top's spare clusters, so that only
-wires and vias change, and the partition is untouched (design plan,
-Timing-unlock change). `make signoff` from a fresh clone of
-it, with an empty `build/` and an empty HOME, exited 0 with SIGNOFF PASS at
-`rx_lane` and SIGNOFF OPEN at `nene_rx` and at the ECO configuration
-`nene_rx-eco`, both open only on release 1.2's goal on the top's cell
-area. Every project check passed on release 2.1's top and on the ECO top,
-but release 1.2's repair-cell count (both tops) and the spare reach of the
-ECO top, which stand in `signoff/pending` with their cause, so release 2.2
-is not signed off at those targets (run release-2.2,
-`runs/release-2.2.rst`). The release's own goals are met. The tools are
-listed in `tools/README.rst`. The commits after it add comments to the
-bench patch, the release records, the README and the layout pictures.
+Release 3.0 builds both products from one RTL, with release 2.2's
+timing-unlock interrupt in the RTL rather than in metal. It is not released
+yet: no `make signoff` from a fresh clone has finished on these sources, so
+neither product is signed off at this commit. What stands:
 
-What release 2.2 does (`runs/eco-2.2.rst`, `runs/release-2.2.rst`):
+- Release 2.2's RTL and bench patches are in `rtl/` and `tb/`, so both
+  products lay the interrupt out with their own cells and keep every spare
+  free. The ECO stage, its configuration and `make signoff-eco` are retired.
+  Release 2.2 is rebuilt with `git checkout 24b0b31` and `make signoff`.
+- The 16-class partition's synthesized netlist equals release 2.2's but for
+  the statistics macro's instance name (`u_stats/u_ram/g_macro.u_ram`), and
+  its routed layout equals release 2.2's line for line with that name
+  mapped back (`runs/fold-3.0.rst`).
+- The 16-class top laid out again from the folded RTL with release 2.1's
+  flow met its goals on sign-off's timing, clock and power checks: setup
+  +1.284 ns, hold +0.085 ns, skew 0.531 ns, the top's own power 13.296 mW
+  against 13.5 (run base-3.0, `runs/top-3.0.rst`). Two earlier layouts of
+  the fold missed the power goal by up to 0.51 mW (`runs/fold-3.0.rst`).
+- Release 2.2's five hand-made mutants of the timing-unlock logic are
+  faults of `nene_rx`'s configuration (`tests/faults/`), and the bench
+  takes two of the three cases that its review left unrun.
+- The derivative: `N_CLASSES` = 8, the `CLASSES` register at 0x030 in both
+  products, `ID` 0x4E52_3802 against 0x4E52_5802 (interface document). The
+  bench runs every case at 16 classes in the 16-class configurations and at
+  8 in the derivative's. Its plan was reviewed before its first floorplan
+  (R30-1 to R30-7 in `doc/design_review.rst`), which moved the partition's
+  outline onto the top's strap pitches.
+- The derivative's first layouts passed sign-off's layout, timing and IR
+  checks (run c8-1, `runs/c8-1.rst`): `rx_lane_c8` 1,104.92 x 544.00 um at
+  50.6%, setup +0.846 ns, hold +0.082 ns; `nene_rx_c8` 4,511.68 x
+  1,218.56 um, setup +1.610 ns, hold +0.101 ns, skew 0.386 ns. Its goals
+  were set from these layouts at its RTL freeze.
 
-- The RTL, model and bench changes are patches in `eco/` (`rtl.patch`,
-  `tb.patch`) that `make` applies to a copy of release 2.1's sources under
-  `build/eco/src`, so release 2.1's RTL, bench and scripts stay as they
-  are. The patched RTL arms each lane in the sequencer while it is `READY`
-  with its lock set, and the event goes through the same holder as the
-  other events.
-- `eco/timing_unlock.tcl` lists the gates of the change, each on a named
-  cluster, and the ECO stage `flow/nene_rx/eco_spares.tcl` applies it to
-  release 2.1's routed database: 34 spares in eight clusters around the
-  register file (7 flops, 8 muxes, 5 NAND2, 3 NOR2, 3 inverters, 1 XOR2,
-  4 buffers, 3 tie cells), new flops clocked from the nearest leaf of their
-  tree, 79 nets touched and routed on met1 to met4 by incremental global
-  and detailed routing. It stops if a cell is added, removed or moved, if
-  the clock trunk or H changes, or if a touched net's slew passes 0.68 ns.
-- Its sign-off configuration `signoff/nene_rx_eco.toml` holds release
-  2.1's base layers, pins, pin order and outline (`[frozen]`), and the
-  goals of no cell added, at most 316 nets rerouted (192 were), the 90 MHz
-  period, the grade's cell area and the top's own power of 13.5 mW
-  (13.431 mW, of which the seven new flops add 0.062 mW).
-- Every project check runs on the ECO layout as well (`make signoff-eco`).
-  The spare check takes the used spares, and the clock check counts the
-  used spare flops as sinks.
-- `make handoff` packages release 2.2: the ECO top's views beside release
-  2.1's partition, the spare lists with each spare free or used, and
-  `nene_rx.layers.txt`, the GDS layers whose geometry differs from release
-  2.1's top: mcon and met1 to met5 with their vias. li1 shapes differ only
-  as via landing pads inside pins.
-- The design review of the change (R22-1 to R22-9) is in
-  `doc/design_review.rst`.
+## Earlier releases
 
-Release 2.1 stays buildable: `git checkout f9627ac` and `make signoff`
-rebuild it alone, and `make signoff` at this release rebuilds release
-2.1's layouts first, since the change starts from them.
+| release | commit | records | what it is |
+|---|---|---|---|
+| 2.2 | 24b0b31 | `runs/eco-2.2.rst`, `runs/release-2.2.rst` | the timing-unlock interrupt made in metal on release 2.1's spares |
+| 2.1 | f9627ac | `runs/spares-2.1.rst`, `runs/release-2.1.rst` | release 2.0 with spare cells in both levels |
+| 2.0 | 0ad94d9 | `runs/grade-2.0.rst`, `runs/release-2.0.rst` | the 90 MHz grade |
+| 1.2 | 75c9dcc | `runs/top-1.2.rst`, `runs/release-1.2.rst` | 75 MHz, with release 1.1's change in its RTL |
+| 1.1.1 | 5e39bd0 | `runs/eco-1.1.1.rst`, `runs/release-1.1.1.rst` | release 1.0's levels with an ECO |
+| 1.0 | 92e3e52 | `runs/release-1.0.rst` | the first release |
 
-## Release 2.1, spare cells
+`git checkout COMMIT` and `make signoff` rebuild a release alone.
 
-Release 2.1 is commit f9627ac. It is release 2.0 at the 90 MHz grade,
-with the same RTL, bench, outline and pin plan, plus clusters of spare cells
-in the base layers of both levels, so that a later logic change can be made
-in metal alone (design plan, Spare cells). `make signoff` from a fresh clone
-of it, with an empty `build/` and an empty HOME, gave SIGNOFF PASS at
-`rx_lane` and SIGNOFF OPEN at `nene_rx`, whose only open item is release
-1.2's goal on the top's cell area, and every project check passed but the
-top's repair-cell count (run release-2.1, `runs/release-2.1.rst`). Both
-misses stand in `signoff/pending` with their cause, so release 2.1 is not
-signed off at those two targets. The release's own goals are met. The tools
-are listed in `tools/README.rst`. The commits after it add the release
-records, the README, the layout picture and a note in `tools/README.rst`.
+## Targets and results of release 2.2
 
-What release 2.1 adds (`runs/spares-2.1.rst`):
-
-- A cluster holds one each of `sdfrtp_2`, `mux2_2`, `nand2_2`, `nor2_2`,
-  `inv_2`, `xor2_2`, `buf_4`, `diode_2` and `conb_1` (90.09 um2), every
-  input tied low by its own tie cell. The partition holds 25 clusters
-  (2,252 um2, 1.84% of release 2.0's cells), which every instance repeats,
-  and the top 39 (3,513 um2, 2.43%).
-- Clusters are placed after global placement for the registers: every
-  register lies within the plan's reach D of a full cluster, 150 um in the
-  partition and 250 um in the top, derived from the slew limit and from the
-  setup slack of release 2.0's registers. The worst register lies 124.8 um
-  and 230.3 um away.
-- Spare flops are off the clock tree and the scan chains. The gates and
-  tie nets are dont_touch from placement, the flops once the tree stands.
-- `make check-spares` (in `make signoff`, and at placement in CI) holds the
-  mix, the ties, the 1.5% to 3% band, the cell area with and without the
-  spares, the reach, the spare list from placement to GDS, and li1 free of
-  wires. `make handoff` adds each level's list of spares.
-- The top's met5 tracks are laid in step with its straps, which keeps the
-  clock H on its met5 band: on the first layout with spares the router had
-  taken it onto met4 and spread the partition pins to 0.087 ns.
-- The design review of the spare plan (SP1 to SP9) is in
-  `doc/design_review.rst`.
-
-Release 2.0, the grade without spares, is commit 0ad94d9, and `make
-signoff` from a clone of that commit rebuilds it (`runs/release-2.0.rst`,
-`runs/grade-2.0.rst`). Release 1.2, the 75 MHz
-grade, is commit 75c9dcc. Release 1.1.1 is rebuilt the same way from commit
-5e39bd0 (release 1.0's levels with the ECO on them), and release 1.0 from
-commit 92e3e52.
-
-## Targets and results
-
-All figures come from run release-2.2. Release 2.2 keeps release 2.1's
-partition and changes the top in metal, so the partition's figures and the
+The last release run is release-2.2, on commit 24b0b31. Its figures stand
+below until release 3.0's run replaces them. Release 2.2 kept release 2.1's
+partition and changed the top in metal, so the partition's figures and the
 top's release 2.1 figures stand beside the ECO top's (2.1 / 2.2).
 
 | target | specification | measured (2.1 / 2.2) |
@@ -174,7 +121,16 @@ partition's 0.522 m.
 
 ## Open items
 
-- The top's cell area (145,946 um2 with 3,513 um2 of spares, against
+- Release 3.0's run: `make signoff` from a fresh clone has not finished on
+  these sources, so no level is signed off at this commit. Nor are the
+  side-by-side table of the two products, the release's records and
+  `runs/signoff.csv` written for them.
+- The project's checks (flat timing, budgets, clock, utilization,
+  spares, standby, four-state, reset ports and scan shift) have not run on
+  the derivative's layouts in this repository's own build, and budget set
+  c8-v1 has not yet been checked against the flat timing of its four
+  instances.
+- The 16-class top's cell area (145,946 um2 in release 2.2, against
   release 1.2's 130,000) and its repair cells (7,204 against 4,172) miss
   release 1.2's targets, while the release's own area goals are met. About
   4,300 repeaters sit on wires that the floorplan fixes, and the grade adds
@@ -182,16 +138,11 @@ partition's 0.522 m.
   Keeping no placement repair, larger buffers, a denser placement, spent
   slack (`runs/top-1.2.rst`), a slew margin set from measurement and long
   nets on met3 to met5 (`runs/grade-2.0.rst`) were tried.
-- The top's own power is 13.431 mW in release 2.2 (13.369 mW in release
-  2.1) against its goal of 13.5 mW. The tree builder made 260 buffers on
-  release 2.1's placement against release 2.0's 233, and the change's seven
-  flops add 0.062 mW.
-- The spare check on release 2.2's top fails its reach: the change used
-  spares of eight clusters around the register file, which no longer count
-  as full, so the worst register lies 676.3 um from a full cluster against
-  the reach of 250 um (`check-spares-eco` in `signoff/pending`). The
-  nearest full cluster left there is 535 um away.
-- The review of the change left three cases unrun. The training run now
+- The top's own power sits close to its goal of 13.5 mW and moves with small
+  changes of the netlist: 13.296 mW on run base-3.0, 14.011 mW on the
+  fold's first layout, whose core tree the tree builder made two levels
+  deeper (`runs/top-3.0.rst`).
+- The review of release 2.2's change left three cases unrun. The training run now
   takes two of them. A lock that falls at the end of the first window after
   `es_done` (255 or 251 cycles later, with and without an interpolator
   override over the scan's end) sets the bit. In a scan's 80-cycle window a
@@ -206,9 +157,8 @@ partition's 0.522 m.
   by the bench run that caught it then.
 - Scan capture at the `clk` rate met 11.111 ns with 0.22 ns to spare on
   release 2.0's layout in one measurement that no check repeats, and it was
-  not measured again on release 2.1 or 2.2; the plan states the margin for
-  capture at 13.333 ns or slower. The seven spare flops that release 2.2
-  uses are on no chain, so scan can neither load nor observe them.
+  not measured again since; the plan states the margin for capture at
+  13.333 ns or slower.
 - The router's own extraction puts the top's clock tree 0.11 ns earlier at
   ff than sign-off's, so the routed step of the top extracts with the open
   extractor; the partition's flow keeps the router's.
@@ -218,7 +168,7 @@ partition's 0.522 m.
   without its reset, argued unobservable at the top's ports in the design
   review and caught by the project's reset-port check.
 - The worst scan phase error over six seeds was 1.85 codes on release
-  1.1.1's engine, which this release keeps; sign-off runs seed 1 (1.60).
+  1.1.1's engine, which both products keep; sign-off runs seed 1 (1.60).
 - The bench gaps of release 1.1.1 stand: no length check on the scans
   started at once, the re-track check read from the top's pins and the lane
   model, standby cleared during a scan not run, and review findings F2,
@@ -228,24 +178,20 @@ partition's 0.522 m.
 
 ## Hand-off views
 
-`make handoff`, after `make signoff`, writes release 2.2 into
-`build/handoff/rx_lane/` and `build/handoff/nene_rx/`: release 2.1's
-partition and the top of the metal-only change, each with the merged GDS,
-the abstract LEF, Liberty at ss, tt and ff, the netlists with and without
-supply pins, SPEF at each extraction corner, stand-alone SDC for each mode
-and corner, the list of spare cells (instance, cell, location, free or
-used), and a manifest with the commit, the run and a checksum for each
-file. The top also gets `nene_rx.layers.txt`, the GDS layers whose geometry
-differs from release 2.1's top. It fails when a view is missing or empty,
-when the run gave neither SIGNOFF PASS nor SIGNOFF OPEN with every failure
-pending, or when a layer outside metal and via differs; the manifest gives
-the verdict. The integration notes (`doc/integration.rst`) say what the
-chip must provide.
+`make handoff`, after `make signoff`, writes each level into
+`build/handoff/LEVEL/`: the merged GDS, the abstract LEF, Liberty at ss, tt
+and ff, the netlists with and without supply pins, SPEF at each extraction
+corner, stand-alone SDC for each mode and corner, the list of spare cells
+(instance, cell, location, free or used), and a manifest with the commit,
+the run and a checksum for each file. It fails when a view is missing or
+empty, or when the run gave neither SIGNOFF PASS nor SIGNOFF OPEN with
+every failure pending; the manifest gives the verdict. The integration
+notes (`doc/integration.rst`) say what the chip must provide.
 
-The derivative's levels are packaged in the same form into
+The 16-class levels go into `build/handoff/rx_lane/` and
+`build/handoff/nene_rx/`, the derivative's into
 `build/handoff/rx_lane_c8/` and `build/handoff/nene_rx_c8/`, each top after
-its own partition, from the runs in `build/signoff-rx_lane_c8/` and
-`build/signoff-nene_rx_c8/`.
+its own partition, from the runs in `build/signoff-LEVEL/`.
 
 ## Layout of the repository
 
@@ -257,7 +203,6 @@ its own partition, from the runs in `build/signoff-rx_lane_c8/` and
 | `tests/` | inputs of the project's own checks, the cases broken on purpose that each must fail on, and the top's reset-value bench |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | the layout flow: the stage scripts of each kind of level (`partition/`, `top/`), a setup file for each level and the make rules |
-| `eco/` | release 2.2: the RTL and bench patches of the timing-unlock change, its gate list on spares, and its make include |
 | `scripts/` | the project's own checks, pictures and the hand-off packaging |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `tools/` | everything that names the EDA tools: make include, synthesis script, versions |
@@ -275,7 +220,6 @@ required as well, and only its SIGNOFF PASS counts as signed off.
 | `make place-rx_lane place-nene_rx` | placed databases |
 | `make gds-rx_lane_c8 gds-nene_rx_c8` | the eight-class derivative's layouts |
 | `make signoff` | for each product in turn (`make signoff-product`, then `make signoff-product PRODUCT=c8`): every level to GDS, then `signoff run` at each level and the project's checks: flat timing in `func` and `shift`, port budgets, clock insertion, skew and pin match, utilization and channels, the top's repair cells, the spare cells, standby power, the four-state reset, the partition ports in every reset cycle and the scan shift through all 20 chains; a check whose key `signoff/pending` lists is reported as open |
-| `make eco-layout` | release 2.2's ECO top from release 2.1's routed top, with its GDS and pictures |
 | `make handoff` | the hand-off views of all four levels from the last `make signoff` |
 
 The release run used `make signoff THREADS=8 PNR_THREADS=8 SIGNOFF_JOBS=8`;
