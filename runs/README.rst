@@ -614,3 +614,58 @@ use estimated parasitics and ideal clocks.
      - 0
      - 145,946, 0 cells added, 34 spares used
      - ``release-2.2.rst``
+   * - fold-1
+     - bda5df2
+     - ``nene_rx``
+     - sign-off of the folded top with release 2.1's flow: failed on the top's own power (14.011 mW), skew 0.754 ns
+     - +0.896
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 149,686
+     - ``fold-3.0.rst``
+   * - fold-2
+     - bda5df2 and a trial tree setting
+     - ``nene_rx``
+     - sign-off slack, clocks and power with ``-max_skew 0.25`` on the top's trees: 13.597 mW, not kept
+     - +0.191
+     - 0
+     - +0.038
+     - 0
+     - not run
+     - not read
+     - ``fold-3.0.rst``
+   * - base-3.0
+     - 36eecd1
+     - ``nene_rx``
+     - sign-off slack, clocks and power with release 2.1's flow on the class-count RTL: 13.296 mW, skew 0.531 ns
+     - +1.284
+     - 0
+     - +0.085
+     - 0
+     - not run
+     - not read
+     - ``top-3.0.rst``
+   * - c8-1
+     - 837a741
+     - ``rx_lane_c8``
+     - GDS; sign-off layout, timing and IR checks passed, bench not run
+     - +0.846
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 103,811 (50.6% of the core)
+     - ``c8-1.rst``
+   * - c8-1
+     - 837a741
+     - ``nene_rx_c8``
+     - GDS; sign-off layout, timing and IR checks passed, bench not run; first floorplan stopped on an edge stub
+     - +1.610
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 139,669
+     - ``c8-1.rst``
