@@ -648,7 +648,7 @@ use estimated parasitics and ideal clocks.
      - not read
      - ``top-3.0.rst``
    * - c8-1
-     - 837a741
+     - 36eecd1
      - ``rx_lane_c8``
      - GDS; sign-off layout, timing and IR checks passed, bench not run
      - +0.846
@@ -659,7 +659,7 @@ use estimated parasitics and ideal clocks.
      - 103,811 (50.6% of the core)
      - ``c8-1.rst``
    * - c8-1
-     - 837a741
+     - 36eecd1
      - ``nene_rx_c8``
      - GDS; sign-off layout, timing and IR checks passed, bench not run; first floorplan stopped on an edge stub
      - +1.610
