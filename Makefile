@@ -257,13 +257,16 @@ signoff-product:
 # broken at once. The sign-off runs of the sources (bench, coverage and
 # mutants) take longest and need nothing that the other steps build, so they
 # run beside them, each on cores of its own, and are reported at the end.
+# Each of those runs is bound by its simulator builds, which are serial, so
+# five jobs a run leave no build waiting for a slot although the four runs
+# seldom keep more than six cores busy together.
 # Steps that name no product are the 16-class product's, and those named
 # with -c8 the derivative's.
 CI_STEPS := tools-check check-grade check-grade-c8 synth-rx_lane synth-nene_rx synth-rx_lane_c8 synth-nene_rx_c8 \
     place-rx_lane-ci eq-rx_lane early-rx_lane early-nene_rx check-floorplan check-floorplan-top \
     place-rx_lane_c8-ci early-rx_lane_c8 early-nene_rx_c8 check-floorplan-c8 check-floorplan-top-c8
 CI_BESIDE_STEPS := sources-rx_lane sources-nene_rx sources-rx_lane_c8 sources-nene_rx_c8
-CI_BESIDE_JOBS ?= 3
+CI_BESIDE_JOBS ?= 5
 CI_LOG_DIR := $(BUILD)/ci/logs
 
 ci:
