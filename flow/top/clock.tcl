@@ -152,12 +152,14 @@ estimate_parasitics -placement
 # BALANCE
 # The top's trees are delayed at their roots to the partitions' mean register
 # arrival, the pin arrival plus the insertion delay that the partition's
-# view gives. Where a top tree comes later than that, the branches are
-# delayed first, within the budget to the partition pins. The placement
-# estimate gives the H branches about a third less capacitance than
-# extraction finds beside the met5 straps, so the routed partition pins come
-# about 0.2 ns later, against the top's short trees, than estimated here. The
-# roots are delayed by that lead as well.
+# view gives. The placement estimate gives the H branches about a third less
+# capacitance than extraction finds beside the met5 straps, so the routed
+# partition pins come about 0.2 ns later, against the top's short trees, than
+# estimated here. The roots are delayed by that lead as well. Only a top
+# tree later than the mean plus the lead delays the branches, within the
+# budget to the partition pins: a tree inside the lead reaches its target
+# unaided, and a delay cell on the branches moves the partitions and every
+# top tree later by a whole cell.
 hold_nets $trunk_nets 0
 set lane_view $lane_dir/${lane_master}_slow.lib
 proc lane_register_mean {pins view} {
@@ -179,7 +181,7 @@ dict for {name input} $roots {
 }
 set latest [tcl::mathfunc::max {*}[lmap name [dict keys $roots] {set mean($name)}]]
 set lane_room [expr {$lane_budget - [tcl::mathfunc::max {*}[lmap pin $lane_pins {late_arrival $pin}]]}]
-set lane_delay [expr {min($latest - $target, $lane_room)}]
+set lane_delay [expr {min($latest - $target - $route_lead, $lane_room)}]
 if {$lane_delay > 0} {
     foreach branch $branches {
         set input [$branch findITerm A]
