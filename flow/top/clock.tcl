@@ -126,6 +126,17 @@ proc hold_nets {nets value} {
         $net setDoNotTouch $value
     }
 }
+
+# The rows between each partition and its bank are kept from the trees while
+# they are built and balanced. Extraction finds about 40% more capacitance
+# than the placement estimate on a clock net that runs there, and about 5%
+# more above the banks, so a tree branch laid there came up to 0.45 ns late
+# after routing, more than the balance could foresee.
+foreach lane $lanes {
+    set box [$lane getBBox]
+    odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] \
+        [expr {[$box yMax] + round($bank_gap_rows * $row_height * [dbu])}]
+}
 global_connect
 detailed_placement
 hold_nets $trunk_nets 1
@@ -245,6 +256,9 @@ repair_hold_missed $hold_margin $hold_beyond
 set_case_analysis 0 [get_ports scan_en]
 use_extraction_rules [dict get $rc_rules slow]
 detailed_placement
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 check_placement
 
 save_stage 3_clock
