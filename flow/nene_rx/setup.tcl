@@ -103,7 +103,7 @@ set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set root_gate_pattern u_ctrl/u_clk_rst/*  ;# the divider, line and eye-scan gates on the trunk
 set branch_spacing 10.0
 set lane_budget 2.3             ;# slow corner, clk pin to each partition's clk pin
-set route_lead 0.2              ;# routed H later than its estimate, against the top's own trees
+set route_lead -0.1             ;# delay that routing adds to the H less what it adds to the top's trees
 set forward_buffer u_ctrl/u_clk_rst/u_aclk_buf/u_cell
 set forward_port s_axi_aclk
 set shift_hold_ports s_axi_*   ;# timed from s_axi_aclk in func and from clk in shift

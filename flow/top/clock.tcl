@@ -163,14 +163,13 @@ estimate_parasitics -placement
 # BALANCE
 # The top's trees are delayed at their roots to the partitions' mean register
 # arrival, the pin arrival plus the insertion delay that the partition's
-# view gives. The placement estimate gives the H branches about a third less
-# capacitance than extraction finds beside the met5 straps, so the routed
-# partition pins come about 0.2 ns later, against the top's short trees, than
-# estimated here. The roots are delayed by that lead as well. Only a top
-# tree later than the mean plus the lead delays the branches, within the
-# budget to the partition pins: a tree inside the lead reaches its target
-# unaided, and a delay cell on the branches moves the partitions and every
-# top tree later by a whole cell.
+# view gives, plus the route lead. Routing adds delay to the H and to the
+# top's own trees by different amounts, and the lead is what the H gains on
+# the trees, as measured on a routed layout. Only a top tree later than the
+# mean plus the lead delays the branches, within the budget to the partition
+# pins: a tree inside the lead reaches its target unaided, and a delay cell
+# on the branches moves the partitions and every top tree later by a whole
+# cell.
 hold_nets $trunk_nets 0
 set lane_view $lane_dir/${lane_master}_slow.lib
 proc lane_register_mean {pins view} {
