@@ -165,8 +165,15 @@ switch $stage {
 
         # HOLD ON EXTRACTED WIRES
         # Hold is padded on each corner's extraction of the routed wires, and
-        # the changed nets are routed again.
+        # the changed nets are routed again. The constraints are read again
+        # once the extraction is in, since the port budgets count from the
+        # register nearest the mean clock arrival that they find when read.
+        # Read before it, they counted from one 0.29 ns late at ss, and a port
+        # padded here to 0.10 ns kept 0.05 ns at sign-off.
         read_extraction $build_dir/parasitics detail_route
+        read_constraints
+        set_propagated_clock [all_clocks]
+        add_shift_input_hold [get_ports -filter "direction == input" $shift_hold_ports]
         report_worst_slack -min -digits 3
         unset_case_analysis [get_ports scan_en]
         repair_hold_missed $routed_hold_margin $hold_beyond
