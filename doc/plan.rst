@@ -1122,9 +1122,17 @@ of the flat design is at most 0.8 ns.
   met5 strap leaves a single met5 track there, and the east half is the
   mirror of the west. The H's buffers are fixed before legalization.
 - Placement estimates give the H about a third less capacitance than
-  extraction finds beside the met5 straps, so the routed pins come about
-  0.2 ns later, against the top's own short trees, than the clock stage
-  sees. The top's tree roots are delayed by that lead as well.
+  extraction finds beside the met5 straps, and the top's own trees, which
+  span the die, gain more still once routed. On the top of release 3.0 the
+  routed pins came 0.10 ns later than the clock stage saw and the top's
+  trees 0.23 to 0.33 ns, so the trees are balanced to the partitions' mean
+  register arrival less a route lead of 0.1 ns. The H is delayed only where
+  a top tree comes later than that (``runs/top-3.0.rst``).
+- The three rows between each partition and its bank are kept from the
+  tree builder while it builds and balances the top's trees. Extraction
+  finds about 40% more capacitance than the estimate on a clock net laid
+  there, against about 5% above the banks, and branches of the core tree
+  laid there came up to 0.45 ns late after routing.
 - The three root gates stand on the trunk. The gates of the register groups
   (Clock gates of register groups) are sinks of the tree that clocks them,
   and their own trees are built first, so that the trees above are

@@ -614,3 +614,14 @@ use estimated parasitics and ideal clocks.
      - 0
      - 145,946, 0 cells added, 34 spares used
      - ``release-2.2.rst``
+   * - top-3.0
+     - d811f63
+     - ``nene_rx``
+     - GDS, sign-off: every layout group passed; bench, coverage, mutants, gatesim and levels fail on the register test at 0x030, record on release 2.1's figures; clock and spare checks passed
+     - +1.036
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 143,957 cells
+     - ``top-3.0.rst``
