@@ -637,7 +637,7 @@ use estimated parasitics and ideal clocks.
      - not read
      - ``fold-3.0.rst``
    * - base-3.0
-     - 36eecd1
+     - 67be6e5
      - ``nene_rx``
      - sign-off slack, clocks and power with release 2.1's flow on the class-count RTL: 13.296 mW, skew 0.531 ns
      - +1.284
@@ -669,3 +669,14 @@ use estimated parasitics and ideal clocks.
      - 0
      - 139,669
      - ``c8-1.rst``
+   * - top-3.0
+     - d811f63
+     - ``nene_rx``
+     - GDS, sign-off: every layout group passed; bench, coverage, mutants, gatesim and levels fail on the register test at 0x030, record on release 2.1's figures; clock and spare checks passed
+     - +1.036
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 143,957 cells
+     - ``top-3.0.rst``

@@ -126,6 +126,17 @@ proc hold_nets {nets value} {
         $net setDoNotTouch $value
     }
 }
+
+# The rows between each partition and its bank are kept from the trees while
+# they are built and balanced. Extraction finds about 40% more capacitance
+# than the placement estimate on a clock net that runs there, and about 5%
+# more above the banks, so a tree branch laid there came up to 0.45 ns late
+# after routing, more than the balance could foresee.
+foreach lane $lanes {
+    set box [$lane getBBox]
+    odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] \
+        [expr {[$box yMax] + round($bank_gap_rows * $row_height * [dbu])}]
+}
 global_connect
 detailed_placement
 hold_nets $trunk_nets 1
@@ -152,12 +163,13 @@ estimate_parasitics -placement
 # BALANCE
 # The top's trees are delayed at their roots to the partitions' mean register
 # arrival, the pin arrival plus the insertion delay that the partition's
-# view gives. Where a top tree comes later than that, the branches are
-# delayed first, within the budget to the partition pins. The placement
-# estimate gives the H branches about a third less capacitance than
-# extraction finds beside the met5 straps, so the routed partition pins come
-# about 0.2 ns later, against the top's short trees, than estimated here. The
-# roots are delayed by that lead as well.
+# view gives, plus the route lead. Routing adds delay to the H and to the
+# top's own trees by different amounts, and the lead is what the H gains on
+# the trees, as measured on a routed layout. Only a top tree later than the
+# mean plus the lead delays the branches, within the budget to the partition
+# pins: a tree inside the lead reaches its target unaided, and a delay cell
+# on the branches moves the partitions and every top tree later by a whole
+# cell.
 hold_nets $trunk_nets 0
 set lane_view $lane_dir/${lane_master}_slow.lib
 proc lane_register_mean {pins view} {
@@ -179,7 +191,7 @@ dict for {name input} $roots {
 }
 set latest [tcl::mathfunc::max {*}[lmap name [dict keys $roots] {set mean($name)}]]
 set lane_room [expr {$lane_budget - [tcl::mathfunc::max {*}[lmap pin $lane_pins {late_arrival $pin}]]}]
-set lane_delay [expr {min($latest - $target, $lane_room)}]
+set lane_delay [expr {min($latest - $target - $route_lead, $lane_room)}]
 if {$lane_delay > 0} {
     foreach branch $branches {
         set input [$branch findITerm A]
@@ -243,6 +255,9 @@ repair_hold_missed $hold_margin $hold_beyond
 set_case_analysis 0 [get_ports scan_en]
 use_extraction_rules [dict get $rc_rules slow]
 detailed_placement
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 check_placement
 
 save_stage 3_clock
