@@ -40,10 +40,15 @@ neither product is signed off at this commit. What stands:
   its routed layout equals release 2.2's line for line with that name
   mapped back (`runs/fold-3.0.rst`).
 - The 16-class top laid out again from the folded RTL with release 2.1's
-  flow met its goals on sign-off's timing, clock and power checks: setup
-  +1.284 ns, hold +0.085 ns, skew 0.531 ns, the top's own power 13.296 mW
-  against 13.5 (run base-3.0, `runs/top-3.0.rst`). Two earlier layouts of
-  the fold missed the power goal by up to 0.51 mW (`runs/fold-3.0.rst`).
+  flow met its goals on sign-off's timing, clock and power checks, but its
+  H came one delay cell late and its trees ran through the rows over the
+  partitions (run base-3.0: skew 0.531 ns, the top's own power 13.296 mW,
+  439 hold cells). Four fixes of the clock stage followed, and on the
+  layout of run top-3.0 every layout group of sign-off passed with setup
+  +1.036 ns, hold +0.101 ns, skew 0.426 ns, the top's own power 12.924 mW
+  against 13.5, 143,957 um2 of cells and 86 hold cells (`runs/top-3.0.rst`).
+  Two earlier layouts of the fold missed the power goal by up to 0.51 mW
+  (`runs/fold-3.0.rst`).
 - Release 2.2's five hand-made mutants of the timing-unlock logic are
   faults of `nene_rx`'s configuration (`tests/faults/`), and the bench
   takes two of the three cases that its review left unrun.
@@ -138,10 +143,14 @@ partition's 0.522 m.
   Keeping no placement repair, larger buffers, a denser placement, spent
   slack (`runs/top-1.2.rst`), a slew margin set from measurement and long
   nets on met3 to met5 (`runs/grade-2.0.rst`) were tried.
-- The top's own power sits close to its goal of 13.5 mW and moves with small
-  changes of the netlist: 13.296 mW on run base-3.0, 14.011 mW on the
-  fold's first layout, whose core tree the tree builder made two levels
-  deeper (`runs/top-3.0.rst`).
+- The 16-class top's own power moved with small changes of the netlist
+  under release 2.1's flow: 14.011 mW on the fold's first layout, whose
+  core tree the tree builder made two levels deeper, and 13.296 mW on run
+  base-3.0. With the clock-stage fixes it is 12.924 mW (run top-3.0). The
+  project's skew check reads 0.525 ns there against sign-off's 0.426 ns
+  and release 2.1's 0.425 ns, and the route lead of -0.1 ns was measured
+  on the 16-class top alone, though the derivative's top shares it
+  (`runs/top-3.0.rst`).
 - The review of release 2.2's change left three cases unrun. The training run now
   takes two of them. A lock that falls at the end of the first window after
   `es_done` (255 or 251 cycles later, with and without an interpolator
