@@ -23,6 +23,13 @@ handoff_views = $1.gds $1.lef $1.v $1.pg.v $1.spares.tsv \
     $(foreach corner,$(HANDOFF_CORNERS),$1.$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$1.$(mode).$(corner).sdc))
 
+# Sign-off reads the view of every memory that the level's design
+# description lists, and a partition's constraints derate each memory view
+# that is read, so the sessions that write and check the constraints read
+# them all.
+$(foreach level,$(HANDOFF_LEVELS),$(eval DESIGN_RAMS_$(level) := \
+    $(shell jq -r '.macros[] | select(startswith("sky130_sram_"))' designs/$(level).json)))
+
 # PARTITION LEVELS
 # What each level is made from, the cells that its GDS must carry whole, its
 # libraries of a corner as sign-off read them and as integration reads the
@@ -31,7 +38,7 @@ handoff_views = $1.gds $1.lef $1.v $1.pg.v $1.spares.tsv \
 partition_inputs = $(LAYOUT_DIR_$1)/final.odb $(LAYOUT_DIR_$1)/final.def $(LAYOUT_DIR_$1)/final.gds \
     $(LAYOUT_DIR_$1)/$1.lef $(foreach role,slow typical fast,$(LAYOUT_DIR_$1)/$1_$(role).lib)
 partition_cells = $(STATS_MACRO_$1)=$(call ram_gds,$(STATS_MACRO_$1))
-partition_signoff_libs = $(call cell_lib,$2) $(call ram_lib,$(STATS_MACRO_$1))
+partition_signoff_libs = $(call cell_lib,$2) $(foreach ram,$(DESIGN_RAMS_$1),$(call ram_lib,$(ram)))
 partition_handoff_libs = $(call partition_signoff_libs,$1,$2)
 partition_handoff_lefs = $(TECH_LEF) $(CELL_LEF) $(call ram_lef,$(STATS_MACRO_$1))
 partition_def_lefs = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
@@ -43,7 +50,7 @@ top_lane = $(LANE_MASTER_$1)
 top_inputs = $(LAYOUT_DIR_$1)/final.odb $(LAYOUT_DIR_$1)/final.def $(LAYOUT_DIR_$1)/final.gds
 top_cells = $(foreach macro,$(sort $(LINEBUF_MACRO_$1) $(STATS_MACRO_$(top_lane))),$(macro)=$(call ram_gds,$(macro))) \
     $(top_lane)=$(LAYOUT_DIR_$(top_lane))/final.gds
-top_signoff_libs = $(call cell_lib,$2) $(call ram_lib,$(LINEBUF_MACRO_$1)) \
+top_signoff_libs = $(call cell_lib,$2) $(foreach ram,$(DESIGN_RAMS_$1),$(call ram_lib,$(ram))) \
     $(LAYOUT_DIR_$(top_lane))/$(top_lane)_$(call corner_role,$2).lib
 top_handoff_libs = $(call cell_lib,$2) $(call ram_lib,$(LINEBUF_MACRO_$1)) $(HANDOFF_DIR)/$(top_lane)/$(top_lane)_$2.lib
 top_handoff_lefs = $(TECH_LEF) $(CELL_LEF) $(call ram_lef,$(LINEBUF_MACRO_$1)) $(HANDOFF_DIR)/$(top_lane)/$(top_lane).lef
