@@ -97,7 +97,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/rx_lane.func.sdc"
+      "constraints/rx_lane_c8.func.sdc"
     ]
   },
   "goal": {
