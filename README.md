@@ -130,11 +130,14 @@ partition's 0.522 m.
   these sources, so no level is signed off at this commit. Nor are the
   side-by-side table of the two products, the release's records and
   `runs/signoff.csv` written for them.
-- The project's checks (flat timing, budgets, clock, utilization,
-  spares, standby, four-state, reset ports and scan shift) have not run on
-  the derivative's layouts in this repository's own build, and budget set
-  c8-v1 has not yet been checked against the flat timing of its four
-  instances.
+- The project's checks ran on both products' layouts with parasitics
+  estimated from global routes only (run checks-c8, `runs/checks-c8.rst`),
+  so budget set c8-v1 has not yet been checked against extracted flat
+  timing, and flat hold at ff read -0.077 ns (16-class) and -0.033 ns
+  (derivative) on those estimates. The derivative's top with the 16-class
+  top's clock fixes and route lead has not been signed off.
+- CI now builds and mutates four testbench configurations and measured 24
+  to 30 minutes on a shared machine, against its aim of 20.
 - The 16-class top's cell area (145,946 um2 in release 2.2, against
   release 1.2's 130,000) and its repair cells (7,204 against 4,172) miss
   release 1.2's targets, while the release's own area goals are met. About
