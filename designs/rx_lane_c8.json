@@ -91,6 +91,7 @@
   "spec": "doc/plan.rst",
   "model": "tb/nrx_model_pkg.sv",
   "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
     "sky130_sram_1kbyte_1rw1r_32x256_8"
   ],
   "platform": "sky130hd",

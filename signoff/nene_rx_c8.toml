@@ -10,6 +10,12 @@ gds = "build/nene_rx_c8/final.gds"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/nene_rx_c8/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
+# The statistics wrapper names both macros in its generate block, so the
+# coverage and mutant builds, which elaborate every branch, need the other
+# one's model too.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
 [[macro]]
 name = "rx_lane_c8"
 lef = "build/rx_lane_c8/rx_lane_c8.lef"

@@ -12,6 +12,12 @@ gds = "build/rx_lane_c8/final.gds"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/rx_lane_c8/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
+# The statistics wrapper names both macros in its generate block, so the
+# coverage and mutant builds, which elaborate every branch, need the other
+# one's model too.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
 # The partition's own eye-scan and readout ports, which the top's bench sees
 # only through the register file.
 [[extra_bench]]
