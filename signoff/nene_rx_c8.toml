@@ -27,6 +27,7 @@ lib = { slow = "build/rx_lane_c8/rx_lane_c8_slow.lib", typical = "build/rx_lane_
 [[extra_bench]]
 top = "reset_values_tb"
 files = ["tests/reset_values_tb.sv"]
+defines = ["NENE_RX_CLASSES=8"]
 
 [[mode]]
 name = "func"

@@ -23,6 +23,7 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 [[extra_bench]]
 top = "rx_lane_tb"
 files = ["tb/nrx_model_pkg.sv", "tb/rx_lane_tb.sv"]
+defines = ["NENE_RX_CLASSES=8"]
 plusargs = ["+seed=1"]
 
 [[mode]]
