@@ -72,7 +72,6 @@ module dec8b10b (
     logic [3:0] fghj_lookup;
     logic [2:0] high;
     logic       high_valid;
-    logic       alternate7;
 
     assign fghj_lookup = (k28 && abcdei == 6'b110000) ? ~fghj : fghj;
 
@@ -94,8 +93,6 @@ module dec8b10b (
             end
         endcase
     end
-
-    assign alternate7 = (fghj == 4'b0111) || (fghj == 4'b1000);
 
     // ALTERNATE D.X.7 AND K.X.7
     logic low_a7_minus;   // 17, 18, 20 use A7 after RD-
@@ -161,8 +158,33 @@ module dec8b10b (
     assign six_err  = !low_valid || (six_needs_minus && rd_in) || (six_needs_plus && !rd_in);
     assign four_err = !high_valid || (four_needs_minus && rd_middle) || (four_needs_plus && !rd_middle) || seven_err;
 
+    // SPECIAL CODE GROUPS
+    // Only the twelve K groups of either column carry the flag. A K28.5 or
+    // K27.7 from the wrong column keeps it, because the scrambler restart
+    // and the line marker rely on it, and gets err as well.
+    logic k28_group;
+    logic k7_group;
+
+    always_comb begin
+        case (fghj_lookup)
+            4'b0100, 4'b1001, 4'b0101, 4'b0011,
+            4'b0010, 4'b1010, 4'b0110, 4'b1000: k28_group = k28;
+            default:                            k28_group = 1'b0;
+        endcase
+    end
+
+    always_comb begin
+        case ({abcdei, fghj})
+            10'b111010_1000, 10'b000101_0111,
+            10'b110110_1000, 10'b001001_0111,
+            10'b101110_1000, 10'b010001_0111,
+            10'b011110_1000, 10'b100001_0111: k7_group = 1'b1;
+            default:                          k7_group = 1'b0;
+        endcase
+    end
+
     assign data = {high, low};
-    assign k    = k28 || (low_k7 && alternate7);
+    assign k    = k28_group || k7_group;
     assign err  = six_err || four_err;
 
 endmodule
