@@ -4,7 +4,8 @@ module axi_slave #(
     localparam int ADDR_BITS = 5 + $clog2(N_CLASSES)
 ) (
     input  logic                 axi_clk,
-    input  logic                 axi_rst_n,
+    input  logic                 axi_rst_n,     // asserts with s_axi_aresetn
+    input  logic                 state_rst_n,   // asserts just after a clk edge
     input  logic                 rst_n,
 
     input  logic [15:0]          s_axi_awaddr,
@@ -52,7 +53,9 @@ module axi_slave #(
     localparam logic [9:0] LANE_WORDS = 10'(32 * N_CLASSES);
 
     logic write_ready;
+    logic write_response;
     logic read_ready;
+    logic read_response;
     logic stat_waiting;
     logic write_stat;
     logic read_stat;
@@ -66,31 +69,40 @@ module axi_slave #(
     assign reg_write  = write_ready;
     assign write_stat = (s_axi_awaddr[15:13] == 3'b100) && ({1'b0, s_axi_awaddr[10:2]} < LANE_WORDS);
 
-    always_ff @(posedge axi_clk or negedge axi_rst_n) begin
-        if (!axi_rst_n) begin
-            write_ready  <= 1'b0;
-            s_axi_bvalid <= 1'b0;
-            s_axi_bresp  <= RESP_OKAY;
+    always_ff @(posedge axi_clk or negedge state_rst_n) begin
+        if (!state_rst_n) begin
+            write_ready    <= 1'b0;
+            write_response <= 1'b0;
         end else begin
-            write_ready <= s_axi_awvalid && s_axi_wvalid && !write_ready && !s_axi_bvalid;
+            write_ready <= s_axi_awvalid && s_axi_wvalid && !write_ready && !write_response;
 
             if (write_ready) begin
-                s_axi_bvalid <= 1'b1;
-                if (write_hit) begin
-                    s_axi_bresp <= RESP_OKAY;
-                end else if (write_stat) begin
-                    s_axi_bresp <= RESP_SLVERR;
-                end else begin
-                    s_axi_bresp <= RESP_DECERR;
-                end
+                write_response <= 1'b1;
             end else if (s_axi_bready) begin
-                s_axi_bvalid <= 1'b0;
+                write_response <= 1'b0;
             end
         end
     end
 
-    assign s_axi_awready = write_ready;
-    assign s_axi_wready  = write_ready;
+    // The response code drives only its port, so it is cleared with the
+    // handshake outputs.
+    always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+        if (!axi_rst_n) begin
+            s_axi_bresp <= RESP_OKAY;
+        end else if (write_ready) begin
+            if (write_hit) begin
+                s_axi_bresp <= RESP_OKAY;
+            end else if (write_stat) begin
+                s_axi_bresp <= RESP_SLVERR;
+            end else begin
+                s_axi_bresp <= RESP_DECERR;
+            end
+        end
+    end
+
+    assign s_axi_awready = write_ready && axi_rst_n;
+    assign s_axi_wready  = write_ready && axi_rst_n;
+    assign s_axi_bvalid  = write_response && axi_rst_n;
 
     // READ ADDRESS
     // The address is captured when ARREADY is raised, one cycle ahead of the
@@ -104,44 +116,55 @@ module axi_slave #(
     assign read_stat = (read_addr[13:11] == 3'b100) && ({1'b0, read_addr[8:0]} < LANE_WORDS);
 
     // READ CHANNEL
-    always_ff @(posedge axi_clk or negedge axi_rst_n) begin
-        if (!axi_rst_n) begin
-            read_ready   <= 1'b0;
-            stat_waiting <= 1'b0;
-            s_axi_rvalid <= 1'b0;
-            s_axi_rresp  <= RESP_OKAY;
-            s_axi_rdata  <= 32'd0;
+    always_ff @(posedge axi_clk or negedge state_rst_n) begin
+        if (!state_rst_n) begin
+            read_ready    <= 1'b0;
+            read_response <= 1'b0;
+            stat_waiting  <= 1'b0;
         end else begin
-            read_ready <= s_axi_arvalid && !read_ready && !s_axi_rvalid && !stat_waiting && readout_idle;
+            read_ready <= s_axi_arvalid && !read_ready && !read_response && !stat_waiting && readout_idle;
 
             if (read_ready) begin
-                if (read_hit) begin
-                    s_axi_rvalid <= 1'b1;
-                    s_axi_rresp  <= RESP_OKAY;
-                    s_axi_rdata  <= read_data;
-                end else if (read_stat) begin
-                    stat_waiting <= 1'b1;
+                if (read_hit || !read_stat) begin
+                    read_response <= 1'b1;
                 end else begin
-                    s_axi_rvalid <= 1'b1;
-                    s_axi_rresp  <= RESP_DECERR;
-                    s_axi_rdata  <= 32'd0;
+                    stat_waiting <= 1'b1;
                 end
             end else if (reply_valid && stat_waiting) begin
-                stat_waiting <= 1'b0;
-                s_axi_rvalid <= 1'b1;
-                s_axi_rresp  <= reply_error ? RESP_SLVERR : RESP_OKAY;
-                s_axi_rdata  <= reply_error ? 32'd0 : reply_data;
+                stat_waiting  <= 1'b0;
+                read_response <= 1'b1;
             end else if (s_axi_rready) begin
-                s_axi_rvalid <= 1'b0;
+                read_response <= 1'b0;
             end
         end
     end
 
-    assign s_axi_arready = read_ready;
+    // Response code and data drive only their ports, so they are cleared
+    // with the handshake outputs.
+    always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+        if (!axi_rst_n) begin
+            s_axi_rresp <= RESP_OKAY;
+            s_axi_rdata <= 32'd0;
+        end else if (read_ready) begin
+            if (read_hit) begin
+                s_axi_rresp <= RESP_OKAY;
+                s_axi_rdata <= read_data;
+            end else if (!read_stat) begin
+                s_axi_rresp <= RESP_DECERR;
+                s_axi_rdata <= 32'd0;
+            end
+        end else if (reply_valid && stat_waiting) begin
+            s_axi_rresp <= reply_error ? RESP_SLVERR : RESP_OKAY;
+            s_axi_rdata <= reply_error ? 32'd0 : reply_data;
+        end
+    end
+
+    assign s_axi_arready = read_ready && axi_rst_n;
+    assign s_axi_rvalid  = read_response && axi_rst_n;
 
     // STATISTICS REQUEST
-    // The strobe is cleared by the master reset and not by the AXI reset:
-    // the clk side samples it, and the AXI reset asserts at any time.
+    // The strobe is cleared by the master reset and not by the AXI reset,
+    // because the clk side samples it.
     always_ff @(posedge axi_clk or negedge rst_n) begin
         if (!rst_n) begin
             stat_request <= 1'b0;

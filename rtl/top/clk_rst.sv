@@ -9,6 +9,7 @@ module clk_rst (
     input  logic es_clock_enable,
     output logic rst_sync_n,
     output logic axi_rst_n,         // s_axi_aresetn released on axi_clk
+    output logic axi_state_rst_n,   // axi_rst_n retimed on clk
     output logic axi_clk,
     output logic axi_phase,         // high in the clk cycle that follows an axi_clk edge
     output logic s_axi_aclk,
@@ -54,10 +55,21 @@ module clk_rst (
     );
 
     // AXI RESET
+    // Only the handshake outputs follow the assertion at once. The interface
+    // state is cleared through a clk synchronizer, so that the register
+    // file's load enables fall just after a clk edge and never inside the
+    // setup window of an axi_clk edge. It runs on clk because axi_clk is
+    // stopped while rst_n is asserted.
     reset_sync u_axi_rst_sync (
         .clk       (axi_clk),
         .rst_in_n  (s_axi_aresetn),
         .rst_out_n (axi_rst_n)
+    );
+
+    sync_2ff u_axi_state_sync (
+        .clk (clk),
+        .d   (axi_rst_n),
+        .q   (axi_state_rst_n)
     );
 
     // ROOT GATES

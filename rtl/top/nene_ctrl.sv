@@ -69,6 +69,7 @@ module nene_ctrl #(
 
     logic        axi_clk;
     logic        axi_rst_n;
+    logic        axi_state_rst_n;
     logic        axi_phase;
     logic        es_clk;
     logic        es_active;
@@ -121,6 +122,7 @@ module nene_ctrl #(
         .es_clock_enable (es_active),
         .rst_sync_n      (rst_sync_n),
         .axi_rst_n       (axi_rst_n),
+        .axi_state_rst_n (axi_state_rst_n),
         .axi_clk         (axi_clk),
         .axi_phase       (axi_phase),
         .s_axi_aclk      (s_axi_aclk),
@@ -134,6 +136,7 @@ module nene_ctrl #(
     ) u_axi (
         .axi_clk       (axi_clk),
         .axi_rst_n     (axi_rst_n),
+        .state_rst_n   (axi_state_rst_n),
         .rst_n         (rst_sync_n),
         .s_axi_awaddr  (s_axi_awaddr),
         .s_axi_awvalid (s_axi_awvalid),
