@@ -1,0 +1,104 @@
+# Release 1.1: the eye-scan ECO on release 1.0's routed top, a variant of the
+# top that includes the same locked limits and keeps its own record.
+name = "nene_rx-eco"
+include = "signoff/nene_rx.limits.toml"
+design = "designs/nene_rx_eco.json"
+
+[files]
+synth = "build/eco/nene_rx/synth/nene_rx.v"
+def = "build/eco/nene_rx/final.def"
+gds = "build/eco/nene_rx/final.gds"
+
+# The ECO removes the cells of the old engine that drive nothing after the
+# patch. The list is the netlist patch's eco_remove lines, as
+# scripts/eco_patch.py writes them into build/eco/nene_rx/patch.tcl.
+[frozen]
+start = "build/nene_rx/final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+except = [
+    "_04371_", "_04373_", "_04374_", "_04375_", "_04377_", "_04378_", "_04382_", "_04383_",
+    "_04384_", "_04385_", "_04386_", "_04390_", "_04391_", "_04392_", "_04393_", "_04394_",
+    "_04399_", "_04401_", "_04402_", "_04403_", "_04608_", "_04609_", "_04610_", "_04611_",
+    "_04612_", "_04671_", "_04672_", "_04673_", "_04674_", "_04675_", "_04676_", "_04689_",
+    "_04690_", "_04691_", "_04692_", "_04693_", "_04694_", "_04695_", "_04696_", "_04697_",
+    "_04698_", "_04699_", "_04700_", "_04848_", "_04849_", "_04850_", "_04851_", "_04852_",
+    "_04853_", "_04854_", "_04855_", "_04856_", "_04858_", "_04859_", "_04860_", "_05539_",
+    "_05540_", "_05541_", "_05542_", "_05543_", "_05544_", "_07018_", "_07019_", "_07020_",
+    "_07021_", "_07022_", "_07023_", "_07024_", "_07025_", "_07540_", "_07541_", "_07542_",
+    "_07543_", "_07544_", "_07545_", "_07567_", "_07574_", "_07579_", "_07597_", "hold9506",
+    "hold9568", "hold9593", "hold9616", "hold9669", "hold9675", "hold9684", "hold9700", "hold9709",
+    "hold9724", "hold9742", "hold9746", "hold9751", "load_slew5457", "load_slew5513",
+    "load_slew5539", "load_slew5552", "load_slew6629", "load_slew8052", "load_slew8239",
+    "load_slew8240", "load_slew9998", "rebuffer1582", "rebuffer2670", "rebuffer2671",
+    "rebuffer2822", "rebuffer4149", "rebuffer6972", "rebuffer6973", "rebuffer7012", "rebuffer7019",
+    "rebuffer7293", "rebuffer941", "rebuffer942", "rebuffer992", "rebuffer993", "rebuffer994",
+    "remap7201", "remap7202", "remap7203", "remap7204", "remap7216"
+]
+reason = "the patched engine's cones replace these cells, which drive nothing after the patch"
+
+# The change's own synthesis adds 223 cells to the top, 42 of them flops. The
+# ECO copies the changed cones in full (306 cells with the flops), and their
+# nets to the four lane interface banks, up to 2.6 mm long, take buffers at
+# the flow's slew margin, about one for each copied cell (668 added in the
+# release 1.1.1 layout). The ceiling allows the copy, a buffer for each
+# copied cell and about 100 cells of repair and antenna diodes.
+[[goal]]
+figure = "cells_added"
+max = 700
+
+[[goal]]
+figure = "bench_scan_phase_error_codes"
+max = 2
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/nene_rx/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "rx_lane"
+lef = "build/rx_lane/rx_lane.lef"
+gds = "build/rx_lane/final.gds"
+lib = { slow = "build/rx_lane/rx_lane_slow.lib", typical = "build/rx_lane/rx_lane_typical.lib", fast = "build/rx_lane/rx_lane_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nene_rx.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nene_rx.shift.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+reason = "the master reset is an outside pin, synchronized on clk for assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["s_axi_aresetn"]
+reason = "the AXI reset asserts asynchronously and is released on axi_clk by a reset synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
+
+[[timing.macro_pin]]
+name = ["u_linebuf*/u_ram/addr0*", "u_linebuf*/u_ram/addr1*", "u_linebuf*/u_ram/wmask0*"]
+reason = "the macro's view sets 0.04 ns on its address and mask pins, which no kit cell meets; the SDC's 0.75 ns limit holds them"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte address bits 1:0 are ignored as the interface document states"
+
+# Feed points where the chip's grid meets the block: both ends of every met5
+# strap that reaches the die edge. Written by scripts/power_sources.py from
+# build/nene_rx/final.def.
+[power]
+sources.VDD = [["met5", 0.80, 51.68], ["met5", 0.80, 78.88], ["met5", 0.80, 106.08], ["met5", 0.80, 133.28], ["met5", 0.80, 160.48], ["met5", 0.80, 187.68], ["met5", 0.80, 214.88], ["met5", 0.80, 242.08], ["met5", 0.80, 269.28], ["met5", 0.80, 296.48], ["met5", 0.80, 323.68], ["met5", 0.80, 350.88], ["met5", 0.80, 378.08], ["met5", 0.80, 405.28], ["met5", 0.80, 432.48], ["met5", 0.80, 459.68], ["met5", 0.80, 486.88], ["met5", 0.80, 514.08], ["met5", 0.80, 541.28], ["met5", 0.80, 568.48], ["met5", 0.80, 595.68], ["met5", 0.80, 622.88], ["met5", 0.80, 650.08], ["met5", 0.80, 704.48], ["met5", 0.80, 731.68], ["met5", 0.80, 758.88], ["met5", 0.80, 786.08], ["met5", 0.80, 813.28], ["met5", 0.80, 840.48], ["met5", 0.80, 867.68], ["met5", 0.80, 894.88], ["met5", 0.80, 922.08], ["met5", 0.80, 949.28], ["met5", 0.80, 976.48], ["met5", 0.80, 1003.68], ["met5", 0.80, 1030.88], ["met5", 0.80, 1058.08], ["met5", 0.80, 1085.28], ["met5", 0.80, 1112.48], ["met5", 0.80, 1139.68], ["met5", 0.80, 1166.88], ["met5", 0.80, 1194.08], ["met5", 0.80, 1221.28], ["met5", 0.80, 1248.48], ["met5", 0.80, 1275.68], ["met5", 0.80, 1302.88], ["met5", 2.64, 5.10], ["met5", 5281.84, 5.10], ["met5", 5283.68, 51.68], ["met5", 5283.68, 78.88], ["met5", 5283.68, 106.08], ["met5", 5283.68, 133.28], ["met5", 5283.68, 160.48], ["met5", 5283.68, 187.68], ["met5", 5283.68, 214.88], ["met5", 5283.68, 242.08], ["met5", 5283.68, 269.28], ["met5", 5283.68, 296.48], ["met5", 5283.68, 323.68], ["met5", 5283.68, 350.88], ["met5", 5283.68, 378.08], ["met5", 5283.68, 405.28], ["met5", 5283.68, 432.48], ["met5", 5283.68, 459.68], ["met5", 5283.68, 486.88], ["met5", 5283.68, 514.08], ["met5", 5283.68, 541.28], ["met5", 5283.68, 568.48], ["met5", 5283.68, 595.68], ["met5", 5283.68, 622.88], ["met5", 5283.68, 650.08], ["met5", 5283.68, 704.48], ["met5", 5283.68, 731.68], ["met5", 5283.68, 758.88], ["met5", 5283.68, 786.08], ["met5", 5283.68, 813.28], ["met5", 5283.68, 840.48], ["met5", 5283.68, 867.68], ["met5", 5283.68, 894.88], ["met5", 5283.68, 922.08], ["met5", 5283.68, 949.28], ["met5", 5283.68, 976.48], ["met5", 5283.68, 1003.68], ["met5", 5283.68, 1030.88], ["met5", 5283.68, 1058.08], ["met5", 5283.68, 1085.28], ["met5", 5283.68, 1112.48], ["met5", 5283.68, 1139.68], ["met5", 5283.68, 1166.88], ["met5", 5283.68, 1194.08], ["met5", 5283.68, 1221.28], ["met5", 5283.68, 1248.48], ["met5", 5283.68, 1275.68], ["met5", 5283.68, 1302.88]]
+sources.VSS = [["met5", 0.80, 10.88], ["met5", 0.80, 38.08], ["met5", 0.80, 65.28], ["met5", 0.80, 92.48], ["met5", 0.80, 119.68], ["met5", 0.80, 146.88], ["met5", 0.80, 174.08], ["met5", 0.80, 201.28], ["met5", 0.80, 228.48], ["met5", 0.80, 255.68], ["met5", 0.80, 282.88], ["met5", 0.80, 310.08], ["met5", 0.80, 337.28], ["met5", 0.80, 364.48], ["met5", 0.80, 391.68], ["met5", 0.80, 418.88], ["met5", 0.80, 446.08], ["met5", 0.80, 473.28], ["met5", 0.80, 500.48], ["met5", 0.80, 527.68], ["met5", 0.80, 554.88], ["met5", 0.80, 582.08], ["met5", 0.80, 609.28], ["met5", 0.80, 636.48], ["met5", 0.80, 663.68], ["met5", 0.80, 690.88], ["met5", 0.80, 718.08], ["met5", 0.80, 745.28], ["met5", 0.80, 772.48], ["met5", 0.80, 799.68], ["met5", 0.80, 826.88], ["met5", 0.80, 854.08], ["met5", 0.80, 881.28], ["met5", 0.80, 908.48], ["met5", 0.80, 935.68], ["met5", 0.80, 962.88], ["met5", 0.80, 990.08], ["met5", 0.80, 1017.28], ["met5", 0.80, 1044.48], ["met5", 0.80, 1071.68], ["met5", 0.80, 1098.88], ["met5", 0.80, 1126.08], ["met5", 0.80, 1153.28], ["met5", 0.80, 1180.48], ["met5", 0.80, 1207.68], ["met5", 0.80, 1234.88], ["met5", 0.80, 1262.08], ["met5", 0.80, 1289.28], ["met5", 0.80, 1316.48], ["met5", 5283.68, 10.88], ["met5", 5283.68, 38.08], ["met5", 5283.68, 65.28], ["met5", 5283.68, 92.48], ["met5", 5283.68, 119.68], ["met5", 5283.68, 146.88], ["met5", 5283.68, 174.08], ["met5", 5283.68, 201.28], ["met5", 5283.68, 228.48], ["met5", 5283.68, 255.68], ["met5", 5283.68, 282.88], ["met5", 5283.68, 310.08], ["met5", 5283.68, 337.28], ["met5", 5283.68, 364.48], ["met5", 5283.68, 391.68], ["met5", 5283.68, 418.88], ["met5", 5283.68, 446.08], ["met5", 5283.68, 473.28], ["met5", 5283.68, 500.48], ["met5", 5283.68, 527.68], ["met5", 5283.68, 554.88], ["met5", 5283.68, 582.08], ["met5", 5283.68, 609.28], ["met5", 5283.68, 636.48], ["met5", 5283.68, 663.68], ["met5", 5283.68, 690.88], ["met5", 5283.68, 718.08], ["met5", 5283.68, 745.28], ["met5", 5283.68, 772.48], ["met5", 5283.68, 799.68], ["met5", 5283.68, 826.88], ["met5", 5283.68, 854.08], ["met5", 5283.68, 881.28], ["met5", 5283.68, 908.48], ["met5", 5283.68, 935.68], ["met5", 5283.68, 962.88], ["met5", 5283.68, 990.08], ["met5", 5283.68, 1017.28], ["met5", 5283.68, 1044.48], ["met5", 5283.68, 1071.68], ["met5", 5283.68, 1098.88], ["met5", 5283.68, 1126.08], ["met5", 5283.68, 1153.28], ["met5", 5283.68, 1180.48], ["met5", 5283.68, 1207.68], ["met5", 5283.68, 1234.88], ["met5", 5283.68, 1262.08], ["met5", 5283.68, 1289.28], ["met5", 5283.68, 1316.48]]

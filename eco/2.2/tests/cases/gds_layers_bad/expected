@@ -1,0 +1,2 @@
+outside metal and via
+sky130_fd_sc_hd__nand2
