@@ -310,8 +310,11 @@ Further partition rules:
   ``lk_aligned`` and ``lk_err`` at 1. The two words behind it are dropped
   and the search starts again on the next word. ``lk_err`` is only set on
   aligned words, and ``lk_data`` and ``lk_k`` are free while ``lk_valid`` is
-  0. A K28.5 with a disparity error still restarts the scrambler, and the
-  scrambler keeps stepping while descrambling is off.
+  0. ``lk_k`` marks the special code groups (K28.0 to K28.7, K23.7, K27.7,
+  K29.7 and K30.7) from either disparity column and no other symbol, and the
+  byte of an invalid symbol is free. A K28.5 with a disparity error still
+  restarts the scrambler, and the scrambler keeps stepping while
+  descrambling is off.
 - ``sts_err_count`` is held at 0 while the lane is not aligned, and
   ``sts_align_offset`` keeps the last offset found.
 - The sum and code registers reset to the values that an all-zero word
