@@ -614,7 +614,8 @@ from the partitions.
        ``s_axi_rresp``
      - the values after the last ``s_axi_aclk`` edge before the reset,
        since ``rst_n`` does not reset them and their clock is stopped, or 0
-       while ``s_axi_aresetn`` is asserted as well
+       from an assertion of ``s_axi_aresetn`` on, whose release needs
+       ``s_axi_aclk`` edges
    * - ``scan_out``
      - not defined in ``func``
 
@@ -671,8 +672,8 @@ Requests that meet
        returns 0
    * - ``s_axi_aresetn`` alone with ``IRQ_STATUS[4]`` set
      - the bit, its enable and ``irq`` are kept, an event during the reset
-       still sets the bit, and a read accepted in the first cycle after the
-       release returns it set
+       still sets the bit, and the first read after the release returns it
+       set
    * - statistics macro port 1: a sweep read and a readout
      - the sweep wins, and the readout waits for the whole sweep or clear
        to end, so it returns the updated value
@@ -693,6 +694,12 @@ Requests that meet
        standby is cleared before the scan ends, the lane is never parked
    * - a statistics read of a parked lane
      - SLVERR with data 0, and the lane stays parked
+   * - ``s_axi_aresetn`` and a write or read that the slave would accept
+       at the first ``axi_clk`` edge after the assertion
+     - the write or read may still act whole on the register file, or start
+       its statistics readout, with no handshake or response seen by the
+       master. Every other register keeps its value. When the assertion
+       comes just before that edge, the same holds for the second edge
    * - ``s_axi_aresetn`` during a statistics readout
      - the readout is drained and its data discarded; no new read is
        accepted before that

@@ -137,15 +137,37 @@ Resets
   synchronizer, the partition copies and the SRAM read pipelines.
 
 ``s_axi_aresetn`` (AXI reset, active low)
-  Resets only the AXI interface state: channel handshakes, the pending
+  Resets only the AXI interface state (channel handshakes, the pending
   write response, the pending read response and the flag that a statistics
-  read waits for data. Its assertion is asynchronous and its release is
-  synchronized on ``axi_clk`` by two flops. Register contents, the lanes and
-  the line path are not touched, so an AXI reset never disturbs reception.
-  While it is asserted, and for the two ``s_axi_aclk`` cycles of its
-  release, ``AWREADY``, ``WREADY`` and ``ARREADY`` are low and ``BVALID`` and
-  ``RVALID`` are low. It must be asserted at least once after power-up.
-  Minimum length: 2 ``s_axi_aclk`` cycles while ``rst_n`` is high.
+  read waits for data) and the response codes and read data at the ports.
+  Register contents, the lanes and the line path are not touched, so an AXI
+  reset never disturbs reception. It must be asserted at least once after
+  power-up. Minimum length: 2 ``s_axi_aclk`` cycles while ``rst_n`` is high.
+
+  Its assertion is asynchronous and its release is synchronized on
+  ``axi_clk`` by two flops. The synchronized AXI reset gates ``AWREADY``,
+  ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` and clears ``BRESP``,
+  ``RRESP`` and ``RDATA``, so these ports go low as soon as
+  ``s_axi_aresetn`` falls. The interface state is cleared from a copy of the
+  synchronized AXI reset retimed on ``clk`` by two more flops, so it and the
+  register file's load enables change only just after a ``clk`` edge and
+  never inside the setup window of an ``axi_clk`` edge. The copy runs on
+  ``clk`` because ``axi_clk`` stops while ``rst_n`` is asserted. A write or
+  read that the slave would accept at an ``axi_clk`` edge before the copy
+  asserts still acts (interface document, Requests that meet).
+
+  A netlist check keeps it so. No register that the AXI reset does not
+  clear may have, in the cone of its data or enable, a register that the
+  AXI reset clears asynchronously, other than through a synchronizer.
+
+  Call A1 the first ``s_axi_aclk`` edge at which the synchronizer's first
+  stage samples ``s_axi_aresetn`` high. The synchronized AXI reset releases
+  at A2 and its ``clk`` copy just after A3, so ``AWREADY``, ``WREADY`` and
+  ``ARREADY`` are low while the reset is asserted and in the three
+  ``s_axi_aclk`` cycles that start at A1, A2 and A3. With the valids high
+  through the release, ``AWREADY`` and ``WREADY`` (or ``ARREADY``, with the
+  readout idle) rise in the cycle that starts at A4, and the transfer is
+  accepted at A5.
 
 What a reset alone does in mid-traffic:
 
