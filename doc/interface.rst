@@ -141,10 +141,12 @@ Top ``nene_rx`` ports
      - scan chains: bits 3:0 the top's own, bits ``4k+7:4k+4`` those of
        ``u_lane<k>``
 
-All ``s_axi_`` ports are synchronous to ``s_axi_aclk``. ``rst_n`` is
-asynchronous. The ``fe_`` and ``ol_`` ports are timed from the mean clock
-arrival at the registers, so the front end and the output latches must be
-clocked at that arrival (see the integration notes).
+All ``s_axi_`` ports are synchronous to ``s_axi_aclk`` except
+``s_axi_aresetn``, which may assert at any time and is released inside on
+``axi_clk`` by two flops (design plan, Resets). ``rst_n`` is asynchronous.
+The ``fe_`` and ``ol_`` ports are timed from the mean clock arrival at the
+registers, so the front end and the output latches must be clocked at that
+arrival (see the integration notes).
 
 Partition ``rx_lane`` ports
 ---------------------------
@@ -524,9 +526,12 @@ AXI4-Lite behaviour
 - Eye scan (since release 1.1). A scan at a dwell of ``D`` words has ``N``
   segments, ``ceil(D / 512)`` a step (one for ``D = 0``), and takes
   ``32 * D + (17 + N_CLASSES) * N + 88 * (N - 1) + 92`` cycles, counted
-  from the engine's take of the command, 6 ``clk`` cycles after the edge
-  that accepts the command's write. The term ``(17 + N_CLASSES) * N`` holds
-  each segment's settle, sweep and handshake, so at the reset dwell
+  from the engine's take of the command at the ``clk`` edge 2 cycles after
+  the edge that accepts the command's write (call it edge take). The
+  scanned lane's ``es_`` pins follow the engine one ``clk`` cycle later (its
+  bank's register), so the first freeze holds the lane's accumulators from
+  edge take + 83. The term ``(17 + N_CLASSES) * N`` holds each segment's
+  settle, sweep and handshake, so at the reset dwell
   (``N = 64``) a scan takes 40,516 cycles with 16 classes and 40,004 with
   8. ``STATUS[20:16]`` holds a step through all of its segments. The
   code stays within 2 codes of the eye centre plus the step's offset at a
@@ -537,9 +542,6 @@ AXI4-Lite behaviour
   (also during a scan). A return to ``READY`` from ``ALIGN`` does not count.
   A scan may start as soon as the engine takes the command after a previous
   scan's ``es_done`` when the loop was free through that scan.
-  ``sts_timing_lock`` holds from the first segment's freeze to ``es_done``,
-  and can change in the 80 cycles from the engine's take of the command to
-  that freeze.
   The adaptation runs in each re-track, so the counts of one step can be
   taken at tap and reference codes that differ between its segments (by one
   code at the reset gains, and by up to 0.2 * 2^``dfe_gain`` codes per
@@ -567,10 +569,11 @@ AXI4-Lite behaviour
   ``READY`` at U does not. Falls of several lanes at one edge, or at edges
   that the register file takes together, set the bit once.
 - The eye scan and the timing unlock. The scanned lane stays in ``READY``
-  through a scan unless it loses the link. Its lock can fall in the 80
-  cycles from the engine's take of the command to the first freeze, and
-  such a fall sets ``IRQ_STATUS[4]``. From the first freeze to ``es_done``
-  the lock holds, so a scan sets the bit only in those 80 cycles.
+  through a scan unless it loses the link. The lane's ``sts_timing_lock``
+  takes its last update at edge take + 82 and then holds with the
+  accumulators until ``es_done``, and ``TIMING[16]`` follows it one edge
+  later. So a fall at U up to take + 83 sets ``IRQ_STATUS[4]``, and no fall
+  comes after it before ``es_done``.
 - ``LINE_COUNT``, ``ABANDON_COUNT`` and ``LAST_LINE`` change two ``clk``
   cycles after the line path reports the event. A line counts as sent when
   its read starts.
