@@ -283,9 +283,10 @@ and ``es_`` inputs reset to 0.
      - timing
    * - codes
      - leave after edge 6 of the loop pipeline. Freeze, enables and gains act
-       on the accumulator update at edge 4 as they are at the pins two cycles
-       before that edge, overrides and ``es_offset`` on the stage-5 register
-       as they are two cycles before edge 5.
+       on the accumulator update at edge 4 as they are at the pins in the
+       cycle that starts two edges before that edge, and overrides and
+       ``es_offset`` on the stage-5 register as they are at the pins in the
+       cycle that starts two edges before edge 5.
    * - link word
      - the word from the window {word n, word n-1} leaves after edge 5,
        counting the capture of word n as edge 1. With offset ``p`` its bits
@@ -517,6 +518,9 @@ AXI4-Lite behaviour
   outstanding. The address is taken at the accepting edge, and ``RVALID``
   rises in a later cycle and holds until ``RREADY``. A statistics read
   raises ``RVALID`` when its data arrives from the lane.
+- A response taken at an edge (``BVALID`` with ``BREADY``, ``RVALID`` with
+  ``RREADY``) still counts as pending at that edge, so a request seen at
+  that edge is accepted one edge later than with no response pending.
 - ``CMD`` acts only when ``wstrb[0]`` is set. If ``es_start`` and
   ``es_clear`` are written together, ``es_start`` wins.
 - Every address not in the map returns DECERR, including the free words of
@@ -533,9 +537,12 @@ AXI4-Lite behaviour
   edge take + 83. The term ``(17 + N_CLASSES) * N`` holds each segment's
   settle, sweep and handshake, so at the reset dwell
   (``N = 64``) a scan takes 40,516 cycles with 16 classes and 40,004 with
-  8. ``STATUS[20:16]`` holds a step through all of its segments. The
-  code stays within 2 codes of the eye centre plus the step's offset at a
-  frequency offset of up to 0.05 codes a cycle only when the scan starts at
+  8. ``STATUS[20:16]`` moves to the next step when the last segment of a
+  step ends, so the return and re-track ahead of a step's first segment
+  already show that step. While the engine is idle or clearing, it keeps
+  the last scan's step, and it is 0 after a master reset. The code stays
+  within 2 codes of the eye centre plus the step's offset at a frequency
+  offset of up to 0.05 codes a cycle only when the scan starts at
   least 12,000 cycles after the timing loop last began to track: after the
   lane reached ``READY`` from ``LOCK``, left standby, or had
   ``ctl_timing_en`` low, ``cfg_ovr_en[7]`` set or ``cfg_ovr_en[5]`` set

@@ -646,8 +646,12 @@ lane takes priority over parking, which takes priority over the other
 transitions. Standby (``CTRL.standby``) moves every lane that is not idle to
 ``PARKED``, where ``ctl_park`` is 1, but never while a statistics readout to
 that lane is outstanding or the eye-scan engine is working on it: the lane
-waits for either to finish, so standby can be delayed by up to one scan. The event
-``train_done`` is raised when every enabled lane has reached ``READY``.
+waits for either to finish, so standby can be delayed by up to one scan.
+
+The event ``train_done`` is raised in the cycle in which, with at least one
+lane enabled, every enabled lane is in ``READY`` after a cycle in which this
+was not so. A write of ``CTRL.lane_en`` that disables the lanes not in
+``READY`` raises it as well, and ``lane_en`` at 0 raises nothing.
 
 Eye-scan engine
 ~~~~~~~~~~~~~~~
@@ -925,20 +929,26 @@ for ``w`` from 0 to 119.
   after the first lane's, and a line is complete in time when its last word
   is written at most 139 cycles after the first marker. Data words with
   ``lk_err`` count as data.
-- Deskew has one tracker per buffer. A marker of line ``L`` on any lane,
-  with tracker ``L[0]`` idle, starts that tracker for ``L`` and a count of
-  cycles from the first lane's marker. The line is complete when all four
-  lanes have begun it and finished their 120 words. It is abandoned when a
-  lane drops ``lk_aligned`` during it, when a lane has not begun it more
-  than ``SKEW_WINDOW`` cycles after the first lane did, when it is not
-  complete 139 cycles after the first lane began, or when it begins while
-  its buffer is waiting to be read or being read, or when a lane that has
-  begun it sends another marker for the same buffer. A lane with
-  ``lk_aligned`` low while a line is being collected abandons it, even if
-  that lane never began it. Markers of a line that has completed or been
-  abandoned are absorbed for 139 cycles after its first marker, so each
-  line counts once, and a marker for a tracker that is busy with another
-  line number is ignored. An abandoned line is
+- Deskew has one tracker per buffer, which is busy only while it collects
+  a line. A marker of line ``L`` on any lane, with tracker ``L[0]`` not
+  busy, starts that tracker for ``L`` and a count of cycles from the first
+  lane's marker, and the line is collected from the next cycle. A marker
+  word with ``lk_err`` (a K28.5 received from the wrong disparity column,
+  say) still begins a line. The line is complete when all four lanes have
+  begun it and finished their 120 words. It is abandoned when a lane drops
+  ``lk_aligned`` during it, when a lane has not begun it more than
+  ``SKEW_WINDOW`` cycles after the first lane did, when it is not complete
+  139 cycles after the first lane began, or when it begins while its buffer
+  is waiting to be read or being read, or when a lane that has begun it
+  sends another marker for the same buffer. That marker begins no line
+  itself.
+- A lane with ``lk_aligned`` low while a line is being collected abandons
+  it, even if that lane never began it. This includes the cycle of the
+  line's last data word, but not the cycle of its first marker. Markers of
+  a line that has completed or been abandoned are absorbed for 139 cycles
+  after its first marker, so each line counts once, while a marker of
+  another line number begins that line. A marker for a tracker that is busy
+  with another line number is otherwise ignored. An abandoned line is
   counted in ``ABANDON_COUNT``, raises the event ``line_abandon``, frees its
   tracker, and never reaches ``ol_``.
 - The read controller reads a complete line from all four macros at one
@@ -970,9 +980,13 @@ the line gate. The eye-scan engine's gate follows the engine alone, so a
 scan or clear under way when standby is set runs to its end, and the
 scanned lane is parked after it. A parked lane holds every output, so
 ``lk_aligned`` and the ``sts_`` fields keep the values they had when the gate
-closed. On release the sequencer moves the lane to ``ALIGN``: a lane whose
+closed. On release the sequencer moves the lane to ``ALIGN``. A lane whose
 alignment still holds goes straight on to ``READY``, and one whose alignment
-was lost drops ``lk_aligned`` after four error words and searches again. What stays on is the trunk of the clock tree,
+was lost drops ``lk_aligned`` after four error words and searches again. A
+lane that was not aligned when it was parked may first align on the words
+that it held when parked, and if the stream moved in the meantime it loses
+that alignment again after four error words (``lane_lost``) and searches
+again. What stays on is the trunk of the clock tree,
 the divider, the register file, the sequencer, the reset synchronizers and
 the lane interface registers, of which only the link-word registers and
 the flags load in every cycle since release 1.2. Its standard-cell power must be at most 15%
