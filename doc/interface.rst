@@ -141,10 +141,12 @@ Top ``nene_rx`` ports
      - scan chains: bits 3:0 the top's own, bits ``4k+7:4k+4`` those of
        ``u_lane<k>``
 
-All ``s_axi_`` ports are synchronous to ``s_axi_aclk``. ``rst_n`` is
-asynchronous. The ``fe_`` and ``ol_`` ports are timed from the mean clock
-arrival at the registers, so the front end and the output latches must be
-clocked at that arrival (see the integration notes).
+All ``s_axi_`` ports are synchronous to ``s_axi_aclk`` except
+``s_axi_aresetn``, which may assert at any time and is released inside on
+``axi_clk`` by two flops (design plan, Resets). ``rst_n`` is asynchronous.
+The ``fe_`` and ``ol_`` ports are timed from the mean clock arrival at the
+registers, so the front end and the output latches must be clocked at that
+arrival (see the integration notes).
 
 Partition ``rx_lane`` ports
 ---------------------------
@@ -281,9 +283,10 @@ and ``es_`` inputs reset to 0.
      - timing
    * - codes
      - leave after edge 6 of the loop pipeline. Freeze, enables and gains act
-       on the accumulator update at edge 4 as they are at the pins two cycles
-       before that edge, overrides and ``es_offset`` on the stage-5 register
-       as they are two cycles before edge 5.
+       on the accumulator update at edge 4 as they are at the pins in the
+       cycle that starts two edges before that edge, and overrides and
+       ``es_offset`` on the stage-5 register as they are at the pins in the
+       cycle that starts two edges before edge 5.
    * - link word
      - the word from the window {word n, word n-1} leaves after edge 5,
        counting the capture of word n as edge 1. With offset ``p`` its bits
@@ -310,8 +313,11 @@ Further partition rules:
   ``lk_aligned`` and ``lk_err`` at 1. The two words behind it are dropped
   and the search starts again on the next word. ``lk_err`` is only set on
   aligned words, and ``lk_data`` and ``lk_k`` are free while ``lk_valid`` is
-  0. A K28.5 with a disparity error still restarts the scrambler, and the
-  scrambler keeps stepping while descrambling is off.
+  0. ``lk_k`` marks the special code groups (K28.0 to K28.7, K23.7, K27.7,
+  K29.7 and K30.7) from either disparity column and no other symbol, and the
+  byte of an invalid symbol is free. A K28.5 with a disparity error still
+  restarts the scrambler, and the scrambler keeps stepping while
+  descrambling is off.
 - ``sts_err_count`` is held at 0 while the lane is not aligned, and
   ``sts_align_offset`` keeps the last offset found.
 - The sum and code registers reset to the values that an all-zero word
@@ -512,6 +518,9 @@ AXI4-Lite behaviour
   outstanding. The address is taken at the accepting edge, and ``RVALID``
   rises in a later cycle and holds until ``RREADY``. A statistics read
   raises ``RVALID`` when its data arrives from the lane.
+- A response taken at an edge (``BVALID`` with ``BREADY``, ``RVALID`` with
+  ``RREADY``) still counts as pending at that edge, so a request seen at
+  that edge is accepted one edge later than with no response pending.
 - ``CMD`` acts only when ``wstrb[0]`` is set. If ``es_start`` and
   ``es_clear`` are written together, ``es_start`` wins.
 - Every address not in the map returns DECERR, including the free words of
@@ -521,22 +530,25 @@ AXI4-Lite behaviour
 - Eye scan (since release 1.1). A scan at a dwell of ``D`` words has ``N``
   segments, ``ceil(D / 512)`` a step (one for ``D = 0``), and takes
   ``32 * D + (17 + N_CLASSES) * N + 88 * (N - 1) + 92`` cycles, counted
-  from the engine's take of the command, 6 ``clk`` cycles after the edge
-  that accepts the command's write. The term ``(17 + N_CLASSES) * N`` holds
-  each segment's settle, sweep and handshake, so at the reset dwell
+  from the engine's take of the command at the ``clk`` edge 2 cycles after
+  the edge that accepts the command's write (call it edge take). The
+  scanned lane's ``es_`` pins follow the engine one ``clk`` cycle later (its
+  bank's register), so the first freeze holds the lane's accumulators from
+  edge take + 83. The term ``(17 + N_CLASSES) * N`` holds each segment's
+  settle, sweep and handshake, so at the reset dwell
   (``N = 64``) a scan takes 40,516 cycles with 16 classes and 40,004 with
-  8. ``STATUS[20:16]`` holds a step through all of its segments. The
-  code stays within 2 codes of the eye centre plus the step's offset at a
-  frequency offset of up to 0.05 codes a cycle only when the scan starts at
+  8. ``STATUS[20:16]`` moves to the next step when the last segment of a
+  step ends, so the return and re-track ahead of a step's first segment
+  already show that step. While the engine is idle or clearing, it keeps
+  the last scan's step, and it is 0 after a master reset. The code stays
+  within 2 codes of the eye centre plus the step's offset at a frequency
+  offset of up to 0.05 codes a cycle only when the scan starts at
   least 12,000 cycles after the timing loop last began to track: after the
   lane reached ``READY`` from ``LOCK``, left standby, or had
   ``ctl_timing_en`` low, ``cfg_ovr_en[7]`` set or ``cfg_ovr_en[5]`` set
   (also during a scan). A return to ``READY`` from ``ALIGN`` does not count.
   A scan may start as soon as the engine takes the command after a previous
   scan's ``es_done`` when the loop was free through that scan.
-  ``sts_timing_lock`` holds from the first segment's freeze to ``es_done``,
-  and can change in the 80 cycles from the engine's take of the command to
-  that freeze.
   The adaptation runs in each re-track, so the counts of one step can be
   taken at tap and reference codes that differ between its segments (by one
   code at the reset gains, and by up to 0.2 * 2^``dfe_gain`` codes per
@@ -564,10 +576,11 @@ AXI4-Lite behaviour
   ``READY`` at U does not. Falls of several lanes at one edge, or at edges
   that the register file takes together, set the bit once.
 - The eye scan and the timing unlock. The scanned lane stays in ``READY``
-  through a scan unless it loses the link. Its lock can fall in the 80
-  cycles from the engine's take of the command to the first freeze, and
-  such a fall sets ``IRQ_STATUS[4]``. From the first freeze to ``es_done``
-  the lock holds, so a scan sets the bit only in those 80 cycles.
+  through a scan unless it loses the link. The lane's ``sts_timing_lock``
+  takes its last update at edge take + 82 and then holds with the
+  accumulators until ``es_done``, and ``TIMING[16]`` follows it one edge
+  later. So a fall at U up to take + 83 sets ``IRQ_STATUS[4]``, and no fall
+  comes after it before ``es_done``.
 - ``LINE_COUNT``, ``ABANDON_COUNT`` and ``LAST_LINE`` change two ``clk``
   cycles after the line path reports the event. A line counts as sent when
   its read starts.
@@ -611,7 +624,8 @@ from the partitions.
        ``s_axi_rresp``
      - the values after the last ``s_axi_aclk`` edge before the reset,
        since ``rst_n`` does not reset them and their clock is stopped, or 0
-       while ``s_axi_aresetn`` is asserted as well
+       from an assertion of ``s_axi_aresetn`` on, whose release needs
+       ``s_axi_aclk`` edges
    * - ``scan_out``
      - not defined in ``func``
 
@@ -668,8 +682,8 @@ Requests that meet
        returns 0
    * - ``s_axi_aresetn`` alone with ``IRQ_STATUS[4]`` set
      - the bit, its enable and ``irq`` are kept, an event during the reset
-       still sets the bit, and a read accepted in the first cycle after the
-       release returns it set
+       still sets the bit, and the first read after the release returns it
+       set
    * - statistics macro port 1: a sweep read and a readout
      - the sweep wins, and the readout waits for the whole sweep or clear
        to end, so it returns the updated value
@@ -690,6 +704,12 @@ Requests that meet
        standby is cleared before the scan ends, the lane is never parked
    * - a statistics read of a parked lane
      - SLVERR with data 0, and the lane stays parked
+   * - ``s_axi_aresetn`` and a write or read that the slave would accept
+       at the first ``axi_clk`` edge after the assertion
+     - the write or read may still act whole on the register file, or start
+       its statistics readout, with no handshake or response seen by the
+       master. Every other register keeps its value. When the assertion
+       comes just before that edge, the same holds for the second edge
    * - ``s_axi_aresetn`` during a statistics readout
      - the readout is drained and its data discarded; no new read is
        accepted before that

@@ -137,15 +137,37 @@ Resets
   synchronizer, the partition copies and the SRAM read pipelines.
 
 ``s_axi_aresetn`` (AXI reset, active low)
-  Resets only the AXI interface state: channel handshakes, the pending
+  Resets only the AXI interface state (channel handshakes, the pending
   write response, the pending read response and the flag that a statistics
-  read waits for data. Its assertion is asynchronous and its release is
-  synchronized on ``axi_clk`` by two flops. Register contents, the lanes and
-  the line path are not touched, so an AXI reset never disturbs reception.
-  While it is asserted, and for the two ``s_axi_aclk`` cycles of its
-  release, ``AWREADY``, ``WREADY`` and ``ARREADY`` are low and ``BVALID`` and
-  ``RVALID`` are low. It must be asserted at least once after power-up.
-  Minimum length: 2 ``s_axi_aclk`` cycles while ``rst_n`` is high.
+  read waits for data) and the response codes and read data at the ports.
+  Register contents, the lanes and the line path are not touched, so an AXI
+  reset never disturbs reception. It must be asserted at least once after
+  power-up. Minimum length: 2 ``s_axi_aclk`` cycles while ``rst_n`` is high.
+
+  Its assertion is asynchronous and its release is synchronized on
+  ``axi_clk`` by two flops. The synchronized AXI reset gates ``AWREADY``,
+  ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` and clears ``BRESP``,
+  ``RRESP`` and ``RDATA``, so these ports go low as soon as
+  ``s_axi_aresetn`` falls. The interface state is cleared from a copy of the
+  synchronized AXI reset retimed on ``clk`` by two more flops, so it and the
+  register file's load enables change only just after a ``clk`` edge and
+  never inside the setup window of an ``axi_clk`` edge. The copy runs on
+  ``clk`` because ``axi_clk`` stops while ``rst_n`` is asserted. A write or
+  read that the slave would accept at an ``axi_clk`` edge before the copy
+  asserts still acts (interface document, Requests that meet).
+
+  A netlist check keeps it so. No register that the AXI reset does not
+  clear may have, in the cone of its data or enable, a register that the
+  AXI reset clears asynchronously, other than through a synchronizer.
+
+  Call A1 the first ``s_axi_aclk`` edge at which the synchronizer's first
+  stage samples ``s_axi_aresetn`` high. The synchronized AXI reset releases
+  at A2 and its ``clk`` copy just after A3, so ``AWREADY``, ``WREADY`` and
+  ``ARREADY`` are low while the reset is asserted and in the three
+  ``s_axi_aclk`` cycles that start at A1, A2 and A3. With the valids high
+  through the release, ``AWREADY`` and ``WREADY`` (or ``ARREADY``, with the
+  readout idle) rise in the cycle that starts at A4, and the transfer is
+  accepted at A5.
 
 What a reset alone does in mid-traffic:
 
@@ -624,8 +646,12 @@ lane takes priority over parking, which takes priority over the other
 transitions. Standby (``CTRL.standby``) moves every lane that is not idle to
 ``PARKED``, where ``ctl_park`` is 1, but never while a statistics readout to
 that lane is outstanding or the eye-scan engine is working on it: the lane
-waits for either to finish, so standby can be delayed by up to one scan. The event
-``train_done`` is raised when every enabled lane has reached ``READY``.
+waits for either to finish, so standby can be delayed by up to one scan.
+
+The event ``train_done`` is raised in the cycle in which, with at least one
+lane enabled, every enabled lane is in ``READY`` after a cycle in which this
+was not so. A write of ``CTRL.lane_en`` that disables the lanes not in
+``READY`` raises it as well, and ``lane_en`` at 0 raises nothing.
 
 Eye-scan engine
 ~~~~~~~~~~~~~~~
@@ -903,20 +929,26 @@ for ``w`` from 0 to 119.
   after the first lane's, and a line is complete in time when its last word
   is written at most 139 cycles after the first marker. Data words with
   ``lk_err`` count as data.
-- Deskew has one tracker per buffer. A marker of line ``L`` on any lane,
-  with tracker ``L[0]`` idle, starts that tracker for ``L`` and a count of
-  cycles from the first lane's marker. The line is complete when all four
-  lanes have begun it and finished their 120 words. It is abandoned when a
-  lane drops ``lk_aligned`` during it, when a lane has not begun it more
-  than ``SKEW_WINDOW`` cycles after the first lane did, when it is not
-  complete 139 cycles after the first lane began, or when it begins while
-  its buffer is waiting to be read or being read, or when a lane that has
-  begun it sends another marker for the same buffer. A lane with
-  ``lk_aligned`` low while a line is being collected abandons it, even if
-  that lane never began it. Markers of a line that has completed or been
-  abandoned are absorbed for 139 cycles after its first marker, so each
-  line counts once, and a marker for a tracker that is busy with another
-  line number is ignored. An abandoned line is
+- Deskew has one tracker per buffer, which is busy only while it collects
+  a line. A marker of line ``L`` on any lane, with tracker ``L[0]`` not
+  busy, starts that tracker for ``L`` and a count of cycles from the first
+  lane's marker, and the line is collected from the next cycle. A marker
+  word with ``lk_err`` (a K28.5 received from the wrong disparity column,
+  say) still begins a line. The line is complete when all four lanes have
+  begun it and finished their 120 words. It is abandoned when a lane drops
+  ``lk_aligned`` during it, when a lane has not begun it more than
+  ``SKEW_WINDOW`` cycles after the first lane did, when it is not complete
+  139 cycles after the first lane began, or when it begins while its buffer
+  is waiting to be read or being read, or when a lane that has begun it
+  sends another marker for the same buffer. That marker begins no line
+  itself.
+- A lane with ``lk_aligned`` low while a line is being collected abandons
+  it, even if that lane never began it. This includes the cycle of the
+  line's last data word, but not the cycle of its first marker. Markers of
+  a line that has completed or been abandoned are absorbed for 139 cycles
+  after its first marker, so each line counts once, while a marker of
+  another line number begins that line. A marker for a tracker that is busy
+  with another line number is otherwise ignored. An abandoned line is
   counted in ``ABANDON_COUNT``, raises the event ``line_abandon``, frees its
   tracker, and never reaches ``ol_``.
 - The read controller reads a complete line from all four macros at one
@@ -948,9 +980,13 @@ the line gate. The eye-scan engine's gate follows the engine alone, so a
 scan or clear under way when standby is set runs to its end, and the
 scanned lane is parked after it. A parked lane holds every output, so
 ``lk_aligned`` and the ``sts_`` fields keep the values they had when the gate
-closed. On release the sequencer moves the lane to ``ALIGN``: a lane whose
+closed. On release the sequencer moves the lane to ``ALIGN``. A lane whose
 alignment still holds goes straight on to ``READY``, and one whose alignment
-was lost drops ``lk_aligned`` after four error words and searches again. What stays on is the trunk of the clock tree,
+was lost drops ``lk_aligned`` after four error words and searches again. A
+lane that was not aligned when it was parked may first align on the words
+that it held when parked, and if the stream moved in the meantime it loses
+that alignment again after four error words (``lane_lost``) and searches
+again. What stays on is the trunk of the clock tree,
 the divider, the register file, the sequencer, the reset synchronizers and
 the lane interface registers, of which only the link-word registers and
 the flags load in every cycle since release 1.2. Its standard-cell power must be at most 15%
