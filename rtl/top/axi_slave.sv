@@ -32,6 +32,7 @@ module axi_slave #(
     output logic [3:0]           write_strb,
     input  logic                 write_hit,
     output logic [13:0]          read_addr,
+    output logic                 read_busy,
     input  logic                 read_hit,
     input  logic [31:0]          read_data,
 
@@ -160,6 +161,10 @@ module axi_slave #(
     end
 
     assign s_axi_arready = read_ready && axi_rst_n;
+
+    // The lane banks' status gates open with the read itself, not with the
+    // port, which the AXI reset drops at any time.
+    assign read_busy = read_ready;
     assign s_axi_rvalid  = read_response && axi_rst_n;
 
     // STATISTICS REQUEST

@@ -40,6 +40,7 @@ module nene_ctrl #(
     output logic [29:0]          bus_data,
     output logic [2:0]           read_word,
     output logic                 readout_wait,
+    output logic                 read_busy,
     input  logic [127:0]         lane_return,
 
     output logic [3:0]           ctl_park,
@@ -161,6 +162,7 @@ module nene_ctrl #(
         .write_strb    (write_strb),
         .write_hit     (write_hit),
         .read_addr     (read_addr),
+        .read_busy     (read_busy),
         .read_hit      (read_hit),
         .read_data     (read_data),
         .stat_request  (stat_request),

@@ -15,6 +15,7 @@
     logic [29:0]    bus_data;
     logic [2:0]     read_word;
     logic           readout_wait;
+    logic           read_busy;
     logic [127:0]   lane_return;
     logic [3:0]     ctl_park;
     logic [3:0]     ctl_ctle_en;
@@ -140,6 +141,7 @@
         .bus_data          (bus_data),
         .read_word         (read_word),
         .readout_wait      (readout_wait),
+        .read_busy         (read_busy),
         .lane_return       (lane_return),
         .ctl_park          (ctl_park),
         .ctl_ctle_en       (ctl_ctle_en),
@@ -182,7 +184,7 @@
         .bus_strb               (bus_strb),
         .bus_data               (bus_data),
         .read_word              (read_word),
-        .read_busy              (s_axi_arready),
+        .read_busy              (read_busy),
         .readout_wait           (readout_wait),
         .read_return            (lane_return[31:0]),
         .ctl_park               (ctl_park[0]),
@@ -265,7 +267,7 @@
         .bus_strb               (bus_strb),
         .bus_data               (bus_data),
         .read_word              (read_word),
-        .read_busy              (s_axi_arready),
+        .read_busy              (read_busy),
         .readout_wait           (readout_wait),
         .read_return            (lane_return[63:32]),
         .ctl_park               (ctl_park[1]),
@@ -348,7 +350,7 @@
         .bus_strb               (bus_strb),
         .bus_data               (bus_data),
         .read_word              (read_word),
-        .read_busy              (s_axi_arready),
+        .read_busy              (read_busy),
         .readout_wait           (readout_wait),
         .read_return            (lane_return[95:64]),
         .ctl_park               (ctl_park[2]),
@@ -431,7 +433,7 @@
         .bus_strb               (bus_strb),
         .bus_data               (bus_data),
         .read_word              (read_word),
-        .read_busy              (s_axi_arready),
+        .read_busy              (read_busy),
         .readout_wait           (readout_wait),
         .read_return            (lane_return[127:96]),
         .ctl_park               (ctl_park[3]),
