@@ -1,5 +1,5 @@
 PROJECT_CHECK_TARGETS += check-grade flat-timing port-budgets check-clock check-utilization check-repair-cells \
-    check-spares
+    check-spares check-axi-reset
 
 # INPUTS
 # The checks take the levels of the product that PRODUCT selects, LANE and TOP,
@@ -251,6 +251,28 @@ check-grade-bad:
 	[ $$missed -eq 0 ] && echo "grade_bad: failed as expected"
 
 .PHONY: check-grade check-grade-bad
+
+# AXI RESET
+# On the synthesized top, whose partitions are black boxes, no flop, latch,
+# clock gate or memory outside the cells that s_axi_aresetn clears or sets at
+# once may have one of them in the logic cone of a data or enable pin, except
+# the first stage of a synchronizer. The broken netlist has the interface of
+# before, whose handshake flops were cleared at once and drove load enables of
+# flops outside the AXI reset.
+AXI_RESET_NETLIST := build/$(TOP)/synth/$(TOP).v
+AXI_RESET_CASE := tests/cases/axi_reset_bad
+axi_reset_inputs = NETLIST=$1 DESIGN=$2 LIBS="$(CELL_LIB) $(call ram_lib,$(TOP_LINEBUF_RAM))" BLACK_BOXES=$(LANE)
+
+check-axi-reset: $(AXI_RESET_NETLIST) check-axi-reset-bad
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_session,check_axi_reset,axi_reset,$(call axi_reset_inputs,$<,$(TOP)))
+
+check-axi-reset-bad:
+	@mkdir -p $(BAD_DIR)
+	@$(call bad_session,check_axi_reset,bad/axi_reset, \
+	    $(call axi_reset_inputs,$(AXI_RESET_CASE)/axi_reset_bad.v,axi_reset_bad),$(AXI_RESET_CASE)/expected)
+
+.PHONY: check-axi-reset check-axi-reset-bad
 
 # SPARE CELLS
 # Each level at the end of its placement, whose spare list the final layout

@@ -1,0 +1,251 @@
+proc note {line} {
+    puts $line
+    puts $::report $line
+}
+
+proc verdict {item ok detail} {
+    incr ::checked
+    if {$ok} {
+        note "PASS $item: $detail"
+    } else {
+        incr ::failed
+        note "FAIL $item: $detail"
+    }
+}
+
+proc finish {} {
+    note "axi reset check of $::env(DESIGN): $::checked items, $::failed failed"
+    close $::report
+    exit [expr {$::failed > 0}]
+}
+
+# A cell's kind and the roles of its pins, from the checks of its Liberty
+# view: a load pin has a setup or hold check, an async pin a recovery or
+# removal check, and a clock pin is the reference of either. Flops, latches,
+# clock gates and memories are all sequential this way. A cell with no view
+# is a black box.
+proc cell_kind {cell} {
+    set master [get_property $cell ref_name]
+    if {![dict exists $::kinds $master]} {
+        set libcell [get_lib_cells -quiet -of_objects $cell]
+        if {$libcell eq ""} {
+            dict set ::kinds $master {black_box {}}
+        } else {
+            set roles {}
+            foreach edge [get_timing_edges -of_objects $cell] {
+                set name [get_property $edge full_name]
+                set from [get_property [get_property $edge from_pin] lib_pin_name]
+                set to [get_property [get_property $edge to_pin] lib_pin_name]
+                if {[regexp { (setup|hold)$} $name]} {
+                    dict set roles $to load
+                    dict set roles $from clock
+                } elseif {[regexp { (recovery|removal)$} $name]} {
+                    dict set roles $to async
+                    dict set roles $from clock
+                }
+            }
+            set kind combinational
+            if {[dict size $roles] > 0 || [get_property $libcell is_sequential] \
+                || [get_property $libcell is_memory]} {
+                set kind sequential
+            }
+            dict set ::kinds $master [list $kind $roles]
+        }
+    }
+    return [dict get $::kinds $master]
+}
+
+proc outputs {cell} {
+    return [get_pins -quiet -of_objects $cell -filter "direction == output"]
+}
+
+# The inputs of sequential cells and black boxes that the drivers reach
+# through combinational cells, as {cell pin role}. An input of a sequential
+# cell that no check names counts as a load.
+proc cone {drivers} {
+    set stops {}
+    set seen [dict create]
+    set queue {}
+    foreach driver $drivers {
+        lappend queue {*}[get_nets -quiet -of_objects $driver]
+    }
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        set net_name [get_full_name $net]
+        if {[dict exists $seen $net_name]} {
+            continue
+        }
+        dict set seen $net_name 1
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[get_property $pin direction] eq "output"} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            set port [get_property $pin lib_pin_name]
+            lassign [cell_kind $cell] kind roles
+            if {$kind eq "combinational"} {
+                foreach output [outputs $cell] {
+                    lappend queue {*}[get_nets -quiet -of_objects $output]
+                }
+            } elseif {$kind eq "black_box"} {
+                lappend stops [list $cell $port black_box]
+            } elseif {[dict exists $roles $port]} {
+                lappend stops [list $cell $port [dict get $roles $port]]
+            } else {
+                lappend stops [list $cell $port load]
+            }
+        }
+    }
+    return $stops
+}
+
+# SETTINGS
+set reset_port s_axi_aresetn
+set synchronizer {u_ctrl/u_clk_rst/u_axi_rst_sync/*}
+
+# The first flop of a synchronizer samples the AXI reset at any time on
+# purpose, and its second flop gives it a clock cycle to settle.
+set first_stages {u_ctrl/u_clk_rst/u_axi_state_sync/stage1*}
+
+set report [open $::env(REPORT) w]
+set checked 0
+set failed 0
+set kinds [dict create]
+
+# DESIGN
+set load_error [catch {
+    foreach lib $::env(LIBS) {
+        read_liberty $lib
+    }
+    read_verilog $::env(NETLIST)
+    link_design $::env(DESIGN)
+} message]
+if {$load_error} {
+    verdict inputs 0 "$::env(NETLIST) does not load: [lindex [split $message \n] 0]"
+    finish
+}
+
+# Only the partitions may lack a view. Any other cell without one would hide
+# its fan-out, so it fails the check.
+set black_boxes {}
+set missing {}
+foreach cell [get_cells *] {
+    if {[get_lib_cells -quiet -of_objects $cell] eq ""} {
+        if {[get_property $cell ref_name] in $::env(BLACK_BOXES)} {
+            lappend black_boxes [get_full_name $cell]
+        } else {
+            lappend missing "[get_full_name $cell] ([get_property $cell ref_name])"
+        }
+    }
+}
+set detail "[file tail $::env(NETLIST)], [llength [get_cells *]] cells, black boxes:\
+    [expr {[llength $black_boxes] ? [join [lsort $black_boxes] {, }] : {none}}]"
+if {[llength $missing] > 0} {
+    set detail "no view for [join [lrange [lsort $missing] 0 9] {, }]"
+}
+verdict inputs [expr {[llength $missing] == 0}] $detail
+if {[llength $missing] > 0} {
+    finish
+}
+
+# RESET DOMAIN
+# The cells whose clear or set the port reaches through combinational cells
+# and through the synchronizer's flops
+set port [get_ports -quiet $reset_port]
+set synchronizer_flops {}
+foreach cell [get_cells -quiet $synchronizer] {
+    if {[lindex [cell_kind $cell] 0] eq "sequential"} {
+        dict set synchronizer_flops [get_full_name $cell] $cell
+    }
+}
+
+set domain [dict create]
+set followed [dict create]
+set entered [dict create]
+set drivers $port
+while {[llength $drivers] > 0} {
+    set stops [cone $drivers]
+    set drivers {}
+    foreach stop $stops {
+        lassign $stop cell pin role
+        set name [get_full_name $cell]
+        if {$role eq "async"} {
+            dict set domain $name $cell
+        } elseif {$role eq "black_box"} {
+            dict set entered $name/$pin 1
+        }
+        if {[dict exists $synchronizer_flops $name] && ![dict exists $followed $name]} {
+            dict set followed $name 1
+            lappend drivers {*}[outputs $cell]
+        }
+    }
+}
+
+set lost {}
+dict for {name cell} $synchronizer_flops {
+    if {![dict exists $domain $name]} {
+        lappend lost $name
+    }
+}
+if {$port eq ""} {
+    set detail "the design has no port $reset_port"
+} elseif {[dict size $synchronizer_flops] == 0} {
+    set detail "no flop matches $synchronizer"
+} elseif {[llength $lost] > 0} {
+    set detail "$reset_port does not clear [join [lsort $lost] {, }]"
+} else {
+    set detail "[join [lsort [dict keys $synchronizer_flops]] {, }]"
+}
+verdict synchronizer [expr {$port ne "" && [dict size $synchronizer_flops] > 0 && [llength $lost] == 0}] $detail
+
+foreach name [lsort [dict keys $domain]] {
+    puts "domain $name"
+}
+verdict domain [expr {[dict size $domain] > 0}] \
+    "[dict size $domain] sequential cells cleared or set from $reset_port"
+if {[dict size $domain] == 0} {
+    finish
+}
+
+# LOADS OUTSIDE THE DOMAIN
+# Every sequential cell outside the domain with a domain cell in the cone of
+# one of its load pins, paired with that cell
+set pairs [dict create]
+dict for {source cell} $domain {
+    foreach stop [cone [outputs $cell]] {
+        lassign $stop target pin role
+        set name [get_full_name $target]
+        if {$role eq "black_box"} {
+            dict set entered $name/$pin 1
+        } elseif {$role eq "load" && ![dict exists $domain $name]} {
+            dict lappend pairs [list $name $source] $pin
+        }
+    }
+}
+
+foreach pair [lsort -index 0 [lsort -index 1 [dict keys $pairs]]] {
+    lassign $pair target source
+    set detail "[join [lsort -unique [dict get $pairs $pair]] {, }] from $source"
+    set first_stage 0
+    foreach pattern $first_stages {
+        if {[string match $pattern $target]} {
+            set first_stage 1
+        }
+    }
+    if {$first_stage} {
+        verdict $target 1 "first stage of a synchronizer, $detail"
+    } else {
+        verdict $target 0 $detail
+    }
+}
+
+# The partitions' own flops are not seen here.
+set boxes [dict create]
+foreach pin [dict keys $entered] {
+    dict incr boxes [file dirname $pin]
+}
+foreach box [lsort [dict keys $boxes]] {
+    note "NOTE not followed into black box $box: [dict get $boxes $box] input pins"
+}
+
+finish
