@@ -263,8 +263,8 @@ signoff-product:
 # Steps that name no product are the 16-class product's, and those named
 # with -c8 the derivative's.
 CI_STEPS := tools-check check-grade check-grade-c8 synth-rx_lane synth-nene_rx synth-rx_lane_c8 synth-nene_rx_c8 \
-    place-rx_lane-ci eq-rx_lane early-rx_lane early-nene_rx check-floorplan check-floorplan-top \
-    place-rx_lane_c8-ci early-rx_lane_c8 early-nene_rx_c8 check-floorplan-c8 check-floorplan-top-c8
+    check-axi-reset check-axi-reset-c8 place-rx_lane-ci eq-rx_lane early-rx_lane early-nene_rx check-floorplan \
+    check-floorplan-top place-rx_lane_c8-ci early-rx_lane_c8 early-nene_rx_c8 check-floorplan-c8 check-floorplan-top-c8
 CI_BESIDE_STEPS := sources-rx_lane sources-nene_rx sources-rx_lane_c8 sources-nene_rx_c8
 CI_BESIDE_JOBS ?= 5
 CI_LOG_DIR := $(BUILD)/ci/logs
