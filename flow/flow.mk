@@ -148,15 +148,17 @@ check-floorplan-$(1): build/$(1)/2_3_place_detail.odb
 	    || { grep -E '^FAIL|failed' build/$(1)/logs/check_floorplan.log; exit 1; }
 	grep -E 'items' build/$(1)/logs/check_floorplan.log
 
-# CI checks the scan-stitched placement, spares included, once a copy broken
-# on purpose has failed on every fault planted in it.
+# CI checks the scan-stitched placement once a copy broken on purpose has
+# failed on every fault planted in it. The spares are checked on the first
+# legal placement, because global placement may leave a register over the
+# statistics macro, far from any free site, until legalization moves it out.
 .PHONY: check-floorplan-$(1)-ci
-check-floorplan-$(1)-ci: build/$(1)/2_2_scan.odb check-floorplan-$(1)-bad
+check-floorplan-$(1)-ci: build/$(1)/2_2_scan.odb build/$(1)/2_3_place_detail.odb check-floorplan-$(1)-bad
 	$$(call floorplan_check,$(1),$$<,flow/$(1)/setup.tcl,check_floorplan_ci) \
 	    || { grep -E '^FAIL|failed' build/$(1)/logs/check_floorplan_ci.log; exit 1; }
 	grep -E 'items' build/$(1)/logs/check_floorplan_ci.log
 	@mkdir -p $$(CHECK_DIR)
-	@$$(call check_session,check_spares,spares_ci_$(1),$$(call spare_inputs,$(1),$$<))
+	@$$(call check_session,check_spares,spares_ci_$(1),$$(call spare_inputs,$(1),build/$(1)/2_3_place_detail.odb))
 
 $(call flow_route,$(1),$(2))
 $(call flow_$(2),$(1))

@@ -296,10 +296,10 @@ check-spares: check-spares-bad
 	$(call spare_level,$(TOP)) \
 	exit $$failed
 
-# The broken copy of the partition's scan-stitched database keeps three
+# The broken copy of the partition's detail-placed database keeps three
 # clusters, one of them with a resized NAND2 and one with a used inverter,
 # and its routing is a net with a wire on li1.
-check-spares-bad: build/$(LANE)/2_2_scan.odb
+check-spares-bad: build/$(LANE)/2_3_place_detail.odb
 	@mkdir -p $(BAD_DIR)
 	@$(call check_session,check_spares,bad/spares_good,$(call spare_inputs,$(LANE),$<) \
 	    LIST_OUT=$(BAD_DIR)/spares_good.list) > /dev/null \
