@@ -504,16 +504,27 @@ module nene_rx_tb;
     end
   end
 
+  // A word that carried a bad code group is compared with the word as sent,
+  // which may differ from the payload in the byte ahead of the group.
   function automatic void check_payload();
     int word;
+    int tag;
     bit [127:0] want;
+    bit [127:0] care;
 
     word = lines.run_word - 1;
     if (word < 0)
       return;
-    for (int k = 0; k < 4; k++)
+    tag = group_tag(lines.current.number, word);
+    for (int k = 0; k < 4; k++) begin
       want[32*k +: 32] = payload(lines.current.number, k, word);
-    if (ol_data != want)
+      care[32*k +: 32] = '1;
+      if (source[k].sent.exists(tag)) begin
+        want[32*k +: 32] = source[k].sent[tag];
+        care[32*k +: 32] = ~source[k].free[tag];
+      end
+    end
+    if ((ol_data & care) != (want & care))
       fail($sformatf("line %0d word %0d differs from the payload sent: %h expected, %h seen", lines.current.number,
                      word, want, ol_data));
   endfunction
@@ -1148,9 +1159,33 @@ module nene_rx_tb;
     resync_links(lanes);
   endtask
 
+  // Bad code groups of the next line that is queued
+  typedef struct {
+    int lane;
+    int word;
+    int symbol;
+    bit [9:0] group;
+  } group_fault_t;
+
+  group_fault_t line_groups[$];
+
+  function automatic int group_tag(bit [15:0] number, int word);
+    return {number, 8'(word)};
+  endfunction
+
+  function automatic bit group_fault_at(int k, int w, output group_fault_t fault);
+    foreach (line_groups[i])
+      if (line_groups[i].lane == k && line_groups[i].word == w) begin
+        fault = line_groups[i];
+        return 1;
+      end
+    return 0;
+  endfunction
+
   function automatic void build_line(int start, bit [15:0] number, int skew [4], fault_e fault, int fault_lane,
                                      int fault_length, int words);
     int pad;
+    group_fault_t group;
 
     for (int k = 0; k < 4; k++) begin
       pad = start + skew[k] - (source[k].position + source[k].queued());
@@ -1167,6 +1202,8 @@ module nene_rx_tb;
           source[k].add(ITEM_K_DATA, ~payload(number, k, w));
         if (fault == FAULT_DROP && fault_lane == k && w >= 60 && w < 60 + fault_length)
           source[k].add(ITEM_RAW);
+        else if (group_fault_at(k, w, group))
+          source[k].add_bad_group(payload(number, k, w), group.symbol, group.group, group_tag(number, w));
         else
           source[k].add(ITEM_PAYLOAD, payload(number, k, w));
         if (fault == FAULT_LATE && fault_lane == k && w == 60)
@@ -3575,6 +3612,56 @@ module nene_rx_tb;
                      link[0].model.aligned));
     for (int k = 0; k < 4; k++)
       check_lane_status(k);
+
+    bad_groups(base + 30);
+  endtask
+
+  // GROUPS IN NEITHER COLUMN
+  // A 6b block of K28, K23, K27, K29 or K30 with a 4b block that does not
+  // fit it is no code group and no K character. Such a word is a data word
+  // with a decode error, so the line stays whole. The first is D27.3 from
+  // RD- with bit g flipped, which leaves the disparity where D27.3 would.
+  task automatic bad_groups(input bit [15:0] number);
+    int skew [4];
+    int start;
+    int lines_before;
+    int abandons_before;
+    int errors_before [4];
+    int errors_added [4];
+    bit [31:0] data;
+
+    wr(IRQ_STATUS, 32'hF);
+    for (int k = 0; k < 4; k++) begin
+      rd(lane_reg(k, LINK), data);
+      errors_before[k] = data[31:16];
+    end
+    lines_before = lines.lines_out;
+    abandons_before = lines.abandons;
+    skew = '{0, 0, 0, 0};
+    start = stream_now();
+
+    line_groups = '{'{1, 60, 1, 10'b110110_0111}};
+    queue_line(start, number, skew);
+    line_groups = '{'{0, 10, 2, 10'b001001_1000}, '{2, 30, 1, 10'b111010_0111}, '{3, 50, 3, 10'b000101_1000},
+                    '{0, 90, 1, 10'b001111_0111}, '{2, 100, 2, 10'b110000_1000}};
+    queue_line(start + LINE_PERIOD, number + 1, skew);
+    line_groups.delete();
+    errors_added = '{2, 1, 2, 1};
+    wait_traffic_done(300);
+
+    if (lines.lines_out != lines_before + 2 || lines.abandons != abandons_before)
+      fail($sformatf("lines with bad code groups: %0d out and %0d abandoned, 2 and 0 expected",
+                     lines.lines_out - lines_before, lines.abandons - abandons_before));
+    check_counters();
+    expect_reg(IRQ_STATUS, 32'h0, 32'hA);
+    if (irq !== 1'b0)
+      fail("irq set by lines with bad code groups");
+    for (int k = 0; k < 4; k++) begin
+      rd(lane_reg(k, LINK), data);
+      if (data[31:16] != errors_before[k] + errors_added[k] || !data[8])
+        fail($sformatf("lane %0d LINK %h after the bad code groups, %0d error words expected", k, data,
+                       errors_before[k] + errors_added[k]));
+    end
   endtask
 
   // LIMITS

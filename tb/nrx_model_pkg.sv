@@ -59,10 +59,18 @@ package nrx_model_pkg;
     return rd;
   endfunction
 
+  // Between a received symbol (bit 0 first) and a literal in transmission
+  // order (bit a as the MSB), in either direction
+  function automatic bit [9:0] reverse10(bit [9:0] bits);
+    bit [9:0] result;
+    for (int i = 0; i < 10; i++)
+      result[9 - i] = bits[i];
+    return result;
+  endfunction
+
   function automatic bit rd_after_symbol(bit [9:0] sym, bit rd);
     bit [9:0] line_order;
-    for (int i = 0; i < 10; i++)
-      line_order[9 - i] = sym[i];
+    line_order = reverse10(sym);
     return rd_after4(line_order[3:0], rd_after6(line_order[9:4], rd));
   endfunction
 
@@ -144,6 +152,13 @@ package nrx_model_pkg;
     k = entry[9] && entry[8];
     rd = rd_after_symbol(sym, rd);
     return error;
+  endfunction
+
+  // A code group of either column, data or special
+  function automatic bit is_code(bit [9:0] sym);
+    if (!decode_table_built)
+      build_decode_table();
+    return decode_table[0][sym][9] || decode_table[1][sym][9];
   endfunction
 
   // SCRAMBLER
@@ -468,6 +483,30 @@ package nrx_model_pkg;
       push_symbol(enc8b10b(value, k, rd));
     endfunction
 
+    // Sends the first of value, value ^ 1, value ^ 2 and so on whose code
+    // leaves the running disparity at rd_want, and returns it.
+    function bit [7:0] push_byte_to(bit [7:0] value, bit rd_want);
+      scrambler probe;
+      bit [7:0] mask;
+      bit [7:0] candidate;
+      bit rd_copy;
+
+      probe = new();
+      probe.s = scramble.s;
+      mask = probe.byte_mask();
+      for (int flips = 0; flips < 256; flips++) begin
+        candidate = value ^ 8'(flips);
+        rd_copy = rd;
+        void'(enc8b10b(candidate ^ mask, 1'b0, rd_copy));
+        if (rd_copy == rd_want) begin
+          push_byte(candidate, 1'b0);
+          return candidate;
+        end
+      end
+      $error("link_tx: no byte leaves disparity %0b", rd_want);
+      return value;
+    endfunction
+
     function void push_idle();
       push_byte(K28_5, 1'b1);
       repeat (3)
@@ -530,6 +569,7 @@ package nrx_model_pkg;
     bit [31:0] data;
     bit [3:0] k;
     bit err;
+    bit [31:0] free;              // bytes of symbols that are no code group
     int err_words;
 
     bit [39:0] previous;
@@ -549,6 +589,7 @@ package nrx_model_pkg;
       data = '0;
       k = '0;
       err = 1'b0;
+      free = '0;
       err_words = 0;
       previous = '0;
       in_sync = 1'b0;
@@ -570,6 +611,7 @@ package nrx_model_pkg;
       data = '0;
       k = '0;
       err = 1'b0;
+      free = '0;
 
       if (!align_en) begin
         in_sync = 1'b0;
@@ -623,6 +665,8 @@ package nrx_model_pkg;
         end
         data[8*s +: 8] = byte_out;
         k[s] = k_out;
+        if (!is_code(sym))
+          free[8*s +: 8] = 8'hFF;
       end
 
       // Loss of alignment

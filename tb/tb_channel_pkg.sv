@@ -3,11 +3,14 @@ package tb_channel_pkg;
 
   // TRAFFIC ITEMS
 
-  typedef enum {ITEM_IDLE, ITEM_MARKER, ITEM_PAYLOAD, ITEM_RAW, ITEM_K_DATA, ITEM_BAD_SIX} item_kind_e;
+  typedef enum {ITEM_IDLE, ITEM_MARKER, ITEM_PAYLOAD, ITEM_RAW, ITEM_K_DATA, ITEM_BAD_SIX, ITEM_BAD_GROUP} item_kind_e;
 
   typedef struct {
     item_kind_e kind;
     bit [31:0] value;             // line number or payload word
+    bit [9:0] group;              // ITEM_BAD_GROUP: transmission order, bit a as the MSB
+    int symbol;                   // ITEM_BAD_GROUP: symbol that carries the group, 1 to 3
+    int tag;                      // ITEM_BAD_GROUP: key of the word in sent and free
   } lane_item_t;
 
   // Invalid in both disparities, with no run longer than two inside the burst.
@@ -130,6 +133,8 @@ package tb_channel_pkg;
     lane_item_t items[$];
     bit [39:0] ahead;
     int position;                 // cycles encoded so far
+    bit [31:0] sent [int];        // payload word of each ITEM_BAD_GROUP as sent, by tag
+    bit [31:0] free [int];        // its bytes that carry no code group
 
     function new(int bit_offset);
       tx = new(bit_offset);
@@ -165,7 +170,43 @@ package tb_channel_pkg;
             tx.push_byte(8'h00, 1'b0);
           tx.push_raw(tx.rd ? ~BAD_SIX : BAD_SIX);
         end
+        ITEM_BAD_GROUP: push_bad_group(item);
       endcase
+    endfunction
+
+    // A payload word with one symbol replaced by a group that is no code.
+    // The group is sent from the column of its 6b block (RD- for a block of
+    // four ones), so the byte before it may be changed to bring the running
+    // disparity there. The word as sent is kept for the bench's checks.
+    local function void push_bad_group(lane_item_t item);
+      bit [31:0] word;
+      bit column;
+
+      word = item.value;
+      column = $countones(item.group[9:4]) < 3;
+      if (item.symbol < 1 || item.symbol > 3)
+        $error("lane_source: bad group in symbol %0d", item.symbol);
+      for (int s = 0; s < 4; s++) begin
+        if (s == item.symbol - 1)
+          word[8*s +: 8] = tx.push_byte_to(word[8*s +: 8], column);
+        else if (s == item.symbol)
+          tx.push_raw(reverse10(item.group));
+        else
+          tx.push_byte(word[8*s +: 8], 1'b0);
+      end
+      sent[item.tag] = word;
+      free[item.tag] = 32'hFF << (8 * item.symbol);
+    endfunction
+
+    function void add_bad_group(bit [31:0] value, int symbol, bit [9:0] group, int tag);
+      lane_item_t item;
+
+      item.kind = ITEM_BAD_GROUP;
+      item.value = value;
+      item.symbol = symbol;
+      item.group = group;
+      item.tag = tag;
+      items.push_back(item);
     endfunction
 
     function void add(item_kind_e kind, bit [31:0] value = 0);

@@ -56,6 +56,7 @@ package tb_line_pkg;
     bit [15:0] number;
     int completed_at;
     bit [31:0] words [4][WORDS];
+    bit [31:0] free [4][WORDS];   // bytes of symbols that were no code group
   } line_t;
 
   class line_model;
@@ -65,6 +66,7 @@ package tb_line_pkg;
     bit [15:0] slice_line [4];
     int slice_count [4];
     bit [31:0] buffer [2][4][WORDS];
+    bit [31:0] buffer_free [2][4][WORDS];
 
     bit collecting [2];
     bit [15:0] tracker_line [2];
@@ -128,8 +130,10 @@ package tb_line_pkg;
       line.number = tracker_line[b];
       line.completed_at = edge_index;
       for (int k = 0; k < 4; k++)
-        for (int w = 0; w < WORDS; w++)
+        for (int w = 0; w < WORDS; w++) begin
           line.words[k][w] = buffer[b][k][w];
+          line.free[k][w] = buffer_free[b][k][w];
+        end
       expected.push_back(line);
       if (edge_index - tracker_start[b] >= LINE_LIMIT - 2)
         near_limit++;
@@ -201,8 +205,10 @@ package tb_line_pkg;
           begin_line(k, number, edge_index);
         end else if (links[k].data_word() && slice_on[k]) begin
           b = slice_line[k][0];
-          if (!busy[b])
+          if (!busy[b]) begin
             buffer[b][k][slice_count[k]] = links[k].model.data;
+            buffer_free[b][k][slice_count[k]] = links[k].model.free;
+          end
           slice_count[k]++;
           if (slice_count[k] == WORDS) begin
             slice_on[k] = 0;
@@ -227,6 +233,7 @@ package tb_line_pkg;
 
     function void output_step(int edge_index, bit valid, bit sol, bit [127:0] data);
       bit [127:0] want;
+      bit [127:0] care;
 
       if (sol && !valid)
         errors.push_back("ol_sol without ol_valid");
@@ -262,9 +269,11 @@ package tb_line_pkg;
         return;
       end
 
-      for (int k = 0; k < 4; k++)
+      for (int k = 0; k < 4; k++) begin
         want[32*k +: 32] = current.words[k][run_word];
-      if (data != want)
+        care[32*k +: 32] = ~current.free[k][run_word];
+      end
+      if ((data & care) != (want & care))
         errors.push_back($sformatf("line %0d word %0d: %h expected, %h seen", current.number, run_word, want, data));
       last_data = data;
       seen_output = 1;
