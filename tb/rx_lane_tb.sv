@@ -21,7 +21,7 @@ module rx_lane_tb;
   int seed = 1;
   real period_ns = 13.333;
   int errors;
-  int watchdog_cycles = 5000;
+  int watchdog_cycles = 7000;
 
   // CLOCK AND RESET
 
@@ -33,6 +33,7 @@ module rx_lane_tb;
 
   logic [39:0] fe_data = '0;
   logic [39:0] fe_err = '0;
+  logic align_en = 0;
   logic es_start = 0;
   logic es_clear = 0;
   logic [4:0] es_step = '0;
@@ -98,7 +99,7 @@ module rx_lane_tb;
     .ctl_ctle_en(1'b0),
     .ctl_dfe_en(1'b0),
     .ctl_timing_en(1'b0),
-    .ctl_align_en(1'b0),
+    .ctl_align_en(align_en),
     .es_freeze(1'b0),
     .es_offset(7'd0),
     .es_start(es_start),
@@ -233,6 +234,72 @@ module rx_lane_tb;
     end
   endfunction
 
+  // LINK WORDS
+
+  // The link word of the word driven at one falling edge is at the pins
+  // after the fifth rising edge, so it is judged five ticks later.
+  localparam int LINK_DELAY = 5;
+
+  typedef struct {
+    bit aligned;
+    bit err;
+    bit [3:0] k;
+    bit [31:0] data;
+    bit [31:0] free;
+    bit test;                     // symbols 1 and 3 carry groups under test
+  } link_word_t;
+
+  link_tx tx;
+  link_model rx;
+  bit link_drive;
+  bit link_check;
+  bit test_cycles[$];             // of each cycle of four symbols queued in tx
+  bit test_ahead;                 // of the cycle whose symbols start in the word driven last
+  link_word_t link_expected[$];
+  int link_words;
+  int link_error_words;
+  int test_k_flags;
+
+  function automatic void check_link();
+    link_word_t want;
+
+    if (link_expected.size() < LINK_DELAY)
+      return;
+    want = link_expected.pop_front();
+    if (!link_check)
+      return;
+    link_words++;
+    if (want.err)
+      link_error_words++;
+    if (want.test)
+      test_k_flags += lk_k[1] + lk_k[3];
+    if (lk_valid !== want.aligned || lk_aligned !== want.aligned || lk_err !== want.err) begin
+      fail($sformatf("link word %0d: valid %b aligned %b err %b, aligned %b err %b expected", link_words, lk_valid,
+                     lk_aligned, lk_err, want.aligned, want.err));
+      return;
+    end
+    if (!want.aligned) begin
+      fail($sformatf("link word %0d: alignment lost", link_words));
+      return;
+    end
+    if (lk_k !== want.k || (lk_data & ~want.free) !== (want.data & ~want.free))
+      fail($sformatf("link word %0d: K %b data %h, K %b data %h expected (free %h)", link_words, lk_k, lk_data,
+                     want.k, want.data, want.free));
+  endfunction
+
+  function automatic void expect_link(bit [39:0] word, bit test);
+    link_word_t next;
+
+    rx.step(word);
+    next.aligned = rx.aligned;
+    next.err = rx.err;
+    next.k = rx.k;
+    next.data = rx.data;
+    next.free = rx.free;
+    next.test = test;
+    link_expected.push_back(next);
+  endfunction
+
   // CYCLE
 
   // Judges the outputs at the falling edge, then drives the inputs of the
@@ -242,6 +309,7 @@ module rx_lane_tb;
     @(negedge clk);
     check_command();
     check_readout();
+    check_link();
     es_start = 0;
     es_clear = 0;
     es_rd_req = 0;
@@ -250,7 +318,16 @@ module rx_lane_tb;
       fe_data = {next_random(), next_random()};
       fe_err = {next_random(), next_random()};
     end
+    if (link_drive) begin
+      if (tx.words_ready() == 0) begin
+        tx.push_idle();
+        test_cycles.push_back(0);
+      end
+      fe_data = tx.pop_word();
+    end
     stats.observe(fe_data, fe_err);
+    expect_link(fe_data, test_ahead);
+    test_ahead = link_drive && test_cycles.pop_front();
   endtask
 
   task automatic start_dwell(input int step, input int dwell);
@@ -295,6 +372,53 @@ module rx_lane_tb;
     end
   endtask
 
+  // DECODER
+
+  // Every 10-bit group from both running disparities, in symbols 1 and 3,
+  // each after a data byte that brings the disparity there. An idle follows
+  // every third such cycle, so that no run of error words reaches the four
+  // that end alignment. Only the twelve special groups may set a K flag, and
+  // only the bytes of groups that are a code of either column are compared.
+  task automatic decoder();
+    bit [7:0] value;
+    int count;
+
+    rx.align_en = 1;
+    link_drive = 1;
+    align_en = 1;
+    repeat (12)
+      tick();
+    link_check = 1;
+
+    count = 0;
+    for (int rd = 0; rd < 2; rd++)
+      for (int group = 0; group < 1024; group += 2) begin
+        for (int s = 0; s < 2; s++) begin
+          value = 8'(next_random());
+          void'(tx.push_byte_to(value, rd[0]));
+          tx.push_raw(10'(group + s));
+        end
+        test_cycles.push_back(1);
+        if (++count % 3 == 0) begin
+          tx.push_idle();
+          test_cycles.push_back(0);
+        end
+      end
+    while (tx.words_ready() > 0)
+      tick();
+    repeat (LINK_DELAY + 4)
+      tick();
+
+    if (test_k_flags != 48)
+      fail($sformatf("%0d K flags on the groups under test, 48 expected", test_k_flags));
+    if (sts_err_count !== 16'(link_error_words))
+      fail($sformatf("sts_err_count %0d after %0d error words", sts_err_count, link_error_words));
+    $display("NOTE %t: %0d link words compared, %0d with errors", $realtime, link_words, link_error_words);
+    link_check = 0;
+    align_en = 0;
+    link_drive = 0;
+  endtask
+
   // SETUP
 
   initial begin
@@ -307,6 +431,9 @@ module rx_lane_tb;
     random_state ^= 32'(seed) * 32'h0100_0193;
     stats = new();
     stats.reset();
+    tx = new(13);
+    rx = new();
+    rx.descramble_en = 0;
   end
 
   initial
@@ -402,6 +529,7 @@ module rx_lane_tb;
     request(stats_word(19, best), 0);
     settle();
 
+    decoder();
     finish();
   end
 
