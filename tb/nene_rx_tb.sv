@@ -1085,12 +1085,13 @@ module nene_rx_tb;
     lines_quiet_until = cycle + 8;
   endtask
 
-  // The AXI reset is held over two rising edges of s_axi_aclk and released at
-  // a falling edge.
+  // The AXI reset falls at a falling edge of clk, is held over two rising
+  // edges of s_axi_aclk and is released at a falling edge. The master drops
+  // its transfers as it falls.
   task automatic axi_reset();
-    axi.abort = 1;
     @(negedge clk);
     s_axi_aresetn = 0;
+    axi.abort = 1;
     repeat (2)
       @(posedge s_axi_aclk);
     @(negedge s_axi_aclk);
@@ -2189,16 +2190,41 @@ module nene_rx_tb;
 
   // AXI RESET
 
+  // The ready and valid outputs fall with s_axi_aresetn and stay low through
+  // the cycles that follow the first three s_axi_aclk edges of the release,
+  // since the interface state leaves reset two clk edges after the
+  // synchronized AXI reset. A read held through the release is accepted at
+  // the fifth edge.
+  localparam int RELEASE_LOW_EDGES = 3;
+  localparam int RELEASE_READ_EDGE = 5;
+
   int axi_release_edges;
+
+  function automatic bit outputs_known();
+    return !$isunknown({fe_dfe_tap, fe_slicer_ref, fe_ctle, fe_pi_code, ol_data, ol_valid, ol_sol, irq,
+                        axi_outputs()});
+  endfunction
 
   always @(posedge s_axi_aclk)
     axi_release_edges = s_axi_aresetn ? axi_release_edges + 1 : 0;
 
   always @(negedge s_axi_aclk) begin
     #1.5;
-    if (clock_checks && axi_release_edges <= 1 && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0
-                                   || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
-      fail("AXI handshake active in or just after the AXI reset");
+    if (clock_checks && axi_release_edges <= RELEASE_LOW_EDGES
+        && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_bvalid !== 1'b0
+            || s_axi_rvalid !== 1'b0))
+      fail($sformatf("AXI handshake active after edge %0d of the AXI reset's release", axi_release_edges));
+  end
+
+  // The outputs are judged 2 ns after the fall, which leaves the netlist
+  // runs' flop delay behind, and then at every falling edge of clk.
+  always @(negedge s_axi_aresetn) begin
+    #2;
+    while (!s_axi_aresetn) begin
+      if (axi_outputs() !== '0)
+        fail($sformatf("AXI outputs %h with s_axi_aresetn asserted", axi_outputs()));
+      @(negedge clk or posedge s_axi_aresetn);
+    end
   end
 
   task automatic axi_reset_during(input transfer_e kind, input int delay);
@@ -2209,6 +2235,7 @@ module nene_rx_tb;
     int first_access;
 
     old_skew = shadow_skew;
+    axi.hidden_write_at = -1;
     @(posedge s_axi_aclk);
     transfer_issue = cycle + 1;
     fork
@@ -2232,12 +2259,74 @@ module nene_rx_tb;
     wait (transfer_done);
     if (kind == TRANSFER_WRITE && transfer_accept >= 0)
       note_write(SKEW_WINDOW, old_skew ^ 32'h3, 4'hF, transfer_accept);
+    if (axi.hidden_write_at >= 0)
+      note_write(axi.hidden_write_addr, axi.hidden_write_data, axi.hidden_write_strb, axi.hidden_write_at);
     wait (side_done);
     if (resp !== OKAY || data !== ID_VALUE)
       fail($sformatf("first read after the AXI reset (delay %0d): %h with response %0d", delay, data, resp));
-    if (first_access < release_edge + 6)
-      fail($sformatf("read accepted %0d edges after the AXI reset release", first_access - release_edge));
+
+    // A statistics read taken before the reset holds back the first read
+    // until its readout has drained.
+    if (kind == TRANSFER_STATS ? first_access < release_edge + 2 * RELEASE_READ_EDGE
+                               : first_access != release_edge + 2 * RELEASE_READ_EDGE)
+      fail($sformatf("read held through the AXI reset's release (delay %0d) accepted %0d clk edges after it", delay,
+                     first_access - release_edge));
     expect_reg(SKEW_WINDOW, shadow_skew);
+  endtask
+
+  // The reset falls a quarter of a clk cycle before the s_axi_aclk edge that
+  // would accept a CTRL write, with AWREADY and WREADY up. The write still
+  // acts whole at that edge, the master sees no handshake, and every other
+  // register keeps its value.
+  task automatic axi_reset_at_write();
+    bit [1:0] resp;
+    int accepted;
+    bit write_returned;
+    realtime rise;
+    expected_reg_t table_regs[$];
+
+    axi.hidden_write_at = -1;
+    write_returned = 0;
+    fork
+      begin
+        axi.write(CTRL, 32'h0000_010F, 4'hF, resp, accepted);
+        write_returned = 1;
+      end
+    join_none
+    do begin
+      @(posedge s_axi_aclk);
+      rise = $realtime;
+      #2;
+    end while (s_axi_awready !== 1'b1);
+    #(rise + 2.0 * period_ns - period_ns / 4.0 - $realtime);
+    s_axi_aresetn = 0;
+    axi.abort = 1;
+    #2;
+    if (!outputs_known())
+      fail("an output unknown as s_axi_aresetn fell");
+    repeat (2)
+      @(posedge s_axi_aclk);
+    @(negedge s_axi_aclk);
+    if (!outputs_known())
+      fail("an output unknown in the AXI reset");
+    s_axi_aresetn = 1;
+    axi.abort = 0;
+    wait (write_returned);
+    if (accepted >= 0)
+      fail($sformatf("the CTRL write cut by the AXI reset was accepted at edge %0d", accepted));
+    if (axi.hidden_write_at < 0 || axi.hidden_write_addr != CTRL)
+      fail("AWREADY and WREADY were not up for the CTRL write at the AXI reset");
+    else
+      note_write(CTRL, 32'h0000_010F, 4'hF, axi.hidden_write_at);
+
+    reset_table(table_regs);
+    foreach (table_regs[i]) begin
+      if (table_regs[i].addr == CTRL)
+        table_regs[i].value = shadow_ctrl;
+      expect_reg(table_regs[i].addr, table_regs[i].value, table_regs[i].mask);
+    end
+    if (!outputs_known())
+      fail("an output unknown after the AXI reset");
   endtask
 
   task automatic test_reset_axi();
@@ -2246,6 +2335,7 @@ module nene_rx_tb;
 
     watchdog_cycles = 30000;
     power_up();
+    axi_reset_at_write();
     wr(ES_CTRL, 32'h0400_0001);
     wr(CMD, 32'h4);
     wait_engine_idle(2000);
