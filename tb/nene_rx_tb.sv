@@ -504,16 +504,27 @@ module nene_rx_tb;
     end
   end
 
+  // A word that carried a bad code group is compared with the word as sent,
+  // which may differ from the payload in the byte ahead of the group.
   function automatic void check_payload();
     int word;
+    int tag;
     bit [127:0] want;
+    bit [127:0] care;
 
     word = lines.run_word - 1;
     if (word < 0)
       return;
-    for (int k = 0; k < 4; k++)
+    tag = group_tag(lines.current.number, word);
+    for (int k = 0; k < 4; k++) begin
       want[32*k +: 32] = payload(lines.current.number, k, word);
-    if (ol_data != want)
+      care[32*k +: 32] = '1;
+      if (source[k].sent.exists(tag)) begin
+        want[32*k +: 32] = source[k].sent[tag];
+        care[32*k +: 32] = ~source[k].free[tag];
+      end
+    end
+    if ((ol_data & care) != (want & care))
       fail($sformatf("line %0d word %0d differs from the payload sent: %h expected, %h seen", lines.current.number,
                      word, want, ol_data));
   endfunction
@@ -1074,12 +1085,13 @@ module nene_rx_tb;
     lines_quiet_until = cycle + 8;
   endtask
 
-  // The AXI reset is held over two rising edges of s_axi_aclk and released at
-  // a falling edge.
+  // The AXI reset falls at a falling edge of clk, is held over two rising
+  // edges of s_axi_aclk and is released at a falling edge. The master drops
+  // its transfers as it falls.
   task automatic axi_reset();
-    axi.abort = 1;
     @(negedge clk);
     s_axi_aresetn = 0;
+    axi.abort = 1;
     repeat (2)
       @(posedge s_axi_aclk);
     @(negedge s_axi_aclk);
@@ -1148,9 +1160,33 @@ module nene_rx_tb;
     resync_links(lanes);
   endtask
 
+  // Bad code groups of the next line that is queued
+  typedef struct {
+    int lane;
+    int word;
+    int symbol;
+    bit [9:0] group;
+  } group_fault_t;
+
+  group_fault_t line_groups[$];
+
+  function automatic int group_tag(bit [15:0] number, int word);
+    return {number, 8'(word)};
+  endfunction
+
+  function automatic bit group_fault_at(int k, int w, output group_fault_t fault);
+    foreach (line_groups[i])
+      if (line_groups[i].lane == k && line_groups[i].word == w) begin
+        fault = line_groups[i];
+        return 1;
+      end
+    return 0;
+  endfunction
+
   function automatic void build_line(int start, bit [15:0] number, int skew [4], fault_e fault, int fault_lane,
                                      int fault_length, int words);
     int pad;
+    group_fault_t group;
 
     for (int k = 0; k < 4; k++) begin
       pad = start + skew[k] - (source[k].position + source[k].queued());
@@ -1167,6 +1203,8 @@ module nene_rx_tb;
           source[k].add(ITEM_K_DATA, ~payload(number, k, w));
         if (fault == FAULT_DROP && fault_lane == k && w >= 60 && w < 60 + fault_length)
           source[k].add(ITEM_RAW);
+        else if (group_fault_at(k, w, group))
+          source[k].add_bad_group(payload(number, k, w), group.symbol, group.group, group_tag(number, w));
         else
           source[k].add(ITEM_PAYLOAD, payload(number, k, w));
         if (fault == FAULT_LATE && fault_lane == k && w == 60)
@@ -2152,16 +2190,41 @@ module nene_rx_tb;
 
   // AXI RESET
 
+  // The ready and valid outputs fall with s_axi_aresetn and stay low through
+  // the cycles that follow the first three s_axi_aclk edges of the release,
+  // since the interface state leaves reset two clk edges after the
+  // synchronized AXI reset. A read held through the release is accepted at
+  // the fifth edge.
+  localparam int RELEASE_LOW_EDGES = 3;
+  localparam int RELEASE_READ_EDGE = 5;
+
   int axi_release_edges;
+
+  function automatic bit outputs_known();
+    return !$isunknown({fe_dfe_tap, fe_slicer_ref, fe_ctle, fe_pi_code, ol_data, ol_valid, ol_sol, irq,
+                        axi_outputs()});
+  endfunction
 
   always @(posedge s_axi_aclk)
     axi_release_edges = s_axi_aresetn ? axi_release_edges + 1 : 0;
 
   always @(negedge s_axi_aclk) begin
     #1.5;
-    if (clock_checks && axi_release_edges <= 1 && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0
-                                   || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
-      fail("AXI handshake active in or just after the AXI reset");
+    if (clock_checks && axi_release_edges <= RELEASE_LOW_EDGES
+        && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_bvalid !== 1'b0
+            || s_axi_rvalid !== 1'b0))
+      fail($sformatf("AXI handshake active after edge %0d of the AXI reset's release", axi_release_edges));
+  end
+
+  // The outputs are judged 2 ns after the fall, which leaves the netlist
+  // runs' flop delay behind, and then at every falling edge of clk.
+  always @(negedge s_axi_aresetn) begin
+    #2;
+    while (!s_axi_aresetn) begin
+      if (axi_outputs() !== '0)
+        fail($sformatf("AXI outputs %h with s_axi_aresetn asserted", axi_outputs()));
+      @(negedge clk or posedge s_axi_aresetn);
+    end
   end
 
   task automatic axi_reset_during(input transfer_e kind, input int delay);
@@ -2172,6 +2235,7 @@ module nene_rx_tb;
     int first_access;
 
     old_skew = shadow_skew;
+    axi.hidden_write_at = -1;
     @(posedge s_axi_aclk);
     transfer_issue = cycle + 1;
     fork
@@ -2195,12 +2259,74 @@ module nene_rx_tb;
     wait (transfer_done);
     if (kind == TRANSFER_WRITE && transfer_accept >= 0)
       note_write(SKEW_WINDOW, old_skew ^ 32'h3, 4'hF, transfer_accept);
+    if (axi.hidden_write_at >= 0)
+      note_write(axi.hidden_write_addr, axi.hidden_write_data, axi.hidden_write_strb, axi.hidden_write_at);
     wait (side_done);
     if (resp !== OKAY || data !== ID_VALUE)
       fail($sformatf("first read after the AXI reset (delay %0d): %h with response %0d", delay, data, resp));
-    if (first_access < release_edge + 6)
-      fail($sformatf("read accepted %0d edges after the AXI reset release", first_access - release_edge));
+
+    // A statistics read taken before the reset holds back the first read
+    // until its readout has drained.
+    if (kind == TRANSFER_STATS ? first_access < release_edge + 2 * RELEASE_READ_EDGE
+                               : first_access != release_edge + 2 * RELEASE_READ_EDGE)
+      fail($sformatf("read held through the AXI reset's release (delay %0d) accepted %0d clk edges after it", delay,
+                     first_access - release_edge));
     expect_reg(SKEW_WINDOW, shadow_skew);
+  endtask
+
+  // The reset falls a quarter of a clk cycle before the s_axi_aclk edge that
+  // would accept a CTRL write, with AWREADY and WREADY up. The write still
+  // acts whole at that edge, the master sees no handshake, and every other
+  // register keeps its value.
+  task automatic axi_reset_at_write();
+    bit [1:0] resp;
+    int accepted;
+    bit write_returned;
+    realtime rise;
+    expected_reg_t table_regs[$];
+
+    axi.hidden_write_at = -1;
+    write_returned = 0;
+    fork
+      begin
+        axi.write(CTRL, 32'h0000_010F, 4'hF, resp, accepted);
+        write_returned = 1;
+      end
+    join_none
+    do begin
+      @(posedge s_axi_aclk);
+      rise = $realtime;
+      #2;
+    end while (s_axi_awready !== 1'b1);
+    #(rise + 2.0 * period_ns - period_ns / 4.0 - $realtime);
+    s_axi_aresetn = 0;
+    axi.abort = 1;
+    #2;
+    if (!outputs_known())
+      fail("an output unknown as s_axi_aresetn fell");
+    repeat (2)
+      @(posedge s_axi_aclk);
+    @(negedge s_axi_aclk);
+    if (!outputs_known())
+      fail("an output unknown in the AXI reset");
+    s_axi_aresetn = 1;
+    axi.abort = 0;
+    wait (write_returned);
+    if (accepted >= 0)
+      fail($sformatf("the CTRL write cut by the AXI reset was accepted at edge %0d", accepted));
+    if (axi.hidden_write_at < 0 || axi.hidden_write_addr != CTRL)
+      fail("AWREADY and WREADY were not up for the CTRL write at the AXI reset");
+    else
+      note_write(CTRL, 32'h0000_010F, 4'hF, axi.hidden_write_at);
+
+    reset_table(table_regs);
+    foreach (table_regs[i]) begin
+      if (table_regs[i].addr == CTRL)
+        table_regs[i].value = shadow_ctrl;
+      expect_reg(table_regs[i].addr, table_regs[i].value, table_regs[i].mask);
+    end
+    if (!outputs_known())
+      fail("an output unknown after the AXI reset");
   endtask
 
   task automatic test_reset_axi();
@@ -2209,6 +2335,7 @@ module nene_rx_tb;
 
     watchdog_cycles = 30000;
     power_up();
+    axi_reset_at_write();
     wr(ES_CTRL, 32'h0400_0001);
     wr(CMD, 32'h4);
     wait_engine_idle(2000);
@@ -3575,6 +3702,56 @@ module nene_rx_tb;
                      link[0].model.aligned));
     for (int k = 0; k < 4; k++)
       check_lane_status(k);
+
+    bad_groups(base + 30);
+  endtask
+
+  // GROUPS IN NEITHER COLUMN
+  // A 6b block of K28, K23, K27, K29 or K30 with a 4b block that does not
+  // fit it is no code group and no K character. Such a word is a data word
+  // with a decode error, so the line stays whole. The first is D27.3 from
+  // RD- with bit g flipped, which leaves the disparity where D27.3 would.
+  task automatic bad_groups(input bit [15:0] number);
+    int skew [4];
+    int start;
+    int lines_before;
+    int abandons_before;
+    int errors_before [4];
+    int errors_added [4];
+    bit [31:0] data;
+
+    wr(IRQ_STATUS, 32'hF);
+    for (int k = 0; k < 4; k++) begin
+      rd(lane_reg(k, LINK), data);
+      errors_before[k] = data[31:16];
+    end
+    lines_before = lines.lines_out;
+    abandons_before = lines.abandons;
+    skew = '{0, 0, 0, 0};
+    start = stream_now();
+
+    line_groups = '{'{1, 60, 1, 10'b110110_0111}};
+    queue_line(start, number, skew);
+    line_groups = '{'{0, 10, 2, 10'b001001_1000}, '{2, 30, 1, 10'b111010_0111}, '{3, 50, 3, 10'b000101_1000},
+                    '{0, 90, 1, 10'b001111_0111}, '{2, 100, 2, 10'b110000_1000}};
+    queue_line(start + LINE_PERIOD, number + 1, skew);
+    line_groups.delete();
+    errors_added = '{2, 1, 2, 1};
+    wait_traffic_done(300);
+
+    if (lines.lines_out != lines_before + 2 || lines.abandons != abandons_before)
+      fail($sformatf("lines with bad code groups: %0d out and %0d abandoned, 2 and 0 expected",
+                     lines.lines_out - lines_before, lines.abandons - abandons_before));
+    check_counters();
+    expect_reg(IRQ_STATUS, 32'h0, 32'hA);
+    if (irq !== 1'b0)
+      fail("irq set by lines with bad code groups");
+    for (int k = 0; k < 4; k++) begin
+      rd(lane_reg(k, LINK), data);
+      if (data[31:16] != errors_before[k] + errors_added[k] || !data[8])
+        fail($sformatf("lane %0d LINK %h after the bad code groups, %0d error words expected", k, data,
+                       errors_before[k] + errors_added[k]));
+    end
   endtask
 
   // LIMITS
