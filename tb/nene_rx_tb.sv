@@ -6,6 +6,8 @@ module nene_rx_tb;
   import tb_loop_pkg::*;
   import tb_line_pkg::*;
 
+  typedef class bench;
+
   // REGISTER MAP
 
   localparam bit [15:0] ID = 16'h0000;
@@ -683,50 +685,8 @@ module nene_rx_tb;
     return 16'h8000 + 16'(k * 16'h800) + 16'(word * 4);
   endfunction
 
-  // The lane models learn of a write at its accepting edge, not at its
-  // response, since the change can reach the lanes before BVALID.
   bit write_finished;
   int writes_before;
-
-  task automatic write_full(input bit [15:0] addr, input bit [31:0] data, input bit [3:0] strb,
-                            input bit [1:0] want, input int bready_delay = 0);
-    bit [1:0] resp;
-    int accepted;
-
-    write_finished = 0;
-    writes_before = axi.writes_accepted;
-    fork
-      begin
-        axi.write(addr, data, strb, resp, accepted, bready_delay);
-        write_finished = 1;
-      end
-    join_none
-    wait (axi.writes_accepted != writes_before || write_finished);
-    if (axi.writes_accepted != writes_before && want == OKAY)
-      note_write(addr, data, strb, axi.write_accepted);
-    wait (write_finished);
-    last_accept = accepted;
-    if (accepted < 0)
-      return;
-    if (resp !== want)
-      fail($sformatf("write %h to %h: response %0d, %0d expected", data, addr, resp, want));
-  endtask
-
-  task automatic wr(input bit [15:0] addr, input bit [31:0] data);
-    write_full(addr, data, 4'hF, OKAY);
-  endtask
-
-  task automatic read_full(input bit [15:0] addr, output bit [31:0] data, input bit [1:0] want,
-                           input bit register_read = 1);
-    bit [1:0] resp;
-    int accepted;
-
-    axi.read(addr, data, resp, accepted, 0, register_read);
-    last_accept = accepted;
-    last_data = data;
-    if (accepted >= 0 && resp !== want)
-      fail($sformatf("read of %h: response %0d, %0d expected", addr, resp, want));
-  endtask
 
   // LINK EVENTS OF A SCANNED LANE
   // The link status, lane_lost, train_done and ABANDON_COUNT say nothing of
@@ -746,29 +706,6 @@ module nene_rx_tb;
       end
     return 0;
   endfunction
-
-  task automatic rd(input bit [15:0] addr, output bit [31:0] data);
-    read_full(addr, data, OKAY, addr < 16'h8000);
-    if (addr == STATUS)
-      link_seen(data);
-  endtask
-
-  task automatic expect_reg(input bit [15:0] addr, input bit [31:0] want, input bit [31:0] mask = '1);
-    bit [31:0] data;
-
-    if (addr == ABANDON_COUNT && link_events_blind("ABANDON_COUNT"))
-      return;
-    if (addr == IRQ_STATUS && (mask & 32'hE) != 0 && link_events_blind("IRQ_STATUS[3:1]"))
-      return;
-    rd(addr, data);
-    if ((data & mask) !== (want & mask))
-      fail($sformatf("register %h reads %h, %h expected (mask %h)", addr, data, want, mask));
-  endtask
-
-  task automatic wait_cycles(input int count);
-    repeat (count)
-      @(posedge clk);
-  endtask
 
   // REGISTER EFFECTS ON THE LANES
 
@@ -1044,121 +981,7 @@ module nene_rx_tb;
     lines.skew_window = 16;
   endfunction
 
-  // rst_n falls at a falling edge of clk, the next one or, with at_once, the
-  // one the caller stands at. The lanes clear a few edges later.
-  task automatic master_reset_assert(input bit at_once = 0);
-    loop_change change;
-
-    if (!at_once)
-      @(negedge clk);
-    rst_n = 0;
-    for (int k = 0; k < 4; k++) begin
-      change = new("lane reset", 1, 6);
-      change.set_reset = 1;
-      change.hold_reset = 1;
-      tracker[k].post_over(change, cycle, 1);
-      link[k].restart(0, 1);
-    end
-    lines.restart();
-    lines_quiet_until = cycle + 1000000;
-    shadow_reset();
-  endtask
-
-  task automatic master_reset_release();
-    loop_change change;
-
-    @(negedge clk);
-    rst_n = 1;
-    for (int k = 0; k < 4; k++) begin
-      change = new("lane release", 1, 8);
-      change.set_reset = 1;
-      change.hold_reset = 0;
-      tracker[k].post(change, cycle);
-    end
-  endtask
-
-  task automatic master_reset(input int length = 8);
-    master_reset_assert();
-    repeat (length - 1)
-      @(negedge clk);
-    master_reset_release();
-    lines_quiet_until = cycle + 8;
-  endtask
-
-  // The AXI reset falls at a falling edge of clk, is held over two rising
-  // edges of s_axi_aclk and is released at a falling edge. The master drops
-  // its transfers as it falls.
-  task automatic axi_reset();
-    @(negedge clk);
-    s_axi_aresetn = 0;
-    axi.abort = 1;
-    repeat (2)
-      @(posedge s_axi_aclk);
-    @(negedge s_axi_aclk);
-    s_axi_aresetn = 1;
-    axi.abort = 0;
-  endtask
-
-  // Both resets start high and fall after a few cycles, so that every
-  // asynchronous reset in the design sees a falling edge.
-  task automatic power_up();
-    repeat (4)
-      @(negedge clk);
-    rst_n = 0;
-    s_axi_aresetn = 0;
-    repeat (10)
-      @(negedge clk);
-    for (int k = 0; k < 4; k++)
-      tracker[k] = new(k);
-    clock_checks = 1;
-    axi.watching = 1;
-    master_reset_release();
-    repeat (2)
-      @(posedge s_axi_aclk);
-    @(negedge s_axi_aclk);
-    s_axi_aresetn = 1;
-    repeat (3)
-      @(posedge s_axi_aclk);
-    lines_quiet_until = cycle + 8;
-  endtask
-
   // LANE BRING-UP AND TRAFFIC
-
-  task automatic resync_links(input bit [3:0] lanes);
-    for (int k = 0; k < 4; k++) begin
-      if (lanes[k]) begin
-        link[k].restart(1, shadow_lane_cfg[k][16]);
-        link_on[k] = 1;
-        lane_view[k] = LANE_LINKED;
-      end
-    end
-  endtask
-
-  task automatic wait_status(input bit [31:0] want, input bit [31:0] mask, input int limit, input string what);
-    bit [31:0] data;
-    int start;
-
-    start = cycle;
-    forever begin
-      rd(STATUS, data);
-      if ((data & mask) == (want & mask))
-        return;
-      if (cycle - start > limit) begin
-        fail($sformatf("%s: STATUS %h after %0d cycles", what, data, cycle - start));
-        return;
-      end
-      wait_cycles(32);
-    end
-  endtask
-
-  task automatic bring_up(input bit [3:0] lanes, input int time_train, input bit line_en = 1);
-    wr(TRAIN_TIME, time_train);
-    wr(CTRL, {23'd0, line_en, 4'd0, lanes});
-    wr(CMD, 32'h1);
-    wait_status({28'd0, lanes}, 32'h0000_000F, 2 * time_train + 3000, "bring-up");
-    wait_status({24'd0, lanes, 4'd0}, 32'h0000_00F0, 200, "alignment");
-    resync_links(lanes);
-  endtask
 
   // Bad code groups of the next line that is queued
   typedef struct {
@@ -1224,73 +1047,6 @@ module nene_rx_tb;
     return now + 4;
   endfunction
 
-  task automatic wait_traffic_done(input int margin = 300);
-    int start;
-
-    start = cycle;
-    while (source[0].queued() + source[1].queued() + source[2].queued() + source[3].queued() > 0)
-      wait_cycles(16);
-    wait_cycles(margin);
-    if (lines.expected.size() > 0 || lines.in_run)
-      fail($sformatf("%0d complete lines never left ol_", lines.expected.size()));
-  endtask
-
-  // STATUS REGISTERS AGAINST THE MODELS
-
-  task automatic lane_status_once(input int k);
-    bit [31:0] data;
-    bit found;
-    int at;
-    lane_codes_t codes;
-
-    rd(lane_reg(k, CODE_TAP), data);
-    at = last_accept;
-    found = 0;
-    for (int d = 0; d <= 6; d++)
-      if (pins[k][(at - d) & 15].tap == data[29:0])
-        found = 1;
-    if (!found || data[31:30] != 0)
-      fail($sformatf("lane %0d CODE_TAP %h matches none of the recent tap codes", k, data));
-
-    rd(lane_reg(k, CODE_MISC), data);
-    at = last_accept;
-    found = 0;
-    for (int d = 0; d <= 6; d++) begin
-      codes = pins[k][(at - d) & 15];
-      if (data == {9'd0, codes.pi, 4'd0, codes.ctle, 2'd0, codes.reference})
-        found = 1;
-    end
-    if (!found)
-      fail($sformatf("lane %0d CODE_MISC %h matches none of the recent codes", k, data));
-
-    rd(lane_reg(k, TIMING), data);
-    at = last_accept;
-    if (tracker[k].active && (data[31:17] != 0 || !tracker[k].freq_seen(data[15:0], data[16], at, 8)))
-      fail($sformatf("lane %0d TIMING %h matches no recent frequency and lock of the model", k, data));
-
-    if (link_on[k] && link_blind[k]) begin
-      fail($sformatf("LINK of lane %0d checked before the lane was READY after its scan", k));
-    end else if (link_on[k]) begin
-      rd(lane_reg(k, LINK), data);
-      at = last_accept;
-      found = 0;
-      for (int d = 0; d <= 12; d++)
-        if (data == {16'(err_history[k][(at - d) & 15]), 7'd0, aligned_history[k][(at - d) & 15], 2'd0,
-                     offset_history[k][(at - d) & 15]})
-          found = 1;
-      if (!found)
-        fail($sformatf("lane %0d LINK %h: offset %0d aligned %0b errors %0d expected", k, data,
-                       link[k].model.offset, link[k].model.aligned, link[k].err_count));
-    end
-  endtask
-
-  task automatic check_counters();
-    expect_reg(LINE_COUNT, lines.lines_out);
-    expect_reg(ABANDON_COUNT, lines.abandons);
-    if (lines.lines_out > 0)
-      expect_reg(LAST_LINE, {16'd0, lines.last_line});
-  endtask
-
   // SERVICES
 
   // The bench calls these from many places. Each runs in one process of its
@@ -1310,16 +1066,6 @@ module nene_rx_tb;
       write_note_done = 1;
     end
 
-  task automatic note_write(input bit [15:0] addr, input bit [31:0] data, input bit [3:0] strb, input int at);
-    service_addr = addr;
-    service_data = data;
-    service_strb = strb;
-    service_at = at;
-    write_note_done = 0;
-    write_note_go = 1;
-    wait (write_note_done);
-  endtask
-
   int line_start;
   bit [15:0] line_number;
   int line_skew [4];
@@ -1338,23 +1084,6 @@ module nene_rx_tb;
       line_done = 1;
     end
 
-  // Queues one line on every lane. start counts cycles of the lane streams,
-  // and skew[k] delays lane k's marker.
-  task automatic queue_line(input int start, input bit [15:0] number, input int skew [4],
-                            input fault_e fault = FAULT_NONE, input int fault_lane = 0, input int fault_length = 0,
-                            input int words = WORDS);
-    line_start = start;
-    line_number = number;
-    line_skew = skew;
-    line_fault = fault;
-    line_fault_lane = fault_lane;
-    line_fault_length = fault_length;
-    line_words = words;
-    line_done = 0;
-    line_go = 1;
-    wait (line_done);
-  endtask
-
   int status_lane;
   bit status_go;
   bit status_done;
@@ -1363,16 +1092,9 @@ module nene_rx_tb;
     forever begin
       wait (status_go);
       status_go = 0;
-      lane_status_once(status_lane);
+      bench::lane_status_once(status_lane);
       status_done = 1;
     end
-
-  task automatic check_lane_status(input int k);
-    status_lane = k;
-    status_done = 0;
-    status_go = 1;
-    wait (status_done);
-  endtask
 
   // SETUP
 
@@ -1414,26 +1136,47 @@ module nene_rx_tb;
   initial begin
     #1;
     case (test)
-      "workload": test_workload();
-      "registers": test_registers();
-      "reset_master": test_reset_master();
-      "reset_axi": test_reset_axi();
-      "reset_both": test_reset_both();
-      "eyescan": test_eyescan();
-      "lanes": test_lanes();
-      "line_faults": test_line_faults();
-      "limits": test_limits();
+      "workload": bench::test_workload();
+      "registers": bench::test_registers();
+      "reset_master": bench::test_reset_master();
+      "reset_axi": bench::test_reset_axi();
+      "reset_both": bench::test_reset_both();
+      "eyescan": bench::test_eyescan();
+      "lanes": bench::test_lanes();
+      "line_faults": bench::test_line_faults();
+      "limits": bench::test_limits();
       // The bench has the twelve runs that sign-off allows, so the training
       // run also takes the timing-unlock cases.
       "training": begin
-        test_training();
-        test_timing_unlock(1);
+        bench::test_training();
+        bench::test_timing_unlock(1);
       end
-      "standby": test_standby();
-      "timing_unlock": test_timing_unlock(0);
+      "standby": bench::test_standby();
+      "timing_unlock": bench::test_timing_unlock(0);
       default: fail($sformatf("unknown test %s", test));
     endcase
-    finish();
+    bench::finish();
+
+    // Never reached. Verilator resumes the processes that wait at one time
+    // step in the order in which the module first names each event, and some
+    // runs meet the cycle process at a falling edge of clk. These waits keep
+    // the order that the tests had when they were module tasks.
+    wait (axi.read_done);
+    @(negedge clk);
+    @(posedge s_axi_aclk);
+    @(negedge s_axi_aclk);
+    wait (axi.write_done);
+    wait (axi.writes_accepted != writes_before || write_finished);
+    wait (write_note_done);
+    wait (write_finished);
+    @(posedge clk);
+    wait (line_done);
+    wait (status_done);
+    wait (side_done);
+    wait (transfer_done);
+    wait (write_returned);
+    wait (engine_busy);
+    wait (standby_done);
   end
 
   initial begin
@@ -1441,132 +1184,10 @@ module nene_rx_tb;
     while (cycle < watchdog_cycles)
       @(posedge clk);
     fail($sformatf("watchdog: test %s still running after %0d cycles", test, cycle));
-    finish();
+    bench::finish();
   end
 
-  task automatic finish();
-    int most;
-
-    // Away from the clock edges, so that no memory model prints after the verdict
-    wait_cycles(2);
-    @(negedge clk);
-    #2;
-    if (verbose)
-      foreach (lines.notes[i])
-        note(lines.notes[i]);
-    while (axi.messages.size() > 0)
-      fail($sformatf("AXI: %s", axi.messages.pop_front()));
-    for (int k = 0; k < 4; k++)
-      if (tracker[k].max_candidates > most)
-        most = tracker[k].max_candidates;
-    note($sformatf("test %s: %0d cycles, %0d lines out, %0d abandoned, at most %0d lane schedules", test, cycle,
-                   lines.lines_out, lines.abandons, most));
-    $display("FIGURE cycles %0d", cycle);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL (%0d errors)", errors);
-    $finish;
-  endtask
-
   // TESTS
-
-  task automatic measure_latency(output int latency);
-    int found [2];
-
-    latency = -1;
-    for (int target = 0; target < 2; target++) begin
-      probe_target = target;
-      probe_edge = -1;
-      probe_result = -1;
-      probe_budget = 4000;
-      probe_armed = 1;
-      while (probe_armed)
-        wait_cycles(1);
-      found[target] = probe_result;
-      if (probe_result < 0)
-        fail($sformatf("no word moved the %s alone, so the loop latency was not measured",
-                       target == 0 ? "interpolator code" : "first tap"));
-      wait_cycles(16);
-    end
-    latency = found[0] > found[1] ? found[0] : found[1];
-    note($sformatf("word to interpolator code %0d cycles, to first tap %0d cycles", found[0], found[1]));
-  endtask
-
-  task automatic test_workload();
-    int start;
-    int latency;
-    bit [15:0] first;
-    bit [31:0] data;
-    int lines_sent;
-    realtime traffic_start;
-
-    watchdog_cycles = 12000;
-    power_up();
-    bring_up(4'hF, 256);
-    expect_reg(STATUS, 32'h0000_00FF, 32'h001F_03FF);
-    for (int k = 0; k < 4; k++)
-      expect_reg(lane_reg(k, SEQ), 5);
-
-    first = 16'hFFFD;
-    lines_sent = 8;
-    start = stream_now();
-    for (int i = 0; i < lines_sent; i++)
-      queue_line(start + i * LINE_PERIOD, first + 16'(i), lane_skew);
-    traffic_start = $realtime;
-    wait_cycles(400);
-    for (int k = 0; k < 4; k++)
-      check_lane_status(k);
-    wait_traffic_done(280);
-
-    if (lines.lines_out != lines_sent || lines.abandons != 0)
-      fail($sformatf("%0d lines out and %0d abandoned, %0d and 0 expected", lines.lines_out, lines.abandons,
-                     lines_sent));
-    check_counters();
-    expect_reg(IRQ_STATUS, 32'h4, 32'h6);
-    for (int k = 0; k < 4; k++)
-      check_lane_status(k);
-    $display("FIGURE traffic_start_ns %0d", int'(traffic_start));
-    $display("FIGURE traffic_end_ns %0d", int'($realtime));
-
-    measure_latency(latency);
-    for (int k = 0; k < 4; k++)
-      check_lane_status(k);
-    $display("FIGURE line_cycles %0d", lines.longest_run);
-    $display("FIGURE loop_latency_cycles %0d", latency);
-  endtask
-
-  // Writes every byte lane of a RW register and reads it back.
-  task automatic rw_check(input bit [15:0] addr, input bit [31:0] mask, input bit [31:0] reset);
-    bit [31:0] value;
-    bit [31:0] data;
-
-    expect_reg(addr, reset);
-    write_full(addr, 32'hFFFF_FFFF, 4'hF, OKAY);
-    expect_reg(addr, mask);
-    write_full(addr, 32'h0, 4'hF, OKAY);
-    expect_reg(addr, 32'h0);
-    value = 0;
-    for (int b = 0; b < 4; b++) begin
-      data = 32'hA55A_C33C ^ (32'h1111_1111 * b);
-      write_full(addr, data, 4'(1 << b), OKAY);
-      value = merge(value, data, 4'(1 << b), mask);
-      expect_reg(addr, value);
-    end
-    write_full(addr, 32'h5A5A_5A5A, 4'b0101, OKAY);
-    value = merge(value, 32'h5A5A_5A5A, 4'b0101, mask);
-    expect_reg(addr, value);
-    write_full(addr, 32'hFFFF_FFFF, 4'b0000, OKAY);
-    expect_reg(addr, value);
-    write_full(addr, reset, 4'hF, OKAY);
-    expect_reg(addr, reset);
-  endtask
-
-  task automatic ro_check(input bit [15:0] addr, input bit [31:0] want, input bit [31:0] mask = '1);
-    expect_reg(addr, want, mask);
-    write_full(addr, ~want, 4'hF, OKAY);
-    expect_reg(addr, want, mask);
-  endtask
 
   typedef struct {
     bit [15:0] addr;
@@ -1599,275 +1220,6 @@ module nene_rx_tb;
       end
   endfunction
 
-  task automatic check_reset_values();
-    expected_reg_t table_regs[$];
-
-    reset_table(table_regs);
-    foreach (table_regs[i])
-      expect_reg(table_regs[i].addr, table_regs[i].value, table_regs[i].mask);
-    if (irq !== 1'b0)
-      fail("irq set after reset");
-    if (ol_valid !== 1'b0 || ol_sol !== 1'b0)
-      fail("ol_valid or ol_sol set after reset");
-  endtask
-
-  // A write and a read started at the same falling edge of s_axi_aclk.
-  task automatic write_with_read(input bit [15:0] write_addr, input bit [31:0] data, input bit [15:0] read_addr,
-                                 output bit [31:0] read_data, output int write_at, output int read_at);
-    bit [1:0] write_resp;
-    bit [1:0] read_resp;
-
-    fork
-      axi.write(write_addr, data, 4'hF, write_resp, write_at);
-      axi.read(read_addr, read_data, read_resp, read_at);
-    join
-    if (write_resp !== OKAY || read_resp !== OKAY)
-      fail($sformatf("write %h and read %h together: responses %0d and %0d", write_addr, read_addr, write_resp,
-                     read_resp));
-    if (write_at != read_at)
-      fail($sformatf("write and read issued together were accepted at edges %0d and %0d", write_at, read_at));
-    note_write(write_addr, data, 4'hF, write_at);
-  endtask
-
-  task automatic wait_engine_idle(input int limit);
-    bit [31:0] data;
-    int start;
-
-    start = cycle;
-    forever begin
-      rd(STATUS, data);
-      if (!data[9])
-        break;
-      if (cycle - start > limit) begin
-        fail("eye-scan engine still busy");
-        break;
-      end
-      wait_cycles(16);
-    end
-    engine_busy = 0;
-  endtask
-
-  task automatic test_registers();
-    bit [31:0] data;
-    bit [31:0] original;
-    bit [31:0] sim_read;
-    bit [31:0] later;
-    int write_at;
-    int read_at;
-    int start;
-    int event_edge;
-    int seen_set;
-    int seen_clear;
-    int busy_start;
-    int command_edge;
-    int skew [4];
-    bit [15:0] unmapped [$];
-
-    watchdog_cycles = 40000;
-    power_up();
-    check_reset_values();
-
-    // READ-WRITE REGISTERS
-    begin
-      expected_reg_t rw[$];
-      expected_reg_t entry;
-      bit [15:0] lane_offset [4] = '{LANE_CFG, OVR_EN, OVR_TAP, OVR_MISC};
-      bit [31:0] lane_mask [4] = '{LANE_CFG_MASK, OVR_EN_MASK, OVR_TAP_MASK, OVR_MISC_MASK};
-      bit [31:0] lane_reset [4] = '{LANE_CFG_RESET, 0, 0, 0};
-
-      rw = '{'{CTRL, 0, CTRL_MASK}, '{IRQ_ENABLE, 0, IRQ_MASK}, '{SKEW_WINDOW, 16, SKEW_MASK},
-             '{ES_CTRL, 32'h0400_0000, ES_MASK}, '{TRAIN_TIME, 4096, TRAIN_MASK}};
-      for (int k = 0; k < 4; k++)
-        for (int i = 0; i < 4; i++) begin
-          entry.addr = lane_reg(k, lane_offset[i]);
-          entry.value = lane_reset[i];
-          entry.mask = lane_mask[i];
-          rw.push_back(entry);
-        end
-      foreach (rw[i])
-        rw_check(rw[i].addr, rw[i].mask, rw[i].value);
-    end
-
-    // Overrides reach the pins while the loops idle
-    wr(lane_reg(2, OVR_TAP), 32'h2AAA_5555);
-    wr(lane_reg(2, OVR_MISC), 32'h0055_0A2B);
-    wr(lane_reg(2, OVR_EN), 32'hFF);
-    wait_cycles(40);
-    if (pin_codes(2) != lane_codes_t'{tap: 30'h2AAA_5555, reference: 6'h2B, ctle: 4'hA, pi: 7'h55})
-      fail($sformatf("lane 2 pins %h with every override set", pin_codes(2)));
-    wr(lane_reg(2, OVR_EN), 0);
-    wr(lane_reg(2, OVR_TAP), 0);
-    wr(lane_reg(2, OVR_MISC), 0);
-    wait_cycles(40);
-
-    // READ-ONLY REGISTERS
-    begin
-      expected_reg_t table_regs[$];
-
-      reset_table(table_regs);
-      foreach (table_regs[i])
-        if (table_regs[i].addr inside {ID, STATUS, IRQ_STATUS, LINE_COUNT, ABANDON_COUNT, LAST_LINE, CLASSES}
-            || (table_regs[i].addr >= 16'h1000 && table_regs[i].addr[7:0] >= CODE_TAP[7:0]))
-          ro_check(table_regs[i].addr, table_regs[i].value, table_regs[i].mask);
-    end
-    expect_reg(CMD, 0);
-
-    // Every register keeps its reset value through a write of CLASSES.
-    write_full(CLASSES, 32'hFFFF_FFFF, 4'hF, OKAY);
-    check_reset_values();
-
-    // ADDRESS DECODING
-    write_full(SKEW_WINDOW + 2, 32'h33, 4'hF, OKAY);
-    expect_reg(SKEW_WINDOW + 1, 32'h33);
-    expect_reg(SKEW_WINDOW + 3, 32'h33);
-    wr(SKEW_WINDOW, 16);
-    unmapped = '{16'h0034, 16'h00FC, 16'h0100, 16'h0FFC, 16'h1024, 16'h10FC, 16'h1324, 16'h1400, 16'h7FFC,
-                 16'hA000, 16'hFFFC};
-    foreach (unmapped[i]) begin
-      read_full(unmapped[i], data, DECERR);
-      if (data !== 0)
-        fail($sformatf("DECERR read of %h returned data %h", unmapped[i], data));
-      write_full(unmapped[i], 32'hFFFF_FFFF, 4'hF, DECERR);
-    end
-    expect_reg(CTRL, 0);
-    expect_reg(SKEW_WINDOW, 16);
-    expect_reg(ES_CTRL, 32'h0400_0000);
-    expect_reg(TRAIN_TIME, 4096);
-    expect_reg(lane_reg(0, LANE_CFG), LANE_CFG_RESET);
-    expect_reg(lane_reg(3, OVR_EN), 0);
-
-    // STATISTICS WINDOW WRITES
-    read_full(stats_addr(1, 37), original, OKAY, 0);
-    write_full(stats_addr(1, 37), ~original, 4'hF, SLVERR);
-    read_full(stats_addr(1, 37), data, OKAY, 0);
-    if (data !== original)
-      fail($sformatf("a statistics write changed word 37 from %h to %h", original, data));
-    for (int k = 0; k < 4; k++)
-      free_stats_words(k);
-
-    // WRITE AND READ AT ONE EDGE
-    write_with_read(SKEW_WINDOW, 32'h5A, SKEW_WINDOW, data, write_at, read_at);
-    if (data !== 16)
-      fail($sformatf("a read with a write at the same edge returned %h, the old value 16 expected", data));
-    expect_reg(SKEW_WINDOW, 32'h5A);
-    wr(SKEW_WINDOW, 16);
-
-    // COMMAND STROBES
-    wr(ES_CTRL, 32'h0000_0001);
-    expect_reg(ES_CTRL, 32'h0000_0001);
-    wr(CMD, 32'h4);
-    busy_start = last_accept;
-    expect_reg(STATUS, 32'h200, 32'h200);
-    wr(CMD, 32'h4);
-    wait_engine_idle(2000);
-    if (cycle - busy_start < STATS_WORDS || cycle - busy_start > STATS_WORDS + 188)
-      fail($sformatf("es_clear kept the engine busy for %0d cycles", cycle - busy_start));
-    wr(IRQ_STATUS, 32'hF);
-    wr(ES_CTRL, 32'h0001_0001);
-    wr(CMD, 32'h2);
-    command_edge = last_accept;
-    wait_cycles(120);
-    wr(CMD, 32'h2);
-    wait_engine_idle(scan_cycles(1) + 3000);
-    close_single_scan(1, 1, command_edge);
-    expect_reg(IRQ_STATUS, 32'h1, 32'h1);
-    wr(IRQ_STATUS, 32'h1);
-    wait_cycles(300);
-    expect_reg(IRQ_STATUS, 32'h0, 32'h1);
-    if (!tracker[1].settled())
-      fail("the scan of lane 1 did not end as one scan");
-
-    // W1C AGAINST A SIMULTANEOUS EVENT
-    bring_up(4'hF, 32);
-    wr(IRQ_STATUS, 32'hF);
-    skew = '{0, 0, 0, 0};
-    seen_set = 0;
-    seen_clear = 0;
-    for (int trial = 0; trial < 26; trial++) begin
-      int abandons;
-
-      abandons = lines.abandons;
-      start = stream_now();
-      queue_line(start, 16'(2 * trial), skew, FAULT_NO_MARKER, 3, 0, 0);
-      while (!(lines.collecting[0] && lines.tracker_line[0] == 16'(2 * trial)))
-        wait_cycles(1);
-      event_edge = cycle;
-      while (cycle < event_edge + trial * 2 - 6)
-        wait_cycles(1);
-      write_with_read(IRQ_STATUS, 32'h2, IRQ_STATUS, sim_read, write_at, read_at);
-      wait_cycles(60);
-      rd(IRQ_STATUS, later);
-      if (lines.abandons != abandons + 1)
-        fail($sformatf("trial %0d: the line model saw %0d abandons", trial, lines.abandons - abandons));
-      if (sim_read[1] == later[1])
-        fail($sformatf("W1C at edge %0d after the marker: bit 1 read %0b with the write and %0b after", write_at -
-                       event_edge, sim_read[1], later[1]));
-      if (sim_read[1])
-        seen_set++;
-      else
-        seen_clear++;
-      wr(IRQ_STATUS, 32'h2);
-    end
-    if (seen_set == 0 || seen_clear == 0)
-      fail($sformatf("the W1C sweep never crossed the event (%0d before, %0d after)", seen_clear, seen_set));
-    expect_reg(ABANDON_COUNT, 26);
-
-    // IRQ OUTPUT
-    // The lanes trained for 32 cycles only, so a lock can still fall in READY
-    // and set bit 4, which these checks leave out.
-    wr(IRQ_STATUS, 32'hF);
-    wr(IRQ_ENABLE, 32'hF);
-    wait_cycles(8);
-    if (irq !== 1'b0)
-      fail("irq set with IRQ_STATUS clear");
-    start = stream_now();
-    queue_line(start, 16'd100, skew, FAULT_NO_MARKER, 3, 0, 0);
-    wait_cycles(80);
-    expect_reg(IRQ_STATUS, 32'h2, ~IRQ_UNLOCK);
-    wait_cycles(4);
-    if (irq !== 1'b1)
-      fail("irq low with line_abandon set and enabled");
-    wr(IRQ_ENABLE, 32'hD);
-    wait_cycles(6);
-    if (irq !== 1'b0)
-      fail("irq set with line_abandon masked");
-    wr(IRQ_ENABLE, 32'h2);
-    wait_cycles(6);
-    if (irq !== 1'b1)
-      fail("irq low after line_abandon was enabled again");
-    wr(IRQ_STATUS, 32'h2);
-    wait_cycles(6);
-    if (irq !== 1'b0)
-      fail("irq set after line_abandon was cleared");
-    expect_reg(IRQ_STATUS, 0, ~IRQ_UNLOCK);
-  endtask
-
-  // The words of a lane's window above its statistics answer DECERR with
-  // data 0 to reads and writes, parked or not, and a write there leaves the
-  // statistics word with the same low address bits alone.
-  task automatic free_stats_words(input int k, input bit parked = 0);
-    bit [31:0] data;
-    bit [31:0] original;
-    int free [4] = '{STATS_WORDS, STATS_WORDS + 1, STATS_WORDS + 129, 511};
-
-    if (STATS_WORDS >= 512)
-      return;
-    foreach (free[i]) begin
-      if (!parked)
-        read_full(stats_addr(k, free[i] - STATS_WORDS), original, OKAY, 0);
-      read_full(stats_addr(k, free[i]), data, DECERR);
-      if (data !== 0)
-        fail($sformatf("DECERR read of free word %0d of lane %0d returned data %h", free[i], k, data));
-      write_full(stats_addr(k, free[i]), ~original, 4'hF, DECERR);
-      if (parked)
-        continue;
-      read_full(stats_addr(k, free[i] - STATS_WORDS), data, OKAY, 0);
-      if (data !== original)
-        fail($sformatf("a write of free word %0d of lane %0d changed word %0d from %h to %h", free[i], k,
-                       free[i] - STATS_WORDS, original, data));
-    end
-  endtask
-
   // RESET TESTS
 
   typedef enum {TRANSFER_WRITE, TRANSFER_READ, TRANSFER_STATS} transfer_e;
@@ -1879,314 +1231,13 @@ module nene_rx_tb;
   int transfer_issue;
   bit transfer_done;
   int rvalid_edge;
+  bit write_returned;
 
   always @(negedge s_axi_aclk) begin
     #1.5;
     if (s_axi_rvalid === 1'b1 && rvalid_edge < 0)
       rvalid_edge = cycle;
   end
-
-  task automatic run_transfer(input transfer_e kind, input bit [15:0] addr, input bit [31:0] data,
-                              input int hold);
-    transfer_done = 0;
-    rvalid_edge = -1;
-    if (kind == TRANSFER_WRITE)
-      axi.write(addr, data, 4'hF, transfer_resp, transfer_accept, hold);
-    else
-      axi.read(addr, transfer_data, transfer_resp, transfer_accept, hold, kind == TRANSFER_READ);
-    transfer_done = 1;
-  endtask
-
-  // Issues one transfer and asserts rst_n a given number of clk cycles after
-  // the rising edge of s_axi_aclk before the one that drives it.
-  task automatic master_reset_during(input transfer_e kind, input int delay);
-    bit [31:0] data;
-    int release_edge;
-    int first_access;
-    bit [1:0] resp;
-    bit answered_before;
-    bit accepted_before;
-    int reset_edge;
-
-    if (kind == TRANSFER_READ)
-      wr(TRAIN_TIME, 1234);
-    @(posedge s_axi_aclk);
-    transfer_issue = cycle + 1;
-    fork
-      case (kind)
-        TRANSFER_WRITE: run_transfer(kind, SKEW_WINDOW, 32'h22, 3);
-        TRANSFER_READ: run_transfer(kind, TRAIN_TIME, 0, 3);
-        default: run_transfer(kind, stats_addr(1, 5), 0, 0);
-      endcase
-    join_none
-    while (cycle < transfer_issue + delay)
-      @(negedge clk);
-    master_reset_assert();
-    reset_edge = cycle;
-    repeat (7)
-      @(negedge clk);
-    if (ol_valid !== 1'b0)
-      fail("ol_valid set during the master reset");
-    release_edge = cycle + 2;
-    accepted_before = (kind == TRANSFER_WRITE ? axi.write_accepted : axi.read_accepted) >= 0;
-    answered_before = rvalid_edge >= 0;
-    master_reset_release();
-    lines_quiet_until = cycle + 8;
-
-    // First access, waiting at the first edge of s_axi_aclk
-    if (kind == TRANSFER_WRITE) begin
-      axi.read(ID, data, resp, first_access, 0, 1, 1);
-      if (resp !== OKAY || data !== ID_VALUE)
-        fail($sformatf("first read after the release: %h with response %0d", data, resp));
-    end else begin
-      axi.write(IRQ_ENABLE, 32'h0, 4'hF, resp, first_access, 0, 1);
-      if (resp !== OKAY)
-        fail($sformatf("first write after the release: response %0d", resp));
-    end
-    if (first_access < release_edge + 3 || first_access > release_edge + 11)
-      fail($sformatf("first access after the release accepted %0d edges after E1", first_access - release_edge));
-    if (verbose)
-      note($sformatf("reset at delay %0d: transfer issued %0d, rst_n low after edge %0d, accepted %0d, E1 %0d, first access %0d",
-                     delay, transfer_issue, reset_edge, transfer_accept, release_edge, first_access));
-    wait (transfer_done);
-
-    case (kind)
-      TRANSFER_WRITE: begin
-        if (transfer_resp !== OKAY)
-          fail($sformatf("write across the reset (delay %0d): response %0d", delay, transfer_resp));
-        expect_reg(SKEW_WINDOW, accepted_before ? 16 : 32'h22);
-        if (!accepted_before)
-          note_write(SKEW_WINDOW, 32'h22, 4'hF, transfer_accept);
-      end
-      TRANSFER_READ: begin
-        if (transfer_resp !== OKAY || transfer_data !== (accepted_before ? 32'd1234 : 32'd4096))
-          fail($sformatf("read across the reset (delay %0d): %0d with response %0d", delay, transfer_data,
-                         transfer_resp));
-      end
-      default: begin
-        if (accepted_before && !answered_before) begin
-          if (transfer_resp !== SLVERR || transfer_data !== 0)
-            fail($sformatf("statistics read cut by the reset (delay %0d): %h with response %0d, SLVERR and 0 expected",
-                           delay, transfer_data, transfer_resp));
-        end else if (transfer_resp !== OKAY) begin
-          fail($sformatf("statistics read not cut by the reset (delay %0d): response %0d", delay, transfer_resp));
-        end
-      end
-    endcase
-    check_short_reset_values();
-  endtask
-
-  task automatic check_short_reset_values();
-    expect_reg(CTRL, 0);
-    expect_reg(STATUS, 0);
-    expect_reg(IRQ_STATUS, 0);
-    expect_reg(LINE_COUNT, 0);
-    expect_reg(ABANDON_COUNT, 0);
-    expect_reg(TRAIN_TIME, 4096);
-    for (int k = 0; k < 4; k++)
-      expect_reg(lane_reg(k, SEQ), 0);
-  endtask
-
-  task automatic test_reset_master();
-    int start;
-    bit [1:0] resp;
-    int accepted;
-    bit [31:0] data;
-    int completed;
-    int sol_delay;
-    int sol_edge;
-
-    watchdog_cycles = 30000;
-    power_up();
-    wr(ES_CTRL, 32'h0400_0001);
-    wr(CMD, 32'h4);
-    wait_engine_idle(2000);
-    bring_up(4'hF, 32);
-
-    // MID-TRAFFIC
-    start = stream_now();
-    for (int i = 0; i < 4; i++)
-      queue_line(start + i * LINE_PERIOD, 16'(40 + i), lane_skew);
-    while (lines.lines_out < 1 || !lines.in_run || lines.run_word < 50)
-      wait_cycles(1);
-    side_done = 0;
-    fork
-      begin
-        write_full(SKEW_WINDOW, 32'h22, 4'hF, OKAY, 60);
-        side_done = 1;
-      end
-    join_none
-    wait_cycles(8);
-    for (int k = 0; k < 4; k++)
-      source[k].flush();
-    if (lines.lines_out != 1)
-      fail($sformatf("%0d lines out before the reset, 1 expected", lines.lines_out));
-    master_reset(8);
-    wait (side_done);
-    if (verbose)
-      note($sformatf("mid-traffic write accepted at %0d, reset at %0d", last_accept, cycle));
-    expect_reg(SKEW_WINDOW, 16);
-    shadow_skew = 16;
-    lines.skew_window = 16;
-    check_short_reset_values();
-    wait_cycles(300);
-    if (lines.lines_out != 0)
-      fail($sformatf("%0d lines out after the reset, none expected", lines.lines_out));
-
-    // EVERY CYCLE OF A TRANSFER
-    for (int kind = 0; kind < 3; kind++)
-      for (int delay = 0; delay < (kind == 2 ? 18 : 12); delay++)
-        master_reset_during(transfer_e'(kind), delay);
-
-    // RESET AT THE FIRST WORD OF A LINE
-    // The first line gives the delay from its completion in the line model to
-    // ol_sol, and rst_n then falls so that the synchronized reset asserts at
-    // the edge that would raise ol_sol for the second.
-    bring_up(4'hF, 32);
-    start = stream_now();
-    for (int i = 0; i < 2; i++)
-      queue_line(start + i * LINE_PERIOD, 16'(70 + i), lane_skew);
-    while (lines.expected.size() == 0)
-      @(negedge clk);
-    completed = lines.expected[0].completed_at;
-    while (ol_sol !== 1'b1)
-      @(negedge clk);
-    sol_delay = cycle - completed;
-    while (lines.expected.size() == 0 || lines.expected[0].number != 16'd71)
-      @(negedge clk);
-    sol_edge = lines.expected[0].completed_at + sol_delay;
-    if (cycle > sol_edge - 3)
-      fail($sformatf("line 71 completed too late to time the reset on its first word (delay %0d)", sol_delay));
-    while (cycle < sol_edge - 3)
-      @(negedge clk);
-    for (int k = 0; k < 4; k++)
-      if (pin_codes(k).tap == 0)
-        fail($sformatf("lane %0d taps still 0 before the reset", k));
-    for (int k = 0; k < 4; k++)
-      source[k].flush();
-    master_reset(8);
-    axi.read(lane_reg(2, CODE_TAP), data, resp, accepted, 0, 1, 1);
-    if (resp !== OKAY || data !== 0)
-      fail($sformatf("first read after the release: CODE_TAP of lane 2 %h with response %0d", data, resp));
-    for (int k = 0; k < 4; k++)
-      if (pin_codes(k) != RESET_CODES)
-        fail($sformatf("lane %0d codes %h after the reset", k, pin_codes(k)));
-    check_reset_values();
-    if (verbose)
-      note($sformatf("reset aimed at edge %0d, %0d edges after the completion of line 71", sol_edge, sol_delay));
-
-    reset_from_busy_state();
-
-    // NORMAL OPERATION AFTERWARDS
-    bring_up(4'hF, 32);
-    start = stream_now();
-    for (int i = 0; i < 2; i++)
-      queue_line(start + i * LINE_PERIOD, 16'(60 + i), lane_skew);
-    wait_traffic_done(280);
-    if (lines.lines_out != 2)
-      fail($sformatf("%0d lines after the last reset, 2 expected", lines.lines_out));
-    check_counters();
-    note($sformatf("outputs checked through %0d master resets", reset_windows));
-  endtask
-
-  // Drives as many outputs as the bench can away from their reset values and
-  // asserts rst_n there, so that a flop left without its reset shows in the
-  // cycle that starts at R2. Lane 0 has its reference and CTLE codes
-  // overridden, lane 1 has returned a readout, lane 2 is clearing its
-  // statistics and lane 3 is in a burst of error words, while a line leaves
-  // on ol_ and irq is set. A read is held through the release, and ARREADY
-  // must rise in the s_axi_aclk cycle after E6, the read being accepted at E8.
-  task automatic reset_from_busy_state();
-    bit [31:0] data;
-    bit [1:0] resp;
-    int accepted;
-    int release_edge;
-    int arready_edge;
-    int start;
-    int command_edge;
-    int skew [4];
-
-    bring_up(4'hF, 32);
-    wr(IRQ_STATUS, 32'hF);
-    wr(IRQ_ENABLE, 32'h1);
-    wr(ES_CTRL, {16'd16, 14'd0, 2'd1});
-    wr(CMD, 32'h2);
-    command_edge = last_accept;
-    wait_engine_idle(scan_cycles(16) + 3000);
-    close_single_scan(1, 16, command_edge);
-    wait_status(32'hFF, 32'hFF, 600, "realignment after the scan");
-    data = 0;
-    for (int w = 0; w < N_CLASSES && data == 0; w++)
-      read_full(stats_addr(1, w), data, OKAY, 0);
-    if (data == 0)
-      fail("no count in step 0 of the scan of lane 1");
-    wr(lane_reg(0, OVR_MISC), 32'h0000_0B28);
-    wr(lane_reg(0, OVR_EN), 32'h60);
-    wr(ES_CTRL, {16'd16, 14'd0, 2'd2});
-
-    // One line, with three error words on lane 3 after its payload
-    skew = '{0, 0, 0, 0};
-    start = stream_now();
-    queue_line(start, 16'd90, skew);
-    repeat (24)
-      source[3].add(ITEM_IDLE);
-    repeat (3)
-      source[3].add(ITEM_RAW);
-    while (source[3].queued() > 30)
-      @(negedge clk);
-    wr(CMD, 32'h4);
-    start = cycle;
-    while (link[3].err_count == 0 && cycle - start < 200)
-      @(negedge clk);
-    repeat (4)
-      @(negedge clk);
-    if (link[3].err_count == 0)
-      fail("the error words on lane 3 never reached its link");
-    if (ol_valid !== 1'b1 || irq !== 1'b1)
-      fail($sformatf("ol_valid %b and irq %b before the busy reset", ol_valid, irq));
-    if (fe_slicer_ref[5:0] !== 6'd40 || fe_ctle[3:0] !== 4'd11)
-      fail($sformatf("lane 0 reference %0d and CTLE %0d before the busy reset, 40 and 11 expected", fe_slicer_ref[5:0],
-                     fe_ctle[3:0]));
-    for (int k = 0; k < 4; k++)
-      if (pin_codes(k).tap == 0)
-        fail($sformatf("lane %0d taps still 0 before the busy reset", k));
-    if (fe_pi_code == 0)
-      fail("every interpolator code 0 before the busy reset");
-    for (int k = 0; k < 4; k++)
-      source[k].flush();
-    master_reset_assert(1);
-    repeat (3)
-      @(negedge clk);
-
-    // Read held through the release
-    side_done = 0;
-    fork
-      begin
-        axi.read(ID, data, resp, accepted, 0, 1, 1);
-        side_done = 1;
-      end
-    join_none
-    repeat (4)
-      @(negedge clk);
-    master_reset_release();
-    release_edge = cycle + 1;
-    lines_quiet_until = cycle + 8;
-    arready_edge = -1;
-    while (!side_done) begin
-      @(posedge clk);
-      #0.5;
-      if (s_axi_arready === 1'b1 && arready_edge < 0)
-        arready_edge = cycle;
-    end
-    if (resp !== OKAY || data !== ID_VALUE)
-      fail($sformatf("read held through the release: %h with response %0d", data, resp));
-    if (arready_edge != release_edge + 5 || accepted != release_edge + 7)
-      fail($sformatf("read held through the release: ARREADY rose after E%0d and the read was accepted at E%0d, E6 and E8 expected",
-                     arready_edge - release_edge + 1, accepted - release_edge + 1));
-    note($sformatf("read held through the release: ARREADY rose after E%0d, accepted at E%0d",
-                   arready_edge - release_edge + 1, accepted - release_edge + 1));
-    check_reset_values();
-  endtask
 
   // AXI RESET
 
@@ -2226,255 +1277,6 @@ module nene_rx_tb;
       @(negedge clk or posedge s_axi_aresetn);
     end
   end
-
-  task automatic axi_reset_during(input transfer_e kind, input int delay);
-    bit [31:0] data;
-    bit [31:0] old_skew;
-    bit [1:0] resp;
-    int release_edge;
-    int first_access;
-
-    old_skew = shadow_skew;
-    axi.hidden_write_at = -1;
-    @(posedge s_axi_aclk);
-    transfer_issue = cycle + 1;
-    fork
-      case (kind)
-        TRANSFER_WRITE: run_transfer(kind, SKEW_WINDOW, old_skew ^ 32'h3, 6);
-        TRANSFER_READ: run_transfer(kind, TRAIN_TIME, 0, 6);
-        default: run_transfer(kind, stats_addr(1, 9), 0, 0);
-      endcase
-    join_none
-    while (cycle < transfer_issue + delay)
-      @(negedge clk);
-    axi_reset();
-    release_edge = cycle;
-    side_done = 0;
-    fork
-      begin
-        axi.read(ID, data, resp, first_access, 0, 1, 1);
-        side_done = 1;
-      end
-    join_none
-    wait (transfer_done);
-    if (kind == TRANSFER_WRITE && transfer_accept >= 0)
-      note_write(SKEW_WINDOW, old_skew ^ 32'h3, 4'hF, transfer_accept);
-    if (axi.hidden_write_at >= 0)
-      note_write(axi.hidden_write_addr, axi.hidden_write_data, axi.hidden_write_strb, axi.hidden_write_at);
-    wait (side_done);
-    if (resp !== OKAY || data !== ID_VALUE)
-      fail($sformatf("first read after the AXI reset (delay %0d): %h with response %0d", delay, data, resp));
-
-    // A statistics read taken before the reset holds back the first read
-    // until its readout has drained.
-    if (kind == TRANSFER_STATS ? first_access < release_edge + 2 * RELEASE_READ_EDGE
-                               : first_access != release_edge + 2 * RELEASE_READ_EDGE)
-      fail($sformatf("read held through the AXI reset's release (delay %0d) accepted %0d clk edges after it", delay,
-                     first_access - release_edge));
-    expect_reg(SKEW_WINDOW, shadow_skew);
-  endtask
-
-  // The reset falls a quarter of a clk cycle before the s_axi_aclk edge that
-  // would accept a CTRL write, with AWREADY and WREADY up. The write still
-  // acts whole at that edge, the master sees no handshake, and every other
-  // register keeps its value.
-  task automatic axi_reset_at_write();
-    bit [1:0] resp;
-    int accepted;
-    bit write_returned;
-    realtime rise;
-    expected_reg_t table_regs[$];
-
-    axi.hidden_write_at = -1;
-    write_returned = 0;
-    fork
-      begin
-        axi.write(CTRL, 32'h0000_010F, 4'hF, resp, accepted);
-        write_returned = 1;
-      end
-    join_none
-    do begin
-      @(posedge s_axi_aclk);
-      rise = $realtime;
-      #2;
-    end while (s_axi_awready !== 1'b1);
-    #(rise + 2.0 * period_ns - period_ns / 4.0 - $realtime);
-    s_axi_aresetn = 0;
-    axi.abort = 1;
-    #2;
-    if (!outputs_known())
-      fail("an output unknown as s_axi_aresetn fell");
-    repeat (2)
-      @(posedge s_axi_aclk);
-    @(negedge s_axi_aclk);
-    if (!outputs_known())
-      fail("an output unknown in the AXI reset");
-    s_axi_aresetn = 1;
-    axi.abort = 0;
-    wait (write_returned);
-    if (accepted >= 0)
-      fail($sformatf("the CTRL write cut by the AXI reset was accepted at edge %0d", accepted));
-    if (axi.hidden_write_at < 0 || axi.hidden_write_addr != CTRL)
-      fail("AWREADY and WREADY were not up for the CTRL write at the AXI reset");
-    else
-      note_write(CTRL, 32'h0000_010F, 4'hF, axi.hidden_write_at);
-
-    reset_table(table_regs);
-    foreach (table_regs[i]) begin
-      if (table_regs[i].addr == CTRL)
-        table_regs[i].value = shadow_ctrl;
-      expect_reg(table_regs[i].addr, table_regs[i].value, table_regs[i].mask);
-    end
-    if (!outputs_known())
-      fail("an output unknown after the AXI reset");
-  endtask
-
-  task automatic test_reset_axi();
-    int start;
-    int lines_sent;
-
-    watchdog_cycles = 30000;
-    power_up();
-    axi_reset_at_write();
-    wr(ES_CTRL, 32'h0400_0001);
-    wr(CMD, 32'h4);
-    wait_engine_idle(2000);
-    bring_up(4'hF, 32);
-
-    lines_sent = 8;
-    start = stream_now();
-    for (int i = 0; i < lines_sent; i++)
-      queue_line(start + i * LINE_PERIOD, 16'(200 + i), lane_skew);
-    for (int kind = 0; kind < 3; kind++)
-      for (int delay = 0; delay < (kind == 2 ? 16 : 10); delay++)
-        axi_reset_during(transfer_e'(kind), delay);
-    for (int k = 0; k < 4; k++)
-      check_lane_status(k);
-    wait_traffic_done(280);
-    if (lines.lines_out != lines_sent || lines.abandons != 0)
-      fail($sformatf("%0d lines out and %0d abandoned across AXI resets", lines.lines_out, lines.abandons));
-    check_counters();
-    expect_reg(STATUS, 32'hFF, 32'h3FF);
-  endtask
-
-  // BOTH RESETS
-
-  // Both resets fall together. rst_n is held for 8 clk cycles and
-  // s_axi_aresetn for two s_axi_aclk cycles after the clocks restart.
-  task automatic both_resets(input bit fresh = 0);
-    loop_change change;
-
-    axi.abort = 1;
-    @(negedge clk);
-    rst_n = 0;
-    s_axi_aresetn = 0;
-    for (int k = 0; k < 4; k++) begin
-      change = new("lane reset", 1, 6);
-      change.set_reset = 1;
-      change.hold_reset = 1;
-      tracker[k].post_over(change, cycle, 1);
-      link[k].restart(0, 1);
-      source[k].flush();
-      pattern[k] = PATTERN_NONE;
-    end
-    lines.restart();
-    lines_quiet_until = cycle + 1000000;
-    shadow_reset();
-    axi.drop_all();
-    repeat (7)
-      @(negedge clk);
-    if (fresh) begin
-      for (int k = 0; k < 4; k++) begin
-        tracker[k] = new(k);
-        tracker_reported[k] = 0;
-      end
-      clock_checks = 1;
-      axi.watching = 1;
-    end
-    axi.abort = 0;
-    master_reset_release();
-    repeat (2)
-      @(posedge s_axi_aclk);
-    @(negedge s_axi_aclk);
-    s_axi_aresetn = 1;
-    lines_quiet_until = cycle + 4;
-  endtask
-
-  // Random front-end words and AXI inputs before any reset.
-  task automatic random_traffic(input int length);
-    for (int k = 0; k < 4; k++)
-      pattern[k] = PATTERN_RANDOM;
-    repeat (length) begin
-      @(negedge clk);
-      scan_in = 20'(next_random());
-      axi.awaddr = 16'(next_random());
-      axi.awvalid = next_random() & 1;
-      axi.wdata = next_random();
-      axi.wstrb = 4'(next_random());
-      axi.wvalid = next_random() & 1;
-      axi.bready = next_random() & 1;
-      axi.araddr = 16'(next_random());
-      axi.arvalid = next_random() & 1;
-      axi.rready = next_random() & 1;
-    end
-  endtask
-
-  task automatic test_reset_both();
-    int start;
-    int when;
-    bit [31:0] data;
-
-    watchdog_cycles = 30000;
-    rst_n = 1;
-    s_axi_aresetn = 1;
-    axi.abort = 1;
-    for (int k = 0; k < 4; k++)
-      tracker[k].active = 0;
-    random_traffic(30 + seed % 23);
-    both_resets(1);
-    repeat (3)
-      @(posedge s_axi_aclk);
-    check_reset_values();
-
-    // RANDOM CONFIGURATION AND TRAFFIC
-    wr(SKEW_WINDOW, 12 + next_random() % 8);
-    wr(IRQ_ENABLE, next_random() & 32'hF);
-    wr(ES_CTRL, {16'(16 + next_random() % 64), 14'd0, 2'(next_random())});
-    for (int k = 0; k < 4; k++)
-      wr(lane_reg(k, LANE_CFG), 32'h0001_3304 | ((2 + next_random() % 3) << 4));
-    bring_up(4'hF, 32 + next_random() % 64);
-    start = stream_now();
-    for (int i = 0; i < 3; i++)
-      queue_line(start + i * LINE_PERIOD, 16'(next_random()), lane_skew);
-    when = 100 + next_random() % 300;
-    wait_cycles(when);
-    side_done = 0;
-    fork
-      begin
-        bit [1:0] resp;
-        int accepted;
-
-        axi.read(stats_addr(next_random() % 4, next_random() % STATS_WORDS), data, resp, accepted, 0, 0);
-        side_done = 1;
-      end
-    join_none
-    wait_cycles(next_random() % 6);
-    both_resets();
-    wait (side_done);
-    repeat (3)
-      @(posedge s_axi_aclk);
-    check_reset_values();
-
-    // NORMAL OPERATION AFTERWARDS
-    bring_up(4'hF, 32);
-    start = stream_now();
-    for (int i = 0; i < 2; i++)
-      queue_line(start + i * LINE_PERIOD, 16'(300 + i), lane_skew);
-    wait_traffic_done(280);
-    if (lines.lines_out != 2 || lines.abandons != 0)
-      fail($sformatf("%0d lines out and %0d abandoned after both resets", lines.lines_out, lines.abandons));
-    check_counters();
-  endtask
 
   // EYE SCAN
 
@@ -2527,47 +1329,7 @@ module nene_rx_tb;
     stats_memory = model.mem;
   endfunction
 
-  // Reads entries of the step being counted or swept, timed from the edge at
-  // which a segment's offset reached the lane. A readout in the dwell of the
-  // step's first segment returns the count from before the step, and one in
-  // the sweep of its last segment waits for it and returns the count of the
-  // whole step. The dwell read uses the first segment because the last can
-  // be a single word (dwell 513), which is swept before a readout lands.
   int scan_step_seen;
-
-  task automatic sweep_reader(input int k, input int dwell);
-    bit [31:0] status;
-    sweep_read_t entry;
-    int edge_index;
-    int start;
-
-    for (int s = 2; s < 32; s += 3) begin
-      entry.step = s;
-      entry.word = s * N_CLASSES + (s % N_CLASSES);
-      entry.early = s % 9 == 5;
-      entry.want = 0;
-      entry.segment = -1;
-      for (int g = scan_first_segment[$]; g < segment_step.size(); g++)
-        if (segment_step[g] == s && (!entry.early || entry.segment < 0))
-          entry.segment = g;
-      start = cycle;
-      while (!tracker[k].resolved(segment_change[entry.segment], edge_index)) begin
-        wait_cycles(1);
-        if (cycle - start > scan_cycles(dwell)) begin
-          fail($sformatf("step %0d of the scan never reached lane %0d", s, k));
-          return;
-        end
-      end
-      while (cycle < edge_index + (entry.early ? DWELL_DELAY : segment_words[entry.segment] + 10))
-        wait_cycles(1);
-      axi.read(stats_addr(k, entry.word), entry.value, entry.resp, entry.accepted, 0, 0);
-      sweep_reads.push_back(entry);
-      rd(STATUS, status);
-      if (!status[9] || status[20:16] < scan_step_seen)
-        fail($sformatf("STATUS %h during step %0d of the scan", status, s));
-      scan_step_seen = status[20:16];
-    end
-  endtask
 
   // The scan ends 4 edges after its last release and raises es_done, which
   // reaches irq through the event register, the event holder and two
@@ -2694,338 +1456,6 @@ module nene_rx_tb;
       void'(check_length(k, dwell, command_edge, release_edge + TAIL_CYCLES));
   endfunction
 
-  // Runs one scan, or several of the same lane where each is commanded at
-  // the es_done of the one before.
-  task automatic run_scan(input int k, input int dwell, input int scans = 1);
-    bit [31:0] data;
-    int start;
-    int edge_index;
-    int burst;
-    int burst_last;
-    bit irq_timed;
-
-    sweep_reads.delete();
-    stats_words.delete();
-    stats_edges.delete();
-    segment_starts.delete();
-    scan_release_edges.delete();
-    scan_command_edges.delete();
-    scan_lengths.delete();
-    stats_log_lane = k;
-    stats_log_on = 1;
-    wr(ES_CTRL, {16'(dwell), 14'd0, 2'(k)});
-    wait_cycles(4);
-    irq_timed = shadow_irq_enable == 32'h1 && irq === 1'b0;
-    irq_rise = -1;
-    scan_follows = 0;
-    wr(CMD, 32'h2);
-    scan_command_edges.push_back(last_accept);
-    for (int n = 0; n < scans; n++) begin
-      side_done = 0;
-      fork
-        begin
-          sweep_reader(k, dwell);
-          side_done = 1;
-        end
-      join_none
-
-      scan_step_seen = 0;
-      start = cycle;
-      wait_cycles(200);
-      wr(CMD, 32'h4);
-      wait (side_done);
-      if (scan_step_seen < 26)
-        fail($sformatf("STATUS showed step %0d at most during the scan", scan_step_seen));
-
-      // NEXT SCAN AT ONCE
-      // The command is written back to back until a write lands after irq
-      // has risen. The engine ignores the writes that come while it is busy
-      // and takes the first one after its es_done, which the model places
-      // with a window that spans the whole burst. The burst starts one
-      // axi_clk cycle after the last return, so that its first write is
-      // accepted at the edge at which the last release reaches the lane.
-      // The engine has ended by then, because its end leads the lane by the
-      // path to the lane, so no later write could start the scan sooner.
-      if (n + 1 < scans) begin
-        while (!tracker[k].resolved(segment_change[$], edge_index) && cycle - start < scan_cycles(dwell) + 3000)
-          wait_cycles(1);
-        while (cycle < edge_index + segment_words[$] + SEGMENT_CYCLES + 2 && cycle - start < scan_cycles(dwell) + 3000)
-          wait_cycles(1);
-        engine_busy = 0;
-        scan_follows = 1;
-        burst = 0;
-        do begin
-          wr(CMD, 32'h2);
-          burst_last = last_accept;
-          if (burst++ == 0)
-            scan_command_edges.push_back(burst_last);
-        end while ((irq_rise < 0 || burst_last <= irq_rise) && cycle - start < scan_cycles(dwell) + 3000);
-        scan_follows = 0;
-        if (irq_rise < 0) begin
-          fail("no es_done interrupt at the end of the scan");
-          break;
-        end
-        if (burst_last + 16 > scan_command_edges[$] + FOLLOW_WINDOW)
-          fail($sformatf("burst of %0d commands over %0d edges, longer than the model's window", burst,
-                         burst_last - scan_command_edges[$]));
-        close_scan(k, n, scan_first_segment[n], scan_first_segment[n+1] - 1, irq_timed, dwell, n > 0);
-        expect_reg(STATUS, 32'h200, 32'h200);
-        expect_reg(IRQ_STATUS, 32'h1, 32'h1);
-        wr(IRQ_STATUS, 32'h1);
-        wait_cycles(4);
-        irq_timed = irq === 1'b0;
-        irq_rise = -1;
-        while (!tracker[k].resolved(segment_change[scan_first_segment[n+1]], edge_index)
-               && cycle - scan_command_edges[$] < 1000)
-          wait_cycles(1);
-        if (!tracker[k].resolved(segment_change[scan_first_segment[n+1]], edge_index)
-            || edge_index <= scan_release_edges[$] + TAIL_CYCLES)
-          fail($sformatf("scan %0d of lane %0d set its first offset at edge %0d, the scan before it ended at edge %0d",
-                         n + 1, k, edge_index, scan_release_edges[$] + TAIL_CYCLES));
-        note($sformatf("scan %0d of lane %0d: %0d commands accepted from edge %0d to %0d, first offset %0d edges after the last release of the scan before",
-                       n + 1, k, burst, scan_command_edges[$], burst_last, edge_index - scan_release_edges[$]));
-        continue;
-      end
-
-      forever begin
-        rd(STATUS, data);
-        if (!data[9])
-          break;
-        if (cycle - start > scan_cycles(dwell) + 3000) begin
-          fail("scan still busy");
-          break;
-        end
-        wait_cycles(20);
-      end
-      engine_busy = 0;
-      expect_reg(IRQ_STATUS, 32'h1, 32'h1);
-      wr(IRQ_STATUS, 32'h1);
-      close_scan(k, n, scan_first_segment[n], segment_change.size() - 1, irq_timed, dwell, n > 0);
-    end
-    stats_log_on = 0;
-    if (!tracker[k].settled() && deferred_park[k] < 0)
-      fail("the freeze of the scanned lane was not released");
-  endtask
-
-  task automatic read_back(input int k, input int words);
-    for (int w = 0; w < words; w++)
-      read_full(stats_addr(k, w), stats_readback[w], OKAY, 0);
-  endtask
-
-  // Finds the dwell alignment that explains every count read back.
-  task automatic match_scan(input int dwell, input int words, input bit [31:0] prior [STATS_WORDS], inout int shift);
-    int best;
-    int best_misses;
-    int misses;
-    int low;
-    int high;
-
-    low = shift < -100 ? -6 : shift;
-    high = shift < -100 ? 40 : shift;
-    best = -1000;
-    best_misses = 1 << 30;
-    for (int d = low; d <= high; d++) begin
-      stats_memory = prior;
-      stats_replay(d);
-      misses = 0;
-      for (int w = 0; w < words; w++)
-        if (stats_memory[w] != stats_readback[w])
-          misses++;
-      if (misses < best_misses) begin
-        best_misses = misses;
-        best = d;
-      end
-    end
-    stats_memory = prior;
-    stats_replay(best);
-    if (best_misses != 0) begin
-      for (int w = 0, shown = 0; w < words && shown < 4; w++)
-        if (stats_memory[w] != stats_readback[w]) begin
-          fail($sformatf("statistics word %0d: %0d counted, %0d read back (dwell start %0d edges after the offset)", w,
-                         stats_memory[w], stats_readback[w], best));
-          shown++;
-        end
-      fail($sformatf("%0d of %0d statistics words differ from the model for every dwell alignment", best_misses,
-                     words));
-    end
-    shift = best;
-    foreach (sweep_reads[i])
-      if (!sweep_reads[i].early)
-        sweep_phases[(sweep_reads[i].accepted - segment_starts[sweep_reads[i].segment]) & 1] = 1;
-    foreach (sweep_reads[i]) begin
-      if (sweep_reads[i].resp !== OKAY || sweep_reads[i].value !== sweep_reads[i].want)
-        fail($sformatf("readout of word %0d %s step %0d: %0d (response %0d), %0d expected",
-                       sweep_reads[i].word, sweep_reads[i].early ? "during the last dwell of" : "during the last sweep of",
-                       sweep_reads[i].step, sweep_reads[i].value, sweep_reads[i].resp, sweep_reads[i].want));
-      if (verbose)
-        note($sformatf("readout of step %0d accepted %0d edges after its last offset", sweep_reads[i].step,
-                       sweep_reads[i].accepted - segment_starts[sweep_reads[i].segment]));
-    end
-    note($sformatf("scan with dwell %0d: %0d words match, dwell starts %0d edges after the offset, %0d readouts during sweeps",
-                   dwell, words, best, sweep_reads.size()));
-  endtask
-
-  task automatic test_eyescan();
-    bit [31:0] data;
-    bit [31:0] prior [STATS_WORDS];
-    int shift;
-    int entry;
-    bit [1:0] resp;
-    int accepted;
-    int reads;
-
-    watchdog_cycles = 120000;
-    power_up();
-    bring_up(4'hF, 64);
-    wr(ES_CTRL, 32'h0010_0002);
-    wr(CMD, 32'h4);
-    wait_engine_idle(2000);
-    for (int w = 0; w < STATS_WORDS; w += 73)
-      expect_reg(stats_addr(2, w), 0);
-    wr(IRQ_STATUS, 32'hF);
-    wr(IRQ_ENABLE, 32'h1);
-
-    // FIRST SCAN, DWELL 16
-    for (int w = 0; w < STATS_WORDS; w++)
-      prior[w] = 0;
-    run_scan(2, 16);
-    read_back(2, STATS_WORDS);
-    shift = -1000;
-    match_scan(16, STATS_WORDS, prior, shift);
-
-    // SECOND SCAN, DWELL 17, ON TOP OF THE FIRST
-    prior = stats_memory;
-    run_scan(2, 17);
-    read_back(2, 128);
-    match_scan(17, 128, prior, shift);
-
-    // THIRD SCAN, DWELL 0
-    // Every step is one empty segment, which adds nothing.
-    prior = stats_memory;
-    run_scan(2, 0);
-    read_back(2, 128);
-    match_scan(0, 128, prior, shift);
-
-    // WHOLE SEGMENTS, DWELLS 512 AND 513
-    // One segment a step, then one more of a single word.
-    for (int dwell = 512; dwell <= 513; dwell++) begin
-      prior = stats_memory;
-      run_scan(2, dwell);
-      read_back(2, 128);
-      match_scan(dwell, 128, prior, shift);
-    end
-
-    if (sweep_phases != 2'b11)
-      fail($sformatf("readouts during sweeps met only divider phase %b", sweep_phases));
-
-    // CLEAR WITH A READOUT WAITING
-    entry = 5 * N_CLASSES + 5;
-    if (stats_memory[entry] == 0)
-      entry = 1;
-    wr(CMD, 32'h4);
-    wait_cycles(100);
-    read_full(stats_addr(2, entry), data, OKAY, 0);
-    if (data !== 0)
-      fail($sformatf("readout during the clear returned %0d, 0 expected", data));
-    wait_engine_idle(2000);
-
-    // STANDBY WITH A READOUT OUTSTANDING
-    park_extra[2] = 60;
-    reads = axi.reads_accepted;
-    side_done = 0;
-    fork
-      begin
-        read_full(stats_addr(2, 300 % STATS_WORDS), data, OKAY, 0);
-        side_done = 1;
-      end
-    join_none
-    while (axi.reads_accepted == reads)
-      wait_cycles(1);
-    wr(CTRL, 32'h11F);
-    wait (side_done);
-    if (data !== 0)
-      fail($sformatf("readout with standby pending returned %h", data));
-    park_extra[2] = 0;
-    wait_status(32'h100, 32'h10F, 300, "standby");
-    read_full(stats_addr(2, 7), data, SLVERR, 0);
-    if (data !== 0)
-      fail($sformatf("read of a parked lane returned data %h", data));
-    free_stats_words(2, 1);
-    expect_reg(lane_reg(2, SEQ), 6);
-    wr(CMD, 32'h2);
-    wait_cycles(40);
-    expect_reg(STATUS, 32'h100, 32'h300);
-
-    // RELEASE
-    wr(CTRL, 32'h10F);
-    wait_status(32'h0F, 32'h10F, 400, "release from standby");
-    resync_links(4'hF);
-    for (int k = 0; k < 4; k++)
-      check_lane_status(k);
-  endtask
-
-  // EVERY LANE
-
-  task automatic test_lanes();
-    bit [31:0] prior [STATS_WORDS];
-    int shift;
-
-    watchdog_cycles = 600000;
-    power_up();
-    for (int k = 0; k < 4; k++) begin
-      wr(ES_CTRL, {16'd16, 14'd0, 2'(k)});
-      wr(CMD, 32'h4);
-      wait_engine_idle(2000);
-    end
-    wr(IRQ_STATUS, 32'hF);
-
-    // CTLE ADAPTATION ON RANDOM WORDS
-    // Random words keep the CTLE accumulator near its reset value, which sits
-    // on a code boundary, so its low bits reach the code through carries.
-    for (int k = 0; k < 4; k++)
-      pattern[k] = PATTERN_RANDOM;
-    wr(TRAIN_TIME, LANES_TRAIN_TIME);
-    wr(CTRL, 32'h10F);
-    wr(CMD, 32'h1);
-    wait_cycles(LANES_TRAIN_TIME - 100);
-    for (int k = 0; k < 4; k++)
-      pattern[k] = PATTERN_NONE;
-    wait_status(32'h0F, 32'h0F, LANES_TRAIN_TIME + 3000, "training");
-    wait_status(32'hF0, 32'hF0, 200, "alignment");
-    resync_links(4'hF);
-    for (int k = 0; k < 4; k++)
-      check_lane_status(k);
-
-    // SCAN AND READ BACK EACH LANE
-    // Random words during the scan reach every class at every UI.
-    for (int w = 0; w < STATS_WORDS; w++)
-      prior[w] = 0;
-    shift = -1000;
-    for (int k = 0; k < 4; k++) begin
-      pattern[k] = PATTERN_RANDOM;
-      run_scan(k, LANES_DWELL);
-      pattern[k] = PATTERN_NONE;
-      read_back(k, LANES_WORDS);
-      match_scan(LANES_DWELL, LANES_WORDS, prior, shift);
-    end
-    wait_status(32'hFF, 32'hFF, 600, "realignment after the scans");
-    for (int k = 0; k < 4; k++)
-      check_lane_status(k);
-
-    // SCANS WITH A FREQUENCY OFFSET
-    drift_scan(1, 0.05);
-    drift_scan(3, -0.05);
-    wait_status(32'hFF, 32'hFF, 600, "realignment after the drift scans");
-    for (int k = 0; k < 4; k++)
-      check_lane_status(k);
-
-    // LONG DWELLS WITH A DRIFT
-    long_scans();
-    wait_status(32'hFF, 32'hFF, 600, "realignment after the long scans");
-    for (int k = 0; k < 4; k++)
-      check_lane_status(k);
-  endtask
-
   // FREQUENCY OFFSET
 
   // The eye of a lane moves by a drift in codes a cycle, which the timing
@@ -3092,139 +1522,6 @@ module nene_rx_tb;
     end
   end
 
-  // Drifts lane k's eye, and scans the lane once the loop has followed.
-  task automatic drift_scan(input int k, input real drift);
-    bit [31:0] timing_before;
-    bit [31:0] data;
-    bit [31:0] again;
-    bit [31:0] held [$];
-    int read_edges [$];
-    int freeze_edge;
-    int release_edge;
-    int freeze_cycles;
-    int shortest;
-    int longest;
-    int step;
-    int edge_index;
-    int start;
-    int at;
-    int command_edge;
-    bit [6:0] code_before;
-    bit [6:0] code_after;
-    real expected;
-    real miss;
-    real worst_miss;
-    real miss_sum;
-
-    channel[k].drift = drift;
-    drift_since[k] = cycle;
-    wait_cycles(2500);
-
-    // LOCKED
-    drift_worst = 0.0;
-    drift_last_out = -1;
-    drift_codes.delete();
-    drift_lane = k;
-    wait_cycles(256);
-    note($sformatf("lane %0d locked on a drift of %.3f codes a cycle: F %0d, at most %.1f codes off the eye centre", k,
-                   drift, lead_freq(k), drift_worst));
-    if (drift_last_out >= 0)
-      fail($sformatf("lane %0d locked at most %.1f codes off the eye centre", k, drift_worst));
-
-    // SCAN
-    // TIMING is read twice in the frozen stretch of every segment, where F
-    // and the lock hold. The lock must also keep its value from before.
-    rd(lane_reg(k, TIMING), timing_before);
-    drift_worst = 0.0;
-    wr(ES_CTRL, {16'(DRIFT_DWELL), 14'd0, 2'(k)});
-    wr(CMD, 32'h2);
-    command_edge = last_accept;
-    foreach (segment_change[g]) begin
-      start = cycle;
-      while (!tracker[k].resolved(segment_change[g], edge_index) && cycle - start < scan_cycles(DRIFT_DWELL))
-        wait_cycles(1);
-      if (cycle - start >= scan_cycles(DRIFT_DWELL))
-        break;
-      while (cycle < edge_index + RETURN_CYCLES)
-        wait_cycles(1);
-      rd(lane_reg(k, TIMING), data);
-      at = last_accept;
-      rd(lane_reg(k, TIMING), again);
-      if (data != again || data[31:17] != 0 || data[16] != timing_before[16])
-        fail($sformatf("lane %0d TIMING %h then %h in the frozen stretch of segment %0d, lock %0b before the scan", k,
-                       data, again, g, timing_before[16]));
-      else if (!tracker[k].freq_seen(data[15:0], data[16], at, 8))
-        fail($sformatf("lane %0d TIMING %h in segment %0d matches no recent frequency and lock of the model", k, data,
-                       g));
-      held.push_back(data);
-      read_edges.push_back(last_accept);
-    end
-    wait_engine_idle(200);
-    wait_cycles(8);
-
-    // In each frozen stretch P advanced by F >>> 8, which is sts_freq, at
-    // every edge. The code is P's top seven bits, so it may miss the sum by
-    // one code, but the misses of a scan must cancel out.
-    if (held.size() != segment_change.size() || !tracker[k].resolved(scan_first_change, freeze_edge)
-        || !tracker[k].resolved(segment_release[$], release_edge)) begin
-      fail($sformatf("lane %0d scan with a drift: TIMING read in %0d of %0d segments, or its edges unresolved", k,
-                     held.size(), segment_change.size()));
-      drift_lane = -1;
-      return;
-    end
-    close_single_scan(k, DRIFT_DWELL, command_edge);
-    worst_miss = 0.0;
-    miss_sum = 0.0;
-    shortest = 1 << 30;
-    longest = 0;
-    foreach (held[g]) begin
-      if ((g > 0 && !tracker[k].resolved(segment_change[g], freeze_edge))
-          || !tracker[k].resolved(segment_release[g], release_edge)) begin
-        fail($sformatf("lane %0d scan with a drift: the freeze of segment %0d is unresolved", k, g));
-        drift_lane = -1;
-        return;
-      end
-      freeze_cycles = release_edge - freeze_edge;
-      if (read_edges[g] >= release_edge)
-        fail($sformatf("lane %0d TIMING read of segment %0d at edge %0d, after its freeze ended at %0d", k, g,
-                       read_edges[g], release_edge));
-      if (freeze_cycles < segment_words[g])
-        fail($sformatf("lane %0d segment %0d of %0d words frozen for %0d edges", k, g, segment_words[g],
-                       freeze_cycles));
-      code_before = drift_codes[freeze_edge - 1];
-      code_after = drift_codes[release_edge + 2];
-      step = int'($signed(held[g][15:0]));
-      expected = real'(step) * real'(freeze_cycles) / 8192.0;
-      miss = wrap_codes(real'(code_after) - real'(code_before) - expected);
-      if (miss > 2.0 || miss < -2.0)
-        fail($sformatf("lane %0d code after segment %0d is %.1f codes from the one before plus %0d edges of F >>> 8 (%0d)",
-                       k, g, miss, freeze_cycles, step));
-      miss_sum += miss;
-      if (miss > worst_miss || -miss > worst_miss)
-        worst_miss = miss < 0.0 ? -miss : miss;
-      if (freeze_cycles < shortest)
-        shortest = freeze_cycles;
-      if (freeze_cycles > longest)
-        longest = freeze_cycles;
-    end
-    note($sformatf("lane %0d: %0d frozen stretches of %0d to %0d edges, F >>> 8 from %0d to %0d, code advance missed by at most %.1f codes and by %.2f on average",
-                   k, held.size(), shortest, longest, int'($signed(held[0][15:0])), int'($signed(held[$][15:0])),
-                   worst_miss, miss_sum / real'(held.size())));
-    if (miss_sum / real'(held.size()) > DRIFT_MEAN_MISS || miss_sum / real'(held.size()) < -DRIFT_MEAN_MISS)
-      fail($sformatf("lane %0d code advance over the frozen stretches missed F >>> 8 by %.2f codes on average", k,
-                     miss_sum / real'(held.size())));
-
-    // RELEASED
-    while (cycle < release_edge + 600)
-      wait_cycles(1);
-    drift_lane = -1;
-    note($sformatf("lane %0d at most %.1f codes off the eye centre from the start of the scan to 600 cycles after it, F %0d",
-                   k, drift_worst, lead_freq(k)));
-    if (drift_last_out >= 0)
-      fail($sformatf("lane %0d interpolator %.1f codes off the eye centre, the last time %0d cycles after the release",
-                     k, drift_worst, drift_last_out - release_edge));
-  endtask
-
   // LONG DWELLS
 
   // Every lane scans at +0.05 and -0.05 codes a cycle with a dwell of 1,024
@@ -3267,775 +1564,9 @@ module nene_rx_tb;
     end
   endfunction
 
-  task automatic long_scan(input int k, input int scans = 1, input bit standby = 0);
-    int scan_seed;
-    int shift;
-    int edges[$];
-    int offsets[$];
-    int starts[$];
-    int lengths[$];
-    int segment_offsets[$];
-    int counted;
-    int length;
-    int worst_segment;
-    int worst_word;
-    int start_codes [7];
-    int moved;
-    int done;
-    int last;
-    bit from_model;
-    string source_text;
-    string follow_text;
-    real error;
-    real worst;
-    real first_worst;
-    real drift;
-
-    drift = channel[k].drift;
-    scan_seed = LONG_SEED + 8 * (seed - 1) + 2 * k + (drift < 0.0);
-    if (cycle - drift_since[k] < LONG_TRACKING)
-      fail($sformatf("lane %0d scanned after %0d cycles on its drift", k, cycle - drift_since[k]));
-    channel[k].reseed(scan_seed);
-    phase_code.delete();
-    phase_centre.delete();
-    equalizer_range(pin_codes(k), 1);
-    start_codes = equalizer_low;
-    phase_lane = k;
-    if (standby) begin
-      standby_done = 0;
-      fork
-        begin
-          standby_in_scan(k);
-          standby_done = 1;
-        end
-      join_none
-    end
-    run_scan(k, LONG_DWELL, scans);
-    wait_cycles(200);
-    phase_lane = -1;
-    if (standby) begin
-      wait (standby_done);
-      standby_after_scan(k);
-    end
-    read_back(k, LONG_WORDS);
-    shift = DWELL_DELAY;
-    match_scan(LONG_DWELL, LONG_WORDS, long_memory[k], shift);
-    long_memory[k] = stats_memory;
-    from_model = segment_starts.size() > 0;
-    foreach (segment_starts[g])
-      if (segment_starts[g] < 0)
-        from_model = 0;
-    done = scan_release_edges.size();
-    if (done < scans)
-      fail($sformatf("lane %0d: %0d of %0d scans ran", k, done, scans));
-
-    for (int n = 0; n < done; n++) begin
-      // COUNTED WORDS
-      // The model gives the edge of each segment's offset. Where it has lost
-      // the lane, on an engine that scans otherwise, each stretch between two
-      // offset steps at the pins is taken as a dwell that ends SEGMENT_CYCLES
-      // edges before the next step. That is exact for one dwell a step. With
-      // re-tracks it also takes in their words at offset 0, and step 16's
-      // dwells, whose offset is 0 as well, stay inside such a stretch.
-      offset_steps(edges, offsets, scan_command_edges[n], n + 1 < done ? scan_command_edges[n+1] : 1 << 30);
-      last = n + 1 < done ? scan_first_segment[n+1] - 1 : segment_starts.size() - 1;
-      starts.delete();
-      lengths.delete();
-      segment_offsets.delete();
-      if (from_model) begin
-        for (int g = scan_first_segment[n]; g <= last; g++) begin
-          starts.push_back(segment_starts[g]);
-          lengths.push_back(segment_words[g]);
-          segment_offsets.push_back((4 * segment_step[g] + 64) % 128);
-        end
-      end else begin
-        for (int i = 0; i + 1 < edges.size(); i++) begin
-          starts.push_back(edges[i]);
-          lengths.push_back(edges[i+1] - edges[i] - SEGMENT_CYCLES);
-          segment_offsets.push_back(offsets[i]);
-        end
-      end
-
-      // PAIRING OF CODE AND WORD
-      // The word that the lane captures at edge e is made at the falling edge
-      // after edge e - 1, from the code at the pins after edge e - 1 and the
-      // eye centre read in the same call, and the centre moves on only after
-      // the word is made. So word e is paired with phase_code[e - 1] and
-      // phase_centre[e - 1]. A segment whose offset is at the pins after edge
-      // S counts the words captured at edges S + 7 to S + 7 + n - 1, the
-      // alignment that the statistics match above has just confirmed.
-      counted = 0;
-      worst = 0.0;
-      worst_segment = -1;
-      worst_word = -1;
-      first_worst = 0.0;
-      foreach (starts[g])
-        for (int w = 0; w < lengths[g]; w++) begin
-          int e;
-
-          e = starts[g] + DWELL_DELAY + w;
-          if (!phase_code.exists(e - 1))
-            continue;
-          counted++;
-          error = wrap_codes(real'(phase_code[e-1]) - real'(segment_offsets[g]) - phase_centre[e-1]);
-          if (error < 0.0)
-            error = -error;
-          if (error > worst) begin
-            worst = error;
-            worst_segment = g;
-            worst_word = w;
-          end
-          if (g == 0 && error > first_worst)
-            first_worst = error;
-        end
-      if (worst > phase_worst)
-        phase_worst = worst;
-
-      // The scan's length was checked as it closed, except for a scan
-      // commanded by a burst.
-      length = scan_lengths[n];
-      source_text = from_model ? "by the model" : "at the pins";
-      follow_text = n > 0 ? " carried on, commanded at the es_done of the scan before" : "";
-      note($sformatf("lane %0d at %.2f codes a cycle, noise seed %0d%s: %0d words counted in %0d segments found %s, at most %.2f codes from the eye centre plus the offset (segment %0d, word %0d), scan of %s cycles",
-                     k, drift, scan_seed, follow_text, counted, starts.size(), source_text, worst,
-                     worst_segment, worst_word, length < 0 ? "unmeasured" : $sformatf("%0d", length)));
-      if (n > 0)
-        note($sformatf("lane %0d scan commanded at es_done, first segment: at most %.2f codes from the eye centre plus the offset",
-                       k, first_worst));
-      if (from_model && counted != 32 * LONG_DWELL)
-        fail($sformatf("lane %0d: %0d words of the scan measured, %0d expected", k, counted, 32 * LONG_DWELL));
-      if (scan_release_edges[n] >= 0 && edges.size() > 0 && scan_release_edges[n] != edges[$] + RETURN_CYCLES)
-        fail($sformatf("lane %0d released %0d edges after the last return to 0 at the pins, %0d expected", k,
-                       scan_release_edges[n] - edges[$], RETURN_CYCLES));
-      if (4 * length > 5 * RELEASE_1_0_CYCLES)
-        fail($sformatf("lane %0d scan of %0d cycles, more than a quarter over %0d", k, length, RELEASE_1_0_CYCLES));
-      if (n > 0 && worst > PHASE_BOUND)
-        fail($sformatf("lane %0d scan commanded at its previous scan's es_done: code %.2f codes from the eye centre plus the offset (segment %0d, word %0d)",
-                       k, worst, worst_segment, worst_word));
-    end
-
-    // EQUALIZER CODES
-    // The adaptation runs in every re-track, so the codes may dither by one
-    // code from their value at the command, through the scan and after it.
-    moved = 0;
-    for (int i = 0; i < 7; i++) begin
-      if (start_codes[i] - equalizer_low[i] > moved)
-        moved = start_codes[i] - equalizer_low[i];
-      if (equalizer_high[i] - start_codes[i] > moved)
-        moved = equalizer_high[i] - start_codes[i];
-      if (equalizer_low[i] < start_codes[i] - 1 || equalizer_high[i] > start_codes[i] + 1)
-        fail($sformatf("lane %0d %s code from %0d to %0d through the scan, %0d at the command", k,
-                       i < 5 ? $sformatf("tap %0d", i + 1) : i == 5 ? "reference" : "CTLE", equalizer_low[i],
-                       equalizer_high[i], start_codes[i]));
-    end
-    note($sformatf("lane %0d equalizer codes at most %0d code from their values at the command", k, moved));
-  endtask
-
   // STANDBY DURING A SCAN
 
   bit standby_done;
-
-  // Standby is set in the dwell of step 16's first segment. Every other lane
-  // parks at once, and the scanned lane keeps scanning through step 31.
-  task automatic standby_in_scan(input int k);
-    int middle;
-    int final_step;
-    int edge_index;
-
-    wait (engine_busy);
-    middle = -1;
-    final_step = -1;
-    foreach (segment_step[g]) begin
-      if (segment_step[g] == 16 && middle < 0)
-        middle = g;
-      if (segment_step[g] == 31 && final_step < 0)
-        final_step = g;
-    end
-    while (!tracker[k].resolved(segment_change[middle], edge_index) && engine_busy)
-      wait_cycles(1);
-    wait_cycles(100);
-    wr(CTRL, shadow_ctrl | 32'h10);
-    note($sformatf("standby set %0d edges after the offset of step 16 of the scan of lane %0d", last_accept - edge_index,
-                   k));
-    wait_cycles(100);
-    standby_status(k, "in step 16");
-    while (!tracker[k].resolved(segment_change[final_step], edge_index) && engine_busy)
-      wait_cycles(1);
-    wait_cycles(100);
-    standby_status(k, "in step 31");
-  endtask
-
-  task automatic standby_status(input int k, input string when);
-    bit [31:0] data;
-
-    rd(STATUS, data);
-    if (data[8] || !data[9] || data[20:16] < 16)
-      fail($sformatf("STATUS %h %s of a scan with standby set", data, when));
-    for (int j = 0; j < 4; j++) begin
-      rd(lane_reg(j, SEQ), data);
-      if (j == k ? data[2:0] == 6 : data[2:0] != 6)
-        fail($sformatf("lane %0d in state %0d %s of the scan of lane %0d with standby set", j, data[2:0], when, k));
-    end
-  endtask
-
-  // The scan has ended with standby still set. The scanned lane parks after
-  // the scan's tail, holds its codes and statistics, and comes back with the
-  // others when standby is released.
-  task automatic standby_after_scan(input int k);
-    bit [31:0] data;
-    lane_codes_t held [4];
-    int parked_errors [4];
-
-    wait_status(32'h100, 32'h300, 100, "every lane parked after the scan");
-    expect_reg(lane_reg(k, SEQ), 6);
-    read_full(stats_addr(k, 0), data, SLVERR, 0);
-    if (data !== 0)
-      fail($sformatf("read of lane %0d parked after its scan returned data %h", k, data));
-    for (int j = 0; j < 4; j++)
-      held[j] = pin_codes(j);
-    repeat (300) begin
-      @(negedge clk);
-      #0.1;
-      for (int j = 0; j < 4; j++)
-        if (pin_codes(j) != held[j]) begin
-          fail($sformatf("lane %0d codes moved while parked after the scan", j));
-          held[j] = pin_codes(j);
-        end
-    end
-    if (!tracker[k].settled())
-      fail($sformatf("lane %0d: changes of the scan or of its park still pending", k));
-
-    // RELEASE
-    // A parked lane stays aligned, so its error count goes on from the value
-    // that it held through the park. The count is read only once every lane
-    // is READY again, because the scanned lane's link status means nothing
-    // before that. The link models start again and take that count once they
-    // have found the comma.
-    wr(CTRL, shadow_ctrl & ~32'h10);
-    wait_status(32'h0F, 32'h10F, 3000, "release from standby after the scan");
-    for (int j = 0; j < 4; j++) begin
-      rd(lane_reg(j, LINK), data);
-      parked_errors[j] = data[8] ? data[31:16] : 0;
-    end
-    resync_links(4'hF);
-    for (int j = 0; j < 4; j++) begin
-      for (int c = 0; c < 8 && !link[j].model.aligned; c++)
-        wait_cycles(1);
-      if (!link[j].model.aligned)
-        fail($sformatf("lane %0d link model not aligned 8 cycles after the release", j));
-      link[j].err_count += parked_errors[j];
-    end
-  endtask
-
-  // Lanes 1 and 3 drift already. All four drift from here on, so that one
-  // wait serves the first round of scans, and each lane's drift is reversed
-  // after its first scan, which leaves it the other three scans to follow.
-  // In the second round lanes 1 and 2 scan twice, at -0.05 and +0.05 codes a
-  // cycle, the second scan commanded at the es_done of the first. Lane 3
-  // scans last, with standby set halfway through its scan.
-  task automatic long_scans();
-    int scans;
-    bit standby;
-
-    channel[0].drift = LONG_DRIFT;
-    channel[2].drift = -LONG_DRIFT;
-    drift_since[0] = cycle;
-    drift_since[2] = cycle;
-    for (int k = 0; k < 4; k++) begin
-      wr(ES_CTRL, {16'(LONG_DWELL), 14'd0, 2'(k)});
-      wr(CMD, 32'h4);
-      wait_engine_idle(2000);
-      for (int w = 0; w < STATS_WORDS; w++)
-        long_memory[k][w] = 0;
-    end
-    wr(IRQ_STATUS, 32'h1);
-    wr(IRQ_ENABLE, 32'h1);
-    phase_worst = 0.0;
-    for (int round = 0; round < 2; round++)
-      for (int k = 0; k < 4; k++) begin
-        while (cycle - drift_since[k] < LONG_TRACKING)
-          wait_cycles(16);
-        scans = round == 1 && (k == 1 || k == 2) ? 2 : 1;
-        standby = round == 1 && k == 3;
-
-        // The other eyes stop here, so that the lanes parked by the standby
-        // find their eye centre where they left it.
-        if (standby)
-          for (int j = 0; j < 3; j++)
-            channel[j].drift = 0.0;
-
-        long_scan(k, scans, standby);
-        if (round == 0) begin
-          channel[k].drift = -channel[k].drift;
-          drift_since[k] = cycle;
-        end
-      end
-    $display("FIGURE scan_phase_error_codes %.2f", phase_worst);
-    if (phase_worst > PHASE_BOUND)
-      fail($sformatf("interpolator code up to %.2f codes from the eye centre plus the offset in a counted word",
-                     phase_worst));
-  endtask
-
-  // LINE FAULTS
-
-  task automatic test_line_faults();
-    int start;
-    int slot;
-    int skew [4];
-    int good;
-    int lane0_errors;
-    bit [15:0] base;
-    bit [15:0] bad [$];
-
-    watchdog_cycles = 30000;
-    power_up();
-    wr(IRQ_ENABLE, 32'hA);
-    bring_up(4'hF, 64);
-    wr(IRQ_STATUS, 32'hF);
-    base = 16'd500;
-    good = 0;
-    start = stream_now();
-    slot = 0;
-
-    queue_line(start + slot * LINE_PERIOD, base, lane_skew);
-    slot++;
-    good++;
-    queue_line(start + slot * LINE_PERIOD, base + 1, lane_skew, FAULT_DROP, 2, 6);
-    bad.push_back(base + 1);
-    slot++;
-    queue_line(start + slot * LINE_PERIOD, base + 2, lane_skew);
-    slot++;
-    good++;
-    skew = '{0, 5, 9, 16};
-    queue_line(start + slot * LINE_PERIOD, base + 3, skew);
-    slot++;
-    good++;
-    skew = '{0, 5, 9, 17};
-    queue_line(start + slot * LINE_PERIOD, base + 4, skew);
-    bad.push_back(base + 4);
-    slot++;
-    queue_line(start + slot * LINE_PERIOD, base + 5, lane_skew, FAULT_NO_MARKER, 1);
-    bad.push_back(base + 5);
-    slot++;
-    queue_line(start + slot * LINE_PERIOD, base + 6, lane_skew, FAULT_LATE, 0, 24);
-    bad.push_back(base + 6);
-    slot += 2;
-    skew = '{0, 0, 0, 0};
-    queue_line(start + slot * LINE_PERIOD, base + 8, skew);
-    slot++;
-    good++;
-    queue_line(start + slot * LINE_PERIOD, base + 10, skew);
-    bad.push_back(base + 10);
-    slot++;
-    queue_line(start + slot * LINE_PERIOD, base + 11, lane_skew);
-    slot++;
-    good++;
-    wait_traffic_done(300);
-
-    // A NARROWER WINDOW
-    wr(SKEW_WINDOW, 4);
-    start = stream_now();
-    skew = '{2, 0, 1, 4};
-    queue_line(start, base + 12, skew);
-    good++;
-    skew = '{2, 0, 1, 5};
-    queue_line(start + LINE_PERIOD, base + 13, skew);
-    bad.push_back(base + 13);
-    queue_line(start + 2 * LINE_PERIOD, base + 14, lane_skew);
-    bad.push_back(base + 14);
-    wr(SKEW_WINDOW, 4);
-    wait_traffic_done(300);
-    wr(SKEW_WINDOW, 16);
-
-    // A LINE NUMBER USED AGAIN
-    // Markers of a sent line are absorbed for 139 cycles only, so the same
-    // number two lines later is a new line.
-    skew = '{0, 0, 0, 0};
-    start = stream_now();
-    for (int i = 0; i < 3; i++) begin
-      queue_line(start + i * LINE_PERIOD, base + 20 + 16'(i % 2), skew);
-      good++;
-    end
-
-    // A K CHARACTER IN MID-LINE
-    // Lane 0 puts a word with K27.7 in symbol 2 before its word 60. That word
-    // is no data word, so the slice skips it and the line still leaves whole.
-    queue_line(start + 3 * LINE_PERIOD, base + 23, skew, FAULT_K_WORD, 0);
-    good++;
-    wait_traffic_done(300);
-
-    if (lines.abandoned_lines != bad) begin
-      string text;
-
-      text = "";
-      foreach (lines.abandoned_lines[i])
-        text = {text, $sformatf(" %0d", lines.abandoned_lines[i])};
-      fail($sformatf("the line model abandoned%s, not the lines the faults were meant for", text));
-      foreach (lines.notes[i])
-        note(lines.notes[i]);
-    end
-    if (lines.lines_out != good)
-      fail($sformatf("%0d good lines out, %0d expected", lines.lines_out, good));
-    if (lines.near_limit != 0 || lines.unclear != 0)
-      fail("a line ended too near the time limit or met a busy tracker");
-    check_counters();
-    expect_reg(IRQ_STATUS, 32'hA, 32'hA);
-    wait_cycles(4);
-    if (irq !== 1'b1)
-      fail("irq low with line_abandon and lane_lost set");
-
-    // A SHORT BURST OF DECODE ERRORS
-    // Lane 0 sends one idle whose symbol 3 holds an unused 6b code, and LINK
-    // must count it as an error word.
-    source[3].add(ITEM_IDLE);
-    repeat (2)
-      source[3].add(ITEM_RAW);
-    lane0_errors = link[0].err_count;
-    source[0].add(ITEM_IDLE);
-    source[0].add(ITEM_BAD_SIX);
-    wait_cycles(60);
-    if (link[3].err_count < 2 || !link[3].model.aligned)
-      fail($sformatf("the error burst left lane 3 with %0d errors, aligned %0b", link[3].err_count,
-                     link[3].model.aligned));
-    if (link[0].err_count != lane0_errors + 1 || !link[0].model.aligned)
-      fail($sformatf("the unused 6b code left lane 0 with %0d errors, aligned %0b", link[0].err_count,
-                     link[0].model.aligned));
-    for (int k = 0; k < 4; k++)
-      check_lane_status(k);
-
-    bad_groups(base + 30);
-  endtask
-
-  // GROUPS IN NEITHER COLUMN
-  // A 6b block of K28, K23, K27, K29 or K30 with a 4b block that does not
-  // fit it is no code group and no K character. Such a word is a data word
-  // with a decode error, so the line stays whole. The first is D27.3 from
-  // RD- with bit g flipped, which leaves the disparity where D27.3 would.
-  task automatic bad_groups(input bit [15:0] number);
-    int skew [4];
-    int start;
-    int lines_before;
-    int abandons_before;
-    int errors_before [4];
-    int errors_added [4];
-    bit [31:0] data;
-
-    wr(IRQ_STATUS, 32'hF);
-    for (int k = 0; k < 4; k++) begin
-      rd(lane_reg(k, LINK), data);
-      errors_before[k] = data[31:16];
-    end
-    lines_before = lines.lines_out;
-    abandons_before = lines.abandons;
-    skew = '{0, 0, 0, 0};
-    start = stream_now();
-
-    line_groups = '{'{1, 60, 1, 10'b110110_0111}};
-    queue_line(start, number, skew);
-    line_groups = '{'{0, 10, 2, 10'b001001_1000}, '{2, 30, 1, 10'b111010_0111}, '{3, 50, 3, 10'b000101_1000},
-                    '{0, 90, 1, 10'b001111_0111}, '{2, 100, 2, 10'b110000_1000}};
-    queue_line(start + LINE_PERIOD, number + 1, skew);
-    line_groups.delete();
-    errors_added = '{2, 1, 2, 1};
-    wait_traffic_done(300);
-
-    if (lines.lines_out != lines_before + 2 || lines.abandons != abandons_before)
-      fail($sformatf("lines with bad code groups: %0d out and %0d abandoned, 2 and 0 expected",
-                     lines.lines_out - lines_before, lines.abandons - abandons_before));
-    check_counters();
-    expect_reg(IRQ_STATUS, 32'h0, 32'hA);
-    if (irq !== 1'b0)
-      fail("irq set by lines with bad code groups");
-    for (int k = 0; k < 4; k++) begin
-      rd(lane_reg(k, LINK), data);
-      if (data[31:16] != errors_before[k] + errors_added[k] || !data[8])
-        fail($sformatf("lane %0d LINK %h after the bad code groups, %0d error words expected", k, data,
-                       errors_before[k] + errors_added[k]));
-    end
-  endtask
-
-  // LIMITS
-
-  // The field of lane k's pins must hold one value for a number of cycles.
-  task automatic expect_held(input int k, input string field, input int value, input int cycles);
-    lane_codes_t codes;
-    bit ok;
-
-    repeat (cycles) begin
-      @(negedge clk);
-      #0.1;
-      codes = pin_codes(k);
-      case (field)
-        "taps": ok = codes.tap == {5{6'(value)}};
-        "ref": ok = codes.reference == 6'(value);
-        "ctle": ok = codes.ctle == 4'(value);
-        default: ok = codes.pi == 7'(value);
-      endcase
-      if (!ok) begin
-        fail($sformatf("lane %0d %s left %0d: taps %h ref %0d ctle %0d pi %0d", k, field, value, codes.tap,
-                       codes.reference, codes.ctle, codes.pi));
-        return;
-      end
-    end
-  endtask
-
-  task automatic expect_freq(input int k, input bit [15:0] value);
-    bit [31:0] data;
-
-    for (int i = 0; i < 3; i++) begin
-      rd(lane_reg(k, TIMING), data);
-      if (data[15:0] !== value)
-        fail($sformatf("lane %0d sts_freq %h, %h expected at the limit", k, data[15:0], value));
-      wait_cycles(40);
-    end
-  endtask
-
-  task automatic test_limits();
-    int start;
-    bit up;
-    bit down;
-    bit [6:0] previous;
-    bit [6:0] now;
-    bit [31:0] data;
-
-    watchdog_cycles = 40000;
-    power_up();
-    channel[1].centre = 110;
-    wr(lane_reg(3, LANE_CFG), 32'h0001_3374);
-    wr(TRAIN_TIME, 400);
-    wr(CTRL, 32'h10F);
-    wr(CMD, 32'h1);
-
-    // CTLE LIMITS DURING TRAINING
-    wait_cycles(30);
-    pattern[3] = PATTERN_BOOST_UP;
-    wait_cycles(60);
-    expect_held(3, "ctle", 15, 60);
-    pattern[3] = PATTERN_BOOST_DOWN;
-    wait_cycles(60);
-    expect_held(3, "ctle", 0, 60);
-    pattern[3] = PATTERN_NONE;
-    wr(lane_reg(3, LANE_CFG), LANE_CFG_RESET);
-    wait_status(32'h0F, 32'h0F, 6000, "training");
-    resync_links(4'hF);
-
-    // TAPS AND REFERENCE
-    wr(lane_reg(0, LANE_CFG), 32'h0001_3327);
-    pattern[0] = PATTERN_HIGH;
-    wait_cycles(260);
-    expect_held(0, "taps", 63, 100);
-    expect_held(0, "ref", 63, 20);
-    pattern[0] = PATTERN_LOW;
-    wait_cycles(260);
-    expect_held(0, "taps", 0, 100);
-    expect_held(0, "ref", 0, 20);
-    pattern[0] = PATTERN_NONE;
-    wr(lane_reg(0, LANE_CFG), LANE_CFG_RESET);
-
-    // FREQUENCY INTEGRATOR
-    wr(lane_reg(2, LANE_CFG), 32'h0001_7324);
-    pattern[2] = PATTERN_MM_UP;
-    wait_cycles(900);
-    expect_freq(2, 16'h7FFF);
-    pattern[2] = PATTERN_MM_DOWN;
-    wait_cycles(1720);
-    expect_freq(2, 16'h8000);
-    pattern[2] = PATTERN_MM_UP;
-    while (tracker[2].active && tracker[2].lead().acc_freq < 0 && cycle < watchdog_cycles - 2000)
-      wait_cycles(1);
-    pattern[2] = PATTERN_NONE;
-    wr(lane_reg(2, LANE_CFG), LANE_CFG_RESET);
-
-    // OVERRIDES
-    wr(lane_reg(0, OVR_TAP), 32'h1234_5678);
-    wr(lane_reg(0, OVR_MISC), 32'h0033_0C15);
-    wr(lane_reg(0, OVR_EN), 32'hFF);
-    wait_cycles(30);
-    expect_held(0, "ref", 6'h15, 60);
-    if (pin_codes(0) != lane_codes_t'{tap: 30'h1234_5678, reference: 6'h15, ctle: 4'hC, pi: 7'h33})
-      fail($sformatf("lane 0 pins %h with every override set", pin_codes(0)));
-    wr(lane_reg(0, OVR_EN), 32'h81);
-    wait_cycles(200);
-    wr(lane_reg(0, OVR_EN), 32'h0);
-    wait_cycles(100);
-
-    // INTERPOLATOR WRAP
-    up = 0;
-    down = 0;
-    previous = pin_codes(1).pi;
-    if (previous < 100 || previous > 120)
-      fail($sformatf("lane 1 interpolator at %0d before the step, near 110 expected", previous));
-    channel[1].centre = 22;
-    start = cycle;
-    while (cycle - start < 2400) begin
-      @(negedge clk);
-      #0.1;
-      now = pin_codes(1).pi;
-      if (previous >= 100 && now <= 27)
-        up = 1;
-      if (previous <= 27 && now >= 100)
-        down = 1;
-      previous = now;
-    end
-    if (!up)
-      fail("lane 1 interpolator never passed from 127 to 0");
-    start = cycle;
-    while (cycle - start < 200) begin
-      @(negedge clk);
-      #0.1;
-      now = pin_codes(1).pi;
-      if (now < 14 || now > 30) begin
-        fail($sformatf("lane 1 interpolator at %0d, near 22 expected", now));
-        break;
-      end
-    end
-    for (int k = 0; k < 4; k++)
-      check_lane_status(k);
-  endtask
-
-  // TRAINING
-
-  task automatic test_training();
-    bit [31:0] data;
-    int state [4];
-    int seen [4];
-    int start;
-    bit done;
-
-    watchdog_cycles = 30000;
-    power_up();
-    wr(IRQ_ENABLE, 32'hC);
-    wr(TRAIN_TIME, 80);
-    wr(CTRL, 32'h107);
-    wr(CMD, 32'h1);
-
-    // SEQUENCE OF STATES
-    for (int k = 0; k < 4; k++) begin
-      state[k] = 0;
-      seen[k] = 0;
-    end
-    start = cycle;
-    done = 0;
-    while (!done && cycle - start < 4000) begin
-      done = 1;
-      for (int k = 0; k < 4; k++) begin
-        rd(lane_reg(k, SEQ), data);
-        if (data > 6 || data < state[k])
-          fail($sformatf("lane %0d went from state %0d to %0d", k, state[k], data));
-        if (k == 3 && data != 0)
-          fail("lane 3 left IDLE while disabled");
-        if (data >= 4 && state[k] < 4 && tracker[k].active && !tracker[k].lead().timing_lock)
-          fail($sformatf("lane %0d reached ALIGN with no timing lock", k));
-        state[k] = data;
-        seen[k] |= 1 << data;
-        if (k < 3 && data != 5)
-          done = 0;
-      end
-    end
-    for (int k = 0; k < 3; k++)
-      if (seen[k][5:1] != 5'b11111 && seen[k][3:1] != 3'b111)
-        fail($sformatf("lane %0d passed states %b", k, seen[k]));
-    wait_cycles(8);
-    expect_reg(IRQ_STATUS, 32'h4, 32'h4);
-    if (irq !== 1'b1)
-      fail("irq low after train_done");
-    wr(IRQ_STATUS, 32'h4);
-    wait_cycles(6);
-    if (irq !== 1'b0)
-      fail("irq set after train_done was cleared");
-
-    // THE FOURTH LANE
-    wr(CTRL, 32'h10F);
-    wr(CMD, 32'h1);
-    wait_status(32'h0F, 32'h0F, 3000, "lane 3 training");
-    wait_cycles(8);
-    expect_reg(IRQ_STATUS, 32'h4, 32'h4);
-    wr(IRQ_STATUS, 32'hF);
-    resync_links(4'hF);
-
-    // LANE LOST
-    source[1].add(ITEM_IDLE);
-    repeat (6)
-      source[1].add(ITEM_RAW);
-    wait_cycles(60);
-    expect_reg(IRQ_STATUS, 32'h8, 32'h8);
-    wait_status(32'h0F, 32'h0F, 400, "realignment");
-    expect_reg(lane_reg(1, SEQ), 5);
-    wr(IRQ_STATUS, 32'hF);
-
-    // TRAIN_START WITH EVERY LANE READY
-    wr(CMD, 32'h1);
-    wait_cycles(200);
-    expect_reg(STATUS, 32'h0F, 32'h0F);
-
-    // A LANE DISABLED
-    wr(CTRL, 32'h10E);
-    wait_cycles(30);
-    expect_reg(lane_reg(0, SEQ), 0);
-
-    // STANDBY AND RELEASE
-    wr(CTRL, 32'h11E);
-    wait_cycles(40);
-    for (int k = 1; k < 4; k++)
-      expect_reg(lane_reg(k, SEQ), 6);
-    expect_reg(lane_reg(0, SEQ), 0);
-    wr(CTRL, 32'h10E);
-    wait_status(32'h0E, 32'h0F, 400, "release");
-    for (int k = 1; k < 4; k++)
-      expect_reg(lane_reg(k, SEQ), 5);
-    expect_reg(lane_reg(0, SEQ), 0);
-  endtask
-
-  // STANDBY
-
-  task automatic test_standby();
-    int start;
-    int entered;
-    bit [31:0] data;
-    lane_codes_t held [4];
-
-    watchdog_cycles = 20000;
-    power_up();
-    bring_up(4'hF, 64);
-    start = stream_now();
-    for (int i = 0; i < 3; i++)
-      queue_line(start + i * LINE_PERIOD, 16'(700 + i), lane_skew);
-    wait_traffic_done(280);
-
-    wr(CTRL, 32'h11F);
-    entered = last_accept;
-    $display("FIGURE standby_start_ns %0d", int'($realtime));
-    wait_status(32'h100, 32'h10F, 200, "standby");
-    for (int k = 0; k < 4; k++) begin
-      expect_reg(lane_reg(k, SEQ), 6);
-      held[k] = pin_codes(k);
-    end
-    repeat (1200) begin
-      @(negedge clk);
-      #0.1;
-      if (ol_valid !== 1'b0)
-        fail("ol_valid during standby");
-      for (int k = 0; k < 4; k++)
-        if (pin_codes(k) != held[k]) begin
-          fail($sformatf("lane %0d codes moved while parked", k));
-          held[k] = pin_codes(k);
-        end
-    end
-    expect_reg(ID, ID_VALUE);
-    $display("FIGURE standby_end_ns %0d", int'($realtime));
-    wr(CTRL, 32'h10F);
-    $display("FIGURE standby_cycles %0d", last_accept - entered);
-
-    wait_status(32'h0F, 32'h10F, 400, "release from standby");
-    resync_links(4'hF);
-    start = stream_now();
-    for (int i = 0; i < 2; i++)
-      queue_line(start + i * LINE_PERIOD, 16'(710 + i), lane_skew);
-    wait_traffic_done(280);
-    if (lines.lines_out != 5 || lines.abandons != 0)
-      fail($sformatf("%0d lines out and %0d abandoned around standby", lines.lines_out, lines.abandons));
-    check_counters();
-  endtask
 
   // TIMING UNLOCK
 
@@ -4165,197 +1696,6 @@ module nene_rx_tb;
     return rise > down;
   endfunction
 
-  // Waits until every enabled lane has held its lock for two windows, so
-  // that no loop still rings from an earlier kick, clears the interrupts
-  // unless told not to, and kicks the lanes of the mask early in the next
-  // window that they share. Every schedule of each lane must agree on that
-  // window. Returns the edge U at which their locks will fall.
-  task automatic kick(input bit [3:0] lanes, output int fall, input bit clear = 1);
-    locks_steady(shadow_ctrl[3:0]);
-    if (clear)
-      wr(IRQ_STATUS, IRQ_MASK);
-    kick_window(lanes, fall);
-  endtask
-
-  task automatic kick_window(input bit [3:0] lanes, output int fall);
-    int count;
-    int start;
-    bit ready;
-
-    start = cycle;
-    fall = -1;
-    forever begin
-      @(negedge clk);
-      #0.4;
-      ready = 1;
-      count = -1;
-      for (int k = 0; k < 4; k++)
-        if (lanes[k]) begin
-          if (!window_known(k) || !tracker[k].lead().timing_lock || kick_end[k] >= 0
-              || (count >= 0 && tracker[k].lead().window_count != count))
-            ready = 0;
-          count = tracker[k].lead().window_count;
-        end
-      if (ready && count >= KICK_FIRST && count <= KICK_LAST)
-        break;
-      if (cycle - start > 10 * LOCK_WINDOW) begin
-        fail($sformatf("lanes %b never locked on one known window to be kicked", lanes));
-        return;
-      end
-    end
-    for (int k = 0; k < 4; k++)
-      if (lanes[k]) begin
-        channel[k].centre += KICK_CODES;
-        kick_end[k] = cycle + KICK_CYCLES;
-      end
-    fall = cycle + LOCK_WINDOW - count;
-  endtask
-
-  // Near the end of the kicked window, no word left may bring a total back
-  // under the limit.
-  task automatic fall_certain(input bit [3:0] lanes, input int fall);
-    int total;
-
-    while (cycle < fall - (LOCK_WINDOW - SURE_COUNT))
-      @(negedge clk);
-    #0.4;
-    for (int k = 0; k < 4; k++)
-      if (lanes[k]) begin
-        total = tracker[k].lead().window_total;
-        if (total < 0)
-          total = -total;
-        if (total < LOCK_LIMIT + MM_MAX * (fall - cycle))
-          fail($sformatf("the kick left lane %0d a total of %0d with %0d words to come", k, total, fall - cycle));
-      end
-  endtask
-
-  // Waits until the lanes have held their locks through two whole windows.
-  task automatic locks_steady(input bit [3:0] lanes);
-    int start;
-    int since;
-
-    start = cycle;
-    since = cycle;
-    while (cycle - since < 2 * LOCK_WINDOW + 8) begin
-      @(negedge clk);
-      #0.4;
-      for (int k = 0; k < 4; k++)
-        if (lanes[k] && (!tracker[k].active || !tracker[k].lead().timing_lock || kick_end[k] >= 0))
-          since = cycle;
-      if (cycle - start > 12 * LOCK_WINDOW) begin
-        fail($sformatf("the locks of lanes %b never held for a window", lanes));
-        return;
-      end
-    end
-  endtask
-
-  // Lets a transfer started on return be accepted at the given edge of
-  // s_axi_aclk. The agent drives at the next falling edge of s_axi_aclk and
-  // the slave's ready follows the next rising edge, so the transfer is
-  // accepted four clk edges after the rising edge before the drive.
-  task automatic before_accept(input int edge_index, input string what);
-    if (!axi_edge(edge_index))
-      fail($sformatf("%s aimed at edge %0d, which s_axi_aclk does not have", what, edge_index));
-    if (cycle > edge_index - 5)
-      fail($sformatf("%s aimed at edge %0d too late, at edge %0d", what, edge_index, cycle));
-    while (cycle < edge_index - 5)
-      @(negedge clk);
-    @(posedge clk);
-    #0.5;
-  endtask
-
-  task automatic w1c_at(input int edge_index, input string what);
-    before_accept(edge_index, what);
-    write_full(IRQ_STATUS, IRQ_UNLOCK, 4'hF, OKAY);
-    if (last_accept != edge_index)
-      fail($sformatf("%s accepted at edge %0d, not at %0d", what, last_accept, edge_index));
-  endtask
-
-  task automatic read_at(input bit [15:0] addr, input int edge_index, output bit [31:0] data, input string what);
-    before_accept(edge_index, what);
-    rd(addr, data);
-    if (last_accept != edge_index)
-      fail($sformatf("%s accepted at edge %0d, not at %0d", what, last_accept, edge_index));
-  endtask
-
-  // The lanes' locks must have fallen at U, and irq must rise two edges
-  // after the first edge of s_axi_aclk after U+1 when the event counts and its
-  // enable is set, or not at all.
-  task automatic check_unlock(input bit [3:0] lanes, input int fall, input bit counts, input bit enabled,
-                              input string what);
-    int set_edge;
-    int rise;
-
-    while (cycle < fall + 12)
-      @(negedge clk);
-    #0.5;
-    for (int k = 0; k < 4; k++)
-      if (lanes[k] && !fell_at(k, fall))
-        fail($sformatf("%s: the lock of lane %0d did not fall at edge %0d as the model placed it", what, k, fall));
-    set_edge = unlock_set_edge(fall, aclk_rise_edge);
-    rise = first_after(irq_rises, fall);
-    if (enabled && irq_high_at(fall) && (first_after(irq_falls, fall) < 0 || first_after(irq_falls, fall) > set_edge))
-      fail($sformatf("%s: irq already high at U, edge %0d", what, fall));
-    if (counts && enabled)
-      set_delays[set_edge - fall] = 1;
-    if (counts && enabled && rise != set_edge + 2)
-      fail($sformatf("%s: irq rose at %s, at %s expected, with U at edge %0d", what,
-                     rise < 0 ? "no edge" : from_u(rise, fall), from_u(set_edge + 2, fall), fall));
-    if (counts && !enabled && rise >= 0)
-      fail($sformatf("%s: irq rose at %s with IRQ_ENABLE[4] clear", what, from_u(rise, fall)));
-    if (!counts && rise >= 0)
-      fail($sformatf("%s: irq rose at %s, U at edge %0d, for a fall that must set nothing", what,
-                     from_u(rise, fall), fall));
-    if (verbose)
-      note($sformatf("%s: U at edge %0d, bit set at %s", what, fall, from_u(set_edge, fall)));
-  endtask
-
-  // Words that push the timing loop up and then down as training starts.
-  // The code moves at once, which lets the model find the edge at which the
-  // loop started and so the phase of every later lock window, and the
-  // frequency term ends near where it began.
-  task automatic start_training(input bit [3:0] lanes, input bit [3:0] idle, input int time_train);
-    for (int k = 0; k < 4; k++)
-      if (idle[k])
-        pattern[k] = PATTERN_MM_UP;
-    wr(TRAIN_TIME, time_train);
-    wr(CTRL, {28'd0, lanes});
-    wr(CMD, 32'h1);
-    wait_cycles(16);
-    for (int k = 0; k < 4; k++)
-      if (idle[k])
-        pattern[k] = PATTERN_MM_DOWN;
-    wait_cycles(16);
-    for (int k = 0; k < 4; k++)
-      pattern[k] = PATTERN_NONE;
-  endtask
-
-  task automatic unlock_bring_up(input bit [3:0] lanes, input int time_train);
-    start_training(lanes, lanes, time_train);
-    wait_status({28'd0, lanes}, {28'd0, lanes}, 2 * time_train + 4000, "bring-up");
-    wait_status({24'd0, lanes, 4'd0}, {24'd0, lanes, 4'd0}, 200, "alignment");
-    resync_links(lanes);
-    for (int k = 0; k < 4; k++)
-      if (lanes[k] && !window_known(k))
-        fail($sformatf("the schedules of lane %0d disagree on its lock window after training", k));
-  endtask
-
-  // Error words on a lane, queued at a falling edge with its queue empty so
-  // that they reach the link a fixed number of edges later.
-  task automatic queue_errors(input int k, input int words);
-    @(negedge clk);
-    #0.3;
-    if (source[k].queued() != 0)
-      fail($sformatf("lane %0d still had %0d items queued", k, source[k].queued()));
-    repeat (words)
-      source[k].add(ITEM_RAW);
-  endtask
-
-  task automatic wait_ready(input int k, input string what);
-    wait_status(32'h1 << k, 32'h1 << k, 600, what);
-    wr(IRQ_STATUS, IRQ_MASK);
-  endtask
-
   // LEAVING AND REACHING READY AT U
   // The lane's link status reaches the sequencer through the bank's copy,
   // so READY ends or begins at the edge after that copy changes, six edges
@@ -4365,85 +1705,6 @@ module nene_rx_tb;
   int burst_delay [4];            // queueing edge to the capture of the first unaligned word
   int burst_return [4];           // queueing edge to the first aligned word, less the burst's length
   localparam int BURST = 5;
-
-  task automatic calibrate_burst(input int k);
-    int queued_at;
-    int lost;
-    int back;
-
-    queue_errors(k, 4 * BURST);
-    queued_at = cycle;
-    wait_cycles(4 * BURST + 40);
-    lost = first_after(link_falls[k], queued_at);
-    back = first_after(link_rises[k], queued_at);
-    if (lost < 0 || back < 0) begin
-      fail($sformatf("%0d error words on lane %0d did not break its link", 4 * BURST, k));
-      return;
-    end
-    burst_delay[k] = lost - queued_at;
-    burst_return[k] = back - queued_at - 4 * BURST;
-    wait_ready(k, "realignment after the error words");
-    note($sformatf("lane %0d: error words queued at edge E leave it unaligned from the word captured at E+%0d, aligned again from E+%0d+length",
-                   k, burst_delay[k], burst_return[k]));
-  endtask
-
-  // The outcome of a trial, from the edge at which the lane left or reached
-  // READY. Trials at U-1 and at U set bits of seen.
-  task automatic trial_outcome(input int k, input int fall, input int moved, input bit leaving, inout bit [3:0] seen);
-    bit counts;
-    string what;
-    bit [31:0] data;
-
-    if (leaving) begin
-      counts = moved >= fall;
-      what = $sformatf("lane %0d leaving READY at %s", k, from_u(moved, fall));
-    end else begin
-      counts = moved < fall;
-      what = $sformatf("lane %0d reaching READY at %s", k, from_u(moved, fall));
-    end
-    check_unlock(4'(1 << k), fall, counts, 1, what);
-    rd(IRQ_STATUS, data);
-    if (data[4] != counts)
-      fail($sformatf("%s: IRQ_STATUS %h", what, data));
-    if (moved - fall >= -1 && moved - fall <= 0)
-      seen[moved - fall + (leaving ? 1 : 3)] = 1;
-    note($sformatf("%s: bit 4 %0b", what, data[4]));
-    wait_ready(k, what);
-  endtask
-
-  task automatic leave_trial(input int k, input int offset, inout bit [3:0] seen);
-    int fall;
-
-    kick(4'(1 << k), fall);
-    fall_certain(4'(1 << k), fall);
-    while (cycle < fall + offset - LINK_TO_STATE - burst_delay[k] - 1)
-      @(negedge clk);
-    queue_errors(k, BURST);
-    while (cycle < fall + 12)
-      @(negedge clk);
-    trial_outcome(k, fall, first_after(link_falls[k], fall - 40) + LINK_TO_STATE, 1, seen);
-  endtask
-
-  // The lane leaves READY about 50 edges before U, and the end of the burst
-  // sets the edge at which it comes back.
-  task automatic reach_trial(input int k, input int offset, inout bit [3:0] seen);
-    int fall;
-    int start;
-    int left;
-
-    kick(4'(1 << k), fall);
-    start = fall - 60;
-    while (cycle < start - 1)
-      @(negedge clk);
-    queue_errors(k, fall + offset - LINK_TO_STATE - burst_return[k] - start);
-    fall_certain(4'(1 << k), fall);
-    while (cycle < fall + 12)
-      @(negedge clk);
-    left = first_after(link_falls[k], start - 2) + LINK_TO_STATE;
-    if (left > fall - 8)
-      fail($sformatf("lane %0d left READY at %s, too late for the reach trial", k, from_u(left, fall)));
-    trial_outcome(k, fall, first_after(link_rises[k], start - 2) + LINK_TO_STATE, 0, seen);
-  endtask
 
   // SCANS AROUND A FALL
   // The window in which a scan lets the lock fall runs from the engine's
@@ -4464,540 +1725,3345 @@ module nene_rx_tb;
     return -1;
   endfunction
 
-  // Kicks lane k and accepts a scan command with a dwell of 0 at A = U - at.
-  // Returns once every schedule has placed the scan's first freeze.
-  task automatic scan_around_fall(input int k, input int at, output int command_edge, output int fall,
-                                  output int freeze);
-    int start;
+  // TASKS
 
-    wr(ES_CTRL, {16'd0, 14'd0, 2'(k)});
-    kick(4'(1 << k), fall);
-    command_edge = fall - at;
-    before_accept(command_edge, "scan command");
-    wr(CMD, 32'h2);
-    if (last_accept != command_edge)
-      fail($sformatf("scan command accepted at edge %0d, not at %0d", last_accept, command_edge));
-    fall_certain(4'(1 << k), fall);
-    start = cycle;
-    while (!tracker[k].resolved(scan_first_change, freeze) && cycle - start < 400)
-      wait_cycles(1);
-    if (!tracker[k].resolved(scan_first_change, freeze))
-      fail($sformatf("the first freeze of the scan of lane %0d is not placed", k));
-    else if (freeze != command_edge + FIRST_FREEZE)
-      fail($sformatf("the scan of lane %0d froze at A+%0d, at A+%0d expected", k, freeze - command_edge,
-                     FIRST_FREEZE));
-    note($sformatf("lane %0d: scan command accepted at A = edge %0d, U at A+%0d, first freeze at A+%0d", k,
-                   command_edge, at, freeze - command_edge));
-  endtask
+  // Every task is a static method of this class, because Verilator copies a
+  // module's task into each of its callers, and the tests call the AXI and
+  // wait tasks from hundreds of places. A method is compiled once.
+  class bench;
 
-  // es_done comes four edges after the last release that the model places.
-  task automatic wait_scan_done(input int k, input int command_edge, output int done_edge);
-    int release_edge;
+    // AXI HELPERS
 
-    done_edge = command_edge + COMMAND_PATH + scan_cycles(0);
-    while (cycle < done_edge)
+    // The lane models learn of a write at its accepting edge, not at its
+    // response, since the change can reach the lanes before BVALID.
+    static task write_full(input bit [15:0] addr, input bit [31:0] data, input bit [3:0] strb,
+                           input bit [1:0] want, input int bready_delay = 0);
+      bit [1:0] resp;
+      int accepted;
+
+      write_finished = 0;
+      writes_before = axi.writes_accepted;
+      fork
+        begin
+          axi.write(addr, data, strb, resp, accepted, bready_delay);
+          write_finished = 1;
+        end
+      join_none
+      wait (axi.writes_accepted != writes_before || write_finished);
+      if (axi.writes_accepted != writes_before && want == OKAY)
+        note_write(addr, data, strb, axi.write_accepted);
+      wait (write_finished);
+      last_accept = accepted;
+      if (accepted < 0)
+        return;
+      if (resp !== want)
+        fail($sformatf("write %h to %h: response %0d, %0d expected", data, addr, resp, want));
+    endtask
+
+    static task wr(input bit [15:0] addr, input bit [31:0] data);
+      write_full(addr, data, 4'hF, OKAY);
+    endtask
+
+    static task read_full(input bit [15:0] addr, output bit [31:0] data, input bit [1:0] want,
+                          input bit register_read = 1);
+      bit [1:0] resp;
+      int accepted;
+
+      axi.read(addr, data, resp, accepted, 0, register_read);
+      last_accept = accepted;
+      last_data = data;
+      if (accepted >= 0 && resp !== want)
+        fail($sformatf("read of %h: response %0d, %0d expected", addr, resp, want));
+    endtask
+
+    // LINK EVENTS OF A SCANNED LANE
+
+    static task rd(input bit [15:0] addr, output bit [31:0] data);
+      read_full(addr, data, OKAY, addr < 16'h8000);
+      if (addr == STATUS)
+        link_seen(data);
+    endtask
+
+    static task expect_reg(input bit [15:0] addr, input bit [31:0] want, input bit [31:0] mask = '1);
+      bit [31:0] data;
+
+      if (addr == ABANDON_COUNT && link_events_blind("ABANDON_COUNT"))
+        return;
+      if (addr == IRQ_STATUS && (mask & 32'hE) != 0 && link_events_blind("IRQ_STATUS[3:1]"))
+        return;
+      rd(addr, data);
+      if ((data & mask) !== (want & mask))
+        fail($sformatf("register %h reads %h, %h expected (mask %h)", addr, data, want, mask));
+    endtask
+
+    static task wait_cycles(input int count);
+      repeat (count)
+        @(posedge clk);
+    endtask
+
+    // RESETS
+
+    // rst_n falls at a falling edge of clk, the next one or, with at_once, the
+    // one the caller stands at. The lanes clear a few edges later.
+    static task master_reset_assert(input bit at_once = 0);
+      loop_change change;
+
+      if (!at_once)
+        @(negedge clk);
+      rst_n = 0;
+      for (int k = 0; k < 4; k++) begin
+        change = new("lane reset", 1, 6);
+        change.set_reset = 1;
+        change.hold_reset = 1;
+        tracker[k].post_over(change, cycle, 1);
+        link[k].restart(0, 1);
+      end
+      lines.restart();
+      lines_quiet_until = cycle + 1000000;
+      shadow_reset();
+    endtask
+
+    static task master_reset_release();
+      loop_change change;
+
       @(negedge clk);
-    #0.4;
-    if (!tracker[k].resolved(segment_release[$], release_edge) || release_edge + TAIL_CYCLES != done_edge)
-      fail($sformatf("lane %0d: the scan's last release is not placed at es_done - %0d, edge %0d", k, TAIL_CYCLES,
-                     done_edge - TAIL_CYCLES));
-  endtask
+      rst_n = 1;
+      for (int k = 0; k < 4; k++) begin
+        change = new("lane release", 1, 8);
+        change.set_reset = 1;
+        change.hold_reset = 0;
+        tracker[k].post(change, cycle);
+      end
+    endtask
 
-  // Kicks lane k in its first window after es_done, whose end must lie
-  // within a lock window of es_done, and checks the bit at that end.
-  task automatic unlock_after_scan(input int k, input int done_edge, input string what);
-    int fall;
+    static task master_reset(input int length = 8);
+      master_reset_assert();
+      repeat (length - 1)
+        @(negedge clk);
+      master_reset_release();
+      lines_quiet_until = cycle + 8;
+    endtask
 
-    kick_window(4'(1 << k), fall);
-    wr(IRQ_STATUS, IRQ_MASK);
-    wait_engine_idle(200);
-    fall_certain(4'(1 << k), fall);
-    check_unlock(4'(1 << k), fall, 1, 1, what);
-    expect_reg(IRQ_STATUS, IRQ_UNLOCK, IRQ_UNLOCK);
-    if (fall - done_edge > LOCK_WINDOW)
-      fail($sformatf("%s: U %0d edges after es_done, beyond %0d", what, fall - done_edge, LOCK_WINDOW));
-    note($sformatf("%s: U at es_done+%0d", what, fall - done_edge));
-  endtask
+    // The AXI reset falls at a falling edge of clk, is held over two rising
+    // edges of s_axi_aclk and is released at a falling edge. The master drops
+    // its transfers as it falls.
+    static task axi_reset();
+      @(negedge clk);
+      s_axi_aresetn = 0;
+      axi.abort = 1;
+      repeat (2)
+        @(posedge s_axi_aclk);
+      @(negedge s_axi_aclk);
+      s_axi_aresetn = 1;
+      axi.abort = 0;
+    endtask
 
-  task automatic test_timing_unlock(input bit after_reset);
-    bit [31:0] data;
-    bit [1:0] resp;
-    int accepted;
-    int fall;
-    int lane0_end;
-    int set_edge;
-    int edge_index;
-    int start;
-    int lane;
-    int done_edge;
-    bit [3:0] seen;
+    // Both resets start high and fall after a few cycles, so that every
+    // asynchronous reset in the design sees a falling edge.
+    static task power_up();
+      repeat (4)
+        @(negedge clk);
+      rst_n = 0;
+      s_axi_aresetn = 0;
+      repeat (10)
+        @(negedge clk);
+      for (int k = 0; k < 4; k++)
+        tracker[k] = new(k);
+      clock_checks = 1;
+      axi.watching = 1;
+      master_reset_release();
+      repeat (2)
+        @(posedge s_axi_aclk);
+      @(negedge s_axi_aclk);
+      s_axi_aresetn = 1;
+      repeat (3)
+        @(posedge s_axi_aclk);
+      lines_quiet_until = cycle + 8;
+    endtask
 
-    watchdog_cycles = cycle + 120000;
-    if (after_reset) begin
+    // LANE BRING-UP AND TRAFFIC
+
+    static task resync_links(input bit [3:0] lanes);
+      for (int k = 0; k < 4; k++) begin
+        if (lanes[k]) begin
+          link[k].restart(1, shadow_lane_cfg[k][16]);
+          link_on[k] = 1;
+          lane_view[k] = LANE_LINKED;
+        end
+      end
+    endtask
+
+    static task wait_status(input bit [31:0] want, input bit [31:0] mask, input int limit, input string what);
+      bit [31:0] data;
+      int start;
+
+      start = cycle;
+      forever begin
+        rd(STATUS, data);
+        if ((data & mask) == (want & mask))
+          return;
+        if (cycle - start > limit) begin
+          fail($sformatf("%s: STATUS %h after %0d cycles", what, data, cycle - start));
+          return;
+        end
+        wait_cycles(32);
+      end
+    endtask
+
+    static task bring_up(input bit [3:0] lanes, input int time_train, input bit line_en = 1);
+      wr(TRAIN_TIME, time_train);
+      wr(CTRL, {23'd0, line_en, 4'd0, lanes});
+      wr(CMD, 32'h1);
+      wait_status({28'd0, lanes}, 32'h0000_000F, 2 * time_train + 3000, "bring-up");
+      wait_status({24'd0, lanes, 4'd0}, 32'h0000_00F0, 200, "alignment");
+      resync_links(lanes);
+    endtask
+
+    static task wait_traffic_done(input int margin = 300);
+      int start;
+
+      start = cycle;
+      while (source[0].queued() + source[1].queued() + source[2].queued() + source[3].queued() > 0)
+        wait_cycles(16);
+      wait_cycles(margin);
+      if (lines.expected.size() > 0 || lines.in_run)
+        fail($sformatf("%0d complete lines never left ol_", lines.expected.size()));
+    endtask
+
+    // STATUS REGISTERS AGAINST THE MODELS
+
+    static task lane_status_once(input int k);
+      bit [31:0] data;
+      bit found;
+      int at;
+      lane_codes_t codes;
+
+      rd(lane_reg(k, CODE_TAP), data);
+      at = last_accept;
+      found = 0;
+      for (int d = 0; d <= 6; d++)
+        if (pins[k][(at - d) & 15].tap == data[29:0])
+          found = 1;
+      if (!found || data[31:30] != 0)
+        fail($sformatf("lane %0d CODE_TAP %h matches none of the recent tap codes", k, data));
+
+      rd(lane_reg(k, CODE_MISC), data);
+      at = last_accept;
+      found = 0;
+      for (int d = 0; d <= 6; d++) begin
+        codes = pins[k][(at - d) & 15];
+        if (data == {9'd0, codes.pi, 4'd0, codes.ctle, 2'd0, codes.reference})
+          found = 1;
+      end
+      if (!found)
+        fail($sformatf("lane %0d CODE_MISC %h matches none of the recent codes", k, data));
+
+      rd(lane_reg(k, TIMING), data);
+      at = last_accept;
+      if (tracker[k].active && (data[31:17] != 0 || !tracker[k].freq_seen(data[15:0], data[16], at, 8)))
+        fail($sformatf("lane %0d TIMING %h matches no recent frequency and lock of the model", k, data));
+
+      if (link_on[k] && link_blind[k]) begin
+        fail($sformatf("LINK of lane %0d checked before the lane was READY after its scan", k));
+      end else if (link_on[k]) begin
+        rd(lane_reg(k, LINK), data);
+        at = last_accept;
+        found = 0;
+        for (int d = 0; d <= 12; d++)
+          if (data == {16'(err_history[k][(at - d) & 15]), 7'd0, aligned_history[k][(at - d) & 15], 2'd0,
+                       offset_history[k][(at - d) & 15]})
+            found = 1;
+        if (!found)
+          fail($sformatf("lane %0d LINK %h: offset %0d aligned %0b errors %0d expected", k, data,
+                         link[k].model.offset, link[k].model.aligned, link[k].err_count));
+      end
+    endtask
+
+    static task check_counters();
+      expect_reg(LINE_COUNT, lines.lines_out);
+      expect_reg(ABANDON_COUNT, lines.abandons);
+      if (lines.lines_out > 0)
+        expect_reg(LAST_LINE, {16'd0, lines.last_line});
+    endtask
+
+    // SERVICES
+
+    static task note_write(input bit [15:0] addr, input bit [31:0] data, input bit [3:0] strb, input int at);
+      service_addr = addr;
+      service_data = data;
+      service_strb = strb;
+      service_at = at;
+      write_note_done = 0;
+      write_note_go = 1;
+      wait (write_note_done);
+    endtask
+
+    // Queues one line on every lane. start counts cycles of the lane streams,
+    // and skew[k] delays lane k's marker.
+    static task queue_line(input int start, input bit [15:0] number, input int skew [4],
+                           input fault_e fault = FAULT_NONE, input int fault_lane = 0, input int fault_length = 0,
+                           input int words = WORDS);
+      line_start = start;
+      line_number = number;
+      line_skew = skew;
+      line_fault = fault;
+      line_fault_lane = fault_lane;
+      line_fault_length = fault_length;
+      line_words = words;
+      line_done = 0;
+      line_go = 1;
+      wait (line_done);
+    endtask
+
+    static task check_lane_status(input int k);
+      status_lane = k;
+      status_done = 0;
+      status_go = 1;
+      wait (status_done);
+    endtask
+
+    // SETUP
+
+    static task finish();
+      int most;
+
+      // Away from the clock edges, so that no memory model prints after the verdict
+      wait_cycles(2);
+      @(negedge clk);
+      #2;
+      if (verbose)
+        foreach (lines.notes[i])
+          note(lines.notes[i]);
+      while (axi.messages.size() > 0)
+        fail($sformatf("AXI: %s", axi.messages.pop_front()));
+      for (int k = 0; k < 4; k++)
+        if (tracker[k].max_candidates > most)
+          most = tracker[k].max_candidates;
+      note($sformatf("test %s: %0d cycles, %0d lines out, %0d abandoned, at most %0d lane schedules", test, cycle,
+                     lines.lines_out, lines.abandons, most));
+      $display("FIGURE cycles %0d", cycle);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL (%0d errors)", errors);
+      $finish;
+    endtask
+
+    // TESTS
+
+    static task measure_latency(output int latency);
+      int found [2];
+
+      latency = -1;
+      for (int target = 0; target < 2; target++) begin
+        probe_target = target;
+        probe_edge = -1;
+        probe_result = -1;
+        probe_budget = 4000;
+        probe_armed = 1;
+        while (probe_armed)
+          wait_cycles(1);
+        found[target] = probe_result;
+        if (probe_result < 0)
+          fail($sformatf("no word moved the %s alone, so the loop latency was not measured",
+                         target == 0 ? "interpolator code" : "first tap"));
+        wait_cycles(16);
+      end
+      latency = found[0] > found[1] ? found[0] : found[1];
+      note($sformatf("word to interpolator code %0d cycles, to first tap %0d cycles", found[0], found[1]));
+    endtask
+
+    static task test_workload();
+      int start;
+      int latency;
+      bit [15:0] first;
+      bit [31:0] data;
+      int lines_sent;
+      realtime traffic_start;
+
+      watchdog_cycles = 12000;
+      power_up();
+      bring_up(4'hF, 256);
+      expect_reg(STATUS, 32'h0000_00FF, 32'h001F_03FF);
+      for (int k = 0; k < 4; k++)
+        expect_reg(lane_reg(k, SEQ), 5);
+
+      first = 16'hFFFD;
+      lines_sent = 8;
+      start = stream_now();
+      for (int i = 0; i < lines_sent; i++)
+        queue_line(start + i * LINE_PERIOD, first + 16'(i), lane_skew);
+      traffic_start = $realtime;
+      wait_cycles(400);
+      for (int k = 0; k < 4; k++)
+        check_lane_status(k);
+      wait_traffic_done(280);
+
+      if (lines.lines_out != lines_sent || lines.abandons != 0)
+        fail($sformatf("%0d lines out and %0d abandoned, %0d and 0 expected", lines.lines_out, lines.abandons,
+                       lines_sent));
+      check_counters();
+      expect_reg(IRQ_STATUS, 32'h4, 32'h6);
+      for (int k = 0; k < 4; k++)
+        check_lane_status(k);
+      $display("FIGURE traffic_start_ns %0d", int'(traffic_start));
+      $display("FIGURE traffic_end_ns %0d", int'($realtime));
+
+      measure_latency(latency);
+      for (int k = 0; k < 4; k++)
+        check_lane_status(k);
+      $display("FIGURE line_cycles %0d", lines.longest_run);
+      $display("FIGURE loop_latency_cycles %0d", latency);
+    endtask
+
+    // Writes every byte lane of a RW register and reads it back.
+    static task rw_check(input bit [15:0] addr, input bit [31:0] mask, input bit [31:0] reset);
+      bit [31:0] value;
+      bit [31:0] data;
+
+      expect_reg(addr, reset);
+      write_full(addr, 32'hFFFF_FFFF, 4'hF, OKAY);
+      expect_reg(addr, mask);
+      write_full(addr, 32'h0, 4'hF, OKAY);
+      expect_reg(addr, 32'h0);
+      value = 0;
+      for (int b = 0; b < 4; b++) begin
+        data = 32'hA55A_C33C ^ (32'h1111_1111 * b);
+        write_full(addr, data, 4'(1 << b), OKAY);
+        value = merge(value, data, 4'(1 << b), mask);
+        expect_reg(addr, value);
+      end
+      write_full(addr, 32'h5A5A_5A5A, 4'b0101, OKAY);
+      value = merge(value, 32'h5A5A_5A5A, 4'b0101, mask);
+      expect_reg(addr, value);
+      write_full(addr, 32'hFFFF_FFFF, 4'b0000, OKAY);
+      expect_reg(addr, value);
+      write_full(addr, reset, 4'hF, OKAY);
+      expect_reg(addr, reset);
+    endtask
+
+    static task ro_check(input bit [15:0] addr, input bit [31:0] want, input bit [31:0] mask = '1);
+      expect_reg(addr, want, mask);
+      write_full(addr, ~want, 4'hF, OKAY);
+      expect_reg(addr, want, mask);
+    endtask
+
+    static task check_reset_values();
+      expected_reg_t table_regs[$];
+
+      reset_table(table_regs);
+      foreach (table_regs[i])
+        expect_reg(table_regs[i].addr, table_regs[i].value, table_regs[i].mask);
+      if (irq !== 1'b0)
+        fail("irq set after reset");
+      if (ol_valid !== 1'b0 || ol_sol !== 1'b0)
+        fail("ol_valid or ol_sol set after reset");
+    endtask
+
+    // A write and a read started at the same falling edge of s_axi_aclk.
+    static task write_with_read(input bit [15:0] write_addr, input bit [31:0] data, input bit [15:0] read_addr,
+                                output bit [31:0] read_data, output int write_at, output int read_at);
+      bit [1:0] write_resp;
+      bit [1:0] read_resp;
+
+      fork
+        axi.write(write_addr, data, 4'hF, write_resp, write_at);
+        axi.read(read_addr, read_data, read_resp, read_at);
+      join
+      if (write_resp !== OKAY || read_resp !== OKAY)
+        fail($sformatf("write %h and read %h together: responses %0d and %0d", write_addr, read_addr, write_resp,
+                       read_resp));
+      if (write_at != read_at)
+        fail($sformatf("write and read issued together were accepted at edges %0d and %0d", write_at, read_at));
+      note_write(write_addr, data, 4'hF, write_at);
+    endtask
+
+    static task wait_engine_idle(input int limit);
+      bit [31:0] data;
+      int start;
+
+      start = cycle;
+      forever begin
+        rd(STATUS, data);
+        if (!data[9])
+          break;
+        if (cycle - start > limit) begin
+          fail("eye-scan engine still busy");
+          break;
+        end
+        wait_cycles(16);
+      end
+      engine_busy = 0;
+    endtask
+
+    static task test_registers();
+      bit [31:0] data;
+      bit [31:0] original;
+      bit [31:0] sim_read;
+      bit [31:0] later;
+      int write_at;
+      int read_at;
+      int start;
+      int event_edge;
+      int seen_set;
+      int seen_clear;
+      int busy_start;
+      int command_edge;
+      int skew [4];
+      bit [15:0] unmapped [$];
+
+      watchdog_cycles = 40000;
+      power_up();
+      check_reset_values();
+
+      // READ-WRITE REGISTERS
+      begin
+        expected_reg_t rw[$];
+        expected_reg_t entry;
+        bit [15:0] lane_offset [4] = '{LANE_CFG, OVR_EN, OVR_TAP, OVR_MISC};
+        bit [31:0] lane_mask [4] = '{LANE_CFG_MASK, OVR_EN_MASK, OVR_TAP_MASK, OVR_MISC_MASK};
+        bit [31:0] lane_reset [4] = '{LANE_CFG_RESET, 0, 0, 0};
+
+        rw = '{'{CTRL, 0, CTRL_MASK}, '{IRQ_ENABLE, 0, IRQ_MASK}, '{SKEW_WINDOW, 16, SKEW_MASK},
+               '{ES_CTRL, 32'h0400_0000, ES_MASK}, '{TRAIN_TIME, 4096, TRAIN_MASK}};
+        for (int k = 0; k < 4; k++)
+          for (int i = 0; i < 4; i++) begin
+            entry.addr = lane_reg(k, lane_offset[i]);
+            entry.value = lane_reset[i];
+            entry.mask = lane_mask[i];
+            rw.push_back(entry);
+          end
+        foreach (rw[i])
+          rw_check(rw[i].addr, rw[i].mask, rw[i].value);
+      end
+
+      // Overrides reach the pins while the loops idle
+      wr(lane_reg(2, OVR_TAP), 32'h2AAA_5555);
+      wr(lane_reg(2, OVR_MISC), 32'h0055_0A2B);
+      wr(lane_reg(2, OVR_EN), 32'hFF);
+      wait_cycles(40);
+      if (pin_codes(2) != lane_codes_t'{tap: 30'h2AAA_5555, reference: 6'h2B, ctle: 4'hA, pi: 7'h55})
+        fail($sformatf("lane 2 pins %h with every override set", pin_codes(2)));
+      wr(lane_reg(2, OVR_EN), 0);
+      wr(lane_reg(2, OVR_TAP), 0);
+      wr(lane_reg(2, OVR_MISC), 0);
+      wait_cycles(40);
+
+      // READ-ONLY REGISTERS
+      begin
+        expected_reg_t table_regs[$];
+
+        reset_table(table_regs);
+        foreach (table_regs[i])
+          if (table_regs[i].addr inside {ID, STATUS, IRQ_STATUS, LINE_COUNT, ABANDON_COUNT, LAST_LINE, CLASSES}
+              || (table_regs[i].addr >= 16'h1000 && table_regs[i].addr[7:0] >= CODE_TAP[7:0]))
+            ro_check(table_regs[i].addr, table_regs[i].value, table_regs[i].mask);
+      end
+      expect_reg(CMD, 0);
+
+      // Every register keeps its reset value through a write of CLASSES.
+      write_full(CLASSES, 32'hFFFF_FFFF, 4'hF, OKAY);
+      check_reset_values();
+
+      // ADDRESS DECODING
+      write_full(SKEW_WINDOW + 2, 32'h33, 4'hF, OKAY);
+      expect_reg(SKEW_WINDOW + 1, 32'h33);
+      expect_reg(SKEW_WINDOW + 3, 32'h33);
+      wr(SKEW_WINDOW, 16);
+      unmapped = '{16'h0034, 16'h00FC, 16'h0100, 16'h0FFC, 16'h1024, 16'h10FC, 16'h1324, 16'h1400, 16'h7FFC,
+                   16'hA000, 16'hFFFC};
+      foreach (unmapped[i]) begin
+        read_full(unmapped[i], data, DECERR);
+        if (data !== 0)
+          fail($sformatf("DECERR read of %h returned data %h", unmapped[i], data));
+        write_full(unmapped[i], 32'hFFFF_FFFF, 4'hF, DECERR);
+      end
+      expect_reg(CTRL, 0);
+      expect_reg(SKEW_WINDOW, 16);
+      expect_reg(ES_CTRL, 32'h0400_0000);
+      expect_reg(TRAIN_TIME, 4096);
+      expect_reg(lane_reg(0, LANE_CFG), LANE_CFG_RESET);
+      expect_reg(lane_reg(3, OVR_EN), 0);
+
+      // STATISTICS WINDOW WRITES
+      read_full(stats_addr(1, 37), original, OKAY, 0);
+      write_full(stats_addr(1, 37), ~original, 4'hF, SLVERR);
+      read_full(stats_addr(1, 37), data, OKAY, 0);
+      if (data !== original)
+        fail($sformatf("a statistics write changed word 37 from %h to %h", original, data));
+      for (int k = 0; k < 4; k++)
+        free_stats_words(k);
+
+      // WRITE AND READ AT ONE EDGE
+      write_with_read(SKEW_WINDOW, 32'h5A, SKEW_WINDOW, data, write_at, read_at);
+      if (data !== 16)
+        fail($sformatf("a read with a write at the same edge returned %h, the old value 16 expected", data));
+      expect_reg(SKEW_WINDOW, 32'h5A);
+      wr(SKEW_WINDOW, 16);
+
+      // COMMAND STROBES
+      wr(ES_CTRL, 32'h0000_0001);
+      expect_reg(ES_CTRL, 32'h0000_0001);
+      wr(CMD, 32'h4);
+      busy_start = last_accept;
+      expect_reg(STATUS, 32'h200, 32'h200);
+      wr(CMD, 32'h4);
+      wait_engine_idle(2000);
+      if (cycle - busy_start < STATS_WORDS || cycle - busy_start > STATS_WORDS + 188)
+        fail($sformatf("es_clear kept the engine busy for %0d cycles", cycle - busy_start));
+      wr(IRQ_STATUS, 32'hF);
+      wr(ES_CTRL, 32'h0001_0001);
+      wr(CMD, 32'h2);
+      command_edge = last_accept;
+      wait_cycles(120);
+      wr(CMD, 32'h2);
+      wait_engine_idle(scan_cycles(1) + 3000);
+      close_single_scan(1, 1, command_edge);
+      expect_reg(IRQ_STATUS, 32'h1, 32'h1);
+      wr(IRQ_STATUS, 32'h1);
+      wait_cycles(300);
+      expect_reg(IRQ_STATUS, 32'h0, 32'h1);
+      if (!tracker[1].settled())
+        fail("the scan of lane 1 did not end as one scan");
+
+      // W1C AGAINST A SIMULTANEOUS EVENT
+      bring_up(4'hF, 32);
+      wr(IRQ_STATUS, 32'hF);
+      skew = '{0, 0, 0, 0};
+      seen_set = 0;
+      seen_clear = 0;
+      for (int trial = 0; trial < 26; trial++) begin
+        int abandons;
+
+        abandons = lines.abandons;
+        start = stream_now();
+        queue_line(start, 16'(2 * trial), skew, FAULT_NO_MARKER, 3, 0, 0);
+        while (!(lines.collecting[0] && lines.tracker_line[0] == 16'(2 * trial)))
+          wait_cycles(1);
+        event_edge = cycle;
+        while (cycle < event_edge + trial * 2 - 6)
+          wait_cycles(1);
+        write_with_read(IRQ_STATUS, 32'h2, IRQ_STATUS, sim_read, write_at, read_at);
+        wait_cycles(60);
+        rd(IRQ_STATUS, later);
+        if (lines.abandons != abandons + 1)
+          fail($sformatf("trial %0d: the line model saw %0d abandons", trial, lines.abandons - abandons));
+        if (sim_read[1] == later[1])
+          fail($sformatf("W1C at edge %0d after the marker: bit 1 read %0b with the write and %0b after", write_at -
+                         event_edge, sim_read[1], later[1]));
+        if (sim_read[1])
+          seen_set++;
+        else
+          seen_clear++;
+        wr(IRQ_STATUS, 32'h2);
+      end
+      if (seen_set == 0 || seen_clear == 0)
+        fail($sformatf("the W1C sweep never crossed the event (%0d before, %0d after)", seen_clear, seen_set));
+      expect_reg(ABANDON_COUNT, 26);
+
+      // IRQ OUTPUT
+      // The lanes trained for 32 cycles only, so a lock can still fall in READY
+      // and set bit 4, which these checks leave out.
+      wr(IRQ_STATUS, 32'hF);
+      wr(IRQ_ENABLE, 32'hF);
+      wait_cycles(8);
+      if (irq !== 1'b0)
+        fail("irq set with IRQ_STATUS clear");
+      start = stream_now();
+      queue_line(start, 16'd100, skew, FAULT_NO_MARKER, 3, 0, 0);
+      wait_cycles(80);
+      expect_reg(IRQ_STATUS, 32'h2, ~IRQ_UNLOCK);
+      wait_cycles(4);
+      if (irq !== 1'b1)
+        fail("irq low with line_abandon set and enabled");
+      wr(IRQ_ENABLE, 32'hD);
+      wait_cycles(6);
+      if (irq !== 1'b0)
+        fail("irq set with line_abandon masked");
+      wr(IRQ_ENABLE, 32'h2);
+      wait_cycles(6);
+      if (irq !== 1'b1)
+        fail("irq low after line_abandon was enabled again");
+      wr(IRQ_STATUS, 32'h2);
+      wait_cycles(6);
+      if (irq !== 1'b0)
+        fail("irq set after line_abandon was cleared");
+      expect_reg(IRQ_STATUS, 0, ~IRQ_UNLOCK);
+    endtask
+
+    // The words of a lane's window above its statistics answer DECERR with
+    // data 0 to reads and writes, parked or not, and a write there leaves the
+    // statistics word with the same low address bits alone.
+    static task free_stats_words(input int k, input bit parked = 0);
+      bit [31:0] data;
+      bit [31:0] original;
+      int free [4] = '{STATS_WORDS, STATS_WORDS + 1, STATS_WORDS + 129, 511};
+
+      if (STATS_WORDS >= 512)
+        return;
+      foreach (free[i]) begin
+        if (!parked)
+          read_full(stats_addr(k, free[i] - STATS_WORDS), original, OKAY, 0);
+        read_full(stats_addr(k, free[i]), data, DECERR);
+        if (data !== 0)
+          fail($sformatf("DECERR read of free word %0d of lane %0d returned data %h", free[i], k, data));
+        write_full(stats_addr(k, free[i]), ~original, 4'hF, DECERR);
+        if (parked)
+          continue;
+        read_full(stats_addr(k, free[i] - STATS_WORDS), data, OKAY, 0);
+        if (data !== original)
+          fail($sformatf("a write of free word %0d of lane %0d changed word %0d from %h to %h", free[i], k,
+                         free[i] - STATS_WORDS, original, data));
+      end
+    endtask
+
+    // RESET TESTS
+
+    static task run_transfer(input transfer_e kind, input bit [15:0] addr, input bit [31:0] data,
+                             input int hold);
+      transfer_done = 0;
+      rvalid_edge = -1;
+      if (kind == TRANSFER_WRITE)
+        axi.write(addr, data, 4'hF, transfer_resp, transfer_accept, hold);
+      else
+        axi.read(addr, transfer_data, transfer_resp, transfer_accept, hold, kind == TRANSFER_READ);
+      transfer_done = 1;
+    endtask
+
+    // Issues one transfer and asserts rst_n a given number of clk cycles after
+    // the rising edge of s_axi_aclk before the one that drives it.
+    static task master_reset_during(input transfer_e kind, input int delay);
+      bit [31:0] data;
+      int release_edge;
+      int first_access;
+      bit [1:0] resp;
+      bit answered_before;
+      bit accepted_before;
+      int reset_edge;
+
+      if (kind == TRANSFER_READ)
+        wr(TRAIN_TIME, 1234);
+      @(posedge s_axi_aclk);
+      transfer_issue = cycle + 1;
+      fork
+        case (kind)
+          TRANSFER_WRITE: run_transfer(kind, SKEW_WINDOW, 32'h22, 3);
+          TRANSFER_READ: run_transfer(kind, TRAIN_TIME, 0, 3);
+          default: run_transfer(kind, stats_addr(1, 5), 0, 0);
+        endcase
+      join_none
+      while (cycle < transfer_issue + delay)
+        @(negedge clk);
+      master_reset_assert();
+      reset_edge = cycle;
+      repeat (7)
+        @(negedge clk);
+      if (ol_valid !== 1'b0)
+        fail("ol_valid set during the master reset");
+      release_edge = cycle + 2;
+      accepted_before = (kind == TRANSFER_WRITE ? axi.write_accepted : axi.read_accepted) >= 0;
+      answered_before = rvalid_edge >= 0;
+      master_reset_release();
+      lines_quiet_until = cycle + 8;
+
+      // First access, waiting at the first edge of s_axi_aclk
+      if (kind == TRANSFER_WRITE) begin
+        axi.read(ID, data, resp, first_access, 0, 1, 1);
+        if (resp !== OKAY || data !== ID_VALUE)
+          fail($sformatf("first read after the release: %h with response %0d", data, resp));
+      end else begin
+        axi.write(IRQ_ENABLE, 32'h0, 4'hF, resp, first_access, 0, 1);
+        if (resp !== OKAY)
+          fail($sformatf("first write after the release: response %0d", resp));
+      end
+      if (first_access < release_edge + 3 || first_access > release_edge + 11)
+        fail($sformatf("first access after the release accepted %0d edges after E1", first_access - release_edge));
+      if (verbose)
+        note($sformatf("reset at delay %0d: transfer issued %0d, rst_n low after edge %0d, accepted %0d, E1 %0d, first access %0d",
+                       delay, transfer_issue, reset_edge, transfer_accept, release_edge, first_access));
+      wait (transfer_done);
+
+      case (kind)
+        TRANSFER_WRITE: begin
+          if (transfer_resp !== OKAY)
+            fail($sformatf("write across the reset (delay %0d): response %0d", delay, transfer_resp));
+          expect_reg(SKEW_WINDOW, accepted_before ? 16 : 32'h22);
+          if (!accepted_before)
+            note_write(SKEW_WINDOW, 32'h22, 4'hF, transfer_accept);
+        end
+        TRANSFER_READ: begin
+          if (transfer_resp !== OKAY || transfer_data !== (accepted_before ? 32'd1234 : 32'd4096))
+            fail($sformatf("read across the reset (delay %0d): %0d with response %0d", delay, transfer_data,
+                           transfer_resp));
+        end
+        default: begin
+          if (accepted_before && !answered_before) begin
+            if (transfer_resp !== SLVERR || transfer_data !== 0)
+              fail($sformatf("statistics read cut by the reset (delay %0d): %h with response %0d, SLVERR and 0 expected",
+                             delay, transfer_data, transfer_resp));
+          end else if (transfer_resp !== OKAY) begin
+            fail($sformatf("statistics read not cut by the reset (delay %0d): response %0d", delay, transfer_resp));
+          end
+        end
+      endcase
+      check_short_reset_values();
+    endtask
+
+    static task check_short_reset_values();
+      expect_reg(CTRL, 0);
+      expect_reg(STATUS, 0);
+      expect_reg(IRQ_STATUS, 0);
+      expect_reg(LINE_COUNT, 0);
+      expect_reg(ABANDON_COUNT, 0);
+      expect_reg(TRAIN_TIME, 4096);
+      for (int k = 0; k < 4; k++)
+        expect_reg(lane_reg(k, SEQ), 0);
+    endtask
+
+    static task test_reset_master();
+      int start;
+      bit [1:0] resp;
+      int accepted;
+      bit [31:0] data;
+      int completed;
+      int sol_delay;
+      int sol_edge;
+
+      watchdog_cycles = 30000;
+      power_up();
+      wr(ES_CTRL, 32'h0400_0001);
+      wr(CMD, 32'h4);
+      wait_engine_idle(2000);
+      bring_up(4'hF, 32);
+
+      // MID-TRAFFIC
+      start = stream_now();
+      for (int i = 0; i < 4; i++)
+        queue_line(start + i * LINE_PERIOD, 16'(40 + i), lane_skew);
+      while (lines.lines_out < 1 || !lines.in_run || lines.run_word < 50)
+        wait_cycles(1);
+      side_done = 0;
+      fork
+        begin
+          write_full(SKEW_WINDOW, 32'h22, 4'hF, OKAY, 60);
+          side_done = 1;
+        end
+      join_none
+      wait_cycles(8);
+      for (int k = 0; k < 4; k++)
+        source[k].flush();
+      if (lines.lines_out != 1)
+        fail($sformatf("%0d lines out before the reset, 1 expected", lines.lines_out));
+      master_reset(8);
+      wait (side_done);
+      if (verbose)
+        note($sformatf("mid-traffic write accepted at %0d, reset at %0d", last_accept, cycle));
+      expect_reg(SKEW_WINDOW, 16);
+      shadow_skew = 16;
+      lines.skew_window = 16;
+      check_short_reset_values();
+      wait_cycles(300);
+      if (lines.lines_out != 0)
+        fail($sformatf("%0d lines out after the reset, none expected", lines.lines_out));
+
+      // EVERY CYCLE OF A TRANSFER
+      for (int kind = 0; kind < 3; kind++)
+        for (int delay = 0; delay < (kind == 2 ? 18 : 12); delay++)
+          master_reset_during(transfer_e'(kind), delay);
+
+      // RESET AT THE FIRST WORD OF A LINE
+      // The first line gives the delay from its completion in the line model to
+      // ol_sol, and rst_n then falls so that the synchronized reset asserts at
+      // the edge that would raise ol_sol for the second.
+      bring_up(4'hF, 32);
+      start = stream_now();
+      for (int i = 0; i < 2; i++)
+        queue_line(start + i * LINE_PERIOD, 16'(70 + i), lane_skew);
+      while (lines.expected.size() == 0)
+        @(negedge clk);
+      completed = lines.expected[0].completed_at;
+      while (ol_sol !== 1'b1)
+        @(negedge clk);
+      sol_delay = cycle - completed;
+      while (lines.expected.size() == 0 || lines.expected[0].number != 16'd71)
+        @(negedge clk);
+      sol_edge = lines.expected[0].completed_at + sol_delay;
+      if (cycle > sol_edge - 3)
+        fail($sformatf("line 71 completed too late to time the reset on its first word (delay %0d)", sol_delay));
+      while (cycle < sol_edge - 3)
+        @(negedge clk);
+      for (int k = 0; k < 4; k++)
+        if (pin_codes(k).tap == 0)
+          fail($sformatf("lane %0d taps still 0 before the reset", k));
       for (int k = 0; k < 4; k++)
         source[k].flush();
       master_reset(8);
+      axi.read(lane_reg(2, CODE_TAP), data, resp, accepted, 0, 1, 1);
+      if (resp !== OKAY || data !== 0)
+        fail($sformatf("first read after the release: CODE_TAP of lane 2 %h with response %0d", data, resp));
+      for (int k = 0; k < 4; k++)
+        if (pin_codes(k) != RESET_CODES)
+          fail($sformatf("lane %0d codes %h after the reset", k, pin_codes(k)));
+      check_reset_values();
+      if (verbose)
+        note($sformatf("reset aimed at edge %0d, %0d edges after the completion of line 71", sol_edge, sol_delay));
+
+      reset_from_busy_state();
+
+      // NORMAL OPERATION AFTERWARDS
+      bring_up(4'hF, 32);
+      start = stream_now();
+      for (int i = 0; i < 2; i++)
+        queue_line(start + i * LINE_PERIOD, 16'(60 + i), lane_skew);
+      wait_traffic_done(280);
+      if (lines.lines_out != 2)
+        fail($sformatf("%0d lines after the last reset, 2 expected", lines.lines_out));
+      check_counters();
+      note($sformatf("outputs checked through %0d master resets", reset_windows));
+    endtask
+
+    // Drives as many outputs as the bench can away from their reset values and
+    // asserts rst_n there, so that a flop left without its reset shows in the
+    // cycle that starts at R2. Lane 0 has its reference and CTLE codes
+    // overridden, lane 1 has returned a readout, lane 2 is clearing its
+    // statistics and lane 3 is in a burst of error words, while a line leaves
+    // on ol_ and irq is set. A read is held through the release, and ARREADY
+    // must rise in the s_axi_aclk cycle after E6, the read being accepted at E8.
+    static task reset_from_busy_state();
+      bit [31:0] data;
+      bit [1:0] resp;
+      int accepted;
+      int release_edge;
+      int arready_edge;
+      int start;
+      int command_edge;
+      int skew [4];
+
+      bring_up(4'hF, 32);
+      wr(IRQ_STATUS, 32'hF);
+      wr(IRQ_ENABLE, 32'h1);
+      wr(ES_CTRL, {16'd16, 14'd0, 2'd1});
+      wr(CMD, 32'h2);
+      command_edge = last_accept;
+      wait_engine_idle(scan_cycles(16) + 3000);
+      close_single_scan(1, 16, command_edge);
+      wait_status(32'hFF, 32'hFF, 600, "realignment after the scan");
+      data = 0;
+      for (int w = 0; w < N_CLASSES && data == 0; w++)
+        read_full(stats_addr(1, w), data, OKAY, 0);
+      if (data == 0)
+        fail("no count in step 0 of the scan of lane 1");
+      wr(lane_reg(0, OVR_MISC), 32'h0000_0B28);
+      wr(lane_reg(0, OVR_EN), 32'h60);
+      wr(ES_CTRL, {16'd16, 14'd0, 2'd2});
+
+      // One line, with three error words on lane 3 after its payload
+      skew = '{0, 0, 0, 0};
+      start = stream_now();
+      queue_line(start, 16'd90, skew);
+      repeat (24)
+        source[3].add(ITEM_IDLE);
+      repeat (3)
+        source[3].add(ITEM_RAW);
+      while (source[3].queued() > 30)
+        @(negedge clk);
+      wr(CMD, 32'h4);
+      start = cycle;
+      while (link[3].err_count == 0 && cycle - start < 200)
+        @(negedge clk);
+      repeat (4)
+        @(negedge clk);
+      if (link[3].err_count == 0)
+        fail("the error words on lane 3 never reached its link");
+      if (ol_valid !== 1'b1 || irq !== 1'b1)
+        fail($sformatf("ol_valid %b and irq %b before the busy reset", ol_valid, irq));
+      if (fe_slicer_ref[5:0] !== 6'd40 || fe_ctle[3:0] !== 4'd11)
+        fail($sformatf("lane 0 reference %0d and CTLE %0d before the busy reset, 40 and 11 expected", fe_slicer_ref[5:0],
+                       fe_ctle[3:0]));
+      for (int k = 0; k < 4; k++)
+        if (pin_codes(k).tap == 0)
+          fail($sformatf("lane %0d taps still 0 before the busy reset", k));
+      if (fe_pi_code == 0)
+        fail("every interpolator code 0 before the busy reset");
+      for (int k = 0; k < 4; k++)
+        source[k].flush();
+      master_reset_assert(1);
+      repeat (3)
+        @(negedge clk);
+
+      // Read held through the release
+      side_done = 0;
+      fork
+        begin
+          axi.read(ID, data, resp, accepted, 0, 1, 1);
+          side_done = 1;
+        end
+      join_none
+      repeat (4)
+        @(negedge clk);
+      master_reset_release();
+      release_edge = cycle + 1;
+      lines_quiet_until = cycle + 8;
+      arready_edge = -1;
+      while (!side_done) begin
+        @(posedge clk);
+        #0.5;
+        if (s_axi_arready === 1'b1 && arready_edge < 0)
+          arready_edge = cycle;
+      end
+      if (resp !== OKAY || data !== ID_VALUE)
+        fail($sformatf("read held through the release: %h with response %0d", data, resp));
+      if (arready_edge != release_edge + 5 || accepted != release_edge + 7)
+        fail($sformatf("read held through the release: ARREADY rose after E%0d and the read was accepted at E%0d, E6 and E8 expected",
+                       arready_edge - release_edge + 1, accepted - release_edge + 1));
+      note($sformatf("read held through the release: ARREADY rose after E%0d, accepted at E%0d",
+                     arready_edge - release_edge + 1, accepted - release_edge + 1));
+      check_reset_values();
+    endtask
+
+    // AXI RESET
+
+    static task axi_reset_during(input transfer_e kind, input int delay);
+      bit [31:0] data;
+      bit [31:0] old_skew;
+      bit [1:0] resp;
+      int release_edge;
+      int first_access;
+
+      old_skew = shadow_skew;
+      axi.hidden_write_at = -1;
+      @(posedge s_axi_aclk);
+      transfer_issue = cycle + 1;
+      fork
+        case (kind)
+          TRANSFER_WRITE: run_transfer(kind, SKEW_WINDOW, old_skew ^ 32'h3, 6);
+          TRANSFER_READ: run_transfer(kind, TRAIN_TIME, 0, 6);
+          default: run_transfer(kind, stats_addr(1, 9), 0, 0);
+        endcase
+      join_none
+      while (cycle < transfer_issue + delay)
+        @(negedge clk);
+      axi_reset();
+      release_edge = cycle;
+      side_done = 0;
+      fork
+        begin
+          axi.read(ID, data, resp, first_access, 0, 1, 1);
+          side_done = 1;
+        end
+      join_none
+      wait (transfer_done);
+      if (kind == TRANSFER_WRITE && transfer_accept >= 0)
+        note_write(SKEW_WINDOW, old_skew ^ 32'h3, 4'hF, transfer_accept);
+      if (axi.hidden_write_at >= 0)
+        note_write(axi.hidden_write_addr, axi.hidden_write_data, axi.hidden_write_strb, axi.hidden_write_at);
+      wait (side_done);
+      if (resp !== OKAY || data !== ID_VALUE)
+        fail($sformatf("first read after the AXI reset (delay %0d): %h with response %0d", delay, data, resp));
+
+      // A statistics read taken before the reset holds back the first read
+      // until its readout has drained.
+      if (kind == TRANSFER_STATS ? first_access < release_edge + 2 * RELEASE_READ_EDGE
+                                 : first_access != release_edge + 2 * RELEASE_READ_EDGE)
+        fail($sformatf("read held through the AXI reset's release (delay %0d) accepted %0d clk edges after it", delay,
+                       first_access - release_edge));
+      expect_reg(SKEW_WINDOW, shadow_skew);
+    endtask
+
+    // The reset falls a quarter of a clk cycle before the s_axi_aclk edge that
+    // would accept a CTRL write, with AWREADY and WREADY up. The write still
+    // acts whole at that edge, the master sees no handshake, and every other
+    // register keeps its value.
+    static task axi_reset_at_write();
+      bit [1:0] resp;
+      int accepted;
+      realtime rise;
+      expected_reg_t table_regs[$];
+
+      axi.hidden_write_at = -1;
+      write_returned = 0;
+      fork
+        begin
+          axi.write(CTRL, 32'h0000_010F, 4'hF, resp, accepted);
+          write_returned = 1;
+        end
+      join_none
+      do begin
+        @(posedge s_axi_aclk);
+        rise = $realtime;
+        #2;
+      end while (s_axi_awready !== 1'b1);
+      #(rise + 2.0 * period_ns - period_ns / 4.0 - $realtime);
+      s_axi_aresetn = 0;
+      axi.abort = 1;
+      #2;
+      if (!outputs_known())
+        fail("an output unknown as s_axi_aresetn fell");
+      repeat (2)
+        @(posedge s_axi_aclk);
+      @(negedge s_axi_aclk);
+      if (!outputs_known())
+        fail("an output unknown in the AXI reset");
+      s_axi_aresetn = 1;
+      axi.abort = 0;
+      wait (write_returned);
+      if (accepted >= 0)
+        fail($sformatf("the CTRL write cut by the AXI reset was accepted at edge %0d", accepted));
+      if (axi.hidden_write_at < 0 || axi.hidden_write_addr != CTRL)
+        fail("AWREADY and WREADY were not up for the CTRL write at the AXI reset");
+      else
+        note_write(CTRL, 32'h0000_010F, 4'hF, axi.hidden_write_at);
+
+      reset_table(table_regs);
+      foreach (table_regs[i]) begin
+        if (table_regs[i].addr == CTRL)
+          table_regs[i].value = shadow_ctrl;
+        expect_reg(table_regs[i].addr, table_regs[i].value, table_regs[i].mask);
+      end
+      if (!outputs_known())
+        fail("an output unknown after the AXI reset");
+    endtask
+
+    static task test_reset_axi();
+      int start;
+      int lines_sent;
+
+      watchdog_cycles = 30000;
+      power_up();
+      axi_reset_at_write();
+      wr(ES_CTRL, 32'h0400_0001);
+      wr(CMD, 32'h4);
+      wait_engine_idle(2000);
+      bring_up(4'hF, 32);
+
+      lines_sent = 8;
+      start = stream_now();
+      for (int i = 0; i < lines_sent; i++)
+        queue_line(start + i * LINE_PERIOD, 16'(200 + i), lane_skew);
+      for (int kind = 0; kind < 3; kind++)
+        for (int delay = 0; delay < (kind == 2 ? 16 : 10); delay++)
+          axi_reset_during(transfer_e'(kind), delay);
+      for (int k = 0; k < 4; k++)
+        check_lane_status(k);
+      wait_traffic_done(280);
+      if (lines.lines_out != lines_sent || lines.abandons != 0)
+        fail($sformatf("%0d lines out and %0d abandoned across AXI resets", lines.lines_out, lines.abandons));
+      check_counters();
+      expect_reg(STATUS, 32'hFF, 32'h3FF);
+    endtask
+
+    // BOTH RESETS
+
+    // Both resets fall together. rst_n is held for 8 clk cycles and
+    // s_axi_aresetn for two s_axi_aclk cycles after the clocks restart.
+    static task both_resets(input bit fresh = 0);
+      loop_change change;
+
+      axi.abort = 1;
+      @(negedge clk);
+      rst_n = 0;
+      s_axi_aresetn = 0;
+      for (int k = 0; k < 4; k++) begin
+        change = new("lane reset", 1, 6);
+        change.set_reset = 1;
+        change.hold_reset = 1;
+        tracker[k].post_over(change, cycle, 1);
+        link[k].restart(0, 1);
+        source[k].flush();
+        pattern[k] = PATTERN_NONE;
+      end
+      lines.restart();
+      lines_quiet_until = cycle + 1000000;
+      shadow_reset();
+      axi.drop_all();
+      repeat (7)
+        @(negedge clk);
+      if (fresh) begin
+        for (int k = 0; k < 4; k++) begin
+          tracker[k] = new(k);
+          tracker_reported[k] = 0;
+        end
+        clock_checks = 1;
+        axi.watching = 1;
+      end
+      axi.abort = 0;
+      master_reset_release();
+      repeat (2)
+        @(posedge s_axi_aclk);
+      @(negedge s_axi_aclk);
+      s_axi_aresetn = 1;
+      lines_quiet_until = cycle + 4;
+    endtask
+
+    // Random front-end words and AXI inputs before any reset.
+    static task random_traffic(input int length);
+      for (int k = 0; k < 4; k++)
+        pattern[k] = PATTERN_RANDOM;
+      repeat (length) begin
+        @(negedge clk);
+        scan_in = 20'(next_random());
+        axi.awaddr = 16'(next_random());
+        axi.awvalid = next_random() & 1;
+        axi.wdata = next_random();
+        axi.wstrb = 4'(next_random());
+        axi.wvalid = next_random() & 1;
+        axi.bready = next_random() & 1;
+        axi.araddr = 16'(next_random());
+        axi.arvalid = next_random() & 1;
+        axi.rready = next_random() & 1;
+      end
+    endtask
+
+    static task test_reset_both();
+      int start;
+      int when;
+      bit [31:0] data;
+
+      watchdog_cycles = 30000;
+      rst_n = 1;
+      s_axi_aresetn = 1;
+      axi.abort = 1;
+      for (int k = 0; k < 4; k++)
+        tracker[k].active = 0;
+      random_traffic(30 + seed % 23);
+      both_resets(1);
       repeat (3)
         @(posedge s_axi_aclk);
-    end else begin
-      power_up();
-    end
-    expect_reg(ID, ID_VALUE);
-    expect_reg(IRQ_ENABLE, 0);
-    write_full(IRQ_ENABLE, 32'hFFFF_FFFF, 4'hF, OKAY);
-    expect_reg(IRQ_ENABLE, IRQ_MASK);
-    write_full(IRQ_ENABLE, 32'h0, 4'hF, OKAY);
-    unlock_bring_up(4'hF, UNLOCK_TRAIN_TIME);
-    unlock_watch = 1;
+      check_reset_values();
 
-    // EVERY LANE, IRQ_ENABLE[4] SET
-    // Each lane is kicked in a window of its own. irq rises two edges after
-    // the first edge of s_axi_aclk after U+1, which is U+2 or U+3.
-    wr(IRQ_ENABLE, IRQ_UNLOCK);
-    for (int k = 0; k < 4; k++) begin
-      kick(4'(1 << k), fall);
-      fall_certain(4'(1 << k), fall);
-      check_unlock(4'(1 << k), fall, 1, 1, $sformatf("lane %0d in READY", k));
-      expect_reg(IRQ_STATUS, IRQ_UNLOCK, ~32'hF);
-      wr(IRQ_STATUS, IRQ_UNLOCK);
+      // RANDOM CONFIGURATION AND TRAFFIC
+      wr(SKEW_WINDOW, 12 + next_random() % 8);
+      wr(IRQ_ENABLE, next_random() & 32'hF);
+      wr(ES_CTRL, {16'(16 + next_random() % 64), 14'd0, 2'(next_random())});
+      for (int k = 0; k < 4; k++)
+        wr(lane_reg(k, LANE_CFG), 32'h0001_3304 | ((2 + next_random() % 3) << 4));
+      bring_up(4'hF, 32 + next_random() % 64);
+      start = stream_now();
+      for (int i = 0; i < 3; i++)
+        queue_line(start + i * LINE_PERIOD, 16'(next_random()), lane_skew);
+      when = 100 + next_random() % 300;
+      wait_cycles(when);
+      side_done = 0;
+      fork
+        begin
+          bit [1:0] resp;
+          int accepted;
+
+          axi.read(stats_addr(next_random() % 4, next_random() % STATS_WORDS), data, resp, accepted, 0, 0);
+          side_done = 1;
+        end
+      join_none
+      wait_cycles(next_random() % 6);
+      both_resets();
+      wait (side_done);
+      repeat (3)
+        @(posedge s_axi_aclk);
+      check_reset_values();
+
+      // NORMAL OPERATION AFTERWARDS
+      bring_up(4'hF, 32);
+      start = stream_now();
+      for (int i = 0; i < 2; i++)
+        queue_line(start + i * LINE_PERIOD, 16'(300 + i), lane_skew);
+      wait_traffic_done(280);
+      if (lines.lines_out != 2 || lines.abandons != 0)
+        fail($sformatf("%0d lines out and %0d abandoned after both resets", lines.lines_out, lines.abandons));
+      check_counters();
+    endtask
+
+    // EYE SCAN
+
+    // Reads entries of the step being counted or swept, timed from the edge at
+    // which a segment's offset reached the lane. A readout in the dwell of the
+    // step's first segment returns the count from before the step, and one in
+    // the sweep of its last segment waits for it and returns the count of the
+    // whole step. The dwell read uses the first segment because the last can
+    // be a single word (dwell 513), which is swept before a readout lands.
+    static task sweep_reader(input int k, input int dwell);
+      bit [31:0] status;
+      sweep_read_t entry;
+      int edge_index;
+      int start;
+
+      for (int s = 2; s < 32; s += 3) begin
+        entry.step = s;
+        entry.word = s * N_CLASSES + (s % N_CLASSES);
+        entry.early = s % 9 == 5;
+        entry.want = 0;
+        entry.segment = -1;
+        for (int g = scan_first_segment[$]; g < segment_step.size(); g++)
+          if (segment_step[g] == s && (!entry.early || entry.segment < 0))
+            entry.segment = g;
+        start = cycle;
+        while (!tracker[k].resolved(segment_change[entry.segment], edge_index)) begin
+          wait_cycles(1);
+          if (cycle - start > scan_cycles(dwell)) begin
+            fail($sformatf("step %0d of the scan never reached lane %0d", s, k));
+            return;
+          end
+        end
+        while (cycle < edge_index + (entry.early ? DWELL_DELAY : segment_words[entry.segment] + 10))
+          wait_cycles(1);
+        axi.read(stats_addr(k, entry.word), entry.value, entry.resp, entry.accepted, 0, 0);
+        sweep_reads.push_back(entry);
+        rd(STATUS, status);
+        if (!status[9] || status[20:16] < scan_step_seen)
+          fail($sformatf("STATUS %h during step %0d of the scan", status, s));
+        scan_step_seen = status[20:16];
+      end
+    endtask
+
+    // RE-TRACK AND LENGTH
+
+    // Runs one scan, or several of the same lane where each is commanded at
+    // the es_done of the one before.
+    static task run_scan(input int k, input int dwell, input int scans = 1);
+      bit [31:0] data;
+      int start;
+      int edge_index;
+      int burst;
+      int burst_last;
+      bit irq_timed;
+
+      sweep_reads.delete();
+      stats_words.delete();
+      stats_edges.delete();
+      segment_starts.delete();
+      scan_release_edges.delete();
+      scan_command_edges.delete();
+      scan_lengths.delete();
+      stats_log_lane = k;
+      stats_log_on = 1;
+      wr(ES_CTRL, {16'(dwell), 14'd0, 2'(k)});
       wait_cycles(4);
-      if (first_after(irq_falls, fall) != last_accept + 2)
-        fail($sformatf("irq fell at edge %0d after a W1C of bit 4 accepted at edge %0d", first_after(irq_falls, fall),
-                       last_accept));
-    end
+      irq_timed = shadow_irq_enable == 32'h1 && irq === 1'b0;
+      irq_rise = -1;
+      scan_follows = 0;
+      wr(CMD, 32'h2);
+      scan_command_edges.push_back(last_accept);
+      for (int n = 0; n < scans; n++) begin
+        side_done = 0;
+        fork
+          begin
+            sweep_reader(k, dwell);
+            side_done = 1;
+          end
+        join_none
 
-    // EVERY LANE, IRQ_ENABLE[4] CLEAR
-    // The bit is set and irq stays low. A read accepted at the edge that
-    // sets the bit returns it clear, and one two edges later returns it set.
-    wr(IRQ_ENABLE, 32'h0);
-    for (int k = 0; k < 4; k++) begin
-      kick(4'(1 << k), fall);
-      fall_certain(4'(1 << k), fall);
-      set_edge = unlock_set_edge(fall, aclk_rise_edge);
-      read_at(IRQ_STATUS, set_edge + 2 * (k % 2), data, $sformatf("read of IRQ_STATUS for lane %0d", k));
-      if (data[4] != k % 2)
-        fail($sformatf("IRQ_STATUS %h read at %s after lane %0d lost its lock", data, from_u(last_accept, fall), k));
-      check_unlock(4'(1 << k), fall, 1, 0, $sformatf("lane %0d in READY, bit 4 masked", k));
-      expect_reg(IRQ_STATUS, IRQ_UNLOCK, ~32'hF);
-      if (k < 3)
-        wr(IRQ_STATUS, IRQ_UNLOCK);
-    end
-    wr(IRQ_ENABLE, IRQ_UNLOCK);
-    edge_index = last_accept;
-    wait_cycles(6);
-    if (first_after(irq_rises, edge_index) != edge_index + 2)
-      fail($sformatf("irq rose at edge %0d after IRQ_ENABLE[4] was set at edge %0d with the bit set",
-                     first_after(irq_rises, edge_index), edge_index));
+        scan_step_seen = 0;
+        start = cycle;
+        wait_cycles(200);
+        wr(CMD, 32'h4);
+        wait (side_done);
+        if (scan_step_seen < 26)
+          fail($sformatf("STATUS showed step %0d at most during the scan", scan_step_seen));
 
-    // W1C AT THE EDGE THAT TAKES THE EVENT
-    // The bit is still set from the last lane. A W1C accepted at the first
-    // edge of s_axi_aclk after U+1 leaves it set, so irq never falls.
-    kick(4'b0001, fall, 0);
-    fall_certain(4'b0001, fall);
-    set_edge = unlock_set_edge(fall, aclk_rise_edge);
-    w1c_at(set_edge, "W1C at the edge that takes the event");
-    wait_cycles(10);
-    if (!fell_at(0, fall))
-      fail("the lock of lane 0 did not fall for the W1C at the taking edge");
-    if (first_after(irq_falls, fall - 8) >= 0)
-      fail($sformatf("irq fell at %s with a W1C of bit 4 at %s", from_u(first_after(irq_falls, fall - 8), fall),
-                     from_u(set_edge, fall)));
-    expect_reg(IRQ_STATUS, IRQ_UNLOCK, ~32'hF);
+        // NEXT SCAN AT ONCE
+        // The command is written back to back until a write lands after irq
+        // has risen. The engine ignores the writes that come while it is busy
+        // and takes the first one after its es_done, which the model places
+        // with a window that spans the whole burst. The burst starts one
+        // axi_clk cycle after the last return, so that its first write is
+        // accepted at the edge at which the last release reaches the lane.
+        // The engine has ended by then, because its end leads the lane by the
+        // path to the lane, so no later write could start the scan sooner.
+        if (n + 1 < scans) begin
+          while (!tracker[k].resolved(segment_change[$], edge_index) && cycle - start < scan_cycles(dwell) + 3000)
+            wait_cycles(1);
+          while (cycle < edge_index + segment_words[$] + SEGMENT_CYCLES + 2 && cycle - start < scan_cycles(dwell) + 3000)
+            wait_cycles(1);
+          engine_busy = 0;
+          scan_follows = 1;
+          burst = 0;
+          do begin
+            wr(CMD, 32'h2);
+            burst_last = last_accept;
+            if (burst++ == 0)
+              scan_command_edges.push_back(burst_last);
+          end while ((irq_rise < 0 || burst_last <= irq_rise) && cycle - start < scan_cycles(dwell) + 3000);
+          scan_follows = 0;
+          if (irq_rise < 0) begin
+            fail("no es_done interrupt at the end of the scan");
+            break;
+          end
+          if (burst_last + 16 > scan_command_edges[$] + FOLLOW_WINDOW)
+            fail($sformatf("burst of %0d commands over %0d edges, longer than the model's window", burst,
+                           burst_last - scan_command_edges[$]));
+          close_scan(k, n, scan_first_segment[n], scan_first_segment[n+1] - 1, irq_timed, dwell, n > 0);
+          expect_reg(STATUS, 32'h200, 32'h200);
+          expect_reg(IRQ_STATUS, 32'h1, 32'h1);
+          wr(IRQ_STATUS, 32'h1);
+          wait_cycles(4);
+          irq_timed = irq === 1'b0;
+          irq_rise = -1;
+          while (!tracker[k].resolved(segment_change[scan_first_segment[n+1]], edge_index)
+                 && cycle - scan_command_edges[$] < 1000)
+            wait_cycles(1);
+          if (!tracker[k].resolved(segment_change[scan_first_segment[n+1]], edge_index)
+              || edge_index <= scan_release_edges[$] + TAIL_CYCLES)
+            fail($sformatf("scan %0d of lane %0d set its first offset at edge %0d, the scan before it ended at edge %0d",
+                           n + 1, k, edge_index, scan_release_edges[$] + TAIL_CYCLES));
+          note($sformatf("scan %0d of lane %0d: %0d commands accepted from edge %0d to %0d, first offset %0d edges after the last release of the scan before",
+                         n + 1, k, burst, scan_command_edges[$], burst_last, edge_index - scan_release_edges[$]));
+          continue;
+        end
 
-    // W1C BEFORE U
-    // Accepted at the last edge of s_axi_aclk before U, the W1C clears the
-    // bit, and the event sets it again at the first edge after U+1.
-    kick(4'b0010, fall, 0);
-    fall_certain(4'b0010, fall);
-    set_edge = unlock_set_edge(fall, aclk_rise_edge);
-    edge_index = axi_edge(fall - 1) ? fall - 1 : fall - 2;
-    w1c_at(edge_index, "W1C before U");
-    check_unlock(4'b0010, fall, 1, 1, "lane 1 after a W1C before U");
-    if (first_after(irq_falls, fall - 8) != edge_index + 2)
-      fail($sformatf("irq fell at edge %0d after a W1C accepted at edge %0d", first_after(irq_falls, fall - 8),
-                     edge_index));
-    expect_reg(IRQ_STATUS, IRQ_UNLOCK, ~32'hF);
+        forever begin
+          rd(STATUS, data);
+          if (!data[9])
+            break;
+          if (cycle - start > scan_cycles(dwell) + 3000) begin
+            fail("scan still busy");
+            break;
+          end
+          wait_cycles(20);
+        end
+        engine_busy = 0;
+        expect_reg(IRQ_STATUS, 32'h1, 32'h1);
+        wr(IRQ_STATUS, 32'h1);
+        close_scan(k, n, scan_first_segment[n], segment_change.size() - 1, irq_timed, dwell, n > 0);
+      end
+      stats_log_on = 0;
+      if (!tracker[k].settled() && deferred_park[k] < 0)
+        fail("the freeze of the scanned lane was not released");
+    endtask
 
-    // W1C AT U
-    // Where U is an edge of s_axi_aclk, a W1C accepted there clears the bit,
-    // and the event held from U+1 sets it again at U+2.
-    kick(4'b0100, fall, 0);
-    fall_certain(4'b0100, fall);
-    if (axi_edge(fall)) begin
-      w1c_at(fall, "W1C at U");
-      check_unlock(4'b0100, fall, 1, 1, "lane 2 after a W1C at U");
-      expect_reg(IRQ_STATUS, IRQ_UNLOCK, ~32'hF);
-    end else begin
-      note("U is no edge of s_axi_aclk, so no W1C met it");
-      check_unlock(4'b0100, fall, 1, 1, "lane 2");
-    end
+    static task read_back(input int k, input int words);
+      for (int w = 0; w < words; w++)
+        read_full(stats_addr(k, w), stats_readback[w], OKAY, 0);
+    endtask
 
-    // SEVERAL LANES AT ONE EDGE
-    // All four locks fall at U. A W1C accepted two edges after the bit was
-    // set clears it for good, since the four falls were one event.
-    kick(4'hF, fall);
-    fall_certain(4'hF, fall);
-    set_edge = unlock_set_edge(fall, aclk_rise_edge);
-    w1c_at(set_edge + 2, "W1C after the event of four lanes");
-    check_unlock(4'hF, fall, 1, 1, "four lanes at one edge");
-    wait_cycles(40);
-    if (first_after(irq_falls, fall) != set_edge + 4 || first_after(irq_rises, set_edge + 2) >= 0)
-      fail($sformatf("irq fell at edge %0d and rose again at %0d after a W1C at %0d of the event of four lanes",
-                     first_after(irq_falls, fall), first_after(irq_rises, set_edge + 2), set_edge + 2));
-    expect_reg(IRQ_STATUS, 0, ~32'hF);
+    // Finds the dwell alignment that explains every count read back.
+    static task match_scan(input int dwell, input int words, input bit [31:0] prior [STATS_WORDS], inout int shift);
+      int best;
+      int best_misses;
+      int misses;
+      int low;
+      int high;
 
-    // TWO LANES AT EDGES TAKEN TOGETHER
-    // An interpolator override on lane 1 restarts its lock window. Released
-    // at the right edge, it leaves lane 1's windows ending one edge before
-    // lane 0's, whose end is an edge of s_axi_aclk. Both falls are taken at
-    // the same edge and set the bit once.
-    locks_steady(4'b0011);
-    @(negedge clk);
-    #0.4;
-    lane0_end = cycle + LOCK_WINDOW - tracker[0].lead().window_count;
-    if (!axi_edge(lane0_end))
-      fail($sformatf("lane 0's window ends at edge %0d, which s_axi_aclk does not have", lane0_end));
-    // An override's freeze and its interpolator mux take the pins as they
-    // are two edges before their own stages, so both act at one edge, which
-    // the model's windows leave open. Pinning them fixes lane 1's window.
-    wr(lane_reg(1, OVR_MISC), {9'd0, 7'(pin_codes(1).pi + 3), 16'd0});
-    start = tracker[1].next_index();
-    wr(lane_reg(1, OVR_EN), 32'h80);
-    wait_cycles(20);
-    tracker[1].keep_together(start, start + 1);
-    edge_index = lane0_end - 1 - OVERRIDE_TO_END;
-    while (edge_index < cycle + 20)
-      edge_index += LOCK_WINDOW;
-    start = tracker[1].next_index();
-    before_accept(edge_index, "release of the interpolator override");
-    wr(lane_reg(1, OVR_EN), 32'h0);
-    if (last_accept != edge_index)
-      fail($sformatf("override released at edge %0d, not at %0d", last_accept, edge_index));
-    wait_cycles(20);
-    tracker[1].keep_together(start, start + 1);
-    locks_steady(4'b0011);
-    @(negedge clk);
-    #0.4;
-    if (tracker[1].lead().window_count != tracker[0].lead().window_count + 1 || !window_known(1))
-      fail($sformatf("lane 1 at window count %0d against lane 0's %0d after the override",
-                     tracker[1].lead().window_count, tracker[0].lead().window_count));
-    kick(4'b0001, fall);
-    channel[1].centre += KICK_CODES;
-    kick_end[1] = kick_end[0];
-    fall_certain(4'b0011, fall);
-    set_edge = unlock_set_edge(fall, aclk_rise_edge);
-    if (unlock_set_edge(fall - 1, aclk_rise_edge) != set_edge)
-      fail($sformatf("falls at edges %0d and %0d are not taken together", fall - 1, fall));
-    w1c_at(set_edge + 2, "W1C after the events of two lanes taken together");
-    check_unlock(4'b0001, fall, 1, 1, "lanes 0 and 1 at U and U-1");
-    if (!fell_at(1, fall - 1))
-      fail($sformatf("the lock of lane 1 did not fall at edge %0d, one before lane 0's", fall - 1));
-    wait_cycles(40);
-    if (first_after(irq_falls, fall) != set_edge + 4 || first_after(irq_rises, set_edge + 2) >= 0)
-      fail($sformatf("irq fell at edge %0d and rose again at %0d after a W1C at %0d of two events taken together",
-                     first_after(irq_falls, fall), first_after(irq_rises, set_edge + 2), set_edge + 2));
-    expect_reg(IRQ_STATUS, 0, ~32'hF);
-
-    // LEAVING AND REACHING READY AT U
-    calibrate_burst(2);
-    seen = 0;
-    for (int offset = -2; offset <= 1; offset++)
-      leave_trial(2, offset, seen);
-    for (int offset = -1; offset <= 1; offset++)
-      reach_trial(2, offset, seen);
-    if (seen != 4'hF)
-      fail($sformatf("the trials never left READY at U-1 and U, or reached it at U-1 and U (%b)", seen));
-
-    // ALIGN
-    // Lane 3 loses its link long before U and finds it again long after.
-    kick(4'b1000, fall);
-    while (cycle < fall - 120)
-      @(negedge clk);
-    queue_errors(3, 200);
-    fall_certain(4'b1000, fall);
-    check_unlock(4'b1000, fall, 0, 1, "lane 3 in ALIGN");
-    expect_reg(IRQ_STATUS, 0, IRQ_UNLOCK);
-    wait_ready(3, "realignment after ALIGN");
-    if (first_after(link_falls[3], fall - 200) + LINK_TO_STATE > fall - 20
-        || first_after(link_rises[3], fall - 120) + LINK_TO_STATE < fall + 20)
-      fail($sformatf("lane 3 left READY at %s and came back at %s, not in ALIGN around U",
-                     from_u(first_after(link_falls[3], fall - 200) + LINK_TO_STATE, fall),
-                     from_u(first_after(link_rises[3], fall - 120) + LINK_TO_STATE, fall)));
-
-    // EYE SCAN, FALL AFTER THE FIRST FREEZE
-    // The lock holds from the first freeze to es_done, so kicks in the scan
-    // set nothing. The bit is read just after es_done, before a window that
-    // starts after the scan can end.
-    locks_steady(4'hF);
-    wr(IRQ_STATUS, IRQ_MASK);
-    wr(ES_CTRL, {16'd16, 14'd0, 2'd0});
-    wr(CMD, 32'h2);
-    start = last_accept;
-    while (!tracker[0].resolved(scan_first_change, edge_index) && cycle - start < 400)
-      wait_cycles(1);
-    if (!tracker[0].resolved(scan_first_change, edge_index))
-      fail("the first freeze of the scan of lane 0 is not placed");
-    for (int i = 0; i < 5; i++) begin
-      wait_cycles(500);
-      channel[0].centre += KICK_CODES;
-      kick_end[0] = cycle + KICK_CYCLES;
-    end
-    wait_engine_idle(scan_cycles(16) + 2000);
-    rd(IRQ_STATUS, data);
-    if (data[4] || !data[0] || first_after(irq_rises, edge_index) >= 0)
-      fail($sformatf("IRQ_STATUS %h after a scan of lane 0 with kicks, irq rising at edge %0d", data,
-                     first_after(irq_rises, edge_index)));
-    if (first_after(lock_falls[0], edge_index) >= 0)
-      fail($sformatf("the lock of lane 0 fell at edge %0d in the scan, which ended before %0d",
-                     first_after(lock_falls[0], edge_index), last_accept));
-    wr(IRQ_STATUS, IRQ_MASK);
-
-    // RE-TRACK WINDOW OF A SCAN
-    // Falls at the take (A+6) and at the edge before the first freeze (A+85)
-    // set the bit. Each lane's windows end at one parity of s_axi_aclk, so
-    // the lane is picked for the offset.
-    locks_steady(4'hF);
-    @(negedge clk);
-    #0.4;
-    lane = lane_at_offset(4'hF, COMMAND_PATH);
-    if (lane < 0) begin
-      fail("no lane's lock window ends on the take of a command");
-    end else begin
-      scan_around_fall(lane, COMMAND_PATH, edge_index, fall, start);
-      check_unlock(4'(1 << lane), fall, 1, 1, $sformatf("lane %0d at the take of its scan command", lane));
-      wait_engine_idle(scan_cycles(0) + 2000);
-    end
-    locks_steady(4'hF);
-    @(negedge clk);
-    #0.4;
-    lane = lane_at_offset(4'hF, FIRST_FREEZE - 1);
-    if (lane < 0) begin
-      fail("no lane's lock window ends on the edge before a first freeze");
-    end else begin
-      scan_around_fall(lane, FIRST_FREEZE - 1, edge_index, fall, start);
-      check_unlock(4'(1 << lane), fall, 1, 1, $sformatf("lane %0d at the edge before its scan's first freeze", lane));
-      wait_engine_idle(scan_cycles(0) + 2000);
-    end
-
-    // FIRST FREEZE, THEN ES_DONE
-    // The window that would end at the freeze edge restarts there, so the
-    // lock holds through the scan. The next window starts at the last
-    // release, and a fall at its end is the earliest after es_done.
-    locks_steady(4'hF);
-    @(negedge clk);
-    #0.4;
-    lane = lane_at_offset(4'hF, FIRST_FREEZE);
-    if (lane < 0) begin
-      fail("no lane's lock window ends on a first freeze");
-    end else begin
-      scan_around_fall(lane, FIRST_FREEZE, edge_index, fall, start);
-      if (schedules_fell_at(lane, fall) > 0)
-        fail($sformatf("the model let lane %0d's lock fall at the freeze edge %0d", lane, fall));
-      rd(lane_reg(lane, TIMING), data);
-      if (!data[16])
-        fail($sformatf("lane %0d: TIMING %h in the scan after a window ended at its first freeze", lane, data));
-      wait_scan_done(lane, edge_index, done_edge);
-      if (first_after(irq_rises, fall - 8) >= 0)
-        fail($sformatf("lane %0d: irq rose at %s for a window that ended at the first freeze", lane,
-                       from_u(first_after(irq_rises, fall - 8), fall)));
-      unlock_after_scan(lane, done_edge, $sformatf("lane %0d in the first window after es_done", lane));
-    end
-
-    // LATEST WINDOW AFTER ES_DONE
-    // An interpolator override held over the scan's end and released at the
-    // last release restarts the window there once more, which moves the
-    // first end after es_done as late as an edge of s_axi_aclk allows.
-    locks_steady(4'hF);
-    lane = 3;
-    wr(ES_CTRL, {16'd0, 14'd0, 2'(lane)});
-    wr(lane_reg(lane, OVR_MISC), {9'd0, 7'(pin_codes(lane).pi + 3), 16'd0});
-    wr(CMD, 32'h2);
-    edge_index = last_accept;
-    done_edge = edge_index + COMMAND_PATH + scan_cycles(0);
-    start = tracker[lane].next_index();
-    before_accept(done_edge - TAIL_CYCLES - 40, "interpolator override");
-    wr(lane_reg(lane, OVR_EN), 32'h80);
-    wait_cycles(20);
-    tracker[lane].keep_together(start, start + 1);
-    start = tracker[lane].next_index();
-    before_accept(done_edge - TAIL_CYCLES, "release of the interpolator override");
-    wr(lane_reg(lane, OVR_EN), 32'h0);
-    if (last_accept != done_edge - TAIL_CYCLES)
-      fail($sformatf("override released at edge %0d, not at %0d", last_accept, done_edge - TAIL_CYCLES));
-    wait_scan_done(lane, edge_index, done_edge);
-    wait_cycles(16);
-    tracker[lane].keep_together(start, start + 1);
-    unlock_after_scan(lane, done_edge, $sformatf("lane %0d in a window restarted at es_done-%0d", lane, TAIL_CYCLES));
-
-    // EYE SCAN, FALL BEFORE THE FIRST FREEZE
-    // The engine takes the command 40 edges before U, and its first freeze
-    // comes 80 edges after that take.
-    wr(ES_CTRL, {16'd16, 14'd0, 2'd1});
-    kick(4'b0010, fall);
-    edge_index = fall - 40 - COMMAND_PATH;
-    if (!axi_edge(edge_index))
-      edge_index--;
-    before_accept(edge_index, "scan command");
-    wr(CMD, 32'h2);
-    if (last_accept != edge_index)
-      fail($sformatf("scan command accepted at edge %0d, not at %0d", last_accept, edge_index));
-    fall_certain(4'b0010, fall);
-    check_unlock(4'b0010, fall, 1, 1, "lane 1 in the re-track before its scan's first freeze");
-    while (!tracker[1].resolved(scan_first_change, edge_index) && cycle - fall < 400)
-      wait_cycles(1);
-    if (!tracker[1].resolved(scan_first_change, edge_index) || edge_index <= fall)
-      fail($sformatf("the scan of lane 1 froze at edge %0d, not after U at %0d", edge_index, fall));
-    wait_engine_idle(scan_cycles(16) + 2000);
-    expect_reg(IRQ_STATUS, 32'h11, 32'h11);
-    locks_steady(4'b0010);
-
-    // AXI RESET, BIT SET
-    // The bit, its enable and irq stay through the reset, and the first
-    // read after the release returns the bit.
-    if (irq !== 1'b1)
-      fail("irq low before the AXI reset with bit 4 set");
-    start = cycle;
-    axi_reset();
-    axi.read(IRQ_STATUS, data, resp, accepted, 0, 1, 1);
-    if (first_after(irq_falls, start) >= 0)
-      fail($sformatf("irq fell at edge %0d in an AXI reset", first_after(irq_falls, start)));
-    if (resp !== OKAY || data[4] !== 1'b1)
-      fail($sformatf("first read after the AXI reset: IRQ_STATUS %h with response %0d", data, resp));
-    expect_reg(IRQ_ENABLE, IRQ_UNLOCK);
-
-    // AXI RESET, EVENT DURING IT
-    kick(4'b0100, fall);
-    fall_certain(4'b0100, fall);
-    while (cycle < fall - 8)
-      @(negedge clk);
-    axi.abort = 1;
-    s_axi_aresetn = 0;
-    while (cycle < fall + 16)
-      @(negedge clk);
-    @(negedge s_axi_aclk);
-    s_axi_aresetn = 1;
-    axi.abort = 0;
-    check_unlock(4'b0100, fall, 1, 1, "lane 2 in an AXI reset");
-    axi.read(IRQ_STATUS, data, resp, accepted, 0, 1, 1);
-    if (resp !== OKAY || data[4] !== 1'b1)
-      fail($sformatf("first read after the AXI reset with an event in it: IRQ_STATUS %h with response %0d", data,
-                     resp));
-
-    // STANDBY
-    // Parked lanes keep their locks, and nothing is set from standby to
-    // READY again.
-    locks_steady(4'hF);
-    wr(IRQ_STATUS, IRQ_MASK);
-    start = cycle;
-    wr(CTRL, 32'h1F);
-    wait_status(32'h100, 32'h10F, 300, "standby");
-    wait_cycles(3 * LOCK_WINDOW);
-    wr(CTRL, 32'hF);
-    wait_status(32'hF, 32'h10F, 600, "release from standby");
-    resync_links(4'hF);
-    rd(IRQ_STATUS, data);
-    if (data[4] || first_after(irq_rises, start) >= 0)
-      fail($sformatf("IRQ_STATUS %h through standby", data));
-    locks_steady(4'hF);
-    wr(IRQ_STATUS, IRQ_MASK);
-
-    // DISABLED LANE
-    // Lane 3's lock clears in IDLE.
-    start = cycle;
-    wr(CTRL, 32'h7);
-    wait_cycles(40);
-    if (first_after(lock_falls[3], start) < 0)
-      fail("the lock of lane 3 did not fall when the lane was disabled");
-    rd(IRQ_STATUS, data);
-    if (data[4] || first_after(irq_rises, start) >= 0)
-      fail($sformatf("IRQ_STATUS %h after lane 3 was disabled", data));
-
-    // TRAINING
-    // Lane 3 is trained again and kicked at the start of every window that
-    // follows a set lock, up to the end of DFE. Its lock falls in CTLE and in
-    // DFE, and in neither may set the bit.
-    begin
-      int first_change;
-      int ctle_edge;
-      int dfe_edge;
-      int ctle_falls;
-      int dfe_falls;
-
-      first_change = tracker[3].next_index();
-      start = cycle;
-      start_training(4'hF, 4'h8, UNLOCK_TRAIN_LONG);
-      while (cycle < start + 2 * UNLOCK_TRAIN_LONG - LOCK_WINDOW) begin
-        @(negedge clk);
-        #0.4;
-        if (tracker[3].lead().timing_lock && tracker[3].lead().window_count == KICK_FIRST && kick_end[3] < 0) begin
-          channel[3].centre += KICK_CODES;
-          kick_end[3] = cycle + KICK_CYCLES;
+      low = shift < -100 ? -6 : shift;
+      high = shift < -100 ? 40 : shift;
+      best = -1000;
+      best_misses = 1 << 30;
+      for (int d = low; d <= high; d++) begin
+        stats_memory = prior;
+        stats_replay(d);
+        misses = 0;
+        for (int w = 0; w < words; w++)
+          if (stats_memory[w] != stats_readback[w])
+            misses++;
+        if (misses < best_misses) begin
+          best_misses = misses;
+          best = d;
         end
       end
-      if (!tracker[3].resolved(first_change, ctle_edge) || !tracker[3].resolved(first_change + 1, dfe_edge))
-        fail("the model did not place lane 3's training states");
-      ctle_falls = 0;
-      dfe_falls = 0;
-      foreach (lock_falls[3][i]) begin
-        if (lock_falls[3][i] > ctle_edge + 8 && lock_falls[3][i] < dfe_edge - 8)
-          ctle_falls++;
-        if (lock_falls[3][i] > dfe_edge + 8 && lock_falls[3][i] < dfe_edge + UNLOCK_TRAIN_LONG - 8)
-          dfe_falls++;
+      stats_memory = prior;
+      stats_replay(best);
+      if (best_misses != 0) begin
+        for (int w = 0, shown = 0; w < words && shown < 4; w++)
+          if (stats_memory[w] != stats_readback[w]) begin
+            fail($sformatf("statistics word %0d: %0d counted, %0d read back (dwell start %0d edges after the offset)", w,
+                           stats_memory[w], stats_readback[w], best));
+            shown++;
+          end
+        fail($sformatf("%0d of %0d statistics words differ from the model for every dwell alignment", best_misses,
+                       words));
       end
-      wait_status(32'h8, 32'h8, 4000, "training of lane 3");
+      shift = best;
+      foreach (sweep_reads[i])
+        if (!sweep_reads[i].early)
+          sweep_phases[(sweep_reads[i].accepted - segment_starts[sweep_reads[i].segment]) & 1] = 1;
+      foreach (sweep_reads[i]) begin
+        if (sweep_reads[i].resp !== OKAY || sweep_reads[i].value !== sweep_reads[i].want)
+          fail($sformatf("readout of word %0d %s step %0d: %0d (response %0d), %0d expected",
+                         sweep_reads[i].word, sweep_reads[i].early ? "during the last dwell of" : "during the last sweep of",
+                         sweep_reads[i].step, sweep_reads[i].value, sweep_reads[i].resp, sweep_reads[i].want));
+        if (verbose)
+          note($sformatf("readout of step %0d accepted %0d edges after its last offset", sweep_reads[i].step,
+                         sweep_reads[i].accepted - segment_starts[sweep_reads[i].segment]));
+      end
+      note($sformatf("scan with dwell %0d: %0d words match, dwell starts %0d edges after the offset, %0d readouts during sweeps",
+                     dwell, words, best, sweep_reads.size()));
+    endtask
+
+    static task test_eyescan();
+      bit [31:0] data;
+      bit [31:0] prior [STATS_WORDS];
+      int shift;
+      int entry;
+      bit [1:0] resp;
+      int accepted;
+      int reads;
+
+      watchdog_cycles = 120000;
+      power_up();
+      bring_up(4'hF, 64);
+      wr(ES_CTRL, 32'h0010_0002);
+      wr(CMD, 32'h4);
+      wait_engine_idle(2000);
+      for (int w = 0; w < STATS_WORDS; w += 73)
+        expect_reg(stats_addr(2, w), 0);
+      wr(IRQ_STATUS, 32'hF);
+      wr(IRQ_ENABLE, 32'h1);
+
+      // FIRST SCAN, DWELL 16
+      for (int w = 0; w < STATS_WORDS; w++)
+        prior[w] = 0;
+      run_scan(2, 16);
+      read_back(2, STATS_WORDS);
+      shift = -1000;
+      match_scan(16, STATS_WORDS, prior, shift);
+
+      // SECOND SCAN, DWELL 17, ON TOP OF THE FIRST
+      prior = stats_memory;
+      run_scan(2, 17);
+      read_back(2, 128);
+      match_scan(17, 128, prior, shift);
+
+      // THIRD SCAN, DWELL 0
+      // Every step is one empty segment, which adds nothing.
+      prior = stats_memory;
+      run_scan(2, 0);
+      read_back(2, 128);
+      match_scan(0, 128, prior, shift);
+
+      // WHOLE SEGMENTS, DWELLS 512 AND 513
+      // One segment a step, then one more of a single word.
+      for (int dwell = 512; dwell <= 513; dwell++) begin
+        prior = stats_memory;
+        run_scan(2, dwell);
+        read_back(2, 128);
+        match_scan(dwell, 128, prior, shift);
+      end
+
+      if (sweep_phases != 2'b11)
+        fail($sformatf("readouts during sweeps met only divider phase %b", sweep_phases));
+
+      // CLEAR WITH A READOUT WAITING
+      entry = 5 * N_CLASSES + 5;
+      if (stats_memory[entry] == 0)
+        entry = 1;
+      wr(CMD, 32'h4);
+      wait_cycles(100);
+      read_full(stats_addr(2, entry), data, OKAY, 0);
+      if (data !== 0)
+        fail($sformatf("readout during the clear returned %0d, 0 expected", data));
+      wait_engine_idle(2000);
+
+      // STANDBY WITH A READOUT OUTSTANDING
+      park_extra[2] = 60;
+      reads = axi.reads_accepted;
+      side_done = 0;
+      fork
+        begin
+          read_full(stats_addr(2, 300 % STATS_WORDS), data, OKAY, 0);
+          side_done = 1;
+        end
+      join_none
+      while (axi.reads_accepted == reads)
+        wait_cycles(1);
+      wr(CTRL, 32'h11F);
+      wait (side_done);
+      if (data !== 0)
+        fail($sformatf("readout with standby pending returned %h", data));
+      park_extra[2] = 0;
+      wait_status(32'h100, 32'h10F, 300, "standby");
+      read_full(stats_addr(2, 7), data, SLVERR, 0);
+      if (data !== 0)
+        fail($sformatf("read of a parked lane returned data %h", data));
+      free_stats_words(2, 1);
+      expect_reg(lane_reg(2, SEQ), 6);
+      wr(CMD, 32'h2);
+      wait_cycles(40);
+      expect_reg(STATUS, 32'h100, 32'h300);
+
+      // RELEASE
+      wr(CTRL, 32'h10F);
+      wait_status(32'h0F, 32'h10F, 400, "release from standby");
+      resync_links(4'hF);
+      for (int k = 0; k < 4; k++)
+        check_lane_status(k);
+    endtask
+
+    // EVERY LANE
+
+    static task test_lanes();
+      bit [31:0] prior [STATS_WORDS];
+      int shift;
+
+      watchdog_cycles = 600000;
+      power_up();
+      for (int k = 0; k < 4; k++) begin
+        wr(ES_CTRL, {16'd16, 14'd0, 2'(k)});
+        wr(CMD, 32'h4);
+        wait_engine_idle(2000);
+      end
+      wr(IRQ_STATUS, 32'hF);
+
+      // CTLE ADAPTATION ON RANDOM WORDS
+      // Random words keep the CTLE accumulator near its reset value, which sits
+      // on a code boundary, so its low bits reach the code through carries.
+      for (int k = 0; k < 4; k++)
+        pattern[k] = PATTERN_RANDOM;
+      wr(TRAIN_TIME, LANES_TRAIN_TIME);
+      wr(CTRL, 32'h10F);
+      wr(CMD, 32'h1);
+      wait_cycles(LANES_TRAIN_TIME - 100);
+      for (int k = 0; k < 4; k++)
+        pattern[k] = PATTERN_NONE;
+      wait_status(32'h0F, 32'h0F, LANES_TRAIN_TIME + 3000, "training");
+      wait_status(32'hF0, 32'hF0, 200, "alignment");
+      resync_links(4'hF);
+      for (int k = 0; k < 4; k++)
+        check_lane_status(k);
+
+      // SCAN AND READ BACK EACH LANE
+      // Random words during the scan reach every class at every UI.
+      for (int w = 0; w < STATS_WORDS; w++)
+        prior[w] = 0;
+      shift = -1000;
+      for (int k = 0; k < 4; k++) begin
+        pattern[k] = PATTERN_RANDOM;
+        run_scan(k, LANES_DWELL);
+        pattern[k] = PATTERN_NONE;
+        read_back(k, LANES_WORDS);
+        match_scan(LANES_DWELL, LANES_WORDS, prior, shift);
+      end
+      wait_status(32'hFF, 32'hFF, 600, "realignment after the scans");
+      for (int k = 0; k < 4; k++)
+        check_lane_status(k);
+
+      // SCANS WITH A FREQUENCY OFFSET
+      drift_scan(1, 0.05);
+      drift_scan(3, -0.05);
+      wait_status(32'hFF, 32'hFF, 600, "realignment after the drift scans");
+      for (int k = 0; k < 4; k++)
+        check_lane_status(k);
+
+      // LONG DWELLS WITH A DRIFT
+      long_scans();
+      wait_status(32'hFF, 32'hFF, 600, "realignment after the long scans");
+      for (int k = 0; k < 4; k++)
+        check_lane_status(k);
+    endtask
+
+    // FREQUENCY OFFSET
+
+    // Drifts lane k's eye, and scans the lane once the loop has followed.
+    static task drift_scan(input int k, input real drift);
+      bit [31:0] timing_before;
+      bit [31:0] data;
+      bit [31:0] again;
+      bit [31:0] held [$];
+      int read_edges [$];
+      int freeze_edge;
+      int release_edge;
+      int freeze_cycles;
+      int shortest;
+      int longest;
+      int step;
+      int edge_index;
+      int start;
+      int at;
+      int command_edge;
+      bit [6:0] code_before;
+      bit [6:0] code_after;
+      real expected;
+      real miss;
+      real worst_miss;
+      real miss_sum;
+
+      channel[k].drift = drift;
+      drift_since[k] = cycle;
+      wait_cycles(2500);
+
+      // LOCKED
+      drift_worst = 0.0;
+      drift_last_out = -1;
+      drift_codes.delete();
+      drift_lane = k;
+      wait_cycles(256);
+      note($sformatf("lane %0d locked on a drift of %.3f codes a cycle: F %0d, at most %.1f codes off the eye centre", k,
+                     drift, lead_freq(k), drift_worst));
+      if (drift_last_out >= 0)
+        fail($sformatf("lane %0d locked at most %.1f codes off the eye centre", k, drift_worst));
+
+      // SCAN
+      // TIMING is read twice in the frozen stretch of every segment, where F
+      // and the lock hold. The lock must also keep its value from before.
+      rd(lane_reg(k, TIMING), timing_before);
+      drift_worst = 0.0;
+      wr(ES_CTRL, {16'(DRIFT_DWELL), 14'd0, 2'(k)});
+      wr(CMD, 32'h2);
+      command_edge = last_accept;
+      foreach (segment_change[g]) begin
+        start = cycle;
+        while (!tracker[k].resolved(segment_change[g], edge_index) && cycle - start < scan_cycles(DRIFT_DWELL))
+          wait_cycles(1);
+        if (cycle - start >= scan_cycles(DRIFT_DWELL))
+          break;
+        while (cycle < edge_index + RETURN_CYCLES)
+          wait_cycles(1);
+        rd(lane_reg(k, TIMING), data);
+        at = last_accept;
+        rd(lane_reg(k, TIMING), again);
+        if (data != again || data[31:17] != 0 || data[16] != timing_before[16])
+          fail($sformatf("lane %0d TIMING %h then %h in the frozen stretch of segment %0d, lock %0b before the scan", k,
+                         data, again, g, timing_before[16]));
+        else if (!tracker[k].freq_seen(data[15:0], data[16], at, 8))
+          fail($sformatf("lane %0d TIMING %h in segment %0d matches no recent frequency and lock of the model", k, data,
+                         g));
+        held.push_back(data);
+        read_edges.push_back(last_accept);
+      end
+      wait_engine_idle(200);
+      wait_cycles(8);
+
+      // In each frozen stretch P advanced by F >>> 8, which is sts_freq, at
+      // every edge. The code is P's top seven bits, so it may miss the sum by
+      // one code, but the misses of a scan must cancel out.
+      if (held.size() != segment_change.size() || !tracker[k].resolved(scan_first_change, freeze_edge)
+          || !tracker[k].resolved(segment_release[$], release_edge)) begin
+        fail($sformatf("lane %0d scan with a drift: TIMING read in %0d of %0d segments, or its edges unresolved", k,
+                       held.size(), segment_change.size()));
+        drift_lane = -1;
+        return;
+      end
+      close_single_scan(k, DRIFT_DWELL, command_edge);
+      worst_miss = 0.0;
+      miss_sum = 0.0;
+      shortest = 1 << 30;
+      longest = 0;
+      foreach (held[g]) begin
+        if ((g > 0 && !tracker[k].resolved(segment_change[g], freeze_edge))
+            || !tracker[k].resolved(segment_release[g], release_edge)) begin
+          fail($sformatf("lane %0d scan with a drift: the freeze of segment %0d is unresolved", k, g));
+          drift_lane = -1;
+          return;
+        end
+        freeze_cycles = release_edge - freeze_edge;
+        if (read_edges[g] >= release_edge)
+          fail($sformatf("lane %0d TIMING read of segment %0d at edge %0d, after its freeze ended at %0d", k, g,
+                         read_edges[g], release_edge));
+        if (freeze_cycles < segment_words[g])
+          fail($sformatf("lane %0d segment %0d of %0d words frozen for %0d edges", k, g, segment_words[g],
+                         freeze_cycles));
+        code_before = drift_codes[freeze_edge - 1];
+        code_after = drift_codes[release_edge + 2];
+        step = int'($signed(held[g][15:0]));
+        expected = real'(step) * real'(freeze_cycles) / 8192.0;
+        miss = wrap_codes(real'(code_after) - real'(code_before) - expected);
+        if (miss > 2.0 || miss < -2.0)
+          fail($sformatf("lane %0d code after segment %0d is %.1f codes from the one before plus %0d edges of F >>> 8 (%0d)",
+                         k, g, miss, freeze_cycles, step));
+        miss_sum += miss;
+        if (miss > worst_miss || -miss > worst_miss)
+          worst_miss = miss < 0.0 ? -miss : miss;
+        if (freeze_cycles < shortest)
+          shortest = freeze_cycles;
+        if (freeze_cycles > longest)
+          longest = freeze_cycles;
+      end
+      note($sformatf("lane %0d: %0d frozen stretches of %0d to %0d edges, F >>> 8 from %0d to %0d, code advance missed by at most %.1f codes and by %.2f on average",
+                     k, held.size(), shortest, longest, int'($signed(held[0][15:0])), int'($signed(held[$][15:0])),
+                     worst_miss, miss_sum / real'(held.size())));
+      if (miss_sum / real'(held.size()) > DRIFT_MEAN_MISS || miss_sum / real'(held.size()) < -DRIFT_MEAN_MISS)
+        fail($sformatf("lane %0d code advance over the frozen stretches missed F >>> 8 by %.2f codes on average", k,
+                       miss_sum / real'(held.size())));
+
+      // RELEASED
+      while (cycle < release_edge + 600)
+        wait_cycles(1);
+      drift_lane = -1;
+      note($sformatf("lane %0d at most %.1f codes off the eye centre from the start of the scan to 600 cycles after it, F %0d",
+                     k, drift_worst, lead_freq(k)));
+      if (drift_last_out >= 0)
+        fail($sformatf("lane %0d interpolator %.1f codes off the eye centre, the last time %0d cycles after the release",
+                       k, drift_worst, drift_last_out - release_edge));
+    endtask
+
+    // LONG DWELLS
+
+    static task long_scan(input int k, input int scans = 1, input bit standby = 0);
+      int scan_seed;
+      int shift;
+      int edges[$];
+      int offsets[$];
+      int starts[$];
+      int lengths[$];
+      int segment_offsets[$];
+      int counted;
+      int length;
+      int worst_segment;
+      int worst_word;
+      int start_codes [7];
+      int moved;
+      int done;
+      int last;
+      bit from_model;
+      string source_text;
+      string follow_text;
+      real error;
+      real worst;
+      real first_worst;
+      real drift;
+
+      drift = channel[k].drift;
+      scan_seed = LONG_SEED + 8 * (seed - 1) + 2 * k + (drift < 0.0);
+      if (cycle - drift_since[k] < LONG_TRACKING)
+        fail($sformatf("lane %0d scanned after %0d cycles on its drift", k, cycle - drift_since[k]));
+      channel[k].reseed(scan_seed);
+      phase_code.delete();
+      phase_centre.delete();
+      equalizer_range(pin_codes(k), 1);
+      start_codes = equalizer_low;
+      phase_lane = k;
+      if (standby) begin
+        standby_done = 0;
+        fork
+          begin
+            standby_in_scan(k);
+            standby_done = 1;
+          end
+        join_none
+      end
+      run_scan(k, LONG_DWELL, scans);
+      wait_cycles(200);
+      phase_lane = -1;
+      if (standby) begin
+        wait (standby_done);
+        standby_after_scan(k);
+      end
+      read_back(k, LONG_WORDS);
+      shift = DWELL_DELAY;
+      match_scan(LONG_DWELL, LONG_WORDS, long_memory[k], shift);
+      long_memory[k] = stats_memory;
+      from_model = segment_starts.size() > 0;
+      foreach (segment_starts[g])
+        if (segment_starts[g] < 0)
+          from_model = 0;
+      done = scan_release_edges.size();
+      if (done < scans)
+        fail($sformatf("lane %0d: %0d of %0d scans ran", k, done, scans));
+
+      for (int n = 0; n < done; n++) begin
+        // COUNTED WORDS
+        // The model gives the edge of each segment's offset. Where it has lost
+        // the lane, on an engine that scans otherwise, each stretch between two
+        // offset steps at the pins is taken as a dwell that ends SEGMENT_CYCLES
+        // edges before the next step. That is exact for one dwell a step. With
+        // re-tracks it also takes in their words at offset 0, and step 16's
+        // dwells, whose offset is 0 as well, stay inside such a stretch.
+        offset_steps(edges, offsets, scan_command_edges[n], n + 1 < done ? scan_command_edges[n+1] : 1 << 30);
+        last = n + 1 < done ? scan_first_segment[n+1] - 1 : segment_starts.size() - 1;
+        starts.delete();
+        lengths.delete();
+        segment_offsets.delete();
+        if (from_model) begin
+          for (int g = scan_first_segment[n]; g <= last; g++) begin
+            starts.push_back(segment_starts[g]);
+            lengths.push_back(segment_words[g]);
+            segment_offsets.push_back((4 * segment_step[g] + 64) % 128);
+          end
+        end else begin
+          for (int i = 0; i + 1 < edges.size(); i++) begin
+            starts.push_back(edges[i]);
+            lengths.push_back(edges[i+1] - edges[i] - SEGMENT_CYCLES);
+            segment_offsets.push_back(offsets[i]);
+          end
+        end
+
+        // PAIRING OF CODE AND WORD
+        // The word that the lane captures at edge e is made at the falling edge
+        // after edge e - 1, from the code at the pins after edge e - 1 and the
+        // eye centre read in the same call, and the centre moves on only after
+        // the word is made. So word e is paired with phase_code[e - 1] and
+        // phase_centre[e - 1]. A segment whose offset is at the pins after edge
+        // S counts the words captured at edges S + 7 to S + 7 + n - 1, the
+        // alignment that the statistics match above has just confirmed.
+        counted = 0;
+        worst = 0.0;
+        worst_segment = -1;
+        worst_word = -1;
+        first_worst = 0.0;
+        foreach (starts[g])
+          for (int w = 0; w < lengths[g]; w++) begin
+            int e;
+
+            e = starts[g] + DWELL_DELAY + w;
+            if (!phase_code.exists(e - 1))
+              continue;
+            counted++;
+            error = wrap_codes(real'(phase_code[e-1]) - real'(segment_offsets[g]) - phase_centre[e-1]);
+            if (error < 0.0)
+              error = -error;
+            if (error > worst) begin
+              worst = error;
+              worst_segment = g;
+              worst_word = w;
+            end
+            if (g == 0 && error > first_worst)
+              first_worst = error;
+          end
+        if (worst > phase_worst)
+          phase_worst = worst;
+
+        // The scan's length was checked as it closed, except for a scan
+        // commanded by a burst.
+        length = scan_lengths[n];
+        source_text = from_model ? "by the model" : "at the pins";
+        follow_text = n > 0 ? " carried on, commanded at the es_done of the scan before" : "";
+        note($sformatf("lane %0d at %.2f codes a cycle, noise seed %0d%s: %0d words counted in %0d segments found %s, at most %.2f codes from the eye centre plus the offset (segment %0d, word %0d), scan of %s cycles",
+                       k, drift, scan_seed, follow_text, counted, starts.size(), source_text, worst,
+                       worst_segment, worst_word, length < 0 ? "unmeasured" : $sformatf("%0d", length)));
+        if (n > 0)
+          note($sformatf("lane %0d scan commanded at es_done, first segment: at most %.2f codes from the eye centre plus the offset",
+                         k, first_worst));
+        if (from_model && counted != 32 * LONG_DWELL)
+          fail($sformatf("lane %0d: %0d words of the scan measured, %0d expected", k, counted, 32 * LONG_DWELL));
+        if (scan_release_edges[n] >= 0 && edges.size() > 0 && scan_release_edges[n] != edges[$] + RETURN_CYCLES)
+          fail($sformatf("lane %0d released %0d edges after the last return to 0 at the pins, %0d expected", k,
+                         scan_release_edges[n] - edges[$], RETURN_CYCLES));
+        if (4 * length > 5 * RELEASE_1_0_CYCLES)
+          fail($sformatf("lane %0d scan of %0d cycles, more than a quarter over %0d", k, length, RELEASE_1_0_CYCLES));
+        if (n > 0 && worst > PHASE_BOUND)
+          fail($sformatf("lane %0d scan commanded at its previous scan's es_done: code %.2f codes from the eye centre plus the offset (segment %0d, word %0d)",
+                         k, worst, worst_segment, worst_word));
+      end
+
+      // EQUALIZER CODES
+      // The adaptation runs in every re-track, so the codes may dither by one
+      // code from their value at the command, through the scan and after it.
+      moved = 0;
+      for (int i = 0; i < 7; i++) begin
+        if (start_codes[i] - equalizer_low[i] > moved)
+          moved = start_codes[i] - equalizer_low[i];
+        if (equalizer_high[i] - start_codes[i] > moved)
+          moved = equalizer_high[i] - start_codes[i];
+        if (equalizer_low[i] < start_codes[i] - 1 || equalizer_high[i] > start_codes[i] + 1)
+          fail($sformatf("lane %0d %s code from %0d to %0d through the scan, %0d at the command", k,
+                         i < 5 ? $sformatf("tap %0d", i + 1) : i == 5 ? "reference" : "CTLE", equalizer_low[i],
+                         equalizer_high[i], start_codes[i]));
+      end
+      note($sformatf("lane %0d equalizer codes at most %0d code from their values at the command", k, moved));
+    endtask
+
+    // STANDBY DURING A SCAN
+
+    // Standby is set in the dwell of step 16's first segment. Every other lane
+    // parks at once, and the scanned lane keeps scanning through step 31.
+    static task standby_in_scan(input int k);
+      int middle;
+      int final_step;
+      int edge_index;
+
+      wait (engine_busy);
+      middle = -1;
+      final_step = -1;
+      foreach (segment_step[g]) begin
+        if (segment_step[g] == 16 && middle < 0)
+          middle = g;
+        if (segment_step[g] == 31 && final_step < 0)
+          final_step = g;
+      end
+      while (!tracker[k].resolved(segment_change[middle], edge_index) && engine_busy)
+        wait_cycles(1);
+      wait_cycles(100);
+      wr(CTRL, shadow_ctrl | 32'h10);
+      note($sformatf("standby set %0d edges after the offset of step 16 of the scan of lane %0d", last_accept - edge_index,
+                     k));
+      wait_cycles(100);
+      standby_status(k, "in step 16");
+      while (!tracker[k].resolved(segment_change[final_step], edge_index) && engine_busy)
+        wait_cycles(1);
+      wait_cycles(100);
+      standby_status(k, "in step 31");
+    endtask
+
+    static task standby_status(input int k, input string when);
+      bit [31:0] data;
+
+      rd(STATUS, data);
+      if (data[8] || !data[9] || data[20:16] < 16)
+        fail($sformatf("STATUS %h %s of a scan with standby set", data, when));
+      for (int j = 0; j < 4; j++) begin
+        rd(lane_reg(j, SEQ), data);
+        if (j == k ? data[2:0] == 6 : data[2:0] != 6)
+          fail($sformatf("lane %0d in state %0d %s of the scan of lane %0d with standby set", j, data[2:0], when, k));
+      end
+    endtask
+
+    // The scan has ended with standby still set. The scanned lane parks after
+    // the scan's tail, holds its codes and statistics, and comes back with the
+    // others when standby is released.
+    static task standby_after_scan(input int k);
+      bit [31:0] data;
+      lane_codes_t held [4];
+      int parked_errors [4];
+
+      wait_status(32'h100, 32'h300, 100, "every lane parked after the scan");
+      expect_reg(lane_reg(k, SEQ), 6);
+      read_full(stats_addr(k, 0), data, SLVERR, 0);
+      if (data !== 0)
+        fail($sformatf("read of lane %0d parked after its scan returned data %h", k, data));
+      for (int j = 0; j < 4; j++)
+        held[j] = pin_codes(j);
+      repeat (300) begin
+        @(negedge clk);
+        #0.1;
+        for (int j = 0; j < 4; j++)
+          if (pin_codes(j) != held[j]) begin
+            fail($sformatf("lane %0d codes moved while parked after the scan", j));
+            held[j] = pin_codes(j);
+          end
+      end
+      if (!tracker[k].settled())
+        fail($sformatf("lane %0d: changes of the scan or of its park still pending", k));
+
+      // RELEASE
+      // A parked lane stays aligned, so its error count goes on from the value
+      // that it held through the park. The count is read only once every lane
+      // is READY again, because the scanned lane's link status means nothing
+      // before that. The link models start again and take that count once they
+      // have found the comma.
+      wr(CTRL, shadow_ctrl & ~32'h10);
+      wait_status(32'h0F, 32'h10F, 3000, "release from standby after the scan");
+      for (int j = 0; j < 4; j++) begin
+        rd(lane_reg(j, LINK), data);
+        parked_errors[j] = data[8] ? data[31:16] : 0;
+      end
+      resync_links(4'hF);
+      for (int j = 0; j < 4; j++) begin
+        for (int c = 0; c < 8 && !link[j].model.aligned; c++)
+          wait_cycles(1);
+        if (!link[j].model.aligned)
+          fail($sformatf("lane %0d link model not aligned 8 cycles after the release", j));
+        link[j].err_count += parked_errors[j];
+      end
+    endtask
+
+    // Lanes 1 and 3 drift already. All four drift from here on, so that one
+    // wait serves the first round of scans, and each lane's drift is reversed
+    // after its first scan, which leaves it the other three scans to follow.
+    // In the second round lanes 1 and 2 scan twice, at -0.05 and +0.05 codes a
+    // cycle, the second scan commanded at the es_done of the first. Lane 3
+    // scans last, with standby set halfway through its scan.
+    static task long_scans();
+      int scans;
+      bit standby;
+
+      channel[0].drift = LONG_DRIFT;
+      channel[2].drift = -LONG_DRIFT;
+      drift_since[0] = cycle;
+      drift_since[2] = cycle;
+      for (int k = 0; k < 4; k++) begin
+        wr(ES_CTRL, {16'(LONG_DWELL), 14'd0, 2'(k)});
+        wr(CMD, 32'h4);
+        wait_engine_idle(2000);
+        for (int w = 0; w < STATS_WORDS; w++)
+          long_memory[k][w] = 0;
+      end
+      wr(IRQ_STATUS, 32'h1);
+      wr(IRQ_ENABLE, 32'h1);
+      phase_worst = 0.0;
+      for (int round = 0; round < 2; round++)
+        for (int k = 0; k < 4; k++) begin
+          while (cycle - drift_since[k] < LONG_TRACKING)
+            wait_cycles(16);
+          scans = round == 1 && (k == 1 || k == 2) ? 2 : 1;
+          standby = round == 1 && k == 3;
+
+          // The other eyes stop here, so that the lanes parked by the standby
+          // find their eye centre where they left it.
+          if (standby)
+            for (int j = 0; j < 3; j++)
+              channel[j].drift = 0.0;
+
+          long_scan(k, scans, standby);
+          if (round == 0) begin
+            channel[k].drift = -channel[k].drift;
+            drift_since[k] = cycle;
+          end
+        end
+      $display("FIGURE scan_phase_error_codes %.2f", phase_worst);
+      if (phase_worst > PHASE_BOUND)
+        fail($sformatf("interpolator code up to %.2f codes from the eye centre plus the offset in a counted word",
+                       phase_worst));
+    endtask
+
+    // LINE FAULTS
+
+    static task test_line_faults();
+      int start;
+      int slot;
+      int skew [4];
+      int good;
+      int lane0_errors;
+      bit [15:0] base;
+      bit [15:0] bad [$];
+
+      watchdog_cycles = 30000;
+      power_up();
+      wr(IRQ_ENABLE, 32'hA);
+      bring_up(4'hF, 64);
+      wr(IRQ_STATUS, 32'hF);
+      base = 16'd500;
+      good = 0;
+      start = stream_now();
+      slot = 0;
+
+      queue_line(start + slot * LINE_PERIOD, base, lane_skew);
+      slot++;
+      good++;
+      queue_line(start + slot * LINE_PERIOD, base + 1, lane_skew, FAULT_DROP, 2, 6);
+      bad.push_back(base + 1);
+      slot++;
+      queue_line(start + slot * LINE_PERIOD, base + 2, lane_skew);
+      slot++;
+      good++;
+      skew = '{0, 5, 9, 16};
+      queue_line(start + slot * LINE_PERIOD, base + 3, skew);
+      slot++;
+      good++;
+      skew = '{0, 5, 9, 17};
+      queue_line(start + slot * LINE_PERIOD, base + 4, skew);
+      bad.push_back(base + 4);
+      slot++;
+      queue_line(start + slot * LINE_PERIOD, base + 5, lane_skew, FAULT_NO_MARKER, 1);
+      bad.push_back(base + 5);
+      slot++;
+      queue_line(start + slot * LINE_PERIOD, base + 6, lane_skew, FAULT_LATE, 0, 24);
+      bad.push_back(base + 6);
+      slot += 2;
+      skew = '{0, 0, 0, 0};
+      queue_line(start + slot * LINE_PERIOD, base + 8, skew);
+      slot++;
+      good++;
+      queue_line(start + slot * LINE_PERIOD, base + 10, skew);
+      bad.push_back(base + 10);
+      slot++;
+      queue_line(start + slot * LINE_PERIOD, base + 11, lane_skew);
+      slot++;
+      good++;
+      wait_traffic_done(300);
+
+      // A NARROWER WINDOW
+      wr(SKEW_WINDOW, 4);
+      start = stream_now();
+      skew = '{2, 0, 1, 4};
+      queue_line(start, base + 12, skew);
+      good++;
+      skew = '{2, 0, 1, 5};
+      queue_line(start + LINE_PERIOD, base + 13, skew);
+      bad.push_back(base + 13);
+      queue_line(start + 2 * LINE_PERIOD, base + 14, lane_skew);
+      bad.push_back(base + 14);
+      wr(SKEW_WINDOW, 4);
+      wait_traffic_done(300);
+      wr(SKEW_WINDOW, 16);
+
+      // A LINE NUMBER USED AGAIN
+      // Markers of a sent line are absorbed for 139 cycles only, so the same
+      // number two lines later is a new line.
+      skew = '{0, 0, 0, 0};
+      start = stream_now();
+      for (int i = 0; i < 3; i++) begin
+        queue_line(start + i * LINE_PERIOD, base + 20 + 16'(i % 2), skew);
+        good++;
+      end
+
+      // A K CHARACTER IN MID-LINE
+      // Lane 0 puts a word with K27.7 in symbol 2 before its word 60. That word
+      // is no data word, so the slice skips it and the line still leaves whole.
+      queue_line(start + 3 * LINE_PERIOD, base + 23, skew, FAULT_K_WORD, 0);
+      good++;
+      wait_traffic_done(300);
+
+      if (lines.abandoned_lines != bad) begin
+        string text;
+
+        text = "";
+        foreach (lines.abandoned_lines[i])
+          text = {text, $sformatf(" %0d", lines.abandoned_lines[i])};
+        fail($sformatf("the line model abandoned%s, not the lines the faults were meant for", text));
+        foreach (lines.notes[i])
+          note(lines.notes[i]);
+      end
+      if (lines.lines_out != good)
+        fail($sformatf("%0d good lines out, %0d expected", lines.lines_out, good));
+      if (lines.near_limit != 0 || lines.unclear != 0)
+        fail("a line ended too near the time limit or met a busy tracker");
+      check_counters();
+      expect_reg(IRQ_STATUS, 32'hA, 32'hA);
+      wait_cycles(4);
+      if (irq !== 1'b1)
+        fail("irq low with line_abandon and lane_lost set");
+
+      // A SHORT BURST OF DECODE ERRORS
+      // Lane 0 sends one idle whose symbol 3 holds an unused 6b code, and LINK
+      // must count it as an error word.
+      source[3].add(ITEM_IDLE);
+      repeat (2)
+        source[3].add(ITEM_RAW);
+      lane0_errors = link[0].err_count;
+      source[0].add(ITEM_IDLE);
+      source[0].add(ITEM_BAD_SIX);
+      wait_cycles(60);
+      if (link[3].err_count < 2 || !link[3].model.aligned)
+        fail($sformatf("the error burst left lane 3 with %0d errors, aligned %0b", link[3].err_count,
+                       link[3].model.aligned));
+      if (link[0].err_count != lane0_errors + 1 || !link[0].model.aligned)
+        fail($sformatf("the unused 6b code left lane 0 with %0d errors, aligned %0b", link[0].err_count,
+                       link[0].model.aligned));
+      for (int k = 0; k < 4; k++)
+        check_lane_status(k);
+
+      bad_groups(base + 30);
+    endtask
+
+    // GROUPS IN NEITHER COLUMN
+
+    // A 6b block of K28, K23, K27, K29 or K30 with a 4b block that does not
+    // fit it is no code group and no K character. Such a word is a data word
+    // with a decode error, so the line stays whole. The first is D27.3 from
+    // RD- with bit g flipped, which leaves the disparity where D27.3 would.
+    static task bad_groups(input bit [15:0] number);
+      int skew [4];
+      int start;
+      int lines_before;
+      int abandons_before;
+      int errors_before [4];
+      int errors_added [4];
+      bit [31:0] data;
+
+      wr(IRQ_STATUS, 32'hF);
+      for (int k = 0; k < 4; k++) begin
+        rd(lane_reg(k, LINK), data);
+        errors_before[k] = data[31:16];
+      end
+      lines_before = lines.lines_out;
+      abandons_before = lines.abandons;
+      skew = '{0, 0, 0, 0};
+      start = stream_now();
+
+      line_groups = '{'{1, 60, 1, 10'b110110_0111}};
+      queue_line(start, number, skew);
+      line_groups = '{'{0, 10, 2, 10'b001001_1000}, '{2, 30, 1, 10'b111010_0111}, '{3, 50, 3, 10'b000101_1000},
+                      '{0, 90, 1, 10'b001111_0111}, '{2, 100, 2, 10'b110000_1000}};
+      queue_line(start + LINE_PERIOD, number + 1, skew);
+      line_groups.delete();
+      errors_added = '{2, 1, 2, 1};
+      wait_traffic_done(300);
+
+      if (lines.lines_out != lines_before + 2 || lines.abandons != abandons_before)
+        fail($sformatf("lines with bad code groups: %0d out and %0d abandoned, 2 and 0 expected",
+                       lines.lines_out - lines_before, lines.abandons - abandons_before));
+      check_counters();
+      expect_reg(IRQ_STATUS, 32'h0, 32'hA);
+      if (irq !== 1'b0)
+        fail("irq set by lines with bad code groups");
+      for (int k = 0; k < 4; k++) begin
+        rd(lane_reg(k, LINK), data);
+        if (data[31:16] != errors_before[k] + errors_added[k] || !data[8])
+          fail($sformatf("lane %0d LINK %h after the bad code groups, %0d error words expected", k, data,
+                         errors_before[k] + errors_added[k]));
+      end
+    endtask
+
+    // LIMITS
+
+    // The field of lane k's pins must hold one value for a number of cycles.
+    static task expect_held(input int k, input string field, input int value, input int cycles);
+      lane_codes_t codes;
+      bit ok;
+
+      repeat (cycles) begin
+        @(negedge clk);
+        #0.1;
+        codes = pin_codes(k);
+        case (field)
+          "taps": ok = codes.tap == {5{6'(value)}};
+          "ref": ok = codes.reference == 6'(value);
+          "ctle": ok = codes.ctle == 4'(value);
+          default: ok = codes.pi == 7'(value);
+        endcase
+        if (!ok) begin
+          fail($sformatf("lane %0d %s left %0d: taps %h ref %0d ctle %0d pi %0d", k, field, value, codes.tap,
+                         codes.reference, codes.ctle, codes.pi));
+          return;
+        end
+      end
+    endtask
+
+    static task expect_freq(input int k, input bit [15:0] value);
+      bit [31:0] data;
+
+      for (int i = 0; i < 3; i++) begin
+        rd(lane_reg(k, TIMING), data);
+        if (data[15:0] !== value)
+          fail($sformatf("lane %0d sts_freq %h, %h expected at the limit", k, data[15:0], value));
+        wait_cycles(40);
+      end
+    endtask
+
+    static task test_limits();
+      int start;
+      bit up;
+      bit down;
+      bit [6:0] previous;
+      bit [6:0] now;
+      bit [31:0] data;
+
+      watchdog_cycles = 40000;
+      power_up();
+      channel[1].centre = 110;
+      wr(lane_reg(3, LANE_CFG), 32'h0001_3374);
+      wr(TRAIN_TIME, 400);
+      wr(CTRL, 32'h10F);
+      wr(CMD, 32'h1);
+
+      // CTLE LIMITS DURING TRAINING
+      wait_cycles(30);
+      pattern[3] = PATTERN_BOOST_UP;
+      wait_cycles(60);
+      expect_held(3, "ctle", 15, 60);
+      pattern[3] = PATTERN_BOOST_DOWN;
+      wait_cycles(60);
+      expect_held(3, "ctle", 0, 60);
+      pattern[3] = PATTERN_NONE;
+      wr(lane_reg(3, LANE_CFG), LANE_CFG_RESET);
+      wait_status(32'h0F, 32'h0F, 6000, "training");
+      resync_links(4'hF);
+
+      // TAPS AND REFERENCE
+      wr(lane_reg(0, LANE_CFG), 32'h0001_3327);
+      pattern[0] = PATTERN_HIGH;
+      wait_cycles(260);
+      expect_held(0, "taps", 63, 100);
+      expect_held(0, "ref", 63, 20);
+      pattern[0] = PATTERN_LOW;
+      wait_cycles(260);
+      expect_held(0, "taps", 0, 100);
+      expect_held(0, "ref", 0, 20);
+      pattern[0] = PATTERN_NONE;
+      wr(lane_reg(0, LANE_CFG), LANE_CFG_RESET);
+
+      // FREQUENCY INTEGRATOR
+      wr(lane_reg(2, LANE_CFG), 32'h0001_7324);
+      pattern[2] = PATTERN_MM_UP;
+      wait_cycles(900);
+      expect_freq(2, 16'h7FFF);
+      pattern[2] = PATTERN_MM_DOWN;
+      wait_cycles(1720);
+      expect_freq(2, 16'h8000);
+      pattern[2] = PATTERN_MM_UP;
+      while (tracker[2].active && tracker[2].lead().acc_freq < 0 && cycle < watchdog_cycles - 2000)
+        wait_cycles(1);
+      pattern[2] = PATTERN_NONE;
+      wr(lane_reg(2, LANE_CFG), LANE_CFG_RESET);
+
+      // OVERRIDES
+      wr(lane_reg(0, OVR_TAP), 32'h1234_5678);
+      wr(lane_reg(0, OVR_MISC), 32'h0033_0C15);
+      wr(lane_reg(0, OVR_EN), 32'hFF);
+      wait_cycles(30);
+      expect_held(0, "ref", 6'h15, 60);
+      if (pin_codes(0) != lane_codes_t'{tap: 30'h1234_5678, reference: 6'h15, ctle: 4'hC, pi: 7'h33})
+        fail($sformatf("lane 0 pins %h with every override set", pin_codes(0)));
+      wr(lane_reg(0, OVR_EN), 32'h81);
+      wait_cycles(200);
+      wr(lane_reg(0, OVR_EN), 32'h0);
+      wait_cycles(100);
+
+      // INTERPOLATOR WRAP
+      up = 0;
+      down = 0;
+      previous = pin_codes(1).pi;
+      if (previous < 100 || previous > 120)
+        fail($sformatf("lane 1 interpolator at %0d before the step, near 110 expected", previous));
+      channel[1].centre = 22;
+      start = cycle;
+      while (cycle - start < 2400) begin
+        @(negedge clk);
+        #0.1;
+        now = pin_codes(1).pi;
+        if (previous >= 100 && now <= 27)
+          up = 1;
+        if (previous <= 27 && now >= 100)
+          down = 1;
+        previous = now;
+      end
+      if (!up)
+        fail("lane 1 interpolator never passed from 127 to 0");
+      start = cycle;
+      while (cycle - start < 200) begin
+        @(negedge clk);
+        #0.1;
+        now = pin_codes(1).pi;
+        if (now < 14 || now > 30) begin
+          fail($sformatf("lane 1 interpolator at %0d, near 22 expected", now));
+          break;
+        end
+      end
+      for (int k = 0; k < 4; k++)
+        check_lane_status(k);
+    endtask
+
+    // TRAINING
+
+    static task test_training();
+      bit [31:0] data;
+      int state [4];
+      int seen [4];
+      int start;
+      bit done;
+
+      watchdog_cycles = 30000;
+      power_up();
+      wr(IRQ_ENABLE, 32'hC);
+      wr(TRAIN_TIME, 80);
+      wr(CTRL, 32'h107);
+      wr(CMD, 32'h1);
+
+      // SEQUENCE OF STATES
+      for (int k = 0; k < 4; k++) begin
+        state[k] = 0;
+        seen[k] = 0;
+      end
+      start = cycle;
+      done = 0;
+      while (!done && cycle - start < 4000) begin
+        done = 1;
+        for (int k = 0; k < 4; k++) begin
+          rd(lane_reg(k, SEQ), data);
+          if (data > 6 || data < state[k])
+            fail($sformatf("lane %0d went from state %0d to %0d", k, state[k], data));
+          if (k == 3 && data != 0)
+            fail("lane 3 left IDLE while disabled");
+          if (data >= 4 && state[k] < 4 && tracker[k].active && !tracker[k].lead().timing_lock)
+            fail($sformatf("lane %0d reached ALIGN with no timing lock", k));
+          state[k] = data;
+          seen[k] |= 1 << data;
+          if (k < 3 && data != 5)
+            done = 0;
+        end
+      end
+      for (int k = 0; k < 3; k++)
+        if (seen[k][5:1] != 5'b11111 && seen[k][3:1] != 3'b111)
+          fail($sformatf("lane %0d passed states %b", k, seen[k]));
+      wait_cycles(8);
+      expect_reg(IRQ_STATUS, 32'h4, 32'h4);
+      if (irq !== 1'b1)
+        fail("irq low after train_done");
+      wr(IRQ_STATUS, 32'h4);
+      wait_cycles(6);
+      if (irq !== 1'b0)
+        fail("irq set after train_done was cleared");
+
+      // THE FOURTH LANE
+      wr(CTRL, 32'h10F);
+      wr(CMD, 32'h1);
+      wait_status(32'h0F, 32'h0F, 3000, "lane 3 training");
+      wait_cycles(8);
+      expect_reg(IRQ_STATUS, 32'h4, 32'h4);
+      wr(IRQ_STATUS, 32'hF);
+      resync_links(4'hF);
+
+      // LANE LOST
+      source[1].add(ITEM_IDLE);
+      repeat (6)
+        source[1].add(ITEM_RAW);
+      wait_cycles(60);
+      expect_reg(IRQ_STATUS, 32'h8, 32'h8);
+      wait_status(32'h0F, 32'h0F, 400, "realignment");
+      expect_reg(lane_reg(1, SEQ), 5);
+      wr(IRQ_STATUS, 32'hF);
+
+      // TRAIN_START WITH EVERY LANE READY
+      wr(CMD, 32'h1);
+      wait_cycles(200);
+      expect_reg(STATUS, 32'h0F, 32'h0F);
+
+      // A LANE DISABLED
+      wr(CTRL, 32'h10E);
+      wait_cycles(30);
+      expect_reg(lane_reg(0, SEQ), 0);
+
+      // STANDBY AND RELEASE
+      wr(CTRL, 32'h11E);
+      wait_cycles(40);
+      for (int k = 1; k < 4; k++)
+        expect_reg(lane_reg(k, SEQ), 6);
+      expect_reg(lane_reg(0, SEQ), 0);
+      wr(CTRL, 32'h10E);
+      wait_status(32'h0E, 32'h0F, 400, "release");
+      for (int k = 1; k < 4; k++)
+        expect_reg(lane_reg(k, SEQ), 5);
+      expect_reg(lane_reg(0, SEQ), 0);
+    endtask
+
+    // STANDBY
+
+    static task test_standby();
+      int start;
+      int entered;
+      bit [31:0] data;
+      lane_codes_t held [4];
+
+      watchdog_cycles = 20000;
+      power_up();
+      bring_up(4'hF, 64);
+      start = stream_now();
+      for (int i = 0; i < 3; i++)
+        queue_line(start + i * LINE_PERIOD, 16'(700 + i), lane_skew);
+      wait_traffic_done(280);
+
+      wr(CTRL, 32'h11F);
+      entered = last_accept;
+      $display("FIGURE standby_start_ns %0d", int'($realtime));
+      wait_status(32'h100, 32'h10F, 200, "standby");
+      for (int k = 0; k < 4; k++) begin
+        expect_reg(lane_reg(k, SEQ), 6);
+        held[k] = pin_codes(k);
+      end
+      repeat (1200) begin
+        @(negedge clk);
+        #0.1;
+        if (ol_valid !== 1'b0)
+          fail("ol_valid during standby");
+        for (int k = 0; k < 4; k++)
+          if (pin_codes(k) != held[k]) begin
+            fail($sformatf("lane %0d codes moved while parked", k));
+            held[k] = pin_codes(k);
+          end
+      end
+      expect_reg(ID, ID_VALUE);
+      $display("FIGURE standby_end_ns %0d", int'($realtime));
+      wr(CTRL, 32'h10F);
+      $display("FIGURE standby_cycles %0d", last_accept - entered);
+
+      wait_status(32'h0F, 32'h10F, 400, "release from standby");
+      resync_links(4'hF);
+      start = stream_now();
+      for (int i = 0; i < 2; i++)
+        queue_line(start + i * LINE_PERIOD, 16'(710 + i), lane_skew);
+      wait_traffic_done(280);
+      if (lines.lines_out != 5 || lines.abandons != 0)
+        fail($sformatf("%0d lines out and %0d abandoned around standby", lines.lines_out, lines.abandons));
+      check_counters();
+    endtask
+
+    // TIMING UNLOCK
+
+    // Waits until every enabled lane has held its lock for two windows, so
+    // that no loop still rings from an earlier kick, clears the interrupts
+    // unless told not to, and kicks the lanes of the mask early in the next
+    // window that they share. Every schedule of each lane must agree on that
+    // window. Returns the edge U at which their locks will fall.
+    static task kick(input bit [3:0] lanes, output int fall, input bit clear = 1);
+      locks_steady(shadow_ctrl[3:0]);
+      if (clear)
+        wr(IRQ_STATUS, IRQ_MASK);
+      kick_window(lanes, fall);
+    endtask
+
+    static task kick_window(input bit [3:0] lanes, output int fall);
+      int count;
+      int start;
+      bit ready;
+
+      start = cycle;
+      fall = -1;
+      forever begin
+        @(negedge clk);
+        #0.4;
+        ready = 1;
+        count = -1;
+        for (int k = 0; k < 4; k++)
+          if (lanes[k]) begin
+            if (!window_known(k) || !tracker[k].lead().timing_lock || kick_end[k] >= 0
+                || (count >= 0 && tracker[k].lead().window_count != count))
+              ready = 0;
+            count = tracker[k].lead().window_count;
+          end
+        if (ready && count >= KICK_FIRST && count <= KICK_LAST)
+          break;
+        if (cycle - start > 10 * LOCK_WINDOW) begin
+          fail($sformatf("lanes %b never locked on one known window to be kicked", lanes));
+          return;
+        end
+      end
+      for (int k = 0; k < 4; k++)
+        if (lanes[k]) begin
+          channel[k].centre += KICK_CODES;
+          kick_end[k] = cycle + KICK_CYCLES;
+        end
+      fall = cycle + LOCK_WINDOW - count;
+    endtask
+
+    // Near the end of the kicked window, no word left may bring a total back
+    // under the limit.
+    static task fall_certain(input bit [3:0] lanes, input int fall);
+      int total;
+
+      while (cycle < fall - (LOCK_WINDOW - SURE_COUNT))
+        @(negedge clk);
+      #0.4;
+      for (int k = 0; k < 4; k++)
+        if (lanes[k]) begin
+          total = tracker[k].lead().window_total;
+          if (total < 0)
+            total = -total;
+          if (total < LOCK_LIMIT + MM_MAX * (fall - cycle))
+            fail($sformatf("the kick left lane %0d a total of %0d with %0d words to come", k, total, fall - cycle));
+        end
+    endtask
+
+    // Waits until the lanes have held their locks through two whole windows.
+    static task locks_steady(input bit [3:0] lanes);
+      int start;
+      int since;
+
+      start = cycle;
+      since = cycle;
+      while (cycle - since < 2 * LOCK_WINDOW + 8) begin
+        @(negedge clk);
+        #0.4;
+        for (int k = 0; k < 4; k++)
+          if (lanes[k] && (!tracker[k].active || !tracker[k].lead().timing_lock || kick_end[k] >= 0))
+            since = cycle;
+        if (cycle - start > 12 * LOCK_WINDOW) begin
+          fail($sformatf("the locks of lanes %b never held for a window", lanes));
+          return;
+        end
+      end
+    endtask
+
+    // Lets a transfer started on return be accepted at the given edge of
+    // s_axi_aclk. The agent drives at the next falling edge of s_axi_aclk and
+    // the slave's ready follows the next rising edge, so the transfer is
+    // accepted four clk edges after the rising edge before the drive.
+    static task before_accept(input int edge_index, input string what);
+      if (!axi_edge(edge_index))
+        fail($sformatf("%s aimed at edge %0d, which s_axi_aclk does not have", what, edge_index));
+      if (cycle > edge_index - 5)
+        fail($sformatf("%s aimed at edge %0d too late, at edge %0d", what, edge_index, cycle));
+      while (cycle < edge_index - 5)
+        @(negedge clk);
+      @(posedge clk);
+      #0.5;
+    endtask
+
+    static task w1c_at(input int edge_index, input string what);
+      before_accept(edge_index, what);
+      write_full(IRQ_STATUS, IRQ_UNLOCK, 4'hF, OKAY);
+      if (last_accept != edge_index)
+        fail($sformatf("%s accepted at edge %0d, not at %0d", what, last_accept, edge_index));
+    endtask
+
+    static task read_at(input bit [15:0] addr, input int edge_index, output bit [31:0] data, input string what);
+      before_accept(edge_index, what);
+      rd(addr, data);
+      if (last_accept != edge_index)
+        fail($sformatf("%s accepted at edge %0d, not at %0d", what, last_accept, edge_index));
+    endtask
+
+    // The lanes' locks must have fallen at U, and irq must rise two edges
+    // after the first edge of s_axi_aclk after U+1 when the event counts and its
+    // enable is set, or not at all.
+    static task check_unlock(input bit [3:0] lanes, input int fall, input bit counts, input bit enabled,
+                             input string what);
+      int set_edge;
+      int rise;
+
+      while (cycle < fall + 12)
+        @(negedge clk);
+      #0.5;
+      for (int k = 0; k < 4; k++)
+        if (lanes[k] && !fell_at(k, fall))
+          fail($sformatf("%s: the lock of lane %0d did not fall at edge %0d as the model placed it", what, k, fall));
+      set_edge = unlock_set_edge(fall, aclk_rise_edge);
+      rise = first_after(irq_rises, fall);
+      if (enabled && irq_high_at(fall) && (first_after(irq_falls, fall) < 0 || first_after(irq_falls, fall) > set_edge))
+        fail($sformatf("%s: irq already high at U, edge %0d", what, fall));
+      if (counts && enabled)
+        set_delays[set_edge - fall] = 1;
+      if (counts && enabled && rise != set_edge + 2)
+        fail($sformatf("%s: irq rose at %s, at %s expected, with U at edge %0d", what,
+                       rise < 0 ? "no edge" : from_u(rise, fall), from_u(set_edge + 2, fall), fall));
+      if (counts && !enabled && rise >= 0)
+        fail($sformatf("%s: irq rose at %s with IRQ_ENABLE[4] clear", what, from_u(rise, fall)));
+      if (!counts && rise >= 0)
+        fail($sformatf("%s: irq rose at %s, U at edge %0d, for a fall that must set nothing", what,
+                       from_u(rise, fall), fall));
+      if (verbose)
+        note($sformatf("%s: U at edge %0d, bit set at %s", what, fall, from_u(set_edge, fall)));
+    endtask
+
+    // Words that push the timing loop up and then down as training starts.
+    // The code moves at once, which lets the model find the edge at which the
+    // loop started and so the phase of every later lock window, and the
+    // frequency term ends near where it began.
+    static task start_training(input bit [3:0] lanes, input bit [3:0] idle, input int time_train);
+      for (int k = 0; k < 4; k++)
+        if (idle[k])
+          pattern[k] = PATTERN_MM_UP;
+      wr(TRAIN_TIME, time_train);
+      wr(CTRL, {28'd0, lanes});
+      wr(CMD, 32'h1);
+      wait_cycles(16);
+      for (int k = 0; k < 4; k++)
+        if (idle[k])
+          pattern[k] = PATTERN_MM_DOWN;
+      wait_cycles(16);
+      for (int k = 0; k < 4; k++)
+        pattern[k] = PATTERN_NONE;
+    endtask
+
+    static task unlock_bring_up(input bit [3:0] lanes, input int time_train);
+      start_training(lanes, lanes, time_train);
+      wait_status({28'd0, lanes}, {28'd0, lanes}, 2 * time_train + 4000, "bring-up");
+      wait_status({24'd0, lanes, 4'd0}, {24'd0, lanes, 4'd0}, 200, "alignment");
+      resync_links(lanes);
+      for (int k = 0; k < 4; k++)
+        if (lanes[k] && !window_known(k))
+          fail($sformatf("the schedules of lane %0d disagree on its lock window after training", k));
+    endtask
+
+    // Error words on a lane, queued at a falling edge with its queue empty so
+    // that they reach the link a fixed number of edges later.
+    static task queue_errors(input int k, input int words);
+      @(negedge clk);
+      #0.3;
+      if (source[k].queued() != 0)
+        fail($sformatf("lane %0d still had %0d items queued", k, source[k].queued()));
+      repeat (words)
+        source[k].add(ITEM_RAW);
+    endtask
+
+    static task wait_ready(input int k, input string what);
+      wait_status(32'h1 << k, 32'h1 << k, 600, what);
+      wr(IRQ_STATUS, IRQ_MASK);
+    endtask
+
+    // LEAVING AND REACHING READY AT U
+
+    static task calibrate_burst(input int k);
+      int queued_at;
+      int lost;
+      int back;
+
+      queue_errors(k, 4 * BURST);
+      queued_at = cycle;
+      wait_cycles(4 * BURST + 40);
+      lost = first_after(link_falls[k], queued_at);
+      back = first_after(link_rises[k], queued_at);
+      if (lost < 0 || back < 0) begin
+        fail($sformatf("%0d error words on lane %0d did not break its link", 4 * BURST, k));
+        return;
+      end
+      burst_delay[k] = lost - queued_at;
+      burst_return[k] = back - queued_at - 4 * BURST;
+      wait_ready(k, "realignment after the error words");
+      note($sformatf("lane %0d: error words queued at edge E leave it unaligned from the word captured at E+%0d, aligned again from E+%0d+length",
+                     k, burst_delay[k], burst_return[k]));
+    endtask
+
+    // The outcome of a trial, from the edge at which the lane left or reached
+    // READY. Trials at U-1 and at U set bits of seen.
+    static task trial_outcome(input int k, input int fall, input int moved, input bit leaving, inout bit [3:0] seen);
+      bit counts;
+      string what;
+      bit [31:0] data;
+
+      if (leaving) begin
+        counts = moved >= fall;
+        what = $sformatf("lane %0d leaving READY at %s", k, from_u(moved, fall));
+      end else begin
+        counts = moved < fall;
+        what = $sformatf("lane %0d reaching READY at %s", k, from_u(moved, fall));
+      end
+      check_unlock(4'(1 << k), fall, counts, 1, what);
+      rd(IRQ_STATUS, data);
+      if (data[4] != counts)
+        fail($sformatf("%s: IRQ_STATUS %h", what, data));
+      if (moved - fall >= -1 && moved - fall <= 0)
+        seen[moved - fall + (leaving ? 1 : 3)] = 1;
+      note($sformatf("%s: bit 4 %0b", what, data[4]));
+      wait_ready(k, what);
+    endtask
+
+    static task leave_trial(input int k, input int offset, inout bit [3:0] seen);
+      int fall;
+
+      kick(4'(1 << k), fall);
+      fall_certain(4'(1 << k), fall);
+      while (cycle < fall + offset - LINK_TO_STATE - burst_delay[k] - 1)
+        @(negedge clk);
+      queue_errors(k, BURST);
+      while (cycle < fall + 12)
+        @(negedge clk);
+      trial_outcome(k, fall, first_after(link_falls[k], fall - 40) + LINK_TO_STATE, 1, seen);
+    endtask
+
+    // The lane leaves READY about 50 edges before U, and the end of the burst
+    // sets the edge at which it comes back.
+    static task reach_trial(input int k, input int offset, inout bit [3:0] seen);
+      int fall;
+      int start;
+      int left;
+
+      kick(4'(1 << k), fall);
+      start = fall - 60;
+      while (cycle < start - 1)
+        @(negedge clk);
+      queue_errors(k, fall + offset - LINK_TO_STATE - burst_return[k] - start);
+      fall_certain(4'(1 << k), fall);
+      while (cycle < fall + 12)
+        @(negedge clk);
+      left = first_after(link_falls[k], start - 2) + LINK_TO_STATE;
+      if (left > fall - 8)
+        fail($sformatf("lane %0d left READY at %s, too late for the reach trial", k, from_u(left, fall)));
+      trial_outcome(k, fall, first_after(link_rises[k], start - 2) + LINK_TO_STATE, 0, seen);
+    endtask
+
+    // SCANS AROUND A FALL
+
+    // Kicks lane k and accepts a scan command with a dwell of 0 at A = U - at.
+    // Returns once every schedule has placed the scan's first freeze.
+    static task scan_around_fall(input int k, input int at, output int command_edge, output int fall,
+                                 output int freeze);
+      int start;
+
+      wr(ES_CTRL, {16'd0, 14'd0, 2'(k)});
+      kick(4'(1 << k), fall);
+      command_edge = fall - at;
+      before_accept(command_edge, "scan command");
+      wr(CMD, 32'h2);
+      if (last_accept != command_edge)
+        fail($sformatf("scan command accepted at edge %0d, not at %0d", last_accept, command_edge));
+      fall_certain(4'(1 << k), fall);
+      start = cycle;
+      while (!tracker[k].resolved(scan_first_change, freeze) && cycle - start < 400)
+        wait_cycles(1);
+      if (!tracker[k].resolved(scan_first_change, freeze))
+        fail($sformatf("the first freeze of the scan of lane %0d is not placed", k));
+      else if (freeze != command_edge + FIRST_FREEZE)
+        fail($sformatf("the scan of lane %0d froze at A+%0d, at A+%0d expected", k, freeze - command_edge,
+                       FIRST_FREEZE));
+      note($sformatf("lane %0d: scan command accepted at A = edge %0d, U at A+%0d, first freeze at A+%0d", k,
+                     command_edge, at, freeze - command_edge));
+    endtask
+
+    // es_done comes four edges after the last release that the model places.
+    static task wait_scan_done(input int k, input int command_edge, output int done_edge);
+      int release_edge;
+
+      done_edge = command_edge + COMMAND_PATH + scan_cycles(0);
+      while (cycle < done_edge)
+        @(negedge clk);
+      #0.4;
+      if (!tracker[k].resolved(segment_release[$], release_edge) || release_edge + TAIL_CYCLES != done_edge)
+        fail($sformatf("lane %0d: the scan's last release is not placed at es_done - %0d, edge %0d", k, TAIL_CYCLES,
+                       done_edge - TAIL_CYCLES));
+    endtask
+
+    // Kicks lane k in its first window after es_done, whose end must lie
+    // within a lock window of es_done, and checks the bit at that end.
+    static task unlock_after_scan(input int k, input int done_edge, input string what);
+      int fall;
+
+      kick_window(4'(1 << k), fall);
+      wr(IRQ_STATUS, IRQ_MASK);
+      wait_engine_idle(200);
+      fall_certain(4'(1 << k), fall);
+      check_unlock(4'(1 << k), fall, 1, 1, what);
+      expect_reg(IRQ_STATUS, IRQ_UNLOCK, IRQ_UNLOCK);
+      if (fall - done_edge > LOCK_WINDOW)
+        fail($sformatf("%s: U %0d edges after es_done, beyond %0d", what, fall - done_edge, LOCK_WINDOW));
+      note($sformatf("%s: U at es_done+%0d", what, fall - done_edge));
+    endtask
+
+    static task test_timing_unlock(input bit after_reset);
+      bit [31:0] data;
+      bit [1:0] resp;
+      int accepted;
+      int fall;
+      int lane0_end;
+      int set_edge;
+      int edge_index;
+      int start;
+      int lane;
+      int done_edge;
+      bit [3:0] seen;
+
+      watchdog_cycles = cycle + 120000;
+      if (after_reset) begin
+        for (int k = 0; k < 4; k++)
+          source[k].flush();
+        master_reset(8);
+        repeat (3)
+          @(posedge s_axi_aclk);
+      end else begin
+        power_up();
+      end
+      expect_reg(ID, ID_VALUE);
+      expect_reg(IRQ_ENABLE, 0);
+      write_full(IRQ_ENABLE, 32'hFFFF_FFFF, 4'hF, OKAY);
+      expect_reg(IRQ_ENABLE, IRQ_MASK);
+      write_full(IRQ_ENABLE, 32'h0, 4'hF, OKAY);
+      unlock_bring_up(4'hF, UNLOCK_TRAIN_TIME);
+      unlock_watch = 1;
+
+      // EVERY LANE, IRQ_ENABLE[4] SET
+      // Each lane is kicked in a window of its own. irq rises two edges after
+      // the first edge of s_axi_aclk after U+1, which is U+2 or U+3.
+      wr(IRQ_ENABLE, IRQ_UNLOCK);
+      for (int k = 0; k < 4; k++) begin
+        kick(4'(1 << k), fall);
+        fall_certain(4'(1 << k), fall);
+        check_unlock(4'(1 << k), fall, 1, 1, $sformatf("lane %0d in READY", k));
+        expect_reg(IRQ_STATUS, IRQ_UNLOCK, ~32'hF);
+        wr(IRQ_STATUS, IRQ_UNLOCK);
+        wait_cycles(4);
+        if (first_after(irq_falls, fall) != last_accept + 2)
+          fail($sformatf("irq fell at edge %0d after a W1C of bit 4 accepted at edge %0d", first_after(irq_falls, fall),
+                         last_accept));
+      end
+
+      // EVERY LANE, IRQ_ENABLE[4] CLEAR
+      // The bit is set and irq stays low. A read accepted at the edge that
+      // sets the bit returns it clear, and one two edges later returns it set.
+      wr(IRQ_ENABLE, 32'h0);
+      for (int k = 0; k < 4; k++) begin
+        kick(4'(1 << k), fall);
+        fall_certain(4'(1 << k), fall);
+        set_edge = unlock_set_edge(fall, aclk_rise_edge);
+        read_at(IRQ_STATUS, set_edge + 2 * (k % 2), data, $sformatf("read of IRQ_STATUS for lane %0d", k));
+        if (data[4] != k % 2)
+          fail($sformatf("IRQ_STATUS %h read at %s after lane %0d lost its lock", data, from_u(last_accept, fall), k));
+        check_unlock(4'(1 << k), fall, 1, 0, $sformatf("lane %0d in READY, bit 4 masked", k));
+        expect_reg(IRQ_STATUS, IRQ_UNLOCK, ~32'hF);
+        if (k < 3)
+          wr(IRQ_STATUS, IRQ_UNLOCK);
+      end
+      wr(IRQ_ENABLE, IRQ_UNLOCK);
+      edge_index = last_accept;
+      wait_cycles(6);
+      if (first_after(irq_rises, edge_index) != edge_index + 2)
+        fail($sformatf("irq rose at edge %0d after IRQ_ENABLE[4] was set at edge %0d with the bit set",
+                       first_after(irq_rises, edge_index), edge_index));
+
+      // W1C AT THE EDGE THAT TAKES THE EVENT
+      // The bit is still set from the last lane. A W1C accepted at the first
+      // edge of s_axi_aclk after U+1 leaves it set, so irq never falls.
+      kick(4'b0001, fall, 0);
+      fall_certain(4'b0001, fall);
+      set_edge = unlock_set_edge(fall, aclk_rise_edge);
+      w1c_at(set_edge, "W1C at the edge that takes the event");
+      wait_cycles(10);
+      if (!fell_at(0, fall))
+        fail("the lock of lane 0 did not fall for the W1C at the taking edge");
+      if (first_after(irq_falls, fall - 8) >= 0)
+        fail($sformatf("irq fell at %s with a W1C of bit 4 at %s", from_u(first_after(irq_falls, fall - 8), fall),
+                       from_u(set_edge, fall)));
+      expect_reg(IRQ_STATUS, IRQ_UNLOCK, ~32'hF);
+
+      // W1C BEFORE U
+      // Accepted at the last edge of s_axi_aclk before U, the W1C clears the
+      // bit, and the event sets it again at the first edge after U+1.
+      kick(4'b0010, fall, 0);
+      fall_certain(4'b0010, fall);
+      set_edge = unlock_set_edge(fall, aclk_rise_edge);
+      edge_index = axi_edge(fall - 1) ? fall - 1 : fall - 2;
+      w1c_at(edge_index, "W1C before U");
+      check_unlock(4'b0010, fall, 1, 1, "lane 1 after a W1C before U");
+      if (first_after(irq_falls, fall - 8) != edge_index + 2)
+        fail($sformatf("irq fell at edge %0d after a W1C accepted at edge %0d", first_after(irq_falls, fall - 8),
+                       edge_index));
+      expect_reg(IRQ_STATUS, IRQ_UNLOCK, ~32'hF);
+
+      // W1C AT U
+      // Where U is an edge of s_axi_aclk, a W1C accepted there clears the bit,
+      // and the event held from U+1 sets it again at U+2.
+      kick(4'b0100, fall, 0);
+      fall_certain(4'b0100, fall);
+      if (axi_edge(fall)) begin
+        w1c_at(fall, "W1C at U");
+        check_unlock(4'b0100, fall, 1, 1, "lane 2 after a W1C at U");
+        expect_reg(IRQ_STATUS, IRQ_UNLOCK, ~32'hF);
+      end else begin
+        note("U is no edge of s_axi_aclk, so no W1C met it");
+        check_unlock(4'b0100, fall, 1, 1, "lane 2");
+      end
+
+      // SEVERAL LANES AT ONE EDGE
+      // All four locks fall at U. A W1C accepted two edges after the bit was
+      // set clears it for good, since the four falls were one event.
+      kick(4'hF, fall);
+      fall_certain(4'hF, fall);
+      set_edge = unlock_set_edge(fall, aclk_rise_edge);
+      w1c_at(set_edge + 2, "W1C after the event of four lanes");
+      check_unlock(4'hF, fall, 1, 1, "four lanes at one edge");
+      wait_cycles(40);
+      if (first_after(irq_falls, fall) != set_edge + 4 || first_after(irq_rises, set_edge + 2) >= 0)
+        fail($sformatf("irq fell at edge %0d and rose again at %0d after a W1C at %0d of the event of four lanes",
+                       first_after(irq_falls, fall), first_after(irq_rises, set_edge + 2), set_edge + 2));
+      expect_reg(IRQ_STATUS, 0, ~32'hF);
+
+      // TWO LANES AT EDGES TAKEN TOGETHER
+      // An interpolator override on lane 1 restarts its lock window. Released
+      // at the right edge, it leaves lane 1's windows ending one edge before
+      // lane 0's, whose end is an edge of s_axi_aclk. Both falls are taken at
+      // the same edge and set the bit once.
+      locks_steady(4'b0011);
+      @(negedge clk);
+      #0.4;
+      lane0_end = cycle + LOCK_WINDOW - tracker[0].lead().window_count;
+      if (!axi_edge(lane0_end))
+        fail($sformatf("lane 0's window ends at edge %0d, which s_axi_aclk does not have", lane0_end));
+      // An override's freeze and its interpolator mux take the pins as they
+      // are two edges before their own stages, so both act at one edge, which
+      // the model's windows leave open. Pinning them fixes lane 1's window.
+      wr(lane_reg(1, OVR_MISC), {9'd0, 7'(pin_codes(1).pi + 3), 16'd0});
+      start = tracker[1].next_index();
+      wr(lane_reg(1, OVR_EN), 32'h80);
+      wait_cycles(20);
+      tracker[1].keep_together(start, start + 1);
+      edge_index = lane0_end - 1 - OVERRIDE_TO_END;
+      while (edge_index < cycle + 20)
+        edge_index += LOCK_WINDOW;
+      start = tracker[1].next_index();
+      before_accept(edge_index, "release of the interpolator override");
+      wr(lane_reg(1, OVR_EN), 32'h0);
+      if (last_accept != edge_index)
+        fail($sformatf("override released at edge %0d, not at %0d", last_accept, edge_index));
+      wait_cycles(20);
+      tracker[1].keep_together(start, start + 1);
+      locks_steady(4'b0011);
+      @(negedge clk);
+      #0.4;
+      if (tracker[1].lead().window_count != tracker[0].lead().window_count + 1 || !window_known(1))
+        fail($sformatf("lane 1 at window count %0d against lane 0's %0d after the override",
+                       tracker[1].lead().window_count, tracker[0].lead().window_count));
+      kick(4'b0001, fall);
+      channel[1].centre += KICK_CODES;
+      kick_end[1] = kick_end[0];
+      fall_certain(4'b0011, fall);
+      set_edge = unlock_set_edge(fall, aclk_rise_edge);
+      if (unlock_set_edge(fall - 1, aclk_rise_edge) != set_edge)
+        fail($sformatf("falls at edges %0d and %0d are not taken together", fall - 1, fall));
+      w1c_at(set_edge + 2, "W1C after the events of two lanes taken together");
+      check_unlock(4'b0001, fall, 1, 1, "lanes 0 and 1 at U and U-1");
+      if (!fell_at(1, fall - 1))
+        fail($sformatf("the lock of lane 1 did not fall at edge %0d, one before lane 0's", fall - 1));
+      wait_cycles(40);
+      if (first_after(irq_falls, fall) != set_edge + 4 || first_after(irq_rises, set_edge + 2) >= 0)
+        fail($sformatf("irq fell at edge %0d and rose again at %0d after a W1C at %0d of two events taken together",
+                       first_after(irq_falls, fall), first_after(irq_rises, set_edge + 2), set_edge + 2));
+      expect_reg(IRQ_STATUS, 0, ~32'hF);
+
+      // LEAVING AND REACHING READY AT U
+      calibrate_burst(2);
+      seen = 0;
+      for (int offset = -2; offset <= 1; offset++)
+        leave_trial(2, offset, seen);
+      for (int offset = -1; offset <= 1; offset++)
+        reach_trial(2, offset, seen);
+      if (seen != 4'hF)
+        fail($sformatf("the trials never left READY at U-1 and U, or reached it at U-1 and U (%b)", seen));
+
+      // ALIGN
+      // Lane 3 loses its link long before U and finds it again long after.
+      kick(4'b1000, fall);
+      while (cycle < fall - 120)
+        @(negedge clk);
+      queue_errors(3, 200);
+      fall_certain(4'b1000, fall);
+      check_unlock(4'b1000, fall, 0, 1, "lane 3 in ALIGN");
+      expect_reg(IRQ_STATUS, 0, IRQ_UNLOCK);
+      wait_ready(3, "realignment after ALIGN");
+      if (first_after(link_falls[3], fall - 200) + LINK_TO_STATE > fall - 20
+          || first_after(link_rises[3], fall - 120) + LINK_TO_STATE < fall + 20)
+        fail($sformatf("lane 3 left READY at %s and came back at %s, not in ALIGN around U",
+                       from_u(first_after(link_falls[3], fall - 200) + LINK_TO_STATE, fall),
+                       from_u(first_after(link_rises[3], fall - 120) + LINK_TO_STATE, fall)));
+
+      // EYE SCAN, FALL AFTER THE FIRST FREEZE
+      // The lock holds from the first freeze to es_done, so kicks in the scan
+      // set nothing. The bit is read just after es_done, before a window that
+      // starts after the scan can end.
+      locks_steady(4'hF);
+      wr(IRQ_STATUS, IRQ_MASK);
+      wr(ES_CTRL, {16'd16, 14'd0, 2'd0});
+      wr(CMD, 32'h2);
+      start = last_accept;
+      while (!tracker[0].resolved(scan_first_change, edge_index) && cycle - start < 400)
+        wait_cycles(1);
+      if (!tracker[0].resolved(scan_first_change, edge_index))
+        fail("the first freeze of the scan of lane 0 is not placed");
+      for (int i = 0; i < 5; i++) begin
+        wait_cycles(500);
+        channel[0].centre += KICK_CODES;
+        kick_end[0] = cycle + KICK_CYCLES;
+      end
+      wait_engine_idle(scan_cycles(16) + 2000);
+      rd(IRQ_STATUS, data);
+      if (data[4] || !data[0] || first_after(irq_rises, edge_index) >= 0)
+        fail($sformatf("IRQ_STATUS %h after a scan of lane 0 with kicks, irq rising at edge %0d", data,
+                       first_after(irq_rises, edge_index)));
+      if (first_after(lock_falls[0], edge_index) >= 0)
+        fail($sformatf("the lock of lane 0 fell at edge %0d in the scan, which ended before %0d",
+                       first_after(lock_falls[0], edge_index), last_accept));
+      wr(IRQ_STATUS, IRQ_MASK);
+
+      // RE-TRACK WINDOW OF A SCAN
+      // Falls at the take (A+6) and at the edge before the first freeze (A+85)
+      // set the bit. Each lane's windows end at one parity of s_axi_aclk, so
+      // the lane is picked for the offset.
+      locks_steady(4'hF);
+      @(negedge clk);
+      #0.4;
+      lane = lane_at_offset(4'hF, COMMAND_PATH);
+      if (lane < 0) begin
+        fail("no lane's lock window ends on the take of a command");
+      end else begin
+        scan_around_fall(lane, COMMAND_PATH, edge_index, fall, start);
+        check_unlock(4'(1 << lane), fall, 1, 1, $sformatf("lane %0d at the take of its scan command", lane));
+        wait_engine_idle(scan_cycles(0) + 2000);
+      end
+      locks_steady(4'hF);
+      @(negedge clk);
+      #0.4;
+      lane = lane_at_offset(4'hF, FIRST_FREEZE - 1);
+      if (lane < 0) begin
+        fail("no lane's lock window ends on the edge before a first freeze");
+      end else begin
+        scan_around_fall(lane, FIRST_FREEZE - 1, edge_index, fall, start);
+        check_unlock(4'(1 << lane), fall, 1, 1, $sformatf("lane %0d at the edge before its scan's first freeze", lane));
+        wait_engine_idle(scan_cycles(0) + 2000);
+      end
+
+      // FIRST FREEZE, THEN ES_DONE
+      // The window that would end at the freeze edge restarts there, so the
+      // lock holds through the scan. The next window starts at the last
+      // release, and a fall at its end is the earliest after es_done.
+      locks_steady(4'hF);
+      @(negedge clk);
+      #0.4;
+      lane = lane_at_offset(4'hF, FIRST_FREEZE);
+      if (lane < 0) begin
+        fail("no lane's lock window ends on a first freeze");
+      end else begin
+        scan_around_fall(lane, FIRST_FREEZE, edge_index, fall, start);
+        if (schedules_fell_at(lane, fall) > 0)
+          fail($sformatf("the model let lane %0d's lock fall at the freeze edge %0d", lane, fall));
+        rd(lane_reg(lane, TIMING), data);
+        if (!data[16])
+          fail($sformatf("lane %0d: TIMING %h in the scan after a window ended at its first freeze", lane, data));
+        wait_scan_done(lane, edge_index, done_edge);
+        if (first_after(irq_rises, fall - 8) >= 0)
+          fail($sformatf("lane %0d: irq rose at %s for a window that ended at the first freeze", lane,
+                         from_u(first_after(irq_rises, fall - 8), fall)));
+        unlock_after_scan(lane, done_edge, $sformatf("lane %0d in the first window after es_done", lane));
+      end
+
+      // LATEST WINDOW AFTER ES_DONE
+      // An interpolator override held over the scan's end and released at the
+      // last release restarts the window there once more, which moves the
+      // first end after es_done as late as an edge of s_axi_aclk allows.
+      locks_steady(4'hF);
+      lane = 3;
+      wr(ES_CTRL, {16'd0, 14'd0, 2'(lane)});
+      wr(lane_reg(lane, OVR_MISC), {9'd0, 7'(pin_codes(lane).pi + 3), 16'd0});
+      wr(CMD, 32'h2);
+      edge_index = last_accept;
+      done_edge = edge_index + COMMAND_PATH + scan_cycles(0);
+      start = tracker[lane].next_index();
+      before_accept(done_edge - TAIL_CYCLES - 40, "interpolator override");
+      wr(lane_reg(lane, OVR_EN), 32'h80);
+      wait_cycles(20);
+      tracker[lane].keep_together(start, start + 1);
+      start = tracker[lane].next_index();
+      before_accept(done_edge - TAIL_CYCLES, "release of the interpolator override");
+      wr(lane_reg(lane, OVR_EN), 32'h0);
+      if (last_accept != done_edge - TAIL_CYCLES)
+        fail($sformatf("override released at edge %0d, not at %0d", last_accept, done_edge - TAIL_CYCLES));
+      wait_scan_done(lane, edge_index, done_edge);
+      wait_cycles(16);
+      tracker[lane].keep_together(start, start + 1);
+      unlock_after_scan(lane, done_edge, $sformatf("lane %0d in a window restarted at es_done-%0d", lane, TAIL_CYCLES));
+
+      // EYE SCAN, FALL BEFORE THE FIRST FREEZE
+      // The engine takes the command 40 edges before U, and its first freeze
+      // comes 80 edges after that take.
+      wr(ES_CTRL, {16'd16, 14'd0, 2'd1});
+      kick(4'b0010, fall);
+      edge_index = fall - 40 - COMMAND_PATH;
+      if (!axi_edge(edge_index))
+        edge_index--;
+      before_accept(edge_index, "scan command");
+      wr(CMD, 32'h2);
+      if (last_accept != edge_index)
+        fail($sformatf("scan command accepted at edge %0d, not at %0d", last_accept, edge_index));
+      fall_certain(4'b0010, fall);
+      check_unlock(4'b0010, fall, 1, 1, "lane 1 in the re-track before its scan's first freeze");
+      while (!tracker[1].resolved(scan_first_change, edge_index) && cycle - fall < 400)
+        wait_cycles(1);
+      if (!tracker[1].resolved(scan_first_change, edge_index) || edge_index <= fall)
+        fail($sformatf("the scan of lane 1 froze at edge %0d, not after U at %0d", edge_index, fall));
+      wait_engine_idle(scan_cycles(16) + 2000);
+      expect_reg(IRQ_STATUS, 32'h11, 32'h11);
+      locks_steady(4'b0010);
+
+      // AXI RESET, BIT SET
+      // The bit, its enable and irq stay through the reset, and the first
+      // read after the release returns the bit.
+      if (irq !== 1'b1)
+        fail("irq low before the AXI reset with bit 4 set");
+      start = cycle;
+      axi_reset();
+      axi.read(IRQ_STATUS, data, resp, accepted, 0, 1, 1);
+      if (first_after(irq_falls, start) >= 0)
+        fail($sformatf("irq fell at edge %0d in an AXI reset", first_after(irq_falls, start)));
+      if (resp !== OKAY || data[4] !== 1'b1)
+        fail($sformatf("first read after the AXI reset: IRQ_STATUS %h with response %0d", data, resp));
+      expect_reg(IRQ_ENABLE, IRQ_UNLOCK);
+
+      // AXI RESET, EVENT DURING IT
+      kick(4'b0100, fall);
+      fall_certain(4'b0100, fall);
+      while (cycle < fall - 8)
+        @(negedge clk);
+      axi.abort = 1;
+      s_axi_aresetn = 0;
+      while (cycle < fall + 16)
+        @(negedge clk);
+      @(negedge s_axi_aclk);
+      s_axi_aresetn = 1;
+      axi.abort = 0;
+      check_unlock(4'b0100, fall, 1, 1, "lane 2 in an AXI reset");
+      axi.read(IRQ_STATUS, data, resp, accepted, 0, 1, 1);
+      if (resp !== OKAY || data[4] !== 1'b1)
+        fail($sformatf("first read after the AXI reset with an event in it: IRQ_STATUS %h with response %0d", data,
+                       resp));
+
+      // STANDBY
+      // Parked lanes keep their locks, and nothing is set from standby to
+      // READY again.
+      locks_steady(4'hF);
+      wr(IRQ_STATUS, IRQ_MASK);
+      start = cycle;
+      wr(CTRL, 32'h1F);
+      wait_status(32'h100, 32'h10F, 300, "standby");
+      wait_cycles(3 * LOCK_WINDOW);
+      wr(CTRL, 32'hF);
+      wait_status(32'hF, 32'h10F, 600, "release from standby");
+      resync_links(4'hF);
       rd(IRQ_STATUS, data);
       if (data[4] || first_after(irq_rises, start) >= 0)
-        fail($sformatf("IRQ_STATUS %h after lane 3 trained with %0d falls in CTLE and %0d in DFE", data, ctle_falls,
-                       dfe_falls));
-      if (ctle_falls == 0 || dfe_falls == 0)
-        fail($sformatf("lane 3's lock fell %0d times in CTLE and %0d in DFE", ctle_falls, dfe_falls));
-      note($sformatf("lane 3 trained with %0d falls of its lock in CTLE and %0d in DFE", ctle_falls, dfe_falls));
-      resync_links(4'h8);
-    end
+        fail($sformatf("IRQ_STATUS %h through standby", data));
+      locks_steady(4'hF);
+      wr(IRQ_STATUS, IRQ_MASK);
 
-    // MASTER RESET WITH AN EVENT HELD
-    // With the bit set, lane 3 loses its lock at R1, so its event is held
-    // when the synchronized reset asserts at R2. The bit, its enable, the
-    // held event and irq clear, and a read held through the release returns
-    // 0 at E8.
-    kick(4'b0001, fall);
-    fall_certain(4'b0001, fall);
-    check_unlock(4'b0001, fall, 1, 1, "lane 0 before the master reset");
-    kick(4'b1000, fall, 0);
-    fall_certain(4'b1000, fall);
-    while (cycle < fall - 1)
-      @(negedge clk);
-    if (axi_edge(fall))
-      note("lane 3 loses its lock at R1, an edge of s_axi_aclk, so no edge takes its event before the reset");
-    else
-      note("lane 3 loses its lock at R1, no edge of s_axi_aclk, so its event meets the reset at R2");
-    for (int k = 0; k < 4; k++)
-      source[k].flush();
-    master_reset_assert(1);
-    repeat (3)
-      @(negedge clk);
-    side_done = 0;
-    fork
+      // DISABLED LANE
+      // Lane 3's lock clears in IDLE.
+      start = cycle;
+      wr(CTRL, 32'h7);
+      wait_cycles(40);
+      if (first_after(lock_falls[3], start) < 0)
+        fail("the lock of lane 3 did not fall when the lane was disabled");
+      rd(IRQ_STATUS, data);
+      if (data[4] || first_after(irq_rises, start) >= 0)
+        fail($sformatf("IRQ_STATUS %h after lane 3 was disabled", data));
+
+      // TRAINING
+      // Lane 3 is trained again and kicked at the start of every window that
+      // follows a set lock, up to the end of DFE. Its lock falls in CTLE and in
+      // DFE, and in neither may set the bit.
       begin
-        axi.read(IRQ_STATUS, data, resp, accepted, 0, 1, 1);
-        side_done = 1;
+        int first_change;
+        int ctle_edge;
+        int dfe_edge;
+        int ctle_falls;
+        int dfe_falls;
+
+        first_change = tracker[3].next_index();
+        start = cycle;
+        start_training(4'hF, 4'h8, UNLOCK_TRAIN_LONG);
+        while (cycle < start + 2 * UNLOCK_TRAIN_LONG - LOCK_WINDOW) begin
+          @(negedge clk);
+          #0.4;
+          if (tracker[3].lead().timing_lock && tracker[3].lead().window_count == KICK_FIRST && kick_end[3] < 0) begin
+            channel[3].centre += KICK_CODES;
+            kick_end[3] = cycle + KICK_CYCLES;
+          end
+        end
+        if (!tracker[3].resolved(first_change, ctle_edge) || !tracker[3].resolved(first_change + 1, dfe_edge))
+          fail("the model did not place lane 3's training states");
+        ctle_falls = 0;
+        dfe_falls = 0;
+        foreach (lock_falls[3][i]) begin
+          if (lock_falls[3][i] > ctle_edge + 8 && lock_falls[3][i] < dfe_edge - 8)
+            ctle_falls++;
+          if (lock_falls[3][i] > dfe_edge + 8 && lock_falls[3][i] < dfe_edge + UNLOCK_TRAIN_LONG - 8)
+            dfe_falls++;
+        end
+        wait_status(32'h8, 32'h8, 4000, "training of lane 3");
+        rd(IRQ_STATUS, data);
+        if (data[4] || first_after(irq_rises, start) >= 0)
+          fail($sformatf("IRQ_STATUS %h after lane 3 trained with %0d falls in CTLE and %0d in DFE", data, ctle_falls,
+                         dfe_falls));
+        if (ctle_falls == 0 || dfe_falls == 0)
+          fail($sformatf("lane 3's lock fell %0d times in CTLE and %0d in DFE", ctle_falls, dfe_falls));
+        note($sformatf("lane 3 trained with %0d falls of its lock in CTLE and %0d in DFE", ctle_falls, dfe_falls));
+        resync_links(4'h8);
       end
-    join_none
-    repeat (4)
-      @(negedge clk);
-    master_reset_release();
-    start = cycle + 1;
-    wait (side_done);
-    if (resp !== OKAY || data !== 0 || accepted != start + 7)
-      fail($sformatf("read held through the release: IRQ_STATUS %h with response %0d, accepted at E%0d", data, resp,
-                     accepted - start + 1));
-    expect_reg(IRQ_ENABLE, 0);
-    wait_cycles(300);
-    expect_reg(IRQ_STATUS, 0);
-    if (first_after(irq_rises, fall) >= 0)
-      fail($sformatf("irq rose at edge %0d after a master reset with an event held", first_after(irq_rises, fall)));
-    if (set_delays != 2'b11)
-      fail($sformatf("events set the bit at U+2 %0b and at U+3 %0b only", set_delays[2], set_delays[3]));
-  endtask
+
+      // MASTER RESET WITH AN EVENT HELD
+      // With the bit set, lane 3 loses its lock at R1, so its event is held
+      // when the synchronized reset asserts at R2. The bit, its enable, the
+      // held event and irq clear, and a read held through the release returns
+      // 0 at E8.
+      kick(4'b0001, fall);
+      fall_certain(4'b0001, fall);
+      check_unlock(4'b0001, fall, 1, 1, "lane 0 before the master reset");
+      kick(4'b1000, fall, 0);
+      fall_certain(4'b1000, fall);
+      while (cycle < fall - 1)
+        @(negedge clk);
+      if (axi_edge(fall))
+        note("lane 3 loses its lock at R1, an edge of s_axi_aclk, so no edge takes its event before the reset");
+      else
+        note("lane 3 loses its lock at R1, no edge of s_axi_aclk, so its event meets the reset at R2");
+      for (int k = 0; k < 4; k++)
+        source[k].flush();
+      master_reset_assert(1);
+      repeat (3)
+        @(negedge clk);
+      side_done = 0;
+      fork
+        begin
+          axi.read(IRQ_STATUS, data, resp, accepted, 0, 1, 1);
+          side_done = 1;
+        end
+      join_none
+      repeat (4)
+        @(negedge clk);
+      master_reset_release();
+      start = cycle + 1;
+      wait (side_done);
+      if (resp !== OKAY || data !== 0 || accepted != start + 7)
+        fail($sformatf("read held through the release: IRQ_STATUS %h with response %0d, accepted at E%0d", data, resp,
+                       accepted - start + 1));
+      expect_reg(IRQ_ENABLE, 0);
+      wait_cycles(300);
+      expect_reg(IRQ_STATUS, 0);
+      if (first_after(irq_rises, fall) >= 0)
+        fail($sformatf("irq rose at edge %0d after a master reset with an event held", first_after(irq_rises, fall)));
+      if (set_delays != 2'b11)
+        fail($sformatf("events set the bit at U+2 %0b and at U+3 %0b only", set_delays[2], set_delays[3]));
+    endtask
+  endclass
 
 endmodule
