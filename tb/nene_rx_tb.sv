@@ -1267,10 +1267,13 @@ module nene_rx_tb;
       fail($sformatf("AXI handshake active after edge %0d of the AXI reset's release", axi_release_edges));
   end
 
-  // The outputs are judged 2 ns after the fall, which leaves the netlist
-  // runs' flop delay behind, and then at every falling edge of clk.
+  // The outputs are judged 5 ns after the fall and then at every falling
+  // edge of clk. The 5 ns cover the netlist runs' path through the reset
+  // synchronizer and the output flops, and end before the second rising edge
+  // of clk after any fall that the bench makes, the edge from which the
+  // interface state is cleared.
   always @(negedge s_axi_aresetn) begin
-    #2;
+    #5;
     while (!s_axi_aresetn) begin
       if (axi_outputs() !== '0)
         fail($sformatf("AXI outputs %h with s_axi_aresetn asserted", axi_outputs()));
