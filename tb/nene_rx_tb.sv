@@ -2178,6 +2178,149 @@ module nene_rx_tb;
       note_write(write_addr, data, 4'hF, write_at);
     endtask
 
+    // REQUESTS BEHIND A PENDING RESPONSE
+
+    static function void expect_write_port(input bit ready, input bit valid, input string when);
+      if (s_axi_awready !== ready || s_axi_wready !== ready || s_axi_bvalid !== valid)
+        fail($sformatf("AWREADY %b, WREADY %b and BVALID %b %s, %b, %b and %b expected", s_axi_awready,
+                       s_axi_wready, s_axi_bvalid, when, ready, ready, valid));
+    endfunction
+
+    static function void expect_read_port(input bit ready, input bit valid, input string when);
+      if (s_axi_arready !== ready || s_axi_rvalid !== valid)
+        fail($sformatf("ARREADY %b and RVALID %b %s, %b and %b expected", s_axi_arready, s_axi_rvalid, when, ready,
+                       valid));
+    endfunction
+
+    // The agent never raises a request while its channel's response waits,
+    // so these cases drive the ports by hand. Ports change at a falling edge
+    // of s_axi_aclk and are sampled 1 ns later, as the agent does.
+    static task write_behind_response();
+      bit ready;
+
+      @(negedge s_axi_aclk);
+      axi.awaddr = SKEW_WINDOW;
+      axi.wdata = 32'h21;
+      axi.wstrb = 4'hF;
+      axi.awvalid = 1;
+      axi.wvalid = 1;
+      axi.bready = 0;
+      for (int waited = 0; waited < 8; waited++) begin
+        #1;
+        ready = s_axi_awready && s_axi_wready;
+        @(negedge s_axi_aclk);
+        if (ready)
+          break;
+      end
+      if (!ready)
+        fail("the first write of the pair was never accepted");
+      note_write(SKEW_WINDOW, 32'h21, 4'hF, cycle);
+
+      // Second write held while BREADY is low
+      axi.wdata = 32'h42;
+      fork
+        expect_reg(SKEW_WINDOW, 32'h21);
+        repeat (12) begin
+          #1;
+          expect_write_port(0, 1, "with a second write behind an untaken response");
+          @(negedge s_axi_aclk);
+        end
+      join
+
+      // The edge that takes the response still counts it as pending.
+      axi.bready = 1;
+      #1;
+      expect_write_port(0, 1, "as BREADY rises");
+      if (s_axi_bresp !== OKAY)
+        fail($sformatf("first write of the pair: response %0d", s_axi_bresp));
+      @(negedge s_axi_aclk);
+      axi.bready = 0;
+      #1;
+      expect_write_port(0, 0, "after the edge that took the response");
+      @(negedge s_axi_aclk);
+      #1;
+      expect_write_port(1, 0, "one edge after the response was taken");
+      @(negedge s_axi_aclk);
+      axi.awvalid = 0;
+      axi.wvalid = 0;
+      note_write(SKEW_WINDOW, 32'h42, 4'hF, cycle);
+
+      // Second response, then the channel stays idle
+      #1;
+      expect_write_port(0, 1, "after the second write's edge");
+      @(negedge s_axi_aclk);
+      axi.bready = 1;
+      #1;
+      if (s_axi_bresp !== OKAY)
+        fail($sformatf("second write of the pair: response %0d", s_axi_bresp));
+      @(negedge s_axi_aclk);
+      axi.bready = 0;
+      repeat (4) begin
+        #1;
+        expect_write_port(0, 0, "after the second write's response");
+        @(negedge s_axi_aclk);
+      end
+      expect_reg(SKEW_WINDOW, 32'h42);
+    endtask
+
+    static task read_behind_response();
+      bit ready;
+
+      @(negedge s_axi_aclk);
+      axi.araddr = SKEW_WINDOW;
+      axi.arvalid = 1;
+      axi.rready = 0;
+      for (int waited = 0; waited < 8; waited++) begin
+        #1;
+        ready = s_axi_arready;
+        @(negedge s_axi_aclk);
+        if (ready)
+          break;
+      end
+      if (!ready)
+        fail("the first read of the pair was never accepted");
+
+      // Second read held while RREADY is low
+      axi.araddr = ID;
+      repeat (8) begin
+        #1;
+        expect_read_port(0, 1, "with a second read behind an untaken response");
+        if (s_axi_rdata !== 32'h42 || s_axi_rresp !== OKAY)
+          fail($sformatf("first read of the pair: data %h and response %0d while RVALID waited", s_axi_rdata,
+                         s_axi_rresp));
+        @(negedge s_axi_aclk);
+      end
+
+      // The edge that takes the response still counts it as pending.
+      axi.rready = 1;
+      #1;
+      expect_read_port(0, 1, "as RREADY rises");
+      @(negedge s_axi_aclk);
+      axi.rready = 0;
+      #1;
+      expect_read_port(0, 0, "after the edge that took the response");
+      @(negedge s_axi_aclk);
+      #1;
+      expect_read_port(1, 0, "one edge after the response was taken");
+      @(negedge s_axi_aclk);
+      axi.arvalid = 0;
+
+      // Second response, then the channel stays idle
+      #1;
+      expect_read_port(0, 1, "after the second read's edge");
+      if (s_axi_rdata !== ID_VALUE || s_axi_rresp !== OKAY)
+        fail($sformatf("second read of the pair: data %h and response %0d", s_axi_rdata, s_axi_rresp));
+      @(negedge s_axi_aclk);
+      axi.rready = 1;
+      @(negedge s_axi_aclk);
+      axi.rready = 0;
+      repeat (4) begin
+        #1;
+        expect_read_port(0, 0, "after the second read's response");
+        @(negedge s_axi_aclk);
+      end
+    endtask
+
     static task wait_engine_idle(input int limit);
       bit [31:0] data;
       int start;
@@ -2299,6 +2442,10 @@ module nene_rx_tb;
       if (data !== 16)
         fail($sformatf("a read with a write at the same edge returned %h, the old value 16 expected", data));
       expect_reg(SKEW_WINDOW, 32'h5A);
+
+      // REQUESTS BEHIND A PENDING RESPONSE
+      write_behind_response();
+      read_behind_response();
       wr(SKEW_WINDOW, 16);
 
       // COMMAND STROBES
