@@ -184,14 +184,8 @@ bench:
 
 SIGNOFF_LEVELS := rx_lane nene_rx rx_lane_c8 nene_rx_c8
 
-# The derivative's levels are the same RTL and bench at 8 classes, so CI
-# runs their benches only. Their mutants and coverage repeat the 16-class
-# runs and would double CI's time; make signoff runs them in full.
-SOURCES_GROUPS := lock,design,bench,mutants,coverage
-SOURCES_GROUPS_rx_lane_c8 := lock,design,bench
-SOURCES_GROUPS_nene_rx_c8 := lock,design,bench
 $(addprefix sources-,$(SIGNOFF_LEVELS)): sources-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(or $(SOURCES_GROUPS_$*),$(SOURCES_GROUPS)) --out $(BUILD)/ci/$*
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/$*
 
 # A partition's early run reads its placed DEF, and a top's its synthesized
 # netlist with the partition's views from the layout.
