@@ -680,3 +680,47 @@ use estimated parasitics and ideal clocks.
      - 0
      - 143,957 cells
      - ``top-3.0.rst``
+   * - pre-3.0
+     - e2c3b44
+     - ``rx_lane`` and ``rx_lane_c8``
+     - GDS, sign-off logic, layout, timing and decks: all passed
+     - +0.767 / +1.218
+     - 0
+     - +0.088 / +0.044
+     - 0
+     - 0
+     - 123,951 / 104,403 cells
+     - ``release-3.0.rst``
+   * - pre-3.0
+     - e2c3b44
+     - ``nene_rx`` and ``nene_rx_c8``
+     - GDS, same groups: all passed but ``nene_rx_c8`` lvs, which wanted the partition's own run; CI's spare check at scan failed on ``rx_lane_c8``
+     - +0.610 / +1.400
+     - 0
+     - +0.101 / +0.099
+     - 0
+     - 0
+     - 146,861 / 140,458 cells
+     - ``release-3.0.rst``
+   * - release-3.0
+     - 129dae5
+     - ``rx_lane`` and ``rx_lane_c8``
+     - whole sign-off: SIGNOFF PASS at both
+     - +0.767 / +1.218
+     - 0
+     - +0.088 / +0.044
+     - 0
+     - 0
+     - 123,951 / 104,403 cells
+     - ``release-3.0.rst``
+   * - release-3.0
+     - 129dae5
+     - ``nene_rx``
+     - whole sign-off: SIGNOFF OPEN on the listed cell-area goal; project checks pass but the listed repair cells and check-power (bench judged the AXI outputs too early on the netlist)
+     - +0.610
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 146,861 cells
+     - ``release-3.0.rst``

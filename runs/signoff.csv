@@ -8,20 +8,20 @@ nene_rx,bench_standby_end_ns,42837
 nene_rx,bench_standby_start_ns,28969
 nene_rx,bench_traffic_end_ns,38725
 nene_rx,bench_traffic_start_ns,21435
-nene_rx,cell_area_um2,145946
+nene_rx,cell_area_um2,146861
 nene_rx,core_area_um2,6.9808e+06
 nene_rx,die_area_um2,7.01441e+06
 nene_rx,excepted_endpoints,0
 nene_rx,exceptions,4
-nene_rx,grade_cell_area_um2,145946
-nene_rx,hold_slack_ns,0.100389
+nene_rx,grade_cell_area_um2,146861
+nene_rx,hold_slack_ns,0.10079
 nene_rx,period_ns,11.111
-nene_rx,power_mw,129.879
-nene_rx,setup_slack_ns,1.48184
-nene_rx,synth_cells,6168
-nene_rx,timed_endpoints,14314
-nene_rx,top_power_mw,13.3687
-nene_rx,wire_length_um,1.81503e+06
+nene_rx,power_mw,128.521
+nene_rx,setup_slack_ns,0.60976
+nene_rx,synth_cells,6226
+nene_rx,timed_endpoints,14360
+nene_rx,top_power_mw,13.0416
+nene_rx,wire_length_um,1.96098e+06
 nene_rx-eco,bench_cycles,3985
 nene_rx-eco,bench_line_cycles,120
 nene_rx-eco,bench_loop_latency_cycles,6
@@ -54,15 +54,36 @@ rx_lane,bench_standby_end_ns,42837
 rx_lane,bench_standby_start_ns,28969
 rx_lane,bench_traffic_end_ns,38725
 rx_lane,bench_traffic_start_ns,21435
-rx_lane,cell_area_um2,127206
+rx_lane,cell_area_um2,123951
 rx_lane,core_area_um2,837969
 rx_lane,die_area_um2,847413
 rx_lane,excepted_endpoints,0
 rx_lane,exceptions,4
-rx_lane,hold_slack_ns,0.079707
+rx_lane,hold_slack_ns,0.088465
 rx_lane,period_ns,11.111
-rx_lane,power_mw,22.6792
-rx_lane,setup_slack_ns,1.48582
-rx_lane,synth_cells,9614
+rx_lane,power_mw,22.422
+rx_lane,setup_slack_ns,0.767363
+rx_lane,synth_cells,9527
 rx_lane,timed_endpoints,9752
-rx_lane,wire_length_um,522338
+rx_lane,wire_length_um,515973
+rx_lane_c8,bench_cycles,3985
+rx_lane_c8,bench_line_cycles,120
+rx_lane_c8,bench_loop_latency_cycles,6
+rx_lane_c8,bench_scan_phase_error_codes,1.8
+rx_lane_c8,bench_standby_cycles,1256
+rx_lane_c8,bench_standby_end_ns,42837
+rx_lane_c8,bench_standby_start_ns,28969
+rx_lane_c8,bench_traffic_end_ns,38725
+rx_lane_c8,bench_traffic_start_ns,21435
+rx_lane_c8,cell_area_um2,104403
+rx_lane_c8,core_area_um2,593084
+rx_lane_c8,die_area_um2,601076
+rx_lane_c8,excepted_endpoints,0
+rx_lane_c8,exceptions,4
+rx_lane_c8,hold_slack_ns,0.04443
+rx_lane_c8,period_ns,11.111
+rx_lane_c8,power_mw,19.1346
+rx_lane_c8,setup_slack_ns,1.21806
+rx_lane_c8,synth_cells,8166
+rx_lane_c8,timed_endpoints,8236
+rx_lane_c8,wire_length_um,418761
