@@ -41,10 +41,14 @@ design fixes (`runs/release-3.0.rst`):
   as `s_axi_aresetn` falls, and the release takes one `s_axi_aclk` cycle
   more. A check of the synthesized top (`make check-axi-reset`) holds this.
 
-Run release-3.0, on commit 129dae5 from a fresh clone with an empty `build/`
-and HOME, gave SIGNOFF PASS at `rx_lane` and `rx_lane_c8`, and SIGNOFF OPEN at
-`nene_rx` on release 1.2's cell-area row alone, which `signoff/pending`
-lists. The derivative's top `nene_rx_c8` had not finished its release-run sign-off at this commit. Its layout is the same file as the pre-run's (identical `final.def`), where sign-off's logic, layout, timing and deck groups passed, and its project checks passed on this layout, so its figures below come from those runs. Commits after 129dae5 change the
+Run release-3.0, on commit 129dae5 from a fresh clone with an empty
+`build/` and HOME, gave SIGNOFF PASS at `rx_lane` and `rx_lane_c8`, and
+SIGNOFF OPEN at `nene_rx` on release 1.2's cell-area row alone, which
+`signoff/pending` lists. The derivative's top `nene_rx_c8` had not finished
+its release-run sign-off at this commit. Its layout is the same file as the
+pre-run's (identical `final.def`), where sign-off's logic, layout, timing
+and deck groups passed, and its project checks passed on this layout, so
+its figures below come from those runs. Commits after 129dae5 change the
 bench, the documents and the records only:
 
 - The top bench's tasks are static methods of a class (3711d0e), so the
