@@ -49,7 +49,7 @@ its release-run sign-off at this commit. Its layout is the same file as the
 pre-run's (identical `final.def`), where sign-off's logic, layout, timing
 and deck groups passed, and its project checks passed on this layout, so
 its figures below come from those runs. Commits after 129dae5 change the
-bench, the documents and the records only:
+bench, CI's steps, the documents and the records only:
 
 - The top bench's tasks are static methods of a class (3711d0e), so the
   bench builds in about 28 s rather than 13 minutes, with the same run
