@@ -27,6 +27,7 @@ module axi_slave #(
     input  logic                 s_axi_rready,
 
     output logic                 reg_write,
+    output logic [13:0]          request_addr,
     output logic [13:0]          write_addr,
     output logic [31:0]          write_data,
     output logic [3:0]           write_strb,
@@ -54,6 +55,7 @@ module axi_slave #(
     localparam logic [9:0] LANE_WORDS = 10'(32 * N_CLASSES);
 
     logic write_ready;
+    logic write_take;
     logic write_response;
     logic read_ready;
     logic read_response;
@@ -62,13 +64,8 @@ module axi_slave #(
     logic read_stat;
 
     // WRITE CHANNELS
-    // Address and data are taken straight from the ports at the accepting
-    // edge, which AXI holds stable while the valids wait for the ready.
-    assign write_addr = s_axi_awaddr[15:2];
-    assign write_data = s_axi_wdata;
-    assign write_strb = s_axi_wstrb;
-    assign reg_write  = write_ready;
-    assign write_stat = (s_axi_awaddr[15:13] == 3'b100) && ({1'b0, s_axi_awaddr[10:2]} < LANE_WORDS);
+    assign request_addr = s_axi_awaddr[15:2];
+    assign write_stat   = (s_axi_awaddr[15:13] == 3'b100) && ({1'b0, s_axi_awaddr[10:2]} < LANE_WORDS);
 
     always_ff @(posedge axi_clk or negedge state_rst_n) begin
         if (!state_rst_n) begin
@@ -84,6 +81,30 @@ module axi_slave #(
             end
         end
     end
+
+    // Address, data and strobes are taken at every edge at which AWREADY may
+    // be high, and act one edge later only if the handshake took place.
+    always_ff @(posedge axi_clk) begin
+        if (write_ready) begin
+            write_addr <= s_axi_awaddr[15:2];
+            write_data <= s_axi_wdata;
+            write_strb <= s_axi_wstrb;
+        end
+    end
+
+    // This flop alone decides whether a write acts. It samples the AXI
+    // reset, which can fall at any time, and its output is used only at the
+    // next axi_clk edge, so a write caught by the reset acts whole or not at
+    // all. Only the master reset clears it, together with the register file.
+    always_ff @(posedge axi_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_take <= 1'b0;
+        end else begin
+            write_take <= write_ready && axi_rst_n;
+        end
+    end
+
+    assign reg_write = write_take;
 
     // The response code drives only its port, so it is cleared with the
     // handshake outputs.

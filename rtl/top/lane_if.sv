@@ -144,10 +144,9 @@ module lane_if #(
     end
 
     // LANE SETTINGS
-    // The write bus holds a write for one axi_clk cycle, so a write is taken
-    // at the two clk edges that follow the accepting edge, with the same
-    // value. The lane sees it from the first, as when the register file held
-    // these registers and the bank copied them.
+    // The write bus holds a write for one axi_clk cycle from the edge after
+    // the accepting edge, so a write is taken at the two clk edges that
+    // follow, with the same value. The lane sees it from the first.
     logic settings_write;
     logic settings_clk;
 

@@ -76,6 +76,7 @@ module nene_ctrl #(
     logic        es_active;
 
     logic        reg_write;
+    logic [13:0] request_addr;
     logic [13:0] write_addr;
     logic [31:0] write_data;
     logic [3:0]  write_strb;
@@ -157,6 +158,7 @@ module nene_ctrl #(
         .s_axi_rvalid  (s_axi_rvalid),
         .s_axi_rready  (s_axi_rready),
         .reg_write     (reg_write),
+        .request_addr  (request_addr),
         .write_addr    (write_addr),
         .write_data    (write_data),
         .write_strb    (write_strb),
@@ -185,6 +187,7 @@ module nene_ctrl #(
         .test_mode         (test_mode),
         .axi_phase         (axi_phase),
         .reg_write         (reg_write),
+        .request_addr      (request_addr),
         .write_addr        (write_addr),
         .write_data        (write_data),
         .write_strb        (write_strb),

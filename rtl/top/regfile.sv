@@ -10,6 +10,7 @@ module regfile #(
     input  logic         axi_phase,
 
     input  logic         reg_write,
+    input  logic [13:0]  request_addr,
     input  logic [13:0]  write_addr,
     input  logic [31:0]  write_data,
     input  logic [3:0]   write_strb,
@@ -73,6 +74,11 @@ module regfile #(
     localparam logic [2:0] SEQ_PARKED = 3'd6;
 
     // ADDRESS DECODE
+    // The response is decoded from the address at the port, and the write
+    // itself from the address that the slave took.
+    logic        request_global;
+    logic        request_lane;
+    logic [5:0]  request_word;
     logic        write_global;
     logic        write_lane;
     logic [1:0]  write_lane_index;
@@ -82,11 +88,15 @@ module regfile #(
     logic [1:0]  read_lane_index;
     logic [5:0]  read_word;
 
+    assign request_global   = (request_addr[13:6] == 8'd0);
+    assign request_lane     = (request_addr[13:8] == 6'b000100);
+    assign request_word     = request_addr[5:0];
+    assign write_hit        = (request_global && (request_word <= WORD_CLASSES)) || (request_lane && (request_word <= WORD_SEQ));
+
     assign write_global     = (write_addr[13:6] == 8'd0);
     assign write_lane       = (write_addr[13:8] == 6'b000100);
     assign write_lane_index = write_addr[7:6];
     assign write_word       = write_addr[5:0];
-    assign write_hit        = (write_global && (write_word <= WORD_CLASSES)) || (write_lane && (write_word <= WORD_SEQ));
 
     assign read_global      = (read_addr[13:6] == 8'd0);
     assign read_lane        = (read_addr[13:8] == 6'b000100);
@@ -254,9 +264,11 @@ module regfile #(
     end
 
     // WRITE BUS TO THE LANE BANKS
-    // Each lane's registers are held in its interface bank. The bus takes a
-    // write into a lane's words 0 to 3 at the accepting edge and holds it
-    // for one axi_clk cycle.
+    // Each lane's registers are held in its interface bank. The strobe holds
+    // a write into a lane's words 0 to 3 for one axi_clk cycle. Address,
+    // data and strobes come straight from the slave's registers, which hold
+    // until the next write is accepted, no sooner than one axi_clk edge
+    // after the strobe falls.
     logic lane_setting_write;
 
     assign lane_setting_write = reg_write && write_lane && (write_word[5:2] == 4'd0);
@@ -269,14 +281,10 @@ module regfile #(
         end
     end
 
-    always_ff @(posedge axi_clk) begin
-        if (lane_setting_write) begin
-            bus_lane <= write_lane_index;
-            bus_word <= write_word[1:0];
-            bus_strb <= write_strb;
-            bus_data <= write_data[29:0];
-        end
-    end
+    assign bus_lane = write_lane_index;
+    assign bus_word = write_word[1:0];
+    assign bus_strb = write_strb;
+    assign bus_data = write_data[29:0];
 
     // READ RETURNS OF THE LANE BANKS
     logic [31:0] lane_read_data;
