@@ -107,6 +107,11 @@ set synchronizer {u_ctrl/u_clk_rst/u_axi_rst_sync/*}
 # purpose, and its second flop gives it a clock cycle to settle.
 set first_stages {u_ctrl/u_clk_rst/u_axi_state_sync/stage1*}
 
+# The flop that decides whether a write acts samples the synchronized AXI
+# reset at any time on purpose too. Its output is used only at the next
+# axi_clk edge, which gives it a whole cycle to settle.
+set deciding_flops {u_ctrl/u_axi/write_take*}
+
 set report [open $::env(REPORT) w]
 set checked 0
 set failed 0
@@ -232,11 +237,61 @@ foreach pair [lsort -index 0 [lsort -index 1 [dict keys $pairs]]] {
             set first_stage 1
         }
     }
+    set deciding 0
+    foreach pattern $deciding_flops {
+        if {[string match $pattern $target]} {
+            set deciding 1
+        }
+    }
     if {$first_stage} {
         verdict $target 1 "first stage of a synchronizer, $detail"
+    } elseif {$deciding} {
+        verdict $target 1 "decides whether a write acts, $detail"
     } else {
         verdict $target 0 $detail
     }
+}
+
+# WRITE CHANNEL
+# Only the slave's write registers, and flops that the AXI reset clears, may
+# load from the address, data or strobes at the port. Every other register
+# takes a write from the write registers, one edge after the flop that
+# decides whether the handshake took place, so it never sees what a master
+# drives during its reset.
+set write_ports [get_ports -quiet {s_axi_awaddr* s_axi_wdata* s_axi_wstrb*}]
+set write_registers {u_ctrl/u_axi/write_addr* u_ctrl/u_axi/write_data* u_ctrl/u_axi/write_strb*}
+
+set taken 0
+set port_loads [dict create]
+foreach port $write_ports {
+    foreach stop [cone $port] {
+        lassign $stop target pin role
+        set name [get_full_name $target]
+        if {$role eq "black_box"} {
+            dict set entered $name/$pin 1
+            continue
+        }
+        if {$role ne "load" || [dict exists $domain $name]} {
+            continue
+        }
+        set register 0
+        foreach pattern $write_registers {
+            if {[string match $pattern $name]} {
+                set register 1
+            }
+        }
+        if {$register} {
+            incr taken
+        } else {
+            dict lappend port_loads $name "$pin from [get_full_name $port]"
+        }
+    }
+}
+
+verdict write_registers [expr {[llength $write_ports] > 0 && $taken > 0}] \
+    "[llength $write_ports] write ports, $taken loads in the slave's write registers"
+foreach name [lsort [dict keys $port_loads]] {
+    verdict $name 0 [join [lsort -unique [dict get $port_loads $name]] {, }]
 }
 
 # The partitions' own flops are not seen here.

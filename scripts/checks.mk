@@ -256,9 +256,12 @@ check-grade-bad:
 # On the synthesized top, whose partitions are black boxes, no flop, latch,
 # clock gate or memory outside the cells that s_axi_aresetn clears or sets at
 # once may have one of them in the logic cone of a data or enable pin, except
-# the first stage of a synchronizer. The broken netlist has the interface of
-# before, whose handshake flops were cleared at once and drove load enables of
-# flops outside the AXI reset.
+# the first stage of a synchronizer and the flop that decides whether a write
+# acts. Outside those cells, only the slave's write registers may load from
+# the write address, data and strobe ports. The broken netlist has the
+# interface of before, whose handshake flops were cleared at once and drove
+# load enables of flops outside the AXI reset, and whose register file loaded
+# straight from the data port.
 AXI_RESET_NETLIST := build/$(TOP)/synth/$(TOP).v
 AXI_RESET_CASE := tests/cases/axi_reset_bad
 axi_reset_inputs = NETLIST=$1 DESIGN=$2 LIBS="$(CELL_LIB) $(call ram_lib,$(TOP_LINEBUF_RAM))" BLACK_BOXES=$(LANE)
