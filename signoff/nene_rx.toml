@@ -41,7 +41,7 @@ reason = "the master reset is an outside pin, synchronized on clk for assertion 
 [[crossing]]
 scheme = "reset"
 from = ["s_axi_aresetn"]
-reason = "the AXI reset reaches only the clear pins of its synchronizer, released on axi_clk; the synchronizer clears at once only the response and read-data flops, which drive ports alone, and gates the handshake outputs, while the interface state and the register file's load enables are cleared from its clk copy (u_axi_state_sync)"
+reason = "the AXI reset reaches only the clear pins of its synchronizer, released on axi_clk; the synchronizer clears at once only the response and read-data flops, which drive ports alone, gates the handshake outputs, and feeds the one flop that decides whether a write acts (u_axi/write_take), whose output is used only at the next axi_clk edge; the interface state is cleared from its clk copy (u_axi_state_sync), and the register file loads only from the slave's write registers after that decision"
 
 [[inserted]]
 hold = { scan_en = 0 }
