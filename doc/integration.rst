@@ -92,8 +92,9 @@ Resets
   read after the release is accepted at the third ``s_axi_aclk`` edge. The
   interface document (Ports during a master reset) gives each port cycle by
   cycle.
-- During an AXI reset and the two ``s_axi_aclk`` cycles of its release, the
-  ready and valid outputs are low. Reception and the line output go on.
+- During an AXI reset and the three ``s_axi_aclk`` cycles of its release,
+  the ready and valid outputs are low. A write acts only if its handshake
+  took place before the reset fell. Reception and the line output go on.
 
 Power
 -----

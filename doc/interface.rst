@@ -511,8 +511,10 @@ AXI4-Lite behaviour
 - Writes. ``AWREADY`` and ``WREADY`` rise together, for one cycle, in the
   cycle after ``AWVALID`` and ``WVALID`` are both seen high with no write
   response pending. Address, data and strobes are taken at the accepting
-  edge, the register changes at that edge, and ``BVALID`` rises in the next
-  cycle and holds until ``BREADY``.
+  edge, and ``BVALID`` rises in the next cycle and holds until ``BREADY``.
+  The register changes at the next ``axi_clk`` edge, one ``s_axi_aclk``
+  cycle after the accepting edge, and a lane's writable word at the ``clk``
+  edge that follows it.
 - Reads. ``ARREADY`` rises for one cycle, in the cycle after ``ARVALID`` is
   seen high with no read response pending and no statistics readout
   outstanding. The address is taken at the accepting edge, and ``RVALID``
@@ -530,7 +532,7 @@ AXI4-Lite behaviour
 - Eye scan (since release 1.1). A scan at a dwell of ``D`` words has ``N``
   segments, ``ceil(D / 512)`` a step (one for ``D = 0``), and takes
   ``32 * D + (17 + N_CLASSES) * N + 88 * (N - 1) + 92`` cycles, counted
-  from the engine's take of the command at the ``clk`` edge 2 cycles after
+  from the engine's take of the command at the ``clk`` edge 4 cycles after
   the edge that accepts the command's write (call it edge take). The
   scanned lane's ``es_`` pins follow the engine one ``clk`` cycle later (its
   bank's register), so the first freeze holds the lane's accumulators from
@@ -664,16 +666,17 @@ Requests that meet
 
    * - requests
      - outcome
-   * - a write and a read of one register accepted at the same edge
+   * - a write, and a read of the same register accepted at the write's
+       accepting edge or at the next ``axi_clk`` edge
      - the read returns the value from before the write
-   * - a W1C of an ``IRQ_STATUS`` bit and an event setting it in the same
-       cycle
+   * - a W1C of an ``IRQ_STATUS`` bit that acts at the edge at which an
+       event sets the bit
      - the bit stays set
-   * - a W1C of ``IRQ_STATUS[4]`` accepted at the first ``axi_clk`` edge
-       after U+1
-     - the bit stays set, since the held event is taken at that edge
-   * - a W1C of ``IRQ_STATUS[4]`` accepted at an ``axi_clk`` edge up to
-       U+1
+   * - a W1C of ``IRQ_STATUS[4]`` accepted at the last ``axi_clk`` edge up
+       to U+1
+     - the bit stays set, since the W1C acts at the first ``axi_clk`` edge
+       after U+1, where the held event is taken
+   * - a W1C of ``IRQ_STATUS[4]`` accepted at an earlier ``axi_clk`` edge
      - the bit is cleared, and set again at the first ``axi_clk`` edge
        after U+1
    * - ``rst_n`` with ``IRQ_STATUS[4]`` set
@@ -704,12 +707,21 @@ Requests that meet
        standby is cleared before the scan ends, the lane is never parked
    * - a statistics read of a parked lane
      - SLVERR with data 0, and the lane stays parked
-   * - ``s_axi_aresetn`` and a write or read that the slave would accept
-       at the first ``axi_clk`` edge after the assertion
-     - the write or read may still act whole on the register file, or start
-       its statistics readout, with no handshake or response seen by the
-       master. Every other register keeps its value. When the assertion
-       comes just before that edge, the same holds for the second edge
+   * - ``s_axi_aresetn`` and a write whose ``AWREADY`` and ``WREADY`` are
+       high
+     - the write acts only if its handshake takes place, that is, if the
+       reset is still high at the accepting edge. It then acts whole, with
+       the address, data and strobes at the ports at that edge, even when
+       the reset falls before the register changes. Otherwise no register
+       changes, whatever the master drives during its reset. An assertion
+       inside the setup and hold window of the accepting edge can go either
+       way
+   * - ``s_axi_aresetn`` and a read that the slave would accept at the first
+       ``axi_clk`` edge after the assertion, or at the second when the
+       assertion comes just before the first
+     - no register changes. A statistics read may still start its readout,
+       with no handshake or response seen by the master, and the readout is
+       then drained as below
    * - ``s_axi_aresetn`` during a statistics readout
      - the readout is drained and its data discarded; no new read is
        accepted before that
@@ -717,8 +729,9 @@ Requests that meet
      - the waiting read is completed with SLVERR and data 0 after the
        release
    * - ``rst_n`` with a write response pending
-     - the write has acted (and is then cleared by the reset); ``BVALID``
-       with OKAY follows the release
+     - the register that the write addressed holds its reset value after
+       the release, whether the write acted before the reset or not;
+       ``BVALID`` with OKAY follows the release
    * - a lane drops ``lk_aligned`` in mid-line
      - the line is abandoned and nothing of it reaches ``ol_``; the next
        line that all four lanes begin is sent whole

@@ -149,16 +149,30 @@ Resets
   ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` and clears ``BRESP``,
   ``RRESP`` and ``RDATA``, so these ports go low as soon as
   ``s_axi_aresetn`` falls. The interface state is cleared from a copy of the
-  synchronized AXI reset retimed on ``clk`` by two more flops, so it and the
-  register file's load enables change only just after a ``clk`` edge and
-  never inside the setup window of an ``axi_clk`` edge. The copy runs on
-  ``clk`` because ``axi_clk`` stops while ``rst_n`` is asserted. A write or
-  read that the slave would accept at an ``axi_clk`` edge before the copy
-  asserts still acts (interface document, Requests that meet).
+  synchronized AXI reset retimed on ``clk`` by two more flops, so it changes
+  only just after a ``clk`` edge and never inside the setup window of an
+  ``axi_clk`` edge. The copy runs on ``clk`` because ``axi_clk`` stops while
+  ``rst_n`` is asserted.
+
+  The handshake at the port decides each write. The slave takes address,
+  data and strobes into registers at every edge at which ``AWREADY`` may be
+  high, and a single flop (``write_take``) samples the internal ready with
+  the synchronized AXI reset at that edge. The register file, the command
+  strobes and the lanes' write bus load from the taken values at the next
+  ``axi_clk`` edge, and only when that flop is set. Only the master reset
+  clears it, so a write whose handshake took place acts even if the AXI
+  reset falls before that edge, and an assertion inside the flop's setup
+  window lets the write act whole or not at all. A read that the slave
+  would accept before the copy asserts may still start its statistics
+  readout (interface document, Requests that meet).
 
   A netlist check keeps it so. No register that the AXI reset does not
   clear may have, in the cone of its data or enable, a register that the
-  AXI reset clears asynchronously, other than through a synchronizer.
+  AXI reset clears asynchronously, other than the first flop of a
+  synchronizer and ``write_take``, whose output is used only at the next
+  ``axi_clk`` edge. No register outside the slave's write registers and
+  the cells that the AXI reset clears may load from ``s_axi_awaddr``,
+  ``s_axi_wdata`` or ``s_axi_wstrb``.
 
   Call A1 the first ``s_axi_aclk`` edge at which the synchronizer's first
   stage samples ``s_axi_aresetn`` high. The synchronized AXI reset releases
@@ -172,7 +186,8 @@ Resets
 What a reset alone does in mid-traffic:
 
 - ``rst_n`` alone with a write whose address and data have been accepted:
-  the write has already changed its register, which the reset then clears.
+  the reset clears the register that the write addressed, whether or not
+  the write acted before the ``axi_clk`` pulse in flight ended.
   ``BVALID`` stays pending through the reset and is given, with OKAY, after
   the release. A write not yet accepted is accepted after the release and
   acts normally.
@@ -187,7 +202,7 @@ What a reset alone does in mid-traffic:
   request. The slave accepts no new read until that readout has finished
   and its data has been discarded.
 - ``s_axi_aresetn`` alone with a write accepted and its response pending:
-  the write has acted and the response is dropped.
+  the write acts and the response is dropped.
 
 Modes
 -----
@@ -483,17 +498,18 @@ drive the lane's ``cfg_`` pins directly, so they are the bank's registers
 of those ports. The register file reaches the four banks over one write
 bus and reads them back over one 32-bit return per lane:
 
-- The write bus is a set of ``axi_clk`` registers in the register file. At
-  the edge that accepts an AXI write into word 0 to 3 of a lane window it
-  takes the lane, the word, the byte strobes and data bits 29:0, and raises
-  a write flag for exactly one ``axi_clk`` cycle. The flag has the master
-  reset, and the other bus registers load only with it.
+- The write bus carries the AXI slave's write registers (lane, word, byte
+  strobes and data bits 29:0) and a write flag in the register file. The
+  flag rises for exactly one ``axi_clk`` cycle at the edge after the one
+  that accepts an AXI write into word 0 to 3 of a lane window, when the
+  write's handshake took place. It has the master reset. The slave's
+  registers hold until the next write is accepted, at least one
+  ``axi_clk`` edge after the flag falls, since the next write waits for
+  ``BVALID``.
 - Bank ``k`` writes the addressed word, byte by byte, at every ``clk`` edge
-  at which the flag is high with lane ``k``. For a write accepted at edge T
-  that is at T+1 and again at T+2 with the same value, so the ``cfg_`` pins
-  change at T+1, as they did when the register file took the write at T and
-  the bank copied it at T+1. Two writes are always at least three
-  ``axi_clk`` cycles apart, since the next waits for ``BVALID``.
+  at which the flag is high with lane ``k``. For a write accepted at
+  ``clk`` edge T that is at T+3 and again at T+4 with the same value, so
+  the ``cfg_`` pins change at T+3.
 - Each bank returns the image of one word of its lane window (words 0 to
   7), selected by bits 2:0 of the AXI slave's read-address register, built
   from its own registers and its copies of the lane's status. The register
@@ -569,9 +585,10 @@ source needs no load and still follows it by one cycle.
 Two registers were left without a gate of their own. The ``ol_data``
 registers stand along the north edge, over each lane's quarter, and a single
 gate for them lengthened their tree by about 4 ns and missed the ``ol_``
-outputs by 0.46 ns at the clock stage. The write bus loads with an enable
-on ``axi_clk``: its 38 registers run at half rate, and a gate added 1.4 ns
-of tree there.
+outputs by 0.46 ns at the clock stage. The AXI slave's 50 write
+registers, which also carry the write bus, load with an enable on
+``axi_clk``: they run at half rate, and a gate for the write bus added
+1.4 ns of tree there.
 
 Training sequencer
 ~~~~~~~~~~~~~~~~~~
