@@ -110,7 +110,8 @@ set first_stages {u_ctrl/u_clk_rst/u_axi_state_sync/stage1*}
 # The flop that decides whether a write acts samples the synchronized AXI
 # reset at any time on purpose too. Its output is used only at the next
 # axi_clk edge, which gives it a whole cycle to settle.
-set deciding_flops {u_ctrl/u_axi/write_take*}
+set deciding_flop {u_ctrl/u_axi/write_take$*}
+set write_ready {u_ctrl/u_axi/write_ready$*}
 
 set report [open $::env(REPORT) w]
 set checked 0
@@ -167,6 +168,19 @@ foreach cell [get_cells -quiet $synchronizer] {
 set domain [dict create]
 set followed [dict create]
 set entered [dict create]
+
+# Only the synchronizer may see the port itself.
+set port_samples [dict create]
+if {$port ne ""} {
+    foreach stop [cone $port] {
+        lassign $stop cell pin role
+        set name [get_full_name $cell]
+        if {$role ne "async" && $role ne "black_box" && ![dict exists $synchronizer_flops $name]} {
+            dict lappend port_samples $name $pin
+        }
+    }
+}
+
 set drivers $port
 while {[llength $drivers] > 0} {
     set stops [cone $drivers]
@@ -208,6 +222,9 @@ foreach name [lsort [dict keys $domain]] {
 }
 verdict domain [expr {[dict size $domain] > 0}] \
     "[dict size $domain] sequential cells cleared or set from $reset_port"
+foreach name [lsort [dict keys $port_samples]] {
+    verdict $name 0 "[join [lsort -unique [dict get $port_samples $name]] {, }] from $reset_port itself"
+}
 if {[dict size $domain] == 0} {
     finish
 }
@@ -237,18 +254,72 @@ foreach pair [lsort -index 0 [lsort -index 1 [dict keys $pairs]]] {
             set first_stage 1
         }
     }
-    set deciding 0
-    foreach pattern $deciding_flops {
-        if {[string match $pattern $target]} {
-            set deciding 1
-        }
-    }
+    set deciding [string match $deciding_flop $target]
     if {$first_stage} {
         verdict $target 1 "first stage of a synchronizer, $detail"
     } elseif {$deciding} {
         verdict $target 1 "decides whether a write acts, $detail"
     } else {
         verdict $target 0 $detail
+    }
+}
+
+# DECIDING FLOP
+# Exactly one flop decides, its data samples the synchronized AXI reset, and
+# every sequential cell that its output reaches is clocked from its own
+# clock net, so the decision settles for a whole axi_clk cycle.
+proc clock_net {cell} {
+    lassign [cell_kind $cell] kind roles
+    foreach pin [get_pins -quiet -of_objects $cell] {
+        set name [get_property $pin lib_pin_name]
+        if {[dict exists $roles $name] && [dict get $roles $name] eq "clock"} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne ""} {
+                return [get_full_name $net]
+            }
+        }
+    }
+    return ""
+}
+
+set deciding_cells [get_cells -quiet $deciding_flop]
+if {[llength $deciding_cells] != 1} {
+    verdict deciding_flop 0 "[llength $deciding_cells] cells match $deciding_flop, one expected"
+} else {
+    set decider [get_full_name $deciding_cells]
+    set sampled 0
+    foreach pair [dict keys $pairs] {
+        lassign $pair target source
+        if {$target eq $decider && [dict exists $synchronizer_flops $source]} {
+            incr sampled
+        }
+    }
+    verdict deciding_flop [expr {$sampled > 0}] \
+        [expr {$sampled > 0 ? "$decider samples the synchronized AXI reset" \
+                            : "$decider does not sample the synchronized AXI reset"}]
+
+    set decider_clock [clock_net $deciding_cells]
+    set reached 0
+    set early [dict create]
+    foreach stop [cone [outputs $deciding_cells]] {
+        lassign $stop target pin role
+        set name [get_full_name $target]
+        if {$role eq "black_box"} {
+            dict lappend early $name "$pin of a black box"
+            continue
+        }
+        set target_clock [clock_net $target]
+        if {$decider_clock eq "" || $target_clock ne $decider_clock} {
+            dict lappend early $name "$pin clocked from [expr {$target_clock eq {} ? {no net} : $target_clock}]"
+        } else {
+            incr reached
+        }
+    }
+    verdict deciding_loads [expr {[dict size $early] == 0 && $reached > 0}] \
+        "$reached loads clocked from [expr {$decider_clock eq {} ? {no net} : $decider_clock}],\
+        [dict size $early] others"
+    foreach name [lsort [dict keys $early]] {
+        verdict $name 0 "[join [lsort -unique [dict get $early $name]] {, }], from $decider"
     }
 }
 
@@ -290,6 +361,33 @@ foreach port $write_ports {
 
 verdict write_registers [expr {[llength $write_ports] > 0 && $taken > 0}] \
     "[llength $write_ports] write ports, $taken loads in the slave's write registers"
+
+# The write registers load only in a cycle in which the slave raises
+# AWREADY, so their load enable comes from the internal ready.
+set enabled [dict create]
+foreach cell [get_cells -quiet $write_ready] {
+    foreach stop [cone [outputs $cell]] {
+        dict set enabled [get_full_name [lindex $stop 0]] 1
+    }
+}
+set unready {}
+set register_count 0
+foreach pattern $write_registers {
+    foreach cell [get_cells -quiet $pattern] {
+        if {[lindex [cell_kind $cell] 0] ne "sequential"} {
+            continue
+        }
+        incr register_count
+        if {![dict exists $enabled [get_full_name $cell]]} {
+            lappend unready [get_full_name $cell]
+        }
+    }
+}
+verdict write_enable [expr {$register_count > 0 && [dict size $enabled] > 0 && [llength $unready] == 0}] \
+    "$register_count write registers, [llength $unready] not loaded with $write_ready"
+foreach name [lsort $unready] {
+    verdict $name 0 "a write register that loads without the internal ready"
+}
 foreach name [lsort [dict keys $port_loads]] {
     verdict $name 0 [join [lsort -unique [dict get $port_loads $name]] {, }]
 }

@@ -257,11 +257,14 @@ check-grade-bad:
 # clock gate or memory outside the cells that s_axi_aresetn clears or sets at
 # once may have one of them in the logic cone of a data or enable pin, except
 # the first stage of a synchronizer and the flop that decides whether a write
-# acts. Outside those cells, only the slave's write registers may load from
-# the write address, data and strobe ports. The broken netlist has the
-# interface of before, whose handshake flops were cleared at once and drove
-# load enables of flops outside the AXI reset, and whose register file loaded
-# straight from the data port.
+# acts. That flop is one, samples the synchronizer, and feeds only flops on
+# its own clock. No flop but the synchronizer samples the port itself.
+# Outside the AXI reset's cells, only the slave's write registers may load
+# from the write address, data and strobe ports, and they load with the
+# internal ready. The broken netlist has the interface of before, whose
+# handshake flops were cleared at once and drove load enables of flops
+# outside the AXI reset, and whose register file loaded straight from the
+# data port, with one fault of each later rule added.
 AXI_RESET_NETLIST := build/$(TOP)/synth/$(TOP).v
 AXI_RESET_CASE := tests/cases/axi_reset_bad
 axi_reset_inputs = NETLIST=$1 DESIGN=$2 LIBS="$(CELL_LIB) $(call ram_lib,$(TOP_LINEBUF_RAM))" BLACK_BOXES=$(LANE)

@@ -1,6 +1,7 @@
-module axi_reset_bad (clk, rst_n, test_mode, s_axi_aresetn, s_axi_awvalid, s_axi_wvalid, s_axi_wdata, s_axi_arvalid,
-    s_axi_awready, s_axi_bresp, ctrl_run, stat_request, line_clk);
+module axi_reset_bad (clk, axi_clk, rst_n, test_mode, s_axi_aresetn, s_axi_awvalid, s_axi_wvalid, s_axi_wdata,
+    s_axi_arvalid, s_axi_awready, s_axi_bresp, ctrl_run, stat_request, line_clk, settings_clk, write_data_0, skew_window_0);
   input clk;
+  input axi_clk;
   input rst_n;
   input test_mode;
   input s_axi_aresetn;
@@ -13,6 +14,9 @@ module axi_reset_bad (clk, rst_n, test_mode, s_axi_aresetn, s_axi_awvalid, s_axi
   output ctrl_run;
   output stat_request;
   output line_clk;
+  output settings_clk;
+  output write_data_0;
+  output skew_window_0;
   wire tie_high;
   wire \u_ctrl/u_clk_rst/u_axi_rst_sync/stage1 ;
   wire \u_ctrl/u_clk_rst/u_axi_rst_sync/stage2 ;
@@ -23,6 +27,8 @@ module axi_reset_bad (clk, rst_n, test_mode, s_axi_aresetn, s_axi_awvalid, s_axi
   wire write_accept;
   wire stat_next;
   wire line_enable;
+  wire write_take;
+  wire skew_next;
 
   // AXI RESET SYNCHRONIZER
   sky130_fd_sc_hd__conb_1 tie (
@@ -111,5 +117,39 @@ module axi_reset_bad (clk, rst_n, test_mode, s_axi_aresetn, s_axi_awvalid, s_axi
     .GATE(line_enable),
     .GCLK(line_clk),
     .SCE(test_mode)
+  );
+
+  // A DECISION THAT DOES NOT SAMPLE THE RESET, READ ON ANOTHER CLOCK
+  sky130_fd_sc_hd__dfrtp_1 \u_ctrl/u_axi/write_take$_DFF_PN0_  (
+    .CLK(axi_clk),
+    .D(write_accept),
+    .Q(write_take),
+    .RESET_B(rst_n)
+  );
+  sky130_fd_sc_hd__sdlclkp_4 \u_ctrl/u_lane_if0/u_settings_gate/u_cell  (
+    .CLK(clk),
+    .GATE(write_take),
+    .GCLK(settings_clk),
+    .SCE(test_mode)
+  );
+
+  // A WRITE REGISTER THAT LOADS IN EVERY CYCLE
+  sky130_fd_sc_hd__edfxtp_1 \u_ctrl/u_axi/write_data_0$_DFFE_PP_  (
+    .CLK(axi_clk),
+    .D(s_axi_wdata),
+    .DE(tie_high),
+    .Q(write_data_0)
+  );
+
+  // A REGISTER THAT SAMPLES THE RESET PORT ITSELF
+  sky130_fd_sc_hd__and2_1 skew (
+    .A(s_axi_aresetn),
+    .B(s_axi_wdata),
+    .X(skew_next)
+  );
+  sky130_fd_sc_hd__dfxtp_1 \u_ctrl/u_regs/skew_window_0$_DFF_P_  (
+    .CLK(axi_clk),
+    .D(skew_next),
+    .Q(skew_window_0)
   );
 endmodule
