@@ -672,6 +672,11 @@ Requests that meet
    * - a W1C of an ``IRQ_STATUS`` bit that acts at the edge at which an
        event sets the bit
      - the bit stays set
+   * - a W1C of an ``IRQ_STATUS`` bit accepted at the edge at which an
+       event sets the bit, with a read of ``IRQ_STATUS`` accepted there too
+     - the read returns the bit clear, and the W1C clears the bit one edge
+       later, so the event is not seen in ``IRQ_STATUS``. Software that
+       clears only the bits that it has read set never meets this
    * - a W1C of ``IRQ_STATUS[4]`` accepted at the last ``axi_clk`` edge up
        to U+1
      - the bit stays set, since the W1C acts at the first ``axi_clk`` edge

@@ -503,9 +503,9 @@ bus and reads them back over one 32-bit return per lane:
   flag rises for exactly one ``axi_clk`` cycle at the edge after the one
   that accepts an AXI write into word 0 to 3 of a lane window, when the
   write's handshake took place. It has the master reset. The slave's
-  registers hold until the next write is accepted, at least one
-  ``axi_clk`` edge after the flag falls, since the next write waits for
-  ``BVALID``.
+  registers load only at the end of a cycle in which ``AWREADY`` is up,
+  at least one ``axi_clk`` edge after the flag falls, since the next write
+  waits for ``BVALID``.
 - Bank ``k`` writes the addressed word, byte by byte, at every ``clk`` edge
   at which the flag is high with lane ``k``. For a write accepted at
   ``clk`` edge T that is at T+3 and again at T+4 with the same value, so

@@ -266,9 +266,9 @@ module regfile #(
     // WRITE BUS TO THE LANE BANKS
     // Each lane's registers are held in its interface bank. The strobe holds
     // a write into a lane's words 0 to 3 for one axi_clk cycle. Address,
-    // data and strobes come straight from the slave's registers, which hold
-    // until the next write is accepted, no sooner than one axi_clk edge
-    // after the strobe falls.
+    // data and strobes come straight from the slave's registers, which load
+    // only at the end of a cycle with AWREADY up, no sooner than one axi_clk
+    // edge after the strobe falls.
     logic lane_setting_write;
 
     assign lane_setting_write = reg_write && write_lane && (write_word[5:2] == 4'd0);
