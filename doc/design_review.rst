@@ -1138,3 +1138,82 @@ Not shown by the reviewer: whether 18 spare clusters or so meet the
 partition's lower area bound, the spare reaches on the derivative's own
 slacks, the route lead of the H at the shorter arms, the derivative top's
 power and standby, and the partition's static drop.
+
+Review of the AXI write fix
+---------------------------
+
+One reviewer, with the requirements, the plan's Resets and Lane interface
+registers sections, the interface document's AXI sections, the RTL of the
+slave, the register file, the lane banks' write bus and the command
+strobes, the netlist check and the crossing entry, worked the fix through
+cycle by cycle and in zero-delay simulations of the top of its own. The
+review ran after the fix was committed and the tops were laid out, and
+before the bench was brought up to date. It found the fix itself in
+agreement with the documents: over 42 times of the AXI reset's fall around
+the accepting edge, a write acted exactly when its handshake took place,
+with the values at the ports at that edge, and the values that a master
+drives during its reset never reached a register. The edge take (4 cycles
+after the accepting edge), a lane word at T+3 and T+4, and a read returning
+the new value from the edge after the register changes agreed with the
+RTL. Its findings and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - W40-1
+     - high
+     - The top bench still expected a write to act at its accepting edge,
+       and a write met by the AXI reset to act without its handshake. Six of
+       the 15 bench items failed at both tops (registers, reset_master,
+       reset_axi, eyescan, lanes, training).
+     - The bench's model puts a write's effect one ``s_axi_aclk`` cycle
+       after the accepting edge, and a write with no handshake never acts.
+     - ``bench`` of sign-off at both tops
+   * - W40-2
+     - medium
+     - A W1C of ``IRQ_STATUS[1]`` and a read of ``IRQ_STATUS``, both
+       accepted at the edge at which a ``line_abandon`` event sets bit 1.
+       The read returns the bit clear, and the W1C clears it one edge
+       later, so the event is never seen. Before the fix the W1C acted at
+       the accepting edge and the event won.
+     - No change of the RTL, since software that clears only the bits that
+       it has read set never meets the case. The interface document
+       (Requests that meet) gives the outcome.
+     - the registers run's W1C sweep
+   * - W40-3
+     - medium
+     - The netlist check passed four wrong tops: the deciding flop taken
+       from the internal ready alone, the lanes' write flag made
+       combinational from it, a second deciding flop, and the write
+       registers loading in every cycle. The first and the last let a
+       master's values during its reset, or after its handshake, reach a
+       register in simulation.
+     - The check requires exactly one deciding flop, which samples the
+       synchronizer, feeds only flops on its own clock net, and write
+       registers that load with the internal ready. The first, second and
+       fourth cases, synthesized, fail on their rule.
+     - ``make check-axi-reset`` and its broken netlist
+   * - W40-4
+     - low
+     - A register that samples ``s_axi_aresetn`` itself, not through the
+       synchronizer, passed the check.
+     - Every load of the port outside the synchronizer fails.
+     - the broken netlist of ``make check-axi-reset``
+   * - W40-5
+     - low
+     - The plan and a comment said that the slave's write registers hold
+       until the next write is accepted. They also load at an edge with
+       ``AWREADY`` up and no handshake, as under the AXI reset.
+     - Text: they load at the end of every cycle with ``AWREADY`` up.
+     - none; text
+
+Not run by the reviewer: the layout-level checks, timing of the write
+registers' paths to the four banks, and the behaviour of the deciding flop
+inside its setup and hold window, which a zero-delay simulation cannot
+show.
