@@ -70,7 +70,9 @@ module nene_rx_tb;
   localparam int DWELL_DELAY = 7;       // edges from a segment's offset in the model to its first counted word
   localparam int FOLLOW_WINDOW = 48;    // edges from the first command of a burst to the first re-track
   localparam int RETRACK_SLACK = 8;     // model's window around 80 for a re-track that ends in a visible offset
-  localparam int COMMAND_PATH = 6;      // from a command's accepting edge to its take, as the lane sees it
+  localparam int WRITE_DELAY = 2;       // from a write's accepting edge to the axi_clk edge at which it acts
+  localparam int TAKE_DELAY = WRITE_DELAY + 2;    // from a command's accepting edge to the engine's take
+  localparam int COMMAND_PATH = TAKE_DELAY + 4;   // the same, as the lane sees it
 
   typedef enum {LANE_IDLE, LANE_TRAINING, LANE_LINKED, LANE_PARKED} lane_view_e;
   typedef enum {PATTERN_NONE, PATTERN_HIGH, PATTERN_LOW, PATTERN_MM_UP, PATTERN_MM_DOWN,
@@ -926,12 +928,16 @@ module nene_rx_tb;
     end
   endfunction
 
-  function automatic void apply_write(bit [15:0] addr, bit [31:0] data, bit [3:0] strb, int at);
+  // A write is noted at its accepting edge and acts one axi_clk cycle later,
+  // and its changes to the lanes are placed from that edge.
+  function automatic void apply_write(bit [15:0] addr, bit [31:0] data, bit [3:0] strb, int accepted);
     bit [15:0] a;
     bit [31:0] old;
+    int at;
     int k;
 
     a = addr & 16'hFFFC;
+    at = accepted + WRITE_DELAY;
     if (a == CTRL) begin
       old = shadow_ctrl;
       shadow_ctrl = merge(old, data, strb, CTRL_MASK);
@@ -1586,7 +1592,7 @@ module nene_rx_tb;
   localparam int MM_MAX = 80;             // largest detector sum of one word
   localparam int SURE_COUNT = 232;        // window count by which a fall must be certain
   localparam int LINK_TO_STATE = 6;       // from a word's capture to the sequencer's move on its link status
-  localparam int OVERRIDE_TO_END = 3;     // from the write that ends an interpolator override to the window ends, modulo 256
+  localparam int OVERRIDE_TO_END = WRITE_DELAY + 3;  // from the write that ends an interpolator override to the window ends, modulo 256
   localparam int UNLOCK_TRAIN_TIME = 600;
   localparam int UNLOCK_TRAIN_LONG = 1100;
 
@@ -2163,21 +2169,26 @@ module nene_rx_tb;
         fail("ol_valid or ol_sol set after reset");
     endtask
 
-    // A write and a read started at the same falling edge of s_axi_aclk.
+    // A write, and a read started lag s_axi_aclk cycles after it.
     static task write_with_read(input bit [15:0] write_addr, input bit [31:0] data, input bit [15:0] read_addr,
-                                output bit [31:0] read_data, output int write_at, output int read_at);
+                                output bit [31:0] read_data, output int write_at, output int read_at,
+                                input int lag = 0);
       bit [1:0] write_resp;
       bit [1:0] read_resp;
 
       fork
         axi.write(write_addr, data, 4'hF, write_resp, write_at);
-        axi.read(read_addr, read_data, read_resp, read_at);
+        begin
+          repeat (lag)
+            @(negedge s_axi_aclk);
+          axi.read(read_addr, read_data, read_resp, read_at);
+        end
       join
       if (write_resp !== OKAY || read_resp !== OKAY)
-        fail($sformatf("write %h and read %h together: responses %0d and %0d", write_addr, read_addr, write_resp,
-                       read_resp));
-      if (write_at != read_at)
-        fail($sformatf("write and read issued together were accepted at edges %0d and %0d", write_at, read_at));
+        fail($sformatf("write %h and read %h: responses %0d and %0d", write_addr, read_addr, write_resp, read_resp));
+      if (read_at != write_at + 2 * lag)
+        fail($sformatf("write and read issued %0d s_axi_aclk cycles apart were accepted at edges %0d and %0d", lag,
+                       write_at, read_at));
       note_write(write_addr, data, 4'hF, write_at);
     endtask
 
@@ -2440,11 +2451,18 @@ module nene_rx_tb;
       for (int k = 0; k < 4; k++)
         free_stats_words(k);
 
-      // WRITE AND READ AT ONE EDGE
+      // WRITE AND READ AT ONE EDGE OR NEXT
+      // A write acts at the axi_clk edge after its accepting edge, so a read
+      // accepted at either edge returns the old value.
       write_with_read(SKEW_WINDOW, 32'h5A, SKEW_WINDOW, data, write_at, read_at);
       if (data !== 16)
         fail($sformatf("a read with a write at the same edge returned %h, the old value 16 expected", data));
-      expect_reg(SKEW_WINDOW, 32'h5A);
+      write_with_read(SKEW_WINDOW, 32'h3C, SKEW_WINDOW, data, write_at, read_at, 1);
+      if (data !== 32'h5A)
+        fail($sformatf("a read one edge after a write returned %h, the old value 5a expected", data));
+      write_with_read(SKEW_WINDOW, 32'h66, SKEW_WINDOW, data, write_at, read_at, 2);
+      if (data !== 32'h66)
+        fail($sformatf("a read two edges after a write returned %h, the new value 66 expected", data));
 
       // REQUESTS BEHIND A PENDING RESPONSE
       write_behind_response();
@@ -2477,6 +2495,8 @@ module nene_rx_tb;
         fail("the scan of lane 1 did not end as one scan");
 
       // W1C AGAINST A SIMULTANEOUS EVENT
+      // The read is accepted at the edge at which the W1C acts, so it shows
+      // the bit as the W1C finds it.
       bring_up(4'hF, 32);
       wr(IRQ_STATUS, 32'hF);
       skew = '{0, 0, 0, 0};
@@ -2493,13 +2513,13 @@ module nene_rx_tb;
         event_edge = cycle;
         while (cycle < event_edge + trial * 2 - 6)
           wait_cycles(1);
-        write_with_read(IRQ_STATUS, 32'h2, IRQ_STATUS, sim_read, write_at, read_at);
+        write_with_read(IRQ_STATUS, 32'h2, IRQ_STATUS, sim_read, write_at, read_at, WRITE_DELAY / 2);
         wait_cycles(60);
         rd(IRQ_STATUS, later);
         if (lines.abandons != abandons + 1)
           fail($sformatf("trial %0d: the line model saw %0d abandons", trial, lines.abandons - abandons));
         if (sim_read[1] == later[1])
-          fail($sformatf("W1C at edge %0d after the marker: bit 1 read %0b with the write and %0b after", write_at -
+          fail($sformatf("W1C at edge %0d after the marker: bit 1 read %0b as the write acted and %0b after", write_at -
                          event_edge, sim_read[1], later[1]));
         if (sim_read[1])
           seen_set++;
@@ -4550,6 +4570,48 @@ module nene_rx_tb;
         note($sformatf("%s: U at edge %0d, bit set at %s", what, fall, from_u(set_edge, fall)));
     endtask
 
+    // A W1C of bit 4 accepted at the given edge, with the bit and irq set by
+    // an earlier event and the lanes' locks to fall at U. The W1C acts
+    // WRITE_DELAY edges after its acceptance. At the edge that takes the event
+    // it leaves the bit set and irq high. Before that edge it clears the bit,
+    // irq falls one s_axi_aclk cycle later, and the event sets both again.
+    static task w1c_around_fall(input bit [3:0] lanes, input int fall, input int edge_index, input string what);
+      int set_edge;
+      int acts;
+      int down;
+
+      set_edge = unlock_set_edge(fall, aclk_rise_edge);
+      acts = edge_index + WRITE_DELAY;
+      if (irq !== 1'b1)
+        fail($sformatf("%s: irq low before the W1C", what));
+      if (acts > set_edge)
+        fail($sformatf("%s: W1C aimed at %s acts after the event is taken at %s", what, from_u(edge_index, fall),
+                       from_u(set_edge, fall)));
+      w1c_at(edge_index, what);
+      if (acts == set_edge) begin
+        while (cycle < fall + 12)
+          @(negedge clk);
+        #0.5;
+        for (int k = 0; k < 4; k++)
+          if (lanes[k] && !fell_at(k, fall))
+            fail($sformatf("%s: the lock of lane %0d did not fall at edge %0d as the model placed it", what, k, fall));
+        down = first_after(irq_falls, fall - 8);
+        if (down >= 0)
+          fail($sformatf("%s: irq fell at %s", what, from_u(down, fall)));
+      end else begin
+        check_unlock(lanes, fall, 1, 1, what);
+        down = first_after(irq_falls, fall - 8);
+        if (down != acts + 2)
+          fail($sformatf("%s: irq fell at %s, at %s expected", what, down < 0 ? "no edge" : from_u(down, fall),
+                         from_u(acts + 2, fall)));
+      end
+      expect_reg(IRQ_STATUS, IRQ_UNLOCK, ~32'hF);
+      note($sformatf("%s: accepted at %s, acting at %s with the event taken at %s, irq %s", what,
+                     from_u(edge_index, fall), from_u(acts, fall), from_u(set_edge, fall),
+                     down < 0 ? "held" : $sformatf("fell at %s and rose at %s", from_u(down, fall),
+                                                   from_u(first_after(irq_rises, down), fall))));
+    endtask
+
     // Words that push the timing loop up and then down as training starts.
     // The code moves at once, which lets the model find the edge at which the
     // loop started and so the phase of every later lock window, and the
@@ -4776,7 +4838,7 @@ module nene_rx_tb;
         expect_reg(IRQ_STATUS, IRQ_UNLOCK, ~32'hF);
         wr(IRQ_STATUS, IRQ_UNLOCK);
         wait_cycles(4);
-        if (first_after(irq_falls, fall) != last_accept + 2)
+        if (first_after(irq_falls, fall) != last_accept + WRITE_DELAY + 2)
           fail($sformatf("irq fell at edge %0d after a W1C of bit 4 accepted at edge %0d", first_after(irq_falls, fall),
                          last_accept));
       end
@@ -4800,51 +4862,21 @@ module nene_rx_tb;
       wr(IRQ_ENABLE, IRQ_UNLOCK);
       edge_index = last_accept;
       wait_cycles(6);
-      if (first_after(irq_rises, edge_index) != edge_index + 2)
+      if (first_after(irq_rises, edge_index) != edge_index + WRITE_DELAY + 2)
         fail($sformatf("irq rose at edge %0d after IRQ_ENABLE[4] was set at edge %0d with the bit set",
                        first_after(irq_rises, edge_index), edge_index));
 
-      // W1C AT THE EDGE THAT TAKES THE EVENT
-      // The bit is still set from the last lane. A W1C accepted at the first
-      // edge of s_axi_aclk after U+1 leaves it set, so irq never falls.
-      kick(4'b0001, fall, 0);
-      fall_certain(4'b0001, fall);
-      set_edge = unlock_set_edge(fall, aclk_rise_edge);
-      w1c_at(set_edge, "W1C at the edge that takes the event");
-      wait_cycles(10);
-      if (!fell_at(0, fall))
-        fail("the lock of lane 0 did not fall for the W1C at the taking edge");
-      if (first_after(irq_falls, fall - 8) >= 0)
-        fail($sformatf("irq fell at %s with a W1C of bit 4 at %s", from_u(first_after(irq_falls, fall - 8), fall),
-                       from_u(set_edge, fall)));
-      expect_reg(IRQ_STATUS, IRQ_UNLOCK, ~32'hF);
-
-      // W1C BEFORE U
-      // Accepted at the last edge of s_axi_aclk before U, the W1C clears the
-      // bit, and the event sets it again at the first edge after U+1.
-      kick(4'b0010, fall, 0);
-      fall_certain(4'b0010, fall);
-      set_edge = unlock_set_edge(fall, aclk_rise_edge);
-      edge_index = axi_edge(fall - 1) ? fall - 1 : fall - 2;
-      w1c_at(edge_index, "W1C before U");
-      check_unlock(4'b0010, fall, 1, 1, "lane 1 after a W1C before U");
-      if (first_after(irq_falls, fall - 8) != edge_index + 2)
-        fail($sformatf("irq fell at edge %0d after a W1C accepted at edge %0d", first_after(irq_falls, fall - 8),
-                       edge_index));
-      expect_reg(IRQ_STATUS, IRQ_UNLOCK, ~32'hF);
-
-      // W1C AT U
-      // Where U is an edge of s_axi_aclk, a W1C accepted there clears the bit,
-      // and the event held from U+1 sets it again at U+2.
-      kick(4'b0100, fall, 0);
-      fall_certain(4'b0100, fall);
-      if (axi_edge(fall)) begin
-        w1c_at(fall, "W1C at U");
-        check_unlock(4'b0100, fall, 1, 1, "lane 2 after a W1C at U");
-        expect_reg(IRQ_STATUS, IRQ_UNLOCK, ~32'hF);
-      end else begin
-        note("U is no edge of s_axi_aclk, so no W1C met it");
-        check_unlock(4'b0100, fall, 1, 1, "lane 2");
+      // W1C AROUND THE EDGE THAT TAKES THE EVENT
+      // The bit is still set from the last lane. A W1C accepted at the last
+      // edge of s_axi_aclk up to U+1 acts at the edge that takes the event,
+      // and one accepted an edge earlier acts before it.
+      for (int earlier = 0; earlier < 2; earlier++) begin
+        kick(4'b0001, fall, 0);
+        fall_certain(4'b0001, fall);
+        set_edge = unlock_set_edge(fall, aclk_rise_edge);
+        w1c_around_fall(4'b0001, fall, set_edge - WRITE_DELAY - 2 * earlier,
+                        $sformatf("lane 0, W1C accepted %0d edges before the edge that takes the event",
+                                  WRITE_DELAY + 2 * earlier));
       end
 
       // SEVERAL LANES AT ONE EDGE
@@ -4856,7 +4888,7 @@ module nene_rx_tb;
       w1c_at(set_edge + 2, "W1C after the event of four lanes");
       check_unlock(4'hF, fall, 1, 1, "four lanes at one edge");
       wait_cycles(40);
-      if (first_after(irq_falls, fall) != set_edge + 4 || first_after(irq_rises, set_edge + 2) >= 0)
+      if (first_after(irq_falls, fall) != set_edge + 2 + WRITE_DELAY + 2 || first_after(irq_rises, set_edge + 2) >= 0)
         fail($sformatf("irq fell at edge %0d and rose again at %0d after a W1C at %0d of the event of four lanes",
                        first_after(irq_falls, fall), first_after(irq_rises, set_edge + 2), set_edge + 2));
       expect_reg(IRQ_STATUS, 0, ~32'hF);
@@ -4908,10 +4940,38 @@ module nene_rx_tb;
       if (!fell_at(1, fall - 1))
         fail($sformatf("the lock of lane 1 did not fall at edge %0d, one before lane 0's", fall - 1));
       wait_cycles(40);
-      if (first_after(irq_falls, fall) != set_edge + 4 || first_after(irq_rises, set_edge + 2) >= 0)
+      if (first_after(irq_falls, fall) != set_edge + 2 + WRITE_DELAY + 2 || first_after(irq_rises, set_edge + 2) >= 0)
         fail($sformatf("irq fell at edge %0d and rose again at %0d after a W1C at %0d of two events taken together",
                        first_after(irq_falls, fall), first_after(irq_rises, set_edge + 2), set_edge + 2));
       expect_reg(IRQ_STATUS, 0, ~32'hF);
+
+      // W1C ON THE OTHER PARITY
+      // Lane 1's windows now end one edge before lane 0's, at the other
+      // parity of s_axi_aclk, so the two W1C cases meet U+1 and U-1 where
+      // they met U and U-2 on lane 0, or the reverse.
+      @(negedge clk);
+      #0.4;
+      lane = -1;
+      for (int k = 3; k > 0; k--)
+        if (window_known(k) && window_known(0)
+            && axi_edge(cycle + LOCK_WINDOW - tracker[k].lead().window_count)
+               != axi_edge(cycle + LOCK_WINDOW - tracker[0].lead().window_count))
+          lane = k;
+      if (lane < 0) begin
+        fail("no lane's lock windows end at the other parity of s_axi_aclk from lane 0's");
+      end else begin
+        kick(4'(1 << lane), fall);
+        fall_certain(4'(1 << lane), fall);
+        check_unlock(4'(1 << lane), fall, 1, 1, $sformatf("lane %0d, windows ending at the other parity", lane));
+        for (int earlier = 0; earlier < 2; earlier++) begin
+          kick(4'(1 << lane), fall, 0);
+          fall_certain(4'(1 << lane), fall);
+          set_edge = unlock_set_edge(fall, aclk_rise_edge);
+          w1c_around_fall(4'(1 << lane), fall, set_edge - WRITE_DELAY - 2 * earlier,
+                          $sformatf("lane %0d, W1C accepted %0d edges before the edge that takes the event", lane,
+                                    WRITE_DELAY + 2 * earlier));
+        end
+      end
 
       // LEAVING AND REACHING READY AT U
       calibrate_burst(2);
@@ -4968,9 +5028,9 @@ module nene_rx_tb;
       wr(IRQ_STATUS, IRQ_MASK);
 
       // RE-TRACK WINDOW OF A SCAN
-      // Falls at the take (A+6) and at the edge before the first freeze (A+85)
-      // set the bit. Each lane's windows end at one parity of s_axi_aclk, so
-      // the lane is picked for the offset.
+      // Falls at the take as the lane sees it (A + COMMAND_PATH) and at the
+      // edge before the first freeze set the bit. Each lane's windows end at
+      // one parity of s_axi_aclk, so the lane is picked for the offset.
       locks_steady(4'hF);
       @(negedge clk);
       #0.4;
@@ -5030,15 +5090,16 @@ module nene_rx_tb;
       edge_index = last_accept;
       done_edge = edge_index + COMMAND_PATH + scan_cycles(0);
       start = tracker[lane].next_index();
-      before_accept(done_edge - TAIL_CYCLES - 40, "interpolator override");
+      before_accept(done_edge - TAIL_CYCLES - 40 - WRITE_DELAY, "interpolator override");
       wr(lane_reg(lane, OVR_EN), 32'h80);
       wait_cycles(20);
       tracker[lane].keep_together(start, start + 1);
       start = tracker[lane].next_index();
-      before_accept(done_edge - TAIL_CYCLES, "release of the interpolator override");
+      before_accept(done_edge - TAIL_CYCLES - WRITE_DELAY, "release of the interpolator override");
       wr(lane_reg(lane, OVR_EN), 32'h0);
-      if (last_accept != done_edge - TAIL_CYCLES)
-        fail($sformatf("override released at edge %0d, not at %0d", last_accept, done_edge - TAIL_CYCLES));
+      if (last_accept != done_edge - TAIL_CYCLES - WRITE_DELAY)
+        fail($sformatf("override released at edge %0d, not at %0d", last_accept,
+                       done_edge - TAIL_CYCLES - WRITE_DELAY));
       wait_scan_done(lane, edge_index, done_edge);
       wait_cycles(16);
       tracker[lane].keep_together(start, start + 1);
