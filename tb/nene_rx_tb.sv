@@ -2901,7 +2901,6 @@ module nene_rx_tb;
       int first_access;
 
       old_skew = shadow_skew;
-      axi.hidden_write_at = -1;
       @(posedge s_axi_aclk);
       transfer_issue = cycle + 1;
       fork
@@ -2925,8 +2924,6 @@ module nene_rx_tb;
       wait (transfer_done);
       if (kind == TRANSFER_WRITE && transfer_accept >= 0)
         note_write(SKEW_WINDOW, old_skew ^ 32'h3, 4'hF, transfer_accept);
-      if (axi.hidden_write_at >= 0)
-        note_write(axi.hidden_write_addr, axi.hidden_write_data, axi.hidden_write_strb, axi.hidden_write_at);
       wait (side_done);
       if (resp !== OKAY || data !== ID_VALUE)
         fail($sformatf("first read after the AXI reset (delay %0d): %h with response %0d", delay, data, resp));
@@ -2941,16 +2938,15 @@ module nene_rx_tb;
     endtask
 
     // The reset falls a quarter of a clk cycle before the s_axi_aclk edge that
-    // would accept a CTRL write, with AWREADY and WREADY up. The write still
-    // acts whole at that edge, the master sees no handshake, and every other
-    // register keeps its value.
+    // would accept a CTRL write, with AWREADY and WREADY up and the master's
+    // request held. No handshake takes place at that edge, so the write never
+    // acts and every register keeps its reset value.
     static task axi_reset_at_write();
       bit [1:0] resp;
       int accepted;
       realtime rise;
       expected_reg_t table_regs[$];
 
-      axi.hidden_write_at = -1;
       write_returned = 0;
       fork
         begin
@@ -2964,6 +2960,8 @@ module nene_rx_tb;
         #2;
       end while (s_axi_awready !== 1'b1);
       #(rise + 2.0 * period_ns - period_ns / 4.0 - $realtime);
+      if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1 || s_axi_awaddr != CTRL)
+        fail("AWREADY and WREADY were not up for the CTRL write as the AXI reset fell");
       s_axi_aresetn = 0;
       axi.abort = 1;
       #2;
@@ -2979,17 +2977,10 @@ module nene_rx_tb;
       wait (write_returned);
       if (accepted >= 0)
         fail($sformatf("the CTRL write cut by the AXI reset was accepted at edge %0d", accepted));
-      if (axi.hidden_write_at < 0 || axi.hidden_write_addr != CTRL)
-        fail("AWREADY and WREADY were not up for the CTRL write at the AXI reset");
-      else
-        note_write(CTRL, 32'h0000_010F, 4'hF, axi.hidden_write_at);
 
       reset_table(table_regs);
-      foreach (table_regs[i]) begin
-        if (table_regs[i].addr == CTRL)
-          table_regs[i].value = shadow_ctrl;
+      foreach (table_regs[i])
         expect_reg(table_regs[i].addr, table_regs[i].value, table_regs[i].mask);
-      end
       if (!outputs_known())
         fail("an output unknown after the AXI reset");
     endtask

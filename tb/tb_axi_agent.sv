@@ -61,36 +61,12 @@ module tb_axi_agent (
 
   // WRITE
 
-  // A handshake counts only at an edge outside the AXI reset.
+  // A handshake counts only at an edge outside the AXI reset, and a write
+  // acts exactly when its handshake took place.
   bit edge_in_reset;
 
   always @(posedge aclk)
     edge_in_reset = !aresetn;
-
-  // A write whose AWREADY and WREADY were up after an edge still acts at the
-  // next one when s_axi_aresetn falls in between, though the master sees no
-  // handshake. Its edge is reported as an accepted one would be. The readies
-  // are sampled 2 ns after the edge, clear of the netlist runs' flop delay
-  // and ahead of any reset that the bench drives.
-  bit write_ready_up;
-  int hidden_write_at = -1;
-  bit [15:0] hidden_write_addr;
-  bit [31:0] hidden_write_data;
-  bit [3:0] hidden_write_strb;
-
-  always @(posedge aclk) begin
-    bit taken;
-
-    taken = !aresetn && write_ready_up;
-    #(2 * SETTLE);
-    if (taken) begin
-      hidden_write_at = cycle;
-      hidden_write_addr = awaddr;
-      hidden_write_data = wdata;
-      hidden_write_strb = wstrb;
-    end
-    write_ready_up = aresetn && awready && wready;
-  end
 
   // Drives AW and W together at the next falling edge, or at once when
   // at_once is set by a caller that stands at a falling edge or a stopped
