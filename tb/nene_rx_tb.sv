@@ -1254,6 +1254,7 @@ module nene_rx_tb;
   // the fifth edge.
   localparam int RELEASE_LOW_EDGES = 3;
   localparam int RELEASE_READ_EDGE = 5;
+  localparam int MET_LINES = 16;        // lines sent while the AXI reset meets writes
 
   int axi_release_edges;
 
@@ -2985,6 +2986,109 @@ module nene_rx_tb;
         fail("an output unknown after the AXI reset");
     endtask
 
+    // WRITES MET BY THE AXI RESET
+    // The ports are driven by hand. A write to addr is presented at a falling
+    // edge of s_axi_aclk, and AWVALID and WVALID are seen at the next edge E,
+    // so AWREADY and WREADY are up from E. s_axi_aresetn falls the given
+    // number of half clk cycles after E, and the master drops its valids at
+    // once and drives the bus address and data instead. The handshake takes
+    // place at E+1, four half cycles after E, only when the reset is still
+    // high there, and then the write acts whole with what the port showed at
+    // E+1. Otherwise it must never act.
+    static task write_met_by_reset(input bit [15:0] addr, input bit [31:0] data, input int half_cycles,
+                                   input bit [15:0] bus_addr, input bit [31:0] bus_data, input int hold,
+                                   input string what);
+      realtime rise;
+      int seen;
+      int lines_before;
+
+      lines_before = lines.lines_out;
+      @(negedge s_axi_aclk);
+      axi.awaddr = addr;
+      axi.wdata = data;
+      axi.wstrb = 4'hF;
+      axi.awvalid = 1;
+      axi.wvalid = 1;
+      @(posedge s_axi_aclk);
+      rise = $realtime;
+      #2;
+      seen = cycle;
+      if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1)
+        fail($sformatf("%s: AWREADY %b and WREADY %b after the edge that saw the write", what, s_axi_awready,
+                       s_axi_wready));
+      #(rise + half_cycles * period_ns / 2.0 - $realtime);
+      s_axi_aresetn = 0;
+      axi.awvalid = 0;
+      axi.wvalid = 0;
+      axi.awaddr = bus_addr;
+      axi.wdata = bus_data;
+      if (half_cycles > 4)
+        note_write(addr, data, 4'hF, seen + 2);
+      repeat (hold)
+        @(posedge s_axi_aclk);
+      @(negedge s_axi_aclk);
+      s_axi_aresetn = 1;
+      check_after_reset(lines_before, what);
+    endtask
+
+    // Every register that a write can change reads as the shadows hold it,
+    // no event has been set since IRQ_STATUS was cleared, the lanes are READY
+    // and aligned, and a line has left ol_ since the reset.
+    static task check_after_reset(input int lines_before, input string what);
+      expected_reg_t table_regs[$];
+      bit [31:0] data;
+
+      table_regs = '{'{ID, ID_VALUE, '1}, '{CTRL, shadow_ctrl, '1}, '{CMD, 0, '1}, '{IRQ_STATUS, 0, ~IRQ_UNLOCK},
+                     '{IRQ_ENABLE, shadow_irq_enable, '1}, '{SKEW_WINDOW, shadow_skew, '1}, '{ES_CTRL, shadow_es, '1},
+                     '{TRAIN_TIME, shadow_train, '1}, '{CLASSES, N_CLASSES, '1}, '{STATUS, 32'hFF, 32'h3FF}};
+      for (int k = 0; k < 4; k++) begin
+        table_regs.push_back('{lane_reg(k, LANE_CFG), shadow_lane_cfg[k], '1});
+        table_regs.push_back('{lane_reg(k, OVR_EN), shadow_ovr_en[k], '1});
+        table_regs.push_back('{lane_reg(k, OVR_TAP), shadow_ovr_tap[k], '1});
+        table_regs.push_back('{lane_reg(k, OVR_MISC), shadow_ovr_misc[k], '1});
+      end
+      foreach (table_regs[i]) begin
+        rd(table_regs[i].addr, data);
+        if ((data & table_regs[i].mask) !== (table_regs[i].value & table_regs[i].mask))
+          fail($sformatf("%s: register %h reads %h, %h expected (mask %h)", what, table_regs[i].addr, data,
+                         table_regs[i].value, table_regs[i].mask));
+      end
+      for (int k = 0; k < 4; k++)
+        if (shadow_ovr_en[k] == 0 && pin_codes(k) == '0)
+          fail($sformatf("%s: lane %0d codes pinned at 0", what, k));
+      if (lines.lines_out == lines_before || lines.abandons != 0)
+        fail($sformatf("%s: %0d lines out and %0d abandoned since the reset", what, lines.lines_out - lines_before,
+                       lines.abandons));
+      note($sformatf("%s: %0d registers checked, %0d lines out since the reset, %0d queued", what, table_regs.size(),
+                     lines.lines_out - lines_before, source[0].queued()));
+    endtask
+
+    static task writes_met_by_reset();
+      int start;
+
+      wr(IRQ_STATUS, IRQ_MASK);
+      start = stream_now();
+      for (int i = 0; i < MET_LINES; i++)
+        queue_line(start + i * LINE_PERIOD, 16'(208 + i), lane_skew);
+
+      // No handshake
+      write_met_by_reset(TRAIN_TIME, 32'h0000_0123, 1, SKEW_WINDOW, 32'h0000_0055, 2,
+                         "TRAIN_TIME write, reset half a clk cycle after E");
+      write_met_by_reset(TRAIN_TIME, 32'h0000_0123, 3, SKEW_WINDOW, 32'h0000_0055, 3,
+                         "TRAIN_TIME write, reset half a clk cycle before E+1");
+      write_met_by_reset(CTRL, 32'h0000_010F, 1, CTRL, 32'h0, 4, "CTRL rewrite whose data the reset clears");
+      write_met_by_reset(lane_reg(2, OVR_TAP), 32'h1555_2AAA, 3, lane_reg(1, OVR_EN), 32'hFF, 2,
+                         "lane 2 OVR_TAP write with lane 1 OVR_EN on the bus");
+      write_met_by_reset(SKEW_WINDOW, 32'h0000_0005, 1, SKEW_WINDOW, 32'h0000_0005, 3,
+                         "SKEW_WINDOW write held on the bus through the reset");
+
+      // Handshake at E+1
+      write_met_by_reset(lane_reg(2, OVR_TAP), 32'h0AAA_5555, 5, lane_reg(1, OVR_EN), 32'hFF, 4,
+                         "lane 2 OVR_TAP write taken at E+1, reset half a clk cycle after");
+      write_met_by_reset(TRAIN_TIME, 32'h0000_0040, 5, SKEW_WINDOW, 32'h0000_0055, 2,
+                         "TRAIN_TIME write taken at E+1, reset half a clk cycle after");
+    endtask
+
     static task test_reset_axi();
       int start;
       int lines_sent;
@@ -3004,6 +3108,8 @@ module nene_rx_tb;
       for (int kind = 0; kind < 3; kind++)
         for (int delay = 0; delay < (kind == 2 ? 16 : 10); delay++)
           axi_reset_during(transfer_e'(kind), delay);
+      writes_met_by_reset();
+      lines_sent += MET_LINES;
       for (int k = 0; k < 4; k++)
         check_lane_status(k);
       wait_traffic_done(280);
