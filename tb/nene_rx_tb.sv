@@ -2278,6 +2278,43 @@ module nene_rx_tb;
       expect_reg(SKEW_WINDOW, 32'h42);
     endtask
 
+    // A lane write whose master moves the bus to another lane's word at the
+    // falling edge after the accepting edge. The write acts one s_axi_aclk
+    // cycle later, but with what the port showed at the accepting edge.
+    static task lane_write_bus_moves();
+      bit ready;
+
+      @(negedge s_axi_aclk);
+      axi.awaddr = lane_reg(3, OVR_TAP);
+      axi.wdata = 32'h1234_5678;
+      axi.wstrb = 4'hF;
+      axi.awvalid = 1;
+      axi.wvalid = 1;
+      axi.bready = 1;
+      for (int waited = 0; waited < 8; waited++) begin
+        #1;
+        ready = s_axi_awready && s_axi_wready;
+        @(negedge s_axi_aclk);
+        if (ready)
+          break;
+      end
+      if (!ready)
+        fail("the lane write before the moving bus was never accepted");
+      axi.awvalid = 0;
+      axi.wvalid = 0;
+      axi.awaddr = lane_reg(0, OVR_EN);
+      axi.wdata = 32'hFF;
+      note_write(lane_reg(3, OVR_TAP), 32'h1234_5678, 4'hF, cycle);
+      #1;
+      if (s_axi_bvalid !== 1'b1 || s_axi_bresp !== OKAY)
+        fail($sformatf("lane write before the moving bus: BVALID %b with response %0d", s_axi_bvalid, s_axi_bresp));
+      @(negedge s_axi_aclk);
+      axi.bready = 0;
+      expect_reg(lane_reg(3, OVR_TAP), 32'h1234_5678);
+      expect_reg(lane_reg(0, OVR_EN), 0);
+      wr(lane_reg(3, OVR_TAP), 0);
+    endtask
+
     static task read_behind_response();
       bit ready;
 
@@ -2468,6 +2505,7 @@ module nene_rx_tb;
       // REQUESTS BEHIND A PENDING RESPONSE
       write_behind_response();
       read_behind_response();
+      lane_write_bus_moves();
       wr(SKEW_WINDOW, 16);
 
       // COMMAND STROBES
