@@ -261,6 +261,23 @@ module reset_values_tb;
     rst_n = 1;
   endtask
 
+  // A write of one word with rst_n falling half a clk cycle after its
+  // accepting edge, before the word would change. Its response follows the
+  // release, and the word keeps its reset value.
+  task automatic write_met_by_master_reset(input int lane, input int word);
+    fork
+      write_word(lane, word, ~reset_value(word), 4'hF);
+      begin
+        do begin
+          @(negedge s_axi_aclk);
+          #SETTLE;
+        end while (!(s_axi_awvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1));
+        @(posedge s_axi_aclk);
+        master_reset();
+      end
+    join
+  endtask
+
   // SETUP
 
   initial begin
@@ -329,6 +346,10 @@ module reset_values_tb;
 
       master_reset();
       expect_word(lane, 0, LANE_CFG_RESET, $sformatf("lane %0d after a write of byte 2 and a master reset", lane));
+
+      // WRITE MET BY A MASTER RESET
+      write_met_by_master_reset(lane, lane);
+      expect_reset(lane, $sformatf("lane %0d after a write of %s met by a master reset", lane, word_name(lane)));
     end
 
     finish();
