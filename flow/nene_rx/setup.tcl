@@ -95,7 +95,7 @@ set tie_separation 1.0          ;# from a tie cell to its load
 
 # CLOCK TREE
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_buffers {sky130_fd_sc_hd__clkbuf_16}
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_slew 0.2              ;# at the registers, slow corner
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set delay_cell sky130_fd_sc_hd__clkbuf_2
