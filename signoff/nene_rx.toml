@@ -19,8 +19,9 @@ lef = "build/rx_lane/rx_lane.lef"
 gds = "build/rx_lane/final.gds"
 lib = { slow = "build/rx_lane/rx_lane_slow.lib", typical = "build/rx_lane/rx_lane_typical.lib", fast = "build/rx_lane/rx_lane_fast.lib" }
 
-# Reset values of the lanes' writable words at power-up, and after a master
-# reset that follows a full write or a write of the descrambler's byte alone.
+# Reset values of the lanes' writable words at power-up, after a master reset
+# that follows a full write or a write of the descrambler's byte alone, and
+# after a master reset that falls between a write's accepting edge and its act.
 [[extra_bench]]
 top = "reset_values_tb"
 files = ["tests/reset_values_tb.sv"]
@@ -111,6 +112,18 @@ fails = "bench:run/test=registers"
 [[fault]]
 patch = "tests/faults/unlock_event_not_held.patch"
 fails = "bench:run/test=training"
+
+[[fault]]
+patch = "tests/faults/write_take_without_reset.patch"
+fails = "bench:run/test=reset_axi"
+
+[[fault]]
+patch = "tests/faults/write_registers_every_edge.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/write_from_ready.patch"
+fails = "bench:run/test=registers"
 
 # Feed points where the chip's grid meets the block: both ends of every met5
 # strap that reaches the die edge. Written by scripts/power_sources.py from

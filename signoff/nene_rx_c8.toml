@@ -22,8 +22,9 @@ lef = "build/rx_lane_c8/rx_lane_c8.lef"
 gds = "build/rx_lane_c8/final.gds"
 lib = { slow = "build/rx_lane_c8/rx_lane_c8_slow.lib", typical = "build/rx_lane_c8/rx_lane_c8_typical.lib", fast = "build/rx_lane_c8/rx_lane_c8_fast.lib" }
 
-# Reset values of the lanes' writable words at power-up, and after a master
-# reset that follows a full write or a write of the descrambler's byte alone.
+# Reset values of the lanes' writable words at power-up, after a master reset
+# that follows a full write or a write of the descrambler's byte alone, and
+# after a master reset that falls between a write's accepting edge and its act.
 [[extra_bench]]
 top = "reset_values_tb"
 files = ["tests/reset_values_tb.sv"]
