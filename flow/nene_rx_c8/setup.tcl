@@ -28,3 +28,10 @@ set spare_area_base 146000      ;# estimated cell area, um2
 set spare_area_band {2190 4380}  ;# 1.5% to 3% of it
 set spare_total_goal 146700     ;# spares included
 set spare_area_goal 142320      ;# spares aside
+
+# CLOCK TREE
+# The smaller buffers left this top's trees later than its partitions, so the
+# branches of the H took a delay cell, and the hold repair that followed on
+# the fe_ inputs cost them 0.62 ns of their 6.0 ns budget. With clkbuf_16
+# alone the trees need no branch delay and the inputs take 5.898 ns.
+set clock_buffers {sky130_fd_sc_hd__clkbuf_16}
