@@ -1190,6 +1190,14 @@ of the flat design is at most 0.8 ns.
   (Clock gates of register groups) are sinks of the tree that clocks them,
   and their own trees are built first, so that the trees above are
   balanced to the registers behind each gate.
+- The 16-class top's trees are built from ``clkbuf_4``, ``clkbuf_8`` and
+  ``clkbuf_16``, so that each buffer is sized by its load. With
+  ``clkbuf_16`` alone the top's own power reached 13.588 mW in the first
+  layout of release 3.1, over its 13.5 mW goal, and 12.484 mW with the
+  three sizes. The derivative's top keeps ``clkbuf_16`` alone, because its
+  trees with the smaller cells came later than its partitions and the H's
+  delay cell that followed cost the ``fe_`` inputs their budget
+  (``runs/release-3.1.rst``).
 
 .. list-table:: Partition clock pin arrival from the ``clk`` pin, run release-2.1
    :header-rows: 1
