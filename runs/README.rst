@@ -724,3 +724,58 @@ use estimated parasitics and ideal clocks.
      - 0
      - 146,861 cells
      - ``release-3.0.rst``
+   * - pre-3.1
+     - f6207a9
+     - ``nene_rx`` and ``nene_rx_c8``
+     - GDS, whole sign-off with release 3.0's bench: layout, timing and deck groups passed; bench groups, levels and faults failed on the old bench and partition reports; ``nene_rx`` over its power goal (13.588 mW)
+     - +1.089 / +1.312
+     - 0
+     - +0.102 / +0.101
+     - 0
+     - 0
+     - 145,710 cells at ``nene_rx``
+     - ``release-3.1.rst``
+   * - clock-3.1
+     - cfcbfdc
+     - ``nene_rx``
+     - GDS with ``clkbuf_4`` to ``clkbuf_16`` in the tree list; sign-off parasitics, slack, electrical, clocks and power passed
+     - +0.778
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 147,197 cells
+     - ``release-3.1.rst``
+   * - c8-3.1
+     - a300fad
+     - ``nene_rx_c8``
+     - GDS with ``clkbuf_4`` to ``clkbuf_16``: sign-off passed, but the project's port budgets (``fe_`` inputs 6.567 of 6.0 ns) and flat hold in shift (-0.019 ns) failed; with ``clkbuf_16`` alone both passed
+     - +1.394
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 139,874 cells
+     - ``release-3.1.rst``
+   * - release-3.1
+     - a300fad, b35c2ea
+     - ``rx_lane`` and ``rx_lane_c8``
+     - whole sign-off on release 3.0's layouts: SIGNOFF PASS at both
+     - +0.767 / +1.218
+     - 0
+     - +0.088 / +0.044
+     - 0
+     - 0
+     - 123,951 / 104,403 cells
+     - ``release-3.1.rst``
+   * - release-3.1
+     - a300fad, b35c2ea
+     - ``nene_rx`` and ``nene_rx_c8``
+     - whole sign-off: SIGNOFF OPEN at ``nene_rx`` on the listed cell-area goal, SIGNOFF PASS at ``nene_rx_c8``; project checks pass but ``nene_rx``'s listed repair cells
+     - +0.778 / +1.312
+     - 0
+     - +0.102 / +0.101
+     - 0
+     - 0
+     - 147,197 / 139,195 cells
+     - ``release-3.1.rst``

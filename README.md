@@ -18,51 +18,43 @@ die (design plan, Class count and Eight-class derivative). Both products
 share the flow, the project's checks, sign-off and the hand-off, and `make
 signoff`, `make handoff` and `make ci` cover both.
 
-![routed 16-class top, run release-3.0](runs/release-3.0/nene_rx_routed.png)
+![routed 16-class top, run release-3.1](runs/release-3.1/nene_rx_routed.png)
 
-The 16-class top `nene_rx` of run release-3.0: four `rx_lane` along the
+The 16-class top `nene_rx` of run release-3.1: four `rx_lane` along the
 south edge, the four line-buffer macros above them and the register file
 by the AXI pins on the west edge. The derivative's top of the same run is
-`runs/release-3.0/nene_rx_c8_routed.png`.
+`runs/release-3.1/nene_rx_c8_routed.png`.
 
-## Release 3.0
+## Release 3.1
 
-Release 3.0 builds both products from one RTL, with release 2.2's
-timing-unlock interrupt in the RTL rather than in metal, and with two
-design fixes (`runs/release-3.0.rst`):
+Release 3.1 is release 3.0 with one design fix, in the AXI slave
+(`runs/release-3.1.rst`). In release 3.0 a write whose `AWREADY` was up
+when `s_axi_aresetn` fell still loaded the register file at the next
+`axi_clk` edge, with the address and data that the master drove during its
+reset. Now the slave takes address, data and strobes into registers at the
+accepting edge, one flop decides from the port's handshake whether the
+write acts, and the register file, the command strobes and the lanes'
+write bus load from those registers one `axi_clk` edge later. A register
+therefore changes one `s_axi_aclk` cycle after the accepting edge, and
+`BVALID` keeps its timing (interface document, AXI4-Lite behaviour). The
+AXI reset check of the synthesized top (`make check-axi-reset`) holds the
+new paths to their rules, and the top's sign-off configuration carries the
+fix's three hand-made mutants as faults.
 
-- The 8b/10b decoder gives the K flag only to the twelve special code
-  groups. Before, an invalid group whose 6b sub-block could start a K
-  character came out as a K character, so one bit error in a payload
-  symbol made the line slice skip a word and abandon the whole line.
-- The AXI reset clears the interface state from a `clk` copy of its
-  synchronizer, so its assertion can no longer fall inside the setup
-  window of the register file's load enables. The ports still drop as soon
-  as `s_axi_aresetn` falls, and the release takes one `s_axi_aclk` cycle
-  more. A check of the synthesized top (`make check-axi-reset`) holds this.
+The top's clock trees are now built from `clkbuf_4`, `clkbuf_8` and
+`clkbuf_16`, as the partition's are. With `clkbuf_16` alone the new
+layout's trees came out deeper, and the top's own power rose to 13.588 mW,
+over its goal of 13.5 mW.
 
-Run release-3.0, on commit 129dae5 from a fresh clone with an empty
-`build/` and HOME, gave SIGNOFF PASS at `rx_lane` and `rx_lane_c8`, and
-SIGNOFF OPEN at `nene_rx` on release 1.2's cell-area row alone, which
-`signoff/pending` lists. The derivative's top `nene_rx_c8` had not finished
-its release-run sign-off at this commit. Its layout is the same file as the
-pre-run's (identical `final.def`), where sign-off's logic, layout, timing
-and deck groups passed, and its project checks passed on this layout, so
-its figures below come from those runs. Commits after 129dae5 change the
-bench, CI's steps, the documents and the records only:
-
-- The top bench's tasks are static methods of a class (3711d0e), so the
-  bench builds in about 28 s rather than 13 minutes, with the same run
-  logs, coverage and mutant verdicts.
-- The registers run holds a second write and a second read behind a
-  response that waits for BREADY or RREADY (5f41072). Control mutant 92
-  (`!write_response` held at 1 in `axi_slave.sv`), which survived the
-  release run, is now caught: 29 of 30 and 20 of 20 at the top.
-- The bench judges the AXI outputs 5 ns after `s_axi_aresetn` falls
-  (6f5e7e1). At 2 ns, the routed netlist with unit flop delays had not yet
-  cleared them, so `make check-power` failed in the release run on the
-  bench's netlist runs although its figures were in. With 6f5e7e1 it passed
-  on the same netlists.
+Run release-3.1 laid out both tops again from commit a300fad (the
+derivative's top from b35c2ea, which differs only in the derivative's
+tree list), at 4 threads, reusing the partitions' layouts, which the fix
+does not touch. Sign-off ran at all four levels with `--record`, the
+partitions first: SIGNOFF PASS at `rx_lane`, `rx_lane_c8` and
+`nene_rx_c8`, and SIGNOFF OPEN at `nene_rx` on release 1.2's cell-area
+row alone, which `signoff/pending` lists with this run's figure. Every
+project check passed on both products but `nene_rx`'s repair-cell count,
+listed too. The records are in `runs/release-3.1.rst`.
 
 The ECO scripts and patches of releases 1.1.1 and 2.2 stand in `eco/1.1.1/`
 and `eco/2.2/`, with their router hooks in `tools/eco/`. They run from their
@@ -72,6 +64,7 @@ own commits, 5e39bd0 and 24b0b31, and the build does not read them.
 
 | release | commit | records | what it is |
 |---|---|---|---|
+| 3.0 | 129dae5 | `runs/fold-3.0.rst`, `runs/top-3.0.rst`, `runs/c8-1.rst`, `runs/release-3.0.rst` | both products from one RTL, with the decoder and AXI reset fixes |
 | 2.2 | 24b0b31 | `runs/eco-2.2.rst`, `runs/release-2.2.rst` | the timing-unlock interrupt made in metal on release 2.1's spares |
 | 2.1 | f9627ac | `runs/spares-2.1.rst`, `runs/release-2.1.rst` | release 2.0 with spare cells in both levels |
 | 2.0 | 0ad94d9 | `runs/grade-2.0.rst`, `runs/release-2.0.rst` | the 90 MHz grade |
@@ -81,9 +74,10 @@ own commits, 5e39bd0 and 24b0b31, and the build does not read them.
 
 `git checkout COMMIT` and `make signoff` rebuild a release alone.
 
-## Targets and results of release 3.0
+## Targets and results of release 3.1
 
-All figures are from run release-3.0 (commit 129dae5). Setup is at ss
+All figures are from run release-3.1 (commits a300fad and b35c2ea). The
+partitions' layouts are release 3.0's, byte for byte. Setup is at ss
 1.60 V 100 C and hold at ff, with 5% OCV. Flat timing is the project's
 check with all four instances and sign-off's parasitics. Figures that rest
 on the SRAMs' typical-only views (macro paths, SRAM power, and so the IR
@@ -92,45 +86,58 @@ drop) are estimates.
 | target | specification | 16-class (`rx_lane` / `nene_rx`) | derivative (`rx_lane_c8` / `nene_rx_c8`) |
 |---|---|---|---|
 | core clock period (goal of the grade) | at most 11.111 ns | 11.111 ns at both levels | 11.111 ns at both levels |
-| setup | slack >= 0 | +0.767 / +0.610 ns, flat +0.609 ns | +1.218 / +1.400 ns, flat +1.215 ns |
-| hold at ff, and at ss | slack >= 0 | +0.088 / +0.101 ns, flat +0.059 ns at ff and +0.361 ns at ss | +0.044 / +0.099 ns, flat +0.017 ns at ff and +0.198 ns at ss |
-| partition port budgets (sets v3 and c8-v1) | outside delay taken by the top within the set | `fe_` in 5.855, out 5.811 of 6.0 ns; north 0.874 and 1.069 of 2.778 ns; scan 5.641 and 5.478 of 7.5 ns | `fe_` in 5.948, out 5.898 of 6.0 ns; north 0.745 and 1.167 of 2.778 ns; scan 4.661 and 4.634 of 7.5 ns |
+| setup | slack >= 0 | +0.767 / +0.778 ns, flat +0.766 ns | +1.218 / +1.312 ns, flat +1.215 ns |
+| hold at ff, and at ss | slack >= 0 | +0.088 / +0.102 ns, flat +0.055 ns at ff and +0.325 ns at ss | +0.044 / +0.101 ns, flat +0.005 ns at ff and +0.157 ns at ss |
+| partition port budgets (sets v3 and c8-v1) | outside delay taken by the top within the set | `fe_` in 5.844, out 5.792 of 6.0 ns; north 1.094 and 0.951 of 2.778 ns; scan 5.835 and 6.162 of 7.5 ns | `fe_` in 5.898, out 5.861 of 6.0 ns; north 0.668 and 1.188 of 2.778 ns; scan 3.690 and 4.149 of 7.5 ns |
 | die area (outline at RTL freeze) | at most 850,000 and 7,050,000 um2; 601,077 and 5,497,753 um2 | 847,413 / 7,014,407 um2 | 601,076 / 5,497,753 um2 |
 | partition utilization | 50% (45% to 52%) | 49.7% | 50.7% |
 | channels between partitions | at most 30 um | 29.44 um | 29.44 um |
-| cell area (goals of the products) | 136,300 / 150,900 um2; 109,000 / 146,700 um2 | 123,951 / 146,861 um2 (spares apart 121,519 / 143,528) | 104,403 / 140,458 um2 (spares apart 102,691 / 137,035) |
-| top cell area (release 1.2 goal) | at most 130,000 um2 | 146,861 um2, open | |
-| top repair cells (release 1.2; the derivative's own limit) | at most 4,172; at most 6,817 | 7,283, open | 6,570 |
-| insertion delay | 3.5 ns in a partition, 6.0 ns to any sink | 2.302 / 4.328 ns | 2.208 / 4.080 ns |
-| clock skew | 0.8 ns over the flat design | 0.537 ns (project check 0.538 ns) | 0.429 ns (project check 0.545 ns) |
-| partition clock pins (plan) | matched within 0.1 ns, at most 2.3 ns | 0.042 ns apart, latest 1.880 ns | 0.059 ns apart, latest 1.872 ns |
-| top's own power at the workload (goal) | at most 13.5 mW | 13.042 mW | 12.895 mW |
-| standby standard-cell power | at most 15% of full load | 6.2% (4.54 of 73.72 mW) | 6.6% (4.41 of 66.32 mW), bench of c306105 |
-| static IR drop | 1.0% partition, 2.0% top, per rail | 0.038% / 0.375% | 0.032% / 0.347% |
-| spare reach (plan) | 150 um in a partition, 250 um at the top | 125.0 / 219.2 um | 123.0 / 223.7 um |
+| cell area (goals of the products) | 136,300 / 150,900 um2; 109,000 / 146,700 um2 | 123,951 / 147,197 um2 (spares apart 121,519 / 143,504) | 104,403 / 139,195 um2 (spares apart 102,691 / 136,222) |
+| top cell area (release 1.2 goal) | at most 130,000 um2 | 147,197 um2, open | |
+| top repair cells (release 1.2; the derivative's own limit) | at most 4,172; at most 6,817 | 7,145, open | 6,071 |
+| insertion delay | 3.5 ns in a partition, 6.0 ns to any sink | 2.303 / 4.160 ns | 2.202 / 3.877 ns |
+| clock skew | 0.8 ns over the flat design | 0.620 ns (project check 0.621 ns) | 0.429 ns (project check 0.579 ns) |
+| partition clock pins (plan) | matched within 0.1 ns, at most 2.3 ns | 0.038 ns apart, latest 1.710 ns | 0.023 ns apart, latest 1.675 ns |
+| top's own power at the workload (goal) | at most 13.5 mW | 12.484 mW | 12.325 mW |
+| standby standard-cell power | at most 15% of full load | 5.6% (4.06 of 73.10 mW) | 6.4% (4.23 of 66.03 mW) |
+| static IR drop | 1.0% partition, 2.0% top, per rail | 0.038% / 0.368% | 0.032% / 0.342% |
+| spare reach (plan) | 150 um in a partition, 250 um at the top | 125.0 / 211.9 um | 123.0 / 222.7 um |
 | partition signals met1 to met4, top to met5 | routing layers | sign-off routing passes at every level | sign-off routing passes at every level |
 | loop latency, line output | at most 6 cycles; 120 cycles a line | 6; 120 (bench figures) | 6; 120 |
-| eye-scan phase error (goal) | at most 2 codes | 1.60 codes (seed 1) | 1.80 codes (seed 1) |
-| coverage | 90% lines and branches | 99.6% and 99.5% / 99.5% and 98.8% | 99.6% and 99.5% / in the release run's sign-off |
-| mutants | 85% of all, 70% of control | 29 of 30 and 20 of 20 / 29 of 30 and 19 of 20 | 28 of 30 and 20 of 20 / in the release run's sign-off |
-| scan | 4 chains a partition, 4 at the top | 20 chains shift intact, 8,840 scan flops | 20 chains shift intact, 7,779 scan flops |
+| eye-scan phase error (goal) | at most 2 codes | 1.45 codes (seed 1) | 1.55 codes (seed 1) |
+| coverage | 90% lines and branches | 99.6% and 99.5% / 99.5% and 98.8% | 99.6% and 99.5% / 99.5% and 98.8% |
+| mutants | 85% of all, 70% of control | 28 of 30 and 20 of 20 / 29 of 30 and 20 of 20 | 27 of 30 and 20 of 20 / 29 of 30 and 19 of 20 |
+| scan | 4 chains a partition, 4 at the top | 20 chains shift intact, 8,853 scan flops | 20 chains shift intact, 7,792 scan flops |
 | reset | no control output unknown after reset; ports as specified in each reset cycle | four-state and reset-port checks pass | four-state and reset-port checks pass |
-| AXI reset reach (project check) | no register outside the AXI reset's asynchronous domain loads from it | 0 of 4 items failed | 0 of 4 items failed |
+| AXI reset (project check) | no register outside the AXI reset's own cells loads from it, but one deciding flop; the write ports load only the slave's write registers | 0 of 9 items failed | 0 of 9 items failed |
 | DRC, LVS, antenna | clean | 0 violations at every level | 0 violations at every level |
 
-In the release run `make check-power` computed its figures but failed on
-the bench's netlist runs, and the top's control mutant 92 survived; both
-are mended in the bench since (Release 3.0).
 Metal density is not checked: the block carries no metal fill, which is
 added and checked on the chip. The insides of the SRAMs are black boxes to
 DRC and LVS.
 
 ## Open items
 
-- The release run's sign-off of `nene_rx_c8` had not finished at this
-  commit. The figures above for that top come from the pre-run's sign-off
-  of the same layout and from the project's checks on it.
-- The bench's runs take 42 to 56 s in all, over the 40 s above which
+- The partition's mutant draw leaves two survivors at both partitions:
+  mutant 17, the K29.7 term of the decoder of symbol position 2 inverted
+  (a survivor since release 3.0 that was not listed then), and mutant 12,
+  bit 4 of `sts_ref` held at 0, which the workload run caught in release
+  3.0 and no longer does since the bench follows the write's new timing.
+  The derivative's top leaves control mutant 99 (`pending_addr` of a lane's
+  statistics loading with every `es_rd_req`). Each bars no limit, and none
+  has a better test in this release.
+- The `runs/signoff.csv` rows of `rx_lane` and `rx_lane_c8` come from
+  `signoff run --only ... --record` runs on the same layouts and bench,
+  after the whole runs' own rows were lost from the working tree before
+  they were committed; they equal the lost rows. `nene_rx` was run whole a
+  second time with `--record` for its rows.
+- The derivative's flat hold at ff is +0.005 ns, on `s_axi_bresp` in
+  `shift`, whose output reference the flat design sets later than the top
+  alone does. The same path read -0.019 ns in the trial with the smaller
+  clock buffers.
+- The review of the write fix ran after the RTL was committed and the tops
+  had been laid out once, not before.
+- The bench's runs take 40 to 53 s in all, over the 40 s above which
   sign-off notes that gatesim and mutants slow down.
 - The top bench's tasks are static methods of a class, which cut its build
   from about 13 minutes to 28 s. To keep the order in which the simulator
@@ -139,13 +146,14 @@ DRC and LVS.
   That rests on the installed Verilator's scheduling, and it hides a race
   of the bench at falling `clk` edges (a read that returns there and the
   process that advances the sources on the same edge), which stays.
-- CI, run on c306105 in a clean clone with an empty HOME, passed 24 of 24
-  steps in 13.3 minutes on a machine that the release run's sign-off
-  shared, within its aim of 20.
-- The 16-class top's cell area (146,861 um2 in release 3.0, against
-  release 1.2's 130,000) and its repair cells (7,283 against 4,172) miss
+- CI, run on b35c2ea in a clean clone beside the lock with an empty HOME,
+  passed 24 of 24 steps in 16.3 minutes while two sign-off runs shared the
+  machine, within its aim of 20.
+- The 16-class top's cell area (147,197 um2 in release 3.1, against
+  release 1.2's 130,000) and its repair cells (7,145 against 4,172) miss
   release 1.2's targets, while the release's own area goals are met. About
-  4,300 repeaters sit on wires that the floorplan fixes, and the grade adds
+  4,300 repeaters sat on wires that the floorplan fixes in release 1.2's
+  count, and the grade adds
   hold cells that sign-off's extraction of the top's clock tree asks for.
   Keeping no placement repair, larger buffers, a denser placement, spent
   slack (`runs/top-1.2.rst`), a slew margin set from measurement and long
@@ -158,7 +166,11 @@ DRC and LVS.
   and release 2.1's 0.425 ns, and the route lead of -0.1 ns was measured
   on the 16-class top alone, though the derivative's top shares it
   (`runs/top-3.0.rst`). Release 3.0's top reads 13.042 mW and a skew of
-  0.537 ns.
+  0.537 ns. In release 3.1 the trees built from `clkbuf_16` alone came two
+  levels deeper again (13.588 mW), and with `clkbuf_4` to `clkbuf_16` the
+  top reads 12.484 mW and a skew of 0.620 ns. The derivative's top keeps
+  `clkbuf_16` alone, so the two products' trees are built from different
+  lists.
 - The review of release 2.2's change left three cases unrun. The training run now
   takes two of them. A lock that falls at the end of the first window after
   `es_done` (255 or 251 cycles later, with and without an interpolator
@@ -168,10 +180,11 @@ DRC and LVS.
   nothing. Scan capture at the `clk` rate through the longer read path of
   bit 4 is still unchecked. The review ran after the patch had first been
   applied to a trial layout, not before.
-- Signoff's mutant draw puts no mutant into the timing-unlock logic. The
-  five mutants of it that were made by hand (`runs/eco-2.2.rst`) are now
-  faults of the top's sign-off configuration (`tests/faults/`), each caught
-  by the bench run that caught it then.
+- Signoff's mutant draw puts no mutant into the timing-unlock logic or the
+  write fix. The five mutants of the first that were made by hand
+  (`runs/eco-2.2.rst`) and the three of the second are faults of the 16-class
+  top's sign-off configuration (`tests/faults/`), each caught by the bench
+  run that it names; the derivative's configuration lists none.
 - Scan capture at the `clk` rate met 11.111 ns with 0.22 ns to spare on
   release 2.0's layout in one measurement that no check repeats, and it was
   not measured again since; the plan states the margin for capture at
@@ -181,11 +194,12 @@ DRC and LVS.
   extractor; the partition's flow keeps the router's.
 - The reset-value bench counts in the mutant check of ordinary sign-off
   runs but not at a release, where the top's draw falls to 28 of 30.
-- The top's mutant draw leaves one survivor, `sts_tap` of the partition
+- The top's mutant draw at both products leaves one survivor, `sts_tap` of the partition
   without its reset, argued unobservable at the top's ports in the design
   review and caught by the project's reset-port check.
 - The worst scan phase error over six seeds was 1.85 codes on release
-  1.1.1's engine, which both products keep; sign-off runs seed 1 (1.60).
+  1.1.1's engine, which both products keep; sign-off runs seed 1 (1.45 and
+  1.55 in release 3.1).
 - The bench gaps of release 1.1.1 stand: no length check on the scans
   started at once, the re-track check read from the top's pins and the lane
   model, standby cleared during a scan not run, and review findings F2,
