@@ -246,18 +246,19 @@ module rx_lane_tb;
     bit [3:0] k;
     bit [31:0] data;
     bit [31:0] free;
-    bit test;                     // symbols 1 and 3 carry groups under test
+    bit [3:0] test;               // symbols that carry groups under test
   } link_word_t;
 
   link_tx tx;
   link_model rx;
   bit link_drive;
   bit link_check;
-  bit test_cycles[$];             // of each cycle of four symbols queued in tx
-  bit test_ahead;                 // of the cycle whose symbols start in the word driven last
+  bit [3:0] test_cycles[$];       // of each cycle of four symbols queued in tx
+  bit [3:0] test_ahead;           // of the cycle whose symbols start in the word driven last
   link_word_t link_expected[$];
   int link_words;
   int link_error_words;
+  int test_groups;
   int test_k_flags;
 
   function automatic void check_link();
@@ -271,8 +272,8 @@ module rx_lane_tb;
     link_words++;
     if (want.err)
       link_error_words++;
-    if (want.test)
-      test_k_flags += lk_k[1] + lk_k[3];
+    test_groups += $countones(want.test);
+    test_k_flags += $countones(lk_k & want.test);
     if (lk_valid !== want.aligned || lk_aligned !== want.aligned || lk_err !== want.err) begin
       fail($sformatf("link word %0d: valid %b aligned %b err %b, aligned %b err %b expected", link_words, lk_valid,
                      lk_aligned, lk_err, want.aligned, want.err));
@@ -287,7 +288,7 @@ module rx_lane_tb;
                      want.k, want.data, want.free));
   endfunction
 
-  function automatic void expect_link(bit [39:0] word, bit test);
+  function automatic void expect_link(bit [39:0] word, bit [3:0] test);
     link_word_t next;
 
     rx.step(word);
@@ -327,7 +328,7 @@ module rx_lane_tb;
     end
     stats.observe(fe_data, fe_err);
     expect_link(fe_data, test_ahead);
-    test_ahead = link_drive && test_cycles.pop_front();
+    test_ahead = link_drive ? test_cycles.pop_front() : 4'b0000;
   endtask
 
   task automatic start_dwell(input int step, input int dwell);
@@ -374,14 +375,57 @@ module rx_lane_tb;
 
   // DECODER
 
-  // Every 10-bit group from both running disparities, in symbols 1 and 3,
-  // each after a data byte that brings the disparity there. An idle follows
-  // every third such cycle, so that no run of error words reaches the four
-  // that end alignment. Only the twelve special groups may set a K flag, and
-  // only the bytes of groups that are a code of either column are compared.
-  task automatic decoder();
-    bit [7:0] value;
+  // Every 10-bit group goes through each of the four decoders from both
+  // running disparities, 8,192 groups in all. Each symbol takes the next
+  // group still owed to it at the disparity that the symbols before it left,
+  // or else a data byte that brings the disparity most groups of the next
+  // symbol wait for. Groups that are no code of their column make error
+  // words, and a clean word follows every third of them so that alignment
+  // holds. Clean words carry the valid groups, and idles once those are used
+  // up. Only the twelve special groups may set a K flag, and only the bytes
+  // of groups that are a code of either column are compared.
+  localparam int TEST_GROUPS = 4 * 2 * 1024;
+  localparam int TEST_K_FLAGS = 4 * 2 * 24;    // both forms of the twelve, from both disparities
+
+  int pending [4][2][2][$];       // groups owed, by symbol, disparity and validity
+
+  function automatic int pending_count(bit valid);
     int count;
+
+    count = 0;
+    for (int s = 0; s < 4; s++)
+      for (int rd = 0; rd < 2; rd++)
+        count += pending[s][rd][valid].size();
+    return count;
+  endfunction
+
+  function automatic bit [3:0] push_test_cycle(bit valid);
+    bit [3:0] test;
+    bit rd;
+    int next;
+
+    test = '0;
+    for (int s = 0; s < 4; s++) begin
+      rd = tx.rd;
+      if (pending[s][rd][valid].size() > 0) begin
+        tx.push_raw(10'(pending[s][rd][valid].pop_front()));
+        test[s] = 1;
+      end else begin
+        next = (s + 1) % 4;
+        void'(tx.push_byte_to(8'(next_random()), pending[next][1][valid].size() > pending[next][0][valid].size()));
+      end
+    end
+    return test;
+  endfunction
+
+  task automatic decoder();
+    bit [3:0] test;
+    bit [7:0] byte_out;
+    bit k;
+    bit rd;
+    bit valid;
+    int error_run;
+    int sent;
 
     rx.align_en = 1;
     link_drive = 1;
@@ -390,30 +434,46 @@ module rx_lane_tb;
       tick();
     link_check = 1;
 
-    count = 0;
-    for (int rd = 0; rd < 2; rd++)
-      for (int group = 0; group < 1024; group += 2) begin
-        for (int s = 0; s < 2; s++) begin
-          value = 8'(next_random());
-          void'(tx.push_byte_to(value, rd[0]));
-          tx.push_raw(10'(group + s));
+    for (int s = 0; s < 4; s++)
+      for (int column = 0; column < 2; column++)
+        for (int group = 0; group < 1024; group++) begin
+          rd = column[0];
+          valid = !decode8b10b(10'(group), rd, byte_out, k);
+          pending[s][column][valid].push_back(group);
         end
-        test_cycles.push_back(1);
-        if (++count % 3 == 0) begin
-          tx.push_idle();
-          test_cycles.push_back(0);
-        end
+
+    // Word plan
+    // The bound only stops a plan that no longer sends a group.
+    error_run = 0;
+    sent = 0;
+    for (int word = 0; word < TEST_GROUPS && sent < TEST_GROUPS; word++) begin
+      valid = error_run == 3 || pending_count(0) == 0;
+      if (valid && pending_count(1) == 0) begin
+        tx.push_idle();
+        test = '0;
+      end else begin
+        test = push_test_cycle(valid);
       end
+      test_cycles.push_back(test);
+      sent += $countones(test);
+      error_run = valid ? 0 : error_run + 1;
+    end
+    if (sent != TEST_GROUPS)
+      fail($sformatf("only %0d of %0d groups planned", sent, TEST_GROUPS));
+
     while (tx.words_ready() > 0)
       tick();
     repeat (LINK_DELAY + 4)
       tick();
 
-    if (test_k_flags != 48)
-      fail($sformatf("%0d K flags on the groups under test, 48 expected", test_k_flags));
+    if (test_groups != TEST_GROUPS)
+      fail($sformatf("%0d groups under test compared, %0d expected", test_groups, TEST_GROUPS));
+    if (test_k_flags != TEST_K_FLAGS)
+      fail($sformatf("%0d K flags on the groups under test, %0d expected", test_k_flags, TEST_K_FLAGS));
     if (sts_err_count !== 16'(link_error_words))
       fail($sformatf("sts_err_count %0d after %0d error words", sts_err_count, link_error_words));
-    $display("NOTE %t: %0d link words compared, %0d with errors", $realtime, link_words, link_error_words);
+    $display("NOTE %t: %0d link words compared, %0d with errors, %0d groups under test", $realtime, link_words,
+             link_error_words, test_groups);
     link_check = 0;
     align_en = 0;
     link_drive = 0;
