@@ -40,6 +40,11 @@ module rx_lane_tb;
   logic [15:0] es_dwell = '0;
   logic es_rd_req = 0;
   logic [ADDR_BITS-1:0] es_rd_addr = '0;
+  logic [7:0] ovr_en = '0;
+  logic [29:0] ovr_tap = '0;
+  logic [5:0] ovr_ref = '0;
+  logic [3:0] ovr_ctle = '0;
+  logic [6:0] ovr_pi = '0;
   wire es_busy;
   wire es_done;
   wire es_rd_valid;
@@ -89,11 +94,11 @@ module rx_lane_tb;
     .cfg_ctle_gain(3'd0),
     .cfg_pi_kp(3'd0),
     .cfg_pi_ki(3'd0),
-    .cfg_ovr_en(8'd0),
-    .cfg_ovr_tap(30'd0),
-    .cfg_ovr_ref(6'd0),
-    .cfg_ovr_ctle(4'd0),
-    .cfg_ovr_pi(7'd0),
+    .cfg_ovr_en(ovr_en),
+    .cfg_ovr_tap(ovr_tap),
+    .cfg_ovr_ref(ovr_ref),
+    .cfg_ovr_ctle(ovr_ctle),
+    .cfg_ovr_pi(ovr_pi),
     .cfg_descramble_en(1'b0),
     .ctl_park(1'b0),
     .ctl_ctle_en(1'b0),
@@ -301,6 +306,57 @@ module rx_lane_tb;
     link_expected.push_back(next);
   endfunction
 
+  // CODES
+
+  // The loops stay disabled, so each code holds its accumulator's reset
+  // value unless its override is on. An override that is at the pins from one
+  // falling edge reaches the fe_ pins after the third rising edge, so the
+  // codes in use are judged three falling edges later. The sts_ copies must
+  // equal the fe_ codes in every cycle, reset included.
+  localparam int CODE_DELAY = 3;
+
+  typedef struct packed {
+    bit [29:0] tap;
+    bit [5:0] reference;
+    bit [3:0] ctle;
+    bit [6:0] pi;
+  } code_set_t;
+
+  code_set_t codes_expected[$];
+  code_set_t code_ones;           // bits judged at 1
+  code_set_t code_zeros;          // bits judged at 0
+
+  function automatic code_set_t codes_in_use();
+    code_set_t codes;
+
+    for (int k = 0; k < 5; k++)
+      codes.tap[6*k +: 6] = ovr_en[k] ? ovr_tap[6*k +: 6] : 6'd0;
+    codes.reference = ovr_en[5] ? ovr_ref : 6'd32;
+    codes.ctle = ovr_en[6] ? ovr_ctle : 4'd8;
+    codes.pi = ovr_en[7] ? ovr_pi : 7'd0;
+    return codes;
+  endfunction
+
+  function automatic void check_codes();
+    code_set_t want;
+    code_set_t seen;
+
+    seen = {fe_dfe_tap, fe_slicer_ref, fe_ctle, fe_pi_code};
+    if ({sts_tap, sts_ref, sts_ctle, sts_pi} !== seen)
+      fail($sformatf("sts_tap %h sts_ref %0d sts_ctle %0d sts_pi %0d, the fe_ codes %h %0d %0d %0d", sts_tap, sts_ref,
+                     sts_ctle, sts_pi, fe_dfe_tap, fe_slicer_ref, fe_ctle, fe_pi_code));
+
+    codes_expected.push_back(codes_in_use());
+    if (codes_expected.size() < CODE_DELAY)
+      return;
+    want = codes_expected.pop_front();
+    if (seen !== want)
+      fail($sformatf("fe_ codes %h %0d %0d %0d, %h %0d %0d %0d expected", seen.tap, seen.reference, seen.ctle,
+                     seen.pi, want.tap, want.reference, want.ctle, want.pi));
+    code_ones |= seen;
+    code_zeros |= ~seen;
+  endfunction
+
   // CYCLE
 
   // Judges the outputs at the falling edge, then drives the inputs of the
@@ -311,6 +367,7 @@ module rx_lane_tb;
     check_command();
     check_readout();
     check_link();
+    check_codes();
     es_start = 0;
     es_clear = 0;
     es_rd_req = 0;
@@ -479,6 +536,31 @@ module rx_lane_tb;
     link_drive = 0;
   endtask
 
+  // OVERRIDES
+
+  // Walking ones and then walking zeros through every override value, a new
+  // pattern each cycle, then random values and enables.
+  task automatic overrides();
+    for (int i = 0; i < 60; i++) begin
+      ovr_en = 8'hFF;
+      {ovr_tap, ovr_ref, ovr_ctle, ovr_pi} = {30'(1) << (i % 30), 6'(1) << (i % 6), 4'(1) << (i % 4), 7'(1) << (i % 7)};
+      if (i >= 30)
+        {ovr_tap, ovr_ref, ovr_ctle, ovr_pi} = ~{ovr_tap, ovr_ref, ovr_ctle, ovr_pi};
+      tick();
+    end
+    repeat (40) begin
+      ovr_en = 8'(next_random());
+      {ovr_tap, ovr_ref, ovr_ctle, ovr_pi} = 47'({next_random(), next_random()});
+      tick();
+    end
+    ovr_en = '0;
+    repeat (CODE_DELAY + 1)
+      tick();
+
+    if (~code_ones != '0 || ~code_zeros != '0)
+      fail($sformatf("code bits never judged at 1 %h, never at 0 %h", ~code_ones, ~code_zeros));
+  endtask
+
   // SETUP
 
   initial begin
@@ -590,6 +672,7 @@ module rx_lane_tb;
     settle();
 
     decoder();
+    overrides();
     finish();
   end
 
