@@ -260,16 +260,36 @@ The tops before and after the fix, release 3.0 against release 3.1:
 The derivative's column of release 3.0 comes from its pre-run, whose
 layout the release run shared.
 
+After the release run
+---------------------
+
+Two commits to the partition's own bench followed, which touch neither the
+RTL, the constraints nor the flow, so the layouts and sign-off's layout
+and timing figures stand. 6fd08c4 sends every 10-bit group from both
+disparities through each of the four decoders (8,192 groups in 2,092 link
+words), where the bench had sent them through symbols 1 and 3 only.
+7dc4cf8 checks in every cycle that each ``sts_`` code equals its ``fe_``
+code and that the ``fe_`` codes equal the override or reset codes in use,
+and walks a one and a zero through every override value. ``signoff run
+--only lock,design,bench,mutants,coverage`` then gave::
+
+    rx_lane     mutants 30 of 30 and 20 of 20; lines 99.6%, branches 99.5%
+    rx_lane_c8  mutants 29 of 30 and 20 of 20; survivor 11 (stats_count.sv:83, bit 11 held at 0)
+
+Mutants 12 and 17 are caught by ``rx_lane_tb``. Counted by the top's bench
+alone, as a release counts, ``rx_lane_c8`` reads 83.3%, under the 85% bar.
+
 Not run or open
 ---------------
 
 - Mutants 17 (the K29.7 term of symbol position 2's decoder inverted) and
-  12 (``sts_ref[4]`` held at 0) survive at both partitions. The first
+  12 (``sts_ref[4]`` held at 0) survived at both partitions, and mutant 11
+  (bit 11 of a statistics count held at 0) at ``rx_lane_c8``. The first
   survived release 3.0 too and was not listed then; the second was caught
   by the workload run in release 3.0 and is no longer, since the bench
   follows the new write timing. The derivative's top leaves control mutant
   99 (``pending_addr`` of a lane's statistics loading with every
-  ``es_rd_req``). None of them has a better test in this release.
+  ``es_rd_req``). See After the release run.
 - The derivative's flat hold at ff is +0.005 ns, on ``s_axi_bresp`` in
   ``shift``.
 - The two products' top trees are built from different cell lists.

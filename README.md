@@ -118,14 +118,22 @@ DRC and LVS.
 
 ## Open items
 
-- The partition's mutant draw leaves two survivors at both partitions:
-  mutant 17, the K29.7 term of the decoder of symbol position 2 inverted
-  (a survivor since release 3.0 that was not listed then), and mutant 12,
-  bit 4 of `sts_ref` held at 0, which the workload run caught in release
-  3.0 and no longer does since the bench follows the write's new timing.
-  The derivative's top leaves control mutant 99 (`pending_addr` of a lane's
-  statistics loading with every `es_rd_req`). Each bars no limit, and none
-  has a better test in this release.
+- In the release run the partitions' mutant draws left mutants 17 (the
+  K29.7 term of the decoder of symbol position 2 inverted, a survivor since
+  release 3.0 that was not listed then) and 12 (bit 4 of `sts_ref` held at
+  0, caught by the workload run in release 3.0 but not since the bench
+  follows the write's new timing) at both partitions, and mutant 11 (bit 11
+  of a statistics count held at 0) at `rx_lane_c8`. Two bench commits after
+  the release run (6fd08c4, 7dc4cf8) send every 10-bit group through each
+  of the four decoders and check the lane's code outputs and their status
+  copies in every cycle. With them `signoff run --only
+  lock,design,bench,mutants,coverage` catches 30 of 30 at `rx_lane` and
+  29 of 30 at `rx_lane_c8`, where mutant 11 survives. Counting the top's
+  bench alone, as a release does, `rx_lane_c8` reads 83.3%, under the
+  85% bar. The derivative's top leaves control mutant 99 (`pending_addr`
+  of a lane's statistics loading with every `es_rd_req`). No whole
+  sign-off has run on the bench of 6fd08c4 and later, so the partitions'
+  reports of the release run no longer match it.
 - The `runs/signoff.csv` rows of `rx_lane` and `rx_lane_c8` come from
   `signoff run --only ... --record` runs on the same layouts and bench,
   after the whole runs' own rows were lost from the working tree before
