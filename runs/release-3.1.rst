@@ -25,7 +25,7 @@ Fix
   and a register changes one ``s_axi_aclk`` cycle later than before.
 - Bench (a320d19 to bc94876). The bench's model applies a write two ``clk``
   edges after its accepting edge, and a write with no handshake never acts.
-  The AXI reset run adds the case of the issue: a ``TRAIN_TIME`` write
+  The AXI reset run adds the failing case: a ``TRAIN_TIME`` write
   whose ready is up when the reset falls half a ``clk`` cycle after (or
   before) the edge, with the bus changed to ``SKEW_WINDOW`` and 0x55, the
   ``CTRL`` rewrite whose data the reset clears, the ``OVR_TAP`` write with

@@ -41,10 +41,11 @@ AXI reset check of the synthesized top (`make check-axi-reset`) holds the
 new paths to their rules, and the top's sign-off configuration carries the
 fix's three hand-made mutants as faults.
 
-The top's clock trees are now built from `clkbuf_4`, `clkbuf_8` and
-`clkbuf_16`, as the partition's are. With `clkbuf_16` alone the new
+The 16-class top's clock trees are now built from `clkbuf_4`, `clkbuf_8`
+and `clkbuf_16`, as the partition's are. With `clkbuf_16` alone the new
 layout's trees came out deeper, and the top's own power rose to 13.588 mW,
-over its goal of 13.5 mW.
+over its goal of 13.5 mW. The derivative's top keeps `clkbuf_16` alone,
+since with the smaller cells its `fe_` inputs missed their budget.
 
 Run release-3.1 laid out both tops again from commit a300fad (the
 derivative's top from b35c2ea, which differs only in the derivative's
