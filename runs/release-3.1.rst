@@ -279,6 +279,11 @@ and walks a one and a zero through every override value. ``signoff run
 Mutants 12 and 17 are caught by ``rx_lane_tb``. Counted by the top's bench
 alone, as a release counts, ``rx_lane_c8`` reads 83.3%, under the 85% bar.
 
+``make handoff`` on 8c8fe66 wrote the views of all four levels from the
+release run's sign-off folders. All 48 slack read-backs equal the
+signed-off figures, and the manifests give the verdicts PASS, OPEN, PASS
+and PASS.
+
 Not run or open
 ---------------
 

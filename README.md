@@ -55,7 +55,10 @@ partitions first: SIGNOFF PASS at `rx_lane`, `rx_lane_c8` and
 `nene_rx_c8`, and SIGNOFF OPEN at `nene_rx` on release 1.2's cell-area
 row alone, which `signoff/pending` lists with this run's figure. Every
 project check passed on both products but `nene_rx`'s repair-cell count,
-listed too. The records are in `runs/release-3.1.rst`.
+listed too. `make handoff` then wrote all four levels, with 48 slack
+read-backs equal to the signed-off ones; its manifests name 8c8fe66, whose
+commits after the release run change the partition bench and the records
+only. The records are in `runs/release-3.1.rst`.
 
 The ECO scripts and patches of releases 1.1.1 and 2.2 stand in `eco/1.1.1/`
 and `eco/2.2/`, with their router hooks in `tools/eco/`. They run from their
