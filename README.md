@@ -158,9 +158,9 @@ DRC and LVS.
   That rests on the installed Verilator's scheduling, and it hides a race
   of the bench at falling `clk` edges (a read that returns there and the
   process that advances the sources on the same edge), which stays.
-- CI, run on b35c2ea in a clean clone beside the lock with an empty HOME,
-  passed 24 of 24 steps in 16.3 minutes while two sign-off runs shared the
-  machine, within its aim of 20.
+- CI, run on 344ba1d in a clean clone beside the lock with an empty HOME,
+  passed 24 of 24 steps in 13.5 minutes, within its aim of 20. The commits
+  after it change the README and the records only.
 - The 16-class top's cell area (147,197 um2 in release 3.1, against
   release 1.2's 130,000) and its repair cells (7,145 against 4,172) miss
   release 1.2's targets, while the release's own area goals are met. About
