@@ -21,7 +21,7 @@ module rx_lane_tb;
   int seed = 1;
   real period_ns = 13.333;
   int errors;
-  int watchdog_cycles = 7000;
+  int watchdog_cycles = 40000;
 
   // CLOCK AND RESET
 
@@ -357,6 +357,19 @@ module rx_lane_tb;
     code_zeros |= ~seen;
   endfunction
 
+  // OUTPUTS IN RESET
+
+  // The es_ outputs are judged by check_command and check_readout with no
+  // command or readout open, and the codes by check_codes.
+  function automatic void check_reset_values();
+    if ({lk_data, lk_k, lk_valid, lk_aligned, lk_err} !== '0)
+      fail($sformatf("in reset: lk_data %h lk_k %b valid %b aligned %b err %b, all 0 expected", lk_data, lk_k,
+                     lk_valid, lk_aligned, lk_err));
+    if ({sts_freq, sts_timing_lock, sts_align_offset, sts_err_count} !== '0)
+      fail($sformatf("in reset: sts_freq %h lock %b align_offset %0d err_count %0d, all 0 expected", sts_freq,
+                     sts_timing_lock, sts_align_offset, sts_err_count));
+  endfunction
+
   // CYCLE
 
   // Judges the outputs at the falling edge, then drives the inputs of the
@@ -368,6 +381,8 @@ module rx_lane_tb;
     check_readout();
     check_link();
     check_codes();
+    if (!rst_n)
+      check_reset_values();
     es_start = 0;
     es_clear = 0;
     es_rd_req = 0;
@@ -561,6 +576,116 @@ module rx_lane_tb;
       fail($sformatf("code bits never judged at 1 %h, never at 0 %h", ~code_ones, ~code_zeros));
   endtask
 
+  // MASTER RESET
+
+  localparam int RESET_CYCLES = 8;      // the shortest rst_n low
+  localparam int CUT_DWELL = 12;        // about 15 hits a class at 16 classes
+  localparam int CUT_STEP = 31;
+
+  int cut_sweeps;
+  int cut_clears;
+
+  // The macro keeps its words through the reset, so only the words of the
+  // cut command are unknown afterwards. The link check is already off, and
+  // the overrides are off, so the codes in use are the reset values and
+  // check_codes stays on throughout.
+  task automatic master_reset();
+    rst_n = 0;
+    command_open = 0;
+    read_open = 0;
+    last_reply = '0;
+    stats.reset();
+    repeat (RESET_CYCLES)
+      tick();
+    rst_n = 1;
+    repeat (4)
+      tick();
+  endtask
+
+  // Cycles from the command at the pins to the cycle of es_done.
+  task automatic measure_dwell(output int length);
+    start_dwell(CUT_STEP, CUT_DWELL);
+    settle();
+    length = done_cycle - command_cycle;
+  endtask
+
+  task automatic measure_clear(output int length);
+    clear_all();
+    settle();
+    length = done_cycle - command_cycle;
+  endtask
+
+  // rst_n falls in cycle T0+cut of a command at the pins in cycle T0.
+  task automatic wait_cut(input int cut);
+    repeat (cut - 1)
+      tick();
+  endtask
+
+  // A sweep that skipped the classes below its cut would leave them at
+  // their old value, which only shows if each class had hits.
+  function automatic void check_hits(int first, int last);
+    for (int c = first; c <= last; c++)
+      if (stats.class_count(c) == 0)
+        fail($sformatf("no hits of class %0d in the dwell after the reset", c));
+  endfunction
+
+  // Reset in each cycle after the dwell's last word up to es_done, then a
+  // dwell at a step that the model still knows, read back whole.
+  task automatic reset_in_sweeps();
+    int length;
+    int step;
+
+    measure_dwell(length);
+    for (int cut = CUT_DWELL + 1; cut <= length; cut++) begin
+      step = (cut - CUT_DWELL - 1) % CUT_STEP;
+      start_dwell(CUT_STEP, CUT_DWELL);
+      wait_cut(cut);
+      master_reset();
+      cut_sweeps++;
+
+      start_dwell(step, CUT_DWELL);
+      settle();
+      check_hits(0, N_CLASSES - 1);
+      read_step(step);
+    end
+  endtask
+
+  // Cuts in each of the first 16 cycles of a clear, one in each higher
+  // octave of the address and in the last four cycles, so that every
+  // address bit is set at some cut. A cut in every cycle would cost a whole
+  // clear for each of the 32 * N_CLASSES words.
+  task automatic reset_in_clears();
+    int length;
+    int cuts[$];
+
+    measure_clear(length);
+    for (int cut = 1; cut <= 16; cut++)
+      cuts.push_back(cut);
+    for (int bit_index = 4; bit_index < ADDR_BITS; bit_index++)
+      cuts.push_back(3 << (bit_index - 1));
+    for (int cut = length - 3; cut <= length; cut++)
+      cuts.push_back(cut);
+
+    // The cut clear has already written 0 below the address that it reached,
+    // so step 0 is refilled after the release. A clear that started at the
+    // cut would then leave word 0 set.
+    foreach (cuts[i]) begin
+      clear_all();
+      wait_cut(cuts[i]);
+      master_reset();
+      cut_clears++;
+
+      start_dwell(0, CUT_DWELL);
+      settle();
+      check_hits(0, 0);
+      clear_all();
+      settle();
+      request(stats_word(0, 0), 0);
+      settle();
+    end
+    $display("NOTE %t: %0d sweeps and %0d clears cut by rst_n", $realtime, cut_sweeps, cut_clears);
+  endtask
+
   // SETUP
 
   initial begin
@@ -673,6 +798,8 @@ module rx_lane_tb;
 
     decoder();
     overrides();
+    reset_in_sweeps();
+    reset_in_clears();
     finish();
   end
 
