@@ -1230,6 +1230,9 @@ module nene_rx_tb;
 
   typedef enum {TRANSFER_WRITE, TRANSFER_READ, TRANSFER_STATS} transfer_e;
 
+  localparam int SWEEP_LANE = 0;        // scanned when the reset cuts a sweep
+  localparam int SWEEP_DWELL = 16;
+
   bit side_done;
   bit [1:0] transfer_resp;
   bit [31:0] transfer_data;
@@ -2738,7 +2741,7 @@ module nene_rx_tb;
       int sol_delay;
       int sol_edge;
 
-      watchdog_cycles = 30000;
+      watchdog_cycles = 40000;
       power_up();
       wr(ES_CTRL, 32'h0400_0001);
       wr(CMD, 32'h4);
@@ -2818,6 +2821,7 @@ module nene_rx_tb;
         note($sformatf("reset aimed at edge %0d, %0d edges after the completion of line 71", sol_edge, sol_delay));
 
       reset_from_busy_state();
+      reset_in_sweep();
 
       // NORMAL OPERATION AFTERWARDS
       bring_up(4'hF, 32);
@@ -2928,6 +2932,68 @@ module nene_rx_tb;
       note($sformatf("read held through the release: ARREADY rose after E%0d, accepted at E%0d",
                      arready_edge - release_edge + 1, accepted - release_edge + 1));
       check_reset_values();
+    endtask
+
+    // RESET IN A SWEEP
+    // The lanes' reset copy asserts at R2, the edge at which the first sweep
+    // of a scan of SWEEP_LANE should stand at its middle class. The sweep
+    // follows the dwell's last word, DWELL_DELAY + SWEEP_DWELL - 1 edges after
+    // the step's offset reached the pins. A class counter that kept its value
+    // through the reset would start the next sweep there and leave the classes
+    // below it unwritten, so the scan after the release is compared with the
+    // model in every class of its first step, each of which must have hits.
+    static task reset_in_sweep();
+      bit [31:0] prior [STATS_WORDS];
+      int offset_edge;
+      int cut_edge;
+      int shift;
+
+      bring_up(4'hF, 32);
+      wr(ES_CTRL, {16'(SWEEP_DWELL), 14'd0, 2'(SWEEP_LANE)});
+      wr(CMD, 32'h2);
+      while (scan_first_offset[$] < 0 && cycle - last_accept < 200)
+        @(negedge clk);
+      offset_edge = scan_first_offset[$];
+      if (offset_edge < 0) begin
+        fail($sformatf("lane %0d: no first offset at the pins after the scan's command", SWEEP_LANE));
+        return;
+      end
+
+      // CUT
+      cut_edge = offset_edge + DWELL_DELAY + SWEEP_DWELL + N_CLASSES / 2;
+      while (cycle < cut_edge - 3)
+        @(negedge clk);
+      if (cycle != cut_edge - 3)
+        fail($sformatf("reset in the sweep aimed at edge %0d, reached at %0d", cut_edge - 3, cycle));
+      master_reset(8);
+      if (verbose)
+        note($sformatf("reset in the sweep: offset at the pins at edge %0d, rst_n first sampled low at R1 = offset + %0d, lanes reset at R2 = offset + %0d, class %0d of %0d expected there",
+                       offset_edge, cut_edge - 1 - offset_edge, cut_edge - offset_edge,
+                       cut_edge - offset_edge - DWELL_DELAY - SWEEP_DWELL, N_CLASSES));
+
+      // SCAN AFTER THE RELEASE
+      // Random words reach every class in the dwell.
+      bring_up(4'hF, 32);
+      wr(ES_CTRL, {16'(SWEEP_DWELL), 14'd0, 2'(SWEEP_LANE)});
+      wr(CMD, 32'h4);
+      wait_engine_idle(2000);
+      wr(IRQ_STATUS, 32'hF);
+      for (int w = 0; w < STATS_WORDS; w++)
+        prior[w] = 0;
+      pattern[SWEEP_LANE] = PATTERN_RANDOM;
+      run_scan(SWEEP_LANE, SWEEP_DWELL);
+      pattern[SWEEP_LANE] = PATTERN_NONE;
+      read_back(SWEEP_LANE, 2 * N_CLASSES);
+      shift = DWELL_DELAY;
+      match_scan(SWEEP_DWELL, 2 * N_CLASSES, prior, shift);
+
+      // The hits are counted only where the model has placed the first
+      // segment, and close_scan has already failed the run where it has not.
+      if (segment_starts.size() > 0 && segment_starts[0] >= 0)
+        for (int c = 0; c < N_CLASSES; c++)
+          if (stats_memory[c] == 0)
+            fail($sformatf("class %0d of step 0 had no hits in the scan after the reset in the sweep", c));
+      wait_status(32'hFF, 32'hFF, 600, "realignment after the scan");
     endtask
 
     // AXI RESET
