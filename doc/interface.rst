@@ -733,6 +733,14 @@ Requests that meet
    * - ``rst_n`` during a statistics readout
      - the waiting read is completed with SLVERR and data 0 after the
        release
+   * - ``rst_n`` during a lane's dwell, sweep or clear
+     - the command stops when the lane's reset copy asserts, and the scan
+       that ran it ends with no ``es_done``. The statistics macro keeps its
+       words, so a cut sweep or clear leaves some of the words that it would
+       have written changed and the rest as they were. After the release the
+       next sweep starts at class 0 and writes every class of its step, and
+       the next clear writes every word, so a scan after a clear returns
+       whole counts
    * - ``rst_n`` with a write response pending
      - the register that the write addressed holds its reset value after
        the release, whether the write acted before the reset or not;
