@@ -125,6 +125,11 @@ fails = "bench:run/test=registers"
 patch = "tests/faults/write_from_ready.patch"
 fails = "bench:run/test=registers"
 
+# A lane's sweep class counter without its reset
+[[fault]]
+patch = "tests/faults/stats_sweep_class_reset.patch"
+fails = "bench:run/test=reset_master"
+
 # Feed points where the chip's grid meets the block: both ends of every met5
 # strap that reaches the die edge. Written by scripts/power_sources.py from
 # build/nene_rx/final.def.

@@ -95,6 +95,11 @@ figure = "top_power_mw"
 value = "power_mw - macro_power_mw"
 max = 13.5
 
+# A lane's sweep class counter without its reset
+[[fault]]
+patch = "tests/faults/stats_sweep_class_reset.patch"
+fails = "bench:run/test=reset_master"
+
 # Feed points where the chip's grid meets the block: both ends of every met5
 # strap that reaches the die edge. Written by scripts/power_sources.py from
 # build/nene_rx_c8/final.def.

@@ -24,6 +24,11 @@ top = "rx_lane_tb"
 files = ["tb/nrx_model_pkg.sv", "tb/rx_lane_tb.sv"]
 plusargs = ["+seed=1"]
 
+# A lane's sweep class counter without its reset
+[[fault]]
+patch = "tests/faults/stats_sweep_class_reset.patch"
+fails = "bench:run/test=reset_master"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rx_lane.func.sdc"]

@@ -26,6 +26,11 @@ files = ["tb/nrx_model_pkg.sv", "tb/rx_lane_tb.sv"]
 defines = ["NENE_RX_CLASSES=8"]
 plusargs = ["+seed=1"]
 
+# A lane's sweep class counter without its reset
+[[fault]]
+patch = "tests/faults/stats_sweep_class_reset.patch"
+fails = "bench:run/test=reset_master"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rx_lane_c8.func.sdc"]
