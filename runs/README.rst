@@ -779,3 +779,14 @@ use estimated parasitics and ideal clocks.
      - 0
      - 147,197 / 139,195 cells
      - ``release-3.1.rst``
+   * - reset-sweep
+     - bfc131e
+     - all four
+     - ``--only faults``: the sweep class counter's lost reset caught by the master reset run at each level; CI 24 of 24
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``reset-sweep.rst``

@@ -134,10 +134,42 @@ DRC and LVS.
   lock,design,bench,mutants,coverage` catches 30 of 30 at `rx_lane` and
   29 of 30 at `rx_lane_c8`, where mutant 11 survives. Counting the top's
   bench alone, as a release does, `rx_lane_c8` reads 83.3%, under the
-  85% bar. The derivative's top leaves control mutant 99 (`pending_addr`
-  of a lane's statistics loading with every `es_rd_req`). No whole
-  sign-off has run on the bench of 6fd08c4 and later, so the partitions'
-  reports of the release run no longer match it.
+  85% bar. In the release run the derivative's top left control mutant 99
+  (`pending_addr` of a lane's statistics loading with every `es_rd_req`).
+  In CI on bfc131e the same mutant was set aside by rule, without proof, as
+  a change of a RAM's unused reads, so that draw reads 20 of 20 there; no
+  test was added for it. No whole sign-off has run on the bench of 6fd08c4
+  and later, so the partitions' reports of the release run no longer match
+  it.
+- No bench run reset a lane in the middle of a statistics sweep, so a sweep
+  class counter that kept its value through the master reset passed every
+  test in CI. The bench now has two such cases, and the interface document
+  states the outcome (Requests that meet).
+  - The top bench's master reset run (da9a658) cuts the first sweep of a
+    dwell-16 scan of lane 0 at its middle class, timed from the offset at
+    `fe_pi_code`. After the release it clears the lane, scans it and reads
+    both first steps back against the statistics model, and every class of
+    step 0 must have hits.
+  - The partition bench (655c3de) cuts a sweep in each cycle from the
+    dwell's last word to `es_done`, and a clear at 25 cycles (24 at eight
+    classes), then reads a fresh dwell's step back whole.
+  - The lost reset is a fault of all four levels' sign-off configurations
+    (`tests/faults/stats_sweep_class_reset.patch`), and `signoff run
+    --only faults` finds it caught by the master reset run at each (run
+    reset-sweep, `runs/reset-sweep.rst`).
+
+  What these cases leave out:
+  - The top case makes one cut, aimed from the documented scan timing, so
+    it catches the fault only within 7 cycles of its aim at 16 classes and
+    3 at eight.
+  - Its first error is the interpolator code returning early, because the
+    cut sweep ends early. A fault that skipped classes without shortening
+    the sweep is not shown to fail on the counts alone.
+  - A clear is cut at sampled cycles, not in each of its cycles.
+  - The words of the cut command itself are not checked, since the
+    interface document leaves them free.
+  - The partition bench checks the reset values of its outputs only while
+    `rst_n` is low, not in the first cycle after the release.
 - The `runs/signoff.csv` rows of `rx_lane` and `rx_lane_c8` come from
   `signoff run --only ... --record` runs on the same layouts and bench,
   after the whole runs' own rows were lost from the working tree before
@@ -158,9 +190,12 @@ DRC and LVS.
   That rests on the installed Verilator's scheduling, and it hides a race
   of the bench at falling `clk` edges (a read that returns there and the
   process that advances the sources on the same edge), which stays.
-- CI, run on 344ba1d in a clean clone beside the lock with an empty HOME,
-  passed 24 of 24 steps in 13.5 minutes, within its aim of 20. The commits
-  after it change the README and the records only.
+- CI, run on bfc131e in a clean clone beside the lock with an empty HOME,
+  passed 24 of 24 steps in 10.8 minutes, within its aim of 20. Its
+  mutant draws caught 30 of 30 and 20 of 20 at `rx_lane`, 29 of 30 and
+  20 of 20 at `rx_lane_c8` (survivor 11) and at both tops (survivor
+  `sts_tap`). The commits after it change the README and the records
+  only.
 - The 16-class top's cell area (147,197 um2 in release 3.1, against
   release 1.2's 130,000) and its repair cells (7,145 against 4,172) miss
   release 1.2's targets, while the release's own area goals are met. About
@@ -196,7 +231,8 @@ DRC and LVS.
   write fix. The five mutants of the first that were made by hand
   (`runs/eco-2.2.rst`) and the three of the second are faults of the 16-class
   top's sign-off configuration (`tests/faults/`), each caught by the bench
-  run that it names; the derivative's configuration lists none.
+  run that it names. The derivative's configurations list only the sweep
+  class counter's lost reset, which every level lists.
 - Scan capture at the `clk` rate met 11.111 ns with 0.22 ns to spare on
   release 2.0's layout in one measurement that no check repeats, and it was
   not measured again since; the plan states the margin for capture at
